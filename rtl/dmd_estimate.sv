@@ -211,11 +211,68 @@ module dmd_estimate
   assign divide_numerator = take ? q_length[26:3] : {4'h0, w_mag_sum};
   assign divide_denominator = take ? {3'b000, q_chips} : w_mag_count;
 
+  // LEVEL AND OFFSET AT THE TAKE
+  // (plus - minus) / 2 and (plus + minus) / 2 are formed in 4-bit pieces for a carry in of 0 and
+  // of 1, and the carry from below selects one. The piece sums and carries are kept as nets,
+  // because ABC otherwise folds the selects back into one carry chain.
+  localparam int SUM_W = LEVEL_W + 2;
+  localparam int SUM_PIECE = 4;
+  localparam int SUM_PIECES = (SUM_W + SUM_PIECE - 1) / SUM_PIECE;
+
+  logic [SUM_W-1:0]        plus_wide;
+  logic [SUM_W-1:0]        minus_wide;
+  logic [SUM_W-1:0]        minus_inverted;
+  logic signed [SUM_W-1:0] level_sum;         // plus - minus
+  logic signed [SUM_W-1:0] offset_sum;        // plus + minus
+  (* keep *) logic [SUM_PIECES-1:0] level_carry;
+  (* keep *) logic [SUM_PIECES-1:0] offset_carry;
+
+  assign plus_wide = SUM_W'(q_plus);
+  assign minus_wide = SUM_W'(q_minus);
+  assign minus_inverted = ~minus_wide;
+  assign level_carry[0] = 1'b1;
+  assign offset_carry[0] = 1'b0;
+
+  for (genvar k = 0; k < SUM_PIECES; k++) begin : g_sum
+    localparam int LOW = k * SUM_PIECE;
+    localparam int WIDTH = (SUM_W - LOW < SUM_PIECE) ? (SUM_W - LOW) : SUM_PIECE;
+    localparam int PIECE_SUM_W = (k < SUM_PIECES - 1) ? WIDTH + 1 : WIDTH;   // the top piece has no carry out
+
+    (* keep *) logic [PIECE_SUM_W-1:0] level_zero;
+    (* keep *) logic [PIECE_SUM_W-1:0] level_one;
+    (* keep *) logic [PIECE_SUM_W-1:0] offset_zero;
+    (* keep *) logic [PIECE_SUM_W-1:0] offset_one;
+
+    assign level_zero = PIECE_SUM_W'(plus_wide[LOW +: WIDTH]) + PIECE_SUM_W'(minus_inverted[LOW +: WIDTH]);
+    assign level_one = PIECE_SUM_W'(plus_wide[LOW +: WIDTH]) + PIECE_SUM_W'(minus_inverted[LOW +: WIDTH]) + 1'b1;
+    assign offset_zero = PIECE_SUM_W'(plus_wide[LOW +: WIDTH]) + PIECE_SUM_W'(minus_wide[LOW +: WIDTH]);
+    assign offset_one = PIECE_SUM_W'(plus_wide[LOW +: WIDTH]) + PIECE_SUM_W'(minus_wide[LOW +: WIDTH]) + 1'b1;
+
+    assign level_sum[LOW +: WIDTH] = level_carry[k] ? level_one[WIDTH-1:0] : level_zero[WIDTH-1:0];
+    assign offset_sum[LOW +: WIDTH] = offset_carry[k] ? offset_one[WIDTH-1:0] : offset_zero[WIDTH-1:0];
+
+    if (k < SUM_PIECES - 1) begin : g_carry
+      assign level_carry[k + 1] = (level_carry[k] & level_one[WIDTH]) | (!level_carry[k] & level_zero[WIDTH]);
+      assign offset_carry[k + 1] = (offset_carry[k] & offset_one[WIDTH]) | (!offset_carry[k] & offset_zero[WIDTH]);
+    end
+  end
+
   // MODE-C OFFSET SCALE
-  // tan(40.5 degrees) is 0.854, taken as 1 - 1/8 - 1/64 - 1/256 over the two cycles after the take,
-  // long before the frequency pass of the CORDIC starts
-  logic [1:0]                scale_step;
-  logic signed [LEVEL_W+1:0] offset_part;
+  // tan(40.5 degrees) is 0.854, taken as 1 - 1/8 - 1/64 - 1/256. The scaled part and then the
+  // difference are formed in 6-bit pieces, one piece a cycle, each taking the carry that the piece
+  // below registered. The last piece is written six cycles after the take, long before the
+  // frequency pass of the CORDIC starts 15 cycles after it.
+  localparam int SCALE_PIECE = 6;
+  localparam int SCALE_PIECES = SUM_W / SCALE_PIECE;
+
+  logic [2*SCALE_PIECES-1:0]                scale_step;
+  logic [SUM_W-1:0]                         offset_part;
+  logic [SUM_W-1:0]                         eighth;
+  logic [SUM_W-1:0]                         sixty_fourth;
+  logic [SUM_W-1:0]                         two_fifty_sixth;
+  logic [SCALE_PIECES-1:0][SCALE_PIECE-1:0] scaled_piece;
+  logic [SCALE_PIECES-2:0][1:0]             part_carry;
+  logic [SCALE_PIECES-2:0]                  scaled_borrow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,13 +280,53 @@ module dmd_estimate
     end else if (clear) begin
       scale_step <= '0;
     end else begin
-      scale_step <= {scale_step[0], take};
+      scale_step <= {scale_step[2*SCALE_PIECES-2:0], take};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_step[0]) begin
-      offset_part <= (w_offset >>> 3) + (w_offset >>> 6) + (w_offset >>> 8);
+  assign eighth = SUM_W'(w_offset >>> 3);
+  assign sixty_fourth = SUM_W'(w_offset >>> 6);
+  assign two_fifty_sixth = SUM_W'(w_offset >>> 8);
+
+  for (genvar k = 0; k < SCALE_PIECES; k++) begin : g_scale
+    localparam int LOW = k * SCALE_PIECE;
+    localparam int PART_W = (k < SCALE_PIECES - 1) ? SCALE_PIECE + 2 : SCALE_PIECE;   // the top piece has no carry out
+    localparam int DIFFERENCE_W = (k < SCALE_PIECES - 1) ? SCALE_PIECE + 1 : SCALE_PIECE;
+
+    logic [1:0]              part_carry_in;
+    logic                    borrow_in;
+    logic [PART_W-1:0]       part_sum;
+    logic [DIFFERENCE_W-1:0] difference;
+
+    if (k == 0) begin : g_first
+      assign part_carry_in = 2'b00;
+      assign borrow_in = 1'b0;
+    end else begin : g_next
+      assign part_carry_in = part_carry[k - 1];
+      assign borrow_in = scaled_borrow[k - 1];
+    end
+
+    assign part_sum = PART_W'(eighth[LOW +: SCALE_PIECE]) + PART_W'(sixty_fourth[LOW +: SCALE_PIECE])
+                    + PART_W'(two_fifty_sixth[LOW +: SCALE_PIECE]) + PART_W'(part_carry_in);
+    assign difference = DIFFERENCE_W'(w_offset[LOW +: SCALE_PIECE]) - DIFFERENCE_W'(offset_part[LOW +: SCALE_PIECE])
+                      - DIFFERENCE_W'(borrow_in);
+    assign scaled_piece[k] = difference[SCALE_PIECE-1:0];
+
+    always_ff @(posedge clk) begin
+      if (scale_step[k]) begin
+        offset_part[LOW +: SCALE_PIECE] <= part_sum[SCALE_PIECE-1:0];
+      end
+    end
+
+    if (k < SCALE_PIECES - 1) begin : g_carry
+      always_ff @(posedge clk) begin
+        if (scale_step[k]) begin
+          part_carry[k] <= part_sum[PART_W-1:SCALE_PIECE];
+        end
+        if (scale_step[SCALE_PIECES + k]) begin
+          scaled_borrow[k] <= difference[DIFFERENCE_W-1];
+        end
+      end
     end
   end
 
@@ -286,15 +383,17 @@ module dmd_estimate
       w_length <= q_length;
       w_mag_sum <= q_mag_sum;
       w_mag_count <= q_mag_count;
-      w_level <= ((LEVEL_W + 2)'(q_plus) - (LEVEL_W + 2)'(q_minus)) >>> 1;
-      w_offset <= ((LEVEL_W + 2)'(q_plus) + (LEVEL_W + 2)'(q_minus)) >>> 1;
+      w_level <= level_sum >>> 1;
+      w_offset <= offset_sum >>> 1;
       phase_done <= 1'b0;
       freq_done <= 1'b0;
       rate_done <= 1'b0;
       level_done <= 1'b0;
     end else begin
-      if (scale_step[1] && w_mode) begin
-        w_offset <= w_offset - offset_part;
+      for (int k = 0; k < SCALE_PIECES; k++) begin
+        if (scale_step[SCALE_PIECES + k] && w_mode) begin
+          w_offset[k * SCALE_PIECE +: SCALE_PIECE] <= scaled_piece[k];
+        end
       end
       if (cordic_done && !phase_done) begin
         w_phase <= cordic_angle;
@@ -316,12 +415,12 @@ module dmd_estimate
   end
 
   // SPAN AND OUTPUTS
-  // The edges are formed in 12-bit pieces on every cycle of RUN from the working copy, which holds
+  // The edges are formed in 8-bit pieces on every cycle of RUN from the working copy, which holds
   // still there. Each piece takes the carry that the piece below registered in the cycle before, so
-  // the edges settle four cycles after their inputs. The rate, and with it the header length, is in
-  // at least 16 cycles before the last result.
-  localparam int PIECE_W = 12;
-  localparam int PIECES = 4;
+  // the edges settle six cycles after their inputs. The rate is in 18 cycles after the take at the
+  // latest and the header length two cycles later, while RUN lasts at least 31 cycles.
+  localparam int PIECE_W = 8;
+  localparam int PIECES = 6;
 
   logic [25:0] header_length;
   logic [25:0] w_header_length;
@@ -334,13 +433,22 @@ module dmd_estimate
   logic [47:0] r_end_edge;
   logic [12:0] span_frac;
   logic [12:0] r_span_frac;
+  logic [9:0]  triple_low;
+  logic [8:0]  triple_high;
+  logic [8:0]  r_triple_low;
+  logic        r_triple_carry;
 
-  // Block 0 spans the preamble and sync ahead of its first data chip, 48 or 64 chips
+  // Block 0 spans the preamble and sync ahead of its first data chip, 64 chips in mode C and 48 in
+  // mode T. Three times the rate is added in two halves, the carry between them registered.
+  assign triple_low = 10'(w_rate[8:0]) + {1'b0, w_rate[7:0], 1'b0};
+  assign triple_high = 9'(w_rate[15:9]) + 9'(w_rate[15:8]) + 9'(r_triple_carry);
   assign header_length = (w_block != 5'd0) ? '0
                        : w_mode ? (26'(w_rate) << 10)
-                       : ((26'(w_rate) << 9) + (26'(w_rate) << 8));
+                       : {triple_high, r_triple_low, 8'h00};
 
   always_ff @(posedge clk) begin
+    r_triple_low <= triple_low[8:0];
+    r_triple_carry <= triple_low[9];
     w_header_length <= header_length;
   end
 
@@ -386,27 +494,49 @@ module dmd_estimate
     end
   end
 
-  // The sample indices of the span are rounded in two halves on every cycle. Their inputs hold still
-  // for at least 14 cycles before the request, so the registered results are settled by then.
-  logic        r_start_carry;
-  logic        r_end_borrow;
-  logic [15:0] r_start_low;
-  logic [15:0] r_end_low;
-  logic [15:0] r_start_high;
-  logic [15:0] r_end_high;
-  logic [16:0] start_low_sum;
-  logic [16:0] end_low_difference;
+  // The sample indices of the span are rounded in 8-bit quarters on every cycle, each taking the
+  // carry that the quarter below registered in the cycle before. The edges settle 26 cycles after
+  // the take at the latest and the request comes 34 cycles after it at the earliest, so the four
+  // cycles that the rounding needs fit.
+  logic [2:0]  r_start_carry;
+  logic [2:0]  r_end_borrow;
+  logic [31:0] r_start_index;
+  logic [31:0] r_end_index;
+  logic        end_fraction_zero;
 
-  assign start_low_sum = 17'(r_span_edge[31:16]) + 17'(r_span_frac[12]);
-  assign end_low_difference = 17'(r_end_edge[31:16]) - 17'(r_end_edge[15:0] == 16'd0);
+  assign end_fraction_zero = (r_end_edge[15:0] == 16'd0);
 
-  always_ff @(posedge clk) begin
-    r_start_low <= start_low_sum[15:0];
-    r_start_carry <= start_low_sum[16];
-    r_start_high <= r_span_edge[47:32] + 16'(r_start_carry);
-    r_end_low <= end_low_difference[15:0];
-    r_end_borrow <= end_low_difference[16];
-    r_end_high <= r_end_edge[47:32] - 16'(r_end_borrow);
+  for (genvar q = 0; q < 4; q++) begin : g_round
+    localparam int LOW = 16 + 8 * q;
+    localparam int QUARTER_W = (q < 3) ? 9 : 8;   // the top quarter has no carry out
+
+    logic                 carry_in;
+    logic                 borrow_in;
+    logic [QUARTER_W-1:0] start_quarter;
+    logic [QUARTER_W-1:0] end_quarter;
+
+    if (q == 0) begin : g_first
+      assign carry_in = r_span_frac[12];
+      assign borrow_in = end_fraction_zero;
+    end else begin : g_next
+      assign carry_in = r_start_carry[q - 1];
+      assign borrow_in = r_end_borrow[q - 1];
+    end
+
+    assign start_quarter = QUARTER_W'(r_span_edge[LOW +: 8]) + QUARTER_W'(carry_in);
+    assign end_quarter = QUARTER_W'(r_end_edge[LOW +: 8]) - QUARTER_W'(borrow_in);
+
+    always_ff @(posedge clk) begin
+      r_start_index[8 * q +: 8] <= start_quarter[7:0];
+      r_end_index[8 * q +: 8] <= end_quarter[7:0];
+    end
+
+    if (q < 3) begin : g_carry
+      always_ff @(posedge clk) begin
+        r_start_carry[q] <= start_quarter[QUARTER_W-1];
+        r_end_borrow[q] <= end_quarter[QUARTER_W-1];
+      end
+    end
   end
 
   // The request is read from the working copy, which holds still from the take to the next one
@@ -415,9 +545,9 @@ module dmd_estimate
   assign sic_req_block = w_block[3:0];
   assign sic_req_bytes = w_bytes;
   assign sic_req_record = w_record_addr;
-  assign sic_req_start = {r_start_high, r_start_low};
+  assign sic_req_start = r_start_index;
   assign sic_req_start_frac = r_span_frac[11:0];
-  assign sic_req_end = {r_end_high, r_end_low};
+  assign sic_req_end = r_end_index;
   assign sic_req_rate = w_rate;
   assign sic_req_freq = w_freq;
   assign sic_req_phase = w_phase;
