@@ -111,7 +111,7 @@ Regeneration
 
 - The modulation accumulator is 20 bits, 2 pi is 2^20. A whole sample inside a chip adds ``+-dev`` (131,072 in mode T, 117,965 in mode C) plus the request's frequency word shifted left by 4. The sample across a chip edge splits the step at the edge's position, taken to 1/64 sample.
 - The loop's carrier phase (20 bits per turn) and frequency trim (24 fraction bits per turn and sample, 0.024 Hz) are added to it.
-- The sine and cosine table has 256 points per turn, stored as a 64-entry quarter wave of 8-bit signed values (peak 127). The index is the top 8 bits of the sum, rounded.
+- The sine and cosine table has 256 points per turn, stored as a 64-entry quarter wave of 8-bit signed values (peak 127). The index is the top 8 bits of the sum, rounded. The lane's table gives each value as a 7-bit magnitude and a sign.
 - The amplitude register is 8.2 bits unsigned, and a regenerated component is ``(amp * table + 2^8) >>> 9``.
 - The residual is ``sat8(x - regenerated)`` per component, written back in place.
 

@@ -114,31 +114,37 @@ module sic_engine (
   );
 
   // S5 TABLE
-  logic signed [7:0] cos_a;
-  logic signed [7:0] sin_a;
-  logic signed [7:0] cos_b;
-  logic signed [7:0] sin_b;
+  logic [6:0] cos_a;
+  logic [6:0] sin_a;
+  logic [6:0] cos_b;
+  logic [6:0] sin_b;
+  logic [3:0] table_negative;               // sine a, cosine a, sine b, cosine b
 
   sic_table u_table_a (
-    .index  (index_a),
-    .cosine (cos_a),
-    .sine   (sin_a)
+    .index            (index_a),
+    .cosine_magnitude (cos_a),
+    .cosine_negative  (table_negative[1]),
+    .sine_magnitude   (sin_a),
+    .sine_negative    (table_negative[0])
   );
 
   sic_table u_table_b (
-    .index  (index_b),
-    .cosine (cos_b),
-    .sine   (sin_b)
+    .index            (index_b),
+    .cosine_magnitude (cos_b),
+    .cosine_negative  (table_negative[3]),
+    .sine_magnitude   (sin_b),
+    .sine_negative    (table_negative[2])
   );
 
-  logic              s5_valid;
-  logic signed [7:0] s5_cos_a;
-  logic signed [7:0] s5_sin_a;
-  logic signed [7:0] s5_cos_b;
-  logic signed [7:0] s5_sin_b;
-  logic              s5_span_a;
-  logic              s5_span_b;
-  logic              s5_chip;
+  logic       s5_valid;
+  logic [6:0] s5_cos_a;
+  logic [6:0] s5_sin_a;
+  logic [6:0] s5_cos_b;
+  logic [6:0] s5_sin_b;
+  logic [3:0] s5_negative;
+  logic       s5_span_a;
+  logic       s5_span_b;
+  logic       s5_chip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,6 +159,7 @@ module sic_engine (
     s5_sin_a <= sin_a;
     s5_cos_b <= cos_b;
     s5_sin_b <= sin_b;
+    s5_negative <= table_negative;
     s5_span_a <= span_a;
     s5_span_b <= span_b;
     s5_chip <= index_chip;
@@ -168,14 +175,46 @@ module sic_engine (
   logic [7:0]  factor_q_b;
 
   // S6 MULTIPLY
-  logic               s6_valid;
-  logic signed [16:0] s6_i_a;
-  logic signed [16:0] s6_q_a;
-  logic signed [16:0] s6_i_b;
-  logic signed [16:0] s6_q_b;
-  logic               s6_span_a;
-  logic               s6_span_b;
-  logic               s6_chip;
+  // Each product is left as two carry-save rows, which the rounding stage adds, so that no long
+  // carry chain stands in either stage. The seven shifted copies of the factor and a rounding
+  // row are compressed three to two. For a negative value both rows are then inverted, and the
+  // rounding row of -130 makes their sum 128 less the product. A sample outside the span is
+  // given a zero magnitude, which rounds to zero.
+  function automatic logic [31:0] compress(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    compress = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [31:0] product(input logic [7:0] factor, input logic [6:0] magnitude,
+                                          input logic negative);
+    logic [15:0] row [8];
+    logic [15:0] first [6];
+    logic [15:0] second [4];
+    logic [15:0] third [3];
+    logic [15:0] last [2];
+    for (int i = 0; i < 7; i++) begin
+      row[i] = magnitude[i] ? (16'(factor) << i) : 16'd0;
+    end
+    row[7] = negative ? -16'd130 : 16'd128;
+    {first[1], first[0]} = compress(row[0], row[1], row[2]);
+    {first[3], first[2]} = compress(row[3], row[4], row[5]);
+    first[4] = row[6];
+    first[5] = row[7];
+    {second[1], second[0]} = compress(first[0], first[1], first[2]);
+    {second[3], second[2]} = compress(first[3], first[4], first[5]);
+    {third[1], third[0]} = compress(second[0], second[1], second[2]);
+    third[2] = second[3];
+    {last[1], last[0]} = compress(third[0], third[1], third[2]);
+    product = {last[1], last[0]} ^ {32{negative}};
+  endfunction
+
+  logic        s6_valid;
+  logic [31:0] s6_i_a;                      // carry row, sum row
+  logic [31:0] s6_q_a;
+  logic [31:0] s6_i_b;
+  logic [31:0] s6_q_b;
+  logic        s6_span_a;
+  logic        s6_span_b;
+  logic        s6_chip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,28 +225,43 @@ module sic_engine (
   end
 
   always_ff @(posedge clk) begin
-    s6_i_a <= signed'({1'b0, factor_i_a}) * s5_cos_a;
-    s6_q_a <= signed'({1'b0, factor_q_a}) * s5_sin_a;
-    s6_i_b <= signed'({1'b0, factor_i_b}) * s5_cos_b;
-    s6_q_b <= signed'({1'b0, factor_q_b}) * s5_sin_b;
+    s6_i_a <= product(factor_i_a, s5_cos_a & {7{s5_span_a}}, s5_negative[1] && s5_span_a);
+    s6_q_a <= product(factor_q_a, s5_sin_a & {7{s5_span_a}}, s5_negative[0] && s5_span_a);
+    s6_i_b <= product(factor_i_b, s5_cos_b & {7{s5_span_b}}, s5_negative[3] && s5_span_b);
+    s6_q_b <= product(factor_q_b, s5_sin_b & {7{s5_span_b}}, s5_negative[2] && s5_span_b);
     s6_span_a <= s5_span_a;
     s6_span_b <= s5_span_b;
     s6_chip <= s5_chip;
   end
 
   // S7 ROUND
-  function automatic logic [7:0] scale(input logic signed [16:0] product, input logic span);
-    logic signed [16:0] rounded;
-    rounded = (product + 17'sd128) >>> 8;
-    if (!span) begin
-      scale = 8'd0;
-    end else if (rounded > 17'sd127) begin
-      scale = 8'd127;
-    end else if (rounded < -17'sd128) begin
-      scale = 8'h80;
-    end else begin
-      scale = rounded[7:0];
-    end
+  // The rounded value is bits 15:8 of the two rows' sum. The sum is formed in nibbles, each for
+  // both carries in, so that no carry chain is longer than four bits. The product is at most
+  // 255 x 127, so the rounded value always fits in eight bits and needs no limit, and the rows
+  // need only sixteen bits.
+  function automatic logic [7:0] scale(input logic [31:0] rows);
+    logic [15:0] a;
+    logic [15:0] b;
+    logic        carry_low;
+    logic        carry_byte;
+    logic [4:0]  middle_plain;
+    logic [4:0]  middle_carry;
+    logic [3:0]  top_plain;
+    logic [3:0]  top_carry;
+    logic [7:0]  upper_plain;
+    logic [7:0]  upper_carry;
+    a = rows[15:0];
+    b = rows[31:16];
+    // x + y carries out exactly when x > ~y, and with a carry in when x >= ~y
+    carry_low = (a[3:0] > ~b[3:0]);
+    carry_byte = carry_low ? (a[7:4] >= ~b[7:4]) : (a[7:4] > ~b[7:4]);
+    middle_plain = {1'b0, a[11:8]} + {1'b0, b[11:8]};
+    middle_carry = {1'b0, a[11:8]} + {1'b0, b[11:8]} + 5'd1;
+    top_plain = a[15:12] + b[15:12];
+    top_carry = a[15:12] + b[15:12] + 4'd1;
+    upper_plain = {middle_plain[4] ? top_carry : top_plain, middle_plain[3:0]};
+    upper_carry = {middle_carry[4] ? top_carry : top_plain, middle_carry[3:0]};
+    scale = carry_byte ? upper_carry : upper_plain;
   endfunction
 
   logic        s7_valid;
@@ -225,8 +279,7 @@ module sic_engine (
   end
 
   always_ff @(posedge clk) begin
-    s7_half <= {scale(s6_i_b, s6_span_b), scale(s6_q_b, s6_span_b),
-                scale(s6_i_a, s6_span_a), scale(s6_q_a, s6_span_a)};
+    s7_half <= {scale(s6_i_b), scale(s6_q_b), scale(s6_i_a), scale(s6_q_a)};
     s7_span <= {s6_span_b, s6_span_a};
     s7_chip <= s6_chip;
 
@@ -291,27 +344,108 @@ module sic_engine (
   end
 
   // SUBTRACT
+  // The FIFO's head is kept in flops, formed as it will be in the next cycle, so that the
+  // subtraction and the acquisition start from flops. Only the entry behind the head needs a read
+  // select, and that one-hot select has a copy for each 16-bit slice of the wave, kept apart in
+  // synthesis. The subtracted copy of the head takes the acquisition flag a cycle late, which is
+  // harmless because the flag changes only between passes, with no word landing.
   logic [63:0] head_wave;
   logic [63:0] subtract_wave;
   logic [3:0]  head_span;
   logic [1:0]  head_chips;
+  logic [3:0]  after_select [4];            // one-hot fifo_read + 1, a copy per slice
+  logic [3:0]  after_select_next;
+  logic [63:0] head_stay;
+  logic [63:0] head_pop;
+  logic [63:0] head_next;
 
-  assign head_wave = wave_available ? fifo_wave[fifo_read] : '0;
-  assign subtract_wave = acquire ? '0 : head_wave;
   assign head_span = wave_available ? fifo_span[fifo_read] : '0;
   assign head_chips = fifo_chips[fifo_read];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic signed [8:0] difference;
-      difference = signed'({rsp_data[8*k + 7], rsp_data[8*k +: 8]}) - signed'({subtract_wave[8*k + 7], subtract_wave[8*k +: 8]});
-      if (difference > 9'sd127) begin
-        clean_word[8*k +: 8] = 8'h7F;
-      end else if (difference < -9'sd128) begin
-        clean_word[8*k +: 8] = 8'h80;
+    after_select_next = after_select[0];
+    if (setup) begin
+      after_select_next = 4'b0010;
+    end else if (fifo_pop) begin
+      after_select_next = {after_select[0][2:0], after_select[0][3]};
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_after_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        after_select[slice] <= 4'b0010;
       end else begin
-        clean_word[8*k +: 8] = difference[7:0];
+        after_select[slice] <= after_select_next;
       end
+    end
+  end
+
+  always_comb begin
+    if (fifo_push && (fifo_write == fifo_read)) begin
+      head_stay = {s7_half, low_half};
+    end else if (fifo_count == 3'd0) begin
+      head_stay = '0;
+    end else begin
+      head_stay = head_wave;
+    end
+
+    head_pop = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        if (after_select[slice][entry]) begin
+          head_pop[16*slice +: 16] = fifo_wave[entry][16*slice +: 16];
+        end
+      end
+    end
+    if (fifo_push && (fifo_write == (fifo_read + 2'd1))) begin
+      head_pop = {s7_half, low_half};
+    end
+    if ((fifo_count + {2'd0, fifo_push} - 3'd1) == 3'd0) begin
+      head_pop = '0;
+    end
+
+    if (setup) begin
+      head_next = '0;
+    end else if (fifo_pop) begin
+      head_next = head_pop;
+    end else begin
+      head_next = head_stay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_wave <= head_next;
+    subtract_wave <= acquire ? '0 : head_next;
+  end
+
+  // Each sample is subtracted in two nibbles, the upper one for both borrows, so that no borrow
+  // chain is longer than four bits. The window word comes straight from the crossbar, so this
+  // path must stay short.
+  function automatic logic [7:0] clean_sample(input logic [7:0] window, input logic [7:0] wave);
+    logic [4:0] low;
+    logic [3:0] high_carry;
+    logic [3:0] high_borrow;
+    logic [7:0] difference;
+    logic       overflow;
+    low = {1'b0, window[3:0]} + {1'b0, ~wave[3:0]} + 5'd1;
+    high_carry = window[7:4] + ~wave[7:4] + 4'd1;
+    high_borrow = window[7:4] + ~wave[7:4];
+    difference = {low[4] ? high_carry : high_borrow, low[3:0]};
+    overflow = (window[7] != wave[7]) && (difference[7] != window[7]);
+    if (!overflow) begin
+      clean_sample = difference;
+    end else if (window[7]) begin
+      clean_sample = 8'h80;
+    end else begin
+      clean_sample = 8'h7F;
+    end
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      clean_word[8*k +: 8] = clean_sample(rsp_data[8*k +: 8], subtract_wave[8*k +: 8]);
     end
   end
 

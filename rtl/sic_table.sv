@@ -1,8 +1,10 @@
 // Sine and cosine of an 8-bit phase from a quarter-wave table.
 module sic_table (
-  input  logic [7:0]        index,    // 256 points per turn
-  output logic signed [7:0] cosine,   // magnitude 127
-  output logic signed [7:0] sine
+  input  logic [7:0] index,               // 256 points per turn
+  output logic [6:0] cosine_magnitude,    // at most 127
+  output logic       cosine_negative,
+  output logic [6:0] sine_magnitude,
+  output logic       sine_negative
 );
 
   function automatic logic [6:0] quarter(input logic [6:0] step);
@@ -151,8 +153,6 @@ module sic_table (
   logic [5:0] offset;
   logic [5:0] sine_step;
   logic [5:0] cosine_step;
-  logic [6:0] sine_magnitude;
-  logic [6:0] cosine_magnitude;
 
   // A mirrored step 64 - offset is read as quarter_next of the inverted offset. Every table
   // address goes through that inversion, so that no address is a register output alone.
@@ -164,8 +164,7 @@ module sic_table (
   assign cosine_step = offset ^ {6{!quadrant[0]}};
   assign sine_magnitude = quadrant[0] ? quarter_next(sine_step) : quarter({1'b0, sine_step});
   assign cosine_magnitude = quadrant[0] ? quarter({1'b0, cosine_step}) : quarter_next(cosine_step);
-  assign sine = quadrant[1] ? -signed'({1'b0, sine_magnitude}) : signed'({1'b0, sine_magnitude});
-  assign cosine = (quadrant == 2'd1 || quadrant == 2'd2) ? -signed'({1'b0, cosine_magnitude})
-                                                         : signed'({1'b0, cosine_magnitude});
+  assign sine_negative = quadrant[1];
+  assign cosine_negative = (quadrant == 2'd1 || quadrant == 2'd2);
 
 endmodule
