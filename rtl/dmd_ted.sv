@@ -12,7 +12,7 @@ module dmd_ted
   input  logic                      mode,          // deviation: 0 for 45, 1 for 40.5 degrees per sample
   input  logic                      valid,
   input  logic                      value,         // decided chip, 1 for plus
-  input  logic                      late_value,    // with LATE_VALUE, the chip one stage late
+  input  logic [3:0]                late_value,    // with LATE_VALUE, the chip one stage late, one copy a quarter
   input  logic                      late_keep,     // with LATE_VALUE, the chip is a transition
   input  logic signed [ACC_W-1:0]   edge_sum,
   input  logic signed [LEAD_W-1:0]  lead_off,
@@ -163,7 +163,9 @@ module dmd_ted
 
   logic signed [NUM_W-1:0]  b_numerator;
 
-  assign b_numerator = (LATE_VALUE && !late_value) ? a_numerator_minus : a_numerator;
+  for (genvar k = 0; k < NUM_W; k++) begin : g_numerator
+    assign b_numerator[k] = (LATE_VALUE && !late_value[k * 4 / NUM_W]) ? a_numerator_minus[k] : a_numerator[k];
+  end
   if (OPERANDS_IN) begin : g_product_split
     assign product = {a_high_sum + a_high_carry + HIGH_W'(a_low_carry), a_low};
   end else begin : g_product_whole

@@ -908,7 +908,7 @@ module live_dmd
     .mode      (phase[PC_TED][3] && cur.tel.mode),
     .valid     (r_x_ted_valid),
     .value     (r_x_chip_value),
-    .late_value (1'b0),
+    .late_value (4'b0000),
     .late_keep (1'b0),
     .edge_sum  ('0),
     .lead_off  (r_x_ted_lead),

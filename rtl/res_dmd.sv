@@ -418,18 +418,20 @@ module res_dmd
 
   assign metric = (decide_sum <<< LEVEL_FRAC) - DECIDE_W'($signed({1'b0, decide_count}) * decide_offset);
 
-  // The error unit's sign select gets a copy of its own, kept apart, so that the decision's other
-  // loads stay off the path into its multiplier
-  logic ted_value;
+  // The error unit's sign select gets copies of its own, kept apart, so that the decision's other
+  // loads stay off the path into its multiplier and each copy selects a quarter of its operand
+  logic [3:0] ted_value;
 
   (* keep *)
   always_ff @(posedge clk) begin
     b_value <= !metric[DECIDE_W-1];
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    ted_value <= !metric[DECIDE_W-1];
+  for (genvar k = 0; k < 4; k++) begin : g_ted_value
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ted_value[k] <= !metric[DECIDE_W-1];
+    end
   end
 
   // A sync found by the chip ahead also ends the search for the chip behind it
