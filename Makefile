@@ -30,7 +30,7 @@ CHECK_THREADS ?= 2
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/girder/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log
+STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/girder/$(FLOW_VARIANT)/3_3_place_gp.log
 CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report check-tm2 check-antenna \
   scan-flush bist-netlist xcheck-reset

@@ -55,9 +55,11 @@ export DONT_BUFFER_PORTS = 1
 export MACRO_PLACE_HALO = 20 2
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_clamp.tcl
-export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The centre holds the live demodulator, the allocator and the crossbar. At 0.60 it had no room left
+# for the growth from repair and the tree, and legalising the hold buffers moved cells there up to
+# 115 um (run int_round5).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 # The placement optimizer after legalisation moves cells across the port fences (DPL-0008).
 export ENABLE_DPO = 0

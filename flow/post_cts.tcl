@@ -94,7 +94,15 @@ read_sdc $::env(GIRDER_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The repair sizes and buffers on an unlegalised placement. Legalising after the hold buffers moved
+# 1,404 cells of the crowded centre 50 um and more, which took the live CORDIC from above -0.44 ns to
+# -3.24 ns unseen (run int_round5), so the placement is legalised after each repair and setup is
+# repaired once more on the legal placement.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+detailed_placement
 
 # SCAN SHIFT REPAIR
 # Scan shift runs spi_sck at 40 ns against the functional 50 ns with the same SPI pin budgets, so the
@@ -115,4 +123,8 @@ estimate_parasitics -placement
 # Hold is repaired at both corners with its margin, even where setup fails.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 check_placement -verbose

@@ -1,18 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# FIRST PLACEMENT
-# The pads fix every port, so the flow skips its placement without IOs. The chains are ordered by
-# location, so that placement is run here.
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} { incr unplaced }
-}
-if {$unplaced} {
-  log_cmd global_placement -skip_io -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
 # Chain k runs from tst_si[k] to tst_so[k].
 set ::chain_clocks {core_clk core_clk core_clk core_clk smp_clk spi_sck}
 source $::env(FLOW_DIR)/clock_trace.tcl
@@ -34,11 +22,13 @@ foreach flop $flops {
 }
 
 # SYNCHRONISER STAGES
-# A flop whose Q feeds only the D pin of a flop on the same clock is kept right ahead of it, so every
-# synchroniser stage but the last still feeds the next stage alone once the chain passes through it.
+# A synchroniser stage whose Q feeds only the D pin of a flop on the same clock is kept right ahead of
+# it, so every stage but the last still feeds the next stage alone once the chain passes through it.
+# Other pipelines are ordered by location alone, since a registered copy may lie across the chip.
 set next [dict create]
 set has_previous [dict create]
 foreach flop $flops {
+  if {![regexp {\.stage[0-9]+_reg} [$flop getName]]} continue
   set q_net [[$flop findITerm Q] getNet]
   set qn_net [[$flop findITerm Q_N] getNet]
   if {$q_net eq "NULL" || ($qn_net ne "NULL" && [llength [$qn_net getITerms]] > 1)} continue
