@@ -76,11 +76,13 @@ foreach flop $flops {
 
 # ORDER BY LOCATION
 # Units are ordered in a serpentine of 50 um bands from south to north. Falling-edge flops come first in
-# a chain, so a bit crosses between the two edges once, in the right direction.
+# a chain, so a bit crosses between the two edges once, in the right direction. The sort by x comes
+# first and the stable sort by band second, since the reverse order put x first and ran every chain
+# from south to north at each x (13.3 m of scan wire in run int_round6).
 set band [expr {50 * $dbu}]
 proc order_units {keyed} {
   set result {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend result [lindex $item 2]
   }
   return $result
@@ -170,6 +172,14 @@ for {set k 0} {$k < 6} {incr k} {
   if {[regexp {u_sync[^.]*\.stage1} [$last getName]]} {
     utl::error FLW 43 "chain $k ends on the synchroniser stage [$last getName]"
   }
-  puts [format "Scan chain %d: %s, %d flops, from %s to %s" $k [lindex $::chain_clocks $k] [llength $members] \
-    [[lindex $members 0] getName] [$last getName]]
+  set length 0
+  set previous [lindex $members 0]
+  foreach flop [lrange $members 1 end] {
+    lassign [$previous getLocation] x1 y1
+    lassign [$flop getLocation] x2 y2
+    incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set previous $flop
+  }
+  puts [format "Scan chain %d: %s, %d flops, from %s to %s, %.0f um between flops" $k [lindex $::chain_clocks $k] \
+    [llength $members] [[lindex $members 0] getName] [$last getName] [expr {double($length) / $dbu}]]
 }
