@@ -96,13 +96,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Repair at global route is skipped while setup misses by whole nanoseconds, because each round takes
 # long at this size and global-route parasitics read about 0.6 ns pessimistic.
 export SKIP_INCREMENTAL_REPAIR ?= 1
-# Crowding Metal2 slows detailed routing most, so Metal2 and Metal3 give up a part of their tracks. The
-# buses from the outer port channels cross the inner window macros on TopMetal1 alone and leave the
-# channels' ends on Metal3 and Metal5. With 0.15 above Metal3 the bands still overflowed by 24,000
-# after five rounds, so the upper layers keep all their tracks.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.0
-# About 700 overflow remain at the band ends after fifteen rounds, and thirty rounds left 607, so
-# fifteen are run and the rest is left to the floorplan.
+# Crowding Metal2 slows detailed routing most, so the lower layers give up part of their tracks. With
+# the scan chains along their bands, the placed chip of run int_round6 routed with no overflow at
+# these settings, 11.5 m of wire, as it did at 0.3 on Metal2 and Metal3 alone.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 # Decap share of the row area, the keep-out rows included
