@@ -90,8 +90,8 @@ reason = "tst_mode is 1 only in scan shift, which no functional run enters; the 
 
 [[coverage.exclude]]
 module = "sic_table"
-text = ["default: quarter = 7'd0;", "default: quarter_next = 7'd0;"]
-reason = "quarter is called with {1'b0, offset} or 64 - offset, which never exceeds 64, and quarter_next lists every code of its 6-bit step"
+text = ["default: quarter = 7'd0;"]
+reason = "quarter is called with {1'b0, step}, which never exceeds 63"
 
 [[coverage.exclude]]
 module = "mbist"
