@@ -28,3 +28,5 @@ int_round4,684e3a7,cts,-3.914,-210.63,-0.002,,,142276,
 int_round5,521430e,cts,-3.244,-82.00,0.038,,,140961,
 rt1,521430e,global_route,,,,5123 gcells,,168776,
 int_round6,ba7d48c,cts,-0.583,-1.94,-0.004,,,130580,
+int_round7,ba7d48c,cts,-0.273,-0.27,0.023,,,130490,
+int_round7,ba7d48c,global_route (placed),,,,0 gcells,,,
