@@ -21,3 +21,16 @@ Then ``make -f Makefile.flow check-floorplan CHECK_ODB=<the copy>`` printed, amo
 and make stopped with an error. On the floorplan before stitching, the same check failed on all six chains (``chain 0 on core_clk has no flops`` and ``10910 scan flops are on no chain``). With ``MAX_ROUTING_LAYER = TopMetal2`` it fails on the routing layers.
 
 Not tried: a supply line placed too close on TopMetal2, since the grid script has no setting that draws one.
+
+Scan wire
+---------
+
+The chain check also adds the distance from each flop of a chain to the next and fails when the mean exceeds 50 um, since a chain ordered by location along 50 um bands averages about 25 um. On the placed database of run ``int_round5`` (3_3_place_gp.odb, stitched before the final placement) it printed
+
+::
+
+   FAIL chain 0 on core_clk runs 998265 um between flops, 216 um a flop, over 50 for a chain by location
+   FAIL chain 2 on core_clk runs 2398313 um between flops, 519 um a flop, over 50 for a chain by location
+   check_floorplan: 4 failures
+
+and on that of run ``int_round7`` it passed all six chains (25 to 39 um a flop).

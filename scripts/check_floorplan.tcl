@@ -323,6 +323,9 @@ proc buffered_nets {net} {
 }
 set chain_clocks {core_clk core_clk core_clk core_clk smp_clk spi_sck}
 set on_chain [dict create]
+# A chain ordered by location along 50 um bands averages about 25 um from flop to flop, and one that
+# runs across the bands several hundred.
+set max_link 50.0
 for {set k 0} {$k < 6} {incr k} {
   set wanted [lindex $chain_clocks $k]
   set pad [$block findInst pad_tst_si_$k]
@@ -335,6 +338,7 @@ for {set k 0} {$k < 6} {incr k} {
   set length 0
   set last ""
   set broken ""
+  set wire 0
   while {$net ne "NULL"} {
     set next {}
     foreach reached [buffered_nets $net] {
@@ -353,6 +357,11 @@ for {set k 0} {$k < 6} {incr k} {
     }
     dict set on_chain $next $k
     incr length
+    if {$last ne ""} {
+      lassign [$last getLocation] x1 y1
+      lassign [$next getLocation] x2 y2
+      incr wire [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
     set clock [clock_of $next]
     if {$clock ne $wanted} {
       set broken "[$next getName] is on $clock"
@@ -371,8 +380,12 @@ for {set k 0} {$k < 6} {incr k} {
     fail "chain $k on $wanted does not reach pad_tst_so_$k"
   } elseif {[regexp {\.stage1_reg} [$last getName]]} {
     fail "chain $k ends on the synchroniser stage [$last getName]"
+  } elseif {$wire / double($dbu) / $length > $max_link} {
+    fail [format "chain %d on %s runs %.0f um between flops, %.0f um a flop, over %.0f for a chain by location" \
+      $k $wanted [expr {$wire / double($dbu)}] [expr {$wire / double($dbu) / $length}] $max_link]
   } else {
-    pass "chain $k on $wanted, $length flops, ends on [$last getName]"
+    pass [format "chain %d on %s, %d flops, %.0f um between flops, ends on %s" $k $wanted $length \
+      [expr {$wire / double($dbu)}] [$last getName]]
   }
 }
 # Spare scan flops stay off the chains until an ECO uses them.
