@@ -124,6 +124,16 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 estimate_parasitics -placement
+
+# A hold buffer can sit on a net that also carries a long path, such as the live demodulator's
+# context read into its level offsets (run int_round7), so setup is repaired once more with every
+# buffer kept, and hold after it.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
