@@ -30,3 +30,5 @@ rt1,521430e,global_route,,,,5123 gcells,,168776,
 int_round6,ba7d48c,cts,-0.583,-1.94,-0.004,,,130580,
 int_round7,ba7d48c,cts,-0.273,-0.27,0.023,,,130490,
 int_round7,ba7d48c,global_route (placed),,,,0 gcells,,,
+int_round8,66325a2,cts,-1.212,-7.19,0.048,,,,
+int_round8,66325a2,cts (second repair),-0.237,-0.24,0.007,,,131829,
