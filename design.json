@@ -92,7 +92,8 @@
       "+test=spi",
       "+test=bist",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=residual"
     ],
     "timescale": "1ns/1ps"
   },

@@ -502,6 +502,7 @@ module girder_tb;
       "bist":        test_bist();
       "resets":      test_resets();
       "review":      test_review();
+      "residual":    test_residual();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'($realtime / period_ns));
@@ -667,6 +668,38 @@ module girder_tb;
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after collisions that never outnumber the lanes");
     check(sts[STS_DROP] === 1'b0, "sts SIC request dropped after collisions that never outnumber the lanes");
     expect_reg(REG_LANE_STATUS, 8'd0, "LANE_STATUS once the weaker telegrams have ended");
+  endtask
+
+  // TEST: RESIDUAL
+  // A mode-T weaker telegram 13.5 dB down and 3% fast on channel 2, found by the residual search
+  // under a stronger mode-C telegram 3 kHz away. Its level after cancellation falls in another
+  // part of the timing detector's reciprocal table than the 9 and 15 dB telegrams of the
+  // collision run.
+  localparam real RESIDUAL_DB = 13.5;
+  localparam real RESIDUAL_RATE = 0.03;
+
+  task automatic test_residual();
+    wmbus_tx weaker;
+    watchdog_ns = 5.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+    records.model_missed = 0;
+    void'(air.place(2, MODE_C, 40, 61, 1024.0, 30.3, -500.0, -0.002, 0.4));
+    weaker = air.place(2, MODE_T, 26, 62, 1024.0 / (10.0 ** (RESIDUAL_DB / 20.0)), 730.3, 2500.0, RESIDUAL_RATE, 2.2);
+    play("residual", air.length() + 100, 33);
+    check_eq("transmitted blocks that the model misses", records.model_missed, 0);
+    wait_played(500.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    draining = 1'b0;
+    #(20000.0);
+    drain_all();
+    records.check_all(1'b0);
+    for (int b = 0; b < weaker.block_total(); b++)
+      check(records.count_block(2, weaker, b, 1) == 1, $sformatf("weaker block %0d not recovered from the residual exactly once", b));
+    check_status_clean("after the collision");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
   endtask
 
   // sts any-lane-busy seen while a channel's samples play
@@ -938,7 +971,7 @@ module girder_tb;
   // TEST: SAMPLE PORT
   task automatic test_sample_port();
     logic [7:0] value;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 5.0e6;
     power_on();
     start_chip();
     u_smp.start();
@@ -1004,6 +1037,53 @@ module girder_tb;
     read_reg(REG_STATUS, value);
     check(!value[STS_PORT_ERROR], "sample-port error raised by well-formed traffic");
     expect_reg(REG_ERROR_COUNT, 8'd255, "ERROR_COUNT at the end");
+
+    step("channel 5 stops inside a block, whose record the timeout then aborts");
+    stall_timeout(5);
+  endtask
+
+  // STALLED BLOCK
+  // The channel stops 20 samples after the fifth data byte of block 0 ends, so the record's last
+  // write lies between that byte's decision and the stop. The abort must come 229,376 to 262,144
+  // cycles after that write, and irq shows it since no other record is waiting.
+  localparam int TIMEOUT_MIN_CYCLES = 229376;
+  localparam int TIMEOUT_MAX_CYCLES = 262144;
+  localparam int STALL_SAMPLES = 20;
+
+  task automatic stall_timeout(input int channel);
+    wmbus_tx tx;
+    int cut;
+    realtime stop_ns;
+    realtime early_ns;
+    realtime late_ns;
+    bit got;
+    records.clear();
+    tx = air.place(channel, MODE_C, 26, 95, 900.0, 20.3, 800.0, 0.0, 0.7);
+    cut = tx.block_first_sample(0) + int'($ceil(5 * 8 * tx.chip_period())) + STALL_SAMPLES;
+    u_smp.stop_at[channel] = u_smp.next_index(channel) + cut;
+    play("stall", cut, 93, 1'b0);
+    while (u_smp.stopped_ns[channel] == 0.0)
+      #(1000.0);
+    draining = 1'b0;
+    stop_ns = u_smp.stopped_ns[channel];
+    check(irq === 1'b0, "irq high before the stalled record can time out");
+    early_ns = stop_ns - (STALL_SAMPLES + 4) * u_smp.slot_ns + TIMEOUT_MIN_CYCLES * period_ns;
+    late_ns = stop_ns + (TIMEOUT_MAX_CYCLES + 200) * period_ns;
+    while (irq !== 1'b1 && $realtime < late_ns)
+      #(500.0);
+    check(irq === 1'b1, $sformatf("no record %0.0f cycles after channel %0d stopped inside a block", ($realtime - stop_ns) / period_ns,
+                                  channel));
+    check($realtime >= early_ns, $sformatf("stalled block's record committed %0.0f cycles after its channel stopped",
+                                           ($realtime - stop_ns) / period_ns));
+    if (irq === 1'b1)
+      $display("stalled block's record committed %0.0f cycles after channel %0d stopped", ($realtime - stop_ns) / period_ns,
+               channel);
+    drain_one(got);
+    check(got, "no record read after the timeout");
+    check(records.records.size() == 1 && records.count_aborted(channel, 0) == 1,
+          $sformatf("the stalled block gave %0d records, %0d of them aborted on channel %0d", records.records.size(),
+                    records.count_aborted(channel, 0), channel));
+    expect_reg(REG_RECORD_WORDS, 8'd0, "RECORD_WORDS after the aborted record");
   endtask
 
   task automatic wait_raw();

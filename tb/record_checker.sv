@@ -10,7 +10,8 @@ package record_checker_pkg;
   class record_checker;
 
     localparam int LANES = girder_pkg::N_SIC;
-    localparam int FIRST_TOLERANCE = 8;   // samples, two chips
+    localparam int FIRST_TOLERANCE = 8;   // samples, two chips, for blocks that the model misses
+    localparam int MODEL_FIRST_TOLERANCE = 1;   // samples, the model's first sample against the chip's
 
     expected_t expected[$];
     record_t records[$];
@@ -165,8 +166,8 @@ package record_checker_pkg;
         block.crc_good = result.crc_good;
         for (int j = 0; j < 16; j++)
           block.data[j] = result.data[j];
-        block.first_lo = base + result.first_sample - FIRST_TOLERANCE;
-        block.first_hi = base + result.first_sample + FIRST_TOLERANCE;
+        block.first_lo = base + result.first_sample - MODEL_FIRST_TOLERANCE;
+        block.first_hi = base + result.first_sample + MODEL_FIRST_TOLERANCE;
         block.level_lo = result.level - 3 - result.level / 4;
         block.level_hi = result.level + 3 + result.level / 4;
         block.group = groups * 4096 + result.source * 2048 + result.telegram;

@@ -47,6 +47,11 @@ module smp_driver #(
   beat_t raw[$];
   bit raw_busy;
 
+  // A channel stops once it has sent stop_at pairs: its slots pass with no beat and its queue is
+  // kept. stopped_ns is the time of its last Q beat.
+  int unsigned stop_at[8];
+  realtime stopped_ns[8];
+
   // No beat is sent between quiet_from and quiet_to, and no pair is started that would end
   // inside. The bench keeps the 160 ns after a release of rst_n free of beats this way, so every
   // pair is either wholly before the release or wholly taken after it.
@@ -66,8 +71,11 @@ module smp_driver #(
     quiet_to = 0.0;
     slot_ns = SLOT_NS;
     pace_pending = 1'b0;
-    foreach (sent[c])
+    foreach (sent[c]) begin
       sent[c] = 0;
+      stop_at[c] = '1;
+      stopped_ns[c] = 0.0;
+    end
   end
 
   function automatic void append(input int channel, input shortint samples_i[$], input shortint samples_q[$]);
@@ -125,6 +133,18 @@ module smp_driver #(
     return sent[channel] + stream_i[channel].size();
   endfunction
 
+  function automatic void next_slot();
+    slot_channel++;
+    if (slot_channel == 8) begin
+      slot_channel = 0;
+      if (pace_pending && sent[0] >= pace_from) begin
+        slot_ns = pace_ns;
+        pace_pending = 1'b0;
+      end
+      slot_start += slot_ns;
+    end
+  endfunction
+
   // BEATS
   always @(posedge clk) begin
     #(LAUNCH_NS);
@@ -148,6 +168,10 @@ module smp_driver #(
       d = beat.d;
       if (beat.vld)
         beats++;
+    end else if (running && $realtime >= slot_start && sent[slot_channel] >= stop_at[slot_channel]) begin
+      vld = 1'b0;
+      iq = 1'b0;
+      next_slot();
     end else if (running && $realtime >= slot_start) begin
       shortint sample_i;
       shortint sample_q;
@@ -165,16 +189,10 @@ module smp_driver #(
       q_channel = slot_channel[2:0];
       q_data = sample_q[11:0];
       sent[slot_channel]++;
+      if (sent[slot_channel] == stop_at[slot_channel])
+        stopped_ns[slot_channel] = $realtime + 40.0;
       beats++;
-      slot_channel++;
-      if (slot_channel == 8) begin
-        slot_channel = 0;
-        if (pace_pending && sent[0] >= pace_from) begin
-          slot_ns = pace_ns;
-          pace_pending = 1'b0;
-        end
-        slot_start += slot_ns;
-      end
+      next_slot();
     end else begin
       vld = 1'b0;
       iq = 1'b0;
