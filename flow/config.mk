@@ -101,7 +101,10 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # these settings, 11.5 m of wire, as it did at 0.3 on Metal2 and Metal3 alone.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# Antennas are repaired after detailed routing only. At global route the diodes' incremental reroute
+# ran for 20 minutes and stopped the stage with GRT-0232, on a route that had no overflow before it
+# (run rt2).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Decap share of the row area, the keep-out rows included
 export DECAP_SHARE_PCT = 5.6
 # Spare groups, share of the logic instances and reach
@@ -111,6 +114,6 @@ export SPARE_REACH_UM = 195
 
 # DETAILED ROUTE
 # Each round of antenna repair reruns the router's first passes on the changed nets.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Decap cells as fill break the kit's Metal1 spacing (M1.b), so the rows are filled with fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
