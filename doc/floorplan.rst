@@ -126,7 +126,7 @@ The tree is built by the flow's tree builder from ``sg13g2_buf_8`` and ``sg13g2_
 Scan chains
 -----------
 
-Every flip-flop clocked by ``core_clk``, ``smp_clk`` or ``spi_sck`` becomes a mux-D ``sg13g2_sdfrbp_1`` at the end of the floorplan step, before the grid. Its ``SCE`` pin is driven by the ``tst_se`` pad. The chains are stitched after a first global placement, by our own script, in six chains:
+Every flip-flop clocked by ``core_clk``, ``smp_clk`` or ``spi_sck`` becomes a mux-D ``sg13g2_sdfrbp_1`` at the end of the floorplan step, before the grid. Its ``SCE`` pin is driven by the ``tst_se`` pad. The chains are stitched on the final global placement, by our own script, in six chains:
 
 =======  ============  =============  ==============
 chain    clock         scan in        scan out
@@ -138,7 +138,8 @@ chain    clock         scan in        scan out
 
 - Each flop's domain is found by tracing its clock pin through buffers, inverters and clock gates back to a clock pad. No chain crosses a clock.
 - The flops of a clock are ordered in a serpentine of 50 um bands from south to north, and ``core_clk``'s order is cut into four chains of equal length.
-- A flop whose Q feeds only the D pin of another flop on the same clock stays right ahead of it. Every synchroniser stage but the last then feeds the next stage alone, and no chain ends on a first stage.
+- A synchroniser stage whose Q feeds only the D pin of the next stage stays right ahead of it. Every stage but the last then feeds the next stage alone, and no chain ends on a first stage. Other pipelines are ordered by location alone, since a registered copy may lie across the chip.
+- A chain ordered this way averages about 25 um from flop to flop (0.44 m in all, run ``int_round7``), and the floorplan check fails a chain above 50 um a flop.
 - Falling-edge flops come first in a chain, so a bit crosses between the edges once.
 - The RTL ties ``tst_so`` low. The stitch removes those ties and drives each pad from the last flop of its chain.
 - A flop clocked by anything else would keep its plain flip-flop and stay off the chains. The present RTL has none: the SPI frame block (``u_spi_if.frame_blocked``) is a ``core_clk`` flop behind the synchroniser ``u_spi_if.u_sync_csn``.
