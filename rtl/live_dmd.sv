@@ -352,6 +352,90 @@ module live_dmd
   // ending chip are taken from the context as it is read
   localparam logic signed [POS_W-1:0] TAIL_HALF = POS_W'((1 << POS_FRAC) - ((63 << POS_FRAC) >> (STEP_FRAC + 1)));
 
+  // The read mux leaves little of the cycle, so each sum is formed in 4-bit pieces. Every piece
+  // above the lowest has its own generate and propagate prefixes, and the lowest piece's carry
+  // selects the carry into each of them and then their sum bits. The compare is split into a high
+  // and a low part. These nets are kept, because ABC otherwise folds them back into one carry chain.
+  localparam int SUM_PIECE = 4;
+  localparam int SUM_PIECES = LEVEL_W / SUM_PIECE;
+  localparam int TAIL_LOW = 10;
+  localparam logic signed [POS_W-TAIL_LOW-1:0] TAIL_HIGH_LIMIT = TAIL_HALF[POS_W-1:TAIL_LOW];
+  localparam logic [TAIL_LOW-1:0] TAIL_LOW_LIMIT = TAIL_HALF[TAIL_LOW-1:0];
+
+  loop_t [1:0]               read_loop;           // search loop, telegram loop
+  logic signed [LEVEL_W-1:0] read_offset [2];
+  logic                      read_tail [2];
+
+  assign read_loop[0] = read_ctx.channel.search;
+  assign read_loop[1] = read_ctx.channel.data;
+
+  for (genvar k = 0; k < 2; k++) begin : g_offset
+    logic [LEVEL_W-1:0]               half;
+    logic [LEVEL_W-1:0]               both;
+    logic [LEVEL_W-1:0]               sum;
+    logic [SUM_PIECE:0]               low_carry;
+    (* keep *) logic [SUM_PIECES-1:1] piece_carry;
+    (* keep *) logic [SUM_PIECES-2:1] span_generate;    // carry out of pieces 1 to j with no carry in
+    (* keep *) logic [SUM_PIECES-2:1] span_propagate;   // the lowest piece's carry passes pieces 1 to j
+    (* keep *) logic                  tail_above;
+    (* keep *) logic                  tail_equal;
+    (* keep *) logic                  tail_low_above;
+
+    assign half = read_loop[k].plus ^ read_loop[k].minus;
+    assign both = read_loop[k].plus & read_loop[k].minus;
+
+    // Lowest piece
+    assign low_carry[0] = 1'b0;
+
+    for (genvar i = 0; i < SUM_PIECE; i++) begin : g_low
+      assign low_carry[i+1] = both[i] | (half[i] & low_carry[i]);
+      assign sum[i] = half[i] ^ low_carry[i];
+    end
+
+    assign piece_carry[1] = low_carry[SUM_PIECE];
+
+    // Upper pieces
+    for (genvar j = 1; j < SUM_PIECES; j++) begin : g_piece
+      localparam int BASE = j * SUM_PIECE;
+      localparam int TOP = (j == SUM_PIECES - 1) ? SUM_PIECE - 1 : SUM_PIECE;
+
+      (* keep *) logic [TOP:1] carry_generate;    // carry into bit t of the piece with no carry in
+      (* keep *) logic [TOP:1] carry_propagate;   // the carry in reaches bit t
+
+      assign carry_generate[1] = both[BASE];
+      assign carry_propagate[1] = half[BASE];
+
+      for (genvar t = 2; t <= TOP; t++) begin : g_prefix
+        assign carry_generate[t] = both[BASE+t-1] | (half[BASE+t-1] & carry_generate[t-1]);
+        assign carry_propagate[t] = half[BASE+t-1] & carry_propagate[t-1];
+      end
+
+      assign sum[BASE] = half[BASE] ^ piece_carry[j];
+
+      for (genvar t = 1; t < SUM_PIECE; t++) begin : g_sum
+        assign sum[BASE+t] = half[BASE+t] ^ (carry_generate[t] | (carry_propagate[t] & piece_carry[j]));
+      end
+
+      if (j < SUM_PIECES - 1) begin : g_span
+        if (j == 1) begin : g_first
+          assign span_generate[j] = carry_generate[SUM_PIECE];
+          assign span_propagate[j] = carry_propagate[SUM_PIECE];
+        end else begin : g_next
+          assign span_generate[j] = carry_generate[SUM_PIECE] | (carry_propagate[SUM_PIECE] & span_generate[j-1]);
+          assign span_propagate[j] = carry_propagate[SUM_PIECE] & span_propagate[j-1];
+        end
+        assign piece_carry[j+1] = span_generate[j] | (span_propagate[j] & piece_carry[1]);
+      end
+    end
+
+    assign read_offset[k] = $signed(sum) >>> 1;
+
+    assign tail_above = $signed(read_loop[k].pos[POS_W-1:TAIL_LOW]) > TAIL_HIGH_LIMIT;
+    assign tail_equal = read_loop[k].pos[POS_W-1:TAIL_LOW] == TAIL_HIGH_LIMIT;
+    assign tail_low_above = read_loop[k].pos[TAIL_LOW-1:0] > TAIL_LOW_LIMIT;
+    assign read_tail[k] = tail_above | (tail_equal & tail_low_above);
+  end
+
   logic signed [LEVEL_W-1:0] search_offset;
   logic signed [LEVEL_W-1:0] data_offset;
   logic                      r_search_tail;
@@ -359,10 +443,10 @@ module live_dmd
 
   always_ff @(posedge clk) begin
     if (sample_load[SL_OFFSET]) begin
-      search_offset <= (read_ctx.channel.search.plus + read_ctx.channel.search.minus) >>> 1;
-      data_offset <= (read_ctx.channel.data.plus + read_ctx.channel.data.minus) >>> 1;
-      r_search_tail <= read_ctx.channel.search.pos > TAIL_HALF;
-      r_data_tail <= read_ctx.channel.data.pos > TAIL_HALF;
+      search_offset <= read_offset[0];
+      data_offset <= read_offset[1];
+      r_search_tail <= read_tail[0];
+      r_data_tail <= read_tail[1];
     end
   end
 
