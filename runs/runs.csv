@@ -32,3 +32,4 @@ int_round7,ba7d48c,cts,-0.273,-0.27,0.023,,,130490,
 int_round7,ba7d48c,global_route (placed),,,,0 gcells,,,
 int_round8,66325a2,cts,-1.212,-7.19,0.048,,,,
 int_round8,66325a2,cts (second repair),-0.237,-0.24,0.007,,,131829,
+int_round9,88ec4ac,cts,-0.300,-0.30,-0.032,,,132103,
