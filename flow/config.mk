@@ -101,9 +101,8 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # these settings, 11.5 m of wire, as it did at 0.3 on Metal2 and Metal3 alone.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-# Antennas are repaired after detailed routing only. At global route the diodes' incremental reroute
-# ran for 20 minutes and stopped the stage with GRT-0232, on a route that had no overflow before it
-# (run rt2).
+# At global route the diodes' incremental reroute ran for 20 minutes and stopped the stage with
+# GRT-0232, on a route that had no overflow before it (run rt2).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Decap share of the row area, the keep-out rows included
 export DECAP_SHARE_PCT = 5.6
@@ -113,7 +112,9 @@ export SPARE_PITCH_UM = 220
 export SPARE_REACH_UM = 195
 
 # DETAILED ROUTE
-# Each round of antenna repair reruns the router's first passes on the changed nets.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# No antenna repair in routing for now. After a clean detailed route (0 violations in 6 iterations),
+# the repair's 668 diodes and the legalisation around them left 2,279 violations after eight more
+# iterations (run rt3), so the antennas stay open and are counted at sign-off.
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Decap cells as fill break the kit's Metal1 spacing (M1.b), so the rows are filled with fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
