@@ -4,46 +4,49 @@ Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in de
 
 ![Placed chip: eight window macros in two bands on the west, the frame-buffer pair on the east, logic in the centre, the keep-out in the north-east corner](doc/layout_placed.png)
 
-The picture is the database after the clock tree of run `int_round2` (commit 22d9db7).
+The picture is the database after the clock tree of run `int_round9` (commit 88ec4ac).
 
 ## Status
 
-This is the trial netlist on its way to the first full pass. The whole chip is written at full size, placed on the designed floorplan and taken through the clock tree. It is not routed, not signed off, and the RTL is not frozen. Each figure names the run and commit that made it; the runs are in runs/.
+This is the trial netlist, placed and through the clock tree within the trial limit in every mode, on its way through the first full pass. The route of the present RTL and its sign-off run are recorded in runs/ as they finish; the RTL is not frozen. Each figure names the run and commit that made it.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at slow, func and mbist | 0 ns (trial: -0.42 ns) | WNS -3.24 ns, TNS -82 ns after the tree, placement parasitics, on the live CORDIC alone but for one lane path of -0.75 ns; the repair before the hold buffers ended at -0.44 ns | `int_round5`, 521430e |
-| setup at slow, shift | 0 ns | +0.260 ns after the tree | `int_round5`, 521430e |
-| hold at slow and fast | 0 ns | +0.041 ns at slow, +0.038 ns at fast | `int_round5`, 521430e |
-| standard cells | about 32,000 planned, synthesised logic at most 96,000 | 94,777 synthesised (buffers and ties aside), 140,961 placed after the tree | `int_round5`, 521430e |
-| ten SRAM macros | 1,360,000 um² | 1,360,259 um² placed | `int_round5`, 521430e |
-| core utilization | 52% | 52% after the tree by the measured growth of 1.277, core 2,784.96 x 2,785.86 um, die 3,572.10 um | `int_round5`, 521430e |
-| whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, 521430e |
-| testbench | every run passes, 40 s in all | all ten runs pass, 44 s at a machine load of 6 | 521430e; signoff on 35aa71b with the bench of 308f445 |
-| mutants | 85% of all, 70% of control | 76.7% and 70% (23 and 14 caught of 30 and 20) | CI on 521430e |
-| coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches | `logic_checks`, 684e3a7 |
-| gate-level simulation of the synthesised netlist | every run | all ten pass from three random starts and all ones | `logic_checks`, 684e3a7 |
-| constraints (`signoff --early`) | pass in every mode | pass | CI on 521430e |
-| spare cells, decap | 2%, 200 um reach; 5% of rows | 1.97%, 177.8 um farthest; 5.60% (75e5acf tree, before routing) | `route_first`, 75e5acf |
-| routing, GDS, IR drop, fill, seal ring, DRC, LVS, antennas | every target | global routing of the placed chip overflows 632 gcells with the window columns 200 um apart (7,715 at 40 um); nothing after global routing has run | `route_gap`, 684e3a7; `route_first`, 75e5acf |
+| setup at slow, func and mbist | 0 ns (trial: -0.42 ns) | WNS -0.300 ns, TNS -0.30 ns after the tree, placement parasitics, one window-port wire into the crossbar | `int_round9`, 88ec4ac |
+| setup at slow, shift | 0 ns | +0.349 ns after the tree | `int_round9`, 88ec4ac |
+| hold at slow and fast | 0 ns | +0.144 ns at slow, -0.032 ns at fast (a scan input into its first flop) | `int_round9`, 88ec4ac |
+| standard cells | about 32,000 planned, synthesised logic at most 96,000 | 95,838 synthesised (buffers and ties aside), 132,103 placed after the tree | `int_round9`, 88ec4ac |
+| ten SRAM macros | 1,360,000 um² | 1,360,259 um² placed | `int_round9`, 88ec4ac |
+| core utilization | 52% | 52% after the tree by the measured growth of 1.277, core 2,785.44 x 2,785.86 um, die 3,572.10 um | `int_round7`, ba7d48c |
+| scan chains | six, by location, by clock | 4 x 4,693 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`, 0.44 m of scan wire | `int_round7`, ba7d48c; CI on 3d94b51 |
+| whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, CI on 3d94b51 |
+| testbench | every run passes, 40 s in all | all eleven runs pass, 42.6 s at a machine load of about 2.5 | bench of c6851e2 on c3b6733 |
+| mutants | 85% of all, 70% of control | 80% and 75% (24 and 15 caught of 30 and 20) | CI on 3d94b51 |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | `signoff --only coverage` on c3b6733 |
+| constraints (`signoff --early`) | pass in every mode | pass | CI on 3d94b51 |
+| global routing | no overflow | 0 overflowed gcells, 12.4 m of wire | `rt3`, 66325a2 (tree of `int_round8`) |
+| detailed routing, GDS, IR drop, fill, seal ring, DRC, LVS, antennas | every target | run `rt4` on 88ec4ac is in progress; on 66325a2 the detailed route reached 0 violations before antenna repair (run `rt3`) | `rt3`, 66325a2 |
 
 What is closed:
 
 - the specification (doc/spec.rst, doc/interface.rst, doc/units.rst), the reference model (doc/model.rst) and the review table (doc/design_review.rst), each row with its test or run
-- the bench: all ten runs pass, the review run's SIC cases included, in about 4.7 million core cycles
-- `signoff run --only lock,design,bench` and `--early` pass in CI; size, coverage and the gate-level simulation of the synthesised netlist pass
-- synthesis, floorplan, power grid, scan insertion, placement and the clock tree with setup repair in both func and shift mode; the route stage's hooks (tracks, SRAM antenna diodes, spares, decap) and the GDS finishing and view targets
-- the project's own checks (utilization and outline, spares, decap, clock skew and slew, TM2.bR, the stricter antenna deck, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (run `own_checks_fault`), and `make signoff`
+- the bench: all eleven runs pass, the review run's SIC cases and a residual run included
+- `signoff run --only lock,design,bench` and `--early` pass in CI; size and coverage pass
+- synthesis, floorplan, power grid, scan insertion with chains stitched by location on the final placement, placement and the clock tree with setup and hold repair in func and shift mode; setup within the trial netlist's -0.42 ns in every mode (run `int_round9`)
+- global routing with no overflow; the route stage's hooks (tracks, SRAM antenna diodes, spares, decap) and the GDS finishing and view targets
+- the project's own checks (utilization and outline, scan wire between flops, spares, decap, clock skew and slew, TM2.bR, the stricter antenna deck, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`), and `make signoff`
 
 What is open (signoff/pending lists each):
 
-- setup at the slow corner: -3.24 ns after the tree in func and mbist on the live demodulator's CORDIC (35 levels, one iteration a cycle), which appears only after the hold repair, and -0.75 ns on one lane path (run `int_round5`); the trial netlist's -0.42 ns is not reached
-- global routing: with the window columns 200 um apart the placed chip overflows 632 gcells, almost all on Metal5 at the band ends (run `route_gap`)
-- mutants at 77% of 85%; the survivors need sharper checks in the bench, and one (the frame buffer's BIST write enable) is out of BIST's sight
-- a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered, though the reference model recovers it; the bench's collision run places it later, and the case is listed in signoff/pending
-- the bench takes 44 s against the plan's 40 s
-- the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`); the synthesised logic is 1,219 cells under signoff's ceiling
-- detailed routing, the final stage, the GDS and every layout and deck check; the full signoff run; RTL freeze
+- setup at the slow corner: -0.30 ns after the tree in func and mbist on one window-port wire (run `int_round9`); sign-off needs 0 ns after routing
+- hold at the fast corner: 32 ps short on a scan input after the tree
+- antennas: the router's antenna repair is off, because its diodes and their legalisation left 2,279 violations that the detailed router did not clear (run `rt3`); the antennas are counted at sign-off
+- mutants at 80% of 85%; of the six survivors two change no output, three change nothing at the pins and one needs 2^27 samples
+- the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
+- a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered
+- the bench takes 42.6 s against the plan's 40 s
+- the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`); the synthesised logic is 162 cells under signoff's ceiling
+- the full signoff run on a routed GDS, and RTL freeze
 
 ## Tools
 
