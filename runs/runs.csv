@@ -33,3 +33,5 @@ int_round7,ba7d48c,global_route (placed),,,,0 gcells,,,
 int_round8,66325a2,cts,-1.212,-7.19,0.048,,,,
 int_round8,66325a2,cts (second repair),-0.237,-0.24,0.007,,,131829,
 int_round9,88ec4ac,cts,-0.300,-0.30,-0.032,,,132103,
+rt2,ba7d48c,global_route,,,,0 gcells (GRT-0232 after diodes),,165355,
+rt3,66325a2,detail_route,,,,0 gcells,0 before antenna repair; 2317 after,,
