@@ -34,3 +34,13 @@ The chain check also adds the distance from each flop of a chain to the next and
    check_floorplan: 4 failures
 
 and on that of run ``int_round7`` it passed all six chains (25 to 39 um a flop).
+
+Routing layers on a routed database
+-----------------------------------
+
+On the routed database of run ``rt4`` the script first stopped at its routing-layer check with ``invalid command name "odb::dbWire_getShapes"``, since it had only run on placed databases. It now walks each signal net's wire with the database's wire decoder. On the routed database it passes (``routing layers: signals Metal2 to TopMetal1, no signal on TopMetal2``). A copy of that database with one added signal net routed 100 um on TopMetal2 (written by a scratch OpenROAD session, not kept) failed:
+
+::
+
+   FAIL 3 signal shapes on TopMetal2
+   check_floorplan: 1 failures

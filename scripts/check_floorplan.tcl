@@ -467,12 +467,16 @@ if {$::env(MIN_ROUTING_LAYER) ni {Metal1 Metal2}} {
   fail "MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER), outside Metal1 to TopMetal1"
 }
 set signal_tm2 0
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr signal_tm2 }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in $layer_ops && [[$decoder getLayer] getName] eq "TopMetal2"} { incr signal_tm2 }
   }
 }
 if {$signal_tm2} { fail "$signal_tm2 signal shapes on TopMetal2" } else { pass "routing layers: signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), no signal on TopMetal2" }
