@@ -57,10 +57,13 @@ for instance in top.each_inst():
 outlines.merge()
 free = inside_seal.sized(-round(5.0 / dbu)) - outlines.sized(round(2.0 / dbu)) - keepouts.sized(round(2.0 / dbu))
 
+# A 4.6 um square and a 1.8 um bar in 8.6 x 5.6 um give 44% Activ and 17% GatPoly where they fill. The
+# first tiles (3.4 um square, 1.4 um bar) left GatPoly at 14.1% over the chip and Activ under 25% in
+# the windows over the keep-out.
 tile = layout.create_cell("girder_fill_activ")
-tile.shapes(layer(1, 22)).insert(db.Box(0, 0, round(3.4 / dbu), round(3.4 / dbu)))
-tile.shapes(layer(5, 22)).insert(db.Box(round(4.5 / dbu), 0, round(5.9 / dbu), round(3.4 / dbu)))
-tile_box = db.Box(0, 0, round(7.0 / dbu), round(5.0 / dbu))
+tile.shapes(layer(1, 22)).insert(db.Box(0, 0, round(4.6 / dbu), round(4.6 / dbu)))
+tile.shapes(layer(5, 22)).insert(db.Box(round(5.7 / dbu), 0, round(7.5 / dbu), round(4.6 / dbu)))
+tile_box = db.Box(0, 0, round(8.6 / dbu), round(5.6 / dbu))
 top.fill_region(free, tile.cell_index(), tile_box, db.Point(0, 0))
 tiles = sum(instance.na * instance.nb if instance.is_regular_array() else 1
             for instance in top.each_inst() if instance.cell_index == tile.cell_index())
