@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 ci: check-function ci-place check-early
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 check-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

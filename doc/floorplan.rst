@@ -41,6 +41,28 @@ die side                    2,936               3,409.56
 
 The synthesized column is the RTL of commit a562990 (14,877 flops). Its area is 1.65 times the plan's estimate and its growth about half as much again as planned, so the die is 474 um wider than planned. W moves with every change of the RTL until ``CORE_SIDE_UM`` is set. ``check_floorplan`` measures the utilization on the database after the tree and repair and allows 1 point either way. Before the tree it takes the synthesized area that sized the core, which the floorplan step stores with the database, times g, so CI tells whether the core will come out at the target. The present flow came out at 51.67% after the tree (run ``cts_timing``).
 
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 88ec4ac, and the routed chip of run ``rt4`` fixes the outline. Utilization is counted as the standard-cell area, spares and antenna cells included and fill and decap left out, plus the macro area, over the whole core, keep-out included:
+
+==========================================  ======================
+figure                                      routed chip (``rt4``)
+==========================================  ======================
+A_synth                                     2,122,237 um²
+standard cells as routed                    2,647,522 um²
+g                                           1.248
+macros                                      1,360,259 um²
+core of the run                             2,797.92 x 2,797.20
+utilization of the run                      51.21%
+W for 52%                                   2,776.19
+frozen core                                 2,776.32 x 2,774.52
+frozen die                                  3,562.56 square
+==========================================  ======================
+
+``CORE_SIDE_UM`` holds 2,776.19 and ``CELL_GROWTH`` 1.248 from here on. The growth is lower than in run ``cts_growth`` because the scan chains now follow the placement and the tree has fewer hold buffers to carry.
+
 Pad ring
 --------
 

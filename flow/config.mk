@@ -40,10 +40,12 @@ export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
 export TARGET_UTILIZATION = 52
-# Cell area after the clock tree and repair over the synthesized area as core_size.tcl counts it,
-# measured in run cts_growth (runs/cts_growth.rst).
-export CELL_GROWTH = 1.277
-export CORE_SIDE_UM ?=
+# Cell area after the clock tree and repair over the synthesized area as core_size.tcl counts it, 1.248
+# on the routed chip of run rt4 (1.277 in run cts_growth, before the chains followed the placement).
+export CELL_GROWTH = 1.248
+# The core side is fixed at RTL freeze: 52% of the routed chip of run rt4 (cells 2,647,522 um2 with
+# spares and antenna cells, macros 1,360,259 um2).
+export CORE_SIDE_UM ?= 2776.19
 export CORE_MARGIN_UM = 73.12
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl

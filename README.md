@@ -56,7 +56,7 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 
 | command | does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make -f Makefile.flow synth floorplan place cts cts-timing` | the flow by stage to the clock tree, each from the saved database of the stage before, and the timing of each mode |
 | `make -f Makefile.flow global-route detail-route final gds density views` | the stages after the tree, the GDS finishing and the hand-off views |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
