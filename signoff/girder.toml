@@ -40,6 +40,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The output pads drive the board's 10 pF, as the specification loads every output. Their Liberty
+# limits (0.7 to 2.6 pF, 1.2 ns) lie below any board load, while their tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["pad_spi_miso/pad", "pad_irq/pad", "pad_sts_*/pad", "pad_tst_so_*/pad"]
+reason = "output pads on the board's 10 pF, inside their tables but above their Liberty limits"
+
 # Scan: the tester drives tst_si 10 ns after the shift clock's rising edge and reads tst_so 10 ns
 # before the next one, at the pins (the specification's Interface, Pins). The inputs keep their delay
 # in every mode, and tst_so is read in scan shift only.
@@ -97,3 +103,49 @@ reason = "quarter is called with {1'b0, step}, which never exceeds 63"
 module = "mbist"
 text = ["default: begin"]
 reason = "state is a 3-bit enum with seven codes, all listed; only an illegal code reaches the default arm"
+
+# Crossings, from the drafts of the first run of the crossings check on a routed netlist (run rt4)
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_csn"]
+to = ["u_core.u_spi_if.u_sync_csn.stage1_reg"]
+reason = "spi_csn is asynchronous to core_clk and enters a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.ans_toggle", "u_core.u_smp_rx.error_toggle", "u_core.u_smp_rx.u_fifo.rd_gray", "u_core.u_smp_rx.u_fifo.wr_bin[3]", "u_core.u_smp_rx.u_fifo.wr_gray", "u_core.u_spi_if.req_toggle"]
+reason = "toggle handshakes and the sample FIFO's Gray pointers, each into a two-stage synchroniser; synthesis merges the write pointer's top Gray bit with the equal binary bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_smp_rx.core_alive"]
+reason = "the core domain's out-of-reset level, which enters the sample domain only through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.ans_data"]
+to = ["u_core.u_spi_if.answer"]
+reason = "answer data held from the core's answer toggle until the SPI side loads it on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_if.req_write", "u_core.u_spi_if.req_pop", "u_core.u_spi_if.req_data", "u_core.u_spi_if.req_addr"]
+to = ["u_core.u_regs.cmd_write", "u_core.u_regs.cmd_pop", "u_core.u_regs.cmd_data", "u_core.u_regs.cmd_addr"]
+reason = "request fields held by the SPI slave from its request toggle until the core loads them on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_rx.u_fifo.entries"]
+to = ["u_core.u_smp_rx.u_fifo.rd_data"]
+reason = "FIFO words, read only below the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_if.frame_blocked"]
+to = ["u_core.u_spi_if.address", "u_core.u_spi_if.bit_count", "u_core.u_spi_if.is_read", "u_core.u_spi_if.phase", "u_core.u_spi_if.shift_in", "u_core.u_spi_if.shift_out"]
+reason = "the frame block holds the SPI frame logic in asynchronous clear after rst_n until the core has seen spi_csn high, so every release comes from a falling spi_csn and is timed as recovery against spi_sck (design review R1 and S4)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n resets the three reset synchronisers and, asynchronously, the SPI frame logic and the request and answer toggles; each release is timed as recovery against its clock (design review R1)"
