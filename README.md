@@ -2,51 +2,56 @@
 
 Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in dense metering. It demodulates eight baseband channels from an external transceiver in real time and, where two telegrams collide on one channel, recovers the weaker one by successive interference cancellation (SIC). It is one flat chip in IHP SG13G2 with a 120 MHz core, ten SRAM macros and a 68-pad ring, built from RTL to GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Placed chip: eight window macros in two bands on the west, the frame-buffer pair on the east, logic in the centre, the keep-out in the north-east corner](doc/layout_placed.png)
+![Routed chip: the window macros in two bands on the west, the frame-buffer pair on the east, the core rows full of cells, decap and fill, the keep-out in the north-east corner](doc/layout_routed.png)
 
-The picture is the database after the clock tree of run `int_round9` (commit 88ec4ac).
+The picture is the routed and filled database of run `rt4` (RTL 88ec4ac); doc/layout_placed.png shows the same chip after the clock tree (run `int_round9`), where the logic's spread is visible.
 
 ## Status
 
-This is the trial netlist, placed and through the clock tree within the trial limit in every mode, on its way through the first full pass. The route of the present RTL and its sign-off run are recorded in runs/ as they finish; the RTL is not frozen. Each figure names the run and commit that made it.
+The RTL is frozen at commit 88ec4ac. The chip has had its first full pass: placed, clock trees built, routed with no violation, filled, sealed and streamed to GDS with its hand-off views (run `rt4`). It is not signed off. Each figure names the run and commit that made it; the runs are in runs/.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at slow, func and mbist | 0 ns (trial: -0.42 ns) | WNS -0.300 ns, TNS -0.30 ns after the tree, placement parasitics, one window-port wire into the crossbar | `int_round9`, 88ec4ac |
-| setup at slow, shift | 0 ns | +0.349 ns after the tree | `int_round9`, 88ec4ac |
-| hold at slow and fast | 0 ns | +0.144 ns at slow, -0.032 ns at fast (a scan input into its first flop) | `int_round9`, 88ec4ac |
-| standard cells | about 32,000 planned, synthesised logic at most 96,000 | 95,838 synthesised (buffers and ties aside), 132,103 placed after the tree | `int_round9`, 88ec4ac |
-| ten SRAM macros | 1,360,000 um² | 1,360,259 um² placed | `int_round9`, 88ec4ac |
-| core utilization | 52% | 52% after the tree by the measured growth of 1.277, core 2,785.44 x 2,785.86 um, die 3,572.10 um | `int_round7`, ba7d48c |
-| scan chains | six, by location, by clock | 4 x 4,693 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`, 0.44 m of scan wire | `int_round7`, ba7d48c; CI on 3d94b51 |
-| whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, CI on 3d94b51 |
-| testbench | every run passes, 40 s in all | all eleven runs pass, 42.6 s at a machine load of about 2.5 | bench of c6851e2 on c3b6733 |
-| mutants | 85% of all, 70% of control | 80% and 75% (24 and 15 caught of 30 and 20) | CI on 3d94b51 |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | `signoff --only coverage` on c3b6733 |
-| constraints (`signoff --early`) | pass in every mode | pass | CI on 3d94b51 |
-| global routing | no overflow | 0 overflowed gcells, 12.4 m of wire | `rt3`, 66325a2 (tree of `int_round8`) |
-| detailed routing, GDS, IR drop, fill, seal ring, DRC, LVS, antennas | every target | run `rt4` on 88ec4ac is in progress; on 66325a2 the detailed route reached 0 violations before antenna repair (run `rt3`) | `rt3`, 66325a2 |
+| setup at slow, func and mbist | 0 ns | -2.060 ns routed, 56 endpoints, TNS -19.8 ns (window-port read data into the crossbar); -0.300 ns after the tree with placement parasitics | `rt4`, `int_round9`, 88ec4ac |
+| setup, shift | 0 ns | +3.173 ns routed at slow | `rt4`, 88ec4ac |
+| hold at every corner | 0 ns | -0.125 ns at slow (a scan input), -0.163 ns at fast (window-port write data), routed | `rt4`, 88ec4ac |
+| slew and capacitance | Liberty's limits | 601 pins over the slew limit at slow, routed | `rt4`, 88ec4ac |
+| standard cells | about 32,000 planned, synthesised logic at most 96,000 | 95,838 synthesised (buffers and ties aside), 141,175 routed (fill, decap and antenna cells aside) | `int_round9`, `rt4`, 88ec4ac |
+| ten SRAM macros | 1,360,000 um² | 1,360,259 um² | `rt4`, 88ec4ac |
+| core utilization | 52% | 51.21% routed; the frozen outline of 2,776.32 x 2,774.52 um gives 52% (doc/floorplan.rst, Outline at RTL freeze) | `rt4`, 88ec4ac |
+| routing | no overflow, no violation | 1 overflowed gcell at global route, 0 violations after detailed routing, 9.84 m of wire | `rt4`, 88ec4ac |
+| antennas | none | 666 nets over the rule (router's repair off) | `rt4`, 88ec4ac |
+| scan chains | six, by location, by clock | 4 x 4,693 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level at 25 MHz | `rt4`, 88ec4ac |
+| memory BIST on the final netlist | every macro | all ten pass (runs/bist_netlist.rst) | `rt4`, 88ec4ac |
+| spares, decap | 2% within 200 um; 5% of rows | 2.38%, 155.4 um farthest; 5.60% | `rt4`, 88ec4ac |
+| clock trees | balanced | `core_clk` insertion 1.98 to 2.57 ns at slow, spread 0.59 ns | `rt4`, 88ec4ac |
+| whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, CI on e7e5e5e |
+| testbench | every run passes, 40 s in all | all eleven runs pass, 42.6 s at a machine load of about 2.5 | bench of c6851e2 |
+| mutants | 85% of all, 70% of control | 80% and 75% (24 and 15 caught of 30 and 20) | CI on e7e5e5e |
+| coverage | 90% of lines and branches | 98.84% of lines, 97.85% of branches | `signoff --only coverage` on c0a409f |
+| IR drop on the storm window, power | 1.6% | not measured by sign-off yet; the flow's estimate with its default activity read 4.5% | `rt4`, 88ec4ac |
+| DRC, density, LVS, gate-level simulation of the final netlist | every target | not finished: the full run was stopped by the machine's memory limit | `rt4`, 88ec4ac |
 
 What is closed:
 
 - the specification (doc/spec.rst, doc/interface.rst, doc/units.rst), the reference model (doc/model.rst) and the review table (doc/design_review.rst), each row with its test or run
-- the bench: all eleven runs pass, the review run's SIC cases and a residual run included
-- `signoff run --only lock,design,bench` and `--early` pass in CI; size and coverage pass
-- synthesis, floorplan, power grid, scan insertion with chains stitched by location on the final placement, placement and the clock tree with setup and hold repair in func and shift mode; setup within the trial netlist's -0.42 ns in every mode (run `int_round9`)
-- global routing with no overflow; the route stage's hooks (tracks, SRAM antenna diodes, spares, decap) and the GDS finishing and view targets
-- the project's own checks (utilization and outline, scan wire between flops, spares, decap, clock skew and slew, TM2.bR, the stricter antenna deck, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`), and `make signoff`
+- the bench: all eleven runs pass, the review run's SIC cases and a residual run included; coverage 98.8% of lines and 97.9% of branches, in CI since the freeze
+- `signoff run --only lock,design,bench,coverage` and `--early` pass in CI; size, structure, equiv, placement, parasitics and corners pass on the routed chip
+- the flow from synthesis to a routed, filled and sealed GDS with its views (`make signoff`), scan chains stitched by location, setup within the trial netlist's -0.42 ns after the tree in every mode (run `int_round9`)
+- the project's own checks on the routed chip (utilization and outline, keep-out, chains, routing layers, spares, decap, clock skew and insertion, TM2.bR, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`)
+- RTL freeze, with the outline that 52% gives on the routed chip
 
 What is open (signoff/pending lists each):
 
-- setup at the slow corner: -0.30 ns after the tree in func and mbist on one window-port wire (run `int_round9`); sign-off needs 0 ns after routing
-- hold at the fast corner: 32 ps short on a scan input after the tree
-- antennas: the router's antenna repair is off, because its diodes and their legalisation left 2,279 violations that the detailed router did not clear (run `rt3`); the antennas are counted at sign-off
+- setup on the routed chip, -2.06 ns at slow in func and mbist, slew on 601 pins and hold up to -0.16 ns: the repairs ran on placement estimates only, and no repair or ECO has run after routing (run `rt4`)
+- antennas: 666 nets, since the router's antenna repair left 2,317 violations for the detailed router (run `rt3`) and is off
+- crossings: the configuration listed none in the first run; entries from its drafts are in place and not yet run again
+- DRC, density, LVS, gate-level simulation of the final netlist, rtl, power and IR drop on the storm window: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
 - mutants at 80% of 85%; of the six survivors two change no output, three change nothing at the pins and one needs 2^27 samples
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
 - a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered
 - the bench takes 42.6 s against the plan's 40 s
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`); the synthesised logic is 162 cells under signoff's ceiling
-- the full signoff run on a routed GDS, and RTL freeze
 
 ## Tools
 
