@@ -35,3 +35,4 @@ int_round8,66325a2,cts (second repair),-0.237,-0.24,0.007,,,131829,
 int_round9,88ec4ac,cts,-0.300,-0.30,-0.032,,,132103,
 rt2,ba7d48c,global_route,,,,0 gcells (GRT-0232 after diodes),,165355,
 rt3,66325a2,detail_route,,,,0 gcells,0 before antenna repair; 2317 after,,
+rt4,88ec4ac,final,-2.060,-19.77,-0.163,1 gcell,0,141175,2647522
