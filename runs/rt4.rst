@@ -1,5 +1,5 @@
 First full pass: route, GDS and sign-off of 88ec4ac
-==================================================
+===================================================
 
 This run took the clock-tree database of run ``int_round9`` (commit 88ec4ac, the RTL frozen since) through global routing, detailed routing without antenna repair, the final stage and the GDS finishing (``make -f Makefile.flow global-route detail-route final gds``, 12 threads, 42 minutes in all), then wrote the hand-off views (``make -f Makefile.flow views``), ran the project's own checks on the routed database, and ran ``signoff run signoff/girder.toml`` on it in every mode at every corner (``-j 6``).
 
@@ -48,7 +48,7 @@ The routed chip's cell area gives the outline that the RTL freeze fixes: 52% of 
 Sign-off
 --------
 
-The full run (``signoff run signoff/girder.toml -D results=... -j 6``) was stopped after 62 minutes by the machine's memory limit (``Out of memory: Killed process 13572 (python3)``, 16.3 GB resident), with five DRC decks, the LVS extraction and the gate-level runs of the review case still going, and the stricter antenna deck beside it. What it had finished, and the groups run again on their own afterwards (timing with ``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 2``, and layout with ``--only macros,grid,routing,antenna -j 4``):
+The full run (``signoff run signoff/girder.toml -D results=... -j 6``) was stopped after 62 minutes by the machine's memory limit (``Out of memory: Killed process 13572 (python3)``, 16.3 GB resident), with five DRC decks, the LVS extraction and the gate-level runs of the review case still going, and the stricter antenna deck beside it. What it had finished, and the groups run again on their own afterwards (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 2``, ``--only macros,grid,routing,antenna -j 4``, ``--only power,ir -j 2`` and ``--only rtl -j 2``, each with its own ``--out``):
 
 ::
 
@@ -65,6 +65,14 @@ The full run (``signoff run signoff/girder.toml -D results=... -j 6``) was stopp
    FAIL  slack        52 of 63 items passed, 1154 s
    PASS  corners      15 of 15 items passed, 1155 s
    FAIL  antenna      0 of 1 items passed, 161 s
+   FAIL  grid         10 of 11 items passed, 528 s
+   PASS  constrained  26 of 26 items passed, 1566 s
+   FAIL  clocks       24 of 27 items passed, 1566 s
+   PASS  exceptions   3 of 3 items passed, 1566 s
+   PASS  sdc          31 of 31 items passed, 1567 s
+   PASS  power        5 of 5 items passed, 743 s
+   ERROR ir           0 of 1 items passed, 744 s
+   FAIL  rtl          4 of 6 items passed, 431 s
 
 Setup and hold, worst of each mode and corner (``slack``):
 
@@ -86,6 +94,6 @@ mbist                  as func                     as func
    fail capacitance/func/slow_1p08V_125C: 310 pins over; worst pad_spi_miso/pad 1.025e+04 fF (at most 2215)
    fail nets: 666 nets break an antenna rule: net34331 on Metal3 at u_core.u_win_port1.in_bist_en$_DFF_PN0_/SCD (ratio 206.78, at most 200.00)
 
-The worst setup path is the crossbar's response select into its read-data register: the flop drives two buf_2 stages of 455 and 488 fF and then a nand2_1, an o21ai_1 and an a221oi_1 into 170 fF each, with slews of 1.4 to 2.6 ns. The repairs after the tree sized these drivers on placement estimates, and the routed wires are longer and slower. The 601 slew violations have the same cause; the rest of the capacitance failures are the output pads' 10 pF board load, which is now listed under ``[[timing.macro_pin]]``. Hold misses by up to 0.16 ns where hold was repaired only after the tree. The crossings check found 332 crossings without an entry, since the configuration listed none; entries from its drafts are in the configuration now.
+The worst setup path is the crossbar's response select into its read-data register: the flop drives two buf_2 stages of 455 and 488 fF and then a nand2_1, an o21ai_1 and an a221oi_1 into 170 fF each, with slews of 1.4 to 2.6 ns. The repairs after the tree sized these drivers on placement estimates, and the routed wires are longer and slower. The 601 slew violations have the same cause; the rest of the capacitance failures are the output pads' 10 pF board load, which is now listed under ``[[timing.macro_pin]]``. Hold misses by up to 0.16 ns where hold was repaired only after the tree. The power on the storm window (1,749,766 to 1,767,146 ns of the storm run, 17.4 us or 2,085 core cycles, R9) is 167.8 mW. The drop could not be counted, because 6,384 supply pins of the spare cells are on no net (``grid``): the spares are added in the route stage's hook, where ``global_connect`` has no connection rules. One clock pin misses the 150 ps clock slew at the typical corner, and ``core_clk``'s skew reads 1.10 ns, with port skew 0.39 ns. The ``rtl`` check found 1,515 registers whose next states differ from the RTL and 324 RTL registers without a partner, among them the per-unit reset copies, while ``equiv`` finds the netlist equal to the synthesised one; this is not analysed yet. The crossings check found 332 crossings without an entry, since the configuration listed none; entries from its drafts are in the configuration now.
 
-Not finished in this pass, and open: drc and density, lvs, gatesim on the final netlist (20 of 44 runs had passed, none failed), rtl, mutants, power and ir on the storm window (R9), routing, grid and macros (left to the layout run), clocks, sdc, constrained and exceptions on the routed netlist, and the stricter antenna deck. The next pass needs repair after global routing or an ECO on the routed database for setup, slew and hold, and the antenna repair.
+Not finished in this pass, and open: drc and density, lvs, gatesim on the final netlist (20 of 44 runs had passed, none failed), mutants on this commit (CI runs them), routing and macros, ir, and the stricter antenna deck. The next pass needs repair after global routing or an ECO on the routed database for setup, slew and hold, and the antenna repair.

@@ -29,7 +29,7 @@ The RTL is frozen at commit 88ec4ac. The chip has had its first full pass: place
 | testbench | every run passes, 40 s in all | all eleven runs pass, 42.6 s at a machine load of about 2.5 | bench of c6851e2 |
 | mutants | 85% of all, 70% of control | 80% and 75% (24 and 15 caught of 30 and 20) | CI on e7e5e5e |
 | coverage | 90% of lines and branches | 98.84% of lines, 97.85% of branches | `signoff --only coverage` on c0a409f |
-| IR drop on the storm window, power | 1.6% | not measured by sign-off yet; the flow's estimate with its default activity read 4.5% | `rt4`, 88ec4ac |
+| IR drop on the storm window, power | 1.6% | power 167.8 mW on the 17.4 us storm window; the drop could not be counted, since the spare cells' supply pins are on no net; the flow's estimate with its default activity read 4.5% | `rt4`, 88ec4ac |
 | DRC, density, LVS, gate-level simulation of the final netlist | every target | not finished: the full run was stopped by the machine's memory limit | `rt4`, 88ec4ac |
 
 What is closed:
@@ -46,7 +46,8 @@ What is open (signoff/pending lists each):
 - setup on the routed chip, -2.06 ns at slow in func and mbist, slew on 601 pins and hold up to -0.16 ns: the repairs ran on placement estimates only, and no repair or ECO has run after routing (run `rt4`)
 - antennas: 666 nets, since the router's antenna repair left 2,317 violations for the detailed router (run `rt3`) and is off
 - crossings: the configuration listed none in the first run; entries from its drafts are in place and not yet run again
-- DRC, density, LVS, gate-level simulation of the final netlist, rtl, power and IR drop on the storm window: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
+- the spare cells' supply pins are on no net (grid), so IR drop could not be counted; the rtl check finds 1,515 registers differing from the RTL and 324 without a partner, not analysed yet; one clock pin misses the clock slew at the typical corner
+- DRC, density, LVS, the gate-level simulation of the final netlist, routing and macros: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
 - mutants at 80% of 85%; of the six survivors two change no output, three change nothing at the pins and one needs 2^27 samples
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
 - a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered
