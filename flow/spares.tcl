@@ -134,8 +134,18 @@ foreach group $groups {
   }
   incr index
 }
-# Flops stay free, since a dont_touch flop stops the clock tree builder in a later rebuild.
+# Flops stay free, since a dont_touch flop stops the clock tree builder in a later rebuild. The held
+# cells' supply pins are joined first, because global_connect leaves dont_touch instances alone (6,384
+# spare supply pins were on no net in run rt4).
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
 foreach inst $held {
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { $iterm connect $vdd }
+      GROUND { $iterm connect $vss }
+    }
+  }
   $inst setDoNotTouch 1
 }
 puts [format "Spare cells: %d in %d groups of %d (%.2f%% of %d logic instances)" \
