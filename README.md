@@ -46,7 +46,7 @@ What is open (signoff/pending lists each):
 - setup on the routed chip, -2.06 ns at slow in func and mbist, slew on 601 pins and hold up to -0.16 ns: the repairs ran on placement estimates only, and no repair or ECO has run after routing (run `rt4`)
 - antennas: 666 nets, since the router's antenna repair left 2,317 violations for the detailed router (run `rt3`) and is off
 - crossings: the configuration listed none in the first run; entries from its drafts are in place and not yet run again
-- the spare cells' supply pins are on no net (grid), so IR drop could not be counted; the rtl check finds 1,515 registers differing from the RTL and 324 without a partner, not analysed yet; one clock pin misses the clock slew at the typical corner
+- the spare cells' supply pins are on no net (grid), so IR drop could not be counted; the spare hook joins them now, not yet rerun; the rtl check finds 1,515 registers differing from the RTL and 324 without a partner, not analysed yet; one clock pin misses the clock slew at the typical corner
 - DRC, density, LVS, the gate-level simulation of the final netlist, routing and macros: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
 - mutants at 80% of 85%; of the six survivors two change no output, three change nothing at the pins and one needs 2^27 samples
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
