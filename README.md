@@ -8,7 +8,7 @@ The picture is the routed and filled database of run `rt4` (RTL 88ec4ac); doc/la
 
 ## Status
 
-The RTL is frozen at commit 88ec4ac. The chip has had its first full pass: placed, clock trees built, routed with no violation, filled, sealed and streamed to GDS with its hand-off views (run `rt4`). It is not signed off. Each figure names the run and commit that made it; the runs are in runs/.
+The RTL is frozen at commit 88ec4ac. The chip has had its first full pass: placed, clock trees built, routed (the detailed router reported no violation), filled, sealed and streamed to GDS, with its hand-off views written (run `rt4`). It is not signed off. Each figure names the run and commit that made it; the runs are in runs/.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The RTL is frozen at commit 88ec4ac. The chip has had its first full pass: place
 | standard cells | about 32,000 planned, synthesised logic at most 96,000 | 95,838 synthesised (buffers and ties aside), 141,175 routed (fill, decap and antenna cells aside) | `int_round9`, `rt4`, 88ec4ac |
 | ten SRAM macros | 1,360,000 um² | 1,360,259 um² | `rt4`, 88ec4ac |
 | core utilization | 52% | 51.21% routed; the frozen outline of 2,776.32 x 2,774.52 um gives 52% (doc/floorplan.rst, Outline at RTL freeze) | `rt4`, 88ec4ac |
-| routing | no overflow, no violation | 1 overflowed gcell at global route, 0 violations after detailed routing, 9.84 m of wire | `rt4`, 88ec4ac |
+| routing | no overflow, no violation | 1 overflowed gcell at global route, 0 violations after detailed routing and in sign-off's fresh check, no open or short, 9.84 m of wire; the 48 signal ports are bond-pad pins on TopMetal2, which the locked layer limit counts | `rt4`, 88ec4ac |
 | antennas | none | 666 nets over the rule (router's repair off) | `rt4`, 88ec4ac |
 | scan chains | six, by location, by clock | 4 x 4,693 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level at 25 MHz | `rt4`, 88ec4ac |
 | memory BIST on the final netlist | every macro | all ten pass (runs/bist_netlist.rst) | `rt4`, 88ec4ac |
@@ -47,7 +47,8 @@ What is open (signoff/pending lists each):
 - antennas: 666 nets, since the router's antenna repair left 2,317 violations for the detailed router (run `rt3`) and is off
 - crossings: the configuration listed none in the first run; entries from its drafts are in place and not yet run again
 - the spare cells' supply pins are on no net (grid), so IR drop could not be counted; the spare hook joins them now, not yet rerun; the rtl check finds 1,515 registers differing from the RTL and 324 without a partner, not analysed yet; one clock pin misses the clock slew at the typical corner
-- DRC, density, LVS, the gate-level simulation of the final netlist, routing and macros: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
+- the locked routing limit counts the bond pads' TopMetal2 pins as signals above TopMetal1; it misstates the requirement and stands in signoff/pending
+- DRC, density, LVS and the gate-level simulation of the final netlist: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
 - mutants at 80% of 85%; of the six survivors two change no output, three change nothing at the pins and one needs 2^27 samples
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
 - a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered
