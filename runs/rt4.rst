@@ -96,6 +96,14 @@ mbist                  as func                     as func
    fail capacitance/func/slow_1p08V_125C: 310 pins over; worst pad_spi_miso/pad 1.025e+04 fF (at most 2215)
    fail nets: 666 nets break an antenna rule: net34331 on Metal3 at u_core.u_win_port1.in_bist_en$_DFF_PN0_/SCD (ratio 206.78, at most 200.00)
 
-The worst setup path is the crossbar's response select into its read-data register: the flop drives two buf_2 stages of 455 and 488 fF and then a nand2_1, an o21ai_1 and an a221oi_1 into 170 fF each, with slews of 1.4 to 2.6 ns. The repairs after the tree sized these drivers on placement estimates, and the routed wires are longer and slower. The 601 slew violations have the same cause; the rest of the capacitance failures are the output pads' 10 pF board load, which is now listed under ``[[timing.macro_pin]]``. Hold misses by up to 0.16 ns where hold was repaired only after the tree. The power on the storm window (1,749,766 to 1,767,146 ns of the storm run, 17.4 us or 2,085 core cycles, R9) is 167.8 mW. The drop could not be counted, because 6,384 supply pins of the spare cells are on no net (``grid``): the spare hook marks the cells dont_touch, and ``global_connect`` skips dont_touch instances. Joining those pins before the mark leaves none open on this database (a scratch session), and the hook does that now (commit 56eaf7f). One clock pin misses the 150 ps clock slew at the typical corner, and ``core_clk``'s skew reads 1.10 ns, with port skew 0.39 ns. The ``rtl`` check found 1,515 registers whose next states differ from the RTL and 324 RTL registers without a partner, among them the per-unit reset copies, while ``equiv`` finds the netlist equal to the synthesised one; this is not analysed yet. The router's checker, run afresh, found no violation, and no open or short (``routing``); its one failure is the 48 signal ports, which are the bond pads' pins on TopMetal2, against the locked limit that no net goes above TopMetal1, while no signal wire is on TopMetal2. The crossings check found 332 crossings without an entry, since the configuration listed none; entries from its drafts are in the configuration now.
+The worst setup path is the crossbar's response select into its read-data register: the flop drives two buf_2 stages of 455 and 488 fF and then a nand2_1, an o21ai_1 and an a221oi_1 into 170 fF each, with slews of 1.4 to 2.6 ns. The repairs after the tree sized these drivers on placement estimates, and the routed wires are longer and slower. The 601 slew violations have the same cause; the rest of the capacitance failures are the output pads' 10 pF board load, which is now listed under ``[[timing.macro_pin]]``. Hold misses by up to 0.16 ns where hold was repaired only after the tree. The power on the storm window (1,749,766 to 1,767,146 ns of the storm run, 17.4 us or 2,085 core cycles, R9) is 167.8 mW. The drop could not be counted, because 6,384 supply pins of the spare cells are on no net (``grid``): the spare hook marks the cells dont_touch, and ``global_connect`` skips dont_touch instances. Joining those pins before the mark leaves none open on this database (a scratch session), and the hook does that now (commit 56eaf7f). One clock pin misses the 150 ps clock slew at the typical corner, and ``core_clk``'s skew reads 1.10 ns, with port skew 0.39 ns. The ``rtl`` check found 1,515 registers whose next states differ from the RTL and 324 RTL registers without a partner, among them the per-unit reset copies, while ``equiv`` finds the netlist equal to the synthesised one; this is not analysed yet. The router's checker, run afresh, found no violation, and no open or short (``routing``); its one failure is the 48 signal ports, which are the bond pads' pins on TopMetal2, against the locked limit that no net goes above TopMetal1, while no signal wire is on TopMetal2. The crossings check found 332 crossings without an entry, since the configuration listed none. Entries written from its drafts are in the configuration now, and the check run again on its own (``--only crossings -j 2``, 59 s) passed every item but the pending row that had stood for it:
+
+::
+
+   FAIL  crossings    12 of 13 items passed, 59 s
+           fail pending/*: nothing fails under the pending row girder:crossings:*: remove the row
+           note: listed with a reason, and not verified: other/u_core.u_spi_if.frame_blocked, other/rst_n
+
+The row is removed. The two crossings of scheme ``other`` are taken on their written reasons.
 
 Not finished in this pass, and open: drc and density, lvs, gatesim on the final netlist (20 of 44 runs had passed, none failed), mutants on this commit (CI runs them), ir, and the stricter antenna deck. The next pass needs repair after global routing or an ECO on the routed database for setup, slew and hold, and the antenna repair.

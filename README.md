@@ -38,6 +38,7 @@ What is closed:
 - the bench: all eleven runs pass, the review run's SIC cases and a residual run included; coverage 98.8% of lines and 97.9% of branches, in CI since the freeze
 - `signoff run --only lock,design,bench,coverage` and `--early` pass in CI; size, structure, equiv, placement, parasitics and corners pass on the routed chip
 - the flow from synthesis to a routed, filled and sealed GDS with its views (`make signoff`), scan chains stitched by location, setup within the trial netlist's -0.42 ns after the tree in every mode (run `int_round9`)
+- crossings: every crossing has its scheme and reason, and the check passes on the routed chip (run `rt4`, two crossings of scheme other taken on their reasons)
 - the project's own checks on the routed chip (utilization and outline, keep-out, chains, routing layers, spares, decap, clock skew and insertion, TM2.bR, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`)
 - RTL freeze, with the outline that 52% gives on the routed chip
 
@@ -45,7 +46,6 @@ What is open (signoff/pending lists each):
 
 - setup on the routed chip, -2.06 ns at slow in func and mbist, slew on 601 pins and hold up to -0.16 ns: the repairs ran on placement estimates only, and no repair or ECO has run after routing (run `rt4`)
 - antennas: 666 nets, since the router's antenna repair left 2,317 violations for the detailed router (run `rt3`) and is off
-- crossings: the configuration listed none in the first run; entries from its drafts are in place and not yet run again
 - the spare cells' supply pins are on no net (grid), so IR drop could not be counted; the spare hook joins them now, not yet rerun; the rtl check finds 1,515 registers differing from the RTL and 324 without a partner, not analysed yet; one clock pin misses the clock slew at the typical corner
 - the locked routing limit counts the bond pads' TopMetal2 pins as signals above TopMetal1; it misstates the requirement and stands in signoff/pending
 - DRC, density, LVS and the gate-level simulation of the final netlist: the full sign-off run was stopped by the machine's memory limit; the stricter antenna deck did not finish either
