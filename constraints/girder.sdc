@@ -121,8 +121,12 @@ for {set k 0} {$k < 6} {incr k} {
   set scan_out [get_ports tst_so[$k]]
   if {$scan_free} {
     # Hold only: the flow times shift paths at the functional period, where their setup means nothing.
+    # The shift budgets that the post-tree repair reads stay on the ports afterwards, and at 8.333 ns
+    # they showed tst_so missing setup by 12 ns (run rt4), so setup at the scan ports is cut here.
     set_input_delay -clock $clock -min 0.0 $scan_in
     set_output_delay -clock $clock -min 0.0 $scan_out
+    set_false_path -setup -from $scan_in
+    set_false_path -setup -to $scan_out
   } elseif {$mode eq "shift"} {
     set_input_delay -clock $clock -max 10.0 $scan_in
     set_input_delay -clock $clock -min 0.0 $scan_in

@@ -84,6 +84,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # REPAIR
+# Slew and capacitance are repaired to half and three quarters of the Liberty limits. At the limits the
+# crossbar's long nets kept drivers with 2 ns slews, which the routed wires took to 5.4 ns (run rt4).
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 # Setup repair covers every failing endpoint. On the worst path alone it left 9,132 endpoints failing,
@@ -95,17 +99,16 @@ export SKIP_REPORT_METRICS ?= 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Repair at global route is skipped while setup misses by whole nanoseconds, because each round takes
-# long at this size and global-route parasitics read about 0.6 ns pessimistic.
-export SKIP_INCREMENTAL_REPAIR ?= 1
+# Slew, capacitance, setup and hold are repaired again on global-route parasitics. Repaired on placement
+# estimates alone, the routed chip missed setup by 2.06 ns on long crossbar wires (run rt4).
+export SKIP_INCREMENTAL_REPAIR ?= 0
 # Crowding Metal2 slows detailed routing most, so the lower layers give up part of their tracks. With
 # the scan chains along their bands, the placed chip of run int_round6 routed with no overflow at
 # these settings, 11.5 m of wire, as it did at 0.3 on Metal2 and Metal3 alone.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-# At global route the diodes' incremental reroute ran for 20 minutes and stopped the stage with
-# GRT-0232, on a route that had no overflow before it (run rt2).
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Antennas are repaired on the global route, with jumpers first and diodes after, in three rounds.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # Decap share of the row area, the keep-out rows included
 export DECAP_SHARE_PCT = 5.6
 # Spare groups, share of the logic instances and reach
@@ -120,3 +123,8 @@ export SPARE_REACH_UM = 195
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Decap cells as fill break the kit's Metal1 spacing (M1.b), so the rows are filled with fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ROUTED ECO
+# Repair on extracted parasitics aims below the limits, since rerouted nets change again.
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20

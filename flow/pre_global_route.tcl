@@ -26,3 +26,11 @@ proc global_route {args} {
   }
   global_route_stock {*}$args -allow_congestion
 }
+
+# The antenna repair reroutes the nets that it gives jumpers and diodes on its own, and stopped the
+# stage with GRT-0232 on a route that had no overflow before it (run rt2), so it is allowed to end
+# with congestion too and the overflow is judged from the report.
+rename repair_antennas repair_antennas_stock
+proc repair_antennas {args} {
+  repair_antennas_stock {*}$args -allow_congestion
+}
