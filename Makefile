@@ -30,7 +30,7 @@ CHECK_THREADS ?= 2
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/girder/$(FLOW_VARIANT)/3_3_place_gp.log
+STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/girder/base/3_3_place_gp.log
 CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report check-tm2 check-antenna \
   scan-flush bist-netlist xcheck-reset
@@ -40,10 +40,12 @@ OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
 	$(MAKE) signoff-flow FLOW_WORK=$(SIGNOFF_FLOW_WORK)
-	$(MAKE) -k signoff-checks FLOW_WORK=$(SIGNOFF_FLOW_WORK)
+	$(MAKE) -k signoff-checks FLOW_WORK=$(SIGNOFF_FLOW_WORK) FLOW_VARIANT=eco
 
+# The route is repaired in the eco variant, which the final stage, the GDS and the views then take.
 signoff-flow:
-	$(MAKE) -f Makefile.flow synth floorplan place cts route final $(GDS_FINISH_TARGETS) $(VIEWS_TARGETS)
+	$(MAKE) -f Makefile.flow synth floorplan place cts route eco
+	$(MAKE) -f Makefile.flow final $(GDS_FINISH_TARGETS) $(VIEWS_TARGETS) FLOW_VARIANT=eco
 
 signoff-checks: $(OWN_CHECKS)
 
@@ -51,8 +53,12 @@ signoff-checks: $(OWN_CHECKS)
 run_check = mkdir -p $(CHECKS_OUT); ($(1)) > $(CHECKS_OUT)/$(2).log 2>&1; status=$$?; \
   grep -v '^\[INFO\|^\[WARNING STA-1' $(CHECKS_OUT)/$(2).log; echo "$(2): exit $$status"; exit $$status
 
+# With six checks at once the run outgrew the machine's 47 GB (run rt4): the DRC decks take up to
+# 10 GB each beside the command's own 16 GB.
+SIGNOFF_THREADS ?= 2
+
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)

@@ -91,18 +91,20 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
+# The changed nets get new guides. Every signal wire is then routed again from the guides, because the
+# detailed router stopped on wires kept beside the changed ones (DRT-1010, non-orthogonal wire).
 set after [net_signatures]
 set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
+}
+puts "ECO nets changed: $changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "ECO nets to reroute: $changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
