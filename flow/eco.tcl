@@ -64,7 +64,13 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
+# Decap cells are spacers too, so only the fill cells are taken out.
+set fill_masters $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+  }
+}
 set before [net_signatures]
 
 # REPAIR
@@ -73,6 +79,40 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+
+# CLOCK PIN SLEW
+# Sign-off allows 150 ps at every clock pin at the typical corner, about 250 ps here at the slow one
+# (one pin of run rt4 read 354 ps at typical). The drivers of such pins are sized up.
+proc worst_clock_pin {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+puts "ECO worst clock pin slew before: [worst_clock_pin]"
+set sized_up {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.25} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {$name in $sized_up} continue
+  set master [get_property $cell ref_name]
+  if {[regexp {^sg13g2_buf_(2|4|8)$} $master]} {
+    replace_cell $cell sg13g2_buf_16
+    lappend sized_up $name
+  } else {
+    puts "ECO clock pin [get_full_name $pin] at [get_property $pin slew_max] ns, driven by $master, left as it is"
+  }
+}
+puts "ECO clock drivers sized up: [llength $sized_up]"
+puts "ECO worst clock pin slew after: [worst_clock_pin]"
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.

@@ -1,3 +1,9 @@
+# DECAP
+# Decap goes in after the antenna repair, so the repair's diodes find free sites beside their gates.
+source $::env(FLOW_DIR)/decap.tcl
+global_connect
+check_placement -verbose
+
 # TIMING AT GLOBAL ROUTE
 report_worst_slack -max
 report_tns

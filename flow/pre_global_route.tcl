@@ -6,11 +6,23 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PORT FENCES
+# The fences have done their work once the port cells sit at the pin edges. Kept, they left eight
+# antenna diodes of cells inside them without a legal site (DPL-0036, run rt5).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {[regexp {^(win|fb)_port[0-9]$} [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # DIODES AND SPARES
 source $::env(FLOW_DIR)/antenna_cells.tcl
 source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
-source $::env(FLOW_DIR)/decap.tcl
 global_connect
 check_placement -verbose
 
