@@ -13,8 +13,8 @@ set_propagated_clock [all_clocks]
 # Extracted from the routed wires with the kit's rules and the technology's via resistances. The
 # slow corner takes the rules' capacitance 12% up and the fast one 12% down, as sign-off's maximum
 # and minimum RC do, so that repair sees the slews and delays that sign-off will.
+define_process_corner -ext_model_index 0 X
 proc extract_corners {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set nominal $::env(RESULTS_DIR)/$name.spef
   write_spef $nominal
@@ -44,6 +44,63 @@ extract_corners 5_3_routed
 report_eco_timing before
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3
 
+# Masters before any change, so that legalisation can tell the changed cells
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK PIN SLEW
+# Sign-off allows 150 ps at every clock pin at the typical corner, about 250 ps here at the slow one
+# (one pin of run rt4 read 354 ps at typical and 408 ps at slow, on a long wire from a buf_16). A
+# smaller driver is sized up. A pin behind the largest gets a buffer of its own beside it, fed from
+# the driver's input, so it keeps the same number of stages.
+proc worst_clock_pin {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+puts "ECO worst clock pin slew before: [worst_clock_pin]"
+set sized_up {}
+set split 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.25} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {$name in $sized_up} continue
+  set master [get_property $cell ref_name]
+  if {[regexp {^sg13g2_buf_(2|4|8)$} $master]} {
+    replace_cell $cell sg13g2_buf_16
+    lappend sized_up $name
+  } elseif {$master eq "sg13g2_buf_16"} {
+    set source [[[$block findInst $name] findITerm A] getNet]
+    set sink [$block findITerm [get_full_name $pin]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_eco_$split"]
+    $buffer setLocation {*}[[$sink getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set net [odb::dbNet_create $block "clknet_eco_$split"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $sink disconnect
+    $sink connect $net
+    incr split
+  } else {
+    utl::error FLW 71 "clock pin [get_full_name $pin] at [get_property $pin slew_max] ns is driven by $master"
+  }
+}
+global_connect
+puts "ECO clock drivers sized up: [llength $sized_up], clock pins given a buffer of their own: $split"
+puts "ECO worst clock pin slew after: [worst_clock_pin]"
+
 # NET SIGNATURES
 # A net is rerouted when any of its pins is new, gone or moved.
 proc net_signatures {} {
@@ -60,10 +117,6 @@ proc net_signatures {} {
   return $signatures
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 # Decap cells are spacers too, so only the fill cells are taken out.
 set fill_masters $::env(FILL_CELLS)
 foreach inst [$block getInsts] {
@@ -74,45 +127,10 @@ foreach inst [$block getInsts] {
 set before [net_signatures]
 
 # REPAIR
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
-
-# CLOCK PIN SLEW
-# Sign-off allows 150 ps at every clock pin at the typical corner, about 250 ps here at the slow one
-# (one pin of run rt4 read 354 ps at typical). The drivers of such pins are sized up.
-proc worst_clock_pin {} {
-  set worst 0.0
-  set worst_pin ""
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  return [list $worst $worst_pin]
-}
-puts "ECO worst clock pin slew before: [worst_clock_pin]"
-set sized_up {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.25} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
-  if {$name in $sized_up} continue
-  set master [get_property $cell ref_name]
-  if {[regexp {^sg13g2_buf_(2|4|8)$} $master]} {
-    replace_cell $cell sg13g2_buf_16
-    lappend sized_up $name
-  } else {
-    puts "ECO clock pin [get_full_name $pin] at [get_property $pin slew_max] ns, driven by $master, left as it is"
-  }
-}
-puts "ECO clock drivers sized up: [llength $sized_up]"
-puts "ECO worst clock pin slew after: [worst_clock_pin]"
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -131,20 +149,28 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
-# The changed nets get new guides. Every signal wire is then routed again from the guides, because the
-# detailed router stopped on wires kept beside the changed ones (DRT-1010, non-orthogonal wire).
+# Every signal wire is routed again, from a new global route. With only the changed nets' wires
+# destroyed, and guides from an incremental global route on the loaded database, the detailed router
+# stalled at 319 shorts and spacing violations beside the macros after ten iterations (rt4 test).
 set after [net_signatures]
 set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
 }
 puts "ECO nets changed: $changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+
+# The diodes of the first route stay in place; the new route gets jumpers, which need no site.
+repair_antennas -iterations 3 -jumper_only -allow_congestion
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
