@@ -194,6 +194,13 @@ module girder_tb;
 
   // WATCHDOG
   realtime watchdog_ns = 20.0e6;
+  event tick;   // every microsecond, for waits on a pin that need a time limit
+
+  initial
+    forever begin
+      #(1000.0);
+      -> tick;
+    end
 
   initial begin
     do
@@ -317,6 +324,7 @@ module girder_tb;
   // FRAME BUFFER DRAIN
   // The host reads RECORD_WORDS and then pops the record's bytes from FB_DATA in one frame.
   bit draining;
+  bit drain_busy;   // the drain process is inside drain_one
   int drain_frames;
 
   task automatic drain_one(output bit got);
@@ -389,18 +397,29 @@ module girder_tb;
 
   initial begin
     draining = 1'b0;
+    drain_busy = 1'b0;
     drain_frames = 0;
     forever begin
       bit got;
       if (!(draining && irq === 1'b1))
         @(irq or draining);
       else begin
+        drain_busy = 1'b1;
         drain_one(got);
+        drain_busy = 1'b0;
         if (!got)
           #200;
       end
     end
   end
+
+  // Stops the drain process once it has finished its record, so the caller's own reads never
+  // fall between its RECORD_WORDS and FB_DATA frames.
+  task automatic stop_draining();
+    draining = 1'b0;
+    while (drain_busy)
+      @(drain_busy);
+  endtask
 
   // TELEGRAMS
   // A phase renders every channel's telegrams from the driver's next index, queues the samples
@@ -534,8 +553,7 @@ module girder_tb;
     play(mode == MODE_T ? "mode_t" : "mode_c", air.length() + 200, 11);
     check_eq("transmitted blocks that the model misses", records.model_missed, 1);
     wait_played(100.0);
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     check(records.records.size() > 0, "no record read");
@@ -654,9 +672,9 @@ module girder_tb;
       busy_seen |= seen_now;
     end
     check(busy_seen, "sts any-lane-busy never seen during the collisions");
-    wait_played(LANES < 2 ? 400.0 : 1500.0);
-    draining = 1'b0;
-    #(20000.0);
+    wait_played(0.0);
+    wait_lanes_free(LANES < 2 ? 3400.0 : 4500.0, "after the collisions");
+    stop_draining();
     drain_all();
 
     // A preempted telegram's open record is closed as aborted, and there is one preemption.
@@ -690,10 +708,9 @@ module girder_tb;
     weaker = air.place(2, MODE_T, 26, 62, 1024.0 / (10.0 ** (RESIDUAL_DB / 20.0)), 730.3, 2500.0, RESIDUAL_RATE, 2.2);
     play("residual", air.length() + 100, 33);
     check_eq("transmitted blocks that the model misses", records.model_missed, 0);
-    wait_played(500.0);
-    wait_lanes_free(3000.0, "after the weaker telegram");
-    draining = 1'b0;
-    #(20000.0);
+    wait_played(0.0);
+    wait_lanes_free(3500.0, "after the weaker telegram");
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     for (int b = 0; b < weaker.block_total(); b++)
@@ -819,8 +836,7 @@ module girder_tb;
     write_reg(REG_STICKY_CLEAR, 8'h80);
     check(sts[STS_DROP] === 1'b0, "sts SIC request dropped not cleared by STICKY_CLEAR");
     expect_reg(REG_DROP_COUNT, 8'(8 - LANES), "DROP_COUNT after STICKY_CLEAR");
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     check(records.records.size() > 0, "no record read");
@@ -905,8 +921,7 @@ module girder_tb;
       place_round(r, 1000);
     play("wrap", WRAP_ROUNDS * ROUND_SAMPLES, 61);
     wait_played(100.0);
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     $display("wrap: %0d words in %0d records after %0d words of the full ring", records.words_read(), records.records.size(),
              total);
@@ -938,8 +953,7 @@ module girder_tb;
     place_round(0, 7100);
     play("after BIST", ROUND_SAMPLES + 100, 82);
     wait_played(100.0);
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     check(records.records.size() > 0, "no record read");
@@ -963,7 +977,7 @@ module girder_tb;
     while (sts[STS_BIST_DONE] !== 1'b0 && $realtime - start < 2000.0)
       #(10.0);
     while (sts[STS_BIST_DONE] !== 1'b1 && $realtime - start < limit_ns)
-      #(period_ns);
+      @(sts[STS_BIST_DONE] or tick);
     check(sts[STS_BIST_DONE] === 1'b1, $sformatf("BIST not done after %0.0f ns", $realtime - start));
     $display("BIST done after %0.0f ns", $realtime - start);
   endtask
@@ -1029,8 +1043,7 @@ module girder_tb;
       void'(air.place(c, MODE_C, 9, 100 + c, 700.0 + 100.0 * c, 20.0 + 5.1 * c, 1000.0 - 300.0 * c, 0.0, 0.5 * c));
     play("after", air.length() + 40, 92);
     wait_played(200.0);
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     check(records.records.size() > 0, "no record read");
@@ -1327,8 +1340,7 @@ module girder_tb;
   endtask
 
   task automatic finish_round(input string name);
-    draining = 1'b0;
-    #(20000.0);
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
     check(records.records.size() > 0, $sformatf("%s: no record read", name));
@@ -1388,6 +1400,20 @@ module girder_tb;
   // Stale window, preemption inside a block, a lane released and taken again, and a weaker
   // telegram held under a strong one of several blocks. One lane serves one collision at a
   // time, so the cases follow each other.
+  // Each case starts at a fixed sample index after rst_n, because the residual path recovers
+  // these telegrams only at the positions used here. The stale telegram goes at the full port
+  // rate, since SIC is off then.
+  localparam longint REVIEW_PREEMPT_INDEX = 1;
+  localparam longint REVIEW_LONG_INDEX = 2894;
+
+  task automatic wait_index(input int channel, input longint index, input string when);
+    check(u_smp.next_index(channel) - chip_base[channel] <= index,
+          $sformatf("bench timing: channel %0d is at sample %0d, past the start of %s", channel,
+                    u_smp.next_index(channel) - chip_base[channel], when));
+    while (u_smp.next_index(channel) - chip_base[channel] < index)
+      #(100.0);
+  endtask
+
   task automatic test_review();
     wmbus_tx stale;
     wmbus_tx weak_t;
@@ -1408,6 +1434,11 @@ module girder_tb;
     // window and hold a sync that the residual search must never see.
     step("a telegram on channel 3 with SIC off, read, then rst_n");
     stale = air.place(3, MODE_C, 26, 301, 900.0, 600.3, 1200.0, 0.0, 0.8);
+
+    // The nominal rate returns once the telegram has played, so the writer does not come round
+    // to its words again before rst_n.
+    u_smp.pace(FULL_SLOT_NS);
+    u_smp.pace(u_smp.SLOT_NS, u_smp.next_index(0) + int'(stale.end_time()) + 40);
     play("review stale", int'(stale.end_time()) + 40, 301);
     draining = 1'b0;
     wait_until(time_of(3, stale.block_first_sample(1)) - 20000.0);
@@ -1426,6 +1457,7 @@ module girder_tb;
     pulse_reset(RESET_NS);
     #(RESET_NS);
     start_chip();
+    wait_index(3, REVIEW_PREEMPT_INDEX, "case 2");
 
     // CASE 2
     // The weaker telegram's block 1 is 60 chips in when the stronger one starts. The handover
@@ -1435,10 +1467,9 @@ module girder_tb;
     preempting = air.place(3, MODE_C, 26, 312, 1024.0, real'(weak_t.block_first_sample(1)) + 60.0 * weak_t.chip_period(),
                            1000.0, 0.0, 4.0);
     play("review preempt", int'(weak_t.end_time()) + 100, 313);
-    wait_played(300.0);
-    wait_lanes_free(3000.0, "case 2");
-    draining = 1'b0;
-    #(20000.0);
+    wait_played(0.0);
+    wait_lanes_free(3300.0, "case 2");
+    stop_draining();
     drain_all();
     records.check_all(1'b1);
     check(records.count_aborted(3, 0) == 1 && records.aborted == 1,
@@ -1461,6 +1492,7 @@ module girder_tb;
     // Regeneration-off passes must then stop at B's block 2, or they feed W's blocks to the
     // residual demodulator before B is subtracted there. The model subtracts every block before
     // its residual demodulator runs, so it predicts W's blocks but not this ordering.
+    wait_index(0, REVIEW_LONG_INDEX, "cases 1 and 3");
     step("cases 1 and 3: R alone, then B over W 50 chips after R ends");
     first_r = air.place(0, MODE_C, 10, 321, 1024.0 / (10.0 ** (COLLISION_DB / 20.0)), 20.3, -1500.0, 0.0, 0.2);
     strong_b = air.place(0, MODE_T, 41, 322, 1024.0, first_r.end_time() + 50.0 * 4.0, -1500.0, 0.01, 1.0);
@@ -1480,10 +1512,9 @@ module girder_tb;
     end
     check(released, "case 3: the lane still held channel 0 when B's first block ended");
 
-    wait_played(300.0);
-    wait_lanes_free(3000.0, "cases 1 and 3");
-    draining = 1'b0;
-    #(20000.0);
+    wait_played(0.0);
+    wait_lanes_free(3300.0, "cases 1 and 3");
+    stop_draining();
     drain_all();
     records.check_all(1'b0);
 

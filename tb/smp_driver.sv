@@ -146,56 +146,60 @@ module smp_driver #(
   endfunction
 
   // BEATS
+  // A cycle that can only keep the pins idle is not scheduled, which saves the simulator a time
+  // step in most cycles at the nominal rate.
   always @(posedge clk) begin
-    #(LAUNCH_NS);
-    if (q_pending) begin
-      vld = 1'b1;
-      iq = 1'b1;
-      ch = q_channel;
-      d = q_data;
-      q_pending = 1'b0;
-      beats++;
-    end else if (is_quiet(raw_busy ? 0 : raw.size() + 1)) begin
-      vld = 1'b0;
-      iq = 1'b0;
-    end else if (raw.size() > 0 && (raw_busy || !running || slot_channel == 0)) begin
-      beat_t beat;
-      beat = raw.pop_front();
-      raw_busy = (raw.size() > 0);
-      vld = beat.vld;
-      iq = beat.iq;
-      ch = beat.ch;
-      d = beat.d;
-      if (beat.vld)
+    if (q_pending || raw.size() > 0 || vld !== 1'b0 || iq !== 1'b0 || (running && $realtime + LAUNCH_NS >= slot_start)) begin
+      #(LAUNCH_NS);
+      if (q_pending) begin
+        vld = 1'b1;
+        iq = 1'b1;
+        ch = q_channel;
+        d = q_data;
+        q_pending = 1'b0;
         beats++;
-    end else if (running && $realtime >= slot_start && sent[slot_channel] >= stop_at[slot_channel]) begin
-      vld = 1'b0;
-      iq = 1'b0;
-      next_slot();
-    end else if (running && $realtime >= slot_start) begin
-      shortint sample_i;
-      shortint sample_q;
-      sample_i = 0;
-      sample_q = 0;
-      if (stream_i[slot_channel].size() > 0) begin
-        sample_i = stream_i[slot_channel].pop_front();
-        sample_q = stream_q[slot_channel].pop_front();
+      end else if (is_quiet(raw_busy ? 0 : raw.size() + 1)) begin
+        vld = 1'b0;
+        iq = 1'b0;
+      end else if (raw.size() > 0 && (raw_busy || !running || slot_channel == 0)) begin
+        beat_t beat;
+        beat = raw.pop_front();
+        raw_busy = (raw.size() > 0);
+        vld = beat.vld;
+        iq = beat.iq;
+        ch = beat.ch;
+        d = beat.d;
+        if (beat.vld)
+          beats++;
+      end else if (running && $realtime >= slot_start && sent[slot_channel] >= stop_at[slot_channel]) begin
+        vld = 1'b0;
+        iq = 1'b0;
+        next_slot();
+      end else if (running && $realtime >= slot_start) begin
+        shortint sample_i;
+        shortint sample_q;
+        sample_i = 0;
+        sample_q = 0;
+        if (stream_i[slot_channel].size() > 0) begin
+          sample_i = stream_i[slot_channel].pop_front();
+          sample_q = stream_q[slot_channel].pop_front();
+        end
+        vld = 1'b1;
+        iq = 1'b0;
+        ch = slot_channel[2:0];
+        d = sample_i[11:0];
+        q_pending = 1'b1;
+        q_channel = slot_channel[2:0];
+        q_data = sample_q[11:0];
+        sent[slot_channel]++;
+        if (sent[slot_channel] == stop_at[slot_channel])
+          stopped_ns[slot_channel] = $realtime + 40.0;
+        beats++;
+        next_slot();
+      end else begin
+        vld = 1'b0;
+        iq = 1'b0;
       end
-      vld = 1'b1;
-      iq = 1'b0;
-      ch = slot_channel[2:0];
-      d = sample_i[11:0];
-      q_pending = 1'b1;
-      q_channel = slot_channel[2:0];
-      q_data = sample_q[11:0];
-      sent[slot_channel]++;
-      if (sent[slot_channel] == stop_at[slot_channel])
-        stopped_ns[slot_channel] = $realtime + 40.0;
-      beats++;
-      next_slot();
-    end else begin
-      vld = 1'b0;
-      iq = 1'b0;
     end
   end
 
