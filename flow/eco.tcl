@@ -126,38 +126,39 @@ foreach inst [$block getInsts] {
 }
 set before [net_signatures]
 
-# REPAIR
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+# REPAIR ON EXTRACTED PARASITICS
+set_dont_use $::env(DONT_USE_CELLS)
+proc repair_all {} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+}
 
-# LEGALISATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells that a repair left alone are locked, so that only new and resized cells move.
+proc legalise_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# REROUTE
+repair_all
+legalise_changed $masters
+
+# GLOBAL ROUTE
 # Every signal wire is routed again, from a new global route. With only the changed nets' wires
 # destroyed, and guides from an incremental global route on the loaded database, the detailed router
 # stalled at 319 shorts and spacing violations beside the macros after ten iterations (rt4 test).
-set after [net_signatures]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
-}
-puts "ECO nets changed: $changed"
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -169,8 +170,32 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The first repair sees its own new nets without parasitics, and the rt4 test came out at -1.42 ns after
+# routing, so the chip is repaired again on the new global route, which every net has.
+estimate_parasitics -global_routing
+report_eco_timing global_route
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_all
+legalise_changed $masters
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_eco_timing global_route_repaired
+
 # The diodes of the first route stay in place; the new route gets jumpers, which need no site.
 repair_antennas -iterations 3 -jumper_only -allow_congestion
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
+}
+puts "ECO nets changed: $changed"
+
+# DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
@@ -182,4 +207,3 @@ report_eco_timing after
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -corner fast -path_delay min -fields {slew cap fanout} -digits 3
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
