@@ -81,8 +81,8 @@ foreach pin [all_registers -clock_pins] {
     replace_cell $cell sg13g2_buf_16
     lappend sized_up $name
   } elseif {$master eq "sg13g2_buf_16"} {
-    set source [[[$block findInst $name] findITerm A] getNet]
-    set sink [$block findITerm [get_full_name $pin]]
+    set source [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
+    set sink [sta::sta_to_db_pin $pin]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_eco_$split"]
     $buffer setLocation {*}[[$sink getInst] getLocation]
     $buffer setPlacementStatus PLACED
