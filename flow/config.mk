@@ -123,7 +123,9 @@ export SPARE_REACH_UM = 195
 # iterations (run rt3), so the antennas stay open and are counted at sign-off.
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Decap cells as fill break the kit's Metal1 spacing (M1.b), so the rows are filled with fill cells only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The wider fill cells carry more Activ and GatPoly, which the 800 um window over the process monitor's
+# keep-out needs for the kit's Activ rule (AFil.g2 at 21.65% with the narrow ones, run rt4).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ROUTED ECO
 # Repair on extracted parasitics aims below the limits, since rerouted nets change again.
