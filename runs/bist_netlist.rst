@@ -1,11 +1,11 @@
 Memory BIST on the netlist
 ==========================
 
-Netlist 6_final.v of run ``rt4`` (RTL 88ec4ac), bench run +test=bist at 8.333 ns, built in 133 s, run in 61 s.
+Netlist 6_final.v of run ``rt6`` (RTL 88ec4ac, ECO variant), written by scripts/bist_netlist.sh (``make bist-netlist``), bench run +test=bist at 8.333 ns, built in 156 s, run in 63 s.
 
-========  ================================
+========  ===========================
 macro     first run (started by tst_bist)
-========  ================================
+========  ===========================
 win_ram0  pass
 win_ram1  pass
 win_ram2  pass
@@ -16,9 +16,7 @@ win_ram6  pass
 win_ram7  pass
 fb_ram0   pass
 fb_ram1   pass
-========  ================================
+========  ===========================
 
-The first run took 421025 ns (50525 cycles of 8.333 ns).
+The first run took 421022 ns (50525 cycles of 8.333 ns).
 Bench verdict: BENCH PASS
-
-Written by scripts/bist_netlist.sh (``make bist-netlist``) and copied here with the netlist's path shortened and the table's rules widened.

@@ -36,3 +36,8 @@ int_round9,88ec4ac,cts,-0.300,-0.30,-0.032,,,132103,
 rt2,ba7d48c,global_route,,,,0 gcells (GRT-0232 after diodes),,165355,
 rt3,66325a2,detail_route,,,,0 gcells,0 before antenna repair; 2317 after,,
 rt4,88ec4ac,final,-2.060,-19.77,-0.163,1 gcell,0,141175,2647522
+rt5,88ec4ac,cts,0.007,0.00,0.050,,,,
+rt5,88ec4ac,global_route,-0.02,-0.03,-0.19,0 gcells,,,
+rt6,88ec4ac,global_route,-0.11,-0.35,0.02,0 gcells,,,
+rt6,88ec4ac,detail_route,-0.546,-3.38,-0.046,0 gcells,0,,
+rt6,88ec4ac,eco_final,-0.075,-0.08,0.034,0 gcells,0,143624,2710011

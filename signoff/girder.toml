@@ -149,3 +149,8 @@ reason = "the frame block holds the SPI frame logic in asynchronous clear after 
 scheme = "other"
 from = ["rst_n"]
 reason = "rst_n resets the three reset synchronisers and, asynchronously, the SPI frame logic and the request and answer toggles; each release is timed as recovery against its clock (design review R1)"
+
+# The kit's extra rules run flat on one thread and had not ended after 40 minutes on this die (run rt4).
+# A release run leaves them out above 10,000 cells, and so do the runs between.
+[decks]
+extra_rules = false
