@@ -202,8 +202,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # RESULT
+# The database is written before the extraction, which drops the detailed router's patches: written
+# after it, the routed chip of run rt6 lost them and broke the minimum-area rules 28,457 times.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_corners 5_route_eco
 report_eco_timing after
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -corner fast -path_delay min -fields {slew cap fanout} -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
