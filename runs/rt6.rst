@@ -32,3 +32,43 @@ The ECO's own timing of its input equals sign-off's extraction (runs/eco_test.rs
                                     -0.075   slack (VIOLATED)
 
 The ECO's fill cells were placed once more with the wider fill cells (FILL_CELLS of 6a340e8) before the final stage: 169,073 fill_8, 43,415 fill_4, 51,546 fill_2 and 54,361 fill_1, beside 27,490 decap_8. A fresh ``make signoff`` places them in the ECO itself.
+
+Sign-off
+--------
+
+The command ran in groups on the ``eco`` variant, each with its own ``--out`` (``signoff run signoff/girder.toml -D results=build/flow/results/ihp-sg13g2/girder/eco --only GROUP``): the function checks at ``-j 3``, timing, layout and logic side by side at ``-j 2``, ``-j 2`` and ``-j 1``, gatesim and the decks at ``-j 2``, and bench, placement, goals and record once more together, since goals need the figures of bench and placement in the same run.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  coverage     7 of 7 items passed, 201 s
+   OPEN  mutants      1 of 2 items passed, 1180 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  crossings    12 of 12 items passed, 119 s
+   OPEN  rtl          5 of 6 items passed, 402 s
+   PASS  placement    3 of 3 items passed, 204 s
+   PASS  macros       11 of 11 items passed, 886 s
+   FAIL  grid         11 of 12 items passed, 438 s
+   PASS  power        5 of 5 items passed, 965 s
+   FAIL  ir           2 of 3 items passed, 1602 s
+   OPEN  antenna      0 of 1 items passed, 104 s
+   FAIL  routing      4 of 9 items passed, 2198 s
+   PASS  parasitics   3 of 3 items passed, 557 s
+   PASS  corners      15 of 15 items passed, 560 s
+   FAIL  slack        61 of 64 items passed, 560 s
+   OPEN  electrical   16 of 28 items passed, 558 s
+   PASS  constrained  26 of 26 items passed, 946 s
+   PASS  sdc          31 of 31 items passed, 946 s
+   PASS  exceptions   3 of 3 items passed, 946 s
+   FAIL  clocks       27 of 28 items passed, 946 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       7 figures were written to runs/signoff.csv, not compared
+   N/A   frozen, rebuilt, levels, faults: nothing listed
+
+grid, ir and clocks fail only on their pending rows, which nothing fails under any more (hold, the spare supply pins, the drop, the clock-pin slew); the rows are removed. Figures: setup -0.075 ns at slow (func, mbist), +1.270 ns in shift, hold +0.034 ns at fast and +0.171 ns at slow in every mode; power 167.67 mW on the storm window (1,749,766 to 1,767,146 ns of the storm run); drop 1.34% on VDD and 1.26% on VSS with the supply pads as sources; 9.63 m of wire. The rtl check leaves one register (fbw_data[27], signoff/pending); the synthesis hook of 819d83e took it from 1,515 failing registers and 83 macro inputs.
+
+routing failed on 28,457 minimum-area markers (Metal2 23,581, Metal3 3,737, Metal4 1,139) and 13 Metal2 spacing markers, with sign-off's note that no wire has a patch. The ECO wrote its database after its last extraction, which drops the detailed router's patches. It writes it before the extraction since 6a61dcc.
