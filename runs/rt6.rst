@@ -71,4 +71,4 @@ The command ran in groups on the ``eco`` variant, each with its own ``--out`` (`
 
 grid, ir and clocks fail only on their pending rows, which nothing fails under any more (hold, the spare supply pins, the drop, the clock-pin slew); the rows are removed. Figures: setup -0.075 ns at slow (func, mbist), +1.270 ns in shift, hold +0.034 ns at fast and +0.171 ns at slow in every mode; power 167.67 mW on the storm window (1,749,766 to 1,767,146 ns of the storm run); drop 1.34% on VDD and 1.26% on VSS with the supply pads as sources; 9.63 m of wire. The rtl check leaves one register (fbw_data[27], signoff/pending); the synthesis hook of 819d83e took it from 1,515 failing registers and 83 macro inputs.
 
-routing failed on 28,457 minimum-area markers (Metal2 23,581, Metal3 3,737, Metal4 1,139) and 13 Metal2 spacing markers, with sign-off's note that no wire has a patch. The ECO wrote its database after its last extraction, which drops the detailed router's patches. It writes it before the extraction since 6a61dcc.
+routing failed on 28,457 minimum-area markers (Metal2 23,581, Metal3 3,737, Metal4 1,139) and 13 Metal2 spacing markers, with sign-off's note that no wire has a patch. The ECO wrote its database after its last extraction, which drops the detailed router's patches. It writes it before the extraction since 6a61dcc. A detailed route of the ECO's database again from its own guides (variant ``eco2``), to restore the patches without a new ECO, was stopped in its second iteration to leave the machine to the sign-off run.

@@ -20,13 +20,13 @@ The RTL is frozen at commit 88ec4ac. The chip has had its second full pass (run 
 | standard cells | about 32,000 planned, synthesised logic at most 96,000 | 95,802 synthesised (buffers and ties aside), 143,624 routed (fill, decap and antenna cells aside) | `rt6`, 88ec4ac |
 | ten SRAM macros | 1,360,000 um² | 1,360,259 um² | `rt6`, 88ec4ac |
 | core utilization | 52% | 52.84% routed on the frozen outline of 2,776.32 x 2,774.52 um (doc/floorplan.rst, Outline at RTL freeze) | `rt6`, 88ec4ac |
-| routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the ECO's detailed route, ROUTING_FIGURE; the 48 signal ports are bond-pad pins on TopMetal2, which the locked layer limit counts | `rt6`, 88ec4ac |
+| routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the ECO's detailed route, 9.63 m of wire; sign-off's fresh check finds 28,457 minimum-area markers, since the ECO wrote the database after an extraction that drops the router's patches (mended in 6a61dcc, not rerun); the 48 signal ports are bond-pad pins on TopMetal2, which the locked layer limit counts | `rt6`, 88ec4ac |
 | antennas | none | 312 nets over the rule (1 left after the first route's repair; the ECO routes every net again with jumpers only) | `rt6`, 88ec4ac |
 | scan chains | six, by location, by clock | 4 x 4,689 to 4,690 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level at 25 MHz in 4,946 cycles | `rt6`, 88ec4ac |
 | memory BIST on the final netlist | every macro | all ten pass (runs/bist_netlist.rst) | `rt6`, 88ec4ac |
 | spares, decap | 2% within 200 um; 5% of rows | 2.57%, 164.4 um farthest; 5.60% | `rt6`, 88ec4ac |
 | clock trees | balanced | `core_clk` insertion 1.98 to 2.57 ns at slow, spread 0.59 ns | `rt6`, 88ec4ac |
-| IR drop on the storm window, power | 1.6% | 1.34% on VDD, 1.26% on VSS; POWER_FIGURE on the 17.4 us storm window | `rt6`, 88ec4ac |
+| IR drop on the storm window, power | 1.6% | 1.34% on VDD, 1.26% on VSS; 167.67 mW on the 17.4 us storm window | `rt6`, 88ec4ac |
 | DRC, density, LVS | every rule | DECKS_FIGURE | `rt6`, 88ec4ac |
 | gate-level simulation | every run on both netlists | GATESIM_FIGURE | `rt6`, 88ec4ac |
 | logic checks | equiv, rtl, structure, crossings | equiv, structure, crossings and size pass; rtl: 1 of 19,368 registers differs, and cannot differ after reset (signoff/pending) | `rt6`, 88ec4ac |
@@ -50,6 +50,7 @@ What is open (signoff/pending lists each):
 
 - setup at slow misses by 0.075 ns on one endpoint, and 10 slew and 12 capacitance pins exceed their limits, all on long nets that the ECO's detailed route made longer than its global route; a second ECO round has not run
 - antennas: 312 nets, since the ECO routes every net again and places no new diodes
+- the routed chip has lost the detailed router's patches (28,457 minimum-area markers at sign-off's routing check): the ECO wrote its database after its last extraction; the script is mended, and the chip has not been routed again
 - the spi_miso pad carries 10.25 pF against its table's 10 pF: every tri-state pad of the kit has tables to 10 pF
 - the rtl check's one register (fbw_data[27], tied by synthesis, unreachable after reset)
 - the locked routing limit counts the bond pads' TopMetal2 pins as signals above TopMetal1; it misstates the requirement and stands in signoff/pending
