@@ -72,3 +72,19 @@ The command ran in groups on the ``eco`` variant, each with its own ``--out`` (`
 grid, ir and clocks fail only on their pending rows, which nothing fails under any more (hold, the spare supply pins, the drop, the clock-pin slew); the rows are removed. Figures: setup -0.075 ns at slow (func, mbist), +1.270 ns in shift, hold +0.034 ns at fast and +0.171 ns at slow in every mode; power 167.67 mW on the storm window (1,749,766 to 1,767,146 ns of the storm run); drop 1.34% on VDD and 1.26% on VSS with the supply pads as sources; 9.63 m of wire. The rtl check leaves one register (fbw_data[27], signoff/pending); the synthesis hook of 819d83e took it from 1,515 failing registers and 83 macro inputs.
 
 routing failed on 28,457 minimum-area markers (Metal2 23,581, Metal3 3,737, Metal4 1,139) and 13 Metal2 spacing markers, with sign-off's note that no wire has a patch. The ECO wrote its database after its last extraction, which drops the detailed router's patches. It writes it before the extraction since 6a61dcc. A detailed route of the ECO's database again from its own guides (variant ``eco2``), to restore the patches without a new ECO, was stopped in its second iteration to leave the machine to the sign-off run.
+
+The decks (``--only drc,lvs -j 2``, 64 minutes for drc):
+
+::
+
+   FAIL  drc          3 of 10 items passed, 3841 s
+           fail rule/M2.a: 5 of '5.17. M2.a: Min. Metal2 width: 0.2 μm.'
+           fail rule/M2.b: 11 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+           fail rule/M5.b: 2584 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.'
+           fail rule/metal1_filler_Offgrid: 31100 of '3.1 metal1_filler_Offgrid: ...'
+           fail rule/metal3_filler_Offgrid: 32744 ...
+           fail rule/metal4_filler_Offgrid: 33316 ...
+           fail rule/metal5_filler_Offgrid: 33084 ...
+           note: not counted: 842 markers inside black boxes, where a bond pad meets its I/O cell
+
+Density passes every rule, the window over the keep-out included, with the new fill and the wider fill cells (Activ 38.85%, GatPoly 18.35%, Metal1 51.02%, Metal2 40.25%, Metal3 47.03%, Metal4 50.28%, Metal5 52.44%), and the front-end rules and the well rules report nothing. The M5.b markers are the power grid's: the Metal5 straps stand 0.18 um from the Metal5 landings of the rail via stacks (also in the unfilled GDS of rt4). The Metal2 markers sit at short-edged wire ends where the router's patches are missing. The off-grid fill lies within 600 um of the die's corners, where the seal ring's chamfered inner edge cuts the free region and the fill takes each polygon's own origin. The extra rules were left out, as a release leaves them out above 10,000 cells.
