@@ -27,7 +27,7 @@ The RTL is frozen at commit 88ec4ac. The chip has had its second full pass (run 
 | spares, decap | 2% within 200 um; 5% of rows | 2.57%, 164.4 um farthest; 5.60% | `rt6`, 88ec4ac |
 | clock trees | balanced | `core_clk` insertion 1.98 to 2.57 ns at slow, spread 0.59 ns | `rt6`, 88ec4ac |
 | IR drop on the storm window, power | 1.6% | 1.34% on VDD, 1.26% on VSS; 167.67 mW on the 17.4 us storm window | `rt6`, 88ec4ac |
-| DRC, density, LVS | every rule | density: every rule passes (Activ 38.85%, GatPoly 18.35%, Metal2 40.25%); front-end rules clean; back-end rules: 2,584 M5.b markers in the power grid, 16 Metal2 markers at unpatched wire ends, and about 130,000 fill shapes off the 5 nm grid at the die's corners; LVS: Magic's extraction of the top had not ended when the session closed | `rt6`, 88ec4ac |
+| DRC, density, LVS | every rule | density: every rule passes (Activ 38.85%, GatPoly 18.35%, Metal2 40.25%); front-end rules clean; back-end rules: 2,584 M5.b markers in the power grid, 16 Metal2 markers at unpatched wire ends, and about 130,000 fill shapes off the 5 nm grid at the die's corners; LVS passes (25 of 25 items) | `rt6`, 88ec4ac |
 | gate-level simulation | every run on both netlists | synthesised netlist: all 44 runs pass; final netlist: 38 of 44 passed and none failed when the session closed, the two review runs and four more still running | `rt6`, 88ec4ac |
 | logic checks | equiv, rtl, structure, crossings | equiv, structure, crossings and size pass; rtl: 1 of 19,368 registers differs, and cannot differ after reset (signoff/pending) | `rt6`, 88ec4ac |
 | whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, `rt6` sign-off |
@@ -42,7 +42,7 @@ What is closed:
 - the specification (doc/spec.rst, doc/interface.rst, doc/units.rst), the reference model (doc/model.rst) and the review table (doc/design_review.rst), each row with its test or run
 - the bench: all eleven runs pass; coverage 98.8% of lines and 97.9% of branches, in CI since the freeze
 - the flow from a clean checkout to a routed, repaired, filled and sealed GDS with its views (`make signoff`): scan chains by location, repair at placement, after the tree, at global routing and on the routed chip's extracted parasitics (the ECO stage, flow/eco.tcl), antenna repair at global routing, decap and spares, the project's fill to the density rules
-- on the routed chip (run `rt6`), sign-off passes design, bench, coverage, size, structure, equiv, crossings, placement, macros, grid, power, ir, parasitics, corners, constrained, sdc, exceptions and clocks, and hold at every corner in every mode
+- on the routed chip (run `rt6`), sign-off passes design, bench, coverage, size, structure, equiv, crossings, placement, macros, grid, power, ir, lvs, parasitics, corners, constrained, sdc, exceptions, clocks and goals, the density rules, and hold at every corner in every mode
 - the project's own checks on the routed chip (utilization and outline, keep-out, chains, routing layers, spares, decap, clock skew and insertion, TM2.bR, scan flush, BIST on the netlist, the four-state reset check), each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`)
 - RTL freeze, with the outline that 52% gives on the routed chip
 
@@ -54,7 +54,7 @@ What is open (signoff/pending lists each):
 - the spi_miso pad carries 10.25 pF against its table's 10 pF: every tri-state pad of the kit has tables to 10 pF
 - the rtl check's one register (fbw_data[27], tied by synthesis, unreachable after reset)
 - the locked routing limit counts the bond pads' TopMetal2 pins as signals above TopMetal1; it misstates the requirement and stands in signoff/pending
-- DRC: 2,584 Metal5 spacing markers in the power grid (straps 0.18 um from the rail via stacks), 16 Metal2 markers at unpatched wire ends, and fill shapes off the 5 nm grid at the die's corners (signoff/pending); LVS and the last gate-level runs of the final netlist had not finished when the session closed
+- DRC: 2,584 Metal5 spacing markers in the power grid (straps 0.18 um from the rail via stacks), 16 Metal2 markers at unpatched wire ends, and fill shapes off the 5 nm grid at the die's corners (signoff/pending); the last gate-level runs of the final netlist had not finished when the session closed
 - the stricter antenna deck on the final GDS had not finished when the session closed
 - mutants at 80% of 85%: two survivors match the design in every reachable state but their proofs stay undecided, one cannot differ at the pins, one changes the waveform's phase under the noise, one needs 2^27 samples, and one (the crossbar's write-back tag) has no bench case that shows it
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
