@@ -89,4 +89,4 @@ The decks (``--only drc,lvs -j 2``, 64 minutes for drc):
 
 Density passes every rule, the window over the keep-out included, with the new fill and the wider fill cells (Activ 38.85%, GatPoly 18.35%, Metal1 51.02%, Metal2 40.25%, Metal3 47.03%, Metal4 50.28%, Metal5 52.44%), and the front-end rules and the well rules report nothing. The M5.b markers are the power grid's: the Metal5 straps stand 0.18 um from the Metal5 landings of the rail via stacks (also in the unfilled GDS of rt4). The Metal2 markers sit at short-edged wire ends where the router's patches are missing. The off-grid fill lies within 600 um of the die's corners, where the seal ring's chamfered inner edge cuts the free region and the fill takes each polygon's own origin. The extra rules were left out, as a release leaves them out above 10,000 cells.
 
-LVS passed, 25 of 25 items, in 84 minutes (Magic's extraction of the whole GDS). gatesim: all 44 runs passed on the synthesised netlist, and 38 of the 44 on the final netlist had passed, none failed, when the session closed with the two review runs and four more still running, so the check has no verdict. The stricter antenna deck (``make check-antenna``) had not ended after 80 minutes and has no result either.
+LVS passed, 25 of 25 items, in 84 minutes (Magic's extraction of the whole GDS). gatesim: all 44 runs passed on the synthesised netlist, and 40 of the 44 on the final netlist had passed, none failed, when the session closed with the two review runs and two more still running, so the check has no verdict. The stricter antenna deck (``make check-antenna``, 93 minutes) failed with 2,462 markers over the allowance (worst ratio 681 on Metal3), from the nets that sign-off's antenna check counts.

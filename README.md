@@ -28,7 +28,7 @@ The RTL is frozen at commit 88ec4ac. The chip has had its second full pass (run 
 | clock trees | balanced | `core_clk` insertion 1.98 to 2.57 ns at slow, spread 0.59 ns | `rt6`, 88ec4ac |
 | IR drop on the storm window, power | 1.6% | 1.34% on VDD, 1.26% on VSS; 167.67 mW on the 17.4 us storm window | `rt6`, 88ec4ac |
 | DRC, density, LVS | every rule | density: every rule passes (Activ 38.85%, GatPoly 18.35%, Metal2 40.25%); front-end rules clean; back-end rules: 2,584 M5.b markers in the power grid, 16 Metal2 markers at unpatched wire ends, and about 130,000 fill shapes off the 5 nm grid at the die's corners; LVS passes (25 of 25 items) | `rt6`, 88ec4ac |
-| gate-level simulation | every run on both netlists | synthesised netlist: all 44 runs pass; final netlist: 38 of 44 passed and none failed when the session closed, the two review runs and four more still running | `rt6`, 88ec4ac |
+| gate-level simulation | every run on both netlists | synthesised netlist: all 44 runs pass; final netlist: 40 of 44 passed and none failed when the session closed, the two review runs and two more still running | `rt6`, 88ec4ac |
 | logic checks | equiv, rtl, structure, crossings | equiv, structure, crossings and size pass; rtl: 1 of 19,368 registers differs, and cannot differ after reset (signoff/pending) | `rt6`, 88ec4ac |
 | whole-window pass | at most 1,040 cycles | 1,029 cycles | storm run, `rt6` sign-off |
 | testbench | every run passes, 40 s in all | all eleven runs pass, 40.65 to 40.95 s at a machine load of 11 to 12 | bench of 4abfb45 |
@@ -55,7 +55,7 @@ What is open (signoff/pending lists each):
 - the rtl check's one register (fbw_data[27], tied by synthesis, unreachable after reset)
 - the locked routing limit counts the bond pads' TopMetal2 pins as signals above TopMetal1; it misstates the requirement and stands in signoff/pending
 - DRC: 2,584 Metal5 spacing markers in the power grid (straps 0.18 um from the rail via stacks), 16 Metal2 markers at unpatched wire ends, and fill shapes off the 5 nm grid at the die's corners (signoff/pending); the last gate-level runs of the final netlist had not finished when the session closed
-- the stricter antenna deck on the final GDS had not finished when the session closed
+- the stricter antenna deck (`make check-antenna`) fails on the final GDS with 2,462 markers over the allowance, from the same nets as the 312 of sign-off's antenna check
 - mutants at 80% of 85%: two survivors match the design in every reachable state but their proofs stay undecided, one cannot differ at the pins, one changes the waveform's phase under the noise, one needs 2^27 samples, and one (the crossbar's write-back tag) has no bench case that shows it
 - the residual path recovers the weaker telegram only at some sample positions and not at +12% chip rate, though the reference model recovers every block; the bench's runs pass at the positions they use, and the probes that fail are listed in signoff/pending
 - a weaker mode-T telegram whose sync lies inside the stronger mode-T telegram's first block is not recovered
