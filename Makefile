@@ -36,7 +36,7 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report check-tm2 check-antenna \
   scan-flush bist-netlist xcheck-reset
 
-.PHONY: signoff signoff-flow signoff-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-flow signoff-checks extra-drc $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
@@ -61,6 +61,13 @@ SIGNOFF_THREADS ?= 2
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+
+# The kit's extra DRC rules, once on the released GDS and outside make signoff: they run flat on one
+# thread, over an hour on this die.
+EXTRA_DRC_OUT ?= build/signoff_extra_drc
+
+extra-drc:
+	signoff run signoff/girder_extra_drc.toml --only drc -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(EXTRA_DRC_OUT) -j 2
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)

@@ -185,7 +185,7 @@ ports                           clock       edge                     max (ns)   
 ``tst_so`` out                  chain's     rising, shift mode       10.0                0
 ==============================  ==========  =======================  ==================  =====
 
-Every output drives 10 pF and every input has a 1 ns transition. The scan budgets are the specification's (Interface, Pins): the tester drives ``tst_si`` 10 ns after the shift clock's rising edge and reads ``tst_so`` 10 ns before the next one. ``tst_si`` keeps its delay in every mode. In the shift mode ``spi_sck`` runs at 40 ns, and the SPI ports keep 5 ns at the pins for inputs and half a period for ``spi_miso``, as at 50 ns. In the flow, the scan ports get their minimum delays only, so hold is repaired and setup at the functional period is not asked. signoff/girder.toml lists the shift-mode budgets under ``[[timing.port]]``, and the scan ports and ``tst_se`` at 0 under ``[[inserted]]``.
+Every output drives 10 pF and every input has a 1 ns transition. The scan budgets are the specification's (Interface, Pins): the tester drives ``tst_si`` 10 ns after the shift clock's rising edge and reads ``tst_so`` 10 ns before the next one. ``tst_si`` keeps its delay in every mode. In the shift mode ``spi_sck`` runs at 40 ns, and the SPI ports keep 5 ns at the pins for inputs and half a period for ``spi_miso``, as at 50 ns. In the flow, the scan ports get their minimum delays only, so hold is repaired and setup at the functional period is not asked. signoff/girder_setup.toml (the settings that signoff/girder.toml takes) lists the shift-mode budgets under ``[[timing.port]]``, and the scan ports and ``tst_se`` at 0 under ``[[inserted]]``.
 
 The exceptions, each with its reason in the file:
 

@@ -77,6 +77,7 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 | `make -f Makefile.flow final gds density FLOW_VARIANT=eco` | the final stage and the GDS finishing of the repaired chip |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, read back in every mode, and doc/pinout.rst from the database |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
+| `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
 | `make collision-sweep` | 600 drawn collisions outside CI, with the recovered fraction per class against the specification's figure |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus |
 | `scripts/worst_paths.py` | the worst setup and hold path of each mode from sign-off's timing reports |
@@ -92,7 +93,7 @@ Build output goes to `build/`. The test command of CI is `make ci`.
 | model/ | the reference model |
 | constraints/ | the SDC, by clock and interface, for the modes func, shift and mbist |
 | flow/ | the flow's settings and hooks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration (girder.toml, which takes girder_setup.toml), the locked limits and the pending list |
 | scripts/ | the project's own checks |
 | doc/ | the specification and the engineering notes |
 | runs/ | the table of runs and a record of each run that decided something |
