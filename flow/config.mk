@@ -152,5 +152,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 35
 export ECO_SETUP_MARGIN = 0.08
+# Iterations of the detailed route of a round's changed nets before the whole chip is routed again from
+# the kept global route (flow/eco_procs.tcl): rt7's rounds converged in three and five.
+export ECO_DRT_ITERATIONS ?= 10
 # Diodes in each ECO round, after its detailed route
 export ECO_FIX_ANTENNAS ?= 0

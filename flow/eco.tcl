@@ -54,7 +54,7 @@ puts "ECO nets rerouted: $changed"
 global_route -end_incremental -allow_congestion
 global_connect
 if {$changed > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  route_changed_nets $::env(ECO_OUTPUT)
 }
 
 # ANTENNAS

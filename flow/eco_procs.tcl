@@ -192,3 +192,48 @@ proc repair_clock_pins {prefix} {
   puts "ECO clock drivers sized up: [llength $sized_up], clock pins given a buffer of their own: $split"
   puts "ECO worst clock pin slew after: [worst_clock_pin]"
 }
+
+# DETAILED ROUTE OF A ROUND
+# The changed nets are routed around the kept wires for a bounded number of iterations. On rt9's base
+# route, the first round's 1,180 nets came down from 7,868 violations to 232 in four iterations and then
+# by a few a pass (92 after 15, about six minutes each), all of them where the new routes cross a
+# window macro over its Metal4 pin band and the TopMetal1 straps. If violations are left, every
+# signal wire is destroyed and the whole chip is routed again from the kept global route, as the base
+# route converged from it (rt9: 37,619 violations to 0 in eight iterations). The stage fails if that
+# route leaves any.
+proc drc_count {report} {
+  if {![file exists $report]} {
+    utl::error FLW 72 "detailed route report $report was not written"
+  }
+  set count 0
+  set input [open $report]
+  while {[gets $input line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $input
+  return $count
+}
+
+proc route_changed_nets {name} {
+  set report $::env(REPORTS_DIR)/${name}_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1 -drc_report_iter_step 5
+  set left [drc_count $report]
+  puts "ECO detailed route of the changed nets: $left violations after at most $::env(ECO_DRT_ITERATIONS) iterations"
+  if {$left == 0} { return }
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO detailed route from the kept global route: $destroyed nets"
+  set report $::env(REPORTS_DIR)/${name}_full_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  set left [drc_count $report]
+  puts "ECO detailed route of every net: $left violations"
+  if {$left > 0} {
+    utl::error FLW 73 "the ECO's detailed route left $left violations ($report)"
+  }
+}
