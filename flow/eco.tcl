@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_libs.tcl
 load_design $::env(ECO_INPUT).odb 5_3_routed.sdc
 set block [ord::get_db_block]
 
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+block_macro_crossings
 
 # REPAIR
 # Only the nets of new, resized or moved cells lose their wires and are routed again from an

@@ -193,14 +193,39 @@ proc repair_clock_pins {prefix} {
   puts "ECO worst clock pin slew after: [worst_clock_pin]"
 }
 
+# MACRO CROSSINGS
+# A global route started in a new session on a routed chip sees no demand from the nets that keep
+# their wires (GRT reports 0% usage on every layer), so it takes the changed nets by the shortest way,
+# up Metal4 and TopMetal1 across the window macros. The base route had taken such nets around them
+# (rt9: net20543, from below win_ram2 to win_port0 above it, by x = 353 um), and on rt9's first ECO
+# round the detailed route could not place the new crossings among the macros' Metal4 pins and the
+# kept wires: its last 92 to 127 violations all lay over window macros, and routing every net again
+# from the same guides stalled at 229. The vertical layers over each macro, one gcell in from its
+# edges so that its pins stay reachable, are therefore closed to the ECO's global route.
+proc block_macro_crossings {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set inset 8.0
+    set region [list [expr {[$box xMin] / double($dbu) + $inset}] [expr {[$box yMin] / double($dbu) + $inset}] \
+      [expr {[$box xMax] / double($dbu) - $inset}] [expr {[$box yMax] / double($dbu) - $inset}]]
+    foreach layer {Metal4 TopMetal1} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr count
+  }
+  puts "ECO global route: Metal4 and TopMetal1 closed over $count macros"
+}
+
 # DETAILED ROUTE OF A ROUND
-# The changed nets are routed around the kept wires for a bounded number of iterations. On rt9's base
-# route, the first round's 1,180 nets came down from 7,868 violations to 232 in four iterations and then
-# by a few a pass (92 after 15, about six minutes each), all of them where the new routes cross a
-# window macro over its Metal4 pin band and the TopMetal1 straps. If violations are left, every
-# signal wire is destroyed and the whole chip is routed again from the kept global route, as the base
-# route converged from it (rt9: 37,619 violations to 0 in eight iterations). The stage fails if that
-# route leaves any.
+# The changed nets are routed around the kept wires for a bounded number of iterations. rt7's rounds
+# converged in three and five; rt9's first round came down from 7,868 violations to 232 in four
+# iterations and then by a few a pass. If violations are left, every signal wire is destroyed, the
+# whole chip is routed globally again as the base route was (now with the demand of every net), and
+# then in detail. The stage fails if that route leaves any violation.
 proc drc_count {report} {
   if {![file exists $report]} {
     utl::error FLW 72 "detailed route report $report was not written"
@@ -228,7 +253,9 @@ proc route_changed_nets {name} {
       incr destroyed
     }
   }
-  puts "ECO detailed route from the kept global route: $destroyed nets"
+  puts "ECO global and detailed route of every net again: $destroyed nets"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
   set report $::env(REPORTS_DIR)/${name}_full_drc.rpt
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
   set left [drc_count $report]
