@@ -155,5 +155,7 @@ export ECO_SETUP_MARGIN = 0.08
 # Iterations of the detailed route of a round's changed nets before the whole chip is routed again from
 # the kept global route (flow/eco_procs.tcl): rt7's rounds converged in three and five.
 export ECO_DRT_ITERATIONS ?= 10
-# Diodes in each ECO round, after its detailed route
+# Diodes in an ECO round, after its detailed route: the Makefile asks for them in the last round, with a
+# margin on each ratio against the stricter deck.
 export ECO_FIX_ANTENNAS ?= 0
+export ECO_ANTENNA_MARGIN ?= 10

@@ -60,14 +60,21 @@ if {$changed > 0} {
 }
 
 # ANTENNAS
-# Diodes go beside the pins that the routed wires break the rule on, while the rows have no fill.
-# On run rt7, 386 diodes and their legalisation left 267 violations after eleven iterations of the
-# detailed router, so this is taken only on request.
+# Diodes go beside the pins that the routed wires break the rule on, while the rows have no fill, in
+# the last round (ECO_FIX_ANTENNAS). Only the diodes move in the legalisation. On run rt7, 386 diodes
+# legalised with their neighbours free left 267 violations after eleven iterations; rt10's first
+# round left 21 nets over the rule, with sink diodes at the long nets since the base route.
 set masters [current_masters]
-if {$::env(ECO_FIX_ANTENNAS) && [repair_antennas]} {
+if {$::env(ECO_FIX_ANTENNAS) && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {
   legalise_changed $masters
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  set left [drc_count $report]
+  puts "ECO detailed route after the antenna diodes: $left violations"
+  if {$left > 0} {
+    utl::error FLW 75 "the ECO's detailed route after the antenna diodes left $left violations ($report)"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 
