@@ -159,3 +159,4 @@ export ECO_DRT_ITERATIONS ?= 10
 # margin on each ratio against the stricter deck.
 export ECO_FIX_ANTENNAS ?= 0
 export ECO_ANTENNA_MARGIN ?= 10
+export ECO_ANTENNA_PASSES ?= 3

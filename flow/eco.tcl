@@ -63,17 +63,21 @@ if {$changed > 0} {
 # Diodes go beside the pins that the routed wires break the rule on, while the rows have no fill, in
 # the last round (ECO_FIX_ANTENNAS). Only the diodes move in the legalisation. On run rt7, 386 diodes
 # legalised with their neighbours free left 267 violations after eleven iterations; rt10's first
-# round left 21 nets over the rule, with sink diodes at the long nets since the base route.
-set masters [current_masters]
-if {$::env(ECO_FIX_ANTENNAS) && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {
-  legalise_changed $masters
-  global_connect
-  set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna_drc.rpt
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-  set left [drc_count $report]
-  puts "ECO detailed route after the antenna diodes: $left violations"
-  if {$left > 0} {
-    utl::error FLW 75 "the ECO's detailed route after the antenna diodes left $left violations ($report)"
+# round left 21 nets over the rule, with sink diodes at the long nets since the base route. One pass
+# of diodes took rt10's second round from 22 nets to 2, so up to ECO_ANTENNA_PASSES passes are made.
+if {$::env(ECO_FIX_ANTENNAS)} {
+  for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
+    set masters [current_masters]
+    if {![repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} break
+    legalise_changed $masters
+    global_connect
+    set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna${pass}_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+    set left [drc_count $report]
+    puts "ECO detailed route after antenna pass $pass: $left violations"
+    if {$left > 0} {
+      utl::error FLW 75 "the ECO's detailed route after the antenna diodes left $left violations ($report)"
+    }
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
