@@ -33,7 +33,10 @@ FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/girder/base/3_3_place_gp.log
 CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
-OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report check-tm2 check-antenna \
+# The command and the strict antenna deck take the longest, so they start first, side by side
+# (CHECK_JOBS); the other checks follow in the second slot.
+CHECK_JOBS ?= 2
+OWN_CHECKS = signoff-command check-antenna check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc $(OWN_CHECKS)
@@ -41,7 +44,7 @@ OWN_CHECKS = signoff-command check-routed check-spares check-decap clock-report 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
 	$(MAKE) signoff-flow FLOW_WORK=$(SIGNOFF_FLOW_WORK)
-	$(MAKE) -k signoff-checks FLOW_WORK=$(SIGNOFF_FLOW_WORK) FLOW_VARIANT=eco
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-checks FLOW_WORK=$(SIGNOFF_FLOW_WORK) FLOW_VARIANT=eco
 
 # The route is repaired in the eco variant, which the final stage, the GDS and the hand-off views then take.
 signoff-flow:

@@ -40,6 +40,7 @@ set before [net_signatures]
 repair_clock_pins [regsub -all {\W} $::env(ECO_OUTPUT) _]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_capacitance_left [regsub -all {\W} $::env(ECO_OUTPUT) _]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
 legalise_changed $masters

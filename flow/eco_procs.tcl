@@ -29,6 +29,37 @@ proc report_eco_timing {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow
 }
 
+# CAPACITANCE LEFT AFTER REPAIR
+# repair_design left one pin over its limit on rt10: _244719_ (nor2_2, the largest nor2 of the kit, 300 fF
+# at most) drives 352 fF at slow, 430 um of wire to a window-port register, in every round and at
+# sign-off. A driver that is still over its capacitance limit at slow gets a buf_8 beside it that takes
+# all its loads. Pads face the board and are left to sign-off's tables.
+proc repair_capacitance_left {prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set buffer_master [lindex [get_lib_cells sg13g2_buf_8] 0]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match "sg13g2_IOPad*" [get_property $cell ref_name]]} continue
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} continue
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_master -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_cap_$count
+    puts "ECO capacitance left: [get_full_name $pin] given a buf_8 for [llength $loads] loads"
+    incr count
+  }
+  puts "ECO capacitance left after repair: $count drivers given a buffer"
+}
+
 # Masters before a change, so that legalisation can tell the changed cells
 proc current_masters {} {
   set masters [dict create]
