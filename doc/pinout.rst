@@ -1,7 +1,7 @@
 Pinout
 ======
 
-This file is written by ``scripts/pinout.tcl`` from the final database of run ``rt9_base`` and is not edited by hand. The script also compares the pad order with the floorplan's *Pad ring* and the pads of each edge with the specification's *Ports and pads*, and fails on any difference.
+This file is written by ``scripts/pinout.tcl`` from the final database of run ``rt10`` and is not edited by hand. The script also compares the pad order with the floorplan's *Pad ring* and the pads of each edge with the specification's *Ports and pads*, and fails on any difference.
 
 Pad 1 is the northernmost pad of the west edge, and the numbers run anticlockwise seen from above: west edge north to south, south edge west to east, east edge south to north and north edge east to west. Bond-pad centres are in micrometres from the die's lower-left corner (3562.56 um square). Clocks and modes come from the stand-alone SDC views of the hand-off.
 

@@ -59,3 +59,8 @@ rt9,5fd315f,place,-3.306,-296.78,-0.707,,,,
 rt9,5fd315f,cts,0.009,0.00,0.050,,,,
 rt9,5fd315f,global_route,-0.10,-0.29,0.01,0 gcells,,,
 rt9,5fd315f,detail_route_signoff,-0.278,-0.95,-0.020,0 gcells,0,141663,2598665
+rt10,5fd315f,cts,0.01,0.00,0.05,,,,
+rt10,5fd315f,global_route,-0.30,-5.67,0.01,0 gcells,,,
+rt10,5fd315f,detail_route_extracted,-0.860,-3.41,-0.056,0 gcells,0,,
+rt10,5fd315f,eco_round1,0.081,0.00,0.045,,0,,
+rt10,5fd315f,eco_round2,0.081,0.00,0.050,,0,,
