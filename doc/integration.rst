@@ -3,7 +3,7 @@ Integration notes
 
 Girder-SIC is one flat die, 3,562.56 um square, with 68 pads in a ring: 48 signal pads, six core supply pads per rail and four I/O supply pads per rail. The core runs on VDD at 1.2 V and the pad ring on IOVDD at 3.3 V. These notes are for the teams that put the chip on its board and on the tester. The pad order and bond-pad centres are in doc/pinout.rst, and the pin timing, SPI frame and registers in the specification's *Interface* chapter.
 
-Every figure below names the run that made it. Run ``rt7`` is the latest routed chip with a whole sign-off run, on the RTL before the second freeze. Run ``rt9`` is the chip of the final RTL (runs/rt9.rst). Neither is signed off (README, *Status*), and these figures will be replaced by those of the signed-off run.
+Every figure below names the run that made it. Run ``rt10`` is the latest routed chip, built from the final RTL (runs/rt10.rst), and every figure comes from its sign-off run, its own checks or its hand-off views. The chip is not signed off yet (README, *Status*), and these figures will be replaced by those of the signed-off run.
 
 Supplies
 --------
@@ -60,7 +60,7 @@ The three clocks are asynchronous to each other. Every clock is timed with a 50%
 Sample port
 ~~~~~~~~~~~
 
-``smp_clk`` is forwarded by the transceiver with the data. ``smp_vld``, ``smp_iq``, ``smp_ch[2:0]`` and ``smp_d[11:0]`` must be valid at most 18 ns after a rising ``smp_clk`` at the pins and held until the next rising edge (minimum input delay 0). Each rising edge with ``smp_vld`` high takes one beat. On ``rt7`` (slow corner, maximum RC) the port's worst setup slack is 18.98 ns and its worst hold slack 0.32 ns.
+``smp_clk`` is forwarded by the transceiver with the data. ``smp_vld``, ``smp_iq``, ``smp_ch[2:0]`` and ``smp_d[11:0]`` must be valid at most 18 ns after a rising ``smp_clk`` at the pins and held until the next rising edge (minimum input delay 0). Each rising edge with ``smp_vld`` high takes one beat. On ``rt10`` (slow corner, maximum RC) the port's worst setup slack is 19.10 ns and its worst hold slack 0.34 ns.
 
 SPI
 ~~~
@@ -68,14 +68,14 @@ SPI
 The host uses mode 0 (clock idle low, data sampled on the rising edge, MSB first). All figures are at the pins, with every output into 10 pF.
 
 ===========================================  ================================  ======================================
-parameter                                    requirement                       ``rt7``, slow corner, maximum RC
+parameter                                    requirement                       ``rt10``, slow corner, maximum RC
 ===========================================  ================================  ======================================
 ``spi_sck`` period                           50 ns or more
-``spi_mosi``, ``spi_csn`` after falling SCK  at most 20 ns                     3.15 ns setup slack
-``spi_miso`` after rising SCK                valid within 25 ns                6.55 ns
-``spi_csn`` falling to ``spi_miso`` driven   within 15 ns through the chip     6.68 ns
+``spi_mosi``, ``spi_csn`` after falling SCK  at most 20 ns                     3.17 ns setup slack
+``spi_miso`` after rising SCK                valid within 25 ns                6.47 ns
+``spi_csn`` falling to ``spi_miso`` driven   within 15 ns through the chip     6.67 ns
 ``spi_csn`` high between frames              at least 50 ns
-first rising SCK after ``spi_csn`` falls     at least 25 ns                    1.48 ns slack on the frame release
+first rising SCK after ``spi_csn`` falls     at least 25 ns                    1.40 ns slack on the frame release
 ===========================================  ================================  ======================================
 
 ``spi_miso`` is launched on the rising edge, a full period before the host's capture, and is high impedance while ``spi_csn`` is high. It reads 0 outside data bytes.
@@ -83,7 +83,7 @@ first rising SCK after ``spi_csn`` falls     at least 25 ns                    1
 Interrupt and status
 ~~~~~~~~~~~~~~~~~~~~
 
-``irq`` and ``sts[7:0]`` are levels from ``core_clk`` registers with no relation to any host clock. The host treats them as asynchronous inputs. Each settles within 20 ns of its register edge. On ``rt7`` the nine pins settle in 5.44 to 5.72 ns into 10 pF at the slow corner. The ``sts`` bits are the ``STATUS`` register (0 ready, 1 frame buffer not empty, 2 overflow, 3 lane busy, 4 BIST done, 5 BIST fail, 6 sample-port error, 7 SIC request dropped). ``irq`` is high while ``CTRL.0`` is set and a committed record waits at the read pointer.
+``irq`` and ``sts[7:0]`` are levels from ``core_clk`` registers with no relation to any host clock. The host treats them as asynchronous inputs. Each settles within 20 ns of its register edge. On ``rt10`` the nine pins settle in 5.41 to 5.75 ns into 10 pF at the slow corner. The ``sts`` bits are the ``STATUS`` register (0 ready, 1 frame buffer not empty, 2 overflow, 3 lane busy, 4 BIST done, 5 BIST fail, 6 sample-port error, 7 SIC request dropped). ``irq`` is high while ``CTRL.0`` is set and a committed record waits at the read pointer.
 
 Test
 ----
@@ -94,9 +94,9 @@ Scan shift
 The chip has six scan chains, stitched by location and never across a clock:
 
 =======  ============  ===============  ================  ======================
-chain    clock         scan in          scan out          flops on ``rt7``
+chain    clock         scan in          scan out          flops on ``rt10``
 =======  ============  ===============  ================  ======================
-0 to 3   ``core_clk``  ``tst_si[0:3]``  ``tst_so[0:3]``   4,689 to 4,690 each
+0 to 3   ``core_clk``  ``tst_si[0:3]``  ``tst_so[0:3]``   4,755 to 4,756 each
 4        ``smp_clk``   ``tst_si[4]``    ``tst_so[4]``     269
 5        ``spi_sck``   ``tst_si[5]``    ``tst_so[5]``     57
 =======  ============  ===============  ================  ======================
@@ -109,7 +109,7 @@ The tester sets the control pins before the first shift edge and holds them:
 - ``tst_bist`` low;
 - ``spi_csn`` high, which keeps ``spi_miso`` released.
 
-All three clocks then run at 40 ns. ``tst_si`` is driven 10 ns after each rising edge and ``tst_so`` is read 10 ns before the next one. The gate-level flush of the ``rt7`` netlist ran all three clocks in phase and passed all six chains in 4,946 shift cycles. No capture patterns are part of the hand-off.
+All three clocks then run at 40 ns. ``tst_si`` is driven 10 ns after each rising edge and ``tst_so`` is read 10 ns before the next one. The gate-level flush of the ``rt10`` netlist ran all three clocks in phase and passed all six chains in 5,012 shift cycles. No capture patterns are part of the hand-off.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -118,7 +118,7 @@ BIST runs March C- on all ten SRAMs, in five groups of two to keep the macro pow
 
 #. Optionally select a self-check. ``BIST_CTRL`` (0x10) bits 3:0 name a macro (0 to 7 the windows, 8 and 9 the frame buffer) and bit 4 enables the check, so that macro must then fail.
 #. Start the run by a rising ``tst_bist``, or by writing ``CTRL`` (0x04) with bit 7 set and bits 2:0 as before.
-#. Wait until ``sts[4]`` (BIST done) is high. ``sts[0]`` (ready) is low while the run lasts. On the ``rt7`` netlist the run took 50,525 cycles (421 us at 120 MHz).
+#. Wait until ``sts[4]`` (BIST done) is high. ``sts[0]`` (ready) is low while the run lasts. On the ``rt10`` netlist the run took 50,525 cycles (421 us at 120 MHz).
 #. Read ``sts[5]`` (BIST fail), or over SPI ``BIST_FAIL_LO`` (0x11, macros 0 to 7) and ``BIST_FAIL_HI`` (0x12, macros 8 and 9 in bits 1:0).
 
 The run discards the windows and the frame buffer, and samples are dropped while it lasts. After it every channel's sample index starts again at 0. The done flag stays high until the next start. A write to ``CTRL`` bit 7 while a run is in progress is ignored.
@@ -126,20 +126,20 @@ The run discards the windows and the frame buffer, and samples are dropped while
 Figures for the board
 ---------------------
 
-===============================  ===================================================================  =======================
+===============================  ===================================================================  ========================
 figure                           value                                                                run
-===============================  ===================================================================  =======================
-core power on the storm window   168.33 mW at typical (clock 81.15 mW)                                ``rt7``, sign-off power
-storm window                     17.4 us of the storm run, every lane in a pass                       ``rt7``
-static IR drop at that power     1.30% on VDD (15.6 mV), 1.26% on VSS                                 ``rt7``, sign-off ir
+===============================  ===================================================================  ========================
+core power on the storm window   144.78 mW at typical (clock 56.90 mW)                                ``rt10``, sign-off power
+storm window                     17.4 us of the storm run, every lane in a pass                       ``rt10``
+static IR drop at that power     not yet known, since sign-off's ir group is still running            ``rt10``, sign-off ir
 IR drop limit at that power      1.6%, that is 2% at 1.25 times the power
 output pads                      ``sg13g2_IOPadOut16mA``, ``spi_miso`` on ``sg13g2_IOPadTriOut16mA``
 input pads                       ``sg13g2_IOPadIn``
 load timed on every output       10 pF
 transition timed on every input  1 ns
-===============================  ===================================================================  =======================
+===============================  ===================================================================  ========================
 
-The power includes 1.78 mW in the pad cells, as their Liberty gives it. The IR drop leaves the pads' own current out, and the drop on IOVDD and IOVSS was not computed. The ``spi_miso`` pad drives 10.25 pF on ``rt7``, just past the 10 pF that its timing tables reach, and sign-off's capacitance check lists it as open.
+The power includes 1.64 mW in the pad cells, as their Liberty gives it. The IR drop leaves the pads' own current out, and the drop on IOVDD and IOVSS was not computed. The ``spi_miso`` pad drives 10.25 pF on ``rt10``, just past the 10 pF that its timing tables reach, and sign-off's capacitance check lists it as open.
 
 Hand-off views
 --------------
@@ -166,27 +166,27 @@ file                        contents
 
 The parasitics are extracted with the kit's reference OpenRCX rules, as sign-off extracts them. The rules are nominal only, so maximum and minimum RC take the capacitance 12% up and down through the SPEF header (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), the spread of the kit's other rule sets. A reader that ignores the unit would take nominal values for both. Each SDC is written by OpenSTA from the final database with its mode's case analysis fixed, needs no variable and sources nothing. The timing models are written one corner to a session, since with several corners loaded the fast model takes the slow corner's clock-to-output. The standard cells are timed with the flow's Liberty, and the pads and SRAMs with the kit's. The SRAMs' fast view is the kit's ``fast_1p32V_m55C``.
 
-The read-back of ``rt7``'s views checks each view as follows:
+The read-back of ``rt10``'s views checks each view as follows:
 
 ==========================  ====================================================================================
 view                        checked with
 ==========================  ====================================================================================
-netlist, SPEF, SDC          read_lef, read_liberty at three corners, read_verilog, link_design, read_spef for each RC corner and read_sdc for each mode, with any warning failing the view; every loaded net annotated but the 16 nets from an output pad to its port; check_setup clean but for the 336 spare flops' tied clock pins; report_checks in each mode and corner
-power-aware netlist         linked, and every supply pin of all 148,239 instances matched against its LEF and found on its rail
+netlist, SPEF, SDC          read_lef, read_liberty at three corners, read_verilog, link_design, read_spef for each RC corner and read_sdc for each mode, with any warning failing the view; every loaded net annotated but the 16 nets from an output pad to its port; check_setup clean but for the 168 spare flops' tied clock pins; report_checks in each mode and corner
+power-aware netlist         linked, and every supply pin of all 162,106 instances matched against its LEF and found on its rail
 LEF                         read_lef, 48 signal pins, 3,562.56 um square
-Liberty                     read_liberty of each model, and the first clock-to-output falling from slow (6.80 ns) to typical (4.19 ns) to fast (2.90 ns)
+Liberty                     read_liberty of each model, and the first clock-to-output falling from slow (6.50 ns) to typical (3.99 ns) to fast (2.72 ns)
 GDS                         read by KLayout, one top cell ``girder`` with the LEF's outline
 pinout                      pad order against the floorplan's *Pad ring*, and the pads of each edge against the specification's *Ports and pads*
 ==========================  ====================================================================================
 
-The netlist ``girder.v`` of ``rt7`` is byte for byte the one that sign-off's equivalence, RTL and gate-level checks read, and the three SPEF files match sign-off's own extraction but for the date line. The worst slacks from the views are sign-off's own:
+The netlist ``girder.v`` of ``rt10`` is byte for byte the one that sign-off's equivalence, RTL and gate-level checks read, and the three SPEF files match sign-off's own extraction but for the date line. The worst slacks from the views are sign-off's own:
 
 =========  ======================  ======================  ======================
 mode       slow, setup and hold    typical                 fast
 =========  ======================  ======================  ======================
-``func``   -0.116 ns, +0.174 ns    +2.489 ns, +0.093 ns    +3.074 ns, +0.037 ns
-``shift``  +1.478 ns, +0.174 ns    +2.489 ns, +0.093 ns    +3.074 ns, +0.037 ns
-``mbist``  -0.116 ns, +0.174 ns    +2.489 ns, +0.093 ns    +3.074 ns, +0.037 ns
+``func``   +0.081 ns, +0.170 ns    +2.435 ns, +0.098 ns    +3.036 ns, +0.050 ns
+``shift``  +1.399 ns, +0.170 ns    +2.435 ns, +0.098 ns    +3.036 ns, +0.050 ns
+``mbist``  +0.081 ns, +0.170 ns    +2.435 ns, +0.098 ns    +3.036 ns, +0.050 ns
 =========  ======================  ======================  ======================
 
-Setup at the slow corner misses by 0.116 ns on two endpoints in the functional and BIST modes, as the README lists. The views load and time, but they are not the signed-off chip's.
+Setup and hold are met in every mode and corner. The views load and time, but they are not yet those of a signed-off chip.
