@@ -131,7 +131,7 @@ figure                           value                                          
 ===============================  ===================================================================  ========================
 core power on the storm window   144.78 mW at typical (clock 56.90 mW)                                ``rt10``, sign-off power
 storm window                     17.4 us of the storm run, every lane in a pass                       ``rt10``
-static IR drop at that power     not yet known, since sign-off's ir group is still running            ``rt10``, sign-off ir
+static IR drop at that power     1.06% on VDD (12.7 mV), 1.12% on VSS (13.5 mV)                       ``rt10``, sign-off ir
 IR drop limit at that power      1.6%, that is 2% at 1.25 times the power
 output pads                      ``sg13g2_IOPadOut16mA``, ``spi_miso`` on ``sg13g2_IOPadTriOut16mA``
 input pads                       ``sg13g2_IOPadIn``
