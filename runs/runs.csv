@@ -64,3 +64,4 @@ rt10,5fd315f,global_route,-0.30,-5.67,0.01,0 gcells,,,
 rt10,5fd315f,detail_route_extracted,-0.860,-3.41,-0.056,0 gcells,0,,
 rt10,5fd315f,eco_round1,0.081,0.00,0.045,,0,,
 rt10,5fd315f,eco_round2,0.081,0.00,0.050,,0,,
+rt10,5fd315f,detail_route_signoff,0.081,0.00,0.050,0 gcells,0,141689,2689687
