@@ -116,7 +116,7 @@ Each antenna pass's detailed route ended with 0 violations. The third pass found
 Not run or not ended
 --------------------
 
-- The kit's extra DRC rules (``make extra-drc``) were started twice on rt10's GDS and stopped by a SIGTERM each time, after 26 and 13 minutes of the flat run. The first came from a memory guard kept beside the sign-off run, which stopped them when free memory fell under its bound; the source of the second was not found. They have no result.
+- The kit's extra DRC rules (``make extra-drc``) were started twice on rt10's GDS and stopped by a SIGTERM each time, after 26 and 13 minutes of the flat run. The first most likely came from a memory guard kept beside the sign-off run, which stopped them when free memory fell under its bound (its log was overwritten, so this is not certain); the source of the second was not found. They have no result.
 - gatesim, goals and record did not end in the whole run (see above); the final netlist's runs of review, residual and random_collision have no result on rt10.
 - The strict antenna deck, DRC, LVS and the logic, power and gate-level checks were not run on ``eco2``.
 - ``make signoff`` from a clean checkout (the release run) was not made: its flow is that of 07ed15b, whose ECO only ``eco2`` has taken, on rt10's base route.

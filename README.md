@@ -16,7 +16,7 @@ The RTL is frozen again at commit 5fd315f. It changed after the first freeze (88
 | the close header's constant lane bits are taken out of the register | the rtl check's one unpaired register (close_header[27], a constant in a register without reset) | runs/rt8.rst |
 | a rate detector in the residual demodulator's search | at +12% chip rate the weaker telegram was never recovered, because the search's correction lands about three chips late | runs/residual_cause.rst |
 
-The chip of the final RTL is run `rt10`: placed, clock trees built from the pads, routed, repaired by the ECO rounds, filled, sealed and streamed to GDS, with its hand-off views, then judged by the whole sign-off command (`signoff run signoff/girder.toml -j 3`) and by the project's own checks. It is not signed off. The command was stopped after 152 minutes with every group ended but gatesim, goals and record (rtl ended in a run of its own), and no verdict: every group that ended passes, or fails only on items that signoff/pending lists, but slack, which failed only because five pending rows from rt9 had nothing left under them (removed since). runs/rt10.rst has the run, and runs/rt10_paths.txt the worst path of each mode. The release run of `make signoff` from a clean checkout (issue 12, section 6) has not been made yet, since its flow now carries the ECO changes of 4d45df6 and 07ed15b, which no whole chip has taken.
+The chip of the final RTL is run `rt10`: placed, clock trees built from the pads, routed, repaired by the ECO rounds, filled, sealed and streamed to GDS, with its hand-off views, then judged by the whole sign-off command (`signoff run signoff/girder.toml -j 3`) and by the project's own checks. It is not signed off. The command was stopped after 152 minutes with every group ended but gatesim, goals and record (rtl ended in a run of its own), and no verdict: every group that ended passes, or fails only on items that signoff/pending lists, but slack, which failed only because five pending rows from rt9 had nothing left under them (removed since). runs/rt10.rst has the run, and runs/rt10_paths.txt the worst path of each mode. The release run of `make signoff` from a clean checkout (issue 12, section 6) has not been made yet, since its flow now carries the ECO changes of 4d45df6 and 07ed15b, which only rt10's base route has taken (variant `eco2`).
 
 | target (the specification's) | limit | measured on `rt10` (RTL 5fd315f, flow fa6323e) |
 |---|---|---|
@@ -25,7 +25,7 @@ The chip of the final RTL is run `rt10`: placed, clock trees built from the pads
 | hold at every corner | 0 ns | +0.050 ns at fast in every mode, +0.170 ns at slow |
 | slew, fanout and capacitance | Liberty's limits | every slew and fanout item passes; two pins over their capacitance limit: the spi_miso pad at 10.25 pF against its table's 10 pF, and `_244719_/Y` at 355.6 fF against 300 fF |
 | clocks | built tree, 150 ps clock pins at typical, port skew | every item passes; clock latency 2.789 ns, skew 0.543 ns and port skew 0.116 ns at slow, worst clock-pin slew 60 ps; core_clk insertion 2.702 to 3.239 ns at slow (spread 0.537 ns); 3,630 hold buffers after the tree |
-| standard cells | about 32,000 planned, 192,000 in the corrected limit | 96,999 synthesised logic cells (buffers and ties aside) |
+| standard cells | about 32,000 planned, 192,000 in the corrected limit | 96,999 synthesised logic cells (buffers and ties aside, sign-off's size check) |
 | ten SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
 | routing | no overflow, no violation | 0 overflowed gcells, 0 violations (9.53 m of wire on the base route); sign-off's routing check passes every rule |
@@ -62,7 +62,7 @@ What is open (signoff/pending lists each, with its figure):
 - a noiseless mode-T telegram leaves 1.43 RMS in the window after cancellation against the model's bound of 1.3, and a noiseless mode-T telegram at +12% and +8 kHz is not decoded live
 - with random_collision failing, the coverage and mutants checks stop, and gatesim fails on that run; without it the other eleven runs reach 98.85% of lines and 97.87% of branches, and the mutants 24 of 30 (bar 26) and 15 of 20 (runs/mutants.rst)
 - the spi_miso pad reads 10.25 pF against its tables' 10 pF, because the timer adds the three-state pad's own 0.25 pF to the board's 10 pF; every three-state and bidirectional pad of the kit has tables that end at 10 pF (runs/pad_load.rst)
-- the kit's extra DRC rules (`make extra-drc`, signoff/girder_extra_drc.toml): started twice on rt10's GDS and stopped each time by a SIGTERM, after 26 and 13 minutes of its flat run (the first from a memory guard kept beside the sign-off run, the second from a source not found); no result yet
+- the kit's extra DRC rules (`make extra-drc`, signoff/girder_extra_drc.toml): started twice on rt10's GDS and stopped each time by a SIGTERM, after 26 and 13 minutes of its flat run (the first most likely from a memory guard kept beside the sign-off run, whose log was lost, the second from a source not found); no result yet
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
 
 The flow of main differs from rt10's in the ECO alone: the capacitance step and up to three antenna passes in the last round (07ed15b, 4d45df6), tried on rt10's base route (`eco2`, runs/rt10.rst), and the sign-off checks of `make signoff` run two at a time. The global route's repair still counts the SRAM diodes as fanout (80 nets buffered on rt10), which the ECO's run-time Liberty copy does not change.
