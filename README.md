@@ -42,7 +42,7 @@ The chip of the final RTL is run `rt10`: placed, clock trees built from the pads
 | coverage | 90% of lines and branches | 98.85% and 97.87% without random_collision, which stops the check (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
 
-CI (`.ci/run` on a clean clone) passed on 4d6613c (11 minutes); the commits after it change only records and documents.
+CI (`.ci/run` on a clean clone) passed on 4d6613c and on 0d857d2 (11 minutes each); the commit after 0d857d2 changes only this line.
 
 What is closed:
 
