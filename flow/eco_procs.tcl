@@ -53,7 +53,7 @@ proc repair_capacitance_left {prefix} {
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $buffer_master -net $net -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_cap_$count
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name cap_${prefix}_$count
     puts "ECO capacitance left: [get_full_name $pin] given a buf_8 for [llength $loads] loads"
     incr count
   }
