@@ -1,7 +1,7 @@
 Memory BIST on the netlist
 ==========================
 
-The memory BIST of run ``rt10``'s final netlist (RTL 5fd315f, ECO variant, ``6_final.v`` with sha256 bd306bb4625a3ab7e12b302935fb64b0050e405a320e5cd1530082f130483443), run by scripts/bist_netlist.sh (``make bist-netlist``) with the bench's macro model: bench run +test=bist at 8.333 ns, built in 152 s, run in 68 s. rt10 is not signed off (runs/rt10.rst), so this is the result on the best routed database, not yet on a released one.
+The memory BIST of release 1.0's final netlist (``make signoff`` on 2365545, RTL 5fd315f, ECO variant, ``6_final.v`` with sha256 0c6125ee8d79fdfb63601d206b199a16d10f4078aacf9503acfc16aaf68f14c5), run by scripts/bist_netlist.sh (``make bist-netlist``) with the bench's macro model: bench run +test=bist at 8.333 ns, built in 250 s, run in 96 s, beside the release's sign-off run. The release is not signed off (runs/release_1_0.rst), so this is the result on the released database, not on a signed-off one. rt10's netlist (sha256 bd306bb4...) had passed in the same way, with the same cycle count.
 
 ========  ===========================
 macro     first run (started by tst_bist)
@@ -33,4 +33,4 @@ The same run then takes the steps below, as its log names them, and the bench's 
    Bench verdict: BENCH PASS
    BIST PASS
 
-The run of ``rt7`` (RTL 88ec4ac) had passed on its netlist in the same way.
+The runs of ``rt7`` (RTL 88ec4ac) and ``rt10`` had passed on their netlists in the same way.
