@@ -64,7 +64,8 @@ The sign-off command ran as ``make signoff`` starts it (``signoff run signoff/gi
    PASS  power        5 of 5 items passed, 6039 s
    PASS  ir           2 of 2 items passed, 7046 s
    PASS  lvs          25 of 25 items passed, 7191 s
-   not ended at 04:04 UTC: gatesim, rtl, routing, levels, goals, faults, record
+   PASS  routing      5 of 5 items passed, 8059 s
+   not ended at 04:25 UTC: gatesim, rtl, levels, goals, faults, record
 
 The lock check (left out above) reads N/A in the clone, which has no locked files beside it; CI compares them. The release bar's run had ended the same groups as these, up to grid, with the same results (``--release`` turns bench's open item into a fail and coverage's into an error) before it was stopped.
 
@@ -75,11 +76,11 @@ Figures, read from the run's own reports (build/signoff/timing, build/signoff/ir
 - antenna: no net over the rule; the group fails only because its pending row had nothing under it, and the row is removed
 - static drop 1.06% on VDD and 1.12% on VSS with the supply pads as sources; power passes its five items (the total is printed in report.json, which the stopped run did not write; rt10 read 144.78 mW at typical on the storm window)
 - DRC passes every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; 842 markers inside black boxes, where a bond pad meets its I/O cell, not counted); LVS 25 of 25
-- clocks 27 of 27; sdc, constrained and exceptions pass; equiv and the structure, crossings and size checks pass
+- routing passes its five items; clocks 27 of 27; sdc, constrained and exceptions pass; equiv and the structure, crossings and size checks pass
 - bench: 16 of 17 items, the run random_collision failing (pending); the runs took 78 s in all, where sign-off advises 40 s for gate-level runs and mutants
 - coverage and mutants stop on that run (pending)
 
-gatesim had started 46 of the synthesised netlist's 48 runs and 35 of the final netlist's 48 when the session's time ran out; 44 and 33 of them had passed, none had failed, and the rest were still running. A trial of the same check on ``eco2``'s database, with the capacitance buffer renamed as 2365545 names it (``--only equiv,rtl,gatesim``, 8,604 s at three jobs), passed equiv and rtl (7 of 7, every register paired) and gatesim on both netlists but for the four runs of random_collision on each (22 of 24 items).
+gatesim had started 48 of the synthesised netlist's 48 runs and 40 of the final netlist's 48 when the session's time ran out; 44 and 36 of them had passed, 4 runs of random_collision on the synthesised netlist and 0 on the final one failed, as at RTL, and the rest were still running. A trial of the same check on ``eco2``'s database, with the capacitance buffer renamed as 2365545 names it (``--only equiv,rtl,gatesim``, 8,604 s at three jobs), passed equiv and rtl (7 of 7, every register paired) and gatesim on both netlists but for the four runs of random_collision on each (22 of 24 items).
 
 Own checks
 ----------
@@ -99,6 +100,8 @@ TM2 spacing, reset       pass; the four-state reset check on the RTL passes 23 p
 strict antenna deck      pass: 0 markers (rt10 had 12 over the allowance of 220, on one gate); 7,539 s
 =======================  ======================================================================================
 
+After the deck, ``make signoff``'s own slot ran the same checks on the same database into ``build/own_checks``, and every one of them passed there as well (the floorplan check and the eight others each ended with exit 0).
+
 The kit's extra DRC rules
 -------------------------
 
@@ -107,7 +110,7 @@ The kit's extra DRC rules
 Open
 ----
 
-- The sign-off run of ``make signoff`` had not ended gatesim, rtl, routing, levels, goals, faults, record when the session's time ran out, and so has no verdict line; the release bar's run (``--release``) was stopped by the kernel's memory guard after 28 minutes. Both must run again on this database, one at a time, each with about two and a half hours and the machine to itself.
+- The sign-off run of ``make signoff`` had not ended gatesim, rtl, levels, goals, faults, record when the session's time ran out, and so has no verdict line; the release bar's run (``--release``) was stopped by the kernel's memory guard after 28 minutes. Both must run again on this database, one at a time, each with about two and a half hours and the machine to itself.
 - The run random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open and mutants stops (signoff/pending). runs/random_collision_cause.rst records the cause of case 5 and a fix on the branch ``s8-rtl`` that is not merged, since it loses two blocks elsewhere in the bench.
 - The spi_miso pad at 10.25 pF against its table's 10 pF (signoff/pending, runs/pad_load.rst).
 - The kit's extra DRC rules have no result (above).

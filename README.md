@@ -8,7 +8,7 @@ The picture is the released database (`make signoff` on 2365545) after the final
 
 ## Release 1.0
 
-Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run had not ended gatesim, rtl, routing, levels, goals, faults, record when the session's time ran out, so it has no verdict line. Every group that ended passes or is open only on items that signoff/pending lists, but antenna, which fails because its pending row had nothing left under it (the row is removed). The release bar's own run (`signoff run signoff/girder.toml --release`) was started beside it, was stopped by the kernel's memory guard after 28 minutes and has no verdict; it cannot pass while any item is open.
+Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run had not ended gatesim, rtl, levels, goals, faults, record when the session's time ran out, so it has no verdict line. Every group that ended passes or is open only on items that signoff/pending lists, but antenna, which fails because its pending row had nothing left under it (the row is removed). The release bar's own run (`signoff run signoff/girder.toml --release`) was started beside it, was stopped by the kernel's memory guard after 28 minutes and has no verdict; it cannot pass while any item is open.
 
 Open items of the release, each with its best figure and cause:
 
@@ -16,7 +16,7 @@ Open items of the release, each with its best figure and cause:
 |---|---|---|
 | testbench run random_collision | four of six drawn cases recovered (seed 1) | case 4 (a weaker sync 78 samples into the stronger telegram's last block) reads block 1 with the right byte and a bad CRC, at one marginal chip; case 5 (review case 2 moved by one sample) loses its preempted block, because the live estimator takes the block's start and period from two loop edges, 0.47 sample early, where the model fits a line through every edge (runs/random_collision_cause.rst; the line fit, on the branch `s8-rtl`, recovers case 5 but loses collision B and case 3, and is not merged) |
 | coverage, mutants | 98.85% of lines, 97.87% of branches; 24 of 30 mutants (bar 26), 15 of 20 | both checks stop on the failing random_collision run; the figures come from a run without it (runs/mutants.rst) |
-| gate-level simulation | 44 and 33 of 48 runs passed when the run was stopped, none failed; 44 of 48 on both netlists in the `eco2` trial | the four runs of random_collision fail on both netlists as at RTL |
+| gate-level simulation | not ended: 44 of 48 runs had passed on the synthesised netlist and 36 of 48 on the final one, and the 4 runs of random_collision that had ended failed, as at RTL; on `eco2`'s netlist (the same but one buffer's name) every run passes on both but the four of random_collision, which fail as at RTL | the four runs of random_collision fail on both netlists as at RTL |
 | collision figure | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first, against 11 of 12 | the residual path's loops follow the weaker preamble under the stronger telegram differently from the model's (runs/collision_sweep.txt, runs/residual_cause.rst) |
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
@@ -35,7 +35,7 @@ Open items of the release, each with its best figure and cause:
 | standard cells | about 32,000 planned, 192,000 in the corrected limit | size check passes (rt10's figure on the same netlist: 96,999 synthesised logic cells, buffers and ties aside) |
 | ten SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
-| routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check had not ended |
+| routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check passes its five items |
 | antennas | none | no net over the rule (sign-off's check); the strict deck finds no marker (rt10: 12 over the allowance of 220) |
 | logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl had not ended (7 of 7, every register paired, on the same netlist in the `eco2` trial) |
 | scan chains | six, by location, by clock | 4 x 4,755 to 4,756 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level in 5,012 cycles |
@@ -43,13 +43,13 @@ Open items of the release, each with its best figure and cause:
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items (total not printed before the stop; rt10 144.78 mW at typical); static drop 1.06% on VDD and 1.12% on VSS |
 | DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells, and without a result of their own); LVS 25 of 25 |
-| gate-level simulation | every bench run on both netlists | not ended: 44 of 48 runs had passed on the synthesised netlist and 33 of 48 on the final one, 0 failed; on `eco2`'s netlist (the same but one buffer's name) every run passes on both but the four of random_collision, which fail as at RTL |
+| gate-level simulation | every bench run on both netlists | not ended: 44 of 48 runs had passed on the synthesised netlist and 36 of 48 on the final one, and the 4 runs of random_collision that had ended failed, as at RTL; on `eco2`'s netlist (the same but one buffer's name) every run passes on both but the four of random_collision, which fail as at RTL |
 | testbench | every run passes, under 60 s | eleven of twelve runs pass, 78 s in all; random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
 
-CI (`.ci/run` on a clean clone) passed on 2365545 (25 minutes, beside the release run).
+CI (`.ci/run` on a clean clone) passed on 2365545 and on 657f278 (about 20 minutes each, beside the release run); the commit after 657f278 changes only records and this file.
 
 What is closed:
 
