@@ -39,7 +39,7 @@ CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-antenna check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset
 
-.PHONY: signoff signoff-flow signoff-checks extra-drc $(OWN_CHECKS)
+.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
@@ -65,12 +65,19 @@ SIGNOFF_THREADS ?= 2
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
-# The kit's extra DRC rules, once on the released GDS and outside make signoff: they run flat on one
-# thread, over an hour on this die.
+# The kit's extra DRC rules, once on the released GDS and outside make signoff: the command runs them
+# flat on one thread.
 EXTRA_DRC_OUT ?= build/signoff_extra_drc
 
 extra-drc:
 	signoff run signoff/girder_extra_drc.toml --only drc -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(EXTRA_DRC_OUT) -j 2
+
+# The same deck in deep mode on several threads, with its markers counted by scripts/extra_drc.sh. The
+# command's flat run above had given no result after 3 h 47 min on this die.
+EXTRA_DRC_THREADS ?= 4
+
+extra-drc-deep:
+	$(call run_check,scripts/extra_drc.sh $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc $(EXTRA_DRC_THREADS),extra_drc)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)
