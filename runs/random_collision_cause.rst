@@ -141,3 +141,130 @@ In 1025/0, for example, the residual demodulator's search ends the weaker preamb
 Most of what the chip still loses against the model is thus lost in ``res_dmd``, partly through its rate term, and the rest in the lane, whose corrections come about 28 samples late. Neither was fixed here.
 
 Not run on the change: synthesis, STA, gate-level simulation, coverage, mutants and the flow. The scratch bench and its replays are not in the repository.
+
+Second pass: the search's rate term, case 3 and collision B
+-----------------------------------------------------------
+
+We took up the three open causes on the branch ``s9-rtl`` (from aef1a6b). Variants were screened on the scratch bench with plusargs that select them at run time, one build for many settings. The screening set is random_collision seed 1, collision, review, residual, seed 1025 case 0, five runs of six rate-limit cases (seeds 1001, 1004, 1005, 1011 and 1020, ``+class=2``) and three runs of six block-0 sync cases (seeds 1002, 1006 and 1010, ``+class=3``). The count in the tables is the number of its 55 drawn cases that fail a model check.
+
+Rate steps at the first edges of a preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of the rate detector in 1025/0 on aef1a6b shows where the large steps come from. At the preamble's first edges the magnitude is still rising (6.0 at sample 577, 14.1 at 593), so the error unit's level is too small and its timing errors stand at or near their limit of two samples:
+
+===========  ==========  =================  ==============
+chip at      tau         rate error         period there
+===========  ==========  =================  ==============
+585          +2.000      +1.000             4.0000
+589          +1.484      +0.727             4.0000
+593          +0.648      -0.699             3.9844
+597          +1.117      -0.121             3.9728
+===========  ==========  =================  ==============
+
+Errors and rates are in samples and samples per chip, and the rate is limited to 0.75 before its shift. The steps land three chips later, and the period reaches 4.0551 at 601 and 4.0615 at 605. Later on the preamble most rate errors stay within 0.2 sample per chip, with a few up to 0.42. Case 3's weaker preamble starts the same way (tau at -2.000, -2.000 and +2.000, rate steps of 0.094 sample each). A timing error at the limit carries no rate, so ``res_dmd`` now forms no rate from a pair of edges when either error stands at the limit (commit 89e4d39). This adds two flops and a compare of the held error with the limit. Before that we screened the ways of smoothing the term that the trace suggested:
+
+=====================================================================  ==========  ===============  =========  ======
+rate term                                                              1025/0      rc case 2        rc case 3  failing
+=====================================================================  ==========  ===============  =========  ======
+as on aef1a6b                                                          lost        recovered        lost       17
+sign check: the smaller of two successive rates, none if they differ   lost        recovered        lost       18
+mean of two successive rates                                           recovered   recovered        lost       15
+median of three successive rates                                       recovered   recovered        lost       18
+shift 3 for eight rates, then 5                                        recovered   lost             recovered  16
+each chip's step bounded to 0.03 sample                                lost        recovered        lost       21
+rate from edges four chips apart                                       recovered   lost             recovered  19
+the same, mean of two                                                  recovered   lost             recovered  22
+first three rates after the squelch opens dropped                      recovered   recovered        lost       16
+the same, and the mean of two                                          lost        recovered        lost       16
+the same, and the sign check                                           lost        recovered        lost       19
+the same, and shift 5 below 0.19 sample per chip (mean of two)         lost        recovered        lost       19
+the same, and shift 5 below 0.31 sample per chip (mean of two)         recovered   recovered        lost       20
+no rate from an error at the limit (kept)                              recovered   recovered        lost       15
+no rate from an error beyond 1.5 samples                               recovered   recovered        lost       18
+=====================================================================  ==========  ===============  =========  ======
+
+At +12% the early rates are the ones that pull the period in. In case 2 with the first five rates dropped, the period was still 3.91 at sample 9409, about nine chips into the weaker preamble, against 3.85 on aef1a6b (the telegram's is 3.57). The timing errors then reached -1.94 samples and no sync was found. The variants with a slower shift or longer differences were not traced at case 2.
+
+Case 3 follows case 2's outcome
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every variant above recovers exactly one of random_collision's cases 2 and 3. The cases are not independent, because a case starts at the channel's next sample once the case before has ended. With case 2 recovered, case 3's stronger telegram starts at 10812.0, and with it lost at 10551.0, one sample apart in the window words (10812 is a multiple of four, 10551 is not). We added a wait before the first case to the scratch bench (``+lag_ns``) and ran case 3 alone at each alignment:
+
+=============================  ==========  ==========  ==========  ==========
+stronger telegram starts at    33.0        34.0        36.0        40.0
+=============================  ==========  ==========  ==========  ==========
+aef1a6b                        recovered   recovered   lost        lost
+rate term off                  not run     not run     lost        not run
+first three rates dropped      not run     not run     lost        not run
+=============================  ==========  ==========  ==========  ==========
+
+Alone after power-up it starts at 31.0 and is recovered. Case 3 is therefore lost at each start on a word boundary that we ran (36.0, 40.0 and 10812.0), with or without the rate term, and the finding of the first pass that the halved or disabled rate term recovers it came from case 2, which those settings lose. At 36.0 the model's residual demodulator recovers both blocks from the chip's cleaned samples, at every delay of its corrections from 0 to 4 chips. ``res_dmd`` reads byte 2 as 0x3D for 0x2D. Its chip ending at sample 915 of that run sums -9 with an offset term of -2.5, so the metric is +4 and the chip is taken as 1. The model decides it with a metric of -58 against 105 to 651 on the chips around it. This is a marginal chip, like the one of case 4, and we did not find a fault in ``res_dmd`` there.
+
+Collision B: the first samples of the preempting span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Collision B's stronger span starts at 3523.79. The weaker block 0's byte 2 ends at 3573 in the model's replay, and its wrong bit (0x20) lies at about 3549 to 3553, 25 to 30 samples into the span. The model's residual demodulator reads 0x0D there from the chip's cleaned samples as well, so the loss lies in the lane. Against the model's lane on the same pass, the chip's regenerated wave differs by these amounts (RMS per component in 8-bit steps, phase of the chip's wave less the model's, 16-sample segments from the sample given):
+
+==============  ==========  ==========  ==========  ==========  ==========
+segment         3520        3536        3552        3568        3584
+==============  ==========  ==========  ==========  ==========  ==========
+difference      2.46        4.24        6.24        9.48        11.31
+phase, degrees  -2.4        +4.4        +6.9        +9.6        +8.2
+==============  ==========  ==========  ==========  ==========  ==========
+
+From about 3564 the model's edge offset moves by -0.24 sample within 32 samples. With the carrier difference taken out (carrier gain x4 with the predictor below), the chip's phase difference from 3575 alternates in sign from chip to chip by 8 to 16 degrees, which is the lagging edge loop. We tried the engine changes below on the scratch bench, each selected by plusargs. The predictor subtracts from each carrier (or amplitude) correction the corrections applied since its word was generated, scaled by an estimate of the loop gain (1/32 or 1/16), so that a higher gain does not count the same error several times. The slow start generates the span's first words in a pass after an acquisition one at a time, each only when no word is in flight, so that its correction lands before the next word reads the carrier.
+
+=======================================================================  =======================  =====================
+engine change                                                            collision                byte 2 of B's block 0
+=======================================================================  =======================  =====================
+none                                                                     B lost, 3 checks         0x0D
+predictor at 1/32                                                        B lost, 3 checks         wrong, not traced
+predictor at 1/32 or 1/16, carrier x2                                    B lost, 3 checks         0x0D at 1/32
+predictor at 1/32, carrier x4                                            A and B lost, 7 checks   0x0D
+predictor, carrier x2, amplitude predictor and x2                        B lost, 3 checks         wrong, not traced
+the same and edge x2                                                     B lost, 3 checks         0x0D
+carrier x4 with predictor, edge x2                                       A and B lost, 7 checks   0x0D
+carrier x4 with predictor at 1/16, edge x4                               A and B lost, 6 checks   0x0D
+trim step also moves the carrier by 28 samples of it                     B lost, 3 checks         wrong, not traced
+slow start for 8 words                                                   B lost, 3 checks         0x05
+slow start for 8 or 16 words, carrier x2 with predictor                  B lost, 3 checks         0x0D
+slow start for 16 words, carrier x4 with predictor                       A lost, 4 checks         0x2D
+slow start for 16 words, carrier, amplitude and edge x2 with predictors  B block 1 lost, 1 check  0x2D
+slow start for 16 words, carrier x4 during those words only              pass                     0x2D
+the same, and amplitude and edge x2 during those words                   pass                     0x2D
+=======================================================================  =======================  =====================
+
+Every change that leaves the first 25 samples of the span alone loses B. With the predictor and a carrier gain of four times the present one the phase difference falls to within 4 degrees from 3552 on, but the regenerated samples up to 3545 are the same as without it, because no correction from the span's own errors reaches the NCO before about 3546. The correction latency itself therefore has to go, and the slow start removes it for the words where the acquisition's error matters.
+
+The setting with the carrier x4 during the slow words alone was built into the RTL (``sic_lane`` holds a word's start while a word is in flight in the first 16 words of such a span, and ``sic_engine`` takes those corrections with a carrier shift two larger, two flops and a 16-bit offset compare in all). ``signoff run signoff/girder.toml --only design,bench --out build/so_2 -j 3`` on it gave::
+
+  FAIL  bench        15 of 17 items passed, 140 s
+          fail run/test=storm: BENCH FAIL 1 failed checks in storm, after: CHECK FAIL 1807411.0 ns: longest
+          whole-window pass of 1199 cycles is over the limit of 1,040
+          fail run/test=random_collision,seed=1: BENCH FAIL 1 failed checks in random_collision, after: CHECK FAIL
+          14574774.3 ns: case 4 ch 4 residual telegram 0: record ch 4 src 1 lane 0 mode 1 block 1 bytes 1 crc 0 ...
+
+Collision passes, random_collision recovers cases 0 to 3 and 5 as the model predicts, and review and residual pass. On the scratch bench's screening set 13 cases fail a model check with that setting, against 15 without it. Each slow word costs about ten cycles, and the first pass of a telegram covers the whole window at two cycles a word with 11 cycles of margin, so 16 slow words put it at 1,199 cycles. Collision B's span is regenerated in such a whole-window pass, so a slow start confined to block passes would not reach it. The change was not kept, and its patch stays with the scratch bench outside the repository.
+
+Results of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/girder.toml --only design,bench --out build/so_N -j 3``, on a machine shared with a sign-off run of the released chip (load 5 to 15):
+
+==========================================  ====================  ====================  ==========================
+bench                                       aef1a6b (so_0)        89e4d39 (so_1)        slow start, not kept (so_2)
+==========================================  ====================  ====================  ==========================
+runs in BENCH PASS                          10 of 12              10 of 12              10 of 12
+collision                                   B lost                B lost                pass
+storm, ``sic_window_cycles``                1,029                 1,029                 1,199 (limit 1,040)
+random_collision, as the model predicts     cases 0, 1, 2, 5      cases 0, 1, 2, 5      cases 0 to 3, 5
+random_collision, below the model           cases 3, 4            cases 3, 4            case 4
+seed 1025 case 0                            lost                  recovered             recovered
+runs' time in all                           113 s                 113 s                 110 s
+==========================================  ====================  ====================  ==========================
+
+Seed 1025 case 0 was run on each sign-off build's own bench binary (``+test=random_collision +drawn_only +seed=1025 +first=0 +cases=1 +pace_ns=2500``). The screening counts above come from the scratch bench, where the kept gate was a run-time setting that also dropped errors of 511/256 sample. Built from 89e4d39 itself, the scratch bench gives the same 15 failing cases on the screening set. Sign-off's time for the runs is load-bound here and over the 60 s aimed at in every case.
+
+The bench still fails on 89e4d39. Collision B needs the lane's first corrections to land within a word or two of their errors, which the slow start shows, but the whole-window pass has no cycles to pay for it. Two ways out were not tried: a whole-window pass that gives up the write-back slot of words outside every span to pay for the slow words (whether its read and write slots allow that was not checked, and the storm run also wants that pass to take at least 1,022 cycles), and an acquisition that leaves a smaller carrier error at the span's start. Case 3 follows its start alignment and was recovered only with the slow start. Case 4 was not taken up again.
+
+Not run: synthesis, STA, gate-level simulation, coverage, mutants, the flow and the collision sweep (the bench does not pass on any kept change). The scratch bench, its knob copies of ``res_dmd``, ``sic_engine`` and ``sic_lane``, and the slow start's patch are not in the repository.
