@@ -1,0 +1,128 @@
+Live demodulator: a channel left deaf after a rate-limit telegram, and a quiet mode-T telegram at +12%
+=====================================================================================================
+
+Two pending rows name losses of the live demodulator that the reference model does not show. In random_collision_channel_history, channel 2 reads neither telegram of a collision that comes about 16,000 samples after a collision at the chip-rate limit on the same channel. In quiet_live_mode_t_rate_limit, a noiseless mode-T telegram at +12% chip rate and +8 kHz alone on channel 5 is not decoded at all. We reproduced both on the RTL of 6c63e83 and traced the channel's context in ``live_dmd`` against the model. The first is fixed (commit 2c27a8c). The cause of the second is found and lies in the search loop's acquisition, which the model shares. A fix that recovers it is on the branch ``s9-live-restart`` (commit 3cbcf06) but is not taken, because it loses the weaker telegram of two bench collisions in the residual path.
+
+How it was run
+--------------
+
+- Reproductions: ``+test=random_collision +drawn_only +seed=1004 +first=2 +cases=9 +pace_ns=2500`` (cases 2 to 10) and ``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000``, on the bench built with the collision sweep's Verilator line.
+- A scratch monitor, bound into ``live_dmd`` and kept out of the repository, prints one channel's next context after every sample (both loops' edge, period and levels, telegram state, timing errors, sync history) and every SIC request.
+- A scratch driver of the model's live demodulator prints its search loop after every sample and at every measured edge, and takes the telegram's start, rate, offset, level and noise as plusargs. A copy of the model with the candidate restart was run the same way.
+
+Channel history: the search period outlives the telegram
+--------------------------------------------------------
+
+Case 2 of seed 1004 puts a mode-T telegram at +12% over a weaker one on channel 2. The search loop follows the stronger telegram to a chip period of 3.56 samples, and there it stays. Between the cases the channel carries noise of 20 rms at the port, about 1 after scaling, and ``dmd_ted`` takes no edge below a magnitude of 2.5 (``MIN_MAGNITUDE`` 20 in 8.3), so nothing moves the period. The search levels already restart below the squelch, the period did not::
+
+  MON 2500 i 1 q -1 disc -1 mag 1.00 S[pos 2.975 per 3.5601 pl 0 mi 0 last 2 lv 1] ... st 0
+  MON 17500 i 0 q 0 disc 0 mag 0.00 S[pos 1.502 per 3.5601 pl 0 mi 0 last 1 lv 1] ... st 0
+  MON 18000 i -45 q 45 disc -299 mag 63.12 S[pos 2.872 per 3.5592 pl 926 mi -743 last 1 lv 1] ... st 0
+  MON 19000 i -9 q -11 disc -21 mag 15.75 S[pos 2.423 per 3.7549 pl 1116 mi -105 last 2 lv 1] ... st 0
+
+Case 10's stronger telegram (mode C, 0.1% fast, from sample 17687) then meets a loop 11% fast. Over its preamble and sync the period only reaches 3.75, and no sync is found. Without a live telegram there is no SIC request either, so the weaker telegram is lost too. After case 9 alone, or cases 3 to 9, channel 2 has carried no rate-limit telegram and its period is 4.0.
+
+Fix: while the magnitude is below the squelch, the context is written back with the search period at 4.0 samples (``PERIOD_NOMINAL``), next to the levels' restart that was already there. It adds no flop, only a select on the 19 period bits of the write-back. With it the search loop holds 4.0 through the noise and syncs case 10 at sample 17879::
+
+  MON 17500 i 0 q 0 disc 0 mag 0.00 S[pos 3.270 per 4.0000 pl 0 mi 0 last 1 lv 1] ... st 0
+  MONEV 17879 cand 1 new 1 preempt 0 state 0->1 amp 63.88 mag 63.88 blk 0/1 L 0 Sper 3.9924
+
+Quiet mode-T telegram at +12%: the loop meets the preamble half a chip off
+-------------------------------------------------------------------------
+
+The channel-5 trace shows no dead zone or tie in the detector. The search loop's chip decisions fall 1.7 and 5.7 samples after the telegram's start (2754.3). The model's receiver starts its loop at sample 0 of the run, so in the bench's prediction the telegram (at 20.3) meets the loop at 3.7 and 7.7 samples instead. Moved to 22.3, the model meets the loop as the chip does, and it fails in the same way with the same periods after each edge:
+
+==============  ========  ========  ========  ========  ========  ========
+edge            1         2         3         4         5         6
+==============  ========  ========  ========  ========  ========  ========
+chip            4.0625    4.1250    4.1121    4.1031    4.0605    4.0281
+model at 22.3   4.0625    4.1180    4.1071    4.0996    4.0585    4.0278
+==============  ========  ========  ========  ========  ========  ========
+
+The first measured edge lies about half a chip from the loop's own, where the timing error saturates at -2 samples, and the integrator takes the period the wrong way, to 4.12. At +12% the signal's edges gain 0.43 sample a chip, and the proportional path alone (a quarter of the error) holds the loop about 1.7 samples behind, close to the half chip of 1.79 samples beyond which the error changes sign. The loop slips a chip every few edges, its period stays between 3.83 and 4.04 through the 38-chip preamble, and no sync is found. The mode_t run decodes the same rate and offset because its telegram meets the loop at another phase, not because of its noise. The model's live demodulator, run on a mode-T telegram (L 14, peak 1,024) at 40 starts from 20.0 to 23.9 samples, misses both blocks at 41 of 720 starts, noise or none:
+
+==========  ===========  ===============  ===============  ===============  ===============
+rate        offset       no noise         no noise,        20 rms           20 rms,
+                         (model)          loop restarted   (model)          loop restarted
+==========  ===========  ===============  ===============  ===============  ===============
++12%        +8 kHz       34/40            40/40            35/40            40/40
++12%        0            37/40            40/40            36/40            40/40
++12%        -8 kHz       39/40            40/40            39/40            40/40
+0           +8 kHz       40/40            40/40            40/40            40/40
+0           0            40/40            40/40            40/40            40/40
+0           -8 kHz       37/40            40/40            39/40            40/40
+-12%        +8 kHz       37/40            40/40            35/40            40/40
+-12%        0            40/40            40/40            39/40            40/40
+-12%        -8 kHz       36/40            40/40            36/40            40/40
+==========  ===========  ===============  ===============  ===============  ===============
+
+The same 18 conditions gave 666 of 720 at a peak of 182 (15 dB down, 697 restarted), 341 of 360 with 55 rms of noise (358 restarted) and, for mode C, 637 of 720 (714 restarted, and 75 of 80 at the nominal rate against 80 restarted).
+
+Restart tried, not taken
+------------------------
+
+Commit 3cbcf06 on ``s9-live-restart`` restarts the whole search loop below the squelch: period 4.0, next edge one period ahead, levels at zero and no previous chip, with the sample history kept for the telegram loop. A telegram on a quiet channel then meets the loop as it would after reset, within a sample or two of its first chip boundary. It adds no flop, only selects on the write-back of the loop's fields other than its sample history (138 bits, 51 of them already selected by the first fix). The quiet telegram's two blocks are then read live. ``signoff run signoff/girder.toml --only design,bench --out build/so_2 -j 2`` on it gave::
+
+  FAIL  bench        15 of 17 items passed, 199 s
+          fail run/test=collision: BENCH FAIL 4 failed checks in collision, after: CHECK FAIL 4899321.0 ns: collision A ch 0
+          residual telegram 0: record ch 0 src 1 lane 0 mode 0 block 0 bytes 10 crc 0 aborted 0 level 11 first 823 has wrong data bytes
+          fail run/test=random_collision,seed=1: BENCH FAIL 10 failed checks in random_collision, after: CHECK FAIL 2303871.0 ns:
+          sync position ch 0 residual telegram 0: record ch 0 src 1 lane 0 mode 0 block 0 bytes 10 crc 0 aborted 0 level 23 first 604
+          has wrong data bytes
+
+Both runs carry the same stronger telegram (mode T, +3.1%, from 30.3, 30 samples after the chip starts), and both lose the weaker one in the residual path. The live demodulator reads the stronger telegram in full either way. Its block 0 request, which ``dmd_estimate`` forms from the block's first and last loop edges, moves by 0.03 sample:
+
+======================  ===================  ===================  ===================  =======
+block 0 start           model (line fit)     2c27a8c              3cbcf06 (restart)    truth
+======================  ===================  ===================  ===================  =======
+collision A             30.2991              30.2937              30.2600              30.3
+sync position 0         30.1936              30.2234              30.1897              30.3
+======================  ===================  ===================  ===================  =======
+
+At sync position 0 the restarted request lies within 0.004 sample of the model's, and the model recovers the weaker telegram from its own, while the chip's lane and ``res_dmd`` do not. The loss is the one-sample sensitivity of the residual path recorded in runs/residual_cause.rst (pending row residual_position_sensitivity), so the restart waits until that path is less sensitive.
+
+Results
+-------
+
+``signoff run signoff/girder.toml --only design,bench --out build/so_1 -j 2`` on 2c27a8c::
+
+  PASS  design       14 of 14 items passed, 4 s
+  OPEN  bench        16 of 17 items passed, 162 s
+          fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision, after: CHECK FAIL 14786774.6 ns:
+          case 4 ch 4 residual telegram 0: record ch 4 src 1 lane 0 mode 1 block 1 bytes 1 crc 0 ...
+          note: the runs took 119 s in all; over 40 s makes gatesim and mutants slow
+
+The three failed checks are those that the run gives on 6c63e83 in our scratch bench: case 4's residual block 1 and case 5's residual block 1 (pending rows random_collision_seed1_case4 and _case5). The figures are unchanged (``bench_cycles`` 273,380, ``bench_sic_window_cycles`` 1029).
+
+=====================================================  ==================  ==================  ==================
+run                                                    6c63e83             2c27a8c             3cbcf06
+=====================================================  ==================  ==================  ==================
+seed 1004, cases 2 to 10: case 10 read                 0/2 0/2             2/2 2/2             2/2 2/2
+seed 1004, cases 2 to 10: cases as the model predicts  3 to 4, 6 to 9      3 to 4, 6 to 10     3 to 4, 6, 7, 9, 10
+quiet mode-T telegram, +12%, +8 kHz: blocks read live  0 of 2              0 of 2              2 of 2
+bench runs in BENCH PASS                               11 of 12            11 of 12            10 of 12
+=====================================================  ==================  ==================  ==================
+
+The bench count of 6c63e83 is the release 1.0 run's (runs/release_1_0.rst), the others are so_1's and so_2's.
+
+We ran the collision sweep's 50 seeds (1001 to 1050, 12 cases each, 2,500 ns per sample) on 6c63e83 and 2c27a8c, and its first 20 on the restart, with a scratch copy of the sweep's run loop and summary on benches built with its Verilator line. On 6c63e83 it repeats runs/collision_sweep.txt exactly (397 of 600 recovered, 184 failing a model check). Each cell gives the cases recovered in full, then in brackets those that fail a model check:
+
+==================  =====  ===============  ===============  =====  ===============  ===============
+class               cases  6c63e83          2c27a8c          cases  2c27a8c          3cbcf06
+                           seeds 1001-1050  seeds 1001-1050         seeds 1001-1020  seeds 1001-1020
+==================  =====  ===============  ===============  =====  ===============  ===============
+stronger_first      100    89 (9)           89 (9)           40     37 (3)           37 (3)
+weaker_first        80     45 (32)          44 (33)          31     18 (13)          17 (13)
+weaker_first_band   20     10 (9)           10 (9)           9      6 (2)            6 (2)
+rate_limit          100    56 (35)          56 (32)          40     27 (10)          26 (8)
+sync_block0         100    80 (16)          83 (13)          40     35 (4)           36 (3)
+sync_last_block     100    88 (12)          91 (8)           40     36 (4)           36 (4)
+review_shift        100    29 (71)          29 (71)          40     11 (29)          11 (29)
+all                 600    397 (184)        402 (175)        240    170 (65)         169 (62)
+==================  =====  ===============  ===============  =====  ===============  ===============
+
+On 6c63e83, case 10 on channel 2 reads neither telegram in 4 of the 50 runs (seeds 1004, 1025, 1026 and 1027), and on 2c27a8c in none. Against 6c63e83, 2c27a8c brings 16 cases up to the model and drops 7. The cases that read neither telegram on 2c27a8c are all at the chip-rate limit (8 of 100, against 9 on 6c63e83). In 1007/8, one of the new ones, the stronger telegram at +12% now meets the search loop at 4.0 samples instead of the period that case 0 left, and at a phase where it slips, which is the second fault. The restart recovers it. The restart against 2c27a8c brings ten cases up to the model and drops seven, two of them weaker-first cases whose first telegram (at 9 to 15 dB down) is no longer read live (1003/1 and 1003/2). Most of the other cases that change keep their live telegrams and gain or lose the weaker one in the residual path, so much of the movement in every column is that path's sensitivity to the stronger telegram's estimates.
+
+With the restart the quiet telegram's cancellation leaves 1.273 rms per component in block 0 and 1.604 in block 1, against the bound of 1.3 (``build/so_2``'s bench with the quiet plusargs), so the quiet run would still fail on block 1 in the lane. That matches the lane's excess at +5% in the pending row quiet_cancellation_mode_t.
+
+Not run: synthesis, STA, gate-level simulation, coverage, mutants and the flow. The restart was swept on 20 seeds only. The residual demodulator has a search loop of its own, which was not examined for the same stale period.
