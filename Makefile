@@ -39,7 +39,7 @@ CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-antenna check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset
 
-.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep $(OWN_CHECKS)
+.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
@@ -78,6 +78,14 @@ EXTRA_DRC_THREADS ?= 4
 
 extra-drc-deep:
 	$(call run_check,scripts/extra_drc.sh $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc $(EXTRA_DRC_THREADS),extra_drc)
+
+# The deck on windows of the die, three at a time: the core's centre, a window macro's lower edge, the
+# frame-buffer pair, the south-west corner, a south output pad, the three-state pad and the core's west edge.
+EXTRA_DRC_WINDOWS ?= 1400,1400,1700,1700 1600,2600,1900,2900 2850,1650,3150,1950 0,0,450,450 \
+  1630,0,1930,400 3150,2320,3562.56,2620 300,1400,600,1700
+
+extra-drc-windows:
+	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_windows 3 $(EXTRA_DRC_WINDOWS),extra_drc_windows)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)
