@@ -1,14 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. Every sign-off group that ended passes, or is open only on items that signoff/pending lists, but antenna, which fails because its pending row had nothing left under it (the row is removed now). The run had not ended when the session's time ran out, so the command gave no verdict line (see below).
+Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and three later runs of the command on the same database (s9a to s9c below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, rtl in s9b, whose first proof ran out of time, and rtl again in s9c, the same way (s9c had not ended gatesim and lvs when this record was written).
 
 How it was run
 --------------
 
 - ``make signoff SIGNOFF_THREADS=4`` from 22:49 UTC, at 8 flow threads; the flow ended at 01:54 and the sign-off run and the strict antenna deck started then. Beside it ran a run of the kit's extra DRC rules on the ``eco2`` trial's GDS and a gate-level trial of that netlist (both below), and an RTL experiment of 3 threads on a branch of its own.
 - Two earlier starts from 7bbbcbb were stopped: one in synthesis, to raise the sign-off jobs from 3 to 4, and one in the detailed route, once the gate-level trial on ``eco2`` had shown that the ECO's capacitance buffer was named ``5_4_eco_round1_cap_0...``, which is no Verilog identifier, so that sign-off's export of the final netlist could not be read back (``final.v:138247: syntax error``). 2365545 starts the name with a letter; the stages before the ECO are unchanged.
-- ``signoff run signoff/girder.toml --release`` was started on the same database when the flow had ended (01:54 UTC), beside the sign-off run of ``make signoff``. After 28 minutes the two runs' main processes held 16.4 and 15.5 GB beside the DRC decks, and the kernel's memory guard stopped the release run's (its other processes were then stopped by hand). Its groups that had ended agree with those of ``make signoff`` (lines below). It was not started again, since a second run of about two and a half hours would not end inside this session; it is the first step of the next.
+- ``signoff run signoff/girder.toml --release`` was started on the same database when the flow had ended (01:54 UTC), beside the sign-off run of ``make signoff``. After 28 minutes the two runs' main processes held 16.4 and 15.5 GB beside the DRC decks, and the kernel's memory guard stopped the release run's (its other processes were then stopped by hand). Its groups that had ended, up to grid, agreed with those of ``make signoff``, with ``--release`` turning bench's open item into a fail and coverage's into an error. It has not been run again.
+- The sign-off run of ``make signoff`` had not ended gatesim, rtl, levels, goals, faults and record when the session's time ran out. The next session kept the database and ran the command on it three times (below).
 
 The base route is the same as rt10's: the detailed route went from 38,362 violations to 0 in the same six iterations, and the ECO's figures are those of the ``eco2`` trial (runs/rt10.rst). The GDS differs from ``eco2``'s only in the name of the capacitance buffer (``strmcmp`` lists that one instance and nothing else).
 
@@ -34,53 +35,70 @@ The flow took 3 hours 5 minutes from the start to the manifest (rt10 about 2.5 h
 Sign-off
 --------
 
-The sign-off command ran as ``make signoff`` starts it (``signoff run signoff/girder.toml -D results=build/signoff_flow/results/ihp-sg13g2/girder/eco --out build/signoff -j 4``), beside the strict antenna deck. Its groups, in the order in which they ended, with the seconds from the run's start:
+The sign-off run that ``make signoff`` had started did not end inside its session. The next session ran the command three times more on the kept database (the clone of 2365545 and its ``build/``), one run at a time. The clone was first brought to 6c63e83, whose commits after 2365545 change only records, signoff/pending and scripts outside the flow, so that the runs read this record's pending list. A folder of the locked limits beside the clone let the lock check compare.
+
+Each ran ``signoff run signoff/girder.toml -D results=build/signoff_flow/results/ihp-sg13g2/girder/eco --out build/signoff`` with the options below.
+
+=====  ====================  ===========  ==========================================
+run    options               time         verdict
+=====  ====================  ===========  ==========================================
+s9a    ``-j 8``              2 h 7 min    SIGNOFF FAIL, on record alone
+s9b    ``-j 10 --record``    1 h 31 min   SIGNOFF FAIL, on rtl alone
+s9c    ``-j 10``             running      no verdict yet
+=====  ====================  ===========  ==========================================
+
+The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time.
+
+- s9a failed the record check alone: runs/signoff.csv held only the figures of bench and placement. It had last been renewed by ``signoff run --only bench,placement --record`` on rt10, and a run with ``--only`` writes only its own checks' figures, so the timing, power and wire figures had dropped out. Every other group passed or was open only on pending items.
+- s9b renewed runs/signoff.csv (17 figures, commit 2aeab0d) and failed rtl alone: 1,092 of 19,453 registers and 83 of 2,584 macro inputs were reported different, with 231 registers of the RTL left without a partner. s9a had passed the same check on the same database and RTL (7 of 7 items, every register paired). In s9b the check's folder shows its first reading of the RTL at 07:20 UTC and nothing more until 08:25, when the command read the RTL a second time through an optimising path (``synth -run coarse:fine`` and ``rename -enumerate``, whose names do not pair) and ran its proof with a conflict limit of 100 in place of 3,000. We read this as the first proof running out of its time; the command printed no note on it. Every other group passed or was open only on pending items.
+- s9c failed rtl in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). It had not ended gatesim and lvs when this record was written, and every other group that had ended passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof has twice the time; no run has checked that yet.
+
+Run s9c, as far as it had run at this commit, with the seconds from its start:
 
 ::
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 45 s
-   PASS  structure    6 of 6 items passed, 77 s
-   PASS  placement    3 of 3 items passed, 170 s
-   FAIL  antenna      1 of 2 items passed, 261 s
-   OPEN  coverage     1 of 2 items passed, 266 s
-   PASS  crossings    12 of 12 items passed, 298 s
-   OPEN  bench        16 of 17 items passed, 315 s
-   PASS  equiv        6 of 6 items passed, 330 s
-   PASS  grid         11 of 11 items passed, 696 s
-   PASS  parasitics   3 of 3 items passed, 2564 s
-   OPEN  electrical   19 of 28 items passed, 2566 s
-   PASS  slack        63 of 63 items passed, 2571 s
-   PASS  corners      15 of 15 items passed, 2573 s
-   PASS  drc          3 of 3 items passed, 5377 s
-   PASS  macros       11 of 11 items passed, 5580 s
-   OPEN  mutants      0 of 1 items passed, 5928 s
-   PASS  exceptions   3 of 3 items passed, 5990 s
-   PASS  constrained  26 of 26 items passed, 5991 s
-   PASS  clocks       27 of 27 items passed, 5992 s
-   PASS  sdc          31 of 31 items passed, 5992 s
-   PASS  power        5 of 5 items passed, 6039 s
-   PASS  ir           2 of 2 items passed, 7046 s
-   PASS  lvs          25 of 25 items passed, 7191 s
-   PASS  routing      5 of 5 items passed, 8059 s
-   not ended at 04:25 UTC: gatesim, rtl, levels, goals, faults, record
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    6 of 6 items passed, 88 s
+   OPEN  bench        16 of 17 items passed, 119 s
+   OPEN  coverage     1 of 2 items passed, 170 s
+   PASS  placement    3 of 3 items passed, 253 s
+   OPEN  mutants      0 of 1 items passed, 260 s
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  crossings    12 of 12 items passed, 344 s
+   PASS  antenna      1 of 1 items passed, 349 s
+   PASS  parasitics   3 of 3 items passed, 996 s
+   PASS  grid         11 of 11 items passed, 1209 s
+   OPEN  electrical   19 of 28 items passed, 1209 s
+   PASS  slack        63 of 63 items passed, 1254 s
+   PASS  corners      15 of 15 items passed, 1290 s
+   PASS  constrained  26 of 26 items passed, 1585 s
+   PASS  exceptions   3 of 3 items passed, 1586 s
+   PASS  clocks       27 of 27 items passed, 1586 s
+   PASS  sdc          31 of 31 items passed, 1586 s
+   PASS  power        5 of 5 items passed, 1674 s
+   PASS  macros       11 of 11 items passed, 2754 s
+   PASS  ir           2 of 2 items passed, 2808 s
+   PASS  routing      5 of 5 items passed, 3819 s
+   FAIL  rtl          4 of 6 items passed, 4079 s
 
-The lock check (left out above) reads N/A in the clone, which has no locked files beside it; CI compares them. The release bar's run had ended the same groups as these, up to grid, with the same results (``--release`` turns bench's open item into a fail and coverage's into an error) before it was stopped.
+Figures, from the runs' report.json and reports (build/signoff/timing, build/signoff/ir); s9a, s9b and s9c agree on every one of them:
 
-Figures, read from the run's own reports (build/signoff/timing, build/signoff/ir), all as on rt10's ECO trial ``eco2``:
-
-- setup +0.081 ns at slow in func and mbist (``u_core.u_live_dmd.s_kill`` to ``fbw_data[12]``), +1.399 ns in shift; hold +0.050 ns at fast in every mode and +0.172 ns at slow (runs/release_1_0_paths.txt, from scripts/worst_paths.py)
+- setup +0.081 ns at slow in func and mbist (``u_core.u_live_dmd.s_kill`` to ``fbw_data[12]``), +1.399 ns in shift; hold +0.050 ns at fast in every mode and +0.172 ns at slow (runs/release_1_0_paths.txt, from scripts/worst_paths.py); 128,098 timed endpoints, 22 exceptions over 7,116 endpoints
 - slew and fanout: every item passes; capacitance fails only on the spi_miso pad, 10.25 pF at slow and 10.24 pF at typical and fast against its table's 10 pF, in every mode (pending)
-- antenna: no net over the rule; the group fails only because its pending row had nothing under it, and the row is removed
-- static drop 1.06% on VDD and 1.12% on VSS with the supply pads as sources; power passes its five items (the total is printed in report.json, which the stopped run did not write; rt10 read 144.78 mW at typical on the storm window)
+- antenna: no net over the rule, and no pending row
+- power 144.79 mW at typical on the storm window (internal 111.45 mW, switching 33.28 mW, leakage 0.06 mW; the clock 56.90 mW, the macros 3.96 mW, the pads 1.64 mW); static drop 1.12% (13.5 mV) with the supply pads as sources
 - DRC passes every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; 842 markers inside black boxes, where a bond pad meets its I/O cell, not counted); LVS 25 of 25
-- routing passes its five items; clocks 27 of 27; sdc, constrained and exceptions pass; equiv and the structure, crossings and size checks pass
-- bench: 16 of 17 items, the run random_collision failing (pending); the runs took 78 s in all, where sign-off advises 40 s for gate-level runs and mutants
-- coverage and mutants stop on that run (pending)
+- routing passes its five items (9.55 m of wire, 1,025,860 vias, 0 router violations); clocks 27 of 27 (core_clk latency 2.79 ns at slow, skew 0.534 ns, port skew 0.113 ns)
+- equiv, structure, crossings and size pass (205,666 synthesised cells, 96,999 logic cells, 19,353 registers); rtl as above
+- bench: 16 of 17 items, the run random_collision failing (pending); its runs took 104 s in all in s9a, where sign-off advises 40 s for gate-level runs and mutants
+- gatesim: 22 of 24 items; every run passes on both netlists from all four starting states but random_collision, which fails on both as at RTL (pending)
+- coverage and mutants stop on random_collision (pending)
 
-gatesim had started 48 of the synthesised netlist's 48 runs and 40 of the final netlist's 48 when the session's time ran out; 44 and 36 of them had passed, 4 runs of random_collision on the synthesised netlist and 0 on the final one failed, as at RTL, and the rest were still running. A trial of the same check on ``eco2``'s database, with the capacitance buffer renamed as 2365545 names it (``--only equiv,rtl,gatesim``, 8,604 s at three jobs), passed equiv and rtl (7 of 7, every register paired) and gatesim on both netlists but for the four runs of random_collision on each (22 of 24 items).
+The ``--release`` run has not been made on this database. Each full run took one and a half to two hours, and the three above took the session's time. It cannot pass while any item above is open.
 
 Own checks
 ----------
@@ -105,12 +123,39 @@ After the deck, ``make signoff``'s own slot ran the same checks on the same data
 The kit's extra DRC rules
 -------------------------
 
-``make extra-drc`` ran on the GDS of rt10's ECO trial ``eco2`` from 22:05 UTC, since the release's GDS did not exist yet and its layout was expected to be the same. ``strmcmp`` on the two files later listed one difference, the capacitance buffer's instance (the same cell at the same place, under its new name), and nothing else. The density, wells, front-end and back-end decks ended. The kit's extra deck (sg13g2_maximal.drc, flat on one thread) had printed nothing after its start and held 16.4 GB after 3 hours 47 minutes, when the release's two sign-off runs left the machine with under 4 GB free; it was stopped then, so the extra rules have no result on the release. A run needs the machine to itself, or at least 20 GB beside other work, and likely more than four hours.
+The kit's extra rules are its maximal deck (sg13g2_maximal.drc), which the command leaves out at a release above 10,000 cells. They have no result on the whole chip.
+
+- ``make extra-drc`` ran them through the command on the GDS of rt10's ECO trial ``eco2`` from 22:05 UTC in the release's session, since the release's GDS did not exist yet. ``strmcmp`` on the two files later listed one difference, the capacitance buffer's instance (the same cell at the same place, under its new name). The deck ran flat on one thread, had printed nothing after 3 hours 47 minutes at 16.4 GB, and was stopped to leave memory to the release's sign-off runs.
+- ``scripts/extra_drc.sh`` (``make extra-drc-deep``) ran the same deck on the released GDS in deep mode with four threads from 04:49 UTC in the next session. It used one core throughout, had written no rule's count by 09:12 UTC (4 hours 23 minutes, 12.1 GB), and was stopped.
+- A 300 x 300 um clip of the core's centre, run alone with its output timed, took 518 s, half of it in the latch-up group (LU.a grows every tie's region by 20 um in steps of 0.1 um, 131 s alone). At that rate the whole die would take the deck about a day on one thread, which explains both stops.
+- ``scripts/extra_drc_windows.py`` (``make extra-drc-windows``) cuts windows out of the released GDS with a border of 60 um, runs the deck on each flat (four at a time) and counts only the markers that lie wholly inside the window, since shapes cut at the clip's edge give false markers there. A first run in deep mode gave markers inside cells in those cells' own coordinates (fill cells cut at the clip's edge showed up at the origin, 2.4 x 0.89 um), so the script now runs the deck flat and fails on a marker that lies in any cell but the window's top. On the bad input (one Metal1 square of 0.04 um², rule M1.d) a window around the square fails with one marker, and a window beside it passes with the marker left out in its border. Its run on seven windows of the release:
+
+======================================  ==============================  =======  ================================================
+window (um)                             contents                        time     markers inside
+======================================  ==============================  =======  ================================================
+1400,1400 to 1700,1700                  core's centre                   304 s    0
+1600,2600 to 1900,2900                  window macro's lower edge       830 s    0
+2850,1650 to 3150,1950                  frame-buffer pair               822 s    0
+0,0 to 450,450                          south-west corner, seal ring    281 s    288 Pad.kR, 4 Pad.d1R
+1630,0 to 1930,400                      south output pad                364 s    384 Pad.kR, 1 Pad.d1R
+3150,2320 to 3562.56,2620               east three-state pad            122 s    192 Pad.kR, 1 Pad.d1R
+300,1400 to 600,1700                    core's west edge                107 s    0
+======================================  ==============================  =======  ================================================
+
+Every rule that the deck holds as required passes in every window. The markers are those of two recommended rules at the bond pads:
+
+- Pad.kR (no TopVia2 under a pad opening): 96 TopVia2 cuts of 0.9 um under each bond pad's opening. They are drawn inside the platform's ``bondpad_70x70`` cell. A bond pad cell of the project's own without cuts under its opening would clear the rule; it was not drawn.
+- Pad.d1R (11.2 um from a pad opening to Activ inside the chip): each I/O cell's Activ lies 8.1 um from the opening of the bond pad that abuts it (for example 137.86 to 146.0 um on the south side). Moving each bond pad 3.1 um outward would clear it where Pad.dR's 25 um to the seal ring allows; this was not tried.
+
+Neither is fixed in release 1.0. Both are recommendations for wire bonding. All 68 bond pads are the same cell, placed against their I/O cells in the same way, so the nine whose cuts lie in the windows (96 each) stand for the rest.
+
+The windows are a sample: they cover the core's centre, a window macro's lower edge with the logic below it, the facing edges of the frame-buffer pair, the south-west corner with its corner cell, seal ring and bond pads, an output pad with its bond pad, the three-state pad on the east side, and the core's west edge beside the pad ring. The rest of the die is not checked against the extra rules, and the seal ring's and LBE's rules, which reach farther than the border, are not judged at a window's edge. A run of every window over the die (about 150 of this size, some 20 core-hours) is left to the next session.
 
 Open
 ----
 
-- The sign-off run of ``make signoff`` had not ended gatesim, rtl, levels, goals, faults, record when the session's time ran out, and so has no verdict line; the release bar's run (``--release``) was stopped by the kernel's memory guard after 28 minutes. Both must run again on this database, one at a time, each with about two and a half hours and the machine to itself.
-- The run random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open and mutants stops (signoff/pending). runs/random_collision_cause.rst records the cause of case 5 and a fix on the branch ``s8-rtl`` that is not merged, since it loses two blocks elsewhere in the bench.
+- The chip is not signed off: random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists (signoff/pending). runs/random_collision_cause.rst records the causes and the attempts on the branches ``s8-rtl`` and ``s9-rtl``, none merged.
 - The spi_miso pad at 10.25 pF against its table's 10 pF (signoff/pending, runs/pad_load.rst).
-- The kit's extra DRC rules have no result (above).
+- The release bar's run (``--release``) has not been made on this database.
+- The kit's extra DRC rules have a result on seven windows only (above).
+- The rtl check passed in s9a and fell back and failed in s9b and s9c on the same database and RTL. Patience is raised from 4 to 8 for the next run, which has not been made.

@@ -1,6 +1,8 @@
 include = "signoff/girder.limits.toml"
 design = "design.json"
-patience = 4
+# At 4, the rtl check fell back after about an hour to a reading of the RTL whose registers do not pair,
+# in two of three runs on the release (s9b, s9c); we read that as its first proof running out of time.
+patience = 8
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/girder/base"

@@ -8,24 +8,25 @@ The picture is the released database (`make signoff` on 2365545) after the final
 
 ## Release 1.0
 
-Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run had not ended gatesim, rtl, levels, goals, faults, record when the session's time ran out, so it has no verdict line. Every group that ended passes or is open only on items that signoff/pending lists, but antenna, which fails because its pending row had nothing left under it (the row is removed). The release bar's own run (`signoff run signoff/girder.toml --release`) was started beside it, was stopped by the kernel's memory guard after 28 minutes and has no verdict; it cannot pass while any item is open.
+Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran three more times on the same database (runs/release_1_0.rst, runs s9a to s9c). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired. s9c failed rtl in the same way (it had not ended gatesim and lvs at this commit). In each run every other group passes or is open only on items that signoff/pending lists. The release bar's own run (`signoff run signoff/girder.toml --release`) has not been made on this database; it cannot pass while any item is open.
 
 Open items of the release, each with its best figure and cause:
 
 | item | best figure | cause |
 |---|---|---|
-| testbench run random_collision | four of six drawn cases recovered (seed 1) | case 4 (a weaker sync 78 samples into the stronger telegram's last block) reads block 1 with the right byte and a bad CRC, at one marginal chip; case 5 (review case 2 moved by one sample) loses its preempted block, because the live estimator takes the block's start and period from two loop edges, 0.47 sample early, where the model fits a line through every edge (runs/random_collision_cause.rst; the line fit, on the branch `s8-rtl`, recovers case 5 but loses collision B and case 3, and is not merged) |
+| testbench run random_collision | four of six drawn cases recovered (seed 1) | case 4 (a weaker sync 78 samples into the stronger telegram's last block) reads block 1 with the right byte and a bad CRC, at one marginal chip in the residual demodulator; case 5 (review case 2 moved by one sample) loses its preempted block, because the live estimator takes the block's start and period from two loop edges, 0.47 sample early, where the model fits a line through every edge (runs/random_collision_cause.rst). On the branches `s8-rtl` and `s9-rtl` the line fit recovers case 5 and a gate on the residual search's rate steps recovers a sweep case, but collision B and case 3 are lost there; a slow start of each span recovers both and breaks the storm run's window-pass bound, so none is merged |
 | coverage, mutants | 98.85% of lines, 97.87% of branches; 24 of 30 mutants (bar 26), 15 of 20 | both checks stop on the failing random_collision run; the figures come from a run without it (runs/mutants.rst) |
-| gate-level simulation | not ended: 44 of 48 runs had passed on the synthesised netlist and 36 of 48 on the final one, and the 4 runs of random_collision that had ended failed, as at RTL; on `eco2`'s netlist (the same but one buffer's name) every run passes on both but the four of random_collision, which fail as at RTL | the four runs of random_collision fail on both netlists as at RTL |
+| gate-level simulation | 22 of 24 items: every run passes on both netlists from all four starting states but random_collision | random_collision fails on both netlists as at RTL |
 | collision figure | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first, against 11 of 12 | the residual path's loops follow the weaker preamble under the stronger telegram differently from the model's (runs/collision_sweep.txt, runs/residual_cause.rst) |
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
-| the kit's extra DRC rules | no result | run once on a GDS whose layout equals the release's but for one instance name, and stopped after 3 hours 47 minutes with its largest deck at 16.4 GB, to leave memory to the release (runs/release_1_0.rst) |
-| the release bar's run | no verdict | stopped by the kernel's memory guard beside the release's sign-off run; to run first in the next session on the same database |
+| the kit's extra DRC rules | on seven windows of the die every required rule passes, and two recommended rules mark each bond pad: 96 TopVia2 cuts under its opening (Pad.kR) and the I/O cell's Activ 8.1 um from the opening against 11.2 um (Pad.d1R) | the rest of the die is not checked: the whole die takes the deck about a day on one thread (its latch-up rules grow every tie's region in 200 steps), and flat and deep runs were stopped after 3 h 47 min and 4 h 23 min without a count; the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst) |
+| rtl check | 7 of 7, every register paired, in run s9a; failed in s9b and s9c | on the same database and RTL, the check fell back after about an hour to a reading whose registers do not pair, which we read as its first proof running out of time at patience 4; patience is 8 now, and no run has checked it |
+| the release bar's run | not made | each full run takes one and a half to two hours, and the three runs of the command took the session's time |
 
 ## Targets
 
-| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545) |
+| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s9c on its database) |
 |---|---|---|
 | setup at slow, func and mbist | 0 ns | +0.081 ns |
 | setup, shift | 0 ns | +1.399 ns at slow |
@@ -37,14 +38,14 @@ Open items of the release, each with its best figure and cause:
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
 | routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check passes its five items |
 | antennas | none | no net over the rule (sign-off's check); the strict deck finds no marker (rt10: 12 over the allowance of 220) |
-| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl had not ended (7 of 7, every register paired, on the same netlist in the `eco2` trial) |
+| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired (run s9a; s9b failed it after a time-out, s9c as s9b; patience is raised from 4 to 8 for the next run) |
 | scan chains | six, by location, by clock | 4 x 4,755 to 4,756 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level in 5,012 cycles |
 | memory BIST | every macro passes on the final netlist | all ten pass in 50,525 cycles (421 us) on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst) |
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
-| power, IR drop | 2% drop at 1.25 times the power | power passes its five items (total not printed before the stop; rt10 144.78 mW at typical); static drop 1.06% on VDD and 1.12% on VSS |
-| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells, and without a result of their own); LVS 25 of 25 |
-| gate-level simulation | every bench run on both netlists | not ended: 44 of 48 runs had passed on the synthesised netlist and 36 of 48 on the final one, and the 4 runs of random_collision that had ended failed, as at RTL; on `eco2`'s netlist (the same but one buffer's name) every run passes on both but the four of random_collision, which fail as at RTL |
-| testbench | every run passes, under 60 s | eleven of twelve runs pass, 78 s in all; random_collision fails on two of its six drawn cases (pending) |
+| power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
+| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; on seven windows of the die the extra rules find only two recommended rules at the bond pads); LVS 25 of 25 |
+| gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
+| testbench | every run passes, under 60 s | eleven of twelve runs pass, 104 s in all in run s9a (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
@@ -62,8 +63,10 @@ What is closed:
 
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
-- the bench's runs took 78 s in all on the release run, over the 60 s that the bench is held to and the 40 s that sign-off advises for gate-level runs and mutants
-- one sample of shift changes the outcome of a collision (runs/residual_cause.rst), a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, and a chip-rate-limit collision can leave channel 2's live demodulator unable to take the next telegram (signoff/pending)
+- the bench's runs took 78 to 104 s in all on the release's runs, over the 60 s that the bench is held to and the 40 s that sign-off advises for gate-level runs and mutants
+- one sample of shift changes the outcome of a collision (runs/residual_cause.rst)
+- a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; a fix is on the branch `s9-live` (402 of 600 sweep cases recovered against 397) and not in the released RTL (runs/live_faults.rst)
+- a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the restart that recovers it loses a weaker telegram elsewhere (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
 - the global route's repair still counts the SRAM diodes as fanout (80 nets buffered), which the ECO's run-time Liberty copy does not change
 
@@ -81,7 +84,8 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 | `make -f Makefile.flow final gds density FLOW_VARIANT=eco` | the final stage and the GDS finishing of the repaired chip |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, read back in every mode, and doc/pinout.rst from the database |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
-| `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
+| `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS through the sign-off command, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
+| `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, or on seven windows of it, with the markers counted by the project's scripts |
 | `make collision-sweep` | 600 drawn collisions outside CI, with the recovered fraction per class against the specification's figure |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus |
 | `scripts/worst_paths.py` | the worst setup and hold path of each mode from sign-off's timing reports |
