@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and three later runs of the command on the same database (s9a to s9c below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, rtl in s9b, whose first proof ran out of time, and rtl again in s9c, the same way (s9c had not ended gatesim and lvs when this record was written).
+Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and three later runs of the command on the same database (s9a to s9c below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, rtl in s9b, whose first proof ran out of time, and rtl again in s9c, the same way.
 
 How it was run
 --------------
@@ -44,16 +44,16 @@ run    options               time         verdict
 =====  ====================  ===========  ==========================================
 s9a    ``-j 8``              2 h 7 min    SIGNOFF FAIL, on record alone
 s9b    ``-j 10 --record``    1 h 31 min   SIGNOFF FAIL, on rtl alone
-s9c    ``-j 10``             running      no verdict yet
+s9c    ``-j 10``             1 h 28 min   SIGNOFF FAIL, on rtl alone
 =====  ====================  ===========  ==========================================
 
 The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time.
 
 - s9a failed the record check alone: runs/signoff.csv held only the figures of bench and placement. It had last been renewed by ``signoff run --only bench,placement --record`` on rt10, and a run with ``--only`` writes only its own checks' figures, so the timing, power and wire figures had dropped out. Every other group passed or was open only on pending items.
 - s9b renewed runs/signoff.csv (17 figures, commit 2aeab0d) and failed rtl alone: 1,092 of 19,453 registers and 83 of 2,584 macro inputs were reported different, with 231 registers of the RTL left without a partner. s9a had passed the same check on the same database and RTL (7 of 7 items, every register paired). In s9b the check's folder shows its first reading of the RTL at 07:20 UTC and nothing more until 08:25, when the command read the RTL a second time through an optimising path (``synth -run coarse:fine`` and ``rename -enumerate``, whose names do not pair) and ran its proof with a conflict limit of 100 in place of 3,000. We read this as the first proof running out of its time; the command printed no note on it. Every other group passed or was open only on pending items.
-- s9c failed rtl in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). It had not ended gatesim and lvs when this record was written, and every other group that had ended passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof has twice the time; no run has checked that yet.
+- s9c failed rtl alone in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). Every other group passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof has twice the time; no run has checked that yet.
 
-Run s9c, as far as it had run at this commit, with the seconds from its start:
+Run s9c, with the seconds from its start:
 
 ::
 
@@ -84,6 +84,14 @@ Run s9c, as far as it had run at this commit, with the seconds from its start:
    PASS  ir           2 of 2 items passed, 2808 s
    PASS  routing      5 of 5 items passed, 3819 s
    FAIL  rtl          4 of 6 items passed, 4079 s
+   PASS  lvs          25 of 25 items passed, 4723 s
+   OPEN  gatesim      22 of 24 items passed, 4727 s
+   PASS  drc          3 of 3 items passed, 5263 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL girder (not signed off): 24 passed; failed: rtl; open: bench, coverage, mutants, gatesim, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Figures, from the runs' report.json and reports (build/signoff/timing, build/signoff/ir); s9a, s9b and s9c agree on every one of them:
 
