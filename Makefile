@@ -39,7 +39,7 @@ CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-antenna check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset
 
-.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows $(OWN_CHECKS)
+.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
@@ -86,6 +86,13 @@ EXTRA_DRC_WINDOWS ?= 1400,1400,1700,1700 1600,2600,1900,2900 2850,1650,3150,1950
 
 extra-drc-windows:
 	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_windows 3 $(EXTRA_DRC_WINDOWS),extra_drc_windows)
+
+# The same on the whole die, in equal tiles of at most EXTRA_DRC_TILE um, EXTRA_DRC_JOBS at a time.
+EXTRA_DRC_TILE ?= 400
+EXTRA_DRC_JOBS ?= 6
+
+extra-drc-die:
+	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_die $(EXTRA_DRC_JOBS) tile=$(EXTRA_DRC_TILE),extra_drc_die)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)

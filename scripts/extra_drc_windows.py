@@ -1,4 +1,7 @@
 # usage: $PYTHON_EXE scripts/extra_drc_windows.py GDS TOP_CELL BUILD_DIR JOBS X0,Y0,X1,Y1 [X0,Y0,X1,Y1 ...]
+#        $PYTHON_EXE scripts/extra_drc_windows.py GDS TOP_CELL BUILD_DIR JOBS tile=SIZE
+# With tile=SIZE the top cell's outline is cut into equal tiles of at most SIZE um a side, which
+# together cover the whole die.
 import collections
 import concurrent.futures
 import os
@@ -11,9 +14,10 @@ import klayout.db as kdb
 import klayout.rdb as rdb
 
 gds, top_name, build_dir, jobs = sys.argv[1], sys.argv[2], os.path.abspath(sys.argv[3]), int(sys.argv[4])
-windows = [tuple(float(value) for value in text.split(",")) for text in sys.argv[5:]]
-if not windows or any(len(window) != 4 for window in windows):
-    sys.exit("EXTRA DRC FAIL give at least one window as X0,Y0,X1,Y1 in um")
+tiled = len(sys.argv) == 6 and sys.argv[5].startswith("tile=")
+windows = [] if tiled else [tuple(float(value) for value in text.split(",")) for text in sys.argv[5:]]
+if not tiled and (not windows or any(len(window) != 4 for window in windows)):
+    sys.exit("EXTRA DRC FAIL give at least one window as X0,Y0,X1,Y1 in um, or tile=SIZE")
 deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc")
 if not os.path.isfile(deck) or not os.path.isfile(gds):
     sys.exit("EXTRA DRC FAIL no deck at %s or no GDS at %s" % (deck, gds))
@@ -30,6 +34,15 @@ layout.read(gds)
 top = layout.cell(top_name)
 if top is None:
     sys.exit("EXTRA DRC FAIL %s has no cell %s" % (gds, top_name))
+if tiled:
+    size = float(sys.argv[5][5:])
+    die = top.dbbox()
+    columns, rows = int(-(-die.width() // size)), int(-(-die.height() // size))
+    width, height = die.width() / columns, die.height() / rows
+    windows = [(die.left + column * width, die.bottom + row * height, die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+               for row in range(rows) for column in range(columns)]
+    windows = [tuple(round(value, 3) for value in window) for window in windows]
+    print("%d tiles of %.3f x %.3f um over the die %s" % (len(windows), width, height, die))
 clips = []
 for number, (x0, y0, x1, y1) in enumerate(windows):
     clip_index = layout.clip(top.cell_index(), kdb.DBox(x0 - border, y0 - border, x1 + border, y1 + border))
@@ -56,6 +69,7 @@ with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
 
 # MARKERS
 failed = False
+total = collections.Counter()
 for number, ((x0, y0, x1, y1), (status, seconds)) in enumerate(zip(windows, results)):
     stem = os.path.join(build_dir, "window%d" % number)
     text = open(stem + ".log", errors="replace").read()
@@ -83,14 +97,30 @@ for number, ((x0, y0, x1, y1), (status, seconds)) in enumerate(zip(windows, resu
         if box.empty():
             print("window %d: EXTRA DRC FAIL a %s marker has no shape" % (number, rule))
             failed = True
-        elif box.left >= x0 and box.right <= x1 and box.bottom >= y0 and box.top <= y1:
-            inside[rule] += 1
+        elif not tiled:
+            if box.left >= x0 and box.right <= x1 and box.bottom >= y0 and box.top <= y1:
+                inside[rule] += 1
+            else:
+                edge[rule] += 1
         else:
-            edge[rule] += 1
+            # Tiles share their edges, so a marker belongs to the tile that holds its centre (the lower
+            # and left edges included). The clip's false markers lie at its edge, the border's width
+            # away from the tile. A marker that is centred in the tile and reaches more than half
+            # the border beyond it cannot be told from one of those, and fails as unjudged.
+            centre = box.center()
+            if not (x0 <= centre.x < x1 and y0 <= centre.y < y1):
+                edge[rule] += 1
+            elif box.left >= x0 - border / 2 and box.right <= x1 + border / 2 and box.bottom >= y0 - border / 2 and box.top <= y1 + border / 2:
+                inside[rule] += 1
+            else:
+                print("window %d: EXTRA DRC FAIL a %s marker %s reaches past the tile's margin and is not judged" % (number, rule, box))
+                failed = True
     print("window %d (%g,%g %g,%g): %d rules, %d markers inside, %d in the border left out, %.0f s" %
           (number, x0, y0, x1, y1, len(rules), sum(inside.values()), sum(edge.values()), seconds))
     for rule in sorted(inside):
         print("  %-20s %d" % (rule, inside[rule]))
+        total[rule] += inside[rule]
     failed |= bool(inside)
+print("markers inside the windows, by rule: %s" % (", ".join("%s %d" % item for item in sorted(total.items())) or "none"))
 print("EXTRA DRC FAIL" if failed else "EXTRA DRC PASS in every window")
 sys.exit(1 if failed else 0)
