@@ -152,12 +152,37 @@ window (um)                             contents                        time    
 
 Every rule that the deck holds as required passes in every window. The markers are those of two recommended rules at the bond pads:
 
-- Pad.kR (no TopVia2 under a pad opening): 96 TopVia2 cuts of 0.9 um under each bond pad's opening. They are drawn inside the platform's ``bondpad_70x70`` cell. A bond pad cell of the project's own without cuts under its opening would clear the rule; it was not drawn.
-- Pad.d1R (11.2 um from a pad opening to Activ inside the chip): each I/O cell's Activ lies 8.1 um from the opening of the bond pad that abuts it (for example 137.86 to 146.0 um on the south side). Moving each bond pad 3.1 um outward would clear it where Pad.dR's 25 um to the seal ring allows; this was not tried.
+- Pad.kR (no TopVia2 under a pad opening): 144 TopVia2 cuts of 0.9 um (12 x 12 at a 5.34 um pitch) under each bond pad's opening, drawn inside the platform's ``bondpad_70x70`` cell. The windows' counts are two whole pads (288), and one whole pad with parts of its neighbours (144 + 2 x 120, 144 + 2 x 24). An earlier version of this record gave 96 cuts a pad, which was wrong.
+- Pad.d1R (11.2 um from a pad opening to Activ inside the chip): each I/O cell's Activ lies 8.14 um from the opening of the bond pad that abuts it (for example 137.86 to 146.0 um on the south side).
 
-Neither is fixed in release 1.0. Both are recommendations for wire bonding. All 68 bond pads are the same cell, placed against their I/O cells in the same way, so the nine whose cuts lie in the windows (96 each) stand for the rest.
+The whole die
+~~~~~~~~~~~~~
 
-The windows are a sample: they cover the core's centre, a window macro's lower edge with the logic below it, the facing edges of the frame-buffer pair, the south-west corner with its corner cell, seal ring and bond pads, an output pad with its bond pad, the three-state pad on the east side, and the core's west edge beside the pad ring. The rest of the die is not checked against the extra rules, and the seal ring's and LBE's rules, which reach farther than the border, are not judged at a window's edge. A run of every window over the die (about 150 of this size, some 20 core-hours) is left to the next session.
+``make extra-drc-die`` runs the same script with ``tile=400``: the die is cut into 81 equal tiles of 395.84 um, each clipped with the 60 um border and run flat, six at a time. Tiles share their edges, so a marker counts in the tile that holds its centre, and a marker centred in a tile that reaches more than 30 um past it fails as unjudged, since it cannot be told from the clip's own edge markers. On a bad input of three 0.04 um² Metal1 squares over 800 um, one on the corner of four tiles, it counted M1.d 3, once each, and failed.
+
+It ran on the released GDS from 10:47 to 13:04 UTC, beside the sign-off run s10a (below), in 13.1 core-hours (78 to 1,987 s a tile, the core's tiles the longest):
+
+::
+
+   81 tiles of 395.840 x 395.840 um over the die (0,0;3562.56,3562.56)
+   window 40 (1583.36,1583.36 1979.2,1979.2): 292 rules, 0 markers inside, 4195 in the border left out, 541 s
+   window 72: EXTRA DRC FAIL a Pad.d1R marker (137.86,3136;146,3216.553) reaches past the tile's margin and is not judged
+   window 72 (0,3166.72 395.84,3562.56): 292 rules, 96 markers inside, 383 in the border left out, 148 s
+     Pad.kR               96
+   markers inside the windows, by rule: Pad.d1R 103, Pad.kR 9792
+   EXTRA DRC FAIL
+
+=========  ======================  =========================================================================
+rule       markers                 where
+=========  ======================  =========================================================================
+Pad.kR     9,792                   144 under each of the 68 bond pad openings
+Pad.d1R    103, and 9 unjudged     every bond pad beside its I/O cell; the 9 are the same rule's 80 um edges of pads that cross a tile's edge
+others     0                       no marker of any other rule, required or recommended, lies inside a tile
+=========  ======================  =========================================================================
+
+Every rule that the deck holds as required passes over the whole die, and so does every recommended rule but the two at the bond pads. The tiles leave two things out: density, which the deck judges on each clip rather than on the die (the command's own density check covers it), and the seal ring's and LBE's rules, which reach farther than the border and are judged only inside a tile.
+
+Neither bond pad rule is fixed in release 1.0. Both are recommendations for wire bonding, and all 68 bond pads are the same cell, placed against their I/O cells in the same way. The branch ``s10-pad`` holds a fix that a later release can take (its runs/bond_pads.rst): a bond pad of the project's own, written by a script at build time, with 7 um of exit metal next to the I/O cell, every via in that strip and none under the opening, which moves the opening 7 um outward (15.14 um from the I/O cell's Activ, 28.74 um from the seal ring, where Pad.dR asks 25). On a copy of the released GDS with its bond pads swapped, four pad windows gave no marker, against 288/384/192/144 Pad.kR and 4/1/1/1 Pad.d1R on the release. No chip has been built with it.
 
 Open
 ----
@@ -165,5 +190,5 @@ Open
 - The chip is not signed off: random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists (signoff/pending). runs/random_collision_cause.rst records the causes and the attempts on the branches ``s8-rtl`` and ``s9-rtl``, none merged.
 - The spi_miso pad at 10.25 pF against its table's 10 pF (signoff/pending, runs/pad_load.rst).
 - The release bar's run (``--release``) has not been made on this database.
-- The kit's extra DRC rules have a result on seven windows only (above).
+- The kit's extra DRC rules: over the whole die only the two recommended bond pad rules are marked (above); their fix is on the branch ``s10-pad`` and not in the release.
 - The rtl check passed in s9a and fell back and failed in s9b and s9c on the same database and RTL. Patience is raised from 4 to 8 for the next run, which has not been made.

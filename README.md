@@ -20,7 +20,7 @@ Open items of the release, each with its best figure and cause:
 | collision figure | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first, against 11 of 12 | the residual path's loops follow the weaker preamble under the stronger telegram differently from the model's (runs/collision_sweep.txt, runs/residual_cause.rst) |
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
-| the kit's extra DRC rules | on seven windows of the die every required rule passes, and two recommended rules mark each bond pad: 96 TopVia2 cuts under its opening (Pad.kR) and the I/O cell's Activ 8.1 um from the opening against 11.2 um (Pad.d1R) | the rest of the die is not checked: the whole die takes the deck about a day on one thread (its latch-up rules grow every tie's region in 200 steps), and flat and deep runs were stopped after 3 h 47 min and 4 h 23 min without a count; the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst) |
+| the kit's extra DRC rules | over the whole die (81 tiles, `make extra-drc-die`) every required rule passes, and two recommended rules mark each of the 68 bond pads: 144 TopVia2 cuts under its opening (Pad.kR, 9,792 in all) and the I/O cell's Activ 8.14 um from the opening against 11.2 um (Pad.d1R) | the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst). The branch `s10-pad` places a bond pad of the project's own with no via under its opening, 7 um further out; it cleared both rules on four pad windows of a copy of the release with its bond pads swapped, and no chip has been built with it (runs/bond_pads.rst on that branch) |
 | rtl check | 7 of 7, every register paired, in run s9a; failed in s9b and s9c | on the same database and RTL, the check fell back after about an hour to a reading whose registers do not pair, which we read as its first proof running out of time at patience 4; patience is 8 now, and no run has checked it |
 | the release bar's run | not made | each full run takes one and a half to two hours, and the three runs of the command took the session's time |
 
@@ -43,7 +43,7 @@ Open items of the release, each with its best figure and cause:
 | memory BIST | every macro passes on the final netlist | all ten pass in 50,525 cycles (421 us) on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst) |
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
-| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; on seven windows of the die the extra rules find only two recommended rules at the bond pads); LVS 25 of 25 |
+| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; run over the whole die in tiles, they mark only two recommended rules at the bond pads); LVS 25 of 25 |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
 | testbench | every run passes, under 60 s | eleven of twelve runs pass, 104 s in all in run s9a (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
