@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and three later runs of the command on the same database (s9a to s9c below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, rtl in s9b, whose first proof ran out of time, and rtl again in s9c, the same way.
+Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and four later whole runs of the command on the same database (s9a to s10a below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, and rtl in s9b, s9c and s10a, which fell back to a reading of the RTL whose registers do not pair. The release bar's run (s10b) gave SIGNOFF FAIL on the open items and on rtl. The rtl check alone (s10c) passed 7 of 7 on the same inputs in under eight minutes.
 
 How it was run
 --------------
@@ -35,7 +35,7 @@ The flow took 3 hours 5 minutes from the start to the manifest (rt10 about 2.5 h
 Sign-off
 --------
 
-The sign-off run that ``make signoff`` had started did not end inside its session. The next session ran the command three times more on the kept database (the clone of 2365545 and its ``build/``), one run at a time. The clone was first brought to 6c63e83, whose commits after 2365545 change only records, signoff/pending and scripts outside the flow, so that the runs read this record's pending list. A folder of the locked limits beside the clone let the lock check compare.
+The sign-off run that ``make signoff`` had started did not end inside its session. The next two sessions ran the command five times more on the kept database (the clone of 2365545 and its ``build/``), one whole run at a time. The clone was first brought to 6c63e83 and later to 42abbdf, whose commits after 2365545 change only records, signoff/pending, the sign-off patience and scripts outside the flow, so that the runs read this record's pending list. A folder of the locked limits beside the clone let the lock check compare. Every run's report.json lists the same 57 input checksums.
 
 Each ran ``signoff run signoff/girder.toml -D results=build/signoff_flow/results/ihp-sg13g2/girder/eco --out build/signoff`` with the options below.
 
@@ -45,15 +45,23 @@ run    options               time         verdict
 s9a    ``-j 8``              2 h 7 min    SIGNOFF FAIL, on record alone
 s9b    ``-j 10 --record``    1 h 31 min   SIGNOFF FAIL, on rtl alone
 s9c    ``-j 10``             1 h 28 min   SIGNOFF FAIL, on rtl alone
+s10a   ``-j 8``, patience 8  1 h 55 min   SIGNOFF FAIL, on rtl alone
+s10b   ``-j 8 --release``    1 h 41 min   SIGNOFF FAIL, on rtl and every open item
+s10c   ``--only rtl -j 1``   8 min        SIGNOFF PARTIAL, rtl 7 of 7
 =====  ====================  ===========  ==========================================
 
-The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time.
+The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time. Beside s10a ran the whole-die extra DRC run (six decks at a time) and a bond pad trial of two threads. s10b ran alone for its first hour, and later beside the lockstep trial (runs/rtl_lockstep.rst) and s10c. s10c ran from the project's working checkout, with the release's results given by their absolute path.
 
 - s9a failed the record check alone: runs/signoff.csv held only the figures of bench and placement. It had last been renewed by ``signoff run --only bench,placement --record`` on rt10, and a run with ``--only`` writes only its own checks' figures, so the timing, power and wire figures had dropped out. Every other group passed or was open only on pending items.
 - s9b renewed runs/signoff.csv (17 figures, commit 2aeab0d) and failed rtl alone: 1,092 of 19,453 registers and 83 of 2,584 macro inputs were reported different, with 231 registers of the RTL left without a partner. s9a had passed the same check on the same database and RTL (7 of 7 items, every register paired). In s9b the check's folder shows its first reading of the RTL at 07:20 UTC and nothing more until 08:25, when the command read the RTL a second time through an optimising path (``synth -run coarse:fine`` and ``rename -enumerate``, whose names do not pair) and ran its proof with a conflict limit of 100 in place of 3,000. We read this as the first proof running out of its time; the command printed no note on it. Every other group passed or was open only on pending items.
-- s9c failed rtl alone in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). Every other group passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof has twice the time; no run has checked that yet.
+- s9c failed rtl alone in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). Every other group passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof would have twice the time.
+- s10a, at patience 8, failed rtl alone in the same way (1,092 registers and 83 macro inputs, the same 231 RTL registers without a partner). The fallback reading began at 11:57 UTC, 70 minutes after the first, so patience did not change it. Every other group passed or was open only on pending items, with every figure equal to s9c's.
+- s10b was the release bar's run. bench, gatesim and electrical fail on their open items, coverage and mutants stop with an error on random_collision, and rtl fails as in s10a. Every other group passes. A copy of the rtl folder taken every 15 s shows the same course as in s10a: the first reading's proofs ran in rounds at a conflict limit of 100 (the last on a 283 kB AIG, ending at 14:02 UTC), and the optimising reading began at once after that round. In s9a, the run that passed, the first reading's last proof ran at a conflict limit of 3,000, and no optimising reading was made. A machine with nothing else running for the first hour did not change the course.
+- s10c ran the rtl check alone on one thread, on the same database and RTL. It passed 7 of 7 in 458 s, with every register paired and 10 of 61,307 compare points resting on the random runs, as in s9a (the same ten registers of the lane's engine). Its last proof ran at a conflict limit of 3,000.
 
-Run s9c, with the seconds from its start:
+The check's outcome thus depends on how it is run, not on its inputs. In a whole run it took 59 to 70 minutes before it fell back in four of five runs, and alone it passed in under eight minutes. We take this as a fault of the command (rows ``girder:rtl:registers`` and ``girder:rtl:macros`` of signoff/pending, whose reasons begin with 'tool:'), and the project's lockstep simulation of the final netlist against the RTL stands in (runs/rtl_lockstep.rst). The rows were added after s10b, so every whole run above counts rtl as failed.
+
+Run s9c, with the seconds from its start (s10a differs only in the order and times):
 
 ::
 
@@ -93,7 +101,7 @@ Run s9c, with the seconds from its start:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL girder (not signed off): 24 passed; failed: rtl; open: bench, coverage, mutants, gatesim, electrical; not applicable: frozen, rebuilt, levels, faults
 
-Figures, from the runs' report.json and reports (build/signoff/timing, build/signoff/ir); s9a, s9b and s9c agree on every one of them:
+Figures, from the runs' report.json and reports (build/signoff/timing, build/signoff/ir); s9a to s10b agree on every one of them:
 
 - setup +0.081 ns at slow in func and mbist (``u_core.u_live_dmd.s_kill`` to ``fbw_data[12]``), +1.399 ns in shift; hold +0.050 ns at fast in every mode and +0.172 ns at slow (runs/release_1_0_paths.txt, from scripts/worst_paths.py); 128,098 timed endpoints, 22 exceptions over 7,116 endpoints
 - slew and fanout: every item passes; capacitance fails only on the spi_miso pad, 10.25 pF at slow and 10.24 pF at typical and fast against its table's 10 pF, in every mode (pending)
@@ -102,11 +110,24 @@ Figures, from the runs' report.json and reports (build/signoff/timing, build/sig
 - DRC passes every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; 842 markers inside black boxes, where a bond pad meets its I/O cell, not counted); LVS 25 of 25
 - routing passes its five items (9.55 m of wire, 1,025,860 vias, 0 router violations); clocks 27 of 27 (core_clk latency 2.79 ns at slow, skew 0.534 ns, port skew 0.113 ns)
 - equiv, structure, crossings and size pass (205,666 synthesised cells, 96,999 logic cells, 19,353 registers); rtl as above
-- bench: 16 of 17 items, the run random_collision failing (pending); its runs took 104 s in all in s9a, where sign-off advises 40 s for gate-level runs and mutants
+- bench: 16 of 17 items, the run random_collision failing (pending); its runs took 94 to 117 s in all in s9c to s10b (104 s in s9a), where sign-off advises 40 s for gate-level runs and mutants
 - gatesim: 22 of 24 items; every run passes on both netlists from all four starting states but random_collision, which fails on both as at RTL (pending)
 - coverage and mutants stop on random_collision (pending)
 
-The ``--release`` run has not been made on this database. Each full run took one and a half to two hours, and the three above took the session's time. It cannot pass while any item above is open.
+The release bar's run s10b ended:
+
+::
+
+   FAIL  bench        16 of 17 items passed, 167 s
+   ERROR coverage     1 of 2 items passed, 172 s
+   ERROR mutants      0 of 1 items passed, 447 s
+   FAIL  electrical   19 of 28 items passed, 1251 s
+   FAIL  rtl          4 of 6 items passed, 5069 s
+   PASS  drc          3 of 3 items passed, 5522 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   FAIL  gatesim      22 of 24 items passed, 6066 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL girder (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, rtl, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Own checks
 ----------
@@ -189,6 +210,6 @@ Open
 
 - The chip is not signed off: random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists (signoff/pending). runs/random_collision_cause.rst records the causes and the attempts on the branches ``s8-rtl`` and ``s9-rtl``, none merged.
 - The spi_miso pad at 10.25 pF against its table's 10 pF (signoff/pending, runs/pad_load.rst).
-- The release bar's run (``--release``) has not been made on this database.
+- The release bar's run (s10b) fails on the open items and on rtl.
 - The kit's extra DRC rules: over the whole die only the two recommended bond pad rules are marked (above); their fix is on the branch ``s10-pad`` and not in the release.
-- The rtl check passed in s9a and fell back and failed in s9b and s9c on the same database and RTL. Patience is raised from 4 to 8 for the next run, which has not been made.
+- The rtl check passes alone (s10c) and passed in s9a, and fell back and failed in s9b, s9c, s10a and s10b on the same inputs; patience 8 did not change it. It stands as a 'tool:' row in signoff/pending, and no whole run has been made with that row in place.

@@ -8,7 +8,7 @@ The picture is the released database (`make signoff` on 2365545) after the final
 
 ## Release 1.0
 
-Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran three more times on the same database (runs/release_1_0.rst, runs s9a to s9c). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired. s9c failed rtl alone in the same way. In each run every other group passes or is open only on items that signoff/pending lists. The release bar's own run (`signoff run signoff/girder.toml --release`) has not been made on this database; it cannot pass while any item is open.
+Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran six more times on the same database, with the same 57 input checksums (runs/release_1_0.rst, runs s9a to s10c). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b, s9c and s10a gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired, and patience 8 (s10a) did not change that. The release bar's run `signoff run signoff/girder.toml --release` (s10b, 1 h 41 min) gave SIGNOFF FAIL on rtl and on every open item below. The rtl check alone (s10c) passed 7 of 7 in under eight minutes, so it now stands as a 'tool:' row in signoff/pending, with the project's lockstep simulation in its place. In each run every other group passes.
 
 Open items of the release, each with its best figure and cause:
 
@@ -21,12 +21,12 @@ Open items of the release, each with its best figure and cause:
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
 | the kit's extra DRC rules | over the whole die (81 tiles, `make extra-drc-die`) every required rule passes, and two recommended rules mark each of the 68 bond pads: 144 TopVia2 cuts under its opening (Pad.kR, 9,792 in all) and the I/O cell's Activ 8.14 um from the opening against 11.2 um (Pad.d1R) | the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst). The branch `s10-pad` places a bond pad of the project's own with no via under its opening, 7 um further out; it cleared both rules on four pad windows of a copy of the release with its bond pads swapped, and no chip has been built with it (runs/bond_pads.rst on that branch) |
-| rtl check | 7 of 7, every register paired, in run s9a; failed in s9b and s9c | on the same database and RTL, the check fell back after about an hour to a reading whose registers do not pair, which we read as its first proof running out of time at patience 4; patience is 8 now, and no run has checked it |
-| the release bar's run | not made | each full run takes one and a half to two hours, and the three runs of the command took the session's time |
+| rtl check | 7 of 7, every register paired, alone (s10c, 458 s) and in the whole run s9a; the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in four of five whole runs (s9b, s9c, s10a, s10b) on the same inputs the check fell back after 59 to 70 minutes to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8 and a run with nothing beside it did not change that, so it is a 'tool:' row now |
+| the release bar's run | s10b: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail | every open item of this table fails under `--release`, and rtl failed as above |
 
 ## Targets
 
-| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s9c on its database) |
+| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s10c on its database) |
 |---|---|---|
 | setup at slow, func and mbist | 0 ns | +0.081 ns |
 | setup, shift | 0 ns | +1.399 ns at slow |
@@ -38,7 +38,7 @@ Open items of the release, each with its best figure and cause:
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
 | routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check passes its five items |
 | antennas | none | no net over the rule (sign-off's check); the strict deck finds no marker (rt10: 12 over the allowance of 220) |
-| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired (run s9a; s9b failed it after a time-out, s9c as s9b; patience is raised from 4 to 8 for the next run) |
+| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired alone (s10c) and in s9a, and fails in four other whole runs on a fallback of the command ('tool:' row) |
 | scan chains | six, by location, by clock | 4 x 4,755 to 4,756 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level in 5,012 cycles |
 | memory BIST | every macro passes on the final netlist | all ten pass in 50,525 cycles (421 us) on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst) |
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
@@ -72,7 +72,7 @@ What is open is the table of the release above; signoff/pending lists each item 
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off.
+The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off. One of its checks cannot serve this design as it stands: in a whole run, rtl falls back to a reading of the RTL whose registers do not pair and fails, where it passes alone on the same inputs. Its two rows in signoff/pending begin with 'tool:', and the project's lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) stands in.
 
 ## Use
 
@@ -85,7 +85,7 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, read back in every mode, and doc/pinout.rst from the database |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
 | `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS through the sign-off command, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
-| `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, or on seven windows of it, with the markers counted by the project's scripts |
+| `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` / `make extra-drc-die FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, on seven windows of it, or on the whole die in 81 tiles, with the markers counted by the project's scripts |
 | `make collision-sweep` | 600 drawn collisions outside CI, with the recovered fraction per class against the specification's figure |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus |
 | `scripts/worst_paths.py` | the worst setup and hold path of each mode from sign-off's timing reports |
