@@ -125,6 +125,30 @@ bist-netlist:
 xcheck-reset:
 	$(call run_check,scripts/xcheck_reset.sh rtl $(CHECKS_OUT)/xcheck,xcheck_reset)
 
+# RTL LOCKSTEP
+# The final netlist and the RTL run side by side in the bench, which sees the RTL's outputs, and
+# every output is compared after each clock edge. It stands in for the command's rtl check, whose
+# proof has not given one verdict on this design (runs/rtl_lockstep.rst).
+LOCKSTEP_OUT ?= build/rtl_lockstep
+LOCKSTEP_JOBS ?= 4
+LOCKSTEP_RUNS ?= mode_t mode_c collision spi resets residual storm sample_port bist fb_wrap review 'random_collision +seed=1'
+
+.PHONY: check-rtl-lockstep check-rtl-lockstep-fault
+
+check-rtl-lockstep:
+	$(call run_check,scripts/rtl_lockstep.sh $(FINAL_NETLIST) $(LOCKSTEP_OUT) $(LOCKSTEP_JOBS) $(LOCKSTEP_RUNS),rtl_lockstep)
+
+# The same on a copy of the netlist with one gate turned from NAND to NOR (release 1.0's _208018_,
+# the select of spi_if's shift_out loads), which must end in a lockstep mismatch and not in a
+# failed build.
+LOCKSTEP_FAULT_CELL ?= _208018_
+
+check-rtl-lockstep-fault:
+	mkdir -p $(LOCKSTEP_OUT)_fault
+	python3 scripts/lockstep_bad_netlist.py $(FINAL_NETLIST) $(LOCKSTEP_OUT)_fault/6_final_bad.v $(LOCKSTEP_FAULT_CELL)
+	! scripts/rtl_lockstep.sh $(LOCKSTEP_OUT)_fault/6_final_bad.v $(LOCKSTEP_OUT)_fault $(LOCKSTEP_JOBS) spi
+	grep -q 'LOCKSTEP MISMATCH' $(LOCKSTEP_OUT)_fault/summary.txt
+
 # COLLISION SWEEP
 # Outside CI: SWEEP_SEEDS runs of the bench's random_collision run on four processes, with the recovered
 # fraction per case class against the specification's collision figure in build/collision_sweep/summary.txt.
