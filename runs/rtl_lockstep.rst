@@ -53,7 +53,7 @@ In all, 8,283,780 core_clk cycles were compared without a mismatch, and the targ
 
 The bench's checks run on the RTL's outputs only. A run that fails the bench with no lockstep mismatch is listed as ``bench fail, no lockstep mismatch``, and does not fail the target. random_collision +seed=1 fails the bench at RTL as well (cases 4 and 5, runs/random_collision_cause.rst), and matches in lockstep here.
 
-The harness was first run with the RTL in both places (``rtl/girder.v`` given as the netlist), which matched on spi and mode_t. On that build a run stopped by the time limit was reported as ``did not run to the end (exit 124 after 5 s)``, and a run name that the bench does not know as ``nothing compared``, both failing the check. The verdict order for the second case was corrected after the run above, which has no such row.
+The harness was first run with the RTL in both places (``rtl/girder.v`` given as the netlist), which matched on spi and mode_t. On that build a run stopped by the time limit was reported as ``did not run to the end (exit 124 after 5 s)``, and a run name that the bench does not know as ``nothing compared``, both failing the check. The verdict order for the second case was corrected after the run above. The committed script was then run once more (``LOCKSTEP_OUT=/var/cache/girder/s10/lockstep/final2``) and gave the same cycle, sample and mismatch counts and verdicts in every row, built in 205 s with runs in 571 s (776 s in all), the machine being less loaded.
 
 Bad input
 ---------
