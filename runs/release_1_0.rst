@@ -143,6 +143,7 @@ decap                    pass: 27,490 cells, 5.60% of the row area
 clock report             pass: core_clk insertion 2.711 to 3.239 ns at slow (spread 0.528 ns; rt10 0.537), 1.820 to 2.236 ns at typical; smp_clk spread 0.040 ns, spi_sck 0.018 ns; largest tree-pin slew 0.480 ns at slow
 scan flush               pass: six chains flushed in 5,012 shift cycles
 BIST on the netlist      pass: all ten macros in 50,525 cycles (421 us), and every fault step (runs/bist_netlist.rst)
+RTL lockstep             pass: 12 runs, 8,283,780 core_clk cycles, 0 mismatches; random_collision fails its bench checks as at RTL (run later on the same netlist, outside make signoff's run, runs/rtl_lockstep.rst)
 TM2 spacing, reset       pass; the four-state reset check on the RTL passes 23 probes
 strict antenna deck      pass: 0 markers (rt10 had 12 over the allowance of 220, on one gate); 7,539 s
 =======================  ======================================================================================

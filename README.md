@@ -86,6 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
 | `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS through the sign-off command, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
 | `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` / `make extra-drc-die FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, on seven windows of it, or on the whole die in 81 tiles, with the markers counted by the project's scripts |
+| `make check-rtl-lockstep FLOW_VARIANT=eco` | the final netlist and the RTL side by side in the bench's runs, every output compared after each clock edge (runs/rtl_lockstep.rst); part of `make signoff`'s own checks |
 | `make collision-sweep` | 600 drawn collisions outside CI, with the recovered fraction per class against the specification's figure |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus |
 | `scripts/worst_paths.py` | the worst setup and hold path of each mode from sign-off's timing reports |
