@@ -45,12 +45,12 @@ Open items of the release, each with its best figure and cause:
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
 | DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; run over the whole die in tiles, they mark only two recommended rules at the bond pads); LVS 25 of 25 |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
-| testbench | every run passes, under 60 s | eleven of twelve runs pass, 104 s in all in run s9a (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
+| testbench | every run passes, under 60 s | eleven of twelve runs pass, 94 to 117 s in all in runs s9a to s10b (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
 
-CI (`.ci/run` on a clean clone) passed on 0b04534 in 14 minutes, beside the last sign-off run; the commit after it changes only records and this file.
+CI (`.ci/run` on a clean clone) passed on faa2a0f in 11 minutes; the commit after it changes only this file.
 
 What is closed:
 
@@ -58,12 +58,14 @@ What is closed:
 - the bench's fixed runs, including the sync positions in and across the stronger telegram's first and last blocks, which the residual search recovers
 - the flow from synthesis to the finished GDS with its hand-off views in one command (`make signoff`): scan chains by location, clock trees balanced from the pads with clock nets on Metal4 and above (runs/clock_tree.rst), repair at placement, after the tree and at global routing, diodes at long-net sinks and antenna repair (runs/antenna.rst), decap and spares, two ECO rounds with the macro crossings closed to their global route, a capacitance step and up to three antenna passes (runs/rt10.rst), the project's fill on the 5 nm grid
 - on the release: setup, hold, slew, fanout, antennas, clocks, DRC on the counted rules, LVS, power and IR drop, equiv, structure and crossings, and the project's own checks (runs/release_1_0.rst)
+- the kit's extra DRC rules over the whole die in 81 tiles: every required rule passes (runs/release_1_0.rst); two recommended bond pad rules are open above
+- the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (runs/rtl_lockstep.rst)
 - the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_0_handoff_manifest.txt)
 - the project's own checks, each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`, the pinout's swapped pads, the views' cut SPEF)
 
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
-- the bench's runs took 78 to 104 s in all on the release's runs, over the 60 s that the bench is held to and the 40 s that sign-off advises for gate-level runs and mutants
+- the bench's runs took 78 to 117 s in all on the release's runs, over the 60 s that the bench is held to and the 40 s that sign-off advises for gate-level runs and mutants
 - one sample of shift changes the outcome of a collision (runs/residual_cause.rst)
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; a fix is on the branch `s9-live` (402 of 600 sweep cases recovered against 397) and not in the released RTL (runs/live_faults.rst)
 - a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the restart that recovers it loses a weaker telegram elsewhere (runs/live_faults.rst)
