@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and four later whole runs of the command on the same database (s9a to s10a below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, and rtl in s9b, s9c and s10a, which fell back to a reading of the RTL whose registers do not pair. The release bar's run (s10b) gave SIGNOFF FAIL on the open items and on rtl. The rtl check alone (s10c) passed 7 of 7 on the same inputs in under eight minutes.
+Release 1.0 is the chip that ``make signoff`` builds from commit 2365545 (RTL 5fd315f): a clean clone of that commit with an empty ``build/``, a link to a new folder under /var/cache. ``make signoff SIGNOFF_THREADS=4`` ran the flow from synthesis to the finished GDS and the hand-off views, then the sign-off command and the project's own checks, two at a time. The chip is not signed off. The sign-off run of ``make signoff`` did not end inside its session, and four later whole runs of the command on the same database (s9a to s10a below) each passed every group but the items that signoff/pending lists and one group more: record in s9a, whose figures file lacked ten figures, and rtl in s9b, s9c and s10a, which fell back to a reading of the RTL whose registers do not pair. The release bar's run (s10b) gave SIGNOFF FAIL on the open items and on rtl. The rtl check alone (s10c, s10d) passed 7 of 7 on the same inputs in under eight minutes.
 
 How it was run
 --------------
@@ -35,7 +35,7 @@ The flow took 3 hours 5 minutes from the start to the manifest (rt10 about 2.5 h
 Sign-off
 --------
 
-The sign-off run that ``make signoff`` had started did not end inside its session. The next two sessions ran the command five times more on the kept database (the clone of 2365545 and its ``build/``), one whole run at a time. The clone was first brought to 6c63e83 and later to 42abbdf, whose commits after 2365545 change only records, signoff/pending, the sign-off patience and scripts outside the flow, so that the runs read this record's pending list. A folder of the locked limits beside the clone let the lock check compare. Every run's report.json lists the same 57 input checksums.
+The sign-off run that ``make signoff`` had started did not end inside its session. The next two sessions ran the command five times more on the kept database (the clone of 2365545 and its ``build/``), one whole run at a time, and the rtl check alone twice. The clone was first brought to 6c63e83 and later to 42abbdf, whose commits after 2365545 change only records, signoff/pending, the sign-off patience and scripts outside the flow, so that the runs read this record's pending list. A folder of the locked limits beside the clone let the lock check compare. Every run's report.json lists the same 57 input checksums.
 
 Each ran ``signoff run signoff/girder.toml -D results=build/signoff_flow/results/ihp-sg13g2/girder/eco --out build/signoff`` with the options below.
 
@@ -48,6 +48,7 @@ s9c    ``-j 10``             1 h 28 min   SIGNOFF FAIL, on rtl alone
 s10a   ``-j 8``, patience 8  1 h 55 min   SIGNOFF FAIL, on rtl alone
 s10b   ``-j 8 --release``    1 h 41 min   SIGNOFF FAIL, on rtl and every open item
 s10c   ``--only rtl -j 1``   8 min        SIGNOFF PARTIAL, rtl 7 of 7
+s10d   ``--only rtl -j 8``   6 min        SIGNOFF PARTIAL, rtl 7 of 7
 =====  ====================  ===========  ==========================================
 
 The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time. Beside s10a ran the whole-die extra DRC run (six decks at a time) and a bond pad trial of two threads. s10b ran alone for its first hour, and later beside the lockstep trial (runs/rtl_lockstep.rst) and s10c. s10c ran from the project's working checkout, with the release's results given by their absolute path.
@@ -57,7 +58,9 @@ The thread count (four in ``make signoff``) sets how many checks run side by sid
 - s9c failed rtl alone in the same way as s9b (1,089 registers and 83 macro inputs reported, the same 231 RTL registers without a partner; the fallback reading began at 10:05 UTC, 62 minutes after the first). Every other group passed or was open only on pending items. signoff/girder_setup.toml now sets patience to 8 in place of 4, so that the first proof would have twice the time.
 - s10a, at patience 8, failed rtl alone in the same way (1,092 registers and 83 macro inputs, the same 231 RTL registers without a partner). The fallback reading began at 11:57 UTC, 70 minutes after the first, so patience did not change it. Every other group passed or was open only on pending items, with every figure equal to s9c's.
 - s10b was the release bar's run. bench, gatesim and electrical fail on their open items, coverage and mutants stop with an error on random_collision, and rtl fails as in s10a. Every other group passes. A copy of the rtl folder taken every 15 s shows the same course as in s10a: the first reading's proofs ran in rounds at a conflict limit of 100 (the last on a 283 kB AIG, ending at 14:02 UTC), and the optimising reading began at once after that round. In s9a, the run that passed, the first reading's last proof ran at a conflict limit of 3,000, and no optimising reading was made. A machine with nothing else running for the first hour did not change the course.
-- s10c ran the rtl check alone on one thread, on the same database and RTL. It passed 7 of 7 in 458 s, with every register paired and 10 of 61,307 compare points resting on the random runs, as in s9a (the same ten registers of the lane's engine). Its last proof ran at a conflict limit of 3,000.
+- s10c ran the rtl check alone on one thread, on the same database and RTL. It passed 7 of 7 in 458 s, with every register paired and 10 of 61,307 compare points resting on the random runs, as in s9a (the same ten registers of the lane's engine). Its last proof ran at a conflict limit of 3,000. s10d, the same at eight threads, passed 7 of 7 in 353 s.
+
+The snapshots of s10b and s10c show where the two courses part. Both ran the same first four proof rounds (AIGs of 16 to 21 kB). Before the fifth, s10c spent 30 s and handed ABC 54 kB, then 51 kB at a conflict limit of 3,000, and passed. s10b spent 10 minutes on the same step and handed ABC 1.57 MB, then 283 kB, and fell back after that round. So in a whole run, the step between the fourth and fifth rounds runs about twenty times slower than alone and leaves about thirty times as many points open. We did not find out what that step is, since the command logs nothing between the rounds.
 
 The check's outcome thus depends on how it is run, not on its inputs. In a whole run it took 59 to 70 minutes before it fell back in four of five runs, and alone it passed in under eight minutes. We take this as a fault of the command (rows ``girder:rtl:registers`` and ``girder:rtl:macros`` of signoff/pending, whose reasons begin with 'tool:'), and the project's lockstep simulation of the final netlist against the RTL stands in (runs/rtl_lockstep.rst). The rows were added after s10b, so every whole run above counts rtl as failed.
 

@@ -1,7 +1,7 @@
 RTL lockstep on the final netlist
 =================================
 
-The final netlist and the RTL are simulated side by side in the bench, on the same stimulus, and their outputs are compared after every clock edge. The check stands in for the command's rtl check, which on the same inputs passed alone and in one whole run of the command, and failed in four whole runs after falling back to a reading of the RTL whose registers do not pair with the netlist's (runs/release_1_0.rst, runs s9a to s10c). It is a simulation of our own: it reaches only the states that the bench's runs reach, and it proves nothing beyond them.
+The final netlist and the RTL are simulated side by side in the bench, on the same stimulus, and their outputs are compared after every clock edge. The check stands in for the command's rtl check, which on the same inputs passed alone and in one whole run of the command, and failed in four whole runs after falling back to a reading of the RTL whose registers do not pair with the netlist's (runs/release_1_0.rst, runs s9a to s10d). It is a simulation of our own: it reaches only the states that the bench's runs reach, and it proves nothing beyond them.
 
 Harness
 -------

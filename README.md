@@ -8,7 +8,7 @@ The picture is the released database (`make signoff` on 2365545) after the final
 
 ## Release 1.0
 
-Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran six more times on the same database, with the same 57 input checksums (runs/release_1_0.rst, runs s9a to s10c). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b, s9c and s10a gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired, and patience 8 (s10a) did not change that. The release bar's run `signoff run signoff/girder.toml --release` (s10b, 1 h 41 min) gave SIGNOFF FAIL on rtl and on every open item below. The rtl check alone (s10c) passed 7 of 7 in under eight minutes, so it now stands as a 'tool:' row in signoff/pending, with the project's lockstep simulation in its place. In each run every other group passes.
+Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran seven more times on the same database, with the same 57 input checksums (runs/release_1_0.rst, runs s9a to s10d). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b, s9c and s10a gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired, and patience 8 (s10a) did not change that. The release bar's run `signoff run signoff/girder.toml --release` (s10b, 1 h 41 min) gave SIGNOFF FAIL on rtl and on every open item below. The rtl check alone (s10c, s10d) passed 7 of 7 in under eight minutes, so it now stands as a 'tool:' row in signoff/pending, with the project's lockstep simulation in its place. In each run every other group passes.
 
 Open items of the release, each with its best figure and cause:
 
@@ -21,12 +21,12 @@ Open items of the release, each with its best figure and cause:
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
 | the kit's extra DRC rules | over the whole die (81 tiles, `make extra-drc-die`) every required rule passes, and two recommended rules mark each of the 68 bond pads: 144 TopVia2 cuts under its opening (Pad.kR, 9,792 in all) and the I/O cell's Activ 8.14 um from the opening against 11.2 um (Pad.d1R) | the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst). The branch `s10-pad` places a bond pad of the project's own with no via under its opening, 7 um further out; it cleared both rules on four pad windows of a copy of the release with its bond pads swapped, and no chip has been built with it (runs/bond_pads.rst on that branch) |
-| rtl check | 7 of 7, every register paired, alone (s10c, 458 s) and in the whole run s9a; the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in four of five whole runs (s9b, s9c, s10a, s10b) on the same inputs the check fell back after 59 to 70 minutes to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8 and a run with nothing beside it did not change that, so it is a 'tool:' row now |
+| rtl check | 7 of 7, every register paired, alone (s10c, 458 s; s10d, 353 s) and in the whole run s9a; the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in four of five whole runs (s9b, s9c, s10a, s10b) on the same inputs the check fell back after 59 to 70 minutes to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8 and a run with nothing beside it did not change that, so it is a 'tool:' row now |
 | the release bar's run | s10b: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail | every open item of this table fails under `--release`, and rtl failed as above |
 
 ## Targets
 
-| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s10c on its database) |
+| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s10d on its database) |
 |---|---|---|
 | setup at slow, func and mbist | 0 ns | +0.081 ns |
 | setup, shift | 0 ns | +1.399 ns at slow |
@@ -50,7 +50,7 @@ Open items of the release, each with its best figure and cause:
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
 
-CI (`.ci/run` on a clean clone) passed on faa2a0f in 11 minutes; the commit after it changes only this file.
+CI (`.ci/run` on a clean clone) passed on faa2a0f in 11 minutes; the commits after it change only records, signoff/pending's reasons and this file.
 
 What is closed:
 
