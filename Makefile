@@ -37,7 +37,7 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 # (CHECK_JOBS); the other checks follow in the second slot.
 CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-rtl-lockstep check-antenna check-routed check-spares check-decap clock-report check-tm2 \
-  scan-flush bist-netlist xcheck-reset
+  scan-flush bist-netlist xcheck-reset check-bond-pad
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die $(OWN_CHECKS)
 
@@ -49,7 +49,7 @@ signoff:
 # The route is repaired in the eco variant, which the final stage, the GDS and the hand-off views then take.
 signoff-flow:
 	$(MAKE) -f Makefile.flow synth floorplan place cts route eco
-	$(MAKE) -f Makefile.flow final $(GDS_FINISH_TARGETS) FLOW_VARIANT=eco
+	$(MAKE) -f Makefile.flow final bond-pads $(GDS_FINISH_TARGETS) FLOW_VARIANT=eco
 	$(MAKE) handoff FLOW_VARIANT=eco HANDOFF_RUN=$(SIGNOFF_RUN)
 
 signoff-checks: $(OWN_CHECKS)
@@ -63,14 +63,16 @@ run_check = mkdir -p $(CHECKS_OUT); ($(1)) > $(CHECKS_OUT)/$(2).log 2>&1; status
 SIGNOFF_THREADS ?= 2
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) \
+	  -D bond_pad=$(patsubst $(CURDIR)/%,%,$(BOND_PAD_DIR)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 # The kit's extra DRC rules, once on the released GDS and outside make signoff: the command runs them
 # flat on one thread.
 EXTRA_DRC_OUT ?= build/signoff_extra_drc
 
 extra-drc:
-	signoff run signoff/girder_extra_drc.toml --only drc -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) --out $(EXTRA_DRC_OUT) -j 2
+	signoff run signoff/girder_extra_drc.toml --only drc -D results=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)) \
+	  -D bond_pad=$(patsubst $(CURDIR)/%,%,$(BOND_PAD_DIR)) --out $(EXTRA_DRC_OUT) -j 2
 
 # The same deck in deep mode on several threads, with its markers counted by scripts/extra_drc.sh. The
 # command's flat run above had given no result after 3 h 47 min on this die.
@@ -93,6 +95,10 @@ EXTRA_DRC_JOBS ?= 6
 
 extra-drc-die:
 	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_die $(EXTRA_DRC_JOBS) tile=$(EXTRA_DRC_TILE),extra_drc_die)
+
+# The bond pad's LEF and GDS agree, and its opening has no TopVia2 under it and 7 um of exit metal.
+check-bond-pad:
+	$(call run_check,$(PYTHON_EXE) scripts/check_bond_pad.py $(BOND_PAD_DIR)/girder_bondpad.lef $(BOND_PAD_DIR)/girder_bondpad.gds,check_bond_pad)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)

@@ -15,8 +15,10 @@ HANDOFF_FILES = girder.gds girder.lef girder_slow.lib girder_typ.lib girder_fast
 
 HANDOFF_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+# Databases built before the project's bond pad hold the platform's, and a build folder of theirs has no
+# bond pad views, so both LEFs are read where they exist.
 HANDOFF_LEFS = $(HANDOFF_PLATFORM_LEF)/sg13g2_tech.lef $(HANDOFF_PLATFORM_LEF)/sg13g2_stdcell.lef \
-  $(HANDOFF_PLATFORM_LEF)/sg13g2_io.lef $(HANDOFF_PLATFORM_LEF)/bondpad_70x70.lef \
+  $(HANDOFF_PLATFORM_LEF)/sg13g2_io.lef $(HANDOFF_PLATFORM_LEF)/bondpad_70x70.lef $(wildcard $(BOND_PAD_DIR)/girder_bondpad.lef) \
   $(HANDOFF_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(HANDOFF_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)

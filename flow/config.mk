@@ -24,6 +24,17 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+# The project's bond pad has no TopVia2 under its opening (Pad.kR), and 7 um of exit metal between dfpad
+# and its I/O cell (Pad.fR), which keeps the opening 15.1 um from the I/O cell's Activ (Pad.d1R). Its
+# views are written whenever the flow reads this file, and a view that has not changed keeps its time.
+# The floorplan places the platform's bond pad, and the stage bond-pads puts this one in its place on the
+# final database (flow/bond_pads.tcl).
+export BOND_PAD_DIR = $(or $(WORK_HOME),$(PROJECT_DIR)/build/flow)/bond_pad
+BOND_PAD_VIEWS := $(shell $(PYTHON_EXE) $(FLOW_DIR)/bond_pad.py $(BOND_PAD_DIR) && echo written)
+$(if $(BOND_PAD_VIEWS),,$(error flow/bond_pad.py wrote no views to $(BOND_PAD_DIR)))
+export BOND_PAD_NAME = girder_bondpad
+ADDITIONAL_LEFS += $(BOND_PAD_DIR)/girder_bondpad.lef
+ADDITIONAL_GDS += $(BOND_PAD_DIR)/girder_bondpad.gds
 export CORNERS = slow fast
 # Pads and SRAMs are black boxes to the synthesis front end.
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)

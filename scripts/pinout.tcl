@@ -36,7 +36,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $dbu}]
   set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $dbu}]
-  if {[$master getName] eq "bondpad_70x70"} {
+  if {[$master getType] eq "COVER"} {
+    # The opening is centred in the square at the bond pad's outer end, and the exit metal lies inward.
+    set side [expr {min([$box getDX], [$box getDY]) / 2.0 / $dbu}]
+    if {[$box getDY] > [$box getDX]} {
+      set outer [expr {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]}]
+      set y [expr {$outer ? ([$box yMin] - [$die yMin]) / $dbu + $side : ([$box yMax] - [$die yMin]) / $dbu - $side}]
+    } elseif {[$box getDX] > [$box getDY]} {
+      set outer [expr {[$box xMin] - [$die xMin] < [$die xMax] - [$box xMax]}]
+      set x [expr {$outer ? ([$box xMin] - [$die xMin]) / $dbu + $side : ([$box xMax] - [$die xMin]) / $dbu - $side}]
+    }
     lappend bond_pads [list [$inst getName] $x $y]
   } elseif {[$master getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
     lappend pads [list $inst $x $y]

@@ -67,8 +67,8 @@ proc read_kit_libraries {corners} {
   }
 }
 
-# The bond pads have a LEF view and no Liberty, as they have no timing.
-set bond_pads {{ORD-2011\] LEF master bondpad_70x70 has no liberty cell}}
+# The views are read without a Liberty view of the bond pads, as they have no timing.
+set bond_pads {{ORD-2011\] LEF master (bondpad_70x70|girder_bondpad) has no liberty cell}}
 
 # KIT VIEWS
 foreach lef $::env(VIEWS_LEFS) {

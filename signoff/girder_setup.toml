@@ -6,6 +6,7 @@ patience = 8
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/girder/base"
+bond_pad = "build/flow/bond_pad"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -46,6 +47,16 @@ model = "tb/sram_model.sv"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = "tb/sram_model.sv"
+
+# The bond pad is the project's own (flow/bond_pad.py). It holds no device, so its netlist and model
+# are empty, and its Liberty view gives its pin no capacitance.
+[[macro]]
+name = "girder_bondpad"
+lef = "$bond_pad/girder_bondpad.lef"
+gds = "$bond_pad/girder_bondpad.gds"
+netlist = "$bond_pad/girder_bondpad.cdl"
+lib = "$bond_pad/girder_bondpad.lib"
+model = "$bond_pad/girder_bondpad.v"
 
 # The output pads drive the board's 10 pF, as the specification loads every output. Their Liberty
 # limits (0.7 to 2.6 pF, 1.2 ns) lie below any board load, while their tables reach 10 to 30 pF.
