@@ -5,8 +5,8 @@
 # exit metal reaches further towards the seal ring. Each chip port's pin, a TopMetal2 box over its bond
 # pad, is drawn again over the new outline. Nothing else in the database changes: the bond pads lie
 # outside the core, their nets join the port to the I/O cell by abutment, and no wire reaches them.
-# The stage writes 6_final.odb and 6_final.def again; a database that already holds the project's bond
-# pads, and none of the platform's, passes through unchanged. Any other state fails the stage.
+# The stage writes 6_final.odb and 6_final.def again. A database that already holds the project's bond
+# pads, and none of the platform's, passes through unchanged, and any other state fails the stage.
 read_db $::env(RESULTS_DIR)/6_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -101,8 +101,11 @@ if {$failed > 0 || $swapped + $kept == 0 || ($swapped > 0 && $kept > 0)} {
   puts "BOND PADS FAIL"
   exit 1
 }
+# The final DEF leaves out the routing obstructions, as the flow's final report writes it.
 if {$swapped > 0} {
   write_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
   write_def $::env(RESULTS_DIR)/6_final.def
 }
 exit 0
