@@ -39,7 +39,7 @@ CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-rtl-lockstep check-antenna check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset check-bond-pad
 
-.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die $(OWN_CHECKS)
+.PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die extra-drc-ring $(OWN_CHECKS)
 
 signoff:
 	rm -rf $(SIGNOFF_FLOW_WORK)
@@ -95,6 +95,11 @@ EXTRA_DRC_JOBS ?= 6
 
 extra-drc-die:
 	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_die $(EXTRA_DRC_JOBS) tile=$(EXTRA_DRC_TILE),extra_drc_die)
+
+# The same tiles on the die's edge only, for a chip that differs from one judged whole only there
+# (scripts/gds_compare.py names the tiles that hold a difference).
+extra-drc-ring:
+	$(call run_check,$(PYTHON_EXE) scripts/extra_drc_windows.py $(FINAL_GDS) girder $(CHECKS_OUT)/extra_drc_ring $(EXTRA_DRC_JOBS) tile=$(EXTRA_DRC_TILE) ring,extra_drc_ring)
 
 # The bond pad's LEF and GDS agree, and its opening has no TopVia2 under it and 7 um of exit metal.
 check-bond-pad:

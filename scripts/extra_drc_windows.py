@@ -1,7 +1,8 @@
 # usage: $PYTHON_EXE scripts/extra_drc_windows.py GDS TOP_CELL BUILD_DIR JOBS X0,Y0,X1,Y1 [X0,Y0,X1,Y1 ...]
-#        $PYTHON_EXE scripts/extra_drc_windows.py GDS TOP_CELL BUILD_DIR JOBS tile=SIZE
+#        $PYTHON_EXE scripts/extra_drc_windows.py GDS TOP_CELL BUILD_DIR JOBS tile=SIZE [ring]
 # With tile=SIZE the top cell's outline is cut into equal tiles of at most SIZE um a side, which
-# together cover the whole die.
+# together cover the whole die. With ring only the tiles on the die's edge run, under the numbers that
+# they have in the whole grid, for a chip whose other tiles are known to be unchanged.
 import collections
 import concurrent.futures
 import os
@@ -14,7 +15,10 @@ import klayout.db as kdb
 import klayout.rdb as rdb
 
 gds, top_name, build_dir, jobs = sys.argv[1], sys.argv[2], os.path.abspath(sys.argv[3]), int(sys.argv[4])
-tiled = len(sys.argv) == 6 and sys.argv[5].startswith("tile=")
+tiled = len(sys.argv) in (6, 7) and sys.argv[5].startswith("tile=")
+ring = tiled and len(sys.argv) == 7
+if ring and sys.argv[6] != "ring":
+    sys.exit("EXTRA DRC FAIL unknown tile selection %s" % sys.argv[6])
 windows = [] if tiled else [tuple(float(value) for value in text.split(",")) for text in sys.argv[5:]]
 if not tiled and (not windows or any(len(window) != 4 for window in windows)):
     sys.exit("EXTRA DRC FAIL give at least one window as X0,Y0,X1,Y1 in um, or tile=SIZE")
@@ -43,8 +47,13 @@ if tiled:
                for row in range(rows) for column in range(columns)]
     windows = [tuple(round(value, 3) for value in window) for window in windows]
     print("%d tiles of %.3f x %.3f um over the die %s" % (len(windows), width, height, die))
+numbers = list(range(len(windows)))
+if ring:
+    numbers = [number for number in numbers if number % columns in (0, columns - 1) or number // columns in (0, rows - 1)]
+    print("the %d tiles on the die's edge run" % len(numbers))
 clips = []
-for number, (x0, y0, x1, y1) in enumerate(windows):
+for number in numbers:
+    x0, y0, x1, y1 = windows[number]
     clip_index = layout.clip(top.cell_index(), kdb.DBox(x0 - border, y0 - border, x1 + border, y1 + border))
     layout.cell(clip_index).name = "window%d" % number
     options = kdb.SaveLayoutOptions()
@@ -65,12 +74,13 @@ def run_deck(number):
 
 
 with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-    results = list(pool.map(run_deck, range(len(windows))))
+    results = list(pool.map(run_deck, numbers))
 
 # MARKERS
 failed = False
 total = collections.Counter()
-for number, ((x0, y0, x1, y1), (status, seconds)) in enumerate(zip(windows, results)):
+for number, (status, seconds) in zip(numbers, results):
+    x0, y0, x1, y1 = windows[number]
     stem = os.path.join(build_dir, "window%d" % number)
     text = open(stem + ".log", errors="replace").read()
     rules = re.findall(r"^Rule (\S+): (\d+) error\(s\)", text, re.M)
