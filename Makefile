@@ -6,11 +6,11 @@ SIGNOFF_OUT := build/signoff
 # CI
 ci: check-function ci-place check-early
 
-check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
+check-function: bond-pad-views
+	signoff run $(SIGNOFF_CONFIG) -D bond_pad=$(patsubst $(CURDIR)/%,%,$(BOND_PAD_DIR)) --only lock,design,bench,coverage,mutants -j 4
 
 check-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) -D bond_pad=$(patsubst $(CURDIR)/%,%,$(BOND_PAD_DIR)) --early $(PLACED_ODB)
 
 -include Makefile.flow
 -include handoff.mk

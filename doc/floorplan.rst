@@ -68,7 +68,7 @@ Run ``rt6`` routed the same RTL on the frozen outline with the slew repair at ha
 Pad ring
 --------
 
-The 68 pads are spread evenly along each edge between the corner cells, so each pair of neighbours has an I/O filler between them, which the kit's supply pads need. North and south rows run west to east, east and west rows run south to north. Each pad has its bond pad outside it, abutting the pad pin. The bond pad is the project's own cell, written by ``flow/bond_pad.py`` at build time: a 70 um dfpad square with the passivation opening, and 7 um of exit metal between it and the pad, so the cell is 70 x 77 um and reaches 7 um past the 70 um of the die sum above, towards the seal ring. Its vias lie only in the exit metal. The opening then stands 15.14 um from the pad's Activ and 28.74 um from the seal ring (runs/bond_pads.rst).
+The 68 pads are spread evenly along each edge between the corner cells, so each pair of neighbours has an I/O filler between them, which the kit's supply pads need. North and south rows run west to east, east and west rows run south to north. Each pad has its bond pad outside it, abutting the pad pin. The bond pad is the project's own cell, written by ``flow/bond_pad.py`` at build time: a 70 um dfpad square with the passivation opening, and 7 um of exit metal between it and the pad, so the cell is 70 x 77 um and reaches 7 um past the 70 um of the die sum above, towards the seal ring. Its vias lie only in the exit metal. The floorplan places the platform's 70 um bond pad, and the stage ``bond-pads`` puts the project's cell in its place on the final database, with the same inner edge and orientation, before the GDS is written (``flow/bond_pads.tcl``). The bond pads lie outside the core and join their pads by abutment, so no stage between the two depends on them. The opening then stands 15.14 um from the pad's Activ and 28.74 um from the seal ring (runs/bond_pads.rst).
 
 =======  =====  ==========================================================================================
 edge     pads   order

@@ -26,7 +26,7 @@ Fix
 - every via (Via2 to TopVia2) in the exit metal, at least 1.5 um from dfpad, and none under the opening;
 - the pin ``pad`` over the whole cell on Metal2 to TopMetal2, as on the platform's cell, so the chip's ports stay the bond pads' TopMetal2 plates.
 
-``flow/pad_ring.tcl`` now offsets the bond pad by its own height, so it still abuts the pad pin and reaches 7 um further out. The opening keeps its size and moves 7 um outward.
+The floorplan still places the platform's cell. The flow's stage ``bond-pads`` (``flow/bond_pads.tcl``, between ``final`` and ``gds`` in ``make signoff``) puts ``girder_bondpad`` in its place on the final database, in the same orientation and with the same edge against the pad pin, so it reaches 7 um further out, and draws each port's TopMetal2 pin again over the new outline. The opening keeps its size and moves 7 um outward. The stage leaves a database that already holds the new cell unchanged, and fails on any other state. Given a bond pad of another width (``sg13g2_IOPadIn``) or a platform cell that the database does not hold, it failed and left the database as it was.
 
 =================================  ==================  ==================  ===================
 figure (all 68 openings)           release             this fix            rule
@@ -69,12 +69,14 @@ The kit's main deck was run on the same clips with its pad table alone (``run_dr
 Check on the flow
 -----------------
 
-The floorplan was run again from the release's synthesis netlist (``do-1_synth`` 8 s, ``do-2_1_floorplan`` 26 s and 649 MB, two threads) with this branch's ``flow/config.mk``. Against the release's ``2_1_floorplan.odb``, the die (3,562.56 um) and the core are the same, and so is every one of the 115,211 instances but the 68 bond pads. Each bond pad has the same orientation and net, its outline reaches 7 um further towards the nearest die edge, and its port is a TopMetal2 pin over its new outline:
+Before the stage was written, the bond pad was placed at the floorplan, and the floorplan was run again from the release's synthesis netlist (``do-1_synth`` 8 s, ``do-2_1_floorplan`` 26 s and 649 MB, two threads) with the bond pad placed by ``flow/pad_ring.tcl`` at its own height (branch ``s10-pad``). Against the release's ``2_1_floorplan.odb``, the die (3,562.56 um) and the core are the same, and so is every one of the 115,211 instances but the 68 bond pads. Each bond pad has the same orientation and net, its outline reaches 7 um further towards the nearest die edge, and its port is a TopMetal2 pin over its new outline:
 
 ::
 
    [INFO PAD-0116] Creating terminal for core_clk on TopMetal2 at (2763.000um, 63.000um) - (2833.000um, 140.000um)
    [INFO PAD-0116] Creating terminal for spi_miso on TopMetal2 at (3422.000um, 2434.000um) - (3499.000um, 2504.000um)
+
+On release 1.0's final database the stage swapped all 68 bond pads in 10 s. Its 68 bond pads and 68 port pins match that floorplan run's outline for outline, and against the release's database nothing else differs (a dump of every instance's master, orientation, outline and status, and of every port pin's boxes). The DEF that the stage writes differs from the release's only in those 136 places.
 
 ``scripts/check_bond_pad.py`` (``make check-bond-pad``, one of the project's own checks) holds the cell's LEF to its GDS and checks its opening. On the written views it passes:
 
