@@ -36,7 +36,7 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 # The command and the strict antenna deck take the longest, so they start first, side by side
 # (CHECK_JOBS); the other checks follow in the second slot.
 CHECK_JOBS ?= 2
-OWN_CHECKS = signoff-command check-rtl-lockstep check-antenna check-routed check-spares check-decap clock-report check-tm2 \
+OWN_CHECKS = signoff-command check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset check-bond-pad
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die extra-drc-ring $(OWN_CHECKS)

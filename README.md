@@ -17,7 +17,7 @@ Open items of the release, each with its best figure and cause:
 | testbench run random_collision | four of six drawn cases recovered (seed 1) | case 4 (a weaker sync 78 samples into the stronger telegram's last block) reads block 1 with the right byte and a bad CRC, at one marginal chip in the residual demodulator; case 5 (review case 2 moved by one sample) loses its preempted block, because the live estimator takes the block's start and period from two loop edges, 0.47 sample early, where the model fits a line through every edge (runs/random_collision_cause.rst). On the branches `s8-rtl` and `s9-rtl` the line fit recovers case 5 and a gate on the residual search's rate steps recovers a sweep case, but collision B and case 3 are lost there; a slow start of each span recovers both and breaks the storm run's window-pass bound, so none is merged |
 | coverage, mutants | 98.85% of lines, 97.87% of branches; 24 of 30 mutants (bar 26), 15 of 20 | both checks stop on the failing random_collision run; the figures come from a run without it (runs/mutants.rst) |
 | gate-level simulation | 22 of 24 items: every run passes on both netlists from all four starting states but random_collision | random_collision fails on both netlists as at RTL |
-| collision figure | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first, against 11 of 12 | the residual path's loops follow the weaker preamble under the stronger telegram differently from the model's (runs/collision_sweep.txt, runs/residual_cause.rst) |
+| collision figure | 0.80 to 0.89 of drawn cases in the stronger-first and sync-position classes, 0.56 with the weaker first and 0.29 for the review cases moved by one to three samples, against 11 of 12 (runs/collision_sweep.txt) | of 17 traced cases below the model, 7 are lost in the residual demodulator (the model's demodulator recovers them from the chip's own cleaned samples) and 5 in the lane's cancellation (runs/random_collision_cause.rst, traced on the RTL of the branch `s8-rtl`); one sample of start position can decide a case (runs/residual_cause.rst) |
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
 | the kit's extra DRC rules | over the whole die (81 tiles, `make extra-drc-die`) every required rule passes, and two recommended rules mark each of the 68 bond pads: 144 TopVia2 cuts under its opening (Pad.kR, 9,792 in all) and the I/O cell's Activ 8.14 um from the opening against 11.2 um (Pad.d1R) | the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst). The branch `s10-pad` places a bond pad of the project's own with no via under its opening, 7 um further out; it cleared both rules on four pad windows of a copy of the release with its bond pads swapped, and no chip has been built with it (runs/bond_pads.rst on that branch) |
@@ -48,7 +48,7 @@ Open items of the release, each with its best figure and cause:
 | testbench | every run passes, under 60 s | eleven of twelve runs pass, 94 to 117 s in all in runs s9a to s10b (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
-| collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases per class, 0.56 with the weaker first (runs/collision_sweep.txt, 73eb96e) |
+| collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, 73eb96e) |
 
 CI (`.ci/run` on a clean clone) passed on faa2a0f in 11 minutes; the commits after it change only records, signoff/pending's reasons and this file.
 
@@ -70,7 +70,7 @@ What is open is the table of the release above; signoff/pending lists each item 
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; a fix is on the branch `s9-live` (402 of 600 sweep cases recovered against 397) and not in the released RTL (runs/live_faults.rst)
 - a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the restart that recovers it loses a weaker telegram elsewhere (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
-- the global route's repair still counts the SRAM diodes as fanout (80 nets buffered), which the ECO's run-time Liberty copy does not change
+- the global route's repair still counts the SRAM diodes as fanout (80 of its 221 violations on rt10, runs/rt10.rst), which the ECO's run-time Liberty copy does not change
 
 ## Tools
 
