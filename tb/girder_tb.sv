@@ -567,12 +567,14 @@ module girder_tb;
   task automatic test_mode(input mode_e mode);
     real rate;
     wmbus_tx tx;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 5.0e6;
     rate = (mode == MODE_T) ? RATE_LIMIT_T : RATE_LIMIT_C;
     power_on();
     start_chip();
     u_smp.start();
     u_smp.pace(FAST_SLOT_NS);
+    if (mode == MODE_T)
+      gate_noise();
     records.bad_blocks_required = 1'b1;
     void'(air.place(0, mode, 26, 1, 1024.0, 20.25, 0.0, 0.0, 0.3));
     void'(air.place(1, mode, 20, 2, 900.0, 31.5, 0.0, rate, 1.1));
@@ -591,6 +593,62 @@ module girder_tb;
     records.check_all(1'b0);
     check(records.records.size() > 0, "no record read");
     check_status_clean("after the telegrams");
+  endtask
+
+  // NOISE BELOW THE LEVEL GATE
+  // Channels 1 and 5 carry 600 samples of noise at 26 rms on 12 bits, about 2 after scaling and inside
+  // the 20 to 55 of the model's channels test, and then a mode-T telegram at +12% and 8 kHz, the rate
+  // of their telegrams in the main phase. The noise stays below the level of 4 under which the timing
+  // loops take no edge (chapter Reference model, Timing loops), so the search loop must keep its
+  // state through the noise and meet each telegram as the model's does.
+  localparam real GATE_NOISE_RMS = 26.0;
+  localparam real GATE_LEAD = 600.0;
+
+  wmbus_tx gate_tx[$];
+  int gate_channel[$];
+
+  task automatic gate_telegram(input int channel, input int seed, input real start, input real rate, input real phase,
+                               input int unsigned noise_seed);
+    wmbus_tx tx;
+    tx_q_t telegrams;
+    int si[];
+    int sq[];
+    int yi[];
+    int yq[];
+    shortint qi[$];
+    shortint qq[$];
+    longint base;
+    tx = air.make(MODE_T, 14, seed, 1024.0, start, FREQ_LIMIT_HZ, rate, phase);
+    telegrams.push_back(tx);
+    base = longint'(u_smp.next_index(channel)) - chip_base[channel];
+    render_channel(telegrams, GATE_NOISE_RMS, noise_seed, int'(tx.end_time()) + 200, si, sq);
+    foreach (si[n]) begin
+      qi.push_back(shortint'(si[n]));
+      qq.push_back(shortint'(sq[n]));
+    end
+    u_smp.append(channel, qi, qq);
+    scale_channel(si, sq, scale_shift[channel], yi, yq);
+    records.predict("gate", channel, base, telegrams, yi, yq);
+    gate_tx.push_back(tx);
+    gate_channel.push_back(channel);
+  endtask
+
+  task automatic gate_noise();
+    records.model_missed = 0;
+    gate_telegram(1, 93, GATE_LEAD + 1.0, RATE_LIMIT_T, 1.5, 235);
+    gate_telegram(5, 94, GATE_LEAD + 1.5, RATE_LIMIT_T, 1.7, 332);
+    records.groups++;
+    check_eq("blocks after the gate noise that the model misses", records.model_missed, 0);
+    wait_played(20.0);
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+    foreach (gate_tx[k])
+      for (int b = 0; b < gate_tx[k].block_total(); b++)
+        check(records.count_block(gate_channel[k], gate_tx[k], b, 0) == 1,
+              $sformatf("block %0d on channel %0d after the gate noise not read live once", b, gate_channel[k]));
+    records.clear();
+    draining = 1'b1;
   endtask
 
   // sticky flags that no run without faults may raise
@@ -635,6 +693,16 @@ module girder_tb;
   localparam real COLLISION_DF_HZ = 2500.0;
   localparam longint COLLISION_B_INDEX = 3200;
 
+  // Case 10 of seed 9 in the random_collision draw, chip-rate class: a mode-T telegram 11.5 dB down,
+  // 12% slow and 7.6 kHz off, starting 714 samples into a stronger one at the nominal rate. The
+  // residual search must follow its preamble with the rate term (chapter Units and interfaces, Lanes),
+  // which no fixed collision needs at the chip-rate limit. random_case holds it to the model's records
+  // as every drawn case, with the first sample within one sample of the model's (chapter Reference
+  // model, Testbench interface).
+  localparam int unsigned SEARCH_CASE_SEED = 9;
+  localparam int SEARCH_CASE_NUMBER = 10;
+  localparam int SEARCH_CASE_CLASS = 2;
+
   task automatic test_collision();
     wmbus_tx stronger0;
     wmbus_tx weaker0;
@@ -644,7 +712,7 @@ module girder_tb;
     int_q_t positions;
     bit [3:0] seen;
     bit busy_seen;
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 10.0e6;
     power_on();
     start_chip();
     u_smp.start();
@@ -719,6 +787,12 @@ module girder_tb;
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after collisions that never outnumber the lanes");
     check(sts[STS_DROP] === 1'b0, "sts SIC request dropped after collisions that never outnumber the lanes");
     expect_reg(REG_LANE_STATUS, 8'd0, "LANE_STATUS once the weaker telegrams have ended");
+
+    // Drawn rate-limit case
+    step("a weaker telegram at -12% found by the residual search, case 10 of seed 9");
+    records.clear();
+    draining = 1'b1;
+    random_case(SEARCH_CASE_SEED, SEARCH_CASE_NUMBER, SEARCH_CASE_CLASS, SHIFT_DRAWN);
   endtask
 
   // TEST: RESIDUAL
