@@ -596,11 +596,11 @@ module girder_tb;
   endtask
 
   // NOISE BELOW THE LEVEL GATE
-  // Channels 1 and 5 carry 600 samples of noise at 26 rms on 12 bits, about 2 after scaling and inside
-  // the 20 to 55 of the model's channels test, and then a mode-T telegram at +12% and 8 kHz, the rate
-  // of their telegrams in the main phase. The noise stays below the level of 4 under which the timing
-  // loops take no edge (chapter Reference model, Timing loops), so the search loop must keep its
-  // state through the noise and meet each telegram as the model's does.
+  // Channels 1 and 5 carry 600 samples of noise at 26 rms on 12 bits, a magnitude of about 2 after
+  // scaling, inside the 20 to 55 of the model's channels test (chapter Reference model, Model runs).
+  // Each then takes a mode-T telegram at +12% and 8 kHz, the rate of its telegram in the main phase.
+  // The model's loop_step takes no edge at a level of 4 or less (a magnitude of 2.4 to 2.5), so its
+  // search loop keeps its state through the noise, and the chip must read each telegram as it does.
   localparam real GATE_NOISE_RMS = 26.0;
   localparam real GATE_LEAD = 600.0;
 
