@@ -34,12 +34,12 @@ module sic_engine (
   output logic [63:0] clean_word
 );
 
-  // Loop gains as shifts of the error sums, one update a word. Carrier, trim and edge come to the
-  // model's gains over a word, the edge through a second term of half its weight, since the sign
-  // detector's sums are 4/pi of the model's products. An edge moved under a chip also moves the
-  // regenerated phase, so the carrier must stay this far above the edge or the common phase
-  // error loses its damping.
-  localparam int CARRIER_SHIFT = 12;
+  // Loop gains as shifts of the error sums, one update a word. Trim and edge come to the model's
+  // gains over a word and the carrier to twice its gain. With a quarter of that edge gain and eight
+  // times that trim gain the loops followed the weaker telegram and lost its blocks under a strong
+  // telegram's later block. The next value tried for each of edge, trim and carrier (5, 8, 12)
+  // still loses one such block, so the margin is small.
+  localparam int CARRIER_SHIFT = 11;
   localparam int TRIM_SHIFT = 7;            // trim has four fraction bits
   localparam int AMP_SHIFT = 5;             // right shift of the in-phase sum in 8.4 steps
   localparam int EDGE_SHIFT = 6;            // left shift, edge position in 1/4096 sample
@@ -575,20 +575,6 @@ module sic_engine (
     trim_shift = 4'(TRIM_SHIFT) - {1'b0, norm};
   end
 
-  logic signed [17:0] edge_sum;
-  logic signed [16:0] edge_step;
-
-  always_comb begin
-    edge_sum = ((18'(t0_timing) <<< EDGE_SHIFT) >>> norm) + ((18'(t0_timing) <<< (EDGE_SHIFT - 1)) >>> norm);
-    if (edge_sum > 18'sd65535) begin
-      edge_step = 17'sd65535;
-    end else if (edge_sum < -18'sd65535) begin
-      edge_step = -17'sd65535;
-    end else begin
-      edge_step = edge_sum[16:0];
-    end
-  end
-
   logic               t1_valid;
   logic signed [19:0] t1_carrier;
   logic signed [23:0] t1_trim;
@@ -608,7 +594,7 @@ module sic_engine (
       t1_carrier <= 20'(t0_quadrature) <<< carrier_shift;
       t1_trim <= 24'(t0_quadrature) <<< trim_shift;
       t1_amp <= (14'(t0_in_phase) <<< 3) >>> AMP_SHIFT;
-      t1_edge <= edge_step;
+      t1_edge <= (17'(t0_timing) <<< EDGE_SHIFT) >>> norm;
     end
   end
 
