@@ -509,33 +509,13 @@ module sic_nco (
     span_b <= s3_span_b;
   end
 
-  // EDGE TURN
-  // An edge correction moves the end of the chip in progress, which turns the regenerated phase
-  // after the next transition by the deviation times the move. The carrier takes the opposite turn
-  // in the same update, so that the edge loop moves the timing alone and a common phase error is
-  // left to the carrier. Mode C's deviation per 1/4096 sample, 28.8, is taken as 32 - 4 + 1 - 1/4.
-  logic signed [19:0] edge_phase;
-  logic signed [19:0] edge_turn;
-
-  always_comb begin
-    if (mode) begin
-      edge_phase = (20'(edge_delta) <<< 5) - (20'(edge_delta) <<< 2) + 20'(edge_delta) - (20'(edge_delta) >>> 2);
-    end else begin
-      edge_phase = 20'(edge_delta) <<< 5;
-    end
-    edge_turn = '0;
-    if (started && !finished && (setup_step == 4'd0)) begin
-      edge_turn = chip_current ? edge_phase : -edge_phase;
-    end
-  end
-
   // LOOP STATE UPDATE
   always_ff @(posedge clk) begin
     if (setup_step == 4'd1 && setup_kind == 2'd0) begin
       carrier <= (header ? 20'd0 : {phase, 4'd0}) + ROUND_BIAS;
       trim <= '0;
     end else if (correct) begin
-      carrier <= carrier + 20'(carrier_delta) + edge_turn;
+      carrier <= carrier + 20'(carrier_delta);
       trim <= trim + trim_delta;
     end
   end
