@@ -34,12 +34,11 @@ module sic_engine (
   output logic [63:0] clean_word
 );
 
-  // Loop gains as shifts of the error sums, one update a word. The trim comes to the model's gain
-  // over a word, the edge to about two thirds of it, and the carrier takes a second term of half its
-  // weight, which leaves a common phase error the model's net pull of carrier less edge. An edge moved
-  // under a chip also moves the regenerated phase, and with the carrier at its shift alone the two
-  // cancelled in mode T. With a quarter of the edge gain and eight times the trim gain the loops
-  // followed the weaker telegram and lost its blocks under a strong telegram's later block.
+  // Loop gains as shifts of the error sums, one update a word. Trim and edge come to the model's
+  // gains over a word and the carrier to twice its gain. With a quarter of that edge gain and eight
+  // times that trim gain the loops followed the weaker telegram and lost its blocks under a strong
+  // telegram's later block. The next value tried for each of edge, trim and carrier (5, 8, 12)
+  // still loses one such block, so the margin is small.
   localparam int CARRIER_SHIFT = 11;
   localparam int TRIM_SHIFT = 7;            // trim has four fraction bits
   localparam int AMP_SHIFT = 5;             // right shift of the in-phase sum in 8.4 steps
@@ -592,7 +591,7 @@ module sic_engine (
 
   always_ff @(posedge clk) begin
     if (t0_valid) begin
-      t1_carrier <= (20'(t0_quadrature) <<< carrier_shift) + ((20'(t0_quadrature) <<< carrier_shift) >>> 1);
+      t1_carrier <= 20'(t0_quadrature) <<< carrier_shift;
       t1_trim <= 24'(t0_quadrature) <<< trim_shift;
       t1_amp <= (14'(t0_in_phase) <<< 3) >>> AMP_SHIFT;
       t1_edge <= (17'(t0_timing) <<< EDGE_SHIFT) >>> norm;
