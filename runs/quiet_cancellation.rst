@@ -121,9 +121,9 @@ Attempt 2 (279cadb, reverted in 5f206c7) leaves the gains as they are and adds t
   CHECK FAIL 7335059.2 ns: review preempt ch 3 residual telegram 0: record ch 3 src 1 lane 0 mode 0 block 1 bytes 16 crc 0 aborted 0 level 23 first 791 has wrong data bytes
   CHECK FAIL 2303871.0 ns: sync position 0: weaker block 0 not read exactly once
 
-On the sweep's seeds 1001 to 1010 it recovers 80 of 120 cases against 88, losing 11 and gaining 3, most of the loss with the weaker telegram first (6 of 14 against 10).
+On the sweep's seeds 1001 to 1010 it recovers 80 of 120 cases against 88, losing 11 and gaining 3, most of the loss with the weaker telegram first (6 of 14 against 10). Over the grid its scratch variant is worse than 0defcbf, over the bound in 27 of the 46 settings within +-5% against 20 and up to 3.85 at 0% and +4 kHz, so the turn as written does not hold the phase everywhere, and we did not find out why.
 
-Attempt 3 (4facaa9, reverted in 6b36c60) adds half the carrier update again and keeps the edge. That gives the model's net pull (0.0156 r p against 0.0134 r p) with the smallest rise of the carrier's own gain. The bench passes as on 0defcbf apart from random_collision, which loses case 3 and recovers case 4, and the mode-T figure stays over the bound at 1.353. On the sweep's seeds it recovers 84 of 120 cases, losing 5 and gaining one.
+Attempt 3 (4facaa9, reverted in 6b36c60) adds half the carrier update again and keeps the edge. That gives the model's net pull (0.0156 r p against 0.0134 r p) with the smallest rise of the carrier's own gain. The bench passes as on 0defcbf apart from random_collision, which loses case 3 and recovers case 4, and the mode-T figure stays over the bound at 1.353. Its scratch variant is over the bound in 13 of the grid's 46 settings within +-5%. On the sweep's seeds it recovers 84 of 120 cases, losing 5 and gaining one.
 
 Recovered cases per class on seeds 1001 to 1010 of the collision sweep (runs ``s11q_sweep_base`` and ``s11q_sweep_a1`` to ``s11q_sweep_a3``). The run on 0defcbf printed every case line of these seeds as the committed sweep did:
 
