@@ -152,4 +152,4 @@ Seen on the way and not followed up:
 
 - With the telegram at +12% and -8 kHz after 2,754 samples of silence, the live request's span start is 0.78 sample late (the model's 0.02), and block 0 leaves 8.2 rms. This is the live estimator's start from two loop edges, which the README lists for random_collision case 5.
 - With the telegram 20 samples after reset at -12% and +8 kHz, the live start is 1.1 samples early, and block 0 leaves 10.6 rms.
-- The lane normalises its loop updates by its tracked amplitude where the model takes the request's, and its acquired amplitude is about 1.5% low (the scale 39/1024 against about 39.5/1024). Neither changes the figure much alone (1.387 and 1.329).
+- The lane normalises its loop updates by its tracked amplitude where the model takes the request's, and its acquired amplitude is about 1.5% low (the scale 39/1024 against about 39.5/1024). Neither brings the figure under the bound alone (block 0 at 1.387 and 1.329).
