@@ -162,3 +162,18 @@ SWEEP_PACE_NS ?= 2500
 
 collision-sweep:
 	scripts/collision_sweep.sh $(SWEEP_SEEDS) $(SWEEP_CASES) 4 $(SWEEP_PACE_NS)
+
+# POSITION PROBE
+# Outside CI: the sync_position run's first collision at PROBE_DB with the weaker telegram started at
+# each offset from PROBE_FIRST to PROBE_LAST, on the RTL in PROBE_RTL, with the blocks read per
+# offset and the cancellation against the model's in build/position_probe/summary.txt.
+PROBE_FIRST ?= 505
+PROBE_LAST ?= 535
+PROBE_DB ?= 9.0
+PROBE_RTL ?= rtl
+PROBE_JOBS ?= 3
+
+.PHONY: position-probe
+
+position-probe:
+	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL)

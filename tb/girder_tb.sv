@@ -1727,6 +1727,7 @@ module girder_tb;
   // down, the sync's last sample 4 samples after the stronger telegram's last). The two
   // collisions follow each other, on channels 0 and 2. Every block of both weaker telegrams must
   // be read exactly once. +geometry (0 or 1) runs one of them alone, and +offset and +wdb move it.
+  // +probe with +geometry=0 adds a PROBE line for scripts/position_probe.sh (outside CI).
   localparam int SYNC_BLOCK0_OFFSET = 380;
   localparam real SYNC_BLOCK0_DB = 9.0;
   localparam int SYNC_END_OFFSET = 4;
@@ -1738,6 +1739,8 @@ module girder_tb;
     int channel;
     longint last;
     real weaker_start;
+    int length;
+    bit probe;
     records.model_missed = 0;
     if (geometry == 0) begin
       channel = 0;
@@ -1754,7 +1757,13 @@ module girder_tb;
     end
     step($sformatf("sync position %0d: weaker sync ends at %0.1f, stronger telegram %0.1f to %0.1f", geometry,
                    weaker.start + 48.0 * weaker.chip_period(), stronger.start, stronger.end_time()));
-    play("sync position", air.length() + 100, geometry == 0 ? 31 : 34);
+    length = air.length() + 100;
+    play("sync position", length, geometry == 0 ? 31 : 34);
+    probe = $test$plusargs("probe") && geometry == 0;
+    if (probe)
+      fork
+        probe_snapshot(channel, stronger);
+      join_none
     check_eq("transmitted blocks that the model misses", records.model_missed, 0);
     wait_played(0.0);
     wait_lanes_free(3500.0, "after the weaker telegram");
@@ -1764,8 +1773,133 @@ module girder_tb;
     for (int b = 0; b < weaker.block_total(); b++)
       check(records.count_block(channel, weaker, b, -1) == 1,
             $sformatf("sync position %0d: weaker block %0d not read exactly once", geometry, b));
+    if (probe)
+      probe_report(channel, offset, weaker_db, stronger, weaker, length, 31 + noise_step * channel);
     records.clear();
     draining = 1'b1;
+  endtask
+
+  // POSITION PROBE
+  // The window is copied from the macro model once the lane has written the stronger telegram's
+  // last block back, PROBE_LAG samples after its end, while the window still holds its first
+  // sample. The cancellation error is the cleaned window less the weaker telegram and the noise
+  // alone, rendered again from the same seed and scaled without rounding. The model's lane runs
+  // on the same 8-bit samples. RMS figures are per component in 8-bit steps.
+  localparam int PROBE_LAG = 200;
+  localparam int PROBE_SEGMENTS[4] = '{798, 830, 862, 894};   // 32-sample segments under the stronger block 1
+  bit probe_copied;
+
+  task automatic probe_snapshot(input int channel, input wmbus_tx stronger);
+    longint copy_at;
+    probe_copied = 1'b0;
+    copy_at = phase_base[channel] + longint'(stronger.end_time()) + PROBE_LAG;
+    while (sent_index(channel) < copy_at)
+      #(1000.0);
+    sram_test_pkg::snapshot_done = 1'b0;
+    sram_test_pkg::snapshot_macro = channel;
+    for (int k = 0; k < 100 && !sram_test_pkg::snapshot_done; k++)
+      #(period_ns);
+    check(sram_test_pkg::snapshot_done, $sformatf("probe: window macro %0d was not copied", channel));
+    check(sent_index(channel) - (phase_base[channel] + longint'(stronger.start)) < 2000,
+          "probe: the stronger telegram has left its window");
+    probe_copied = sram_test_pkg::snapshot_done;
+  endtask
+
+  function automatic string probe_marks(input int channel, input wmbus_tx tx, input int number);
+    string marks;
+    for (int b = 0; b < tx.block_total(); b++) begin
+      string chip;
+      int model;
+      chip = (records.count_block(channel, tx, b, 0) > 0) ? "L" : ((records.count_block(channel, tx, b, 1) > 0) ? "R" : "-");
+      model = records.model_block("sync position", channel, number, b);
+      marks = {marks, " ", chip, "/", model == 1 ? "L" : (model == 2 ? "R" : "-")};
+    end
+    return marks;
+  endfunction
+
+  function automatic real probe_rms(input real sum, input int count);
+    return (count > 0) ? $sqrt(sum / real'(2 * count)) : 0.0;
+  endfunction
+
+  task automatic probe_report(input int channel, input int offset, input real weaker_db, input wmbus_tx stronger,
+                              input wmbus_tx weaker, input int length, input int unsigned seed);
+    tx_q_t telegrams;
+    tx_q_t alone;
+    int si[];
+    int sq[];
+    int yi[];
+    int yq[];
+    int wi[];
+    int wq[];
+    wmbus_receiver receiver;
+    string line;
+    int first[3];
+    for (int k = 0; k < 2000 && !probe_copied; k++)
+      #(1000.0);
+    check(probe_copied, "probe: no window copy");
+
+    // SAMPLES AND MODEL
+    telegrams.push_back(stronger);
+    telegrams.push_back(weaker);
+    render_channel(telegrams, NOISE_RMS, seed, length, si, sq);
+    scale_channel(si, sq, scale_shift[channel], yi, yq);
+    alone.push_back(weaker);
+    render_channel(alone, NOISE_RMS, seed, length, wi, wq);
+    receiver = new();
+    receiver.run(yi, yq);
+
+    // CANCELLATION ERROR PER STRONGER BLOCK
+    first[0] = int'($ceil(stronger.start));
+    first[1] = stronger.block_first_sample(1);
+    first[2] = int'($floor(stronger.end_time())) + 1;
+    line = $sformatf("PROBE offset %0d wdb %0.1f blocks%s |%s error", offset, weaker_db, probe_marks(channel, stronger, 0),
+                     probe_marks(channel, weaker, 1));
+    for (int b = 0; b < 2; b++) begin
+      real chip_sum;
+      real model_sum;
+      int count;
+      chip_sum = 0.0;
+      model_sum = 0.0;
+      count = 0;
+      for (int n = first[b]; n < first[b + 1]; n++) begin
+        logic [63:0] word;
+        longint index;
+        int position;
+        real ideal_i;
+        real ideal_q;
+        index = phase_base[channel] + longint'(n);
+        word = sram_test_pkg::snapshot[int'((index >> 2) & 511)];
+        position = int'(index & 3);
+        ideal_i = real'(wi[n]) / real'(1 << scale_shift[channel]);
+        ideal_q = real'(wq[n]) / real'(1 << scale_shift[channel]);
+        chip_sum += (real'($signed(word[16 * position + 8 +: 8])) - ideal_i) ** 2
+                  + (real'($signed(word[16 * position +: 8])) - ideal_q) ** 2;
+        model_sum += (real'(receiver.ri[n]) - ideal_i) ** 2 + (real'(receiver.rq[n]) - ideal_q) ** 2;
+        count++;
+      end
+      line = {line, $sformatf(" %0.2f/%0.2f", probe_rms(chip_sum, count), probe_rms(model_sum, count))};
+    end
+
+    // CLEANED WINDOW UNDER THE STRONGER BLOCK 1
+    line = {line, " residual"};
+    foreach (PROBE_SEGMENTS[s]) begin
+      real chip_sum;
+      real model_sum;
+      chip_sum = 0.0;
+      model_sum = 0.0;
+      for (int n = PROBE_SEGMENTS[s]; n < PROBE_SEGMENTS[s] + 32; n++) begin
+        logic [63:0] word;
+        longint index;
+        int position;
+        index = phase_base[channel] + longint'(n);
+        word = sram_test_pkg::snapshot[int'((index >> 2) & 511)];
+        position = int'(index & 3);
+        chip_sum += real'($signed(word[16 * position + 8 +: 8])) ** 2 + real'($signed(word[16 * position +: 8])) ** 2;
+        model_sum += real'(receiver.ri[n]) ** 2 + real'(receiver.rq[n]) ** 2;
+      end
+      line = {line, $sformatf(" %0.2f/%0.2f", probe_rms(chip_sum, 32), probe_rms(model_sum, 32))};
+    end
+    $display("%s", line);
   endtask
 
   task automatic test_sync_position();
