@@ -55,13 +55,14 @@ import pathlib, re, sys
 out, first, last, weaker_db, rtl = pathlib.Path(sys.argv[1]), int(sys.argv[2]), int(sys.argv[3]), sys.argv[4], sys.argv[5]
 number = r"(\d+\.\d+)/(\d+\.\d+)"
 probe_line = re.compile(r"PROBE offset (\d+) wdb [\d.]+ blocks((?: [-LR]/[-LR]){2}) \|((?: [-LR]/[-LR]){3}) error"
-                        rf" {number} {number} residual {number} {number} {number} {number}")
+                        rf" {number} {number} residual {number} {number} {number} {number} replay((?: [-R]){{3}})")
 problems = []
 rows = [f"Position probe: +test=sync_position +geometry=0 at {weaker_db} dB, offsets {first} to {last}, RTL {rtl}", "",
-        f"{'offset':>6}  {'stronger':<9} {'weaker':<12} {'chip':>5} {'model':>6}  {'verdict':<10}"
+        f"{'offset':>6}  {'stronger':<9} {'weaker':<12} {'chip':>5} {'model':>6}  {'replay':<7} {'verdict':<8}"
         f"{'error b0':>12} {'error b1':>12}  residual 798, 830, 862, 894"]
 recovered = 0
 model_recovered = 0
+replayed = 0
 for offset in range(first, last + 1):
     log = out / "runs" / f"offset_{offset}.log"
     lines = log.read_text(errors="replace").splitlines() if log.exists() else []
@@ -81,13 +82,16 @@ for offset in range(first, last + 1):
     model = sum(mark[2] != "-" for mark in marks)
     recovered += chip == len(marks)
     model_recovered += model == len(marks)
-    values = [float(v) for v in match.groups()[3:]]
+    values = [float(v) for v in match.groups()[3:15]]
     pairs = [f"{values[k]:.2f}/{values[k + 1]:.2f}" for k in range(0, len(values), 2)]
     verdict = "pass" if verdicts[0] == "BENCH PASS" else "fail"
-    rows.append(f"{offset:>6}  {match[2].strip():<9} {match[3].strip():<12} {chip:>3}/5 {model:>4}/5  {verdict:<10}"
+    replayed += match[16].count("R") == 3
+    rows.append(f"{offset:>6}  {match[2].strip():<9} {match[3].strip():<12} {chip:>3}/5 {model:>4}/5  {match[16].strip():<7} {verdict:<8}"
                 f"{pairs[0]:>12} {pairs[1]:>12}  {' '.join(pairs[2:])}")
-rows += ["", f"every block recovered at {recovered} of {last - first + 1} offsets, by the model at {model_recovered}", "",
+rows += ["", f"every block recovered at {recovered} of {last - first + 1} offsets, by the model at {model_recovered}, "
+         f"every weaker block by the replay at {replayed}", "",
          "Blocks are chip/model, L live, R residual, - missed, stronger blocks 0 and 1, then weaker blocks 0 to 2.",
+         "The replay is the model's residual demodulator on the chip's cleaned window, weaker blocks 0 to 2.",
          "The verdict is the bench's (its checks fail where the chip misses a block that the model recovers).",
          "Error is the cleaned window less the weaker telegram and noise alone over each stronger block, residual",
          "the cleaned window over four 32-sample segments, both chip/model in 8-bit rms per component."]

@@ -1834,6 +1834,10 @@ module girder_tb;
     wmbus_receiver receiver;
     string line;
     int first[3];
+    int ci[];
+    int cq[];
+    wmbus_demod replay;
+    int_q_t found;
     for (int k = 0; k < 2000 && !probe_copied; k++)
       #(1000.0);
     check(probe_copied, "probe: no window copy");
@@ -1899,6 +1903,29 @@ module girder_tb;
       end
       line = {line, $sformatf(" %0.2f/%0.2f", probe_rms(chip_sum, 32), probe_rms(model_sum, 32))};
     end
+
+    // REPLAY
+    // The model's residual demodulator runs from the model's own start on the chip's cleaned
+    // window, which tells a loss in the lane from one in res_dmd. The window is taken over the
+    // stronger span and the uncleaned samples elsewhere. No telegram is handed over in this geometry.
+    ci = yi;
+    cq = yq;
+    for (int n = first[0]; n < first[2] + PROBE_LAG / 2 && n < length; n++) begin
+      logic [63:0] word;
+      longint index;
+      int position;
+      index = phase_base[channel] + longint'(n);
+      word = sram_test_pkg::snapshot[int'((index >> 2) & 511)];
+      position = int'(index & 3);
+      ci[n] = int'($signed(word[16 * position + 8 +: 8]));
+      cq[n] = int'($signed(word[16 * position +: 8]));
+    end
+    replay = new(1);
+    replay.run(ci, cq, receiver.residual_first, ci.size() - 1);
+    found = recovered_blocks(weaker, replay.blocks);
+    line = {line, " replay"};
+    foreach (found[b])
+      line = {line, found[b] == 2 ? " R" : " -"};
     $display("%s", line);
   endtask
 
