@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/position_probe.sh [FIRST [LAST [JOBS [WEAKER_DB [RTL [OUT]]]]]]
+# usage: scripts/position_probe.sh [FIRST [LAST [JOBS [WEAKER_DB [RTL [OUT [BENCH]]]]]]]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,32 +9,41 @@ jobs=${3:-3}
 weaker_db=${4:-9.0}
 rtl=$(cd "${5:-$root/rtl}" && pwd)
 out=${6:-$root/build/position_probe}
+bench=${7:-}
+design="RTL $rtl"
 rm -rf "$out/runs" "$out/summary.txt"
 mkdir -p "$out/runs"
 
 # BENCH BUILD
 # The design's files come from RTL, so that another branch's RTL runs in this bench and model. Both
 # window and frame-buffer macros simulate in the bench's own macro model around the kit's array, as
-# in sign-off's bench, because the probe copies the window from that model.
-"$root/scripts/cell_models.sh" "$out/cells.v"
-sources=$(python3 -c '
+# in sign-off's bench, because the probe copies the window from that model. BENCH names a binary
+# built from this bench already (sign-off's bench/obj/bench), which then runs in place of a build.
+cd "$root"
+if [ -n "$bench" ]; then
+  [ -x "$bench" ] || { echo "PROBE FAIL no bench binary $bench"; exit 1; }
+  design="bench $bench"
+else
+  "$root/scripts/cell_models.sh" "$out/cells.v"
+  sources=$(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
 rtl = sys.argv[2]
 names = [rtl + name[3:] if name.startswith("rtl/") else name for name in design["files"] + design["bench"]["files"]]
 print(" ".join(dict.fromkeys(names)))
 ' "$root/design.json" "$rtl")
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cd "$root"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j "$jobs" \
-  --Mdir "$out/obj" --top-module girder_tb -o bench \
-  -I"$rtl" -Imodel -Itb "$out/cells.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/sram_model.sv $sources \
-  > "$out/build.log" 2>&1 || {
-  tail -20 "$out/build.log"
-  echo "PROBE FAIL the bench did not build"
-  exit 1
-}
+  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j "$jobs" \
+    --Mdir "$out/obj" --top-module girder_tb -o bench \
+    -I"$rtl" -Imodel -Itb "$out/cells.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/sram_model.sv $sources \
+    > "$out/build.log" 2>&1 || {
+    tail -20 "$out/build.log"
+    echo "PROBE FAIL the bench did not build"
+    exit 1
+  }
+  bench=$out/obj/bench
+fi
 
 # RUNS
 # One sync_position run of geometry 0 per start offset, at most JOBS at once
@@ -44,20 +53,20 @@ print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 ' "$root/design.json")
 start=$(date +%s)
 seq "$first" "$last" | xargs -P "$jobs" -I OFFSET sh -c \
-  "'$out/obj/bench' +test=sync_position +geometry=0 +offset=OFFSET +wdb=$weaker_db +probe +period_ns=$period_ns \
+  "'$bench' +test=sync_position +geometry=0 +offset=OFFSET +wdb=$weaker_db +probe +period_ns=$period_ns \
      > '$out/runs/offset_OFFSET.log' 2>&1; echo \"EXIT \$?\" >> '$out/runs/offset_OFFSET.log'"
 echo "probe: offsets $first to $last at $weaker_db dB in $(( $(date +%s) - start )) s"
 
 # SUMMARY
-python3 - "$out" "$first" "$last" "$weaker_db" "$rtl" <<'PYTHON'
+python3 - "$out" "$first" "$last" "$weaker_db" "$design" <<'PYTHON'
 import pathlib, re, sys
 
-out, first, last, weaker_db, rtl = pathlib.Path(sys.argv[1]), int(sys.argv[2]), int(sys.argv[3]), sys.argv[4], sys.argv[5]
+out, first, last, weaker_db, design = pathlib.Path(sys.argv[1]), int(sys.argv[2]), int(sys.argv[3]), sys.argv[4], sys.argv[5]
 number = r"(\d+\.\d+)/(\d+\.\d+)"
 probe_line = re.compile(r"PROBE offset (\d+) wdb [\d.]+ blocks((?: [-LR]/[-LR]){2}) \|((?: [-LR]/[-LR]){3}) error"
                         rf" {number} {number} residual {number} {number} {number} {number} replay((?: [-R]){{3}})")
 problems = []
-rows = [f"Position probe: +test=sync_position +geometry=0 at {weaker_db} dB, offsets {first} to {last}, RTL {rtl}", "",
+rows = [f"Position probe: +test=sync_position +geometry=0 at {weaker_db} dB, offsets {first} to {last}, {design}", "",
         f"{'offset':>6}  {'stronger':<9} {'weaker':<12} {'chip':>5} {'model':>6}  {'replay':<7} {'verdict':<8}"
         f"{'error b0':>12} {'error b1':>12}  residual 798, 830, 862, 894"]
 recovered = 0
