@@ -34,13 +34,12 @@ module sic_engine (
   output logic [63:0] clean_word
 );
 
-  // Loop gains as shifts of the error sums, one update a word. Trim, edge and carrier come to the
-  // model's gains over a word. A correction lands about seven words after its error, against one
-  // in the model, and at twice this carrier gain that delay lifts the phase loop's response near
-  // 2.5 kHz above unity, so the loop followed a weaker telegram at that offset. With a quarter of
-  // this edge gain and eight times this trim gain the loops lost the weaker blocks under a strong
-  // telegram's later block, and edge 5 or trim 8 still loses one such block.
-  localparam int CARRIER_SHIFT = 10;
+  // Loop gains as shifts of the error sums, one update a word. Trim and edge come to the model's
+  // gains over a word and the carrier to twice its gain. With a quarter of that edge gain and eight
+  // times that trim gain the loops followed the weaker telegram and lost its blocks under a strong
+  // telegram's later block. The next value tried for each of edge, trim and carrier (5, 8, 12)
+  // still loses one such block, so the margin is small.
+  localparam int CARRIER_SHIFT = 11;
   localparam int TRIM_SHIFT = 7;            // trim has four fraction bits
   localparam int AMP_SHIFT = 5;             // right shift of the in-phase sum in 8.4 steps
   localparam int EDGE_SHIFT = 6;            // left shift, edge position in 1/4096 sample
