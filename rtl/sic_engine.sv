@@ -145,7 +145,6 @@ module sic_engine (
   logic       s5_span_a;
   logic       s5_span_b;
   logic       s5_chip;
-  logic [15:0] s5_table;                    // sample a: cosine sign and magnitude, sine sign and magnitude
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +163,6 @@ module sic_engine (
     s5_span_a <= span_a;
     s5_span_b <= span_b;
     s5_chip <= index_chip;
-    s5_table <= {table_negative[1], cos_a, table_negative[0], sin_a};
   end
 
   // AMPLITUDE, 8.4
@@ -217,7 +215,6 @@ module sic_engine (
   logic        s6_span_a;
   logic        s6_span_b;
   logic        s6_chip;
-  logic [15:0] s6_table;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +232,6 @@ module sic_engine (
     s6_span_a <= s5_span_a;
     s6_span_b <= s5_span_b;
     s6_chip <= s5_chip;
-    s6_table <= s5_table;
   end
 
   // S7 ROUND
@@ -272,7 +268,6 @@ module sic_engine (
   logic [31:0] s7_half;
   logic [1:0]  s7_span;
   logic        s7_chip;
-  logic [15:0] s7_table;
   logic        s7_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,7 +282,6 @@ module sic_engine (
     s7_half <= {scale(s6_i_b), scale(s6_q_b), scale(s6_i_a), scale(s6_q_a)};
     s7_span <= {s6_span_b, s6_span_a};
     s7_chip <= s6_chip;
-    s7_table <= s6_table;
 
     s7_second <= half_pipe[6];
   end
@@ -296,14 +290,12 @@ module sic_engine (
   logic [31:0] low_half;
   logic [1:0]  low_span;
   logic        low_chip;
-  logic [15:0] low_table;
 
   always_ff @(posedge clk) begin
     if (s7_valid && !s7_second) begin
       low_half <= s7_half;
       low_span <= s7_span;
       low_chip <= s7_chip;
-      low_table <= s7_table;
     end
   end
 
@@ -311,7 +303,6 @@ module sic_engine (
   logic [63:0] fifo_wave [FIFO_DEPTH];
   logic [3:0]  fifo_span [FIFO_DEPTH];
   logic [1:0]  fifo_chips [FIFO_DEPTH];   // chips of samples 0 and 2
-  logic [31:0] fifo_table [FIFO_DEPTH];   // table values of samples 0 and 2
 
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
@@ -349,7 +340,6 @@ module sic_engine (
       fifo_wave[fifo_write] <= {s7_half, low_half};
       fifo_span[fifo_write] <= {s7_span, low_span};
       fifo_chips[fifo_write] <= {s7_chip, low_chip};
-      fifo_table[fifo_write] <= {s7_table, low_table};
     end
   end
 
@@ -460,23 +450,13 @@ module sic_engine (
   end
 
   // LOOP ERRORS
-  // Samples 0 and 2 of a word give the error vector, the residual times the conjugate of the
-  // table's unit vector at that sample. The quadrature part is near p A 127 for a phase error p and
-  // the in-phase part near e 127 for an amplitude error e. Each sum is scaled by 5/512, which keeps
-  // the loop gains of the sign detector that this replaces (its mean weight |cos| + |sin| is 1.27).
-  // A sign detector sees a weaker telegram also through the odd harmonics of its square reference,
-  // which samples two apart do not average out. A late regenerated edge leaves a phase error of
-  // the current chip's sign, so the quadrature terms signed by the chip drive the edge position.
-  function automatic logic signed [15:0] error_product(input logic [7:0] value, input logic [7:0] factor);
-    logic signed [15:0] magnitude_product;
-    magnitude_product = 16'(signed'(value)) * signed'({9'd0, factor[6:0]});
-    error_product = factor[7] ? -magnitude_product : magnitude_product;
-  endfunction
-
-  function automatic logic signed [10:0] error_scale(input logic signed [17:0] sum);
-    logic signed [20:0] scaled;
-    scaled = 21'(sum) + (21'(sum) <<< 2) + 21'sd256;
-    error_scale = 11'(scaled >>> 9);
+  // Samples 0 and 2 of a word give the errors from the residual against the signs of the
+  // regenerated sample, which needs no multiplier. For a phase error p the quadrature sum is
+  // near p A (|cos| + |sin|), and for an amplitude error e the in-phase sum near e (|cos| + |sin|).
+  // A late regenerated edge leaves a phase error of the current chip's sign, so the quadrature
+  // terms signed by the chip drive the edge position.
+  function automatic logic signed [9:0] signed_term(input logic [7:0] value, input logic negative);
+    signed_term = negative ? -10'(signed'(value)) : 10'(signed'(value));
   endfunction
 
   logic signed [10:0] quadrature_sum;
@@ -484,11 +464,11 @@ module sic_engine (
   logic signed [10:0] timing_sum;
   logic               track_enable;
 
-  // The samples and table values that the errors use are registered first, since the cleaned word
+  // The samples and signs that the errors use are registered first, since the cleaned word
   // itself comes out of the subtraction late in its cycle. This adds one cycle to the loop delay.
   logic        track_valid;
   logic [31:0] track_clean;             // samples 0 and 2
-  logic [31:0] track_table;
+  logic [3:0]  track_signs;             // regenerated I and Q signs of samples 0 and 2
   logic [1:0]  track_span;
   logic [1:0]  track_chips;
 
@@ -505,39 +485,27 @@ module sic_engine (
   always_ff @(posedge clk) begin
     if (track_enable) begin
       track_clean <= {clean_word[47:32], clean_word[15:0]};
-      track_table <= fifo_table[fifo_read];
+      track_signs <= {head_wave[47], head_wave[39], head_wave[15], head_wave[7]};
       track_span <= {head_span[2], head_span[0]};
       track_chips <= head_chips;
     end
   end
 
   always_comb begin
-    logic signed [17:0] quadrature_full;
-    logic signed [17:0] in_phase_full;
-    logic signed [17:0] timing_full;
-    quadrature_full = '0;
-    in_phase_full = '0;
-    timing_full = '0;
+    quadrature_sum = '0;
+    in_phase_sum = '0;
+    timing_sum = '0;
     for (int k = 0; k < 2; k++) begin
-      logic [7:0]         sample_i;
-      logic [7:0]         sample_q;
-      logic [7:0]         cosine;
-      logic [7:0]         sine;
-      logic signed [17:0] quadrature_term;
-      sample_i = track_clean[16*k + 8 +: 8];
-      sample_q = track_clean[16*k +: 8];
-      cosine = track_table[16*k + 8 +: 8];
-      sine = track_table[16*k +: 8];
-      quadrature_term = 18'(error_product(sample_q, cosine)) - 18'(error_product(sample_i, sine));
+      logic signed [10:0] quadrature_term;
+      quadrature_term = 11'(signed_term(track_clean[16*k +: 8], track_signs[2*k + 1]))
+                        - 11'(signed_term(track_clean[16*k + 8 +: 8], track_signs[2*k]));
       if (track_span[k]) begin
-        quadrature_full = quadrature_full + quadrature_term;
-        timing_full = track_chips[k] ? timing_full + quadrature_term : timing_full - quadrature_term;
-        in_phase_full = in_phase_full + 18'(error_product(sample_i, cosine)) + 18'(error_product(sample_q, sine));
+        quadrature_sum = quadrature_sum + quadrature_term;
+        timing_sum = track_chips[k] ? timing_sum + quadrature_term : timing_sum - quadrature_term;
+        in_phase_sum = in_phase_sum + 11'(signed_term(track_clean[16*k + 8 +: 8], track_signs[2*k + 1]))
+                       + 11'(signed_term(track_clean[16*k +: 8], track_signs[2*k]));
       end
     end
-    quadrature_sum = error_scale(quadrature_full);
-    in_phase_sum = error_scale(in_phase_full);
-    timing_sum = error_scale(timing_full);
   end
 
   // ACQUISITION
