@@ -1904,6 +1904,68 @@ module girder_tb;
       line = {line, $sformatf(" %0.2f/%0.2f", probe_rms(chip_sum, 32), probe_rms(model_sum, 32))};
     end
 
+    // SEGMENT TRACE
+    // +probe_trace prints the stronger span in 32-sample segments: the cancellation error of the
+    // chip and of the model, and the phase and magnitude of each regenerated wave (the window less
+    // the cleaned sample) against the stronger telegram rendered alone without noise.
+    if ($test$plusargs("probe_trace")) begin
+      tx_q_t stronger_alone;
+      int ti[];
+      int tq[];
+      stronger_alone.push_back(stronger);
+      render_channel(stronger_alone, 0.0, seed, length, ti, tq);
+      for (int segment = first[0]; segment < first[2]; segment += 32) begin
+        real chip_sum;
+        real model_sum;
+        real correlation[4];              // chip I and Q, model I and Q, against the telegram
+        real truth_energy;
+        real chip_energy;
+        real model_energy;
+        int count;
+        chip_sum = 0.0;
+        model_sum = 0.0;
+        foreach (correlation[k])
+          correlation[k] = 0.0;
+        truth_energy = 0.0;
+        chip_energy = 0.0;
+        model_energy = 0.0;
+        count = 0;
+        for (int n = segment; n < segment + 32 && n < first[2]; n++) begin
+          logic [63:0] word;
+          longint index;
+          int position;
+          real truth_i;
+          real truth_q;
+          real chip_i;
+          real chip_q;
+          real model_i;
+          real model_q;
+          index = phase_base[channel] + longint'(n);
+          word = sram_test_pkg::snapshot[int'((index >> 2) & 511)];
+          position = int'(index & 3);
+          truth_i = real'(ti[n]) / real'(1 << scale_shift[channel]);
+          truth_q = real'(tq[n]) / real'(1 << scale_shift[channel]);
+          chip_i = real'(yi[n] - $signed(word[16 * position + 8 +: 8]));
+          chip_q = real'(yq[n] - $signed(word[16 * position +: 8]));
+          model_i = real'(yi[n] - receiver.ri[n]);
+          model_q = real'(yq[n] - receiver.rq[n]);
+          chip_sum += (chip_i - truth_i) ** 2 + (chip_q - truth_q) ** 2;
+          model_sum += (model_i - truth_i) ** 2 + (model_q - truth_q) ** 2;
+          correlation[0] += chip_i * truth_i + chip_q * truth_q;
+          correlation[1] += chip_q * truth_i - chip_i * truth_q;
+          correlation[2] += model_i * truth_i + model_q * truth_q;
+          correlation[3] += model_q * truth_i - model_i * truth_q;
+          truth_energy += truth_i * truth_i + truth_q * truth_q;
+          chip_energy += chip_i * chip_i + chip_q * chip_q;
+          model_energy += model_i * model_i + model_q * model_q;
+          count++;
+        end
+        $display("PROBE_SEGMENT %0d wave error %0.2f/%0.2f phase %0.1f/%0.1f degrees amplitude %0.3f/%0.3f", segment,
+                 probe_rms(chip_sum, count), probe_rms(model_sum, count), $atan2(correlation[1], correlation[0]) * 180.0 / PI,
+                 $atan2(correlation[3], correlation[2]) * 180.0 / PI, $sqrt(chip_energy / truth_energy), $sqrt(model_energy / truth_energy));
+      end
+    end
+
     // REPLAY
     // The model's residual demodulator runs from the model's own start on the chip's cleaned
     // window, which tells a loss in the lane from one in res_dmd. The window is taken over the
