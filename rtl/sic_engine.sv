@@ -39,14 +39,8 @@ module sic_engine (
   // times that trim gain the loops followed the weaker telegram and lost its blocks under a strong
   // telegram's later block. The next value tried for each of edge, trim and carrier (5, 8, 12)
   // still loses one such block, so the margin is small.
-  // The carrier gain is in fact half the model's over a word (A/2^norm times 2.54 x 2^11 / 2^20 turns
-  // against the model's 2/32 rad), and the trim then takes a quarter of the model's gain, so that
-  // the phase loop keeps the model's damping. At the model's trim gain the trim followed a weaker
-  // telegram 2.5 kHz away, and the regenerated phase lagged the stronger telegram by up to 13
-  // degrees under the weaker sync, against 5 in the model.
   localparam int CARRIER_SHIFT = 11;
   localparam int TRIM_SHIFT = 7;            // trim has four fraction bits
-  localparam int TRIM_DROP = 2;             // right shift after TRIM_SHIFT, rounded
   localparam int AMP_SHIFT = 5;             // right shift of the in-phase sum in 8.4 steps
   localparam int EDGE_SHIFT = 6;            // left shift, edge position in 1/4096 sample
 
@@ -598,7 +592,7 @@ module sic_engine (
   always_ff @(posedge clk) begin
     if (t0_valid) begin
       t1_carrier <= 20'(t0_quadrature) <<< carrier_shift;
-      t1_trim <= ((24'(t0_quadrature) <<< trim_shift) + 24'sd2) >>> TRIM_DROP;
+      t1_trim <= 24'(t0_quadrature) <<< trim_shift;
       t1_amp <= (14'(t0_in_phase) <<< 3) >>> AMP_SHIFT;
       t1_edge <= (17'(t0_timing) <<< EDGE_SHIFT) >>> norm;
     end
