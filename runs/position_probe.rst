@@ -92,7 +92,7 @@ segment     519 phase, deg      519 magnitude    520 phase, deg      520 magnitu
 
 A scratch monitor bound into ``sic_lane`` (kept in the build folder, not in the repository) printed the engine's carrier, trim, amplitude and summed edge correction at every landing word. The two runs agree to within 5 degrees of carrier up to sample 704. At 520 the amplitude register is 4 to 7% lower from 704 on (948 against 998 in 8.4 at 704), the carrier 4.7 degrees behind at 736, and from 832 the summed edge correction differs by 410 to 700 in 1/4096 sample (0.17 sample at 864). So all three loops are pulled by the weaker sync, the amplitude first. The model's lane takes the same errors 4 samples after they arise, and its wave stays within 5 degrees of the stronger telegram there.
 
-Two facts bound what a gain change can do. The engine's comment gives its carrier gain as twice the model's, but the arithmetic gives half: an error sum of 2.54 p A over a word is shifted left by 11 less the amplitude's leading-bit position, so a phase error p moves the carrier by A/2^norm x 0.031 p per word, where the model moves it by A/2^norm x 0.0625 p (two errors at a shift of 5). The amplitude and edge gains are 0.64 and 1 times the model's. The earlier record also found that raising the carrier or amplitude gain for a whole span hurts other runs, because the correction arrives about 28 samples after its error.
+Two facts bound what a gain change can do. The engine's comment gives its carrier gain as twice the model's, but the arithmetic gives half: an error sum of 2.54 p A over a word is shifted left by 11 less the amplitude's leading-bit position, so a phase error p moves the carrier by A/2^norm x 0.031 p per word, where the model moves it by A/2^norm x 0.0625 p (two errors at a shift of 5). The same count gives the amplitude and edge loops 0.64 of the model's gains and the trim its gain, where the comment has edge and trim at the model's. The earlier record also found that raising the carrier or amplitude gain for a whole span hurts other runs, because the correction arrives about 28 samples after its error.
 
 Attempts
 --------
@@ -101,7 +101,7 @@ Each change was committed on the branch, measured, and reverted:
 
 - **C1, error vector from the table** (63d1592). The loop errors are formed from the residual times the table's conjugate unit vector, as the model does, instead of the signs of the regenerated sample. The sign detector sees a weaker telegram also through the odd harmonics of its square reference, which errors taken two samples apart do not average out. It adds eight 8 x 7 products and 32 bits to each wave FIFO entry (counted from the RTL, synthesis not run).
 - **C2, carrier shift 10** (fe56677). This was made on the comment's reading that the carrier gain is twice the model's, where seven words of delay lift the phase loop's response near the weaker telegram's 2.5 kHz offset. By the arithmetic above it halves a gain that is already half the model's.
-- **C3, a quarter of the trim gain** (8973642, ``TRIM_DROP`` 2 with rounding). With the carrier at half the model's gain, the trim integrator at the model's gain gives the phase loop half the model's damping and follows the weaker telegram. A quarter restores the model's ratio of the two gains.
+- **C3, a quarter of the trim gain** (8973642, ``TRIM_DROP`` 2 with rounding). With the carrier at half the model's gain, the trim integrator at the model's gain gives the phase loop half the model's damping and follows the weaker telegram. A quarter restores the model's damping, which goes with the carrier gain over the square root of the trim gain.
 
 ``signoff run signoff/girder.toml --only bench --out /var/cache/girder/s11/probe/so_NAME -j 3`` on each (about 80 s each, runs 61 to 63 s in all, C1's trace from a second build, so_c1t, with the same bench result), the probe on that build's own binary, and a part of the collision sweep (seeds 1001 to 1010 of ``make collision-sweep``'s runs, 12 cases each at 2,500 ns per sample, three at a time on the same binaries, about 230 s each):
 
