@@ -8,7 +8,7 @@ The probe
 
 ``make position-probe`` (``scripts/position_probe.sh FIRST LAST JOBS WEAKER_DB RTL OUT BENCH``) runs ``+test=sync_position +geometry=0 +offset=N +wdb=9.0 +probe`` once for each start from 505 to 535. This is the collision of runs/residual_cause.rst: a mode-T stronger telegram at peak 1,024, 3.1% fast and 1.5 kHz off, and a mode-T weaker one 9 dB down and 2.5 kHz above it, whose sync falls inside the stronger block 0. The script builds the bench with the design's files taken from RTL, so another branch's ``rtl/`` runs in this bench and model, or it runs a bench binary built already (sign-off's ``bench/obj/bench``). Both macros simulate in the bench's own macro model, as in sign-off's bench, because the probe reads the window from it.
 
-With ``+probe`` the bench copies window 0 from the macro model 200 samples after the stronger telegram's end, once the lane has written its last block back, and prints one line per run. ``+probe_trace`` adds the stronger span in 32-sample segments. Without these plusargs the bench is unchanged, and sign-off's bench on main's RTL gives 16 of 17 items with random_collision failing on its pending cases 4 and 5, as before (``--out so_main``, runs 61 s in all).
+With ``+probe`` the bench copies window 0 from the macro model 200 samples after the stronger telegram's end, once the lane has written its last block back, and prints one line per run. ``+probe_trace`` adds the stronger span in 32-sample segments. Without these plusargs the bench is unchanged, and sign-off's bench on main's RTL gives 16 of 17 items with random_collision failing on its pending cases 4 and 5, as before (``--out so_main``, runs 61 s in all). ``--only design,bench`` on the branch's last RTL and bench (so_final) gives design 14 of 14 and the same bench result.
 
 =====================  =============================================================================
 field                  meaning
