@@ -2,31 +2,33 @@
 
 Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in dense metering. It demodulates eight baseband channels from an external transceiver in real time and, where two telegrams collide on one channel, recovers the weaker one by successive interference cancellation (SIC). It is one flat chip in IHP SG13G2 with a 120 MHz core, ten SRAM macros and a 68-pad ring, built from RTL to GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip of release 1.0: the window macros in two bands on the west, the frame-buffer pair on the east, the core rows full of cells, decap and fill, the keep-out in the north-east corner](doc/layout_routed.png)
+![Routed chip of release 1.1: the window macros in two bands on the west, the frame-buffer pair on the east, the core rows full of cells, decap and fill, the keep-out in the north-east corner, and the bond pads outside the pad ring](doc/layout_routed.png)
 
-The picture is the released database (`make signoff` on 2365545) after the final stage, made by `make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`; doc/layout_placed.png shows the chip of run `int_round9` after the clock tree, where the logic's spread is visible.
+The picture is release 1.1's final database, made by `make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`; doc/layout_placed.png shows the chip of run `int_round9` after the clock tree, where the logic's spread is visible.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2365545 (RTL 5fd315f). `make signoff SIGNOFF_THREADS=4` in a clean clone with an empty `build/` rebuilt the chip from synthesis to the sealed, filled GDS and its hand-off views, and judged it with the sign-off command and the project's own checks (runs/release_1_0.rst). **The chip is not signed off.** The sign-off run of `make signoff` did not end inside its session, so the command ran seven more times on the same database, with the same 57 input checksums (runs/release_1_0.rst, runs s9a to s10d). s9a gave SIGNOFF FAIL on the record check alone, since runs/signoff.csv lacked ten figures, which s9b renewed with `--record`. s9b, s9c and s10a gave SIGNOFF FAIL on rtl alone: after about an hour the check fell back to a reading of the RTL whose registers do not pair, where s9a had passed it with every register paired, and patience 8 (s10a) did not change that. The release bar's run `signoff run signoff/girder.toml --release` (s10b, 1 h 41 min) gave SIGNOFF FAIL on rtl and on every open item below. The rtl check alone (s10c, s10d) passed 7 of 7 in under eight minutes, so it now stands as a 'tool:' row in signoff/pending, with the project's lockstep simulation in its place. In each run every other group passes.
+Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad in place of the platform's (runs/release_1_1.rst, runs/bond_pads.rst). The flow's stage `bond-pads` exchanged the 68 bond pads on release 1.0's final database, the database that `make signoff` built from 2365545 (runs/release_1_0.rst), and the GDS, the hand-off views and the pinout were written again. Inside the pad ring nothing changed. The kit's extra DRC rules, which marked every bond pad of release 1.0 with two recommended rules, now find no marker on the die. `make signoff` from a clean clone of 404296f has not been run, so the release rests on release 1.0's kept database.
+
+**The chip is not signed off.** The sign-off run s11b (`make signoff-checks`, the command at eight threads and the project's own checks, 404296f) gave SIGNOFF OPEN: 24 groups passed, LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim, electrical and rtl were open, each on its pending rows only. rtl fell back as in four whole runs of release 1.0 and stands under its 'tool:' rows. On release 1.0's database the command ran nine times (runs/release_1_0.rst, s9a to s11a). The whole runs s9a and s11a passed rtl (s11a gave SIGNOFF OPEN), while s9b, s9c, s10a and s10b fell back to a reading of the RTL whose registers do not pair and failed it, on the same 57 input checksums. The release bar's run (`--release`, s10b on release 1.0) gave SIGNOFF FAIL on rtl and every open item below, and has not been run on release 1.1.
 
 Open items of the release, each with its best figure and cause:
 
 | item | best figure | cause |
 |---|---|---|
 | testbench run random_collision | four of six drawn cases recovered (seed 1) | case 4 (a weaker sync 78 samples into the stronger telegram's last block) reads block 1 with the right byte and a bad CRC, at one marginal chip in the residual demodulator; case 5 (review case 2 moved by one sample) loses its preempted block, because the live estimator takes the block's start and period from two loop edges, 0.47 sample early, where the model fits a line through every edge (runs/random_collision_cause.rst). On the branches `s8-rtl` and `s9-rtl` the line fit recovers case 5 and a gate on the residual search's rate steps recovers a sweep case, but collision B and case 3 are lost there; a slow start of each span recovers both and breaks the storm run's window-pass bound, so none is merged |
-| coverage, mutants | 98.85% of lines, 97.87% of branches; 24 of 30 mutants (bar 26), 15 of 20 | both checks stop on the failing random_collision run; the figures come from a run without it (runs/mutants.rst) |
+| coverage, mutants | 98.90% of lines, 97.92% of branches; 26 of 30 mutants (bar 26), 15 of 20 (bar 14) | both checks stop on the failing random_collision run; the figures come from a run without it, with the bench of 504018e (runs/mutants.rst) |
 | gate-level simulation | 22 of 24 items: every run passes on both netlists from all four starting states but random_collision | random_collision fails on both netlists as at RTL |
-| collision figure | 0.80 to 0.89 of drawn cases in the stronger-first and sync-position classes, 0.56 with the weaker first and 0.29 for the review cases moved by one to three samples, against 11 of 12 (runs/collision_sweep.txt) | of 17 traced cases below the model, 7 are lost in the residual demodulator (the model's demodulator recovers them from the chip's own cleaned samples) and 5 in the lane's cancellation (runs/random_collision_cause.rst, traced on the RTL of the branch `s8-rtl`); one sample of start position can decide a case (runs/residual_cause.rst) |
-| quiet cancellation in mode T | 1.434 RMS per component against 1.3 | not found; mode C and block 1 stay inside the bound |
+| collision figure | 0.80 to 0.89 of drawn cases in the stronger-first and sync-position classes, 0.56 with the weaker first and 0.29 for the review cases moved by one to three samples, against 11 of 12 (runs/collision_sweep.txt) | of 17 traced cases below the model, 7 are lost in the residual demodulator (the model's demodulator recovers them from the chip's own cleaned samples) and 5 in the lane's cancellation (runs/random_collision_cause.rst, traced on the RTL of the branch `s8-rtl`); one sample of start position can decide a case (runs/position_probe.rst) |
+| quiet cancellation in mode T | 1.434 RMS per component against 1.3 | the lane's carrier and edge updates cancel on a common phase error in mode T, so the phase rings by about 2 degrees; three changes of the loops each lose bench collisions (runs/quiet_cancellation.rst) |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
-| the kit's extra DRC rules | over the whole die (81 tiles, `make extra-drc-die`) every required rule passes, and two recommended rules mark each of the 68 bond pads: 144 TopVia2 cuts under its opening (Pad.kR, 9,792 in all) and the I/O cell's Activ 8.14 um from the opening against 11.2 um (Pad.d1R) | the platform's bond pad cell has the cuts under its opening, and each bond pad abuts its I/O cell (runs/release_1_0.rst). The branch `s10-pad` places a bond pad of the project's own with no via under its opening, 7 um further out; it cleared both rules on four pad windows of a copy of the release with its bond pads swapped, and no chip has been built with it (runs/bond_pads.rst on that branch) |
-| rtl check | 7 of 7, every register paired, alone (s10c, 458 s; s10d, 353 s) and in the whole run s9a; the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in four of five whole runs (s9b, s9c, s10a, s10b) on the same inputs the check fell back after 59 to 70 minutes to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8 and a run with nothing beside it did not change that, so it is a 'tool:' row now |
-| the release bar's run | s10b: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail | every open item of this table fails under `--release`, and rtl failed as above |
+| testbench time | 65 to 117 s for the twelve runs against 60 s | the runs' length and the machine's load (65 and 67 s in s11a and s11b, 94 to 117 s in s9b to s10b); it stood at 40 to 45 s before random_collision came in, and nothing has been tried since (row bench_time) |
+| rtl check | 7 of 7, every register paired, in the whole runs s9a and s11a and alone (s10c, 458 s; s10d, 353 s); the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in five of seven whole runs (s9b, s9c, s10a, s10b on release 1.0, s11b on release 1.1) the check fell back after about an hour to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8, a run with nothing beside it and a loaded machine did not decide it, so it is a 'tool:' row |
+| the release bar's run | s10b on release 1.0: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail | every open item of this table fails under `--release`, and rtl failed as above; not run on release 1.1 |
 
 ## Targets
 
-| target (the specification's) | limit | measured on release 1.0 (`make signoff` on 2365545, and the command's runs s9a to s10d on its database) |
+| target (the specification's) | limit | measured on release 1.1 (run s11b on 404296f; the stages to the final database from `make signoff` on 2365545, release 1.0) |
 |---|---|---|
 | setup at slow, func and mbist | 0 ns | +0.081 ns |
 | setup, shift | 0 ns | +1.399 ns at slow |
@@ -38,35 +40,37 @@ Open items of the release, each with its best figure and cause:
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
 | routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check passes its five items |
 | antennas | none | no net over the rule (sign-off's check); the strict deck finds no marker (rt10: 12 over the allowance of 220) |
-| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired alone (s10c) and in s9a, and fails in four other whole runs on a fallback of the command ('tool:' row) |
+| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired alone (s10c) and in the whole runs s9a and s11a, and fails in five other whole runs, s11b among them, on a fallback of the command ('tool:' row) |
 | scan chains | six, by location, by clock | 4 x 4,755 to 4,756 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level in 5,012 cycles |
 | memory BIST | every macro passes on the final netlist | all ten pass in 50,525 cycles (421 us) on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst) |
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
-| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells; run over the whole die in tiles, they mark only two recommended rules at the bond pads); LVS 25 of 25 |
+| DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells); the extra rules in tiles over the whole die mark nothing (the 32 edge tiles run on release 1.1, the 49 inner ones unchanged since release 1.0's run); LVS 26 of 26 |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
-| testbench | every run passes, under 60 s | eleven of twelve runs pass, 94 to 117 s in all in runs s9a to s10b (78 s in `make signoff`'s run); random_collision fails on two of its six drawn cases (pending) |
-| mutants | 85% of all, 70% of control | the check stops on random_collision; 80% and 75% (24 of 30, 15 of 20) without it (runs/mutants.rst) |
-| coverage | 90% of lines and branches | the check stops on random_collision; 98.85% and 97.87% without it (runs/mutants.rst) |
+| testbench | every run passes, under 60 s | eleven of twelve runs pass; the runs took 65 to 117 s in all in the whole runs s9a to s11b, and 66 s with the bench after release 1.1 (run so_merged11, runs/release_1_1.rst); random_collision fails on two of its six drawn cases (pending) |
+| mutants | 85% of all, 70% of control | the check stops on random_collision; 86.7% and 75% (26 of 30, 15 of 20) without it, with the bench of 504018e (runs/mutants.rst) |
+| coverage | 90% of lines and branches | the check stops on random_collision; 98.90% and 97.92% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, 73eb96e) |
 
-CI (`.ci/run` on a clean clone) passed on faa2a0f in 11 minutes; the commits after it change only records, signoff/pending's reasons and this file.
+CI (`.ci/run` on a clean clone) passed on 0defcbf in 10 minutes, before release 1.1; the run on the landing commit is in the closing record.
 
 What is closed:
 
 - the specification (doc/spec.rst, doc/interface.rst, doc/units.rst), the reference model (doc/model.rst), the review table (doc/design_review.rst), the pinout (doc/pinout.rst, written from the database) and the integration notes (doc/integration.rst)
 - the bench's fixed runs, including the sync positions in and across the stronger telegram's first and last blocks, which the residual search recovers
 - the flow from synthesis to the finished GDS with its hand-off views in one command (`make signoff`): scan chains by location, clock trees balanced from the pads with clock nets on Metal4 and above (runs/clock_tree.rst), repair at placement, after the tree and at global routing, diodes at long-net sinks and antenna repair (runs/antenna.rst), decap and spares, two ECO rounds with the macro crossings closed to their global route, a capacitance step and up to three antenna passes (runs/rt10.rst), the project's fill on the 5 nm grid
-- on the release: setup, hold, slew, fanout, antennas, clocks, DRC on the counted rules, LVS, power and IR drop, equiv, structure and crossings, and the project's own checks (runs/release_1_0.rst)
-- the kit's extra DRC rules over the whole die in 81 tiles: every required rule passes (runs/release_1_0.rst); two recommended bond pad rules are open above
+- on the release: setup, hold, slew, fanout, antennas, clocks, DRC on the counted rules, LVS, power and IR drop, equiv, structure and crossings, and the project's own checks (runs/release_1_1.rst, runs/release_1_0.rst)
+- the kit's extra DRC rules over the whole die in 81 tiles, required and recommended: no marker on release 1.1, whose bond pads have no via under the opening and 7 um of exit metal (runs/release_1_1.rst, runs/bond_pads.rst)
 - the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (runs/rtl_lockstep.rst)
-- the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_0_handoff_manifest.txt)
+- the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_1_handoff_manifest.txt)
 - the project's own checks, each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`, the pinout's swapped pads, the views' cut SPEF)
 
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
-- the bench's runs took 78 to 117 s in all on the release's runs, over the 60 s that the bench is held to and the 40 s that sign-off advises for gate-level runs and mutants
-- one sample of shift changes the outcome of a collision (runs/residual_cause.rst)
+- one sample of shift changes the outcome of a collision: over starts 505 to 535 of the 9 dB probe the chip recovers every block at 28 of 31 and the model at 27 (runs/position_probe.rst)
+- after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built and not traced (runs/mutants.rst)
+- the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
+- `make collision-sweep` builds the bench with the kit's SRAM models in place of the bench's own model, and its parser takes a run with any number of failed checks, so a failed memory check would not show; a probe build made the same way failed the memory checks in every run (runs/position_probe.rst). The sweep's fractions come from the cases' lines, and the sweep has not been run again
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; a fix is on the branch `s9-live` (402 of 600 sweep cases recovered against 397) and not in the released RTL (runs/live_faults.rst)
 - a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the restart that recovers it loses a weaker telegram elsewhere (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
@@ -74,7 +78,7 @@ What is open is the table of the release above; signoff/pending lists each item 
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off. One of its checks cannot serve this design as it stands: in a whole run, rtl falls back to a reading of the RTL whose registers do not pair and fails, where it passes alone on the same inputs. Its two rows in signoff/pending begin with 'tool:', and the project's lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) stands in.
+The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off. One of its checks cannot serve this design as it stands: in five of seven whole runs, rtl fell back to a reading of the RTL whose registers do not pair and failed, where it passes alone, and passed in the other two, on the same inputs. Its two rows in signoff/pending begin with 'tool:', and the project's lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) stands in.
 
 ## Use
 
@@ -83,13 +87,16 @@ The project needs the installed `signoff` command (the project's sign-off, read 
 | `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make -f Makefile.flow synth floorplan place cts cts-timing` | the flow by stage to the clock tree, each from the saved database of the stage before, and the timing of each mode |
 | `make -f Makefile.flow route eco` | global and detailed routing, then the ECO rounds on the routed chip, which write the `eco` variant |
-| `make -f Makefile.flow final gds density FLOW_VARIANT=eco` | the final stage and the GDS finishing of the repaired chip |
+| `make -f Makefile.flow final bond-pads gds density FLOW_VARIANT=eco` | the final stage, the exchange of the bond pads for the project's own (flow/bond_pads.tcl) and the GDS finishing of the repaired chip |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, read back in every mode, and doc/pinout.rst from the database |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run`, and the project's own checks |
 | `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules on the final GDS through the sign-off command, once for the release and outside `make signoff` (signoff/girder_extra_drc.toml) |
-| `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` / `make extra-drc-die FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, on seven windows of it, or on the whole die in 81 tiles, with the markers counted by the project's scripts |
+| `make extra-drc-deep` / `make extra-drc-windows FLOW_VARIANT=eco` / `make extra-drc-die FLOW_VARIANT=eco` / `make extra-drc-ring FLOW_VARIANT=eco` | the same deck in deep mode on the whole GDS, on seven windows of it, on the whole die in 81 tiles, or on the 32 tiles on the die's edge, with the markers counted by the project's scripts |
+| `scripts/gds_compare.py OLD.gds NEW.gds girder 400` | where two finished GDS files differ, cell by cell, and which extra DRC tiles hold a difference |
+| `make check-bond-pad` | the bond pad's LEF against its GDS, no TopVia2 under its opening and 7 um of exit metal; part of `make signoff`'s own checks |
 | `make check-rtl-lockstep FLOW_VARIANT=eco` | the final netlist and the RTL side by side in the bench's runs, every output compared after each clock edge (runs/rtl_lockstep.rst); part of `make signoff`'s own checks |
 | `make collision-sweep` | 600 drawn collisions outside CI, with the recovered fraction per class against the specification's figure |
+| `make position-probe` | the 9 dB collision with the weaker start moved over samples 505 to 535, each block of the chip and the model per start (runs/position_probe.rst) |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus |
 | `scripts/worst_paths.py` | the worst setup and hold path of each mode from sign-off's timing reports |
 
