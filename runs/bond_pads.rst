@@ -96,10 +96,14 @@ The sign-off command's macros check (``--only macros``, 5 min on one thread) ran
            pass liberty/girder_bondpad: 0 differences from the LEF
            pass model/girder_bondpad: 0 differences from the LEF
 
+On the chip
+-----------
+
+Release 1.1 is release 1.0's database with the stage run on it (runs/release_1_1.rst). There the command's DRC passes every counted rule and no longer notes the 842 Pad.fR markers that it had left out inside the platform's cell, LVS passes 26 of 26 with the new cell's empty netlist, and macros passes 15 of 15. The kit's extra deck on the 32 tiles of the die's edge finds no marker, where release 1.0 had 9,792 Pad.kR and 103 Pad.d1R markers and 9 unjudged edges there.
+
 Not run
 -------
 
-- The flow after the floorplan, the GDS finishing with its fill around the new cells, and the command's drc, lvs and density on a chip built with them. LVS of the cell as a black box with an empty netlist is therefore unchecked.
-- The extra deck on any other part of the die, and the main deck's other tables on three of the four windows.
-- The timing checks with the cell's Liberty view, which gives the pin no capacitance. The plate's own capacitance stays out of every load, as it did with the platform's cell (runs/pad_load.rst).
-- doc/pinout.rst, which is written from a finished database.
+- The flow from a clean clone with the stage in place: release 1.1 took the stages up to ``final`` from release 1.0's kept database.
+- The main deck's other tables on the clips; the command's main deck covers the whole chip.
+- Timing with the cell's Liberty view, beyond the command's own: it gives the pin no capacitance, so the plate's own capacitance stays out of every load, as it did with the platform's cell (runs/pad_load.rst).

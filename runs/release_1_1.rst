@@ -23,6 +23,26 @@ Against release 1.0's run s11a (same command, same thread count), 7 of the 62 in
 
 The worst setup and hold paths of each mode are release 1.0's, path for path (runs/release_1_1_paths.txt, from scripts/worst_paths.py): setup +0.081 ns at slow in func and mbist, +1.399 ns in shift, hold +0.050 ns at fast.
 
+Own checks
+----------
+
+The same ``make`` ran the project's own checks, the strict antenna deck beside the command and the others in turn, and every one ended with exit 0. It ended at 18:47 UTC (92 minutes in all).
+
+=======================  ======================================================================================
+check                    result
+=======================  ======================================================================================
+strict antenna deck      pass: 0 markers, 4,883 s (release 1.0: 0 markers, 7,539 s beside more jobs)
+floorplan, outline       pass: utilization 52.58%, routing layers Metal2 to TopMetal1 for signals, TopMetal2 spacing
+spares, decap            pass: 2.37% of cells, farthest row location 162.9 um from a spare; 27,490 decap cells, 5.60%
+clock report             pass: core_clk insertion 2.711 to 3.239 ns at slow (spread 0.528 ns), 1.820 to 2.236 ns at typical
+TM2 spacing              pass: 338 TopMetal2 polygons, no edge pair closer than 5 um over more than 50 um
+scan flush               pass: six chains flushed in 5,012 shift cycles
+BIST on the netlist      pass: all ten macros in 50,525 cycles (421 us)
+RTL lockstep             pass: 12 runs, 8,283,780 core_clk cycles, 0 mismatches; random_collision fails its bench checks as at RTL
+four-state reset         pass: 23 probes
+bond pad                 pass: 70 x 77 um, opening 65.72 um square, 9.14 um from the I/O edge, no TopVia2 under it
+=======================  ======================================================================================
+
 After the release
 -----------------
 
