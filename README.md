@@ -10,7 +10,7 @@ The picture is release 1.1's final database, made by `make -f Makefile.flow layo
 
 Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad in place of the platform's (runs/release_1_1.rst, runs/bond_pads.rst). The flow's stage `bond-pads` exchanged the 68 bond pads on release 1.0's final database, the database that `make signoff` built from 2365545 (runs/release_1_0.rst), and the GDS, the hand-off views and the pinout were written again. Inside the pad ring nothing changed. The kit's extra DRC rules, which marked every bond pad of release 1.0 with two recommended rules, now find no marker on the die. `make signoff` from a clean clone of 404296f has not been run, so the release rests on release 1.0's kept database.
 
-**The chip is not signed off.** The sign-off run s11b (`make signoff-checks`, the command at eight threads and the project's own checks, 404296f) gave SIGNOFF OPEN: 24 groups passed, LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim, electrical and rtl were open, each on its pending rows only. rtl fell back as in four whole runs of release 1.0 and stands under its 'tool:' rows. On release 1.0's database the command ran nine times (runs/release_1_0.rst, s9a to s11a). The whole runs s9a and s11a passed rtl (s11a gave SIGNOFF OPEN), while s9b, s9c, s10a and s10b fell back to a reading of the RTL whose registers do not pair and failed it, on the same 57 input checksums. The release bar's run (`--release`, s10b on release 1.0) gave SIGNOFF FAIL on rtl and every open item below, and has not been run on release 1.1.
+**The chip is not signed off.** The sign-off run s11b (`make signoff-checks`, the command at eight threads and the project's own checks, 404296f) gave SIGNOFF OPEN: 24 groups passed, LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim, electrical and rtl were open, each on its pending rows only. rtl fell back as in four whole runs of release 1.0 and stands under its 'tool:' rows. After `make signoff`'s own run, the command ran eight more times on release 1.0's database (runs/release_1_0.rst, s9a to s11a). The whole runs s9a and s11a passed rtl (s11a gave SIGNOFF OPEN), while s9b, s9c, s10a and s10b fell back to a reading of the RTL whose registers do not pair and failed it, on the same 57 input checksums. The release bar's run (`--release`, s10b on release 1.0) gave SIGNOFF FAIL on rtl and every open item below, and has not been run on release 1.1.
 
 Open items of the release, each with its best figure and cause:
 
