@@ -786,6 +786,7 @@ module live_dmd
   logic signed [TAU_W-1:0]   r_d_tau;
   logic signed [POS_W-1:0]   s_lead_fix;
   logic signed [POS_W-1:0]   s_rate_fix;
+  logic signed [POS_W-1:0]   s_rate_step;
   logic signed [POS_W-1:0]   s_pos_fixed;
   logic [PERIOD_W-1:0]       s_period_fixed;
   logic signed [POS_W-1:0]   d_lead_fix;
@@ -1083,7 +1084,8 @@ module live_dmd
   // A search error at its limit leaves the period alone. The edge then lies about half a chip from
   // the loop's own, where the error's sign is a guess, and a step the wrong way at the first preamble
   // edge is not taken back before the loop slips at a chip-rate limit.
-  assign s_rate_fix = r_s_tau_limited ? '0 : (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KI_SHIFT;
+  assign s_rate_step = (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KI_SHIFT;
+  assign s_rate_fix = r_s_tau_limited ? '0 : s_rate_step;
   assign d_lead_fix = (POS_W'(r_d_tau) <<< TAU_POS_SHIFT) >>> DATA_KP_SHIFT;
   assign d_rate_fix = (POS_W'(r_d_tau) <<< TAU_POS_SHIFT) >>> DATA_KI_SHIFT;
 
