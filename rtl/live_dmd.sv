@@ -782,12 +782,9 @@ module live_dmd
   logic                      d_level_valid;
   logic                      d_level_value;
   logic signed [TAU_W-1:0]   r_s_tau;
-  logic                      r_s_tau_limited;  // the error sits at its +-2 sample limit
   logic signed [TAU_W-1:0]   r_d_tau;
   logic signed [POS_W-1:0]   s_lead_fix;
   logic signed [POS_W-1:0]   s_rate_fix;
-  logic signed [POS_W-1:0]   s_rate_step;
-  logic signed [POS_W-1:0]   s_lead_step;
   logic signed [POS_W-1:0]   s_pos_fixed;
   logic [PERIOD_W-1:0]       s_period_fixed;
   logic signed [POS_W-1:0]   d_lead_fix;
@@ -893,12 +890,8 @@ module live_dmd
       r_s_loop.pos <= s_pos_fixed;
       r_s_loop.period <= s_period_fixed;
     end
-    // The next edge's window was placed before the jump, so its error is dropped
     if (phase[PC_S_LOOP + 3][6]) begin
       r_s_loop.lead_off <= r_s_loop.lead_off - LEAD_W'(r_s_tau >>> SEARCH_KP_SHIFT);
-      if (r_s_tau_limited) begin
-        r_s_loop.lead_valid <= 1'b0;
-      end
     end
     if (phase[PC_S_LOOP + 5][6]) begin
       r_s_edge <= s_edge_fixed;
@@ -1066,7 +1059,6 @@ module live_dmd
   always_ff @(posedge clk) begin
     if (phase[PC_BLOCK][5]) begin
       r_s_tau <= tau_valid ? tau : '0;
-      r_s_tau_limited <= tau_valid && ((tau == TAU_W'(512)) || (tau == -TAU_W'(512)));
     end
     if (phase[PC_BLOCK][6]) begin
       r_d_tau <= tau_valid ? tau : '0;
@@ -1085,14 +1077,8 @@ module live_dmd
   end
 
   // PHASE 6 AND 7: loop corrections
-  // A search error at its limit moves the edge by the whole error and leaves the period alone. The
-  // edge then lies about half a chip from the loop's own, where the error's sign is a guess, but a
-  // step of half a chip either way lands near an edge. A quarter step and a period step the wrong way
-  // at the first preamble edge leave the loop slipping chips at a chip-rate limit.
-  assign s_lead_step = (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KP_SHIFT;
-  assign s_lead_fix = r_s_tau_limited ? POS_W'(r_s_tau) <<< TAU_POS_SHIFT : s_lead_step;
-  assign s_rate_step = (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KI_SHIFT;
-  assign s_rate_fix = r_s_tau_limited ? '0 : s_rate_step;
+  assign s_lead_fix = (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KP_SHIFT;
+  assign s_rate_fix = (POS_W'(r_s_tau) <<< TAU_POS_SHIFT) >>> SEARCH_KI_SHIFT;
   assign d_lead_fix = (POS_W'(r_d_tau) <<< TAU_POS_SHIFT) >>> DATA_KP_SHIFT;
   assign d_rate_fix = (POS_W'(r_d_tau) <<< TAU_POS_SHIFT) >>> DATA_KI_SHIFT;
 
