@@ -126,3 +126,94 @@ On 6c63e83, case 10 on channel 2 reads neither telegram in 4 of the 50 runs (see
 With the restart the quiet telegram's cancellation leaves 1.273 rms per component in block 0 and 1.604 in block 1, against the bound of 1.3 (``build/so_2``'s bench with the quiet plusargs), so the quiet run would still fail on block 1 in the lane. That matches the lane's excess at +5% in the pending row quiet_cancellation_mode_t.
 
 Not run: synthesis, STA, gate-level simulation, coverage, mutants and the flow. The restart was swept on 20 seeds only. The residual demodulator has a search loop of its own, which was not examined for the same stale period.
+
+Acquisition at the error's limit, and the period write-back on the present bench
+--------------------------------------------------------------------------------
+
+The quiet telegram is lost at its first preamble edge. The error there sits at its limit of -2 samples, and the search loop takes a quarter of it into the edge and a 32nd into the period, which moves the period to 4.06 samples, away from the telegram's 3.57. We made two changes aimed at that edge. Both act only where the search loop's error is at its limit (``tau`` of +-512), since an edge measured there lies about half a chip from the loop's own and the error's sign is then a guess. The telegram loop is not changed. Each was committed on the branch ``s11-live``, measured and reverted:
+
+- **Attempt 1, no period step at the limit** (2020bb0, with 45c4c72, reverted in 34c64b2). A limited error still moves the edge by a quarter but leaves the period alone. It adds one flop beside ``r_s_tau`` and a select in front of the period correction.
+- **Attempt 2, a half-chip jump at the limit** (22c1405, reverted in 87dadfc). A limited error moves the edge by the whole error and leaves the period alone, and the edge whose window was already placed gives no error. Half a chip either way lands near an edge, so the loop should meet the preamble within a sample after its first measured edge, as the restart of 3cbcf06 did.
+
+The first build of attempt 1 lost every record in every run, because the select's unsized zero made the expression unsigned and the period correction's shift logical. 45c4c72 takes the shift from a signed wire, and only the second build is counted below.
+
+We also measured s9-live's period write-back (2c27a8c) on the present bench, which has gained the noise below the level gate in mode_t and the rate-limit case at the end of collision since so_1 was run. Its ``live_dmd.sv`` was copied over main's, with nothing else of that branch.
+
+How these were run
+~~~~~~~~~~~~~~~~~~
+
+- Each variant's ``rtl/live_dmd.sv`` was placed in a copy of the branch under /var/cache/girder/s11/live, and ``signoff run signoff/girder.toml -D bond_pad=/var/cache/girder/s11/live/bond_pad --only bench --out /var/cache/girder/s11/live/so_NAME -j 3`` was run there (about 85 s each, the runs 64 to 67 s in all). The bond pad's files were made by ``flow/bond_pad.py``.
+- The quiet case (``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000``) and the mode_t run were run on that bench's own binary.
+- Seeds 1001 to 1010 of ``make collision-sweep`` (12 cases each at 2,500 ns per sample, three at a time, about 230 s each) were run on the same binary, and their logs were read by the sweep script's own summary. That binary has the bench's SRAM model, not the kit's model that ``make collision-sweep`` builds with.
+
+Results
+~~~~~~~
+
+The bench lines of the four runs::
+
+  so_main   OPEN  bench  16 of 17 items passed, 90 s
+              fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision
+  so_a1     FAIL  bench  15 of 17 items passed, 84 s
+              fail run/test=collision: BENCH FAIL 1 failed checks in collision, after: CHECK FAIL 7096181.0 ns: case 10 ch 2
+              residual telegram 0: record ch 2 src 1 lane 0 mode 0 block 0 bytes 10 crc 1 aborted 0 level 17 first 5869, first
+              sample outside 5870 to 5872
+              fail run/test=random_collision,seed=1: BENCH FAIL 6 failed checks in random_collision
+  so_a2     FAIL  bench  15 of 17 items passed, 88 s
+              fail run/test=collision: BENCH FAIL 4 failed checks in collision, after: CHECK FAIL 4899321.0 ns: collision A ch 0
+              residual telegram 0: record ch 0 src 1 lane 0 mode 0 block 0 bytes 10 crc 0 aborted 0 level 11 first 824 has wrong
+              data bytes
+              fail run/test=random_collision,seed=1: BENCH FAIL 10 failed checks in random_collision
+  so_s9live FAIL  bench  15 of 17 items passed, 84 s
+              fail run/test=mode_t: BENCH FAIL 2 failed checks in mode_t, after: CHECK FAIL 2712871.0 ns: mode_t ch 5
+              live telegram 0: no record for ch 5 src 0 block 0
+              fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision
+
+=====================================================  ==============  ==============  ==============  ==============
+figure                                                 main            attempt 1       attempt 2       2c27a8c
+                                                       (so_main)       (so_a1)         (so_a2)         (so_s9live)
+=====================================================  ==============  ==============  ==============  ==============
+quiet mode-T telegram, +12%, +8 kHz: blocks read live  0 of 2          2 of 2          2 of 2          0 of 2
+quiet cancellation, block 0 and 1 (rms)                not cancelled   1.518, 1.380    2.008, 2.069    not cancelled
+mode_t run                                             pass            pass            pass            ch 5 lost
+collision run                                          pass            case 10 early   A lost          pass
+random_collision seed 1, cases lost                    4, 5            3, 4, 5         sync 0, 4, 5    4, 5
+bench runs in BENCH PASS                               11 of 12        10 of 12        10 of 12        10 of 12
+sweep part, 120 cases recovered                        88              79              83              86
+sweep part, below the model                            30              37              34              32
+=====================================================  ==============  ==============  ==============  ==============
+
+Per class of the sweep part, the cases recovered in full, with those that fail a model check in brackets:
+
+==================  =====  ===========  ===========  ===========  ===========
+class               cases  main         attempt 1    attempt 2    2c27a8c
+==================  =====  ===========  ===========  ===========  ===========
+stronger_first      20     18 (2)       17 (3)       18 (2)       18 (2)
+weaker_first        14     10 (5)       7 (7)        9 (5)        10 (5)
+weaker_first_band   6      4 (1)        4 (1)        4 (1)        4 (1)
+rate_limit          20     15 (4)       14 (5)       13 (6)       13 (6)
+sync_block0         20     17 (2)       16 (3)       16 (3)       17 (2)
+sync_last_block     20     17 (3)       14 (5)       16 (4)       17 (3)
+review_shift        20     7 (13)       7 (13)       7 (13)       7 (13)
+==================  =====  ===========  ===========  ===========  ===========
+
+Both attempts read the quiet telegram live, so the first edge's step is enough to lose it. Neither can be taken, because each loses bench runs and sweep cases:
+
+- Attempt 2 fails collision A and random_collision's sync position 0 with the same checks as the restart (first sample 824 against the restart's 823 in collision A, 604 at sync position 0). Both runs carry the stronger mode-T telegram that starts 30 samples after its chip. Like the restart, the jump changes where the loop meets that preamble, and we take the loss to be the residual path's sensitivity to the block 0 request, as traced for the restart above, though the request was not printed this time. In the sweep part it reads neither block of the weaker, earlier telegram in two weaker-first cases (1001/2 and 1003/2), as the restart lost 1003/1 and 1003/2.
+- Attempt 1 reads collision's case 10 (seed 9's rate-limit case) one sample early and loses random_collision's case 3. In the sweep part it reads no block of either telegram in 1001/0 and 1002/10, where the stronger telegram comes first, and none of the weaker, earlier telegram in 1007/7. Without the period step at the limit some preambles that main acquires are not synced, which was not traced further.
+
+Neither quiet cancellation meets 1.3 rms. That is the lane's excess in mode T (pending row quiet_cancellation_mode_t), and the restart's 1.273 and 1.604 are in the same range.
+
+The period write-back is not ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the present bench 2c27a8c fails mode_t, a run that passes on main, so it cannot be merged as it stands. The run now begins with the gate noise, in which channel 5 carries a mode-T telegram at +12% and +8 kHz, then noise below the squelch, then the main phase's telegram at the same rate and offset, and neither block of that second telegram is read. We did not trace the channel. Our reading is that on main the search period keeps the gate telegram's rate through the noise and meets the second telegram at its own rate, while with the write-back it meets it at 4.0 samples, which is the quiet telegram's case. The write-back would then need the acquisition fault fixed first. In the sweep part it recovers 1004/10, the case that it was made for, loses 1007/8 live as in the earlier sweep, and loses the weaker telegram of 1008/8 and 1010/10 in the residual path (86 of 120 against 88).
+
+Before it could go into the released RTL, the frozen design would have to be built again or patched as an ECO. The change is a select on the 19 period bits of the context write-back and adds no flop, but nothing of the flow has been run on it. Synthesis, scan insertion, placement to the final GDS and the hand-off views, the command's whole run (equiv, rtl, gatesim on both netlists, mutants, coverage, timing at every corner and mode) and the lockstep simulation would have to be redone from ``make signoff``, which took over three hours of flow for release 1.0, or an ECO with its patch in eco/ and its own sign-off configuration would have to be written.
+
+Not run
+~~~~~~~
+
+- Synthesis, STA, gate-level simulation, coverage, mutants and the flow, for both attempts and for 2c27a8c. The attempts' effect on timing is not known; each puts a compare and a select in front of the search loop's period correction.
+- The model's live demodulator with either attempt, and the 40-start scan of single telegrams.
+- The sweep beyond seeds 1001 to 1010, and the sweep's own Verilator build with the kit's SRAM models.
+- The cause of attempt 1's losses was not traced.
