@@ -135,14 +135,14 @@ The quiet telegram is lost at its first preamble edge. The error there sits at i
 - **Attempt 1, no period step at the limit** (2020bb0, with 45c4c72, reverted in 34c64b2). A limited error still moves the edge by a quarter but leaves the period alone. It adds one flop beside ``r_s_tau`` and a select in front of the period correction.
 - **Attempt 2, a half-chip jump at the limit** (22c1405, reverted in 87dadfc). A limited error moves the edge by the whole error and leaves the period alone, and the edge whose window was already placed gives no error. Half a chip either way lands near an edge, so the loop should meet the preamble within a sample after its first measured edge, as the restart of 3cbcf06 did.
 
-The first build of attempt 1 lost every record in every run, because the select's unsized zero made the expression unsigned and the period correction's shift logical. 45c4c72 takes the shift from a signed wire, and only the second build is counted below.
+The first build of attempt 1 read no record in any run that carries telegrams (6 of 17 items passed), because the select's unsized zero made the expression unsigned and the period correction's shift logical. 45c4c72 takes the shift from a signed wire, and only the second build is counted below.
 
 We also measured s9-live's period write-back (2c27a8c) on the present bench, which has gained the noise below the level gate in mode_t and the rate-limit case at the end of collision since so_1 was run. Its ``live_dmd.sv`` was copied over main's, with nothing else of that branch.
 
 How these were run
 ~~~~~~~~~~~~~~~~~~
 
-- Each variant's ``rtl/live_dmd.sv`` was placed in a copy of the branch under /var/cache/girder/s11/live, and ``signoff run signoff/girder.toml -D bond_pad=/var/cache/girder/s11/live/bond_pad --only bench --out /var/cache/girder/s11/live/so_NAME -j 3`` was run there (about 85 s each, the runs 64 to 67 s in all). The bond pad's files were made by ``flow/bond_pad.py``.
+- Each variant's ``rtl/live_dmd.sv`` was placed in a copy of the branch under /var/cache/girder/s11/live, and ``signoff run signoff/girder.toml -D bond_pad=/var/cache/girder/s11/live/bond_pad --only bench --out /var/cache/girder/s11/live/so_NAME -j 3`` was run there (84 to 90 s each, the runs 64 to 67 s in all). The bond pad's files were made by ``flow/bond_pad.py``.
 - The quiet case (``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000``) and the mode_t run were run on that bench's own binary.
 - Seeds 1001 to 1010 of ``make collision-sweep`` (12 cases each at 2,500 ns per sample, three at a time, about 230 s each) were run on the same binary, and their logs were read by the sweep script's own summary. That binary has the bench's SRAM model, not the kit's model that ``make collision-sweep`` builds with.
 
@@ -210,10 +210,27 @@ On the present bench 2c27a8c fails mode_t, a run that passes on main, so it cann
 
 Before it could go into the released RTL, the frozen design would have to be built again or patched as an ECO. The change is a select on the 19 period bits of the context write-back and adds no flop, but nothing of the flow has been run on it. Synthesis, scan insertion, placement to the final GDS and the hand-off views, the command's whole run (equiv, rtl, gatesim on both netlists, mutants, coverage, timing at every corner and mode) and the lockstep simulation would have to be redone from ``make signoff``, which took over three hours of flow for release 1.0, or an ECO with its patch in eco/ and its own sign-off configuration would have to be written.
 
+With attempt 1 in place, 2c27a8c passes mode_t on the present bench (so_scan_a1s9, the whole bench on a copy with both changes), and the bench then fails as attempt 1 alone does (collision case 10 one sample early, random_collision case 3). That supports the reading above, though the combination is not a candidate.
+
+Rate-limit telegrams after the gate noise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants record notes that after noise at 26 and 30 rms the RTL missed 7 of 45 rate-limit telegrams that the model reads. That scan was not kept, so we made one of our own on a scratch copy of the bench, kept out of the repository, in which plusargs set the gate noise's level, its lead and an offset to the telegram and noise seeds, and the run ends after the gate phase. It ran at 26 and 30 rms, leads of 600, 900, 1,200 and 1,500 samples and three seed offsets (0, 7, 13), each run with a mode-T telegram at +12% and +8 kHz on channels 1 and 5, so 48 telegrams, on main's RTL and on attempt 1's:
+
+==========================================  ============  ============
+telegrams (of 48)                           main          attempt 1
+==========================================  ============  ============
+read by the model                           44            44
+of those, not read by the chip              13            3
+read by the chip where the model fails      1 of 4        4 of 4
+==========================================  ============  ============
+
+Of main's 13 misses (5 at 26 rms, 8 at 30 rms) attempt 1 reads 11, and it loses one that main reads (30 rms, lead 1,500, seed offset 0, channel 5). We traced one miss (26 rms, lead 1,200, seed offset 7, channel 5, telegram from sample 1,201.5) with a scratch monitor that prints the channel's stored search period at every change. On main the first change after the telegram starts is the limited error's step from 4.0 to 4.0625 samples, and the period then saws between 3.95 and 4.09 over the preamble (4.0625, 4.0935, 4.0566, 4.0342, 3.9899, 4.0302, 4.0334, 4.0371, 4.0098, 3.9889, 3.9454) and first falls below 3.7 about 200 samples after the telegram's start, past its sync. With attempt 1 the period holds 4.0 at that edge and then falls steadily, to 3.5748 after 16 edges. That is the quiet telegram's fault (1), and the noise only moves the phase at which the preamble meets the loop.
+
 Not run
 ~~~~~~~
 
 - Synthesis, STA, gate-level simulation, coverage, mutants and the flow, for both attempts and for 2c27a8c. The attempts' effect on timing is not known; each puts a compare and a select in front of the search loop's period correction.
 - The model's live demodulator with either attempt, and the 40-start scan of single telegrams.
 - The sweep beyond seeds 1001 to 1010, and the sweep's own Verilator build with the kit's SRAM models.
-- The cause of attempt 1's losses was not traced.
+- The cause of attempt 1's losses was not traced, and the scan above ran on main and attempt 1 only. It is a scan of our own, not the one behind the mutants record's 7 of 45.
