@@ -225,7 +225,7 @@ of those, not read by the chip              13            3
 read by the chip where the model fails      1 of 4        4 of 4
 ==========================================  ============  ============
 
-Of main's 13 misses (5 at 26 rms, 8 at 30 rms) attempt 1 reads 11, and it loses one that main reads (30 rms, lead 1,500, seed offset 0, channel 5). We traced one miss (26 rms, lead 1,200, seed offset 7, channel 5, telegram from sample 1,201.5) with a scratch monitor that prints the channel's stored search period at every change. On main the first change after the telegram starts is the limited error's step from 4.0 to 4.0625 samples, and the period then saws between 3.95 and 4.09 over the preamble (4.0625, 4.0935, 4.0566, 4.0342, 3.9899, 4.0302, 4.0334, 4.0371, 4.0098, 3.9889, 3.9454) and first falls below 3.7 about 200 samples after the telegram's start, past its sync. With attempt 1 the period holds 4.0 at that edge and then falls steadily, to 3.5748 after 16 edges. That is the quiet telegram's fault (1), and the noise only moves the phase at which the preamble meets the loop.
+Of main's 13 misses (5 at 26 rms, 8 at 30 rms) attempt 1 reads 11, and it loses one that main reads (30 rms, lead 1,500, seed offset 0, channel 5). We traced one miss (26 rms, lead 1,200, seed offset 7, channel 5, telegram from sample 1,201.5) with a scratch monitor that prints the channel's stored search period at every change. On main the first change after the telegram starts is the limited error's step from 4.0 to 4.0625 samples, and the period then saws between 3.95 and 4.09 over the preamble (4.0625, 4.0935, 4.0566, 4.0342, 3.9899, 4.0302, 4.0334, 4.0371, 4.0098, 3.9889, 3.9454) and first falls below 3.7 about 200 samples after that edge, past the sync. With attempt 1 the period holds 4.0 at that edge, steps once to 4.031 and then falls steadily, to 3.5748 after 16 changes. That is the quiet telegram's fault (1), and the noise only moves the phase at which the preamble meets the loop.
 
 Not run
 ~~~~~~~
