@@ -149,7 +149,7 @@ How these were run
 Results
 ~~~~~~~
 
-The bench lines of the four runs::
+The bench lines of the four runs, cut after the first failed check of each run::
 
   so_main   OPEN  bench  16 of 17 items passed, 90 s
               fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision
@@ -173,7 +173,7 @@ figure                                                 main            attempt 1
                                                        (so_main)       (so_a1)         (so_a2)         (so_s9live)
 =====================================================  ==============  ==============  ==============  ==============
 quiet mode-T telegram, +12%, +8 kHz: blocks read live  0 of 2          2 of 2          2 of 2          0 of 2
-quiet cancellation, block 0 and 1 (rms)                not cancelled   1.518, 1.380    2.008, 2.069    not cancelled
+quiet cancellation, block 0 and 1 (rms)                45.26, 45.27    1.518, 1.380    2.008, 2.069    45.26, 45.27
 mode_t run                                             pass            pass            pass            ch 5 lost
 collision run                                          pass            case 10 early   A lost          pass
 random_collision seed 1, cases lost                    4, 5            3, 4, 5         sync 0, 4, 5    4, 5
@@ -181,6 +181,8 @@ bench runs in BENCH PASS                               11 of 12        10 of 12 
 sweep part, 120 cases recovered                        88              79              83              86
 sweep part, below the model                            30              37              34              32
 =====================================================  ==============  ==============  ==============  ==============
+
+Where no block is read live, nothing is cancelled, and the window keeps the telegram's own 45.3 rms.
 
 Per class of the sweep part, the cases recovered in full, with those that fail a model check in brackets:
 
@@ -196,7 +198,7 @@ sync_last_block     20     17 (3)       14 (5)       16 (4)       17 (3)
 review_shift        20     7 (13)       7 (13)       7 (13)       7 (13)
 ==================  =====  ===========  ===========  ===========  ===========
 
-Both attempts read the quiet telegram live, so the first edge's step is enough to lose it. Neither can be taken, because each loses bench runs and sweep cases:
+Attempt 1 changes only the period step at the limit and reads the quiet telegram live, so that step alone is enough to lose it. Neither attempt can be taken, because each loses bench runs and sweep cases:
 
 - Attempt 2 fails collision A and random_collision's sync position 0 with the same checks as the restart (first sample 824 against the restart's 823 in collision A, 604 at sync position 0). Both runs carry the stronger mode-T telegram that starts 30 samples after its chip. Like the restart, the jump changes where the loop meets that preamble, and we take the loss to be the residual path's sensitivity to the block 0 request, as traced for the restart above, though the request was not printed this time. In the sweep part it reads neither block of the weaker, earlier telegram in two weaker-first cases (1001/2 and 1003/2), as the restart lost 1003/1 and 1003/2.
 - Attempt 1 reads collision's case 10 (seed 9's rate-limit case) one sample early and loses random_collision's case 3. In the sweep part it reads no block of either telegram in 1001/0 and 1002/10, where the stronger telegram comes first, and none of the weaker, earlier telegram in 1007/7. Without the period step at the limit some preambles that main acquires are not synced, which was not traced further.
@@ -225,12 +227,12 @@ of those, not read by the chip              13            3
 read by the chip where the model fails      1 of 4        4 of 4
 ==========================================  ============  ============
 
-Of main's 13 misses (5 at 26 rms, 8 at 30 rms) attempt 1 reads 11, and it loses one that main reads (30 rms, lead 1,500, seed offset 0, channel 5). We traced one miss (26 rms, lead 1,200, seed offset 7, channel 5, telegram from sample 1,201.5) with a scratch monitor that prints the channel's stored search period at every change. On main the first change after the telegram starts is the limited error's step from 4.0 to 4.0625 samples, and the period then saws between 3.95 and 4.09 over the preamble (4.0625, 4.0935, 4.0566, 4.0342, 3.9899, 4.0302, 4.0334, 4.0371, 4.0098, 3.9889, 3.9454) and first falls below 3.7 about 200 samples after that edge, past the sync. With attempt 1 the period holds 4.0 at that edge, steps once to 4.031 and then falls steadily, to 3.5748 after 16 changes. That is the quiet telegram's fault (1), and the noise only moves the phase at which the preamble meets the loop.
+Of main's 13 misses (5 at 26 rms, 8 at 30 rms) attempt 1 reads 11, and it loses one that main reads (30 rms, lead 1,500, seed offset 0, channel 5). We traced one miss (26 rms, lead 1,200, seed offset 7, channel 5, telegram from sample 1,201.5) with a scratch monitor that prints the channel's stored search period at every change. On main the first change after the telegram starts is the limited error's step from 4.0 to 4.0625 samples, and the period then saws between 3.95 and 4.09 over the preamble (4.0625, 4.0935, 4.0566, 4.0342, 3.9899, 4.0302, 4.0334, 4.0371, 4.0098, 3.9889, 3.9454) and first falls below 3.7 about 200 samples after that edge, past the sync. With attempt 1 the period holds 4.0 at that edge, steps once to 4.031 and then falls steadily, to 3.5748 after 16 changes. A step of exactly 2/32 sample comes only from a limited error, so this is the quiet telegram's loss, with the noise moving the phase at which the preamble meets the loop.
 
 Not run
 ~~~~~~~
 
-- Synthesis, STA, gate-level simulation, coverage, mutants and the flow, for both attempts and for 2c27a8c. The attempts' effect on timing is not known; each puts a compare and a select in front of the search loop's period correction.
+- Synthesis, STA, gate-level simulation, coverage, mutants and the flow, for both attempts and for 2c27a8c. The attempts' effect on timing is not known. Each puts a compare and a select in front of the search loop's period correction.
 - The model's live demodulator with either attempt, and the 40-start scan of single telegrams.
 - The sweep beyond seeds 1001 to 1010, and the sweep's own Verilator build with the kit's SRAM models.
 - The cause of attempt 1's losses was not traced, and the scan above ran on main and attempt 1 only. It is a scan of our own, not the one behind the mutants record's 7 of 45.
