@@ -28,7 +28,7 @@ Fix: while the magnitude is below the squelch, the context is written back with 
   MONEV 17879 cand 1 new 1 preempt 0 state 0->1 amp 63.88 mag 63.88 blk 0/1 L 0 Sper 3.9924
 
 Quiet mode-T telegram at +12%: the loop meets the preamble half a chip off
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 The channel-5 trace shows no dead zone or tie in the detector. The search loop's chip decisions fall 1.7 and 5.7 samples after the telegram's start (2754.3). The model's receiver starts its loop at sample 0 of the run, so in the bench's prediction the telegram (at 20.3) meets the loop at 3.7 and 7.7 samples instead. Moved to 22.3, the model meets the loop as the chip does, and it fails in the same way with the same periods after each edge:
 
