@@ -71,8 +71,8 @@ What is open is the table of the release above; signoff/pending lists each item 
 - after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built and not traced (runs/mutants.rst)
 - the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
 - `make collision-sweep` builds the bench with the kit's SRAM models in place of the bench's own model, and its parser takes a run with any number of failed checks, so a failed memory check would not show; a probe build made the same way failed the memory checks in every run (runs/position_probe.rst). The sweep's fractions come from the cases' lines, and the sweep has not been run again
-- a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; a fix is on the branch `s9-live` (402 of 600 sweep cases recovered against 397) and not in the released RTL (runs/live_faults.rst)
-- a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the restart that recovers it loses a weaker telegram elsewhere (runs/live_faults.rst)
+- a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; the change on the branch `s9-live` recovers it (402 of 600 sweep cases against 397) but fails today's mode_t run, whose next fast telegram then meets the fault below, so it is not in the released RTL (runs/live_faults.rst)
+- a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the three changes that recover it each lose other bench runs (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
 - the global route's repair still counts the SRAM diodes as fanout (80 of its 221 violations on rt10, runs/rt10.rst), which the ECO's run-time Liberty copy does not change
 
