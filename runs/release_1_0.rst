@@ -49,6 +49,7 @@ s10a   ``-j 8``, patience 8  1 h 55 min   SIGNOFF FAIL, on rtl alone
 s10b   ``-j 8 --release``    1 h 41 min   SIGNOFF FAIL, on rtl and every open item
 s10c   ``--only rtl -j 1``   8 min        SIGNOFF PARTIAL, rtl 7 of 7
 s10d   ``--only rtl -j 8``   6 min        SIGNOFF PARTIAL, rtl 7 of 7
+s11a   ``-j 8``, patience 8  1 h 20 min   SIGNOFF OPEN, rtl 7 of 7
 =====  ====================  ===========  ==========================================
 
 The thread count (four in ``make signoff``) sets how many checks run side by side, not what they compute. Beside s9a and s9b ran two RTL experiments of two and three threads on branches of their own and the extra DRC run below. Beside s9c ran the extra DRC runs on windows, three and then four at a time. Beside s10a ran the whole-die extra DRC run (six decks at a time) and a bond pad trial of two threads. s10b ran alone for its first hour, and later beside the lockstep trial (runs/rtl_lockstep.rst) and s10c. s10c ran from the project's working checkout, with the release's results given by their absolute path.
@@ -63,6 +64,8 @@ The thread count (four in ``make signoff``) sets how many checks run side by sid
 The snapshots of s10b and s10c show where the two courses part. Both ran the same first four proof rounds (AIGs of 16 to 21 kB). Before the fifth, s10c spent 30 s and handed ABC 54 kB, then 51 kB at a conflict limit of 3,000, and passed. s10b spent 10 minutes on the same step and handed ABC 1.57 MB, then 283 kB, and fell back after that round. So in a whole run, the step between the fourth and fifth rounds runs about twenty times slower than alone and leaves about thirty times as many points open. We did not find out what that step is, since the command logs nothing between the rounds.
 
 The check's outcome thus depends on how it is run, not on its inputs. In a whole run it took 59 to 70 minutes before it fell back in four of five runs, and alone it passed in under eight minutes. We take this as a fault of the command (rows ``girder:rtl:registers`` and ``girder:rtl:macros`` of signoff/pending, whose reasons begin with 'tool:'), and the project's lockstep simulation of the final netlist against the RTL stands in (runs/rtl_lockstep.rst). The rows were added after s10b, so every whole run above counts rtl as failed.
+
+s11a was the first whole run with the rows in place, from 15:48 UTC in the next session, from a clone brought to 0defcbf, with the same 57 input checksums. It gave SIGNOFF OPEN: 25 groups passed, rtl among them (7 of 7, every register paired, the same ten compare points on random runs, at 3,976 s), and bench, coverage, mutants, gatesim and electrical were open on their pending rows only. Its last proof handed ABC a 51 kB AIG at 16:51 UTC, as the lone runs did, and no optimising reading was made. Beside it ran the bond pad stage, GDS and views of release 1.1 (runs/release_1_1.rst), 32 extra DRC decks three at a time, and bench runs of up to nine threads, so a loaded machine does not explain the fallback either. The command noted that nothing failed under the two rows. They stay, since two of six whole runs on the same inputs passed the check and four did not. Every figure but one equals s10a's. The bench's runs took 67 s in all (``rtl_simulation_s``), against 117 s in s10a.
 
 Run s9c, with the seconds from its start (s10a differs only in the order and times):
 

@@ -1,3 +1,55 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's chip with the project's own bond pad, ``girder_bondpad``, in place of the platform's. On release 1.0 the kit's extra DRC rules marked every one of the 68 bond pads with two recommended rules (Pad.kR and Pad.d1R, runs/release_1_0.rst). The new cell has no TopVia2 under its opening and 7 um of exit metal next to its I/O cell (runs/bond_pads.rst), and on release 1.1 the extra rules find no marker anywhere on the die. The core, the netlist, the constraints and every stage up to the final database are release 1.0's.
+
+How it was made
+---------------
+
+The flow's stage ``bond-pads`` (``flow/bond_pads.tcl``) runs between ``final`` and ``gds``. It puts the new cell in place of each platform bond pad of the final database, in the same orientation and with the same edge against the I/O cell's pad pin, 7 um further out, and draws each port's TopMetal2 pin again over the new outline. ``make signoff`` now runs it, so the stages before it are those of release 1.0.
+
+Release 1.1 was made in a clone of the branch ``s11-pad`` with a copy of release 1.0's build folder (the kept database of ``make signoff`` on 2365545). The results of synthesis to the final stage were linked unchanged, and ``6_final.odb`` and ``6_final.def`` were copied, since the stage writes them again.
+
+=====================================================  =============  =============================================
+step                                                   time           result
+=====================================================  =============  =============================================
+``make -f Makefile.flow bond-pads FLOW_VARIANT=eco``   10 s           68 swapped, 7.0 um further out, 0 failed
+the same again                                         10 s           0 swapped, 68 already ``girder_bondpad``
+``make -f Makefile.flow gds FLOW_VARIANT=eco``         7.5 min        GDS streamed, seal ring, fill (four threads)
+``make handoff FLOW_VARIANT=eco``                      7.7 min        every view read back in each mode, run ``release_1_1``
+``make pinout``, ``make -f Makefile.flow layout-image`` 25 s          doc/pinout.rst, doc/layout_routed.png
+=====================================================  =============  =============================================
+
+The commits since 2365545 change no input of the stages up to ``final`` but the bond pad's lines in ``flow/config.mk``, which add the new cell's LEF and GDS to the platform's views. A clean build would read that LEF at the floorplan as a master that nothing uses until the stage. ``make signoff`` from a clean clone of the release commit has not been run (about three hours of flow), so release 1.1 rests on release 1.0's kept database and on this reasoning.
+
+What changed
+------------
+
+- Database: a dump of every instance (master, orientation, outline, status) and of every port pin's boxes differs from release 1.0's in the 68 bond pads and their 68 pins alone, and those match, outline for outline, the floorplan that ``s10-pad`` made with the new cell placed at the floorplan (runs/bond_pads.rst). The DEF differs in the same 136 places. A first version of the stage also wrote the routing obstructions of the keep-out corner into the DEF, which the flow's final report leaves out. The GDS stream ignores them, and the stage now leaves them out as well.
+- GDS: ``scripts/gds_compare.py`` compares the two files cell by cell. ``bondpad_70x70`` and its via cell are gone and ``girder_bondpad`` is new. In the top cell, the 68 port pins' TopMetal2 boxes (drawing and pin, 70 um square before and 70 x 77 um now) and their 68 labels moved, and 2,423 fill instances of release 1.0 and 2,603 of release 1.1 differ around the new cells. Every difference lies within 199.6 um of the die's edge, in the 32 tiles on the edge of the extra DRC's grid of 81. On a copy of release 1.0's GDS with one square added in the core it named that square and its tile.
+- Hand-off views (runs/release_1_1_handoff_manifest.txt): the GDS and the LEF abstract change, the netlists name the new bond pad cell, and the parasitics differ only in their date line. Read back in every mode and corner, the views give release 1.0's setup and hold (+0.081 ns at slow in func and mbist, +1.399 ns in shift, hold +0.050 ns at fast and +0.172 ns at slow).
+
+The kit's extra DRC rules
+-------------------------
+
+``make extra-drc-ring`` runs ``scripts/extra_drc_windows.py`` on the edge tiles of the same grid as ``make extra-drc-die``, under their numbers in the whole grid, with the same count of markers by tile. On release 1.1 it ran from 16:08 to 16:39 UTC, three decks at a time (5,263 s of deck time, 73 to 299 s a tile):
+
+::
+
+   81 tiles of 395.840 x 395.840 um over the die (0,0;3562.56,3562.56)
+   the 32 tiles on the die's edge run
+   window 80 (3166.72,3166.72 3562.56,3562.56): 292 rules, 0 markers inside, 95 in the border left out, 80 s
+   markers inside the windows, by rule: none
+   EXTRA DRC PASS in every window
+
+=====================================  ===================================  ==========================
+tiles                                  release 1.0 (whole die)              release 1.1
+=====================================  ===================================  ==========================
+32 on the die's edge                   9,792 Pad.kR, 103 Pad.d1R, 9 unjudged  none
+49 inside                              none                                 unchanged, so none
+=====================================  ===================================  ==========================
+
+The inner tiles were not run again. Their clips reach 335.8 um from the die's edge, and no difference lies deeper than 199.6 um, so their content is that of release 1.0. Over the whole die, then, no rule of the extra deck, required or recommended, marks release 1.1. As on release 1.0 the tiles do not judge density or the seal ring's long-reach rules.
 
 Sign-off
 --------
