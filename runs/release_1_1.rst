@@ -10,15 +10,15 @@ The flow's stage ``bond-pads`` (``flow/bond_pads.tcl``) runs between ``final`` a
 
 Release 1.1 was made in a clone of the branch ``s11-pad`` with a copy of release 1.0's build folder (the kept database of ``make signoff`` on 2365545). The results of synthesis to the final stage were linked unchanged, and ``6_final.odb`` and ``6_final.def`` were copied, since the stage writes them again.
 
-=====================================================  =============  =============================================
-step                                                   time           result
-=====================================================  =============  =============================================
-``make -f Makefile.flow bond-pads FLOW_VARIANT=eco``   10 s           68 swapped, 7.0 um further out, 0 failed
-the same again                                         10 s           0 swapped, 68 already ``girder_bondpad``
-``make -f Makefile.flow gds FLOW_VARIANT=eco``         7.5 min        GDS streamed, seal ring, fill (four threads)
-``make handoff FLOW_VARIANT=eco``                      7.7 min        every view read back in each mode, run ``release_1_1``
-``make pinout``, ``make -f Makefile.flow layout-image`` 25 s          doc/pinout.rst, doc/layout_routed.png
-=====================================================  =============  =============================================
+=======================================================  =======  ======================================================
+step                                                     time     result
+=======================================================  =======  ======================================================
+``make -f Makefile.flow bond-pads FLOW_VARIANT=eco``     10 s     68 swapped, 7.0 um further out, 0 failed
+the same again                                           10 s     0 swapped, 68 already ``girder_bondpad``
+``make -f Makefile.flow gds FLOW_VARIANT=eco``           7.5 min  GDS streamed, seal ring, fill (four threads)
+``make handoff FLOW_VARIANT=eco``                        7.7 min  every view read back in each mode, run ``release_1_1``
+``make pinout``, ``make -f Makefile.flow layout-image``  25 s     doc/pinout.rst, doc/layout_routed.png
+=======================================================  =======  ======================================================
 
 The commits since 2365545 change no input of the stages up to ``final`` but the bond pad's lines in ``flow/config.mk``, which add the new cell's LEF and GDS to the platform's views. A clean build would read that LEF at the floorplan as a master that nothing uses until the stage. ``make signoff`` from a clean clone of the release commit has not been run (about three hours of flow), so release 1.1 rests on release 1.0's kept database and on this reasoning.
 
@@ -42,12 +42,12 @@ The kit's extra DRC rules
    markers inside the windows, by rule: none
    EXTRA DRC PASS in every window
 
-=====================================  ===================================  ==========================
-tiles                                  release 1.0 (whole die)              release 1.1
-=====================================  ===================================  ==========================
-32 on the die's edge                   9,792 Pad.kR, 103 Pad.d1R, 9 unjudged  none
-49 inside                              none                                 unchanged, so none
-=====================================  ===================================  ==========================
+====================  =====================================  ==================
+tiles                 release 1.0 (whole die)                release 1.1
+====================  =====================================  ==================
+32 on the die's edge  9,792 Pad.kR, 103 Pad.d1R, 9 unjudged  none
+49 inside             none                                   unchanged, so none
+====================  =====================================  ==================
 
 The inner tiles were not run again. Their clips reach 335.8 um from the die's edge, and no difference lies deeper than 199.6 um, so their content is that of release 1.0. Over the whole die, then, no rule of the extra deck, required or recommended, marks release 1.1. As on release 1.0 the tiles do not judge density or the seal ring's long-reach rules.
 
