@@ -1622,7 +1622,8 @@ module girder_tb;
   // time, so the cases follow each other.
   // Each case starts at a fixed sample index after rst_n, because the residual path recovers
   // these telegrams only at the positions used here. The stale telegram goes at the full port
-  // rate, since SIC is off then, and the stretches in which no lane is in use at the fast pace.
+  // rate, since SIC is off then, the stretches in which no lane is in use at the fast pace, and
+  // the lane's collisions at the SIC pace of the other collision runs.
   localparam longint REVIEW_PREEMPT_INDEX = 1;
   localparam longint REVIEW_LONG_INDEX = 2894;
 
@@ -1632,16 +1633,16 @@ module girder_tb;
   endfunction
 
   // While no lane holds a channel, only the order of the samples matters. The port then runs at the
-  // fast pace up to a sample index and at the nominal pace from there. A round at the fast pace is
-  // 1,800 ns shorter, a multiple of the 200 ns after which core_clk and smp_clk return to the same
-  // phase, and every later sample keeps its phase to both clocks.
-  localparam int NOMINAL_LEAD = 100;   // samples at the nominal pace ahead of a lane's next request
+  // fast pace up to a sample index and at the SIC pace from there. A round at the SIC pace is
+  // 1,000 ns, a multiple of the 200 ns after which core_clk and smp_clk return to the same phase,
+  // so every sample of a lane's stretch has the same phase to both clocks.
+  localparam int LANE_LEAD = 100;   // samples at the SIC pace ahead of a lane's next request
 
   task automatic fast_until(input int channel, input longint index);
     u_smp.pace(FAST_SLOT_NS);
     while (u_smp.pace_pending)
       #(100.0);
-    u_smp.pace(u_smp.SLOT_NS, 32'(index + chip_base[channel]));
+    u_smp.pace(SIC_SLOT_NS, 32'(index + chip_base[channel]));
   endtask
 
   task automatic wait_index(input int channel, input longint index, input string when);
@@ -1705,8 +1706,13 @@ module girder_tb;
     preempting = air.place(3, MODE_C, 26, 312, 1024.0, real'(weak_t.block_first_sample(1)) + 60.0 * weak_t.chip_period(),
                            1000.0, 0.0, 4.0);
     play("review preempt", int'(weak_t.end_time()) + 100, 313);
-    fast_until(3, phase_base[3] + weak_t.block_first_sample(1) - NOMINAL_LEAD);
+    fast_until(3, phase_base[3] + weak_t.block_first_sample(1) - LANE_LEAD);
     wait_played(0.0);
+
+    // The lane lets go of channel 3 about 250 samples after the last one, and cases 1 and 3 start
+    // nine samples later. The nominal pace holds that release to the same sample as before, since
+    // at the SIC pace it comes after the start of cases 1 and 3.
+    u_smp.pace(u_smp.SLOT_NS);
     wait_lanes_free(3300.0, "case 2");
     stop_draining();
     drain_all();
@@ -1739,7 +1745,7 @@ module girder_tb;
     weak_w = air.place(0, MODE_C, 41, 323, 1024.0 / (10.0 ** (COLLISION_DB / 20.0)), strong_b.start + 700.0,
                        -1500.0 + COLLISION_DF_HZ, 0.0, 2.2);
     play("review long", int'(strong_b.end_time()) + 100, 323);
-    fast_until(0, phase_base[0] + first_r.block_first_sample(1) - NOMINAL_LEAD);
+    fast_until(0, phase_base[0] + first_r.block_first_sample(1) - LANE_LEAD);
 
     // No release time is fixed for a lane whose search finds nothing, so this checks only that
     // the case is reached: B's first request must find the lane free. The port runs fast from the
@@ -1747,7 +1753,7 @@ module girder_tb;
     while (sent_index(0) < phase_base[0] + longint'(first_r.end_time()))
       #(1000.0);
     released = 1'b0;
-    while (!released && sent_index(0) < phase_base[0] + strong_b.block_first_sample(1) - NOMINAL_LEAD) begin
+    while (!released && sent_index(0) < phase_base[0] + strong_b.block_first_sample(1) - LANE_LEAD) begin
       read_reg(REG_LANE_STATUS, value);
       if ((value & LANE_MASK) == 8'd0)
         released = 1'b1;
@@ -1756,7 +1762,7 @@ module girder_tb;
     end
     check(released, "case 3: the lane still held channel 0 when B's first block ended");
     if (released)
-      fast_until(0, phase_base[0] + strong_b.block_first_sample(1) - NOMINAL_LEAD);
+      fast_until(0, phase_base[0] + strong_b.block_first_sample(1) - LANE_LEAD);
 
     wait_played(0.0);
     wait_lanes_free(3300.0, "cases 1 and 3");
