@@ -1622,8 +1622,7 @@ module girder_tb;
   // time, so the cases follow each other.
   // Each case starts at a fixed sample index after rst_n, because the residual path recovers
   // these telegrams only at the positions used here. The stale telegram goes at the full port
-  // rate, since SIC is off then, the stretches in which no lane is in use at the fast pace, and
-  // the lane's collisions at the SIC pace of the other collision runs.
+  // rate, since SIC is off then, and the stretches in which no lane is in use at the fast pace.
   localparam longint REVIEW_PREEMPT_INDEX = 1;
   localparam longint REVIEW_LONG_INDEX = 2894;
 
@@ -1633,16 +1632,20 @@ module girder_tb;
   endfunction
 
   // While no lane holds a channel, only the order of the samples matters. The port then runs at the
-  // fast pace up to a sample index and at the SIC pace from there. A round at the SIC pace is
-  // 1,000 ns, a multiple of the 200 ns after which core_clk and smp_clk return to the same phase,
-  // so every sample of a lane's stretch has the same phase to both clocks.
-  localparam int LANE_LEAD = 100;   // samples at the SIC pace ahead of a lane's next request
+  // fast pace up to a sample index and at the lane pace from there. Both are a multiple of 200 ns
+  // shorter than the nominal round, the time after which core_clk and smp_clk return to the same
+  // phase, so every later sample keeps its phase to both clocks.
+  // The lane pace is 1,300 ns, not the SIC pace of the other runs. At 1,000 and 1,500 ns the lane
+  // no longer reaches three branches of res_dmd and sic_nco that it reaches at the nominal pace,
+  // which no other run covers.
+  localparam real REVIEW_LANE_SLOT_NS = 1300.0;
+  localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
 
   task automatic fast_until(input int channel, input longint index);
     u_smp.pace(FAST_SLOT_NS);
     while (u_smp.pace_pending)
       #(100.0);
-    u_smp.pace(SIC_SLOT_NS, 32'(index + chip_base[channel]));
+    u_smp.pace(REVIEW_LANE_SLOT_NS, 32'(index + chip_base[channel]));
   endtask
 
   task automatic wait_index(input int channel, input longint index, input string when);
@@ -1710,8 +1713,8 @@ module girder_tb;
     wait_played(0.0);
 
     // The lane lets go of channel 3 about 250 samples after the last one, and cases 1 and 3 start
-    // nine samples later. The nominal pace holds that release to the same sample as before, since
-    // at the SIC pace it comes after the start of cases 1 and 3.
+    // nine samples later. The nominal pace holds that release to the same sample as before. At
+    // 1,000 ns a round it came 12 samples later, past the start of cases 1 and 3.
     u_smp.pace(u_smp.SLOT_NS);
     wait_lanes_free(3300.0, "case 2");
     stop_draining();
