@@ -1635,9 +1635,9 @@ module girder_tb;
   // fast pace up to a sample index and at the lane pace from there. Both are a multiple of 200 ns
   // shorter than the nominal round, the time after which core_clk and smp_clk return to the same
   // phase, so every later sample keeps its phase to both clocks.
-  // The lane pace is 1,300 ns, not the SIC pace of the other runs. At 1,000 and 1,500 ns the lane
-  // no longer reaches three branches of res_dmd and sic_nco that it reaches at the nominal pace,
-  // which no other run covers.
+  // The lane pace is 1,300 ns, not the SIC pace of the other runs. At 1,000 ns the lane misses three
+  // coverage points of res_dmd and sic_nco that it reaches at the nominal pace and that no other run
+  // reaches, and at 1,500 ns one of them.
   localparam real REVIEW_LANE_SLOT_NS = 1300.0;
   localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
 
