@@ -65,22 +65,22 @@ Other attempts
 Result
 ------
 
-==============================  ==============  ==============
-figure                          main (b84b518)  branch
-==============================  ==============  ==============
-review, simulated               14.39 ms        9.03 ms
-review, wall, alone             13.13 s         8.68 s
-twelve runs, alone              65.24 s         61.22 s
-``--only bench -j 4``, in all   64 s (base)     60 s (c2_bench)
-mutants, all modules            26 of 30 (*)    26 of 30
-mutants, control logic          15 of 20 (*)    15 of 20
-coverage, lines                 98.90%          98.90%
-coverage, branches              97.92%          97.92%
-==============================  ==============  ==============
+==============================  ===================  ====================
+figure                          main (b84b518)       branch
+==============================  ===================  ====================
+review, simulated               14.39 ms             9.03 ms
+review, wall, alone             13.13 s              8.68 s
+twelve runs, alone              65.24 s              61.22 s
+``--only bench -j 4``, in all   64 and 65 s          60 and 61 s
+mutants, all modules            26 of 30 (*)         26 of 30
+mutants, control logic          15 of 20 (*)         15 of 20
+coverage, lines                 98.90%               98.90%
+coverage, branches              97.92%               97.92%
+==============================  ===================  ====================
 
 (*) run so_new of runs/mutants.rst, on the bench of 504018e. We did not run mutants on main's bench here.
 
-The single-run times of both binaries were taken one after the other at the same load (20:00 to 20:02, load average 9 to 10), and main's binary gave 66.63 s earlier at a load of about 8. The survivors are the same nine as in runs/mutants.rst (9, 13, 21 and 22 over all modules, 96, 97, 104, 107 and 110 in control logic), and coverage's uncovered list equals main's line for line.
+The single-run times of both binaries were taken one after the other at the same load (load average 9 to 10), and main's binary gave 66.63 s earlier at a load of about 8. Sign-off's bench gave 64 s for main (run base) and 60 s for the branch (c2_bench) an hour apart, and 61 and 65 s back to back (final_bench on the last commit, then base2_bench on b84b518). The survivors are the same nine as in runs/mutants.rst (9, 13, 21 and 22 over all modules, 96, 97, 104, 107 and 110 in control logic), and coverage's uncovered list equals main's line for line.
 
 Mutants and coverage ran on a copy of each commit whose design.json leaves out random_collision, as in runs/mutants.rst (``signoff run signoff/girder.toml --only mutants,coverage -j 4``, runs mc_c1 and mc_c2, about 14 minutes each). The coverage of main's bench on the same kind of copy (cov_base) gave 98.90% and 97.92%, the figures of runs/mutants.rst. In c2_bench every run passes except random_collision, whose CHECK FAIL, CASE and CLASS lines are the same as in run ``base``. The other eleven runs simulate exactly as many cycles as before.
 
