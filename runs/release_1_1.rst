@@ -98,7 +98,7 @@ bond pad                 pass: 70 x 77 um, opening 65.72 um square, 9.14 um from
 After the release
 -----------------
 
-The branches ``s11-mut`` (two bench checks for mutant survivors, runs/mutants.rst), ``s11-quiet`` (runs/quiet_cancellation.rst) and ``s11-probe`` (``make position-probe``, runs/position_probe.rst) were merged after s11b had started. They change the bench and the records, not the RTL or the flow. Sign-off's design and bench on the merged main (01f4a0a, run so_merged11, four threads) gave design 14 of 14 and bench 16 of 17, with random_collision failing on its pending cases as before, and the twelve runs took 66 s in all.
+The branches ``s11-mut`` (two bench checks for mutant survivors, runs/mutants.rst), ``s11-quiet`` (runs/quiet_cancellation.rst) and ``s11-probe`` (``make position-probe``, runs/position_probe.rst) were merged after s11b had started. They change the bench and the records, not the RTL or the flow. Sign-off's design and bench on the merged main (01f4a0a, run so_merged11, four threads) gave design 14 of 14 and bench 16 of 17, with random_collision failing on its pending cases as before, and the twelve runs took 66 s in all. ``s11-benchtime`` (runs/bench_time.rst) then ran the review run's lane stretches at 1,300 ns a round, which brought the twelve runs to 60 and 61 s with coverage and the mutants' figure unchanged. The gate-level runs of the new bench were not made on release 1.1's netlists.
 
 Open
 ----
