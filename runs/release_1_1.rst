@@ -75,6 +75,20 @@ Against release 1.0's run s11a (same command, same thread count), 7 of the 62 in
 
 The worst setup and hold paths of each mode are release 1.0's, path for path (runs/release_1_1_paths.txt, from scripts/worst_paths.py): setup +0.081 ns at slow in func and mbist, +1.399 ns in shift, hold +0.050 ns at fast.
 
+The release bar's run s11c (``signoff run signoff/girder.toml --release``, eight threads, the same clone at 404296f) ran from 19:06 UTC, beside two bench jobs of other branches, and ended after 78 minutes:
+
+::
+
+   FAIL  bench        16 of 17 items passed, 100 s
+   ERROR coverage     1 of 2 items passed, 121 s
+   ERROR mutants      0 of 1 items passed, 179 s
+   FAIL  electrical   19 of 28 items passed, 541 s
+   FAIL  rtl          4 of 6 items passed, 3683 s
+   FAIL  gatesim      22 of 24 items passed, 4621 s
+   SIGNOFF FAIL girder (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, rtl, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every open item of s11b fails under ``--release``, and rtl fell back again, so release 1.1 meets the release bar no better than release 1.0 did (s10b). The other 24 groups pass, DRC and LVS among them.
+
 Own checks
 ----------
 
@@ -106,4 +120,4 @@ Open
 - The chip is not signed off. random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists, and rtl fell back in s11b under its 'tool:' rows (signoff/pending).
 - The spi_miso pad at 10.25 pF against its table's 10 pF (runs/pad_load.rst).
 - ``make signoff`` from a clean clone of 404296f has not been run; the release rests on release 1.0's database and the stages after ``final``.
-- The release bar's run (``--release``) has not been run on release 1.1.
+- The release bar's run (s11c) fails on every open item and on rtl.
