@@ -68,7 +68,7 @@ What is closed:
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
 - one sample of shift changes the outcome of a collision: over starts 505 to 535 of the 9 dB probe the chip recovers every block at 28 of 31 and the model at 27 (runs/position_probe.rst)
-- after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built and not traced (runs/mutants.rst)
+- after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built (runs/mutants.rst); in a second scan it missed 13 of 44, and the one miss traced is the acquisition fault of the row quiet_live_mode_t_rate_limit (runs/live_faults.rst)
 - the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
 - `make collision-sweep` builds the bench with the kit's SRAM models in place of the bench's own model, and its parser takes a run with any number of failed checks, so a failed memory check would not show; a probe build made the same way failed the memory checks in every run (runs/position_probe.rst). The sweep's fractions come from the cases' lines, and the sweep has not been run again
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; the change on the branch `s9-live` recovers it (402 of 600 sweep cases against 397) but fails today's mode_t run, whose next fast telegram then meets the fault below, so it is not in the released RTL (runs/live_faults.rst)
