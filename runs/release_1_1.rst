@@ -27,7 +27,7 @@ What changed
 
 - Database: a dump of every instance (master, orientation, outline, status) and of every port pin's boxes differs from release 1.0's in the 68 bond pads and their 68 pins alone, and those match, outline for outline, the floorplan that ``s10-pad`` made with the new cell placed at the floorplan (runs/bond_pads.rst). The DEF differs in the same 136 places. A first version of the stage also wrote the routing obstructions of the keep-out corner into the DEF, which the flow's final report leaves out. The GDS stream ignores them, and the stage now leaves them out as well.
 - GDS: ``scripts/gds_compare.py`` compares the two files cell by cell. ``bondpad_70x70`` and its via cell are gone and ``girder_bondpad`` is new. In the top cell, the 68 port pins' TopMetal2 boxes (drawing and pin, 70 um square before and 70 x 77 um now) and their 68 labels moved, and 2,423 fill instances of release 1.0 and 2,603 of release 1.1 differ around the new cells. Every difference lies within 199.6 um of the die's edge, in the 32 tiles on the edge of the extra DRC's grid of 81. On a copy of release 1.0's GDS with one square added in the core it named that square and its tile.
-- Hand-off views (runs/release_1_1_handoff_manifest.txt): the GDS and the LEF abstract change, the netlists name the new bond pad cell, and the parasitics differ only in their date line. Read back in every mode and corner, the views give release 1.0's setup and hold (+0.081 ns at slow in func and mbist, +1.399 ns in shift, hold +0.050 ns at fast and +0.172 ns at slow).
+- Hand-off views (runs/release_1_1_handoff_manifest.txt): the GDS and the LEF abstract change, the netlists name the new bond pad cell, and the parasitics differ only in their date line. Read back in every mode and corner, the views give release 1.0's setup and hold (+0.081 ns at slow in func and mbist, +1.399 ns in shift, hold +0.050 ns at fast and +0.172 ns at slow). Each Liberty view is written in an OpenROAD session of its own with one corner loaded (``handoff.mk``), so no view carries another corner's delays. The first entry of spi_miso's rising delay from spi_sck reads 4.457 ns in the slow view, 2.673 ns in the typical one and 1.829 ns in the fast one.
 
 The kit's extra DRC rules
 -------------------------
