@@ -161,18 +161,20 @@ check-rtl-lockstep-fault:
 	grep -q 'LOCKSTEP MISMATCH' $(LOCKSTEP_OUT)_fault/summary.txt
 
 # COLLISION SWEEP
-# Outside CI: SWEEP_SEEDS runs of the bench's random_collision run on four processes, with the recovered
-# fraction per case class against the specification's collision figure in build/collision_sweep/summary.txt.
-# The sweep keeps the nominal 2,500 ns per sample, since the results move with the pace and the CI run
-# takes 1,000 ns to stay short.
+# Outside CI: SWEEP_SEEDS runs of the bench's random_collision run on SWEEP_JOBS processes, with the
+# recovered fraction per case class against the specification's collision figure in
+# SWEEP_OUT/summary.txt. The sweep keeps the nominal 2,500 ns per sample, since the results move with
+# the pace and the CI run takes 1,000 ns to stay short.
 SWEEP_SEEDS ?= 50
 SWEEP_CASES ?= 12
+SWEEP_JOBS ?= 3
 SWEEP_PACE_NS ?= 2500
+SWEEP_OUT ?= build/collision_sweep
 
 .PHONY: collision-sweep
 
 collision-sweep:
-	scripts/collision_sweep.sh $(SWEEP_SEEDS) $(SWEEP_CASES) 4 $(SWEEP_PACE_NS)
+	scripts/collision_sweep.sh $(SWEEP_SEEDS) $(SWEEP_CASES) $(SWEEP_JOBS) $(SWEEP_PACE_NS) 1001 $(abspath $(SWEEP_OUT))
 
 # POSITION PROBE
 # Outside CI: the sync_position run's first collision at PROBE_DB with the weaker telegram started at
