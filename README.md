@@ -50,7 +50,7 @@ Open items of the release, each with its best figure and cause:
 | testbench | every run passes, under 60 s | eleven of twelve runs pass; the runs took 65 to 117 s in all in the whole runs s9a to s11b, and 60 and 61 s with main's bench, whose review run goes faster (runs/bench_time.rst); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 86.7% and 75% (26 of 30, 15 of 20) without it, with the bench of 504018e (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.90% and 97.92% without it (runs/mutants.rst) |
-| collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, 73eb96e) |
+| collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, run sweep_s12) |
 
 CI (`.ci/run` on a clean clone) passed on c8753c0 in 10 minutes (its bench 62 s); the commits after it change only records, signoff/pending's reasons and this file.
 
@@ -63,14 +63,15 @@ What is closed:
 - the kit's extra DRC rules over the whole die in 81 tiles, required and recommended: no marker on release 1.1, whose bond pads have no via under the opening and 7 um of exit metal (runs/release_1_1.rst, runs/bond_pads.rst)
 - the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (runs/rtl_lockstep.rst)
 - the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_1_handoff_manifest.txt)
+- `make collision-sweep` built as sign-off's bench, with each macro in the bench's own model, and failing on any failed check outside a case's own, on a run without its verdict and on a line that does not parse (seen to fail on six bad inputs); run sweep_s12 on main's RTL and bench gave every class and all 600 cases of the earlier file (runs/collision_sweep.rst)
 - the project's own checks, each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`, the pinout's swapped pads, the views' cut SPEF)
 
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
 - one sample of shift changes the outcome of a collision: over starts 505 to 535 of the 9 dB probe the chip recovers every block at 28 of 31 and the model at 27 (runs/position_probe.rst)
+- the collision sweep knows a case's own checks by a list of message patterns, so a new bench message inside a case fails the sweep until the list has it; `make position-probe` builds its bench with its own Verilator line, without sign-off's `-DUNIT_DELAY=` and in 11 to 12 minutes (runs/collision_sweep.rst)
 - after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built (runs/mutants.rst); in a second scan it missed 13 of 44, and the one miss traced is the acquisition fault of the row quiet_live_mode_t_rate_limit (runs/live_faults.rst)
 - the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
-- `make collision-sweep` builds the bench with the kit's SRAM models in place of the bench's own model, and its parser takes a run with any number of failed checks, so a failed memory check would not show; a probe build made the same way failed the memory checks in every run (runs/position_probe.rst). The sweep's fractions come from the cases' lines, and the sweep has not been run again
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left; the change on the branch `s9-live` recovers it (402 of 600 sweep cases against 397) but fails today's mode_t run, whose next fast telegram then meets the fault below, so it is not in the released RTL (runs/live_faults.rst)
 - a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the three changes that recover it each lose other bench runs (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
