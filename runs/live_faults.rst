@@ -236,3 +236,21 @@ Not run
 - The model's live demodulator with either attempt, and the 40-start scan of single telegrams.
 - The sweep beyond seeds 1001 to 1010, and the sweep's own Verilator build with the kit's SRAM models.
 - The cause of attempt 1's losses was not traced, and the scan above ran on main and attempt 1 only. It is a scan of our own, not the one behind the mutants record's 7 of 45.
+
+Channel history: a rate estimate at the next preamble
+-----------------------------------------------------
+
+The period write-back of 2c27a8c removes the stale period but hands every telegram after quiet a loop at 4.0 samples, and a telegram at +12% then meets the acquisition fault of the row quiet_live_mode_t_rate_limit at some phases (mode_t on the present bench). On main the stale period is harmful only when the next telegram's rate differs from it by more than the loop pulls in, and helpful when it is the same rate, as in mode_t. We therefore keep the period through the quiet and let the next preamble measure its own rate once. The change is commit 0281936 on the branch ``s12-history``.
+
+- A channel is armed when it falls below the squelch with its search period more than 1/16 of nominal (0.25 sample) from 4.0. After reset, and after any telegram within about 6% of the nominal rate, it is not armed, so those acquisitions run exactly as on main. Collision A's stronger telegram (+3.1%, from reset) is one of them.
+- Once the squelch opens, the first three search edges are skipped while the smoothed magnitude settles, since the error is scaled by it. Each later edge whose error is within 1.5 samples is measured as the loop's own leading edge less its error. At the next such edge into the same chip value, two chips later, half the time between the two replaces the period, and the next edge is moved by the same amount. The channel is then disarmed.
+- The loop's leading edge advances by its period less a quarter of each error, so the measured edge does not depend on where the loop stands, and the estimate holds while the loop is still half a chip off. Edges into the same value are compared because a carrier offset biases rising and falling edges in opposite directions, as in the residual search's rate term.
+- A chip slipped between the two edges gives one or three chips in the interval, 1.8 or 5.4 samples at +12%, outside the period's range of 3.45 to 4.64, so it is rejected. The next same-value edge is tried instead.
+
+What we expect:
+
+- In seed 1004's case 10, channel 2 falls quiet at 3.56 samples and is armed. The estimate lands about six chips into case 10's 32-chip preamble at about 4.0, and the loop then has the preamble to settle as it would from reset, so both telegrams should be read as in the runs of case 10 alone.
+- In mode_t, channel 5 falls quiet after the gate telegram at about 3.57 and is armed. The main phase's telegram has the same rate, so the estimate leaves the period where main has it, within the estimate's noise, and the telegram does not meet a loop at 4.0 as it does with 2c27a8c.
+- The quiet mode-T telegram comes from reset, so it is not armed and stays lost. This attempt does not touch the acquisition fault itself.
+
+The change adds 20 bits to each channel's live context (160 flops), a register for the loop's edge time, a 13-bit difference, a range compare and a select in front of the search period and edge in phase 6.
