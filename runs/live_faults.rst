@@ -254,3 +254,69 @@ What we expect:
 - The quiet mode-T telegram comes from reset, so it is not armed and stays lost. This attempt does not touch the acquisition fault itself.
 
 The change adds 20 bits to each channel's live context (160 flops), a register for the loop's edge time, a 13-bit difference, a range compare and a select in front of the search period and edge in phase 6.
+
+How it was run
+~~~~~~~~~~~~~~
+
+- ``signoff run signoff/girder.toml -D bond_pad=/var/cache/girder/s12/history/bond_pad --only bench --out /var/cache/girder/s12/history/so_NAME -j 2`` on main (so_main) and on 0281936 (so_a3), in the branch's worktree, each about 96 s with the runs 60 s in all. The bond pad's files were made by ``flow/bond_pad.py``.
+- On each bench binary: seed 1004's cases 2 to 10 (``+test=random_collision +drawn_only +seed=1004 +first=2 +cases=9 +pace_ns=2500``), the quiet case (``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000``), ``+test=mode_t``, and seeds 1001 to 1010 of the collision sweep (12 cases, 2,500 ns per sample, two at a time, 305 and 313 s), read by the sweep script's own summary. We also ran seeds 1025 to 1027, the other three runs in which case 10 reads neither telegram.
+- A scratch copy of the bench, kept out of the repository and built with the bench check's Verilator line, prints one channel's stored search period and rate fields at every change, and a line at every estimate taken on any channel.
+
+Results
+~~~~~~~
+
+Both bench checks give the same line, and every run's log is the same text on both binaries::
+
+  so_main  OPEN  bench  16 of 17 items passed, 95 s
+             fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision, after: CHECK FAIL
+             14786774.6 ns: case 4 ch 4 residual telegram 0: record ch 4 src 1 lane 0 mode 1 block 1 bytes 1 crc 0 ...
+  so_a3    OPEN  bench  16 of 17 items passed, 96 s
+             fail run/test=random_collision,seed=1: BENCH FAIL 3 failed checks in random_collision, after: CHECK FAIL
+             14786774.6 ns: case 4 ch 4 residual telegram 0: record ch 4 src 1 lane 0 mode 1 block 1 bytes 1 crc 0 ...
+
+=====================================================  ==================  ==================
+run                                                    main (so_main)      0281936 (so_a3)
+=====================================================  ==================  ==================
+seed 1004, cases 2 to 10: case 10 read                 0/2 0/2             2/2 2/2
+seed 1004, cases 2 to 10: cases as the model predicts  3, 4, 6 to 9        3, 4, 6 to 10
+case 10 of seeds 1025, 1026 and 1027                   read 0/2 0/2 each   recovered in each
+quiet mode-T telegram, +12%, +8 kHz: blocks read live  0 of 2              0 of 2
+mode_t run                                             pass                pass
+bench runs in BENCH PASS                               11 of 12            11 of 12
+sweep part, 120 cases recovered                        88                  89
+sweep part, below the model                            30                  29
+=====================================================  ==================  ==================
+
+In the sweep part exactly one case changes, 1004/10, from read 0/2 0/2 to recovered, so sync_last_block goes from 17 (3) to 18 (2) and every other class is as on main. In seeds 1025 to 1027 only case 10 changes. Nothing that main passes was lost.
+
+The trace shows the estimate at work. In seed 1004's cases 2 to 10, channel 2 is armed after case 2 and meets case 10's preamble at 3.50 samples. The estimate is taken 31 samples after the telegram starts and moves the period to 3.9805 (the telegram's own 3.996), and the loop settles from there. In mode_t the gate telegram's tail leaves channel 5 at 3.636 samples, and the first edges of the main phase's telegram step the period the wrong way to 3.7787, as in the acquisition fault. The estimate, at the sixth edge after the squelch opens, puts it at 3.5762, against the telegram's 3.5714. Main reads this telegram too (mode_t passes), which we did not trace.
+
+In the sweep part the estimate was taken seven times, each time on channel 2 in case 10 after case 2's rate-limit collision, 19 to 38 samples after the stronger telegram's start:
+
+==========  ==================  ===============  ===============
+seed        period before       estimate         telegram
+==========  ==================  ===============  ===============
+1002        4.1881              3.9531           3.891
+1003        4.5031              3.9766           4.008
+1004        3.4926              3.9824           3.996
+1005        4.3990              4.0371           3.988
+1006        3.6678              3.9180           3.988
+1008        4.3356              4.1973           4.053
+1009        3.6477              3.8066           3.949
+==========  ==================  ===============  ===============
+
+The estimates lie within 3.6% of the telegram's period, close enough for the loop to pull in the rest. Only 1004/10 changes its result, because in the other six main also reads the stronger telegram live. In 1001, 1007 and 1010 channel 2 took no estimate. Case 2's stronger telegram in 1001 is at -3.7%, which would leave the period inside the margin, but none of the three was traced.
+
+What it breaks and what it leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In these runs nothing. The quiet telegram is still lost, as expected, because it comes from reset and is not armed. The mode_t trace suggests that the same estimate, armed after reset as well, would also take the quiet telegram out of its wrong-way walk, but that would change every acquisition from reset, collision A's among them, and it was not tried.
+
+Not run:
+
+- Synthesis, STA, gate-level simulation, coverage, mutants and the flow. The estimate puts a 13-bit difference, a range compare and a select behind ``r_s_tau`` in front of the search period and edge in phase 6, next to the existing clamp, and its timing at 120 MHz is not known. The 160 context flops were not counted in a synthesis.
+- The sweep beyond seeds 1001 to 1010 (and 1025 to 1027), the sweep's own Verilator build with the kit's SRAM models, the model's live demodulator with the estimate, and the 40-start scan of single telegrams.
+- Noise weaker or stronger than the sweep's, and weaker telegrams as the first after the quiet. The margin of 1/16, the three skipped edges and the 1.5-sample bound were chosen from the traces above and not varied.
+- The residual demodulator's own search loop, which was not examined for a stale period.
+
+The attempt was reverted in e73fcc8, and the branch's RTL is main's again.
