@@ -1,7 +1,7 @@
 Live demodulator: a channel left deaf after a rate-limit telegram, and a quiet mode-T telegram at +12%
 ======================================================================================================
 
-Two pending rows name losses of the live demodulator that the reference model does not show. In random_collision_channel_history, channel 2 reads neither telegram of a collision that comes about 16,000 samples after a collision at the chip-rate limit on the same channel. In quiet_live_mode_t_rate_limit, a noiseless mode-T telegram at +12% chip rate and +8 kHz alone on channel 5 is not decoded at all. We reproduced both on the RTL of 6c63e83 and traced the channel's context in ``live_dmd`` against the model. The first is fixed (commit 2c27a8c). The cause of the second is found and lies in the search loop's acquisition, which the model shares. A fix that recovers it is on the branch ``s9-live-restart`` (commit 3cbcf06) but is not taken, because it loses the weaker telegram of two bench collisions in the residual path.
+Two pending rows name losses of the live demodulator that the reference model does not show. In random_collision_channel_history, channel 2 reads neither telegram of a collision that comes about 16,000 samples after a collision at the chip-rate limit on the same channel. In quiet_live_mode_t_rate_limit, a noiseless mode-T telegram at +12% chip rate and +8 kHz alone on channel 5 is not decoded at all. We reproduced both on the RTL of 6c63e83 and traced the channel's context in ``live_dmd`` against the model. The first was fixed by a period write-back (commit 2c27a8c, branch ``s9-live``), which fails the present bench's mode_t run, and a rate estimate at the next preamble (commit 0281936, branch ``s12-history``, last section) recovers it without that loss. Neither is in the released RTL. The cause of the second is found and lies in the search loop's acquisition, which the model shares. A fix that recovers it is on the branch ``s9-live-restart`` (commit 3cbcf06) but is not taken, because it loses the weaker telegram of two bench collisions in the residual path.
 
 How it was run
 --------------
