@@ -460,6 +460,27 @@ module girder_tb;
   localparam real FULL_SLOT_NS = 640.0;
   localparam real FAST_SLOT_NS = 700.0;
   localparam real SIC_SLOT_NS = 1000.0;
+  localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
+
+  // A run at the SIC pace sends the samples at the fast pace while no lane holds a channel, up to
+  // LANE_LEAD samples before the lane's next request at a chip sample index. The fast stretch is an
+  // even number of rounds, so it is a multiple of 600 ns shorter than at the SIC pace and every later
+  // sample keeps its phase to both clocks.
+  task automatic fast_before_lane(input int channel, input longint index);
+    int unsigned first;
+    int unsigned last;
+    while (u_smp.pace_pending)
+      #(100.0);
+    first = u_smp.sent[0] + 2;
+    last = 32'(index - LANE_LEAD + chip_base[channel]);
+    if (last < first + 2)
+      return;
+    last -= (last - first) % 2;
+    u_smp.pace(FAST_SLOT_NS, first);
+    while (u_smp.pace_pending)
+      #(100.0);
+    u_smp.pace(SIC_SLOT_NS, last);
+  endtask
 
   int noise_step = 97;   // seed step between channels, 0 gives every channel the same noise
   int scale_shift[8];
@@ -732,9 +753,11 @@ module girder_tb;
       seen[positions[k]] = 1'b1;
     if (LANES < 2) begin
       play("collision A", air.length() + 100, 31);
+      fast_before_lane(0, phase_base[0] + stronger0.block_first_sample(1));
       watch_lanes(0, busy_seen);
-      wait_played(500.0);
+      wait_played(0.0);
       wait_lanes_free(3000.0, "after the first collision, before the second starts");
+      fast_before_lane(1, COLLISION_B_INDEX + LANE_LEAD);
 
       // The second collision starts at a fixed sample index, so its place in the window does not
       // depend on when the lane was freed.
@@ -877,6 +900,7 @@ module girder_tb;
     scale_channel(si, sq, scale_shift[QUIET_CHANNEL], yi, yq);
     records.predict("quiet", QUIET_CHANNEL, base, telegrams, yi, yq);
     records.groups++;
+    fast_before_lane(QUIET_CHANNEL, base + tx.block_first_sample(1));
     wait_played(50.0);
     stop_draining();
     drain_all();
@@ -1639,7 +1663,6 @@ module girder_tb;
   // coverage points of res_dmd and sic_nco that it reaches at the nominal pace and that no other run
   // reaches, and at 1,500 ns one of them.
   localparam real REVIEW_LANE_SLOT_NS = 1300.0;
-  localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
 
   task automatic fast_until(input int channel, input longint index);
     u_smp.pace(FAST_SLOT_NS);
