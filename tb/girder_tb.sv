@@ -446,6 +446,38 @@ module girder_tb;
       @(drain_busy);
   endtask
 
+  // SLOW CORE CLOCK
+  // Where a run waits only for SPI, core_clk can run at 25 MHz, the slowest clock at which the
+  // interface answers reads. The port then runs at half the nominal rate, because at that clock the
+  // live demodulator takes at most one sample every 320 ns.
+  localparam real SLOW_PERIOD_NS = 40.0;
+  localparam real SLOW_SLOT_NS = 5000.0;
+
+  real fast_period_ns;
+  real fast_slot_ns;
+  realtime slow_start;
+  realtime slow_ns = 0.0;   // time spent at the slow clock, for the cycle count
+
+  task automatic slow_core(input bit slow);
+    if (slow) begin
+      fast_period_ns = period_ns;
+      fast_slot_ns = u_smp.slot_ns;
+      u_smp.pace(SLOW_SLOT_NS);
+      while (u_smp.pace_pending)
+        #(100.0);
+      #(2.0 * fast_slot_ns);
+      period_ns = SLOW_PERIOD_NS;
+      slow_start = $realtime;
+    end else begin
+      period_ns = fast_period_ns;
+      slow_ns += $realtime - slow_start;
+      #(2.0 * SLOW_PERIOD_NS);
+      u_smp.pace(fast_slot_ns);
+      while (u_smp.pace_pending)
+        #(100.0);
+    end
+  endtask
+
   // TELEGRAMS
   // A phase renders every channel's telegrams from the driver's next index, queues the samples
   // and asks the reference model's receiver which blocks the chip must report.
@@ -578,7 +610,7 @@ module girder_tb;
       "random_collision": test_random_collision();
       default:       fail($sformatf("no test named %s", test));
     endcase
-    $display("FIGURE cycles %0d", longint'($realtime / period_ns));
+    $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
     finish_run();
   end
 
@@ -1111,7 +1143,11 @@ module girder_tb;
     write_reg(REG_CTRL, 8'h05);
     check(irq === 1'b1, "irq low after CTRL.0 is set again");
     read_reg(REG_OVERFLOW_COUNT, overflow_count);
+
+    // The drain of the full ring is bound by SPI, so it runs at the slow clock.
+    slow_core(1'b1);
     drain_all();
+    slow_core(1'b0);
     total = records.words_read();
     check(total <= RING_WORDS && total > RING_WORDS - 6,
           $sformatf("%0d words read back from a full ring of %0d", total, RING_WORDS));
