@@ -847,7 +847,7 @@ module girder_tb;
     step("a weaker telegram at -12% found by the residual search, case 10 of seed 9");
     records.clear();
     draining = 1'b1;
-    random_case(SEARCH_CASE_SEED, SEARCH_CASE_NUMBER, SEARCH_CASE_CLASS, SHIFT_DRAWN);
+    random_case(SEARCH_CASE_SEED, SEARCH_CASE_NUMBER, SEARCH_CASE_CLASS, SHIFT_DRAWN, 1'b1);
   endtask
 
   // TEST: RESIDUAL
@@ -2251,7 +2251,8 @@ module girder_tb;
     return count;
   endfunction
 
-  task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given);
+  task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given,
+                             input bit fast_lead = 1'b0);
     wmbus_tx stronger;
     wmbus_tx weaker;
     wmbus_tx extra;
@@ -2396,6 +2397,17 @@ module girder_tb;
     // RUN
     errors_before = failures + records.errors.size();
     play(name, air.length() + 100, noise_seed);
+
+    // With fast_lead the samples ahead of the lane's first request go at the fast pace. That request
+    // comes at the end of the first telegram's block 0 or at the sync of a later one.
+    if (fast_lead) begin
+      longint first_request;
+      first_request = telegrams[0].block_first_sample(1);
+      for (int k = 1; k < telegrams.size(); k++)
+        if (telegrams[k].block_first_sample(0) < first_request)
+          first_request = telegrams[k].block_first_sample(0);
+      fast_before_lane(channel, base + first_request);
+    end
     wait_played(0.0);
     wait_lanes_free(3500.0, name);
     stop_draining();
