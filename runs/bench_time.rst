@@ -91,3 +91,49 @@ Not run or unchecked:
 - The scratch builds of the attempts used sign-off's Verilator line at -O0, and their wall times are not figures of the bench.
 - gatesim was not run on the branch.
 - The bench stays above 40 s. Most of what is left is random_collision, fb_wrap at the port's full rate, and the collision runs at the SIC pace, and none of it can be shortened without a change to a check's stimulus.
+
+Idle stretches and the ring drain
+---------------------------------
+
+Main's bench at 96d8775 gave 60 s in all at two threads (run ``base``, ``signoff run signoff/girder.toml --only design,bench -j 2``) and 59.5 s with the runs one at a time. Every run costs 6.8 to 8.0 us of wall time per ``core_clk`` cycle. The reference model takes under 1% of a run and the rest goes to the design's own evaluation and the simulator's scheduling (``perf`` on the collision and fb_wrap runs), so only core cycles count. We therefore looked for cycles in which no check depends on the time between the samples or on the core clock, and left random_collision as it was.
+
+- The collision run sends collision A's lead, and the samples from the release of its lane to collision B's fixed start at sample 3,200, at the fast pace of 700 ns a round. The fast pace ends ``LANE_LEAD`` (100) samples before the lane's next request, as in the review run. The residual run does the same ahead of the quiet telegram's first request, and the collision run ahead of the first request of case 10 of seed 9 (``random_case`` with ``fast_lead`` set, which random_collision leaves off). While no lane holds a channel, the chip's records depend only on the order of the samples. Each fast stretch is an even number of rounds, so it is a multiple of 600 ns shorter than at the SIC pace, and every later sample keeps its phase to ``core_clk`` and ``smp_clk``.
+- The 500 us wait after collision A went, because ``wait_lanes_free`` polls the lane from there anyway and collision B starts at a fixed sample index.
+- fb_wrap drains its full ring of 1,024 words with ``core_clk`` at 40 ns, the slowest clock at which the interface answers SPI reads (25 MHz), and the port at 5,000 ns a round, half the nominal rate. At that clock the live demodulator takes at most one sample every 320 ns. The drain is bound by SPI, which already runs at the interface's limits (50 ns per bit, 25 ns lead and 50 ns between frames), so the same frames now take 54,700 core cycles in place of 263,000. ``FIGURE cycles`` counts the slow stretch at its own period.
+
+To show that the checks see what they saw, we built scratch copies of main (``dump_base``) and of the branch (``dump_v3``) with one more line in the record checker, which prints every record read, and ran sign-off's bench on each. Every run reads the same records as on main, header, timestamp and payload alike. The quiet cancellation leaves 0.916 and 0.703 rms as before, and case 10 reads 2 of 2 blocks of both telegrams at the same samples. fb_wrap reads the same 320 records, and only the 32 of the wrap phase carry timestamps 2,979 or 2,980 samples earlier, because the port sends fewer zero samples during the slower drain. random_collision gives the same three CHECK FAIL lines and the same CASE and CLASS lines and simulates the same 2,122,487 cycles. Every other run but collision, residual and fb_wrap simulates exactly the cycles it did on main.
+
+Two more fast stretches were tried and dropped (copy ``dump_v1``). With collision B's lead at the fast pace, B read the same records, but case 10 started at sample 4,915 in place of 4,906. The bench finds the lane free by polling ``LANE_STATUS`` every 20 us, and the shorter time base moved those polls against the samples. Case 10 passed, but at another word position. The residual run's collision lead moved the quiet telegram one sample earlier in the same way, and its residual rose to 0.955 and 0.796 rms. Both leads stay at the SIC pace.
+
+The fill of fb_wrap stays as it is. The ring holds exactly 16 rounds (1,024 words read back, 14 decoded blocks missing and ``OVERFLOW_COUNT`` 16), and a record reserves its own length when its block starts, so nothing fills the ring with fewer words. A mode-C telegram with an L-field of 10 (a block of 10 bytes and one of 1 byte, eight words) is the densest layout of frame format A, and a three-block telegram would add about 1% words per sample. The overflow checks need the 17th round, whose blocks all find no room, and the wrap check needs 64 words past the full ring, which the second wrap round keeps with margin. The review run's lane pace is held by its coverage points (section above), and its nominal pace through case 2's release holds that release before cases 1 and 3 start.
+
+We timed both binaries (sign-off's bench of runs ``base`` and ``final1``) one run at a time with the command line of each ``.cmd`` file, main's run and the branch's run of each test back to back, once with main first (``pair1``) and once with the branch first (``pair2``). The machine held other jobs at a load average of 10 to 12.
+
+==================  ==========  ==========  ============  ============
+run                 cycles,     cycles,     wall s,       wall s,
+                    main        branch      main          branch
+==================  ==========  ==========  ============  ============
+collision           851,576     785,877     6.86, 6.54    6.32, 6.11
+fb_wrap             1,615,290   1,407,707   11.98, 11.81  10.33, 10.31
+residual            447,113     427,096     3.49, 3.46    3.39, 3.53
+other nine runs     5,143,852   5,143,852   40.12, 39.71  39.09, 39.58
+all twelve          8,057,831   7,764,532   62.45, 61.52  59.13, 59.53
+==================  ==========  ==========  ============  ============
+
+The branch takes 293,299 core cycles (3.6%) off the twelve runs. fb_wrap gains 1.5 to 1.7 s and collision 0.4 to 0.5 s, while residual's 20,017 cycles (about 0.15 s) are lost in the scatter. The other nine runs simulate the same cycles on both binaries, yet their sums differ by up to 1.0 s, which is the scatter at this load. Sign-off's bench gave 58 s in all at two threads on the branch (run ``final1``, 8f5b1b9) against 60 s on main (run ``base``), and 57 to 58 s on the scratch copies (``dump_v1`` to ``dump_v3``).
+
+Mutants and coverage ran on a copy of 8f5b1b9 whose design.json leaves out random_collision (``signoff run signoff/girder.toml --only mutants,coverage -j 2``, run ``mc_final``, 25 minutes). They gave 26 of 30 over all modules and 15 of 20 in control logic with the same nine survivors as runs/mutants.rst, and 98.90% of lines and 97.92% of branches with an uncovered list equal line for line to that of ``mc_c2`` (the review change above, whose bench main carries).
+
+The slow drain relies on the interface's figure for SPI reads, so we ran fb_wrap's drain at other core clocks on a scratch copy, with the port at one round a millisecond (``slowprobe``). It passes at 40.0, 39.9 and 39.0 ns, and at the last two the phase between the SPI and core clocks drifts through every value. At 42 ns (23.8 MHz) and slower it fails. At 42 to 50 ns some ``FB_DATA`` bytes come out before they are ready, so headers are read without their committed bit and with wrong lengths, and from 64 ns on the first ``RECORD_WORDS`` answer is late and reads 0, so nothing is drained::
+
+  CHECK FAIL 8633531.0 ns: header 0x30282525 read without its committed bit    (50 ns)
+  CHECK FAIL 8624741.0 ns: 0 words read back from a full ring of 1024          (80 ns)
+
+The run therefore also holds the chip to the 25 MHz figure, which it meets with less than 5% to spare.
+
+Not run or unchecked:
+
+- gatesim was not run on the branch.
+- The fast stretches rest on the rule that the records do not depend on the time between samples while no lane holds a channel. We showed equal records for these runs and this seed only.
+- The wall times carry about 1 s of scatter at the load of these measurements, so the per-run figures are good to a few tenths of a second.
+- The bench stays above 40 s. What is left is random_collision (16 s), whose failing cases fix its stimulus and pace, fb_wrap's fill at the port's full rate, the BIST runs and the stall timeout, whose lengths the design fixes, the lane paces of the collision runs and the review run, and storm's power window at the nominal rate.
