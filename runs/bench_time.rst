@@ -120,7 +120,7 @@ other nine runs     5,143,852   5,143,852   40.12, 39.71  39.09, 39.58
 all twelve          8,057,831   7,764,532   62.45, 61.52  59.13, 59.53
 ==================  ==========  ==========  ============  ============
 
-The branch takes 293,299 core cycles (3.6%) off the twelve runs. fb_wrap gains 1.5 to 1.7 s and collision 0.4 to 0.5 s, while residual's 20,017 cycles (about 0.15 s) are lost in the scatter. The other nine runs simulate the same cycles on both binaries, yet their sums differ by up to 1.0 s, which is the scatter at this load. Sign-off's bench gave 58 s in all at two threads on the branch (run ``final1``, 8f5b1b9) against 60 s on main (run ``base``), and 57 to 58 s on the scratch copies (``dump_v1`` to ``dump_v3``).
+The branch takes 293,299 core cycles (3.6%) off the twelve runs. fb_wrap gains 1.5 to 1.7 s and collision 0.4 to 0.5 s, while residual's 20,017 cycles (about 0.15 s) are lost in the scatter. The other nine runs simulate the same cycles on both binaries, yet their sums differ by up to 1.0 s, which is the scatter at this load. Sign-off's bench gave 58 s in all at two threads on the branch (run ``final1``, 8f5b1b9) against 60 s on main (run ``base``), and 57 to 58 s on the scratch copies (``dump_v1`` to ``dump_v3``). Back to back at a load average of 10 to 12, main gave 60 s (``base3``) and the branch 59 s (``final3``), and the lock, design and bench groups on the last commit gave 61 s (``final2``). The figure still moves by a few seconds with the load, so the bench is not reliably under 60 s.
 
 Mutants and coverage ran on a copy of 8f5b1b9 whose design.json leaves out random_collision (``signoff run signoff/girder.toml --only mutants,coverage -j 2``, run ``mc_final``, 25 minutes). They gave 26 of 30 over all modules and 15 of 20 in control logic with the same nine survivors as runs/mutants.rst, and 98.90% of lines and 97.92% of branches with an uncovered list equal line for line to that of ``mc_c2`` (the review change above, whose bench main carries).
 
