@@ -446,6 +446,38 @@ module girder_tb;
       @(drain_busy);
   endtask
 
+  // SLOW CORE CLOCK
+  // Where a run waits only for SPI, core_clk can run at 25 MHz, the slowest clock at which the
+  // interface answers reads. The port then runs at half the nominal rate, because at that clock the
+  // live demodulator takes at most one sample every 320 ns.
+  localparam real SLOW_PERIOD_NS = 40.0;
+  localparam real SLOW_SLOT_NS = 5000.0;
+
+  real fast_period_ns;
+  real fast_slot_ns;
+  realtime slow_start;
+  realtime slow_ns = 0.0;   // time spent at the slow clock, for the cycle count
+
+  task automatic slow_core(input bit slow);
+    if (slow) begin
+      fast_period_ns = period_ns;
+      fast_slot_ns = u_smp.slot_ns;
+      u_smp.pace(SLOW_SLOT_NS);
+      while (u_smp.pace_pending)
+        #(100.0);
+      #(2.0 * fast_slot_ns);
+      period_ns = SLOW_PERIOD_NS;
+      slow_start = $realtime;
+    end else begin
+      period_ns = fast_period_ns;
+      slow_ns += $realtime - slow_start;
+      #(2.0 * SLOW_PERIOD_NS);
+      u_smp.pace(fast_slot_ns);
+      while (u_smp.pace_pending)
+        #(100.0);
+    end
+  endtask
+
   // TELEGRAMS
   // A phase renders every channel's telegrams from the driver's next index, queues the samples
   // and asks the reference model's receiver which blocks the chip must report.
@@ -460,6 +492,27 @@ module girder_tb;
   localparam real FULL_SLOT_NS = 640.0;
   localparam real FAST_SLOT_NS = 700.0;
   localparam real SIC_SLOT_NS = 1000.0;
+  localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
+
+  // A run at the SIC pace sends the samples at the fast pace while no lane holds a channel, up to
+  // LANE_LEAD samples before the lane's next request at a chip sample index. The fast stretch is an
+  // even number of rounds, so it is a multiple of 600 ns shorter than at the SIC pace and every later
+  // sample keeps its phase to both clocks.
+  task automatic fast_before_lane(input int channel, input longint index);
+    int unsigned first;
+    int unsigned last;
+    while (u_smp.pace_pending)
+      #(100.0);
+    first = u_smp.sent[0] + 2;
+    last = 32'(index - LANE_LEAD + chip_base[channel]);
+    if (last < first + 2)
+      return;
+    last -= (last - first) % 2;
+    u_smp.pace(FAST_SLOT_NS, first);
+    while (u_smp.pace_pending)
+      #(100.0);
+    u_smp.pace(SIC_SLOT_NS, last);
+  endtask
 
   int noise_step = 97;   // seed step between channels, 0 gives every channel the same noise
   int scale_shift[8];
@@ -557,7 +610,7 @@ module girder_tb;
       "random_collision": test_random_collision();
       default:       fail($sformatf("no test named %s", test));
     endcase
-    $display("FIGURE cycles %0d", longint'($realtime / period_ns));
+    $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
     finish_run();
   end
 
@@ -732,9 +785,11 @@ module girder_tb;
       seen[positions[k]] = 1'b1;
     if (LANES < 2) begin
       play("collision A", air.length() + 100, 31);
+      fast_before_lane(0, phase_base[0] + stronger0.block_first_sample(1));
       watch_lanes(0, busy_seen);
-      wait_played(500.0);
+      wait_played(0.0);
       wait_lanes_free(3000.0, "after the first collision, before the second starts");
+      fast_before_lane(1, COLLISION_B_INDEX + LANE_LEAD);
 
       // The second collision starts at a fixed sample index, so its place in the window does not
       // depend on when the lane was freed.
@@ -792,7 +847,7 @@ module girder_tb;
     step("a weaker telegram at -12% found by the residual search, case 10 of seed 9");
     records.clear();
     draining = 1'b1;
-    random_case(SEARCH_CASE_SEED, SEARCH_CASE_NUMBER, SEARCH_CASE_CLASS, SHIFT_DRAWN);
+    random_case(SEARCH_CASE_SEED, SEARCH_CASE_NUMBER, SEARCH_CASE_CLASS, SHIFT_DRAWN, 1'b1);
   endtask
 
   // TEST: RESIDUAL
@@ -877,6 +932,7 @@ module girder_tb;
     scale_channel(si, sq, scale_shift[QUIET_CHANNEL], yi, yq);
     records.predict("quiet", QUIET_CHANNEL, base, telegrams, yi, yq);
     records.groups++;
+    fast_before_lane(QUIET_CHANNEL, base + tx.block_first_sample(1));
     wait_played(50.0);
     stop_draining();
     drain_all();
@@ -1087,7 +1143,11 @@ module girder_tb;
     write_reg(REG_CTRL, 8'h05);
     check(irq === 1'b1, "irq low after CTRL.0 is set again");
     read_reg(REG_OVERFLOW_COUNT, overflow_count);
+
+    // The drain of the full ring is bound by SPI, so it runs at the slow clock.
+    slow_core(1'b1);
     drain_all();
+    slow_core(1'b0);
     total = records.words_read();
     check(total <= RING_WORDS && total > RING_WORDS - 6,
           $sformatf("%0d words read back from a full ring of %0d", total, RING_WORDS));
@@ -1639,7 +1699,6 @@ module girder_tb;
   // coverage points of res_dmd and sic_nco that it reaches at the nominal pace and that no other run
   // reaches, and at 1,500 ns one of them.
   localparam real REVIEW_LANE_SLOT_NS = 1300.0;
-  localparam int LANE_LEAD = 100;   // samples at the lane pace ahead of a lane's next request
 
   task automatic fast_until(input int channel, input longint index);
     u_smp.pace(FAST_SLOT_NS);
@@ -2192,7 +2251,8 @@ module girder_tb;
     return count;
   endfunction
 
-  task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given);
+  task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given,
+                             input bit fast_lead = 1'b0);
     wmbus_tx stronger;
     wmbus_tx weaker;
     wmbus_tx extra;
@@ -2337,6 +2397,17 @@ module girder_tb;
     // RUN
     errors_before = failures + records.errors.size();
     play(name, air.length() + 100, noise_seed);
+
+    // With fast_lead the samples ahead of the lane's first request go at the fast pace. That request
+    // comes at the end of the first telegram's block 0 or at the sync of a later one.
+    if (fast_lead) begin
+      longint first_request;
+      first_request = telegrams[0].block_first_sample(1);
+      for (int k = 1; k < telegrams.size(); k++)
+        if (telegrams[k].block_first_sample(0) < first_request)
+          first_request = telegrams[k].block_first_sample(0);
+      fast_before_lane(channel, base + first_request);
+    end
     wait_played(0.0);
     wait_lanes_free(3500.0, name);
     stop_draining();
