@@ -22,7 +22,7 @@ Open items of the release, each with its best figure and cause:
 | collision figure | 0.80 to 0.89 of drawn cases in the stronger-first and sync-position classes, 0.56 with the weaker first and 0.29 for the review cases moved by one to three samples, against 11 of 12 (runs/collision_sweep.txt) | of 17 traced cases below the model, 7 are lost in the residual demodulator (the model's demodulator recovers them from the chip's own cleaned samples) and 5 in the lane's cancellation (runs/random_collision_cause.rst, traced on the RTL of the branch `s8-rtl`); one sample of start position can decide a case (runs/position_probe.rst) |
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | the lane's carrier and edge updates cancel on a common phase error in mode T, so the phase rings by about 2 degrees; three changes of the loops each lose bench collisions (runs/quiet_cancellation.rst) |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
-| testbench time | 60 and 61 s for the twelve runs on main's bench, against 60 s (65 to 117 s on the release's bench in the whole runs s9a to s11b) | random_collision (16 s) and review (13 s) take the most; the review run's lane now goes at 1,300 ns a round, the fastest pace that keeps its coverage, and random_collision's pace must stay while its cases 4 and 5 fail as they do (runs/bench_time.rst) |
+| testbench time | 57 to 61 s for the twelve runs on main's bench at two threads (runs final1 to final3 of runs/bench_time.rst), against 60 s (65 to 117 s on the release's bench in the whole runs s9a to s11b) | random_collision (16 s) takes the most, and its pace must stay while its cases 4 and 5 fail as they do; the review run's lane goes at 1,300 ns a round, the collision and residual runs go at the fast pace while no lane is busy, and fb_wrap drains its ring with core_clk at 25 MHz, the interface's slowest clock for SPI reads; what is left is bound by the port's and SPI's rates and by coverage (runs/bench_time.rst) |
 | rtl check | 7 of 7, every register paired, in the whole runs s9a and s11a and alone (s10c, 458 s; s10d, 353 s); the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in six of eight whole runs (s9b, s9c, s10a, s10b on release 1.0, s11b and s11c on release 1.1) the check fell back after about an hour to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8, a run with nothing beside it and a loaded machine did not decide it, so it is a 'tool:' row |
 | the release bar's run | s11c: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail (s10b on release 1.0 alike) | every open item of this table fails under `--release`, and rtl fell back as above |
 
@@ -47,7 +47,7 @@ Open items of the release, each with its best figure and cause:
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
 | DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells); the extra rules in tiles over the whole die mark nothing (the 32 edge tiles run on release 1.1, the 49 inner ones unchanged since release 1.0's run); LVS 26 of 26 |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
-| testbench | every run passes, under 60 s | eleven of twelve runs pass; the runs took 65 to 117 s in all in the whole runs s9a to s11b, and 60 and 61 s with main's bench, whose review run goes faster (runs/bench_time.rst); random_collision fails on two of its six drawn cases (pending) |
+| testbench | every run passes, under 60 s | eleven of twelve runs pass; the runs took 65 to 117 s in all in the whole runs s9a to s11b, and 57 to 61 s at two threads with main's bench, which runs its idle stretches and fb_wrap's drain faster (runs/bench_time.rst); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 86.7% and 75% (26 of 30, 15 of 20) without it, with the bench of 504018e (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.90% and 97.92% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, run sweep_s12) |
