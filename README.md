@@ -57,7 +57,7 @@ CI (`.ci/run` on a clean clone) passed on c8753c0 in 10 minutes (its bench 62 s)
 What is closed:
 
 - the specification (doc/spec.rst, doc/interface.rst, doc/units.rst), the reference model (doc/model.rst), the review table (doc/design_review.rst), the pinout (doc/pinout.rst, written from the database) and the integration notes (doc/integration.rst)
-- the bench's fixed runs, including the sync positions in and across the stronger telegram's first and last blocks, which the residual search recovers
+- the bench's fixed runs, including the sync positions in and across the stronger telegram's first and last blocks, which the residual search recovers; fb_wrap drains the frame buffer with core_clk at 25 MHz, the interface's slowest clock for SPI reads, which the chip meets with under 5% to spare (a scratch copy failed from 42 ns, runs/bench_time.rst)
 - the flow from synthesis to the finished GDS with its hand-off views in one command (`make signoff`): scan chains by location, clock trees balanced from the pads with clock nets on Metal4 and above (runs/clock_tree.rst), repair at placement, after the tree and at global routing, diodes at long-net sinks and antenna repair (runs/antenna.rst), decap and spares, two ECO rounds with the macro crossings closed to their global route, a capacitance step and up to three antenna passes (runs/rt10.rst), the project's fill on the 5 nm grid
 - on the release: setup, hold, slew, fanout, antennas, clocks, DRC on the counted rules, LVS, power and IR drop, equiv, structure and crossings, and the project's own checks (runs/release_1_1.rst, runs/release_1_0.rst)
 - the kit's extra DRC rules over the whole die in 81 tiles, required and recommended: no marker on release 1.1, whose bond pads have no via under the opening and 7 um of exit metal (runs/release_1_1.rst, runs/bond_pads.rst)
