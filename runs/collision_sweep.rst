@@ -27,6 +27,7 @@ scripts/collision_sweep_summary.py reads the runs. A case owns the lines from it
 - a run with no BENCH verdict, or one whose count differs from its CHECK FAIL lines, a ``%Error`` line or an exit status other than 0
 - a CASE, CLASS, MODEL or FIGURE line that does not parse, a CLASS line that the run's CASE lines do not add up to, or a case count other than CASES
 - a case whose pass or fail does not match its own failed checks, or a run with no ``window write-backs`` line
+- no record of the sources that the bench was built from (``bench_source``, written before Verilator reads them, so that a commit made during the runs does not name the sweep)
 
 We saw it fail on these inputs (folder /var/cache/girder/s12/sweep):
 
@@ -39,6 +40,7 @@ the same log with ``result lost`` in case 1                ``unparsed case line`
 the same log with its stronger_first CLASS line at 0 of 1  ``class line that its case lines do not add up to``
 a bench built with the old script's kit wrappers           ``the bench's macro model runs in macros 0000000000 only`` (exit 1)
 the earlier sweep's 50 logs                                ``no window write-backs line`` in each of the 50, and no other problem
+sweep_s12's 50 logs without ``bench_source``               ``bench_source: the build left no record of its sources``
 =========================================================  ===============================================================================
 
 The old summary passes the kit-wrapper run (exit 0). The last row shows that the earlier file did not come from 73eb96e's bench, which prints that line. Its logs, still in main's build/collision_sweep, end the bench at ``tb/girder_tb.sv:181`` as main's bench did before the macro model was merged (55fcee5).

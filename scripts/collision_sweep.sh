@@ -18,9 +18,15 @@ mkdir -p "$out/runs"
 # [[macro]] entry names around the kit's array, the same defines, and -O1. BENCH names a binary
 # built from this bench already (sign-off's bench/obj/bench), which then runs in place of a build.
 cd "$root"
+# The summary names the sources as they stood when Verilator read them.
+rm -f "$out/bench_source"
 if [ -n "$bench" ]; then
   [ -x "$bench" ] || { echo "SWEEP FAIL no bench binary $bench"; exit 1; }
+  echo "the bench binary $bench, built outside the sweep" > "$out/bench_source"
 else
+  commit=$(git -C "$root" log -1 --format=%h -- rtl tb model design.json || true)
+  changed=$(git -C "$root" status --porcelain -- rtl tb model design.json scripts || true)
+  echo "the RTL and bench of ${commit:-an unknown commit}${changed:+, with uncommitted changes}" > "$out/bench_source"
   "$root/scripts/cell_models.sh" "$out/cells.v"
   sources=$(python3 -c '
 import json, sys, tomllib

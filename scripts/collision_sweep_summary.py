@@ -133,13 +133,12 @@ for seed in range(first_seed, first_seed + seeds):
             problems.append(f"{name}: {verdicts[0]}, but {checks_seen} CHECK FAIL lines")
 
 # SUMMARY
-commit = subprocess.run(["git", "-C", str(root), "log", "-1", "--format=%h", "--", "rtl", "tb", "model", "design.json"],
-                        capture_output=True, text=True).stdout.strip() or "an unknown commit"
+source_file = out / "bench_source"
+source = source_file.read_text().strip() if source_file.exists() else ""
+if not source:
+    problems.append("bench_source: the build left no record of its sources")
 head = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--", "rtl", "tb", "model", "design.json", "scripts"],
-                         capture_output=True, text=True).stdout.strip()
-rows = [f"Written by scripts/collision_sweep.sh (make collision-sweep) at {head or 'no checkout'}, on the RTL and bench of {commit}"
-        + (", with uncommitted changes" if changed else "") + ".", "",
+rows = [f"Written by scripts/collision_sweep.sh (make collision-sweep) at {head or 'no checkout'}, on {source or 'unknown sources'}.", "",
         f"Collision sweep: {seeds} runs of +test=random_collision, seeds {first_seed} to {first_seed + seeds - 1}, "
         f"{cases} cases each, {pace_ns} ns per sample", "",
         f"{'class':<20}{'cases':>7}{'recovered':>11}{'fraction':>10}{'specification':>15}{'model checks failed':>21}"]
