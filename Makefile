@@ -179,14 +179,15 @@ collision-sweep:
 # POSITION PROBE
 # Outside CI: the sync_position run's first collision at PROBE_DB with the weaker telegram started at
 # each offset from PROBE_FIRST to PROBE_LAST, on the RTL in PROBE_RTL, with the blocks read per
-# offset and the cancellation against the model's in build/position_probe/summary.txt.
+# offset and the cancellation against the model's in PROBE_OUT/summary.txt.
 PROBE_FIRST ?= 505
 PROBE_LAST ?= 535
 PROBE_DB ?= 9.0
 PROBE_RTL ?= rtl
 PROBE_JOBS ?= 3
+PROBE_OUT ?= build/position_probe
 
 .PHONY: position-probe
 
 position-probe:
-	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL)
+	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL) $(abspath $(PROBE_OUT))
