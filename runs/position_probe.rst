@@ -20,7 +20,7 @@ replay                 the model's residual demodulator run from the model's own
 trace (+probe_trace)   per segment, the chip's and the model's regenerated wave (window less cleaned sample) against the stronger telegram rendered alone: error, phase and magnitude
 =====================  =============================================================================
 
-RMS figures are per component in 8-bit steps. The script fails (``PROBE FAIL``, exit 1) when a run prints no PROBE line or one that does not parse, has no verdict, or when the bench does not build. We saw it fail with a sign-off bench binary of main built before the probe existed (run so_bench_s6a, ``offset_519.log: 0 PROBE lines, or one that does not parse``) and with a binary path that does not exist. On main the probe reproduces the figures of the earlier record::
+RMS figures are per component in 8-bit steps. The script at first failed (``PROBE FAIL``, exit 1) only when a run printed no PROBE line or one that did not parse, had no verdict, or when the bench did not build, and its rules are now those of the last section. We saw it fail with a sign-off bench binary of main built before the probe existed (run so_bench_s6a, ``offset_519.log: 0 PROBE lines, or one that does not parse``) and with a binary path that does not exist. On main the probe reproduces the figures of the earlier record::
 
   PROBE offset 519 wdb 9.0 blocks L/L L/L | R/R R/R R/R error 3.52/2.98 7.66/4.11 residual 16.64/16.05 17.67/15.98 16.45/16.41 17.23/15.64 replay R R R
   PROBE offset 520 wdb 9.0 blocks L/L L/L | -/R -/R -/R error 3.30/2.91 11.31/6.06 residual 20.17/16.25 19.34/16.56 14.73/15.44 19.79/17.02 replay - - -
@@ -129,4 +129,55 @@ The loss at 520 is the lane's loops being pulled by the weaker sync and recoveri
 
 Not run: synthesis, STA, gate-level simulation, coverage, mutants and the flow on any change, and the whole collision sweep (600 cases). The probe covers one collision geometry at 9 dB, and the branches were run on the probe only, not on the bench. C2 was built before the trace existed and was not traced. A second build of main's probe, with sign-off's compile options and not kept, ran beside the sweep part for about 12 minutes, six threads in all against the three allowed.
 
-Note that ``scripts/collision_sweep.sh`` builds the bench with the kit's macro wrappers ahead of ``tb/sram_model.sv``. The probe's first build copied that line, and every run then failed the bench's own macro checks (``the bench's macro model runs in macros 0000000000 only``, ``no window write-back checked``). The sweep's parser counts a run with any number of failed checks, so those checks never show there. The sweep parts above ran on sign-off's binaries, which take the bench's model.
+When these runs were made, ``scripts/collision_sweep.sh`` built the bench with the kit's macro wrappers ahead of ``tb/sram_model.sv``. The probe's first build copied that line, and every run then failed the bench's own macro checks (``the bench's macro model runs in macros 0000000000 only``, ``no window write-back checked``). The sweep's parser counted a run with any number of failed checks, so those checks did not show there, and the sweep parts above ran on sign-off's binaries, which take the bench's model. The sweep has since been built as sign-off's bench (runs/collision_sweep.rst). The probe kept its own Verilator line, without ``-DUNIT_DELAY=`` and at 11 to 12 minutes a build, until the change below.
+
+Sign-off's bench build
+----------------------
+
+The probe and the collision sweep now build their bench with one script, ``scripts/bench_build.sh OUT JOBS [RTL]``, which is the sweep's build of runs/collision_sweep.rst moved out of the sweep: design.json's files with each macro in its ``[[macro]]`` model, ``-DFUNCTIONAL -DUNIT_DELAY=``, sign-off's Verilator options and the root coroutine at -O0. The RTL folder replaces ``rtl/`` in the file list and the include path, and ``bench_source`` is written before Verilator reads the files. The probe's runs take sign-off's ``+verilator+seed+1``, and ``PROBE_OUT`` sets its folder.
+
+Run probe_s12 (``make position-probe PROBE_JOBS=3 PROBE_OUT=/var/cache/girder/s12/probe/probe_s12`` on branch ``s12-probe`` at 0630c37, the RTL and bench of 8f5b1b9, main's) took 76 s::
+
+  bench: compiled in 46 s, built at -O0: Vgirder_tb___024root__0, 9348 kB
+  probe: offsets 505 to 535 at 9.0 dB in 26 s
+  every block recovered at 28 of 31 offsets, by the model at 27, every weaker block by the replay at 29
+
+=============================  ===================  ===================
+figure                         pp_main              probe_s12
+=============================  ===================  ===================
+build                          11 to 12 min         46 s C++, 76 s in all
+chip, all five blocks          28 of 31             28 of 31
+model, all five blocks         27 of 31             27 of 31
+replay, all three weaker       29 of 31             29 of 31
+offsets lost by the chip       507, 520, 531        507, 520, 531
+=============================  ===================  ===================
+
+Run pp_main is the probe's own build of main for the results above (/var/cache/girder/s11/probe/pp_main, 667 s in all). The summary table is the same at every offset, and every log line of the 31 runs is the same but Verilator's time and memory lines, so ``-DUNIT_DELAY=`` and the new build do not reach this run. With ``PROBE_RTL`` set to the RTL of ``s8-rtl`` (aef1a6b, from ``git archive``, run probe_s8) the probe gave 25 of 31, the ``s8-rtl`` column above at every offset, and Verilator's dependency file names all 44 RTL files from that folder and none from ``rtl/``. The sweep on the shared script (``make collision-sweep SWEEP_SEEDS=2``, run sweep2 on eaf5386, 117 s) gave the five failing case lines of seeds 1001 and 1002 exactly as runs/collision_sweep.txt has them, and both logs equal sweep_s12's but for Verilator's time lines.
+
+The summary moved to ``scripts/position_probe_summary.py`` and, like the sweep's, prints PROBE FAIL and exits 1 on any of these:
+
+- a failed check outside the blocks that the probe measures (these are the record checker's comparisons with the model's blocks on channel 0, the weaker blocks read once and the blocks that the model misses)
+- a run without a verdict of sync_position, a verdict whose count differs from its CHECK FAIL lines, a ``%Error`` line, an exit status other than 0, a first line other than ``RUN sync_position`` or no ``window write-backs`` line
+- a PROBE line that is missing or does not parse, a weaker block that the chip misses without its check, or a count of model misses that its check does not give
+- no ``bench_source``
+
+We saw it fail on these inputs (folder /var/cache/girder/s12/probe, the logs of probe_s12 changed as listed):
+
+==========================================================  ============================================================================  ===========
+bad input                                                   summary                                                                       old summary
+==========================================================  ============================================================================  ===========
+a bench built with the kit's macro wrappers (bad_kit)       124 checks outside, ``probe: window macro 0 was not copied`` in every run     exit 0
+offset 519 with a LANE_STATUS check and BENCH FAIL 1        ``failed check outside the blocks that the probe measures``                   exit 0
+offset 520 without its weaker block 0 check                 ``the chip misses weaker block 0 and no check failed on it``                  exit 0
+offset 521 without the model's miss check                   ``the model misses 3 blocks on the PROBE line, 0 by its check``               exit 0
+offset 519 without its write-back line                      ``no window write-backs line``                                                exit 0
+offset 519 with BENCH FAIL 2 and no CHECK FAIL line         ``BENCH FAIL 2 failed checks in sync_position, but 0 CHECK FAIL lines``       exit 0
+offset 519 without its BENCH line                           ``0 BENCH lines, none a verdict of sync_position``                            exit 1
+the logs without ``bench_source``                           ``bench_source: the build left no record of its sources``                     exit 0
+``PROBE_RTL`` with a broken ``sic_nco.sv``                  ``bench: Verilator stopped``, ``PROBE FAIL the bench did not build``          not run
+``PROBE_RTL`` naming no folder                              ``PROBE FAIL no RTL folder``                                                  not run
+==========================================================  ============================================================================  ===========
+
+On the kit-wrapper bench (the sweep's bad input of runs/collision_sweep.rst, built from that branch's bench) the old summary gave 28 of 31 with every residual figure of the chip at 0.00, since the window was never copied. A sweep with ``PDK_ROOT`` set to a missing folder stops at the cell models with ``SWEEP FAIL the bench did not build``. The shared script prints its own reason before that line, so a failed build of the sweep now shows two lines where it showed one.
+
+Not run: sign-off's bench on the branch, the whole collision sweep (600 cases) on the shared script, and the probe at any other level or geometry. Like the sweep, the probe knows its own checks by message patterns, so a new bench message inside the run fails the probe until the list has it.
