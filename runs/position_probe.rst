@@ -152,7 +152,7 @@ replay, all three weaker       29 of 31             29 of 31
 offsets lost by the chip       507, 520, 531        507, 520, 531
 =============================  ===================  ===================
 
-Run pp_main is the probe's own build of main for the results above (/var/cache/girder/s11/probe/pp_main, 667 s in all). The summary table is the same at every offset, and every log line of the 31 runs is the same but Verilator's time and memory lines, so ``-DUNIT_DELAY=`` and the new build do not reach this run. With ``PROBE_RTL`` set to the RTL of ``s8-rtl`` (aef1a6b, from ``git archive``, run probe_s8) the probe gave 25 of 31, the ``s8-rtl`` column above at every offset, and Verilator's dependency file names all 44 RTL files from that folder and none from ``rtl/``. The sweep on the shared script (``make collision-sweep SWEEP_SEEDS=2``, run sweep2 on eaf5386, 117 s) gave the five failing case lines of seeds 1001 and 1002 exactly as runs/collision_sweep.txt has them, and both logs equal sweep_s12's but for Verilator's time lines.
+Run pp_main is the probe's own build of main for the results above (/var/cache/girder/s11/probe/pp_main, 667 s in all). The summary table is the same at every offset, and every log line of the 31 runs is the same but Verilator's time and memory lines, so ``-DUNIT_DELAY=`` and the new build do not reach this run. With ``PROBE_RTL`` set to the RTL of ``s8-rtl`` (aef1a6b, from ``git archive``, run probe_s8) the probe gave 25 of 31, the ``s8-rtl`` column above at every offset, and Verilator's dependency file names all 44 RTL files from that folder and none from ``rtl/``. The sweep on scripts/bench_build.sh (``make collision-sweep SWEEP_SEEDS=2``, run sweep2 on eaf5386, 117 s) gave the five failing case lines of seeds 1001 and 1002 exactly as runs/collision_sweep.txt has them, and both logs equal sweep_s12's but for Verilator's time lines.
 
 The summary moved to ``scripts/position_probe_summary.py`` and, like the sweep's, prints PROBE FAIL and exits 1 on any of these:
 
@@ -178,6 +178,6 @@ the logs without ``bench_source``                           ``bench_source: the 
 ``PROBE_RTL`` naming no folder                              ``PROBE FAIL no RTL folder``                                                  not run
 ==========================================================  ============================================================================  ===========
 
-On the kit-wrapper bench (the sweep's bad input of runs/collision_sweep.rst, built from that branch's bench) the old summary gave 28 of 31 with every residual figure of the chip at 0.00, since the window was never copied. A sweep with ``PDK_ROOT`` set to a missing folder stops at the cell models with ``SWEEP FAIL the bench did not build``. The shared script prints its own reason before that line, so a failed build of the sweep now shows two lines where it showed one.
+On the kit-wrapper bench (the sweep's bad input of runs/collision_sweep.rst, built from that branch's bench) the old summary gave 28 of 31 with every residual figure of the chip at 0.00, since the window was never copied. A sweep with ``PDK_ROOT`` set to a missing folder stops at the cell models with ``SWEEP FAIL the bench did not build``. The build script prints its own reason before that line, so a failed build of the sweep now shows two lines where it showed one.
 
-Not run: sign-off's bench on the branch, the whole collision sweep (600 cases) on the shared script, and the probe at any other level or geometry. Like the sweep, the probe knows its own checks by message patterns, so a new bench message inside the run fails the probe until the list has it.
+Not run: sign-off's bench on the branch, the whole collision sweep (600 cases) on the new build script, and the probe at any other level or geometry. Like the sweep, the probe knows its own checks by message patterns, so a new bench message inside the run fails the probe until the list has it.

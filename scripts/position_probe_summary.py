@@ -15,7 +15,7 @@ probe_line = re.compile(r"PROBE offset (\d+) wdb [\d.]+ blocks((?: [-LR]/[-LR]){
 check_line = re.compile(r"CHECK FAIL\s+[\d.]+ ns: (.*)")
 verdict_line = re.compile(r"BENCH (PASS|FAIL (\d+) failed checks in sync_position)")
 model_missed_line = re.compile(r"transmitted blocks that the model misses is 0x([0-9a-f]+), expected 0x0")
-record = (r"record ch 0 src [01] lane \d mode [01] block \d+ bytes \d+ crc [01] aborted [01] level \d+ first \d+")
+record = r"record ch 0 src [01] lane \d mode [01] block \d+ bytes \d+ crc [01] aborted [01] level \d+ first \d+"
 block = r"sync position ch 0 (live telegram \d+|residual telegram \d+|as sent)"
 
 # What the probe measures is which blocks the chip and the model read. Those checks are the record
