@@ -16,7 +16,7 @@ The bench's initial processes become one coroutine, which Verilator writes to a 
 
   bench: compiled in 48 s, built at -O0: Vgirder_tb___024root__0, 9295 kB
 
-Both builds gave the same log for seed 1001 with two cases, at 9.0 and 9.2 s. ``SWEEP_OUT`` sets the build folder and ``SWEEP_JOBS`` the number of processes (3), and a seventh argument runs a bench binary built already.
+The build has since moved into scripts/bench_build.sh, which the position probe calls as well (runs/position_probe.rst). Both builds gave the same log for seed 1001 with two cases, at 9.0 and 9.2 s. ``SWEEP_OUT`` sets the build folder and ``SWEEP_JOBS`` the number of processes (3), and a seventh argument runs a bench binary built already.
 
 Summary rules
 -------------

@@ -63,13 +63,13 @@ What is closed:
 - the kit's extra DRC rules over the whole die in 81 tiles, required and recommended: no marker on release 1.1, whose bond pads have no via under the opening and 7 um of exit metal (runs/release_1_1.rst, runs/bond_pads.rst)
 - the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (runs/rtl_lockstep.rst)
 - the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_1_handoff_manifest.txt)
-- `make collision-sweep` built as sign-off's bench, with each macro in the bench's own model, and failing on any failed check outside a case's own, on a run without its verdict and on a line that does not parse (seen to fail on six bad inputs); run sweep_s12 on main's RTL and bench gave every class and all 600 cases of the earlier file (runs/collision_sweep.rst)
+- `make collision-sweep` and `make position-probe` built as sign-off's bench by one script (scripts/bench_build.sh), with each macro in the bench's own model, and failing on any failed check outside what they measure, on a run without its verdict and on a line that does not parse (seen to fail on bad inputs); run sweep_s12 on main's RTL and bench gave every class and all 600 cases of the earlier file (runs/collision_sweep.rst), and probe_s12 the earlier 28 and 27 of 31 starts (runs/position_probe.rst)
 - the project's own checks, each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`, the pinout's swapped pads, the views' cut SPEF)
 
 What is open is the table of the release above; signoff/pending lists each item with its figure. Besides:
 
 - one sample of shift changes the outcome of a collision: over starts 505 to 535 of the 9 dB probe the chip recovers every block at 28 of 31 and the model at 27 (runs/position_probe.rst)
-- the collision sweep knows a case's own checks by a list of message patterns, so a new bench message inside a case fails the sweep until the list has it; `make position-probe` builds its bench with its own Verilator line, without sign-off's `-DUNIT_DELAY=` and in 11 to 12 minutes (runs/collision_sweep.rst)
+- the collision sweep and the position probe know their own checks by lists of message patterns, so a new bench message inside a case fails them until the lists have it (runs/collision_sweep.rst, runs/position_probe.rst)
 - after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built (runs/mutants.rst); in a second scan it missed 13 of 44, and the one miss traced is the acquisition fault of the row quiet_live_mode_t_rate_limit (runs/live_faults.rst)
 - the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
 - a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left. Three changes were tried (runs/live_faults.rst). The period written back to nominal on the branch `s9-live` fails today's mode_t run, whose next fast telegram then meets the fault below, and a restart of the whole search loop loses collision A. A one-time rate estimate at the next preamble (branches `s12-history` and `s12-estimate`) recovers 402 of the sweep's 600 cases against 397 and loses none, with every bench run, coverage and the mutants as on main. It adds 1,080 logic cells and a path of 36 gate levels that has +0.037 ns after the clock tree, which should get a register before a release. It has had no route, sign-off timing, gate-level run or equivalence check and is not in the released RTL
