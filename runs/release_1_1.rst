@@ -20,7 +20,7 @@ the same again                                           10 s     0 swapped, 68 
 ``make pinout``, ``make -f Makefile.flow layout-image``  25 s     doc/pinout.rst, doc/layout_routed.png
 =======================================================  =======  ======================================================
 
-The commits since 2365545 change no input of the stages up to ``final`` but the bond pad's lines in ``flow/config.mk``, which add the new cell's LEF and GDS to the platform's views. A clean build would read that LEF at the floorplan as a master that nothing uses until the stage. ``make signoff`` from a clean clone of the release commit has not been run (about three hours of flow), so release 1.1 rests on release 1.0's kept database and on this reasoning.
+The commits since 2365545 change no input of the stages up to ``final`` but the bond pad's lines in ``flow/config.mk``, which add the new cell's LEF and GDS to the platform's views. A clean build would read that LEF at the floorplan as a master that nothing uses until the stage. That reasoning has since been tested. ``make signoff`` on a clean clone of 96d8775, whose flow inputs are 404296f's, rebuilt release 1.1 exactly (run s12a, section Clean build below).
 
 What changed
 ------------
@@ -109,6 +109,39 @@ four-state reset         pass: 23 probes
 bond pad                 pass: 70 x 77 um, opening 65.72 um square, 9.14 um from the I/O edge, no TopVia2 under it
 =======================  ======================================================================================
 
+Clean build
+-----------
+
+Run s12a was ``make signoff SIGNOFF_THREADS=8 SIGNOFF_RUN=s12a`` on a clean clone of 96d8775 with an empty build folder. The commits after 404296f change the bench and the records, not the RTL, the constraints or the flow. The run went from 20:46 to 00:33 UTC. Beside it ran bench and sweep jobs of other branches on up to nine threads, and the sign-off command and the strict antenna deck ran side by side as in s11b.
+
+=====================================  ==============  =====================================================
+stage                                  ended (UTC)     against release 1.0's and 1.1's kept results
+=====================================  ==============  =====================================================
+synthesis (1 min 33 s)                 20:48           netlist the same but for the clone's path in ``src``
+floorplan, placement                   21:04           logs the same but for run times and macro count
+clock tree                             21:07           log the same
+global route                           21:19           log the same
+detailed route                         21:44           log the same, 0 violations
+ECO rounds, final                      22:49           ``6_final.v`` and ``6_final.def`` the same
+bond pads, GDS                         22:54           GDS the same cell by cell
+hand-off views                         23:01           LEF, Liberty, netlists and SDC the same, SPEF by date
+sign-off and own checks                00:33           see below
+=====================================  ==============  =====================================================
+
+The logs count one macro master more (110 against 109) from the floorplan on, because a clean build reads the bond pad's LEF from the start. Nothing else in them differs. ``scripts/gds_compare.py`` found the GDS of s12a and of release 1.1 identical cell by cell (0 of 81 tiles hold a difference), and the files differ only in the time stamps of their library and cell headers. The hand-off manifest of s12a differs from runs/release_1_1_handoff_manifest.txt in the checksums of the GDS and the three SPEF files alone, whose ``*DATE`` lines differ. The flow up to the views took 2 h 15 min, against about 3 h 40 min for release 1.0 on a more loaded machine.
+
+The sign-off command (``-j 8``, 23:02 to 00:21 UTC) ended::
+
+   PASS  lvs          26 of 26 items passed, 3443 s
+   PASS  rtl          7 of 7 items passed, 3700 s
+   PASS  drc          3 of 3 items passed, 3855 s
+   OPEN  gatesim      22 of 24 items passed, 4639 s
+   SIGNOFF OPEN girder (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every figure is release 1.1's: setup +0.081 ns, hold +0.050 ns, power 144.79 mW, static drop 1.120% on VSS and 1.056% on VDD, and the worst paths of every mode are those of runs/release_1_1_paths.txt. rtl passed with every register paired, as in the whole runs s9a and s11a, and the command noted that nothing failed under the two 'tool:' rows. They stay, because the check fell back in six other whole runs on the same inputs. Every own check ended with exit 0: the strict antenna deck with 0 markers (4,803 s), the lockstep with 0 mismatches over 8,056,539 core_clk cycles in the twelve runs of the bench of 96d8775, scan flush in 5,012 cycles, BIST on the netlist, spares 2.37%, decap 5.60%, utilization 52.58%, the clock report (core_clk 2.711 to 3.239 ns at slow), TM2 spacing, the four-state reset check and the bond pad.
+
+The bench of main after s12-benchtime (runs/bench_time.rst) was run at gate level on release 1.1's netlists in a clone of e4505a3 (``signoff run --only design,bench,gatesim -j 3``, run so_gatesim, 7,129 s): 22 of 24 items, every run passing on both netlists but random_collision, which fails its three checks as at RTL.
+
 After the release
 -----------------
 
@@ -117,7 +150,6 @@ The branches ``s11-mut`` (two bench checks for mutant survivors, runs/mutants.rs
 Open
 ----
 
-- The chip is not signed off. random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists, and rtl fell back in s11b under its 'tool:' rows (signoff/pending).
+- The chip is not signed off. random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists, and rtl fell back in s11b and passed in s12a, under its 'tool:' rows (signoff/pending).
 - The spi_miso pad at 10.25 pF against its table's 10 pF (runs/pad_load.rst).
-- ``make signoff`` from a clean clone of 404296f has not been run; the release rests on release 1.0's database and the stages after ``final``.
 - The release bar's run (s11c) fails on every open item and on rtl.

@@ -70,3 +70,4 @@ release_1_0,2365545,eco_round1,0.059,0.00,0.046,,0,,
 release_1_0,2365545,eco_round2,0.081,0.00,0.050,,0,,
 release_1_0,2365545,detail_route_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 release_1_1,404296f,bond_pads_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
+s12a,96d8775,clean_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
