@@ -8,7 +8,7 @@ The picture is release 1.1's final database, made by `make -f Makefile.flow layo
 
 ## Release 1.1
 
-Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad in place of the platform's (runs/release_1_1.rst, runs/bond_pads.rst). The flow's stage `bond-pads` exchanged the 68 bond pads on release 1.0's final database, the database that `make signoff` built from 2365545 (runs/release_1_0.rst), and the GDS, the hand-off views and the pinout were written again. Inside the pad ring nothing changed. The kit's extra DRC rules, which marked every bond pad of release 1.0 with two recommended rules, now find no marker on the die. `make signoff` from a clean clone of 404296f has not been run, so the release rests on release 1.0's kept database.
+Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad in place of the platform's (runs/release_1_1.rst, runs/bond_pads.rst). The flow's stage `bond-pads` exchanged the 68 bond pads on release 1.0's final database, the database that `make signoff` built from 2365545 (runs/release_1_0.rst), and the GDS, the hand-off views and the pinout were written again. Inside the pad ring nothing changed. The kit's extra DRC rules, which marked every bond pad of release 1.0 with two recommended rules, now find no marker on the die. `make signoff` on a clean clone of 96d8775, whose flow inputs are 404296f's, then rebuilt the release exactly in 2 h 15 min of flow (run s12a): the final netlist and DEF are release 1.0's, the GDS is release 1.1's cell by cell, and the hand-off views differ only in their dates (runs/release_1_1.rst, Clean build).
 
 **The chip is not signed off.** The sign-off run s11b (`make signoff-checks`, the command at eight threads and the project's own checks, 404296f) gave SIGNOFF OPEN: 24 groups passed, LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim, electrical and rtl were open, each on its pending rows only. rtl fell back as in four whole runs of release 1.0 and stands under its 'tool:' rows. After `make signoff`'s own run, the command ran eight more times on release 1.0's database (runs/release_1_0.rst, s9a to s11a). The whole runs s9a and s11a passed rtl (s11a gave SIGNOFF OPEN), while s9b, s9c, s10a and s10b fell back to a reading of the RTL whose registers do not pair and failed it, on the same 57 input checksums. The release bar's run (`--release`, s11c, 78 minutes) gave SIGNOFF FAIL on rtl and every open item below, as s10b had on release 1.0.
 
@@ -28,7 +28,7 @@ Open items of the release, each with its best figure and cause:
 
 ## Targets
 
-| target (the specification's) | limit | measured on release 1.1 (run s11b on 404296f; the stages to the final database from `make signoff` on 2365545, release 1.0) |
+| target (the specification's) | limit | measured on release 1.1 (run s12a, `make signoff` on a clean clone of 96d8775; s11b on 404296f gave the same figures) |
 |---|---|---|
 | setup at slow, func and mbist | 0 ns | +0.081 ns |
 | setup, shift | 0 ns | +1.399 ns at slow |
@@ -46,7 +46,7 @@ Open items of the release, each with its best figure and cause:
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
 | power, IR drop | 2% drop at 1.25 times the power | power passes its five items, 144.79 mW at typical on the storm window; static drop 1.06% on VDD and 1.12% on VSS |
 | DRC, LVS | clean | DRC clean on every counted rule (the kit's extra rules left out, as at a release above 10,000 cells); the extra rules in tiles over the whole die mark nothing (the 32 edge tiles run on release 1.1, the 49 inner ones unchanged since release 1.0's run); LVS 26 of 26 |
-| gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL |
+| gate-level simulation | every bench run on both netlists | 22 of 24 items; every run passes on both netlists but random_collision, which fails as at RTL (s12a, and so_gatesim with main's bench of e4505a3) |
 | testbench | every run passes, under 60 s | eleven of twelve runs pass; the runs took 65 to 117 s in all in the whole runs s9a to s11b, and 57 to 61 s at two threads with main's bench, which runs its idle stretches and fb_wrap's drain faster (runs/bench_time.rst); random_collision fails on two of its six drawn cases (pending) |
 | mutants | 85% of all, 70% of control | the check stops on random_collision; 86.7% and 75% (26 of 30, 15 of 20) without it, with the bench of 504018e (runs/mutants.rst) |
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.90% and 97.92% without it (runs/mutants.rst) |
@@ -61,7 +61,7 @@ What is closed:
 - the flow from synthesis to the finished GDS with its hand-off views in one command (`make signoff`): scan chains by location, clock trees balanced from the pads with clock nets on Metal4 and above (runs/clock_tree.rst), repair at placement, after the tree and at global routing, diodes at long-net sinks and antenna repair (runs/antenna.rst), decap and spares, two ECO rounds with the macro crossings closed to their global route, a capacitance step and up to three antenna passes (runs/rt10.rst), the project's fill on the 5 nm grid
 - on the release: setup, hold, slew, fanout, antennas, clocks, DRC on the counted rules, LVS, power and IR drop, equiv, structure and crossings, and the project's own checks (runs/release_1_1.rst, runs/release_1_0.rst)
 - the kit's extra DRC rules over the whole die in 81 tiles, required and recommended: no marker on release 1.1, whose bond pads have no via under the opening and 7 um of exit metal (runs/release_1_1.rst, runs/bond_pads.rst)
-- the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (runs/rtl_lockstep.rst)
+- the final netlist against the RTL in lockstep on every bench run, 0 mismatches over 8,283,780 core_clk cycles (s11b) and over 8,056,539 with the faster review run (s12a; runs/rtl_lockstep.rst, runs/release_1_1.rst)
 - the hand-off views from the released database, each read back in a fresh session in every mode, with their manifest (runs/release_1_1_handoff_manifest.txt)
 - `make collision-sweep` and `make position-probe` built as sign-off's bench by one script (scripts/bench_build.sh), with each macro in the bench's own model, and failing on any failed check outside what they measure, on a run without its verdict and on a line that does not parse (seen to fail on bad inputs); run sweep_s12 on main's RTL and bench gave every class and all 600 cases of the earlier file (runs/collision_sweep.rst), and probe_s12 the earlier 28 and 27 of 31 starts (runs/position_probe.rst)
 - the project's own checks, each seen to fail on a bad input (runs `own_checks_fault` and `check_floorplan_fault`, the pinout's swapped pads, the views' cut SPEF)
