@@ -72,7 +72,8 @@ What is open is the table of the release above; signoff/pending lists each item 
 - the collision sweep and the position probe know their own checks by lists of message patterns, so a new bench message inside a case fails them until the lists have it (runs/collision_sweep.rst, runs/position_probe.rst)
 - after noise at 26 and 30 RMS the RTL missed 7 of 45 telegrams at the chip-rate limit that the model reads, found while the level-gate test was built (runs/mutants.rst); in a second scan it missed 13 of 44, and the one miss traced is the acquisition fault of the row quiet_live_mode_t_rate_limit (runs/live_faults.rst)
 - the comment on the loop gains in `sic_engine` is wrong: the carrier gain is half the model's and the amplitude and edge gains 0.64 of it, not as the comment says (runs/position_probe.rst, runs/quiet_cancellation.rst); the released RTL is left as it is
-- a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left. Three changes were tried (runs/live_faults.rst). The period written back to nominal on the branch `s9-live` fails today's mode_t run, whose next fast telegram then meets the fault below, and a restart of the whole search loop loses collision A. A one-time rate estimate at the next preamble (branches `s12-history` and `s12-estimate`) recovers 402 of the sweep's 600 cases against 397 and loses none, with every bench run, coverage and the mutants as on main. It adds 1,080 logic cells and a path of 36 gate levels that has +0.037 ns after the clock tree, which should get a register before a release. It has had no route, sign-off timing, gate-level run or equivalence check and is not in the released RTL
+- a chip-rate-limit collision can leave a channel's live demodulator unable to take the next telegram, since the search loop keeps the chip period that the fast telegram left. Three changes were tried (runs/live_faults.rst). The period written back to nominal on the branch `s9-live` fails today's mode_t run, whose next fast telegram then meets the fault below, and a restart of the whole search loop loses collision A. A one-time rate estimate at the next preamble (branches `s12-history` and `s12-estimate`) recovers 402 of the sweep's 600 cases against 397 and loses none, with every bench run, coverage and the mutants as on main. Its compare was 36 gate levels deep, and with it registered (branch `s12-estimate2`) every result stays the same and no path from the search loop has less than +0.254 ns after the clock tree, for 1,303 logic cells more than release 1.0. It has had no route, sign-off timing, gate-level run or equivalence check and is not in the released RTL
+- the SIC lane's `land_index` path is 53 gate levels deep, beyond the specification's rule that paths deeper than about 30 levels are pipelined; on the placements of the branches `s12-estimate` and `s12-estimate2`, which leave the lane as released, it is the chip's worst path after the clock tree (+0.000 to +0.005 ns, runs/live_faults.rst). The released chip closes it after the route's repair
 - a noiseless mode-T telegram at +12% and +8 kHz is not decoded live, because the search loop meets its preamble half a chip off; the reference model fails the same way at that phase (41 of 720 single telegrams over 40 start positions), and the four changes that recover it each lose other bench runs or sweep cases (runs/live_faults.rst)
 - the chip is about three times the planned 32,000 cells, because the reference model's per-channel context and the lane's residual demodulator are larger than the plan assumed, and one lane is built (`N_SIC` = 1, run `trial_synthesis`)
 - the global route's repair still counts the SRAM diodes as fanout (80 of its 221 violations on rt10, runs/rt10.rst), which the ECO's run-time Liberty copy does not change
