@@ -140,6 +140,8 @@ The sign-off command (``-j 8``, 23:02 to 00:21 UTC) ended::
 
 Every figure is release 1.1's: setup +0.081 ns, hold +0.050 ns, power 144.79 mW, static drop 1.120% on VSS and 1.056% on VDD, and the worst paths of every mode are those of runs/release_1_1_paths.txt. rtl passed with every register paired, as in the whole runs s9a and s11a, and the command noted that nothing failed under the two 'tool:' rows. They stay, because the check fell back in six other whole runs on the same inputs. Every own check ended with exit 0: the strict antenna deck with 0 markers (4,803 s), the lockstep with 0 mismatches over 8,056,539 core_clk cycles in the twelve runs of the bench of 96d8775, scan flush in 5,012 cycles, BIST on the netlist, spares 2.37%, decap 5.60%, utilization 52.58%, the clock report (core_clk 2.711 to 3.239 ns at slow), TM2 spacing, the four-state reset check and the bond pad.
 
+The release bar's run s12b (``signoff run --release -j 8`` on s12a's database, 00:33 to 01:53 UTC, right after s12a) gave SIGNOFF FAIL with 24 groups passing, and bench, coverage, mutants, gatesim, electrical and rtl failing, as s11c had. rtl fell back there to the reading whose 1,092 registers differ, so over ten whole runs on the same inputs it passed three times (s9a, s11a, s12a).
+
 The bench of main after s12-benchtime (runs/bench_time.rst) was run at gate level on release 1.1's netlists in a clone of e4505a3 (``signoff run --only design,bench,gatesim -j 3``, run so_gatesim, 7,129 s): 22 of 24 items, every run passing on both netlists but random_collision, which fails its three checks as at RTL.
 
 After the release
@@ -152,4 +154,4 @@ Open
 
 - The chip is not signed off. random_collision fails (cases 4 and 5 of seed 1), so bench and coverage are open, mutants stops and gatesim fails that run on both netlists, and rtl fell back in s11b and passed in s12a, under its 'tool:' rows (signoff/pending).
 - The spi_miso pad at 10.25 pF against its table's 10 pF (runs/pad_load.rst).
-- The release bar's run (s11c) fails on every open item and on rtl.
+- The release bar's runs (s11c, s12b) fail on every open item and on rtl.

@@ -10,7 +10,7 @@ The picture is release 1.1's final database, made by `make -f Makefile.flow layo
 
 Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad in place of the platform's (runs/release_1_1.rst, runs/bond_pads.rst). The flow's stage `bond-pads` exchanged the 68 bond pads on release 1.0's final database, the database that `make signoff` built from 2365545 (runs/release_1_0.rst), and the GDS, the hand-off views and the pinout were written again. Inside the pad ring nothing changed. The kit's extra DRC rules, which marked every bond pad of release 1.0 with two recommended rules, now find no marker on the die. `make signoff` on a clean clone of 96d8775, whose flow inputs are 404296f's, then rebuilt the release exactly in 2 h 15 min of flow (run s12a): the final netlist and DEF are release 1.0's, the GDS is release 1.1's cell by cell, and the hand-off views differ only in their dates (runs/release_1_1.rst, Clean build).
 
-**The chip is not signed off.** The sign-off run s11b (`make signoff-checks`, the command at eight threads and the project's own checks, 404296f) gave SIGNOFF OPEN: 24 groups passed, LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim, electrical and rtl were open, each on its pending rows only. rtl fell back as in four whole runs of release 1.0 and stands under its 'tool:' rows. After `make signoff`'s own run, the command ran eight more times on release 1.0's database (runs/release_1_0.rst, s9a to s11a). The whole runs s9a and s11a passed rtl (s11a gave SIGNOFF OPEN), while s9b, s9c, s10a and s10b fell back to a reading of the RTL whose registers do not pair and failed it, on the same 57 input checksums. The release bar's run (`--release`, s11c, 78 minutes) gave SIGNOFF FAIL on rtl and every open item below, as s10b had on release 1.0.
+**The chip is not signed off.** `make signoff` on a clean clone (run s12a, 96d8775) gave SIGNOFF OPEN: 25 groups passed, rtl and LVS with the new cell among them (26 of 26), and bench, coverage, mutants, gatesim and electrical were open, each on its pending rows only, and every one of the project's own checks passed. The run s11b on the kept database (404296f) had given the same with rtl falling back. Over ten whole runs on the same inputs, rtl passed in s9a, s11a and s12a and fell back in the other seven to a reading of the RTL whose registers do not pair (runs/release_1_0.rst, runs/release_1_1.rst), so it stands under its 'tool:' rows. The release bar's run (`--release`, s12b on s12a's database) gave SIGNOFF FAIL on rtl and every open item below, as s11c and s10b had.
 
 Open items of the release, each with its best figure and cause:
 
@@ -23,8 +23,8 @@ Open items of the release, each with its best figure and cause:
 | quiet cancellation in mode T | 1.434 RMS per component against 1.3 | the lane's carrier and edge updates cancel on a common phase error in mode T, so the phase rings by about 2 degrees; three changes of the loops each lose bench collisions (runs/quiet_cancellation.rst) |
 | spi_miso pad load | 10.25 pF against 10 pF | the three-state pad's own 0.25 pF comes on top of the board's 10 pF, and every three-state pad of the kit has tables that end at 10 pF (runs/pad_load.rst) |
 | testbench time | 57 to 61 s for the twelve runs on main's bench at two threads (runs final1 to final3 of runs/bench_time.rst), against 60 s (65 to 117 s on the release's bench in the whole runs s9a to s11b) | random_collision (16 s) takes the most, and its pace must stay while its cases 4 and 5 fail as they do; the review run's lane goes at 1,300 ns a round, the collision and residual runs go at the fast pace while no lane is busy, and fb_wrap drains its ring with core_clk at 25 MHz, the interface's slowest clock for SPI reads; what is left is bound by the port's and SPI's rates and by coverage (runs/bench_time.rst) |
-| rtl check | 7 of 7, every register paired, in the whole runs s9a and s11a and alone (s10c, 458 s; s10d, 353 s); the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in six of eight whole runs (s9b, s9c, s10a, s10b on release 1.0, s11b and s11c on release 1.1) the check fell back after about an hour to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8, a run with nothing beside it and a loaded machine did not decide it, so it is a 'tool:' row |
-| the release bar's run | s11c: SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail (s10b on release 1.0 alike) | every open item of this table fails under `--release`, and rtl fell back as above |
+| rtl check | 7 of 7, every register paired, in the whole runs s9a, s11a and s12a and alone (s10c, 458 s; s10d, 353 s); the lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) | in seven of ten whole runs (s9b, s9c, s10a, s10b on release 1.0, s11b, s11c and s12b on release 1.1) the check fell back after about an hour to an optimising reading in which 231 RTL registers have no partner, and failed; patience 8, a run with nothing beside it and a loaded machine did not decide it, so it is a 'tool:' row |
+| the release bar's run | s12b on s12a's database (80 minutes): SIGNOFF FAIL; 24 groups pass, and bench, coverage, mutants, gatesim, electrical and rtl fail (s11c, and s10b on release 1.0, alike) | every open item of this table fails under `--release`, and rtl fell back as above |
 
 ## Targets
 
@@ -40,7 +40,7 @@ Open items of the release, each with its best figure and cause:
 | core utilization | 52% | 52.58% on the frozen outline of 2,776.32 x 2,774.52 um |
 | routing | no overflow, no violation | 0 overflowed gcells, 0 violations after the detailed route and each ECO route; sign-off's routing check passes its five items |
 | antennas | none | no net over the rule (sign-off's check); the strict deck finds no marker (rt10: 12 over the allowance of 220) |
-| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired alone (s10c) and in the whole runs s9a and s11a, and fails in six other whole runs, s11b and s11c among them, on a fallback of the command ('tool:' row) |
+| logic checks | equiv, rtl, structure, crossings | equiv, structure and crossings pass; rtl passes 7 of 7 with every register paired alone (s10c) and in the whole runs s9a, s11a and s12a, and fails in seven other whole runs, s11b, s11c and s12b among them, on a fallback of the command ('tool:' row) |
 | scan chains | six, by location, by clock | 4 x 4,755 to 4,756 on `core_clk`, 269 on `smp_clk`, 57 on `spi_sck`; flushed at gate level in 5,012 cycles |
 | memory BIST | every macro passes on the final netlist | all ten pass in 50,525 cycles (421 us) on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst) |
 | spares, decap | 2% within 200 um; 5% of rows | 2.37%, 162.9 um farthest; 5.60% |
@@ -80,7 +80,7 @@ What is open is the table of the release above; signoff/pending lists each item 
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off. One of its checks cannot serve this design as it stands: in six of eight whole runs, rtl fell back to a reading of the RTL whose registers do not pair and failed, where it passes alone, and passed in the other two, on the same inputs. Its two rows in signoff/pending begin with 'tool:', and the project's lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) stands in.
+The project needs the installed `signoff` command (the project's sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and KLayout. `signoff` is the only judge of sign-off: only `SIGNOFF PASS` is signed off. One of its checks cannot serve this design as it stands: in seven of ten whole runs, rtl fell back to a reading of the RTL whose registers do not pair and failed, where it passes alone, and passed in the other three, on the same inputs. Its two rows in signoff/pending begin with 'tool:', and the project's lockstep simulation of the final netlist against the RTL (runs/rtl_lockstep.rst) stands in.
 
 ## Use
 
