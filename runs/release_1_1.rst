@@ -128,7 +128,7 @@ hand-off views                         23:01           LEF, Liberty, netlists an
 sign-off and own checks                00:33           see below
 =====================================  ==============  =====================================================
 
-The logs count one macro master more (110 against 109) from the floorplan on, because a clean build reads the bond pad's LEF from the start. Nothing else in them differs. ``scripts/gds_compare.py`` found the GDS of s12a and of release 1.1 identical cell by cell (0 of 81 tiles hold a difference), and the files differ only in the time stamps of their library and cell headers. The hand-off manifest of s12a differs from runs/release_1_1_handoff_manifest.txt in the checksums of the GDS and the three SPEF files alone, whose ``*DATE`` lines differ. The flow up to the views took 2 h 15 min, against about 3 h 40 min for release 1.0 on a more loaded machine.
+The logs count one macro master more (110 against 109) from the floorplan on, because a clean build reads the bond pad's LEF from the start. Nothing else in them differs. ``scripts/gds_compare.py`` found the GDS of s12a and of release 1.1 identical cell by cell (0 of 81 tiles hold a difference), and the files differ only in the time stamps of their library and cell headers. The hand-off manifest of s12a (runs/s12a_handoff_manifest.txt, written by ``make handoff``) differs from runs/release_1_1_handoff_manifest.txt in the checksums of the GDS and the three SPEF files alone, whose ``*DATE`` lines differ. The flow up to the views took 2 h 15 min, against about 3 h 40 min for release 1.0 on a more loaded machine.
 
 The sign-off command (``-j 8``, 23:02 to 00:21 UTC) ended::
 
