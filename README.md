@@ -52,7 +52,7 @@ Open items of the release, each with its best figure and cause:
 | coverage | 90% of lines and branches | the check stops on random_collision; 98.90% and 97.92% without it (runs/mutants.rst) |
 | collision figure | every block in 11 of 12 runs | 0.80 to 0.89 of drawn cases in four classes, 0.56 with the weaker first, 0.29 for the shifted review cases (runs/collision_sweep.txt, run sweep_s12) |
 
-CI (`.ci/run` on a clean clone) passed on c8753c0 in 10 minutes (its bench 62 s); the commits after it change only records, signoff/pending's reasons and this file.
+CI (`.ci/run` on a clean clone) passed on aee5621 in 11 minutes (its bench 59 s) and on ab0f11c in 10.5 minutes. The commits after aee5621 change only records and this file. The figures of this README come from s12a on 96d8775, whose RTL, constraints and flow are those of every later commit, and from the runs that each line names.
 
 What is closed:
 
