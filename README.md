@@ -4,7 +4,7 @@ Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in de
 
 ![Routed chip of release 1.1 without its core fill cells](doc/layout_routed.png)
 
-The picture is the final database of run s12a with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`). The window macros stand on the west, the frame-buffer pair on the east.
+The picture is the final database of run s12a with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`).
 
 ## Release 1.1
 
@@ -32,7 +32,7 @@ Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the p
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
 | gate-level simulation | every run on both netlists | 22 of 24 items, random_collision fails |
-| testbench | every run, under 60 s | 11 of 12 runs, 62 s, and 57 to 61 s on main's bench (final1 to final3) |
+| testbench | every run, under 60 s | 11 of 12 runs, 62 s (57 to 61 s on main's bench, final1 to final3) |
 | mutants | 85% of all, 70% of control | 86.7%, 75% (so_new, without random_collision) |
 | coverage | 90% of lines and branches | 98.90%, 97.92% (so_new, likewise) |
 | collision figure | 11 of 12 | 0.80 to 0.89 in three classes, 0.56 weaker first, 0.29 shifted review (sweep_s12) |
@@ -46,7 +46,7 @@ Each item of this table stands in signoff/pending with its figure.
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the model recovers | runs/random_collision_cause.rst |
 | coverage, mutants | both checks stop on random_collision | runs/mutants.rst |
 | gate-level simulation | random_collision fails on both netlists as at RTL | runs/release_1_1.rst |
-| collision figure | below 11 of 12 in every class (sweep_s12), lost in the residual demodulator and the lane | runs/collision_sweep.rst |
+| collision figure | below 11 of 12 in every class (sweep_s12), losses in the residual demodulator and lane | runs/collision_sweep.rst |
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped | runs/quiet_cancellation.rst |
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
@@ -60,7 +60,7 @@ Everything else is closed: the specification and the reference model, the flow f
 
 ## Tools
 
-The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PASS` is signed off. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Magic, Netgen, KLayout with its Python module (`$PYTHON_EXE`) and ngspice.
+The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PASS` is signed off. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform and `$PDK_ROOT/ihp-sg13g2`, OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Magic, Netgen, KLayout with its Python module (`$PYTHON_EXE`) and ngspice.
 
 ## Use
 
@@ -71,9 +71,9 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make -f Makefile.flow synth floorplan place cts cts-timing route eco` | the flow by stage, and the ECO rounds that write the `eco` variant |
 | `make -f Makefile.flow final bond-pads gds density FLOW_VARIANT=eco` | the final stage, the bond pad exchange and the GDS finishing |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
-| `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules through the command (also `extra-drc-deep`, `-windows`, `-die` and `-ring`) |
+| `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules by signoff/girder_extra_drc.toml (also `extra-drc-deep`, `-windows`, `-die`, `-ring`) |
 | `make check-bond-pad`, `make check-rtl-lockstep FLOW_VARIANT=eco` | two of the own checks of `make signoff` |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over starts 505 to 535 |
 | `scripts/xcheck_reset.sh`, `worst_paths.py`, `gds_compare.py` | the four-state reset check, the worst paths per mode, two GDS files compared by cell |
 
-Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on aee5621 in 11 minutes and on ab0f11c in 10.5 minutes.
+rtl/ holds the RTL (one module per file), tb/ the testbench, model/ the reference model, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on aee5621 in 11 minutes and on ab0f11c in 10.5 minutes.
