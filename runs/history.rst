@@ -16,7 +16,7 @@ Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the p
 
 ``make signoff`` on a clean clone of 96d8775, whose flow inputs are 404296f's, then rebuilt the release exactly in 2 h 15 min of flow (run s12a). The final netlist and DEF are release 1.0's, the GDS is release 1.1's cell by cell, and the hand-off views differ only in their dates (runs/release_1_1.rst, Clean build). The run s11b on the kept database at 404296f had given the same figures as s12a.
 
-The commits after 404296f change the bench and the records, not the RTL, the constraints or the flow, so s12a's figures hold for every later commit. CI (``.ci/run`` on a clean clone) passed on aee5621 in 11 minutes, its bench taking 59 s, and on ab0f11c in 10.5 minutes.
+The commits after 404296f leave the RTL, the constraints, the flow and the sign-off configuration as they were, so s12a's figures hold for every later commit. CI (``.ci/run`` on a clean clone) passed on aee5621 in 11 minutes, its bench taking 59 s, and on ab0f11c in 10.5 minutes.
 
 doc/layout_placed.png shows the chip of run ``int_round9`` after the clock tree, where the logic's spread is visible. Up to release 1.1, doc/layout_routed.png drew the outline of every instance of the final database, and the 321,669 core fill cells (``sg13g2_fill_*``) turned the core into one blue sheet. scripts/layout_image.py now draws each instance as a box of its kind, leaves the core fill cells and the signal routes out and draws the top metals of the grid dotted over the cells.
 
@@ -32,7 +32,7 @@ s9a    release 1.0                 whole run, ``-j 8``            SIGNOFF FAIL o
 s9b    release 1.0                 whole run, ``--record``        SIGNOFF FAIL on rtl alone
 s9c    release 1.0                 whole run                      SIGNOFF FAIL on rtl alone
 s10a   release 1.0                 whole run, patience 8          SIGNOFF FAIL on rtl alone
-s10b   release 1.0                 ``--release``                  SIGNOFF FAIL on rtl and every open item
+s10b   release 1.0                 ``-j 8 --release``             SIGNOFF FAIL on rtl and every open item
 s10c   release 1.0                 ``--only rtl -j 1``            rtl 7 of 7 in 458 s
 s10d   release 1.0                 ``--only rtl -j 8``            rtl 7 of 7 in 353 s
 s11a   release 1.0                 whole run, patience 8          SIGNOFF OPEN, rtl passed
@@ -64,7 +64,7 @@ Figures behind the targets
 
 - Slew and fanout pass in every item. One pin is over its capacitance limit, the ``spi_miso`` pad.
 - Clocks pass all 27 items, with 150 ps clock pins at typical as the limit. The ``core_clk`` insertion of 2.711 to 3.239 ns at slow (spread 0.528 ns) comes from the project's clock report.
-- The size check passes. The cell figure (96,999 synthesised logic cells, buffers and ties aside) is rt10's on the same netlist, against about 32,000 planned and 192,000 in the corrected limit.
+- The size check passes. The cell figure (96,999 synthesised logic cells, buffers and ties aside) is rt10's on the same netlist and s12a's alike, against about 32,000 planned and 192,000 in the corrected limit.
 - Utilization is 52.58% on the frozen outline of 2,776.32 x 2,774.52 um.
 - Sign-off's routing check passes its five items, with 0 violations after the detailed route and after each ECO route.
 - The strict antenna deck finds no marker, where rt10 had 12 over the allowance of 220.
@@ -161,13 +161,13 @@ Live demodulator
 
 In 4 of the sweep's 50 runs (seeds 1004, 1025, 1026 and 1027 of sweep_s12) case 10 on channel 2 reads neither telegram, not even the stronger one live at full level, while the model recovers both (in seed 1027 the stronger one alone). About 16,000 samples earlier, channel 2 carried case 2, a collision with one telegram at +12% or -12% chip rate. Seed 1004's case 10 is recovered in full when run alone after power-up, after case 9 or after cases 3 to 9, and loses both telegrams again after cases 2 to 9 (2,500 ns per sample). The search loop keeps the chip period that the rate-limit telegram left (3.56 samples in seed 1004) through noise too weak for its timing-error unit, and the next nominal preamble is never synced. We made three attempts, and none is in the released RTL:
 
-- The period written back as 4.0 samples below the squelch (branch ``s9-live``, 2c27a8c) recovers it but fails today's mode_t run, whose next +12% telegram then meets the quiet mode-T fault below.
+- The period written back as 4.0 samples below the squelch (branch ``s9-live``, 2c27a8c) recovers it but fails the present mode_t run, whose next +12% telegram then meets the quiet mode-T fault below.
 - A restart of the whole search loop below the squelch (branch ``s9-live-restart``, 3cbcf06) loses collision A's weaker telegram in the residual path.
 - A one-time rate estimate at the next preamble on a channel that fell quiet with its period over 1/16 from nominal (branch ``s12-history``, 0281936, then 2abfa3f on ``s12-estimate``) gives the best figure. On ``s12-estimate`` its compare was 36 gate levels deep. Branch ``s12-estimate2`` (3bb4bc9) registers the estimate in phase 6 and takes it as the context is written back in phase 7, with the same function.
 
 The rate estimate of ``s12-estimate2`` gave these results (runs/live_faults.rst):
 
-- Every bench run is as on main (11 of 12 pass, run so_b), and the twelve logs have the same text as 703ca8b's in so_a3b.
+- Every bench run is as on main at the time (11 of 12 pass, run so_b), and the twelve logs have the same text as 703ca8b's in so_a3b.
 - The whole sweep recovers 402 of 600 cases against 397, with case 10 recovered in seeds 1004, 1025, 1026 and 1027 and case 10 of seed 1033 too, and no case lost (run sweep_b, every CASE line as in sweep_a3, against sweep_s12). sync_last_block reaches 0.930.
 - Coverage is 98.91% of lines and 97.93% of branches and mutants 26 of 30 and 15 of 20 on the copy without random_collision, with no mutant in the new logic (run mc_b).
 - Synthesis counts 1,303 more logic cells and 251 more flops than release 1.0.
@@ -200,7 +200,7 @@ The twelve runs took 65 to 117 s in all (the command's ``rtl_simulation_s``) in 
 - The review run's lane stretches at 1,300 ns a round brought sign-off's bench to 60 and 61 s in all at four threads (runs c2_bench and final_bench, against 64 and 65 s).
 - The collision and residual runs send their samples at the fast pace while no lane holds a channel (even numbers of rounds, up to 100 samples before the lane's next request). fb_wrap drains its full ring with ``core_clk`` at 25 MHz. Together they take 293,299 of 8,057,831 core cycles off the twelve runs.
 
-Sign-off's bench then gives 57 to 61 s in all at two threads against 59 to 60 s for main (runs final1 to final3 against base and base3). Run one at a time at a load average of 10 to 12, it gives 59.1 and 59.5 s against 61.5 and 62.5 s (runs pair1 and pair2). Every record read is the same as on main except the timestamps of fb_wrap's 32 wrap records, random_collision's CASE, CLASS and CHECK FAIL lines are unchanged, and coverage and mutants are unchanged on a copy without random_collision (run mc_final). The rest of the time is random_collision (16 s), whose failing cases fix its stimulus and pace, fb_wrap's fill at the port's full rate, the BIST runs and the stall timeout, whose lengths the design fixes, and the lane paces of the collision runs and the review run. With the machine loaded the sum still comes near 60 s.
+Sign-off's bench then gives 57 to 61 s in all at two threads against 59 to 60 s before the change (runs final1 to final3 against base and base3). Run one at a time at a load average of 10 to 12, it gives 59.1 and 59.5 s against 61.5 and 62.5 s (runs pair1 and pair2). Every record read is the same as before except the timestamps of fb_wrap's 32 wrap records, random_collision's CASE, CLASS and CHECK FAIL lines are unchanged, and coverage and mutants are unchanged on a copy without random_collision (run mc_final). The rest of the time is random_collision (16 s), whose failing cases fix its stimulus and pace, fb_wrap's fill at the port's full rate, the BIST runs and the stall timeout, whose lengths the design fixes, and the lane paces of the collision runs and the review run. With the machine loaded the sum still comes near 60 s.
 
 Size and repair
 ~~~~~~~~~~~~~~~
