@@ -880,82 +880,67 @@ module girder_tb;
     check_status_clean("after the collision");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
 
-    step("a telegram alone without noise, cancelled in its window");
+    step("two telegrams alone without noise, cancelled in their windows");
     quiet_cancellation();
   endtask
 
   // QUIET CANCELLATION
-  // A mode-C telegram alone on channel 5, 8 kHz below the carrier, with no noise on that channel.
-  // Once the lane has subtracted its last span, the window holds the residual, which the reference
+  // Two telegrams without noise, each alone on its channel: mode T at +5% chip rate and 4 kHz above
+  // the carrier on channel 5, and mode C at the nominal rate 8 kHz below it on channel 6. Once the
+  // lane has subtracted a telegram's last span, the window holds the residual, which the reference
   // model bounds at 1.3 rms per component in every block for a peak of 64 after scaling (chapter
-  // Reference model, Regeneration). The window is read from the macro model, since the host cannot
-  // read it. +quiet_mode (0 T, 1 C), +quiet_rate and +quiet_freq move the telegram.
+  // Reference model, Regeneration). Each window is read from its own macro model, since the host
+  // cannot read it. +quiet_mode (0 T, 1 C), +quiet_rate and +quiet_freq move the first telegram.
   localparam int QUIET_CHANNEL = 5;
+  localparam int QUIET_SECOND_CHANNEL = 6;
   localparam real QUIET_RMS_LIMIT = 1.3;
 
-  task automatic quiet_cancellation();
-    wmbus_tx tx;
+  // The lane keeps channel 5 for about 400 samples after the first telegram ends, while it searches
+  // the words behind it. With one lane the second telegram's block 1 therefore starts at least
+  // QUIET_GAP samples after that end, and a request that still finds the lane busy is dropped and
+  // fails the DROP_COUNT check.
+  localparam int QUIET_GAP = 500;
+
+  // one telegram alone on its channel, from the driver's next index
+  function automatic longint quiet_telegram(input int channel, input wmbus_tx tx, output int yi[], output int yq[]);
     tx_q_t telegrams;
     int si[];
     int sq[];
-    int yi[];
-    int yq[];
     shortint qi[$];
     shortint qq[$];
     longint base;
-    int length;
-    real energy;
-    real telegram_energy;
-    int count;
-    real rms;
-    real freq_hz;
-    real rate_error;
-    int mode;
-    records.clear();
-    draining = 1'b1;
-    if (!$value$plusargs("quiet_freq=%f", freq_hz))
-      freq_hz = -FREQ_LIMIT_HZ;
-    if (!$value$plusargs("quiet_rate=%f", rate_error))
-      rate_error = 0.0;
-    if (!$value$plusargs("quiet_mode=%d", mode))
-      mode = 1;
-    tx = air.make(mode_e'(mode), 14, 71, 1024.0, 20.3, freq_hz, rate_error, 1.9);
     telegrams.push_back(tx);
-    length = int'(tx.end_time()) + 40;
-    base = longint'(u_smp.next_index(QUIET_CHANNEL)) - chip_base[QUIET_CHANNEL];
-    render_channel(telegrams, 0.0, 75, length, si, sq);
+    base = longint'(u_smp.next_index(channel)) - chip_base[channel];
+    render_channel(telegrams, 0.0, 75, int'(tx.end_time()) + 40, si, sq);
     foreach (si[n]) begin
       qi.push_back(shortint'(si[n]));
       qq.push_back(shortint'(sq[n]));
     end
-    u_smp.append(QUIET_CHANNEL, qi, qq);
-    scale_channel(si, sq, scale_shift[QUIET_CHANNEL], yi, yq);
-    records.predict("quiet", QUIET_CHANNEL, base, telegrams, yi, yq);
-    records.groups++;
-    fast_before_lane(QUIET_CHANNEL, base + tx.block_first_sample(1));
-    wait_played(50.0);
-    stop_draining();
-    drain_all();
-    records.check_all(1'b0);
-    for (int b = 0; b < tx.block_total(); b++)
-      check(records.count_block(QUIET_CHANNEL, tx, b, 0) == 1, $sformatf("quiet telegram block %0d not read once", b));
-    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the quiet telegram");
+    u_smp.append(channel, qi, qq);
+    scale_channel(si, sq, scale_shift[channel], yi, yq);
+    records.predict("quiet", channel, base, telegrams, yi, yq);
+    return base;
+  endfunction
 
+  // residual per block in the window macro
+  task automatic quiet_residual(input int channel, input wmbus_tx tx, input longint base, input int yi[], input int yq[]);
     sram_test_pkg::snapshot_done = 1'b0;
-    sram_test_pkg::snapshot_macro = QUIET_CHANNEL;
+    sram_test_pkg::snapshot_macro = channel;
     for (int k = 0; k < 100 && !sram_test_pkg::snapshot_done; k++)
       #(period_ns);
-    check(sram_test_pkg::snapshot_done, "window macro 5 was not copied");
-    check(u_smp.next_index(QUIET_CHANNEL) - chip_base[QUIET_CHANNEL] - (base + longint'(tx.start)) < 2000,
-          "bench timing: the quiet telegram has left its window");
+    check(sram_test_pkg::snapshot_done, $sformatf("window macro %0d was not copied", channel));
+    check(u_smp.next_index(channel) - chip_base[channel] - (base + longint'(tx.start)) < 2000,
+          $sformatf("bench timing: the quiet telegram on channel %0d has left its window", channel));
     for (int b = 0; b < tx.block_total(); b++) begin
       int first;
       int last;
+      real energy;
+      real telegram_energy;
+      real rms;
       first = (b == 0) ? int'($ceil(tx.start)) : tx.block_first_sample(b);
       last = (b + 1 < tx.block_total()) ? tx.block_first_sample(b + 1) - 1 : int'($floor(tx.end_time()));
       energy = 0.0;
       telegram_energy = 0.0;
-      count = 0;
       for (int n = first; n <= last; n++) begin
         logic [63:0] word;
         longint index;
@@ -965,14 +950,65 @@ module girder_tb;
         position = int'(index & 3);
         energy += real'($signed(word[16 * position + 8 +: 8])) ** 2 + real'($signed(word[16 * position +: 8])) ** 2;
         telegram_energy += real'(yi[n] * yi[n] + yq[n] * yq[n]);
-        count++;
       end
-      rms = $sqrt(energy / real'(2 * count));
-      $display("quiet cancellation: block %0d, samples %0d to %0d, residual %0.3f rms per component, the telegram %0.1f rms", b,
-               first, last, rms, $sqrt(telegram_energy / real'(2 * count)));
-      check(rms <= QUIET_RMS_LIMIT, $sformatf("quiet cancellation leaves %0.3f rms per component in block %0d, over %0.1f", rms, b,
-                                              QUIET_RMS_LIMIT));
+      rms = $sqrt(energy / real'(2 * (last - first + 1)));
+      $display("quiet cancellation: ch %0d mode %s, block %0d, samples %0d to %0d, residual %0.3f rms per component, the telegram %0.1f rms",
+               channel, tx.mode == MODE_T ? "T" : "C", b, first, last, rms, $sqrt(telegram_energy / real'(2 * (last - first + 1))));
+      check(rms <= QUIET_RMS_LIMIT,
+            $sformatf("quiet cancellation leaves %0.3f rms per component on channel %0d in block %0d, over %0.1f", rms, channel, b,
+                      QUIET_RMS_LIMIT));
     end
+  endtask
+
+  task automatic quiet_cancellation();
+    wmbus_tx first_tx;
+    wmbus_tx second_tx;
+    int first_i[];
+    int first_q[];
+    int second_i[];
+    int second_q[];
+    longint first_base;
+    longint second_base;
+    real freq_hz;
+    real rate_error;
+    int mode;
+    records.clear();
+    draining = 1'b1;
+
+    // telegrams and their blocks
+    if (!$value$plusargs("quiet_freq=%f", freq_hz))
+      freq_hz = 4000.0;
+    if (!$value$plusargs("quiet_rate=%f", rate_error))
+      rate_error = 0.05;
+    if (!$value$plusargs("quiet_mode=%d", mode))
+      mode = 0;
+    first_tx = air.make(mode_e'(mode), 14, 71, 1024.0, 20.3, freq_hz, rate_error, 1.9);
+    second_tx = air.make(MODE_C, 14, 71, 1024.0, 20.3, -FREQ_LIMIT_HZ, 0.0, 1.9);
+
+    // The second telegram moves by whole words and keeps the first one's word position, because the
+    // residual depends on where a telegram falls in its words.
+    second_tx.start += 4.0 * $ceil((first_tx.end_time() + real'(QUIET_GAP) - real'(second_tx.block_first_sample(1))) / 4.0);
+
+    first_base = quiet_telegram(QUIET_CHANNEL, first_tx, first_i, first_q);
+    second_base = quiet_telegram(QUIET_SECOND_CHANNEL, second_tx, second_i, second_q);
+    records.groups++;
+    fast_before_lane(QUIET_CHANNEL, first_base + first_tx.block_first_sample(1));
+    wait_played(50.0);
+
+    // records
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+    for (int b = 0; b < first_tx.block_total(); b++)
+      check(records.count_block(QUIET_CHANNEL, first_tx, b, 0) == 1, $sformatf("first quiet telegram block %0d not read once", b));
+    for (int b = 0; b < second_tx.block_total(); b++)
+      check(records.count_block(QUIET_SECOND_CHANNEL, second_tx, b, 0) == 1,
+            $sformatf("second quiet telegram block %0d not read once", b));
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the quiet telegrams");
+
+    // windows
+    quiet_residual(QUIET_CHANNEL, first_tx, first_base, first_i, first_q);
+    quiet_residual(QUIET_SECOND_CHANNEL, second_tx, second_base, second_i, second_q);
   endtask
 
   // sts any-lane-busy seen while a channel's samples play
