@@ -902,15 +902,14 @@ module girder_tb;
   localparam int QUIET_GAP = 500;
 
   // one telegram alone on its channel, from the driver's next index
-  function automatic longint quiet_telegram(input int channel, input wmbus_tx tx, output int yi[], output int yq[]);
+  function automatic void quiet_telegram(input int channel, input longint base, input wmbus_tx tx, output int yi[],
+                                         output int yq[]);
     tx_q_t telegrams;
     int si[];
     int sq[];
     shortint qi[$];
     shortint qq[$];
-    longint base;
     telegrams.push_back(tx);
-    base = longint'(u_smp.next_index(channel)) - chip_base[channel];
     render_channel(telegrams, 0.0, 75, int'(tx.end_time()) + 40, si, sq);
     foreach (si[n]) begin
       qi.push_back(shortint'(si[n]));
@@ -919,7 +918,6 @@ module girder_tb;
     u_smp.append(channel, qi, qq);
     scale_channel(si, sq, scale_shift[channel], yi, yq);
     records.predict("quiet", channel, base, telegrams, yi, yq);
-    return base;
   endfunction
 
   // residual per block in the window macro
@@ -984,13 +982,17 @@ module girder_tb;
       mode = 0;
     first_tx = air.make(mode_e'(mode), 14, 71, 1024.0, 20.3, freq_hz, rate_error, 1.9);
     second_tx = air.make(MODE_C, 14, 71, 1024.0, 20.3, -FREQ_LIMIT_HZ, 0.0, 1.9);
+    first_base = longint'(u_smp.next_index(QUIET_CHANNEL)) - chip_base[QUIET_CHANNEL];
+    second_base = longint'(u_smp.next_index(QUIET_SECOND_CHANNEL)) - chip_base[QUIET_SECOND_CHANNEL];
 
-    // The second telegram moves by whole words and keeps the first one's word position, because the
-    // residual depends on where a telegram falls in its words.
-    second_tx.start += 4.0 * $ceil((first_tx.end_time() + real'(QUIET_GAP) - real'(second_tx.block_first_sample(1))) / 4.0);
+    // The second telegram starts at the first one's sample position within a word, because the
+    // residual depends on where a telegram falls in its words. The two channels' indices can differ
+    // by one sample in mid-round.
+    second_tx.start += real'(first_base - second_base)
+                       + 4.0 * $ceil((first_tx.end_time() + real'(QUIET_GAP) - real'(second_tx.block_first_sample(1))) / 4.0);
 
-    first_base = quiet_telegram(QUIET_CHANNEL, first_tx, first_i, first_q);
-    second_base = quiet_telegram(QUIET_SECOND_CHANNEL, second_tx, second_i, second_q);
+    quiet_telegram(QUIET_CHANNEL, first_base, first_tx, first_i, first_q);
+    quiet_telegram(QUIET_SECOND_CHANNEL, second_base, second_tx, second_i, second_q);
     records.groups++;
     fast_before_lane(QUIET_CHANNEL, first_base + first_tx.block_first_sample(1));
     wait_played(50.0);
