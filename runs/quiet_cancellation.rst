@@ -153,3 +153,76 @@ Seen on the way and not followed up:
 - With the telegram at +12% and -8 kHz after 2,754 samples of silence, the live request's span start is 0.78 sample late (the model's 0.02), and block 0 leaves 8.2 rms. This is the live estimator's start from two loop edges, which the README lists for random_collision case 5.
 - With the telegram 20 samples after reset at -12% and +8 kHz, the live start is 1.1 samples early, and block 0 leaves 10.6 rms.
 - The lane normalises its loop updates by its tracked amplitude where the model takes the request's, and its acquired amplitude is about 1.5% low (the scale 39/1024 against about 39.5/1024). Neither brings the figure under the bound alone (block 0 at 1.387 and 1.329).
+
+Mode T back in the bench
+------------------------
+
+The residual run's quiet check again holds the mode-T case of this record to the bound, so the lane's redesign must meet it. After the collision two noiseless telegrams are sent, each alone on its channel. Channel 5 carries the mode-T telegram at +5% chip rate and +4 kHz, with the start, level, body and carrier phase of the former single telegram. Channel 6 carries the mode-C telegram at 0% and -8 kHz with the same body, level and phase. Each window is read from its own macro model and held to 1.3 rms per component in every block. Both telegrams keep the record checks of the former telegram (each block read live exactly once, and ``DROP_COUNT`` at 0 afterwards). ``+quiet_mode``, ``+quiet_rate`` and ``+quiet_freq`` still move the telegram on channel 5, and their defaults are now the mode-T case.
+
+The chip has one lane, so the two telegrams cannot be cancelled at the same time. A scratch copy of the bench that printed ``sts[3]`` (any lane busy) against the sample index (run ``s13q_scratch``) showed the lane taking channel 5 at the block-0 request and keeping it until 391 to 393 samples after the telegram's last sample, in three settings of the plusargs. The mode-C telegram is therefore placed so that its block 1, and with it its first request, starts at least 500 samples (``QUIET_GAP``) after the mode-T telegram ends. The two overlap on air by about 140 samples. A request that still finds the lane busy is dropped, and with the gap at 300 samples (scratch build ``s13q_gap300``) the check fails on it::
+
+  CHECK FAIL 4255981.1 ns: DROP_COUNT after the quiet telegrams is 0x1, expected 0x0
+  CHECK FAIL 4255997.7 ns: quiet cancellation leaves 45.259 rms per component on channel 6 in block 0, over 1.3
+
+The mode-C telegram starts at the same sample position within a window word as the mode-T one, because the residual depends on that position. A scratch build with the gap as a plusarg (``s13q_gap``) moved the mode-C telegram through the four positions:
+
+====================================  ==========  ==========
+mode-C start index, modulo 4          block 0     block 1
+====================================  ==========  ==========
+0                                     0.842       0.707
+1                                     0.955       0.796
+2 (the bench, as the former check)    0.916       0.703
+3                                     1.177       1.010
+====================================  ==========  ==========
+
+The first commit of the change (69bd0fa, run ``s13q_first``) moved the mode-C start by whole words and took both channels' sample indices as equal. Channel 6's index was one sample behind channel 5's, so the telegram fell on position 1 and gave 0.955 and 0.796. Commit 938344b takes each channel's own index.
+
+Results
+~~~~~~~
+
+Sign-off's bench (``signoff run signoff/girder.toml -D bond_pad=... --only design,bench -j 2``) on 938344b, run ``s13q_bench1``, prints these lines for the two telegrams::
+
+  MODEL quiet ch 5 telegram 0 mode T amp 1024 start 2754 freq 4000 rate 1.050: L L
+  MODEL quiet ch 6 telegram 0 mode C amp 1024 start 3682 freq -8000 rate 1.000: L L
+  quiet cancellation: ch 5 mode T, block 0, samples 21 to 751, residual 1.434 rms per component, the telegram 45.3 rms
+  CHECK FAIL 4458989.4 ns: quiet cancellation leaves 1.434 rms per component on channel 5 in block 0, over 1.3
+  quiet cancellation: ch 5 mode T, block 1, samples 752 to 1086, residual 0.999 rms per component, the telegram 45.3 rms
+  quiet cancellation: ch 6 mode C, block 0, samples 950 to 1589, residual 0.916 rms per component, the telegram 45.3 rms
+  quiet cancellation: ch 6 mode C, block 1, samples 1590 to 1829, residual 0.703 rms per component, the telegram 45.3 rms
+
+The residual run fails on the mode-T figure of block 0 alone, and both telegrams give the figures of the first and third rows in the section on the figures of the row. Every other run's log is the same text as on main (151a9c2), with random_collision failing on cases 4 and 5 as listed. On the binary of ``s13q_bench3`` (run ``s13q_plusargs``) the plusargs still give the other rows on channel 5 (1.226 and 0.798 for mode T at 0% and 0 Hz, 1.320 and 1.398 for mode C at +5% and +4 kHz), and ``+quiet_mode=1 +quiet_rate=0 +quiet_freq=-8000`` gives the former check's 0.916 and 0.703. The mode-C telegram on channel 6 gives 0.916 and 0.703 in each of them. The reproduction of row quiet_live_mode_t_rate_limit (``+quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000``) still reads no record on channel 5. Because the run fails, the verdict needs pending rows for the residual run in the bench and on both netlists.
+
+Bench time
+~~~~~~~~~~
+
+Main (151a9c2, runs ``s13q_main1`` to ``s13q_main3``) and the branch (938344b, runs ``s13q_bench1`` to ``s13q_bench3``) ran sign-off's bench at two threads back to back and alternating, at a load average of 5.7 to 8.0 (4.3 for ``s13q_main1``). Wall time per run in seconds:
+
+=========================  ======  ======  ======  ========  ========  ========
+run                        main1   main2   main3   bench1    bench2    bench3
+=========================  ======  ======  ======  ========  ========  ========
+mode_t                     2.60    2.56    2.56    2.48      2.48      2.47
+mode_c                     1.03    1.08    1.03    1.05      1.03      1.06
+collision                  6.05    6.09    5.97    6.65      6.05      6.09
+storm                      2.37    2.00    1.99    1.94      1.96      1.96
+fb_wrap                    10.45   10.62   10.16   10.22     10.15     9.96
+sample_port                3.08    3.11    2.91    2.95      2.94      2.95
+spi                        0.16    0.17    0.16    0.14      0.13      0.14
+bist                       3.32    3.27    3.24    3.22      3.23      3.23
+resets                     2.31    2.29    2.24    2.24      2.26      2.25
+review                     8.31    8.44    8.10    8.32      8.22      8.19
+residual                   3.32    3.26    3.21    4.28      4.08      4.02
+random_collision           16.61   16.43   16.31   16.84     16.11     16.02
+rtl_simulation_s           59.60   59.31   57.87   60.28     58.63     58.32
+=========================  ======  ======  ======  ========  ========  ========
+
+The residual run grows from 427,096 to 535,101 core cycles and by 0.8 to 1.0 s. The other runs simulate the same cycles as on main, and their scatter of up to 0.8 s per run hides the difference in the totals. The bench stays near the 60 s that it is held to and went over it once (60.28 s in ``s13q_bench1``).
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- Gate-level simulation of the new check on either netlist. The residual run is expected to fail there as at RTL, which was not seen.
+- Coverage and mutants. Both already stop on random_collision, and they would now stop on the residual run as well.
+- The lane's hold after the first telegram was measured in three settings of the plusargs only. A lane that keeps the channel longer than about 500 samples after a telegram ends drops the mode-C request. The check then fails on ``DROP_COUNT`` and on an uncancelled mode-C window, which is a fault of the bench's timing and not of the cancellation.
+- The mode-C figure reaches 1.177 at one of the four word positions. The bench checks one position, so a lane that passes it can still exceed the bound elsewhere.
+- The DROP_COUNT failure and the word positions were seen on scratch builds only, which are not in the repository.
+- The collision sweep and the position probe, which do not use the residual run.
