@@ -8,7 +8,7 @@ Tests added
 
 - Stuck cells. The two SRAM macros run a bench model (tb/sram_model.sv, named under ``[[macro]]`` in signoff/girder.toml) around the kit's unchanged array, because sign-off's bench check refuses any reference into the design. In the bist run one cell of window macro 5 is held at 0 and one of frame-buffer macro 9 at 1 after every write, and BIST must report exactly those two macros, then pass with the cells free. The frame-buffer port's BIST write enable inverted (a March element that reads instead of writing) is caught by it.
 - Write-back at the window pins. Every word that a pass reads must be written back to the same address within 8 cycles, one more for each sample write between, or be dropped for a newer sample write. Every run measured 7 cycles without contention and 8 with a sample write between. The crossbar's write-back tag bit stuck at 0 is caught in the storm run.
-- Quiet cancellation. At the end of the residual run a noiseless mode-C telegram alone on channel 5 is cancelled, and each block's residual, read from the window model, must be at most 1.3 RMS per component (0.916 and 0.703 measured). Mutants in the NCO, the engine's pipeline and the acquisition give 13 to 45 RMS. The same check in mode T fails on the correct RTL (1.434 RMS in block 0), which signoff/pending lists.
+- Quiet cancellation. At the end of the residual run a noiseless mode-C telegram alone on channel 5 was cancelled, and each block's residual, read from the window model, must be at most 1.3 RMS per component (0.916 and 0.703 measured). Mutants in the NCO, the engine's pipeline and the acquisition give 13 to 45 RMS. The same check in mode T fails on the correct RTL (1.434 RMS in block 0). The check now covers both modes, mode T on channel 5 and mode C on channel 6 (runs/quiet_cancellation.rst, Mode T back in the bench), so the residual run fails, which signoff/pending lists. The mutant figures of this record were taken before that change.
 - Noise below the level gate. The mode_t run begins with 600 samples of noise at 26 RMS on channels 1 and 5, a magnitude of about 2 after scaling and below the timing detector's gate of 2.5, followed by a mode-T telegram at +12% and 8 kHz on each. The model's loop_step takes no edge at a level of 4 or less (a magnitude of 2.4 to 2.5) and reads both telegrams, and so must the chip. With the gate stuck open neither telegram gives a record.
 - Rate-limit case. The collision run ends with case 10 of seed 9 of the random_collision draw, a mode-T telegram 11.5 dB down and 12% slow whose sync the residual search finds inside a stronger telegram. With entry 12 of the residual demodulator's reciprocal table stuck, neither of its blocks is read.
 

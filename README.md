@@ -32,7 +32,7 @@ Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the p
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
 | gate-level simulation | every run on both netlists | 22 of 24 items, random_collision fails |
-| testbench | every run, under 60 s | 11 of 12 runs, 62 s (57 to 61 s on main's bench, final1 to final3) |
+| testbench | every run, under 60 s | 10 of 12 runs with the mode-T quiet check back in the residual run, 58.3 to 60.3 s (s13q_bench1 to 3); 11 of 12 and 62 s in s12a |
 | mutants | 85% of all, 70% of control | 86.7%, 75% (so_new, without random_collision) |
 | coverage | 90% of lines and branches | 98.90%, 97.92% (so_new, likewise) |
 | collision figure | 11 of 12 | 0.80 to 0.89 in three classes, 0.56 weaker first, 0.29 shifted review (sweep_s12) |
@@ -44,11 +44,11 @@ Each item of this table stands in signoff/pending with its figure.
 | item | figure and cause | record |
 |---|---|---|
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the model recovers | runs/random_collision_cause.rst |
-| coverage, mutants | both checks stop on random_collision | runs/mutants.rst |
-| gate-level simulation | random_collision fails on both netlists as at RTL | runs/release_1_1.rst |
+| coverage, mutants | both checks stop on random_collision and the residual run | runs/mutants.rst |
+| gate-level simulation | random_collision fails on both netlists as at RTL, and the residual run will with the mode-T quiet check | runs/release_1_1.rst |
 | collision figure | below 11 of 12 in every class (sweep_s12), losses in the residual demodulator and lane | runs/collision_sweep.rst |
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
-| quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped | runs/quiet_cancellation.rst |
+| quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF | runs/pad_load.rst |
 | testbench time | 57 to 61 s (final1 to final3), bound by random_collision and the port's rates | runs/bench_time.rst |
