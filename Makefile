@@ -37,7 +37,7 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 # (CHECK_JOBS); the other checks follow in the second slot.
 CHECK_JOBS ?= 2
 OWN_CHECKS = signoff-command check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
-  scan-flush bist-netlist xcheck-reset check-bond-pad
+  scan-flush bist-netlist xcheck-reset check-bond-pad check-spi-miso
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die extra-drc-ring $(OWN_CHECKS)
 
@@ -104,6 +104,22 @@ extra-drc-ring:
 # The bond pad's LEF and GDS agree, and its opening has no TopVia2 under it and 7 um of exit metal.
 check-bond-pad:
 	$(call run_check,$(PYTHON_EXE) scripts/check_bond_pad.py $(BOND_PAD_DIR)/girder_bondpad.lef $(BOND_PAD_DIR)/girder_bondpad.gds,check_bond_pad)
+
+# SPI_MISO PAD
+# The kit's tables for the three-state pad end at 10 pF, below the board's load plus the bond pad, so the
+# pad is simulated in SPICE at every corner and the chip's clock-to-output from the hand-off views is
+# held to the SPI output budget (runs/spi_miso_spice.rst). The bond pad's plate and the repeater's wire
+# on c2p are estimates made there.
+SPI_MISO_OUT ?= $(CHECKS_OUT)/spi_miso_spice
+SPI_MISO_VIEWS ?= $(HANDOFF_DIR)
+SPI_MISO_NETLIST ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi
+SPI_MISO_BOARD_PF ?= 10.0
+SPI_MISO_BOND_PF ?= 0.12
+SPI_MISO_WIRE_PF ?= 0.09
+
+check-spi-miso:
+	$(call run_check,python3 scripts/spi_miso_spice.py $(SPI_MISO_OUT) $(SPI_MISO_VIEWS) $(SPI_MISO_NETLIST) \
+	  $(SPI_MISO_BOARD_PF) $(SPI_MISO_BOND_PF) $(SPI_MISO_WIRE_PF),check_spi_miso)
 
 check-routed:
 	$(MAKE) -f Makefile.flow check-floorplan CHECK_ODB=$(FINAL_ODB) FLOW_THREADS=$(CHECK_THREADS)
