@@ -10,12 +10,12 @@ Deck
 
 The script writes one deck per corner and load into its output folder at run time and runs ngspice 45 on it. Each deck begins with its title line and then contains:
 
-- the kit's model corners (``cornerMOSlv.lib``, ``cornerMOShv.lib``, ``cornerDIO.lib``, ``cornerRES.lib``) and its OSDI models, read where they lie in the PDK;
-- the kit's pad netlist (``libs.ref/sg13g2_io/spice/sg13g2_io.spi``) and standard-cell netlist, included where they lie and never copied;
-- the core and I/O supplies, with ``c2p_en`` tied to the core supply so the pad drives;
-- a ``sg13g2_buf_16`` driving ``c2p`` over 0.09 pF of wire, fed by a 0.2 ns ramp (release 1.1 drives ``c2p`` from a ``sg13g2_buf_16`` repeater);
-- the pad into one capacitor, with each level held for one SPI period (50 ns);
-- a transient of 102 ns and the measurements below;
+- the kit's model corners (``cornerMOSlv.lib``, ``cornerMOShv.lib``, ``cornerDIO.lib``, ``cornerRES.lib``) and its OSDI models, read where they lie in the PDK
+- the kit's pad netlist (``libs.ref/sg13g2_io/spice/sg13g2_io.spi``) and standard-cell netlist, included where they lie
+- the core and I/O supplies, with ``c2p_en`` tied to the core supply so the pad drives
+- a ``sg13g2_buf_16`` driving ``c2p`` over 0.09 pF of wire, fed by a 0.2 ns ramp (release 1.1 drives ``c2p`` from a ``sg13g2_buf_16`` repeater)
+- the pad into one capacitor, with each level held for one SPI period (50 ns)
+- a transient of 102 ns and the measurements below
 - a control block that loads the OSDI models, pins ngspice to one thread and sets the antenna diode's transit time to 0 (see Workaround).
 
 The thresholds come from the pad's Liberty view, which gives 50% for delay and 10% to 90% for transitions at every corner.
@@ -29,7 +29,15 @@ transition          the pad from 10% to 90% of IOVDD (90% to 10% falling)
 pad range           lowest and highest pad voltage over the run
 ==================  ===========================================================
 
-The check fails when ngspice is missing, when a model, netlist or Liberty view is missing, when the netlist has no ``sg13g2_IOPadTriOut16mA``, when a simulation aborts, when a measurement is absent or does not parse, when a table cannot be read, when SPICE and the table at 10 pF differ by more than 15%, when the pad leaves its rails by more than 0.3 V, and when a figure is over the budget.
+The check fails in any of these cases:
+
+- ngspice is not on the path, or a model, netlist or Liberty view is missing
+- the netlist has no ``sg13g2_IOPadTriOut16mA``
+- a simulation aborts, or a measurement is absent or does not parse
+- a table or a view's arc cannot be read
+- SPICE and the table differ by more than 15% at the table's last load
+- the pad goes more than 0.3 V beyond a rail
+- the clock-to-output is over the budget
 
 Corners
 -------
@@ -123,7 +131,7 @@ fast    rise  1.829 ns          0.740 ns    1.894 ns   2.634 ns              22.
 fast    fall  1.576 ns          0.709 ns    1.580 ns   2.289 ns              22.461 ns
 ======  ====  ================  ==========  =========  ====================  =========
 
-The worst case is the rising edge at slow, 6.185 ns against 24.75 ns, which leaves 18.565 ns. That is 0.061 ns more than the views' own arc at 10 pF (6.124 ns), and the step is the bond pad and the pad pin beyond the table. For hold, the shortest figure is 2.289 ns at fast (2.146 ns with the raw SPICE delay), against the SDC's minimum output delay of 0 and 0.05 ns of hold uncertainty.
+The worst case is the rising edge at slow, 6.185 ns against 24.75 ns, which leaves 18.565 ns. The 0.061 ns over the views' own arc at 10 pF (6.124 ns) is the delay of the bond pad and the pad pin beyond the table. For hold, the shortest figure is 2.289 ns at fast (2.146 ns with the raw SPICE delay), against the SDC's minimum output delay of 0 and 0.05 ns of hold uncertainty.
 
 With the same views, a board of 120 pF still passes at 24.420 ns with 0.330 ns to spare (``SPI_MISO_BOARD_PF=120``, folder ``spi_check_120pf``). The budget is one of delay to 50% of IOVDD, and at that load the pad reaches only 2.775 V of 3.0 V before the next edge at slow.
 
@@ -136,7 +144,7 @@ With the kit's models as they are, every deck stopped at the first falling clamp
 
    doAnalyses: TRAN:  Timestep too small; time = 3.8875e-09, timestep = 6.25e-24: trouble with node "d.xpad.xnclamp.xdgate.d1#internal"
 
-The failing element is ``darea``, the area diode of ``dantenna``. Its transit time is 700 ns, and its soft breakdown (``nbv`` = 48.9) gives it a current at every reverse bias. On a copy of the model, removing ``tt``, ``bv``, ``ibv`` or ``nbv`` cleared the failure, and removing ``ik``, ``rs`` or ``isr`` did not. Gear integration, ``cshunt``, ``rshunt``, ``chgtol`` and looser tolerances did not. The kit's own notes on output drive strength also record simulations that fail at raised temperature.
+The failing element is ``darea``, the area diode of ``dantenna``, and the failure needs both its 700 ns transit time and its breakdown parameters. On a copy of the model, removing ``tt``, ``bv``, ``ibv`` or ``nbv`` cleared the failure, and removing ``ik``, ``rs`` or ``isr`` did not. Gear integration, ``cshunt``, ``rshunt``, ``chgtol`` and looser tolerances did not. The kit's own notes on output drive strength also record simulations that fail at raised temperature.
 
 The deck sets ``tt`` to 0 with ``altermod`` in its control block, so the kit's files are unchanged. Transit time stores charge only in forward conduction. The clamp-gate diodes sit on level-shifter outputs that swing between the I/O rails. The pad's own ``dantenna`` diodes conduct only below IOVSS, and the check fails if the pad goes more than 0.3 V beyond a rail.
 
@@ -165,6 +173,7 @@ Not run
 - ``make signoff`` was not run with the new check. The check ran alone on run s12a's hand-off views, which is the folder that ``make signoff`` gives it (``HANDOFF_DIR``).
 - The enable path (``c2p_en`` from chip select) was not simulated. Its three-state arcs end at 10 pF as well, and the path has its own exception in the SDC.
 - The kit's netlist has no layout parasitics of the pad cell, and the kit does not say how its tables were characterized. That is why the check uses the table up to 10 pF and SPICE only beyond it.
+- The 15% tolerance between SPICE and the table was set after run ``spi_pass``, above its worst 9.2%. It catches a wrong netlist or corner (the 4 mA clamps read about twice the table) but not a drift of a few percent.
 - The bond pad's capacitance and the wire on ``c2p`` are estimates and were not extracted. The bond wire, package and board trace belong to the board's 10 pF by the specification.
 - The pad share in the views' arc is taken at the SPICE ``c2p`` slew (0.04 to 0.09 ns), while sign-off saw 0.13 ns at slow (runs/pad_load.rst). The table's delay moves by 0.24 ns per ns of input slew, so the error is under 0.01 ns.
 - The slow I/O supply is the Liberty view's 3.0 V. The kit's characterization notes use 2.97 V in their slow corner, and that supply was not run.
