@@ -50,7 +50,7 @@ Each item of this table stands in signoff/pending with its figure.
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
-| spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF | runs/pad_load.rst |
+| spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 57 to 61 s (final1 to final3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | rtl check | the command's proof falls back in 7 of 10 whole runs ('tool:' rows) | runs/release_1_0.rst |
 
