@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: scripts/bench_build.sh OUT JOBS [RTL]
+# BENCH_EXTRA may name bench files that sign-off's build leaves out (a recorder), read after its own.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -20,6 +21,9 @@ else
   commit=$(git -C "$root" log -1 --format=%h -- tb model design.json || true)
   changed=$(git -C "$root" status --porcelain -- tb model design.json scripts || true)
   echo "the RTL in $rtl and the bench of ${commit:-an unknown commit}${changed:+, with uncommitted changes}" > "$out/bench_source"
+fi
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  echo "with the extra bench files $BENCH_EXTRA" >> "$out/bench_source"
 fi
 
 # SOURCES
@@ -47,7 +51,7 @@ rm -rf "$out/obj"
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --output-groups 4 --output-split-cfuncs 1000 --Mdir "$out/obj" --top-module girder_tb -o bench \
-  -I"$rtl" -Imodel -Itb -I. "$out/cells.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $sources \
+  -I"$rtl" -Imodel -Itb -I. "$out/cells.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $sources ${BENCH_EXTRA:-} \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "bench: Verilator stopped"; exit 1; }
 
 # The bench's initial processes become one coroutine in a root file of about 9 MB, which takes

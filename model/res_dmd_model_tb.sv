@@ -1,0 +1,373 @@
+// Replays one res_dmd trace through the fixed-point model and compares every record.
+module res_dmd_model_tb;
+  import dmd_pkg::*;
+  import res_dmd_model_pkg::*;
+
+  localparam int FIX_LATENCY = 6;
+  localparam int SHOW = 5;                         // mismatches printed per field
+
+  typedef struct {
+    longint     cycle;
+    res_input_t value;
+  } input_record_t;
+
+  string         path;
+  string         run_name;
+  int            file;
+  int            lane;
+  longint        end_cycle;
+  int            line_number;
+  int            errors;                           // unreadable trace
+  int            passes;
+  input_record_t inputs[$];
+  chip_record_t  chips[$];
+  fix_record_t   fixes[$];
+  load_record_t  loads[$];
+  state_record_t states[$];
+  fbw_record_t   writes[$];
+  longint        dones[$];
+  int            mismatches[string];
+  int            compared[string];
+  real           read_seconds;
+  real           model_seconds;
+
+  res_dmd_model #(FIX_LATENCY) model;
+
+  // TRACE READER
+  function automatic void trace_error(string text);
+    if (errors < 10) $display("res_model: %s line %0d:", path, line_number, text);
+    errors++;
+  endfunction
+
+  function automatic string strip(string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r")) last--;
+    return text.substr(0, last);
+  endfunction
+
+  function automatic int token_count(string text);
+    int  count;
+    bit  in_token;
+    count = 0;
+    in_token = 0;
+    for (int k = 0; k < text.len(); k++) begin
+      if (text[k] == " " || text[k] == "\t") begin
+        in_token = 0;
+      end else if (!in_token) begin
+        in_token = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Every record must hold exactly its own fields, all of them readable
+  function automatic void read_record(string text);
+    string  kind;
+    int     count;
+    int     tokens;
+    longint cycle;
+    logic [31:0] value [14];
+    logic [CTX_W-1:0] ctx;
+    input_record_t record;
+    if ($sscanf(text, "%s %d", kind, cycle) != 2) begin
+      trace_error("no record kind and cycle");
+      return;
+    end
+    tokens = token_count(text) - 1;
+    case (kind)
+      "in": begin
+        count = $sscanf(text, "in %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, value[0], value[1],
+                        value[2], value[3], value[4], value[5], value[6], value[7], value[8], ctx, value[9],
+                        value[10], value[11], value[12], value[13]);
+        if (count != 16 || tokens != 16) begin
+          trace_error($sformatf("input record with %0d fields, %0d readable, of 16", tokens, count));
+          return;
+        end
+        if (inputs.size() > 0 && cycle <= inputs[$].cycle) trace_error("input records out of order");
+        record.cycle = cycle;
+        record.value = '{rst_n: value[0][0], hold: value[1][0], channel: value[2][2:0], word_valid: value[3][0],
+                         pair_ahead: value[4], word_index: value[5], pass_start: value[6][0], search: value[7][0],
+                         ctx_load: value[8][0], ctx: ctx, clear: value[9][0], fbw_ready: value[10][0],
+                         fbw_resp: value[11][0], fbw_resp_ok: value[12][0], fb_open: value[13][15:0]};
+        inputs.push_back(record);
+      end
+      "chip": begin
+        count = $sscanf(text, "chip %d %h %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
+                        value[4], value[5], value[6], value[7]);
+        if (count != 9 || tokens != 9) begin
+          trace_error($sformatf("chip record with %0d fields, %0d readable, of 9", tokens, count));
+          return;
+        end
+        chips.push_back('{cycle, value[0], value[1][0], value[2][0], value[3][POS_W-1:0], value[4][PERIOD_W-1:0],
+                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0]});
+      end
+      "fix": begin
+        count = $sscanf(text, "fix %d %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3], value[4]);
+        if (count != 6 || tokens != 6) begin
+          trace_error($sformatf("fix record with %0d fields, %0d readable, of 6", tokens, count));
+          return;
+        end
+        fixes.push_back('{cycle, value[0][TAU_W-1:0], value[1][POS_W-1:0], value[2][POS_W-1:0], value[3][POS_W-1:0],
+                          value[4][LEAD_W-1:0]});
+      end
+      "load": begin
+        count = $sscanf(text, "load %d %h %h %h %h", cycle, value[0], value[1], value[2], value[3]);
+        if (count != 5 || tokens != 5) begin
+          trace_error($sformatf("load record with %0d fields, %0d readable, of 5", tokens, count));
+          return;
+        end
+        loads.push_back('{cycle, value[0][POS_W-1:0], value[1][LEVEL_W-1:0], value[2], value[3]});
+      end
+      "state": begin
+        count = $sscanf(text, "state %d %h %h", cycle, value[0], value[1]);
+        if (count != 3 || tokens != 3) begin
+          trace_error($sformatf("state record with %0d fields, %0d readable, of 3", tokens, count));
+          return;
+        end
+        states.push_back('{cycle, value[0], value[1][0]});
+      end
+      "fbw": begin
+        count = $sscanf(text, "fbw %d %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
+                        value[4], value[5], value[6]);
+        if (count != 8 || tokens != 8) begin
+          trace_error($sformatf("fbw record with %0d fields, %0d readable, of 8", tokens, count));
+          return;
+        end
+        writes.push_back('{cycle, value[0][1:0], value[1][3:0], value[2][2:0], value[3][2:0], value[4][3:0],
+                           value[5], value[6][0]});
+      end
+      "done": begin
+        if ($sscanf(text, "done %d", cycle) != 1 || tokens != 1) begin
+          trace_error("done record without exactly one field");
+          return;
+        end
+        dones.push_back(cycle);
+      end
+      "end": begin
+        if ($sscanf(text, "end %d", cycle) != 1 || tokens != 1) begin
+          trace_error("end record without exactly one field");
+          return;
+        end
+        end_cycle = cycle;
+      end
+      default: trace_error($sformatf("unknown record kind '%s'", kind));
+    endcase
+  endfunction
+
+  // The header names every field of every kind, and a trace from another recorder is refused
+  string expected_fields[$] = '{
+    "fields in cycle rst_n hold channel word_valid pair_ahead word_index pass_start search ctx_load ctx clear fbw_ready fbw_resp fbw_resp_ok fb_open",
+    "fields chip cycle index sample value pos period plus minus mag",
+    "fields fix cycle tau rate fix_pos fix_period fix_lead",
+    "fields load cycle loaded_pos loaded_level start_index start_stamp",
+    "fields state cycle resume active",
+    "fields fbw cycle op writer words offset mask data hold",
+    "fields done cycle",
+    "fields end cycle"
+  };
+
+  task automatic read_trace();
+    string text;
+    int    version;
+    int    ctx_width;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("res_model: cannot read", path);
+      errors++;
+      return;
+    end
+    line_number = 1;
+    if ($fgets(text, file) == 0 || $sscanf(text, "res_trace %d lane %d ctx_w %d", version, lane, ctx_width) != 3) begin
+      trace_error("no header");
+      return;
+    end
+    if (version != 1 || ctx_width != CTX_W) trace_error($sformatf("version %0d, ctx_w %0d", version, ctx_width));
+    foreach (expected_fields[k]) begin
+      line_number++;
+      if ($fgets(text, file) == 0 || strip(text) != expected_fields[k]) begin
+        trace_error($sformatf("field line differs from '%s'", expected_fields[k]));
+      end
+    end
+    end_cycle = -1;
+    while ($fgets(text, file) != 0) begin
+      line_number++;
+      if (end_cycle >= 0) trace_error("record after the end record");
+      read_record(strip(text));
+    end
+    $fclose(file);
+    if (end_cycle < 0) trace_error("no end record");
+    if (inputs.size() == 0 || inputs[0].cycle != 0) trace_error("no input record for cycle 0");
+  endtask
+
+  // COMPARISON
+  function automatic void count_field(string field, logic differs, longint cycle, string trace_value,
+                                      string model_value);
+    if (!mismatches.exists(field)) mismatches[field] = 0;
+    if (differs) begin
+      if (mismatches[field] < SHOW) begin
+        $display("res_model: %s differs at trace cycle %0d: trace %s, model", field, cycle, trace_value, model_value);
+      end
+      mismatches[field]++;
+    end
+  endfunction
+
+  function automatic void count_records(string kind, int trace_count, int model_count);
+    compared[kind] = (trace_count < model_count) ? trace_count : model_count;
+    count_field({kind, ".count"}, trace_count != model_count, 0, $sformatf("%0d", trace_count),
+                $sformatf("%0d", model_count));
+  endfunction
+
+  `define FIELD(KIND, NAME, T, M) count_field({KIND, ".", NAME}, (T) !== (M), t.cycle, $sformatf("%h", T), $sformatf("%h", M))
+
+  function automatic void compare_all();
+    // A correction formed in the last traced cycle is written by the recorder one cycle later, past its end
+    while (model.fixes.size() > 0 && model.fixes[$].cycle >= end_cycle - 1) void'(model.fixes.pop_back());
+
+    count_records("chip", chips.size(), model.chips.size());
+    for (int k = 0; k < compared["chip"]; k++) begin
+      chip_record_t t = chips[k];
+      chip_record_t m = model.chips[k];
+      `FIELD("chip", "cycle", t.cycle, m.cycle);
+      `FIELD("chip", "index", t.index, m.index);
+      `FIELD("chip", "sample", t.sample, m.sample);
+      `FIELD("chip", "value", t.value, m.value);
+      `FIELD("chip", "pos", t.pos, m.pos);
+      `FIELD("chip", "period", t.period, m.period);
+      `FIELD("chip", "plus", t.plus, m.plus);
+      `FIELD("chip", "minus", t.minus, m.minus);
+      `FIELD("chip", "mag", t.mag, m.mag);
+    end
+
+    count_records("fix", fixes.size(), model.fixes.size());
+    for (int k = 0; k < compared["fix"]; k++) begin
+      fix_record_t t = fixes[k];
+      fix_record_t m = model.fixes[k];
+      `FIELD("fix", "cycle", t.cycle, m.cycle);
+      `FIELD("fix", "tau", t.tau, m.tau);
+      `FIELD("fix", "rate", t.rate, m.rate);
+      `FIELD("fix", "fix_pos", t.fix_pos, m.fix_pos);
+      `FIELD("fix", "fix_period", t.fix_period, m.fix_period);
+      `FIELD("fix", "fix_lead", t.fix_lead, m.fix_lead);
+    end
+
+    count_records("load", loads.size(), model.loads.size());
+    for (int k = 0; k < compared["load"]; k++) begin
+      load_record_t t = loads[k];
+      load_record_t m = model.loads[k];
+      `FIELD("load", "cycle", t.cycle, m.cycle);
+      `FIELD("load", "loaded_pos", t.loaded_pos, m.loaded_pos);
+      `FIELD("load", "loaded_level", t.loaded_level, m.loaded_level);
+      `FIELD("load", "start_index", t.start_index, m.start_index);
+      `FIELD("load", "start_stamp", t.start_stamp, m.start_stamp);
+    end
+
+    count_records("state", states.size(), model.states.size());
+    for (int k = 0; k < compared["state"]; k++) begin
+      state_record_t t = states[k];
+      state_record_t m = model.states[k];
+      `FIELD("state", "cycle", t.cycle, m.cycle);
+      `FIELD("state", "resume", t.resume, m.resume);
+      `FIELD("state", "active", t.active, m.active);
+    end
+
+    count_records("fbw", writes.size(), model.writes.size());
+    for (int k = 0; k < compared["fbw"]; k++) begin
+      fbw_record_t t = writes[k];
+      fbw_record_t m = model.writes[k];
+      `FIELD("fbw", "cycle", t.cycle, m.cycle);
+      `FIELD("fbw", "op", t.op, m.op);
+      `FIELD("fbw", "writer", t.writer, m.writer);
+      `FIELD("fbw", "words", t.words, m.words);
+      `FIELD("fbw", "offset", t.offset, m.offset);
+      `FIELD("fbw", "mask", t.mask, m.mask);
+      `FIELD("fbw", "data", t.data, m.data);
+      `FIELD("fbw", "hold", t.hold, m.hold);
+    end
+
+    count_records("done", dones.size(), model.dones.size());
+    for (int k = 0; k < compared["done"]; k++) begin
+      count_field("done.cycle", dones[k] != model.dones[k], dones[k], $sformatf("%0d", dones[k]),
+                  $sformatf("%0d", model.dones[k]));
+    end
+  endfunction
+
+  `undef FIELD
+
+  // WALL CLOCK
+  function automatic real seconds_now();
+    int    clock_file;
+    real   value;
+    string stamp_path;
+    stamp_path = {path, ".clock"};
+    void'($system({"date +%s.%N > ", stamp_path}));
+    clock_file = $fopen(stamp_path, "r");
+    if (clock_file == 0 || $fscanf(clock_file, "%f", value) != 1) begin
+      $display("res_model: no wall clock from date");
+      errors++;
+      value = 0.0;
+    end
+    if (clock_file != 0) $fclose(clock_file);
+    return value;
+  endfunction
+
+  // REPLAY
+  task automatic replay();
+    real    start;
+    int     next;
+    int     total;
+    res_input_t current;
+
+    errors = 0;
+    if (!$value$plusargs("trace=%s", path)) begin
+      $display("res_model: no +trace=FILE");
+      $display("res_model FAIL");
+      return;
+    end
+    if (!$value$plusargs("name=%s", run_name)) run_name = path;
+
+    start = seconds_now();
+    read_trace();
+    read_seconds = seconds_now() - start;
+    if (errors > 0) begin
+      $display("res_model: run %s, the trace cannot be used (%0d faults)", run_name, errors);
+      $display("res_model FAIL");
+      return;
+    end
+
+    model = new(lane);
+    passes = 0;
+    next = 0;
+    start = seconds_now();
+    for (longint cycle = 0; cycle < end_cycle; cycle++) begin
+      if (next < inputs.size() && inputs[next].cycle == cycle) begin
+        current = inputs[next].value;
+        next++;
+      end
+      if (current.pass_start) passes++;
+      model.step(current);
+    end
+    model_seconds = seconds_now() - start;
+
+    compare_all();
+    total = 0;
+    $display("res_model: run %s, lane %0d, %0d cycles, %0d passes, FIX_LATENCY %0d", run_name, lane, end_cycle,
+             passes, FIX_LATENCY);
+    $display("res_model: compared %0d chips, %0d corrections, %0d loads, %0d state changes, %0d writes, %0d done pulses",
+             compared["chip"], compared["fix"], compared["load"], compared["state"], compared["fbw"], compared["done"]);
+    foreach (mismatches[field]) begin
+      $display("res_model: mismatches %-18s %0d", field, mismatches[field]);
+      total += mismatches[field];
+    end
+    $display("res_model: trace read in %0.3f s, model stepped in %0.3f s (%0.2f ms per pass)", read_seconds,
+             model_seconds, passes > 0 ? 1000.0 * model_seconds / passes : 0.0);
+    $display("res_model %s", (total == 0) ? "PASS" : "FAIL");
+  endtask
+
+  initial begin
+    replay();
+    $finish;
+  end
+
+endmodule
