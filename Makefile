@@ -191,3 +191,24 @@ PROBE_OUT ?= build/position_probe
 
 position-probe:
 	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL) $(abspath $(PROBE_OUT))
+
+# RESIDUAL DEMODULATOR MODEL
+# Outside CI: sign-off's bench with a recorder bound into res_dmd runs the collision, review,
+# residual and random_collision runs, and the fixed-point model (model/res_dmd_model_pkg.sv) replays
+# each trace and must reproduce every record, in RES_MODEL_OUT/summary.txt. res-model-fault edits
+# one of those traces three ways, and the replay must fail on each. res-model-reference runs the
+# reference model's residual demodulator on the cleaned samples of random_collision's case 4
+# (channel 4) beside the fixed-point model.
+RES_MODEL_OUT ?= build/res_model
+RES_MODEL_JOBS ?= 3
+
+.PHONY: res-model-check res-model-fault res-model-reference
+
+res-model-check:
+	scripts/res_model_check.sh $(abspath $(RES_MODEL_OUT)) $(RES_MODEL_JOBS)
+
+res-model-fault:
+	scripts/res_model_check.sh fault $(abspath $(RES_MODEL_OUT))
+
+res-model-reference:
+	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) random_collision 4

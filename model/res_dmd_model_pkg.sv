@@ -32,7 +32,16 @@ package res_dmd_model_pkg;
     logic signed [LEVEL_W-1:0] plus;
     logic signed [LEVEL_W-1:0] minus;
     logic [MAG_W-1:0]          mag;
+    logic signed [POS_W-1:0]   edge_pos;         // model only: the chip's trailing edge after sample index - 1
+    logic                      telegram;         // model only: decided by the telegram, not the search
   } chip_record_t;
+
+  // Model only: the cleaned samples of every pair that the demodulator takes
+  typedef struct {
+    longint                    cycle;
+    int                        index;
+    logic [15:0]               sample;           // {I, Q}
+  } taken_sample_t;
 
   typedef struct {
     longint                    cycle;
@@ -419,6 +428,8 @@ package res_dmd_model_pkg;
       logic signed [LEAD_W-1:0]  p_ted_lead;
       logic signed [LEVEL_W-1:0] p_ted_offset;
       logic                      p_searching;
+      logic signed [POS_W-1:0]   p_edge;
+      logic signed [POS_W-1:0]   b_edge;
       logic [MAG_W:0]            b_mag_pair;
       logic signed [DECIDE_W-1:0] decide_sum;
       logic [3:0]                decide_count;
@@ -545,6 +556,8 @@ package res_dmd_model_pkg;
     state_record_t states[$];
     fbw_record_t   writes[$];
     longint        dones[$];
+    bit            keep_samples;
+    taken_sample_t taken[$];
 
     function new(int lane_number = 0);
       if (FIX_LATENCY < 4) begin
@@ -560,6 +573,7 @@ package res_dmd_model_pkg;
       s.tel = '0;
       s.loaded = '0;
       cycle = 0;
+      keep_samples = 0;
     endfunction
 
     // One clock edge: the records of the cycle that it ends, then the flops
@@ -826,7 +840,8 @@ package res_dmd_model_pkg;
 
       // RECORDS OF THIS CYCLE
       if (s.b_chip) begin
-        chips.push_back('{cycle, s.b_index, s.b_sample, s.b_value, s.loop.pos, s.loop.period, s.loop.plus, s.loop.minus, s.mag});
+        chips.push_back('{cycle, s.b_index, s.b_sample, s.b_value, s.loop.pos, s.loop.period, s.loop.plus, s.loop.minus, s.mag,
+                          s.b_edge, !s.b_searching});
       end
       if (s.preload) begin
         loads.push_back('{cycle, s.loaded_pos, s.loaded_level, s.start_index, s.start_stamp});
@@ -841,6 +856,10 @@ package res_dmd_model_pkg;
       end
       if (s.done) begin
         dones.push_back(cycle);
+      end
+      if (keep_samples && pair_new) begin
+        taken.push_back('{cycle, int'(pair_index), s.pair_word[15:0]});
+        taken.push_back('{cycle, int'(pair_index) + 1, s.pair_word[31:16]});
       end
 
       // FLOPS: halves
@@ -916,6 +935,7 @@ package res_dmd_model_pkg;
         n.p_ted_offset = st.ted_offset;
         n.b_mag_pair = {2'b00, s.a_mag0[MAG_W-1:1]} + {2'b00, s.a_mag1[MAG_W-1:1]};
         n.p_searching = !tel_active && !begin_new;
+        n.p_edge = s.loop.pos;
         if (decide_edge1 && decide_tail) begin
           n.decide_sum = decide_two;
         end else if (decide_edge1 || decide_tail) begin
@@ -935,6 +955,7 @@ package res_dmd_model_pkg;
       n.b_level_count = s.p_level_count;
       n.b_ted_ready = s.p_ted_ready;
       n.b_searching = s.p_searching && !begin_new;
+      n.b_edge = s.p_edge;
       if (s.b_chip) n.last_code = s.b_value ? 2'd1 : 2'd2;
 
       // FLOPS: level and error units

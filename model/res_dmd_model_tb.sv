@@ -2,8 +2,10 @@
 module res_dmd_model_tb;
   import dmd_pkg::*;
   import res_dmd_model_pkg::*;
+  import wmbus_model_pkg::wmbus_demod;
+  import wmbus_model_pkg::block_t;
 
-  localparam int FIX_LATENCY = 6;
+  parameter int FIX_LATENCY = 6;
   localparam int SHOW = 5;                         // mismatches printed per field
 
   typedef struct {
@@ -101,7 +103,7 @@ module res_dmd_model_tb;
           return;
         end
         chips.push_back('{cycle, value[0], value[1][0], value[2][0], value[3][POS_W-1:0], value[4][PERIOD_W-1:0],
-                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0]});
+                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0], '0, 1'b0});
       end
       "fix": begin
         count = $sscanf(text, "fix %d %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3], value[4]);
@@ -312,6 +314,143 @@ module res_dmd_model_tb;
     return value;
   endfunction
 
+  // REFERENCE TIMING
+  // With +reference_channel=N the reference model's residual demodulator runs on the cleaned samples
+  // that the model took while the lane held channel N, from the whole-window search pass that found
+  // the telegram to its end, and the chip boundaries of both are compared chip by chip.
+  typedef struct {
+    real boundary;
+    int  value;
+  } reference_chip_t;
+
+  int     reference_channel;
+  longint channel_first;
+  longint channel_last;
+
+  task automatic compare_reference();
+    chip_record_t    telegram_chips[$];
+    reference_chip_t reference_chips[$];
+    longint          sync_cycle;
+    longint          pass_cycle;
+    longint          end_cycle_of_telegram;
+    int              first;
+    int              last;
+    int              missing;
+    int              offset;
+    int              si[];
+    int              sq[];
+    bit              have[];
+    wmbus_demod      reference;
+    real             before_next;
+    int              before_state;
+    real             difference;
+    real             block_sum;
+    real             block_low;
+    real             block_high;
+    int              block_count;
+    int              block_first;
+    int              differ;
+    string           block_name;
+
+    // The telegram's chips, from its first telegram chip on the channel to its done pulse
+    sync_cycle = -1;
+    foreach (model.chips[k]) begin
+      if (model.chips[k].cycle >= channel_first && model.chips[k].cycle <= channel_last && model.chips[k].telegram) begin
+        sync_cycle = model.chips[k].cycle;
+        break;
+      end
+    end
+    if (sync_cycle < 0) begin
+      $display("res_model: reference: no telegram chip while the lane held channel %0d", reference_channel);
+      errors++;
+      return;
+    end
+    end_cycle_of_telegram = channel_last;
+    foreach (model.dones[k]) begin
+      if (model.dones[k] > sync_cycle) begin
+        end_cycle_of_telegram = model.dones[k];
+        break;
+      end
+    end
+    foreach (model.chips[k]) begin
+      if (model.chips[k].cycle >= sync_cycle && model.chips[k].cycle <= end_cycle_of_telegram && model.chips[k].telegram) begin
+        telegram_chips.push_back(model.chips[k]);
+      end
+    end
+
+    // The search pass that found it
+    pass_cycle = -1;
+    foreach (inputs[k]) begin
+      if (inputs[k].cycle < sync_cycle && inputs[k].value.pass_start && inputs[k].value.search) pass_cycle = inputs[k].cycle;
+    end
+    if (pass_cycle < channel_first) begin
+      $display("res_model: reference: no whole-window search pass ahead of the telegram");
+      errors++;
+      return;
+    end
+
+    // Samples of that pass, the last taken of each index
+    first = -1;
+    last = -1;
+    foreach (model.taken[k]) begin
+      if (model.taken[k].cycle < pass_cycle || model.taken[k].cycle > end_cycle_of_telegram) continue;
+      if (first < 0 || model.taken[k].index < first) first = model.taken[k].index;
+      if (model.taken[k].index > last) last = model.taken[k].index;
+    end
+    si = new[last + 1];
+    sq = new[last + 1];
+    have = new[last + 1];
+    foreach (model.taken[k]) begin
+      if (model.taken[k].cycle < pass_cycle || model.taken[k].cycle > end_cycle_of_telegram) continue;
+      si[model.taken[k].index] = int'($signed(model.taken[k].sample[15:8]));
+      sq[model.taken[k].index] = int'($signed(model.taken[k].sample[7:0]));
+      have[model.taken[k].index] = 1'b1;
+    end
+    missing = 0;
+    for (int n = first; n <= last; n++) if (!have[n]) missing++;
+    $display("res_model: reference: pass at cycle %0d, samples %0d to %0d (%0d not taken), telegram from cycle %0d to %0d, %0d chips",
+             pass_cycle, first, last, missing, sync_cycle, end_cycle_of_telegram, telegram_chips.size());
+    if (missing > 0) errors++;
+
+    // The reference loops start a nominal period after sample 0, as res_dmd's restart does after the
+    // sample that it primes on, so the reference runs on indices counted from that sample
+    reference = new(1);
+    offset = first + 1;
+    for (int n = offset; n <= last; n++) begin
+      before_next = reference.st.data.next;
+      before_state = reference.st.state;
+      reference.step(si[n], sq[n], n - offset);
+      if (before_state != 0 && (reference.st.state == 0 || reference.st.data.next != before_next)) begin
+        reference_chips.push_back('{before_next + offset, reference.st.data.last});
+      end
+    end
+    $display("res_model: reference: %0d syncs, %0d telegrams, magnitude %0.1f at the end", reference.syncs,
+             reference.telegrams, reference.st.mag);
+    foreach (reference.blocks[k]) begin
+      $display("res_model: reference: block %0d of telegram %0d, CRC %s, %0d bytes, first sample %0d", reference.blocks[k].block,
+               reference.blocks[k].telegram, reference.blocks[k].crc_good ? "good" : "bad", reference.blocks[k].bytes,
+               reference.blocks[k].first_sample + offset);
+    end
+
+    // Chip by chip from the first telegram chip of each
+    $display("res_model: reference: %0d telegram chips in the model, %0d in the reference", telegram_chips.size(),
+             reference_chips.size());
+    block_first = 0;
+    block_count = 0;
+    block_sum = 0.0;
+    differ = 0;
+    for (int k = 0; k < telegram_chips.size() && k < reference_chips.size(); k++) begin
+      real boundary;
+      boundary = real'(telegram_chips[k].index) - 1.0 + real'(telegram_chips[k].edge_pos) / 65536.0;
+      difference = boundary - reference_chips[k].boundary;
+      $display("RESREF chip %0d model %0.3f reference %0.3f difference %0.3f value %0d %0d%s", k, boundary,
+               reference_chips[k].boundary, difference, telegram_chips[k].value, reference_chips[k].value > 0,
+               (telegram_chips[k].value != (reference_chips[k].value > 0)) ? " DIFFERS" : "");
+      if (telegram_chips[k].value != (reference_chips[k].value > 0)) differ++;
+    end
+    $display("res_model: reference: %0d decisions differ", differ);
+  endtask
+
   // REPLAY
   task automatic replay();
     real    start;
@@ -337,6 +476,9 @@ module res_dmd_model_tb;
     end
 
     model = new(lane);
+    if (!$value$plusargs("reference_channel=%d", reference_channel)) reference_channel = -1;
+    channel_first = -1;
+    channel_last = -1;
     passes = 0;
     next = 0;
     start = seconds_now();
@@ -346,9 +488,17 @@ module res_dmd_model_tb;
         next++;
       end
       if (current.pass_start) passes++;
+      if (reference_channel >= 0) begin
+        model.keep_samples = current.channel == 3'(reference_channel);
+        if (model.keep_samples) begin
+          if (channel_first < 0) channel_first = cycle;
+          channel_last = cycle;
+        end
+      end
       model.step(current);
     end
     model_seconds = seconds_now() - start;
+    if (reference_channel >= 0) compare_reference();
 
     compare_all();
     total = 0;
@@ -362,7 +512,7 @@ module res_dmd_model_tb;
     end
     $display("res_model: trace read in %0.3f s, model stepped in %0.3f s (%0.2f ms per pass)", read_seconds,
              model_seconds, passes > 0 ? 1000.0 * model_seconds / passes : 0.0);
-    $display("res_model %s", (total == 0) ? "PASS" : "FAIL");
+    $display("res_model %s", (total == 0 && errors == 0) ? "PASS" : "FAIL");
   endtask
 
   initial begin
