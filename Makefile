@@ -201,11 +201,12 @@ position-probe:
 # (channel 4) beside the fixed-point model.
 RES_MODEL_OUT ?= build/res_model
 RES_MODEL_JOBS ?= 3
+RES_MODEL_RUNS ?= collision review residual 'random_collision +seed=1'
 
 .PHONY: res-model-check res-model-fault res-model-reference
 
 res-model-check:
-	scripts/res_model_check.sh $(abspath $(RES_MODEL_OUT)) $(RES_MODEL_JOBS)
+	scripts/res_model_check.sh $(abspath $(RES_MODEL_OUT)) $(RES_MODEL_JOBS) $(RES_MODEL_RUNS)
 
 res-model-fault:
 	scripts/res_model_check.sh fault $(abspath $(RES_MODEL_OUT))

@@ -34,6 +34,7 @@ package res_dmd_model_pkg;
     logic [MAG_W-1:0]          mag;
     logic signed [POS_W-1:0]   edge_pos;         // model only: the chip's trailing edge after sample index - 1
     logic                      telegram;         // model only: decided by the telegram, not the search
+    logic signed [ACC_W+LEVEL_FRAC+1:0] metric;  // model only: the decision's metric, 1/4 discriminator step
   } chip_record_t;
 
   // Model only: the cleaned samples of every pair that the demodulator takes
@@ -435,6 +436,7 @@ package res_dmd_model_pkg;
       logic [3:0]                decide_count;
       logic signed [LEVEL_W-1:0] decide_offset;
       logic                      b_value;
+      logic signed [DECIDE_W-1:0] b_metric;
       logic                      b_chip;
       logic [INDEX_W-1:0]        b_index;
       logic                      b_sample;
@@ -558,6 +560,7 @@ package res_dmd_model_pkg;
     longint        dones[$];
     bit            keep_samples;
     taken_sample_t taken[$];
+    int            events[string];                 // how often each rarer path was taken
 
     function new(int lane_number = 0);
       if (FIX_LATENCY < 4) begin
@@ -841,7 +844,7 @@ package res_dmd_model_pkg;
       // RECORDS OF THIS CYCLE
       if (s.b_chip) begin
         chips.push_back('{cycle, s.b_index, s.b_sample, s.b_value, s.loop.pos, s.loop.period, s.loop.plus, s.loop.minus, s.mag,
-                          s.b_edge, !s.b_searching});
+                          s.b_edge, !s.b_searching, s.b_metric});
       end
       if (s.preload) begin
         loads.push_back('{cycle, s.loaded_pos, s.loaded_level, s.start_index, s.start_stamp});
@@ -861,6 +864,26 @@ package res_dmd_model_pkg;
         taken.push_back('{cycle, int'(pair_index), s.pair_word[15:0]});
         taken.push_back('{cycle, int'(pair_index) + 1, s.pair_word[31:16]});
       end
+
+      // EVENTS
+      if (!in.rst_n) events["reset cycle"]++;
+      if (in.hold) events["datapath_hold cycle"]++;
+      if (in.clear) events["clear"]++;
+      if (in.ctx_load) events["ctx_load"]++;
+      if (load_now) events["handed-over start"]++;
+      if (begin_new) events["sync"]++;
+      if (rate_use && s.tau_ready) events["rate term"]++;
+      if (tel_active && s.a_valid && s.a_gap) events["gap end"]++;
+      if (s.search_seen && !in.search && !telegram_held) events["search end"]++;
+      if (s.c_byte_valid && fr_telegram_end) events["telegram end"]++;
+      if (fr_block_end && fr_crc_good) events["block CRC good"]++;
+      if (fr_block_end && !fr_crc_good) events["block CRC bad"]++;
+      if (divide_start && divide_overflow) events["level overflow"]++;
+      if (s.quiet_done) events["keep-alive stamp"]++;
+      if (s.fbw_valid && !in.fbw_ready) events["writer stall cycle"]++;
+      if (s.fbw_valid && in.fbw_ready && s.fbw_op == FB_ABORT) events["abort"]++;
+      if (s.fbw_valid && in.fbw_ready && s.fbw_op == FB_OPEN && s.fbw_words != 3'd5) events["open of a later block"]++;
+      if (in.fbw_resp && !in.fbw_resp_ok) events["open refused"]++;
 
       // FLOPS: halves
       if (!in.rst_n) begin
@@ -947,6 +970,7 @@ package res_dmd_model_pkg;
         n.decide_offset = (s.loop.plus + s.loop.minus) >>> 1;
       end
       n.b_value = !metric[DECIDE_W-1];
+      n.b_metric = metric;
       n.b_chip = s.p_chip && !reset_all && !in.ctx_load;
       n.b_index = s.p_index;
       n.b_sample = s.p_sample;

@@ -37,7 +37,7 @@ module res_dmd_model_tb;
 
   // TRACE READER
   function automatic void trace_error(string text);
-    if (errors < 10) $display("res_model: %s line %0d:", path, line_number, text);
+    if (errors < 10) $display("res_model: %s line %0d: %s", path, line_number, text);
     errors++;
   endfunction
 
@@ -84,7 +84,7 @@ module res_dmd_model_tb;
                         value[2], value[3], value[4], value[5], value[6], value[7], value[8], ctx, value[9],
                         value[10], value[11], value[12], value[13]);
         if (count != 16 || tokens != 16) begin
-          trace_error($sformatf("input record with %0d fields, %0d readable, of 16", tokens, count));
+          trace_error((tokens != 16) ? $sformatf("input record with %0d fields, not 16", tokens) : "input record with an unreadable field");
           return;
         end
         if (inputs.size() > 0 && cycle <= inputs[$].cycle) trace_error("input records out of order");
@@ -99,16 +99,16 @@ module res_dmd_model_tb;
         count = $sscanf(text, "chip %d %h %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
                         value[4], value[5], value[6], value[7]);
         if (count != 9 || tokens != 9) begin
-          trace_error($sformatf("chip record with %0d fields, %0d readable, of 9", tokens, count));
+          trace_error((tokens != 9) ? $sformatf("chip record with %0d fields, not 9", tokens) : "chip record with an unreadable field");
           return;
         end
         chips.push_back('{cycle, value[0], value[1][0], value[2][0], value[3][POS_W-1:0], value[4][PERIOD_W-1:0],
-                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0], '0, 1'b0});
+                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0], '0, 1'b0, '0});
       end
       "fix": begin
         count = $sscanf(text, "fix %d %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3], value[4]);
         if (count != 6 || tokens != 6) begin
-          trace_error($sformatf("fix record with %0d fields, %0d readable, of 6", tokens, count));
+          trace_error((tokens != 6) ? $sformatf("fix record with %0d fields, not 6", tokens) : "fix record with an unreadable field");
           return;
         end
         fixes.push_back('{cycle, value[0][TAU_W-1:0], value[1][POS_W-1:0], value[2][POS_W-1:0], value[3][POS_W-1:0],
@@ -117,7 +117,7 @@ module res_dmd_model_tb;
       "load": begin
         count = $sscanf(text, "load %d %h %h %h %h", cycle, value[0], value[1], value[2], value[3]);
         if (count != 5 || tokens != 5) begin
-          trace_error($sformatf("load record with %0d fields, %0d readable, of 5", tokens, count));
+          trace_error((tokens != 5) ? $sformatf("load record with %0d fields, not 5", tokens) : "load record with an unreadable field");
           return;
         end
         loads.push_back('{cycle, value[0][POS_W-1:0], value[1][LEVEL_W-1:0], value[2], value[3]});
@@ -125,7 +125,7 @@ module res_dmd_model_tb;
       "state": begin
         count = $sscanf(text, "state %d %h %h", cycle, value[0], value[1]);
         if (count != 3 || tokens != 3) begin
-          trace_error($sformatf("state record with %0d fields, %0d readable, of 3", tokens, count));
+          trace_error((tokens != 3) ? $sformatf("state record with %0d fields, not 3", tokens) : "state record with an unreadable field");
           return;
         end
         states.push_back('{cycle, value[0], value[1][0]});
@@ -134,7 +134,7 @@ module res_dmd_model_tb;
         count = $sscanf(text, "fbw %d %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
                         value[4], value[5], value[6]);
         if (count != 8 || tokens != 8) begin
-          trace_error($sformatf("fbw record with %0d fields, %0d readable, of 8", tokens, count));
+          trace_error((tokens != 8) ? $sformatf("fbw record with %0d fields, not 8", tokens) : "fbw record with an unreadable field");
           return;
         end
         writes.push_back('{cycle, value[0][1:0], value[1][3:0], value[2][2:0], value[3][2:0], value[4][3:0],
@@ -176,7 +176,7 @@ module res_dmd_model_tb;
     int    ctx_width;
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("res_model: cannot read", path);
+      $display("res_model: cannot read %s", path);
       errors++;
       return;
     end
@@ -209,7 +209,8 @@ module res_dmd_model_tb;
     if (!mismatches.exists(field)) mismatches[field] = 0;
     if (differs) begin
       if (mismatches[field] < SHOW) begin
-        $display("res_model: %s differs at trace cycle %0d: trace %s, model", field, cycle, trace_value, model_value);
+        $display("res_model: %s differs at trace cycle %0d, %s in the trace and %s in the model", field, cycle,
+                 trace_value, model_value);
       end
       mismatches[field]++;
     end
@@ -443,9 +444,10 @@ module res_dmd_model_tb;
       real boundary;
       boundary = real'(telegram_chips[k].index) - 1.0 + real'(telegram_chips[k].edge_pos) / 65536.0;
       difference = boundary - reference_chips[k].boundary;
-      $display("RESREF chip %0d model %0.3f reference %0.3f difference %0.3f value %0d %0d%s", k, boundary,
+      // The metric is printed in the reference's discriminator units, eight times the chip's step
+      $display("RESREF chip %0d model %0.3f reference %0.3f difference %0.3f value %0d %0d metric %0d%s", k, boundary,
                reference_chips[k].boundary, difference, telegram_chips[k].value, reference_chips[k].value > 0,
-               (telegram_chips[k].value != (reference_chips[k].value > 0)) ? " DIFFERS" : "");
+               2 * int'(telegram_chips[k].metric), (telegram_chips[k].value != (reference_chips[k].value > 0)) ? " DIFFERS" : "");
       if (telegram_chips[k].value != (reference_chips[k].value > 0)) differ++;
     end
     $display("res_model: reference: %0d decisions differ", differ);
@@ -506,8 +508,9 @@ module res_dmd_model_tb;
              passes, FIX_LATENCY);
     $display("res_model: compared %0d chips, %0d corrections, %0d loads, %0d state changes, %0d writes, %0d done pulses",
              compared["chip"], compared["fix"], compared["load"], compared["state"], compared["fbw"], compared["done"]);
+    foreach (model.events[name]) $display("res_model: path %s taken %0d times", name, model.events[name]);
     foreach (mismatches[field]) begin
-      $display("res_model: mismatches %-18s %0d", field, mismatches[field]);
+      $display("res_model: mismatches %s %0d", field, mismatches[field]);
       total += mismatches[field];
     end
     $display("res_model: trace read in %0.3f s, model stepped in %0.3f s (%0.2f ms per pass)", read_seconds,

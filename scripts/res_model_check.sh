@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/res_model_check.sh OUT [JOBS]
+# usage: scripts/res_model_check.sh OUT JOBS RUN...
 #        scripts/res_model_check.sh fault OUT
 #        scripts/res_model_check.sh reference OUT RUN CHANNEL
 set -euo pipefail
@@ -48,7 +48,9 @@ if [ "$1" = reference ]; then
 fi
 
 out=$1
-jobs=${2:-3}
+jobs=$2
+shift 2
+[ $# -gt 0 ] || { echo "RES MODEL FAIL no bench run named"; exit 1; }
 rm -rf "$out/runs" "$out/summary.txt"
 mkdir -p "$out/runs" "$out/model"
 
@@ -69,7 +71,7 @@ period_ns=$(python3 -c '
 import json, sys
 print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 ' "$root/design.json")
-printf '%s\n' collision review residual 'random_collision +seed=1' | xargs -P "$jobs" -I RUN sh -c '
+printf '%s\n' "$@" | xargs -P "$jobs" -I RUN sh -c '
   name=$(echo "RUN" | cut -d" " -f1)
   start=$(date +%s.%N)
   "$0/bench/obj/bench" +verilator+seed+1 +test=RUN +period_ns=$1 +res_trace="$0/runs/$name.trace" \
@@ -81,7 +83,8 @@ printf '%s\n' collision review residual 'random_collision +seed=1' | xargs -P "$
 
 # REPLAY AND SUMMARY
 status=0
-for name in collision review residual random_collision; do
+for run in "$@"; do
+  name=${run%% *}
   log=$out/runs/$name.log
   trace=$out/runs/$name.trace.lane0
   verdict=$(grep -m1 '^BENCH \(PASS\|FAIL\)' "$log" || true)
@@ -91,8 +94,10 @@ for name in collision review residual random_collision; do
     continue
   fi
   "$out/model/res_model" +trace="$trace" +name="$name" > "$out/runs/$name.model.log" 2>&1 || true
+  wall=$(grep '^WALL' "$log" | cut -d' ' -f2)
+  passes=$(grep -o '[0-9]* passes' "$out/runs/$name.model.log" | cut -d' ' -f1)
   {
-    echo "$name: RTL bench $verdict, $(grep '^WALL' "$log" | cut -d' ' -f2) s"
+    echo "$name: RTL bench $verdict, $wall s$([ "${passes:-0}" -gt 0 ] && awk -v wall="$wall" -v passes="$passes" 'BEGIN { printf ", %.1f ms per pass", 1000 * wall / passes }')"
     grep '^res_model' "$out/runs/$name.model.log" | grep -v 'mismatches .* 0$'
   } | tee -a "$out/summary.txt"
   grep -qx 'res_model PASS' "$out/runs/$name.model.log" || status=1
