@@ -428,9 +428,11 @@ module res_dmd_model_tb;
     $display("res_model: reference: %0d syncs, %0d telegrams, magnitude %0.1f at the end", reference.syncs,
              reference.telegrams, reference.st.mag);
     foreach (reference.blocks[k]) begin
+      string crc_text;
+      crc_text = "bad";
+      if (reference.blocks[k].crc_good) crc_text = "good";
       $display("res_model: reference: block %0d of telegram %0d, CRC %s, %0d bytes, first sample %0d", reference.blocks[k].block,
-               reference.blocks[k].telegram, reference.blocks[k].crc_good ? "good" : "bad", reference.blocks[k].bytes,
-               reference.blocks[k].first_sample + offset);
+               reference.blocks[k].telegram, crc_text, reference.blocks[k].bytes, reference.blocks[k].first_sample + offset);
     end
 
     // Chip by chip from the first telegram chip of each
