@@ -32,12 +32,12 @@ package res_dmd_model_pkg;
     logic signed [LEVEL_W-1:0] plus;
     logic signed [LEVEL_W-1:0] minus;
     logic [MAG_W-1:0]          mag;
-    logic signed [POS_W-1:0]   edge_pos;         // model only: the chip's trailing edge after sample index - 1
-    logic                      telegram;         // model only: decided by the telegram, not the search
-    logic signed [ACC_W+LEVEL_FRAC+1:0] metric;  // model only: the decision's metric, 1/4 discriminator step
+    logic signed [POS_W-1:0]   edge_pos;         // trailing edge after sample index - 1, not compared
+    logic                      telegram;         // decided by the telegram, not compared
+    logic signed [ACC_W+LEVEL_FRAC+1:0] metric;  // decision metric in 1/4 step, not compared
   } chip_record_t;
 
-  // Model only: the cleaned samples of every pair that the demodulator takes
+  // Cleaned samples of every pair taken, kept for comparisons
   typedef struct {
     longint                    cycle;
     int                        index;
@@ -885,7 +885,7 @@ package res_dmd_model_pkg;
       if (s.fbw_valid && in.fbw_ready && s.fbw_op == FB_OPEN && s.fbw_words != 3'd5) events["open of a later block"]++;
       if (in.fbw_resp && !in.fbw_resp_ok) events["open refused"]++;
 
-      // FLOPS: halves
+      // HALF REGISTERS
       if (!in.rst_n) begin
         n.half_valid = 1'b0;
         n.half = 1'b0;
@@ -903,7 +903,7 @@ package res_dmd_model_pkg;
       if (in.word_valid) n.w_index = in.word_index;
       n.pair_word = in.pair_ahead;
 
-      // FLOPS: position flags
+      // POSITION FLAG REGISTERS
       if (in.word_valid) begin
         n.f_start_skip = {word_to_start <= -16'sd5, word_to_start <= -16'sd3};
         n.f_start_before = {word_to_start < -16'sd2, word_to_start < 16'sd0};
@@ -917,7 +917,7 @@ package res_dmd_model_pkg;
       end
       if (s.half_valid && !s.half) n.first_taken = pair_new;
 
-      // FLOPS: stage A
+      // STAGE A REGISTERS
       if (!in.rst_n || reset_all) begin
         n.fresh = 1'b1;
         n.a_valid = 1'b0;
@@ -944,7 +944,7 @@ package res_dmd_model_pkg;
       n.disc0 = disc_of(s.product0_a, s.product0_b);
       n.disc1 = disc_of(s.product1_a, s.product1_b);
 
-      // FLOPS: step results and decision
+      // STEP AND DECISION REGISTERS
       n.p_chip = b_step && st.chip_valid && !reset_all && !in.ctx_load;
       if (b_step) begin
         n.p_index = s.a_index;
@@ -982,7 +982,7 @@ package res_dmd_model_pkg;
       n.b_edge = s.p_edge;
       if (s.b_chip) n.last_code = s.b_value ? 2'd1 : 2'd2;
 
-      // FLOPS: level and error units
+      // LEVEL AND ERROR UNIT REGISTERS
       n.r_valid = s.b_chip && s.b_level_valid;
       n.r_value = s.b_value;
       n.r_mean = level_mean(s.b_level_sum, s.b_level_count);
@@ -999,7 +999,7 @@ package res_dmd_model_pkg;
         for (int k = 1; k < TAU_DEPTH; k++) n.tau_line[k] = s.tau_line[k-1];
       end
 
-      // FLOPS: decoding and framing
+      // DECODING AND FRAMING REGISTERS
       n.c_byte_valid = dec_byte_valid && !reset_all;
       n.c_byte = dec_byte;
       n.c_code_error = dec_code_error;
@@ -1009,7 +1009,7 @@ package res_dmd_model_pkg;
       n.size_now = block_bytes(s.tel.l_field, s.tel.block);
       n.last_now = (s.tel.block + 5'd1) >= s.tel.blocks;
 
-      // FLOPS: rate detector
+      // RATE DETECTOR REGISTERS
       if (b_step && st.chip_valid) begin
         n.p_mark.applied_pos = s.applied_lead + s.edge_pos;
         n.p_mark.applied_period = s.applied_period;
@@ -1054,7 +1054,7 @@ package res_dmd_model_pkg;
         n.reset_loop = reset_all;
       end
 
-      // FLOPS: loop
+      // LOOP REGISTERS
       if (!in.rst_n || s.reset_loop) begin
         n.loop = loop_init();
         n.fix_pos = '0;
@@ -1101,7 +1101,7 @@ package res_dmd_model_pkg;
         fixes.push_back('{cycle, s.tau_held, rate_pos, n.fix_pos, n.fix_period, n.fix_lead});
       end
 
-      // FLOPS: telegram
+      // TELEGRAM REGISTERS
       if (!in.rst_n || reset_all) begin
         n.tel = '0;
         n.waiting = 1'b0;
@@ -1172,7 +1172,7 @@ package res_dmd_model_pkg;
         end
       end
 
-      // FLOPS: level divider
+      // DIVIDER REGISTERS
       if (!in.rst_n) begin
         n.divide_busy = 1'b0;
         n.divide_done = 1'b0;
@@ -1206,7 +1206,7 @@ package res_dmd_model_pkg;
         n.divide_quotient = {s.divide_quotient[14:0], !divide_trial[12]};
       end
 
-      // FLOPS: handover
+      // HANDOVER REGISTERS
       if (in.ctx_load) begin
         n.edge_low_one = {1'b0, loaded_in.edge_index[15:0]} + 17'd1;
         n.edge_low_two = {1'b0, loaded_in.edge_index[15:0]} + 17'd2;
@@ -1232,7 +1232,7 @@ package res_dmd_model_pkg;
         if (first_sample[0]) n.loaded_pos = s.loaded_pos + POS_W'(1 << POS_FRAC);
       end
 
-      // FLOPS: keep-alive
+      // KEEP-ALIVE REGISTERS
       if (!in.rst_n) begin
         n.quiet_count = '0;
         n.quiet_done = 1'b0;
@@ -1245,7 +1245,7 @@ package res_dmd_model_pkg;
         end
       end
 
-      // FLOPS: writer
+      // WRITER REGISTERS
       if (!in.rst_n || in.hold) begin
         n.fbw_valid = 1'b0;
         n.opening = 1'b0;

@@ -35,6 +35,18 @@ module res_dmd_model_tb;
 
   res_dmd_model #(FIX_LATENCY) model;
 
+  // The header names every field of every kind, and a trace from another recorder is refused
+  string expected_fields[$] = '{
+    "fields in cycle rst_n hold channel word_valid pair_ahead word_index pass_start search ctx_load ctx clear fbw_ready fbw_resp fbw_resp_ok fb_open",
+    "fields chip cycle index sample value pos period plus minus mag",
+    "fields fix cycle tau rate fix_pos fix_period fix_lead",
+    "fields load cycle loaded_pos loaded_level start_index start_stamp",
+    "fields state cycle resume active",
+    "fields fbw cycle op writer words offset mask data hold",
+    "fields done cycle",
+    "fields end cycle"
+  };
+
   // TRACE READER
   function automatic void trace_error(string text);
     if (errors < 10) $display("res_model: %s line %0d: %s", path, line_number, text);
@@ -48,127 +60,114 @@ module res_dmd_model_tb;
     return text.substr(0, last);
   endfunction
 
-  function automatic int token_count(string text);
-    int  count;
-    bit  in_token;
-    count = 0;
-    in_token = 0;
-    for (int k = 0; k < text.len(); k++) begin
-      if (text[k] == " " || text[k] == "\t") begin
-        in_token = 0;
-      end else if (!in_token) begin
-        in_token = 1;
-        count++;
+  function automatic void split(string text, ref string tokens[$]);
+    int first;
+    tokens.delete();
+    first = -1;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == " " || text[k] == "\t") begin
+        if (first >= 0) tokens.push_back(text.substr(first, k - 1));
+        first = -1;
+      end else if (first < 0) begin
+        first = k;
       end
     end
-    return count;
   endfunction
 
-  // Every record must hold exactly its own fields, all of them readable
+  // A field is hexadecimal digits only, and its value must fit its width
+  function automatic bit read_field(string token, int width, output logic [127:0] value);
+    value = '0;
+    if (token.len() == 0 || token.len() > (width + 3) / 4) return 1'b0;
+    foreach (token[k]) begin
+      if (!((token[k] >= "0" && token[k] <= "9") || (token[k] >= "a" && token[k] <= "f"))) return 1'b0;
+    end
+    void'($sscanf(token, "%h", value));
+    return (value >> width) == 0;
+  endfunction
+
+  function automatic bit read_cycle(string token, output longint cycle);
+    cycle = 0;
+    if (token.len() == 0 || token.len() > 18) return 1'b0;
+    foreach (token[k]) if (token[k] < "0" || token[k] > "9") return 1'b0;
+    void'($sscanf(token, "%d", cycle));
+    return 1'b1;
+  endfunction
+
+  // Field names as the header gives them, where index 2 is the cycle
+  function automatic string field_name(string kind, int index);
+    string names[$];
+    foreach (expected_fields[k]) begin
+      split(expected_fields[k], names);
+      if (names.size() > index && names[1] == kind) return names[index];
+    end
+    return "a field";
+  endfunction
+
+  // Every record holds exactly its own fields, each readable and within its width
   function automatic void read_record(string text);
-    string  kind;
-    int     count;
-    int     tokens;
-    longint cycle;
-    logic [31:0] value [14];
-    logic [CTX_W-1:0] ctx;
+    string       tokens[$];
+    int          widths[$];
+    longint      cycle;
+    logic [127:0] value [16];
     input_record_t record;
-    if ($sscanf(text, "%s %d", kind, cycle) != 2) begin
-      trace_error("no record kind and cycle");
+    split(text, tokens);
+    if (tokens.size() == 0) begin
+      trace_error("empty line");
       return;
     end
-    tokens = token_count(text) - 1;
-    case (kind)
+    case (tokens[0])
+      "in":    widths = '{1, 1, 3, 1, 32, 32, 1, 1, 1, CTX_W, 1, 1, 1, 1, 16};
+      "chip":  widths = '{32, 1, 1, POS_W, PERIOD_W, LEVEL_W, LEVEL_W, MAG_W};
+      "fix":   widths = '{TAU_W, POS_W, POS_W, POS_W, LEAD_W};
+      "load":  widths = '{POS_W, LEVEL_W, 32, 32};
+      "state": widths = '{32, 1};
+      "fbw":   widths = '{2, 4, 3, 3, 4, 32, 1};
+      "done", "end": widths = {};
+      default: begin
+        trace_error($sformatf("unknown record kind '%s'", tokens[0]));
+        return;
+      end
+    endcase
+    if (tokens.size() != widths.size() + 2) begin
+      trace_error($sformatf("%s record with %0d fields, not %0d", tokens[0], tokens.size() - 1, widths.size() + 1));
+      return;
+    end
+    if (!read_cycle(tokens[1], cycle)) begin
+      trace_error($sformatf("%s record with the cycle '%s'", tokens[0], tokens[1]));
+      return;
+    end
+    foreach (widths[k]) begin
+      if (!read_field(tokens[k + 2], widths[k], value[k])) begin
+        trace_error($sformatf("%s record with %s '%s', not a %0d-bit hexadecimal value", tokens[0],
+                              field_name(tokens[0], k + 3), tokens[k + 2], widths[k]));
+        return;
+      end
+    end
+    case (tokens[0])
       "in": begin
-        count = $sscanf(text, "in %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, value[0], value[1],
-                        value[2], value[3], value[4], value[5], value[6], value[7], value[8], ctx, value[9],
-                        value[10], value[11], value[12], value[13]);
-        if (count != 16 || tokens != 16) begin
-          trace_error((tokens != 16) ? $sformatf("input record with %0d fields, not 16", tokens) : "input record with an unreadable field");
-          return;
-        end
         if (inputs.size() > 0 && cycle <= inputs[$].cycle) trace_error("input records out of order");
         record.cycle = cycle;
         record.value = '{rst_n: value[0][0], hold: value[1][0], channel: value[2][2:0], word_valid: value[3][0],
-                         pair_ahead: value[4], word_index: value[5], pass_start: value[6][0], search: value[7][0],
-                         ctx_load: value[8][0], ctx: ctx, clear: value[9][0], fbw_ready: value[10][0],
-                         fbw_resp: value[11][0], fbw_resp_ok: value[12][0], fb_open: value[13][15:0]};
+                         pair_ahead: value[4][31:0], word_index: value[5][31:0], pass_start: value[6][0],
+                         search: value[7][0], ctx_load: value[8][0], ctx: value[9][CTX_W-1:0], clear: value[10][0],
+                         fbw_ready: value[11][0], fbw_resp: value[12][0], fbw_resp_ok: value[13][0],
+                         fb_open: value[14][15:0]};
         inputs.push_back(record);
       end
-      "chip": begin
-        count = $sscanf(text, "chip %d %h %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
-                        value[4], value[5], value[6], value[7]);
-        if (count != 9 || tokens != 9) begin
-          trace_error((tokens != 9) ? $sformatf("chip record with %0d fields, not 9", tokens) : "chip record with an unreadable field");
-          return;
-        end
-        chips.push_back('{cycle, value[0], value[1][0], value[2][0], value[3][POS_W-1:0], value[4][PERIOD_W-1:0],
-                          value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0], value[7][MAG_W-1:0], '0, 1'b0, '0});
-      end
-      "fix": begin
-        count = $sscanf(text, "fix %d %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3], value[4]);
-        if (count != 6 || tokens != 6) begin
-          trace_error((tokens != 6) ? $sformatf("fix record with %0d fields, not 6", tokens) : "fix record with an unreadable field");
-          return;
-        end
-        fixes.push_back('{cycle, value[0][TAU_W-1:0], value[1][POS_W-1:0], value[2][POS_W-1:0], value[3][POS_W-1:0],
-                          value[4][LEAD_W-1:0]});
-      end
-      "load": begin
-        count = $sscanf(text, "load %d %h %h %h %h", cycle, value[0], value[1], value[2], value[3]);
-        if (count != 5 || tokens != 5) begin
-          trace_error((tokens != 5) ? $sformatf("load record with %0d fields, not 5", tokens) : "load record with an unreadable field");
-          return;
-        end
-        loads.push_back('{cycle, value[0][POS_W-1:0], value[1][LEVEL_W-1:0], value[2], value[3]});
-      end
-      "state": begin
-        count = $sscanf(text, "state %d %h %h", cycle, value[0], value[1]);
-        if (count != 3 || tokens != 3) begin
-          trace_error((tokens != 3) ? $sformatf("state record with %0d fields, not 3", tokens) : "state record with an unreadable field");
-          return;
-        end
-        states.push_back('{cycle, value[0], value[1][0]});
-      end
-      "fbw": begin
-        count = $sscanf(text, "fbw %d %h %h %h %h %h %h %h", cycle, value[0], value[1], value[2], value[3],
-                        value[4], value[5], value[6]);
-        if (count != 8 || tokens != 8) begin
-          trace_error((tokens != 8) ? $sformatf("fbw record with %0d fields, not 8", tokens) : "fbw record with an unreadable field");
-          return;
-        end
-        writes.push_back('{cycle, value[0][1:0], value[1][3:0], value[2][2:0], value[3][2:0], value[4][3:0],
-                           value[5], value[6][0]});
-      end
-      "done": begin
-        if ($sscanf(text, "done %d", cycle) != 1 || tokens != 1) begin
-          trace_error("done record without exactly one field");
-          return;
-        end
-        dones.push_back(cycle);
-      end
-      "end": begin
-        if ($sscanf(text, "end %d", cycle) != 1 || tokens != 1) begin
-          trace_error("end record without exactly one field");
-          return;
-        end
-        end_cycle = cycle;
-      end
-      default: trace_error($sformatf("unknown record kind '%s'", kind));
+      "chip": chips.push_back('{cycle, value[0][31:0], value[1][0], value[2][0], value[3][POS_W-1:0],
+                                value[4][PERIOD_W-1:0], value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0],
+                                value[7][MAG_W-1:0], '0, 1'b0, '0});
+      "fix": fixes.push_back('{cycle, value[0][TAU_W-1:0], value[1][POS_W-1:0], value[2][POS_W-1:0],
+                               value[3][POS_W-1:0], value[4][LEAD_W-1:0]});
+      "load": loads.push_back('{cycle, value[0][POS_W-1:0], value[1][LEVEL_W-1:0], value[2][31:0], value[3][31:0]});
+      "state": states.push_back('{cycle, value[0][31:0], value[1][0]});
+      "fbw": writes.push_back('{cycle, value[0][1:0], value[1][3:0], value[2][2:0], value[3][2:0], value[4][3:0],
+                                value[5][31:0], value[6][0]});
+      "done": dones.push_back(cycle);
+      default: end_cycle = cycle;
     endcase
   endfunction
 
-  // The header names every field of every kind, and a trace from another recorder is refused
-  string expected_fields[$] = '{
-    "fields in cycle rst_n hold channel word_valid pair_ahead word_index pass_start search ctx_load ctx clear fbw_ready fbw_resp fbw_resp_ok fb_open",
-    "fields chip cycle index sample value pos period plus minus mag",
-    "fields fix cycle tau rate fix_pos fix_period fix_lead",
-    "fields load cycle loaded_pos loaded_level start_index start_stamp",
-    "fields state cycle resume active",
-    "fields fbw cycle op writer words offset mask data hold",
-    "fields done cycle",
-    "fields end cycle"
-  };
 
   task automatic read_trace();
     string text;

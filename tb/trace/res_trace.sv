@@ -89,7 +89,7 @@ module res_trace
   // Values are taken at the edge that ends each cycle, as the flops of res_dmd take them
   always @(posedge clk) begin
     if (file != 0) begin
-      inputs = $sformatf("%0d %0d %0d %0d %h %h %0d %0d %0d %h %0d %0d %0d %0d %h",
+      inputs = $sformatf("%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                          rst_n, datapath_hold, channel, word_valid, pair_ahead, word_index, pass_start,
                          search, ctx_load, ctx, clear, fbw_ready, fbw_resp, fbw_resp_ok, fb_open);
       if (!started || inputs != last_inputs) begin
@@ -98,7 +98,7 @@ module res_trace
       last_inputs = inputs;
 
       if (b_chip) begin
-        $fdisplay(file, "chip %0d %h %0d %0d %h %h %h %h %h", cycle, b_index, b_sample, b_value,
+        $fdisplay(file, "chip %0d %h %h %h %h %h %h %h %h", cycle, b_index, b_sample, b_value,
                   loop.pos, loop.period, loop.plus, loop.minus, mag);
       end
       // The correction registers are written at the edge that ends a tau_ready cycle, so they are
@@ -113,12 +113,12 @@ module res_trace
         $fdisplay(file, "load %0d %h %h %h %h", cycle, loaded_pos, loaded_level, start_index, start_stamp);
       end
       if (!started || resume_index != last_resume || active != last_active) begin
-        $fdisplay(file, "state %0d %h %0d", cycle, resume_index, active);
+        $fdisplay(file, "state %0d %h %h", cycle, resume_index, active);
       end
       last_resume = resume_index;
       last_active = active;
       if (fbw_valid && fbw_ready) begin
-        $fdisplay(file, "fbw %0d %0d %0d %0d %0d %h %h %0d", cycle, fbw_op, fbw_writer, fbw_words, fbw_offset,
+        $fdisplay(file, "fbw %0d %h %h %h %h %h %h %h", cycle, fbw_op, fbw_writer, fbw_words, fbw_offset,
                   fbw_mask, fbw_data, fbw_hold);
       end
       if (done) begin
