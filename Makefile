@@ -197,8 +197,8 @@ position-probe:
 # residual and random_collision runs, and the fixed-point model (model/res_dmd_model_pkg.sv) replays
 # each trace and must reproduce every record, in RES_MODEL_OUT/summary.txt. res-model-fault edits
 # one of those traces three ways, and the replay must fail on each. res-model-reference runs the
-# reference model's residual demodulator on the cleaned samples of random_collision's case 4
-# (channel 4) beside the fixed-point model.
+# reference model's residual demodulator beside the fixed-point model on the cleaned samples of
+# random_collision's case 4 (channel 4), in the check's run and in the case run alone.
 RES_MODEL_OUT ?= build/res_model
 RES_MODEL_JOBS ?= 3
 RES_MODEL_RUNS ?= collision review residual 'random_collision +seed=1'
@@ -212,4 +212,5 @@ res-model-fault:
 	scripts/res_model_check.sh fault $(abspath $(RES_MODEL_OUT))
 
 res-model-reference:
-	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) random_collision 4
+	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 random_collision_seed1
+	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 case4_alone 'random_collision +seed=1 +first=4 +cases=1 +drawn_only'

@@ -6,30 +6,29 @@ The fixed-point model of ``res_dmd`` (chapter *Fixed-point lane model*, section 
 How it was run
 --------------
 
-Run res_model_s13 on 980e456's model and recorder, main's RTL and bench, at three threads::
+Run res_model_final on the model, recorder and scripts of a8aa521 with main's RTL and bench, at three threads::
 
-  make res-model-check RES_MODEL_OUT=.../res_model_s13
-  make res-model-fault RES_MODEL_OUT=.../res_model_s13
-  make res-model-reference RES_MODEL_OUT=.../res_model_s13
+  make res-model-check RES_MODEL_OUT=.../res_model_final
+  make res-model-fault RES_MODEL_OUT=.../res_model_final
+  make res-model-reference RES_MODEL_OUT=.../res_model_final
 
-The check builds the trace bench (62 to 64 s), runs ``+test=collision``, ``review``, ``residual`` and ``random_collision +seed=1`` with sign-off's simulator seed, three at a time, and replays each trace. Run res_model_s13_all repeated the check on all twelve bench runs (``RES_MODEL_RUNS`` with the list of design.json).
+The check builds the trace bench (63 s), runs ``+test=collision``, ``review``, ``residual`` and ``random_collision +seed=1`` with sign-off's simulator seed, three at a time, and replays each trace. Run res_model_final_all repeated the check on all twelve bench runs, with ``RES_MODEL_RUNS`` set to the list of design.json. The machine's load average was about 6.
 
 Results
 -------
 
 Every record of the four runs is reproduced to the cycle, with zero mismatches on every field:
 
-================  ===========  ===========  ======  =====  ===========  =====  =============  ======  ====  ==========
-run               RTL bench    res_dmd      passes  chips  corrections  loads  state changes  writes  done  mismatches
-                               cycles
-================  ===========  ===========  ======  =====  ===========  =====  =============  ======  ====  ==========
-collision         PASS         537,327      26      1,659  486          1      3,391          71      6     0
-review            PASS         709,059      12      2,163  516          1      4,343          91      5     0
-residual          PASS         284,539      10      1,195  275          0      2,374          36      3     0
-random_collision  FAIL (3)     1,362,435    51      5,721  1,543        2      11,422         217     13    0
-================  ===========  ===========  ======  =====  ===========  =====  =============  ======  ====  ==========
+================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
+run               RTL bench        res_dmd cycles  passes  chips  corrections  loads  state changes  writes  done  mismatches
+================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
+collision         PASS             537,327         26      1,659  486          1      3,391          71      6     0
+review            PASS             709,059         12      2,163  516          1      4,343          91      5     0
+residual          PASS             284,539         10      1,195  275          0      2,374          36      3     0
+random_collision  FAIL (3 checks)  1,362,435       51      5,721  1,543        2      11,422         217     13    0
+================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
 
-The random_collision run fails its own checks on cases 4 and 5, as it does in sign-off, and its trace is complete. In res_model_s13_all the other eight runs (mode_t, mode_c, storm, fb_wrap, sample_port, spi, bist and resets) also replay with zero mismatches. They add 6,359 cycles in reset and 412,092 cycles of ``datapath_hold``, which the four runs do not reach.
+The random_collision run fails its own checks on cases 4 and 5, as it does in sign-off, and its trace is complete. In res_model_final_all the other eight runs (mode_t, mode_c, storm, fb_wrap, sample_port, spi, bist and resets) also replay with zero mismatches. They add 6,359 cycles in reset and 412,092 cycles of ``datapath_hold``, which the four runs do not reach.
 
 The model's counts of its rarer paths over all twelve runs show what the check does not cover. A telegram ended by a gap in the words, a level division that overflows, an abort request and a refused open are never taken, and the keep-alive timestamp is written once (review). Those paths are modelled from the RTL but not compared.
 
@@ -45,24 +44,24 @@ The first replay of the residual run diverged at cycle 69,539 of its trace, at t
 
 The model had written the rate term as a conditional expression with ``'0`` in its other arm. That operand is unsigned, so the whole expression became unsigned and the right shift of the rate lost its sign. The model now writes it as the RTL does, with the shift in a statement of its own. A message format of the bench that dropped the space before its last value was corrected afterwards.
 
-====================================  ===================  =============
-residual run                          first replay         res_model_s13
-====================================  ===================  =============
-chips, trace and model                1,195 and 1,270      1,195 and 1,195
-corrections, trace and model          275 and 248          275 and 275
-first mismatch                        cycle 69,539         none
-====================================  ===================  =============
+============================  ===============  ===============
+residual run                  first replay     res_model_final
+============================  ===============  ===============
+chips, trace and model        1,195 and 1,270  1,195 and 1,195
+corrections, trace and model  275 and 248      275 and 275
+first mismatch                cycle 69,539     none
+============================  ===============  ===============
 
 The replay fails on bad input
 -----------------------------
 
-``make res-model-fault`` edits the residual run's trace three ways, and the replay failed on each::
+``make res-model-fault`` edits the residual run's trace three ways, and in res_model_final the replay failed on each::
 
   res_model: chip.value differs at trace cycle 1373, 0 in the trace and 1 in the model
   res_model FAIL
   res_model: .../fault/cut.trace line 356: chip record with 8 fields, not 9
   res_model FAIL
-  res_model: .../fault/garbled.trace line 298: input record with an unreadable field
+  res_model: .../fault/garbled.trace line 298: in record with word_valid 'q', not a 1-bit hexadecimal value
   res_model FAIL
   RES MODEL FAULT PASS
 
@@ -71,18 +70,18 @@ The first copy has the 40th chip decision turned, the second has the last field 
 Speed
 -----
 
-The RTL bench simulates the whole chip and the bench's own checks, and the model steps ``res_dmd`` alone in every cycle of the lane's clock, idle ones included. Times are wall times of res_model_s13, with the four RTL runs three at a time. Reading a trace took 0.02 to 0.09 s more.
+The RTL bench simulates the whole chip and the bench's own checks, and the model steps ``res_dmd`` alone in every cycle of the lane's clock, idle ones included. Times are wall times of res_model_final, with the four RTL runs three at a time. Reading a trace took 0.03 to 0.13 s more.
 
-================  ========  ======  =============  ==============  ===============  =====
-run               RTL (s)   passes  RTL per pass   model steps (s)  model per pass  ratio
-================  ========  ======  =============  ==============  ===============  =====
-collision         7.2       26      277 ms         0.127           4.9 ms           57
-review            9.9       12      825 ms         0.167           13.9 ms          59
-residual          3.8       10      380 ms         0.070           7.0 ms           55
-random_collision  18.7      51      367 ms         0.325           6.4 ms           58
-================  ========  ======  =============  ==============  ===============  =====
+================  =======  ======  ============  ===============  ==============  =====
+run               RTL (s)  passes  RTL per pass  model steps (s)  model per pass  ratio
+================  =======  ======  ============  ===============  ==============  =====
+collision         6.6      26      254 ms        0.124            4.8 ms          53
+review            9.2      12      767 ms        0.160            13.3 ms         57
+residual          3.5      10      350 ms        0.067            6.7 ms          52
+random_collision  17.7     51      347 ms        0.306            6.0 ms          58
+================  =======  ======  ============  ===============  ==============  =====
 
-The model steps about 4.2 million cycles per second, so a whole-window pass of about 1,030 cycles takes about 0.25 ms.
+The model steps about 4.3 million cycles per second, so a whole-window pass of about 1,030 cycles takes about 0.24 ms.
 
 Case 4 beside the reference model
 ---------------------------------
@@ -91,27 +90,27 @@ Case 4 beside the reference model
 
 Boundaries of ``res_dmd`` less the reference's, in samples:
 
-==================================  =====  ======  ======  =====
-chips                               count  mean    low     high
-==================================  =====  ======  ======  =====
-0 to 15 (mode word)                 16     -0.174  -0.335  -0.057
-16 to 111 (block 0)                 96     -0.017  -0.203  +0.211
-112 to 135 (block 1)                24     +0.069  -0.172  +0.290
-==================================  =====  ======  ======  =====
+===========================  =====  ======  ======  ======
+chips                        count  mean    low     high
+===========================  =====  ======  ======  ======
+0 to 15 (sync to mode word)  16     -0.174  -0.335  -0.057
+16 to 111 (block 0)          96     -0.017  -0.203  +0.211
+112 to 135 (block 1)         24     +0.069  -0.172  +0.290
+===========================  =====  ======  ======  ======
 
-In block 1, ``res_dmd`` is later than the reference by up to 0.29 sample, and by 0.069 on average, as the earlier trace of this case found (0.09 sample). The chips around the wrong ones:
+In block 1 ``res_dmd`` is later than the reference by up to 0.29 sample and by 0.069 on average, as the record *random_collision: the lost blocks of cases 4 and 5 at their cause* (section Case 4) found with 0.09 sample at its marginal chip. The chips around the wrong ones:
 
-=====  ==========  ==========  ==========  ========  ======
-chip   res_dmd     reference   difference  decision  metric
-=====  ==========  ==========  ==========  ========  ======
-117    14,336.628  14,336.337  +0.290      1         384
-118    14,340.517  14,340.499  +0.018      0         -1,376
-119    14,344.444  14,344.491  -0.047      0         -98
-120    14,348.463  14,348.515  -0.051      1         264
-121    14,352.570  14,352.447  +0.123      1         52
-122    14,356.603  14,356.465  +0.138      0         -120
-123    14,360.628  14,360.440  +0.188      1         568
-=====  ==========  ==========  ==========  ========  ======
+====  ==========  ==========  ==========  ========  ======
+chip  res_dmd     reference   difference  decision  metric
+====  ==========  ==========  ==========  ========  ======
+117   14,336.628  14,336.337  +0.290      1         384
+118   14,340.517  14,340.499  +0.018      0         -1,376
+119   14,344.444  14,344.491  -0.047      0         -98
+120   14,348.463  14,348.515  -0.051      1         264
+121   14,352.570  14,352.447  +0.123      1         52
+122   14,356.603  14,356.465  +0.138      0         -120
+123   14,360.628  14,360.440  +0.188      1         568
+====  ==========  ==========  ==========  ========  ======
 
 The decision is the same in both demodulators, and the metric is ``res_dmd``'s in the reference's discriminator units. On these samples the two demodulators decide every one of the 136 chips alike, and both read block 0 with a good CRC and block 1 with a bad one. Block 1 reads 0x24 with the CRC 0xD4F0, where 0x24 needs 0x14F0. The only single or double chip error that gives a good CRC is at chips 120 and 121, which both read as 1. They lie 17 to 25 samples before the end of the stronger telegram's last data chip (14,369.5 from its start of 13,005.0 and rate -1.5%), and chips 119 to 122 have the smallest metrics of the block.
 
@@ -124,6 +123,6 @@ Weaknesses and what was not run
 - Only ``FIX_LATENCY`` of 6 is compared with the RTL. At 4 and 8 the model was built and replayed on random_collision once, and it leaves the trace at cycle 1,503 and 1,505 as it must. Nothing else was measured at those values.
 - The reference model's loops start at an absolute sample position of 4. Run on samples indexed from a later start, its search decides a chip on every sample until it catches up, and it found no sync in case 4 until the replay counted the indices from the first sample. The bench renders each channel from index 0, where this is hidden. The reference model was not changed.
 - The paths listed under Results are not covered, and the bench has one lane, so lane numbers other than 0 were not traced.
-- Flops of ``res_dmd`` without a reset start at random values in the bench and at zero in the model. No record of the twelve runs depends on them, which is all that the check shows.
+- Flops of ``res_dmd`` without a reset start at random values in the bench and at zero in the model. No record of the twelve runs depends on them, and the check shows no more than that.
 - ``scripts/bench_build.sh`` now takes extra bench files from ``BENCH_EXTRA``. Without it the build is unchanged. The collision sweep and the position probe, which use the script, were not rerun.
 - The check is not in CI.

@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: scripts/res_model_check.sh OUT JOBS RUN...
 #        scripts/res_model_check.sh fault OUT
-#        scripts/res_model_check.sh reference OUT RUN CHANNEL
+#        scripts/res_model_check.sh reference OUT CHANNEL NAME [RUN]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +14,7 @@ if [ "$1" = fault ]; then
   out=$2
   trace=$out/runs/residual.trace.lane0
   [ -f "$trace" ] || { echo "RES MODEL FAULT FAIL no trace $trace, run the check first"; exit 1; }
+  [ -x "$out/model/res_model" ] || { echo "RES MODEL FAULT FAIL no model bench in $out"; exit 1; }
   mkdir -p "$out/fault"
   awk '/^chip / && ++n == 40 { $5 = 1 - $5 } { print }' "$trace" > "$out/fault/turned.trace"
   awk '/^chip / && ++n == 40 { NF = NF - 1 } { print }' "$trace" > "$out/fault/cut.trace"
@@ -35,15 +36,26 @@ fi
 
 # REFERENCE MODE
 # The reference model's residual demodulator and the fixed-point model on the cleaned samples of one
-# channel in a trace that a check run left in OUT, chip boundaries side by side (RESREF lines).
+# channel in the trace NAME of OUT, chip boundaries side by side (RESREF lines). With RUN, the trace
+# bench of a check run in OUT first runs RUN into NAME.
 if [ "$1" = reference ]; then
   out=$2
-  trace=$out/runs/$3.trace.lane0
-  [ -f "$trace" ] || { echo "RES MODEL REFERENCE FAIL no trace $trace, run the check first"; exit 1; }
-  "$out/model/res_model" +trace="$trace" +name="$3" +reference_channel="$4" > "$out/runs/$3.reference$4.log" 2>&1 || true
-  grep '^res_model' "$out/runs/$3.reference$4.log" | grep -v 'mismatches .* 0$'
-  grep -qx 'res_model PASS' "$out/runs/$3.reference$4.log" || { echo "RES MODEL REFERENCE FAIL"; exit 1; }
-  echo "chip boundaries in $out/runs/$3.reference$4.log"
+  channel=$3
+  name=$4
+  trace=$out/runs/$name.trace.lane0
+  if [ $# -gt 4 ]; then
+    [ -x "$out/bench/obj/bench" ] || { echo "RES MODEL REFERENCE FAIL no trace bench in $out, run the check first"; exit 1; }
+    period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
+    "$out/bench/obj/bench" +verilator+seed+1 +test=$5 +period_ns=$period_ns +res_trace="$out/runs/$name.trace" \
+      > "$out/runs/$name.log" 2>&1 || { echo "RES MODEL REFERENCE FAIL the run $5 stopped"; exit 1; }
+    grep -m1 '^BENCH \(PASS\|FAIL\)' "$out/runs/$name.log" || { echo "RES MODEL REFERENCE FAIL $5 gave no verdict"; exit 1; }
+  fi
+  [ -f "$trace" ] || { echo "RES MODEL REFERENCE FAIL no trace $trace"; exit 1; }
+  "$out/model/res_model" +trace="$trace" +name="$name" +reference_channel="$channel" > "$out/runs/$name.reference$channel.log" 2>&1 || true
+  grep '^res_model' "$out/runs/$name.reference$channel.log" | grep -v 'mismatches .* 0$' | grep -v 'res_model: path'
+  grep 'DIFFERS' "$out/runs/$name.reference$channel.log" || true
+  grep -qx 'res_model PASS' "$out/runs/$name.reference$channel.log" || { echo "RES MODEL REFERENCE FAIL"; exit 1; }
+  echo "chip boundaries in $out/runs/$name.reference$channel.log"
   exit 0
 fi
 
@@ -72,7 +84,7 @@ import json, sys
 print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 ' "$root/design.json")
 printf '%s\n' "$@" | xargs -P "$jobs" -I RUN sh -c '
-  name=$(echo "RUN" | cut -d" " -f1)
+  name=$(echo "RUN" | sed "s/ +/_/g; s/=//g")
   start=$(date +%s.%N)
   "$0/bench/obj/bench" +verilator+seed+1 +test=RUN +period_ns=$1 +res_trace="$0/runs/$name.trace" \
     > "$0/runs/$name.log" 2>&1
@@ -84,7 +96,7 @@ printf '%s\n' "$@" | xargs -P "$jobs" -I RUN sh -c '
 # REPLAY AND SUMMARY
 status=0
 for run in "$@"; do
-  name=${run%% *}
+  name=$(echo "$run" | sed 's/ +/_/g; s/=//g')
   log=$out/runs/$name.log
   trace=$out/runs/$name.trace.lane0
   verdict=$(grep -m1 '^BENCH \(PASS\|FAIL\)' "$log" || true)
