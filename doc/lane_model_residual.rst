@@ -3,7 +3,7 @@ Residual demodulator
 
 The residual demodulator's model is the class ``res_dmd_model`` in the package ``res_dmd_model_pkg`` (``model/res_dmd_model_pkg.sv``). It computes ``res_dmd`` of release 1.1 as the RTL does, one edge of the lane's clock per call of ``step``, with the RTL's word widths, rounding, saturation and pipeline. Every flop of ``res_dmd`` and of the units it instantiates (``dmd_mag``, ``dmd_disc``, ``dmd_timing``, ``dmd_level``, ``dmd_sync``, ``dmd_ted``, ``dmd_decode``, ``dmd_frame``, ``dmd_crc`` and ``dmd_divide``) is a field of one state record. A call forms the cycle's combinational values from that record and the cycle's inputs, writes the records that the cycle produces, and then loads the next state. The widths, the loop and telegram records and the handover context come from ``dmd_pkg``, so a change there reaches the RTL and the model alike.
 
-The model is checked against the RTL by replaying traces of the bench (the run record *Fixed-point model of the residual demodulator against the RTL*). On the collision, review, residual and random_collision runs it reproduces every chip decision, loop register, correction, handover load, resume index, frame-buffer write and done pulse to the cycle.
+The model is checked against the RTL by replaying traces of the bench (the run record *Fixed-point model of the residual demodulator against the RTL*). On all twelve bench runs, the collision, review, residual and random_collision runs of the check among them, it reproduces every chip decision, loop register, correction, handover load, resume index, frame-buffer write and done pulse to the cycle.
 
 Boundary
 ~~~~~~~~
