@@ -6,36 +6,36 @@ The fixed-point model of ``res_dmd`` (chapter *Fixed-point lane model*, section 
 How it was run
 --------------
 
-Run res_model_final on the model, recorder and scripts of 306b0aa with main's RTL and bench, at three threads::
+Run res_model_final on the model, recorder and scripts of 1590627 with the RTL and bench of a9a7643 (main), at three threads::
 
   make res-model-check RES_MODEL_OUT=.../res_model_final
   make res-model-fault RES_MODEL_OUT=.../res_model_final
   make res-model-reference RES_MODEL_OUT=.../res_model_final
 
-The check builds the trace bench (55 s of C++ compile), runs ``+test=collision``, ``review``, ``residual`` and ``random_collision +seed=1`` with sign-off's simulator seed, three at a time, and replays each trace. Run res_model_final_all repeated the check on all twelve bench runs, with ``RES_MODEL_RUNS`` set to the list of design.json. The machine's load average was about 6.
+The check builds the trace bench (63 s of C++ compile), runs ``+test=collision``, ``review``, ``residual`` and ``random_collision +seed=1`` with sign-off's simulator seed, three at a time, and replays each trace. Run res_model_final_all repeated the check on all twelve bench runs, with ``RES_MODEL_RUNS`` set to the list of design.json. The machine's load average was 5 to 6.
 
 Results
 -------
 
 Every record of the four runs is reproduced to the cycle, with zero mismatches on every field:
 
-======================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
-run                     RTL bench        res_dmd cycles  passes  chips  corrections  loads  state changes  writes  done  mismatches
-======================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
-collision               PASS             537,327         26      1,659  486          1      3,391          71      6     0
-review                  PASS             709,059         12      2,163  516          1      4,343          91      5     0
-residual                PASS             284,539         10      1,195  275          0      2,374          36      3     0
-random_collision_seed1  FAIL (3 checks)  1,362,435       51      5,721  1,543        2      11,422         217     13    0
-======================  ===============  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
+======================  =========  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
+run                     RTL bench  res_dmd cycles  passes  chips  corrections  loads  state changes  writes  done  mismatches
+======================  =========  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
+collision               PASS       537,327         26      1,659  486          1      3,391          71      6     0
+review                  PASS       709,059         12      2,163  516          1      4,343          91      5     0
+residual                FAIL (1)   371,559         13      1,820  275          0      3,628          36      4     0
+random_collision_seed1  FAIL (3)   1,362,435       51      5,721  1,543        2      11,422         217     13    0
+======================  =========  ==============  ======  =====  ===========  =====  =============  ======  ====  ==========
 
-The random_collision run (``+seed=1``) fails its own checks on cases 4 and 5, as it does in sign-off, and its trace is complete. In res_model_final_all the other eight runs (mode_t, mode_c, storm, fb_wrap, sample_port, spi, bist and resets) also replay with zero mismatches. They add 6,359 cycles in reset and 412,092 cycles of ``datapath_hold``, which the four runs do not reach.
+The residual run fails its quiet-cancellation check on channel 5 (1.434 RMS per component against 1.3) and the random_collision run (``+seed=1``) fails its checks on cases 4 and 5, as both do in sign-off on this bench, and their traces are complete. The number in brackets is the bench's count of failed checks. In res_model_final_all the other eight runs (mode_t, mode_c, storm, fb_wrap, sample_port, spi, bist and resets) also replay with zero mismatches. They add 6,359 cycles in reset and 412,092 cycles of ``datapath_hold``, which the four runs do not reach.
 
 The model's counts of its rarer paths over all twelve runs show what the check does not cover. A telegram ended by a gap in the words, a level division that overflows, an abort request and a refused open are never taken, and the keep-alive timestamp is written once (review). Those paths are modelled from the RTL but not compared.
 
 First replay and its fix
 ------------------------
 
-The first replay of the residual run diverged at cycle 69,539 of its trace, at the first rate term that was negative::
+The first replay, of a residual-run trace from the bench of 151a9c2 (before that run gained its mode-C telegram on channel 6), diverged at cycle 69,539, at the first rate term that was negative::
 
   res_model: chip.count differs at trace cycle 0: trace 1195, model1270
   res_model: fix.count differs at trace cycle 0: trace 275, model248
@@ -44,13 +44,13 @@ The first replay of the residual run diverged at cycle 69,539 of its trace, at t
 
 The model had written the rate term as a conditional expression with ``'0`` in its other arm. That operand is unsigned, so the whole expression became unsigned and the right shift of the rate lost its sign. The model now writes it as the RTL does, with the shift in a statement of its own. A message format of the bench that dropped the space before its last value was corrected afterwards.
 
-============================  ===============  ===============
-residual run                  first replay     res_model_final
-============================  ===============  ===============
+============================  ===============  ================
+first residual trace          first replay     model of 1590627
+============================  ===============  ================
 chips, trace and model        1,195 and 1,270  1,195 and 1,195
 corrections, trace and model  275 and 248      275 and 275
 first mismatch                cycle 69,539     none
-============================  ===============  ===============
+============================  ===============  ================
 
 The replay fails on bad input
 -----------------------------
@@ -70,18 +70,18 @@ The first copy has the 40th chip decision turned, the second has the last field 
 Speed
 -----
 
-The RTL bench simulates the whole chip and the bench's own checks, and the model steps ``res_dmd`` alone in every cycle of the lane's clock, idle ones included. Times are wall times of res_model_final, with the four RTL runs three at a time. Reading a trace took 0.03 to 0.13 s more.
+The RTL bench simulates the whole chip and the bench's own checks, and the model steps ``res_dmd`` alone in every cycle of the lane's clock, idle ones included. Times are wall times of res_model_final, with the four RTL runs three at a time. Reading a trace took 0.04 to 0.13 s more.
 
 ======================  =======  ======  ============  ===============  ==============  =====
 run                     RTL (s)  passes  RTL per pass  model steps (s)  model per pass  ratio
 ======================  =======  ======  ============  ===============  ==============  =====
-collision               7.2      26      277 ms        0.123            4.7 ms          59
-review                  9.0      12      750 ms        0.160            13.3 ms         56
-residual                3.6      10      360 ms        0.067            6.7 ms          54
-random_collision_seed1  17.6     51      345 ms        0.306            6.0 ms          58
+collision               6.7      26      258 ms        0.122            4.7 ms          55
+review                  9.1      12      758 ms        0.159            13.2 ms         57
+residual                4.7      13      362 ms        0.086            6.6 ms          55
+random_collision_seed1  18.1     51      355 ms        0.305            6.0 ms          59
 ======================  =======  ======  ============  ===============  ==============  =====
 
-The model steps 4.2 to 4.5 million cycles per second, so a whole-window pass of about 1,030 cycles takes about 0.24 ms.
+The model steps 4.3 to 4.5 million cycles per second, so a whole-window pass of about 1,030 cycles takes about 0.24 ms.
 
 Case 4 beside the reference model
 ---------------------------------
