@@ -103,7 +103,7 @@ The parameter ``FIX_LATENCY`` of the class is the pair step at which a correctio
 Left out
 ~~~~~~~~
 
-- The replay is open loop. The lane's words, passes and clears come from the trace, so a model change that moves the resume index or ``active`` does not change what the lane sends. A study that changes the demodulator's timing must read its results with that in mind, or join this model to the lane's.
+- The replay is open loop. The lane's words, passes and clears come from the trace, so a model change that moves the resume index or ``active`` does not change what the lane sends. A study that changes the demodulator's timing must read its results with that in mind, or join this model to the lane's. Joined, each cleaned word of the lane model enters with ``word_valid`` and its lower half in ``pair_ahead`` in one cycle, its upper half in ``pair_ahead`` in the next, and ``resume_index`` and ``active`` go back to the lane's pass control.
 - The frame buffer is not modelled. Its readies and answers are inputs.
 - ``rst_n`` is taken at each clock edge and not asynchronously. Flops without a reset start at zero, where the RTL bench starts them at Verilator's random initial values. No record of the traced runs depends on one.
 - The paths that no traced run takes are listed in the run record. They are modelled from the RTL but not compared.
