@@ -76,7 +76,7 @@ The position correction is the timing error shifted right by 3 plus the error sh
 Latencies
 ~~~~~~~~~
 
-Cycles are counted from t, the cycle in which the pair that holds a chip's trailing edge is stepped. During a pass a pair is stepped in every cycle, so a cycle is also a pair step there. Every cycle in the table enters the check through the cycle field of its record.
+Cycles are counted from t, the cycle in which the pair that holds a chip's trailing edge is stepped. During a pass a pair is stepped in every cycle, so a cycle is also a pair step there. The check compares the cycle of every record, so these latencies hold as in the RTL wherever the traced runs reach them.
 
 =================================================  ==================================================
 event                                              cycle
