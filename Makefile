@@ -191,3 +191,15 @@ PROBE_OUT ?= build/position_probe
 
 position-probe:
 	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL) $(abspath $(PROBE_OUT))
+
+# LANE MODEL CHECK
+# Outside CI: the collision, review, residual and random_collision runs on sign-off's bench with the
+# lane recorder added (tb/trace/lane_trace.sv), and the fixed-point lane model compared with each
+# trace word by word, in LANE_MODEL_OUT/summary.txt
+LANE_MODEL_JOBS ?= 3
+LANE_MODEL_OUT ?= build/lane_model
+
+.PHONY: lane-model-check
+
+lane-model-check:
+	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
