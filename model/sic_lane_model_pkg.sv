@@ -27,6 +27,7 @@ package sic_lane_model_pkg;
   localparam int REGEN_OFF_MIN_WORDS = 32;
   localparam int ACQUIRE_WORDS = 65;
   localparam int EXCLUDE_SAMPLES = 96;
+  localparam int ACQUIRE_PHASES = 8;               // cycles per acquisition word, one product term each
 
   // ENGINE
   localparam int CARRIER_SHIFT = 11;
@@ -357,7 +358,9 @@ package sic_lane_model_pkg;
       have_previous = 1'b1;
     endfunction
 
-    function void add_word(bit [63:0] window, bit [63:0] table_word, bit [3:0] span);
+    // A word takes eight cycles, one term each. A read that lands early restarts the sequence,
+    // so the word before it keeps only its first phases.
+    function void add_word(bit [63:0] window, bit [63:0] table_word, bit [3:0] span, int phases);
       for (int s = 0; s < 4; s++) begin
         bit signed [7:0]  x_i;
         bit signed [7:0]  x_q;
@@ -372,10 +375,14 @@ package sic_lane_model_pkg;
           u_q = table_word[16 * s +: 8];
           one = x_i * u_i;
           two = x_q * u_q;
-          add_term(17'(one) + 17'(two), 1'b0);
+          if (2 * s < phases) begin
+            add_term(17'(one) + 17'(two), 1'b0);
+          end
           one = x_q * u_i;
           two = x_i * u_q;
-          add_term(17'(one) - 17'(two), 1'b1);
+          if (2 * s + 1 < phases) begin
+            add_term(17'(one) - 17'(two), 1'b1);
+          end
         end
       end
     endfunction
@@ -1030,7 +1037,12 @@ package sic_lane_model_pkg;
       result.adjust = 0;
 
       if (pass.acquire) begin
-        correlator.add_word(window, wave, result.span);
+        int phases;
+        phases = ACQUIRE_PHASES;
+        if (traced_schedule && word + 1 < land_cycle.size() && land_cycle[word + 1] - land_cycle[word] < ACQUIRE_PHASES) begin
+          phases = int'(land_cycle[word + 1] - land_cycle[word]);
+        end
+        correlator.add_word(window, wave, result.span, phases);
         return result;
       end
       if (!(pass.regen && (result.span[0] || result.span[2]))) begin
