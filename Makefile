@@ -203,3 +203,21 @@ LANE_MODEL_OUT ?= build/lane_model
 
 lane-model-check:
 	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
+
+# The model bench on four edited copies of the collision trace, each of which must end in
+# LANE MODEL FAIL, and on a trace that does not exist
+LANE_MODEL_FAULTS ?= clean field record end
+
+.PHONY: lane-model-check-fault
+
+lane-model-check-fault:
+	mkdir -p $(LANE_MODEL_OUT)/faults
+	for fault in $(LANE_MODEL_FAULTS); do \
+	  python3 tests/own_checks/lane_trace_fault.py $(LANE_MODEL_OUT)/runs/collision_lane0.txt \
+	    $(LANE_MODEL_OUT)/faults/$$fault.txt $$fault || exit 1; \
+	  $(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/$$fault.txt > $(LANE_MODEL_OUT)/faults/$$fault.log 2>&1; \
+	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/$$fault.log || { echo "$$fault: no LANE MODEL FAIL"; exit 1; }; \
+	  grep -m 3 'MISMATCH\|TRACE ERROR' $(LANE_MODEL_OUT)/faults/$$fault.log; \
+	done
+	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
+	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log

@@ -642,6 +642,11 @@ module sic_lane_model_tb;
   endfunction
 
   initial begin
+    replay();
+    $finish;
+  end
+
+  task automatic replay();
     string line;
     string first;
     string header[string];
@@ -653,7 +658,7 @@ module sic_lane_model_tb;
     if (!$value$plusargs("trace=%s", path)) begin
       $display("TRACE ERROR no +trace=FILE");
       $display("LANE MODEL FAIL");
-      $finish;
+      return;
     end
     schedule = "traced";
     void'($value$plusargs("schedule=%s", schedule));
@@ -664,7 +669,7 @@ module sic_lane_model_tb;
     end else begin
       $display("TRACE ERROR unknown schedule %s", schedule);
       $display("LANE MODEL FAIL");
-      $finish;
+      return;
     end
     void'($value$plusargs("latency_carrier=%d", model.latency_carrier));
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
@@ -675,7 +680,7 @@ module sic_lane_model_tb;
     if (file == 0) begin
       $display("TRACE ERROR cannot read %s", path);
       $display("LANE MODEL FAIL");
-      $finish;
+      return;
     end
 
     line_number = 0;
@@ -745,7 +750,6 @@ module sic_lane_model_tb;
     end
     $display("trace errors %0d", read_errors);
     $display("LANE MODEL %s", failed ? "FAIL" : "PASS");
-    $finish;
-  end
+  endtask
 
 endmodule

@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+# usage: tests/own_checks/lane_trace_fault.py TRACE OUT_TRACE FAULT
+import sys
+
+source, target, fault = sys.argv[1:]
+lines = open(source).read().splitlines()
+records = [k for k, line in enumerate(lines) if not line.startswith("#")]
+
+
+def first(kind):
+    for k in records:
+        if lines[k].startswith(kind + " "):
+            return k
+    sys.exit("BAD TRACE FAIL no %s record in %s" % (kind, source))
+
+
+# One edit per fault: a cleaned word one step off, a loop record without its last field, a
+# record of no known kind, and a run cut before its end line
+if fault == "clean":
+    k = first("W")
+    fields = lines[k].split()
+    fields[8] = "%016x" % (int(fields[8], 16) ^ 1)
+    lines[k] = " ".join(fields)
+elif fault == "field":
+    k = first("E")
+    lines[k] = " ".join(lines[k].split()[:-1])
+elif fault == "record":
+    k = first("Q")
+    lines.insert(k, "Z " + lines[k][2:])
+elif fault == "end":
+    ends = [k for k, line in enumerate(lines) if line.startswith("# end")]
+    if len(ends) != 1:
+        sys.exit("BAD TRACE FAIL no end line in %s" % source)
+    k = ends[0]
+    del lines[k]
+else:
+    sys.exit("BAD TRACE FAIL unknown fault %s" % fault)
+open(target, "w").write("\n".join(lines) + "\n")
+print("bad trace: %s at line %d of %s" % (fault, k + 1, target))
