@@ -658,6 +658,7 @@ module sic_lane_model_tb;
     if (!$value$plusargs("trace=%s", path)) begin
       $display("TRACE ERROR no +trace=FILE");
       $display("LANE MODEL FAIL");
+      $fatal(1, "no trace to replay");
       return;
     end
     schedule = "traced";
@@ -669,6 +670,7 @@ module sic_lane_model_tb;
     end else begin
       $display("TRACE ERROR unknown schedule %s", schedule);
       $display("LANE MODEL FAIL");
+      $fatal(1, "no trace to replay");
       return;
     end
     void'($value$plusargs("latency_carrier=%d", model.latency_carrier));
@@ -680,6 +682,7 @@ module sic_lane_model_tb;
     if (file == 0) begin
       $display("TRACE ERROR cannot read %s", path);
       $display("LANE MODEL FAIL");
+      $fatal(1, "no trace to replay");
       return;
     end
 
@@ -750,6 +753,9 @@ module sic_lane_model_tb;
     end
     $display("trace errors %0d", read_errors);
     $display("LANE MODEL %s", failed ? "FAIL" : "PASS");
+    if (failed) begin
+      $fatal(1, "lane model and trace differ");
+    end
   endtask
 
 endmodule
