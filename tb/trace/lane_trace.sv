@@ -167,6 +167,7 @@ module lane_trace #(
   logic [31:0] choose_count;
   logic        loop_valid_before;
   logic        wipe_before;
+  logic        clear_before;
   logic [9:0]  track_word;
   logic [9:0]  t0_word;
   logic [9:0]  t1_word;
@@ -190,6 +191,7 @@ module lane_trace #(
     v_pending = 1'b0;
     loop_valid_before = 1'b0;
     wipe_before = 1'b0;
+    clear_before = 1'b0;
     search_before = 1'b0;
   end
 
@@ -207,9 +209,11 @@ module lane_trace #(
       if (in_ctx_load) begin
         $fdisplay(file, "L %0d", cycle);
       end
-      if (hold || in_clear || stale) begin
+      // A long hold is written once, and again only where a request meets it
+      if ((hold || in_clear || stale) && (!clear_before || in_req_valid)) begin
         $fdisplay(file, "C %0d %0d %0d %0d", cycle, hold, in_clear, stale);
       end
+      clear_before <= hold || in_clear || stale;
       if (loop_valid_before && !loop_valid && !wipe_before) begin
         $fdisplay(file, "A %0d", cycle - 1);
       end
