@@ -83,6 +83,23 @@ V, T    residual demodulator's input                 cleaned words, pass starts 
 M       sample write into the lane's channel         counted
 ======  ===========================================  ==================================================
 
+A bench that drives the model itself calls the methods of ``lane_model`` in the lane's order of events:
+
+=================  ==========================================================================
+method             does
+=================  ==========================================================================
+``request``        takes a request's fields
+``readback``       takes the payload, forms the last block, chip count, CRC and chip sequence
+``clear``          a clear or hold, which ends the pass state as the lane's wipe does
+``abandon``        drops the loop state, as the idle state does after its wait
+``plan``           plans a pass from the sample count and the residual demodulator's state
+``choose``         decides whether the pass runs, and sets up the engine if it does
+``land``           lands one word of the pass and gives its wave, cleaned value, feed and correction
+``finish_pass``    ends the pass, applies an acquisition result and updates the pass state
+=================  ==========================================================================
+
+The cleaned-word stream for the residual model is every ``land`` result with ``word_valid`` set, in order, with its ``index`` and ``clean`` word (low half first). A pass that feeds it starts with a pass start, and a whole-window pass has the search level set.
+
 Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on both schedules (runs/lane_model.rst).
 
 What it leaves out

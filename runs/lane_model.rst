@@ -1,0 +1,99 @@
+Lane model check: the fixed-point lane model against release 1.1's lane
+=======================================================================
+
+The fixed-point lane model (Fixed-point lane model chapter) must reproduce the lane word by word before any redesign is settled on it. We traced the lane in four bench runs and replayed each trace through the model. On the traced schedule the model matches every compared field of every run, with no mismatch. On the model's own fixed latencies it does not, because a stalled window read moves the RTL's schedule by a cycle.
+
+The check
+---------
+
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of d3ff957, and its build took 58 s.
+
+==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
+run                         bench       bench s  passes  words  corrections  stream  traced  model s   nominal mismatches
+==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
+collision                   BENCH PASS  6.2      32      2,386  715          1,987   PASS    0.420     1,800
+review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    0.423     2,688
+residual                    BENCH PASS  3.4      14      1,451  666          1,184   PASS    0.214     0
+random_collision +seed=1    BENCH FAIL  17.1     69      7,135  2,564        5,939   PASS    1.072     10,685
+==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
+
+Words are landed words, each compared on its index, wave, span, cleaned value and exclusion. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 66 fields, 30,086 values in the residual run and 149,324 in random_collision. random_collision fails in the bench on its cases 4 and 5, as on main, and its trace is complete, so it is replayed like the others.
+
+The model bench takes 13 to 21 ms a pass, with reading, parsing and comparing the trace included, against 194 to 435 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 15 to 21 times faster than the bench runs it.
+
+Measured latency
+----------------
+
+The traced replay counts, for every correction, the half-words from the first half of its word to the first half that it changes, using each stage's timing in the RTL. In every run:
+
+=========  =======================  ==================
+loop       half-words               words
+=========  =======================  ==================
+amplitude  9, 10 around a stall     4.5
+carrier    11, 12 around a stall    5.5
+trim       13                       6.5
+edge       16, 15 around a stall    8
+=========  =======================  ==================
+
+The records' figure of about seven words is that of trim and edge. A correction of word j reaches the multiply in word j + 4, the carrier in j + 5, the trim in j + 6 and the chip edges in j + 8. These are the defaults of the model's latency parameters.
+
+What the nominal schedule misses
+--------------------------------
+
+Two classes of mismatch remain on the nominal schedule, and both come from the RTL's timing, not from its arithmetic:
+
+- A stalled read. A window read that meets a sample write lands 12 cycles after its generation instead of 11, and the words after it start a cycle late. A correction made in that stretch reaches one half-word earlier or later than the fixed latency says, and a rounded sample can then differ by one step, which the loops carry on. The first such mismatch is word 367 of the whole-window pass at cycle 480,402 of collision (read stall at word 363) and word 206 of the pass at cycle 930,973 of review (stall at word 201). residual has no mismatch, because none of its corrections is moved by a stall (its traced latencies never leave the nominal ones).
+- An acquisition read that lands early. After a stalled acquisition read the next one lands seven cycles later instead of eight, and sic_acquire restarts its term sequence, so the word before loses its last quadrature term. The first case is the acquisition result at cycle 397,965 of random_collision (carrier step 0x117D0 against 0x11910, amplitude 0x3F1 against 0x3F2). Three of its 18 acquisition reads meet it. The traced schedule reproduces it.
+
+The second is a fault of the lane, though a small one (0.1 degree of carrier and one amplitude step here). A redesign should keep the acquisition's word interval at eight cycles or let the term sequence finish.
+
+Bad inputs
+----------
+
+``make lane-model-check-fault`` edits the collision trace four ways with tests/own_checks/lane_trace_fault.py and replays each, and then replays a trace that does not exist. Every replay ended in ``LANE MODEL FAIL`` with a non-zero exit::
+
+  MISMATCH clean at cycle 69028 word 0: model 3df7010100000101, trace 3df7010100000100
+  TRACE ERROR line 524: 12 fields where E has 13: E 70186 8 -1 5 1 -64 -4 1 2 11610 -102820 3eb
+  TRACE ERROR line 214: unknown record: Z 69003 30a 3 0 3 1c 11c 1c 65 0 0 0 1 1
+  TRACE ERROR line 12430: the trace has no end line, so the run did not finish
+  TRACE ERROR cannot read .../lane_model_final/faults/missing.txt
+
+A first trace written before the T record's field list was corrected was also refused for its header (``the field list of T is 'cycle search'``).
+
+Findings while the check was built
+----------------------------------
+
+The first replay of random_collision failed on three acquisition results and everything after them, which is how the early acquisition landing above was found. The model now takes the landing interval from the trace. The acquisition's raw steps are compared as sic_acquire gives them, before the engine selects the trim or the carrier.
+
+Other runs
+----------
+
+We also ran the check's script on all twelve bench runs and on random_collision with seeds 2 and 3 (``scripts/lane_model_check.sh .../lane_model_all 3`` with those runs). Every run in which the lane makes a pass matches on the traced schedule. fb_wrap and spi make no pass, so their replays compare no word and fail as they must, and the script's verdict was therefore FAIL.
+
+==========================  ======  =====  ======  ========  =================
+run                         passes  words  traced  model s   nominal mismatches
+==========================  ======  =====  ======  ========  =================
+mode_t                      13      2,027  PASS    0.252     3,667
+mode_c                      5       439    PASS    0.074     0
+storm                       4       790    PASS    0.109     0
+fb_wrap                     0       0      FAIL    0.180     0
+sample_port                 6       797    PASS    0.120     1,050
+spi                         0       0      FAIL    0.007     0
+bist                        7       633    PASS    0.084     3
+resets                      12      1,400  PASS    0.170     561
+random_collision +seed=2    67      7,750  PASS    1.089     9,701
+random_collision +seed=3    68      6,940  PASS    1.023     11,440
+==========================  ======  =====  ======  ========  =================
+
+The bist run's trace first held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes 0.084 s with the same result.
+
+Not run or not checked
+----------------------
+
+- The nominal schedule is not held to zero, for the reasons above.
+- The idle state's timing is taken from the trace, so when the lane plans a pass is not checked, only what it plans.
+- The window port's dropped write-backs are outside the lane and not modelled. Sample writes are recorded and counted only.
+- The timing loop's edge position is compared through the wave, the edge steps and the end state of each pass, not at every half-word, and the chip sequence only through the wave.
+- Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
+- No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
+- Sign-off's bench on this branch (``signoff run ... --only design,bench --out so_bench -j 2``) gave design 14 of 14 and bench 16 of 17, with random_collision open as on main (62 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
