@@ -11,7 +11,7 @@ module sic_lane_model_tb;
     "A": "cycle",
     "P": "cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span",
     "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire",
-    "G": "cycle word",
+    "G": "cycle word edge_position chip_count",
     "W": "cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count",
     "E": "cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust",
     "X": "cycle trim_only carrier_delta trim_delta amplitude_set carrier trim amplitude",
@@ -90,6 +90,8 @@ module sic_lane_model_tb;
   longint       pass_cycle;
   choice_t      pass_choice;
   longint       gens[$];
+  int           gen_positions[$];
+  int           gen_chip_counts[$];
   landing_t     landings[$];
   correction_t  corrections[$];
   stream_t      stream[$];
@@ -202,6 +204,14 @@ module sic_lane_model_tb;
         note_latency("edge", result.effect_edge, k);
       end
     end
+    // timing state at each word's generation, once the pass's words are all made
+    foreach (gens[k]) begin
+      if (k < model.position_word.size()) begin
+        where = $sformatf("cycle %0d word %0d", gens[k], k);
+        check("edge_position", model.position_word[k], gen_positions[k], where);
+        check("chip_count", model.chip_count_word[k], gen_chip_counts[k], where);
+      end
+    end
     if (!aborted) begin
       check("pass_words", pass_choice.pass_words, landings.size(), $sformatf("pass at cycle %0d", pass_cycle));
       check("gen_words", pass_choice.pass_words, gens.size(), $sformatf("pass at cycle %0d", pass_cycle));
@@ -304,6 +314,8 @@ module sic_lane_model_tb;
     pass_cycle = cycle;
     pass_choice = choice;
     gens.delete();
+    gen_positions.delete();
+    gen_chip_counts.delete();
     landings.delete();
     corrections.delete();
     stream.delete();
@@ -478,8 +490,8 @@ module sic_lane_model_tb;
       end
 
       "G": begin
-        got = $sscanf(line, "G %d %d", cycle, a[0]);
-        if (got != 2) begin
+        got = $sscanf(line, "G %d %d %d %d", cycle, a[0], a[1], a[2]);
+        if (got != 4) begin
           error("unparsed G");
           return;
         end
@@ -489,6 +501,8 @@ module sic_lane_model_tb;
         end
         check("gen_order", gens.size(), a[0], $sformatf("cycle %0d", cycle));
         gens.push_back(cycle);
+        gen_positions.push_back(a[1]);
+        gen_chip_counts.push_back(a[2]);
       end
 
       "W": begin

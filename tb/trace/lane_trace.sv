@@ -99,6 +99,8 @@ module lane_trace #(
   input  logic [15:0]  end_sample,
   input  logic signed [16:0] end_pos,
   input  logic         end_chip,
+  input  logic signed [16:0] pos_less_rate,
+  input  logic [11:0]  chip_count,
 
   // residual demodulator's input
   input  logic         res_word_valid,
@@ -135,7 +137,7 @@ module lane_trace #(
       $fdisplay(file, "# A cycle");
       $fdisplay(file, "# P cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span");
       $fdisplay(file, "# Q cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire");
-      $fdisplay(file, "# G cycle word");
+      $fdisplay(file, "# G cycle word edge_position chip_count");
       $fdisplay(file, "# W cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count");
       $fdisplay(file, "# E cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust");
       $fdisplay(file, "# X cycle trim_only carrier_delta trim_delta amplitude_set carrier trim amplitude");
@@ -236,7 +238,7 @@ module lane_trace #(
 
       // STREAM
       if (word_start) begin
-        $fdisplay(file, "G %0d %0d", cycle, gen_count);
+        $fdisplay(file, "G %0d %0d %0d %0d", cycle, gen_count, pos_less_rate, chip_count);
       end
       if (landing) begin
         $fdisplay(file, "W %0d %0d %0h %016h %016h %0h %0d %016h %0d %0d %0d %0h %0h %0d %0h %0h %0h", cycle, land_count,
@@ -391,6 +393,8 @@ bind sic_lane lane_trace #(
   .end_sample        (u_engine.u_nco.end_sample),
   .end_pos           (u_engine.u_nco.end_pos),
   .end_chip          (u_engine.u_nco.end_chip),
+  .pos_less_rate     (u_engine.u_nco.pos_less_rate),
+  .chip_count        (u_engine.u_nco.chip_count),
   .res_word_valid    (res_word_valid),
   .res_word_index    (res_word_index),
   .res_pair_ahead    (res_pair_ahead),
