@@ -19,23 +19,23 @@ What is modelled
 Formats
 -------
 
-=========================  =========  =====================================================
-quantity                   bits       format
-=========================  =========  =====================================================
-window and wave sample     8 + 8      I in the upper and Q in the lower byte, two's complement, sample 0 in bits 15:0
-carrier phase              20         unsigned, 2 pi is 2^20, rounding bias 2,048 at a fresh setup
-phase accumulator          20         unsigned, as the carrier
-step per sample            20         deviation plus or less ``freq`` shifted left by four bits
-trim                       24         signed, phase step per sample with four fraction bits
-edge position              17         signed, 1/4,096 sample
-amplitude                  12         unsigned 8.4, saturated to 0 and 4,095
-amplitude factor           8          7.1, 255 above 2,047, 254 in acquisition
-table index, magnitude     8, 7       256 points a turn, magnitude at most 127
-error sums                 11         signed, two samples
-carrier, trim, edge steps  20, 24, 17 signed, after the gain shift
-acquisition sums           16, 22     phase read and group rotation, signed
-CORDIC                     17, 16     vector and angle, 2 pi is 2^16
-=========================  =========  =====================================================
+=========================  ===========  =====================================================
+quantity                   bits         format
+=========================  ===========  =====================================================
+window and wave sample     8 + 8        I in the upper and Q in the lower byte, two's complement, sample 0 in bits 15:0
+carrier phase              20           unsigned, 2 pi is 2^20, rounding bias 2,048 at a fresh setup
+phase accumulator          20           unsigned, as the carrier
+step per sample            20           deviation plus or less ``freq`` shifted left by four bits
+trim                       24           signed, phase step per sample with four fraction bits
+edge position              17           signed, 1/4,096 sample
+amplitude                  12           unsigned 8.4, saturated to 0 and 4,095
+amplitude factor           8            7.1, 255 above 2,047, 254 in acquisition
+table index, magnitude     8, 7         256 points a turn, magnitude at most 127
+error sums                 11           signed, two samples
+carrier, trim, edge steps  20, 24, 17   signed, after the gain shift
+acquisition sums           16, 22       phase read and group rotation, signed
+CORDIC                     17, 16       vector and angle, 2 pi is 2^16
+=========================  ===========  =====================================================
 
 Loop latencies
 --------------
@@ -74,7 +74,7 @@ L, C    handover load, clear, hold or stale          clears the pass state (inpu
 A       loop state abandoned in idle                 input
 P       pass planned                                 sample count, filled words, open block, resume word, limits (input), pass state (compared)
 Q       pass chosen                                  sample count (input), pass type, range and setup (compared)
-G       word generation starts                       cycle (input to the traced schedule)
+G       word generation starts                       cycle (input to the traced schedule), edge position and chip count (compared)
 W       word lands                                   window word, exclusion inputs and cycle (input), wave, span, cleaned word and exclusion (compared)
 E       loop correction                              errors, steps, carrier, trim, amplitude and edge step (compared)
 X       acquisition result                           compared

@@ -6,20 +6,20 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of d3ff957, and its build took 58 s.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 2f31538, and its build took 63 s.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 run                         bench       bench s  passes  words  corrections  stream  traced  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
-collision                   BENCH PASS  6.2      32      2,386  715          1,987   PASS    0.420     1,800
-review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    0.423     2,688
-residual                    BENCH PASS  3.4      14      1,451  666          1,184   PASS    0.214     0
-random_collision +seed=1    BENCH FAIL  17.1     69      7,135  2,564        5,939   PASS    1.072     10,685
+collision                   BENCH PASS  6.4      32      2,386  715          1,987   PASS    0.456     2,005
+review                      BENCH PASS  8.5      20      2,698  1,337        2,167   PASS    0.443     2,898
+residual                    BENCH PASS  3.4      14      1,451  666          1,184   PASS    0.233     0
+random_collision +seed=1    BENCH FAIL  16.6     69      7,135  2,564        5,939   PASS    1.153     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 
-Words are landed words, each compared on its index, wave, span, cleaned value and exclusion. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 66 fields, 30,086 values in the residual run and 149,324 in random_collision. random_collision fails in the bench on its cases 4 and 5, as on main, and its trace is complete, so it is replayed like the others.
+Words are landed words, each compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 32,988 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5, as on main, and its trace is complete, so it is replayed like the others.
 
-The model bench takes 13 to 21 ms a pass, with reading, parsing and comparing the trace included, against 194 to 435 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 15 to 21 times faster than the bench runs it.
+The model bench takes 14 to 22 ms a pass, with reading, parsing and comparing the trace included, against 200 to 425 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 14 to 19 times faster than the bench runs it.
 
 Measured latency
 ----------------
@@ -73,19 +73,19 @@ We also ran the check's script on all twelve bench runs and on random_collision 
 ==========================  ======  =====  ======  ========  =================
 run                         passes  words  traced  model s   nominal mismatches
 ==========================  ======  =====  ======  ========  =================
-mode_t                      13      2,027  PASS    0.252     3,667
-mode_c                      5       439    PASS    0.074     0
-storm                       4       790    PASS    0.109     0
-fb_wrap                     0       0      FAIL    0.180     0
-sample_port                 6       797    PASS    0.120     1,050
-spi                         0       0      FAIL    0.007     0
-bist                        7       633    PASS    0.084     3
-resets                      12      1,400  PASS    0.170     561
-random_collision +seed=2    67      7,750  PASS    1.089     9,701
-random_collision +seed=3    68      6,940  PASS    1.023     11,440
+mode_t                      13      2,027  PASS    0.269     3,974
+mode_c                      5       439    PASS    0.077     0
+storm                       4       790    PASS    0.120     0
+fb_wrap                     0       0      FAIL    0.112     0
+sample_port                 6       797    PASS    0.128     1,137
+spi                         0       0      FAIL    0.005     0
+bist                        7       633    PASS    0.111     3
+resets                      12      1,400  PASS    0.186     631
+random_collision +seed=2    67      7,750  PASS    1.194     10,923
+random_collision +seed=3    68      6,940  PASS    1.105     13,200
 ==========================  ======  =====  ======  ========  =================
 
-The bist run's trace first held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes 0.084 s with the same result.
+The bist run's trace first held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
 
 Not run or not checked
 ----------------------
@@ -93,7 +93,7 @@ Not run or not checked
 - The nominal schedule is not held to zero, for the reasons above.
 - The idle state's timing is taken from the trace, so when the lane plans a pass is not checked, only what it plans.
 - The window port's dropped write-backs are outside the lane and not modelled. Sample writes are recorded and counted only.
-- The timing loop's edge position is compared through the wave, the edge steps and the end state of each pass, not at every half-word, and the chip sequence only through the wave.
+- The timing loop's edge position and chip count are compared once a word, as its generation starts, and not at the second half. The chip values are compared only through the wave.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
 - Sign-off's bench on this branch (``signoff run ... --only design,bench --out so_bench -j 2``) gave design 14 of 14 and bench 16 of 17, with random_collision open as on main (62 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
