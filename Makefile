@@ -204,8 +204,8 @@ LANE_MODEL_OUT ?= build/lane_model
 lane-model-check:
 	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
 
-# The model bench on four edited copies of the collision trace, each of which must end in
-# LANE MODEL FAIL, and on a trace that does not exist
+# After lane-model-check: the model bench on four edited copies of the collision trace, each of
+# which must end in LANE MODEL FAIL, and on a trace that does not exist
 LANE_MODEL_FAULTS ?= clean field record end
 
 .PHONY: lane-model-check-fault
