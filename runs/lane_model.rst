@@ -6,20 +6,20 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 2f31538, and its build took 63 s.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 2d2c543, and its build took 57 s.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 run                         bench       bench s  passes  words  corrections  stream  traced  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
-collision                   BENCH PASS  6.4      32      2,386  715          1,987   PASS    0.456     2,005
-review                      BENCH PASS  8.5      20      2,698  1,337        2,167   PASS    0.443     2,898
-residual                    BENCH PASS  3.4      14      1,451  666          1,184   PASS    0.233     0
-random_collision +seed=1    BENCH FAIL  16.6     69      7,135  2,564        5,939   PASS    1.153     11,934
+collision                   BENCH PASS  6.2      32      2,386  715          1,987   PASS    0.424     2,005
+review                      BENCH PASS  8.3      20      2,698  1,337        2,167   PASS    0.445     2,898
+residual                    BENCH FAIL  4.2      19      2,210  934          1,810   PASS    0.353     0
+random_collision +seed=1    BENCH FAIL  16.6     69      7,135  2,564        5,939   PASS    1.206     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 
-Words are landed words, each compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 32,988 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5, as on main, and its trace is complete, so it is replayed like the others.
+Words are landed words, each compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 48,548 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
-The model bench takes 14 to 22 ms a pass, with reading, parsing and comparing the trace included, against 200 to 425 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 14 to 19 times faster than the bench runs it.
+The model bench takes 13 to 22 ms a pass, with reading, parsing and comparing the trace included, against 194 to 415 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 12 to 19 times faster than the bench runs it.
 
 Measured latency
 ----------------
@@ -42,7 +42,7 @@ What the nominal schedule misses
 
 Two classes of mismatch remain on the nominal schedule, and both come from the RTL's timing, not from its arithmetic:
 
-- A stalled read. A window read that meets a sample write lands 12 cycles after its generation instead of 11, and the words after it start a cycle late. A correction made in that stretch reaches one half-word earlier or later than the fixed latency says, and a rounded sample can then differ by one step, which the loops carry on. The first such mismatch is word 367 of the whole-window pass at cycle 480,402 of collision (read stall at word 363) and word 206 of the pass at cycle 930,973 of review (stall at word 201). residual has no mismatch, because none of its corrections is moved by a stall (its traced latencies never leave the nominal ones).
+- A stalled read. A window read that meets a sample write lands 12 cycles after its generation instead of 11, and the words after it start a cycle late. A correction made in that stretch reaches one half-word earlier or later than the fixed latency says, and a rounded sample can then differ by one step, which the loops carry on. The first such mismatch is word 367 of the whole-window pass at cycle 480,402 of collision (read stall at word 363) and word 206 of the pass at cycle 930,973 of review (stall at word 201). residual has no mismatch, although stalls move some of its corrections by a half-word, because no rounded sample changed where they did.
 - An acquisition read that lands early. After a stalled acquisition read the next one lands seven cycles later instead of eight, and sic_acquire restarts its term sequence, so the word before loses its last quadrature term. The first case is the acquisition result at cycle 397,965 of random_collision (carrier step 0x117D0 against 0x11910, amplitude 0x3F1 against 0x3F2). Three of its 18 acquisition reads meet it. The traced schedule reproduces it.
 
 The second is a fault of the lane, though a small one (0.1 degree of carrier and one amplitude step here). A redesign should keep the acquisition's word interval at eight cycles or let the term sequence finish.
@@ -73,16 +73,16 @@ We also ran the check's script on all twelve bench runs and on random_collision 
 ==========================  ======  =====  ======  ========  =================
 run                         passes  words  traced  model s   nominal mismatches
 ==========================  ======  =====  ======  ========  =================
-mode_t                      13      2,027  PASS    0.269     3,974
-mode_c                      5       439    PASS    0.077     0
-storm                       4       790    PASS    0.120     0
-fb_wrap                     0       0      FAIL    0.112     0
-sample_port                 6       797    PASS    0.128     1,137
-spi                         0       0      FAIL    0.005     0
-bist                        7       633    PASS    0.111     3
-resets                      12      1,400  PASS    0.186     631
-random_collision +seed=2    67      7,750  PASS    1.194     10,923
-random_collision +seed=3    68      6,940  PASS    1.105     13,200
+mode_t                      13      2,027  PASS    0.276     3,974
+mode_c                      5       439    PASS    0.080     0
+storm                       4       790    PASS    0.140     0
+fb_wrap                     0       0      FAIL    0.122     0
+sample_port                 6       797    PASS    0.130     1,137
+spi                         0       0      FAIL    0.008     0
+bist                        7       633    PASS    0.115     3
+resets                      12      1,400  PASS    0.188     631
+random_collision +seed=2    67      7,750  PASS    1.182     10,923
+random_collision +seed=3    68      6,940  PASS    1.117     13,200
 ==========================  ======  =====  ======  ========  =================
 
 The bist run's trace first held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
@@ -96,4 +96,4 @@ Not run or not checked
 - The timing loop's edge position and chip count are compared once a word, as its generation starts, and not at the second half. The chip values are compared only through the wave.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
-- Sign-off's bench on this branch (``signoff run ... --only design,bench --out so_bench -j 2``) gave design 14 of 14 and bench 16 of 17, with random_collision open as on main (62 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
+- Sign-off's bench on this branch (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
