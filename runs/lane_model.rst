@@ -94,6 +94,7 @@ Not run or not checked
 - The idle state's timing is taken from the trace, so when the lane plans a pass is not checked, only what it plans.
 - The window port's dropped write-backs are outside the lane and not modelled. Sample writes are recorded and counted only.
 - The timing loop's edge position and chip count are compared once a word, as its generation starts, and not at the second half. The chip values are compared only through the wave.
+- No trace holds a clear or hold during a pass, or a stale timeout, so the model's handling of a cut pass is not checked. Only random_collision +seed=3 abandons a loop state, once.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
 - Sign-off's bench on this branch (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
