@@ -1,7 +1,7 @@
 Fixed-point lane model
 ======================
 
-The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. We use it to settle the lane's redesign, because it replays the lane of a bench run in about a second where the RTL bench takes up to 17 s for that run (runs/lane_model.rst). It is not the reference model of the Reference model chapter, which uses real arithmetic.
+The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. We use it to settle the lane's redesign, because it replays the lane of a bench run in about a second where the RTL bench takes up to 17 s for that run (run record Lane model check). It is not the reference model of the Reference model chapter, which uses real arithmetic.
 
 The model works on half-words (two samples), the unit in which the engine's pipeline advances. Each half is carried through the engine's stages in one call, with the carrier, trim, amplitude factor and edge position that the RTL's stages see for it. A word's cleaned value, its loop errors and its corrections are formed when the word lands, in landing order.
 
@@ -100,7 +100,7 @@ method             does
 
 The cleaned-word stream for the residual model is every ``land`` result with ``word_valid`` set, in order, with its ``index`` and ``clean`` word (low half first). A pass that feeds it starts with a pass start, and a whole-window pass has the search level set.
 
-Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on both schedules (runs/lane_model.rst).
+Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on both schedules (run record Lane model check).
 
 What it leaves out
 ------------------

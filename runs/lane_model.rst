@@ -17,7 +17,7 @@ residual                    BENCH FAIL  4.2      19      2,210  934          1,8
 random_collision +seed=1    BENCH FAIL  16.6     69      7,135  2,564        5,939   PASS    1.206     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 
-Words are landed words, each compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Corrections are loop records, each compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream is the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 48,548 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
+Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 48,548 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
 The model bench takes 13 to 22 ms a pass, with reading, parsing and comparing the trace included, against 194 to 415 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 12 to 19 times faster than the bench runs it.
 
@@ -35,7 +35,7 @@ trim       13                       6.5
 edge       16, 15 around a stall    8
 =========  =======================  ==================
 
-The records' figure of about seven words is that of trim and edge. A correction of word j reaches the multiply in word j + 4, the carrier in j + 5, the trim in j + 6 and the chip edges in j + 8. These are the defaults of the model's latency parameters.
+The records' figure of about seven words lies between the trim's latency and the edge's. A correction of word j reaches the multiply in word j + 4, the carrier in j + 5, the trim in j + 6 and the chip edges in j + 8. These are the defaults of the model's latency parameters.
 
 What the nominal schedule misses
 --------------------------------
@@ -85,7 +85,7 @@ random_collision +seed=2    67      7,750  PASS    1.182     10,923
 random_collision +seed=3    68      6,940  PASS    1.117     13,200
 ==========================  ======  =====  ======  ========  =================
 
-The bist run's trace first held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
+In a first run of the same script the bist run's trace held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
 
 Not run or not checked
 ----------------------
