@@ -1000,15 +1000,11 @@ package sic_lane_model_pkg;
       return NEVER;
     endfunction
 
-    function int last_half_before(longint cycle);
-      int found;
-      found = -1;
-      for (int half = 0; half < 2 * gen_cycle.size(); half++) begin
-        if (half_cycle(half) <= cycle) begin
-          found = half;
-        end
-      end
-      return found;
+    // Halves enter at rising cycles, so the last one up to a cycle is the one before the first after it
+    function int last_half_before(int from_half, longint cycle);
+      int after;
+      after = first_half_at(from_half, cycle + 1);
+      return (after == NEVER) ? 2 * gen_cycle.size() - 1 : after - 1;
     endfunction
 
     // LANDING
@@ -1116,7 +1112,7 @@ package sic_lane_model_pkg;
         result.effect_carrier = first_half_at(2 * word, cycle - CARRIER_STAGE);
         result.effect_amplitude = first_half_at(2 * word, cycle - AMPLITUDE_STAGE);
         result.effect_edge = first_half_at(2 * word, cycle - EDGE_STAGE);
-        entry.state_half = last_half_before(cycle - 1);
+        entry.state_half = last_half_before(2 * word, cycle - 1);
       end else begin
         result.effect_trim = 2 * word + latency_trim;
         result.effect_carrier = 2 * word + latency_carrier;
