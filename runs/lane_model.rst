@@ -6,20 +6,20 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 2d2c543, and its build took 57 s.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 3935afe, and its build took 61 s.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 run                         bench       bench s  passes  words  corrections  stream  traced  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
-collision                   BENCH PASS  6.2      32      2,386  715          1,987   PASS    0.424     2,005
-review                      BENCH PASS  8.3      20      2,698  1,337        2,167   PASS    0.445     2,898
-residual                    BENCH FAIL  4.2      19      2,210  934          1,810   PASS    0.353     0
-random_collision +seed=1    BENCH FAIL  16.6     69      7,135  2,564        5,939   PASS    1.206     11,934
+collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    0.398     2,005
+review                      BENCH PASS  8.5      20      2,698  1,337        2,167   PASS    0.406     2,898
+residual                    BENCH FAIL  4.2      19      2,210  934          1,810   PASS    0.317     0
+random_collision +seed=1    BENCH FAIL  16.5     69      7,135  2,564        5,939   PASS    1.067     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
 
 Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 48,548 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
-The model bench takes 13 to 22 ms a pass, with reading, parsing and comparing the trace included, against 194 to 415 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 12 to 19 times faster than the bench runs it.
+The model bench takes 12 to 20 ms a pass, with reading, parsing and comparing the trace included, against 197 to 425 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 13 to 21 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods took 4.1% of the random_collision replay (1.21 s) and 2.8% of collision's (0.46 s). That is 0.7 and 0.4 ms a pass.
 
 Measured latency
 ----------------
