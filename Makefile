@@ -204,9 +204,9 @@ LANE_MODEL_OUT ?= build/lane_model
 lane-model-check:
 	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
 
-# After lane-model-check: the model bench on four edited copies of the collision trace, each of
-# which must end in LANE MODEL FAIL, and on a trace that does not exist
-LANE_MODEL_FAULTS ?= clean field record end
+# After lane-model-check: the model bench on the predicted schedule with five edited copies of
+# the collision trace, each of which must end in LANE MODEL FAIL, and on a trace that does not exist
+LANE_MODEL_FAULTS ?= clean field record end write
 
 .PHONY: lane-model-check-fault
 
@@ -215,7 +215,8 @@ lane-model-check-fault:
 	for fault in $(LANE_MODEL_FAULTS); do \
 	  python3 tests/own_checks/lane_trace_fault.py $(LANE_MODEL_OUT)/runs/collision_lane0.txt \
 	    $(LANE_MODEL_OUT)/faults/$$fault.txt $$fault || exit 1; \
-	  $(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/$$fault.txt > $(LANE_MODEL_OUT)/faults/$$fault.log 2>&1; \
+	  $(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/$$fault.txt +schedule=predicted \
+	    > $(LANE_MODEL_OUT)/faults/$$fault.log 2>&1; \
 	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/$$fault.log || { echo "$$fault: no LANE MODEL FAIL"; exit 1; }; \
 	  grep -m 3 'MISMATCH\|TRACE ERROR' $(LANE_MODEL_OUT)/faults/$$fault.log; \
 	done

@@ -14,6 +14,7 @@ package sic_lane_model_pkg;
   // RTL'S SCHEDULE
   // Cycles from a word's landing to its correction, and from the correction to the first cycle
   // in which each stage sees it, counted at the stage's own half-word entry
+  localparam int SETUP_CYCLES = 14;             // pass chosen to the first cycle of its stream
   localparam int CORRECTION_CYCLES = 3;
   localparam int TRIM_STAGE = 1;
   localparam int CARRIER_STAGE = 3;
@@ -423,6 +424,132 @@ package sic_lane_model_pkg;
       result.carrier_delta = signed'({angle, 4'd0});
       result.amplitude_set = (amplitude_scaled > 22'd4095) ? 12'hFFF : amplitude_scaled[11:0];
       return result;
+    endfunction
+  endclass
+
+  // STREAM TIMING
+  // Generation, reads, write-backs and landings of one pass cycle by cycle, from the first cycle
+  // of the pass and the sample writes into the lane's window. A sample write takes the port for
+  // a cycle, the lane access waits in the port's skid register, and the lane leaves one slot
+  // free for each stall it is told of.
+  class stream_timing;
+    localparam int CREDITS = 6;
+    localparam int READ_DELAY = 3;
+    localparam int REQUEST_CYCLES = 3;          // lane issue to the port's input register
+    localparam int RETURN_CYCLES = 4;           // port access to the landing at the lane
+    localparam int STALL_CYCLES = 2;            // displaced access to the lane's stall input
+
+    longint gen_cycle[$];
+    longint land_cycle[$];
+    int     lost_requests;
+
+    function void run(longint first, int words, bit acquire, bit write, longint sample_writes[$]);
+      bit     sample_at[longint];
+      int     request_at[longint];          // 1 read, 2 write-back
+      bit     land_at[longint];
+      bit     stall_at[longint];
+      int     skid;
+      int     gen_count;
+      int     read_count;
+      int     land_count;
+      int     tokens;
+      bit [READ_DELAY-1:0] start_pipe;
+      int     gen_wait;
+      bit     gen_more;
+      bit     credit_ok;
+      bit     hole_pending;
+
+      gen_cycle.delete();
+      land_cycle.delete();
+      lost_requests = 0;
+      foreach (sample_writes[k]) begin
+        sample_at[sample_writes[k]] = 1'b1;
+      end
+      skid = 0;
+      gen_count = 0;
+      read_count = 0;
+      land_count = 0;
+      tokens = 0;
+      start_pipe = 0;
+      gen_wait = 0;
+      gen_more = (words != 0);
+      credit_ok = 1'b1;
+      hole_pending = 1'b0;
+
+      for (longint t = first; land_count < words && t < first + 64 * (words + 16); t++) begin
+        bit     sample_write;
+        int     incoming;
+        int     grant;
+        bit     landing;
+        bit     issue_write;
+        bit     skip_read;
+        bit     issue_read;
+        bit     word_start;
+        int     gen_ahead;
+
+        // port
+        sample_write = sample_at.exists(t - 1);
+        incoming = request_at.exists(t) ? request_at[t] : 0;
+        grant = (skid != 0) ? skid : incoming;
+        if (!sample_write && grant == 1) begin
+          land_at[t + RETURN_CYCLES] = 1'b1;
+        end
+        if (sample_write && (incoming != 0 || skid != 0)) begin
+          stall_at[t + STALL_CYCLES] = 1'b1;
+        end
+        if (sample_write) begin
+          if (skid != 0 && incoming != 0) begin
+            lost_requests++;
+          end
+          skid = (skid != 0) ? skid : incoming;
+        end else begin
+          skid = (skid != 0) ? incoming : 0;
+        end
+
+        // lane
+        landing = land_at.exists(t);
+        issue_write = landing && write;
+        skip_read = hole_pending && !issue_write && (tokens != 0) && (read_count != words);
+        issue_read = !issue_write && !skip_read && (tokens != 0) && (read_count != words);
+        word_start = (gen_wait == 0) && gen_more && credit_ok;
+        if (word_start) begin
+          gen_cycle.push_back(t);
+        end
+        if (landing) begin
+          land_cycle.push_back(t);
+        end
+        if (issue_write) begin
+          request_at[t + REQUEST_CYCLES] = 2;
+        end
+        if (issue_read) begin
+          request_at[t + REQUEST_CYCLES] = 1;
+        end
+
+        gen_ahead = gen_count - land_count;
+        if (word_start && !landing) begin
+          credit_ok = (gen_ahead + 1 < CREDITS);
+        end else if (!word_start && landing) begin
+          credit_ok = (gen_ahead - 1 < CREDITS);
+        end else begin
+          credit_ok = (gen_ahead < CREDITS);
+        end
+        gen_more = word_start ? (gen_count + 1 != words) : (gen_count != words);
+        if (word_start) begin
+          gen_wait = acquire ? 7 : 1;
+        end else if (gen_wait != 0) begin
+          gen_wait--;
+        end
+        tokens = tokens + int'(start_pipe[READ_DELAY-1]) - int'(issue_read);
+        start_pipe = {start_pipe[READ_DELAY-2:0], word_start};
+        gen_count += int'(word_start);
+        read_count += int'(issue_read);
+        land_count += int'(landing);
+        if (stall_at.exists(t)) begin
+          hole_pending = 1'b1;
+        end else if (skip_read || (!issue_write && !issue_read)) begin
+          hole_pending = 1'b0;
+        end
+      end
     endfunction
   endclass
 

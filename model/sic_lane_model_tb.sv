@@ -84,6 +84,9 @@ module sic_lane_model_tb;
     bit [31:0] high;
   } stream_t;
 
+  longint       sample_writes[$];
+  bit           predicted_schedule;
+  stream_timing timing = new();
   bit           pass_open;
   bit           pass_ended;
   longint       pass_end_cycle;
@@ -180,6 +183,29 @@ module sic_lane_model_tb;
     model.land_cycle.delete();
     foreach (landings[k]) begin
       model.land_cycle.push_back(landings[k].cycle);
+    end
+
+    // stream timing from the pass's first cycle and the sample writes alone
+    if (predicted_schedule) begin
+      longint first;
+      longint writes[$];
+      first = pass_cycle + SETUP_CYCLES;
+      while (sample_writes.size() != 0 && sample_writes[0] < first - 8) begin
+        void'(sample_writes.pop_front());
+      end
+      writes = sample_writes;
+      timing.run(first, pass_choice.pass_words, pass_choice.acquire, pass_choice.write, writes);
+      check("lost_requests", 0, timing.lost_requests, $sformatf("pass at cycle %0d", pass_cycle));
+      foreach (gens[k]) begin
+        check("gen_cycle", (k < timing.gen_cycle.size()) ? timing.gen_cycle[k] : -1, gens[k],
+              $sformatf("pass at cycle %0d word %0d", pass_cycle, k));
+      end
+      foreach (landings[k]) begin
+        check("land_cycle", (k < timing.land_cycle.size()) ? timing.land_cycle[k] : -1, landings[k].cycle,
+              $sformatf("pass at cycle %0d word %0d", pass_cycle, k));
+      end
+      model.gen_cycle = timing.gen_cycle;
+      model.land_cycle = timing.land_cycle;
     end
 
     // words
@@ -632,6 +658,7 @@ module sic_lane_model_tb;
           return;
         end
         window_writes++;
+        sample_writes.push_back(cycle);
       end
 
       default: begin
@@ -679,6 +706,9 @@ module sic_lane_model_tb;
     void'($value$plusargs("schedule=%s", schedule));
     if (schedule == "traced") begin
       model.traced_schedule = 1;
+    end else if (schedule == "predicted") begin
+      model.traced_schedule = 1;
+      predicted_schedule = 1;
     end else if (schedule == "nominal") begin
       model.traced_schedule = 0;
     end else begin

@@ -31,8 +31,9 @@ verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module sic_l
   || { tail -20 "$out/model_build.log"; echo "LANE MODEL CHECK FAIL the model bench did not build"; exit 1; }
 
 # RUNS
-# Each run with sign-off's simulator seed, then the model on its trace, once on the traced
-# schedule and once on the model's own latencies
+# Each run with sign-off's simulator seed, then the model on its trace three times: on the
+# traced schedule, on the schedule that it predicts from the sample writes, and on its own
+# fixed latencies. The first two must match the trace.
 period_ns=$(python3 -c '
 import json, sys
 print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
@@ -40,7 +41,7 @@ print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 status=0
 {
   echo "lane model check: $(cat "$out/bench/bench_source")"
-  printf '%-26s %-10s %8s %8s %8s %-6s %10s %-6s %10s\n' run bench bench_s passes words traced model_s nominal nominal_mm
+  printf '%-26s %-10s %8s %8s %8s %-6s %10s %-9s %-7s %10s\n' run bench bench_s passes words traced model_s predicted nominal nominal_mm
 } > "$out/summary.txt"
 for run in "$@"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
@@ -54,16 +55,18 @@ for run in "$@"; do
   start=$(date +%s.%N)
   "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=traced > "$trace.traced.log" 2>&1 || true
   model_s=$(echo "$(date +%s.%N) - $start" | bc)
+  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=predicted > "$trace.predicted.log" 2>&1 || true
   "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=nominal > "$trace.nominal.log" 2>&1 || true
 
   traced=$(grep -o 'LANE MODEL [A-Z]*' "$trace.traced.log" | tail -1 | cut -d' ' -f3)
+  predicted=$(grep -o 'LANE MODEL [A-Z]*' "$trace.predicted.log" | tail -1 | cut -d' ' -f3)
   nominal=$(grep -o 'LANE MODEL [A-Z]*' "$trace.nominal.log" | tail -1 | cut -d' ' -f3)
   passes=$(sed -n 's/.* \([0-9]*\) passes run.*/\1/p' "$trace.traced.log")
   words=$(sed -n 's/^words compared \([0-9]*\).*/\1/p' "$trace.traced.log")
   nominal_mm=$(awk '/^field / {sum += $NF} END {print sum + 0}' "$trace.nominal.log")
-  printf '%-26s %-10s %8.1f %8s %8s %-6s %10.3f %-6s %10s\n' "$run" "${verdict:-none}" "$bench_s" "${passes:-?}" \
-    "${words:-?}" "${traced:-none}" "$model_s" "${nominal:-none}" "$nominal_mm" >> "$out/summary.txt"
-  [ "$traced" = PASS ] || status=1
+  printf '%-26s %-10s %8.1f %8s %8s %-6s %10.3f %-9s %-7s %10s\n' "$run" "${verdict:-none}" "$bench_s" "${passes:-?}" \
+    "${words:-?}" "${traced:-none}" "$model_s" "${predicted:-none}" "${nominal:-none}" "$nominal_mm" >> "$out/summary.txt"
+  [ "$traced" = PASS ] && [ "$predicted" = PASS ] || status=1
 done
 
 cat "$out/summary.txt"

@@ -15,7 +15,8 @@ def first(kind):
 
 
 # One edit per fault: a cleaned word one step off, a loop record without its last field, a
-# record of no known kind, and a run cut before its end line
+# record of no known kind, a run cut before its end line, and the first sample write lost that
+# falls inside a whole-window pass
 if fault == "clean":
     k = first("W")
     fields = lines[k].split()
@@ -32,6 +33,22 @@ elif fault == "end":
     if len(ends) != 1:
         sys.exit("BAD TRACE FAIL no end line in %s" % source)
     k = ends[0]
+    del lines[k]
+elif fault == "write":
+    window = False
+    found = None
+    for k in records:
+        fields = lines[k].split()
+        if fields[0] == "Q" and fields[3] == "3":
+            window = fields[5] == "0"
+        elif fields[0] == "F":
+            window = False
+        elif fields[0] == "M" and window:
+            found = k
+            break
+    if found is None:
+        sys.exit("BAD TRACE FAIL no sample write inside a whole-window pass in %s" % source)
+    k = found
     del lines[k]
 else:
     sys.exit("BAD TRACE FAIL unknown fault %s" % fault)
