@@ -53,12 +53,28 @@ edge       timing (S0)           16           first half of word j + 8    ``LATE
 
 The edge correction is taken only while the span is started and not finished, read three half-words before it takes effect (``EDGE_STATE_LEAD``). Note that the amplitude that normalises a word's errors is the register after the previous word's correction, not the factor that the word's own samples used.
 
-A window read stalled by a sample write lands a cycle late, and the words after it start a cycle late. Around a stall the latency is then one half-word longer or shorter for a few words, which the fixed parameters cannot show. The model therefore has two schedules:
+A window read that meets a sample write lands a cycle late, and the words after it start a cycle late. Around such a stall the latency is one half-word longer or shorter for a few words, which the fixed parameters cannot show. The model therefore has three schedules:
 
 - nominal, with the parameters above, for design work;
-- traced, with the cycles of each word's start and landing from a trace, in which every correction reaches the half that the RTL's stage timing gives. This is the schedule on which the model is checked against the RTL.
+- predicted, in which the model steps the pass's stream cycle by cycle from the pass's first cycle and the sample writes into the lane's window, and each correction reaches the half that the RTL's stage timing gives;
+- traced, with the cycles of each word's start and landing taken from a trace, which checks the arithmetic apart from the stream timing.
 
-An acquisition read lands every eight cycles and each of its eight cycles adds one product term. After a stalled read the next one can land seven cycles later. The RTL then restarts its term sequence, so the word before loses its last quadrature term, and the traced schedule models that.
+The predicted stream follows ``sic_lane``'s generation, credit, read and write-back slots and the window port's grant. A sample write takes the port for a cycle, the displaced lane access waits in the port's skid register, and the lane leaves one slot free for each stall that it is told of. The cycle counts that it uses are these:
+
+==============================================  ======
+interval                                        cycles
+==============================================  ======
+pass chosen to its first stream cycle           14
+generation start to read issue, at the least    4
+lane issue to the port's input register         3
+port access to the landing at the lane          4
+displaced access to the lane's stall input      2
+landing to the loop correction                  3
+==============================================  ======
+
+A correction made in cycle c reaches the halves that enter the pipeline in cycle c - 1 or later for the trim (S2), c - 3 for the carrier (S4), c - 5 for the amplitude (S6) and c + 2 for the edge (S0). The edge correction's enable is the span's state in cycle c.
+
+An acquisition read lands every eight cycles and each of its eight cycles adds one product term. After a stalled read the next one can land seven cycles later. The RTL then restarts its term sequence, so the word before loses its last quadrature term, and the predicted and traced schedules model that.
 
 How it is fed
 -------------
@@ -74,13 +90,13 @@ L, C    handover load, clear, hold or stale          clears the pass state (inpu
 A       loop state abandoned in idle                 input
 P       pass planned                                 sample count, filled words, open block, resume word, limits (input), pass state (compared)
 Q       pass chosen                                  sample count (input), pass type, range and setup (compared)
-G       word generation starts                       cycle (input to the traced schedule), edge position and chip count (compared)
-W       word lands                                   window word, exclusion inputs and cycle (input), wave, span, cleaned word and exclusion (compared)
+G       word generation starts                       cycle (input to the traced schedule, else compared), edge position and chip count (compared)
+W       word lands                                   window word and exclusion inputs (input), cycle (as for G), wave, span, cleaned word and exclusion (compared)
 E       loop correction                              errors, steps, carrier, trim, amplitude and edge step (compared)
 X       acquisition result                           compared
 F       pass ends                                    timing end state and accumulator (compared)
 V, T    residual demodulator's input                 cleaned words, pass starts and search level (compared)
-M       sample write into the lane's channel         counted
+M       sample write into the lane's channel         cycle (input to the predicted schedule)
 ======  ===========================================  ==================================================
 
 A bench that drives the model itself calls the methods of ``lane_model`` in the lane's order of events:
@@ -100,13 +116,14 @@ method             does
 
 The cleaned-word stream for the residual model is every ``land`` result with ``word_valid`` set, in order, with its ``index`` and ``clean`` word (low half first). A pass that feeds it starts with a pass start, and a whole-window pass has the search level set.
 
-Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on both schedules (run record Lane model check).
+Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check).
 
 What it leaves out
 ------------------
 
 - When a pass starts. The idle state's waits (``next_wait``, ``retry_wait``, ``settle``, ``handover_settle``), the tail search and the stale timeout are cycle counts, so the trace says when the lane plans a pass and when it abandons its loop state. Given that, the model decides the rest.
-- The window crossbar and ports. Read stalls and the port's dropped write-backs happen outside the lane. The model gives the cleaned word that the lane writes, not the window's contents after it.
+- The window port's dropped write-backs. The model gives the cleaned word that the lane writes, not the window's contents after it.
+- Crossbar contention between lanes. The predicted stream has one lane on the window, as release 1.1 does.
 - The residual demodulator, which is modelled from the cleaned-word stream by its own model.
 - Frame-buffer timing. The payload is taken as read back, and the handover context is passed on unread.
 - Lanes 1 and 2. The recorder binds into every lane, but release 1.1 builds one lane, so only lane 0 has been traced.

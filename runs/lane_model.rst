@@ -1,30 +1,30 @@
 Lane model check: the fixed-point lane model against release 1.1's lane
 =======================================================================
 
-The fixed-point lane model (Fixed-point lane model chapter) must reproduce the lane word by word before any redesign is settled on it. We traced the lane in four bench runs and replayed each trace through the model. On the traced schedule the model matches every compared field of every run, with no mismatch. On the model's own fixed latencies it does not, because a stalled window read moves the RTL's schedule by a cycle.
+The fixed-point lane model (Fixed-point lane model chapter) must reproduce the lane word by word before any redesign is settled on it. We traced the lane in four bench runs and replayed each trace through the model. On the schedule that the model predicts from the sample writes, and on the schedule taken from the trace, the model matches every compared field of every run, with no mismatch. On the model's own fixed latencies it does not, because a stalled window read moves the RTL's schedule by a cycle.
 
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench twice, with ``+schedule=traced`` and ``+schedule=nominal``. The check passes when every traced replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 3935afe, and its build took 61 s.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 30a0ac4, and its build took 69 s.
 
-==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
-run                         bench       bench s  passes  words  corrections  stream  traced  model s   nominal mismatches
-==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
-collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    0.398     2,005
-review                      BENCH PASS  8.5      20      2,698  1,337        2,167   PASS    0.406     2,898
-residual                    BENCH FAIL  4.2      19      2,210  934          1,810   PASS    0.317     0
-random_collision +seed=1    BENCH FAIL  16.5     69      7,135  2,564        5,939   PASS    1.067     11,934
-==========================  ==========  =======  ======  =====  ===========  ======  ======  ========  =================
+==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
+run                         bench       bench s  passes  words  corrections  stream  traced  predicted  model s   nominal mismatches
+==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
+collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    PASS       0.394     2,005
+review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    PASS       0.397     2,898
+residual                    BENCH FAIL  4.3      19      2,210  934          1,810   PASS    PASS       0.311     0
+random_collision +seed=1    BENCH FAIL  17.0     69      7,135  2,564        5,939   PASS    PASS       1.057     11,934
+==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 
-Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. Each traced replay compares 68 fields, 48,548 values in the residual run and 163,594 in random_collision. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
+Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle, and it finds no lane access lost in the port's skid register. It compares 71 fields, 52,987 values in the residual run and 177,933 in random_collision. The model time is that of the predicted replay. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
-The model bench takes 12 to 20 ms a pass, with reading, parsing and comparing the trace included, against 197 to 425 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 13 to 21 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods took 4.1% of the random_collision replay (1.21 s) and 2.8% of collision's (0.46 s). That is 0.7 and 0.4 ms a pass.
+The model bench takes 12 to 20 ms a pass, with reading, parsing and comparing the trace included, against 197 to 435 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 14 to 22 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
 
 Measured latency
 ----------------
 
-The traced replay counts, for every correction, the half-words from the first half of its word to the first half that it changes, using each stage's timing in the RTL. In every run:
+The predicted and traced replays count, for every correction, the half-words from the first half of its word to the first half that it changes, using each stage's timing in the RTL. In every run:
 
 =========  =======================  ==================
 loop       half-words               words
@@ -43,19 +43,20 @@ What the nominal schedule misses
 Two classes of mismatch remain on the nominal schedule, and both come from the RTL's timing, not from its arithmetic:
 
 - A stalled read. A window read that meets a sample write lands 12 cycles after its generation instead of 11, and the words after it start a cycle late. A correction made in that stretch reaches one half-word earlier or later than the fixed latency says, and a rounded sample can then differ by one step, which the loops carry on. The first such mismatch is word 367 of the whole-window pass at cycle 480,402 of collision (read stall at word 363) and word 206 of the pass at cycle 930,973 of review (stall at word 201). residual has no mismatch, although stalls move some of its corrections by a half-word, because no rounded sample changed where they did.
-- An acquisition read that lands early. After a stalled acquisition read the next one lands seven cycles later instead of eight, and sic_acquire restarts its term sequence, so the word before loses its last quadrature term. The first case is the acquisition result at cycle 397,965 of random_collision (carrier step 0x117D0 against 0x11910, amplitude 0x3F1 against 0x3F2). Three of its 18 acquisition reads meet it. The traced schedule reproduces it.
+- An acquisition read that lands early. After a stalled acquisition read the next one lands seven cycles later instead of eight, and sic_acquire restarts its term sequence, so the word before loses its last quadrature term. The first case is the acquisition result at cycle 397,965 of random_collision (carrier step 0x117D0 against 0x11910, amplitude 0x3F1 against 0x3F2). Three of its 18 acquisition reads meet it. The predicted and traced schedules reproduce it.
 
 The second is a fault of the lane, though a small one (0.1 degree of carrier and one amplitude step here). A redesign should keep the acquisition's word interval at eight cycles or let the term sequence finish.
 
 Bad inputs
 ----------
 
-``make lane-model-check-fault`` edits the collision trace four ways with tests/own_checks/lane_trace_fault.py and replays each, and then replays a trace that does not exist. Every replay ended in ``LANE MODEL FAIL`` with a non-zero exit::
+``make lane-model-check-fault`` edits the collision trace five ways with tests/own_checks/lane_trace_fault.py and replays each on the predicted schedule, and then replays a trace that does not exist. Every replay ended in ``LANE MODEL FAIL`` with a non-zero exit::
 
   MISMATCH clean at cycle 69028 word 0: model 3df7010100000101, trace 3df7010100000100
   TRACE ERROR line 524: 12 fields where E has 13: E 70186 8 -1 5 1 -64 -4 1 2 11610 -102820 3eb
   TRACE ERROR line 214: unknown record: Z 69003 30a 3 0 3 1c 11c 1c 65 0 0 0 1 1
   TRACE ERROR line 12430: the trace has no end line, so the run did not finish
+  MISMATCH gen_cycle at pass at cycle 70141 word 11: model 11221, trace 11222
   TRACE ERROR cannot read .../lane_model_final/faults/missing.txt
 
 A first trace written before the T record's field list was corrected was also refused for its header (``the field list of T is 'cycle search'``).
@@ -63,7 +64,7 @@ A first trace written before the T record's field list was corrected was also re
 Findings while the check was built
 ----------------------------------
 
-The first replay of random_collision failed on three acquisition results and everything after them, which is how the early acquisition landing above was found. The model now takes the landing interval from the trace. The acquisition's raw steps are compared as sic_acquire gives them, before the engine selects the trim or the carrier.
+The first replay of random_collision failed on three acquisition results and everything after them, which is how the early acquisition landing above was found. The model now takes the landing interval from its schedule. The stalls all follow a sample write into the lane's window by six or seven cycles (all six in collision), and a model of the lane's slots and the port's skid register, added after the first check, predicts every generation and landing cycle of the four runs from the sample writes alone. The acquisition's raw steps are compared as sic_acquire gives them, before the engine selects the trim or the carrier.
 
 Other runs
 ----------
@@ -92,7 +93,7 @@ Not run or not checked
 
 - The nominal schedule is not held to zero, for the reasons above.
 - The idle state's timing is taken from the trace, so when the lane plans a pass is not checked, only what it plans.
-- The window port's dropped write-backs are outside the lane and not modelled. Sample writes are recorded and counted only.
+- The window port's dropped write-backs are not modelled. Sample writes drive the predicted schedule only.
 - The timing loop's edge position and chip count are compared once a word, as its generation starts, and not at the second half. The chip values are compared only through the wave.
 - No trace holds a clear or hold during a pass, or a stale timeout, so the model's handling of a cut pass is not checked. Only random_collision +seed=3 abandons a loop state, once.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
