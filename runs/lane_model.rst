@@ -11,13 +11,13 @@ The check
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 run                         bench       bench s  passes  words  corrections  stream  traced  predicted  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
-collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    PASS       0.394     2,005
-review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    PASS       0.397     2,898
-residual                    BENCH FAIL  4.3      19      2,210  934          1,810   PASS    PASS       0.311     0
-random_collision +seed=1    BENCH FAIL  17.0     69      7,135  2,564        5,939   PASS    PASS       1.057     11,934
+collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    PASS       0.395     2,005
+review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    PASS       0.400     2,898
+residual                    BENCH FAIL  4.3      19      2,210  934          1,810   PASS    PASS       0.317     0
+random_collision +seed=1    BENCH FAIL  17.0     69      7,135  2,564        5,939   PASS    PASS       1.068     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 
-Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle, and it finds no lane access lost in the port's skid register. It compares 71 fields, 52,987 values in the residual run and 177,933 in random_collision. The model time is that of the predicted replay. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
+Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle, and it finds no lane access lost in the port's skid register. It compares 71 fields, 52,987 values in the residual run and 177,933 in random_collision. The model time is the traced replay's, from the script's summary, and the predicted replay's wall time is within 2% of it. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
 The model bench takes 12 to 20 ms a pass, with reading, parsing and comparing the trace included, against 197 to 435 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 14 to 22 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
 
@@ -69,22 +69,22 @@ The first replay of random_collision failed on three acquisition results and eve
 Other runs
 ----------
 
-We also ran the check's script on all twelve bench runs and on random_collision with seeds 2 and 3 (``scripts/lane_model_check.sh .../lane_model_all 3`` with those runs). Every run in which the lane makes a pass matches on the traced schedule. fb_wrap and spi make no pass, so their replays compare no word and fail as they must, and the script's verdict was therefore FAIL.
+We also ran the check's script on all twelve bench runs and on random_collision with seeds 2 and 3 (``scripts/lane_model_check.sh .../lane_model_all 3`` with those runs). Every run in which the lane makes a pass matches on the traced and predicted schedules. fb_wrap and spi make no pass, so their replays compare no word and fail as they must, and the script's verdict was therefore FAIL.
 
-==========================  ======  =====  ======  ========  =================
-run                         passes  words  traced  model s   nominal mismatches
-==========================  ======  =====  ======  ========  =================
-mode_t                      13      2,027  PASS    0.276     3,974
-mode_c                      5       439    PASS    0.080     0
-storm                       4       790    PASS    0.140     0
-fb_wrap                     0       0      FAIL    0.122     0
-sample_port                 6       797    PASS    0.130     1,137
-spi                         0       0      FAIL    0.008     0
-bist                        7       633    PASS    0.115     3
-resets                      12      1,400  PASS    0.188     631
-random_collision +seed=2    67      7,750  PASS    1.182     10,923
-random_collision +seed=3    68      6,940  PASS    1.117     13,200
-==========================  ======  =====  ======  ========  =================
+==========================  ======  =====  ======  =========  ========  ==================
+run                         passes  words  traced  predicted  model s   nominal mismatches
+==========================  ======  =====  ======  =========  ========  ==================
+mode_t                      13      2,027  PASS    PASS       0.247     3,974
+mode_c                      5       439    PASS    PASS       0.075     0
+storm                       4       790    PASS    PASS       0.108     0
+fb_wrap                     0       0      FAIL    FAIL       0.112     0
+sample_port                 6       797    PASS    PASS       0.118     1,137
+spi                         0       0      FAIL    FAIL       0.006     0
+bist                        7       633    PASS    PASS       0.084     3
+resets                      12      1,400  PASS    PASS       0.169     631
+random_collision +seed=2    67      7,750  PASS    PASS       1.152     10,923
+random_collision +seed=3    68      6,940  PASS    PASS       1.020     13,200
+==========================  ======  =====  ======  =========  ========  ==================
 
 In a first run of the same script the bist run's trace held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
 
