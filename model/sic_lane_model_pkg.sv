@@ -441,11 +441,18 @@ package sic_lane_model_pkg;
 
     longint gen_cycle[$];
     longint land_cycle[$];
+    longint drop_cycle[$];
+    bit [8:0] drop_address[$];
     int     lost_requests;
 
-    function void run(longint first, int words, bit acquire, bit write, longint sample_writes[$]);
-      bit     sample_at[longint];
-      int     request_at[longint];          // 1 read, 2 write-back
+    // A request is its word number times four plus its kind, 1 for a read and 2 for a write-back
+    function void run(longint first, int words, bit acquire, bit write, bit [8:0] first_address,
+                      longint sample_writes[$], bit [8:0] sample_addresses[$]);
+      int     sample_at[longint];           // index of the sample write
+      int     request_at[longint];
+      bit [1:0] tag_of[int];                // generation seen by each word's read
+      bit [1:0] generation;
+      bit [8:0] last_write_address;
       bit     land_at[longint];
       bit     stall_at[longint];
       int     skid;
@@ -461,9 +468,19 @@ package sic_lane_model_pkg;
 
       gen_cycle.delete();
       land_cycle.delete();
+      drop_cycle.delete();
+      drop_address.delete();
       lost_requests = 0;
+      // The port's generation counts from the pass start, so only its changes matter. The last
+      // word written before the start is still the one that a write-back must not overwrite.
+      generation = 0;
+      last_write_address = 0;
       foreach (sample_writes[k]) begin
-        sample_at[sample_writes[k]] = 1'b1;
+        if (sample_writes[k] < first - 1) begin
+          last_write_address = sample_addresses[k];
+        end else begin
+          sample_at[sample_writes[k]] = k;
+        end
       end
       skid = 0;
       gen_count = 0;
@@ -491,8 +508,15 @@ package sic_lane_model_pkg;
         sample_write = sample_at.exists(t - 1);
         incoming = request_at.exists(t) ? request_at[t] : 0;
         grant = (skid != 0) ? skid : incoming;
-        if (!sample_write && grant == 1) begin
+        if (!sample_write && grant % 4 == 1) begin
           land_at[t + RETURN_CYCLES] = 1'b1;
+          tag_of[grant / 4] = generation;
+        end
+        // A write-back whose read saw an older generation, to the word written last, is dropped
+        if (!sample_write && grant % 4 == 2 && tag_of[grant / 4] != generation
+            && last_write_address == first_address + 9'(grant / 4)) begin
+          drop_cycle.push_back(t);
+          drop_address.push_back(last_write_address);
         end
         if (sample_write && (incoming != 0 || skid != 0)) begin
           stall_at[t + STALL_CYCLES] = 1'b1;
@@ -502,6 +526,8 @@ package sic_lane_model_pkg;
             lost_requests++;
           end
           skid = (skid != 0) ? skid : incoming;
+          generation++;
+          last_write_address = sample_addresses[sample_at[t - 1]];
         end else begin
           skid = (skid != 0) ? incoming : 0;
         end
@@ -519,10 +545,10 @@ package sic_lane_model_pkg;
           land_cycle.push_back(t);
         end
         if (issue_write) begin
-          request_at[t + REQUEST_CYCLES] = 2;
+          request_at[t + REQUEST_CYCLES] = 4 * land_count + 2;
         end
         if (issue_read) begin
-          request_at[t + REQUEST_CYCLES] = 1;
+          request_at[t + REQUEST_CYCLES] = 4 * read_count + 1;
         end
 
         gen_ahead = gen_count - land_count;

@@ -18,7 +18,8 @@ module sic_lane_model_tb;
     "F": "cycle pass_type finished end_sample end_pos end_chip accumulator carrier trim amplitude",
     "V": "cycle index low high",
     "T": "cycle pass_start search",
-    "M": "cycle channel address data sample_count"
+    "M": "cycle channel address data sample_count",
+    "D": "cycle address"
   };
 
   localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
@@ -85,6 +86,10 @@ module sic_lane_model_tb;
   } stream_t;
 
   longint       sample_writes[$];
+  bit [8:0]     sample_addresses[$];
+  longint       drop_cycles[$];
+  bit [8:0]     drop_addresses[$];
+  int           drops;
   bit           predicted_schedule;
   stream_timing timing = new();
   bit           pass_open;
@@ -190,11 +195,20 @@ module sic_lane_model_tb;
       longint first;
       longint writes[$];
       first = pass_cycle + SETUP_CYCLES;
-      while (sample_writes.size() != 0 && sample_writes[0] < first - 8) begin
+      while (sample_writes.size() > 1 && sample_writes[1] < first - 1) begin
         void'(sample_writes.pop_front());
+        void'(sample_addresses.pop_front());
       end
       writes = sample_writes;
-      timing.run(first, pass_choice.pass_words, pass_choice.acquire, pass_choice.write, writes);
+      timing.run(first, pass_choice.pass_words, pass_choice.acquire, pass_choice.write,
+                 pass_choice.pass_start_index[10:2], writes, sample_addresses);
+      check("drops", timing.drop_cycle.size(), drop_cycles.size(), $sformatf("pass at cycle %0d", pass_cycle));
+      foreach (drop_cycles[k]) begin
+        if (k < timing.drop_cycle.size()) begin
+          check("drop_cycle", timing.drop_cycle[k], drop_cycles[k], $sformatf("pass at cycle %0d", pass_cycle));
+          check("drop_address", timing.drop_address[k], drop_addresses[k], $sformatf("pass at cycle %0d", pass_cycle));
+        end
+      end
       check("lost_requests", 0, timing.lost_requests, $sformatf("pass at cycle %0d", pass_cycle));
       foreach (gens[k]) begin
         check("gen_cycle", (k < timing.gen_cycle.size()) ? timing.gen_cycle[k] : -1, gens[k],
@@ -340,6 +354,8 @@ module sic_lane_model_tb;
     pass_cycle = cycle;
     pass_choice = choice;
     gens.delete();
+    drop_cycles.delete();
+    drop_addresses.delete();
     gen_positions.delete();
     gen_chip_counts.delete();
     landings.delete();
@@ -659,6 +675,22 @@ module sic_lane_model_tb;
         end
         window_writes++;
         sample_writes.push_back(cycle);
+        sample_addresses.push_back(a[1]);
+      end
+
+      "D": begin
+        got = $sscanf(line, "D %d %h", cycle, a[0]);
+        if (got != 2) begin
+          error("unparsed D");
+          return;
+        end
+        if (!pass_open) begin
+          error("a dropped write-back outside a pass");
+          return;
+        end
+        drop_cycles.push_back(cycle);
+        drop_addresses.push_back(a[0]);
+        drops++;
       end
 
       default: begin
@@ -777,7 +809,8 @@ module sic_lane_model_tb;
              model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge);
     $display("records: %0d lines, %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d ctx loads, %0d clears, %0d window writes",
              line_number, plans, passes_run, passes_skipped, passes_aborted, ctx_loads, clears, window_writes);
-    $display("words compared %0d, cleaned words streamed %0d", words_compared, stream_words);
+    $display("words compared %0d, cleaned words streamed %0d, write-backs dropped by the port %0d", words_compared,
+             stream_words, drops);
     foreach (latency_count[name]) begin
       $display("latency %s: %0d to %0d half-words, mean %0.2f, over %0d corrections", name, latency_min[name],
                latency_max[name], real'(latency_sum[name]) / latency_count[name], latency_count[name]);

@@ -109,7 +109,9 @@ module lane_trace #(
   input  logic         res_pass_start,
   input  logic         res_search,
 
-  // window writes of every channel
+  // window writes of every channel, and write-backs that each port drops
+  input  logic [7:0]   port_drop,
+  input  logic [71:0]  port_address,
   input  logic [7:0]   ww_valid,
   input  logic [8:0]   ww_addr,
   input  logic [63:0]  ww_data,
@@ -145,6 +147,7 @@ module lane_trace #(
       $fdisplay(file, "# V cycle index low high");
       $fdisplay(file, "# T cycle pass_start search");
       $fdisplay(file, "# M cycle channel address data sample_count");
+      $fdisplay(file, "# D cycle address");
     end
   end
 
@@ -160,6 +163,9 @@ module lane_trace #(
   always @(posedge clk) begin
     if (file != 0 && ww_valid[channel]) begin
       $fdisplay(file, "M %0d %0d %0h %016h %0h", cycle, channel, ww_addr, ww_data, sample_count[32*channel +: 32]);
+    end
+    if (file != 0 && port_drop[channel]) begin
+      $fdisplay(file, "D %0d %0h", cycle, port_address[9*channel +: 9]);
     end
   end
 
@@ -400,6 +406,16 @@ bind sic_lane lane_trace #(
   .res_pair_ahead    (res_pair_ahead),
   .res_pass_start    (res_pass_start),
   .res_search        (res_search),
+  .port_drop         ({
+    girder_core.u_win_port7.grant_valid && girder_core.u_win_port7.grant_drop && !girder_core.u_win_port7.ww_copy[4],
+    girder_core.u_win_port6.grant_valid && girder_core.u_win_port6.grant_drop && !girder_core.u_win_port6.ww_copy[4],
+    girder_core.u_win_port5.grant_valid && girder_core.u_win_port5.grant_drop && !girder_core.u_win_port5.ww_copy[4],
+    girder_core.u_win_port4.grant_valid && girder_core.u_win_port4.grant_drop && !girder_core.u_win_port4.ww_copy[4],
+    girder_core.u_win_port3.grant_valid && girder_core.u_win_port3.grant_drop && !girder_core.u_win_port3.ww_copy[4],
+    girder_core.u_win_port2.grant_valid && girder_core.u_win_port2.grant_drop && !girder_core.u_win_port2.ww_copy[4],
+    girder_core.u_win_port1.grant_valid && girder_core.u_win_port1.grant_drop && !girder_core.u_win_port1.ww_copy[4],
+    girder_core.u_win_port0.grant_valid && girder_core.u_win_port0.grant_drop && !girder_core.u_win_port0.ww_copy[4]}),
+  .port_address      ({girder_core.u_win_port7.grant_addr, girder_core.u_win_port6.grant_addr, girder_core.u_win_port5.grant_addr, girder_core.u_win_port4.grant_addr, girder_core.u_win_port3.grant_addr, girder_core.u_win_port2.grant_addr, girder_core.u_win_port1.grant_addr, girder_core.u_win_port0.grant_addr}),
   .ww_valid          (girder_core.ww_valid),
   .ww_addr           (girder_core.ww_addr),
   .ww_data           (girder_core.ww_data),
