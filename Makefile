@@ -230,3 +230,34 @@ res-model-fault:
 res-model-reference:
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 random_collision_seed1
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 case4_alone 'random_collision +seed=1 +first=4 +cases=1 +drawn_only'
+
+# LANE MODEL CHECK
+# Outside CI: the collision, review, residual and random_collision runs on sign-off's bench with the
+# lane recorder added (tb/trace/lane_trace.sv), and the fixed-point lane model compared with each
+# trace word by word, in LANE_MODEL_OUT/summary.txt
+LANE_MODEL_JOBS ?= 3
+LANE_MODEL_OUT ?= build/lane_model
+
+.PHONY: lane-model-check
+
+lane-model-check:
+	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
+
+# After lane-model-check: the model bench on the predicted schedule with five edited copies of
+# the collision trace, each of which must end in LANE MODEL FAIL, and on a trace that does not exist
+LANE_MODEL_FAULTS ?= clean field record end write
+
+.PHONY: lane-model-check-fault
+
+lane-model-check-fault:
+	mkdir -p $(LANE_MODEL_OUT)/faults
+	for fault in $(LANE_MODEL_FAULTS); do \
+	  python3 tests/own_checks/lane_trace_fault.py $(LANE_MODEL_OUT)/runs/collision_lane0.txt \
+	    $(LANE_MODEL_OUT)/faults/$$fault.txt $$fault || exit 1; \
+	  $(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/$$fault.txt +schedule=predicted \
+	    > $(LANE_MODEL_OUT)/faults/$$fault.log 2>&1; \
+	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/$$fault.log || { echo "$$fault: no LANE MODEL FAIL"; exit 1; }; \
+	  grep -m 3 'MISMATCH\|TRACE ERROR' $(LANE_MODEL_OUT)/faults/$$fault.log; \
+	done
+	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
+	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log
