@@ -112,6 +112,7 @@ module sic_lane_model_tb;
   bit [19:0]    end_accumulator;
   bit           acquire_pending;
   acquire_result_t acquire_expected;
+  int           dump = 0;                     // +wave_dump=FILE, the model's landed words
 
   // CHECKS
   function automatic void check(string field, longint expected, longint seen, string where);
@@ -244,6 +245,15 @@ module sic_lane_model_tb;
         note_latency("edge", result.effect_edge, k);
       end
     end
+    if (dump != 0) begin
+      $fdisplay(dump, "PASS %0d %0d %0d %0d %0d %0d", pass_cycle, pass_choice.pass_type, pass_choice.regen,
+                pass_choice.write, pass_choice.acquire, results.size());
+      foreach (results[k]) begin
+        $fdisplay(dump, "WORD %0d %h %h %h %h %0d", results[k].index, landings[k].window, results[k].wave,
+                  results[k].span, results[k].clean, results[k].corrected);
+      end
+    end
+
     // timing state at each word's generation, once the pass's words are all made
     foreach (gens[k]) begin
       if (k < model.position_word.size()) begin
@@ -726,6 +736,7 @@ module sic_lane_model_tb;
     bit    in_header;
     bit    ended;
     string schedule;
+    string dump_path;
 
     model = new();
     if (!$value$plusargs("trace=%s", path)) begin
@@ -753,6 +764,14 @@ module sic_lane_model_tb;
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
+    if ($value$plusargs("wave_dump=%s", dump_path)) begin
+      dump = $fopen(dump_path, "w");
+      if (dump == 0) begin
+        $display("TRACE ERROR cannot write %s", dump_path);
+        $display("LANE MODEL FAIL");
+        $finish;
+      end
+    end
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -829,6 +848,9 @@ module sic_lane_model_tb;
       failed = 1;
     end
     $display("trace errors %0d", read_errors);
+    if (dump != 0) begin
+      $fclose(dump);
+    end
     $display("LANE MODEL %s", failed ? "FAIL" : "PASS");
     if (failed) begin
       $fatal(1, "lane model and trace differ");
