@@ -586,6 +586,17 @@ package sic_lane_model_pkg;
     int latency_trim = LATENCY_TRIM;
     int latency_amplitude = LATENCY_AMPLITUDE;
     int latency_edge = LATENCY_EDGE;
+
+    // loop structure and gains of a redesign, release 1.1's by default
+    int carrier_shift_base = CARRIER_SHIFT;
+    int trim_shift_base = TRIM_SHIFT;
+    int amp_shift = AMP_SHIFT;
+    int edge_shift = EDGE_SHIFT;
+    int edge_turn = 0;                   // 1 carrier at its own stage, 2 accumulator with the edge move
+    int turn_sign = 1;
+    bit carrier_predictor = 1'b0;        // carrier error less the corrections not yet seen
+    bit amplitude_predictor = 1'b0;
+    bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit traced_schedule;
     longint gen_cycle[$];
     longint land_cycle[$];
@@ -660,9 +671,13 @@ package sic_lane_model_pkg;
       bit [19:0]        carrier;
       bit signed [23:0] trim;
       bit [7:0]         factor;
+      bit [11:0]        amplitude;
       bit signed [16:0] edge_step;
     } pending_t;
     pending_t carrier_queue[$];
+    bit [19:0] carrier_word[$];          // carrier seen by each word's first half
+    bit [11:0] amplitude_word[$];        // amplitude register behind each word's factor
+    bit [11:0] amplitude_seen;
     pending_t trim_queue[$];
     pending_t factor_queue[$];
     pending_t edge_queue[$];
@@ -893,6 +908,10 @@ package sic_lane_model_pkg;
       carrier_seen = carrier;
       trim_seen = trim;
       factor_seen = factor_of(amplitude);
+      amplitude_seen = amplitude;
+      turn_total = 0;
+      carrier_word.delete();
+      amplitude_word.delete();
       carrier_queue.delete();
       trim_queue.delete();
       factor_queue.delete();
@@ -925,21 +944,45 @@ package sic_lane_model_pkg;
       endcase
     endfunction
 
+    // An edge move of d/4096 sample shifts the end of the chip in progress, and with it the phase
+    // of everything after, by the deviation times d signed by that chip. Taking that turn back
+    // leaves the move as a pure shift in time.
+    function bit signed [19:0] turn_of(bit signed [16:0] edge_step);
+      bit signed [19:0] phase;
+      if (rq_mode) begin
+        phase = (20'(edge_step) <<< 5) - (20'(edge_step) <<< 2) + 20'(edge_step) - (20'(edge_step) >>> 2);
+      end else begin
+        phase = 20'(edge_step) <<< 5;
+      end
+      return (chip_current ? -phase : phase) * 20'(turn_sign);
+    endfunction
+
     function void reach(int half);
       while (carrier_queue.size() != 0 && carrier_queue[0].effect <= half) begin
-        carrier_seen = carrier_queue.pop_front().carrier;
+        pending_t pending;
+        pending = carrier_queue.pop_front();
+        if (edge_turn == 1 && started && !finished) begin
+          turn_total = turn_total + turn_of(pending.edge_step);
+        end
+        carrier_seen = pending.carrier + 20'(turn_total);
       end
       while (trim_queue.size() != 0 && trim_queue[0].effect <= half) begin
         trim_seen = trim_queue.pop_front().trim;
       end
       while (factor_queue.size() != 0 && factor_queue[0].effect <= half) begin
-        factor_seen = factor_queue.pop_front().factor;
+        pending_t pending;
+        pending = factor_queue.pop_front();
+        factor_seen = pending.factor;
+        amplitude_seen = pending.amplitude;
       end
       while (edge_queue.size() != 0 && edge_queue[0].effect <= half) begin
         pending_t pending;
         pending = edge_queue.pop_front();
         if (pending.state_half >= 0 && pending.state_half < tracking_half.size() && tracking_half[pending.state_half]) begin
           pos_less_rate = pos_less_rate + pending.edge_step;
+          if (edge_turn == 2) begin
+            accumulator = accumulator + 20'(turn_of(pending.edge_step));
+          end
         end
       end
     endfunction
@@ -1126,6 +1169,8 @@ package sic_lane_model_pkg;
       bit        chip_high;
       reach(halves);
       position_word.push_back(pos_less_rate);
+      carrier_word.push_back(carrier_seen);
+      amplitude_word.push_back(amplitude_seen);
       chip_count_word.push_back(chip_count);
       make_half(low, span_low, chip_low);
       make_half(high, span_high, chip_high);
@@ -1232,16 +1277,32 @@ package sic_lane_model_pkg;
           norm = 3'(b);
         end
       end
-      carrier_shift = 4'(CARRIER_SHIFT) - {1'b0, norm};
-      trim_shift = 4'(TRIM_SHIFT) - {1'b0, norm};
+      carrier_shift = 4'(carrier_shift_base) - {1'b0, norm};
+      trim_shift = 4'(trim_shift_base) - {1'b0, norm};
       result.corrected = 1'b1;
       result.quadrature = quadrature_sum;
       result.in_phase = in_phase_sum;
       result.timing = timing_sum;
       result.carrier_delta = 20'(quadrature_sum) <<< carrier_shift;
       result.trim_delta = 24'(quadrature_sum) <<< trim_shift;
-      result.amp_delta = (14'(in_phase_sum) <<< 3) >>> AMP_SHIFT;
-      result.edge_delta = (17'(timing_sum) <<< EDGE_SHIFT) >>> norm;
+      result.amp_delta = (14'(in_phase_sum) <<< 3) >>> amp_shift;
+      result.edge_delta = (17'(timing_sum) <<< edge_shift) >>> norm;
+
+      // PREDICTORS
+      // The corrections made since the word was generated are taken off its error, scaled by the
+      // loop's own gain, so that the loop acts as if its corrections arrived at once.
+      if (carrier_predictor) begin
+        bit signed [19:0] in_flight;
+        bit signed [27:0] scaled;
+        in_flight = signed'(carrier + 20'(turn_total) - carrier_word[word]);
+        scaled = 28'(in_flight) * 28'({1'b0, amplitude >> norm});
+        result.carrier_delta = result.carrier_delta - 20'(scaled >>> (20 - carrier_shift_base));
+      end
+      if (amplitude_predictor) begin
+        bit signed [13:0] in_flight_amplitude;
+        in_flight_amplitude = signed'({2'b00, amplitude}) - signed'({2'b00, amplitude_word[word]});
+        result.amp_delta = result.amp_delta - (in_flight_amplitude >>> amp_shift);
+      end
 
       carrier = carrier + 20'(result.carrier_delta);
       trim = trim + result.trim_delta;
@@ -1275,12 +1336,14 @@ package sic_lane_model_pkg;
       end
       entry.effect = result.effect_carrier;
       entry.carrier = carrier;
+      entry.edge_step = result.edge_delta;
       carrier_queue.push_back(entry);
       entry.effect = result.effect_trim;
       entry.trim = trim;
       trim_queue.push_back(entry);
       entry.effect = result.effect_amplitude;
       entry.factor = factor_of(amplitude);
+      entry.amplitude = amplitude;
       factor_queue.push_back(entry);
       entry.effect = result.effect_edge;
       entry.edge_step = result.edge_delta;
@@ -1342,6 +1405,8 @@ package sic_lane_model_pkg;
       result.end_pos = end_pos;
       result.end_chip = end_chip;
       result.accumulator = accumulator;
+      carrier = carrier + 20'(turn_total);
+      turn_total = 0;
       case (pass.pass_type)
         PASS_ACQUIRE: begin
           acquired = acquired + 2'd1;
