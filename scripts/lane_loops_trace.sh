@@ -1,15 +1,14 @@
 #!/bin/bash
-# usage: scripts/lane_loops_trace.sh OUT [JOBS [RUN ...]]
+# usage: scripts/lane_loops_trace.sh OUT [JOBS]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$1
 jobs=${2:-3}
-shift $(( $# < 2 ? $# : 2 ))
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-rm -rf "$out/src"
-mkdir -p "$out/src"
+rm -rf "$out/src" "$out/rtl" "$out/runs"
+mkdir -p "$out/src" "$out/rtl" "$out/runs"
 
 # TRACE SOURCES
 # A copy of the committed tree in which the record checker also prints every telegram that the
@@ -36,14 +35,41 @@ line = ('        begin\n'
 open(path, "w").write(text.replace(anchor, anchor + line))
 EOF
 
-# RUNS
-cd "$out/src"
-if [ $# -eq 0 ]; then
-  scripts/lane_model_check.sh "$out/check" "$jobs" || true
-else
-  scripts/lane_model_check.sh "$out/check" "$jobs" "$@" || true
-fi
-for log in "$out"/check/runs/*.bench.log; do
-  grep -q '^TELEGRAM ' "$log" || { echo "LANE LOOPS TRACE FAIL no TELEGRAM line in $log"; exit 1; }
+# TRACE BENCH
+# Both recorders: the lane's through the RTL folder's sic_lane.sv, the residual demodulator's as an
+# extra bench file
+for file in "$out"/src/rtl/*; do
+  ln -s "$file" "$out/rtl/$(basename "$file")"
 done
-echo "LANE LOOPS TRACE DONE $out/check"
+rm "$out/rtl/sic_lane.sv"
+printf '`include "%s/src/rtl/sic_lane.sv"\n`include "%s/src/tb/trace/lane_trace.sv"\n' "$out" "$out" > "$out/rtl/sic_lane.sv"
+(cd "$out/src" && BENCH_EXTRA=tb/trace/res_trace.sv scripts/bench_build.sh "$out/bench" "$jobs" "$out/rtl") \
+  || { echo "LANE LOOPS TRACE FAIL the trace bench did not build"; exit 1; }
+
+# RUNS
+# The four runs of the lane model check and the position probe's starts 505 to 535
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
+{
+  for run in collision review residual 'random_collision +seed=1'; do
+    echo "$(echo "$run" | tr -d '+' | tr ' =' '_-')|+test=$run"
+  done
+  for offset in $(seq 505 535); do
+    echo "offset_$offset|+test=sync_position +geometry=0 +offset=$offset +wdb=9.0 +probe"
+  done
+} > "$out/runs/list.txt"
+# shellcheck disable=SC2016
+xargs -P "$jobs" -d '\n' -I{} sh -c '
+  name=${1%%|*}
+  args=${1#*|}
+  "$2/bench/obj/bench" +verilator+seed+1 $args +period_ns=$3 +lane_trace="$2/runs/$name" +res_trace="$2/runs/$name.res" \
+    > "$2/runs/$name.bench.log" 2>&1 || true
+' _ {} "$out" "$period_ns" < "$out/runs/list.txt"
+
+status=0
+while IFS='|' read -r name args; do
+  grep -q '^TELEGRAM ' "$out/runs/$name.bench.log" || { echo "$name: no TELEGRAM line"; status=1; }
+  [ -s "$out/runs/${name}_lane0.txt" ] || { echo "$name: no lane trace"; status=1; }
+  [ -s "$out/runs/$name.res.lane0" ] || { echo "$name: no residual trace"; status=1; }
+done < "$out/runs/list.txt"
+[ $status -eq 0 ] && echo "LANE LOOPS TRACE DONE $out/runs" || echo "LANE LOOPS TRACE FAIL"
+exit $status
