@@ -460,6 +460,7 @@ module res_dmd_model_tb;
     int     next;
     int     total;
     res_input_t current;
+    string  dump_path;
 
     errors = 0;
     if (!$value$plusargs("trace=%s", path)) begin
@@ -504,6 +505,20 @@ module res_dmd_model_tb;
     if (reference_channel >= 0) compare_reference();
 
     compare_all();
+    if ($value$plusargs("fbw_dump=%s", dump_path)) begin
+      int dump;
+      dump = $fopen(dump_path, "w");
+      if (dump == 0) begin
+        $display("res_model: cannot write %s", dump_path);
+        errors++;
+      end else begin
+        foreach (model.writes[k])
+          $fdisplay(dump, "fbw %0d %h %h %h %h %h %h %h", model.writes[k].cycle, model.writes[k].op, model.writes[k].writer,
+                    model.writes[k].words, model.writes[k].offset, model.writes[k].mask, model.writes[k].data,
+                    model.writes[k].hold);
+        $fclose(dump);
+      end
+    end
     total = 0;
     $display("res_model: run %s, lane %0d, %0d cycles, %0d passes, FIX_LATENCY %0d", run_name, lane, end_cycle,
              passes, FIX_LATENCY);

@@ -249,8 +249,8 @@ module sic_lane_model_tb;
       $fdisplay(dump, "PASS %0d %0d %0d %0d %0d %0d", pass_cycle, pass_choice.pass_type, pass_choice.regen,
                 pass_choice.write, pass_choice.acquire, results.size());
       foreach (results[k]) begin
-        $fdisplay(dump, "WORD %0d %h %h %h %h %0d", results[k].index, landings[k].window, results[k].wave,
-                  results[k].span, results[k].clean, results[k].corrected);
+        $fdisplay(dump, "WORD %0d %h %h %h %h %0d %0d", results[k].index, landings[k].window, results[k].wave,
+                  results[k].span, results[k].clean, results[k].corrected, results[k].word_valid);
       end
     end
 

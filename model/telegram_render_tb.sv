@@ -92,7 +92,17 @@ module telegram_render_tb;
       $fdisplay(out_file, "TELEGRAM %s|%s|%s|%0d|%0d|%0.3f|%0.3f|%0d|%0d", fields[0], fields[1], fields[2], base,
                 fields[4].atoi(), tx.amplitude, tx.start, int'($ceil(tx.start)), int'($floor(tx.end_time())));
       for (int b = 0; b <= tx.block_total(); b++) begin
-        $fdisplay(out_file, "BLOCK %0d %0d", b, b < tx.block_total() ? tx.block_first_sample(b) : int'($floor(tx.end_time())) + 1);
+        string bytes;
+        byte_q_t data;
+        bytes = "-";
+        if (b < tx.block_total()) begin
+          data = block_bytes(tx.telegram, b);
+          bytes = "";
+          foreach (data[j])
+            bytes = {bytes, $sformatf("%02x", data[j])};
+        end
+        $fdisplay(out_file, "BLOCK %0d %0d %s", b, b < tx.block_total() ? tx.block_first_sample(b) : int'($floor(tx.end_time())) + 1,
+                  bytes);
       end
       for (int n = int'($ceil(tx.start)); n <= int'($floor(tx.end_time())); n++) begin
         $fdisplay(out_file, "S %0d %0.4f %0.4f", base + longint'(n), fi[n] / real'(1 << shift), fq[n] / real'(1 << shift));
