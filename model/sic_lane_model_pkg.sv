@@ -596,6 +596,10 @@ package sic_lane_model_pkg;
     int turn_sign = 1;
     bit carrier_predictor = 1'b0;        // carrier error less the corrections not yet seen
     bit amplitude_predictor = 1'b0;
+    bit error_product = 1'b0;            // errors from the table's unit vector, not its signs
+    bit amp_boost = 1'b0;                // amplitude and edge steps times 1.5
+    bit norm_request = 1'b0;             // gains normalised by the request's amplitude
+    bit edge_boost = 1'b0;
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit traced_schedule;
     longint gen_cycle[$];
@@ -677,6 +681,7 @@ package sic_lane_model_pkg;
     pending_t carrier_queue[$];
     bit [19:0] carrier_word[$];          // carrier seen by each word's first half
     bit [11:0] amplitude_word[$];        // amplitude register behind each word's factor
+    bit [31:0] table_word[$];            // table entries of samples 0 and 2
     bit [11:0] amplitude_seen;
     pending_t trim_queue[$];
     pending_t factor_queue[$];
@@ -912,6 +917,7 @@ package sic_lane_model_pkg;
       turn_total = 0;
       carrier_word.delete();
       amplitude_word.delete();
+      table_word.delete();
       carrier_queue.delete();
       trim_queue.delete();
       factor_queue.delete();
@@ -988,7 +994,7 @@ package sic_lane_model_pkg;
     endfunction
 
     // One half-word: samples a and b as {I_b, Q_b, I_a, Q_a}, with their span bits and sample a's chip
-    function void make_half(output bit [31:0] samples, output bit [1:0] span, output bit chip_out);
+    function void make_half(output bit [31:0] samples, output bit [1:0] span, output bit chip_out, output bit [15:0] table_out);
       bit               lead_zero;
       bit               lead_low;
       bit               next_done;
@@ -1157,6 +1163,7 @@ package sic_lane_model_pkg;
                  scaled_product(factor_seen, sin_a, table_a[7] && span_a)};
       span = {span_b, span_a};
       chip_out = chip_a;
+      table_out = table_a;
       halves++;
     endfunction
 
@@ -1167,13 +1174,16 @@ package sic_lane_model_pkg;
       bit [1:0]  span_high;
       bit        chip_low;
       bit        chip_high;
+      bit [15:0] table_low;
+      bit [15:0] table_high;
       reach(halves);
       position_word.push_back(pos_less_rate);
       carrier_word.push_back(carrier_seen);
       amplitude_word.push_back(amplitude_seen);
       chip_count_word.push_back(chip_count);
-      make_half(low, span_low, chip_low);
-      make_half(high, span_high, chip_high);
+      make_half(low, span_low, chip_low, table_low);
+      make_half(high, span_high, chip_high, table_high);
+      table_word.push_back({table_high, table_low});
       wave_word.push_back({high, low});
       span_word.push_back({span_high, span_low});
       chips_word.push_back({chip_high, chip_low});
@@ -1258,7 +1268,33 @@ package sic_lane_model_pkg;
       quadrature_sum = 0;
       in_phase_sum = 0;
       timing_sum = 0;
-      for (int k = 0; k < 2; k++) begin
+      // PRODUCT DETECTOR
+      // The residual times the table's conjugate unit vector, scaled by 5/512 to the sign
+      // detector's mean gain of 4/pi
+      if (error_product) begin
+        for (int k = 0; k < 2; k++) begin
+          bit [15:0]        entry;
+          bit signed [8:0]  unit_i;
+          bit signed [8:0]  unit_q;
+          bit signed [7:0]  clean_i;
+          bit signed [7:0]  clean_q;
+          bit signed [19:0] quadrature_product;
+          bit signed [19:0] in_phase_product;
+          entry = table_word[word][16 * k +: 16];
+          unit_i = entry[15] ? -signed'({2'b00, entry[14:8]}) : signed'({2'b00, entry[14:8]});
+          unit_q = entry[7] ? -signed'({2'b00, entry[6:0]}) : signed'({2'b00, entry[6:0]});
+          clean_i = signed'(track_clean[16 * k + 8 +: 8]);
+          clean_q = signed'(track_clean[16 * k +: 8]);
+          quadrature_product = 20'((20'(clean_q) * 20'(unit_i) - 20'(clean_i) * 20'(unit_q)) * 5) >>> 9;
+          in_phase_product = 20'((20'(clean_i) * 20'(unit_i) + 20'(clean_q) * 20'(unit_q)) * 5) >>> 9;
+          if (track_span[k]) begin
+            quadrature_sum = quadrature_sum + 11'(quadrature_product);
+            timing_sum = track_chips[k] ? timing_sum + 11'(quadrature_product) : timing_sum - 11'(quadrature_product);
+            in_phase_sum = in_phase_sum + 11'(in_phase_product);
+          end
+        end
+      end
+      for (int k = 0; k < 2 && !error_product; k++) begin
         bit signed [10:0] quadrature_term;
         quadrature_term = 11'(signed_term(track_clean[16 * k +: 8], track_signs[2 * k + 1]))
                           - 11'(signed_term(track_clean[16 * k + 8 +: 8], track_signs[2 * k]));
@@ -1273,7 +1309,7 @@ package sic_lane_model_pkg;
       // LOOP UPDATE
       norm = 0;
       for (int b = 1; b < 8; b++) begin
-        if (amplitude[4 + b]) begin
+        if (norm_request ? rq_amp[b] : amplitude[4 + b]) begin
           norm = 3'(b);
         end
       end
@@ -1287,6 +1323,12 @@ package sic_lane_model_pkg;
       result.trim_delta = 24'(quadrature_sum) <<< trim_shift;
       result.amp_delta = (14'(in_phase_sum) <<< 3) >>> amp_shift;
       result.edge_delta = (17'(timing_sum) <<< edge_shift) >>> norm;
+      if (amp_boost) begin
+        result.amp_delta = result.amp_delta + (result.amp_delta >>> 1);
+      end
+      if (edge_boost) begin
+        result.edge_delta = result.edge_delta + (result.edge_delta >>> 1);
+      end
 
       // PREDICTORS
       // The corrections made since the word was generated are taken off its error, scaled by the

@@ -772,6 +772,10 @@ module sic_lane_model_tb;
     void'($value$plusargs("turn_sign=%d", model.turn_sign));
     model.carrier_predictor = $test$plusargs("carrier_predictor");
     model.amplitude_predictor = $test$plusargs("amplitude_predictor");
+    model.error_product = $test$plusargs("error_product");
+    model.amp_boost = $test$plusargs("amp_boost");
+    model.norm_request = $test$plusargs("norm_request");
+    model.edge_boost = $test$plusargs("edge_boost");
     if ($value$plusargs("wave_dump=%s", dump_path)) begin
       dump = $fopen(dump_path, "w");
       if (dump == 0) begin

@@ -1,14 +1,23 @@
 #!/bin/bash
-# usage: scripts/lane_loops_trace.sh OUT [JOBS]
+# usage: scripts/lane_loops_trace.sh OUT [JOBS [sweep]]
+# With sweep, the collision sweep's 50 runs (make collision-sweep's seeds, cases and pace) go into
+# OUT/sweep on the trace bench that an earlier call left in OUT.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$1
 jobs=${2:-3}
+set_name=${3:-runs}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-rm -rf "$out/src" "$out/rtl" "$out/runs"
-mkdir -p "$out/src" "$out/rtl" "$out/runs"
+if [ "$set_name" = sweep ]; then
+  [ -x "$out/bench/obj/bench" ] || { echo "LANE LOOPS TRACE FAIL no trace bench in $out"; exit 1; }
+fi
+rm -rf "${out:?}/$set_name"
+mkdir -p "$out/$set_name"
+if [ "$set_name" != sweep ]; then
+rm -rf "$out/src" "$out/rtl"
+mkdir -p "$out/src" "$out/rtl"
 
 # TRACE SOURCES
 # A copy of the committed tree in which the record checker also prints every telegram that the
@@ -45,31 +54,39 @@ rm "$out/rtl/sic_lane.sv"
 printf '`include "%s/src/rtl/sic_lane.sv"\n`include "%s/src/tb/trace/lane_trace.sv"\n' "$out" "$out" > "$out/rtl/sic_lane.sv"
 (cd "$out/src" && BENCH_EXTRA=tb/trace/res_trace.sv scripts/bench_build.sh "$out/bench" "$jobs" "$out/rtl") \
   || { echo "LANE LOOPS TRACE FAIL the trace bench did not build"; exit 1; }
+fi
 
 # RUNS
-# The four runs of the lane model check and the position probe's starts 505 to 535
+# The four runs of the lane model check and the position probe's starts 505 to 535, or the sweep
 period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
+runs=$out/$set_name
 {
-  for run in collision review residual 'random_collision +seed=1'; do
-    echo "$(echo "$run" | tr -d '+' | tr ' =' '_-')|+test=$run"
-  done
-  for offset in $(seq 505 535); do
-    echo "offset_$offset|+test=sync_position +geometry=0 +offset=$offset +wdb=9.0 +probe"
-  done
-} > "$out/runs/list.txt"
+  if [ "$set_name" = sweep ]; then
+    for seed in $(seq 1001 1050); do
+      echo "seed_$seed|+test=random_collision +drawn_only +seed=$seed +cases=12 +pace_ns=2500"
+    done
+  else
+    for run in collision review residual 'random_collision +seed=1'; do
+      echo "$(echo "$run" | tr -d '+' | tr ' =' '_-')|+test=$run"
+    done
+    for offset in $(seq 505 535); do
+      echo "offset_$offset|+test=sync_position +geometry=0 +offset=$offset +wdb=9.0 +probe"
+    done
+  fi
+} > "$runs/list.txt"
 # shellcheck disable=SC2016
 xargs -P "$jobs" -d '\n' -I{} sh -c '
   name=${1%%|*}
   args=${1#*|}
-  "$2/bench/obj/bench" +verilator+seed+1 $args +period_ns=$3 +lane_trace="$2/runs/$name" +res_trace="$2/runs/$name.res" \
-    > "$2/runs/$name.bench.log" 2>&1 || true
-' _ {} "$out" "$period_ns" < "$out/runs/list.txt"
+  "$2/bench/obj/bench" +verilator+seed+1 $args +period_ns=$3 +lane_trace="$4/$name" +res_trace="$4/$name.res" \
+    > "$4/$name.bench.log" 2>&1 || true
+' _ {} "$out" "$period_ns" "$runs" < "$runs/list.txt"
 
 status=0
 while IFS='|' read -r name args; do
-  grep -q '^TELEGRAM ' "$out/runs/$name.bench.log" || { echo "$name: no TELEGRAM line"; status=1; }
-  [ -s "$out/runs/${name}_lane0.txt" ] || { echo "$name: no lane trace"; status=1; }
-  [ -s "$out/runs/$name.res.lane0" ] || { echo "$name: no residual trace"; status=1; }
-done < "$out/runs/list.txt"
-[ $status -eq 0 ] && echo "LANE LOOPS TRACE DONE $out/runs" || echo "LANE LOOPS TRACE FAIL"
+  grep -q '^TELEGRAM ' "$runs/$name.bench.log" || { echo "$name: no TELEGRAM line"; status=1; }
+  [ -s "$runs/${name}_lane0.txt" ] || { echo "$name: no lane trace"; status=1; }
+  [ -s "$runs/$name.res.lane0" ] || { echo "$name: no residual trace"; status=1; }
+done < "$runs/list.txt"
+[ $status -eq 0 ] && echo "LANE LOOPS TRACE DONE $runs" || echo "LANE LOOPS TRACE FAIL"
 exit $status
