@@ -601,6 +601,12 @@ package sic_lane_model_pkg;
     bit norm_request = 1'b0;             // gains normalised by the request's amplitude
     bit edge_boost = 1'b0;
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
+    bit        turn_chip[int];           // chip that signed each carrier-stage turn, by correction
+    int        turn_halves[int];
+    int        turns;
+    int        turns_against;            // signed by another chip than the one whose end moves
+    int        turn_lead;                // halves by which the turns came before their moves
+    int        corrections_made;
     bit traced_schedule;
     longint gen_cycle[$];
     longint land_cycle[$];
@@ -677,6 +683,7 @@ package sic_lane_model_pkg;
       bit [7:0]         factor;
       bit [11:0]        amplitude;
       bit signed [16:0] edge_step;
+      int               id;
     } pending_t;
     pending_t carrier_queue[$];
     bit [19:0] carrier_word[$];          // carrier seen by each word's first half
@@ -969,6 +976,10 @@ package sic_lane_model_pkg;
         pending = carrier_queue.pop_front();
         if (edge_turn == 1 && started && !finished) begin
           turn_total = turn_total + turn_of(pending.edge_step);
+          if (pending.edge_step != 0) begin
+            turn_chip[pending.id] = chip_current;
+            turn_halves[pending.id] = half;
+          end
         end
         carrier_seen = pending.carrier + 20'(turn_total);
       end
@@ -986,6 +997,12 @@ package sic_lane_model_pkg;
         pending = edge_queue.pop_front();
         if (pending.state_half >= 0 && pending.state_half < tracking_half.size() && tracking_half[pending.state_half]) begin
           pos_less_rate = pos_less_rate + pending.edge_step;
+          if (turn_chip.exists(pending.id)) begin
+            turns++;
+            turns_against += (turn_chip[pending.id] != chip_current);
+            turn_lead += half - turn_halves[pending.id];
+            turn_chip.delete(pending.id);
+          end
           if (edge_turn == 2) begin
             accumulator = accumulator + 20'(turn_of(pending.edge_step));
           end
@@ -1376,6 +1393,7 @@ package sic_lane_model_pkg;
         result.effect_edge = 2 * word + latency_edge;
         entry.state_half = result.effect_edge - EDGE_STATE_LEAD;
       end
+      entry.id = corrections_made++;
       entry.effect = result.effect_carrier;
       entry.carrier = carrier;
       entry.edge_step = result.edge_delta;

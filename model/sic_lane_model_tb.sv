@@ -860,6 +860,10 @@ module sic_lane_model_tb;
       failed = 1;
     end
     $display("trace errors %0d", read_errors);
+    if (model.edge_turn == 1) begin
+      $display("edge turns %0d, %0d signed by another chip than the one whose end moves, %0.2f half-words ahead of the move",
+               model.turns, model.turns_against, model.turns > 0 ? real'(model.turn_lead) / model.turns : 0.0);
+    end
     if (dump != 0) begin
       $fclose(dump);
     end

@@ -10,7 +10,7 @@ base=$3
 out=$base/$4
 shift 4
 mkdir -p "$out" "$base/truth"
-export root traces bin out
+export root traces bin out LOOPS_SCHEDULE
 
 # ONE RUN
 # The lane model on the nominal schedule with the candidate's options, its cleaned words in place of
@@ -20,7 +20,7 @@ one_run() {
   shift
   truth=$(dirname "$out")/truth/$run.txt
   [ -s "$truth" ] || "$bin/render" +log="$traces/$run.bench.log" +out="$truth" > /dev/null
-  "$bin/model_tb" +trace="$traces/${run}_lane0.txt" +schedule=nominal +wave_dump="$out/$run.dump" "$@" > "$out/$run.lane.log" 2>&1 || true
+  "$bin/model_tb" +trace="$traces/${run}_lane0.txt" +schedule="${LOOPS_SCHEDULE:-nominal}" +wave_dump="$out/$run.dump" "$@" > "$out/$run.lane.log" 2>&1 || true
   grep -q '^words compared [1-9]' "$out/$run.lane.log" || { echo "$run FAIL the lane model compared no word"; return; }
   python3 "$root/scripts/lane_loops_residual.py" feed "$out/$run.dump" "$traces/$run.res.lane0" "$out/$run.res" > "$out/$run.feed.log" \
     || { echo "$run FAIL $(cat "$out/$run.feed.log")"; return; }
@@ -40,6 +40,12 @@ while IFS='|' read -r name args; do echo "$name"; done < "$traces/list.txt" \
 
 # SUMMARY
 # Probe starts count as recovered when the model reads all three weaker blocks
+if grep -q '^seed_' "$out/summary.txt"; then
+  grep ' FAIL ' "$out/summary.txt" || true
+  python3 "$root/scripts/lane_loops_sweep.py" "$traces" "$out" | tee "$out/sweep.txt"
+  ! grep -q ' FAIL ' "$out/summary.txt"
+  exit
+fi
 grep -v '^offset_' "$out/summary.txt"
 awk '/^offset_/ {n++} /^offset_.* 0 below/ {ok++} / FAIL / {bad++}
   END {printf "probe: %d of %d starts with every weaker block%s\n", ok, n, bad ? ", " bad " runs FAIL" : ""}' "$out/summary.txt"

@@ -130,9 +130,14 @@ def score(log_path, truth_path, fbw_paths):
     print(f"telegrams below the reference model {below}")
 
 
-if len(sys.argv) >= 5 and sys.argv[1] == "feed":
-    feed(sys.argv[2], sys.argv[3], sys.argv[4])
-elif len(sys.argv) >= 5 and sys.argv[1] == "score":
-    score(sys.argv[2], sys.argv[3], sys.argv[4:])
-else:
-    fail(__doc__)
+def main():
+    if len(sys.argv) >= 5 and sys.argv[1] == "feed":
+        feed(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif len(sys.argv) >= 5 and sys.argv[1] == "score":
+        score(sys.argv[2], sys.argv[3], sys.argv[4:])
+    else:
+        fail(__doc__)
+
+
+if __name__ == "__main__":
+    main()
