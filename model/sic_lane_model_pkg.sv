@@ -599,12 +599,15 @@ package sic_lane_model_pkg;
     bit error_product = 1'b0;            // errors from the table's unit vector, not its signs
     bit amp_boost = 1'b0;                // amplitude and edge steps times 1.5
     bit norm_request = 1'b0;             // gains normalised by the request's amplitude
+    bit timing_split = 1'b0;             // timing error only from words whose two error samples differ in chip
     bit edge_boost = 1'b0;
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit        turn_chip[int];           // chip that signed each carrier-stage turn, by correction
     int        turn_halves[int];
     int        turns;
     int        turns_against;            // signed by another chip than the one whose end moves
+    int        turns_against_two;        // the same for the chip two halves before the move
+    bit        chip_half[$];             // chip in progress as each half enters
     int        turn_lead;                // halves by which the turns came before their moves
     int        corrections_made;
     bit traced_schedule;
@@ -925,6 +928,7 @@ package sic_lane_model_pkg;
       carrier_word.delete();
       amplitude_word.delete();
       table_word.delete();
+      chip_half.delete();
       carrier_queue.delete();
       trim_queue.delete();
       factor_queue.delete();
@@ -1000,6 +1004,7 @@ package sic_lane_model_pkg;
           if (turn_chip.exists(pending.id)) begin
             turns++;
             turns_against += (turn_chip[pending.id] != chip_current);
+            turns_against_two += (half >= 2 && half - 2 < chip_half.size() && chip_half[half - 2] != chip_current);
             turn_lead += half - turn_halves[pending.id];
             turn_chip.delete(pending.id);
           end
@@ -1066,6 +1071,7 @@ package sic_lane_model_pkg;
       bit               regen;
 
       reach(halves);
+      chip_half.push_back(chip_current);
       regen = pass.regen;
 
       // S0 TIMING
@@ -1321,6 +1327,12 @@ package sic_lane_model_pkg;
           in_phase_sum = in_phase_sum + 11'(signed_term(track_clean[16 * k + 8 +: 8], track_signs[2 * k + 1]))
                          + 11'(signed_term(track_clean[16 * k +: 8], track_signs[2 * k]));
         end
+      end
+
+      // A common phase error gives both error samples the same quadrature term, so a word whose two
+      // samples share a chip cannot tell it from a timing error. Such words leave the edge alone.
+      if (timing_split && track_chips[0] == track_chips[1]) begin
+        timing_sum = 0;
       end
 
       // LOOP UPDATE

@@ -775,6 +775,7 @@ module sic_lane_model_tb;
     model.error_product = $test$plusargs("error_product");
     model.amp_boost = $test$plusargs("amp_boost");
     model.norm_request = $test$plusargs("norm_request");
+    model.timing_split = $test$plusargs("timing_split");
     model.edge_boost = $test$plusargs("edge_boost");
     if ($value$plusargs("wave_dump=%s", dump_path)) begin
       dump = $fopen(dump_path, "w");
@@ -861,8 +862,9 @@ module sic_lane_model_tb;
     end
     $display("trace errors %0d", read_errors);
     if (model.edge_turn == 1) begin
-      $display("edge turns %0d, %0d signed by another chip than the one whose end moves, %0.2f half-words ahead of the move",
-               model.turns, model.turns_against, model.turns > 0 ? real'(model.turn_lead) / model.turns : 0.0);
+      $display("edge turns %0d, %0d signed by another chip than the one whose end moves, %0.2f half-words ahead of the move, %0d with the chip two halves ahead",
+               model.turns, model.turns_against, model.turns > 0 ? real'(model.turn_lead) / model.turns : 0.0,
+               model.turns_against_two);
     end
     if (dump != 0) begin
       $fclose(dump);
