@@ -261,3 +261,33 @@ lane-model-check-fault:
 	done
 	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
 	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log
+
+# LANE LOOPS
+# Outside CI: the trace bench with both recorders on the model check's runs, the probe's starts and
+# the collision sweep (lane-loops-trace), the three model benches (lane-loops-bin), and one lane
+# candidate given by LOOPS_ARGS (lane model plusargs) scored through the residual model on LOOPS_SET
+LOOPS_OUT ?= build/lane_loops
+LOOPS_JOBS ?= 3
+LOOPS_SET ?= runs
+LOOPS_NAME ?= release
+LOOPS_ARGS ?=
+
+.PHONY: lane-loops-trace lane-loops-bin lane-loops
+
+lane-loops-trace:
+	scripts/lane_loops_trace.sh $(abspath $(LOOPS_OUT)) $(LOOPS_JOBS)
+	scripts/lane_loops_trace.sh $(abspath $(LOOPS_OUT)) $(LOOPS_JOBS) sweep
+
+lane-loops-bin:
+	mkdir -p $(LOOPS_OUT)/bin
+	verilator --binary -j $(LOOPS_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module sic_lane_model_tb \
+	  --Mdir $(LOOPS_OUT)/bin/lane -o ../model_tb model/sic_lane_model_pkg.sv model/sic_lane_model_tb.sv > $(LOOPS_OUT)/bin/lane.log 2>&1
+	verilator --binary -j $(LOOPS_JOBS) -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style --top-module res_dmd_model_tb \
+	  --Mdir $(LOOPS_OUT)/bin/res -o ../res_model rtl/girder_pkg.sv rtl/dmd_pkg.sv model/wmbus_model_pkg.sv \
+	  model/res_dmd_model_pkg.sv model/res_dmd_model_tb.sv > $(LOOPS_OUT)/bin/res.log 2>&1
+	verilator --binary -j $(LOOPS_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module telegram_render_tb \
+	  --Mdir $(LOOPS_OUT)/bin/render -o ../render model/wmbus_model_pkg.sv model/telegram_render_tb.sv > $(LOOPS_OUT)/bin/render.log 2>&1
+
+lane-loops:
+	LOOPS_JOBS=$(LOOPS_JOBS) scripts/lane_loops_chain.sh $(abspath $(LOOPS_OUT))/$(LOOPS_SET) $(abspath $(LOOPS_OUT))/bin \
+	  $(abspath $(LOOPS_OUT))/chain_$(LOOPS_SET) $(LOOPS_NAME) $(LOOPS_ARGS)

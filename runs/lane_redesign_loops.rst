@@ -1,0 +1,158 @@
+Loops, latency and mode-T damping
+---------------------------------
+
+The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We joined the lane model to the residual model ourselves, in the open-loop form described below, because the closed-loop join was not ready in time. On it, release 1.1's latencies give the chip's collision sweep, probe and bench losses exactly.
+
+No buildable candidate reaches the reference model. The best of them gain 8 to 10 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 18. The loops are therefore a small part of the gap. Mode T's quiet cancellation is met by taking the edge turn back at the sample where the move acts. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
+
+The model chain
+~~~~~~~~~~~~~~~
+
+We built one trace bench with both recorders and traced the four runs of the lane model check, the probe's 31 starts and the collision sweep's 50 runs (``scripts/lane_loops_trace.sh``). In the trace build alone, the record checker also prints each telegram's parameters, so that ``telegram_render_tb`` can render the telegram alone with wmbus_model_pkg's generator at the chip's sample indices, scaled by the channel's shift without rounding. ``scripts/lane_loops_chain.sh`` then does the following for every run:
+
+- replays the lane trace through the lane model on the nominal schedule with the candidate's options (``+latency_*``, ``+carrier_shift`` and the options below);
+- puts the model's cleaned words in place of the chip's at the residual demodulator's inputs in that run's residual trace, word by word in stream order, and refuses a stream whose word indices differ;
+- runs the residual model on that input and rebuilds its frame-buffer records;
+- scores each telegram's blocks against the records and against the reference model's reading, and measures the regenerated wave against the rendered telegram.
+
+For the sweep, ``scripts/lane_loops_sweep.py`` counts a case as recovered when every block of both telegrams is read. It takes the chip's live reads from the case's line and replaces the chip's residual reads by the model's.
+
+The chain is open loop. Pass planning, the residual demodulator's other inputs (its context loads, clears and the frame buffer's answers) and the window words that each pass reads are those of the chip's run. A candidate that moves the residual demodulator's resume point therefore still gets the chip's later passes, and a later pass reads the window as the chip left it, not as the candidate would have. The closed-loop join removes both.
+
+On release 1.1's latencies the chain reproduces the chip, and on two earlier RTL attempts it reproduces their records:
+
+=====================================  =======================  =======================
+figure                                 chip                     chain
+=====================================  =======================  =======================
+sweep, 600 cases, traced schedule      397, every class equal   397, no case differs
+sweep, nominal schedule                397                      397, no case differs
+probe, starts with all weaker blocks   28 (507, 520, 531 lost)  28 (507, 520, 531 lost)
+random_collision +seed=1               cases 4 and 5 lost       cases 4 and 5 lost
+quiet, T and C, blocks 0 and 1         1.434 0.999 0.916 0.703  1.434 0.999 0.916 0.703
+attempt 1, seeds 1001 to 1010          57 of 120                59 of 120
+attempt 1, quiet                       1.202 0.969 0.832 0.986  1.202 0.969 0.832 0.986
+attempt 2, seeds 1001 to 1010          80 of 120                79 of 120
+=====================================  =======================  =======================
+
+The chip's figures are runs/collision_sweep.txt, the position probe record, the quiet cancellation record and this trace bench's own logs (run trace2). Attempt 1 is ``+carrier_shift=12 +edge_boost`` on the model. Attempt 2 is ``+edge_turn=1``, which is the nearest that the model comes to that RTL (see below). The chain's "below" count is the number of cases in which the candidate reads fewer blocks of a telegram than the reference model. It is 168 for the chip, where the sweep counts 164 failed model checks, because the sweep also counts wrong and extra records.
+
+What each latency costs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Wave error is the regenerated wave against the stronger telegram rendered alone, RMS per component in 8-bit steps over every regenerated sample, and phase is that of the wave against the telegram in 32-sample segments, RMS and largest. Latencies are in half-words for the carrier, trim, amplitude and edge loops, with release 1.1's gains:
+
+=====================  ================  ================  ================  ================  ===========
+latencies              collision         review            residual          random_collision  sweep
+=====================  ================  ================  ================  ================  ===========
+11 13 9 16 (1.1)       2.70, 2.4, 10.5   4.90, 4.6, 16.6   1.79, 1.7, 5.4    3.94, 3.6, 17.3   397
+8 10 6 13              2.54, 2.1, 10.3   4.43, 3.9, 14.0   1.83, 1.8, 5.6    3.81, 3.4, 14.9   395
+4 4 4 4 (2 words)      2.57, 2.3, 9.6    4.16, 3.7, 14.1   1.85, 1.9, 6.8    3.75, 3.4, 16.5   408
+2 2 2 2 (1 word)       2.63, 2.4, 11.0   4.04, 3.6, 9.5    1.89, 2.0, 6.2    3.67, 3.4, 15.8   389
+=====================  ================  ================  ================  ================  ===========
+
+Each cell gives wave error, phase RMS in degrees and the largest segment phase in degrees. Over the probe's 31 starts, the wave error over the stronger block 1 falls from 6.10 (largest 10.78) to 5.47 at two words and 5.32 at one word, and the largest segment phase from 13.2 to 10.1 and 10.4 degrees. At start 520 it falls from 10.78 to 9.14, where the reference model's lane leaves 6.06.
+
+Shorter latencies at release 1.1's gains make the wave follow the telegram more closely under a weaker sync, but the sweep barely moves. The gains, the mode-T coupling and the error detector were left as they are in this table.
+
+LATENCY_PER_LOOP
+
+Why the carrier-stage edge turn lost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An edge move of d samples shifts the end of the chip in progress, and with it every later phase, by the deviation times d signed by that chip. Only the part signed by each later chip is a timing shift. Taking back the deviation times d, signed by the chip whose end moves, leaves the move as a pure shift in time.
+
+Attempt 2 added the turn to the carrier in the same update, signed by the chip that the NCO's first stage held at the correction. The carrier reaches the table five half-words before the edge move reaches the timing stage, and in mode T a chip lasts about two half-words, so the sign comes from another chip about half the time. The model counts, for each carrier-stage turn (``+edge_turn=1``), whether the chip that signed it is the one whose end the move shifts:
+
+==========================  =====  ======================  ====================================
+run                         turns  signed by another chip  with the chip two half-words ahead
+==========================  =====  ======================  ====================================
+collision                   613    356 (58%)               361 (59%)
+review                      1,218  692 (57%)               751 (62%)
+residual                    805    446 (55%)               500 (62%)
+random_collision +seed=1    2,309  1,305 (57%)             1,407 (61%)
+==========================  =====  ======================  ====================================
+
+The last column takes the chip two half-words ahead of the move, as the RTL did. A turn with the wrong sign doubles the phase step that it should cancel, so the take-back adds noise of the turn's own size instead of removing the coupling. That is why attempt 2 held the phase on the bench's telegram but was over the bound in 27 of the grid's settings and lost blocks in review and random_collision. On the model it loses 38 sweep cases (359 of 600).
+
+Candidates
+~~~~~~~~~~
+
+Every candidate is an option of ``lane_model`` in model/sic_lane_model_pkg.sv, release 1.1 by default, and the lane model check still passes on its defaults. The options are these:
+
+===========================  ==========================================================================
+option                       change
+===========================  ==========================================================================
+``+latency_*=N``             loop latency in half-words
+``+edge_turn=2``             the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
+``+edge_turn=1``             the same turn added to the carrier at the carrier's stage (attempt 2)
+``+carrier_shift=12``        carrier gain 0.0625 r per word, the reference model's
+``+amp_boost +edge_boost``   amplitude and edge steps times 1.5, within 4% of the reference model's
+``+norm_request``            gains normalised by the request's amplitude, as the reference model does
+``+carrier_predictor``       carrier error less the corrections made since the word was generated
+``+amplitude_predictor``     the same for the amplitude
+``+timing_split``            timing error only from words whose two error samples differ in chip
+``+error_product``           errors from the table's conjugate unit vector, not its signs
+===========================  ==========================================================================
+
+Sweep per class, recovered cases (the reference model recovers 94, 67, 19, 61, 90, 93, 40 and 464 of all):
+
+CANDIDATE_TABLE
+
+The probe column counts starts with all three weaker blocks read, and the bench column lists telegrams of the four bench runs that the candidate reads less of than the reference model. Quiet is mode T blocks 0 and 1 and mode C blocks 0 and 1, against the 1.3 bound.
+
+S, the shortest buildable path
+    The error of a word can be formed no earlier than its window word lands, and the 8-cycle limit from SRAM read to write-back keeps the read close to the landing. Generation can start later, though. The RTL issues the read at least four cycles after a word's generation starts, so the wave waits about two cycles at the landing. Issuing the read two cycles after generation starts and forming the error sums in the cycle after the cleaned word moves the correction three cycles earlier, which gives latencies of 6, 8, 10 and 13 half-words. The read-to-write-back path is unchanged. Alone this is 395, within the scatter of the chip's 397.
+
+T, edge turn in the accumulator
+    ``+edge_turn=2``. In mode T on the quiet telegram, block 0 falls from 1.434 to 1.335 at release 1.1's latencies and the sweep is 398. With S, the quiet figures are 1.090 and 1.220 in mode T and 0.819 and 0.716 in mode C, all under the bound, and the sweep is 406. The review run then loses the preempted telegram's block 1, and random_collision loses case 4 entirely where the chip loses one block.
+
+ST with the request's normalisation and the reference model's gains
+    ``stn`` recovers random_collision's case 4 and meets the quiet bound, but the sweep is 395 and review still loses the preempted block. ``smtn`` is much the same.
+
+Predictor
+    ``+carrier_predictor +amplitude_predictor`` removes each loop's own delay from its response. The response to a disturbance keeps the full latency, and the weaker sync is such a disturbance. PREDICTOR_TEXT
+
+Ideal one-word lane
+    Not buildable at one word every two cycles, because the wave leaves the table eight stages after a word's timing and its error needs the window word. It bounds what latency can give. With the reference model's gains, the turn and the request's normalisation (``w1mtn``) it reaches 415, loses only case 5 of random_collision and meets the quiet bound, and the probe stays at 28.
+
+Timing split and product detector
+    Taking the timing error only from words whose two error samples differ in chip, which makes the timing detector blind to a common phase error, left mode T at 1.489 (block 0) and lost three bench telegrams. The product detector (errors from the table's unit vector, attempt C1 of the position probe record) lost random_collision's case 2 at release 1.1's latencies. Neither ran on the sweep.
+
+None of the candidates recovers start 520, 531 or 507 of the probe, or case 5 of random_collision. Case 5 is the span's start from two loop edges (random_collision cause record), and 507 lies in ``res_dmd``. At 520 the one-word lane brings the stronger block 1's wave error from 10.78 to 9.1, and the block stays lost.
+
+Cost in the RTL
+~~~~~~~~~~~~~~~
+
+Counts are estimates from the model's arithmetic. Synthesis was not run. Release 1.1's lane is 27,061 cells in trial synthesis (Trial synthesis record), of which about 12,000 are the engine.
+
+=====================  ==========================================================================  ==========  ===============================
+change                 registers and arithmetic                                                    cells       logic depth
+=====================  ==========================================================================  ==========  ===============================
+S                      read issue two cycles after generation start, error sums in the cycle       -150 to 0   sums, norm shift and the 24-bit
+                       after the cleaned word, about two wave buffer entries (128 flops) fewer                 trim add in one cycle, about 30
+                                                                                                               levels next to the 53-level
+                                                                                                               ``land_index`` path
+T                      constant times the 17-bit edge step (mode C as four shifted terms),         300 to 400  a third operand of the S3
+                       conditional negate, third operand in the S3 accumulator add                             accumulator add, about 4 levels
+gains, normalisation   shifts, two adders of 14 and 17 bits for the 1.5 steps, an 8-bit priority   about 100   none added
+                       encoder on the request's amplitude
+predictor              carrier and amplitude at each word's generation held to its landing (about  about 600   one 20 x 5 product before the
+                       200 flops), a 20 x 5 product and two subtractors                                        carrier update
+=====================  ==========================================================================  ==========  ===============================
+
+What the RTL would need
+~~~~~~~~~~~~~~~~~~~~~~~
+
+BEST_TEXT
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The closed-loop join. Every figure above is open loop in pass planning, and later passes read the window as the chip left it. A candidate that changes where the residual demodulator resumes is scored on the chip's passes.
+- The sweep figures of the candidates differ from the chip by 2 to 18 cases. Neighbouring variants (S, ST with normalisation, ST with the model's gains, T alone) scatter by about 5 cases, so a difference of under about 10 cases is not a finding.
+- The probe and the bench runs were run on each candidate, and the sweep on those in the table. The product detector and the timing split ran on the bench runs and probe only.
+- The quiet check ran at the bench's settings only (mode T at +5% and +4 kHz, mode C at 0% and -8 kHz), not over the grid of the quiet cancellation record.
+- Synthesis, STA and the RTL bench on any candidate. Nothing here changes the RTL.
+- The model's nominal schedule has no stalled reads. It gave the chip's sweep exactly on release 1.1's latencies, but a stall moves a correction by a half-word in the chip.
+- The carrier-stage turn in the model is signed by the chip at the carrier's half, three half-words earlier than attempt 2 took it, so ``+edge_turn=1`` is close to attempt 2 and not the same.
+- The telegram print is in the trace build's copy of the record checker only. The bench in the repository is unchanged.
