@@ -3,7 +3,7 @@ Loops, latency and mode-T damping
 
 The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We joined the lane model to the residual model ourselves, in the open-loop form described below, because the closed-loop join was not ready in time. On it, release 1.1's latencies give the chip's collision sweep, probe and bench losses exactly.
 
-No buildable candidate reaches the reference model. The best of them gain 8 to 10 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 18. The loops are therefore a small part of the gap. Mode T's quiet cancellation is met by taking the edge turn back at the sample where the move acts. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
+No buildable candidate reaches the reference model. The best of them gains 9 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 18. The loops are therefore a small part of the gap. Mode T's quiet cancellation is met by taking the edge turn back at the sample where the move acts. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
 
 The model chain
 ~~~~~~~~~~~~~~~
@@ -34,7 +34,7 @@ attempt 1, quiet                       1.202 0.969 0.832 0.986  1.202 0.969 0.83
 attempt 2, seeds 1001 to 1010          80 of 120                79 of 120
 =====================================  =======================  =======================
 
-The chip's figures are runs/collision_sweep.txt, the position probe record, the quiet cancellation record and this trace bench's own logs (run trace2). Attempt 1 is ``+carrier_shift=12 +edge_boost`` on the model. Attempt 2 is ``+edge_turn=1``, which is the nearest that the model comes to that RTL (see below). The chain's "below" count is the number of cases in which the candidate reads fewer blocks of a telegram than the reference model. It is 168 for the chip, where the sweep counts 164 failed model checks, because the sweep also counts wrong and extra records.
+The chip's figures are runs/collision_sweep.txt, the position probe record, the quiet cancellation record and this trace bench's own logs (run trace2). Attempt 1 is ``+carrier_shift=12 +edge_boost`` on the model. Attempt 2 is ``+edge_turn=1``, which is the nearest that the model comes to that RTL (see below). The chain's "below" count is the number of cases in which the candidate reads fewer blocks of a telegram than the reference model. It is 168 for the chip, where the committed sweep counts 184 failed model checks, which also take in wrong and extra records.
 
 What each latency costs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,7 +54,7 @@ Each cell gives wave error, phase RMS in degrees and the largest segment phase i
 
 Shorter latencies at release 1.1's gains make the wave follow the telegram more closely under a weaker sync, but the sweep barely moves. The gains, the mode-T coupling and the error detector were left as they are in this table.
 
-LATENCY_PER_LOOP
+One loop at a time at two half-words, the others at release 1.1's, gives 398 for the carrier, 390 for the amplitude, 389 for the trim and 339 for the edge (Candidates table). The edge alone at one word loses 58 cases, among them collision A's weaker telegram and random_collision's sync position 0. We did not trace why. In mode T the edge move's phase turn then reaches the wave about four words before the carrier correction that it cancels, so the common phase is pulled the wrong way for those words, and that is the likely cause. The latencies must therefore be shortened together, or the edge's turn taken out of the phase first.
 
 Why the carrier-stage edge turn lost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,44 +79,93 @@ Candidates
 
 Every candidate is an option of ``lane_model`` in model/sic_lane_model_pkg.sv, release 1.1 by default, and the lane model check still passes on its defaults. The options are these:
 
-===========================  ==========================================================================
-option                       change
-===========================  ==========================================================================
-``+latency_*=N``             loop latency in half-words
-``+edge_turn=2``             the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
-``+edge_turn=1``             the same turn added to the carrier at the carrier's stage (attempt 2)
-``+carrier_shift=12``        carrier gain 0.0625 r per word, the reference model's
-``+amp_boost +edge_boost``   amplitude and edge steps times 1.5, within 4% of the reference model's
-``+norm_request``            gains normalised by the request's amplitude, as the reference model does
-``+carrier_predictor``       carrier error less the corrections made since the word was generated
-``+amplitude_predictor``     the same for the amplitude
-``+timing_split``            timing error only from words whose two error samples differ in chip
-``+error_product``           errors from the table's conjugate unit vector, not its signs
-===========================  ==========================================================================
+======  ===============================================  ==========================================================================
+letter  options                                          change
+======  ===============================================  ==========================================================================
+S       ``+latency_carrier=8 +latency_trim=10``          the shortest buildable schedule (below)
+        ``+latency_amplitude=6 +latency_edge=13``
+T       ``+edge_turn=2 +turn_sign=-1``                   the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
+N       ``+norm_request``                                gains normalised by the request's amplitude, as the reference model does
+G       ``+carrier_shift=12 +amp_boost +edge_boost``     carrier gain 0.0625 r per word, amplitude and edge steps times 1.5, within 4% of the reference model's gains
+P       ``+carrier_predictor +amplitude_predictor``      carrier and amplitude errors less the corrections made since the word was generated
+======  ===============================================  ==========================================================================
+
+"One word" and "two words" set all four latencies to 2 or 4 half-words. The carrier-stage turn is ``+edge_turn=1 +turn_sign=-1``, the turn added to the carrier at the carrier's stage as attempt 2 did. Attempt 1 is ``+carrier_shift=12 +edge_boost``. ``+timing_split`` takes the timing error only from words whose two error samples differ in chip, and ``+error_product`` forms the errors from the table's conjugate unit vector instead of its signs.
 
 Sweep per class, recovered cases (the reference model recovers 94, 67, 19, 61, 90, 93, 40 and 464 of all):
 
-CANDIDATE_TABLE
+============================  ==============  ============  =================  ==========  ===========  ===============  ============  ===  =====
+candidate                     stronger_first  weaker_first  weaker_first_band  rate_limit  sync_block0  sync_last_block  review_shift  all  below
+============================  ==============  ============  =================  ==========  ===========  ===============  ============  ===  =====
+reference model               94              67            19                 61          90           93               40            464
+release 1.1                   89              45            10                 56          80           88               29            397  168
+two words                     88              50            12                 58          82           89               29            408  154
+one word                      89              48            9                  53          77           84               29            389  159
+carrier at one word           87              45            10                 57          82           88               29            398  156
+amplitude at one word         86              42            8                  55          83           87               29            390  176
+trim at one word              85              43            9                  55          82           86               29            389  172
+edge at one word              83              42            8                  46          68           80               12            339  225
+S                             87              46            10                 56          82           85               29            395  167
+T                             89              44            10                 58          81           87               29            398  171
+carrier-stage turn            82              38            8                  51          74           88               18            359  203
+attempt 1 (G less amplitude)  64              30            6                  45          49           78               4             276  283
+S T                           90              51            9                  58          81           88               29            406  160
+S T N                         88              47            8                  55          81           87               29            395  156
+S T N G                       87              47            9                  60          79           87               29            398  166
+S P                           88              48            8                  59          83           89               29            404  155
+S P T N G                     86              48            11                 57          78           87               29            396  168
+one word G                    85              51            10                 58          79           88               28            399  165
+one word T G                  87              51            11                 59          77           89               33            407  157
+one word T N G                89              51            11                 61          81           89               33            415  144
+two words T N G               87              49            10                 62          79           89               31            407  148
+============================  ==============  ============  =================  ==========  ===========  ===============  ============  ===  =====
 
-The probe column counts starts with all three weaker blocks read, and the bench column lists telegrams of the four bench runs that the candidate reads less of than the reference model. Quiet is mode T blocks 0 and 1 and mode C blocks 0 and 1, against the 1.3 bound.
+"Below" counts the cases in which the candidate reads fewer blocks of a telegram than the reference model. The probe, the bench runs and the quiet check on the same candidates:
+
+============================  =====  ================================================  ===========================================  ===========  ===========
+candidate                     probe  starts lost                                       bench telegrams below the reference          quiet T      quiet C
+============================  =====  ================================================  ===========================================  ===========  ===========
+release 1.1                   28     507, 520, 531                                     cases 4, 5                                   1.434 0.999  0.916 0.703
+two words                     27     507, 520, 524, 531                                review preempt, cases 3, 4, 5                1.122 0.860  1.541 1.002
+one word                      28     507, 520, 531                                     review preempt, cases 4, 5                   1.146 1.352  0.909 0.686
+carrier at one word           27     507, 520, 530, 531                                cases 4, 5                                   1.216 0.928  0.844 0.683
+amplitude at one word         27     507, 519, 520, 531                                review preempt, cases 4, 5                   1.290 1.279  0.856 0.730
+trim at one word              27     507, 520, 530, 531                                cases 4, 5                                   1.220 1.466  0.922 0.736
+edge at one word              26     505, 507, 513, 520, 531                           collision A, sync position 0, cases 2, 4, 5  1.533 1.220  1.025 1.048
+S                             27     507, 520, 530, 531                                review preempt, cases 4, 5                   1.170 1.342  0.834 0.661
+T                             27     507, 520, 530, 531                                cases 4, 5                                   1.335 1.344  1.031 1.005
+carrier-stage turn            27     507, 513, 520, 531                                review preempt, cases 2, 4, 5                1.241 1.204  0.943 0.689
+attempt 1 (G less amplitude)  21     506, 507, 508, 513, 519, 520, 526, 530, 531, 533  review long, cases 3, 4, 5                   1.202 0.969  0.832 0.986
+S T                           27     507, 520, 530, 531                                review preempt, cases 4, 5                   1.090 1.220  0.819 0.716
+S T N                         28     507, 520, 531                                     review preempt, case 5                       1.266 1.090  0.821 0.806
+S T N G                       28     507, 520, 531                                     review preempt, case 5                       1.337 0.995  0.838 0.915
+S P                           26     507, 520, 526, 530, 531                           review preempt, cases 4, 5                   1.287 1.310  0.828 0.703
+S P T N G                     28     507, 520, 531                                     review preempt, case 5                       1.289 1.183  0.984 0.675
+one word G                    26     507, 520, 527, 530, 531                           review preempt, cases 2, 4, 5                0.957 0.934  0.884 0.845
+one word T G                  28     507, 520, 531                                     cases 4, 5                                   1.020 0.866  0.848 0.725
+one word T N G                28     507, 520, 531                                     case 5                                       1.138 0.884  0.897 0.856
+two words T N G               28     507, 520, 531                                     review preempt, case 5                       1.125 1.172  1.618 0.870
+============================  =====  ================================================  ===========================================  ===========  ===========
+
+The probe column counts starts with all three weaker blocks read. The bench column lists telegrams of the collision, review, residual and random_collision (seed 1) runs that the candidate reads less of than the reference model, and the cases are random_collision's. Quiet is blocks 0 and 1 in mode T on channel 5 and in mode C on channel 6, held to 1.3.
 
 S, the shortest buildable path
-    The error of a word can be formed no earlier than its window word lands, and the 8-cycle limit from SRAM read to write-back keeps the read close to the landing. Generation can start later, though. The RTL issues the read at least four cycles after a word's generation starts, so the wave waits about two cycles at the landing. Issuing the read two cycles after generation starts and forming the error sums in the cycle after the cleaned word moves the correction three cycles earlier, which gives latencies of 6, 8, 10 and 13 half-words. The read-to-write-back path is unchanged. Alone this is 395, within the scatter of the chip's 397.
+    The error of a word can be formed no earlier than its window word lands, and the 8-cycle limit from SRAM read to write-back keeps the read close to the landing. Generation can start later, though. The RTL issues the read at least four cycles after a word's generation starts, so the wave waits about two cycles at the landing. Issuing the read two cycles after generation starts, and making the correction two cycles after the landing instead of three, moves every correction three cycles earlier. That gives 8, 10, 6 and 13 half-words for the carrier, trim, amplitude and edge. The read-to-write-back path is unchanged. Alone this is 395, within the scatter of the chip's 397.
 
 T, edge turn in the accumulator
-    ``+edge_turn=2``. In mode T on the quiet telegram, block 0 falls from 1.434 to 1.335 at release 1.1's latencies and the sweep is 398. With S, the quiet figures are 1.090 and 1.220 in mode T and 0.819 and 0.716 in mode C, all under the bound, and the sweep is 406. The review run then loses the preempted telegram's block 1, and random_collision loses case 4 entirely where the chip loses one block.
+    The turn is added to the phase accumulator in the half where the edge move acts, signed by the chip in progress there. At release 1.1's latencies mode T's block 0 falls from 1.434 to 1.335, block 1 rises from 0.999 to 1.344, and the sweep is 398. With S as well (S T) the quiet figures are 1.090 and 1.220 in mode T and 0.819 and 0.716 in mode C, all under the bound, and the sweep is 406. The review run then loses the preempted telegram's block 1, and random_collision loses both blocks of case 4 where the chip loses one.
 
-ST with the request's normalisation and the reference model's gains
-    ``stn`` recovers random_collision's case 4 and meets the quiet bound, but the sweep is 395 and review still loses the preempted block. ``smtn`` is much the same.
+S T N and S T N G
+    With the request's normalisation, random_collision's case 4 is recovered and the quiet bound is met, but the sweep is 395 and review still loses the preempted block. The reference model's gains on top give 398 with the same bench losses.
 
 Predictor
-    ``+carrier_predictor +amplitude_predictor`` removes each loop's own delay from its response. The response to a disturbance keeps the full latency, and the weaker sync is such a disturbance. PREDICTOR_TEXT
+    ``+carrier_predictor +amplitude_predictor`` removes each loop's own delay from its response. The response to a disturbance keeps the full latency, and the weaker sync is such a disturbance. With S the predictors give 404 (S P), but mode T's quiet figures stay over the bound (1.287 and 1.310) and the probe falls to 26. With T, N and G as well they give 396.
 
 Ideal one-word lane
-    Not buildable at one word every two cycles, because the wave leaves the table eight stages after a word's timing and its error needs the window word. It bounds what latency can give. With the reference model's gains, the turn and the request's normalisation (``w1mtn``) it reaches 415, loses only case 5 of random_collision and meets the quiet bound, and the probe stays at 28.
+    Not buildable at one word every two cycles, because the wave leaves the table eight stages after a word's timing and its error needs the window word. It bounds what latency can give. With the reference model's gains, the turn and the request's normalisation (one word T N G) it reaches 415, loses only case 5 of random_collision and meets the quiet bound, and the probe stays at 28.
 
 Timing split and product detector
-    Taking the timing error only from words whose two error samples differ in chip, which makes the timing detector blind to a common phase error, left mode T at 1.489 (block 0) and lost three bench telegrams. The product detector (errors from the table's unit vector, attempt C1 of the position probe record) lost random_collision's case 2 at release 1.1's latencies. Neither ran on the sweep.
+    Taking the timing error only from words whose two error samples differ in chip makes the timing detector blind to a common phase error. It left mode T at 1.489 in block 0 and lost review's preempted block and random_collision's case 3 as well. The product detector (errors from the table's unit vector, attempt C1 of the position probe record) lost random_collision's case 2 at release 1.1's latencies, with mode T at 1.527. Neither ran on the sweep.
 
 None of the candidates recovers start 520, 531 or 507 of the probe, or case 5 of random_collision. Case 5 is the span's start from two loop edges (random_collision cause record), and 507 lies in ``res_dmd``. At 520 the one-word lane brings the stronger block 1's wave error from 10.78 to 9.1, and the block stays lost.
 
@@ -143,7 +192,14 @@ predictor              carrier and amplitude at each word's generation held to i
 What the RTL would need
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-BEST_TEXT
+The best buildable candidate is S T. It gains 9 sweep cases, meets the quiet bound in both modes and costs a few hundred cells, but on the open-loop chain it loses review's preempted block 1 and the second block of random_collision's case 4, so the bench would fail on review. It should be run on the closed-loop join before any RTL work. The turn (T) is worth taking with any schedule, because it is what brings mode T under the bound once the latency is shortened. The rest of the gap to the reference model is not in the loops.
+
+The RTL change for S T would need these steps:
+
+- ``sic_lane`` issues a word's window read two cycles after its generation starts, not four or more, and the wave buffer between the engine's last stage and the landing loses two entries. The read-to-write-back path stays at 7 cycles. The lane's slot and stall logic must be checked again, because the generation now runs closer to the port's skid register.
+- ``sic_engine`` forms the error sums and the loop update in two cycles after the landing instead of three. The sums, the shift by the amplitude's leading bit and the 24-bit trim add then fall in one cycle, about 30 gate levels, next to the 53-level ``land_index`` path that the release already closes only after repair.
+- ``sic_nco`` adds the edge correction's phase turn at the half where the correction reaches the timing stage: the edge step times 32 in mode T, or times 28.75 in mode C as 32 - 4 + 1 - 1/4, negated for a 0 chip in progress, registered and added at S3 as a third term of the pair sum. The turn belongs to the accumulator, so it is kept across a continued pass and dropped with the edge position at a new block.
+- The lane model's stage constants (11 cycles to the landing, 3 to the correction) and its predicted stream change with the schedule, and the lane model check must be rerun on the new RTL.
 
 Not run or unchecked
 ~~~~~~~~~~~~~~~~~~~~
