@@ -281,12 +281,13 @@ lane-loops-trace:
 lane-loops-bin:
 	mkdir -p $(LOOPS_OUT)/bin
 	verilator --binary -j $(LOOPS_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module sic_lane_model_tb \
-	  --Mdir $(LOOPS_OUT)/bin/lane -o ../model_tb model/sic_lane_model_pkg.sv model/sic_lane_model_tb.sv > $(LOOPS_OUT)/bin/lane.log 2>&1
+	  --Mdir $(LOOPS_OUT)/bin/obj_lane -o model_tb model/sic_lane_model_pkg.sv model/sic_lane_model_tb.sv > $(LOOPS_OUT)/bin/lane.log 2>&1
 	verilator --binary -j $(LOOPS_JOBS) -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style --top-module res_dmd_model_tb \
-	  --Mdir $(LOOPS_OUT)/bin/res -o ../res_model rtl/girder_pkg.sv rtl/dmd_pkg.sv model/wmbus_model_pkg.sv \
+	  --Mdir $(LOOPS_OUT)/bin/obj_res -o res_model rtl/girder_pkg.sv rtl/dmd_pkg.sv model/wmbus_model_pkg.sv \
 	  model/res_dmd_model_pkg.sv model/res_dmd_model_tb.sv > $(LOOPS_OUT)/bin/res.log 2>&1
 	verilator --binary -j $(LOOPS_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module telegram_render_tb \
-	  --Mdir $(LOOPS_OUT)/bin/render -o ../render model/wmbus_model_pkg.sv model/telegram_render_tb.sv > $(LOOPS_OUT)/bin/render.log 2>&1
+	  --Mdir $(LOOPS_OUT)/bin/obj_render -o render model/wmbus_model_pkg.sv model/telegram_render_tb.sv > $(LOOPS_OUT)/bin/render.log 2>&1
+	cp $(LOOPS_OUT)/bin/obj_lane/model_tb $(LOOPS_OUT)/bin/obj_res/res_model $(LOOPS_OUT)/bin/obj_render/render $(LOOPS_OUT)/bin/
 
 lane-loops:
 	LOOPS_JOBS=$(LOOPS_JOBS) scripts/lane_loops_chain.sh $(abspath $(LOOPS_OUT))/$(LOOPS_SET) $(abspath $(LOOPS_OUT))/bin \

@@ -15,6 +15,8 @@ We built one trace bench with both recorders and traced the four runs of the lan
 - runs the residual model on that input and rebuilds its frame-buffer records;
 - scores each telegram's blocks against the records and against the reference model's reading, and measures the regenerated wave against the rendered telegram.
 
+The commands were ``make lane-loops-trace LOOPS_OUT=/var/cache/girder/s13/loops/trace2``, ``make lane-loops-bin`` and ``make lane-loops LOOPS_SET=runs`` or ``LOOPS_SET=sweep`` with ``LOOPS_NAME`` and ``LOOPS_ARGS`` per candidate (run trace2, 3 jobs). The trace bench built in 66 s, the 35 runs of the first set took about 80 s and the sweep's 50 runs about 19 minutes. A candidate then takes about 9 s on the first set and 80 s on the sweep.
+
 For the sweep, ``scripts/lane_loops_sweep.py`` counts a case as recovered when every block of both telegrams is read. It takes the chip's live reads from the case's line and replaces the chip's residual reads by the model's.
 
 The chain is open loop. Pass planning, the residual demodulator's other inputs (its context loads, clears and the frame buffer's answers) and the window words that each pass reads are those of the chip's run. A candidate that moves the residual demodulator's resume point therefore still gets the chip's later passes, and a later pass reads the window as the chip left it, not as the candidate would have. The closed-loop join removes both.
@@ -35,6 +37,14 @@ attempt 2, seeds 1001 to 1010          80 of 120                79 of 120
 =====================================  =======================  =======================
 
 The chip's figures are runs/collision_sweep.txt, the position probe record, the quiet cancellation record and this trace bench's own logs (run trace2). Attempt 1 is ``+carrier_shift=12 +edge_boost`` on the model. Attempt 2 is ``+edge_turn=1``, which is the nearest that the model comes to that RTL (see below). The chain's "below" count is the number of cases in which the candidate reads fewer blocks of a telegram than the reference model. It is 168 for the chip, where the committed sweep counts 184 failed model checks, which also take in wrong and extra records.
+
+The chain stops with a FAIL line and a non-zero exit on a bad input. We saw it do so on three edited inputs in /var/cache/girder/s13/loops/bad::
+
+  collision FAIL RESIDUAL FAIL .../collision.res.lane0: word 299 has index 1200, the model's 1196
+  collision FAIL [0] %Fatal: ... RENDER FAIL no TELEGRAM line in .../collision.bench.log
+  SWEEP MODEL FAIL 49 sweep runs in .../bad/sweep, not 50
+
+The first is a residual trace with one cleaned word removed, the second a bench log without its telegram lines, and the third a sweep folder with one run missing.
 
 What each latency costs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,11 @@ one_run() {
   run=$1
   shift
   truth=$(dirname "$out")/truth/$run.txt
-  [ -s "$truth" ] || "$bin/render" +log="$traces/$run.bench.log" +out="$truth" > /dev/null
+  if [ ! -s "$truth" ] && ! "$bin/render" +log="$traces/$run.bench.log" +out="$truth" > "$out/$run.render.log" 2>&1; then
+    rm -f "$truth"
+    echo "$run FAIL $(grep -m1 'RENDER FAIL' "$out/$run.render.log" || echo 'the telegrams did not render')"
+    return
+  fi
   "$bin/model_tb" +trace="$traces/${run}_lane0.txt" +schedule="${LOOPS_SCHEDULE:-nominal}" +wave_dump="$out/$run.dump" "$@" > "$out/$run.lane.log" 2>&1 || true
   grep -q '^words compared [1-9]' "$out/$run.lane.log" || { echo "$run FAIL the lane model compared no word"; return; }
   python3 "$root/scripts/lane_loops_residual.py" feed "$out/$run.dump" "$traces/$run.res.lane0" "$out/$run.res" > "$out/$run.feed.log" \
