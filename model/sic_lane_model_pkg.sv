@@ -593,7 +593,7 @@ package sic_lane_model_pkg;
     int amp_shift = AMP_SHIFT;
     int edge_shift = EDGE_SHIFT;
     int edge_turn = 0;                   // 1 carrier at its own stage, 2 accumulator with the edge move
-    int turn_sign = 1;
+    int turn_sign = 1;                   // -1 turns the take-back around, for a check of its sign
     bit carrier_predictor = 1'b0;        // carrier error less the corrections not yet seen
     bit amplitude_predictor = 1'b0;
     bit error_product = 1'b0;            // errors from the table's unit vector, not its signs
@@ -610,6 +610,23 @@ package sic_lane_model_pkg;
     bit        chip_half[$];             // chip in progress as each half enters
     int        turn_lead;                // halves by which the turns came before their moves
     int        corrections_made;
+
+    // The redesign's options come from plusargs, so that any bench that builds the model takes them
+    function new();
+      void'($value$plusargs("carrier_shift=%d", carrier_shift_base));
+      void'($value$plusargs("trim_shift=%d", trim_shift_base));
+      void'($value$plusargs("amp_shift=%d", amp_shift));
+      void'($value$plusargs("edge_shift=%d", edge_shift));
+      void'($value$plusargs("edge_turn=%d", edge_turn));
+      void'($value$plusargs("turn_sign=%d", turn_sign));
+      carrier_predictor = $test$plusargs("carrier_predictor");
+      amplitude_predictor = $test$plusargs("amplitude_predictor");
+      error_product = $test$plusargs("error_product");
+      amp_boost = $test$plusargs("amp_boost");
+      edge_boost = $test$plusargs("edge_boost");
+      norm_request = $test$plusargs("norm_request");
+      timing_split = $test$plusargs("timing_split");
+    endfunction
     bit traced_schedule;
     longint gen_cycle[$];
     longint land_cycle[$];
@@ -971,7 +988,7 @@ package sic_lane_model_pkg;
       end else begin
         phase = 20'(edge_step) <<< 5;
       end
-      return (chip_current ? -phase : phase) * 20'(turn_sign);
+      return (chip_current ? phase : -phase) * 20'(turn_sign);
     endfunction
 
     function void reach(int half);

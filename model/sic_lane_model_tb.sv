@@ -764,19 +764,6 @@ module sic_lane_model_tb;
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
-    void'($value$plusargs("carrier_shift=%d", model.carrier_shift_base));
-    void'($value$plusargs("trim_shift=%d", model.trim_shift_base));
-    void'($value$plusargs("amp_shift=%d", model.amp_shift));
-    void'($value$plusargs("edge_shift=%d", model.edge_shift));
-    void'($value$plusargs("edge_turn=%d", model.edge_turn));
-    void'($value$plusargs("turn_sign=%d", model.turn_sign));
-    model.carrier_predictor = $test$plusargs("carrier_predictor");
-    model.amplitude_predictor = $test$plusargs("amplitude_predictor");
-    model.error_product = $test$plusargs("error_product");
-    model.amp_boost = $test$plusargs("amp_boost");
-    model.norm_request = $test$plusargs("norm_request");
-    model.timing_split = $test$plusargs("timing_split");
-    model.edge_boost = $test$plusargs("edge_boost");
     if ($value$plusargs("wave_dump=%s", dump_path)) begin
       dump = $fopen(dump_path, "w");
       if (dump == 0) begin

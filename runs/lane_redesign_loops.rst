@@ -94,13 +94,13 @@ letter  options                                          change
 ======  ===============================================  ==========================================================================
 S       ``+latency_carrier=8 +latency_trim=10``          the shortest buildable schedule (below)
         ``+latency_amplitude=6 +latency_edge=13``
-T       ``+edge_turn=2 +turn_sign=-1``                   the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
+T       ``+edge_turn=2``                   the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
 N       ``+norm_request``                                gains normalised by the request's amplitude, as the reference model does
 G       ``+carrier_shift=12 +amp_boost +edge_boost``     carrier gain 0.0625 r per word, amplitude and edge steps times 1.5, within 4% of the reference model's gains
 P       ``+carrier_predictor +amplitude_predictor``      carrier and amplitude errors less the corrections made since the word was generated
 ======  ===============================================  ==========================================================================
 
-"One word" and "two words" set all four latencies to 2 or 4 half-words. The carrier-stage turn is ``+edge_turn=1 +turn_sign=-1``, the turn added to the carrier at the carrier's stage as attempt 2 did. Attempt 1 is ``+carrier_shift=12 +edge_boost``. ``+timing_split`` takes the timing error only from words whose two error samples differ in chip, and ``+error_product`` forms the errors from the table's conjugate unit vector instead of its signs.
+"One word" and "two words" set all four latencies to 2 or 4 half-words. The carrier-stage turn is ``+edge_turn=1``, the turn added to the carrier at the carrier's stage as attempt 2 did. Attempt 1 is ``+carrier_shift=12 +edge_boost``. ``+timing_split`` takes the timing error only from words whose two error samples differ in chip, and ``+error_product`` forms the errors from the table's conjugate unit vector instead of its signs.
 
 Sweep per class, recovered cases (the reference model recovers 94, 67, 19, 61, 90, 93, 40 and 464 of all):
 
