@@ -443,6 +443,8 @@ package sic_lane_model_pkg;
     longint land_cycle[$];
     longint drop_cycle[$];
     bit [8:0] drop_address[$];
+    longint read_access[$];                 // port cycle of each word's read
+    longint write_access[$];                // port cycle of each word's write-back, -1 if dropped
     int     lost_requests;
 
     // A request is its word number times four plus its kind, 1 for a read and 2 for a write-back
@@ -470,6 +472,8 @@ package sic_lane_model_pkg;
       land_cycle.delete();
       drop_cycle.delete();
       drop_address.delete();
+      read_access.delete();
+      write_access.delete();
       lost_requests = 0;
       // The port's generation counts from the pass start, so only its changes matter. The last
       // word written before the start is still the one that a write-back must not overwrite.
@@ -493,7 +497,9 @@ package sic_lane_model_pkg;
       credit_ok = 1'b1;
       hole_pending = 1'b0;
 
-      for (longint t = first; land_count < words && t < first + 64 * (words + 16); t++) begin
+      // The last write-back leaves at the last landing, so the port runs on until it is granted
+      for (longint t = first; (land_count < words || skid != 0 || request_at.exists(t) || request_at.exists(t + 1)
+                               || request_at.exists(t + 2)) && t < first + 64 * (words + 16); t++) begin
         bit     sample_write;
         int     incoming;
         int     grant;
@@ -511,12 +517,17 @@ package sic_lane_model_pkg;
         if (!sample_write && grant % 4 == 1) begin
           land_at[t + RETURN_CYCLES] = 1'b1;
           tag_of[grant / 4] = generation;
+          read_access.push_back(t);
         end
         // A write-back whose read saw an older generation, to the word written last, is dropped
-        if (!sample_write && grant % 4 == 2 && tag_of[grant / 4] != generation
-            && last_write_address == first_address + 9'(grant / 4)) begin
-          drop_cycle.push_back(t);
-          drop_address.push_back(last_write_address);
+        if (!sample_write && grant % 4 == 2) begin
+          if (tag_of[grant / 4] != generation && last_write_address == first_address + 9'(grant / 4)) begin
+            drop_cycle.push_back(t);
+            drop_address.push_back(last_write_address);
+            write_access.push_back(-1);
+          end else begin
+            write_access.push_back(t);
+          end
         end
         if (sample_write && (incoming != 0 || skid != 0)) begin
           stall_at[t + STALL_CYCLES] = 1'b1;

@@ -10,7 +10,7 @@ module sic_lane_model_tb;
     "C": "cycle hold clear stale",
     "A": "cycle",
     "P": "cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span",
-    "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire",
+    "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire channel",
     "G": "cycle word edge_position chip_count",
     "W": "cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count",
     "E": "cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust",
@@ -84,6 +84,98 @@ module sic_lane_model_tb;
     bit [31:0] low;
     bit [31:0] high;
   } stream_t;
+
+  // WINDOW IMAGE
+  // The words of each channel's window as the sample writes and the lane's write-backs leave
+  // them, for the predicted schedule. The recorder writes the sample writes of the lane's own
+  // channel alone, so a window is unknown again once the lane has been on another channel, and
+  // after a gap in its sample count or a BIST hold.
+  typedef struct {
+    longint    cycle;
+    int        channel;
+    bit [8:0]  address;
+    bit [63:0] data;
+    bit [31:0] count;
+  } sample_write_t;
+
+  localparam longint LATER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  bit [63:0]     image [8][512];
+  bit            known [8][512];
+  bit            count_known [8];
+  bit [31:0]     last_count [8];
+  sample_write_t waiting_writes[$];
+  int            pass_channel;
+  int            recording_channel = -1;
+  longint        image_compared;
+
+  function automatic void forget_window(int channel);
+    for (int k = 0; k < 512; k++) begin
+      known[channel][k] = 0;
+    end
+    count_known[channel] = 0;
+  endfunction
+
+  function automatic void follow_channel(int channel);
+    if (channel != recording_channel) begin
+      forget_window(channel);
+      recording_channel = channel;
+    end
+  endfunction
+
+  function automatic void take_sample_write(sample_write_t w);
+    follow_channel(w.channel);
+    if (count_known[w.channel] && w.count != last_count[w.channel] + 32'd4) begin
+      forget_window(w.channel);
+    end
+    image[w.channel][w.address] = w.data;
+    known[w.channel][w.address] = 1;
+    count_known[w.channel] = 1;
+    last_count[w.channel] = w.count;
+  endfunction
+
+  // A sample write takes the port in the cycle after its record, and a read sees every write
+  // that the port granted before the read's own cycle
+  function automatic void replay_window(word_result_t results[$]);
+    int       next_read;
+    int       next_write;
+    bit [8:0] first_address;
+    first_address = pass_choice.pass_start_index[10:2];
+    next_read = 0;
+    next_write = 0;
+    forever begin
+      longint sample_at;
+      longint read_at;
+      longint write_at;
+      while (next_write < timing.write_access.size() && timing.write_access[next_write] < 0) begin
+        next_write++;
+      end
+      sample_at = (waiting_writes.size() != 0) ? waiting_writes[0].cycle + 1 : LATER;
+      read_at = (next_read < timing.read_access.size() && next_read < landings.size()) ? timing.read_access[next_read] : LATER;
+      write_at = (next_write < timing.write_access.size() && next_write < results.size()) ? timing.write_access[next_write] : LATER;
+      if (sample_at == LATER && read_at == LATER && write_at == LATER) begin
+        break;
+      end
+      if (sample_at <= read_at && sample_at <= write_at) begin
+        take_sample_write(waiting_writes.pop_front());
+      end else if (read_at <= write_at) begin
+        bit [8:0] address;
+        address = first_address + 9'(next_read);
+        if (known[pass_channel][address]) begin
+          check("window_image", image[pass_channel][address], landings[next_read].window,
+                $sformatf("cycle %0d word %0d", landings[next_read].cycle, next_read));
+          image_compared++;
+        end
+        next_read++;
+      end else begin
+        bit [8:0] address;
+        address = first_address + 9'(next_write);
+        image[pass_channel][address] = results[next_write].clean;
+        known[pass_channel][address] = 1;
+        next_write++;
+      end
+    end
+  endfunction
 
   longint       sample_writes[$];
   bit [8:0]     sample_addresses[$];
@@ -257,7 +349,11 @@ module sic_lane_model_tb;
       check("gen_words", pass_choice.pass_words, gens.size(), $sformatf("pass at cycle %0d", pass_cycle));
     end
 
-    // name corrections
+    if (predicted_schedule) begin
+      replay_window(results);
+    end
+
+    // loop corrections
     begin
       int model_count;
       int index;
@@ -450,6 +546,11 @@ module sic_lane_model_tb;
           end
           model.clear();
         end
+        if (a[0]) begin
+          for (int w = 0; w < 8; w++) begin
+            forget_window(w);
+          end
+        end
         clears++;
       end
 
@@ -502,9 +603,9 @@ module sic_lane_model_tb;
       "Q": begin
         choice_t choice;
         string where;
-        got = $sscanf(line, "Q %d %h %d %d %d %h %h %h %d %d %d %d %d %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6],
-                      a[7], a[8], a[9], a[10], a[11], a[12]);
-        if (got != 14) begin
+        got = $sscanf(line, "Q %d %h %d %d %d %h %h %h %d %d %d %d %d %d %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6],
+                      a[7], a[8], a[9], a[10], a[11], a[12], a[13]);
+        if (got != 15) begin
           error("unparsed Q");
           return;
         end
@@ -526,6 +627,8 @@ module sic_lane_model_tb;
           check("acquire", choice.acquire, a[12], where);
           passes_run++;
           open_pass(cycle, choice);
+          pass_channel = a[13];
+          follow_channel(pass_channel);
         end else begin
           passes_skipped++;
         end
@@ -584,7 +687,7 @@ module sic_lane_model_tb;
           return;
         end
         if (!pass_open) begin
-          error("a name correction outside a pass");
+          error("a loop correction outside a pass");
           return;
         end
         corrections.push_back(e);
@@ -676,6 +779,19 @@ module sic_lane_model_tb;
         window_writes++;
         sample_writes.push_back(cycle);
         sample_addresses.push_back(a[1]);
+        begin
+          sample_write_t w;
+          w.cycle = cycle;
+          w.channel = a[0];
+          w.address = a[1];
+          w.data = wide[0][63:0];
+          w.count = a[2];
+          if (pass_open && predicted_schedule) begin
+            waiting_writes.push_back(w);
+          end else begin
+            take_sample_write(w);
+          end
+        end
       end
 
       "D": begin
@@ -811,6 +927,9 @@ module sic_lane_model_tb;
              line_number, plans, passes_run, passes_skipped, passes_aborted, ctx_loads, clears, window_writes);
     $display("words compared %0d, cleaned words streamed %0d, write-backs dropped by the port %0d", words_compared,
              stream_words, drops);
+    if (predicted_schedule) begin
+      $display("window words read against the window image %0d", image_compared);
+    end
     foreach (latency_count[name]) begin
       $display("latency %s: %0d to %0d half-words, mean %0.2f, over %0d corrections", name, latency_min[name],
                latency_max[name], real'(latency_sum[name]) / latency_count[name], latency_count[name]);

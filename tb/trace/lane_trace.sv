@@ -138,7 +138,7 @@ module lane_trace #(
       $fdisplay(file, "# C cycle hold clear stale");
       $fdisplay(file, "# A cycle");
       $fdisplay(file, "# P cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span");
-      $fdisplay(file, "# Q cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire");
+      $fdisplay(file, "# Q cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire channel");
       $fdisplay(file, "# G cycle word edge_position chip_count");
       $fdisplay(file, "# W cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count");
       $fdisplay(file, "# E cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust");
@@ -235,9 +235,9 @@ module lane_trace #(
                   loop_valid, loop_block, loop_last, loop_end, last_span);
       end
       if (choose_seen) begin
-        $fdisplay(file, "Q %0d %0h %0d %0d %0d %0h %0h %0h %0d %0d %0d %0d %0d %0d", cycle - 1, choose_count, state, rq_done,
-                  pass_type, plan_start, plan_last, pass_start_index, pass_words, pass_write, pass_feed, setup_kind,
-                  pass_regen, pass_acquire);
+        $fdisplay(file, "Q %0d %0h %0d %0d %0d %0h %0h %0h %0d %0d %0d %0d %0d %0d %0d", cycle - 1, choose_count, state,
+                  rq_done, pass_type, plan_start, plan_last, pass_start_index, pass_words, pass_write, pass_feed,
+                  setup_kind, pass_regen, pass_acquire, channel);
       end
       choose_seen <= (state == 4'd2);
       choose_count <= count;
