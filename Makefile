@@ -204,9 +204,9 @@ LANE_MODEL_OUT ?= build/lane_model
 lane-model-check:
 	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
 
-# After lane-model-check: the model bench on the predicted schedule with five edited copies of
+# After lane-model-check: the model bench on the predicted schedule with six edited copies of
 # the collision trace, each of which must end in LANE MODEL FAIL, and on a trace that does not exist
-LANE_MODEL_FAULTS ?= clean field record end write
+LANE_MODEL_FAULTS ?= clean field record end write sample
 
 .PHONY: lane-model-check-fault
 

@@ -15,6 +15,7 @@ What is modelled
 - Loops. The quadrature, in-phase and timing sums from samples 0 and 2, their shifts by the gain less the amplitude's leading bit, and the updates of carrier, trim, amplitude and edge position.
 - Acquisition. The correlation of the window with the unit-amplitude wave, the group rotation of the frequency read, the 12-step vectoring CORDIC and the scaled results of ``sic_acquire``.
 - Stream to the residual demodulator. Every landed word of a pass that feeds it, less the words that ``sic_lane`` excludes, with its index and cleaned value. A pass start and the search level are given per pass.
+- Stream timing. The cycle of every generation, read, write-back and landing of a pass, from its first cycle and the sample writes into the lane's window, with the window port's grant, its skid register and its dropped write-backs (class ``stream_timing``).
 
 Formats
 -------
@@ -89,14 +90,15 @@ B       readback done                                payload (input), chip count
 L, C    handover load, clear, hold or stale          clears the pass state (input)
 A       loop state abandoned in idle                 input
 P       pass planned                                 sample count, filled words, open block, resume word, limits (input), pass state (compared)
-Q       pass chosen                                  sample count (input), pass type, range and setup (compared)
+Q       pass chosen                                  sample count and channel (input), pass type, range and setup (compared)
 G       word generation starts                       cycle (input to the traced schedule, else compared), edge position and chip count (compared)
 W       word lands                                   window word and exclusion inputs (input), cycle (as for G), wave, span, cleaned word and exclusion (compared)
 E       loop correction                              errors, steps, carrier, trim, amplitude and edge step (compared)
 X       acquisition result                           compared
 F       pass ends                                    timing end state and accumulator (compared)
 V, T    residual demodulator's input                 cleaned words, pass starts and search level (compared)
-M       sample write into the lane's channel         cycle (input to the predicted schedule)
+M       sample write into the lane's channel         cycle, address and data (input to the predicted schedule and the window image)
+D       write-back dropped by the lane's port        cycle and address (compared)
 ======  ===========================================  ==================================================
 
 A bench that drives the model itself calls the methods of ``lane_model`` in the lane's order of events:
@@ -114,6 +116,8 @@ method             does
 ``finish_pass``    ends the pass, applies an acquisition result and updates the pass state
 =================  ==========================================================================
 
+For the predicted schedule, ``stream_timing.run`` gives the pass's generation and landing cycles, which go into ``gen_cycle`` and ``land_cycle`` before the first ``land``.
+
 The cleaned-word stream for the residual model is every ``land`` result with ``word_valid`` set, in order, with its ``index`` and ``clean`` word (low half first). A pass that feeds it starts with a pass start, and a whole-window pass has the search level set.
 
 Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check).
@@ -122,7 +126,7 @@ What it leaves out
 ------------------
 
 - When a pass starts. The idle state's waits (``next_wait``, ``retry_wait``, ``settle``, ``handover_settle``), the tail search and the stale timeout are cycle counts, so the trace says when the lane plans a pass and when it abandons its loop state. Given that, the model decides the rest.
-- The window port's dropped write-backs. The model gives the cleaned word that the lane writes, not the window's contents after it.
+- The window's initial contents. On the predicted schedule the bench keeps an image of the lane's window from the recorded sample writes and the model's write-backs, and compares every word read whose contents it knows. A word that no recorded write has reached is taken from the trace.
 - Crossbar contention between lanes. The predicted stream has one lane on the window, as release 1.1 does.
 - The residual demodulator, which is modelled from the cleaned-word stream by its own model.
 - Frame-buffer timing. The payload is taken as read back, and the handover context is passed on unread.

@@ -15,8 +15,8 @@ def first(kind):
 
 
 # One edit per fault: a cleaned word one step off, a loop record without its last field, a
-# record of no known kind, a run cut before its end line, and the first sample write lost that
-# falls inside a whole-window pass
+# record of no known kind, a run cut before its end line, the first sample write lost that falls
+# inside a whole-window pass, and the last sample before that pass one step off
 if fault == "clean":
     k = first("W")
     fields = lines[k].split()
@@ -50,6 +50,20 @@ elif fault == "write":
         sys.exit("BAD TRACE FAIL no sample write inside a whole-window pass in %s" % source)
     k = found
     del lines[k]
+elif fault == "sample":
+    found = None
+    for k in records:
+        fields = lines[k].split()
+        if fields[0] == "M":
+            found = k
+        elif fields[0] == "Q" and fields[3] == "3" and fields[5] == "0":
+            break
+    if found is None:
+        sys.exit("BAD TRACE FAIL no sample write before a whole-window pass in %s" % source)
+    k = found
+    fields = lines[k].split()
+    fields[4] = "%016x" % (int(fields[4], 16) ^ 1)
+    lines[k] = " ".join(fields)
 else:
     sys.exit("BAD TRACE FAIL unknown fault %s" % fault)
 open(target, "w").write("\n".join(lines) + "\n")
