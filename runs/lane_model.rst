@@ -6,20 +6,20 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 30a0ac4, and its build took 69 s.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 8d1b30d, and its build took 59 s. The machine's load average was 6 to 9 during it.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 run                         bench       bench s  passes  words  corrections  stream  traced  predicted  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
-collision                   BENCH PASS  6.3      32      2,386  715          1,987   PASS    PASS       0.395     2,005
-review                      BENCH PASS  8.7      20      2,698  1,337        2,167   PASS    PASS       0.400     2,898
-residual                    BENCH FAIL  4.3      19      2,210  934          1,810   PASS    PASS       0.317     0
-random_collision +seed=1    BENCH FAIL  17.0     69      7,135  2,564        5,939   PASS    PASS       1.068     11,934
+collision                   BENCH PASS  7.4      32      2,386  715          1,987   PASS    PASS       0.469     2,005
+review                      BENCH PASS  10.1     20      2,698  1,337        2,167   PASS    PASS       0.449     2,898
+residual                    BENCH FAIL  4.8      19      2,210  934          1,810   PASS    PASS       0.362     0
+random_collision +seed=1    BENCH FAIL  19.9     69      7,135  2,564        5,939   PASS    PASS       1.211     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 
-Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle, and it finds no lane access lost in the port's skid register. It compares 71 fields, 52,987 values in the residual run and 177,933 in random_collision. The model time is the traced replay's, from the script's summary, and the predicted replay's wall time is within 2% of it. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
+Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle and the port's dropped write-backs (there were none), and it finds no lane access lost in the port's skid register. It compares every window word read whose contents are known from the recorded sample writes and the model's own write-backs with the word that the lane read: 1,288 words in collision, 1,732 in review, 635 in residual and 2,842 in random_collision, with no mismatch. It compares 73 fields, 53,641 values in the residual run and 180,844 in random_collision. The model time is the traced replay's, from the script's summary, and the predicted replay's wall time is within 2% of it. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
-The model bench takes 12 to 20 ms a pass, with reading, parsing and comparing the trace included, against 197 to 435 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 14 to 22 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
+The model bench takes 15 to 22 ms a pass, with reading, parsing and comparing the trace included, against 231 to 505 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 13 to 22 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench of 30a0ac4 with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
 
 Measured latency
 ----------------
@@ -50,13 +50,14 @@ The second is a fault of the lane, though a small one (0.1 degree of carrier and
 Bad inputs
 ----------
 
-``make lane-model-check-fault`` edits the collision trace five ways with tests/own_checks/lane_trace_fault.py and replays each on the predicted schedule, and then replays a trace that does not exist. Every replay ended in ``LANE MODEL FAIL`` with a non-zero exit::
+``make lane-model-check-fault`` edits the collision trace six ways with tests/own_checks/lane_trace_fault.py and replays each on the predicted schedule, and then replays a trace that does not exist. Every replay ended in ``LANE MODEL FAIL`` with a non-zero exit::
 
   MISMATCH clean at cycle 69028 word 0: model 3df7010100000101, trace 3df7010100000100
-  TRACE ERROR line 524: 12 fields where E has 13: E 70186 8 -1 5 1 -64 -4 1 2 11610 -102820 3eb
-  TRACE ERROR line 214: unknown record: Z 69003 30a 3 0 3 1c 11c 1c 65 0 0 0 1 1
-  TRACE ERROR line 12430: the trace has no end line, so the run did not finish
+  TRACE ERROR line 525: 12 fields where E has 13: E 70186 8 -1 5 1 -64 -4 1 2 11610 -102820 3eb
+  TRACE ERROR line 215: unknown record: Z 69003 30a 3 0 3 1c 11c 1c 65 0 0 0 1 1 0
+  TRACE ERROR line 12431: the trace has no end line, so the run did not finish
   MISMATCH gen_cycle at pass at cycle 70141 word 11: model 11221, trace 11222
+  MISMATCH window_image at cycle 70557 word 195: model 30c90ab7d2c6b8fa, trace 30c90ab7d2c6b8fb
   TRACE ERROR cannot read .../lane_model_final/faults/missing.txt
 
 A first trace written before the T record's field list was corrected was also refused for its header (``the field list of T is 'cycle search'``).
@@ -64,26 +65,26 @@ A first trace written before the T record's field list was corrected was also re
 Findings while the check was built
 ----------------------------------
 
-The first replay of random_collision failed on three acquisition results and everything after them, which is how the early acquisition landing above was found. The model now takes the landing interval from its schedule. The stalls all follow a sample write into the lane's window by six or seven cycles (all six in collision), and a model of the lane's slots and the port's skid register, added after the first check, predicts every generation and landing cycle of the four runs from the sample writes alone. The acquisition's raw steps are compared as sic_acquire gives them, before the engine selects the trim or the carrier.
+The first replay of random_collision failed on three acquisition results and everything after them, which is how the early acquisition landing above was found. The model now takes the landing interval from its schedule. The stalls all follow a sample write into the lane's window by six or seven cycles (all six in collision), and a model of the lane's slots and the port's skid register, added after the first check, predicts every generation and landing cycle of the four runs from the sample writes alone. The acquisition's raw steps are compared as sic_acquire gives them, before the engine selects the trim or the carrier. The first replays with the window image failed twice more, on the bench's side: the predicted stream stopped at the last landing, before the pass's last write-back reached the port (a word of residual read back with its old sample 0), and a channel's image went stale while the lane served another channel (26 words of random_collision). The stream now runs on until the port has granted every write-back, and an image is dropped when the lane comes to its channel.
 
 Other runs
 ----------
 
-We also ran the check's script on all twelve bench runs and on random_collision with seeds 2 and 3 (``scripts/lane_model_check.sh .../lane_model_all 3`` with those runs). Every run in which the lane makes a pass matches on the traced and predicted schedules. fb_wrap and spi make no pass, so their replays compare no word and fail as they must, and the script's verdict was therefore FAIL.
+We also ran the check's script on all twelve bench runs and on random_collision with seeds 2 and 3 (``scripts/lane_model_check.sh .../lane_model_all 3`` with those runs). Every run in which the lane makes a pass matches on the traced and predicted schedules, and the predicted replays compare 145 to 3,459 window words a run with the image, all equal. fb_wrap and spi make no pass, so their replays compare no word and fail as they must, and the script's verdict was therefore FAIL.
 
 ==========================  ======  =====  ======  =========  ========  ==================
 run                         passes  words  traced  predicted  model s   nominal mismatches
 ==========================  ======  =====  ======  =========  ========  ==================
-mode_t                      13      2,027  PASS    PASS       0.247     3,974
-mode_c                      5       439    PASS    PASS       0.075     0
-storm                       4       790    PASS    PASS       0.108     0
-fb_wrap                     0       0      FAIL    FAIL       0.112     0
-sample_port                 6       797    PASS    PASS       0.118     1,137
-spi                         0       0      FAIL    FAIL       0.006     0
-bist                        7       633    PASS    PASS       0.084     3
-resets                      12      1,400  PASS    PASS       0.169     631
-random_collision +seed=2    67      7,750  PASS    PASS       1.152     10,923
-random_collision +seed=3    68      6,940  PASS    PASS       1.020     13,200
+mode_t                      13      2,027  PASS    PASS       0.266     3,974
+mode_c                      5       439    PASS    PASS       0.082     0
+storm                       4       790    PASS    PASS       0.118     0
+fb_wrap                     0       0      FAIL    FAIL       0.200     0
+sample_port                 6       797    PASS    PASS       0.133     1,137
+spi                         0       0      FAIL    FAIL       0.008     0
+bist                        7       633    PASS    PASS       0.111     3
+resets                      12      1,400  PASS    PASS       0.203     631
+random_collision +seed=2    67      7,750  PASS    PASS       1.233     10,923
+random_collision +seed=3    68      6,940  PASS    PASS       1.102     13,200
 ==========================  ======  =====  ======  =========  ========  ==================
 
 In a first run of the same script the bist run's trace held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
@@ -93,9 +94,10 @@ Not run or not checked
 
 - The nominal schedule is not held to zero, for the reasons above.
 - The idle state's timing is taken from the trace, so when the lane plans a pass is not checked, only what it plans.
-- The window port's dropped write-backs are not modelled. Sample writes drive the predicted schedule only.
+- No bench run makes the window port drop a write-back, so the model's drops are compared only as none against none.
+- A window word that no recorded write has reached is not checked against the image. The recorder writes the sample writes of the lane's channel alone, so a channel's image starts again whenever the lane comes to it.
 - The timing loop's edge position and chip count are compared once a word, as its generation starts, and not at the second half. The chip values are compared only through the wave.
 - No trace holds a clear or hold during a pass, or a stale timeout, so the model's handling of a cut pass is not checked. Only random_collision +seed=3 abandons a loop state, once.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
-- Sign-off's bench on this branch (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed.
+- Sign-off's bench on this branch at 2d2c543 (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed, and no later commit changes a file of sign-off's bench.
