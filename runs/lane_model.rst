@@ -6,7 +6,7 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh from an RTL folder whose ``sic_lane.sv`` also includes the recorder (tb/trace/lane_trace.sv), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 8d1b30d, and its build took 59 s. The machine's load average was 6 to 9 during it.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh and the recorder (tb/trace/lane_trace.sv) as an extra bench file (``BENCH_EXTRA``), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 8d1b30d, and its build took 59 s. The machine's load average was 6 to 9 during it.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 run                         bench       bench s  passes  words  corrections  stream  traced  predicted  model s   nominal mismatches

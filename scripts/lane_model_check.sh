@@ -11,19 +11,15 @@ if [ $# -eq 0 ]; then
 fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-rm -rf "$out/rtl" "$out/runs" "$out/summary.txt"
-mkdir -p "$out/rtl" "$out/runs"
+rm -rf "$out/runs" "$out/summary.txt"
+mkdir -p "$out/runs"
 cd "$root"
 
 # TRACE BENCH
-# Sign-off's bench from scripts/bench_build.sh, with an RTL folder in which sic_lane.sv also
-# includes the recorder. Every other file is the repository's own through a link.
-for file in "$root"/rtl/*; do
-  ln -s "$file" "$out/rtl/$(basename "$file")"
-done
-rm "$out/rtl/sic_lane.sv"
-printf '`include "%s/rtl/sic_lane.sv"\n`include "%s/tb/trace/lane_trace.sv"\n' "$root" "$root" > "$out/rtl/sic_lane.sv"
-"$root/scripts/bench_build.sh" "$out/bench" "$jobs" "$out/rtl" || { echo "LANE MODEL CHECK FAIL the trace bench did not build"; exit 1; }
+# Sign-off's bench from scripts/bench_build.sh with the recorder added, which binds itself into
+# every lane
+BENCH_EXTRA=tb/trace/lane_trace.sv "$root/scripts/bench_build.sh" "$out/bench" "$jobs" \
+  || { echo "LANE MODEL CHECK FAIL the trace bench did not build"; exit 1; }
 
 # MODEL BENCH
 verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module sic_lane_model_tb --Mdir "$out/model" \
