@@ -6,20 +6,20 @@ The fixed-point lane model (Fixed-point lane model chapter) must reproduce the l
 The check
 ---------
 
-``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh and the recorder (tb/trace/lane_trace.sv) as an extra bench file (``BENCH_EXTRA``), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 8d1b30d, and its build took 59 s. The machine's load average was 6 to 9 during it.
+``make lane-model-check LANE_MODEL_OUT=.../lane_model_final LANE_MODEL_JOBS=3`` (scripts/lane_model_check.sh) builds sign-off's bench with scripts/bench_build.sh and the recorder (tb/trace/lane_trace.sv) as an extra bench file (``BENCH_EXTRA``), so the recorder is in this build alone and design.json is unchanged. It runs each bench run with ``+verilator+seed+1 +lane_trace=...``, then the model bench three times, with ``+schedule=traced``, ``+schedule=predicted`` and ``+schedule=nominal``. The check passes when every traced and predicted replay ends in ``LANE MODEL PASS``. The nominal replays are reported and not judged. The run lane_model_final used the bench and model of 6e80a81 and the script of e266a3d, and its build took 61 s. The machine's load average was 7 to 10 during it.
 
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 run                         bench       bench s  passes  words  corrections  stream  traced  predicted  model s   nominal mismatches
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
-collision                   BENCH PASS  7.4      32      2,386  715          1,987   PASS    PASS       0.469     2,005
-review                      BENCH PASS  10.1     20      2,698  1,337        2,167   PASS    PASS       0.449     2,898
-residual                    BENCH FAIL  4.8      19      2,210  934          1,810   PASS    PASS       0.362     0
-random_collision +seed=1    BENCH FAIL  19.9     69      7,135  2,564        5,939   PASS    PASS       1.211     11,934
+collision                   BENCH PASS  6.8      32      2,386  715          1,987   PASS    PASS       0.656     2,005
+review                      BENCH PASS  9.6      20      2,698  1,337        2,167   PASS    PASS       0.573     2,898
+residual                    BENCH FAIL  4.8      19      2,210  934          1,810   PASS    PASS       0.382     0
+random_collision +seed=1    BENCH FAIL  18.6     69      7,135  2,564        5,939   PASS    PASS       1.243     11,934
 ==========================  ==========  =======  ======  =====  ===========  ======  ======  =========  ========  ==================
 
 Each landed word is compared on its index, wave, span, cleaned value and exclusion, and on the timing loop's edge position and chip count as its generation starts. Each correction (loop record) is compared on its three error sums, four steps, carrier, trim, amplitude and the edge step that the timing loop took. The stream column counts the cleaned words fed to the residual demodulator. The predicted replay also compares each word's generation and landing cycle and the port's dropped write-backs (there were none), and it finds no lane access lost in the port's skid register. It compares every window word read whose contents are known from the recorded sample writes and the model's own write-backs with the word that the lane read: 1,288 words in collision, 1,732 in review, 635 in residual and 2,842 in random_collision, with no mismatch. It compares 73 fields, 53,641 values in the residual run and 180,844 in random_collision. The model time is the traced replay's, from the script's summary, and the predicted replay's wall time is within 2% of it. random_collision fails in the bench on its cases 4 and 5 and residual on its mode-T quiet check (1.434 RMS against 1.3), both as on main. Their traces are complete, so they are replayed like the others.
 
-The model bench takes 15 to 22 ms a pass, with reading, parsing and comparing the trace included, against 231 to 505 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 13 to 22 times faster than the bench runs it. Most of the replay is the bench's own work. We profiled the model bench of 30a0ac4 with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
+The model bench takes 18 to 29 ms a pass, with reading, parsing and comparing the trace included, against 212 to 480 ms a pass for the RTL bench, whose time also covers the whole chip between passes. A run replays 10 to 17 times faster than the bench runs it. Both times moved by up to a half between our runs of the check with the machine's load. Most of the replay is the bench's own work. We profiled the model bench of 30a0ac4 with perf on a build without inlining (``-CFLAGS -fno-inline``, so that each method keeps its own samples), and the model's methods, the stream timing included, took 5.1% of the predicted random_collision replay (1.32 s) and 4.5% of collision's (0.48 s). That is about 1.0 and 0.7 ms a pass.
 
 Measured latency
 ----------------
@@ -75,16 +75,16 @@ We also ran the check's script on all twelve bench runs and on random_collision 
 ==========================  ======  =====  ======  =========  ========  ==================
 run                         passes  words  traced  predicted  model s   nominal mismatches
 ==========================  ======  =====  ======  =========  ========  ==================
-mode_t                      13      2,027  PASS    PASS       0.266     3,974
-mode_c                      5       439    PASS    PASS       0.082     0
-storm                       4       790    PASS    PASS       0.118     0
-fb_wrap                     0       0      FAIL    FAIL       0.200     0
-sample_port                 6       797    PASS    PASS       0.133     1,137
-spi                         0       0      FAIL    FAIL       0.008     0
-bist                        7       633    PASS    PASS       0.111     3
-resets                      12      1,400  PASS    PASS       0.203     631
-random_collision +seed=2    67      7,750  PASS    PASS       1.233     10,923
-random_collision +seed=3    68      6,940  PASS    PASS       1.102     13,200
+mode_t                      13      2,027  PASS    PASS       0.268     3,974
+mode_c                      5       439    PASS    PASS       0.080     0
+storm                       4       790    PASS    PASS       0.115     0
+fb_wrap                     0       0      FAIL    FAIL       0.126     0
+sample_port                 6       797    PASS    PASS       0.128     1,137
+spi                         0       0      FAIL    FAIL       0.005     0
+bist                        7       633    PASS    PASS       0.093     3
+resets                      12      1,400  PASS    PASS       0.183     631
+random_collision +seed=2    67      7,750  PASS    PASS       1.204     10,923
+random_collision +seed=3    68      6,940  PASS    PASS       1.315     13,200
 ==========================  ======  =====  ======  =========  ========  ==================
 
 In a first run of the same script the bist run's trace held 307,267 clear records, one for each cycle of the BIST hold, and took 7.2 s to replay. The recorder now writes a lasting hold once, and again only where a request meets it, and the replay takes about 0.1 s with the same result.
