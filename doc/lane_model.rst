@@ -1,7 +1,7 @@
 Fixed-point lane model
 ======================
 
-The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. We use it to settle the lane's redesign, because it replays the lane of a bench run in about a second where the RTL bench takes up to 17 s for that run (run record Lane model check). It is not the reference model of the Reference model chapter, which uses real arithmetic.
+The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. We use it to settle the lane's redesign, because it replays the lane of random_collision in about a second where the RTL bench takes 17 to 20 s for that run (run record Lane model check). It is not the reference model of the Reference model chapter, which uses real arithmetic.
 
 The model works on half-words (two samples), the unit in which the engine's pipeline advances. Each half is carried through the engine's stages in one call, with the carrier, trim, amplitude factor and edge position that the RTL's stages see for it. A word's cleaned value, its loop errors and its corrections are formed when the word lands, in landing order.
 
