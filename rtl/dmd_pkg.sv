@@ -142,12 +142,25 @@ package dmd_pkg;
     logic [PERIOD_W-1:0]        period;
   } older_t;
 
+  // Search-loop rate estimate from two measured edges into the same chip value, two chips apart
+  localparam int RATE_MARK_W = 13;          // edge time in 1/256 sample, modulo 32 samples
+
+  typedef struct packed {
+    logic                       armed;      // the channel fell quiet with its period far from nominal
+    logic [1:0]                 seen;       // edges since the squelch opened, up to three
+    logic                       held;       // mark holds a measured edge
+    logic                       value;      // the chip that edge leads into
+    logic [1:0]                 chips;      // chips decided since that edge, up to three
+    logic [RATE_MARK_W-1:0]     mark;
+  } rate_t;
+
   // Live context of one channel
   typedef struct packed {
     channel_t                   channel;
     writes_t                    writes;
     logic [PERIOD_W-1:0]        start_period;   // telegram loop's period at the block start
     older_t                     older;
+    rate_t                      rate;
   } live_ctx_t;
 
   localparam int LIVE_CTX_W = $bits(live_ctx_t);

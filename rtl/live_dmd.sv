@@ -782,6 +782,7 @@ module live_dmd
   logic                      d_level_valid;
   logic                      d_level_value;
   logic signed [TAU_W-1:0]   r_s_tau;
+  logic                      r_s_tau_valid;
   logic signed [TAU_W-1:0]   r_d_tau;
   logic signed [POS_W-1:0]   s_lead_fix;
   logic signed [POS_W-1:0]   s_rate_fix;
@@ -792,6 +793,11 @@ module live_dmd
   logic signed [POS_W-1:0]   d_pos_fixed;
   logic [PERIOD_W-1:0]       d_period_fixed;
   logic signed [POS_W-1:0]   s_edge_fixed;
+  logic                      rate_take;        // the search period is replaced by the rate estimate
+  logic [PERIOD_W-1:0]       rate_period;
+  logic                      r_rate_take;
+  logic [PERIOD_W-1:0]       r_rate_period;
+  logic signed [POS_W-1:0]   r_rate_base;      // the next edge before its rate correction, less the period
 
   always_ff @(posedge clk) begin
     if (phase[PC_S_LOOP][1]) begin
@@ -895,6 +901,9 @@ module live_dmd
     end
     if (phase[PC_S_LOOP + 5][6]) begin
       r_s_edge <= s_edge_fixed;
+      r_rate_take <= rate_take;
+      r_rate_period <= rate_period;
+      r_rate_base <= r_s_loop.pos - s_lead_fix - $signed({1'b0, r_s_loop.period});
     end
   end
 
@@ -1059,6 +1068,7 @@ module live_dmd
   always_ff @(posedge clk) begin
     if (phase[PC_BLOCK][5]) begin
       r_s_tau <= tau_valid ? tau : '0;
+      r_s_tau_valid <= tau_valid;
     end
     if (phase[PC_BLOCK][6]) begin
       r_d_tau <= tau_valid ? tau : '0;
@@ -1101,6 +1111,54 @@ module live_dmd
   assign s_pos_fixed = r_s_loop.pos - s_lead_fix - s_rate_fix;
   assign d_pos_fixed = r_d_loop.pos - d_lead_fix - d_rate_fix;
   assign s_edge_fixed = r_s_edge - s_lead_fix;
+
+  // SEARCH RATE ESTIMATE
+  // A period that a telegram near a chip-rate limit left behind holds through any length of quiet,
+  // and the next preamble can be up to 24% away, beyond what the loop pulls in. A channel that falls
+  // quiet with its period more than 1/16 from nominal is therefore armed, and its period is replaced
+  // once by half the time between two measured edges into the same chip value, two chips apart. The
+  // measured edge is the loop's leading edge less its error, so the estimate holds while the loop is
+  // still off in phase. The first three edges after the squelch opens are skipped while the
+  // magnitude settles, and an error beyond 1.5 samples or an estimate outside the period's range
+  // takes nothing.
+  localparam logic signed [TAU_W-1:0] RATE_CONFIDENT = TAU_W'(384);
+  localparam logic [PERIOD_W-1:0] RATE_STALE = PERIOD_W'(1 << (POS_FRAC - 2));
+
+  logic signed [POS_W:0]        edge_back;       // the decided chip's leading edge, before its error
+  logic [RATE_MARK_W-1:0]       r_edge_estimate;
+  logic [RATE_MARK_W-1:0]       edge_measured;
+  logic signed [RATE_MARK_W-1:0] edge_spacing;
+  logic signed [RATE_MARK_W+7:0] rate_wide;
+  logic                         rate_confident;
+  logic                         rate_in_range;
+
+  assign edge_back = $signed({cur.search.pos[POS_W-1], cur.search.pos}) - $signed({2'b00, cur.search.period});
+
+  // The context and the index hold still through the slot, so this register settles in phase 0
+  always_ff @(posedge clk) begin
+    r_edge_estimate <= {s_index[4:0], 8'd0} + RATE_MARK_W'(edge_back >>> (POS_FRAC - TED_FRAC));
+  end
+
+  assign edge_measured = r_edge_estimate - RATE_MARK_W'(r_s_tau);
+  assign edge_spacing = $signed(edge_measured - ctx.rate.mark);
+  assign rate_wide = (RATE_MARK_W + 8)'(edge_spacing) <<< (POS_FRAC - TED_FRAC - 1);
+  assign rate_confident = r_s_tau_valid && (r_s_tau < RATE_CONFIDENT) && (r_s_tau > -RATE_CONFIDENT);
+  assign rate_in_range = (rate_wide >= $signed({2'b00, PERIOD_MIN})) && (rate_wide <= $signed({2'b00, PERIOD_MAX}));
+  assign rate_take = ctx.rate.armed && ctx.rate.held && (ctx.rate.chips == 2'd1) && r_s_chip_valid
+                   && rate_confident && (r_s_chip_value == ctx.rate.value) && rate_in_range;
+  assign rate_period = rate_wide[PERIOD_W-1:0];
+
+  // The estimate is registered in phase 6 and taken as the context is written back in phase 7,
+  // because the compare behind rate_take is too deep to reach the context store in the cycle after r_s_tau
+  loop_t search_next;
+
+  always_comb begin
+    search_next = r_s_loop;
+    if (r_rate_take) begin
+      search_next.pos = r_rate_base + $signed({1'b0, r_rate_period});
+      search_next.period = r_rate_period;
+    end
+  end
 
   // PHASE 4: framing
   logic [4:0]  fr_block;
@@ -1504,21 +1562,21 @@ module live_dmd
   end
 
   always_comb begin
-    data_next.pos = begin_copy[DC_DATA] ? r_s_loop.pos : r_d_fixed.pos;
-    data_next.period = begin_copy[DC_DATA] ? r_s_loop.period : r_d_fixed.period;
-    data_next.acc = begin_copy[DC_DATA + 1] ? r_s_loop.acc : r_d_fixed.acc;
-    data_next.count = begin_copy[DC_DATA + 1] ? r_s_loop.count : r_d_fixed.count;
-    data_next.lead_part = begin_copy[DC_DATA + 1] ? r_s_loop.lead_part : r_d_fixed.lead_part;
-    data_next.lead_in = begin_copy[DC_DATA + 2] ? r_s_loop.lead_in : r_d_fixed.lead_in;
-    data_next.hist1 = begin_copy[DC_DATA + 2] ? r_s_loop.hist1 : r_d_fixed.hist1;
-    data_next.hist2 = begin_copy[DC_DATA + 2] ? r_s_loop.hist2 : r_d_fixed.hist2;
-    data_next.edge_sum = begin_copy[DC_DATA + 3] ? r_s_loop.edge_sum : r_d_fixed.edge_sum;
-    data_next.edge_need = begin_copy[DC_DATA + 3] ? r_s_loop.edge_need : r_d_fixed.edge_need;
-    data_next.lead_off = begin_copy[DC_DATA + 3] ? r_s_loop.lead_off : r_d_fixed.lead_off;
-    data_next.lead_valid = begin_copy[DC_DATA + 3] ? r_s_loop.lead_valid : r_d_fixed.lead_valid;
-    data_next.last = begin_copy[DC_DATA + 3] ? r_s_loop.last : r_d_fixed.last;
-    data_next.plus = begin_copy[DC_DATA + 4] ? r_s_loop.plus : r_d_fixed.plus;
-    data_next.minus = begin_copy[DC_DATA + 4] ? r_s_loop.minus : r_d_fixed.minus;
+    data_next.pos = begin_copy[DC_DATA] ? search_next.pos : r_d_fixed.pos;
+    data_next.period = begin_copy[DC_DATA] ? search_next.period : r_d_fixed.period;
+    data_next.acc = begin_copy[DC_DATA + 1] ? search_next.acc : r_d_fixed.acc;
+    data_next.count = begin_copy[DC_DATA + 1] ? search_next.count : r_d_fixed.count;
+    data_next.lead_part = begin_copy[DC_DATA + 1] ? search_next.lead_part : r_d_fixed.lead_part;
+    data_next.lead_in = begin_copy[DC_DATA + 2] ? search_next.lead_in : r_d_fixed.lead_in;
+    data_next.hist1 = begin_copy[DC_DATA + 2] ? search_next.hist1 : r_d_fixed.hist1;
+    data_next.hist2 = begin_copy[DC_DATA + 2] ? search_next.hist2 : r_d_fixed.hist2;
+    data_next.edge_sum = begin_copy[DC_DATA + 3] ? search_next.edge_sum : r_d_fixed.edge_sum;
+    data_next.edge_need = begin_copy[DC_DATA + 3] ? search_next.edge_need : r_d_fixed.edge_need;
+    data_next.lead_off = begin_copy[DC_DATA + 3] ? search_next.lead_off : r_d_fixed.lead_off;
+    data_next.lead_valid = begin_copy[DC_DATA + 3] ? search_next.lead_valid : r_d_fixed.lead_valid;
+    data_next.last = begin_copy[DC_DATA + 3] ? search_next.last : r_d_fixed.last;
+    data_next.plus = begin_copy[DC_DATA + 4] ? search_next.plus : r_d_fixed.plus;
+    data_next.minus = begin_copy[DC_DATA + 4] ? search_next.minus : r_d_fixed.minus;
   end
 
   // Writer requests: at most one leaves per sample, the rest wait in the context
@@ -1601,9 +1659,13 @@ module live_dmd
   // The search levels restart at zero when a telegram ends and while the channel is below the squelch.
   // Otherwise noise keeps one polarity's level at the old telegram's value, every chip of the next
   // preamble can decide the same way, and the loop never sees an edge to lock to.
+  logic search_quiet;
   logic search_restart;
+  logic search_stale;
 
-  assign search_restart = (active_copy[DC_MISC] && r_fr_telegram_end) || (r_mag < MAG_W'(SQUELCH << MAG_FRAC));
+  assign search_quiet = r_mag < MAG_W'(SQUELCH << MAG_FRAC);
+  assign search_restart = (active_copy[DC_MISC] && r_fr_telegram_end) || search_quiet;
+  assign search_stale = (search_next.period >= PERIOD_NOMINAL + RATE_STALE) || (search_next.period <= PERIOD_NOMINAL - RATE_STALE);
 
   live_ctx_t ctx_kept;      // the next context of a channel that has one
   live_ctx_t ctx_fresh;
@@ -1613,7 +1675,7 @@ module live_dmd
     ctx_kept.channel.prev_q = s_q;
     ctx_kept.channel.mag = r_mag;
     ctx_kept.channel.history = r_history;
-    ctx_kept.channel.search = r_s_loop;
+    ctx_kept.channel.search = search_next;
     if (search_restart) begin
       ctx_kept.channel.search.plus = '0;
       ctx_kept.channel.search.minus = '0;
@@ -1639,6 +1701,30 @@ module live_dmd
     end
     if (s_kill) begin
       ctx_kept.channel.tel.state = TEL_IDLE;
+    end
+
+    ctx_kept.rate = ctx.rate;
+    if (search_quiet) begin
+      ctx_kept.rate.armed = ctx.rate.armed || search_stale;
+      ctx_kept.rate.seen = '0;
+      ctx_kept.rate.held = 1'b0;
+    end else if (r_s_chip_valid) begin
+      if (r_rate_take) begin
+        ctx_kept.rate.armed = 1'b0;
+        ctx_kept.rate.held = 1'b0;
+      end else if (r_s_tau_valid && ctx.rate.seen != 2'd3) begin
+        ctx_kept.rate.seen = ctx.rate.seen + 2'd1;
+        ctx_kept.rate.held = 1'b0;
+      end else if (rate_confident && (!ctx.rate.held || ctx.rate.value == r_s_chip_value)) begin
+        ctx_kept.rate.held = 1'b1;
+        ctx_kept.rate.value = r_s_chip_value;
+        ctx_kept.rate.chips = '0;
+        ctx_kept.rate.mark = edge_measured;
+      end else if (r_s_tau_valid && !rate_confident) begin
+        ctx_kept.rate.held = 1'b0;
+      end else if (ctx.rate.chips != 2'd3) begin
+        ctx_kept.rate.chips = ctx.rate.chips + 2'd1;
+      end
     end
     if (op_now) begin
       case (op_code)
