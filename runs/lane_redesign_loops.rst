@@ -82,7 +82,7 @@ residual                    805    446 (55%)               500 (62%)
 random_collision +seed=1    2,309  1,305 (57%)             1,407 (61%)
 ==========================  =====  ======================  ====================================
 
-The last column takes the chip two half-words ahead of the move, as the RTL did. A turn with the wrong sign doubles the phase step that it should cancel, so the take-back adds noise of the turn's own size instead of removing the coupling. That is why attempt 2 held the phase on the bench's telegram but was over the bound in 27 of the grid's settings and lost blocks in review and random_collision. On the model it loses 38 sweep cases (359 of 600).
+The last column takes the chip two half-words ahead of the move, as the RTL did. A turn with the wrong sign doubles the phase step that it should cancel, so the take-back adds noise of the turn's own size instead of removing the coupling. This explains why attempt 2 held the phase on the bench's telegram but was over the bound in 27 of the grid's settings and lost blocks in review and random_collision. On the model it loses 38 sweep cases (359 of 600).
 
 Candidates
 ~~~~~~~~~~
@@ -94,7 +94,7 @@ letter  options                                          change
 ======  ===============================================  ==========================================================================
 S       ``+latency_carrier=8 +latency_trim=10``          the shortest buildable schedule (below)
         ``+latency_amplitude=6 +latency_edge=13``
-T       ``+edge_turn=2``                   the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
+T       ``+edge_turn=2``                                 the edge move's phase turn taken back in the accumulator at the half where the move acts, signed by the chip in progress there
 N       ``+norm_request``                                gains normalised by the request's amplitude, as the reference model does
 G       ``+carrier_shift=12 +amp_boost +edge_boost``     carrier gain 0.0625 r per word, amplitude and edge steps times 1.5, within 4% of the reference model's gains
 P       ``+carrier_predictor +amplitude_predictor``      carrier and amplitude errors less the corrections made since the word was generated

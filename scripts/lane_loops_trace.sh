@@ -16,8 +16,8 @@ fi
 rm -rf "${out:?}/$set_name"
 mkdir -p "$out/$set_name"
 if [ "$set_name" != sweep ]; then
-rm -rf "$out/src" "$out/rtl"
-mkdir -p "$out/src" "$out/rtl"
+rm -rf "$out/src"
+mkdir -p "$out/src"
 
 # TRACE SOURCES
 # A copy of the committed tree in which the record checker also prints every telegram that the
@@ -45,14 +45,8 @@ open(path, "w").write(text.replace(anchor, anchor + line))
 EOF
 
 # TRACE BENCH
-# Both recorders: the lane's through the RTL folder's sic_lane.sv, the residual demodulator's as an
-# extra bench file
-for file in "$out"/src/rtl/*; do
-  ln -s "$file" "$out/rtl/$(basename "$file")"
-done
-rm "$out/rtl/sic_lane.sv"
-printf '`include "%s/src/rtl/sic_lane.sv"\n`include "%s/src/tb/trace/lane_trace.sv"\n' "$out" "$out" > "$out/rtl/sic_lane.sv"
-(cd "$out/src" && BENCH_EXTRA=tb/trace/res_trace.sv scripts/bench_build.sh "$out/bench" "$jobs" "$out/rtl") \
+# Both recorders bind themselves into the lane and the residual demodulator as extra bench files
+(cd "$out/src" && BENCH_EXTRA="tb/trace/lane_trace.sv tb/trace/res_trace.sv" scripts/bench_build.sh "$out/bench" "$jobs") \
   || { echo "LANE LOOPS TRACE FAIL the trace bench did not build"; exit 1; }
 fi
 
