@@ -1,9 +1,9 @@
 Loops, latency and mode-T damping
 ---------------------------------
 
-The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We joined the lane model to the residual model ourselves, in the open-loop form described below, because the closed-loop join was not ready in time. On it, release 1.1's latencies give the chip's collision sweep, probe and bench losses exactly.
+The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We first scored every candidate on an open-loop chain of our own, which joins the lane model to the residual model through the chip's traces, and then ran nine of them on the closed-loop joined model when it became ready. Both give release 1.1's sweep, probe and bench losses exactly on release 1.1's latencies, and on the candidates they agree to within one sweep case in all and two in any class.
 
-No buildable candidate reaches the reference model. The best of them gains 9 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 18. The loops are therefore a small part of the gap. Mode T's quiet cancellation is met by taking the edge turn back at the sample where the move acts. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
+No buildable candidate reaches the reference model. The best of them gains 9 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 19. The loops are therefore a small part of the gap. Mode T's quiet check is met once the edge move's phase turn is taken back at the sample where the move acts and the latencies are shortened as far as the pipeline allows. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
 
 The model chain
 ~~~~~~~~~~~~~~~
@@ -179,6 +179,27 @@ Timing split and product detector
 
 None of the candidates recovers start 520, 531 or 507 of the probe, or case 5 of random_collision. Case 5 is the span's start from two loop edges (random_collision cause record), and 507 lies in ``res_dmd``. At 520 the one-word lane brings the stronger block 1's wave error from 10.78 to 9.1, and the block stays lost.
 
+Closed loop on the joined model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The joined model of branch s13-join at 0d6c550 runs the lane model and the residual model closed loop on its own record of the sweep, the probe and random_collision +seed=1 (/var/cache/girder/s13/join/record), with a window modelled from the sample writes and the model's own write-backs. It takes another lane model package, and ours reads its options from plusargs, so each candidate ran as ``LANE_MODEL_PKG=.../sic_lane_model_pkg_10d6a9a.sv JOIN_ARGS='+loop_latency=nominal ...' scripts/lane_model_sweep.sh /var/cache/girder/s13/join/record /var/cache/girder/s13/loops/join/NAME 3`` from an export of that commit (about 130 s each). The package is that of 10d6a9a, before the merge of main. On release 1.1's latencies it gave the summary of the join's own run sweep_nominal line for line.
+
+==========================  ===============  ==============================  =====  ==================  ==================
+candidate                   chain, all       joined, per class and all       below  random_collision    probe, starts lost
+==========================  ===============  ==============================  =====  ==================  ==================
+release 1.1                 397              89 45 10 56 80 88 29 397        184    cases 4, 5 lost     507, 520, 531
+T                           398              89 44 10 58 81 87 29 398        184    cases 4, 5 lost     507, 520, 530, 531
+S                           395              87 46 10 55 82 85 29 394        189    cases 4, 5 lost     507, 520, 521, 530, 531
+S T                         406              90 52 9 57 81 88 29 406         177    cases 4, 5 lost     507, 520, 530, 531
+S T N                       395              88 47 8 54 81 87 29 394         186    case 5 lost         507, 520, 521, 531
+S T N G                     398              87 47 9 60 79 87 29 398         181    case 5 lost         507, 520, 531
+S P                         404              88 48 8 59 83 89 29 404         180    cases 4, 5 lost     507, 520, 521, 530, 531
+two words                   408              88 52 12 57 82 88 29 408        171    cases 3, 4, 5 lost  507, 520, 524, 531
+one word T N G              415              89 52 11 61 81 89 33 416        165    case 5 lost         507, 520, 531
+==========================  ===============  ==============================  =====  ==================  ==================
+
+The classes are in the order of the sweep table above, and "below" is the join's count of failed model checks (184 for the chip). The joined model does not run the bench's review, collision or residual runs, so the review loss and the quiet figures of the Candidates section come from the open-loop chain alone.
+
 Cost in the RTL
 ~~~~~~~~~~~~~~~
 
@@ -202,7 +223,7 @@ predictor              carrier and amplitude at each word's generation held to i
 What the RTL would need
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The best buildable candidate is S T. It gains 9 sweep cases, meets the quiet bound in both modes and costs a few hundred cells, but on the open-loop chain it loses review's preempted block 1 and the second block of random_collision's case 4, so the bench would fail on review. It should be run on the closed-loop join before any RTL work. The turn (T) is worth taking with any schedule, because it is what brings mode T under the bound once the latency is shortened. The rest of the gap to the reference model is not in the loops.
+The best buildable candidate is S T. It gains 9 sweep cases, meets the quiet bound in both modes and costs a few hundred cells, but on the open-loop chain it loses review's preempted block 1 and the second block of random_collision's case 4, so the bench would fail on review. The joined model confirms its sweep and its random_collision losses, but it does not run the review run, so that loss should be checked on a joined review run before any RTL work. The turn (T) is worth taking with any schedule, because it is what brings mode T under the bound once the latency is shortened. The rest of the gap to the reference model is not in the loops.
 
 The RTL change for S T would need these steps:
 
@@ -214,7 +235,7 @@ The RTL change for S T would need these steps:
 Not run or unchecked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The closed-loop join. Every figure above is open loop in pass planning, and later passes read the window as the chip left it. A candidate that changes where the residual demodulator resumes is scored on the chip's passes.
+- The closed-loop join ran the sweep, the probe and random_collision +seed=1 for nine candidates. The bench's collision, review and residual runs, the quiet check and the other candidates were scored on the open-loop chain only, whose later passes read the window as the chip left it.
 - The sweep figures of the candidates differ from the chip by 2 to 18 cases. Neighbouring variants (S, ST with normalisation, ST with the model's gains, T alone) scatter by about 5 cases, so a difference of under about 10 cases is not a finding.
 - The probe and the bench runs were run on each candidate, and the sweep on those in the table. The product detector and the timing split ran on the bench runs and probe only.
 - The quiet check ran at the bench's settings only (mode T at +5% and +4 kHz, mode C at 0% and -8 kHz), not over the grid of the quiet cancellation record.
