@@ -223,7 +223,7 @@ predictor              carrier and amplitude at each word's generation held to i
 What the RTL would need
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The best buildable candidate is S T. It gains 9 sweep cases, meets the quiet bound in both modes and costs a few hundred cells, but on the open-loop chain it loses review's preempted block 1 and the second block of random_collision's case 4, so the bench would fail on review. The joined model confirms its sweep and its random_collision losses, but it does not run the review run, so that loss should be checked on a joined review run before any RTL work. The turn (T) is worth taking with any schedule, because it is what brings mode T under the bound once the latency is shortened. The rest of the gap to the reference model is not in the loops.
+The best buildable candidate is S T. It gains 9 sweep cases on both models, meets the quiet bound in both modes and costs a few hundred cells. Those 9 cases are at the edge of the scatter between neighbouring variants, so the sweep alone does not prefer it, and the quiet check does. On the open-loop chain it loses review's preempted block 1, and on both models it loses both blocks of random_collision's case 4 where the chip loses one, so the bench would fail on review and random_collision. The joined model does not run the review run, so that loss should be checked on a joined review run before any RTL work. The turn (T) is worth taking with any schedule, because it is what brings mode T under the bound once the latency is shortened. The rest of the gap to the reference model is not in the loops.
 
 The RTL change for S T would need these steps:
 
@@ -236,7 +236,7 @@ Not run or unchecked
 ~~~~~~~~~~~~~~~~~~~~
 
 - The closed-loop join ran the sweep, the probe and random_collision +seed=1 for nine candidates. The bench's collision, review and residual runs, the quiet check and the other candidates were scored on the open-loop chain only, whose later passes read the window as the chip left it.
-- The sweep figures of the candidates differ from the chip by 2 to 18 cases. Neighbouring variants (S, ST with normalisation, ST with the model's gains, T alone) scatter by about 5 cases, so a difference of under about 10 cases is not a finding.
+- The buildable candidates land between 394 and 406 of 600 against the chip's 397. Neighbouring variants (S, S T N, S T N G, T) scatter by about 5 cases, so a difference of under about 10 cases is not a finding.
 - The probe and the bench runs were run on each candidate, and the sweep on those in the table. The product detector and the timing split ran on the bench runs and probe only.
 - The quiet check ran at the bench's settings only (mode T at +5% and +4 kHz, mode C at 0% and -8 kHz), not over the grid of the quiet cancellation record.
 - Synthesis, STA and the RTL bench on any candidate. Nothing here changes the RTL.

@@ -24,6 +24,7 @@ mkdir -p "$out/src"
 # reference model is asked about, with the parameters that render it again. The bench's checks and
 # verdicts are those of the repository.
 git -C "$root" archive HEAD | tar -x -C "$out/src"
+echo "lane loops trace of $(git -C "$root" rev-parse --short HEAD), committed files only" > "$out/source.txt"
 python3 - "$out/src/tb/record_checker.sv" <<'EOF'
 import sys
 path = sys.argv[1]
