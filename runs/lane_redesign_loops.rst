@@ -210,8 +210,7 @@ change                 registers and arithmetic                                 
 =====================  ==========================================================================  ==========  ===============================
 S                      read issue two cycles after generation start, error sums in the cycle       -150 to 0   sums, norm shift and the 24-bit
                        after the cleaned word, about two wave buffer entries (128 flops) fewer                 trim add in one cycle, about 30
-                                                                                                               levels next to the 53-level
-                                                                                                               ``land_index`` path
+                                                                                                               levels
 T                      constant times the 17-bit edge step (mode C as four shifted terms),         300 to 400  a third operand of the S3
                        conditional negate, third operand in the S3 accumulator add                             accumulator add, about 4 levels
 gains, normalisation   shifts, two adders of 14 and 17 bits for the 1.5 steps, an 8-bit priority   about 100   none added
@@ -228,7 +227,7 @@ The best buildable candidate is S T. It gains 9 sweep cases on both models, meet
 The RTL change for S T would need these steps:
 
 - ``sic_lane`` issues a word's window read two cycles after its generation starts, not four or more, and the wave buffer between the engine's last stage and the landing loses two entries. The read-to-write-back path stays at 7 cycles. The lane's slot and stall logic must be checked again, because the generation now runs closer to the port's skid register.
-- ``sic_engine`` forms the error sums and the loop update in two cycles after the landing instead of three. The sums, the shift by the amplitude's leading bit and the 24-bit trim add then fall in one cycle, about 30 gate levels, next to the 53-level ``land_index`` path that the release already closes only after repair.
+- ``sic_engine`` forms the error sums and the loop update in two cycles after the landing instead of three. The sums, the shift by the amplitude's leading bit and the 24-bit trim add then fall in one cycle, about 30 gate levels, at the limit that the specification sets.
 - ``sic_nco`` adds the edge correction's phase turn at the half where the correction reaches the timing stage: the edge step times 32 in mode T, or times 28.75 in mode C as 32 - 4 + 1 - 1/4, negated for a 0 chip in progress, registered and added at S3 as a third term of the pair sum. The turn belongs to the accumulator, so it is kept across a continued pass and dropped with the edge position at a new block.
 - The lane model's stage constants (11 cycles to the landing, 3 to the correction) and its predicted stream change with the schedule, and the lane model check must be rerun on the new RTL.
 
@@ -243,3 +242,4 @@ Not run or unchecked
 - The model's nominal schedule has no stalled reads. It gave the chip's sweep exactly on release 1.1's latencies, but a stall moves a correction by a half-word in the chip.
 - The carrier-stage turn in the model is signed by the chip at the carrier's half, three half-words earlier than attempt 2 took it, so ``+edge_turn=1`` is close to attempt 2 and not the same.
 - The telegram print is in the trace build's copy of the record checker only. The bench in the repository is unchanged.
+- The sweep traces (trace2) and the join's record are of release 1.1's RTL. After main was merged (f3a16ea, with the live demodulator's registered rate estimate of 1056f92 and the stepped landing index of 4ed0379), only the first set was traced again (trace3). There the merged lane model passes the traced and predicted replays of the four runs, with the window image compared, and release 1.1's options and S T give the same figures as on trace2. The sweep was not traced again on the merged RTL.
