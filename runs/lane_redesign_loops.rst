@@ -1,19 +1,19 @@
 Loops, latency and mode-T damping
 ---------------------------------
 
-The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We first scored every candidate on an open-loop chain of our own, which joins the lane model to the residual model through the chip's traces, and then ran nine of them on the closed-loop joined model when it became ready. Both give release 1.1's sweep, probe and bench losses exactly on release 1.1's latencies, and on the candidates they agree to within one sweep case in all and two in any class.
+The lane's four loops act 4.5 to 8 words after the word whose error they take, and in mode T the edge update undoes the carrier's pull on a common phase error. We measured what those latencies cost and tried shorter paths, a predictor, the edge move's phase turn taken back in the accumulator, and the reference model's gains, all on the fixed-point lane model. We first scored every candidate on an open-loop chain of our own, which joins the lane model to the residual model through the chip's traces, and then ran nine of them on the closed-loop joined model when it became ready. On release 1.1's latencies both give the chip's sweep table, probe and random_collision losses, the chain case for case and the joined model with four cases that each read one more weaker block. On the candidates they agree to within one sweep case in all and two in any class.
 
 No buildable candidate reaches the reference model. The best of them gains 9 of the 67 sweep cases between the chip (397 of 600) and the reference model (464), and even an ideal lane that corrects one word after the error, with the reference model's gains, gains 19. The loops are therefore a small part of the gap. Mode T's quiet check is met once the edge move's phase turn is taken back at the sample where the move acts and the latencies are shortened as far as the pipeline allows. The same turn taken at the carrier's stage, as attempt 2 of the quiet cancellation record did, gives more than half of its turns the wrong sign.
 
 The model chain
 ~~~~~~~~~~~~~~~
 
-We built one trace bench with both recorders and traced the four runs of the lane model check, the probe's 31 starts and the collision sweep's 50 runs (``scripts/lane_loops_trace.sh``). In the trace build alone, the record checker also prints each telegram's parameters, so that ``telegram_render_tb`` can render the telegram alone with wmbus_model_pkg's generator at the chip's sample indices, scaled by the channel's shift without rounding. ``scripts/lane_loops_chain.sh`` then does the following for every run:
+We built one trace bench with both recorders and traced the four runs of the lane model check, the probe's 31 starts and the collision sweep's 50 runs (``scripts/lane_loops_trace.sh``). In the trace build alone, the record checker also prints each telegram's parameters, so that ``telegram_render_tb`` can render the telegram alone with wmbus_model_pkg's generator at the chip's sample indices, scaled by the channel's shift without rounding. ``scripts/lane_loops_chain.sh`` then takes every run through these steps:
 
-- replays the lane trace through the lane model on the nominal schedule with the candidate's options (``+latency_*``, ``+carrier_shift`` and the options below);
-- puts the model's cleaned words in place of the chip's at the residual demodulator's inputs in that run's residual trace, word by word in stream order, and refuses a stream whose word indices differ;
-- runs the residual model on that input and rebuilds its frame-buffer records;
-- scores each telegram's blocks against the records and against the reference model's reading, and measures the regenerated wave against the rendered telegram.
+- The lane trace is replayed through the lane model on the nominal schedule with the candidate's options (``+latency_*``, ``+carrier_shift`` and the options below).
+- The model's cleaned words replace the chip's at the residual demodulator's inputs in that run's residual trace, word by word in stream order. A stream whose word indices differ is refused.
+- The residual model runs on that input, and its frame-buffer records are rebuilt from its writes.
+- Each telegram's blocks are scored against the records and against the reference model's reading, and the regenerated wave is measured against the rendered telegram.
 
 The commands were ``make lane-loops-trace LOOPS_OUT=/var/cache/girder/s13/loops/trace2``, ``make lane-loops-bin`` and ``make lane-loops LOOPS_SET=runs`` or ``LOOPS_SET=sweep`` with ``LOOPS_NAME`` and ``LOOPS_ARGS`` per candidate (run trace2, 3 jobs). The trace bench built in 66 s, the 35 runs of the first set took about 80 s and the sweep's 50 runs about 19 minutes. A candidate then takes about 9 s on the first set and 80 s on the sweep.
 
@@ -228,7 +228,7 @@ The RTL change for S T would need these steps:
 
 - ``sic_lane`` issues a word's window read two cycles after its generation starts, not four or more, and the wave buffer between the engine's last stage and the landing loses two entries. The read-to-write-back path stays at 7 cycles. The lane's slot and stall logic must be checked again, because the generation now runs closer to the port's skid register.
 - ``sic_engine`` forms the error sums and the loop update in two cycles after the landing instead of three. The sums, the shift by the amplitude's leading bit and the 24-bit trim add then fall in one cycle, about 30 gate levels, at the limit that the specification sets.
-- ``sic_nco`` adds the edge correction's phase turn at the half where the correction reaches the timing stage: the edge step times 32 in mode T, or times 28.75 in mode C as 32 - 4 + 1 - 1/4, negated for a 0 chip in progress, registered and added at S3 as a third term of the pair sum. The turn belongs to the accumulator, so it is kept across a continued pass and dropped with the edge position at a new block.
+- ``sic_nco`` adds the edge correction's phase turn at the half where the correction reaches the timing stage. The turn is the edge step times 32 in mode T, or times 28.75 in mode C (32 - 4 + 1 - 1/4 as shifts), negated for a 0 chip in progress, registered and added at S3 as a third term of the pair sum. The turn belongs to the accumulator, so it is kept across a continued pass and dropped with the edge position at a new block.
 - The lane model's stage constants (11 cycles to the landing, 3 to the correction) and its predicted stream change with the schedule, and the lane model check must be rerun on the new RTL.
 
 Not run or unchecked
