@@ -1,0 +1,1279 @@
+// Runs the lane model and the residual demodulator's model closed loop on the traces of one bench run.
+module lane_join_tb;
+  import sic_lane_model_pkg::*;
+  import dmd_pkg::*;
+  import res_dmd_model_pkg::*;
+
+  parameter int FIX_LATENCY = 6;
+
+  localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
+  localparam int SHOWN = 12;
+  localparam int SEARCH_UP_CYCLES = 2;       // pass chosen to the search level's rise
+  localparam int SEARCH_DOWN_CYCLES = 3;     // last landing to its fall
+
+  // LANE RECORD LAYOUT
+  string fields[string] = '{
+    "R": "cycle mode block bytes record start frac end rate freq phase amp",
+    "B": "cycle payload total_chips last_span",
+    "L": "cycle",
+    "C": "cycle hold clear stale",
+    "A": "cycle",
+    "P": "cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span",
+    "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire",
+    "G": "cycle word edge_position chip_count",
+    "W": "cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count",
+    "E": "cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust",
+    "X": "cycle trim_only carrier_delta trim_delta amplitude_set carrier trim amplitude",
+    "F": "cycle pass_type finished end_sample end_pos end_chip accumulator carrier trim amplitude",
+    "V": "cycle index low high",
+    "T": "cycle pass_start search",
+    "M": "cycle channel address data sample_count",
+    "D": "cycle address"
+  };
+
+  string res_fields[$] = '{
+    "fields in cycle rst_n hold channel word_valid pair_ahead word_index pass_start search ctx_load ctx clear fbw_ready fbw_resp fbw_resp_ok fb_open",
+    "fields chip cycle index sample value pos period plus minus mag",
+    "fields fix cycle tau rate fix_pos fix_period fix_lead",
+    "fields load cycle loaded_pos loaded_level start_index start_stamp",
+    "fields state cycle resume active",
+    "fields fbw cycle op writer words offset mask data hold",
+    "fields done cycle",
+    "fields end cycle"
+  };
+
+  lane_model                   model;
+  res_dmd_model #(FIX_LATENCY) res;
+  stream_timing                timing = new();
+
+  string  lane_path;
+  string  res_path;
+  string  gate_path;
+  string  run_name;
+  int     file;
+  int     line_number;
+  string  reading;
+  int     read_errors;
+  int     mismatches[string];
+  longint compared[string];
+  int     shown;
+  longint words_compared;
+  int     passes_run;
+  int     passes_skipped;
+  int     passes_aborted;
+  int     plans;
+  int     stream_words;
+  int     window_writes;
+  real    period_ns;
+
+  // OPEN PASS
+  typedef struct {
+    longint      cycle;
+    int          word;
+    bit [31:0]   index;
+    bit [63:0]   window;
+    bit [63:0]   wave;
+    bit [3:0]    span;
+    int          wave_count;
+    bit [63:0]   clean;
+    bit          feed;
+    bit          excluded;
+    feed_input_t in;
+  } landing_t;
+
+  typedef struct {
+    longint           cycle;
+    int               word;
+    int               quadrature;
+    int               in_phase;
+    int               timing;
+    int               carrier_delta;
+    int               trim_delta;
+    int               amp_delta;
+    int               edge_delta;
+    bit [19:0]        carrier;
+    int               trim;
+    bit [11:0]        amplitude;
+    int               adjust;
+  } correction_t;
+
+  typedef struct {
+    longint    cycle;
+    bit [31:0] index;
+    bit [31:0] low;
+    bit [31:0] high;
+  } stream_t;
+
+  typedef struct {
+    longint cycle;
+    int     value;                           // 2 * pass_start + search
+  } mark_t;
+
+  longint          sample_writes[$];
+  bit [8:0]        sample_addresses[$];
+  longint          drop_cycles[$];
+  bit [8:0]        drop_addresses[$];
+  bit              pass_open;
+  bit              pass_ended;
+  longint          pass_end_cycle;
+  longint          pass_cycle;
+  choice_t         pass_choice;
+  longint          gens[$];
+  int              gen_positions[$];
+  int              gen_chip_counts[$];
+  landing_t        landings[$];
+  correction_t     corrections[$];
+  stream_t         stream[$];
+  mark_t           marks[$];
+  mark_t           model_marks[$];
+  bit              end_seen;
+  int              end_finished;
+  bit [15:0]       end_sample;
+  int              end_pos;
+  bit              end_chip;
+  bit [19:0]       end_accumulator;
+  bit              acquire_pending;
+  acquire_result_t acquire_expected;
+
+  // RESIDUAL SIDE
+  typedef struct {
+    longint     cycle;
+    res_input_t value;
+  } input_record_t;
+
+  input_record_t res_inputs[$];
+  chip_record_t  res_chips[$];
+  fix_record_t   res_fixes[$];
+  load_record_t  res_loads[$];
+  state_record_t res_states[$];
+  fbw_record_t   res_writes[$];
+  longint        res_dones[$];
+  longint        res_end;
+  longint        gate_core[$];
+  longint        gate_gated[$];
+
+  // Stream to the residual model by gated cycle, as the lane model forms it
+  bit [31:0]  feed_low[longint];
+  bit [31:0]  feed_high[longint];
+  bit [31:0]  feed_index[longint];
+  bit         start_at[longint];
+  bit         search_at[longint];
+  longint     res_cycle;
+  int         res_next;
+  res_input_t res_base;
+  bit [31:0]  stream_pair;
+  bit [31:0]  stream_index;
+  bit         stream_search;
+  bit         traced_valid_before;
+  bit         model_valid_before;
+  int         state_cursor;
+
+  // CHECKS
+  function automatic void check(string field, longint expected, longint seen, string where);
+    compared[field] = compared.exists(field) ? compared[field] + 1 : 1;
+    if (expected != seen) begin
+      mismatches[field] = mismatches.exists(field) ? mismatches[field] + 1 : 1;
+      if (shown < SHOWN || mismatches[field] == 1) begin
+        $display("MISMATCH %s at %s: model %0h, trace %0h", field, where, expected, seen);
+        shown++;
+      end
+    end
+  endfunction
+
+  // The same check with the place formatted only for a mismatch, for the per-cycle comparisons
+  function automatic void check_at(string field, longint expected, longint seen, longint cycle);
+    if (expected == seen) begin
+      compared[field] = compared.exists(field) ? compared[field] + 1 : 1;
+    end else begin
+      check(field, expected, seen, $sformatf("gated cycle %0d", cycle));
+    end
+  endfunction
+
+  function automatic void error(string text);
+    read_errors++;
+    if (read_errors <= SHOWN) begin
+      $display("TRACE ERROR %s line %0d: %s", reading, line_number, text);
+    end
+  endfunction
+
+  function automatic int token_count(string text);
+    int count;
+    bit in_token;
+    count = 0;
+    in_token = 0;
+    for (int k = 0; k < text.len(); k++) begin
+      if (text[k] == " " || text[k] == "\n" || text[k] == "\t" || text[k] == "\r") begin
+        in_token = 0;
+      end else if (!in_token) begin
+        in_token = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void split(string text, ref string tokens[$]);
+    int first;
+    tokens.delete();
+    first = -1;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == " " || text[k] == "\t") begin
+        if (first >= 0) tokens.push_back(text.substr(first, k - 1));
+        first = -1;
+      end else if (first < 0) begin
+        first = k;
+      end
+    end
+  endfunction
+
+  function automatic string strip(string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r")) last--;
+    return text.substr(0, last);
+  endfunction
+
+  // GATED CLOCK
+  // The lane's records count core cycles and the residual demodulator's count its gated clock.
+  // Every cycle of a traced pass lies in a stretch in which the gate is open.
+  function automatic longint gated(longint cycle);
+    int low;
+    int high;
+    low = 0;
+    high = gate_core.size() - 1;
+    while (low < high) begin
+      int middle;
+      middle = (low + high + 1) / 2;
+      if (gate_core[middle] <= cycle) low = middle;
+      else high = middle - 1;
+    end
+    return cycle - gate_core[low] + gate_gated[low];
+  endfunction
+
+  function automatic longint core_of(longint gated_cycle);
+    int low;
+    int high;
+    low = 0;
+    high = gate_gated.size() - 1;
+    while (low < high) begin
+      int middle;
+      middle = (low + high + 1) / 2;
+      if (gate_gated[middle] <= gated_cycle) low = middle;
+      else high = middle - 1;
+    end
+    return gated_cycle - gate_gated[low] + gate_core[low];
+  endfunction
+
+  // RESIDUAL MODEL STEPS
+  // The traced inputs hold the frame buffer's answers, the handover, clears and holds. The words,
+  // their index, the pass start and the search level come from the lane model instead, and where
+  // the residual demodulator reads them they are compared with the trace.
+  function automatic void res_step_to(longint last);
+    while (res_cycle <= last && res_cycle < res_end) begin
+      res_input_t in;
+      res_input_t traced;
+      longint     x;
+      x = res_cycle;
+      while (res_next < res_inputs.size() && res_inputs[res_next].cycle <= x) begin
+        res_base = res_inputs[res_next].value;
+        res_next++;
+      end
+      traced = res_base;
+      in = res_base;
+      in.word_valid = feed_low.exists(x);
+      if (feed_low.exists(x)) begin
+        stream_pair = feed_low[x];
+        stream_index = feed_index[x];
+        feed_low.delete(x);
+        feed_index.delete(x);
+      end else if (feed_high.exists(x)) begin
+        stream_pair = feed_high[x];
+        feed_high.delete(x);
+      end
+      in.pair_ahead = stream_pair;
+      in.word_index = stream_index;
+      in.pass_start = start_at.exists(x);
+      start_at.delete(x);
+      if (search_at.exists(x)) begin
+        stream_search = search_at[x];
+        search_at.delete(x);
+      end
+      in.search = stream_search;
+
+      check_at("res_word_valid", in.word_valid, traced.word_valid, x);
+      check_at("res_pass_start", in.pass_start, traced.pass_start, x);
+      check_at("res_search", in.search, traced.search, x);
+      if (in.word_valid || traced.word_valid) begin
+        check_at("res_word_index", in.word_index, traced.word_index, x);
+      end
+      if (in.word_valid || traced.word_valid || model_valid_before || traced_valid_before) begin
+        check_at("res_pair_ahead", in.pair_ahead, traced.pair_ahead, x);
+      end
+      model_valid_before = in.word_valid;
+      traced_valid_before = traced.word_valid;
+
+      res.step(in);
+      res_cycle++;
+    end
+  endfunction
+
+  // The lane registers the resume index and reads active as it is
+  function automatic void res_view(longint cycle, output bit [15:0] resume_word, output bit active);
+    longint g;
+    g = gated(cycle);
+    res_step_to(g);
+    while (state_cursor + 1 < res.states.size() && res.states[state_cursor + 1].cycle <= g - 1) state_cursor++;
+    resume_word = {res.states[state_cursor].resume[15:2], 2'b00};
+    while (state_cursor + 1 < res.states.size() && res.states[state_cursor + 1].cycle <= g) state_cursor++;
+    active = res.states[state_cursor].active;
+  endfunction
+
+  // PASS REPLAY
+  function automatic void close_pass(bit aborted);
+    word_result_t    results[$];
+    finish_result_t  finish;
+    acquire_result_t acquire_result;
+    int              next_stream;
+    int              words;
+    string           where;
+    longint          first;
+    longint          writes[$];
+
+    if (!pass_open) begin
+      return;
+    end
+    pass_open = 0;
+
+    // stream timing from the pass's first cycle and the sample writes alone
+    first = pass_cycle + SETUP_CYCLES;
+    while (sample_writes.size() > 1 && sample_writes[1] < first - 1) begin
+      void'(sample_writes.pop_front());
+      void'(sample_addresses.pop_front());
+    end
+    writes = sample_writes;
+    timing.run(first, pass_choice.pass_words, pass_choice.acquire, pass_choice.write,
+               pass_choice.pass_start_index[10:2], writes, sample_addresses);
+    check("drops", timing.drop_cycle.size(), drop_cycles.size(), $sformatf("pass at cycle %0d", pass_cycle));
+    check("lost_requests", 0, timing.lost_requests, $sformatf("pass at cycle %0d", pass_cycle));
+    foreach (gens[k]) begin
+      check("gen_cycle", (k < timing.gen_cycle.size()) ? timing.gen_cycle[k] : -1, gens[k],
+            $sformatf("pass at cycle %0d word %0d", pass_cycle, k));
+    end
+    foreach (landings[k]) begin
+      check("land_cycle", (k < timing.land_cycle.size()) ? timing.land_cycle[k] : -1, landings[k].cycle,
+            $sformatf("pass at cycle %0d word %0d", pass_cycle, k));
+    end
+    model.gen_cycle = timing.gen_cycle;
+    model.land_cycle = timing.land_cycle;
+
+    // words, with the residual demodulator's state as the lane sees it at each landing
+    words = aborted ? landings.size() : pass_choice.pass_words;
+    if (words > timing.land_cycle.size()) words = timing.land_cycle.size();
+    for (int k = 0; k < words; k++) begin
+      word_result_t result;
+      feed_input_t  in;
+      longint       land;
+      land = timing.land_cycle[k];
+      where = $sformatf("cycle %0d word %0d", land, k);
+      if (k >= landings.size()) begin
+        check("landing", 1, 0, where);
+        break;
+      end
+      in = landings[k].in;
+      res_view(land, in.resume_word, in.res_active);
+      check("resume_word", in.resume_word, landings[k].in.resume_word, where);
+      check("res_active", in.res_active, landings[k].in.res_active, where);
+      check("word_order", k, landings[k].word, where);
+      result = model.land(k, landings[k].window, in);
+      results.push_back(result);
+      check("index", result.index, landings[k].index, where);
+      check("wave", result.wave, landings[k].wave, where);
+      check("span", result.span, landings[k].span, where);
+      check("clean", result.clean, landings[k].clean, where);
+      check("excluded", result.excluded, landings[k].excluded, where);
+      check("feed", pass_choice.feed, landings[k].feed, where);
+      words_compared++;
+      if (result.word_valid) begin
+        longint g;
+        g = gated(land) + 1;
+        feed_low[g] = result.clean[31:0];
+        feed_high[g + 1] = result.clean[63:32];
+        feed_index[g] = result.index;
+      end
+      if (pass_choice.pass_type == PASS_WINDOW && k == pass_choice.pass_words - 1) begin
+        search_at[gated(land + SEARCH_DOWN_CYCLES)] = 1'b0;
+        model_marks.push_back('{land + SEARCH_DOWN_CYCLES, 0});
+      end
+    end
+    foreach (gens[k]) begin
+      if (k < model.position_word.size()) begin
+        where = $sformatf("cycle %0d word %0d", gens[k], k);
+        check("edge_position", model.position_word[k], gen_positions[k], where);
+        check("chip_count", model.chip_count_word[k], gen_chip_counts[k], where);
+      end
+    end
+    if (!aborted) begin
+      check("pass_words", pass_choice.pass_words, landings.size(), $sformatf("pass at cycle %0d", pass_cycle));
+    end
+
+    // loop corrections
+    begin
+      int model_count;
+      model_count = 0;
+      foreach (results[k]) begin
+        if (results[k].corrected) model_count++;
+      end
+      check("corrections", model_count, corrections.size(), $sformatf("pass at cycle %0d", pass_cycle));
+      foreach (corrections[k]) begin
+        correction_t  c;
+        word_result_t r;
+        c = corrections[k];
+        where = $sformatf("cycle %0d word %0d", c.cycle, c.word);
+        if (c.word >= results.size() || !results[c.word].corrected) begin
+          check("correction_word", 1, 0, where);
+          continue;
+        end
+        r = results[c.word];
+        check("quadrature", r.quadrature, c.quadrature, where);
+        check("in_phase", r.in_phase, c.in_phase, where);
+        check("timing", r.timing, c.timing, where);
+        check("carrier", r.carrier, c.carrier, where);
+        check("trim", r.trim, c.trim, where);
+        check("amplitude", r.amplitude, c.amplitude, where);
+        check("adjust", model.adjust_of(c.word, r.edge_delta), c.adjust, where);
+      end
+    end
+
+    // cleaned-word stream
+    next_stream = 0;
+    foreach (results[k]) begin
+      if (results[k].word_valid) begin
+        where = $sformatf("pass at cycle %0d word %0d", pass_cycle, k);
+        if (next_stream >= stream.size()) begin
+          check("stream_word", 1, 0, where);
+        end else begin
+          check("stream_cycle", timing.land_cycle[k] + 1, stream[next_stream].cycle, where);
+          check("stream_index", results[k].index, stream[next_stream].index, where);
+          check("stream_low", results[k].clean[31:0], stream[next_stream].low, where);
+          check("stream_high", results[k].clean[63:32], stream[next_stream].high, where);
+        end
+        next_stream++;
+        stream_words++;
+      end
+    end
+    check("stream_words", next_stream, stream.size(), $sformatf("pass at cycle %0d", pass_cycle));
+
+    // pass start and search level against the trace, cycle and value
+    if (!aborted) begin
+      check("marks", model_marks.size(), marks.size(), $sformatf("pass at cycle %0d", pass_cycle));
+      foreach (model_marks[k]) begin
+        if (k < marks.size()) begin
+          check("mark", model_marks[k].value, marks[k].value, $sformatf("pass at cycle %0d", pass_cycle));
+          check("mark_cycle", model_marks[k].cycle, marks[k].cycle, $sformatf("pass at cycle %0d", pass_cycle));
+        end
+      end
+    end
+
+    if (aborted) begin
+      passes_aborted++;
+      return;
+    end
+    finish = model.finish_pass(acquire_result);
+    where = $sformatf("pass end at cycle %0d", pass_end_cycle);
+    if (!end_seen) begin
+      check("finish_record", 1, 0, where);
+    end else begin
+      check("finished", finish.finished, end_finished, where);
+      check("end_sample", finish.end_sample, end_sample, where);
+      check("end_pos", finish.end_pos, end_pos, where);
+      check("end_chip", finish.end_chip, end_chip, where);
+      check("accumulator", finish.accumulator, end_accumulator, where);
+    end
+    if (acquire_result.valid) begin
+      acquire_pending = 1;
+      acquire_expected = acquire_result;
+    end
+  endfunction
+
+  function automatic void open_pass(longint cycle, choice_t choice);
+    pass_open = 1;
+    pass_ended = 0;
+    end_seen = 0;
+    pass_cycle = cycle;
+    pass_choice = choice;
+    gens.delete();
+    drop_cycles.delete();
+    drop_addresses.delete();
+    gen_positions.delete();
+    gen_chip_counts.delete();
+    landings.delete();
+    corrections.delete();
+    stream.delete();
+    marks.delete();
+    model_marks.delete();
+    if (choice.pass_type == PASS_WINDOW) begin
+      search_at[gated(cycle + SEARCH_UP_CYCLES)] = 1'b1;
+      model_marks.push_back('{cycle + SEARCH_UP_CYCLES, 1});
+    end
+    if (choice.feed) begin
+      start_at[gated(cycle + SETUP_CYCLES)] = 1'b1;
+      model_marks.push_back('{cycle + SETUP_CYCLES, (choice.pass_type == PASS_WINDOW) ? 3 : 2});
+    end
+  endfunction
+
+  // A record outside the pass closes it once the pass has ended and settled
+  function automatic void before_event(longint cycle, bit in_pass_allowed);
+    if (!pass_open) begin
+      return;
+    end
+    if (pass_ended && cycle >= pass_end_cycle + SETTLE_CYCLES) begin
+      close_pass(0);
+    end else if (!in_pass_allowed) begin
+      error("a pass record is missing before the next plan");
+      close_pass(1);
+    end
+  endfunction
+
+  // LANE RECORDS
+  function automatic void take_line(string line);
+    string  kind;
+    int     got;
+    longint cycle;
+    int     a [20];
+    bit [127:0] wide [4];
+
+    kind = line.substr(0, 0);
+    if (kind == "#") begin
+      return;
+    end
+    if (!fields.exists(kind) || (line.len() > 1 && line[1] != " ")) begin
+      error($sformatf("unknown record: %s", line));
+      return;
+    end
+    if (token_count(line) != token_count(fields[kind]) + 1) begin
+      error($sformatf("%0d fields where %s has %0d: %s", token_count(line) - 1, kind, token_count(fields[kind]), line));
+      return;
+    end
+
+    case (kind)
+      "R": begin
+        got = $sscanf(line, "R %d %d %d %d %h %h %h %h %h %h %h %h", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7],
+                      a[8], a[9], a[10]);
+        if (got != 12) begin
+          error("unparsed R");
+          return;
+        end
+        before_event(cycle, 1);
+        model.request(a[0], a[1], a[2], a[4], a[5], a[6], a[7], a[8], a[9], a[10]);
+      end
+
+      "B": begin
+        got = $sscanf(line, "B %d %h %d %d", cycle, wide[0], a[0], a[1]);
+        if (got != 4) begin
+          error("unparsed B");
+          return;
+        end
+        before_event(cycle, 1);
+        model.readback(wide[0]);
+        check("total_chips", model.total_chips, a[0], $sformatf("readback at cycle %0d", cycle));
+        check("last_span", model.last_span, a[1], $sformatf("readback at cycle %0d", cycle));
+      end
+
+      "L": begin
+        got = $sscanf(line, "L %d", cycle);
+        if (got != 1) begin
+          error("unparsed L");
+          return;
+        end
+        before_event(cycle, 1);
+      end
+
+      "C": begin
+        got = $sscanf(line, "C %d %d %d %d", cycle, a[0], a[1], a[2]);
+        if (got != 4) begin
+          error("unparsed C");
+          return;
+        end
+        if (a[0] || a[1]) begin
+          if (pass_open && !pass_ended) begin
+            close_pass(1);
+          end else begin
+            before_event(cycle, 1);
+            close_pass(0);
+          end
+          model.clear();
+        end
+      end
+
+      "A": begin
+        got = $sscanf(line, "A %d", cycle);
+        if (got != 1) begin
+          error("unparsed A");
+          return;
+        end
+        before_event(cycle, 0);
+        model.abandon();
+      end
+
+      "P": begin
+        plan_input_t in;
+        string where;
+        got = $sscanf(line, "P %d %d %d %h %d %d %h %d %h %h %d %d %d %d %d %h %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5],
+                      a[6], a[7], a[8], a[9], a[10], a[11], a[12], a[13], a[14], a[15]);
+        if (got != 17) begin
+          error("unparsed P");
+          return;
+        end
+        before_event(cycle, 0);
+        plans++;
+        where = $sformatf("plan at cycle %0d", cycle);
+        check("rq_valid", model.rq_valid, a[1], where);
+        check("searched", model.searched, a[9], where);
+        check("acquired", model.acquired, a[10], where);
+        check("loop_valid", model.loop_valid, a[11], where);
+        in.follow = a[0];
+        in.count = a[2];
+        in.filled = a[3];
+        in.open_now = a[4];
+        in.follow_limit = a[7];
+        in.live_limit = a[8];
+        res_view(cycle, in.resume_word, in.res_active);
+        check("plan_resume_word", in.resume_word, a[5], where);
+        check("plan_res_active", in.res_active, a[6], where);
+        model.plan(in);
+      end
+
+      "Q": begin
+        choice_t choice;
+        string where;
+        got = $sscanf(line, "Q %d %h %d %d %d %h %h %h %d %d %d %d %d %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6],
+                      a[7], a[8], a[9], a[10], a[11], a[12]);
+        if (got != 14) begin
+          error("unparsed Q");
+          return;
+        end
+        before_event(cycle, 0);
+        choice = model.choose(a[0]);
+        where = $sformatf("choice at cycle %0d", cycle);
+        check("pass_run", choice.run, a[1] == 3, where);
+        check("rq_done", choice.rq_done, a[2], where);
+        check("pass_type", int'(choice.pass_type), a[3], where);
+        check("plan_start", choice.plan_start, a[4], where);
+        check("plan_last", choice.plan_last, a[5], where);
+        if (choice.run) begin
+          check("pass_start_index", choice.pass_start_index, a[6], where);
+          check("pass_words_plan", choice.pass_words, a[7], where);
+          passes_run++;
+          open_pass(cycle, choice);
+        end else begin
+          passes_skipped++;
+        end
+      end
+
+      "G": begin
+        got = $sscanf(line, "G %d %d %d %d", cycle, a[0], a[1], a[2]);
+        if (got != 4) begin
+          error("unparsed G");
+          return;
+        end
+        if (!pass_open) begin
+          error("a generated word outside a pass");
+          return;
+        end
+        gens.push_back(cycle);
+        gen_positions.push_back(a[1]);
+        gen_chip_counts.push_back(a[2]);
+      end
+
+      "W": begin
+        landing_t w;
+        got = $sscanf(line, "W %d %d %h %h %h %h %d %h %d %d %d %h %h %d %h %h %h", w.cycle, w.word, w.index, wide[0], wide[1],
+                      a[0], w.wave_count, wide[2], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9]);
+        if (got != 17) begin
+          error("unparsed W");
+          return;
+        end
+        if (!pass_open) begin
+          error("a landing outside a pass");
+          return;
+        end
+        w.window = wide[0][63:0];
+        w.wave = wide[1][63:0];
+        w.span = a[0];
+        w.clean = wide[2][63:0];
+        w.feed = a[1];
+        w.excluded = a[2];
+        w.in.open_now = a[3];
+        w.in.live_limit = a[4];
+        w.in.resume_word = a[5];
+        w.in.res_active = a[6];
+        w.in.reported_valid = a[7];
+        w.in.reported_index = a[8];
+        w.in.count = a[9];
+        landings.push_back(w);
+      end
+
+      "E": begin
+        correction_t e;
+        got = $sscanf(line, "E %d %d %d %d %d %d %d %d %d %h %d %h %d", e.cycle, e.word, e.quadrature, e.in_phase, e.timing,
+                      e.carrier_delta, e.trim_delta, e.amp_delta, e.edge_delta, e.carrier, e.trim, e.amplitude, e.adjust);
+        if (got != 13) begin
+          error("unparsed E");
+          return;
+        end
+        if (!pass_open) begin
+          error("a correction outside a pass");
+          return;
+        end
+        corrections.push_back(e);
+      end
+
+      "X": begin
+        got = $sscanf(line, "X %d %d %d %d %h %h %d %h", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6]);
+        if (got != 8) begin
+          error("unparsed X");
+          return;
+        end
+        before_event(cycle, 1);
+        if (pass_open && !pass_ended) begin
+          error("an acquisition result inside a pass");
+          return;
+        end
+        close_pass(0);
+        begin
+          string where;
+          where = $sformatf("acquisition at cycle %0d", cycle);
+          check("acquire_result", acquire_pending, 1, where);
+          if (acquire_pending) begin
+            check("acquire_trim_only", acquire_expected.trim_only, a[0], where);
+            check("acquire_carrier_delta", acquire_expected.carrier_delta, a[1], where);
+            check("acquire_trim_delta", acquire_expected.trim_delta, a[2], where);
+            check("acquire_amplitude_set", acquire_expected.amplitude_set, a[3], where);
+          end
+        end
+        acquire_pending = 0;
+      end
+
+      "F": begin
+        got = $sscanf(line, "F %d %d %d %h %d %d %h %h %d %h", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8]);
+        if (got != 10) begin
+          error("unparsed F");
+          return;
+        end
+        if (!pass_open || pass_ended) begin
+          error("a pass end outside a pass");
+          return;
+        end
+        pass_ended = 1;
+        pass_end_cycle = cycle;
+        end_seen = 1;
+        end_finished = a[1];
+        end_sample = a[2];
+        end_pos = a[3];
+        end_chip = a[4];
+        end_accumulator = a[5];
+      end
+
+      "V": begin
+        stream_t v;
+        got = $sscanf(line, "V %d %h %h %h", v.cycle, v.index, v.low, v.high);
+        if (got != 4) begin
+          error("unparsed V");
+          return;
+        end
+        if (!pass_open) begin
+          error("a cleaned word outside a pass");
+          return;
+        end
+        stream.push_back(v);
+      end
+
+      "T": begin
+        got = $sscanf(line, "T %d %d %d", cycle, a[0], a[1]);
+        if (got != 3) begin
+          error("unparsed T");
+          return;
+        end
+        if (!pass_open) begin
+          error("a pass mark outside a pass");
+          return;
+        end
+        marks.push_back('{cycle, 2 * a[0] + a[1]});
+      end
+
+      "M": begin
+        got = $sscanf(line, "M %d %d %h %h %h", cycle, a[0], a[1], wide[0], a[2]);
+        if (got != 5) begin
+          error("unparsed M");
+          return;
+        end
+        window_writes++;
+        sample_writes.push_back(cycle);
+        sample_addresses.push_back(a[1]);
+      end
+
+      "D": begin
+        got = $sscanf(line, "D %d %h", cycle, a[0]);
+        if (got != 2) begin
+          error("unparsed D");
+          return;
+        end
+        if (!pass_open) begin
+          error("a dropped write-back outside a pass");
+          return;
+        end
+        drop_cycles.push_back(cycle);
+        drop_addresses.push_back(a[0]);
+      end
+
+      default: begin
+        error($sformatf("unknown record: %s", line));
+      end
+    endcase
+  endfunction
+
+  // RESIDUAL TRACE
+  // A field is hexadecimal digits only, and its value must fit its width
+  function automatic bit read_field(string token, int width, output logic [127:0] value);
+    value = '0;
+    if (token.len() == 0 || token.len() > (width + 3) / 4) return 1'b0;
+    foreach (token[k]) begin
+      if (!((token[k] >= "0" && token[k] <= "9") || (token[k] >= "a" && token[k] <= "f"))) return 1'b0;
+    end
+    void'($sscanf(token, "%h", value));
+    return (value >> width) == 0;
+  endfunction
+
+  function automatic bit read_cycle(string token, output longint cycle);
+    cycle = 0;
+    if (token.len() == 0 || token.len() > 18) return 1'b0;
+    foreach (token[k]) if (token[k] < "0" || token[k] > "9") return 1'b0;
+    void'($sscanf(token, "%d", cycle));
+    return 1'b1;
+  endfunction
+
+  function automatic void read_res_record(string text);
+    string         tokens[$];
+    int            widths[$];
+    longint        cycle;
+    logic [127:0]  value [16];
+    input_record_t record;
+    split(text, tokens);
+    if (tokens.size() == 0) begin
+      error("empty line");
+      return;
+    end
+    case (tokens[0])
+      "in":    widths = '{1, 1, 3, 1, 32, 32, 1, 1, 1, CTX_W, 1, 1, 1, 1, 16};
+      "chip":  widths = '{32, 1, 1, POS_W, PERIOD_W, LEVEL_W, LEVEL_W, MAG_W};
+      "fix":   widths = '{TAU_W, POS_W, POS_W, POS_W, LEAD_W};
+      "load":  widths = '{POS_W, LEVEL_W, 32, 32};
+      "state": widths = '{32, 1};
+      "fbw":   widths = '{2, 4, 3, 3, 4, 32, 1};
+      "done", "end": widths = {};
+      default: begin
+        error($sformatf("unknown record kind '%s'", tokens[0]));
+        return;
+      end
+    endcase
+    if (tokens.size() != widths.size() + 2) begin
+      error($sformatf("%s record with %0d fields, not %0d", tokens[0], tokens.size() - 1, widths.size() + 1));
+      return;
+    end
+    if (!read_cycle(tokens[1], cycle)) begin
+      error($sformatf("%s record with the cycle '%s'", tokens[0], tokens[1]));
+      return;
+    end
+    foreach (widths[k]) begin
+      if (!read_field(tokens[k + 2], widths[k], value[k])) begin
+        error($sformatf("%s record with '%s' as field %0d, not a %0d-bit hexadecimal value", tokens[0], tokens[k + 2],
+                        k + 2, widths[k]));
+        return;
+      end
+    end
+    case (tokens[0])
+      "in": begin
+        if (res_inputs.size() > 0 && cycle <= res_inputs[$].cycle) error("input records out of order");
+        record.cycle = cycle;
+        record.value = '{rst_n: value[0][0], hold: value[1][0], channel: value[2][2:0], word_valid: value[3][0],
+                         pair_ahead: value[4][31:0], word_index: value[5][31:0], pass_start: value[6][0],
+                         search: value[7][0], ctx_load: value[8][0], ctx: value[9][CTX_W-1:0], clear: value[10][0],
+                         fbw_ready: value[11][0], fbw_resp: value[12][0], fbw_resp_ok: value[13][0],
+                         fb_open: value[14][15:0]};
+        res_inputs.push_back(record);
+      end
+      "chip": res_chips.push_back('{cycle, value[0][31:0], value[1][0], value[2][0], value[3][POS_W-1:0],
+                                    value[4][PERIOD_W-1:0], value[5][LEVEL_W-1:0], value[6][LEVEL_W-1:0],
+                                    value[7][MAG_W-1:0], '0, 1'b0, '0});
+      "fix": res_fixes.push_back('{cycle, value[0][TAU_W-1:0], value[1][POS_W-1:0], value[2][POS_W-1:0],
+                                   value[3][POS_W-1:0], value[4][LEAD_W-1:0]});
+      "load": res_loads.push_back('{cycle, value[0][POS_W-1:0], value[1][LEVEL_W-1:0], value[2][31:0], value[3][31:0]});
+      "state": res_states.push_back('{cycle, value[0][31:0], value[1][0]});
+      "fbw": res_writes.push_back('{cycle, value[0][1:0], value[1][3:0], value[2][2:0], value[3][2:0], value[4][3:0],
+                                    value[5][31:0], value[6][0]});
+      "done": res_dones.push_back(cycle);
+      default: res_end = cycle;
+    endcase
+  endfunction
+
+  task automatic read_res_trace();
+    string text;
+    int    version;
+    int    lane;
+    int    ctx_width;
+    reading = res_path;
+    file = $fopen(res_path, "r");
+    if (file == 0) begin
+      $display("TRACE ERROR cannot read %s", res_path);
+      read_errors++;
+      return;
+    end
+    line_number = 1;
+    if ($fgets(text, file) == 0 || $sscanf(text, "res_trace %d lane %d ctx_w %d", version, lane, ctx_width) != 3) begin
+      error("no header");
+      $fclose(file);
+      return;
+    end
+    if (version != 1 || ctx_width != CTX_W) error($sformatf("version %0d, ctx_w %0d", version, ctx_width));
+    foreach (res_fields[k]) begin
+      line_number++;
+      if ($fgets(text, file) == 0 || strip(text) != res_fields[k]) begin
+        error($sformatf("field line differs from '%s'", res_fields[k]));
+      end
+    end
+    res_end = -1;
+    while ($fgets(text, file) != 0) begin
+      line_number++;
+      if (res_end >= 0) error("record after the end record");
+      read_res_record(strip(text));
+    end
+    $fclose(file);
+    if (res_end < 0) error("no end record");
+    if (res_inputs.size() == 0 || res_inputs[0].cycle != 0) error("no input record for cycle 0");
+  endtask
+
+  task automatic read_gate_trace();
+    string  text;
+    longint core;
+    longint gated_cycle;
+    bit     ended;
+    reading = gate_path;
+    file = $fopen(gate_path, "r");
+    if (file == 0) begin
+      $display("TRACE ERROR cannot read %s", gate_path);
+      read_errors++;
+      return;
+    end
+    line_number = 0;
+    ended = 0;
+    while ($fgets(text, file) != 0) begin
+      line_number++;
+      text = strip(text);
+      if (line_number == 1) begin
+        if (text != "# gate_trace 1 lane 0") error($sformatf("not a gate trace of lane 0: %s", text));
+      end else if (text.len() >= 5 && text.substr(0, 4) == "# end") begin
+        ended = 1;
+      end else if (text.len() > 0 && text[0] == "#") begin
+        continue;
+      end else if ($sscanf(text, "K %d %d", core, gated_cycle) == 2 && token_count(text) == 3) begin
+        if (gate_core.size() > 0 && (core <= gate_core[$] || gated_cycle <= gate_gated[$])) error("records out of order");
+        gate_core.push_back(core);
+        gate_gated.push_back(gated_cycle);
+      end else begin
+        error($sformatf("unparsed: %s", text));
+      end
+    end
+    $fclose(file);
+    if (!ended) error("no end line");
+    if (gate_core.size() == 0 || gate_core[0] != 0) error("no record for cycle 0");
+  endtask
+
+  // RESIDUAL RECORDS
+  `define FIELD(KIND, NAME, T, M) check_at({KIND, "_", NAME}, M, T, t.cycle)
+
+  function automatic void compare_res();
+    int count;
+    // A correction formed in the last traced cycle is written by the recorder one cycle later, past its end
+    while (res.fixes.size() > 0 && res.fixes[$].cycle >= res_end - 1) void'(res.fixes.pop_back());
+    check("chip_count", res.chips.size(), res_chips.size(), "end");
+    count = (res.chips.size() < res_chips.size()) ? res.chips.size() : res_chips.size();
+    for (int k = 0; k < count; k++) begin
+      chip_record_t t;
+      chip_record_t m;
+      t = res_chips[k];
+      m = res.chips[k];
+      `FIELD("chip", "cycle", t.cycle, m.cycle);
+      `FIELD("chip", "index", t.index, m.index);
+      `FIELD("chip", "value", t.value, m.value);
+      `FIELD("chip", "pos", t.pos, m.pos);
+      `FIELD("chip", "period", t.period, m.period);
+      `FIELD("chip", "plus", t.plus, m.plus);
+      `FIELD("chip", "minus", t.minus, m.minus);
+      `FIELD("chip", "mag", t.mag, m.mag);
+    end
+    check("fix_count", res.fixes.size(), res_fixes.size(), "end");
+    count = (res.fixes.size() < res_fixes.size()) ? res.fixes.size() : res_fixes.size();
+    for (int k = 0; k < count; k++) begin
+      fix_record_t t;
+      fix_record_t m;
+      t = res_fixes[k];
+      m = res.fixes[k];
+      `FIELD("fix", "cycle", t.cycle, m.cycle);
+      `FIELD("fix", "tau", t.tau, m.tau);
+      `FIELD("fix", "rate", t.rate, m.rate);
+      `FIELD("fix", "fix_pos", t.fix_pos, m.fix_pos);
+      `FIELD("fix", "fix_period", t.fix_period, m.fix_period);
+      `FIELD("fix", "fix_lead", t.fix_lead, m.fix_lead);
+    end
+    check("load_count", res.loads.size(), res_loads.size(), "end");
+    count = (res.loads.size() < res_loads.size()) ? res.loads.size() : res_loads.size();
+    for (int k = 0; k < count; k++) begin
+      load_record_t t;
+      load_record_t m;
+      t = res_loads[k];
+      m = res.loads[k];
+      `FIELD("load", "cycle", t.cycle, m.cycle);
+      `FIELD("load", "loaded_pos", t.loaded_pos, m.loaded_pos);
+      `FIELD("load", "loaded_level", t.loaded_level, m.loaded_level);
+      `FIELD("load", "start_index", t.start_index, m.start_index);
+      `FIELD("load", "start_stamp", t.start_stamp, m.start_stamp);
+    end
+    check("state_count", res.states.size(), res_states.size(), "end");
+    count = (res.states.size() < res_states.size()) ? res.states.size() : res_states.size();
+    for (int k = 0; k < count; k++) begin
+      state_record_t t;
+      state_record_t m;
+      t = res_states[k];
+      m = res.states[k];
+      `FIELD("state", "cycle", t.cycle, m.cycle);
+      `FIELD("state", "resume", t.resume, m.resume);
+      `FIELD("state", "active", t.active, m.active);
+    end
+    check("fbw_count", res.writes.size(), res_writes.size(), "end");
+    count = (res.writes.size() < res_writes.size()) ? res.writes.size() : res_writes.size();
+    for (int k = 0; k < count; k++) begin
+      fbw_record_t t;
+      fbw_record_t m;
+      t = res_writes[k];
+      m = res.writes[k];
+      `FIELD("fbw", "cycle", t.cycle, m.cycle);
+      `FIELD("fbw", "op", t.op, m.op);
+      `FIELD("fbw", "writer", t.writer, m.writer);
+      `FIELD("fbw", "words", t.words, m.words);
+      `FIELD("fbw", "offset", t.offset, m.offset);
+      `FIELD("fbw", "mask", t.mask, m.mask);
+      `FIELD("fbw", "data", t.data, m.data);
+      `FIELD("fbw", "hold", t.hold, m.hold);
+    end
+    check("done_count", res.dones.size(), res_dones.size(), "end");
+    count = (res.dones.size() < res_dones.size()) ? res.dones.size() : res_dones.size();
+    for (int k = 0; k < count; k++) begin
+      check("done_cycle", res.dones[k], res_dones[k], "end");
+    end
+  endfunction
+
+  `undef FIELD
+
+  // Records as the frame buffer forms them from one writer's requests: an open reserves the
+  // words, writes fill them by byte, a close writes the header with the length and an abort
+  // writes the aborted header.
+  typedef struct {
+    longint      cycle;
+    int          words;
+    logic [31:0] word[6];
+  } record_out_t;
+
+  function automatic void form_records(fbw_record_t requests[$], int lane, ref record_out_t records[$]);
+    record_out_t open;
+    bit          opened;
+    opened = 0;
+    records.delete();
+    foreach (requests[k]) begin
+      fbw_record_t r;
+      r = requests[k];
+      case (r.op)
+        FB_OPEN: begin
+          open.words = r.words;
+          for (int w = 0; w < 6; w++) open.word[w] = '0;
+          opened = 1;
+        end
+        FB_WRITE: begin
+          if (opened && r.offset < 6) begin
+            for (int b = 0; b < 4; b++) begin
+              if (r.mask[b]) open.word[r.offset][8 * b +: 8] = r.data[8 * b +: 8];
+            end
+          end
+        end
+        FB_CLOSE: begin
+          if (opened) begin
+            open.word[0] = {1'b1, 3'(open.words), r.data[27:0]};
+            open.cycle = core_of(r.cycle);
+            records.push_back(open);
+          end
+          opened = 0;
+        end
+        default: begin
+          if (opened) begin
+            open.word[0] = {1'b1, 3'(open.words), 1'b1, 2'(lane), 3'b000, 2'b00, 1'b1, 19'd0};
+            open.cycle = core_of(r.cycle);
+            records.push_back(open);
+          end
+          opened = 0;
+        end
+      endcase
+    end
+  endfunction
+
+  // REPLAY
+  task automatic read_lane_trace();
+    string line;
+    string first;
+    string header[string];
+    bit    in_header;
+    bit    ended;
+    reading = lane_path;
+    file = $fopen(lane_path, "r");
+    if (file == 0) begin
+      $display("TRACE ERROR cannot read %s", lane_path);
+      read_errors++;
+      return;
+    end
+    line_number = 0;
+    in_header = 1;
+    ended = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      line = strip(line);
+      if (line_number == 1) begin
+        first = line;
+        continue;
+      end
+      if (in_header && line.len() > 4 && line.substr(0, 1) == "# " && line[3] == " ") begin
+        header[line.substr(2, 2)] = line.substr(4, line.len() - 1);
+        continue;
+      end
+      if (in_header) begin
+        in_header = 0;
+        if (first != "# lane_trace 1 lane 0") error($sformatf("not a lane trace of lane 0 in format 1: %s", first));
+        foreach (fields[kind]) begin
+          if (!header.exists(kind) || header[kind] != fields[kind]) begin
+            error($sformatf("the header's field list of %s differs from '%s'", kind, fields[kind]));
+          end
+        end
+      end
+      if (line.len() >= 5 && line.substr(0, 4) == "# end") begin
+        ended = 1;
+        continue;
+      end
+      if (ended) begin
+        error("a record after the end line");
+      end
+      take_line(line);
+    end
+    $fclose(file);
+    if (in_header) error("the trace holds no records");
+    if (!ended) error("the trace has no end line, so the run did not finish");
+    close_pass(!pass_ended);
+    if (acquire_pending) begin
+      check("acquire_result", 1, 0, "end of trace");
+    end
+  endtask
+
+  task automatic replay();
+    record_out_t model_records[$];
+    record_out_t traced_records[$];
+    string       records_path;
+    int          total;
+    bit          failed;
+
+    if (!$value$plusargs("lane_trace=%s", lane_path) || !$value$plusargs("res_trace=%s", res_path)
+        || !$value$plusargs("gate_trace=%s", gate_path)) begin
+      $display("TRACE ERROR +lane_trace, +res_trace and +gate_trace name the run's three traces");
+      $display("LANE JOIN FAIL");
+      $fatal(1, "no traces");
+    end
+    if (!$value$plusargs("name=%s", run_name)) run_name = lane_path;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+
+    model = new();
+    model.traced_schedule = 1;
+    void'($value$plusargs("latency_carrier=%d", model.latency_carrier));
+    void'($value$plusargs("latency_trim=%d", model.latency_trim));
+    void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
+    void'($value$plusargs("latency_edge=%d", model.latency_edge));
+    res = new(0);
+
+    // The residual and gate traces are read whole, and the lane trace drives the replay
+    read_gate_trace();
+    read_res_trace();
+    if (read_errors == 0) begin
+      res_cycle = 0;
+      res_next = 0;
+      state_cursor = 0;
+      read_lane_trace();
+      res_step_to(res_end - 1);
+      compare_res();
+    end
+
+    // The model's residual records, and the chip's from the same requests
+    form_records(res.writes, 0, model_records);
+    form_records(res_writes, 0, traced_records);
+    check("records", model_records.size(), traced_records.size(), "end");
+    if ($value$plusargs("records=%s", records_path)) begin
+      int out;
+      out = $fopen(records_path, "w");
+      if (out == 0) begin
+        $display("TRACE ERROR cannot write %s", records_path);
+        read_errors++;
+      end else begin
+        $fdisplay(out, "# residual records of the joined model, time of the close in ns");
+        foreach (model_records[k]) begin
+          $fdisplay(out, "Z %0.1f %0d %08h %08h %08h %08h %08h %08h", (real'(model_records[k].cycle) + 0.5) * period_ns,
+                    model_records[k].words, model_records[k].word[0], model_records[k].word[1], model_records[k].word[2],
+                    model_records[k].word[3], model_records[k].word[4], model_records[k].word[5]);
+        end
+        $fdisplay(out, "# end");
+        $fclose(out);
+      end
+    end
+
+    // SUMMARY
+    $display("join %s: latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d, FIX_LATENCY %0d", run_name,
+             model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY);
+    $display("join: %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d window writes", plans, passes_run,
+             passes_skipped, passes_aborted, window_writes);
+    $display("join: %0d words, %0d cleaned words streamed, %0d gated cycles, %0d chips, %0d frame-buffer writes, %0d records",
+             words_compared, stream_words, res_end, res.chips.size(), res.writes.size(), model_records.size());
+    failed = (read_errors != 0);
+    total = 0;
+    foreach (compared[field]) begin
+      int count;
+      count = mismatches.exists(field) ? mismatches[field] : 0;
+      total += count;
+      if (count != 0) begin
+        $display("field %-22s compared %8d mismatches %0d", field, compared[field], count);
+        failed = 1;
+      end
+    end
+    $display("join: %0d fields, %0d values compared, %0d mismatches", compared.size(), sum_compared(), total);
+    if (words_compared == 0) begin
+      $display("TRACE ERROR no word was compared");
+      failed = 1;
+    end
+    $display("trace errors %0d", read_errors);
+    $display("LANE JOIN %s", failed ? "FAIL" : "PASS");
+  endtask
+
+  function automatic longint sum_compared();
+    longint total;
+    total = 0;
+    foreach (compared[field]) total += compared[field];
+    return total;
+  endfunction
+
+  initial begin
+    replay();
+    $finish;
+  end
+
+endmodule
