@@ -261,3 +261,30 @@ lane-model-check-fault:
 	done
 	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
 	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log
+
+# JOINED LANE MODEL
+# Outside CI. lane-join-check traces the collision, review, residual and random_collision runs on
+# sign-off's bench with the lane, residual, gate and score recorders, and the joined lane and
+# residual models must reproduce every word, stream input and residual record. lane-model-record
+# records the collision sweep, the position probe and random_collision +seed=1 once, and
+# lane-model-sweep replays them through the joined model and scores every case as the bench does,
+# in LANE_SWEEP_OUT/summary.txt. LANE_MODEL_PKG, RES_MODEL_PKG, JOIN_PARAMETERS and JOIN_ARGS plug
+# in a changed model.
+LANE_JOIN_OUT ?= build/lane_join
+LANE_SWEEP_RECORD ?= build/lane_model_record
+LANE_SWEEP_OUT ?= build/lane_model_sweep
+LANE_SWEEP_JOBS ?= 4
+
+.PHONY: lane-join-check lane-model-record lane-model-sweep lane-model-sweep-fault
+
+lane-join-check:
+	scripts/lane_model_sweep.sh check $(abspath $(LANE_JOIN_OUT)) 3
+
+lane-model-record:
+	scripts/lane_model_sweep.sh record $(abspath $(LANE_SWEEP_RECORD)) 3
+
+lane-model-sweep:
+	scripts/lane_model_sweep.sh $(abspath $(LANE_SWEEP_RECORD)) $(abspath $(LANE_SWEEP_OUT)) $(LANE_SWEEP_JOBS)
+
+lane-model-sweep-fault:
+	scripts/lane_model_sweep.sh fault $(abspath $(LANE_SWEEP_RECORD)) $(abspath $(LANE_SWEEP_OUT))_fault $(LANE_SWEEP_JOBS)

@@ -180,12 +180,31 @@ module lane_join_tb;
     end
   endfunction
 
-  // The same check with the place formatted only for a mismatch, for the per-cycle comparisons
+  // The per-cycle comparisons count into plain integers, and only a mismatch goes through check()
+  typedef enum int {
+    SEEN_VALID,
+    SEEN_START,
+    SEEN_SEARCH,
+    SEEN_INDEX,
+    SEEN_PAIR,
+    SEEN_KINDS
+  } seen_t;
+  string  seen_names[SEEN_KINDS] = '{"res_word_valid", "res_pass_start", "res_search", "res_word_index", "res_pair_ahead"};
+  longint seen_equal[SEEN_KINDS];
+
   function automatic void check_at(string field, longint expected, longint seen, longint cycle);
     if (expected == seen) begin
       compared[field] = compared.exists(field) ? compared[field] + 1 : 1;
     end else begin
       check(field, expected, seen, $sformatf("gated cycle %0d", cycle));
+    end
+  endfunction
+
+  function automatic void check_seen(seen_t kind, longint expected, longint seen, longint cycle);
+    if (expected == seen) begin
+      seen_equal[kind]++;
+    end else begin
+      check(seen_names[kind], expected, seen, $sformatf("gated cycle %0d", cycle));
     end
   endfunction
 
@@ -300,14 +319,14 @@ module lane_join_tb;
       end
       in.search = stream_search;
 
-      check_at("res_word_valid", in.word_valid, traced.word_valid, x);
-      check_at("res_pass_start", in.pass_start, traced.pass_start, x);
-      check_at("res_search", in.search, traced.search, x);
+      check_seen(SEEN_VALID, in.word_valid, traced.word_valid, x);
+      check_seen(SEEN_START, in.pass_start, traced.pass_start, x);
+      check_seen(SEEN_SEARCH, in.search, traced.search, x);
       if (in.word_valid || traced.word_valid) begin
-        check_at("res_word_index", in.word_index, traced.word_index, x);
+        check_seen(SEEN_INDEX, in.word_index, traced.word_index, x);
       end
       if (in.word_valid || traced.word_valid || model_valid_before || traced_valid_before) begin
-        check_at("res_pair_ahead", in.pair_ahead, traced.pair_ahead, x);
+        check_seen(SEEN_PAIR, in.pair_ahead, traced.pair_ahead, x);
       end
       model_valid_before = in.word_valid;
       traced_valid_before = traced.word_valid;
@@ -1213,6 +1232,9 @@ module lane_join_tb;
       read_lane_trace();
       res_step_to(res_end - 1);
       compare_res();
+    end
+    for (int k = 0; k < SEEN_KINDS; k++) begin
+      compared[seen_names[k]] = (compared.exists(seen_names[k]) ? compared[seen_names[k]] : 0) + seen_equal[k];
     end
 
     // The model's residual records, and the chip's from the same requests
