@@ -10,6 +10,8 @@ module lane_join_tb;
   localparam int SHOWN = 12;
   localparam int SEARCH_UP_CYCLES = 2;       // pass chosen to the search level's rise
   localparam int SEARCH_DOWN_CYCLES = 3;     // last landing to its fall
+  localparam int READ_LEAD_CYCLES = 4;       // port access to the landing at the lane
+  localparam int WRITE_LAG_CYCLES = 3;       // landing to the write-back's port access
 
   // LANE RECORD LAYOUT
   string fields[string] = '{
@@ -134,6 +136,27 @@ module lane_join_tb;
   bit [19:0]       end_accumulator;
   bit              acquire_pending;
   acquire_result_t acquire_expected;
+
+  // WINDOW
+  // The lane's window as the joined model sees it: the sample writes into the lane's channel and
+  // the model's own write-backs, in the order in which the port takes them. A word that neither
+  // has reached since the lane took its channel is read from the trace. The lane's channel is
+  // not traced, so a release forgets every word, and sample writes count again from the next
+  // request on, which is when a new channel takes the lane.
+  typedef struct {
+    longint    cycle;
+    int        channel;
+    bit [8:0]  address;
+    bit [63:0] data;
+  } window_write_t;
+
+  window_write_t window_samples[$];
+  window_write_t window_backs[$];
+  bit [63:0]     window_words[int];
+  int            window_channel;
+  bit            window_taking;
+  longint        window_traced;
+  bit            window_from_trace;
 
   // RESIDUAL SIDE
   typedef struct {
@@ -283,6 +306,40 @@ module lane_join_tb;
     return gated_cycle - gate_gated[low] + gate_core[low];
   endfunction
 
+  // Every window write that the port takes before the given cycle, samples ahead of write-backs
+  // in the same cycle
+  function automatic void window_until(longint cycle);
+    forever begin
+      bit take_sample;
+      bit take_back;
+      take_sample = window_samples.size() > 0 && window_samples[0].cycle < cycle;
+      take_back = window_backs.size() > 0 && window_backs[0].cycle < cycle;
+      if (take_sample && (!take_back || window_samples[0].cycle <= window_backs[0].cycle)) begin
+        if (window_samples[0].channel != window_channel) begin
+          window_words.delete();
+          window_channel = window_samples[0].channel;
+        end
+        if (window_channel >= 0) window_words[window_samples[0].address] = window_samples[0].data;
+        void'(window_samples.pop_front());
+      end else if (take_back) begin
+        window_words[window_backs[0].address] = window_backs[0].data;
+        void'(window_backs.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit [63:0] window_read(longint land, bit [8:0] address, bit [63:0] traced, string where);
+    window_until(land - READ_LEAD_CYCLES);
+    if (!window_words.exists(address)) begin
+      window_traced++;
+      return traced;
+    end
+    check("window", window_words[address], traced, where);
+    return window_from_trace ? traced : window_words[address];
+  endfunction
+
   // RESIDUAL MODEL STEPS
   // The traced inputs hold the frame buffer's answers, the handover, clears and holds. The words,
   // their index, the pass start and the search level come from the lane model instead, and where
@@ -392,6 +449,7 @@ module lane_join_tb;
       word_result_t result;
       feed_input_t  in;
       longint       land;
+      bit [63:0]    window;
       land = timing.land_cycle[k];
       where = $sformatf("cycle %0d word %0d", land, k);
       if (k >= landings.size()) begin
@@ -403,8 +461,17 @@ module lane_join_tb;
       check("resume_word", in.resume_word, landings[k].in.resume_word, where);
       check("res_active", in.res_active, landings[k].in.res_active, where);
       check("word_order", k, landings[k].word, where);
-      result = model.land(k, landings[k].window, in);
+      window = window_read(land, 9'(pass_choice.pass_start_index[10:2] + k), landings[k].window, where);
+      result = model.land(k, window, in);
       results.push_back(result);
+      if (pass_choice.write) begin
+        bit dropped;
+        dropped = 0;
+        foreach (timing.drop_cycle[d]) begin
+          if (timing.drop_address[d] == result.index[10:2]) dropped = 1;
+        end
+        if (!dropped) window_backs.push_back('{land + WRITE_LAG_CYCLES, window_channel, result.index[10:2], result.clean});
+      end
       check("index", result.index, landings[k].index, where);
       check("wave", result.wave, landings[k].wave, where);
       check("span", result.span, landings[k].span, where);
@@ -584,6 +651,7 @@ module lane_join_tb;
         end
         before_event(cycle, 1);
         model.request(a[0], a[1], a[2], a[4], a[5], a[6], a[7], a[8], a[9], a[10]);
+        window_taking = 1;
       end
 
       "B": begin
@@ -621,6 +689,8 @@ module lane_join_tb;
             close_pass(0);
           end
           model.clear();
+          window_samples.push_back('{cycle, -1, 9'd0, 64'd0});
+          window_taking = 0;
         end
       end
 
@@ -829,6 +899,7 @@ module lane_join_tb;
         window_writes++;
         sample_writes.push_back(cycle);
         sample_addresses.push_back(a[1]);
+        if (window_taking) window_samples.push_back('{cycle + 1, a[0], 9'(a[1]), wide[0][63:0]});
       end
 
       "D": begin
@@ -1216,6 +1287,10 @@ module lane_join_tb;
 
     model = new();
     model.traced_schedule = 1;
+    window_channel = -1;
+    window_taking = 0;
+    window_traced = 0;
+    window_from_trace = $test$plusargs("window_from_trace");
     void'($value$plusargs("latency_carrier=%d", model.latency_carrier));
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
@@ -1264,6 +1339,12 @@ module lane_join_tb;
              model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY);
     $display("join: %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d window writes", plans, passes_run,
              passes_skipped, passes_aborted, window_writes);
+    if (window_from_trace) begin
+      $display("join: every window word read from the trace (+window_from_trace), %0d of them as no write reached them first",
+               window_traced);
+    end else begin
+      $display("join: %0d window words read from the trace, as no sample write or write-back reached them first", window_traced);
+    end
     $display("join: %0d words, %0d cleaned words streamed, %0d gated cycles, %0d chips, %0d frame-buffer writes, %0d records",
              words_compared, stream_words, res_end, res.chips.size(), res.writes.size(), model_records.size());
     failed = (read_errors != 0);
