@@ -1273,6 +1273,7 @@ module lane_join_tb;
     record_out_t model_records[$];
     record_out_t traced_records[$];
     string       records_path;
+    string       loop_latency;
     int          total;
     bit          failed;
 
@@ -1285,8 +1286,19 @@ module lane_join_tb;
     if (!$value$plusargs("name=%s", run_name)) run_name = lane_path;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
 
+    // The loops reach their stages on the predicted cycles, or with +loop_latency=nominal at the
+    // fixed half-word latencies that +latency_carrier and the others set. The stream to the
+    // residual model keeps the predicted cycles either way.
     model = new();
     model.traced_schedule = 1;
+    if ($value$plusargs("loop_latency=%s", loop_latency)) begin
+      if (loop_latency == "nominal") begin
+        model.traced_schedule = 0;
+      end else if (loop_latency != "predicted") begin
+        $display("TRACE ERROR +loop_latency is predicted or nominal, not %s", loop_latency);
+        read_errors++;
+      end
+    end
     window_channel = -1;
     window_taking = 0;
     window_traced = 0;
@@ -1335,8 +1347,12 @@ module lane_join_tb;
     end
 
     // SUMMARY
-    $display("join %s: latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d, FIX_LATENCY %0d", run_name,
-             model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY);
+    if (model.traced_schedule) begin
+      $display("join %s: loop latencies from the predicted cycles, FIX_LATENCY %0d", run_name, FIX_LATENCY);
+    end else begin
+      $display("join %s: loop latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d, FIX_LATENCY %0d", run_name,
+               model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY);
+    end
     $display("join: %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d window writes", plans, passes_run,
              passes_skipped, passes_aborted, window_writes);
     if (window_from_trace) begin
