@@ -106,7 +106,7 @@ if [ "${1:-}" = check ]; then
     start=$(date +%s.%N)
     "$out/join/lane_join" +lane_trace="${trace}_lane0.txt" +res_trace="$trace.res.lane0" +gate_trace="${trace}_gate0.txt" \
       +records="$trace.records" +name="$name" > "$trace.join.log" 2>&1 || true
-    join_s=$(echo "$(date +%s.%N) - $start" | bc)
+    join_s=$(printf "%.2f" "$(echo "$(date +%s.%N) - $start" | bc)")
     {
       echo "$run: RTL $verdict, joined model $(grep -o 'LANE JOIN [A-Z]*' "$trace.join.log" || echo 'no verdict') in $join_s s"
       grep '^join: \|^field \|^MISMATCH\|^TRACE ERROR' "$trace.join.log" | head -20
