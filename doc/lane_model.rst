@@ -1,7 +1,7 @@
 Fixed-point lane model
 ======================
 
-The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. We use it to settle the lane's redesign, because it replays the lane of a bench run in about a second where the RTL bench takes up to 17 s for that run (run record Lane model check). It is not the reference model of the Reference model chapter, which uses real arithmetic.
+The package ``sic_lane_model_pkg`` (model/sic_lane_model_pkg.sv) computes the SIC lane's waveform path as release 1.1's RTL does, with the same word widths, rounding, saturation and loop latencies. It covers the pass control of ``sic_lane``, the chip sequence of ``sic_encoder`` and the engine (``sic_engine``, ``sic_nco``, ``sic_acquire``, ``sic_table``), and it gives the cleaned-word stream that the lane hands to ``res_dmd``. The residual demodulator has a model of its own, and the joined model runs the two closed loop, as the lane and ``res_dmd`` run in the chip. We use them to settle the lane's redesign, because it replays the lane of a bench run in about a second where the RTL bench takes up to 17 s for that run (run record Lane model check). It is not the reference model of the Reference model chapter, which uses real arithmetic.
 
 The model works on half-words (two samples), the unit in which the engine's pipeline advances. Each half is carried through the engine's stages in one call, with the carrier, trim, amplitude factor and edge position that the RTL's stages see for it. A word's cleaned value, its loop errors and its corrections are formed when the word lands, in landing order.
 
@@ -124,6 +124,184 @@ What it leaves out
 - When a pass starts. The idle state's waits (``next_wait``, ``retry_wait``, ``settle``, ``handover_settle``), the tail search and the stale timeout are cycle counts, so the trace says when the lane plans a pass and when it abandons its loop state. Given that, the model decides the rest.
 - The window port's dropped write-backs. The model gives the cleaned word that the lane writes, not the window's contents after it.
 - Crossbar contention between lanes. The predicted stream has one lane on the window, as release 1.1 does.
-- The residual demodulator, which is modelled from the cleaned-word stream by its own model.
+- The residual demodulator, which has its own model (section Residual demodulator). The lane model alone takes the resume word and ``res_active`` from the trace, and the joined model takes them from that model.
 - Frame-buffer timing. The payload is taken as read back, and the handover context is passed on unread.
 - Lanes 1 and 2. The recorder binds into every lane, but release 1.1 builds one lane, so only lane 0 has been traced.
+
+Residual demodulator
+--------------------
+
+The residual demodulator's model is the class ``res_dmd_model`` in the package ``res_dmd_model_pkg`` (``model/res_dmd_model_pkg.sv``). It computes ``res_dmd`` of release 1.1 as the RTL does, one edge of the lane's clock per call of ``step``, with the RTL's word widths, rounding, saturation and pipeline. Every flop of ``res_dmd`` and of the units it instantiates (``dmd_mag``, ``dmd_disc``, ``dmd_timing``, ``dmd_level``, ``dmd_sync``, ``dmd_ted``, ``dmd_decode``, ``dmd_frame``, ``dmd_crc`` and ``dmd_divide``) is a field of one state record. A call forms the cycle's combinational values from that record and the cycle's inputs, writes the records that the cycle produces, and then loads the next state. The widths, the loop and telegram records and the handover context come from ``dmd_pkg``, so a change there reaches the RTL and the model alike.
+
+The model is checked against the RTL by replaying traces of the bench (the run record *Fixed-point model of the residual demodulator against the RTL*). On all twelve bench runs, the collision, review, residual and random_collision runs of the check among them, it reproduces every chip decision, loop register, correction, handover load, resume index, frame-buffer write and done pulse to the cycle.
+
+Boundary
+~~~~~~~~
+
+One call of ``step`` takes a ``res_input_t``, the values that ``res_dmd`` sees at one rising edge of its clock. The fields are the boundary of ``res_dmd`` in the chapter *Units and interfaces*, section Lanes, with the reset, the hold and the frame-buffer handshake added.
+
+===============  =====  =================================================
+field            width  meaning
+===============  =====  =================================================
+``rst_n``        1      lane reset, low active
+``hold``         1      ``datapath_hold`` as the lane registers it
+``channel``      3      the lane's channel, written into the close header
+``word_valid``   1      a cleaned word
+``pair_ahead``   32     the pair that is stepped in the next cycle
+``word_index``   32     sample index of the word's sample 0
+``pass_start``   1      pulse before a pass's first word
+``search``       1      the pass searches the whole window
+``ctx_load``     1      take ``ctx``
+``ctx``          100    ``dmd_pkg::handover_t``
+``clear``        1      the lane was released or its telegram timed out
+``fbw_ready``    1      the frame buffer takes the pending request
+``fbw_resp``     1      answer to an open
+``fbw_resp_ok``  1      the record was reserved
+``fb_open``      16     per writer, a reservation is open
+===============  =====  =================================================
+
+``fbw_resp_addr`` is left out because ``res_dmd`` does not use it. The model counts the edges of the lane's gated clock, so its cycle numbers are those of ``res_dmd`` and not of ``core_clk``.
+
+Records
+~~~~~~~
+
+Each call appends the records of its cycle to one queue per kind. The trace recorder writes the same kinds with the same fields, and the replay bench compares them field by field in order.
+
+=========  ===============================================================  ===============================
+kind       fields                                                           written
+=========  ===============================================================  ===============================
+``chip``   index, sample, value, loop edge, period, plus, minus, magnitude  each decision (``b_chip``)
+``fix``    error, rate term, position, period and lead corrections          each timing error that is taken
+``load``   loaded edge, level, start index and timestamp                    two cycles after ``ctx_load``
+``state``  resume index, active                                             each change
+``fbw``    op, writer, words, offset, mask, data, hold                      each request that ``fb`` takes
+``done``   cycle                                                            each ``done`` pulse
+=========  ===============================================================  ===============================
+
+A chip record also carries the chip's trailing edge, the decision metric and whether the telegram or the search decided it. These fields are the model's alone and are not compared. With ``keep_samples`` set, the model also keeps every sample of every pair that it takes, with its cycle.
+
+Formats
+~~~~~~~
+
+==========================  ====  =================================================================================
+word                        bits  format
+==========================  ====  =================================================================================
+sample I, Q                 8     signed
+discriminator               14    signed, ``(Q*Ip - I*Qp) >>> 3``, saturating (8-bit samples never reach the limit)
+chip sum, edge sums         17    signed, discriminator steps
+levels ``plus``, ``minus``  16    signed, two fraction bits
+decision metric             21    signed, ``(sum << 2) - count * offset`` with ``offset = (plus + minus) >>> 1``
+edge ``pos``                20    signed, 16 fraction bits, from the start of the step's first sample interval
+period                      19    unsigned, 16 fraction bits, held to 225,986 to 304,087 (4.0/1.16 to 4.0 x 1.16)
+timing error                11    signed, 1/256 sample, limited to 2 samples
+lead offset                 10    signed, 1/256 sample
+magnitude                   11    unsigned 8.3
+rate marks                  14    1/256 sample, modulo 2^14
+block magnitude sum         20    halved magnitudes of each stepped pair, 12-bit count
+block level                 8     quotient rounded as ``(q + 2) >> 2``, saturating at 255
+==========================  ====  =================================================================================
+
+The position correction is the timing error shifted right by 3 plus the error shifted right by 7, and the period correction is the error shifted right by 7, in the search and the telegram alike. The open chip's lead offset takes the error shifted right by 3. While searching, both corrections also take the rate term. The rate term is half the change of the edge error over two chips into the same chip value, less the period corrections applied since, limited to 192/256 sample and shifted right by 3. The magnitude filter takes two steps of ``m + ((x - m) >>> 3)`` per pair, in one exact sum. The interior mean divides by the sample count with shifts and adds (a count of 3 uses 1/4 + 1/16 + 1/64 + 1/256) and saturates to 16 bits. The timing error's ratio of edge sum to level is rounded half up in 1/64, limited to 5 levels and corrected by the arcsine table of ``dmd_ted``.
+
+Latencies
+~~~~~~~~~
+
+Cycles are counted from t, the cycle in which the pair that holds a chip's trailing edge is stepped. During a pass a pair is stepped in every cycle, so a cycle is also a pair step there. The check compares the cycle of every record, so these latencies hold as in the RTL wherever the traced runs reach them.
+
+=================================================  ==================================================
+event                                              cycle
+=================================================  ==================================================
+word with ``word_valid``                           w, its lower pair stepped at w+2, its upper at w+3
+resume index after a pair is taken                 one cycle after the pair enters the word register
+chip decision (``b_value``, ``b_chip``)            t+2
+sync found                                         t+2, telegram state from t+3
+level average updated                              t+4
+timing error valid                                 t+4
+correction registers loaded                        t+6
+correction applied                                 the step in t+6, or the first step after it
+byte decided                                       t+3
+byte written to the frame buffer                   t+5 at the earliest
+close of a block                                   19 cycles after its last byte is decided
+handover level and start formed                    ``ctx_load`` + 1
+handed-over loop loaded                            at the end of ``ctx_load`` + 2
+loop restart after ``pass_start`` with ``search``  two cycles later
+timestamp written again without a write            after 2^17 cycles
+=================================================  ==================================================
+
+The parameter ``FIX_LATENCY`` of the class is the pair step at which a correction lands, counted from the chip's own step, and is 6 by default as in the RTL. The model forms the timing error in one step from the error unit's first stage and the decision, and a line of ``FIX_LATENCY - 4`` registers stands for the later stages, which hold no other logic. The rate detector's marks take their taps from the same delay. A value below 4 would need the decision itself to move earlier and is refused. Only the default has been compared with the RTL.
+
+Left out
+~~~~~~~~
+
+- The replay bench runs open loop. The lane's words, passes and clears come from the trace, so a model change that moves the resume index or ``active`` does not change what the lane sends there. The joined model (section Joined model) closes that loop.
+- The frame buffer is not modelled. Its readies and answers are inputs.
+- ``rst_n`` is taken at each clock edge and not asynchronously. Flops without a reset start at zero, where the RTL bench starts them at Verilator's random initial values. No record of the traced runs depends on one.
+- The paths that no traced run takes are listed in the run record. They are modelled from the RTL but not compared.
+
+Joined model
+------------
+
+The bench ``lane_join_tb`` (model/lane_join_tb.sv) runs ``lane_model`` and ``res_dmd_model`` together on the traces of one bench run. The lane model's cleaned words, their index, the pass start and the search level drive the residual model, and the residual model's ``resume_index`` and ``active`` go back to the lane model's pass plans and feed exclusions, as ``sic_lane`` reads them. ``done`` goes nowhere, because ``sic_lane`` leaves that port open. The lane model runs on the predicted schedule, so every word's generation and landing cycle comes from the pass's first cycle and the sample writes alone.
+
+Both models are checked against the RTL in the same replay. Every compared field of the lane model's replay bench is compared again, and so are the residual model's records (chips, corrections, loads, state changes, frame-buffer writes and ``done`` pulses) and every stream input of ``res_dmd`` in the cycles in which it reads them. ``make lane-join-check`` traces the collision, review, residual and random_collision (``+seed=1``) runs and requires ``LANE JOIN PASS`` with no mismatch in each (run record Lane model check, section Joined model and sweep).
+
+Boundary and timing
+~~~~~~~~~~~~~~~~~~~
+
+The lane's records count ``core_clk`` cycles and the residual demodulator's count the lane's gated clock. The recorder ``gate_trace`` (tb/trace/gate_trace.sv) writes both counts wherever the gated clock resumes, and the joined model maps a core cycle c to the gated cycle g(c) with it. Every cycle of a pass lies in a stretch in which the gate is open. The lane model gives these inputs of ``res_dmd``:
+
+================================  ===========================================================
+input                             gated cycle
+================================  ===========================================================
+``word_valid``, ``word_index``    g(L) + 1 for a fed word that lands at core cycle L
+``pair_ahead``                    lower half at g(L) + 1, upper half at g(L) + 2
+``pass_start``                    g(Q + 14) for a feeding pass chosen at core cycle Q
+``search`` rises                  g(Q + 2) for a whole-window pass
+``search`` falls                  g(L + 3) after the pass's last landing L
+================================  ===========================================================
+
+Between words ``pair_ahead`` holds the last half, where the RTL drives whatever word the engine forms. ``res_dmd`` does not read it then, and the records of every traced run agree. The lane sees the residual model as follows:
+
+- the resume word in core cycle c is ``resume_index`` of gated cycle g(c) - 1, bits 15:2, since ``sic_lane`` registers it;
+- ``res_active`` in core cycle c is ``active`` of gated cycle g(c), read as it is.
+
+Window
+~~~~~~
+
+The joined model keeps the lane's window. It applies the sample writes into the lane's channel (M records, taken by the port a cycle later) and the model's own write-backs (three cycles after the landing, unless the predicted stream drops them) in the port's order, with a sample write ahead of a write-back in the same cycle. A read sees every write taken before its port access, four cycles before its landing. The lane's channel is not traced, so a release forgets every word, and sample writes count again from the next request. A word that no write has reached since then is taken from the trace, which covers the first pass over a new channel. Every word that the model holds is compared with the traced read. ``+window_from_trace`` takes every word from the trace instead.
+
+Taken from the trace
+~~~~~~~~~~~~~~~~~~~~
+
+The joined model still takes these from the trace, so a model change does not move them:
+
+- when the lane plans and chooses a pass, and its requests, readbacks, clears, holds and abandoned loop states (the idle state's timing, including ``next_wait``, ``retry_wait``, the settle counts and the stale timeout, which read ``res_active`` and the resume word in the RTL);
+- the channel's state that the lane reads at a plan or a landing: sample count, filled words, open block, follow and live limits and the live demodulator's reported telegrams;
+- the first read of each window word after the lane takes a channel;
+- the inputs of ``res_dmd`` that the lane does not form: reset, hold, channel, the handover (``ctx_load`` and ``ctx``), the clear and the frame buffer's ``fbw_ready``, answers and ``fb_open``;
+- the allocation of the lane among the eight channels, since release 1.1 builds one lane.
+
+A change that moves the residual demodulator's frame-buffer requests therefore meets answers timed for the RTL's requests, and a change that would make the lane plan a pass at another cycle plans it when the RTL did. The count of mismatches against the trace shows how far a changed model has moved from the RTL.
+
+Scoring
+~~~~~~~
+
+The residual records of a run are formed from the model's frame-buffer requests as ``fb`` forms them: an open reserves the words, writes fill them by byte, a close writes the header with the record's length, and an abort writes the aborted header. The recorder ``score_trace`` (tb/trace/score_trace.sv) writes the record checker's expected blocks of every case and every record that the host reads. The bench ``lane_score_tb`` (model/lane_score_tb.sv) then scores each case with the bench's own record checker. It builds the case's telegrams again from its seed and number, as the bench draws them, and puts the model's residual records that close within the case in place of the chip's. It scores every case with the chip's records too, and the sweep requires that score to equal the bench's CASE line. Live and residual records never meet the same expected block or timestamp order in the checker, so the two keep their own order and need no interleaving.
+
+The sweep
+~~~~~~~~~
+
+``make lane-model-record`` runs the collision sweep (seeds 1001 to 1050, 12 cases each, 2,500 ns per sample), the position probe (offsets 505 to 535 at 9 dB) and random_collision ``+seed=1`` once on sign-off's bench with the lane, residual, gate and score recorders, with the arguments of their own scripts. ``make lane-model-sweep`` replays every recorded run through the joined model, scores it, and writes the per-class table and CASE lines in the format of runs/collision_sweep.txt, the chip's table from the same runs, the cases that differ from the chip, the position probe's count and the seed-1 cases. It fails on a trace that is missing or does not parse, a case count other than 600, a CASE line that it cannot form, and a case whose score on the chip's records differs from the bench's line. ``make lane-model-sweep-fault`` edits a copy of a record five ways and requires each fault to be reported.
+
+A changed model is plugged in without editing the bench:
+
+================================  ===================================================================
+variable                          effect
+================================  ===================================================================
+``LANE_MODEL_PKG``                another lane model package with the same names
+``RES_MODEL_PKG``                 another residual model package with the same names
+``JOIN_PARAMETERS``               Verilator options of the joined model, ``-GFIX_LATENCY=8`` for example
+``JOIN_ARGS``                     its plusargs, ``+loop_latency=nominal +latency_trim=9`` for example
+================================  ===================================================================
+
+With ``+loop_latency=nominal`` the loops take the latency parameters, and the stream to the residual model keeps the predicted cycles. A changed model differs from the traces by design, so the sweep reports those mismatches and does not fail on them.

@@ -34,9 +34,10 @@ trace_runs() {
   ' "$1/bench/obj/bench" < "$1/runs.txt"
 }
 
+# The C++ builds at -O1, which halves the build against -O2 and runs as fast
 join_build() {
   # shellcheck disable=SC2086
-  verilator --binary -j "$2" -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style ${JOIN_PARAMETERS:-} --Mdir "$1/join" \
+  verilator --binary -j "$2" -O3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style ${JOIN_PARAMETERS:-} --Mdir "$1/join" \
     --top-module lane_join_tb -o lane_join rtl/girder_pkg.sv rtl/dmd_pkg.sv "${LANE_MODEL_PKG:-model/sic_lane_model_pkg.sv}" \
     "${RES_MODEL_PKG:-model/res_dmd_model_pkg.sv}" model/lane_join_tb.sv > "$1/join_build.log" 2>&1
 }
