@@ -269,7 +269,8 @@ lane-model-check-fault:
 # records the collision sweep, the position probe and random_collision +seed=1 once, and
 # lane-model-sweep replays them through the joined model and scores every case as the bench does,
 # in LANE_SWEEP_OUT/summary.txt. LANE_MODEL_PKG, RES_MODEL_PKG, JOIN_PARAMETERS and JOIN_ARGS plug
-# in a changed model.
+# in a changed model. lane-model-sweep-fault runs the sweep on an edited copy of the record, which
+# must fail and name each edit.
 LANE_JOIN_OUT ?= build/lane_join
 LANE_SWEEP_RECORD ?= build/lane_model_record
 LANE_SWEEP_OUT ?= build/lane_model_sweep

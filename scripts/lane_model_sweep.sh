@@ -176,7 +176,9 @@ fi
 # Every recorded run through the joined model and the scorer. LANE_MODEL_PKG and RES_MODEL_PKG
 # name other model packages, JOIN_PARAMETERS passes Verilator options (-GFIX_LATENCY=8) and
 # JOIN_ARGS plusargs (+latency_trim=9) to the joined model.
-record=$(cd "${1:-$root/build/lane_model_record}" && pwd)
+record=${1:-$root/build/lane_model_record}
+[ -d "$record" ] || { echo "LANE MODEL SWEEP FAIL no record folder $record, run make lane-model-record first"; exit 1; }
+record=$(cd "$record" && pwd)
 out=${2:-$root/build/lane_model_sweep}
 jobs=${3:-4}
 mkdir -p "$out"
