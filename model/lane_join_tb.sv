@@ -10,8 +10,6 @@ module lane_join_tb;
   localparam int SHOWN = 12;
   localparam int SEARCH_UP_CYCLES = 2;       // pass chosen to the search level's rise
   localparam int SEARCH_DOWN_CYCLES = 3;     // last landing to its fall
-  localparam int READ_LEAD_CYCLES = 4;       // port access to the landing at the lane
-  localparam int WRITE_LAG_CYCLES = 3;       // landing to the write-back's port access
 
   // LANE RECORD LAYOUT
   string fields[string] = '{
@@ -21,7 +19,7 @@ module lane_join_tb;
     "C": "cycle hold clear stale",
     "A": "cycle",
     "P": "cycle follow rq_valid count filled open_now resume_word res_active follow_limit live_limit searched acquired loop_valid loop_block loop_last loop_end last_span",
-    "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire",
+    "Q": "cycle count next_state rq_done pass_type plan_start plan_last pass_start_index pass_words write feed setup_kind regen acquire channel",
     "G": "cycle word edge_position chip_count",
     "W": "cycle word index window wave span wave_count clean feed excluded open_now live_limit resume_word res_active reported_valid reported_index count",
     "E": "cycle word quadrature in_phase timing carrier_delta trim_delta amp_delta edge_delta carrier trim amplitude adjust",
@@ -138,23 +136,27 @@ module lane_join_tb;
   acquire_result_t acquire_expected;
 
   // WINDOW
-  // The lane's window as the joined model sees it: the sample writes into the lane's channel and
-  // the model's own write-backs, in the order in which the port takes them. A word that neither
-  // has reached since the lane took its channel is read from the trace. The lane's channel is
-  // not traced, so a release forgets every word, and sample writes count again from the next
-  // request on, which is when a new channel takes the lane.
+  // The lane's window as the joined model sees it: the recorded sample writes and the model's own
+  // write-backs, in the order in which the port grants them. The recorder writes the sample writes
+  // of the lane's own channel alone, so a channel's window is unknown again once the lane has been
+  // on another channel, and after a gap in its sample count or a BIST hold. A word that is not
+  // known is read from the trace.
   typedef struct {
     longint    cycle;
-    int        channel;
+    int        channel;                      // -1 for a hold, which forgets every window
     bit [8:0]  address;
     bit [63:0] data;
+    bit [31:0] count;
   } window_write_t;
 
   window_write_t window_samples[$];
   window_write_t window_backs[$];
-  bit [63:0]     window_words[int];
-  int            window_channel;
-  bit            window_taking;
+  bit [63:0]     image [8][512];
+  bit            known [8][512];
+  bit            count_known [8];
+  bit [31:0]     last_count [8];
+  int            recording_channel;
+  int            pass_channel;
   longint        window_traced;
   bit            window_from_trace;
 
@@ -306,38 +308,54 @@ module lane_join_tb;
     return gated_cycle - gate_gated[low] + gate_core[low];
   endfunction
 
-  // Every window write that the port takes before the given cycle, samples ahead of write-backs
-  // in the same cycle
+  function automatic void forget_window(int channel);
+    for (int k = 0; k < 512; k++) known[channel][k] = 0;
+    count_known[channel] = 0;
+  endfunction
+
+  // Every window write that the port grants before the given cycle. A sample write takes the
+  // port in the cycle after its record.
   function automatic void window_until(longint cycle);
     forever begin
       bit take_sample;
       bit take_back;
-      take_sample = window_samples.size() > 0 && window_samples[0].cycle < cycle;
+      take_sample = window_samples.size() > 0 && window_samples[0].cycle + 1 < cycle;
       take_back = window_backs.size() > 0 && window_backs[0].cycle < cycle;
-      if (take_sample && (!take_back || window_samples[0].cycle <= window_backs[0].cycle)) begin
-        if (window_samples[0].channel != window_channel) begin
-          window_words.delete();
-          window_channel = window_samples[0].channel;
+      if (take_sample && (!take_back || window_samples[0].cycle + 1 <= window_backs[0].cycle)) begin
+        window_write_t w;
+        w = window_samples.pop_front();
+        if (w.channel < 0) begin
+          for (int c = 0; c < 8; c++) forget_window(c);
+          continue;
         end
-        if (window_channel >= 0) window_words[window_samples[0].address] = window_samples[0].data;
-        void'(window_samples.pop_front());
+        if (w.channel != recording_channel) begin
+          forget_window(w.channel);
+          recording_channel = w.channel;
+        end
+        if (count_known[w.channel] && w.count != last_count[w.channel] + 32'd4) forget_window(w.channel);
+        image[w.channel][w.address] = w.data;
+        known[w.channel][w.address] = 1;
+        count_known[w.channel] = 1;
+        last_count[w.channel] = w.count;
       end else if (take_back) begin
-        window_words[window_backs[0].address] = window_backs[0].data;
-        void'(window_backs.pop_front());
+        window_write_t w;
+        w = window_backs.pop_front();
+        image[w.channel][w.address] = w.data;
+        known[w.channel][w.address] = 1;
       end else begin
         break;
       end
     end
   endfunction
 
-  function automatic bit [63:0] window_read(longint land, bit [8:0] address, bit [63:0] traced, string where);
-    window_until(land - READ_LEAD_CYCLES);
-    if (!window_words.exists(address)) begin
+  function automatic bit [63:0] window_read(longint access, bit [8:0] address, bit [63:0] traced, string where);
+    window_until(access);
+    if (!known[pass_channel][address]) begin
       window_traced++;
       return traced;
     end
-    check("window", window_words[address], traced, where);
-    return window_from_trace ? traced : window_words[address];
+    check("window", image[pass_channel][address], traced, where);
+    return window_from_trace ? traced : image[pass_channel][address];
   endfunction
 
   // RESIDUAL MODEL STEPS
@@ -461,16 +479,11 @@ module lane_join_tb;
       check("resume_word", in.resume_word, landings[k].in.resume_word, where);
       check("res_active", in.res_active, landings[k].in.res_active, where);
       check("word_order", k, landings[k].word, where);
-      window = window_read(land, 9'(pass_choice.pass_start_index[10:2] + k), landings[k].window, where);
+      window = window_read(timing.read_access[k], 9'(pass_choice.pass_start_index[10:2] + k), landings[k].window, where);
       result = model.land(k, window, in);
       results.push_back(result);
-      if (pass_choice.write) begin
-        bit dropped;
-        dropped = 0;
-        foreach (timing.drop_cycle[d]) begin
-          if (timing.drop_address[d] == result.index[10:2]) dropped = 1;
-        end
-        if (!dropped) window_backs.push_back('{land + WRITE_LAG_CYCLES, window_channel, result.index[10:2], result.clean});
+      if (pass_choice.write && k < timing.write_access.size() && timing.write_access[k] >= 0) begin
+        window_backs.push_back('{timing.write_access[k], pass_channel, result.index[10:2], result.clean, 32'd0});
       end
       check("index", result.index, landings[k].index, where);
       check("wave", result.wave, landings[k].wave, where);
@@ -651,7 +664,6 @@ module lane_join_tb;
         end
         before_event(cycle, 1);
         model.request(a[0], a[1], a[2], a[4], a[5], a[6], a[7], a[8], a[9], a[10]);
-        window_taking = 1;
       end
 
       "B": begin
@@ -689,8 +701,7 @@ module lane_join_tb;
             close_pass(0);
           end
           model.clear();
-          window_samples.push_back('{cycle, -1, 9'd0, 64'd0});
-          window_taking = 0;
+          if (a[0]) window_samples.push_back('{cycle, -1, 9'd0, 64'd0, 32'd0});
         end
       end
 
@@ -735,9 +746,9 @@ module lane_join_tb;
       "Q": begin
         choice_t choice;
         string where;
-        got = $sscanf(line, "Q %d %h %d %d %d %h %h %h %d %d %d %d %d %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6],
-                      a[7], a[8], a[9], a[10], a[11], a[12]);
-        if (got != 14) begin
+        got = $sscanf(line, "Q %d %h %d %d %d %h %h %h %d %d %d %d %d %d %d", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6],
+                      a[7], a[8], a[9], a[10], a[11], a[12], a[13]);
+        if (got != 15) begin
           error("unparsed Q");
           return;
         end
@@ -753,6 +764,7 @@ module lane_join_tb;
           check("pass_start_index", choice.pass_start_index, a[6], where);
           check("pass_words_plan", choice.pass_words, a[7], where);
           passes_run++;
+          pass_channel = a[13];
           open_pass(cycle, choice);
         end else begin
           passes_skipped++;
@@ -899,7 +911,7 @@ module lane_join_tb;
         window_writes++;
         sample_writes.push_back(cycle);
         sample_addresses.push_back(a[1]);
-        if (window_taking) window_samples.push_back('{cycle + 1, a[0], 9'(a[1]), wide[0][63:0]});
+        window_samples.push_back('{cycle, a[0], 9'(a[1]), wide[0][63:0], 32'(a[2])});
       end
 
       "D": begin
@@ -1299,8 +1311,7 @@ module lane_join_tb;
         read_errors++;
       end
     end
-    window_channel = -1;
-    window_taking = 0;
+    recording_channel = -1;
     window_traced = 0;
     window_from_trace = $test$plusargs("window_from_trace");
     void'($value$plusargs("latency_carrier=%d", model.latency_carrier));

@@ -9,17 +9,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
 
-# Sign-off's bench with the lane, residual, gate and score recorders, in OUT/bench
+# Sign-off's bench with the lane, residual, gate and score recorders, each of which binds itself
 trace_bench() {
-  rm -rf "$1/rtl"
-  mkdir -p "$1/rtl"
-  for file in "$root"/rtl/*; do
-    ln -s "$file" "$1/rtl/$(basename "$file")"
-  done
-  rm "$1/rtl/sic_lane.sv"
-  printf '`include "%s/rtl/sic_lane.sv"\n`include "%s/tb/trace/lane_trace.sv"\n' "$root" "$root" > "$1/rtl/sic_lane.sv"
-  BENCH_EXTRA="tb/trace/res_trace.sv tb/trace/score_trace.sv tb/trace/gate_trace.sv" \
-    "$root/scripts/bench_build.sh" "$1/bench" "$2" "$1/rtl"
+  BENCH_EXTRA="tb/trace/lane_trace.sv tb/trace/res_trace.sv tb/trace/score_trace.sv tb/trace/gate_trace.sv" \
+    "$root/scripts/bench_build.sh" "$1/bench" "$2"
 }
 
 # Bench runs from a list of lines 'PREFIX PLUSARGS', each log ending with its exit status
