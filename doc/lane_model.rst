@@ -272,7 +272,7 @@ Between words ``pair_ahead`` holds the last half, where the RTL drives whatever 
 Window
 ~~~~~~
 
-The joined model keeps the lane's window. It applies the sample writes into the lane's channel (M records, taken by the port a cycle later) and the model's own write-backs (three cycles after the landing, unless the predicted stream drops them) in the port's order, with a sample write ahead of a write-back in the same cycle. A read sees every write taken before its port access, four cycles before its landing. The lane's channel is not traced, so a release forgets every word, and sample writes count again from the next request. A word that no write has reached since then is taken from the trace, which covers the first pass over a new channel. Every word that the model holds is compared with the traced read. ``+window_from_trace`` takes every word from the trace instead.
+The joined model keeps the lane's window, as the lane replay bench keeps its image, and reads it. The recorded sample writes, which the port takes a cycle after their record, and the model's own write-backs are applied in the order in which the predicted stream's port grants them, and a read sees every write granted before its own port cycle. The recorder writes the sample writes of the lane's channel alone, so a channel's window is unknown again once the lane has been on another channel, after a gap in its sample count and after a BIST hold. A word that is not known is taken from the trace, which covers the first pass over a new channel. Every known word is compared with the traced read, and the model's word is the one used. ``+window_from_trace`` takes every word from the trace instead.
 
 Taken from the trace
 ~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ The joined model still takes these from the trace, so a model change does not mo
 
 - when the lane plans and chooses a pass, and its requests, readbacks, clears, holds and abandoned loop states (the idle state's timing, including ``next_wait``, ``retry_wait``, the settle counts and the stale timeout, which read ``res_active`` and the resume word in the RTL);
 - the channel's state that the lane reads at a plan or a landing: sample count, filled words, open block, follow and live limits and the live demodulator's reported telegrams;
-- the first read of each window word after the lane takes a channel;
+- each window word read that no recorded write has reached;
 - the inputs of ``res_dmd`` that the lane does not form: reset, hold, channel, the handover (``ctx_load`` and ``ctx``), the clear and the frame buffer's ``fbw_ready``, answers and ``fb_open``;
 - the allocation of the lane among the eight channels, since release 1.1 builds one lane.
 
