@@ -100,6 +100,19 @@ Not run or not checked
 - No trace holds a clear or hold during a pass, or a stale timeout, so the model's handling of a cut pass is not checked. Only random_collision +seed=3 abandons a loop state, once.
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
+- Sign-off's bench on this branch at 2d2c543 (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed, and no later commit changes a file of sign-off's bench.
+
+Joined model and sweep
+----------------------
+
+We joined the lane model and the residual model closed loop (section Joined model of the Fixed-point lane model chapter) and replayed four bench runs and the whole collision sweep through the join. On release 1.1's models the joined model matches the RTL in every compared value of every run, and its sweep gives sweep_s12's table and every CASE line of runs/collision_sweep.txt.
+
+The join check
+~~~~~~~~~~~~~~
+
+``make lane-join-check LANE_JOIN_OUT=.../join_check`` (run join_check, models of 0b3d5ff) built sign-off's bench with the lane, residual, gate and score recorders, ran the four runs three at a time and replayed each trace. The RTL times are the bench's own wall time with every recorder in.
+
+========================  ==========  =====  ======  =====  ============  ============  =====  =======  ==========
 run                       bench       RTL s  passes  words  stream words  gated cycles  chips  model s  mismatches
 ========================  ==========  =====  ======  =====  ============  ============  =====  =======  ==========
 collision                 BENCH PASS  7.2    32      2,386  1,987         537,327       1,659  0.33     0
@@ -176,17 +189,3 @@ Not run or not checked
 - The joined model repeats the lane replay bench's record parsing and checks, so a change of the lane trace's format must be made in both.
 - No gate-level netlist was traced, only lane 0 exists, and no seed beyond the sweep's, seed 1 and the probe's offsets was recorded.
 - ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check and res_model_check). Sign-off's bench was not run, since no RTL or sign-off bench file changed.
-=======
-- Sign-off's bench on this branch at 2d2c543 (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed, and no later commit changes a file of sign-off's bench.
-
-Joined model and sweep
-----------------------
-
-We joined the lane model and the residual model closed loop (section Joined model of the Fixed-point lane model chapter) and replayed four bench runs and the whole collision sweep through the join. On release 1.1's models the joined model matches the RTL in every compared value of every run, and its sweep gives sweep_s12's table and every CASE line of runs/collision_sweep.txt.
-
-The join check
-~~~~~~~~~~~~~~
-
-``make lane-join-check LANE_JOIN_OUT=.../join_check`` (run join_check, models of 0b3d5ff) built sign-off's bench with the lane, residual, gate and score recorders, ran the four runs three at a time and replayed each trace. The RTL times are the bench's own wall time with every recorder in.
-
-========================  ==========  =====  ======  =====  ============  ============  =====  =======  ===
