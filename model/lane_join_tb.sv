@@ -141,12 +141,19 @@ module lane_join_tb;
   // of the lane's own channel alone, so a channel's window is unknown again once the lane has been
   // on another channel, and after a gap in its sample count or a BIST hold. A word that is not
   // known is read from the trace.
+  typedef enum int {
+    WINDOW_SAMPLE,
+    WINDOW_HOLD,
+    WINDOW_CHANNEL                           // the lane's channel as a Q record names it
+  } window_event_t;
+
   typedef struct {
-    longint    cycle;
-    int        channel;                      // -1 for a hold, which forgets every window
-    bit [8:0]  address;
-    bit [63:0] data;
-    bit [31:0] count;
+    longint        cycle;
+    window_event_t kind;
+    int            channel;
+    bit [8:0]      address;
+    bit [63:0]     data;
+    bit [31:0]     count;
   } window_write_t;
 
   window_write_t window_samples[$];
@@ -324,14 +331,17 @@ module lane_join_tb;
       if (take_sample && (!take_back || window_samples[0].cycle + 1 <= window_backs[0].cycle)) begin
         window_write_t w;
         w = window_samples.pop_front();
-        if (w.channel < 0) begin
+        if (w.kind == WINDOW_HOLD) begin
           for (int c = 0; c < 8; c++) forget_window(c);
           continue;
         end
+        // A lane that comes back to a channel before that channel's next sample write would
+        // otherwise read the words it left there
         if (w.channel != recording_channel) begin
           forget_window(w.channel);
           recording_channel = w.channel;
         end
+        if (w.kind == WINDOW_CHANNEL) continue;
         if (count_known[w.channel] && w.count != last_count[w.channel] + 32'd4) forget_window(w.channel);
         image[w.channel][w.address] = w.data;
         known[w.channel][w.address] = 1;
@@ -483,7 +493,7 @@ module lane_join_tb;
       result = model.land(k, window, in);
       results.push_back(result);
       if (pass_choice.write && k < timing.write_access.size() && timing.write_access[k] >= 0) begin
-        window_backs.push_back('{timing.write_access[k], pass_channel, result.index[10:2], result.clean, 32'd0});
+        window_backs.push_back('{timing.write_access[k], WINDOW_SAMPLE, pass_channel, result.index[10:2], result.clean, 32'd0});
       end
       check("index", result.index, landings[k].index, where);
       check("wave", result.wave, landings[k].wave, where);
@@ -701,7 +711,7 @@ module lane_join_tb;
             close_pass(0);
           end
           model.clear();
-          if (a[0]) window_samples.push_back('{cycle, -1, 9'd0, 64'd0, 32'd0});
+          if (a[0]) window_samples.push_back('{cycle, WINDOW_HOLD, 0, 9'd0, 64'd0, 32'd0});
         end
       end
 
@@ -753,6 +763,7 @@ module lane_join_tb;
           return;
         end
         before_event(cycle, 0);
+        window_samples.push_back('{cycle, WINDOW_CHANNEL, a[13], 9'd0, 64'd0, 32'd0});
         choice = model.choose(a[0]);
         where = $sformatf("choice at cycle %0d", cycle);
         check("pass_run", choice.run, a[1] == 3, where);
@@ -911,7 +922,7 @@ module lane_join_tb;
         window_writes++;
         sample_writes.push_back(cycle);
         sample_addresses.push_back(a[1]);
-        window_samples.push_back('{cycle, a[0], 9'(a[1]), wide[0][63:0], 32'(a[2])});
+        window_samples.push_back('{cycle, WINDOW_SAMPLE, a[0], 9'(a[1]), wide[0][63:0], 32'(a[2])});
       end
 
       "D": begin
