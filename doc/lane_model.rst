@@ -272,7 +272,7 @@ Between words ``pair_ahead`` holds the last half, where the RTL drives whatever 
 Window
 ~~~~~~
 
-The joined model keeps the lane's window, as the lane replay bench keeps its image, and reads it. The recorded sample writes, which the port takes a cycle after their record, and the model's own write-backs are applied in the order in which the predicted stream's port grants them, and a read sees every write granted before its own port cycle. The recorder writes the sample writes of the lane's channel alone, so a channel's window is unknown again once the lane has been on another channel, after a gap in its sample count and after a BIST hold. A word that is not known is taken from the trace, which covers the first pass over a new channel. Every known word is compared with the traced read, and the model's word is the one used. ``+window_from_trace`` takes every word from the trace instead.
+The joined model keeps the lane's window, as the lane replay bench keeps its image, and reads it. The recorded sample writes, which the port takes a cycle after their record, and the model's own write-backs are applied in the order in which the predicted stream's port grants them, and a read sees every write granted before its own port cycle. The recorder writes the sample writes of the lane's channel alone, so a channel's window is unknown again once the lane has been on another channel, after a gap in its sample count and after a BIST hold. The lane's channel is taken from every Q record as well as from the sample writes, because a lane that comes back to a channel can read it before that channel's next sample write. A word that is not known is taken from the trace, which covers the first pass over a new channel. Every known word is compared with the traced read, and the model's word is the one used. ``+window_from_trace`` takes every word from the trace instead.
 
 Taken from the trace
 ~~~~~~~~~~~~~~~~~~~~
