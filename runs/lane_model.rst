@@ -110,43 +110,43 @@ We joined the lane model and the residual model closed loop (section Joined mode
 The join check
 ~~~~~~~~~~~~~~
 
-``make lane-join-check LANE_JOIN_OUT=.../join_check`` (run join_check, models of 0b3d5ff) built sign-off's bench with the lane, residual, gate and score recorders, ran the four runs three at a time and replayed each trace. The RTL times are the bench's own wall time with every recorder in.
+``make lane-join-check LANE_JOIN_OUT=.../join_check2`` (run join_check2 at 83228c3) built sign-off's bench with the lane, residual, gate and score recorders, ran the four runs three at a time and replayed each trace. Every replay ended in ``LANE JOIN PASS`` with no mismatch. The RTL times are the bench's own wall time with every recorder in, and the window words are those that the joined model read from its own window and compared with the trace.
 
-========================  ==========  =====  ======  =====  ============  ============  =====  =======  ==========
-run                       bench       RTL s  passes  words  stream words  gated cycles  chips  model s  mismatches
-========================  ==========  =====  ======  =====  ============  ============  =====  =======  ==========
-collision                 BENCH PASS  7.2    32      2,386  1,987         537,327       1,659  0.33     0
-review                    BENCH PASS  9.7    20      2,698  2,167         709,059       2,163  0.38     0
-residual                  BENCH FAIL  4.8    19      2,210  1,810         371,559       1,820  0.25     0
-random_collision +seed=1  BENCH FAIL  19.2   69      7,135  5,939         1,362,435     5,721  0.86     0
-========================  ==========  =====  ======  =====  ============  ============  =====  =======  ==========
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
+run                       bench       RTL s  passes  words  window words  stream words  gated cycles  chips  model s
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
+collision                 BENCH PASS  6.8    32      2,386  1,288         1,987         537,327       1,659  0.34
+review                    BENCH PASS  9.1    20      2,698  1,732         2,167         709,059       2,163  0.39
+residual                  BENCH FAIL  4.6    19      2,210  635           1,810         371,559       1,820  0.26
+random_collision +seed=1  BENCH FAIL  17.7   69      7,135  2,842         5,939         1,362,435     5,721  0.89
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
 
-The counts are those of the two models' own checks. Each replay compared 95 to 100 fields, from 1.2 million values (residual) to 4.4 million (random_collision). The residual and random_collision runs fail in the bench as on main, and their traces are complete.
+The other counts are those of the two models' own checks. Each replay compared 95 to 100 fields, from 1.2 million values (residual) to 4.4 million (random_collision). The residual and random_collision runs fail in the bench as on main, and their traces are complete.
 
 The sweep
 ~~~~~~~~~
 
-``make lane-model-record`` (run record, recorders of a156766) ran the 82 RTL runs with every recorder in 1,200 s at three jobs and keeps 546 MB of traces. Its logs give collision_sweep_summary.py sweep_s12's table and position_probe_summary.py 28 of 31, so the recorders do not change the runs. ``make lane-model-sweep`` replayed them (runs sweep1 at c209fa8 and sweep2 at 0d6c550, same result):
+``make lane-model-record`` (run record2, recorders of f208294) ran the 82 RTL runs with every recorder in 1,219 s at three jobs and keeps 547 MB of traces. Its logs give collision_sweep_summary.py sweep_s12's table and position_probe_summary.py 28 of 31, so the recorders do not change the runs. ``make lane-model-sweep`` replayed them (run sweep4 at 83228c3):
 
-=================  =====  ===============  =====================
-class              cases  sweep_s12 (RTL)  sweep2 (joined model)
-=================  =====  ===============  =====================
-stronger_first     100    89, 9            89, 9
-weaker_first       80     45, 32           45, 32
-weaker_first_band  20     10, 9            10, 9
-rate_limit         100    56, 35           56, 35
-sync_block0        100    80, 16           80, 16
-sync_last_block    100    88, 12           88, 12
-review_shift       100    29, 71           29, 71
-=================  =====  ===============  =====================
+=================  =====  ===============  =====================  =====================
+class              cases  sweep_s12 (RTL)  sweep3 (stale window)  sweep4 (joined model)
+=================  =====  ===============  =====================  =====================
+stronger_first     100    89, 9            89, 9                  89, 9
+weaker_first       80     45, 32           45, 32                 45, 32
+weaker_first_band  20     10, 9            10, 9                  10, 9
+rate_limit         100    56, 35           45, 45                 56, 35
+sync_block0        100    80, 16           65, 31                 80, 16
+sync_last_block    100    88, 12           69, 30                 88, 12
+review_shift       100    29, 71           29, 71                 29, 71
+=================  =====  ===============  =====================  =====================
 
-Each cell gives the cases recovered and the cases with failed model checks. All 600 cases have the chip's residual records and CASE line, and all 184 CASE lines of runs/collision_sweep.txt are formed. In random_collision ``+seed=1`` cases 4 and 5 lose a block as on the chip (``read 2/2 1/2`` and ``read 1/3 3/3``), and the position probe reads every block at 28 of 31 offsets, at the same offsets. The scorer's reading of the chip's own records equalled the bench's CASE and PROBE lines in every case, which is what the sweep requires of it.
+Each cell gives the cases recovered and the cases with failed model checks. In sweep4 all 600 cases have the chip's residual records and CASE line, all 184 CASE lines of runs/collision_sweep.txt are formed, and no run differs from its traces. In random_collision ``+seed=1`` cases 4 and 5 lose a block as on the chip (``read 2/2 1/2`` and ``read 1/3 3/3``), and the position probe reads every block at 28 of 31 offsets, at the chip's offsets. The scorer's reading of the chip's own records equalled the bench's CASE and PROBE lines in every case, which the sweep requires. Before the merge of the lane model's window image, runs sweep1 and sweep2 on the first record (recorders of a156766) gave the same result.
 
 =====  ==========================  ========================
-step   RTL sweep (sweep_s12)       joined model (sweep2)
+step   RTL sweep (sweep_s12)       joined model (sweep4)
 =====  ==========================  ========================
-build  48 to 53 s of C++           84 s, both model benches
-runs   1,041 s, 50 runs at 3 jobs  43 s, 82 runs at 4 jobs
+build  48 to 53 s of C++           83 s, both model benches
+runs   1,041 s, 50 runs at 3 jobs  32 s, 82 runs at 4 jobs
 =====  ==========================  ========================
 
 The record is made once, and a model change then costs the build and the replay, about two minutes.
@@ -154,38 +154,38 @@ The record is made once, and a model change then costs the build and the replay,
 The nominal loop latencies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run sweep_nominal replayed the record with ``JOIN_ARGS=+loop_latency=nominal`` at release 1.1's latency values. Its table is sweep_s12's, but 41 of the 50 runs differ from the traces, 11 cases have other residual records, and 4 CASE lines differ from the chip's: seeds 1007 case 3, 1018 case 9, 1021 case 0 and 1025 case 9 each read one more weaker block (``1/2`` for ``0/2``). A variant run at nominal latencies must therefore be compared with sweep_nominal and not with the chip.
+Run sweep_nominal2 replayed record2 with ``JOIN_ARGS=+loop_latency=nominal`` at release 1.1's latency values. Its table is sweep_s12's, but 41 of the 50 runs differ from their traces, 11 cases have other residual records, and 4 CASE lines differ from the chip's: seeds 1007 case 3, 1018 case 9, 1021 case 0 and 1025 case 9 each read one more weaker block (``1/2`` for ``0/2``). A variant run at nominal latencies must therefore be compared with sweep_nominal2 and not with the chip.
 
 Findings while it was built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The first window model kept the words of the lane's previous channel until the new channel's first sample write, because the trace does not name the lane's channel. Seed 1001 then failed at the first read of case 1::
+- The joined model's window forgot a channel only when a sample write of another channel arrived. A lane that comes back to a channel can read it before that channel's next sample write, and the first sweep on record2 (sweep3) then read the words it had left there in 44 of the 50 runs, from the second case on each channel::
 
-    MISMATCH window at cycle 780005 word 0: model 1fefeff030100, trace fc0bff000000ff00
+    MISMATCH window at cycle 5920384 word 0: model 1ff0101feffff01, trace 22c93dec3c1701ff
 
-  A release now forgets every word, and sample writes count again from the next request. Seed 1001 then compared 3,351 modelled window words with no mismatch.
+  Every Q record's channel now enters the window's order of events, and a lane that comes to another channel forgets that channel's window, as the lane replay bench's image already does at each Q record. The table above gives sweep3 beside sweep4.
 - The first join counted its per-cycle comparisons in a map keyed by field name, and a sweep run took 7.3 s. Plain counters brought it to 2.1 s. Building the joined model's C++ at -O1 took 118 s on one thread against 260 s at -O2, and the replay was as fast.
 
 Bad inputs
 ~~~~~~~~~~
 
-``make lane-model-sweep-fault`` (run sweep1_fault) edited a linked copy of the record and the sweep on it ended in ``LANE MODEL SWEEP FAIL`` with each edit named::
+``make lane-model-sweep-fault`` (run sweep4_fault) edited a linked copy of record2, and the sweep on it ended in ``LANE MODEL SWEEP FAIL`` with each edit named::
 
   seed_1001: the joined model did not read its traces: TRACE ERROR .../seed_1001_lane0.txt line 394: unparsed W
   seed_1002: the joined model did not read its traces: TRACE ERROR cannot read .../seed_1002.res.lane0
   seed_1003: 11 case lines, 12 expected
   seed_1004: unparsed case line: CASE 2 rate_limit weaker_first 11.3 dB df -5928 Hz ch 2, ...
   598 CASE lines formed, 600 expected
-  MISMATCH clean at cycle 245970 word 69: model ff02ff03fdfefff8, trace ff02ff03fdfefffe
+  MISMATCH window at cycle 245970 word 69: model 2f2bff42ce28c0f6, trace 2f2bff42ce28c0f0
 
-The last line is the joined model on seed 1005 with one window word changed by one step, which ended in ``LANE JOIN FAIL`` with 5,459 mismatches, as the change ran on through the lane's loops and ``res_dmd``.
+The last line is the joined model on seed 1005 with one traced window word changed by one step, which ended in ``LANE JOIN FAIL``. On the first record, where the model still read that word from the trace, the same change ran on through the lane's loops and ``res_dmd`` to 5,459 mismatches.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The idle state's timing, the live demodulator's state at a plan, the first read of each window word on a new channel and the frame buffer's answers to ``res_dmd`` come from the trace, so a model change does not move them. A change of the residual demodulator's frame-buffer requests meets answers timed for the RTL.
+- The idle state's timing, the live demodulator's state at a plan, each window word that no recorded write has reached and the frame buffer's answers to ``res_dmd`` come from the trace, so a model change does not move them. A change of the residual demodulator's frame-buffer requests meets answers timed for the RTL.
 - ``fb`` is modelled only as far as it forms a record. A refused open and a residual abort do not occur in the record, so those paths of the record forming are not checked.
 - The scorer builds a drawn case's telegrams again with the bench's draw sequence, and its class from the case number. A bench change there shows as a score that differs from the bench's line, and the sweep then fails.
 - The joined model repeats the lane replay bench's record parsing and checks, so a change of the lane trace's format must be made in both.
+- ``JOIN_PARAMETERS``, ``LANE_MODEL_PKG`` and ``RES_MODEL_PKG`` were not tried with a changed model. ``+loop_latency=nominal`` was run only at release 1.1's values.
 - No gate-level netlist was traced, only lane 0 exists, and no seed beyond the sweep's, seed 1 and the probe's offsets was recorded.
-- ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check and res_model_check). Sign-off's bench was not run, since no RTL or sign-off bench file changed.
