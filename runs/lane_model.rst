@@ -189,4 +189,4 @@ Not run or not checked
 - The joined model repeats the lane replay bench's record parsing and checks, so a change of the lane trace's format must be made in both.
 - ``JOIN_PARAMETERS``, ``LANE_MODEL_PKG`` and ``RES_MODEL_PKG`` were not tried with a changed model. ``+loop_latency=nominal`` was run only at release 1.1's values.
 - No gate-level netlist was traced, only lane 0 exists, and no seed beyond the sweep's, seed 1 and the probe's offsets was recorded.
-- ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check2 and res_model_check2, at 920311c). Sign-off's bench was not run, since no RTL or sign-off bench file changed.
+- ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check2 and res_model_check2, on the bench and models of 83228c3). Sign-off's bench was not run, since no RTL or sign-off bench file changed.
