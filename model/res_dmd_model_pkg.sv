@@ -311,7 +311,8 @@ package res_dmd_model_pkg;
                                                         input logic signed [ACC_W:0] numerator_plus,
                                                         input logic signed [ACC_W:0] numerator_minus,
                                                         input logic [8:0] reciprocal, input logic [4:0] shift,
-                                                        input logic signed [LEAD_W-1:0] lead);
+                                                        input logic signed [LEAD_W-1:0] lead,
+                                                        input int fine_reciprocal = -1);
     localparam int PRODUCT_W = ACC_W + 1 + 9;
     localparam int S_W = 11;
     logic signed [PRODUCT_W-1:0] product;
@@ -323,6 +324,9 @@ package res_dmd_model_pkg;
     logic signed [12:0]          error;
     product = (value ? numerator_plus : numerator_minus) * $signed({1'b0, reciprocal});
     coarse = product >>> shift;
+    if (fine_reciprocal >= 0) begin
+      coarse = PRODUCT_W'((longint'(value ? numerator_plus : numerator_minus) * longint'(fine_reciprocal)) >>> (shift + 6));
+    end
     rounded = S_W'(((S_W + 1)'(coarse) + (S_W + 1)'(1)) >>> 1);
     if (coarse >= PRODUCT_W'(641)) begin
       ratio = S_W'(320);
@@ -347,7 +351,16 @@ package res_dmd_model_pkg;
   // FIX_LATENCY counts pair steps from the step that ends a chip to the step that takes its
   // timing correction. The release's pipeline gives 6. Values down to 4 shorten the error unit's
   // output stages, and the rate detector's marks follow the same delay.
-  class res_dmd_model #(int FIX_LATENCY = 6);
+  // The other parameters are timing-recovery options for the redesign. Their defaults are the
+  // release's, and only the defaults are compared with the RTL.
+  class res_dmd_model #(
+    int FIX_LATENCY = 6,
+    bit LAND_NEXT = 1'b0,      // error formed in the decision's cycle and taken by that cycle's step
+    bit COMPENSATE = 1'b0,     // each error less the corrections still in flight at its chip
+    bit SEARCH_GAINS = 1'b0,   // the search takes shifts 2 and 5 instead of the telegram's 3 and 7
+    bit RATE_TERM = 1'b1,
+    bit EXACT_LEVEL = 1'b0     // error scaled by the exact reciprocal of the level, not the table
+  );
 
     localparam int TAU_POS_SHIFT = POS_FRAC - TED_FRAC;
     localparam int DECIDE_W = ACC_W + LEVEL_FRAC + 2;
@@ -366,6 +379,7 @@ package res_dmd_model_pkg;
       logic [MARK_W-1:0] applied_pos;
       logic [MARK_W-1:0] applied_period;
       logic [2:0]        chip;
+      logic [MARK_W-1:0] taken_pos;     // position corrections taken before the chip's edge
     } rate_mark_t;
 
     typedef struct {
@@ -563,6 +577,9 @@ package res_dmd_model_pkg;
     int            events[string];                 // how often each rarer path was taken
 
     function new(int lane_number = 0);
+      if (LAND_NEXT && FIX_LATENCY != 4) begin
+        $fatal(1, "res_dmd_model: LAND_NEXT takes the error unit without output stages, FIX_LATENCY 4");
+      end
       if (FIX_LATENCY < 4) begin
         $fatal(1, "res_dmd_model: FIX_LATENCY %0d is below the two decision stages and two loop registers", FIX_LATENCY);
       end
@@ -653,7 +670,6 @@ package res_dmd_model_pkg;
       rate_mark_t  mark_edge;
       rate_mark_t  mark_rate;
       logic [MARK_W-1:0] edge_now;
-      logic signed [POS_W-1:0] tau_pos;
       logic signed [MARK_W-1:0] edge_change;
       logic signed [MARK_W-1:0] rate_error;
       logic signed [MARK_W-1:0] rate_limited;
@@ -685,6 +701,21 @@ package res_dmd_model_pkg;
       logic        record_busy;
       logic        active;
       logic [INDEX_W-1:0] resume_index;
+      loop_t loop_now;
+      logic searching_now;
+      logic early_valid;
+      logic early_taken;
+      logic signed [TAU_W-1:0] early_tau;
+      logic signed [POS_W-1:0] early_pos;
+      logic signed [POS_W-1:0] early_period;
+      logic signed [LEAD_W-1:0] early_lead;
+      logic signed [PERIOD_W:0] early_period_wide;
+      logic signed [MARK_W-1:0] in_flight;
+      logic signed [12:0] tau_compensated;
+      logic signed [TAU_W-1:0] tau_fix;
+      logic signed [POS_W-1:0] tau_fix_pos;
+      int kp_shift;
+      int ki_shift;
 
       n = s;
       reset_all = in.hold || in.clear;
@@ -716,10 +747,45 @@ package res_dmd_model_pkg;
       telegram_held = s.waiting || (s.tel.state != TEL_IDLE);
       tel_active = s.tel.state != TEL_IDLE;
 
-      // STAGE B: the loop over the pair
-      st = timing_pair(s.loop, s.fix_pos, s.fix_period, s.fix_lead, s.disc0, s.disc1);
+      // EARLY LANDING
+      // The decided chip's error, corrected into this cycle's step ahead of its edge compare
+      searching_now = !tel_active && !s.waiting;
+      kp_shift = (SEARCH_GAINS && searching_now) ? SEARCH_KP_SHIFT : DATA_KP_SHIFT;
+      ki_shift = (SEARCH_GAINS && searching_now) ? SEARCH_KI_SHIFT : DATA_KI_SHIFT;
       b_step = s.a_valid && !s.a_prime && !s.a_gap;
-      ted_ready = st.chip_valid && s.loop.lead_valid && (s.loop.edge_need == 2'd0);
+      early_valid = 1'b0;
+      early_tau = '0;
+      early_pos = '0;
+      early_period = '0;
+      early_lead = '0;
+      if (LAND_NEXT) begin
+        early_valid = s.t_valid && s.b_chip && s.b_ted_ready && (s.last_code != (s.b_value ? 2'd1 : 2'd2)) && !reset_all;
+        early_tau = ted_scaled(s.b_value, s.t_mode, s.t_numerator, s.t_numerator_minus, s.t_reciprocal, s.t_shift,
+                               s.t_lead, s.mag);
+        if (early_valid) begin
+          early_pos = ((POS_W'(early_tau) <<< TAU_POS_SHIFT) >>> kp_shift) + ((POS_W'(early_tau) <<< TAU_POS_SHIFT) >>> ki_shift);
+          early_period = (POS_W'(early_tau) <<< TAU_POS_SHIFT) >>> ki_shift;
+          early_lead = LEAD_W'(early_tau >>> kp_shift);
+        end
+      end
+      early_taken = early_valid && b_step;
+      loop_now = s.loop;
+      if (early_taken) begin
+        loop_now.pos = s.loop.pos - early_pos;
+        early_period_wide = $signed({1'b0, s.loop.period}) - (PERIOD_W + 1)'(early_period);
+        if (early_period_wide > $signed({1'b0, PERIOD_MAX})) begin
+          loop_now.period = PERIOD_MAX;
+        end else if (early_period_wide < $signed({1'b0, PERIOD_MIN})) begin
+          loop_now.period = PERIOD_MIN;
+        end else begin
+          loop_now.period = early_period_wide[PERIOD_W-1:0];
+        end
+        loop_now.lead_off = s.loop.lead_off - early_lead;
+      end
+
+      // STAGE B: the loop over the pair
+      st = timing_pair(loop_now, s.fix_pos, s.fix_period, s.fix_lead, s.disc0, s.disc1);
+      ted_ready = st.chip_valid && loop_now.lead_valid && (loop_now.edge_need == 2'd0);
       mag_loaded = MAG_W'($signed({2'b00, s.loaded.amp_sync})
                  + (($signed({2'b00, s.a_mag1}) - $signed({2'b00, s.loaded.amp_sync})) >>> MAG_SHIFT));
       mag_rest = MAG_SHIFT'(s.a_mag0 - s.mag);
@@ -730,8 +796,8 @@ package res_dmd_model_pkg;
       mag_full = MAG_W'(mag_pair_sum >> (2 * MAG_SHIFT));
 
       // DECISION
-      decide_edge1 = (s.loop.pos > POS_ONE) && (s.loop.pos <= POS_TWO);
-      decide_tail = decide_edge1 ? (s.loop.pos > (TAIL_HALF + POS_ONE)) : (s.loop.pos > TAIL_HALF);
+      decide_edge1 = (loop_now.pos > POS_ONE) && (loop_now.pos <= POS_TWO);
+      decide_tail = decide_edge1 ? (loop_now.pos > (TAIL_HALF + POS_ONE)) : (loop_now.pos > TAIL_HALF);
       decide_one = DECIDE_W'(s.loop.acc) + DECIDE_W'(s.disc0);
       decide_two = DECIDE_W'(s.loop.acc) + DECIDE_W'(s.disc0) + DECIDE_W'(s.disc1);
       metric = (s.decide_sum <<< LEVEL_FRAC) - DECIDE_W'($signed({1'b0, s.decide_count}) * s.decide_offset);
@@ -755,7 +821,7 @@ package res_dmd_model_pkg;
       ted_mode = tel_active ? s.tel.mode : 1'b0;
       msb = '0;
       for (int b = 0; b < MAG_W; b++) if (s.mag[b]) msb = 4'(b);
-      tau_now = ted_error(s.b_value, s.t_mode, s.t_numerator, s.t_numerator_minus, s.t_reciprocal, s.t_shift, s.t_lead);
+      tau_now = ted_scaled(s.b_value, s.t_mode, s.t_numerator, s.t_numerator_minus, s.t_reciprocal, s.t_shift, s.t_lead, s.mag);
       if (TAU_DEPTH == 0) begin
         tau_valid = s.t_valid && s.b_chip && b_ted_valid;
         tau = tau_valid ? tau_now : '0;
@@ -776,15 +842,27 @@ package res_dmd_model_pkg;
       mark_edge = s.mark_delay[FIX_LATENCY-4];
       mark_rate = s.mark_delay[FIX_LATENCY-3];
       edge_now = MARK_W'(tau) + mark_edge.applied_pos;
-      tau_pos = POS_W'(s.tau_held) <<< TAU_POS_SHIFT;
       edge_change = $signed(s.edge_held - s.edge_before);
       rate_error = (edge_change >>> 1) - $signed(s.applied_period - mark_rate.applied_period);
       rate_limited = (rate_error > RATE_LIMIT) ? RATE_LIMIT : (rate_error < -RATE_LIMIT) ? -RATE_LIMIT : rate_error;
-      rate_use = (s.last_count == 2'd2) && !tel_active && !s.waiting
+      rate_use = RATE_TERM && (s.last_count == 2'd2) && !tel_active && !s.waiting
                && (mark_rate.chip == s.chip_before + 3'd2)
                && (s.value_delay[FIX_LATENCY-4] == s.value_before);
       rate_pos = '0;
       if (rate_use) rate_pos = (POS_W'(rate_limited) <<< TAU_POS_SHIFT) >>> RATE_SHIFT;
+
+      // CORRECTIONS IN FLIGHT
+      // Corrections taken at or after the chip's own edge step, or still waiting in the fix
+      // registers, are not yet seen by its error, so they are taken off it.
+      in_flight = $signed(s.applied_pos - mark_rate.taken_pos) + MARK_W'(s.fix_pos >>> TAU_POS_SHIFT);
+      tau_compensated = 13'(s.tau_held) - 13'(in_flight);
+      tau_fix = s.tau_held;
+      if (COMPENSATE) begin
+        tau_fix = (tau_compensated > 13'sd512) ? TAU_W'(512) : (tau_compensated < -13'sd512) ? -TAU_W'(512)
+                : tau_compensated[TAU_W-1:0];
+      end
+      tau_fix_pos = POS_W'(tau_fix) <<< TAU_POS_SHIFT;
+      if (COMPENSATE && s.tau_ready) events["compensated error"]++;
 
       // TELEGRAM AND HANDOVER
       divide_start = fr_block_end;
@@ -958,7 +1036,7 @@ package res_dmd_model_pkg;
         n.p_ted_offset = st.ted_offset;
         n.b_mag_pair = {2'b00, s.a_mag0[MAG_W-1:1]} + {2'b00, s.a_mag1[MAG_W-1:1]};
         n.p_searching = !tel_active && !begin_new;
-        n.p_edge = s.loop.pos;
+        n.p_edge = loop_now.pos;
         if (decide_edge1 && decide_tail) begin
           n.decide_sum = decide_two;
         end else if (decide_edge1 || decide_tail) begin
@@ -1014,6 +1092,7 @@ package res_dmd_model_pkg;
         n.p_mark.applied_pos = s.applied_lead + s.edge_pos;
         n.p_mark.applied_period = s.applied_period;
         n.p_mark.chip = s.chip_number;
+        n.p_mark.taken_pos = s.applied_pos + (early_taken ? MARK_W'(early_pos >>> TAU_POS_SHIFT) : '0);
         n.edge_pos = s.applied_pos - s.applied_lead;
       end
       n.mark_delay[0] = s.p_mark;
@@ -1025,9 +1104,11 @@ package res_dmd_model_pkg;
         n.applied_period = '0;
         n.chip_number = '0;
       end else if (b_step) begin
-        n.applied_pos = s.applied_pos + MARK_W'(s.fix_pos >>> TAU_POS_SHIFT);
-        n.applied_lead = s.applied_lead + MARK_W'(s.fix_lead);
-        n.applied_period = s.applied_period + MARK_W'(s.fix_period >>> TAU_POS_SHIFT);
+        n.applied_pos = s.applied_pos + MARK_W'(s.fix_pos >>> TAU_POS_SHIFT)
+                      + (early_taken ? MARK_W'(early_pos >>> TAU_POS_SHIFT) : '0);
+        n.applied_lead = s.applied_lead + MARK_W'(s.fix_lead) + (early_taken ? MARK_W'(early_lead) : '0);
+        n.applied_period = s.applied_period + MARK_W'(s.fix_period >>> TAU_POS_SHIFT)
+                         + (early_taken ? MARK_W'(early_period >>> TAU_POS_SHIFT) : '0);
         if (st.chip_valid) n.chip_number = s.chip_number + 3'd1;
       end
       n.tau_ready = tau_valid && !reset_all;
@@ -1074,10 +1155,19 @@ package res_dmd_model_pkg;
         n.loop.plus = plus_next;
         n.loop.minus = minus_next;
         if (s.b_chip) n.history = history_next;
-        if (s.tau_ready) begin
-          n.fix_pos = (tau_pos >>> DATA_KP_SHIFT) + (tau_pos >>> DATA_KI_SHIFT) + rate_pos;
-          n.fix_period = (tau_pos >>> DATA_KI_SHIFT) + rate_pos;
-          n.fix_lead = LEAD_W'(s.tau_held >>> DATA_KP_SHIFT);
+        if (s.tau_ready && LAND_NEXT) begin
+          n.fix_pos = rate_pos;
+          n.fix_period = rate_pos;
+          n.fix_lead = '0;
+        end else if (s.tau_ready) begin
+          n.fix_pos = (tau_fix_pos >>> kp_shift) + (tau_fix_pos >>> ki_shift) + rate_pos;
+          n.fix_period = (tau_fix_pos >>> ki_shift) + rate_pos;
+          n.fix_lead = LEAD_W'(tau_fix >>> kp_shift);
+        end
+        if (early_valid && !b_step) begin
+          n.fix_pos = n.fix_pos + early_pos;
+          n.fix_period = n.fix_period + early_period;
+          n.fix_lead = n.fix_lead + early_lead;
         end
         if (s.preload) begin
           n.loop = loop_init();
@@ -1100,6 +1190,8 @@ package res_dmd_model_pkg;
       if (s.tau_ready) begin
         fixes.push_back('{cycle, s.tau_held, rate_pos, n.fix_pos, n.fix_period, n.fix_lead});
       end
+      if (early_valid) events["early landing"]++;
+      if (early_valid && !b_step) events["early landing without a step"]++;
 
       // TELEGRAM REGISTERS
       if (!in.rst_n || reset_all) begin
@@ -1324,6 +1416,24 @@ package res_dmd_model_pkg;
 
       s = n;
       cycle++;
+    endfunction
+
+    // The error unit's ratio, or with EXACT_LEVEL the exact reciprocal of the squared magnitude.
+    // The table's constants are about 6.42e6 and 5.90e6 over the mantissa squared, from its own entries.
+    function automatic logic signed [TAU_W-1:0] ted_scaled(input logic value, input logic mode,
+                                                          input logic signed [ACC_W:0] numerator_plus,
+                                                          input logic signed [ACC_W:0] numerator_minus,
+                                                          input logic [8:0] reciprocal, input logic [4:0] shift,
+                                                          input logic signed [LEAD_W-1:0] lead,
+                                                          input logic [MAG_W-1:0] magnitude);
+      real mantissa;
+      int  msb;
+      if (!EXACT_LEVEL || magnitude == '0) return ted_error(value, mode, numerator_plus, numerator_minus, reciprocal, shift, lead);
+      msb = 0;
+      for (int b = 0; b < MAG_W; b++) if (magnitude[b]) msb = b;
+      mantissa = real'(magnitude) * (2.0 ** (7 - msb));
+      return ted_error(value, mode, numerator_plus, numerator_minus, reciprocal, shift, lead,
+                       int'((mode ? 6.42e6 : 5.90e6) / (mantissa * mantissa) * 64.0));
     endfunction
 
     // Mode decision, then 3-of-6 or NRZ bytes

@@ -6,6 +6,11 @@ module res_dmd_model_tb;
   import wmbus_model_pkg::block_t;
 
   parameter int FIX_LATENCY = 6;
+  parameter bit LAND_NEXT = 1'b0;
+  parameter bit COMPENSATE = 1'b0;
+  parameter bit SEARCH_GAINS = 1'b0;
+  parameter bit RATE_TERM = 1'b1;
+  parameter bit EXACT_LEVEL = 1'b0;
   localparam int SHOW = 5;                         // mismatches printed per field
 
   typedef struct {
@@ -33,7 +38,7 @@ module res_dmd_model_tb;
   real           read_seconds;
   real           model_seconds;
 
-  res_dmd_model #(FIX_LATENCY) model;
+  res_dmd_model #(FIX_LATENCY, LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL) model;
 
   // The header names every field of every kind, and a trace from another recorder is refused
   string expected_fields[$] = '{
@@ -503,10 +508,28 @@ module res_dmd_model_tb;
     model_seconds = seconds_now() - start;
     if (reference_channel >= 0) compare_reference();
 
+    // Block closes of the model and the trace, with channel, block index and CRC status
+    foreach (model.writes[k]) begin
+      if (model.writes[k].op == FB_CLOSE) begin
+        $display("RESBLOCK model cycle %0d channel %0d block %0d crc %0d", model.writes[k].cycle,
+                 model.writes[k].data[24:22], model.writes[k].data[18:15], model.writes[k].data[20]);
+      end
+    end
+    foreach (writes[k]) begin
+      if (writes[k].op == FB_CLOSE) begin
+        $display("RESBLOCK trace cycle %0d channel %0d block %0d crc %0d", writes[k].cycle, writes[k].data[24:22],
+                 writes[k].data[18:15], writes[k].data[20]);
+      end
+    end
+
     compare_all();
     total = 0;
     $display("res_model: run %s, lane %0d, %0d cycles, %0d passes, FIX_LATENCY %0d", run_name, lane, end_cycle,
              passes, FIX_LATENCY);
+    if (LAND_NEXT || COMPENSATE || SEARCH_GAINS || !RATE_TERM || EXACT_LEVEL) begin
+      $display("res_model: options LAND_NEXT %0d COMPENSATE %0d SEARCH_GAINS %0d RATE_TERM %0d EXACT_LEVEL %0d", LAND_NEXT,
+               COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL);
+    end
     $display("res_model: compared %0d chips, %0d corrections, %0d loads, %0d state changes, %0d writes, %0d done pulses",
              compared["chip"], compared["fix"], compared["load"], compared["state"], compared["fbw"], compared["done"]);
     foreach (model.events[name]) $display("res_model: path %s taken %0d times", name, model.events[name]);
