@@ -359,7 +359,8 @@ package res_dmd_model_pkg;
     bit COMPENSATE = 1'b0,     // each error less the corrections still in flight at its chip
     bit SEARCH_GAINS = 1'b0,   // the search takes shifts 2 and 5 instead of the telegram's 3 and 7
     bit RATE_TERM = 1'b1,
-    bit EXACT_LEVEL = 1'b0     // error scaled by the exact reciprocal of the level, not the table
+    bit EXACT_LEVEL = 1'b0,    // error scaled by the exact reciprocal of the level, not the table
+    bit LAND_REGISTERED = 1'b0 // with LAND_NEXT, the error goes through the fix registers to the next step
   );
 
     localparam int TAU_POS_SHIFT = POS_FRAC - TED_FRAC;
@@ -768,7 +769,7 @@ package res_dmd_model_pkg;
           early_lead = LEAD_W'(early_tau >>> kp_shift);
         end
       end
-      early_taken = early_valid && b_step;
+      early_taken = early_valid && b_step && !LAND_REGISTERED;
       loop_now = s.loop;
       if (early_taken) begin
         loop_now.pos = s.loop.pos - early_pos;
@@ -1164,7 +1165,7 @@ package res_dmd_model_pkg;
           n.fix_period = (tau_fix_pos >>> ki_shift) + rate_pos;
           n.fix_lead = LEAD_W'(tau_fix >>> kp_shift);
         end
-        if (early_valid && !b_step) begin
+        if (early_valid && !early_taken) begin
           n.fix_pos = n.fix_pos + early_pos;
           n.fix_period = n.fix_period + early_period;
           n.fix_lead = n.fix_lead + early_lead;
@@ -1191,7 +1192,7 @@ package res_dmd_model_pkg;
         fixes.push_back('{cycle, s.tau_held, rate_pos, n.fix_pos, n.fix_period, n.fix_lead});
       end
       if (early_valid) events["early landing"]++;
-      if (early_valid && !b_step) events["early landing without a step"]++;
+      if (early_valid && !early_taken) events["early landing through the fix registers"]++;
 
       // TELEGRAM REGISTERS
       if (!in.rst_n || reset_all) begin

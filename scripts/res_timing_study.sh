@@ -3,14 +3,14 @@
 #        VARIANT is NAME or NAME:PARAMETER=VALUE,PARAMETER=VALUE
 set -euo pipefail
 
+out=$(realpath -m "$1")
+traces=$(realpath -m "$2")
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=$1
-traces=$2
 jobs=$3
 shift 3
 [ $# -gt 0 ] || { echo "RES TIMING FAIL no variant named"; exit 1; }
-runs="collision review residual random_collision_seed1 case4_alone"
+runs=${RES_TIMING_RUNS:-collision review residual random_collision_seed1 case4_alone}
 for run in $runs; do
   [ -f "$traces/runs/$run.trace.lane0" ] || { echo "RES TIMING FAIL no trace $traces/runs/$run.trace.lane0"; exit 1; }
 done
@@ -44,5 +44,5 @@ done | xargs -P "$jobs" -n 2 sh -c '
 ' "$out" "$traces"
 
 # SUMMARY
-python3 "$root/scripts/res_timing_summary.py" "$out" $(for variant in "$@"; do echo "${variant%%:*}"; done) \
+RES_TIMING_RUNS="$runs" python3 "$root/scripts/res_timing_summary.py" "$out" $(for variant in "$@"; do echo "${variant%%:*}"; done) \
   | tee "$out/summary.txt"

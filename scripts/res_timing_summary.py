@@ -1,10 +1,11 @@
 import collections
+import os
 import re
 import sys
 
 out = sys.argv[1]
 variants = sys.argv[2:]
-runs = ["collision", "review", "residual", "random_collision_seed1", "case4_alone"]
+runs = os.environ["RES_TIMING_RUNS"].split()
 ranges = [("mode word", 0, 15), ("block 0", 16, 111), ("block 1", 112, 135)]
 failed = False
 
@@ -39,7 +40,7 @@ for variant in variants:
             print("  %s: no log %s" % (run, path))
             failed = True
             continue
-        if not any(line.startswith("res_model: run ") for line in lines):
+        if not any(line.startswith("res_model: compared ") for line in lines):
             print("  %s: the replay did not finish" % run)
             failed = True
             continue
