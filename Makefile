@@ -231,6 +231,19 @@ res-model-reference:
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 random_collision_seed1
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 case4_alone 'random_collision +seed=1 +first=4 +cases=1 +drawn_only'
 
+# RESIDUAL TIMING STUDY
+# Outside CI, after res-model-check and res-model-reference: option sets of the residual model replayed
+# on their traces, with the blocks that each closes and its chip boundaries against the reference
+# model's demodulator on channel 4, in RES_TIMING_OUT/summary.txt
+RES_TIMING_OUT ?= build/res_timing
+RES_TIMING_VARIANTS ?= release land_next:FIX_LATENCY=4,LAND_NEXT=1,SEARCH_GAINS=1,RATE_TERM=0 \
+  land_registered:FIX_LATENCY=4,LAND_NEXT=1,LAND_REGISTERED=1 compensate:COMPENSATE=1
+
+.PHONY: res-timing-study
+
+res-timing-study:
+	scripts/res_timing_study.sh $(abspath $(RES_TIMING_OUT)) $(abspath $(RES_MODEL_OUT)) $(RES_MODEL_JOBS) $(RES_TIMING_VARIANTS)
+
 # LANE MODEL CHECK
 # Outside CI: the collision, review, residual and random_collision runs on sign-off's bench with the
 # lane recorder added (tb/trace/lane_trace.sv), and the fixed-point lane model compared with each
