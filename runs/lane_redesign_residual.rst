@@ -46,6 +46,11 @@ no rate term (RATE_TERM 0)             +0.284 (+0.005, +0.608)   0.184       los
 exact reciprocal (EXACT_LEVEL)         +0.364 (-0.002, +0.687)   0.249       lost at chip 122   none lost
 =====================================  ========================  ==========  =================  ===============================
 
+Chip 122 of case 4 alone in the release and in candidate A below::
+
+  RESREF chip 122 model 1381.604 reference 1381.501 difference 0.103 value 1 0 metric 32 DIFFERS
+  RESREF chip 122 model 1381.528 reference 1381.501 difference 0.027 value 0 0 metric -50
+
 The late timing is the correction's latency. With the correction on the next chip the boundaries follow the reference's within 0.06 sample over block 1, and chip 122 is decided as 0 with a metric of -50 (+32 in the release). Moving the landing from step 6 to step 4 does not help, since the correction still misses the next chip. The search's shifts of 2 and 5 at six steps lose blocks, as the run record *Residual search: weaker syncs in the stronger telegram's first or last block* found for its ringing loop. The search needs its rate term to acquire at ±12% with the telegram's shifts, at six steps and with the correction on the next chip alike (option set land_norate), and the error's reciprocal table is not a cause.
 
 The edge measurement on pair steps and the offset and level averages were not changed alone. With the correction on the next chip, every difference that they could make is within the 0.046 sample RMS left on case 4 and 0.018 to 0.048 sample on the four telegrams of random_collision (below).
@@ -83,15 +88,15 @@ mode_t, mode_c          none        none        none         none
 
 Chip boundaries against the reference's demodulator on the same cleaned samples, RMS in samples, with the chips decided otherwise:
 
-======================  =====  ===============  ===============  ===============  ===============
-telegram                chips  release          A                B                C
-======================  =====  ===============  ===============  ===============  ===============
-case 4 alone, ch 4      136    0.161 (chip 122) 0.046            0.075            0.111
-random_collision, ch 0  396    0.055            0.020            0.038            0.049
-random_collision, ch 2  144    0.069            0.020            0.070            0.082
-random_collision, ch 3  216    0.092            0.048            0.076            0.104
-random_collision, ch 4  136    0.112            0.018            0.080            0.170 (chip 127)
-======================  =====  ===============  ===============  ===============  ===============
+======================  =====  ================  ======  ======  ================
+telegram                chips  release           A       B       C
+======================  =====  ================  ======  ======  ================
+case 4 alone, ch 4      136    0.161 (chip 122)  0.046   0.075   0.111
+random_collision, ch 0  396    0.055             0.020   0.038   0.049
+random_collision, ch 2  144    0.069             0.020   0.070   0.082
+random_collision, ch 3  216    0.092             0.048   0.076   0.104
+random_collision, ch 4  136    0.112             0.018   0.080   0.170 (chip 127)
+======================  =====  ================  ======  ======  ================
 
 Channel 2 of random_collision is case 2 at +12% chip rate, and channel 2 of the collision run is the drawn case at -12%. All three candidates keep both. Channels 1 and 5 hold handed-over telegrams, whose sync is not in the pass that the comparison starts from, so the reference finds no telegram there and they were not compared.
 
