@@ -360,7 +360,8 @@ package res_dmd_model_pkg;
     bit SEARCH_GAINS = 1'b0,   // the search takes shifts 2 and 5 instead of the telegram's 3 and 7
     bit RATE_TERM = 1'b1,
     bit EXACT_LEVEL = 1'b0,    // error scaled by the exact reciprocal of the level, not the table
-    bit LAND_REGISTERED = 1'b0 // with LAND_NEXT, the error goes through the fix registers to the next step
+    bit LAND_REGISTERED = 1'b0, // with LAND_NEXT, the error goes through the fix registers to the next step
+    int RECIPROCAL_BITS = 9    // significant bits kept of the table's reciprocal, fewer for a smaller product
   );
 
     localparam int TAU_POS_SHIFT = POS_FRAC - TED_FRAC;
@@ -1419,6 +1420,17 @@ package res_dmd_model_pkg;
       cycle++;
     endfunction
 
+    // Reciprocal rounded to its upper RECIPROCAL_BITS significant bits
+    function automatic int reciprocal_rounded(input logic [8:0] reciprocal);
+      int top;
+      int drop;
+      top = 0;
+      for (int b = 0; b < 9; b++) if (reciprocal[b]) top = b;
+      drop = top + 1 - RECIPROCAL_BITS;
+      if (drop <= 0) return int'(reciprocal);
+      return ((int'(reciprocal) + (1 << (drop - 1))) >> drop) << drop;
+    endfunction
+
     // The error unit's ratio, or with EXACT_LEVEL the exact reciprocal of the squared magnitude.
     // The table's constants are about 6.42e6 and 5.90e6 over the mantissa squared, from its own entries.
     function automatic logic signed [TAU_W-1:0] ted_scaled(input logic value, input logic mode,
@@ -1429,6 +1441,9 @@ package res_dmd_model_pkg;
                                                           input logic [MAG_W-1:0] magnitude);
       real mantissa;
       int  msb;
+      if (RECIPROCAL_BITS < 9) begin
+        return ted_error(value, mode, numerator_plus, numerator_minus, reciprocal, shift, lead, 64 * reciprocal_rounded(reciprocal));
+      end
       if (!EXACT_LEVEL || magnitude == '0) return ted_error(value, mode, numerator_plus, numerator_minus, reciprocal, shift, lead);
       msb = 0;
       for (int b = 0; b < MAG_W; b++) if (magnitude[b]) msb = b;

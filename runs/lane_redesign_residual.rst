@@ -133,6 +133,7 @@ the same, both signs with a late select      2,926 (product not shared)  143 unp
 ===========================================  ==========================  ====================
 
 - A needs the whole error in two cycles (t and t+1), about 72 levels each against the 58 of the release's deepest path, so the present error unit does not fit. It also puts a 20-bit subtract (about 10 levels) ahead of the step's edge compares, on the loop's own path. It drops the rate detector (about 280 flops by count of the model's registers, and its adders of 14 to 20 bits). We estimate the net at a few hundred cells either way of the release, and a shallower error unit must be found before it can be built.
+- A smaller product does not shorten that path. With the table's reciprocal rounded to 3 significant bits, A keeps every block of the seven traces, but the scratch error unit still has 141 levels (run restime_synth). Rounded to 2 bits, A loses case 2 of random_collision at +12%, and rounded to a power of two it loses both ±12% cases (run restime_reciprocal), so the acquisition at ±12% depends on the error's scale to within a few percent.
 - B spreads the error over three cycles (t to t+2), about 48 levels each, and the correction enters the step through the existing correction input. The second sign adds up to about 900 cells. The rate detector stays with its taps moved to the new latency, which removes two of its five mark registers (62 flops).
 - C adds a 14-bit mark to the five mark registers (70 flops) and three adders of 13 and 14 bits between the held error and the correction registers, about 200 cells. They lie ahead of the adder whose output ends the release's deepest path, so they are likely to need a register of their own, and the correction would then land at step 7. Replayed so (run restime_c7, ``FIX_LATENCY=7, COMPENSATE=1``), C closes the same blocks on all seven traces as at step 6, with block 1 of case 4 alone at +0.064 sample on average. The release's loop at step 7 loses that block as at step 6.
 
