@@ -17,7 +17,7 @@ Run restime_base made the traces on the branch at 266483c, whose RTL and bench a
 
 The last two ran the check's trace bench in that folder. Collision, review, mode_t and mode_c ended in BENCH PASS, and residual (1 failed check), random_collision (3) and case 4 alone (1) in BENCH FAIL, as on sign-off's bench. The model with its default parameters replayed all seven traces with zero mismatches.
 
-Run restime_study replayed 14 option sets of the model of 0d5ac7e on the seven traces (``scripts/res_timing_study.sh`` with ``RES_TIMING_RUNS`` set to all seven). The options are parameters of the model class (chapter *Fixed-point lane model*, section Residual demodulator, Latencies). For every trace the study counts the blocks that the model closes with a good CRC against the RTL's, and on channel 4 of random_collision it runs the reference model's demodulator on the cleaned samples that the model took and compares the chip boundaries. We ran that comparison on channels 0, 2 and 3 of the same trace as well, by hand with the same model benches. ``make res-timing-study`` repeats the release and the three candidates below (run restime_make).
+Run restime_study replayed 14 option sets of the model of 0d5ac7e on the seven traces (``scripts/res_timing_study.sh`` with ``RES_TIMING_RUNS`` set to all seven). The options are parameters of the model class (chapter *Fixed-point lane model*, section Residual demodulator, Latencies). For every trace the study counts the blocks that the model closes with a good CRC against the RTL's, and on channel 4 of random_collision it runs the reference model's demodulator on the cleaned samples that the model took and compares the chip boundaries. We ran that comparison on channels 0, 2 and 3 of the same trace as well, by hand with the same model benches. ``make res-timing-study`` repeats the release and the three candidates below (run restime_make). The model as last changed (3afe50f) still replays all seven traces with zero mismatches at its defaults (run restime_reciprocal).
 
 The study fails when a trace is missing or a replay stops before its comparison. Run restime_fault gave it a collision trace cut after 200,000 bytes::
 
