@@ -1188,6 +1188,14 @@ package res_dmd_model_pkg;
           n.history = '0;
           n.mag = '0;
         end
+
+        // An early error that found no step of its own pass would land on the next pass's fresh
+        // loop, so a restart or a handed-over start drops it.
+        if (LAND_NEXT && (s.restart || s.preload)) begin
+          n.fix_pos = '0;
+          n.fix_period = '0;
+          n.fix_lead = '0;
+        end
       end
       if (s.tau_ready) begin
         fixes.push_back('{cycle, s.tau_held, rate_pos, n.fix_pos, n.fix_period, n.fix_lead});

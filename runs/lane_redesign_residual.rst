@@ -3,7 +3,7 @@ Residual demodulator: timing recovery
 
 ``res_dmd`` decides a chip two pair steps after the step that holds its trailing edge and forms the chip's timing error two steps later. Its position and period corrections then wait two more steps in the error unit's output line and the correction registers, so they land six pair steps after the chip's own step (about three chips). The reference model's demodulator corrects the next chip's edge. In random_collision case 4 run alone after power-up, ``res_dmd`` runs 0.27 sample later than the reference's demodulator on average over block 1 and loses the block at chip 122, which the reference decides right from the same cleaned samples (run record *Fixed-point model of the residual demodulator against the RTL*, section Case 4 beside the reference model).
 
-We changed the residual model one item at a time and replayed it on traced cleaned-word streams. The replay is open loop: the lane's words, passes and clears come from the trace, so a change that moves the resume index does not change what the lane sends.
+We changed the residual model one item at a time and replayed it on traced cleaned-word streams. The replay is open loop. The lane's words, passes and clears come from the trace, so a change that moves the resume index does not change what the lane sends.
 
 How it was run
 ~~~~~~~~~~~~~~
