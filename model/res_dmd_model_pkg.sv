@@ -536,6 +536,7 @@ package res_dmd_model_pkg;
       logic signed [LEVEL_W-1:0] loaded_level;
 
       // writer
+      logic [1:0]                early_hold;     // decisions of the loop before a restart still in the pipeline
       logic [QUIET_W-1:0]        quiet_count;
       logic                      quiet_done;
       logic                      fbw_valid;
@@ -761,7 +762,8 @@ package res_dmd_model_pkg;
       early_period = '0;
       early_lead = '0;
       if (LAND_NEXT) begin
-        early_valid = s.t_valid && s.b_chip && s.b_ted_ready && (s.last_code != (s.b_value ? 2'd1 : 2'd2)) && !reset_all;
+        early_valid = s.t_valid && s.b_chip && s.b_ted_ready && (s.last_code != (s.b_value ? 2'd1 : 2'd2)) && !reset_all
+                    && (s.early_hold == 2'd0);
         early_tau = ted_scaled(s.b_value, s.t_mode, s.t_numerator, s.t_numerator_minus, s.t_reciprocal, s.t_shift,
                                s.t_lead, s.mag);
         if (early_valid) begin
@@ -1189,13 +1191,18 @@ package res_dmd_model_pkg;
           n.mag = '0;
         end
 
-        // An early error that found no step of its own pass would land on the next pass's fresh
-        // loop, so a restart or a handed-over start drops it.
+        // An early error that found no step of its own pass, or whose chip was stepped before a
+        // restart or a handed-over start, would land on the fresh loop, so both are dropped.
         if (LAND_NEXT && (s.restart || s.preload)) begin
           n.fix_pos = '0;
           n.fix_period = '0;
           n.fix_lead = '0;
         end
+      end
+      if (!in.rst_n || s.reset_loop || s.restart || s.preload) begin
+        n.early_hold = 2'd2;
+      end else if (s.early_hold != 2'd0) begin
+        n.early_hold = s.early_hold - 2'd1;
       end
       if (s.tau_ready) begin
         fixes.push_back('{cycle, s.tau_held, rate_pos, n.fix_pos, n.fix_period, n.fix_lead});
