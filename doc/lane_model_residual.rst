@@ -116,7 +116,7 @@ parameter             default  with the other value
 ``RECIPROCAL_BITS``   9        below 9, the table's reciprocal is rounded to that many significant bits
 ====================  =======  ===========================================================================================
 
-With ``LAND_NEXT`` the rate term still comes from the correction registers, two cycles after the error.
+With ``LAND_NEXT`` the rate term still comes from the correction registers, two cycles after the error. A restart, a handed-over start or a hold drops the early errors of the loop that it replaces, including one left in the correction registers.
 
 Left out
 ~~~~~~~~
