@@ -236,8 +236,8 @@ res-model-reference:
 # on their traces, with the blocks that each closes and its chip boundaries against the reference
 # model's demodulator on channel 4, in RES_TIMING_OUT/summary.txt
 RES_TIMING_OUT ?= build/res_timing
-RES_TIMING_VARIANTS ?= release land_next:FIX_LATENCY=4,LAND_NEXT=1,SEARCH_GAINS=1,RATE_TERM=0 \
-  land_registered:FIX_LATENCY=4,LAND_NEXT=1,LAND_REGISTERED=1 compensate:COMPENSATE=1
+RES_TIMING_VARIANTS ?= release candidate_a:FIX_LATENCY=4,LAND_NEXT=1,SEARCH_GAINS=1,RATE_TERM=0 \
+  candidate_b:FIX_LATENCY=4,LAND_NEXT=1,LAND_REGISTERED=1 candidate_c:COMPENSATE=1
 
 .PHONY: res-timing-study
 

@@ -19,6 +19,13 @@ The last two ran the check's trace bench in that folder. Collision, review, mode
 
 Run restime_study replayed 14 option sets of the model of 0d5ac7e on the seven traces (``scripts/res_timing_study.sh`` with ``RES_TIMING_RUNS`` set to all seven). The options are parameters of the model class (chapter *Fixed-point lane model*, section Residual demodulator, Latencies). For every trace the study counts the blocks that the model closes with a good CRC against the RTL's, and on channel 4 of random_collision it runs the reference model's demodulator on the cleaned samples that the model took and compares the chip boundaries. We ran that comparison on channels 0, 2 and 3 of the same trace as well, by hand with the same model benches. ``make res-timing-study`` repeats the release and the three candidates below (run restime_make). The model as last changed (3afe50f) still replays all seven traces with zero mismatches at its defaults (run restime_reciprocal).
 
+The joined sweep closes the loop between the lane model and the residual model on the recorded runs of the collision sweep (seeds 1001 to 1050), the position probe and random_collision +seed=1, and scores every case as the bench does. We ran it from an export of the joined model's commit 0d6c550, with the record of those runs read only, two jobs, and each candidate's package given by ``RES_MODEL_PKG`` (its defaults set to the candidate's options) and ``JOIN_PARAMETERS=-GFIX_LATENCY=4`` for A, B and D::
+
+  RES_MODEL_PKG=.../res_dmd_model_pkg_b.sv JOIN_PARAMETERS=-GFIX_LATENCY=4 \
+    scripts/lane_model_sweep.sh .../record .../restime_sweep2_b 2
+
+With the release's options (run restime_sweep_release) the joined sweep gives the chip's table, all 184 CASE lines of the release's sweep record, the probe's 28 of 31 and zero mismatches against the traces of all 82 runs.
+
 The study fails when a trace is missing or a replay stops before its comparison. Run restime_fault gave it a collision trace cut after 200,000 bytes::
 
   res_model: .../restime_fault_traces/runs/collision.trace.lane0 line 3781: in record with 1 fields, not 16
@@ -100,6 +107,35 @@ random_collision, ch 4  136    0.112             0.018   0.080   0.170 (chip 127
 
 Channel 2 of random_collision is case 2 at +12% chip rate, and channel 2 of the collision run is the drawn case at -12%. All three candidates keep both. Channels 1 and 5 hold handed-over telegrams, whose sync is not in the pass that the comparison starts from, so the reference finds no telegram there and they were not compared.
 
+Joined sweep
+~~~~~~~~~~~~
+
+Cases recovered per class, with the cases below the reference model in brackets (runs restime_sweep_release, restime_sweep2_a, restime_sweep2_b, restime_sweep_c and restime_sweep2_d). D is A's landing with the telegram's shifts and the rate term (option set land_next).
+
+===================  =====  =============  ===========  ===========  ===========  ===========  ===========
+class                cases  specification  release      A            B            C            D
+===================  =====  =============  ===========  ===========  ===========  ===========  ===========
+stronger_first       100    0.917          89 (9)       89 (9)       89 (9)       89 (9)       90 (8)
+weaker_first         80     0.833          45 (32)      44 (32)      44 (33)      46 (31)      44 (32)
+weaker_first_band    20     0.333          10 (9)       10 (9)       10 (9)       10 (9)       10 (9)
+rate_limit           100    none           56 (35)      48 (37)      58 (34)      59 (33)      58 (33)
+sync_block0          100    0.917          80 (16)      78 (17)      79 (17)      78 (18)      80 (16)
+sync_last_block      100    0.917          88 (12)      86 (14)      88 (12)      88 (12)      87 (13)
+review_shift         100    0.917          29 (71)      29 (71)      29 (71)      29 (71)      29 (71)
+all                  600                   397 (184)    384 (189)    397 (185)    399 (183)    398 (182)
+===================  =====  =============  ===========  ===========  ===========  ===========  ===========
+
+================================================  ==========  ==========  ==========  ==========  ==========
+figure                                            release     A           B           C           D
+================================================  ==========  ==========  ==========  ==========  ==========
+cases recovered that the chip loses               none        5           7           6           7
+cases lost that the chip recovers                 none        18          7           4           6
+position probe, offsets with every block read     28 of 31    28 of 31    28 of 31    27 of 31    28 of 31
+random_collision +seed=1, cases 4 and 5           lost        lost        lost        lost        lost
+================================================  ==========  ==========  ==========  ==========  ==========
+
+No candidate lifts the sweep. Each one recovers some cases that the chip loses and loses others that it recovers, and the net change is between -13 and +2 of 600. D has the fewest cases below the reference model (182 against 184). A, which follows the reference's demodulator most closely on the traced telegrams, loses 8 rate_limit cases. Its search has no rate term, and the two traced ±12% cases did not show this loss. C loses offset 521 of the probe (blocks L L - - - against the chip's L L R R R). The review_shift class, where most cases below the reference model lie, does not move with any candidate, so the residual demodulator's timing does not decide those cases.
+
 Where each loss lies
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -134,6 +170,7 @@ the same, both signs with a late select      2,926 (product not shared)  143 unp
 
 - A needs the whole error in two cycles (t and t+1), about 72 levels each against the 58 of the release's deepest path, so the present error unit does not fit. It also puts a 20-bit subtract (about 10 levels) ahead of the step's edge compares, on the loop's own path. It drops the rate detector (about 280 flops by count of the model's registers, and its adders of 14 to 20 bits). We estimate the net at a few hundred cells either way of the release, and a shallower error unit must be found before it can be built.
 - A smaller product does not shorten that path. With the table's reciprocal rounded to 3 significant bits, A keeps every block of the seven traces, but the scratch error unit still has 141 levels (run restime_synth). Rounded to 2 bits, A loses case 2 of random_collision at +12%, and rounded to a power of two it loses both ±12% cases (run restime_reciprocal), so the acquisition at ±12% depends on the error's scale to within a few percent.
+- D needs A's error unit and step, and keeps the rate detector.
 - B spreads the error over three cycles (t to t+2), about 48 levels each, and the correction enters the step through the existing correction input. The second sign adds up to about 900 cells. The rate detector stays with its taps moved to the new latency, which removes two of its five mark registers (62 flops).
 - C adds a 14-bit mark to the five mark registers (70 flops) and three adders of 13 and 14 bits between the held error and the correction registers, about 200 cells. They lie ahead of the adder whose output ends the release's deepest path, so they are likely to need a register of their own, and the correction would then land at step 7. Replayed so (run restime_c7, ``FIX_LATENCY=7, COMPENSATE=1``), C closes the same blocks on all seven traces as at step 6, with block 1 of case 4 alone at +0.064 sample on average. The release's loop at step 7 loses that block as at step 6.
 
@@ -142,12 +179,16 @@ Every candidate keeps the engine's rate and the read-to-write-back latency, sinc
 Best candidate
 ~~~~~~~~~~~~~~
 
-A follows the reference's demodulator most closely (0.018 to 0.048 sample RMS on every compared telegram) and is the model's target. B is the candidate that the present error unit can build at 120 MHz, and it recovers the same blocks on every traced run.
+None of the candidates is ready for the RTL. On the traced runs each one recovers case 4 run alone and keeps every other block, and A follows the reference's demodulator most closely (0.018 to 0.048 sample RMS on every compared telegram). In the joined sweep, though, A loses 13 cases net, B gains none, C gains 2 and loses a probe offset, and D gains 1 with two cases fewer below the reference model. D is the best by the sweep, but it needs the same two-cycle error unit as A, and its gain is within the case-by-case changes that every candidate shows. C is the cheapest in hardware. The sweep's cases that each candidate gains and loses are the next place to look, starting with A's rate_limit losses.
 
 Not run, and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The joined model and its sweep were not ready, so there is no sweep per class, no position probe over starts 505 to 535 and no quiet-cancellation figure in either mode for any candidate. In the open-loop replay the cleaned words are the release's, and only the residual demodulator changes.
+- No quiet-cancellation figure was formed for either mode (mode T on channel 5, mode C on channel 6), because the joined sweep does not run the residual run and its quiet check. On the traced residual run every candidate reads all three blocks.
+- The joined model still takes from the traces when the lane plans a pass, the first read of each window word, the live demodulator's state and the frame-buffer handshake. A candidate that moves those is only partly modelled.
+- The open-loop replays take the release's cleaned words, so their figures show the residual demodulator alone.
+- The cases that each candidate gains and loses in the sweep were not traced to a cause.
+- A first joined run of A on the record (restime_join2_a) failed on 597 missing inputs, because the record folder was moved away for a few seconds during the run. It was rerun (restime_sweep2_a). Earlier joined runs on commit da2023b of the joined model (restime_join_*) gave the same tables for A, B and C and are not used.
 - Acquisition at ±12% rests on two traced cases (the -12% drawn case of the collision run and case 2 of random_collision). The scratch sweeps of the earlier residual records were not rerun.
 - The model forms A's and B's error from the error unit's first-stage registers at t+2, where the RTL would start from the loop registers at t. The magnitude and mode that the reciprocal takes then come one cycle earlier, which the model does not carry.
 - The chip that case 4 alone loses is decided right at a metric of -50 in every candidate, a thin margin.
