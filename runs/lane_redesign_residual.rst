@@ -17,7 +17,7 @@ Run restime_base made the traces on the branch at 266483c, whose RTL and bench a
 
 The last two ran the check's trace bench in that folder. Collision, review, mode_t and mode_c ended in BENCH PASS, and residual (1 failed check), random_collision (3) and case 4 alone (1) in BENCH FAIL, as on sign-off's bench. The model with its default parameters replayed all seven traces with zero mismatches.
 
-Run restime_study replayed 14 option sets of the model of 0d5ac7e on the seven traces (``scripts/res_timing_study.sh`` with ``RES_TIMING_RUNS`` set to all seven). The options are parameters of the model class (chapter *Fixed-point lane model*, section Residual demodulator, Latencies). For every trace the study counts the blocks that the model closes with a good CRC against the RTL's, and on channel 4 of random_collision it runs the reference model's demodulator on the cleaned samples that the model took and compares the chip boundaries. We ran that comparison on channels 0, 2 and 3 of the same trace as well, by hand with the same model benches. ``make res-timing-study`` repeats the release and the three candidates below (run restime_make). The model as last changed (3afe50f) still replays all seven traces with zero mismatches at its defaults (run restime_reciprocal).
+Run restime_study replayed 14 option sets of the model of 0d5ac7e on the seven traces (``scripts/res_timing_study.sh`` with ``RES_TIMING_RUNS`` set to all seven). The options are parameters of the model class (chapter *Fixed-point lane model*, section Residual demodulator, Latencies). For every trace the study counts the blocks that the model closes with a good CRC against the RTL's, and on channel 4 of random_collision it runs the reference model's demodulator on the cleaned samples that the model took and compares the chip boundaries. We ran that comparison on channels 0, 2 and 3 of the same trace as well, by hand with the same model benches. ``make res-timing-study`` repeats the release and candidates A, B and C below (run restime_make2). The model as last changed (4211717) still replays all seven traces with zero mismatches at its defaults (run restime_study3).
 
 The joined sweep closes the loop between the lane model and the residual model on the recorded runs of the collision sweep (seeds 1001 to 1050), the position probe and random_collision +seed=1, and scores every case as the bench does. We ran it from an export of the joined model's commit 0d6c550, with the record of those runs read only, two jobs, and each candidate's package given by ``RES_MODEL_PKG`` (its defaults set to the candidate's options) and ``JOIN_PARAMETERS=-GFIX_LATENCY=4`` for A, B and D::
 
@@ -88,7 +88,7 @@ run                     release     A           B            C
 collision               7 of 7      7 of 7      7 of 7       7 of 7
 review                  4 of 5      4 of 5      4 of 5       4 of 5
 residual                3 of 3      3 of 3      3 of 3       3 of 3
-random_collision +s1    14 of 17    14 of 17    14 of 17     14 of 17
+random_collision, s1    14 of 17    14 of 17    14 of 17     14 of 17
 case 4 alone            1 of 2      2 of 2      2 of 2       2 of 2
 mode_t, mode_c          none        none        none         none
 ======================  ==========  ==========  ===========  ===========
@@ -105,7 +105,7 @@ random_collision, ch 3  216    0.092             0.048   0.076   0.104
 random_collision, ch 4  136    0.112             0.018   0.080   0.170 (chip 127)
 ======================  =====  ================  ======  ======  ================
 
-Channel 2 of random_collision is case 2 at +12% chip rate, and channel 2 of the collision run is the drawn case at -12%. All three candidates keep both. Channels 1 and 5 hold handed-over telegrams, whose sync is not in the pass that the comparison starts from, so the reference finds no telegram there and they were not compared.
+Channel 2 of random_collision is case 2 at +12% chip rate, and channel 2 of the collision run is the drawn case at -12%. A, B, C and D keep both. Channels 1 and 5 hold handed-over telegrams, whose sync is not in the pass that the comparison starts from, so the reference finds no telegram there and they were not compared.
 
 Joined sweep
 ~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Where each loss lies
 ==============================  ==========================================================  ==========================
 loss                            where it lies                                               candidates
 ==============================  ==========================================================  ==========================
-case 4 alone, block 1           ``res_dmd``'s timing, 0.08 to 0.10 sample late at chip 122  recovered by A, B and C
+case 4 alone, block 1           ``res_dmd``'s timing, 0.08 to 0.10 sample late at chip 122  recovered by A, B, C, D
 random_collision, case 4        the cleaned samples, since the reference's demodulator      lost by all
 block 1                         fails on them too with every chip decided alike
 random_collision, case 5        not located, the telegram is handed over and was not        lost by all
@@ -169,7 +169,7 @@ the same, both signs with a late select      2,926 (product not shared)  143 unp
 ===========================================  ==========================  ====================
 
 - A needs the whole error in two cycles (t and t+1), about 72 levels each against the 58 of the release's deepest path, so the present error unit does not fit. It also puts a 20-bit subtract (about 10 levels) ahead of the step's edge compares, on the loop's own path. It drops the rate detector (about 280 flops by count of the model's registers, and its adders of 14 to 20 bits). We estimate the net at a few hundred cells either way of the release, and a shallower error unit must be found before it can be built.
-- A smaller product does not shorten that path. With the table's reciprocal rounded to 3 significant bits, A keeps every block of the seven traces, but the scratch error unit still has 141 levels (run restime_synth). Rounded to 2 bits, A loses case 2 of random_collision at +12%, and rounded to a power of two it loses both ±12% cases (run restime_reciprocal), so the acquisition at ±12% depends on the error's scale to within a few percent.
+- A smaller product does not shorten that path. With the table's reciprocal rounded to 3 significant bits, A keeps every block of the seven traces, but the scratch error unit still has 141 levels (run restime_synth). Rounded to 2 bits, A loses case 2 of random_collision at +12%, and rounded to a power of two it loses both ±12% cases (run restime_reciprocal), so A's acquisition at ±12% is sensitive to the error's scale.
 - D needs A's error unit and step, and keeps the rate detector.
 - B spreads the error over three cycles (t to t+2), about 48 levels each, and the correction enters the step through the existing correction input. The second sign adds up to about 900 cells. The rate detector stays with its taps moved to the new latency, which removes two of its five mark registers (62 flops).
 - C adds a 14-bit mark to the five mark registers (70 flops) and three adders of 13 and 14 bits between the held error and the correction registers, about 200 cells. They lie ahead of the adder whose output ends the release's deepest path, so they are likely to need a register of their own, and the correction would then land at step 7. Replayed so (run restime_c7, ``FIX_LATENCY=7, COMPENSATE=1``), C closes the same blocks on all seven traces as at step 6, with block 1 of case 4 alone at +0.064 sample on average. The release's loop at step 7 loses that block as at step 6.
