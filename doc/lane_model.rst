@@ -234,6 +234,24 @@ timestamp written again without a write            after 2^17 cycles
 
 The parameter ``FIX_LATENCY`` of the class is the pair step at which a correction lands, counted from the chip's own step, and is 6 by default as in the RTL. The model forms the timing error in one step from the error unit's first stage and the decision, and a line of ``FIX_LATENCY - 4`` registers stands for the later stages, which hold no other logic. The rate detector's marks take their taps from the same delay. A value below 4 would need the decision itself to move earlier and is refused. Only the default has been compared with the RTL.
 
+The class takes seven more parameters for the timing study of the redesign. Their defaults give the release, and only the defaults have been compared with the RTL.
+
+====================  =======  ===========================================================================================
+parameter             default  with the other value
+====================  =======  ===========================================================================================
+``LAND_NEXT``         0        the error is formed in the decision's cycle (t+2) and corrects that cycle's step ahead of
+                               its edge compare, so it reaches the next chip's trailing edge (needs ``FIX_LATENCY`` 4)
+``LAND_REGISTERED``   0        with ``LAND_NEXT``, that error goes through the correction registers to the step at t+3
+``COMPENSATE``        0        each error, before its corrections are formed, loses the position corrections taken at or
+                               after its chip's own step and those still waiting in the correction registers
+``SEARCH_GAINS``      0        the search takes position and period shifts of 2 and 5 in place of 3 and 7
+``RATE_TERM``         1        at 0 the search has no rate term
+``EXACT_LEVEL``       0        the error's ratio takes the exact reciprocal of the squared magnitude in place of the table
+``RECIPROCAL_BITS``   9        below 9, the table's reciprocal is rounded to that many significant bits
+====================  =======  ===========================================================================================
+
+With ``LAND_NEXT`` the rate term still comes from the correction registers, two cycles after the error. A restart, a handed-over start or a hold drops the early errors of the loop that it replaces, including one left in the correction registers.
+
 Left out
 ~~~~~~~~
 
