@@ -261,3 +261,23 @@ lane-model-check-fault:
 	done
 	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
 	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log
+
+# SPAN REPLAY
+# Outside CI: sign-off's bench with the lane recorder and the live demodulator's span recorder
+# (tb/trace/span_trace.sv) runs SPAN_RUNS, then the lane model replays each trace with every
+# request's span as traced, as a line fit through the measured edges in several forms, and as the
+# stronger telegram's true span. The regenerated wave is measured against the true telegram.
+SPAN_OUT ?= build/span
+SPAN_JOBS ?= 2
+SPAN_RUNS ?= collision 'random_collision +seed=1' residual
+
+.PHONY: span-replay
+
+span-replay:
+	scripts/span_trace.sh $(abspath $(SPAN_OUT))/trace $(SPAN_JOBS) $(SPAN_RUNS)
+	mkdir -p $(SPAN_OUT)/model
+	verilator --binary -j $(SPAN_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module sic_lane_model_tb \
+	  --Mdir $(SPAN_OUT)/model -o model_tb model/sic_lane_model_pkg.sv model/sic_lane_model_tb.sv \
+	  > $(SPAN_OUT)/model/build.log 2>&1
+	python3 scripts/span_replay.py $(SPAN_OUT)/trace/runs $(SPAN_OUT)/model/model_tb $(SPAN_OUT)/replay \
+	  $$(for run in $(SPAN_RUNS); do echo "$$run"; done | tr -d '+' | tr ' =' '_-') | tee $(SPAN_OUT)/summary.txt

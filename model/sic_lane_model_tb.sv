@@ -28,6 +28,7 @@ module sic_lane_model_tb;
   lane_model model;
   int        file;
   string     path;
+  int        dump;          // +wave_dump: every word that the model lands
   int        line_number;
   bit        failed;
   int        read_errors;
@@ -229,6 +230,11 @@ module sic_lane_model_tb;
       check("word_order", k, landings[k].word, where);
       result = model.land(k, landings[k].window, landings[k].in);
       results.push_back(result);
+      if (dump != 0) begin
+        $fdisplay(dump, "W %0d %0d %0h %0h %016h %016h %0h %016h %0d %0d %0d", pass_cycle, k, result.index, landings[k].index,
+                  landings[k].window, result.wave, result.span, result.clean, pass_choice.regen, pass_choice.pass_type,
+                  pass_choice.write);
+      end
       check("index", result.index, landings[k].index, where);
       check("wave", result.wave, landings[k].wave, where);
       check("span", result.span, landings[k].span, where);
@@ -753,6 +759,17 @@ module sic_lane_model_tb;
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
+    dump = 0;
+    if ($value$plusargs("wave_dump=%s", line)) begin
+      dump = $fopen(line, "w");
+      if (dump == 0) begin
+        $display("TRACE ERROR cannot write %s", line);
+        $display("LANE MODEL FAIL");
+        $fatal(1, "no wave dump");
+        return;
+      end
+      $fdisplay(dump, "# W pass_cycle word index trace_index window wave span clean regen pass_type write");
+    end
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -802,6 +819,10 @@ module sic_lane_model_tb;
     close_pass(!pass_ended);
     if (acquire_pending) begin
       check("acquire_result", 1, 0, "end of trace");
+    end
+
+    if (dump != 0) begin
+      $fclose(dump);
     end
 
     // SUMMARY

@@ -1,0 +1,248 @@
+import math
+import sys
+
+import span_truth
+
+POS_FRAC = 16                # edges, 1/65536 sample
+EDGE_FRAC = 8                # fit inputs, 1/256 sample as the timing error
+RATE_FRAC = 12               # request rate and start fraction
+HEADER = {"T": 48, "C": 64}  # chips regenerated ahead of block 0's first data chip
+MIN_EDGES = 8
+
+
+def full_index(index, low, bits=12):
+    """Sample index of an edge that keeps only its low bits, from a sample index near it."""
+    back = (index - low) % (1 << bits)
+    if back >= 1 << (bits - 1):
+        back -= 1 << bits
+    return index - back
+
+
+class Block:
+    def __init__(self, channel, start):
+        self.channel = channel
+        self.start = start          # 1/65536 sample
+        self.edges = []             # (chip, measured edge in 1/65536)
+        self.loop_edges = []        # (chip, loop edge after the correction)
+        self.mode_t = False
+        self.chips = 0
+        self.length = 0
+        self.job_cycle = None
+        self.request = None
+
+
+def read_trace(path):
+    blocks = []
+    open_block = {}
+    last_edge = {}
+    requests = []
+    ended = False
+    with open(path) as trace:
+        header = trace.readline().split()
+        if header[:2] != ["span_trace", "1"]:
+            raise SystemExit(f"span_fit: {path} is not a span trace")
+        for number, line in enumerate(trace, 2):
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            if fields[0] == "end":
+                ended = True
+                continue
+            if fields[0] == "R" and len(fields) == 9:
+                cycle, channel, mode, block = (int(x) for x in fields[1:5])
+                start, frac, end, rate = (int(x, 16) for x in fields[5:9])
+                requests.append(dict(cycle=cycle, channel=channel, mode_bit=mode, block=block, start=start, frac=frac, end=end, rate=rate))
+                continue
+            if fields[0] != "K" or len(fields) != 17:
+                raise SystemExit(f"span_fit: {path} line {number} unreadable: {line.strip()}")
+            cycle, channel = int(fields[1]), int(fields[2])
+            index = int(fields[3], 16)
+            state, block, chips, chip_valid, mode_t, begin, job = (int(x) for x in fields[4:11])
+            edge_abs, start_low, start_frac, length = (int(x, 16) for x in fields[11:15])
+            tau_valid, tau = int(fields[15]), int(fields[16])
+            edge = (full_index(index, edge_abs >> POS_FRAC) << POS_FRAC) | (edge_abs & 0xFFFF)
+            start = (full_index(index, start_low) << POS_FRAC) | start_frac
+            current = open_block.get(channel)
+            if current is None or current.start != start:
+                current = Block(channel, start)
+                open_block[channel] = current
+                last_edge.pop(channel, None)
+            if mode_t:
+                current.mode_t = True
+            if chip_valid:
+                lead = last_edge.get(channel, (None, current.start))[1] if chips > 0 else current.start
+                if tau_valid:
+                    current.edges.append((chips, lead - (tau << (POS_FRAC - EDGE_FRAC))))
+                current.loop_edges.append((chips + 1, edge))
+            if chip_valid or mode_t:
+                last_edge[channel] = (chips, edge)
+            if job:
+                current.chips = chips + 1
+                current.length = length
+                current.job_cycle = cycle
+                blocks.append(current)
+                open_block.pop(channel)
+                last_edge.pop(channel, None)
+    if not ended:
+        raise SystemExit(f"span_fit: {path} has no end line, so the run did not finish")
+    return blocks, requests
+
+
+# TWO LOOP EDGES
+# As dmd_estimate forms the request: the period over the block's edges, then the header at that rate
+def two_edge(block, mode, number):
+    quotient = (block.length >> 3) // block.chips if block.chips else 0
+    rate = (quotient + 1) >> 1
+    header = HEADER[mode] if number == 0 else 0
+    start = block.start - (header * rate << (POS_FRAC - RATE_FRAC))
+    return start, rate
+
+
+# LINE FIT
+# Five sums over the measured edges, edges relative to the block's start in 1/256 sample. The period
+# comes from one division, the intercept from a second by the count. A variant can drop the edges of
+# block 0 that come within skip chips of its first data chip's decision (chip 16 in mode T, 0 in
+# mode C), and can enter the loop's block start as anchor edges at chip 0 before the first edge.
+FIRST_DECIDED = {"T": 16, "C": 0}
+
+
+def line_fit(block, mode, number, skip=0, anchor=0):
+    edges = block.edges
+    if number == 0 and skip:
+        kept = [(k, e) for k, e in edges if k >= FIRST_DECIDED[mode] + skip]
+        edges = kept if len(kept) >= MIN_EDGES else edges
+    edges = [(0, block.start)] * anchor + edges
+    count = len(edges)
+    sum_k = sum(k for k, _ in edges)
+    sum_kk = sum(k * k for k, _ in edges)
+    offsets = [(k, (e - block.start) >> (POS_FRAC - EDGE_FRAC)) for k, e in edges]
+    sum_e = sum(e for _, e in offsets)
+    sum_ke = sum(k * e for k, e in offsets)
+    determinant = count * sum_kk - sum_k * sum_k
+    if count < MIN_EDGES or determinant <= 0:
+        return None
+    numerator = count * sum_ke - sum_k * sum_e
+    period = divide(numerator << (POS_FRAC - EDGE_FRAC), determinant)          # 1/65536 sample per chip
+    intercept = divide((sum_e << (POS_FRAC - EDGE_FRAC)) - period * sum_k, count)
+    header = HEADER[mode] if number == 0 else 0
+    start = block.start + intercept - header * period
+    rate = (period + (1 << 3)) >> 4
+    widths = dict(count=count.bit_length(), sum_k=sum_k.bit_length(), sum_kk=sum_kk.bit_length(),
+                  sum_e=abs(sum_e).bit_length() + 1, sum_ke=abs(sum_ke).bit_length() + 1,
+                  numerator=abs(numerator).bit_length() + 1, determinant=determinant.bit_length(),
+                  intercept=abs(intercept).bit_length() + 1)
+    return start, rate, widths
+
+
+def line_fit_real(block, mode, number):
+    points = [(k, (e - block.start) / 65536.0) for k, e in block.edges]
+    count = len(points)
+    sum_k = sum(k for k, _ in points)
+    sum_kk = sum(k * k for k, _ in points)
+    sum_e = sum(e for _, e in points)
+    sum_ke = sum(k * e for k, e in points)
+    determinant = count * sum_kk - sum_k * sum_k
+    period = (count * sum_ke - sum_k * sum_e) / determinant
+    intercept = (sum_e - period * sum_k) / count
+    header = HEADER[mode] if number == 0 else 0
+    return block.start / 65536.0 + intercept - header * period, period
+
+
+def divide(numerator, denominator):
+    """Signed division rounded to nearest, as a restoring divider with a half-denominator bias gives it."""
+    sign = -1 if numerator < 0 else 1
+    return sign * ((abs(numerator) + denominator // 2) // denominator)
+
+
+def request_start(start):
+    """Start in 1/65536 rounded to the request's whole sample and 12-bit fraction."""
+    value = (start + (1 << 3)) >> 4
+    return value >> RATE_FRAC, value & ((1 << RATE_FRAC) - 1)
+
+
+# TRUE SPAN
+def true_span(channel, mode, start, rate, truth):
+    """The telegram on the channel whose chip grid the span lies on, its true start at that chip and its period."""
+    best = None
+    for name, tx_channel, number, tx in truth:
+        if tx_channel != channel or tx.mode != mode:
+            continue
+        period = tx.period()
+        chip = round((start - tx.start) / period)
+        if chip < 0 or chip > len(tx.chips):
+            continue
+        miss = abs(start - tx.start - chip * period) + 200.0 * abs(rate - period)
+        if best is None or miss < best[0]:
+            best = (miss, name, number, tx, chip, tx.start + chip * period, period)
+    return best
+
+
+def spans(trace, log, draws=None):
+    blocks, requests = read_trace(trace)
+    truth = span_truth.telegrams(log, draws=draws)
+    rows = []
+    for request in requests:
+        match = [b for b in blocks if b.channel == request["channel"] and b.job_cycle < request["cycle"]
+                 and b.request is None]
+        if not match:
+            raise SystemExit(f"span_fit: no traced block for the request at cycle {request['cycle']}")
+        block = match[-1]
+        block.request = request
+        mode = "T" if request["mode_bit"] == 0 else "C"
+        traced = (request["start"] << POS_FRAC) + (request["frac"] << (POS_FRAC - RATE_FRAC))
+        two = two_edge(block, mode, request["block"])
+        fit = line_fit(block, mode, request["block"])
+        variants = {"skip16": line_fit(block, mode, request["block"], skip=16),
+                    "anchor4": line_fit(block, mode, request["block"], anchor=4),
+                    "anchor8": line_fit(block, mode, request["block"], anchor=8),
+                    "split8": line_fit(block, mode, request["block"], anchor=8 if mode == "T" else 0)}
+        real = line_fit_real(block, mode, request["block"]) if fit else None
+        found = true_span(request["channel"], mode, traced / 65536.0, request["rate"] / 4096.0, truth)
+        rows.append(dict(request=request, block=block, mode=mode, traced=traced, two=two, fit=fit, real=real,
+                         truth=found, variants=variants))
+    return rows
+
+
+def describe(rows, out=sys.stdout):
+    print(f"{'cycle':>8} {'ch':>2} {'blk':>3} {'md':>2} {'edges':>5} {'telegram':<22} {'true start':>11} {'true rate':>9} "
+          f"{'req start':>9} {'req rate':>8} {'fit start':>9} {'fit rate':>8} {'req end':>8} {'fit end':>8}", file=out)
+    for row in rows:
+        request = row["request"]
+        truth = row["truth"]
+        _, name, number, tx, chip, true_start, period = truth
+        chips = row["block"].chips + (HEADER[row["mode"]] if request["block"] == 0 else 0)
+        traced_start = row["traced"] / 65536.0
+        traced_rate = request["rate"] / 4096.0
+        line = (f"{request['cycle']:>8} {request['channel']:>2} {request['block']:>3} {row['mode']:>2} "
+                f"{len(row['block'].edges):>5} {name + ' ' + str(number):<22} {true_start:>11.3f} {period:>9.5f} "
+                f"{traced_start - true_start:>+9.3f} {(traced_rate - period) * 4096:>+8.1f}")
+        if row["fit"]:
+            fit_start = row["fit"][0] / 65536.0
+            start, frac = request_start(row["fit"][0])
+            fit_start = start + frac / 4096.0
+            fit_rate = row["fit"][1] / 4096.0
+            line += (f" {fit_start - true_start:>+9.3f} {(fit_rate - period) * 4096:>+8.1f}"
+                     f" {traced_start + chips * traced_rate - true_start - chips * period:>+8.3f}"
+                     f" {fit_start + chips * fit_rate - true_start - chips * period:>+8.3f}")
+        print(line, file=out)
+
+
+def two_edge_misses(rows):
+    """Requests that the two loop edges of the trace do not give back, as the estimator formed them."""
+    misses = []
+    for row in rows:
+        start, rate = row["two"]
+        request = row["request"]
+        if (start + (1 << 3)) >> 4 != (request["start"] << RATE_FRAC) + request["frac"] or rate != request["rate"]:
+            misses.append(f"TWO-EDGE MISMATCH cycle {request['cycle']}: formed start {start / 65536.0:.4f} rate {rate}, "
+                          f"traced {request['start']} + {request['frac']}/4096 rate {request['rate']}")
+    return misses
+
+
+if __name__ == "__main__":
+    draws = {10: (9, 2)} if len(sys.argv) > 3 and sys.argv[3] == "collision" else None
+    rows = spans(sys.argv[1], sys.argv[2], draws)
+    describe(rows)
+    misses = two_edge_misses(rows)
+    print("\n".join(misses))
+    sys.exit(1 if misses else 0)
