@@ -29,12 +29,14 @@ class Block:
         self.length = 0
         self.job_cycle = None
         self.request = None
+        self.sync = None            # search loop's edge at the sync, block 0 only
 
 
 def read_trace(path):
     blocks = []
     open_block = {}
     last_edge = {}
+    sync_edge = {}
     requests = []
     ended = False
     with open(path) as trace:
@@ -53,18 +55,22 @@ def read_trace(path):
                 start, frac, end, rate = (int(x, 16) for x in fields[5:9])
                 requests.append(dict(cycle=cycle, channel=channel, mode_bit=mode, block=block, start=start, frac=frac, end=end, rate=rate))
                 continue
-            if fields[0] != "K" or len(fields) != 17:
+            if fields[0] != "K" or len(fields) != 20:
                 raise SystemExit(f"span_fit: {path} line {number} unreadable: {line.strip()}")
             cycle, channel = int(fields[1]), int(fields[2])
             index = int(fields[3], 16)
-            state, block, chips, chip_valid, mode_t, begin, job = (int(x) for x in fields[4:11])
-            edge_abs, start_low, start_frac, length = (int(x, 16) for x in fields[11:15])
-            tau_valid, tau = int(fields[15]), int(fields[16])
+            state, block, chips, chip_valid, mode_t, begin, sync, job = (int(x) for x in fields[4:12])
+            edge_abs, start_low, start_frac, length, next_low, next_frac = (int(x, 16) for x in fields[12:18])
+            tau_valid, tau = int(fields[18]), int(fields[19])
             edge = (full_index(index, edge_abs >> POS_FRAC) << POS_FRAC) | (edge_abs & 0xFFFF)
             start = (full_index(index, start_low) << POS_FRAC) | start_frac
+            if sync:
+                sync_edge[channel] = (full_index(index, next_low) << POS_FRAC) | next_frac
+                continue
             current = open_block.get(channel)
             if current is None or current.start != start:
                 current = Block(channel, start)
+                current.sync = sync_edge.get(channel) if block == 0 else None
                 open_block[channel] = current
                 last_edge.pop(channel, None)
             if mode_t:
@@ -103,15 +109,20 @@ def two_edge(block, mode, number):
 # comes from one division, the intercept from a second by the count. A variant can drop the edges of
 # block 0 that come within skip chips of its first data chip's decision (chip 16 in mode T, 0 in
 # mode C), and can enter the loop's block start as anchor edges at chip 0 before the first edge.
+# The sync anchor enters the search loop's edge at the sync instead, which lies 16 chips ahead of the
+# first data chip in mode C (the format word) and on it in mode T.
 FIRST_DECIDED = {"T": 16, "C": 0}
+SYNC_CHIP = {"T": 0, "C": -16}
 
 
-def line_fit(block, mode, number, skip=0, anchor=0):
+def line_fit(block, mode, number, skip=0, anchor=0, sync_anchor=0):
     edges = block.edges
     if number == 0 and skip:
         kept = [(k, e) for k, e in edges if k >= FIRST_DECIDED[mode] + skip]
         edges = kept if len(kept) >= MIN_EDGES else edges
     edges = [(0, block.start)] * anchor + edges
+    if number == 0 and sync_anchor and block.sync is not None:
+        edges = [(SYNC_CHIP[mode], block.sync)] * sync_anchor + edges
     count = len(edges)
     sum_k = sum(k for k, _ in edges)
     sum_kk = sum(k * k for k, _ in edges)
@@ -194,8 +205,9 @@ def spans(trace, log, draws=None):
         fit = line_fit(block, mode, request["block"])
         variants = {"skip16": line_fit(block, mode, request["block"], skip=16),
                     "anchor4": line_fit(block, mode, request["block"], anchor=4),
-                    "anchor8": line_fit(block, mode, request["block"], anchor=8),
-                    "split8": line_fit(block, mode, request["block"], anchor=8 if mode == "T" else 0)}
+                    "sync8": line_fit(block, mode, request["block"], sync_anchor=8),
+                    "anchored": line_fit(block, mode, request["block"], anchor=0 if request["block"] == 0 else 4,
+                                         sync_anchor=32)}
         real = line_fit_real(block, mode, request["block"]) if fit else None
         found = true_span(request["channel"], mode, traced / 65536.0, request["rate"] / 4096.0, truth)
         rows.append(dict(request=request, block=block, mode=mode, traced=traced, two=two, fit=fit, real=real,

@@ -12,11 +12,14 @@ module span_trace
   input logic                     chip_valid,
   input logic                     mode_t_sync,
   input logic                     block_begin,
+  input logic                     sync,         // a sync starts a telegram here
   input logic                     job,
   input logic [27:0]              edge_abs,     // telegram loop's edge after this chip's correction
   input logic [EDGE_INDEX_W-1:0]  start_index,  // block start as the context holds it
   input logic [POS_FRAC-1:0]      start_frac,
   input logic [27:0]              length,
+  input logic [EDGE_INDEX_W-1:0]  next_index,   // block start after this sample
+  input logic [POS_FRAC-1:0]      next_frac,
   input logic                     tau_take,     // the telegram loop's error is registered
   input logic                     tau_valid,
   input logic signed [TAU_W-1:0]  tau,
@@ -47,7 +50,7 @@ module span_trace
         $fatal(1, "span_trace: cannot write %s", path);
       end
       $fdisplay(file, "span_trace 1 pos_frac %0d edge_index_w %0d", POS_FRAC, EDGE_INDEX_W);
-      $fdisplay(file, "# K cycle channel index state block chips chip_valid mode_t_sync block_begin job edge start_index start_frac length tau_valid tau");
+      $fdisplay(file, "# K cycle channel index state block chips chip_valid mode_t_sync block_begin sync job edge start_index start_frac length next_index next_frac tau_valid tau");
       $fdisplay(file, "# R cycle channel mode block start frac end rate");
     end
   end
@@ -59,10 +62,10 @@ module span_trace
         held_valid = tau_valid;
         held_tau = tau_valid ? tau : '0;
       end
-      if (write && state != TEL_IDLE && (chip_valid || mode_t_sync || block_begin || job)) begin
-        $fdisplay(file, "K %0d %0d %0h %0d %0d %0d %0d %0d %0d %0d %0h %0h %0h %0h %0d %0d", cycle, channel, index,
-                  state, block, chips, chip_valid, mode_t_sync, block_begin, job, edge_abs, start_index, start_frac,
-                  length, held_valid, held_tau);
+      if (write && (state != TEL_IDLE || block_begin) && (chip_valid || mode_t_sync || block_begin || job)) begin
+        $fdisplay(file, "K %0d %0d %0h %0d %0d %0d %0d %0d %0d %0d %0d %0h %0h %0h %0h %0h %0h %0d %0d", cycle, channel,
+                  index, state, block, chips, chip_valid, mode_t_sync, block_begin, sync, job, edge_abs, start_index,
+                  start_frac, length, next_index, next_frac, held_valid, held_tau);
       end
       if (req_valid) begin
         $fdisplay(file, "R %0d %0d %0d %0d %0h %0h %0h %0h", cycle, req_channel, req_mode, req_block, req_start,
@@ -92,11 +95,14 @@ bind live_dmd span_trace u_span_trace (
   .chip_valid  (r_d_chip_valid && cur.tel.state == TEL_DATA),
   .mode_t_sync (r_dec_mode_t),
   .block_begin (block_begin),
+  .sync        (r_begin_new),
   .job         (job_push),
   .edge_abs    (28'(d_edge_abs)),
   .start_index (cur.tel.edge_index),
   .start_frac  (cur.tel.edge_frac),
   .length      (28'(job_length)),
+  .next_index  (tel_next.edge_index),
+  .next_frac   (tel_next.edge_frac),
   .tau_take    (phase[PC_BLOCK][6]),
   .tau_valid   (tau_valid),
   .tau         (tau),
