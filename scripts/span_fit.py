@@ -145,6 +145,39 @@ def line_fit(block, mode, number, skip=0, anchor=0, sync_anchor=0):
     return start, rate, widths
 
 
+# REVERSE FORM
+# The same fit as the RTL would keep it, without a product per edge. The sums run over the distance D
+# of each edge from the newest chip, so every decided chip adds count to sum_d, 2 sum_d + count to
+# sum_dd and sum_e to sum_ed, and a measured edge enters at D of zero. The anchors are loaded at the
+# reference chip, and mode T's jump of 16 chips at its mode decision is one step of 16.
+def line_fit_reverse(block, mode, number, anchor=0, sync_anchor=0):
+    if number == 0 and sync_anchor and block.sync is not None:
+        reference, reference_chip, count = block.sync, SYNC_CHIP[mode], sync_anchor
+    else:
+        reference, reference_chip, count = block.start, 0, anchor
+    edges = dict((k, (e - reference) >> (POS_FRAC - EDGE_FRAC)) for k, e in block.edges)
+    sum_d = sum_dd = sum_e = sum_ed = 0
+    chip = reference_chip
+    for k in sorted(set(list(edges) + [block.chips - 1])):
+        step = k - chip
+        sum_dd += 2 * step * sum_d + step * step * count
+        sum_d += step * count
+        sum_ed += step * sum_e
+        chip = k
+        if k in edges:
+            count += 1
+            sum_e += edges[k]
+    determinant = count * sum_dd - sum_d * sum_d
+    if count - (sync_anchor if number == 0 and block.sync is not None else anchor) < MIN_EDGES or determinant <= 0:
+        return None
+    period = divide((sum_d * sum_e - count * sum_ed) << (POS_FRAC - EDGE_FRAC), determinant)
+    newest = divide((sum_e << (POS_FRAC - EDGE_FRAC)) + period * sum_d, count)
+    header = HEADER[mode] if number == 0 else 0
+    start = reference + newest - period * (chip + header)
+    rate = (period + (1 << 3)) >> 4
+    return start, rate
+
+
 def line_fit_real(block, mode, number):
     points = [(k, (e - block.start) / 65536.0) for k, e in block.edges]
     count = len(points)
@@ -188,9 +221,9 @@ def true_span(channel, mode, start, rate, truth):
     return best
 
 
-def spans(trace, log, draws=None):
+def spans(trace, log, draws=None, seed=1):
     blocks, requests = read_trace(trace)
-    truth = span_truth.telegrams(log, draws=draws)
+    truth = span_truth.telegrams(log, seed=seed, draws=draws)
     rows = []
     for request in requests:
         match = [b for b in blocks if b.channel == request["channel"] and b.job_cycle < request["cycle"]
@@ -210,8 +243,10 @@ def spans(trace, log, draws=None):
                                          sync_anchor=32)}
         real = line_fit_real(block, mode, request["block"]) if fit else None
         found = true_span(request["channel"], mode, traced / 65536.0, request["rate"] / 4096.0, truth)
+        reverse = line_fit_reverse(block, mode, request["block"], anchor=0 if request["block"] == 0 else 4,
+                                   sync_anchor=32)
         rows.append(dict(request=request, block=block, mode=mode, traced=traced, two=two, fit=fit, real=real,
-                         truth=found, variants=variants))
+                         truth=found, variants=variants, reverse=reverse))
     return rows
 
 
@@ -237,6 +272,24 @@ def describe(rows, out=sys.stdout):
                      f" {traced_start + chips * traced_rate - true_start - chips * period:>+8.3f}"
                      f" {fit_start + chips * fit_rate - true_start - chips * period:>+8.3f}")
         print(line, file=out)
+
+
+def reverse_misses(rows):
+    """Anchored fits whose reverse form differs from the forward form by more than one step of the edges.
+
+    The two forms truncate each edge against different references (block start and sync edge), so
+    they may differ by up to 1/256 sample, which is 16 steps of the request's start."""
+    misses = []
+    for row in rows:
+        forward, reverse = row["variants"]["anchored"], row["reverse"]
+        if (forward is None) != (reverse is None):
+            misses.append(f"REVERSE MISMATCH cycle {row['request']['cycle']}: one form falls back")
+        elif forward is not None:
+            start = abs(((forward[0] + 8) >> 4) - ((reverse[0] + 8) >> 4))
+            if start > 16 or abs(forward[1] - reverse[1]) > 1:
+                misses.append(f"REVERSE MISMATCH cycle {row['request']['cycle']}: forward {forward[0]} {forward[1]}, "
+                              f"reverse {reverse[0]} {reverse[1]}")
+    return misses
 
 
 def two_edge_misses(rows):

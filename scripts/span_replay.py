@@ -2,6 +2,7 @@ import argparse
 import cmath
 import math
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -145,10 +146,13 @@ def main():
     failures = []
     for name in args.names:
         draws = {10: (9, 2)} if name == "collision" else None
-        rows = span_fit.spans(f"{args.runs}/{name}.span", f"{args.runs}/{name}.bench.log", draws)
+        seed = re.search(r"seed-(\d+)", name)
+        log = f"{args.runs}/{name}.bench.log"
+        rows = span_fit.spans(f"{args.runs}/{name}.span", log, draws, int(seed.group(1)) if seed else 1)
+        classes = dict(re.findall(r"^CASE (\d+) (\S+) ", open(log).read(), re.M))
         with open(out / f"{name}.spans.txt", "w") as table:
             span_fit.describe(rows, table)
-        failures += [f"{name}: {miss}" for miss in span_fit.two_edge_misses(rows)]
+        failures += [f"{name}: {miss}" for miss in span_fit.two_edge_misses(rows) + span_fit.reverse_misses(rows)]
         figures = {}
         for variant in variants:
             trace = out / f"{name}.{variant}.txt"
@@ -176,8 +180,10 @@ def main():
                     line += (f" {r['first']:>6} {r['last']:>6} {r['early']['rms']:>6.2f} {r['early']['phase']:>+6.1f}"
                              f" {r['all']['rms']:>6.2f} {r['all']['phase']:>+6.1f}")
                     base = figures["traced"].get(id(row))
+                    group = re.match(r"case (\d+)$", telegram)
+                    group = classes.get(group.group(1), "fixed") if group else "fixed"
                     totals[variant].append((start + frac / 4096.0 - true_start, r["early"]["rms"], r["all"]["rms"],
-                                            base["early"]["rms"] if base and not base["off"] else None))
+                                            base["early"]["rms"] if base and not base["off"] else None, group))
                 print(line)
 
     # SUMMARY
@@ -192,6 +198,18 @@ def main():
         print(f"{variant:<8} {len(rows):>5} {math.sqrt(sum(x * x for x in starts) / len(starts)):>9.3f} "
               f"{max(abs(x) for x in starts):>9.3f} {sum(row[1] for row in rows) / len(rows):>10.2f} "
               f"{sum(row[2] for row in rows) / len(rows):>8.2f} {up:>10} {down:>12}")
+    groups = sorted({row[4] for rows in totals.values() for row in rows})
+    if len(groups) > 1:
+        print(f"{'class':<18} {'variant':<8} {'spans':>5} {'start rms':>9} {'start max':>9} {'rms32 mean':>10} {'rms mean':>8}")
+        for group in groups:
+            for variant, rows in totals.items():
+                rows = [row for row in rows if row[4] == group]
+                if not rows:
+                    continue
+                starts = [row[0] for row in rows]
+                print(f"{group:<18} {variant:<8} {len(rows):>5} {math.sqrt(sum(x * x for x in starts) / len(starts)):>9.3f} "
+                      f"{max(abs(x) for x in starts):>9.3f} {sum(row[1] for row in rows) / len(rows):>10.2f} "
+                      f"{sum(row[2] for row in rows) / len(rows):>8.2f}")
     for failure in failures:
         print(failure)
     print("SPAN REPLAY FAIL" if failures else "SPAN REPLAY PASS")
