@@ -120,23 +120,27 @@ def line_fit(block, mode, number, skip=0, anchor=0, sync_anchor=0):
     if number == 0 and skip:
         kept = [(k, e) for k, e in edges if k >= FIRST_DECIDED[mode] + skip]
         edges = kept if len(kept) >= MIN_EDGES else edges
-    edges = [(0, block.start)] * anchor + edges
+    measured = len(edges)
+    reference = block.start
     if number == 0 and sync_anchor and block.sync is not None:
+        reference = block.sync
         edges = [(SYNC_CHIP[mode], block.sync)] * sync_anchor + edges
+    else:
+        edges = [(0, block.start)] * anchor + edges
     count = len(edges)
     sum_k = sum(k for k, _ in edges)
     sum_kk = sum(k * k for k, _ in edges)
-    offsets = [(k, (e - block.start) >> (POS_FRAC - EDGE_FRAC)) for k, e in edges]
+    offsets = [(k, (e - reference) >> (POS_FRAC - EDGE_FRAC)) for k, e in edges]
     sum_e = sum(e for _, e in offsets)
     sum_ke = sum(k * e for k, e in offsets)
     determinant = count * sum_kk - sum_k * sum_k
-    if count < MIN_EDGES or determinant <= 0:
+    if measured < MIN_EDGES or determinant <= 0:
         return None
     numerator = count * sum_ke - sum_k * sum_e
     period = divide(numerator << (POS_FRAC - EDGE_FRAC), determinant)          # 1/65536 sample per chip
     intercept = divide((sum_e << (POS_FRAC - EDGE_FRAC)) - period * sum_k, count)
     header = HEADER[mode] if number == 0 else 0
-    start = block.start + intercept - header * period
+    start = reference + intercept - header * period
     rate = (period + (1 << 3)) >> 4
     widths = dict(count=count.bit_length(), sum_k=sum_k.bit_length(), sum_kk=sum_kk.bit_length(),
                   sum_e=abs(sum_e).bit_length() + 1, sum_ke=abs(sum_ke).bit_length() + 1,
@@ -238,13 +242,10 @@ def spans(trace, log, draws=None, seed=1):
         fit = line_fit(block, mode, request["block"])
         variants = {"skip16": line_fit(block, mode, request["block"], skip=16),
                     "anchor4": line_fit(block, mode, request["block"], anchor=4),
-                    "sync8": line_fit(block, mode, request["block"], sync_anchor=8),
-                    "anchored": line_fit(block, mode, request["block"], anchor=0 if request["block"] == 0 else 4,
-                                         sync_anchor=32)}
+                    "anchored": line_fit(block, mode, request["block"], anchor=4, sync_anchor=8)}
         real = line_fit_real(block, mode, request["block"]) if fit else None
         found = true_span(request["channel"], mode, traced / 65536.0, request["rate"] / 4096.0, truth)
-        reverse = line_fit_reverse(block, mode, request["block"], anchor=0 if request["block"] == 0 else 4,
-                                   sync_anchor=32)
+        reverse = line_fit_reverse(block, mode, request["block"], anchor=4, sync_anchor=8)
         rows.append(dict(request=request, block=block, mode=mode, traced=traced, two=two, fit=fit, real=real,
                          truth=found, variants=variants, reverse=reverse))
     return rows
@@ -275,10 +276,7 @@ def describe(rows, out=sys.stdout):
 
 
 def reverse_misses(rows):
-    """Anchored fits whose reverse form differs from the forward form by more than one step of the edges.
-
-    The two forms truncate each edge against different references (block start and sync edge), so
-    they may differ by up to 1/256 sample, which is 16 steps of the request's start."""
+    """Anchored fits whose reverse form differs from the forward form by more than two steps of the request."""
     misses = []
     for row in rows:
         forward, reverse = row["variants"]["anchored"], row["reverse"]
@@ -286,7 +284,7 @@ def reverse_misses(rows):
             misses.append(f"REVERSE MISMATCH cycle {row['request']['cycle']}: one form falls back")
         elif forward is not None:
             start = abs(((forward[0] + 8) >> 4) - ((reverse[0] + 8) >> 4))
-            if start > 16 or abs(forward[1] - reverse[1]) > 1:
+            if start > 2 or abs(forward[1] - reverse[1]) > 1:
                 misses.append(f"REVERSE MISMATCH cycle {row['request']['cycle']}: forward {forward[0]} {forward[1]}, "
                               f"reverse {reverse[0]} {reverse[1]}")
     return misses

@@ -139,7 +139,7 @@ def main():
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    variants = ["traced", "fit", "skip16", "anchor4", "sync8", "anchored", "oracle"]
+    variants = ["traced", "fit", "skip16", "anchor4", "anchored", "oracle"]
     print(f"{'run':<34} {'request':>8} {'ch':>2} {'blk':>3} {'telegram':<18} {'variant':<8} {'start':>7} {'rate':>6} "
           f"{'first':>6} {'last':>6} {'rms32':>6} {'ph32':>6} {'rms':>6} {'ph':>6}")
     totals = {variant: [] for variant in variants}
