@@ -118,6 +118,8 @@ The cleaned-word stream for the residual model is every ``land`` result with ``w
 
 Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check).
 
+With ``+wave_dump=FILE`` the model bench also writes every word that the model lands, with its index, window word, regenerated wave, span bits and cleaned word, and the pass's type. ``make span-replay`` reads it to measure a changed span against the true telegram (run record Lane redesign, The preempted span).
+
 What it leaves out
 ------------------
 
