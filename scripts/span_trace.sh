@@ -11,19 +11,13 @@ if [ $# -eq 0 ]; then
 fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-rm -rf "$out/rtl" "$out/runs"
-mkdir -p "$out/rtl" "$out/runs"
+rm -rf "$out/runs"
+mkdir -p "$out/runs"
 cd "$root"
 
 # TRACE BENCH
-# Sign-off's bench with the lane recorder included in sic_lane.sv and the span recorder bound
-# into live_dmd. Every other RTL file is the repository's own through a link.
-for file in "$root"/rtl/*; do
-  ln -s "$file" "$out/rtl/$(basename "$file")"
-done
-rm "$out/rtl/sic_lane.sv"
-printf '`include "%s/rtl/sic_lane.sv"\n`include "%s/tb/trace/lane_trace.sv"\n' "$root" "$root" > "$out/rtl/sic_lane.sv"
-BENCH_EXTRA=tb/trace/span_trace.sv "$root/scripts/bench_build.sh" "$out/bench" "$jobs" "$out/rtl" \
+# Sign-off's bench with the lane recorder and the span recorder as extra bench files
+BENCH_EXTRA="tb/trace/lane_trace.sv tb/trace/span_trace.sv" "$root/scripts/bench_build.sh" "$out/bench" "$jobs" \
   || { echo "SPAN TRACE FAIL the trace bench did not build"; exit 1; }
 
 # RUNS
