@@ -7,7 +7,7 @@ out=$1
 jobs=$2
 shift 2
 if [ $# -eq 0 ]; then
-  set -- collision review 'random_collision +seed=1'
+  set -- collision 'random_collision +seed=1' residual
 fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
