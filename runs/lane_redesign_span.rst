@@ -23,21 +23,23 @@ Figures are per component in 8-bit steps for a stronger peak of 64. ``rms32`` is
 Traces
 ~~~~~~
 
-The traces came from main with the lane model merged (branch ``s13-span``). Trace set span_t4 holds collision, random_collision ``+seed=1``, residual and the position probe's 31 runs (``sync_position +geometry=0 +offset=N +wdb=9.0 +probe``, N from 505 to 535). Set span_t5 holds random_collision ``+drawn_only +cases=12 +pace_ns=2500`` with seeds 1001 to 1010, the first ten seeds of the collision sweep. In every run each request is formed again from its two loop edges bit for bit, and the unchanged trace replays with zero mismatches. The bench verdicts are those of main. Collision passes, residual fails its mode-T quiet check, random_collision seed 1 loses cases 4 and 5, and the probe fails at offsets 507, 520 to 523, 529 and 531.
+The traces came from main with the lane model merged (branch ``s13-span``). Both sets were traced and replayed again after main took the lane model's window image (trace run span_t6, replays span_r9 on b9ee470), and every figure of this record came out the same. Trace set span_t4 holds collision, random_collision ``+seed=1``, residual and the position probe's 31 runs (``sync_position +geometry=0 +offset=N +wdb=9.0 +probe``, N from 505 to 535). Set span_t5 holds random_collision ``+drawn_only +cases=12 +pace_ns=2500`` with seeds 1001 to 1010, the first ten seeds of the collision sweep. In every run each request is formed again from its two loop edges bit for bit, and the unchanged trace replays with zero mismatches. The bench verdicts are those of main. Collision passes, residual fails its mode-T quiet check, random_collision seed 1 loses cases 4 and 5, and the probe fails at offsets 507, 520 to 523, 529 and 531.
 
 Where a replaced span starts on the other side of a word boundary, the acquisition pass reads other words than in the trace, and the replay cannot supply them. The model's word index is compared with the trace's for every landed word, and such a request is left out. That happened for the true span of random_collision case 1 block 0 in span_t4. In span_t5 it happened for 10 of the 1,746 replayed spans, one each of the line fit and the anchored fit, three of the true span and five of the other variants.
 
 The two-edge span as released
 -----------------------------
 
-Release 1.1's request, against the true span of the stronger telegram (span_t4, 93 spans):
+Release 1.1's request, against the true span of the stronger telegram:
 
-=====================  ==========  =============  =============
-spans                  count       start rms      start max
-=====================  ==========  =============  =============
-block 0                46          0.091          0.492
-later blocks           47          0.144          0.321
-=====================  ==========  =============  =============
+========  =============  ======  =========  =========
+set       spans          count   start rms  start max
+========  =============  ======  =========  =========
+span_t4   block 0        46      0.091      0.492
+span_t4   later blocks   47      0.144      0.321
+span_t5   block 0        146     0.166      0.524
+span_t5   later blocks   145     0.089      0.238
+========  =============  ======  =========  =========
 
 The worst block 0 is case 5's mode-C preempting block (-0.492). Its error comes from the loop's block start, which the mode-C format word decision sets 16 chips after the sync. That edge is -0.242 off there, and the rate over the block (+16/4096) adds 0.25 sample over the 64 extended chips. The search loop's own edge at the sync is +0.065 off in the same block.
 

@@ -95,7 +95,7 @@ def read_trace(path):
 
 
 # TWO LOOP EDGES
-# As dmd_estimate forms the request: the period over the block's edges, then the header at that rate
+# The period over the block's two loop edges and the header at that rate, as dmd_estimate forms them
 def two_edge(block, mode, number):
     quotient = (block.length >> 3) // block.chips if block.chips else 0
     rate = (quotient + 1) >> 1
