@@ -3,7 +3,7 @@ The preempted span: a line through every measured edge
 
 The lane regenerates each passed block over the span that the live demodulator's request carries (``sic_req_start``, ``sic_req_start_frac``, ``sic_req_rate``). Release 1.1 forms it from two edges of the telegram loop. The start is the loop's edge at the block's first data chip, the rate is the loop's edge-to-edge length over the chip count, and block 0 is extended back by 48 chips (mode T) or 64 chips (mode C) at that rate. The reference model fits a least-squares line through every measured edge of the block instead (Reference model chapter, Estimates per block). In random_collision case 5 the two-edge span of the preempting block 0 starts 0.49 sample early, and the weaker block 1 is lost. A line fit on an earlier branch recovered case 5 but lost collision B and random_collision case 3 (run record random_collision: the lost blocks of cases 4 and 5 at their cause).
 
-We recorded the live demodulator's edges and requests in bench runs, replayed the lane model on each trace with the request's span replaced, and measured the regenerated wave against the true stronger telegram. The line fit as the reference model forms it moves the start of a preempting block by up to 0.2 sample when edges under the collision are biased, because block 0's span is extrapolated 48 or 64 chips back from the data. A fit anchored at the search loop's edge at the sync has no such lever arm. On 120 drawn cases it lowers the start error from 0.134 sample rms (two loop edges) and 0.077 (line fit) to 0.059, and the wave error over the first 32 samples of a span from 5.56 and 4.88 to 4.08, against 3.48 for the true span. It is the candidate we propose, with one loss in the quiet check that the mode-T loop fix must cover. None of this was judged on the joined collision sweep, which was not ready.
+We recorded the live demodulator's edges and requests in bench runs, replayed the lane model on each trace with the request's span replaced, and measured the regenerated wave against the true stronger telegram. The line fit as the reference model forms it moves the start of a preempting block by up to 0.2 sample when edges under the collision are biased, because block 0's span is extrapolated 48 or 64 chips back from the data. A fit anchored at the search loop's edge at the sync has no such lever arm. On 120 drawn cases it lowers the start error from 0.134 sample rms (two loop edges) and 0.077 (line fit) to 0.059, and the wave error over the first 32 samples of a span from 5.56 and 4.88 to 4.08, against 3.48 for the true span. In the joined model's collision sweep it removes most cases below the model (111 against 167 on the 552 cases that every form replays) and recovers random_collision cases 3 and 5, but it loses 8 stronger-first cases, 4 probe starts and a quiet-check block that the chip keeps. It is the best span of the three and falls short of the target.
 
 How it was run
 ~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ true span      10.4/+13.1  8.8/+11.1   7.4/+9.1    5.4/+6.4    4.4/+4.0
 
 (RMS and phase in degrees per 16 samples, trace span_t4, replay span_r8.) The earlier record found the same 25 to 30 samples decisive and the model's demodulator failing on the chip's own cleaned samples there, which agrees. The same lever arm works the other way in the position probe, where the weaker telegram starts 505 to 535 samples into the stronger one and biases the late edges of block 0. The fit's block-0 start there lies between -0.21 and +0.11 sample, where the two-edge start, extended from the search loop's edge at the sync in mode T, lies between -0.10 and +0.06.
 
-Case 3 is not explained by the span. Its stronger blocks 0 and 1 get starts within 0.07 sample from either form, and the wave error over samples 11,696 to 11,935, which hold the weaker sync and first bytes, stays between 1.0 and 3.9 in 16-sample segments with both. The earlier record found case 3 recovered by the model's demodulator from the chip's own cleaned samples, lost in ``res_dmd`` on a chip with a metric of +4, and dependent on the case's alignment to the window words after case 2. Our trace holds case 3's stronger telegram at 11,023.99, next to a word boundary, and main recovers it there. A span change of a few hundredths of a sample can flip such a chip. That needs the joined sweep with the residual model, which we could not run.
+Case 3 is not explained by the span. Its stronger blocks 0 and 1 get starts within 0.07 sample from either form, and the wave error over samples 11,696 to 11,935, which hold the weaker sync and first bytes, stays between 1.0 and 3.9 in 16-sample segments with both. The earlier record found case 3 recovered by the model's demodulator from the chip's own cleaned samples, lost in ``res_dmd`` on a chip with a metric of +4, and dependent on the case's alignment to the window words after case 2. Our trace holds case 3's stronger telegram at 11,023.99, next to a word boundary, and main recovers it there. A span change of a few hundredths of a sample can flip such a chip. In the joined sweep the line fit loses case 3's weaker telegram as on the earlier branch, and the anchored fit keeps it (section The joined sweep).
 
 Candidate 2: the line fit without the first 16 decided chips of block 0
 -----------------------------------------------------------------------
@@ -145,7 +145,7 @@ anchored fit  -0.138 to 0.069  2.36        4.58        2.60
 true span     0                1.51        1.54        2.52
 ============  ===============  ==========  ==========  ==========
 
-Block 1 of the probe barely moves (rms mean 6.11, 6.33 and 6.27, true span 5.06). The weaker sync lies under block 0. Whether the anchored fit changes the starts that main loses (507, 520 to 523, 529 and 531) needs the residual model.
+Block 1 of the probe barely moves (rms mean 6.11, 6.33 and 6.27, true span 5.06). The weaker sync lies under block 0. The joined sweep gives the probe's outcome.
 
 Quiet cancellation, the residual run's quiet telegrams (wave error over each request's span, span_r8):
 
@@ -177,12 +177,41 @@ sync_last_block    39     0.051 2.08   0.049 2.04   0.048 2.18   0 1.74
 review_shift       89     0.199 10.53  0.085 8.61   0.061 6.24   0 5.35
 =================  =====  ===========  ===========  ===========  ===========
 
-(Start error rms and rms32 mean. One weaker-first span of the line fit and of the anchored fit, and one rate-limit and two review-shift spans of the true span, were left out for a word-boundary move.) The review class gains most, because its preempting mode-C telegram is case 5's geometry. In sync_block0 and sync_last_block the anchored fit's rms32 is slightly above the two-edge span's (2.67 against 2.65 and 2.18 against 2.08). These are wave errors, not recoveries, and no case of span_t5 was scored on a candidate.
+(Start error rms and rms32 mean. One weaker-first span of the line fit and of the anchored fit, and one rate-limit and two review-shift spans of the true span, were left out for a word-boundary move.) The review class gains most, because its preempting mode-C telegram is case 5's geometry. In sync_block0 and sync_last_block the anchored fit's rms32 is slightly above the two-edge span's (2.67 against 2.65 and 2.18 against 2.08). These are wave errors, not recoveries. The joined sweep below scores the same cases.
 
 Cost
 ~~~~
 
-The anchored fit uses the hardware of the line fit, with the sums starting at the anchor instead of at zero, so it costs the same as candidate 1 (next section) and one more edge register. The block's reference edge is the sync edge in block 0 and the block start after that, and a 19-bit offset per context holds the block start less the reference, which is not zero only in mode-C block 0.
+The anchored fit uses the hardware of the line fit, with the sums starting at the anchor instead of at zero, so it costs the same as candidate 1 (section What the RTL needs) and one more edge register. The block's reference edge is the sync edge in block 0 and the block start after that, and a 19-bit offset per context holds the block start less the reference, which is not zero only in mode-C block 0.
+
+The joined sweep
+----------------
+
+The joined lane and residual model of branch ``s13-join`` (commit 0d6c550, not merged) replays the 82 recorded runs of the collision sweep, random_collision ``+seed=1`` and the position probe closed loop and scores every case as the bench does. We made three copies of its record whose lane traces carry the two-edge, line-fit and anchored spans in every request (``scripts/span_join_record.py RECORD OUT VARIANT SPAN_FOLDERS``, checked request by request against our span traces of the same runs, seeds 1011 to 1050 traced in span_t7 on the bench of span_t6) and ran ``scripts/lane_model_sweep.sh COPY OUT 2`` from an export of that commit on each (runs span_j_traced, span_j_fit, span_j_anchored). The two-edge copy gives the chip's table, every case line and the probe exactly, with zero replay mismatches, so the copies carry nothing but the span change.
+
+Two runs of the anchored copy (seeds 1032 and 1046) and four of the line fit's (1032, 1045, 1046 and 1050) stop with ``a pass record is missing before the next plan``. The joined model takes each pass's planning from the trace, and a changed span there moves a pass against it. The sweep script then fails (``LANE MODEL SWEEP FAIL 2 problems``), and the cases of those runs after the stop are scored without records. The table therefore leaves out those four seeds for every column, 552 of the 600 cases (recovered, and below the model in brackets):
+
+=================  =====  ==========  ==========  ==========
+class              cases  chip        line fit    anchored
+=================  =====  ==========  ==========  ==========
+stronger_first     92     81 (9)      70 (16)     73 (15)
+weaker_first       74     42 (29)     42 (26)     49 (23)
+weaker_first_band  18     10 (7)      10 (7)      11 (7)
+rate_limit         92     54 (31)     55 (30)     55 (28)
+sync_block0        92     74 (15)     68 (21)     72 (17)
+sync_last_block    92     81 (11)     78 (12)     81 (11)
+review_shift       92     27 (65)     27 (10)     27 (10)
+all                552    369 (167)   350 (122)   368 (111)
+=================  =====  ==========  ==========  ==========
+
+Over all 600 cases, with the stopped runs counted as the script scores them, the chip recovers 397 with 184 below the model, the line fit 381 with 131 and the anchored fit 400 with 120.
+
+- The review class keeps its 27 recoveries, because the model itself misses the third block there, but its cases below the model fall from 65 to 10 with either fit.
+- The anchored fit gains 7 weaker-first cases and loses 8 stronger-first and 2 sync_block0 cases against the chip. The line fit loses 11 and 6 there.
+- random_collision ``+seed=1``: the anchored fit recovers case 5 as the model predicts and keeps case 3, and case 4 stays lost. The line fit also recovers case 5 but loses case 3's weaker telegram (2/2 0/2), which is the earlier branch's loss. The anchored fit loses the weaker telegram of the first fixed sync-position collision (blocks L L and nothing residual, 7 checks failed), which the chip and the line fit read.
+- Position probe: the chip reads every block at 28 of 31 starts, both fits at 24. Both lose the weaker telegram whole at 505, 521, 529 and 530, and the line fit gains 520 and 531. At 505, 521 and 530 the anchored span is closer to the true one than the two-edge span (-0.010, -0.017 and +0.004 against -0.041, -0.041 and -0.030) and its early wave error smaller, so the regenerated wave does not explain these losses. We did not trace them further.
+
+The anchored fit is the better of the two fits in the joined sweep, but it does not recover every block that the reference model recovers, and it loses stronger-first cases and probe starts that the chip reads. A span change alone therefore does not reach the target.
 
 What the RTL needs
 ------------------
@@ -236,8 +265,9 @@ These are estimates, not synthesized: 1,344 context flops, about 450 cells of co
 Not run or not checked
 ----------------------
 
-- The joined collision sweep (600 cases) was not ready, so there are no sweep figures, no list of cases below the model and no block outcomes for any candidate. Every figure here is a wave error on the lane model, which is not a recovery.
-- The replay uses the trace's window words. A later pass reads words that the RTL cleaned with the two-edge span, and the cleaned stream does not reach the residual model.
-- The anchor weights (8 and 4) were chosen on the start errors of both trace sets, which are also the ones reported, so no figure here is held out.
-- The review run was not traced, because its placements are not in the truth script.
+- The joined sweep ran only for the two-edge span, the line fit and the anchored fit, on the joined model of an unmerged branch, and 4 of its 50 sweep runs stop on a changed span. The skip and block-start variants were measured by wave error only.
+- The stronger-first and probe losses of the anchored fit were not traced to a cause.
+- The wave-error replay uses the trace's window words, so a later pass reads words that the RTL cleaned with the two-edge span, and its cleaned stream does not reach the residual model. The joined sweep models the window from its own write-backs but still takes pass planning, requests and the live demodulator's state from the trace.
+- The anchor weights (8 and 4) were chosen on the start errors of span_t4 and span_t5, whose seeds 1001 to 1010 are also in the joined sweep, so no figure here is held out.
+- The review run and collision B's run in the joined model were not traced or scored, because the review placements are not in the truth script and the joined record holds only the sweep, seed 1 and the probe. Collision B rests on wave error alone.
 - No RTL was changed, and synthesis, STA and sign-off were not run for any candidate.
