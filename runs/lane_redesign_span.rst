@@ -187,31 +187,33 @@ The anchored fit uses the hardware of the line fit, with the sums starting at th
 The joined sweep
 ----------------
 
-The joined lane and residual model of branch ``s13-join`` (commit 0d6c550, not merged) replays the 82 recorded runs of the collision sweep, random_collision ``+seed=1`` and the position probe closed loop and scores every case as the bench does. We made three copies of its record whose lane traces carry the two-edge, line-fit and anchored spans in every request (``scripts/span_join_record.py RECORD OUT VARIANT SPAN_FOLDERS``, checked request by request against our span traces of the same runs, seeds 1011 to 1050 traced in span_t7 on the bench of span_t6) and ran ``scripts/lane_model_sweep.sh COPY OUT 2`` from an export of that commit on each (runs span_j_traced, span_j_fit, span_j_anchored). The two-edge copy gives the chip's table, every case line and the probe exactly, with zero replay mismatches, so the copies carry nothing but the span change.
+The joined lane and residual model of branch ``s13-join`` (commit 0d6c550, not merged) replays the 82 recorded runs of the collision sweep, random_collision ``+seed=1`` and the position probe closed loop and scores every case as the bench does. We made four copies of its record whose lane traces carry the two-edge, line-fit, anchored and true spans in every request (``scripts/span_join_record.py RECORD OUT VARIANT SPAN_FOLDERS``, checked request by request against our span traces of the same runs, seeds 1011 to 1050 traced in span_t7 on the bench of span_t6) and ran ``scripts/lane_model_sweep.sh COPY OUT 2`` from an export of that commit on each (runs span_j_traced, span_j_fit, span_j_anchored, span_j_true). The two-edge copy gives the chip's table, every case line and the probe exactly, with zero replay mismatches, so the copies carry nothing but the span change.
 
-Two runs of the anchored copy (seeds 1032 and 1046) and four of the line fit's (1032, 1045, 1046 and 1050) stop with ``a pass record is missing before the next plan``. The joined model takes each pass's planning from the trace, and a changed span there moves a pass against it. The sweep script then fails (``LANE MODEL SWEEP FAIL 2 problems``), and the cases of those runs after the stop are scored without records. The table therefore leaves out those four seeds for every column, 552 of the 600 cases (recovered, and below the model in brackets):
+Two runs of the anchored and of the true-span copy (seeds 1032 and 1046) and four of the line fit's (1032, 1045, 1046 and 1050) stop with ``a pass record is missing before the next plan``. The joined model takes each pass's planning from the trace, and a changed span there moves a pass against it. The sweep script then fails (``LANE MODEL SWEEP FAIL 2 problems``), and the cases of those runs after the stop are scored without records. The table therefore leaves out those four seeds for every column, 552 of the 600 cases (recovered, and below the model in brackets):
 
-=================  =====  ==========  ==========  ==========
-class              cases  chip        line fit    anchored
-=================  =====  ==========  ==========  ==========
-stronger_first     92     81 (9)      70 (16)     73 (15)
-weaker_first       74     42 (29)     42 (26)     49 (23)
-weaker_first_band  18     10 (7)      10 (7)      11 (7)
-rate_limit         92     54 (31)     55 (30)     55 (28)
-sync_block0        92     74 (15)     68 (21)     72 (17)
-sync_last_block    92     81 (11)     78 (12)     81 (11)
-review_shift       92     27 (65)     27 (10)     27 (10)
-all                552    369 (167)   350 (122)   368 (111)
-=================  =====  ==========  ==========  ==========
+=================  =====  ==========  ==========  ==========  ==========
+class              cases  chip        line fit    anchored    true span
+=================  =====  ==========  ==========  ==========  ==========
+stronger_first     92     81 (9)      70 (16)     73 (15)     76 (15)
+weaker_first       74     42 (29)     42 (26)     49 (23)     49 (22)
+weaker_first_band  18     10 (7)      10 (7)      11 (7)      12 (6)
+rate_limit         92     54 (31)     55 (30)     55 (28)     59 (29)
+sync_block0        92     74 (15)     68 (21)     72 (17)     69 (20)
+sync_last_block    92     81 (11)     78 (12)     81 (11)     79 (12)
+review_shift       92     27 (65)     27 (10)     27 (10)     65 (10)
+all                552    369 (167)   350 (122)   368 (111)   409 (114)
+=================  =====  ==========  ==========  ==========  ==========
 
-Over all 600 cases, with the stopped runs counted as the script scores them, the chip recovers 397 with 184 below the model, the line fit 381 with 131 and the anchored fit 400 with 120.
+Over all 600 cases, with the stopped runs counted as the script scores them, the chip recovers 397 with 184 below the model, the line fit 381 with 131, the anchored fit 400 with 120 and the true span 441 with 125.
 
 - The review class keeps its 27 recoveries, because the model itself misses the third block there, but its cases below the model fall from 65 to 10 with either fit.
 - The anchored fit gains 7 weaker-first cases and loses 8 stronger-first and 2 sync_block0 cases against the chip. The line fit loses 11 and 6 there.
 - random_collision ``+seed=1``: the anchored fit recovers case 5 as the model predicts and keeps case 3, and case 4 stays lost. The line fit also recovers case 5 but loses case 3's weaker telegram (2/2 0/2), which is the earlier branch's loss. The anchored fit loses the weaker telegram of the first fixed sync-position collision (blocks L L and nothing residual, 7 checks failed), which the chip and the line fit read.
 - Position probe: the chip reads every block at 28 of 31 starts, both fits at 24. Both lose the weaker telegram whole at 505, 521, 529 and 530, and the line fit gains 520 and 531. At 505, 521 and 530 the anchored span is closer to the true one than the two-edge span (-0.010, -0.017 and +0.004 against -0.041, -0.041 and -0.030) and its early wave error smaller, so the regenerated wave does not explain these losses. We did not trace them further.
 
-The anchored fit is the better of the two fits in the joined sweep, but it does not recover every block that the reference model recovers, and it loses stronger-first cases and probe starts that the chip reads. A span change alone therefore does not reach the target.
+- The true span bounds what a span can do. It recovers 409 of the 552 cases, 38 more review cases than any estimate, because it also places the preempting telegram's short last block right (the anchored and the two-edge spans start it 0.15 sample late in random_collision case 5). It still leaves 114 cases below the model, and it loses stronger-first and sync_block0 cases against the chip as the fits do (76 and 69 against 81 and 74), and the probe start 528 (27 of 31, with 520 and 531 gained). In random_collision ``+seed=1`` it recovers case 5 in full and loses case 1's weaker telegram.
+
+The anchored fit is the better of the two fits and comes within 3 cases of the true span outside the review class. Since the true span loses the same stronger-first and sync_block0 cases, those losses come from how the lane and the residual demodulator respond to a changed span, not from the estimate. No span change reaches the target alone. The review class points at the span of a short last block as the one estimate left to improve.
 
 What the RTL needs
 ------------------
@@ -265,8 +267,8 @@ These are estimates, not synthesized: 1,344 context flops, about 450 cells of co
 Not run or not checked
 ----------------------
 
-- The joined sweep ran only for the two-edge span, the line fit and the anchored fit, on the joined model of an unmerged branch, and 4 of its 50 sweep runs stop on a changed span. The skip and block-start variants were measured by wave error only.
-- The stronger-first and probe losses of the anchored fit were not traced to a cause.
+- The joined sweep ran only for the two-edge span, the line fit, the anchored fit and the true span, on the joined model of an unmerged branch, and 4 of its 50 sweep runs stop on a changed span. The skip and block-start variants were measured by wave error only.
+- The stronger-first, sync_block0 and probe losses of every changed span were not traced to a cause.
 - The wave-error replay uses the trace's window words, so a later pass reads words that the RTL cleaned with the two-edge span, and its cleaned stream does not reach the residual model. The joined sweep models the window from its own write-backs but still takes pass planning, requests and the live demodulator's state from the trace.
 - The anchor weights (8 and 4) were chosen on the start errors of span_t4 and span_t5, whose seeds 1001 to 1010 are also in the joined sweep, so no figure here is held out.
 - The review run and collision B's run in the joined model were not traced or scored, because the review placements are not in the truth script and the joined record holds only the sweep, seed 1 and the probe. Collision B rests on wave error alone.
