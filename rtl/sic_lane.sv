@@ -584,6 +584,8 @@ module sic_lane #(
   logic        skip_read;
   logic        landing;
   logic [31:0] land_index;
+  logic        land_low_full;         // land_index[11:2] all ones
+  logic        land_mid_full;         // land_index[21:12] all ones
   logic        engine_ready;
   logic [63:0] clean_word;
   logic [11:0] cycle_count;
@@ -792,8 +794,12 @@ module sic_lane #(
       res_word_valid <= 1'b0;
       res_pass_start <= 1'b0;
       land_index <= '0;
+      land_low_full <= 1'b0;
+      land_mid_full <= 1'b0;
     end else if (wipe || state != RUN) begin
       land_index <= pass_start_index;
+      land_low_full <= &pass_start_index[11:2];
+      land_mid_full <= &pass_start_index[21:12];
       gen_more <= (pass_words != 10'd0);
       credit_ok <= 1'b1;
       gen_count <= '0;
@@ -831,9 +837,20 @@ module sic_lane #(
       if (issue_read) begin
         read_count <= read_count + 10'd1;
       end
+      // The landing index steps by one word in three 10-bit parts. Each upper part takes its
+      // carry from flags that hold the parts below it all ones, so no carry ripples through
+      // more than ten bits in one cycle.
       if (landing) begin
         land_count <= land_count + 10'd1;
-        land_index <= land_index + 32'd4;
+        land_index[11:2] <= land_index[11:2] + 10'd1;
+        land_low_full <= (land_index[11:2] == 10'h3FE);
+        if (land_low_full) begin
+          land_index[21:12] <= land_index[21:12] + 10'd1;
+          land_mid_full <= (land_index[21:12] == 10'h3FE);
+        end
+        if (land_low_full && land_mid_full) begin
+          land_index[31:22] <= land_index[31:22] + 10'd1;
+        end
       end
       if (win_rsp_stall) begin
         hole_pending <= 1'b1;
