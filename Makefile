@@ -191,3 +191,14 @@ PROBE_OUT ?= build/position_probe
 
 position-probe:
 	scripts/position_probe.sh $(PROBE_FIRST) $(PROBE_LAST) $(PROBE_JOBS) $(PROBE_DB) $(PROBE_RTL) $(abspath $(PROBE_OUT))
+
+# LANDING INDEX PROOF
+# Outside CI: the SIC lane's landing index, kept in three parts with carry flags, against the single
+# 32-bit sum that it replaces, by k-induction (tests/formal/land_index.sby). The lane's submodules
+# and its clock gate are cut, so the proof holds for any behaviour of theirs.
+PROOF_OUT ?= build/land_index_proof
+
+.PHONY: land-proof
+
+land-proof:
+	cd tests/formal && sby -f -d $(abspath $(PROOF_OUT)) land_index.sby
