@@ -194,8 +194,8 @@ position-probe:
 
 # LANDING INDEX PROOF
 # Outside CI: the SIC lane's landing index, kept in three parts with carry flags, against the single
-# 32-bit sum that it replaces, by k-induction (tests/formal/land_index.sby). The lane's submodules
-# and its clock gate are cut, so the proof holds for any behaviour of theirs.
+# 32-bit sum that it replaces, on abc pdr (tests/formal/land_index.sby). The lane's submodules and
+# its clock gate are cut, so the proof holds for any behaviour of theirs.
 PROOF_OUT ?= build/land_index_proof
 
 .PHONY: land-proof

@@ -71,3 +71,5 @@ release_1_0,2365545,eco_round2,0.081,0.00,0.050,,0,,
 release_1_0,2365545,detail_route_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 release_1_1,404296f,bond_pads_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 s12a,96d8775,clean_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
+land_index,4ed0379,place,-1.790,-130.54,-0.709,,,,
+land_index,4ed0379,cts,0.006,0.00,0.050,,,,
