@@ -16,7 +16,7 @@ The depth is the increment itself. Bits 2 to 31 form one ripple carry, mapped as
        3    0.162    3.036 v _248864_/Y (sg13g2_inv_1)
        2    0.174    3.209 ^ _248866_/Y (sg13g2_nor2_1)
        2    0.129    3.339 v _248868_/Y (sg13g2_inv_1)
-     ... 23 more nor2 and inv_1 pairs ...
+     ... 21 more nor2 and inv_1 pairs ...
        3    0.281    9.666 ^ _248954_/Y (sg13g2_nor3_1)
        2    0.208    9.874 v _248959_/Y (sg13g2_nand2_1)
        1    0.190   10.064 v _359202_/Y (sg13g2_xnor2_1)
@@ -28,7 +28,7 @@ The compares that read the index are not deep. The worst path from ``land_index`
 Change
 ------
 
-``land_index[11:2]`` steps at every landing. ``land_index[21:12]`` steps when ``land_low_full`` is set, and ``land_index[31:22]`` when both ``land_low_full`` and ``land_mid_full`` are set. Each flag is set while its part is all ones. It is loaded with the index from ``pass_start_index`` outside a pass and set at a landing from a compare of its part against ``10'h3FE``, so no carry ripples through more than ten bits in one cycle. The change adds two flops.
+``land_index[11:2]`` steps at every landing. ``land_index[21:12]`` steps when ``land_low_full`` is set, and ``land_index[31:22]`` when both ``land_low_full`` and ``land_mid_full`` are set. Each flag is set while its part is all ones. It is loaded with the index from ``pass_start_index`` outside a pass, and at a landing it takes a compare of its part against ``10'h3FE``. No carry therefore ripples through more than ten bits in one cycle. The change adds two flops.
 
 The flags are exact in every cycle, and the change does not rely on words landing at most every other cycle. No compare was moved or registered, so none sees a limit one cycle older, and the landing index has the same value as before in every cycle.
 
@@ -58,6 +58,22 @@ Both were run on 4ed0379 and on a ``git archive`` of main (151a9c2), whose RTL a
 
 - ``signoff run signoff/girder.toml -D bond_pad=... --only design,bench -j 2``. Both give 11 of 12 runs passing, and random_collision fails its three checks (cases 4 and 5) as on main. Each of the twelve run logs is the same text on both, apart from the source path and Verilator's wall and CPU time lines, and every ``$finish`` time is the same.
 - ``make collision-sweep SWEEP_SEEDS=10 SWEEP_JOBS=2`` (seeds 1001 to 1010, 12 cases each). All 120 CASE lines are the same, and so is each run log apart from the same lines. Both summaries read 88 of 120 cases recovered and 30 failed model checks.
+
+Coverage and mutants
+--------------------
+
+``signoff run ... --only coverage,mutants -j 2`` ran on copies of 443e4e9 and of main whose design.json leaves out the run random_collision, which fails with no mutant on and would stop both checks. Both checks then fail only on their pending rows, which have nothing under them on the copies.
+
+=====================================  ==================  ==================
+figure                                 main (mc_main)      443e4e9 (mc_land)
+=====================================  ==================  ==================
+lines, branches                        MAIN_COV            98.86%, 97.88%
+points counted, not reached            2,503, 41           2,507, 42
+mutants, all modules                   MAIN_ALL            26 of 30
+mutants, control logic                 MAIN_CTL            15 of 20
+=====================================  ==================  ==================
+
+The one point more that is not reached is the top part's step (``if (land_low_full && land_mid_full)``), as the sweep's sample range predicts. The middle part's step is reached. No mutant of either draw lies in the landing index.
 
 Timing
 ------
@@ -110,8 +126,20 @@ All ten lie in ``u_core.g_sic_lane0.u_sic_lane0``, and "logic" leaves out buffer
 
 Each endpoint is judged by its worst path at the slow corner (``find_timing_paths`` over all 42,893 endpoints, one path each), so a deeper path with more slack into the same endpoint is not seen. The listing was made by a scratch script in the flow's session, kept out of the repository.
 
+How it was run
+--------------
+
+The build folder is /var/cache/girder/s13/land, with main's files in main_src (``git archive`` of 151a9c2).
+
+- Bench: ``signoff run ... --only design,bench -j 2`` into bench_main and bench_land (106 and 119 s).
+- Sweep: ``make collision-sweep SWEEP_SEEDS=10 SWEEP_JOBS=2 SWEEP_OUT=...`` into sweep_main and sweep_land (318 and 323 s of runs, the bench compiled in 63 and 72 s).
+- Flow: ``make -f Makefile.flow synth floorplan place place-timing FLOW_WORK=.../flow FLOW_THREADS=3``, then ``cts cts-timing`` (synthesis 1.7 minutes, floorplan and placement 27 minutes with the repair 24.6, the tree 5.2 minutes).
+- Release timing: ``flow/mode_timing.tcl`` through the flow's ``run`` target, with ``TIMING_ODB`` on the clean build's databases.
+- Proof: ``make land-proof PROOF_OUT=...``, and the same file on the two bad copies.
+- Coverage and mutants: ``signoff run ... --only coverage,mutants -j 2`` on the copies cm_main and cm_land, into mc_main and mc_land (coverage 239 s, mutants 1,642 s on the branch).
+
 Not run
 -------
 
-- Routing, the ECO, the final stages and every sign-off check other than design and bench (coverage, mutants, gatesim, equivalence, timing). Coverage and the mutant draw were not rerun on the new increment.
+- Routing, the ECO, the final stages and every sign-off check other than design, bench, coverage and mutants (gatesim, equivalence, the rtl check and sign-off's timing among them).
 - The position probe and the full 50-seed sweep.
