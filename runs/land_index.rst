@@ -23,7 +23,7 @@ The depth is the increment itself. Bits 2 to 31 form one ripple carry, mapped as
        1    0.143   10.207 ^ _359206_/Y (sg13g2_o21ai_1)
                    -2.481   slack (VIOLATED)
 
-The compares that read the index are not deep. The worst path from ``land_index`` through the ``excluded`` compares (feed limit, resume word and reported indices) into ``res_word_valid`` had 15 cells and +1.783 ns on the same database, and the one into ``win_req_addr`` had 2 cells. ``land_index[4]`` drives seven loads and one buffer, so its fan-out adds one cell. Bits 1 and 0 are constant and are removed by synthesis, before and after the change.
+The compares that read the index are not deep. The worst path from ``land_index`` through the ``excluded`` compares (feed limit, resume word and reported indices) into ``res_word_valid`` had 15 cells and +1.783 ns on the same database, and the one into ``win_req_addr`` had 2 cells. The fan-out of ``land_index[4]`` adds one buffer to the path. Bits 1 and 0 are constant and are removed by synthesis, before and after the change.
 
 Change
 ------
@@ -67,13 +67,13 @@ Coverage and mutants
 =====================================  ==================  ==================
 figure                                 main (mc_main)      443e4e9 (mc_land)
 =====================================  ==================  ==================
-lines, branches                        MAIN_COV            98.86%, 97.88%
+lines, branches                        98.90%, 97.92%      98.86%, 97.88%
 points counted, not reached            2,503, 41           2,507, 42
-mutants, all modules                   MAIN_ALL            26 of 30
-mutants, control logic                 MAIN_CTL            15 of 20
+mutants, all modules                   26 of 30            26 of 30
+mutants, control logic                 15 of 20            15 of 20
 =====================================  ==================  ==================
 
-The one point more that is not reached is the top part's step (``if (land_low_full && land_mid_full)``), as the sweep's sample range predicts. The middle part's step is reached. No mutant of either draw lies in the landing index.
+The one point more that is not reached is the top part's step (``if (land_low_full && land_mid_full)``), as the sweep's sample range predicts. The middle part's step is reached. Both draws hold the same 50 mutants with the same verdicts and the same nine survivors, and none of them lies in the landing index.
 
 Timing
 ------
@@ -136,7 +136,7 @@ The build folder is /var/cache/girder/s13/land, with main's files in main_src (`
 - Flow: ``make -f Makefile.flow synth floorplan place place-timing FLOW_WORK=.../flow FLOW_THREADS=3``, then ``cts cts-timing`` (synthesis 1.7 minutes, floorplan and placement 27 minutes with the repair 24.6, the tree 5.2 minutes).
 - Release timing: ``flow/mode_timing.tcl`` through the flow's ``run`` target, with ``TIMING_ODB`` on the clean build's databases.
 - Proof: ``make land-proof PROOF_OUT=...``, and the same file on the two bad copies.
-- Coverage and mutants: ``signoff run ... --only coverage,mutants -j 2`` on the copies cm_main and cm_land, into mc_main and mc_land (coverage 239 s, mutants 1,642 s on the branch).
+- Coverage and mutants: ``signoff run ... --only coverage,mutants -j 2`` on the copies cm_main and cm_land, into mc_main and mc_land (coverage 233 and 239 s, mutants 1,550 and 1,642 s).
 
 Not run
 -------
