@@ -124,7 +124,7 @@ cells  logic  slack (ns)  from                                              to
 
 All ten lie in ``u_core.g_sic_lane0.u_sic_lane0``, and "logic" leaves out buffers and inverters. The deepest in ``live_dmd`` is ``r_d_tau[0]`` into ``ctx_store`` at 35 cells. Note that the same pairs were shallower on the release's placement (``edge_held`` to ``fix_pos`` 39 cells, ``step`` to ``x`` 41), because the repair's buffers count and move with the placement. A pair near 30 can therefore cross the line in either direction on the next run.
 
-Each endpoint is judged by its worst path at the slow corner (``find_timing_paths`` over all 42,893 endpoints, one path each), so a deeper path with more slack into the same endpoint is not seen. The listing was made by a scratch script in the flow's session, kept out of the repository.
+Each endpoint is judged by its worst path at the slow corner (``find_timing_paths`` over all 42,893 endpoints, one path each), so a deeper path with more slack into the same endpoint is not seen. The listing was made by a scratch script run through the flow's ``run`` target, kept out of the repository.
 
 How it was run
 --------------
