@@ -322,3 +322,14 @@ span-replay:
 	  > $(SPAN_OUT)/model/build.log 2>&1
 	python3 scripts/span_replay.py $(SPAN_OUT)/trace/runs $(SPAN_OUT)/model/model_tb $(SPAN_OUT)/replay \
 	  $$(for run in $(SPAN_RUNS); do echo "$$run"; done | tr -d '+' | tr ' =' '_-') | tee $(SPAN_OUT)/summary.txt
+
+# LANDING INDEX PROOF
+# Outside CI: the SIC lane's landing index, kept in three parts with carry flags, against the single
+# 32-bit sum that it replaces, on abc pdr (tests/formal/land_index.sby). The lane's submodules and
+# its clock gate are cut, so the proof holds for any behaviour of theirs.
+PROOF_OUT ?= build/land_index_proof
+
+.PHONY: land-proof
+
+land-proof:
+	cd tests/formal && sby -f -d $(abspath $(PROOF_OUT)) land_index.sby
