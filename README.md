@@ -8,9 +8,18 @@ The picture is the final database of run s12a with the core fill cells left out 
 
 ## Release 1.1
 
-Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad (runs/release_1_1.rst). `make signoff` on a clean clone of 96d8775, whose RTL, constraints and flow are those of 404296f and of every later commit, rebuilt it exactly (run s12a).
+Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the project's own bond pad (runs/release_1_1.rst). `make signoff` on a clean clone of 96d8775, whose RTL, constraints and flow are those of 404296f, rebuilt it exactly (run s12a). Release 1.1 stays buildable from its commit.
 
 **The chip is not signed off.** Run s12a gave SIGNOFF OPEN, with 25 groups passing and bench, coverage, mutants, gatesim and electrical open on their pending rows only, and every own check passed. The release bar's run on the same database (`--release`, run s12b) gave SIGNOFF FAIL on every open item and on rtl. The history of the releases and of each item is in runs/history.rst.
+
+## Main after release 1.1
+
+Main's RTL has moved on from the release by two changes that keep every bench run and every sweep class at least as good. Neither has been routed or signed off, and the next whole `make signoff` builds them.
+
+- The live demodulator takes a one-time rate estimate at the next preamble on a channel that fell quiet off the nominal chip period (runs/live_faults.rst). Run sweep_est gives 402 of 600 against 397, with sync_last_block at 0.930, and loses no case.
+- The lane's landing index steps in three 10-bit parts with registered carries, 8 cells deep at placement against 52 (runs/land_index.rst, proof by `make land-proof`).
+
+The bench's residual run checks quiet cancellation in mode T again, and fails on it (runs/quiet_cancellation.rst). Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word, and joined they replay the collision sweep's 600 cases with the chip's exact result in about two minutes (doc/lane_model.rst, runs/lane_model.rst, runs/res_model.rst). The lane redesign is being settled on them (runs/lane_redesign.rst).
 
 ## Targets
 
@@ -54,7 +63,7 @@ Each item of this table stands in signoff/pending with its figure.
 | testbench time | 57 to 61 s (final1 to final3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | rtl check | the command's proof falls back in 7 of 10 whole runs ('tool:' rows) | runs/release_1_0.rst |
 
-Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, the 53-level `land_index` path, the chip's size (`N_SIC` = 1) and the SRAM diodes counted as fanout (runs/history.rst).
+Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), the chip's size (`N_SIC` = 1) and the SRAM diodes counted as fanout (runs/history.rst).
 
 Everything else is closed: the specification and the reference model, the flow from RTL to the finished GDS and its views in one command, every other target above, and the final netlist against the RTL in lockstep with 0 mismatches (s12a, runs/rtl_lockstep.rst).
 
@@ -74,6 +83,9 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make extra-drc FLOW_VARIANT=eco` | the kit's extra DRC rules by signoff/girder_extra_drc.toml (also `extra-drc-deep`, `-windows`, `-die`, `-ring`) |
 | `make check-bond-pad`, `make check-rtl-lockstep FLOW_VARIANT=eco` | two of the own checks of `make signoff` |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over starts 505 to 535 |
+| `make lane-model-check`, `make res-model-check`, `make lane-join-check` | the fixed-point lane and residual models, alone and joined, against traces of the RTL bench |
+| `make lane-model-record`, `make lane-model-sweep` | the collision sweep, the probe and random_collision recorded once on the RTL, then replayed through the joined model and scored |
+| `make check-spi-miso`, `make land-proof` | the spi_miso pad in SPICE into the board's load, and the landing index proof |
 | `scripts/xcheck_reset.sh`, `worst_paths.py`, `gds_compare.py` | the four-state reset check, the worst paths per mode, two GDS files compared by cell |
 
 rtl/ holds the RTL (one module per file), tb/ the testbench, model/ the reference model, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on aee5621 in 11 minutes and on ab0f11c in 10.5 minutes.
