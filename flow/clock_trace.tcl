@@ -46,3 +46,32 @@ proc trace_clock {net} {
   }
   return {}
 }
+
+# CLOCK TREES
+# A flop's tree is the clock gate that its clock pin is traced back to, or free for a register on
+# the clock's own tree. The tree builder builds each gate's registers a tree of their own.
+set ::tree_of_net [dict create]
+
+proc tree_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} { return free }
+  if {![dict exists $::tree_of_net $net]} {
+    dict set ::tree_of_net $net [trace_tree $net]
+  }
+  return [dict get $::tree_of_net $net]
+}
+
+proc trace_tree {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp} $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}

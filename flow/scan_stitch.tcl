@@ -13,12 +13,14 @@ foreach inst [$block getInsts] {
   }
 }
 set domain [dict create]
+set tree [dict create]
 foreach flop $flops {
   set clock [clock_of $flop]
   if {$clock eq ""} {
     utl::error FLW 40 "the clock of scan flop [$flop getName] reaches no clock pad"
   }
   dict set domain $flop $clock
+  dict set tree $flop [tree_of $flop]
 }
 
 # SYNCHRONISER STAGES
@@ -43,6 +45,7 @@ foreach flop $flops {
   set target [$load getInst]
   if {[[$load getMTerm] getName] ne "D" || ![dict exists $domain $target]} continue
   if {[dict get $domain $target] ne [dict get $domain $flop] || $target eq $flop} continue
+  if {[dict get $tree $target] ne [dict get $tree $flop]} continue
   dict set next $flop $target
   dict set has_previous $target 1
 }
@@ -65,22 +68,48 @@ foreach flop $flops {
   if {[dict exists $has_previous $flop]} continue
   set unit [unit_from $flop $next]
   foreach member $unit { dict set placed $member 1 }
-  dict lappend units [dict get $domain $flop] $unit
+  dict lappend units [list {*}[dict get $domain $flop] [dict get $tree $flop]] $unit
 }
 foreach flop $flops {
   if {[dict exists $placed $flop]} continue
   set unit [unit_from $flop $next]
   foreach member $unit { dict set placed $member 1 }
-  dict lappend units [dict get $domain $flop] $unit
+  dict lappend units [list {*}[dict get $domain $flop] [dict get $tree $flop]] $unit
 }
 
-# ORDER BY LOCATION
-# Units are ordered in a serpentine of 50 um bands from south to north. Falling-edge flops come first in
-# a chain, so a bit crosses between the two edges once, in the right direction. The sort by x comes
-# first and the stable sort by band second, since the reverse order put x first and ran every chain
-# from south to north at each x (13.3 m of scan wire in run int_round6).
-set band [expr {50 * $dbu}]
-proc order_units {keyed} {
+# ORDER WITHIN A TREE
+# Each tree's units are ordered in a serpentine of bands from south to north. A band is 50 um high, or
+# sqrt(3 A / n) for n flops spread over a box of area A, where the mean link of a serpentine is
+# shortest. A context tree of 600 flops gets about 116 um, which took its mean link from 89 to 76 um
+# on release 1.1's placement.
+# The sort by x comes first and the stable sort by band second, since the reverse order put x first
+# and ran every chain from south to north at each x (13.3 m of scan wire in run int_round6).
+proc order_units {units} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_min Inf
+  set y_min Inf
+  set x_max -Inf
+  set y_max -Inf
+  set count 0
+  foreach unit $units {
+    foreach flop $unit {
+      set box [$flop getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMin])}]
+      set y_max [expr {max($y_max, [$box yMin])}]
+      incr count
+    }
+  }
+  set area [expr {double($x_max - $x_min) * ($y_max - $y_min)}]
+  set band [expr {max(50 * $dbu, int(sqrt(3.0 * $area / $count)))}]
+  set keyed {}
+  foreach unit $units {
+    set box [[lindex $unit 0] getBBox]
+    set row [expr {[$box yMin] / $band}]
+    set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
+    lappend keyed [list $row $x $unit]
+  }
   set result {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend result [lindex $item 2]
@@ -88,40 +117,87 @@ proc order_units {keyed} {
   return $result
 }
 
-set chains [dict create]
-foreach clock [lsort -unique $::chain_clocks] {
-  set keyed {}
-  foreach inverted {1 0} {
-    if {![dict exists $units [list $clock $inverted]]} continue
-    foreach unit [dict get $units [list $clock $inverted]] {
-      set box [[lindex $unit 0] getBBox]
-      set row [expr {[$box yMin] / $band}]
-      set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
-      lappend keyed [list [expr {(1 - $inverted) * 1000000 + $row}] $x $unit]
+# Slice k ends once the flops taken reach the k-th of the cumulative counts.
+proc cut_units {ordered cuts} {
+  set slices {}
+  set slice {}
+  set taken 0
+  foreach unit $ordered {
+    lappend slice $unit
+    incr taken [llength $unit]
+    if {[llength $slices] < [llength $cuts] - 1 && $taken >= [lindex $cuts [llength $slices]]} {
+      lappend slices $slice
+      set slice {}
     }
   }
-  set ordered [order_units $keyed]
-  set total 0
-  foreach unit $ordered { incr total [llength $unit] }
+  lappend slices $slice
+  while {[llength $slices] < [llength $cuts]} { lappend slices {} }
+  return $slices
+}
 
-  # BALANCE
+# CHAINS BY TREE
+# Every chain of a clock takes one slice of each of its trees, one tree after the other, so a scan bit
+# changes tree only where a slice ends. Chained by location alone, 2,935 scan links between trees kept
+# hold buffers after the tree (run clock_tree). Falling-edge trees come first, so a bit crosses
+# between the two edges once, in the right direction. The largest tree comes last and fills each chain
+# to its balanced length. Every other slice runs from north to south, so it starts near the end of the
+# slice before it.
+set chains [dict create]
+foreach clock [lsort -unique $::chain_clocks] {
   set indices {}
   for {set k 0} {$k < 6} {incr k} {
     if {[lindex $::chain_clocks $k] eq $clock} { lappend indices $k }
   }
-  if {$total < [llength $indices]} {
-    utl::error FLW 41 "$clock has $total scan flops for [llength $indices] chains"
+  set parts [llength $indices]
+
+  set trees {}
+  set total 0
+  dict for {key tree_units} $units {
+    lassign $key unit_clock inverted gate
+    if {$unit_clock ne $clock} continue
+    set size 0
+    foreach unit $tree_units { incr size [llength $unit] }
+    incr total $size
+    lappend trees [list [expr {1 - $inverted}] $size $gate $tree_units]
   }
-  set count 0
-  set part 0
-  foreach unit $ordered {
-    set k [lindex $indices $part]
-    dict lappend chains $k {*}$unit
-    incr count [llength $unit]
-    if {$part < [llength $indices] - 1 && $count >= $total * ($part + 1) / [llength $indices]} {
+  if {$total < $parts} {
+    utl::error FLW 41 "$clock has $total scan flops for $parts chains"
+  }
+  set trees [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $trees]]]
+
+  # BALANCE
+  set filled [lrepeat $parts 0]
+  set position 0
+  foreach item $trees {
+    lassign $item edge size gate tree_units
+    set cuts {}
+    if {$position < [llength $trees] - 1} {
+      for {set part 0} {$part < $parts} {incr part} {
+        lappend cuts [expr {$size * ($part + 1) / $parts}]
+      }
+    } else {
+      set cut 0
+      for {set part 0} {$part < $parts} {incr part} {
+        set room [expr {$total * ($part + 1) / $parts - $total * $part / $parts - [lindex $filled $part]}]
+        if {$room < 0} {
+          utl::error FLW 44 "$clock chain [lindex $indices $part] holds $room flops too many before its last tree"
+        }
+        incr cut $room
+        lappend cuts $cut
+      }
+    }
+    set part 0
+    foreach slice [cut_units [order_units $tree_units] $cuts] {
+      if {$position % 2} { set slice [lreverse $slice] }
+      foreach unit $slice {
+        dict lappend chains [lindex $indices $part] {*}$unit
+        lset filled $part [expr {[lindex $filled $part] + [llength $unit]}]
+      }
       incr part
     }
+    incr position
   }
+  puts "Scan trees of $clock: [join [lmap item $trees {format {%s %d} [lindex $item 2] [lindex $item 1]}] {, }]"
 }
 
 # STITCHING
@@ -173,13 +249,16 @@ for {set k 0} {$k < 6} {incr k} {
     utl::error FLW 43 "chain $k ends on the synchroniser stage [$last getName]"
   }
   set length 0
+  set joins 0
   set previous [lindex $members 0]
   foreach flop [lrange $members 1 end] {
     lassign [$previous getLocation] x1 y1
     lassign [$flop getLocation] x2 y2
     incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {[dict get $tree $flop] ne [dict get $tree $previous]} { incr joins }
     set previous $flop
   }
-  puts [format "Scan chain %d: %s, %d flops, from %s to %s, %.0f um between flops" $k [lindex $::chain_clocks $k] \
-    [llength $members] [[lindex $members 0] getName] [$last getName] [expr {double($length) / $dbu}]]
+  puts [format "Scan chain %d: %s, %d flops, from %s to %s, %.0f um between flops, %d links between trees" $k \
+    [lindex $::chain_clocks $k] [llength $members] [[lindex $members 0] getName] [$last getName] \
+    [expr {double($length) / $dbu}] $joins]
 }
