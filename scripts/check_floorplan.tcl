@@ -306,6 +306,29 @@ proc trace_clock {net} {
   }
   return none
 }
+# A flop's clock tree is the clock gate on its clock path, or free.
+set tree_of_net [dict create]
+proc tree_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {![dict exists $::tree_of_net $net]} {
+    set tree free
+    set trace $net
+    while {$trace ne "NULL"} {
+      set driver [driver_of $trace]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?lgcp} $master]} {
+        set tree [$inst getName]
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
+      set trace [[$inst findITerm A] getNet]
+    }
+    dict set ::tree_of_net $net $tree
+  }
+  return [dict get $::tree_of_net $net]
+}
 # Repair may buffer a scan net, so a net is followed through the buffers that it feeds.
 proc buffered_nets {net} {
   set found [list $net]
@@ -323,8 +346,9 @@ proc buffered_nets {net} {
 }
 set chain_clocks {core_clk core_clk core_clk core_clk smp_clk spi_sck}
 set on_chain [dict create]
-# A chain ordered by location along 50 um bands averages about 25 um from flop to flop, and one that
-# runs across the bands several hundred.
+# A chain ordered by location tree by tree averages about 40 um from flop to flop, since the context
+# trees are sparse, and one that runs across the bands several hundred. A chain that leaves a clock
+# tree and comes back to it takes a hold buffer on each link between the trees after the clock tree.
 set max_link 50.0
 for {set k 0} {$k < 6} {incr k} {
   set wanted [lindex $chain_clocks $k]
@@ -339,6 +363,8 @@ for {set k 0} {$k < 6} {incr k} {
   set last ""
   set broken ""
   set wire 0
+  set trees {}
+  set reentered ""
   while {$net ne "NULL"} {
     set next {}
     foreach reached [buffered_nets $net] {
@@ -367,6 +393,13 @@ for {set k 0} {$k < 6} {incr k} {
       set broken "[$next getName] is on $clock"
       break
     }
+    set tree [tree_of $next]
+    if {$tree ne [lindex $trees end]} {
+      if {$tree in $trees && $reentered eq ""} {
+        set reentered "[$next getName] comes back to the tree of $tree"
+      }
+      lappend trees $tree
+    }
     set last $next
     set net [[$next findITerm Q] getNet]
   }
@@ -380,12 +413,15 @@ for {set k 0} {$k < 6} {incr k} {
     fail "chain $k on $wanted does not reach pad_tst_so_$k"
   } elseif {[regexp {\.stage1_reg} [$last getName]]} {
     fail "chain $k ends on the synchroniser stage [$last getName]"
+  } elseif {$reentered ne ""} {
+    fail "chain $k on $wanted changes clock tree [expr {[llength $trees] - 1}] times: $reentered"
   } elseif {$wire / double($dbu) / $length > $max_link} {
     fail [format "chain %d on %s runs %.0f um between flops, %.0f um a flop, over %.0f for a chain by location" \
       $k $wanted [expr {$wire / double($dbu)}] [expr {$wire / double($dbu) / $length}] $max_link]
   } else {
-    pass [format "chain %d on %s, %d flops, %.0f um between flops, ends on %s" $k $wanted $length \
-      [expr {$wire / double($dbu)}] [$last getName]]
+    pass [format "chain %d on %s, %d flops, %.0f um between flops, %d %s, ends on %s" $k $wanted $length \
+      [expr {$wire / double($dbu)}] [llength $trees] [expr {[llength $trees] == 1 ? "clock tree" : "clock trees"}] \
+      [$last getName]]
   }
 }
 # Spare scan flops stay off the chains until an ECO uses them.
