@@ -104,6 +104,7 @@ foreach clock {core_clk smp_clk spi_sck} {
   set seen [dict create]
   set masters [dict create]
   set groups [dict create]
+  set trees [dict create]
   while {[llength $nets]} {
     lassign [lindex $nets 0] net levels gate inversions
     set nets [lrange $nets 1 end]
@@ -161,6 +162,7 @@ foreach clock {core_clk smp_clk spi_sck} {
       puts $report [format "%s %s %s %s %d %s %.1f %.1f %.4f %.4f" $corner $clock $name $group $levels \
         [expr {$gate eq "" ? "-" : $gate}] [expr {$x / double($unit)}] [expr {$y / double($unit)}] $slew $arrival]
       dict lappend groups $group [list $arrival $levels $slew]
+      if {$group ne "macro"} { dict lappend trees [expr {$gate eq "" ? "free" : $gate}] $arrival }
       dict lappend groups all [list $arrival $levels $slew]
       if {$group ne "macro"} { dict lappend groups registers [list $arrival $levels $slew] }
     }
@@ -180,6 +182,19 @@ foreach clock {core_clk smp_clk spi_sck} {
       $corner $clock $group [llength $rows] [lindex $arrivals 0] [lindex $arrivals end] \
       [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
       [lindex $levels 0] [lindex $levels end] [lindex $slews end]]
+  }
+
+  # GATED AGAINST FREE
+  # Each clock gate's registers, port registers included, against the mean of the free ones.
+  if {[dict size $trees] < 2} continue
+  set free [dict get $trees free]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  dict for {tree arrivals} $trees {
+    if {$tree eq "free"} continue
+    set arrivals [lsort -real $arrivals]
+    puts [format "%s %s tree %s %d sinks  mean %.3f ns, %+.3f against the free mean, %.3f to %.3f" $corner $clock \
+      $tree [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $free_mean}] [lindex $arrivals 0] [lindex $arrivals end]]
   }
 }
 close $report
