@@ -127,6 +127,36 @@ foreach net [$block getNets] {
   }
   puts "Clock fanout: [$net getName] had [llength $sinks] sinks, now $groups buffers"
 }
+
+# CLOCK PAD DRIVERS
+# The pad's core-side pin drove the first 1.3 mm of the core_clk trunk alone. The tree builder's
+# repeater at its end saw 0.72 ns of slew at slow, and the trunk took 0.60 ns from the pin to the
+# repeater's output. Each clock pad gets a root-sized buffer at the core edge beside its pin, which
+# took 0.10 ns off core_clk at slow (run clock_trunk). The buffer is common to every sink of its
+# clock, so the balance of the tree does not change.
+set root_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set core [$block getCoreArea]
+foreach pad_name {pad_core_clk pad_smp_clk pad_spi_sck} {
+  set pad [$block findInst $pad_name]
+  if {$pad eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
+    utl::error FLW 65 "$pad_name is missing or drives no clock net"
+  }
+  set pin [$pad findITerm p2c]
+  set net [$pin getNet]
+  set box [$pin getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$root_buffer getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$root_buffer getHeight])}]
+  set driver [odb::dbInst_create $block $root_buffer "clkbuf_pad_[regsub {^pad_} $pad_name {}]"]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set pad_net [odb::dbNet_create $block "[$net getName]_pad"]
+  $pad_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $pad_net
+  [$driver findITerm A] connect $pad_net
+  [$driver findITerm X] connect $net
+  puts "Clock pad driver: [$driver getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um drives [$net getName]"
+}
 global_connect
 
 # CLOCK ROUTING LAYERS
