@@ -141,9 +141,10 @@ Metal1      horizontal    0.44        7.56       -                      row rail
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a cluster size of 8 (``CTS_CLUSTER_SIZE``), since the kit's fanout limit of 8 binds clock nets too, leaves up to 100 um across (``CTS_CLUSTER_DIAMETER``) and a buffer every 100 um (``CTS_BUF_DISTANCE``). The gated context registers of ``u_live_dmd`` lie spread over the centre, and at the default diameter they formed leaves of under two flops. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) are sinks of the tree, and their registers get trees of their own below them.
+The tree is built by the flow's tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a cluster size of 8 (``CTS_CLUSTER_SIZE``), since the kit's fanout limit of 8 binds clock nets too, leaves up to 100 um across (``CTS_CLUSTER_DIAMETER``) and a buffer every 400 um (``CTS_BUF_DISTANCE``). At 200 um the register tree was 14 to 15 buffers deep and nearly half of them drove a single load. At 400 um it is 7 to 8 deep, and ``core_clk`` reaches its registers about 0.4 ns sooner at slow (run ``clock_trunk``). The gated context registers of ``u_live_dmd`` lie spread over the centre, and at the default diameter they formed leaves of under two flops. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) are sinks of the tree, and their registers get trees of their own below them.
 
 - The tree builder would put the ten SRAMs on a tree of their own, balanced only coarsely against the registers. Their ``A_CLK`` and ``A_BIST_CLK`` pins are taken off the clock net before the tree is built. Afterwards each macro's pins get a new buffer next to the leaf buffer of its ``A_DOUT`` capture registers, driven from the same net, so the read data leaves the macro on the edge that captures it. The macros are then clocked 16 to 117 ps after those registers (run ``cts_timing``).
+- Each clock pad's core-side pin drives a ``sg13g2_buf_16`` placed at the core edge beside it, added by the post-tree hook. The pad alone drove the first 1.3 mm of the ``core_clk`` trunk with 0.72 ns of slew at its end. The buffer is common to every sink of its clock, so it shortens the trunk without changing the balance.
 - On a small clock the tree builder can leave a net above 8 sinks (the root of ``spi_sck`` drove 16 buffers). The post-tree hook splits the sinks of any such net in x order under copies of its driver, so each of them gains the same one stage.
 - After the tree the SDC is read again with ``clock_tree_built`` set, so clocks are propagated and the port delays follow the tree. Setup repair then takes the worst path only (``TNS_END_PERCENT = 0``), because the paths that fail miss by whole cycles of logic, and hold is repaired at the slow and fast corners with a margin of 0.05 ns, even where setup fails.
 
@@ -161,9 +162,11 @@ chain    clock         scan in        scan out
 =======  ============  =============  ==============
 
 - Each flop's domain is found by tracing its clock pin through buffers, inverters and clock gates back to a clock pad. No chain crosses a clock.
-- The flops of a clock are ordered in a serpentine of 50 um bands from south to north, and ``core_clk``'s order is cut into four chains of equal length.
-- A synchroniser stage whose Q feeds only the D pin of the next stage stays right ahead of it. Every stage but the last then feeds the next stage alone, and no chain ends on a first stage. Other pipelines are ordered by location alone, since a registered copy may lie across the chip.
-- A chain ordered this way averages about 25 um from flop to flop (0.44 m in all, run ``int_round7``), and the floorplan check fails a chain above 50 um a flop.
+- The same trace gives the flop's clock tree: the clock gate on its path, or the free tree of its clock. ``core_clk`` has ten trees, the free one (9,839 flops), the lane's (4,384) and the eight context trees of ``u_live_dmd`` (600 each).
+- Each tree is ordered on its own in a serpentine of bands from south to north. A band is 50 um high, or sqrt(3A/n) for n flops over a box of area A where that is larger, which gives the sparse context trees bands of about 116 um.
+- Every chain of a clock takes one slice of each of its trees in turn, so a chain changes tree once per tree and a scan bit crosses between two trees only where a slice ends. The largest tree comes last and fills each chain to an equal length. Every other slice runs from north to south, so it starts near the end of the slice before it.
+- A synchroniser stage whose Q feeds only the D pin of the next stage on the same tree stays right ahead of it. Every stage but the last then feeds the next stage alone, and no chain ends on a first stage. Other pipelines are ordered by location alone, since a registered copy may lie across the chip.
+- Stitched by location alone, the chains averaged about 25 um from flop to flop (0.44 m in all, run ``int_round7``), but they hopped between the trees, and each such link took hold buffers after the tree. Tree by tree they average about 40 um (run ``scan_tree``). The floorplan check fails a chain above 50 um a flop, and a chain that comes back to a tree it has left.
 - Falling-edge flops come first in a chain, so a bit crosses between the edges once.
 - The RTL ties ``tst_so`` low. The stitch removes those ties and drives each pad from the last flop of its chain.
 - A flop clocked by anything else would keep its plain flip-flop and stay off the chains. The present RTL has none: the SPI frame block (``u_spi_if.frame_blocked``) is a ``core_clk`` flop behind the synchroniser ``u_spi_if.u_sync_csn``.
@@ -208,7 +211,7 @@ Checks and runs
 - the keep-out free of instances and supply shapes, with its hard blockage and an obstruction on each layer;
 - every pad on its planned edge, ``smp_clk`` in the middle of the west edge, ``core_clk`` and ``rst_n`` east of the south window band;
 - every macro at its planned place and orientation, and fixed, and every cell of each ``win_port`` within 100 um of its macro's pin edge;
-- six chains from ``tst_si[k]`` to ``tst_so[k]`` on their clocks, every scan flop on one chain, and no chain ending on a synchroniser's first stage (``stage1_reg``);
+- six chains from ``tst_si[k]`` to ``tst_so[k]`` on their clocks, every scan flop on one chain, no chain ending on a synchroniser's first stage (``stage1_reg``), none above 50 um a flop, and none coming back to a clock tree that it has left;
 - Metal5 supply straps over the rows and none in the port channels;
 - the signal layers within Metal1 to TopMetal1, no signal shape on TopMetal2, and TM2.bR on every TopMetal2 supply line.
 

@@ -91,7 +91,7 @@ Test
 Scan shift
 ~~~~~~~~~~
 
-The chip has six scan chains, stitched by location and never across a clock:
+The chip has six scan chains, stitched by clock tree and location and never across a clock:
 
 =======  ============  ===============  ================  ======================
 chain    clock         scan in          scan out          flops on ``rt10``
