@@ -1,0 +1,73 @@
+The core_clk trunk
+==================
+
+A free register of ``core_clk`` is reached through 17 buffers after the pad on the tree of run ``scan_tree``, which is release 1.1's tree: a repeater, one delay buffer of the balancer, two register-tree roots, 13 H-tree buffers and the leaf. All but the buf_8 leaf are buf_16, and 6 of the 13 H-tree buffers drive a single load. We traced one such register (``u_win_port0.ram_din[12]``) from the pad at slow with placement parasitics, and grouped its stages:
+
+=========================================================  =========  =========
+stages from the pad to ``u_win_port0.ram_din[12]/CLK``     slow (ns)  share
+=========================================================  =========  =========
+pad (its input at the SDC's 1 ns transition)               0.290
+1.3 mm from the pad's core-side pin to the first repeater  0.261
+repeater ``wire31126``, input slew 0.72 ns                 0.336
+subtotal, the pad's drive                                  0.887      24%
+1.1 mm to the balancer's delay buffer, and that buffer     0.445      12%
+register-tree roots ``clkbuf_regs_0`` and ``clkbuf_0``     0.380      10%
+H-tree, 13 buf_16 at 200 um spacing                        1.761      47%
+leaf buf_8 and its wire                                    0.287      8%
+total                                                      3.763
+=========================================================  =========  =========
+
+The parts come from these settings and steps:
+
+- The pad's core-side pin drives the first 1.3 mm alone. The tree builder's long-wire repair then puts one repeater in the 2.4 mm from the pad to the roots (``[INFO RSZ-0047] Found 2 long wires.``, ``[INFO RSZ-0048] Inserted 2 buffers in 2 nets.``), whose input sees 0.72 ns of slew at slow.
+- ``CTS_BUF_DISTANCE`` of 200 um in flow/config.mk puts a repeater in every H-tree segment longer than that. The register tree of 9,839 sinks has 8 branching levels, and the repeaters nearly double them: ``[INFO CTS-0012] Minimum number of buffers in the clock path: 14.`` and ``Maximum ... 15.`` against 8 to 10 for each context tree below its gate and 10 to 11 for the lane's.
+- The gated trees reach their registers through the gates' own tree of 9 sinks and the gate, so they come out shorter than the register tree. The balancer adds delay buffers to whichever side is early: 8 in this tree (``[INFO CTS-0036]  inserted 8 delay buffers``), three in a row ahead of the context gates and one ahead of the register tree.
+
+Trials
+------
+
+Each trial built the tree again on the placement of ``scan_tree`` (its ``3_place.odb``), with ``make -f Makefile.flow cts cts-timing FLOW_VARIANT=... FLOW_ARGS="CTS_BUF_DISTANCE=N"`` on 4 threads (4 min 18 s to 4 min 54 s each). Run ``clock_trunk`` also had the pad drivers of flow/post_cts.tcl, a buf_16 at the core edge beside each clock pad's core-side pin. The flow of 49a25c9, which holds both in its own settings, then built that tree again on the same placement without ``FLOW_ARGS`` and wrote the same database (``4_1_cts ... 5bacfd6655e191b2c55b`` in both logs) with the same slacks. A first trial at 400 um on the placement of ``scan_tree_first`` gave the same shape (insertion 3.101 to 3.451 ns at slow, 1,804 hold buffers).
+
+Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. The free band is the 5th to 95th percentile of the free registers' arrivals.
+
+=======================================  ======================  ======================  ======================  ======================
+figure                                   ``scan_tree``, 200 um   ``trunk_300``           ``trunk_400``           ``clock_trunk``
+=======================================  ======================  ======================  ======================  ======================
+register tree depth (``CTS-0012/13``)    14 to 15                10 to 11                7 to 8                  7 to 8
+context trees below the gate             8 to 10                 6 to 7                  5 to 6                  5 to 6
+delay buffers of the balancer            8                       7                       9                       9
+buf_16 in the ``core_clk`` tree          1,231                   1,050                   968                     969
+``core_clk`` at slow                     3.522 to 3.861 (0.338)  3.201 to 3.529 (0.328)  3.090 to 3.464 (0.374)  2.992 to 3.365 (0.374)
+mean at slow                             3.678                   3.351                   3.275                   3.178
+``core_clk`` at fast                     1.921 to 2.213 (0.292)  1.778 to 2.100 (0.322)  1.723 to 2.084 (0.360)  1.695 to 2.056 (0.361)
+free band, slow and fast                 0.132, 0.120            0.158, 0.155            0.276, 0.254            0.276, 0.254
+gated trees against free, slow           -0.111 to +0.012        +0.027 to +0.060        +0.012 to +0.060        +0.013 to +0.061
+gated trees against free, fast           -0.105 to +0.013        -0.072 to +0.011        -0.058 to +0.064        -0.058 to +0.064
+``smp_clk`` at slow                      1.047 to 1.131 (0.085)  1.060 to 1.182 (0.122)  1.067 to 1.214 (0.147)  1.031 to 1.178 (0.148)
+``spi_sck`` at slow                      1.241 to 1.251          1.241 to 1.251          1.241 to 1.251          1.188 to 1.198
+hold buffers                             1,589                   1,613                   1,757                   1,754
+hold buffer area                         25,948 um²              26,340 um²              28,691 um²              28,642 um²
+scan links with hold buffers, free tree  58                      79                      191                     191
+func setup at slow (TNS)                 -0.013 (-0.01)          -0.407 (-9.67)          +0.009                  +0.009
+func hold at slow, fast                  +0.053, +0.050          +0.118, +0.050          +0.081, +0.050          +0.081, +0.050
+shift setup at slow                      +1.017                  +1.017                  +1.017                  +0.967
+shift hold at slow, fast                 +0.053, +0.050          +0.144, +0.050          +0.081, +0.050          +0.081, +0.050
+=======================================  ======================  ======================  ======================  ======================
+
+The mbist mode reads as func in every run, and setup at fast is +2.80 ns or more. ``check_floorplan`` counts 2,480,356 um² of cells after the tree of ``clock_trunk`` against 2,488,346 um² for ``scan_tree``, since the 262 buf_16 saved outweigh the 165 extra hold buffers.
+
+Decision
+--------
+
+We took 400 um and the pad drivers. Against the free registers, every gated tree stays within 0.064 ns at both corners, where the 200 um tree left two context trees 0.11 ns early at both. The mean insertion falls by 0.50 ns at slow and 0.19 ns at fast, and every mode meets setup and hold after the tree.
+
+- The pad driver takes 0.10 ns off ``core_clk`` at slow, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and changes no figure of balance, since it is common to every sink of its clock. The shift mode's setup, set by an input port, falls by 0.05 ns because the capture clock arrives earlier.
+- At 300 um the tree kept the free band nearly as tight as at 200 um, but repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). That path is not among the 20 worst of the other runs. We did not trace why the repair left it.
+
+Open and not checked
+--------------------
+
+- The free tree's own balance is worse at 400 um. Its 5th to 95th percentile band doubled at both corners, and the whole spread of ``core_clk`` at fast grew from 0.292 to 0.361 ns. The 191 scan links inside the free tree that need hold buffers, against 58, come from this. The spread of ``smp_clk`` grew from 0.085 to 0.148 ns at slow, because the setting holds for every clock.
+- The context trees now swing by 0.05 to 0.08 ns between the corners against the free tree, late at slow and early at fast, since their delay buffers are cell delay and the free tree's extra length is wire. The 200 um tree swung by up to 0.05 ns.
+- Every figure is on placement parasitics. Nothing was routed, so neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has judged this tree.
+- The 300 um setup miss was not followed up, and no value between 300 and 400 um was tried.
