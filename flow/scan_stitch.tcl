@@ -180,7 +180,7 @@ foreach clock [lsort -unique $::chain_clocks] {
       for {set part 0} {$part < $parts} {incr part} {
         set room [expr {$total * ($part + 1) / $parts - $total * $part / $parts - [lindex $filled $part]}]
         if {$room < 0} {
-          utl::error FLW 44 "$clock chain [lindex $indices $part] holds $room flops too many before its last tree"
+          utl::error FLW 44 "$clock chain [lindex $indices $part] holds [expr {-$room}] flops over its share before its last tree"
         }
         incr cut $room
         lappend cuts $cut

@@ -28,7 +28,7 @@ Trials
 
 Each trial built the tree again on the placement of ``scan_tree`` (its ``3_place.odb``), with ``make -f Makefile.flow cts cts-timing FLOW_VARIANT=... FLOW_ARGS="CTS_BUF_DISTANCE=N"`` on 4 threads (4 min 18 s to 4 min 54 s each). Run ``clock_trunk`` also had the pad drivers of flow/post_cts.tcl, a buf_16 at the core edge beside each clock pad's core-side pin. The flow of 49a25c9, which holds both in its own settings, then built that tree again on the same placement without ``FLOW_ARGS`` and wrote the same database (``4_1_cts ... 5bacfd6655e191b2c55b`` in both logs) with the same slacks. A first trial at 400 um on the placement of ``scan_tree_first`` gave the same shape (insertion 3.101 to 3.451 ns at slow, 1,804 hold buffers).
 
-Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. The free band is the 5th to 95th percentile of the free registers' arrivals.
+Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. A gated tree is given by its mean against the mean of the ungated registers, port registers included. The free band is the 5th to 95th percentile of the ungated registers' arrivals.
 
 =======================================  ======================  ======================  ======================  ======================
 figure                                   ``scan_tree``, 200 um   ``trunk_300``           ``trunk_400``           ``clock_trunk``

@@ -109,6 +109,8 @@ Checks
    pass chain 0 on core_clk, 4755 flops, 207211 um between flops, 10 clock trees, ends on u_core.u_win_port7.ram_din\[63\]$_DFF_P_
    pass chain 3 on core_clk, 4755 flops, 208120 um between flops, 10 clock trees, ends on u_core.u_smp_rx.u_fifo.empty_select\[1\]$_DFF_PN1_
 
+``signoff run --early`` on that placement passed lock, sdc, constrained and exceptions in every mode (SIGNOFF PARTIAL, 3 min 41 s, as CI runs it).
+
 The stitch printed the same figures when its script ran alone on the first pass's global placement, so the order does not depend on the session.
 
 ``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the trunk of runs/clock_trunk.rst) passed:

@@ -185,8 +185,8 @@ foreach clock {core_clk smp_clk spi_sck} {
   }
 
   # GATED AGAINST FREE
-  # Each clock gate's registers, port registers included, against the mean of the free ones.
-  if {[dict size $trees] < 2} continue
+  # Each clock gate's registers against the mean of the ungated registers, port registers included.
+  if {![dict exists $trees free] || [dict size $trees] < 2} continue
   set free [dict get $trees free]
   set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
   dict for {tree arrivals} $trees {
