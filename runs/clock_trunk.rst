@@ -1,7 +1,7 @@
 The core_clk trunk
 ==================
 
-A free register of ``core_clk`` is reached through 17 buffers after the pad on the tree of run ``scan_tree``, which is release 1.1's tree: a repeater, one delay buffer of the balancer, two register-tree roots, 13 H-tree buffers and the leaf. All but the buf_8 leaf are buf_16, and 6 of the 13 H-tree buffers drive a single load. We traced one such register (``u_win_port0.ram_din[12]``) from the pad at slow with placement parasitics, and grouped its stages:
+A free register of ``core_clk`` is reached through 18 buffers after the pad, on release 1.1's tree and on the tree of run ``scan_tree`` alike. They are a repeater, one delay buffer of the balancer, two register-tree roots, 13 H-tree buffers and the leaf. All but the buf_8 leaf are buf_16, and on the release's tree 6 of the 13 H-tree buffers on this path drive a single load. We traced one such register (``u_win_port0.ram_din[12]``) from the pad at slow with placement parasitics, and grouped its stages:
 
 =========================================================  =========  =========
 stages from the pad to ``u_win_port0.ram_din[12]/CLK``     slow (ns)  share
@@ -10,18 +10,18 @@ pad (its input at the SDC's 1 ns transition)               0.290
 1.3 mm from the pad's core-side pin to the first repeater  0.261
 repeater ``wire31126``, input slew 0.72 ns                 0.336
 subtotal, the pad's drive                                  0.887      24%
-1.1 mm to the balancer's delay buffer, and that buffer     0.445      12%
+the repeater's 1.1 mm net and the balancer's delay buffer  0.445      12%
 register-tree roots ``clkbuf_regs_0`` and ``clkbuf_0``     0.380      10%
 H-tree, 13 buf_16 at 200 um spacing                        1.761      47%
-leaf buf_8 and its wire                                    0.287      8%
+leaf buf_8 and its wire                                    0.290      8%
 total                                                      3.763
 =========================================================  =========  =========
 
 The parts come from these settings and steps:
 
 - The pad's core-side pin drives the first 1.3 mm alone. The tree builder's long-wire repair then puts one repeater in the 2.4 mm from the pad to the roots (``[INFO RSZ-0047] Found 2 long wires.``, ``[INFO RSZ-0048] Inserted 2 buffers in 2 nets.``), whose input sees 0.72 ns of slew at slow.
-- ``CTS_BUF_DISTANCE`` of 200 um in flow/config.mk puts a repeater in every H-tree segment longer than that. The register tree of 9,839 sinks has 8 branching levels, and the repeaters nearly double them: ``[INFO CTS-0012] Minimum number of buffers in the clock path: 14.`` and ``Maximum ... 15.`` against 8 to 10 for each context tree below its gate and 10 to 11 for the lane's.
-- The gated trees reach their registers through the gates' own tree of 9 sinks and the gate, so they come out shorter than the register tree. The balancer adds delay buffers to whichever side is early: 8 in this tree (``[INFO CTS-0036]  inserted 8 delay buffers``), three in a row ahead of the context gates and one ahead of the register tree.
+- ``CTS_BUF_DISTANCE`` of 200 um in flow/config.mk puts a repeater in every H-tree segment longer than that. The register tree of 9,839 sinks has 8 levels of branching, and with the repeaters a path through it counts 13 buffers. The tool reports ``[INFO CTS-0012] Minimum number of buffers in the clock path: 14.`` and ``Maximum ... 15.`` for the register tree, against 8 to 10 for each context tree below its gate and 10 to 11 for the lane's.
+- The gated trees reach their registers through the gates' own tree of 9 sinks and the gate, so they come out shorter than the register tree. The balancer adds delay buffers to whichever side is early (``[INFO CTS-0036]  inserted 8 delay buffers``). On the release's tree seven of them stand ahead of the context gates and one ahead of the register tree.
 
 Trials
 ------
@@ -61,13 +61,14 @@ Decision
 
 We took 400 um and the pad drivers. Against the free registers, every gated tree stays within 0.064 ns at both corners, where the 200 um tree left two context trees 0.11 ns early at both. The mean insertion falls by 0.50 ns at slow and 0.19 ns at fast, and every mode meets setup and hold after the tree.
 
-- The pad driver takes 0.10 ns off ``core_clk`` at slow, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and changes no figure of balance, since it is common to every sink of its clock. The shift mode's setup, set by an input port, falls by 0.05 ns because the capture clock arrives earlier.
-- At 300 um the tree kept the free band nearly as tight as at 200 um, but repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). That path is not among the 20 worst of the other runs. We did not trace why the repair left it.
+- The pad driver takes 0.10 ns off ``core_clk`` at slow, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and changes no figure of balance, since it is common to every sink of its clock. The shift mode's worst setup, from the ``spi_csn`` input into the SPI slave, falls by 0.05 ns because its capture clock arrives earlier.
+- At 300 um the tree kept the free band nearly as tight as at 200 um, but repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). The same paths read +0.021 ns at 400 um and are not among the 20 worst at 200 um. We did not trace why the repair left them at 300 um.
 
 Open and not checked
 --------------------
 
-- The free tree's own balance is worse at 400 um. Its 5th to 95th percentile band doubled at both corners, and the whole spread of ``core_clk`` at fast grew from 0.292 to 0.361 ns. The 191 scan links inside the free tree that need hold buffers, against 58, come from this. The spread of ``smp_clk`` grew from 0.085 to 0.148 ns at slow, because the setting holds for every clock.
-- The context trees now swing by 0.05 to 0.08 ns between the corners against the free tree, late at slow and early at fast, since their delay buffers are cell delay and the free tree's extra length is wire. The 200 um tree swung by up to 0.05 ns.
+- The free tree's own balance is worse at 400 um. Its 5th to 95th percentile band doubled at both corners, and the whole spread of ``core_clk`` at fast grew from 0.292 to 0.361 ns. The 191 scan links inside the free tree that need hold buffers, against 58, are the likely result. The spread of ``smp_clk`` grew from 0.085 to 0.148 ns at slow, because the setting holds for every clock.
+- The context trees now swing by 0.05 to 0.08 ns between the corners against the free tree, late at slow and early at fast. The 200 um tree swung by up to 0.05 ns. We did not trace the cause.
+- The lane's fanout from ``engine_setup`` into the ``factor_*`` registers (15 levels) is near its limit at 400 um (+0.021 ns after the tree) and failed at 300 um.
 - Every figure is on placement parasitics. Nothing was routed, so neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has judged this tree.
 - The 300 um setup miss was not followed up, and no value between 300 and 400 um was tried.

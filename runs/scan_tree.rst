@@ -8,7 +8,7 @@ Both trees were measured with the same scripts on placement parasitics: ``script
 Cause
 -----
 
-The stitch ordered each clock's flops by location alone. ``core_clk`` has ten clock trees: the free one (9,839 flops), the lane's behind its clock gate (4,384) and the eight context trees of ``u_live_dmd`` (600 each), whose flops are spread over the same 2.3 x 1.2 mm of the centre. A serpentine through that region steps from tree to tree on most links. Each link is a bare wire from Q to the next flop's SCD, so wherever the capturing tree arrives later than the launching one at the fast corner, hold repair puts delay cells on the link. On the release's tree:
+The stitch ordered each clock's flops by location alone. ``core_clk`` has ten clock trees: the free one (9,839 flops), the lane's behind its clock gate (4,384) and the eight context trees of ``u_live_dmd`` (600 each), whose flops are spread over the same 2.3 x 1.2 mm of the centre. A serpentine through that region steps from tree to tree on about half of its links. Each link is a bare wire from Q to the next flop's SCD, so wherever the capturing tree arrives later than the launching one at the fast corner, hold repair puts delay cells on the link. On the release's tree:
 
 ::
 
@@ -54,17 +54,17 @@ buffers on register D pins                        67                  86
 buffers shared by several kinds of pin            133                 66
 buffers on other gate inputs                      28                  21
 scan links with hold buffers                      2,145               77
-  between two context trees                       988                 0
-  between a context tree and the free tree        763                 0
-  between the free tree and the lane's            315                 0
-  between a context tree and the lane's           4                   0
-  within one tree                                 64                  69
-  from a ``tst_si`` pad                           11                  8
+links between two context trees                   988                 0
+links between a context tree and the free tree    763                 0
+links between the free tree and the lane's        315                 0
+links between a context tree and the lane's       4                   0
+links within one tree                             64                  69
+links from a ``tst_si`` pad                       11                  8
 ================================================  ==================  ==================
 
 No link between two trees kept a hold buffer. The 69 links within one tree are 58 in the free tree and 11 in context trees. The SRAM inputs keep theirs, since the macros ask for up to 1.05 ns of input hold at slow.
 
-The chains and their wire, measured by the floorplan check's walk on the global placement (with the fences) and on the tree:
+The chains and their wire, measured by the floorplan check's walk on the global placement after the fences and on the tree:
 
 ===========================  ==============================  ==============================
 chain                        ``s12a``                        ``scan_tree``
@@ -97,7 +97,7 @@ every mode, setup at fast          +2.811      +2.811
 
 The mbist mode reads as func in both.
 
-The clock tree itself is unchanged: ``core_clk`` reads 3.511 to 3.863 ns at slow on ``s12a`` and 3.522 to 3.861 ns here, 1.910 to 2.216 and 1.921 to 2.213 ns at fast, and each gated tree's mean stays within 0.01 ns of the release's against the free registers.
+The clock tree itself is unchanged. ``core_clk`` reads 3.511 to 3.863 ns at slow on ``s12a`` and 3.522 to 3.861 ns here, 1.910 to 2.216 and 1.921 to 2.213 ns at fast, and each gated tree's mean stays within 0.01 ns of the release's against the free registers.
 
 Checks
 ------
@@ -123,7 +123,7 @@ The stitch printed the same figures when its script ran alone on the first pass'
 Open and not checked
 --------------------
 
-- The func setup at slow is -0.013 ns after the tree, on one path of the lane's residual demodulator (``u_res_dmd.edge_held[1]`` to ``fix_period[18]``, 42 levels), where the release read +0.009 ns. The scan nets changed the repair's buffering and the legalisation, not the logic. The repair at global routing and the ECO rounds, which closed the release at +0.081 ns, were not run.
+- The func setup at slow is -0.013 ns after the tree, on one path of the lane's residual demodulator (``u_res_dmd.edge_held[1]`` to ``fix_period[18]``, 42 levels), where the release read +0.009 ns. The logic is the release's, and we did not trace how the new scan nets moved this path. The repair at global routing and the ECO rounds, which closed the release at +0.081 ns, were not run.
 - The scan wire grew by 0.2 m, most of it in the context trees in the crowded centre. Nothing was routed, so its congestion and detailed route are not known.
 - The utilization after the tree reads 49.96% and fails ``check_floorplan`` (52% +- 1.0), as the release's tree does at 50.40%. The routed release was at 52.58%, so the 33,300 um² of hold buffers saved would leave the routed chip near 52.1%.
 - The chain lengths now differ by up to two flops (4,755 to 4,757), since a synchroniser pair is not split between slices.
