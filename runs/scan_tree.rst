@@ -113,7 +113,7 @@ Checks
 
 The stitch printed the same figures when its script ran alone on the first pass's global placement, so the order does not depend on the session.
 
-``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the trunk of runs/clock_trunk.rst) passed:
+``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the shorter trunk of that run) passed:
 
 ::
 

@@ -348,8 +348,8 @@ set chain_clocks {core_clk core_clk core_clk core_clk smp_clk spi_sck}
 set on_chain [dict create]
 # A chain ordered by location tree by tree averages about 40 um from flop to flop, since the context
 # trees are sparse, and one that runs across the bands several hundred. A chain enters each clock tree
-# once, because a link between two trees needed hold buffers on most of the chains by location alone
-# (run scan_tree).
+# once. Chained by location alone, 2,070 of the 2,145 scan links that kept hold buffers joined two
+# trees (run scan_tree).
 set max_link 50.0
 for {set k 0} {$k < 6} {incr k} {
   set wanted [lindex $chain_clocks $k]
