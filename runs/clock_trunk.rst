@@ -64,11 +64,41 @@ We took 400 um and the pad drivers. Against the free registers, every gated tree
 - The pad driver takes 0.10 ns off ``core_clk`` at slow, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and changes no figure of balance, since it is common to every sink of its clock. The shift mode's worst setup, from the ``spi_csn`` input into the SPI slave, falls by 0.05 ns because its capture clock arrives earlier.
 - At 300 um the tree kept the free band nearly as tight as at 200 um, but repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). The same paths read +0.021 ns at 400 um and are not among the 20 worst at 200 um. We did not trace why the repair left them at 300 um.
 
+On the global route
+-------------------
+
+The flow's global-route stage then ran on the tree of ``clock_trunk`` (``make -f Makefile.flow global-route``, 4 threads, 19 min 18 s), against the stage log of ``s12a`` (8 threads). This database carries the chains of run ``scan_tree`` too, so the two changes are not separated here.
+
+::
+
+   [INFO GRT-0018] Total wirelength: 12280500 um
+   [INFO RSZ-0094] Found 303 endpoints with setup violations.
+       final |       0 |     131 |       75 |      0 |    69 |    +0.0% |   -0.039 |       -0.1 |       -0.0 |      1 | u_core.g_sic_lane0.u_sic_lane0.u_res_dmd.fix_period\[18\]$_DFFE_PN0P_/D
+   worst slack max -0.53
+   tns max -11.59
+   worst slack min 0.06
+
+============================================  ==========================  ==========================
+figure                                        ``s12a``                    ``clock_trunk``
+============================================  ==========================  ==========================
+overflow                                      0                           0
+wire length                                   12.24 m                     12.28 m
+usage of Metal2, Metal3, Metal5               36.69, 29.56, 10.60%        36.87, 29.74, 10.86%
+setup before repair                           -1.031 ns, 197 endpoints    -0.996 ns, 303 endpoints
+setup at the end of the repair                -0.001 ns                   -0.039 ns
+hold endpoints before repair, buffers added   26, 24                      9, 6
+diodes inserted                               152                         152
+setup (TNS) and hold after the stage          -0.30 (-5.67), +0.01 ns     -0.53 (-11.59), +0.06 ns
+============================================  ==========================  ==========================
+
+The route has room for the longer scan chains, but setup leaves the stage 0.23 ns worse than the release's did, which its ECO rounds then closed to +0.081 ns. The worst endpoint of the repair is the residual demodulator's ``fix_period[18]``, as after the tree in run ``scan_tree``. We did not find which paths hold the final -0.53 ns, and the ECO rounds were not run.
+
 Open and not checked
 --------------------
 
 - The free tree's own balance is worse at 400 um. Its 5th to 95th percentile band doubled at both corners, and the whole spread of ``core_clk`` at fast grew from 0.292 to 0.361 ns. The 191 scan links inside the free tree that need hold buffers, against 58, are the likely result. The spread of ``smp_clk`` grew from 0.085 to 0.148 ns at slow, because the setting holds for every clock.
 - The context trees now swing by 0.05 to 0.08 ns between the corners against the free tree, late at slow and early at fast. The 200 um tree swung by up to 0.05 ns. We did not trace the cause.
 - The lane's fanout from ``engine_setup`` into the ``factor_*`` registers (15 levels) is near its limit at 400 um (+0.021 ns after the tree) and failed at 300 um.
-- Every figure is on placement parasitics. Nothing was routed, so neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has judged this tree.
+- Every figure of the tree is on placement parasitics. It was routed globally only, and neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has judged it.
+- Setup after the global route is 0.23 ns worse than the release's at that stage, and whether the ECO rounds close it is not known.
 - The 300 um setup miss was not followed up, and no value between 300 and 400 um was tried.

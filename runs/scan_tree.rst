@@ -124,7 +124,7 @@ Open and not checked
 --------------------
 
 - The func setup at slow is -0.013 ns after the tree, on one path of the lane's residual demodulator (``u_res_dmd.edge_held[1]`` to ``fix_period[18]``, 42 levels), where the release read +0.009 ns. The logic is the release's, and we did not trace how the new scan nets moved this path. The repair at global routing and the ECO rounds, which closed the release at +0.081 ns, were not run.
-- The scan wire grew by 0.2 m, most of it in the context trees in the crowded centre. Nothing was routed, so its congestion and detailed route are not known.
+- The scan wire grew by 0.2 m, most of it in the context trees in the crowded centre. The global route of run ``clock_trunk``, which carries these chains, had no overflow and 0.04 m more wire than the release's, with usage up by 0.2 points at most on any layer. Its detailed route is not known.
 - The utilization after the tree reads 49.96% and fails ``check_floorplan`` (52% +- 1.0), as the release's tree does at 50.40%. The routed release was at 52.58%, so the 33,300 um² of hold buffers saved would leave the routed chip near 52.1%.
 - The chain lengths now differ by up to two flops (4,755 to 4,757), since a synchroniser pair is not split between slices.
 - The flow was not run twice from synthesis, so its repeatability rests on the stitch's own run and on the tree stage of run ``clock_trunk``, which gave the same database twice.
