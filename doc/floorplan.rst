@@ -166,7 +166,7 @@ chain    clock         scan in        scan out
 - Each tree is ordered on its own in a serpentine of bands from south to north. A band is 50 um high, or sqrt(3A/n) for n flops over a box of area A where that is larger, which gives the sparse context trees bands of about 116 um.
 - Every chain of a clock takes one slice of each of its trees in turn, so a chain changes tree once per tree and a scan bit crosses between two trees only where a slice ends. The largest tree comes last and fills each chain to an equal length. Every other slice runs from north to south, so it starts near the end of the slice before it.
 - A synchroniser stage whose Q feeds only the D pin of the next stage on the same tree stays right ahead of it. Every stage but the last then feeds the next stage alone, and no chain ends on a first stage. Other pipelines are ordered by location alone, since a registered copy may lie across the chip.
-- Stitched by location alone, the chains averaged about 25 um from flop to flop (0.44 m in all, run ``int_round7``), but they hopped between the trees, and each such link took hold buffers after the tree. Tree by tree they average about 40 um (run ``scan_tree``). The floorplan check fails a chain above 50 um a flop, and a chain that comes back to a tree it has left.
+- Stitched by location alone, the chains averaged about 25 um from flop to flop (0.44 m in all, run ``int_round7``), but they hopped between the trees, and 2,070 of their 2,145 scan links with hold buffers joined two trees. Tree by tree they average about 40 um (run ``scan_tree``). The floorplan check fails a chain above 50 um a flop, and a chain that comes back to a tree it has left.
 - Falling-edge flops come first in a chain, so a bit crosses between the edges once.
 - The RTL ties ``tst_so`` low. The stitch removes those ties and drives each pad from the last flop of its chain.
 - A flop clocked by anything else would keep its plain flip-flop and stay off the chains. The present RTL has none: the SPI frame block (``u_spi_if.frame_blocked``) is a ``core_clk`` flop behind the synchroniser ``u_spi_if.u_sync_csn``.
