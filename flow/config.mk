@@ -87,13 +87,13 @@ export ENABLE_DPO = 0
 # The kit's fanout limit of 8 binds the tree too. Port budgets follow the built tree, so timing repair
 # runs after the SDC is read again in the post-tree hook.
 export CTS_CLUSTER_SIZE = 8
-# Branch buffers stand 400 um apart. At 100 um the register tree was 20 to 21 buffers deep, and on
+# Branch buffers stand 200 um apart. At 100 um the register tree was 20 to 21 buffers deep, and on
 # rt7's placement 200 um took its mean insertion at slow from 4.16 to 3.64 ns with 435 fewer buffers.
-# At 400 um the register tree is 7 to 8 buffers deep against 14 to 15, and the mean insertion at slow
-# fell from 3.68 to 3.28 ns with the gated trees within 0.07 ns of the free one at slow and fast. The
-# free tree's own spread doubled, which cost 168 more hold buffers. At 300 um the tree missed setup
-# by 0.41 ns on the lane's engine_setup fanout (run clock_trunk).
-export CTS_BUF_DISTANCE = 400
+# At 400 um the tree was 7 to 8 deep against 14 to 15 and 0.40 ns shorter at slow, but the free
+# registers' own spread doubled, and with the pad drivers setup after the global route came out
+# 0.17 ns worse than at 200 um. At 300 um repair left the lane 0.41 ns short of setup after the tree
+# (run clock_trunk).
+export CTS_BUF_DISTANCE = 200
 # Leaves span up to 100 um, since the gated context registers of u_live_dmd lie spread over the
 # centre and gave clusters of under two flops at the default diameter.
 export CTS_CLUSTER_DIAMETER = 100

@@ -26,48 +26,45 @@ The parts come from these settings and steps:
 Trials
 ------
 
-Each trial built the tree again on the placement of ``scan_tree`` (its ``3_place.odb``), with ``make -f Makefile.flow cts cts-timing FLOW_VARIANT=... FLOW_ARGS="CTS_BUF_DISTANCE=N"`` on 4 threads (4 min 18 s to 4 min 54 s each). Run ``clock_trunk`` also had the pad drivers of flow/post_cts.tcl, a buf_16 at the core edge beside each clock pad's core-side pin. The flow of 49a25c9, which holds both in its own settings, then built that tree again on the same placement without ``FLOW_ARGS`` and wrote the same database (``4_1_cts ... 5bacfd6655e191b2c55b`` in both logs) with the same slacks. A first trial at 400 um on the placement of ``scan_tree_first`` gave the same shape (insertion 3.101 to 3.451 ns at slow, 1,804 hold buffers).
+Each trial built the tree again on the placement of ``scan_tree`` (its ``3_place.odb``), with ``make -f Makefile.flow cts cts-timing FLOW_VARIANT=... FLOW_ARGS="CTS_BUF_DISTANCE=N"`` on 4 threads (4 min 5 s to 4 min 54 s each). Runs ``clock_trunk`` and ``trunk_400_pads`` also had the pad drivers of flow/post_cts.tcl, a buf_16 at the core edge beside each clock pad's core-side pin. The flow of 49a25c9, which held 400 um and the pad drivers in its own settings, built the tree of ``trunk_400_pads`` again on the same placement without ``FLOW_ARGS`` and wrote the same database (``4_1_cts ... 5bacfd6655e191b2c55b`` in both logs) with the same slacks. A first trial at 400 um on the placement of ``scan_tree_first`` gave the same shape as ``trunk_400`` (insertion 3.101 to 3.451 ns at slow, 1,804 hold buffers).
 
 Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. A gated tree is given by its mean against the mean of the ungated registers, port registers included. The free band is the 5th to 95th percentile of the ungated registers' arrivals.
 
-=======================================  ======================  ======================  ======================  ======================
-figure                                   ``scan_tree``, 200 um   ``trunk_300``           ``trunk_400``           ``clock_trunk``
-=======================================  ======================  ======================  ======================  ======================
-register tree depth (``CTS-0012/13``)    14 to 15                10 to 11                7 to 8                  7 to 8
-context trees below the gate             8 to 10                 6 to 7                  5 to 6                  5 to 6
-delay buffers of the balancer            8                       7                       9                       9
-buf_16 in the ``core_clk`` tree          1,231                   1,050                   968                     969
-``core_clk`` at slow                     3.522 to 3.861 (0.338)  3.201 to 3.529 (0.328)  3.090 to 3.464 (0.374)  2.992 to 3.365 (0.374)
-mean at slow                             3.678                   3.351                   3.275                   3.178
-``core_clk`` at fast                     1.921 to 2.213 (0.292)  1.778 to 2.100 (0.322)  1.723 to 2.084 (0.360)  1.695 to 2.056 (0.361)
-free band, slow and fast                 0.132, 0.120            0.158, 0.155            0.276, 0.254            0.276, 0.254
-gated trees against free, slow           -0.111 to +0.012        +0.027 to +0.060        +0.012 to +0.060        +0.013 to +0.061
-gated trees against free, fast           -0.105 to +0.013        -0.072 to +0.011        -0.058 to +0.064        -0.058 to +0.064
-``smp_clk`` at slow                      1.047 to 1.131 (0.085)  1.060 to 1.182 (0.122)  1.067 to 1.214 (0.147)  1.031 to 1.178 (0.148)
-``spi_sck`` at slow                      1.241 to 1.251          1.241 to 1.251          1.241 to 1.251          1.188 to 1.198
-hold buffers                             1,589                   1,613                   1,757                   1,754
-hold buffer area                         25,948 um²              26,340 um²              28,691 um²              28,642 um²
-scan links with hold buffers, free tree  58                      79                      191                     191
-func setup at slow (TNS)                 -0.013 (-0.01)          -0.407 (-9.67)          +0.009                  +0.009
-func hold at slow, fast                  +0.053, +0.050          +0.118, +0.050          +0.081, +0.050          +0.081, +0.050
-shift setup at slow                      +1.017                  +1.017                  +1.017                  +0.967
-shift hold at slow, fast                 +0.053, +0.050          +0.144, +0.050          +0.081, +0.050          +0.081, +0.050
-=======================================  ======================  ======================  ======================  ======================
+=======================================  ======================  ======================  ======================  ======================  ======================
+figure                                   ``scan_tree``           ``clock_trunk``         ``trunk_300``           ``trunk_400``           ``trunk_400_pads``
+=======================================  ======================  ======================  ======================  ======================  ======================
+buffer spacing, pad drivers              200 um, no              200 um, yes             300 um, no              400 um, no              400 um, yes
+register tree depth (``CTS-0012/13``)    14 to 15                14 to 15                10 to 11                7 to 8                  7 to 8
+context trees below the gate             8 to 10                 8 to 10                 6 to 7                  5 to 6                  5 to 6
+delay buffers of the balancer            8                       8                       7                       9                       9
+buf_16 in the ``core_clk`` tree          1,231                   1,232                   1,050                   968                     969
+``core_clk`` at slow                     3.522 to 3.861 (0.338)  3.426 to 3.764 (0.339)  3.201 to 3.529 (0.328)  3.090 to 3.464 (0.374)  2.992 to 3.365 (0.374)
+mean at slow                             3.678                   3.581                   3.351                   3.275                   3.178
+``core_clk`` at fast                     1.921 to 2.213 (0.292)  1.893 to 2.185 (0.292)  1.778 to 2.100 (0.322)  1.723 to 2.084 (0.360)  1.695 to 2.056 (0.361)
+mean at fast                             2.054                   2.026                   1.930                   1.890                   1.863
+free band, slow and fast                 0.132, 0.120            0.132, 0.120            0.158, 0.155            0.276, 0.254            0.276, 0.254
+gated trees against free, slow           -0.111 to +0.012        -0.111 to +0.012        +0.027 to +0.060        +0.012 to +0.060        +0.013 to +0.061
+gated trees against free, fast           -0.105 to +0.013        -0.105 to +0.013        -0.072 to +0.011        -0.058 to +0.064        -0.058 to +0.064
+``smp_clk`` at slow                      1.047 to 1.131 (0.085)  1.008 to 1.092 (0.085)  1.060 to 1.182 (0.122)  1.067 to 1.214 (0.147)  1.031 to 1.178 (0.148)
+``spi_sck`` at slow                      1.241 to 1.251          1.188 to 1.198          1.241 to 1.251          1.241 to 1.251          1.188 to 1.198
+hold buffers                             1,589                   1,588                   1,613                   1,757                   1,754
+hold buffer area                         25,948 um²              25,931 um²              26,340 um²              28,691 um²              28,642 um²
+scan links with hold buffers, free tree  58                      58                      79                      191                     191
+func setup at slow (TNS)                 -0.013 (-0.01)          -0.013 (-0.01)          -0.407 (-9.67)          +0.009                  +0.009
+func hold at slow, fast                  +0.053, +0.050          +0.086, +0.050          +0.118, +0.050          +0.081, +0.050          +0.081, +0.050
+shift setup at slow                      +1.017                  +0.967                  +1.017                  +1.017                  +0.967
+shift hold at slow, fast                 +0.053, +0.050          +0.086, +0.050          +0.144, +0.050          +0.081, +0.050          +0.081, +0.050
+=======================================  ======================  ======================  ======================  ======================  ======================
 
-The mbist mode reads as func in every run, and setup at fast is +2.80 ns or more. ``check_floorplan`` counts 2,480,356 um² of cells after the tree of ``clock_trunk`` against 2,488,346 um² for ``scan_tree``, since the 262 buf_16 saved outweigh the 165 extra hold buffers.
+The mbist mode reads as func in every run, and setup at fast is +2.80 ns or more. ``check_floorplan`` counts 2,488,466 um² of cells after the tree of ``clock_trunk`` and 2,480,356 um² after that of ``trunk_400_pads``.
 
-Decision
---------
-
-We took 400 um and the pad drivers. Against the free registers, every gated tree stays within 0.064 ns at both corners, where the 200 um tree left two context trees 0.11 ns early at both. The mean insertion falls by 0.50 ns at slow and 0.19 ns at fast, and every mode meets setup and hold after the tree.
-
-- The pad driver takes 0.10 ns off ``core_clk`` at slow, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and changes no figure of balance, since it is common to every sink of its clock. The shift mode's worst setup, from the ``spi_csn`` input into the SPI slave, falls by 0.05 ns because its capture clock arrives earlier.
-- At 300 um the tree kept the free band nearly as tight as at 200 um, but repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). The same paths read +0.021 ns at 400 um and are not among the 20 worst at 200 um. We did not trace why the repair left them at 300 um.
+- The pad drivers take 0.10 ns off ``core_clk`` at slow and 0.03 ns at fast, 0.04 ns off ``smp_clk`` and 0.05 ns off ``spi_sck``, and change no figure of balance, since each is common to every sink of its clock. The shift mode's worst setup, from the ``spi_csn`` input into the SPI slave, falls by 0.05 ns because its capture clock arrives earlier.
+- At 300 um repair left 28 endpoints failing setup, the worst -0.407 ns from ``u_sic_lane0.engine_setup`` into the engine's ``factor_*`` registers (15 levels). The same paths read +0.021 ns at 400 um and are not among the 20 worst at 200 um. We did not trace why the repair left them at 300 um.
 
 On the global route
 -------------------
 
-The flow's global-route stage then ran on the tree of ``clock_trunk`` (``make -f Makefile.flow global-route``, 4 threads, 19 min 18 s), against the stage log of ``s12a`` (8 threads). This database carries the chains of run ``scan_tree`` too, so the two changes are not separated here.
+The flow's global-route stage then ran on the trees of ``scan_tree`` and ``trunk_400_pads`` (``make -f Makefile.flow global-route``, 4 threads, 19 min 48 s and 19 min 18 s), against the stage log of ``s12a`` (8 threads). Both carry the chains of run ``scan_tree``. The route of ``trunk_400_pads`` ended:
 
 ::
 
@@ -78,27 +75,30 @@ The flow's global-route stage then ran on the tree of ``clock_trunk`` (``make -f
    tns max -11.59
    worst slack min 0.06
 
-============================================  ==========================  ==========================
-figure                                        ``s12a``                    ``clock_trunk``
-============================================  ==========================  ==========================
-overflow                                      0                           0
-wire length                                   12.24 m                     12.28 m
-usage of Metal2, Metal3, Metal5               36.69, 29.56, 10.60%        36.87, 29.74, 10.86%
-setup before repair                           -1.031 ns, 197 endpoints    -0.996 ns, 303 endpoints
-setup at the end of the repair                -0.001 ns                   -0.039 ns
-hold endpoints before repair, buffers added   26, 24                      9, 6
-diodes inserted                               152                         152
-setup (TNS) and hold after the stage          -0.30 (-5.67), +0.01 ns     -0.53 (-11.59), +0.06 ns
-============================================  ==========================  ==========================
+============================================  ==========================  ==========================  ==========================
+figure                                        ``s12a``                    ``scan_tree``               ``trunk_400_pads``
+============================================  ==========================  ==========================  ==========================
+overflow                                      0                           0                           0
+wire length                                   12.24 m                     12.31 m                     12.28 m
+usage of Metal2, Metal3, Metal5               36.69, 29.56, 10.60%        36.73, 29.85, 10.80%        36.87, 29.74, 10.86%
+setup before repair                           -1.031 ns, 197 endpoints    -1.148 ns, 284 endpoints    -0.996 ns, 303 endpoints
+setup at the end of the repair                -0.001 ns                   -0.040 ns                   -0.039 ns
+hold endpoints before repair, buffers added   26, 24                      6, 6                        9, 6
+diodes inserted                               152                         202                         152
+setup (TNS) and hold after the stage          -0.30 (-5.67), +0.01 ns     -0.36 (-9.22), +0.03 ns     -0.53 (-11.59), +0.06 ns
+============================================  ==========================  ==========================  ==========================
 
-The route has room for the longer scan chains, but setup leaves the stage 0.23 ns worse than the release's did, which its ECO rounds then closed to +0.081 ns. The worst endpoint of the repair is the residual demodulator's ``fix_period[18]``, as after the tree in run ``scan_tree``. We did not find which paths hold the final -0.53 ns, and the ECO rounds were not run.
+The repair ends near the same slack in both runs, on the residual demodulator's ``fix_period[18]``, and the stage's later steps (power recovery, incremental route, diodes and decap) take it down further, most with the 400 um tree. The release's ECO rounds closed its -0.30 ns to +0.081 ns.
+
+Decision
+--------
+
+We took the pad drivers and kept 200 um. The pad drivers shorten the trunk without touching the balance. The 400 um tree brings every gated tree within 0.064 ns of the free registers at both corners, where the 200 um tree leaves two context trees 0.11 ns early at both, and it is 0.40 ns shorter at slow. It does not hold the balance of the free registers themselves, though. Their band doubled at both corners, the whole spread at fast grew from 0.292 to 0.360 ns, 168 more hold buffers came, and the spread of ``smp_clk`` nearly doubled, since the setting holds for every clock. With the pad drivers its setup after the global route was 0.17 ns worse than the 200 um tree's. At 300 um repair failed setup after the tree.
 
 Open and not checked
 --------------------
 
-- The free tree's own balance is worse at 400 um. Its 5th to 95th percentile band doubled at both corners, and the whole spread of ``core_clk`` at fast grew from 0.292 to 0.361 ns. The 191 scan links inside the free tree that need hold buffers, against 58, are the likely result. The spread of ``smp_clk`` grew from 0.085 to 0.148 ns at slow, because the setting holds for every clock.
-- The context trees now swing by 0.05 to 0.08 ns between the corners against the free tree, late at slow and early at fast. The 200 um tree swung by up to 0.05 ns. We did not trace the cause.
-- The lane's fanout from ``engine_setup`` into the ``factor_*`` registers (15 levels) is near its limit at 400 um (+0.021 ns after the tree) and failed at 300 um.
-- Every figure of the tree is on placement parasitics. It was routed globally only, and neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has judged it.
-- Setup after the global route is 0.23 ns worse than the release's at that stage, and whether the ECO rounds close it is not known.
-- The 300 um setup miss was not followed up, and no value between 300 and 400 um was tried.
+- The taken flow (200 um with the pad drivers) was not routed. Its tree was judged on placement parasitics only, and neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has seen it.
+- Two context trees still arrive 0.11 ns before the free registers at both corners, as on the release.
+- Setup after the global route on this placement is -0.36 ns against the release's -0.30 ns, and whether the ECO rounds close it is not known. Which paths hold that figure was not looked at.
+- The causes of the wider free band at 400 um and of the 300 um setup miss were not traced, and no spacing between 200 and 300 um or between 300 and 400 um was tried.

@@ -72,6 +72,7 @@ release_1_0,2365545,detail_route_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689
 release_1_1,404296f,bond_pads_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 s12a,96d8775,clean_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 scan_tree,c12d0ae,cts,-0.013,-0.01,0.050,,,,2488346
-clock_trunk,49a25c9,cts,0.009,0.00,0.050,,,,2480356
+trunk_400_pads,49a25c9,cts,0.009,0.00,0.050,,,,2480356
 scan_tree_first,6d92c6d,cts,-0.013,-0.01,0.050,,,,2490547
-clock_trunk,49a25c9,global_route,-0.53,-11.59,0.06,0 gcells,,,
+trunk_400_pads,49a25c9,global_route,-0.53,-11.59,0.06,0 gcells,,,
+scan_tree,c12d0ae,global_route,-0.36,-9.22,0.03,0 gcells,,,

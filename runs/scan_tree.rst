@@ -113,7 +113,7 @@ Checks
 
 The stitch printed the same figures when its script ran alone on the first pass's global placement, so the order does not depend on the session.
 
-``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the shorter trunk of that run) passed:
+``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the pad drivers of that run) passed:
 
 ::
 
@@ -124,8 +124,9 @@ Open and not checked
 --------------------
 
 - The func setup at slow is -0.013 ns after the tree, on one path of the lane's residual demodulator (``u_res_dmd.edge_held[1]`` to ``fix_period[18]``, 42 levels), where the release read +0.009 ns. The logic is the release's, and we did not trace how the new scan nets moved this path. The repair at global routing and the ECO rounds, which closed the release at +0.081 ns, were not run.
-- The scan wire grew by 0.2 m, most of it in the context trees in the crowded centre. The global route of run ``clock_trunk``, which carries these chains, had no overflow and 0.04 m more wire than the release's, with usage up by 0.2 points at most on any layer. Its detailed route is not known.
+- The scan wire grew by 0.2 m, most of it in the context trees in the crowded centre. The global route of this run's tree (``make -f Makefile.flow global-route``, 19 min 48 s) had no overflow and 12.31 m of wire against the release's 12.24 m, with usage up by 0.3 points at most on any layer. Its detailed route is not known.
+- Setup after that global-route stage is -0.36 ns (TNS -9.22 ns) against the release's -0.30 ns (TNS -5.67 ns) at the same stage. Its repair ended at -0.040 ns on ``fix_period[18]``, the path above, and the stage's later steps took it further down, as they did on the release. The ECO rounds that closed the release were not run.
 - The utilization after the tree reads 49.96% and fails ``check_floorplan`` (52% +- 1.0), as the release's tree does at 50.40%. The routed release was at 52.58%, so the 33,300 um² of hold buffers saved would leave the routed chip near 52.1%.
 - The chain lengths now differ by up to two flops (4,755 to 4,757), since a synchroniser pair is not split between slices.
-- The flow was not run twice from synthesis, so its repeatability rests on the stitch's own run and on the tree stage of run ``clock_trunk``, which gave the same database twice.
-- Not run: the route, the ECO rounds, sign-off, the clock report on a route and the gate-level simulation of the bench.
+- The flow was not run twice from synthesis, so its repeatability rests on the stitch's own run and on the tree stage of run ``trunk_400_pads``, which gave the same database twice.
+- Not run: the detailed route, the ECO rounds, sign-off, the clock report on a route and the gate-level simulation of the bench.
