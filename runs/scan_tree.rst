@@ -113,7 +113,7 @@ Checks
 
 The stitch printed the same figures when its script ran alone on the first pass's global placement, so the order does not depend on the session.
 
-``make scan-flush`` on the netlist written from the tree of run ``clock_trunk`` (this placement and these chains, with the pad drivers of that run) passed:
+``make scan-flush`` on a netlist of the tree of run ``clock_trunk`` (this placement and these chains, with the pad drivers of that run) passed. The netlist was written from its ``4_cts.odb`` in a scratch session with ``write_verilog``, physical-only cells left out as the final stage does for ``6_final.v``. The netlist of ``trunk_400_pads`` passed the same way.
 
 ::
 
