@@ -1,7 +1,7 @@
 The core_clk trunk
 ==================
 
-A free register of ``core_clk`` is reached through 18 buffers after the pad, on release 1.1's tree and on the tree of run ``scan_tree`` alike. They are a repeater, one delay buffer of the balancer, two register-tree roots, 13 H-tree buffers and the leaf. All but the buf_8 leaf are buf_16, and on the release's tree 6 of the 13 H-tree buffers on this path drive a single load. We traced one such register (``u_win_port0.ram_din[12]``) from the pad at slow with placement parasitics, and grouped its stages:
+A free register of ``core_clk`` is reached through 18 buffers after the pad, on release 1.1's tree and on the tree of run ``scan_tree`` alike. They are a repeater, one delay buffer of the balancer, two register-tree roots, 13 H-tree buffers and the leaf. All but the buf_8 leaf are buf_16, and on the release's tree 6 of the 13 H-tree buffers on this path drive a single load. We traced one such register (``u_win_port0.ram_din[12]``) from the pad at slow with placement parasitics, in a scratch timing session that read the arrival at each pin of the path (the script is not kept in the repository), and grouped its stages:
 
 =========================================================  =========  =========
 stages from the pad to ``u_win_port0.ram_din[12]/CLK``     slow (ns)  share
@@ -28,7 +28,7 @@ Trials
 
 Each trial built the tree again on the placement of ``scan_tree`` (its ``3_place.odb``), with ``make -f Makefile.flow cts cts-timing FLOW_VARIANT=... FLOW_ARGS="CTS_BUF_DISTANCE=N"`` on 4 threads (4 min 5 s to 4 min 54 s each). Runs ``clock_trunk`` and ``trunk_400_pads`` also had the pad drivers of flow/post_cts.tcl, a buf_16 at the core edge beside each clock pad's core-side pin. The flow of 49a25c9, which held 400 um and the pad drivers in its own settings, built the tree of ``trunk_400_pads`` again on the same placement without ``FLOW_ARGS`` and wrote the same database (``4_1_cts ... 5bacfd6655e191b2c55b`` in both logs) with the same slacks. A first trial at 400 um on the placement of ``scan_tree_first`` gave the same shape as ``trunk_400`` (insertion 3.101 to 3.451 ns at slow, 1,804 hold buffers).
 
-Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. A gated tree is given by its mean against the mean of the ungated registers, port registers included. The free band is the 5th to 95th percentile of the ungated registers' arrivals.
+Figures are from ``scripts/clock_tree_report.tcl`` and ``scripts/hold_report.tcl`` on placement parasitics, and from ``flow/mode_timing.tcl``. Insertion is least to most over the registers, with the spread in parentheses. A gated tree is given by its mean against the mean of the ungated registers, port registers included. The free band is the 5th to 95th percentile of the ungated registers' arrivals, which the clock tree report prints on its ``ungated`` line.
 
 =======================================  ======================  ======================  ======================  ======================  ======================
 figure                                   ``scan_tree``           ``clock_trunk``         ``trunk_300``           ``trunk_400``           ``trunk_400_pads``

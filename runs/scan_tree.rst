@@ -79,7 +79,7 @@ all chains, placed           0.585 m                         0.787 m
 all chains, after the tree   0.595 m                         0.795 m
 ===========================  ==============================  ==============================
 
-The stitch log of ``s12a`` gave 103 to 116 mm a chain, measured before the fences moved the port cells.
+On ``s12a`` the check stops each ``core_clk`` chain at its tree rule, so those four were walked the same way in a scratch session. The stitch log of ``s12a`` gave 103 to 116 mm a chain, measured before the fences moved the port cells.
 
 Timing after the tree (``cts-timing``, placement parasitics, slacks in ns):
 

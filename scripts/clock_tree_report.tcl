@@ -187,8 +187,12 @@ foreach clock {core_clk smp_clk spi_sck} {
   # GATED AGAINST FREE
   # Each clock gate's registers against the mean of the ungated registers, port registers included.
   if {![dict exists $trees free] || [dict size $trees] < 2} continue
-  set free [dict get $trees free]
+  set free [lsort -real [dict get $trees free]]
   set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set count [llength $free]
+  puts [format "%s %s ungated %d sinks  mean %.3f ns, 5th to 95th percentile %.3f to %.3f (band %.3f)" $corner $clock \
+    $count $free_mean [lindex $free [expr {$count / 20}]] [lindex $free [expr {$count * 19 / 20}]] \
+    [expr {[lindex $free [expr {$count * 19 / 20}]] - [lindex $free [expr {$count / 20}]]}]]
   dict for {tree arrivals} $trees {
     if {$tree eq "free"} continue
     set arrivals [lsort -real $arrivals]
