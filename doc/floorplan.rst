@@ -141,7 +141,7 @@ Metal1      horizontal    0.44        7.56       -                      row rail
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a cluster size of 8 (``CTS_CLUSTER_SIZE``), since the kit's fanout limit of 8 binds clock nets too, leaves up to 100 um across (``CTS_CLUSTER_DIAMETER``) and a buffer every 200 um (``CTS_BUF_DISTANCE``). The register tree is then 14 to 15 buffers deep, and nearly half of them drive a single load. At 400 um it was 7 to 8 deep and 0.40 ns shorter at slow, but the free registers' own spread doubled and setup after the global route was 0.17 ns worse, so the spacing stays (run ``clock_trunk``). The gated context registers of ``u_live_dmd`` lie spread over the centre, and at the default diameter they formed leaves of under two flops. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) are sinks of the tree, and their registers get trees of their own below them.
+The tree is built by the flow's tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a cluster size of 8 (``CTS_CLUSTER_SIZE``), since the kit's fanout limit of 8 binds clock nets too, leaves up to 100 um across (``CTS_CLUSTER_DIAMETER``) and a buffer every 200 um (``CTS_BUF_DISTANCE``). The register tree is then 14 to 15 buffers deep, and nearly half of them drive a single load. At 400 um it was 7 to 8 deep and 0.40 ns shorter at slow, but the free registers' own spread doubled and setup after the global route was 0.10 ns worse, so the spacing stays (run ``clock_trunk``). The gated context registers of ``u_live_dmd`` lie spread over the centre, and at the default diameter they formed leaves of under two flops. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) are sinks of the tree, and their registers get trees of their own below them.
 
 - The tree builder would put the ten SRAMs on a tree of their own, balanced only coarsely against the registers. Their ``A_CLK`` and ``A_BIST_CLK`` pins are taken off the clock net before the tree is built. Afterwards each macro's pins get a new buffer next to the leaf buffer of its ``A_DOUT`` capture registers, driven from the same net, so the read data leaves the macro on the edge that captures it. The macros are then clocked 16 to 117 ps after those registers (run ``cts_timing``).
 - Each clock pad's core-side pin drives a ``sg13g2_buf_16`` placed at the core edge beside it, added by the post-tree hook. The pad alone drove the first 1.3 mm of the ``core_clk`` trunk with 0.72 ns of slew at its end. The buffer is common to every sink of its clock, so it shortens the trunk without changing the balance.

@@ -90,9 +90,9 @@ export CTS_CLUSTER_SIZE = 8
 # Branch buffers stand 200 um apart. At 100 um the register tree was 20 to 21 buffers deep, and on
 # rt7's placement 200 um took its mean insertion at slow from 4.16 to 3.64 ns with 435 fewer buffers.
 # At 400 um the tree was 7 to 8 deep against 14 to 15 and 0.40 ns shorter at slow, but the free
-# registers' own spread doubled, and with the pad drivers setup after the global route came out
-# 0.17 ns worse than at 200 um. At 300 um repair left the lane 0.41 ns short of setup after the tree
-# (run clock_trunk).
+# registers' own spread doubled, and setup after the global route came out 0.10 ns worse than at
+# 200 um with the same pad drivers. At 300 um repair left the lane 0.41 ns short of setup after the
+# tree (run clock_trunk).
 export CTS_BUF_DISTANCE = 200
 # Leaves span up to 100 um, since the gated context registers of u_live_dmd lie spread over the
 # centre and gave clusters of under two flops at the default diameter.

@@ -64,7 +64,7 @@ The mbist mode reads as func in every run, and setup at fast is +2.80 ns or more
 On the global route
 -------------------
 
-The flow's global-route stage then ran on the trees of ``scan_tree`` and ``trunk_400_pads`` (``make -f Makefile.flow global-route``, 4 threads, 19 min 48 s and 19 min 18 s), against the stage log of ``s12a`` (8 threads). Both carry the chains of run ``scan_tree``. The route of ``trunk_400_pads`` ended:
+The flow's global-route stage then ran on the trees of ``scan_tree``, ``clock_trunk`` and ``trunk_400_pads`` (``make -f Makefile.flow global-route``, 4 threads, 15 to 20 min each), against the stage log of ``s12a`` (8 threads). All three carry the chains of run ``scan_tree``. The route of ``trunk_400_pads`` ended:
 
 ::
 
@@ -75,30 +75,30 @@ The flow's global-route stage then ran on the trees of ``scan_tree`` and ``trunk
    tns max -11.59
    worst slack min 0.06
 
-============================================  ==========================  ==========================  ==========================
-figure                                        ``s12a``                    ``scan_tree``               ``trunk_400_pads``
-============================================  ==========================  ==========================  ==========================
-overflow                                      0                           0                           0
-wire length                                   12.24 m                     12.31 m                     12.28 m
-usage of Metal2, Metal3, Metal5               36.69, 29.56, 10.60%        36.73, 29.85, 10.80%        36.87, 29.74, 10.86%
-setup before repair                           -1.031 ns, 197 endpoints    -1.148 ns, 284 endpoints    -0.996 ns, 303 endpoints
-setup at the end of the repair                -0.001 ns                   -0.040 ns                   -0.039 ns
-hold endpoints before repair, buffers added   26, 24                      6, 6                        9, 6
-diodes inserted                               152                         202                         152
-setup (TNS) and hold after the stage          -0.30 (-5.67), +0.01 ns     -0.36 (-9.22), +0.03 ns     -0.53 (-11.59), +0.06 ns
-============================================  ==========================  ==========================  ==========================
+============================================  ========================  ========================  ========================  ========================
+figure                                        ``s12a``                  ``scan_tree``             ``clock_trunk``           ``trunk_400_pads``
+============================================  ========================  ========================  ========================  ========================
+overflow                                      0                         0                         0                         0
+wire length                                   12.24 m                   12.31 m                   12.29 m                   12.28 m
+usage of Metal2, Metal3, Metal5               36.69, 29.56, 10.60%      36.73, 29.85, 10.80%      36.76, 29.80, 10.75%      36.87, 29.74, 10.86%
+setup before repair                           -1.031 ns, 197 endpoints  -1.148 ns, 284 endpoints  -1.148 ns, 286 endpoints  -0.996 ns, 303 endpoints
+setup at the end of the repair                -0.001 ns                 -0.040 ns                 -0.040 ns                 -0.039 ns
+hold endpoints before repair, buffers added   26, 24                    6, 6                      5, 3                      9, 6
+diodes inserted                               152                       202                       181                       152
+setup (TNS) and hold after the stage          -0.30 (-5.67), +0.01 ns   -0.36 (-9.22), +0.03 ns   -0.43 (-10.62), +0.02 ns  -0.53 (-11.59), +0.06 ns
+============================================  ========================  ========================  ========================  ========================
 
-The repair ends near the same slack in both runs, on the residual demodulator's ``fix_period[18]``, and the stage's later steps (power recovery, incremental route, diodes and decap) take it down further, most with the 400 um tree. The release's ECO rounds closed its -0.30 ns to +0.081 ns.
+In every run the repair ends within 0.04 ns of zero on the residual demodulator's ``fix_period[18]``, and the stage's later steps (power recovery, incremental route, diodes and decap) take it down by 0.30 to 0.49 ns. The three runs on one placement differ by up to 0.17 ns there, so this figure is a weak guide to the tree. The release's ECO rounds closed its -0.30 ns to +0.081 ns.
 
 Decision
 --------
 
-We took the pad drivers and kept 200 um. The pad drivers shorten the trunk without touching the balance. The 400 um tree brings every gated tree within 0.064 ns of the free registers at both corners, where the 200 um tree leaves two context trees 0.11 ns early at both, and it is 0.40 ns shorter at slow. It does not hold the balance of the free registers themselves, though. Their band doubled at both corners, the whole spread at fast grew from 0.292 to 0.360 ns, 168 more hold buffers came, and the spread of ``smp_clk`` nearly doubled, since the setting holds for every clock. With the pad drivers its setup after the global route was 0.17 ns worse than the 200 um tree's. At 300 um repair failed setup after the tree.
+We took the pad drivers and kept 200 um. The pad drivers shorten the trunk without touching the balance. The 400 um tree brings every gated tree within 0.064 ns of the free registers at both corners, where the 200 um tree leaves two context trees 0.11 ns early at both, and it is 0.40 ns shorter at slow. It does not hold the balance of the free registers themselves, though. Their band doubled at both corners, the whole spread at fast grew from 0.292 to 0.360 ns, 168 more hold buffers came, and the spread of ``smp_clk`` nearly doubled, since the setting holds for every clock. Its setup after the global route was 0.10 ns worse than the 200 um tree's with the same pad drivers, which is within the spread of that figure. At 300 um repair failed setup after the tree.
 
 Open and not checked
 --------------------
 
-- The taken flow (200 um with the pad drivers) was not routed. Its tree was judged on placement parasitics only, and neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has seen it.
+- The taken flow (200 um with the pad drivers) was routed globally only. Its tree was judged on placement parasitics, and neither the clock nets on Metal4 and above nor sign-off's ``clocks`` group (clock-pin slew at typical, port skew) has seen it.
 - Two context trees still arrive 0.11 ns before the free registers at both corners, as on the release.
-- Setup after the global route on this placement is -0.36 ns against the release's -0.30 ns, and whether the ECO rounds close it is not known. Which paths hold that figure was not looked at.
+- Setup after the global route of ``clock_trunk`` is -0.43 ns (TNS -10.62 ns) against the release's -0.30 ns (TNS -5.67 ns), and whether the ECO rounds close it is not known. Which paths hold that figure was not looked at.
 - The causes of the wider free band at 400 um and of the 300 um setup miss were not traced, and no spacing between 200 and 300 um or between 300 and 400 um was tried.

@@ -77,3 +77,4 @@ scan_tree_first,6d92c6d,cts,-0.013,-0.01,0.050,,,,2490547
 trunk_400_pads,49a25c9,global_route,-0.53,-11.59,0.06,0 gcells,,,
 scan_tree,c12d0ae,global_route,-0.36,-9.22,0.03,0 gcells,,,
 clock_trunk,91a7ce6,cts,-0.013,-0.01,0.050,,,,2488466
+clock_trunk,91a7ce6,global_route,-0.43,-10.62,0.02,0 gcells,,,
