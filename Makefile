@@ -231,6 +231,19 @@ res-model-reference:
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 random_collision_seed1
 	scripts/res_model_check.sh reference $(abspath $(RES_MODEL_OUT)) 4 case4_alone 'random_collision +seed=1 +first=4 +cases=1 +drawn_only'
 
+# RESIDUAL TIMING STUDY
+# Outside CI, after res-model-check and res-model-reference: option sets of the residual model replayed
+# on their traces, with the blocks that each closes and its chip boundaries against the reference
+# model's demodulator on channel 4, in RES_TIMING_OUT/summary.txt
+RES_TIMING_OUT ?= build/res_timing
+RES_TIMING_VARIANTS ?= release candidate_a:FIX_LATENCY=4,LAND_NEXT=1,SEARCH_GAINS=1,RATE_TERM=0 \
+  candidate_b:FIX_LATENCY=4,LAND_NEXT=1,LAND_REGISTERED=1 candidate_c:COMPENSATE=1
+
+.PHONY: res-timing-study
+
+res-timing-study:
+	scripts/res_timing_study.sh $(abspath $(RES_TIMING_OUT)) $(abspath $(RES_MODEL_OUT)) $(RES_MODEL_JOBS) $(RES_TIMING_VARIANTS)
+
 # LANE MODEL CHECK
 # Outside CI: the collision, review, residual and random_collision runs on sign-off's bench with the
 # lane recorder added (tb/trace/lane_trace.sv), and the fixed-point lane model compared with each
@@ -261,6 +274,65 @@ lane-model-check-fault:
 	done
 	$(LANE_MODEL_OUT)/model/model_tb +trace=$(LANE_MODEL_OUT)/faults/missing.txt > $(LANE_MODEL_OUT)/faults/missing.log 2>&1; \
 	  grep -q '^LANE MODEL FAIL' $(LANE_MODEL_OUT)/faults/missing.log && grep 'TRACE ERROR' $(LANE_MODEL_OUT)/faults/missing.log
+
+# JOINED LANE MODEL
+# Outside CI. lane-join-check traces the collision, review, residual and random_collision runs on
+# sign-off's bench with the lane, residual, gate and score recorders, and the joined lane and
+# residual models must reproduce every word, stream input and residual record. lane-model-record
+# records the collision sweep, the position probe and random_collision +seed=1 once, and
+# lane-model-sweep replays them through the joined model and scores every case as the bench does,
+# in LANE_SWEEP_OUT/summary.txt. LANE_MODEL_PKG, RES_MODEL_PKG, JOIN_PARAMETERS and JOIN_ARGS plug
+# in a changed model. lane-model-sweep-fault runs the sweep on an edited copy of the record, which
+# must fail and name each edit.
+LANE_JOIN_OUT ?= build/lane_join
+LANE_SWEEP_RECORD ?= build/lane_model_record
+LANE_SWEEP_OUT ?= build/lane_model_sweep
+LANE_SWEEP_JOBS ?= 4
+
+.PHONY: lane-join-check lane-model-record lane-model-sweep lane-model-sweep-fault
+
+lane-join-check:
+	scripts/lane_model_sweep.sh check $(abspath $(LANE_JOIN_OUT)) 3
+
+lane-model-record:
+	scripts/lane_model_sweep.sh record $(abspath $(LANE_SWEEP_RECORD)) 3
+
+lane-model-sweep:
+	scripts/lane_model_sweep.sh $(abspath $(LANE_SWEEP_RECORD)) $(abspath $(LANE_SWEEP_OUT)) $(LANE_SWEEP_JOBS)
+
+lane-model-sweep-fault:
+	scripts/lane_model_sweep.sh fault $(abspath $(LANE_SWEEP_RECORD)) $(abspath $(LANE_SWEEP_OUT))_fault $(LANE_SWEEP_JOBS)
+
+# SPAN REPLAY
+# Outside CI: sign-off's bench with the lane recorder and the live demodulator's span recorder
+# (tb/trace/span_trace.sv) runs SPAN_RUNS, then the lane model replays each trace with every
+# request's span as traced, as a line fit through the measured edges in several forms, and as the
+# stronger telegram's true span. The regenerated wave is measured against the true telegram.
+SPAN_OUT ?= build/span
+SPAN_JOBS ?= 2
+SPAN_RUNS ?= collision 'random_collision +seed=1' residual
+
+.PHONY: span-replay
+
+span-replay:
+	scripts/span_trace.sh $(abspath $(SPAN_OUT))/trace $(SPAN_JOBS) $(SPAN_RUNS)
+	mkdir -p $(SPAN_OUT)/model
+	verilator --binary -j $(SPAN_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module sic_lane_model_tb \
+	  --Mdir $(SPAN_OUT)/model -o model_tb model/sic_lane_model_pkg.sv model/sic_lane_model_tb.sv \
+	  > $(SPAN_OUT)/model/build.log 2>&1
+	python3 scripts/span_replay.py $(SPAN_OUT)/trace/runs $(SPAN_OUT)/model/model_tb $(SPAN_OUT)/replay \
+	  $$(for run in $(SPAN_RUNS); do echo "$$run"; done | tr -d '+' | tr ' =' '_-') | tee $(SPAN_OUT)/summary.txt
+
+# LANDING INDEX PROOF
+# Outside CI: the SIC lane's landing index, kept in three parts with carry flags, against the single
+# 32-bit sum that it replaces, on abc pdr (tests/formal/land_index.sby). The lane's submodules and
+# its clock gate are cut, so the proof holds for any behaviour of theirs.
+PROOF_OUT ?= build/land_index_proof
+
+.PHONY: land-proof
+
+land-proof:
+	cd tests/formal && sby -f -d $(abspath $(PROOF_OUT)) land_index.sby
 
 # LANE LOOPS
 # Outside CI: the trace bench with both recorders on the model check's runs, the probe's starts and

@@ -28,6 +28,7 @@ module sic_lane_model_tb;
   lane_model model;
   int        file;
   string     path;
+  int        dump;          // +wave_dump: every word that the model lands
   int        line_number;
   bit        failed;
   int        read_errors;
@@ -204,7 +205,7 @@ module sic_lane_model_tb;
   bit [19:0]    end_accumulator;
   bit           acquire_pending;
   acquire_result_t acquire_expected;
-  int           dump = 0;                     // +wave_dump=FILE, the model's landed words
+  int           loops_dump = 0;               // +loops_dump=FILE, passes and landed words for the loops chain
 
   // CHECKS
   function automatic void check(string field, longint expected, longint seen, string where);
@@ -322,6 +323,11 @@ module sic_lane_model_tb;
       check("word_order", k, landings[k].word, where);
       result = model.land(k, landings[k].window, landings[k].in);
       results.push_back(result);
+      if (dump != 0) begin
+        $fdisplay(dump, "W %0d %0d %0h %0h %016h %016h %0h %016h %0d %0d %0d", pass_cycle, k, result.index, landings[k].index,
+                  landings[k].window, result.wave, result.span, result.clean, pass_choice.regen, pass_choice.pass_type,
+                  pass_choice.write);
+      end
       check("index", result.index, landings[k].index, where);
       check("wave", result.wave, landings[k].wave, where);
       check("span", result.span, landings[k].span, where);
@@ -337,11 +343,11 @@ module sic_lane_model_tb;
         note_latency("edge", result.effect_edge, k);
       end
     end
-    if (dump != 0) begin
-      $fdisplay(dump, "PASS %0d %0d %0d %0d %0d %0d", pass_cycle, pass_choice.pass_type, pass_choice.regen,
+    if (loops_dump != 0) begin
+      $fdisplay(loops_dump, "PASS %0d %0d %0d %0d %0d %0d", pass_cycle, pass_choice.pass_type, pass_choice.regen,
                 pass_choice.write, pass_choice.acquire, results.size());
       foreach (results[k]) begin
-        $fdisplay(dump, "WORD %0d %h %h %h %h %0d %0d", results[k].index, landings[k].window, results[k].wave,
+        $fdisplay(loops_dump, "WORD %0d %h %h %h %h %0d %0d", results[k].index, landings[k].window, results[k].wave,
                   results[k].span, results[k].clean, results[k].corrected, results[k].word_valid);
       end
     end
@@ -880,13 +886,25 @@ module sic_lane_model_tb;
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
-    if ($value$plusargs("wave_dump=%s", dump_path)) begin
-      dump = $fopen(dump_path, "w");
-      if (dump == 0) begin
+    if ($value$plusargs("loops_dump=%s", dump_path)) begin
+      loops_dump = $fopen(dump_path, "w");
+      if (loops_dump == 0) begin
         $display("TRACE ERROR cannot write %s", dump_path);
         $display("LANE MODEL FAIL");
-        $finish;
+        $fatal(1, "no loops dump");
+        return;
       end
+    end
+    dump = 0;
+    if ($value$plusargs("wave_dump=%s", line)) begin
+      dump = $fopen(line, "w");
+      if (dump == 0) begin
+        $display("TRACE ERROR cannot write %s", line);
+        $display("LANE MODEL FAIL");
+        $fatal(1, "no wave dump");
+        return;
+      end
+      $fdisplay(dump, "# W pass_cycle word index trace_index window wave span clean regen pass_type write");
     end
 
     file = $fopen(path, "r");
@@ -939,6 +957,10 @@ module sic_lane_model_tb;
       check("acquire_result", 1, 0, "end of trace");
     end
 
+    if (dump != 0) begin
+      $fclose(dump);
+    end
+
     // SUMMARY
     $display("trace %s, schedule %s, latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d", path, schedule,
              model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge);
@@ -972,8 +994,8 @@ module sic_lane_model_tb;
                model.turns, model.turns_against, model.turns > 0 ? real'(model.turn_lead) / model.turns : 0.0,
                model.turns_against_two);
     end
-    if (dump != 0) begin
-      $fclose(dump);
+    if (loops_dump != 0) begin
+      $fclose(loops_dump);
     end
     $display("LANE MODEL %s", failed ? "FAIL" : "PASS");
     if (failed) begin

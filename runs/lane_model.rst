@@ -101,3 +101,92 @@ Not run or not checked
 - Only lane 0 exists in release 1.1, so the recorder has not run on a second lane.
 - No gate-level netlist was traced, and the collision sweep and the position probe were not traced.
 - Sign-off's bench on this branch at 2d2c543 (``signoff run signoff/girder.toml --only design,bench --out so_bench2 -j 2``) gave design 14 of 14 and bench 15 of 17, with residual and random_collision open as on main (61 s). Coverage and mutants were not run, since no RTL or sign-off bench file changed, and no later commit changes a file of sign-off's bench.
+
+Joined model and sweep
+----------------------
+
+We joined the lane model and the residual model closed loop (section Joined model of the Fixed-point lane model chapter) and replayed four bench runs and the whole collision sweep through the join. On release 1.1's models the joined model matches the RTL in every compared value of every run, and its sweep gives sweep_s12's table and every CASE line of runs/collision_sweep.txt.
+
+The join check
+~~~~~~~~~~~~~~
+
+``make lane-join-check LANE_JOIN_OUT=.../join_check2`` (run join_check2 at 83228c3) built sign-off's bench with the lane, residual, gate and score recorders, ran the four runs three at a time and replayed each trace. Every replay ended in ``LANE JOIN PASS`` with no mismatch. The RTL times are the bench's own wall time with every recorder in, and the window words are those that the joined model read from its own window and compared with the trace.
+
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
+run                       bench       RTL s  passes  words  window words  stream words  gated cycles  chips  model s
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
+collision                 BENCH PASS  6.8    32      2,386  1,288         1,987         537,327       1,659  0.34
+review                    BENCH PASS  9.1    20      2,698  1,732         2,167         709,059       2,163  0.39
+residual                  BENCH FAIL  4.6    19      2,210  635           1,810         371,559       1,820  0.26
+random_collision +seed=1  BENCH FAIL  17.7   69      7,135  2,842         5,939         1,362,435     5,721  0.89
+========================  ==========  =====  ======  =====  ============  ============  ============  =====  =======
+
+The other counts are those of the two models' own checks. Each replay compared 95 to 100 fields, from 1.2 million values (residual) to 4.4 million (random_collision). The residual and random_collision runs fail in the bench as on main, and their traces are complete.
+
+The sweep
+~~~~~~~~~
+
+``make lane-model-record`` (run record2, recorders of f208294) ran the 82 RTL runs with every recorder in 1,219 s at three jobs and keeps 547 MB of traces. Its logs give collision_sweep_summary.py sweep_s12's table and position_probe_summary.py 28 of 31, so the recorders do not change the runs. ``make lane-model-sweep`` replayed them (run sweep4 at 83228c3):
+
+=================  =====  ===============  =====================  =====================
+class              cases  sweep_s12 (RTL)  sweep3 (stale window)  sweep4 (joined model)
+=================  =====  ===============  =====================  =====================
+stronger_first     100    89, 9            89, 9                  89, 9
+weaker_first       80     45, 32           45, 32                 45, 32
+weaker_first_band  20     10, 9            10, 9                  10, 9
+rate_limit         100    56, 35           45, 45                 56, 35
+sync_block0        100    80, 16           65, 31                 80, 16
+sync_last_block    100    88, 12           69, 30                 88, 12
+review_shift       100    29, 71           29, 71                 29, 71
+=================  =====  ===============  =====================  =====================
+
+Each cell gives the cases recovered and the cases with failed model checks. In sweep4 all 600 cases have the chip's residual records and CASE line, all 184 CASE lines of runs/collision_sweep.txt are formed, and no run differs from its traces. In random_collision ``+seed=1`` cases 4 and 5 lose a block as on the chip (``read 2/2 1/2`` and ``read 1/3 3/3``), and the position probe reads every block at 28 of 31 offsets, at the chip's offsets. The scorer's reading of the chip's own records equalled the bench's CASE and PROBE lines in every case, which the sweep requires. Before the merge of the lane model's window image, runs sweep1 and sweep2 on the first record (recorders of a156766) gave the same result.
+
+=====  ==========================  ========================
+step   RTL sweep (sweep_s12)       joined model (sweep4)
+=====  ==========================  ========================
+build  48 to 53 s of C++           83 s, both model benches
+runs   1,041 s, 50 runs at 3 jobs  32 s, 82 runs at 4 jobs
+=====  ==========================  ========================
+
+The record is made once, and a model change then costs the build and the replay, about two minutes.
+
+The nominal loop latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run sweep_nominal2 replayed record2 with ``JOIN_ARGS=+loop_latency=nominal`` at release 1.1's latency values. Its table is sweep_s12's, but 41 of the 50 runs differ from their traces, 11 cases have other residual records, and 4 CASE lines differ from the chip's: seeds 1007 case 3, 1018 case 9, 1021 case 0 and 1025 case 9 each read one more weaker block (``1/2`` for ``0/2``). A variant run at nominal latencies must therefore be compared with sweep_nominal2 and not with the chip.
+
+Findings while it was built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The joined model's window forgot a channel only when a sample write of another channel arrived. A lane that comes back to a channel can read it before that channel's next sample write, and the first sweep on record2 (sweep3) then read the words it had left there in 44 of the 50 runs, from the second case on each channel::
+
+    MISMATCH window at cycle 5920384 word 0: model 1ff0101feffff01, trace 22c93dec3c1701ff
+
+  Every Q record's channel now enters the window's order of events, and a lane that comes to another channel forgets that channel's window, as the lane replay bench's image already does at each Q record. The table above gives sweep3 beside sweep4.
+- The first join counted its per-cycle comparisons in a map keyed by field name, and a sweep run took 7.3 s. Plain counters brought it to 2.1 s. Building the joined model's C++ at -O1 took 118 s on one thread against 260 s at -O2, and the replay was as fast.
+
+Bad inputs
+~~~~~~~~~~
+
+``make lane-model-sweep-fault`` (run sweep4_fault) edited a linked copy of record2, and the sweep on it ended in ``LANE MODEL SWEEP FAIL`` with each edit named::
+
+  seed_1001: the joined model did not read its traces: TRACE ERROR .../seed_1001_lane0.txt line 394: unparsed W
+  seed_1002: the joined model did not read its traces: TRACE ERROR cannot read .../seed_1002.res.lane0
+  seed_1003: 11 case lines, 12 expected
+  seed_1004: unparsed case line: CASE 2 rate_limit weaker_first 11.3 dB df -5928 Hz ch 2, ...
+  598 CASE lines formed, 600 expected
+  MISMATCH window at cycle 245970 word 69: model 2f2bff42ce28c0f6, trace 2f2bff42ce28c0f0
+
+The last line is the joined model on seed 1005 with one traced window word changed by one step, which ended in ``LANE JOIN FAIL``. On the first record, where the model still read that word from the trace, the same change ran on through the lane's loops and ``res_dmd`` to 5,459 mismatches.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The idle state's timing, the live demodulator's state at a plan, each window word that no recorded write has reached and the frame buffer's answers to ``res_dmd`` come from the trace, so a model change does not move them. A change of the residual demodulator's frame-buffer requests meets answers timed for the RTL.
+- ``fb`` is modelled only as far as it forms a record. A refused open and a residual abort do not occur in the record, so those paths of the record forming are not checked.
+- The scorer builds a drawn case's telegrams again with the bench's draw sequence, and its class from the case number. A bench change there shows as a score that differs from the bench's line, and the sweep then fails.
+- The joined model repeats the lane replay bench's record parsing and checks, so a change of the lane trace's format must be made in both.
+- ``JOIN_PARAMETERS``, ``LANE_MODEL_PKG`` and ``RES_MODEL_PKG`` were not tried with a changed model. ``+loop_latency=nominal`` was run only at release 1.1's values.
+- No gate-level netlist was traced, only lane 0 exists, and no seed beyond the sweep's, seed 1 and the probe's offsets was recorded.
+- ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check2 and res_model_check2, on the bench and models of 83228c3). Sign-off's bench was not run, since no RTL or sign-off bench file changed.

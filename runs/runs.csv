@@ -71,3 +71,12 @@ release_1_0,2365545,eco_round2,0.081,0.00,0.050,,0,,
 release_1_0,2365545,detail_route_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 release_1_1,404296f,bond_pads_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
 s12a,96d8775,clean_signoff,0.081,0.00,0.050,0 gcells,0,141691,2689730
+land_index,4ed0379,place,-1.790,-130.54,-0.709,,,,
+land_index,4ed0379,cts,0.006,0.00,0.050,,,,
+scan_tree,c12d0ae,cts,-0.013,-0.01,0.050,,,,2488346
+trunk_400_pads,49a25c9,cts,0.009,0.00,0.050,,,,2480356
+scan_tree_first,6d92c6d,cts,-0.013,-0.01,0.050,,,,2490547
+trunk_400_pads,49a25c9,global_route,-0.53,-11.59,0.06,0 gcells,,,
+scan_tree,c12d0ae,global_route,-0.36,-9.22,0.03,0 gcells,,,
+clock_trunk,91a7ce6,cts,-0.013,-0.01,0.050,,,,2488466
+clock_trunk,91a7ce6,global_route,-0.43,-10.62,0.02,0 gcells,,,

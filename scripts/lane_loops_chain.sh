@@ -24,7 +24,7 @@ one_run() {
     echo "$run FAIL $(grep -m1 'RENDER FAIL' "$out/$run.render.log" || echo 'the telegrams did not render')"
     return
   fi
-  "$bin/model_tb" +trace="$traces/${run}_lane0.txt" +schedule="${LOOPS_SCHEDULE:-nominal}" +wave_dump="$out/$run.dump" "$@" > "$out/$run.lane.log" 2>&1 || true
+  "$bin/model_tb" +trace="$traces/${run}_lane0.txt" +schedule="${LOOPS_SCHEDULE:-nominal}" +loops_dump="$out/$run.dump" "$@" > "$out/$run.lane.log" 2>&1 || true
   grep -q '^words compared [1-9]' "$out/$run.lane.log" || { echo "$run FAIL the lane model compared no word"; return; }
   python3 "$root/scripts/lane_loops_residual.py" feed "$out/$run.dump" "$traces/$run.res.lane0" "$out/$run.res" > "$out/$run.feed.log" \
     || { echo "$run FAIL $(cat "$out/$run.feed.log")"; return; }
