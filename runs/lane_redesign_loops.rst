@@ -198,7 +198,9 @@ two words                   408              88 52 12 57 82 88 29 408        171
 one word T N G              415              89 52 11 61 81 89 33 416        165    case 5 lost         507, 520, 531
 ==========================  ===============  ==============================  =====  ==================  ==================
 
-The classes are in the order of the sweep table above, and "below" is the join's count of failed model checks (184 for the chip). The joined model does not run the bench's review, collision or residual runs, so the review loss and the quiet figures of the Candidates section come from the open-loop chain alone.
+The classes are in the order of the sweep table above, and "below" is the join's count of failed model checks (184 for the chip). After main was merged, the package of 52b1336 ran through main's own joined model on the join's newer record (/var/cache/girder/s13/join/record2, ``JOIN_ARGS='+loop_latency=nominal ...' scripts/lane_model_sweep.sh``, outputs in /var/cache/girder/s13/loops/join2). Release 1.1's latencies gave the table of the join's run sweep_nominal2, and S T gave 406 with the same classes, random_collision losses and probe starts as above.
+
+Main's RTL now has the live demodulator's registered rate estimate (1056f92), which the records above predate. We traced the sweep again on it (trace3) and ran the chain. The chip reads 402 of 600 there (93 in sync_last_block against 88), the chain on release 1.1's latencies gives the same 402 case for case, and S T gives 410. The joined model does not run the bench's review, collision or residual runs, so the review loss and the quiet figures of the Candidates section come from the open-loop chain alone.
 
 Cost in the RTL
 ~~~~~~~~~~~~~~~
@@ -242,4 +244,4 @@ Not run or unchecked
 - The model's nominal schedule has no stalled reads. It gave the chip's sweep exactly on release 1.1's latencies, but a stall moves a correction by a half-word in the chip.
 - The carrier-stage turn in the model is signed by the chip at the carrier's half, three half-words earlier than attempt 2 took it, so ``+edge_turn=1`` is close to attempt 2 and not the same.
 - The telegram print is in the trace build's copy of the record checker only. The bench in the repository is unchanged.
-- The sweep traces (trace2) and the join's record are of release 1.1's RTL. After main was merged (f3a16ea, with the live demodulator's registered rate estimate of 1056f92 and the stepped landing index of 4ed0379), only the first set was traced again (trace3). There the merged lane model passes the traced and predicted replays of the four runs, with the window image compared, and release 1.1's options and S T give the same figures as on trace2. The sweep was not traced again on the merged RTL.
+- Most figures are of release 1.1's RTL (trace2 and the join's records). On main's RTL (trace3, traced at f3a16ea) only release 1.1's options and S T ran, on the first set and the sweep. The merged lane model passes the traced and predicted replays of the four runs there, with the window image compared.
