@@ -80,3 +80,6 @@ trunk_400_pads,49a25c9,global_route,-0.53,-11.59,0.06,0 gcells,,,
 scan_tree,c12d0ae,global_route,-0.36,-9.22,0.03,0 gcells,,,
 clock_trunk,91a7ce6,cts,-0.013,-0.01,0.050,,,,2488466
 clock_trunk,91a7ce6,global_route,-0.43,-10.62,0.02,0 gcells,,,
+r13,93b9204,place,-1.194,-55.95,-0.712,,,,
+r13,93b9204,cts,0.010,0.00,0.050,,,,
+r13,93b9204,global_route,-0.45,-14.46,0.05,0 gcells,,,

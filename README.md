@@ -19,7 +19,7 @@ Main's RTL has moved on from the release by two changes that keep every bench ru
 - The live demodulator takes a one-time rate estimate at the next preamble on a channel that fell quiet off the nominal chip period (runs/live_faults.rst). Run sweep_est gives 402 of 600 against 397, with sync_last_block at 0.930, and loses no case.
 - The lane's landing index steps in three 10-bit parts with registered carries, 8 cells deep at placement against 52 (runs/land_index.rst, proof by `make land-proof`).
 
-The flow stitches each scan chain tree by tree, which takes the hold buffers after the clock tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (run scan_tree and clock_trunk, to the global route only; runs/scan_tree.rst, runs/clock_trunk.rst).
+The flow stitches each scan chain tree by tree, which takes the hold buffers after the clock tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (run scan_tree and clock_trunk, to the global route only; runs/scan_tree.rst, runs/clock_trunk.rst). Main as a whole (run r13 on 93b9204) places at -1.194 ns, outside the 0.417 ns that the next freeze allows, closes setup after the tree at +0.010 ns with 1,606 hold buffers, and global-routes without overflow (runs/main_flow_r13.rst).
 
 The bench's residual run checks quiet cancellation in mode T again, and fails on it (runs/quiet_cancellation.rst). Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word, and joined they replay the collision sweep's 600 cases with the chip's exact result in about two minutes (doc/lane_model.rst, runs/lane_model.rst, runs/res_model.rst). The lane redesign is settled on them first: the best candidates per cause gain 1 to 9 of the 67 sweep cases between the chip and the reference model, and none is in the RTL yet (runs/lane_redesign.rst).
 
@@ -90,4 +90,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make check-spi-miso`, `make land-proof` | the spi_miso pad in SPICE into the board's load, and the landing index proof |
 | `scripts/xcheck_reset.sh`, `worst_paths.py`, `gds_compare.py` | the four-state reset check, the worst paths per mode, two GDS files compared by cell |
 
-rtl/ holds the RTL (one module per file), tb/ the testbench, model/ the reference model, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on aee5621 in 11 minutes and on ab0f11c in 10.5 minutes.
+rtl/ holds the RTL (one module per file), tb/ the testbench, model/ the reference model, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on 4e22df6 in 10.5 minutes (run ci28).
