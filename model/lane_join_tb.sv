@@ -134,6 +134,7 @@ module lane_join_tb;
   bit [19:0]       end_accumulator;
   bit              acquire_pending;
   acquire_result_t acquire_expected;
+  int              pass_dump;                 // +pass_dump file, zero when not asked for
 
   // WINDOW
   // The lane's window as the joined model sees it: the recorded sample writes and the model's own
@@ -492,6 +493,11 @@ module lane_join_tb;
       window = window_read(timing.read_access[k], 9'(pass_choice.pass_start_index[10:2] + k), landings[k].window, where);
       result = model.land(k, window, in);
       results.push_back(result);
+      if (pass_dump != 0) begin
+        $fdisplay(pass_dump, "W %0d %0d %0d %h %0d %0d %h %0d %h %h %0d %h", pass_cycle, land, pass_channel, result.index[15:0],
+                  result.excluded, result.word_valid, result.clean, landings[k].excluded, landings[k].clean, result.wave,
+                  in.res_active, in.resume_word);
+      end
       if (pass_choice.write && k < timing.write_access.size() && timing.write_access[k] >= 0) begin
         window_backs.push_back('{timing.write_access[k], WINDOW_SAMPLE, pass_channel, result.index[10:2], result.clean, 32'd0});
       end
@@ -586,6 +592,12 @@ module lane_join_tb;
     if (aborted) begin
       passes_aborted++;
       return;
+    end
+    if (pass_dump != 0) begin
+      $fdisplay(pass_dump, "P %0d %0d %0d type %0d feed %0d first %h words %0d block %0d start %h frac %h end %h rate %h chips %0d last %0d finished %0d end_sample %h trace %0d %h",
+                pass_cycle, gated(pass_cycle), pass_channel, pass_choice.pass_type, pass_choice.feed, pass_choice.pass_start_index[15:0],
+                pass_choice.pass_words, model.rq_block, model.rq_start, model.rq_frac, model.rq_end, model.rq_rate,
+                model.total_chips, model.last_span, model.finished, model.end_sample, end_finished, end_sample);
     end
     finish = model.finish_pass(acquire_result);
     where = $sformatf("pass end at cycle %0d", pass_end_cycle);
@@ -1308,6 +1320,10 @@ module lane_join_tb;
     end
     if (!$value$plusargs("name=%s", run_name)) run_name = lane_path;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    begin
+      string dump_path;
+      if ($value$plusargs("pass_dump=%s", dump_path)) pass_dump = $fopen(dump_path, "w");
+    end
 
     // The loops reach their stages on the predicted cycles, or with +loop_latency=nominal at the
     // fixed half-word latencies that +latency_carrier and the others set. The stream to the
@@ -1341,6 +1357,14 @@ module lane_join_tb;
       read_lane_trace();
       res_step_to(res_end - 1);
       compare_res();
+      if (pass_dump != 0) begin
+        foreach (res.chips[k]) begin
+          $fdisplay(pass_dump, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", res.chips[k].cycle, res.chips[k].index, res.chips[k].value,
+                    res.chips[k].pos, res.chips[k].period, res.chips[k].plus, res.chips[k].minus, res.chips[k].mag,
+                    res.chips[k].telegram, res.chips[k].metric);
+        end
+        $fclose(pass_dump);
+      end
     end
     for (int k = 0; k < SEEN_KINDS; k++) begin
       compared[seen_names[k]] = (compared.exists(seen_names[k]) ? compared[seen_names[k]] : 0) + seen_equal[k];
