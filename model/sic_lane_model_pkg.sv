@@ -612,6 +612,7 @@ package sic_lane_model_pkg;
     bit norm_request = 1'b0;             // gains normalised by the request's amplitude
     bit timing_split = 1'b0;             // timing error only from words whose two error samples differ in chip
     bit edge_boost = 1'b0;
+    bit edge_open = 1'b0;                // no edge moves, so the request's span alone sets the timing
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit        turn_chip[int];           // chip that signed each carrier-stage turn, by correction
     int        turn_halves[int];
@@ -635,6 +636,7 @@ package sic_lane_model_pkg;
       error_product = $test$plusargs("error_product");
       amp_boost = $test$plusargs("amp_boost");
       edge_boost = $test$plusargs("edge_boost");
+      edge_open = $test$plusargs("edge_open");
       norm_request = $test$plusargs("norm_request");
       timing_split = $test$plusargs("timing_split");
     endfunction
@@ -1385,6 +1387,9 @@ package sic_lane_model_pkg;
       end
       if (edge_boost) begin
         result.edge_delta = result.edge_delta + (result.edge_delta >>> 1);
+      end
+      if (edge_open) begin
+        result.edge_delta = 0;
       end
 
       // PREDICTORS
