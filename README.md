@@ -62,7 +62,7 @@ Each item of this table stands in signoff/pending with its figure.
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
-| testbench time | 57 to 61 s (final1 to final3), bound by random_collision and the port's rates | runs/bench_time.rst |
+| testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | rtl check | the command's proof falls back in 7 of 10 whole runs ('tool:' rows) | runs/release_1_0.rst |
 
 Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), the chip's size (`N_SIC` = 1) and the SRAM diodes counted as fanout (runs/history.rst).
