@@ -47,7 +47,19 @@ Global route
 
 No overflow on any layer (20.40% of the resource used) and 12.65 m of wire against s12a's 12.24 m. After the route's repair, setup is -0.45 ns (TNS -14.46) and hold +0.05 ns, against -0.30 ns (TNS -5.67) for s12a at the same point. Release 1.1 closed from its route figure by its two ECO rounds (runs/rt10.rst).
 
+Detailed route and extraction
+-----------------------------
+
+The detailed route ended at 06:55 with 0 violations (DRT-0199, from 161 after the first repair iterations). The ECO stage's extraction of the routed chip reads, against s12a's at the same point::
+
+  r13   ECO 5_3_routed corner=slow setup_wns_ns=-0.257 setup_tns_ns=-1.32 hold_wns_ns=-0.092 hold_tns_ns=-0.09
+  r13   ECO 5_3_routed corner=fast setup_wns_ns=3.091 setup_tns_ns=0.00 hold_wns_ns=-0.093 hold_tns_ns=-0.10
+  s12a  ECO 5_3_routed corner=slow setup_wns_ns=-0.860 setup_tns_ns=-3.41 hold_wns_ns=0.062 hold_tns_ns=0.00
+  s12a  ECO 5_3_routed corner=fast setup_wns_ns=3.036 setup_tns_ns=0.00 hold_wns_ns=-0.056 hold_tns_ns=-0.34
+
+Setup before the ECO is 0.6 ns better than the release's. Hold is 0.15 ns worse at slow, which the fewer hold buffers of the tree explain in part, and it is the ECO rounds' work to close it. The lane's ``setup_kind[0]`` drives 11 loads against a fanout limit of 8 there.
+
 Not run
 -------
 
-The run's later stages are recorded below as far as they ended before the session's records were written. Sign-off, the gate-level and lockstep runs, the scan flush on this netlist and the own checks were not run on it.
+The ECO rounds were still running when this record was written and are not recorded. Sign-off, the gate-level and lockstep runs, the scan flush on this netlist and the own checks were not run on it.

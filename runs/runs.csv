@@ -83,3 +83,4 @@ clock_trunk,91a7ce6,global_route,-0.43,-10.62,0.02,0 gcells,,,
 r13,93b9204,place,-1.194,-55.95,-0.712,,,,
 r13,93b9204,cts,0.010,0.00,0.050,,,,
 r13,93b9204,global_route,-0.45,-14.46,0.05,0 gcells,,,
+r13,93b9204,detail_route,-0.257,-1.32,-0.093,,0,,
