@@ -144,6 +144,16 @@ The release bar's run s12b (``signoff run --release -j 8`` on s12a's database, 0
 
 The bench of main after s12-benchtime (runs/bench_time.rst) was run at gate level on release 1.1's netlists in a clone of e4505a3 (``signoff run --only design,bench,gatesim -j 3``, run so_gatesim, 7,129 s): 22 of 24 items, every run passing on both netlists but random_collision, which fails its three checks as at RTL.
 
+The command was run once more on s12a's database from the same clone of 96d8775 (``make signoff-command FLOW_WORK=.../signoff_flow FLOW_VARIANT=eco SIGNOFF_THREADS=6``, run s13r, 05:37 to 07:15 UTC), to try the 'tool:' rows again::
+
+   OPEN  rtl          4 of 6 items passed, 4782 s
+           fail registers: 1088 of 19453 registers' next states differ from the RTL
+           note: 231 registers of the RTL have no partner
+   OPEN  gatesim      22 of 24 items passed, 5841 s
+   SIGNOFF OPEN girder (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, rtl, electrical; not applicable: frozen, rebuilt, levels, faults
+
+rtl fell back again to the optimising reading, this time with 1,088 registers reported different, so over eleven whole runs on the same inputs it passed three times. Every other group gave s12a's result.
+
 After the release
 -----------------
 

@@ -36,7 +36,7 @@ The bench's residual run checks quiet cancellation in mode T again, and fails on
 | core utilization | 52% | 52.58% |
 | routing | no overflow or violation | 0 and 0 |
 | antennas | none | none, 0 markers from the strict deck |
-| logic checks | equiv, rtl, structure, crossings | all pass (rtl falls back in 7 of 10 whole runs) |
+| logic checks | equiv, rtl, structure, crossings | all pass (rtl falls back in 8 of 11 whole runs, the last s13r) |
 | scan chains | six, by location and clock | 4 x 4,755 to 4,756 flops on core_clk, 269 on smp_clk, 57 on spi_sck, flushed in 5,012 cycles |
 | memory BIST | every macro on the final netlist | all ten pass in 50,525 cycles |
 | spares, decap | 2% within 200 um, 5% of rows | 2.37% within 162.9 um, 5.60% |
@@ -63,7 +63,7 @@ Each item of this table stands in signoff/pending with its figure.
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
-| rtl check | the command's proof falls back in 7 of 10 whole runs ('tool:' rows) | runs/release_1_0.rst |
+| rtl check | the command's proof falls back in 8 of 11 whole runs, again in s13r ('tool:' rows) | runs/release_1_0.rst |
 
 Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), the chip's size (`N_SIC` = 1) and the SRAM diodes counted as fanout (runs/history.rst).
 
