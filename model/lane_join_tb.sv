@@ -643,6 +643,311 @@ module lane_join_tb;
     end
   endfunction
 
+  // IDLE STATE
+  // With +plan=model the joined model steps the idle state of the pass control itself, one gated
+  // cycle at a time, and predicts every follow plan, abandon and stale timeout from the requests,
+  // handovers, clears, sample writes, the frame buffer's open flags and the residual model's
+  // state. Every timer here counts gated cycles. The stepping stays two cycles behind the record
+  // being read, because the recorder labels some records a cycle before it writes them.
+  localparam longint FAR = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     RETRY_CYCLES = 256;     // choice of a follow pass to the next idle decision
+  localparam int     NEXT_WAIT_CYCLES = 2048;
+  localparam int     HANDOVER_SETTLE = 3;
+  localparam int     SAMPLE_COUNT_DELAY = 0;   // the count input changes in the cycle of the write record
+
+  bit     plan_self;
+  longint idle_cycle;                        // next gated cycle to step
+  longint idle_from;                         // the idle state holds from idle_from to busy_from
+  longint busy_from;
+  longint abandon_cycle;                     // loop state dropped from this cycle
+  longint request_on;
+  longint request_off;
+  longint done_cycle;
+  longint load_cycle;
+  longint next_wait_end;
+  longint retry_end;
+  longint finish_cycle;
+  bit     finish_regen;
+  bit     tail_pending;
+  bit     stale_now;
+  bit     predict_hold;
+  int     input_cursor;
+  bit     open_history [3];                  // open flag of the lane's channel at g, g - 1, g - 2
+  bit     wipe_now;
+  bit [31:0] count_history [4];              // sample count at g, g - 1, g - 2, g - 3
+  bit     count_seen [4];
+  bit     open_word_known;
+  int     input_channel;
+  int     plans_uncounted;
+  bit [15:0] open_word;
+  bit [15:0] limit_follow;
+  bit [15:0] limit_live;
+  longint model_follow_plans[$];
+  longint traced_follow_plans[$];
+  longint model_abandons[$];
+  longint traced_abandons[$];
+  longint model_stales[$];
+  longint traced_stales[$];
+  typedef struct {
+    longint    cycle;
+    bit [31:0] count;
+    bit        open_now;
+    bit [15:0] follow_limit;
+    bit [15:0] live_limit;
+  } plan_check_t;
+
+  plan_check_t plan_checks[$];
+  longint count_writes[$];
+  bit [31:0] count_values[$];
+
+  function automatic void idle_reset();
+    idle_cycle = 0;
+    idle_from = 0;
+    busy_from = FAR;
+    abandon_cycle = -1;
+    request_on = FAR;
+    request_off = 0;
+    done_cycle = -1;
+    load_cycle = -FAR;
+    next_wait_end = 0;
+    retry_end = 0;
+    finish_cycle = -1;
+    finish_regen = 0;
+    tail_pending = 0;
+    stale_now = 0;
+    predict_hold = 0;
+    input_cursor = 0;
+    foreach (open_history[k]) open_history[k] = 0;
+    foreach (count_history[k]) count_history[k] = 0;
+    foreach (count_seen[k]) count_seen[k] = 0;
+    open_word_known = 0;
+    input_channel = -1;
+    plans_uncounted = 0;
+  endfunction
+
+  // A record written while the gate is shut, such as a sample write, takes effect at the next
+  // gated edge
+  function automatic longint gated_at(longint cycle);
+    int low;
+    int high;
+    low = 0;
+    high = gate_core.size() - 1;
+    while (low < high) begin
+      int middle;
+      middle = (low + high + 1) / 2;
+      if (gate_core[middle] <= cycle) low = middle;
+      else high = middle - 1;
+    end
+    if (low + 1 < gate_core.size() && cycle - gate_core[low] + gate_gated[low] > gate_gated[low + 1]) begin
+      return gate_gated[low + 1];
+    end
+    return cycle - gate_core[low] + gate_gated[low];
+  endfunction
+
+  function automatic bit request_valid(longint g);
+    return g >= request_on && (request_off <= request_on || g < request_off);
+  endfunction
+
+  // Takes the residual trace's inputs and the sample writes in force at gated cycle g
+  function automatic void idle_inputs(longint g);
+    res_input_t in;
+    while (input_cursor + 1 < res_inputs.size() && res_inputs[input_cursor + 1].cycle <= g) input_cursor++;
+    in = res_inputs[input_cursor].value;
+    open_history[2] = open_history[1];
+    open_history[1] = open_history[0];
+    open_history[0] = in.fb_open[{1'b0, in.channel}];
+    wipe_now = in.hold || (in.clear && !stale_now);
+    for (int k = 3; k > 0; k--) begin
+      count_history[k] = count_history[k - 1];
+      count_seen[k] = count_seen[k - 1];
+    end
+
+    // The recorder writes the sample writes of the lane's channel alone, so another channel's
+    // count is known only from its first write
+    if (in.channel != input_channel) count_seen[0] = 0;
+    input_channel = in.channel;
+    while (count_writes.size() > 0 && count_writes[0] <= g) begin
+      count_history[0] = count_values.pop_front();
+      count_seen[0] = 1;
+      void'(count_writes.pop_front());
+    end
+  endfunction
+
+  // One cycle of the idle state. The values are those during gated cycle g, and the registers
+  // then take their values for the next cycle.
+  function automatic void idle_step(longint g);
+    bit        open_now;
+    bit        open_before;
+    bit        idle;
+    bit        valid;
+    bit        active;
+    bit        loop_open;
+    bit [15:0] resume_word;
+    bit [31:0] count;
+    bit [15:0] oldest;
+    bit [15:0] word_opened;
+    bit        handover;
+    bit        tail_next;
+    bit        stale_next;
+
+    idle_inputs(g);
+    if (abandon_cycle >= 0 && g >= abandon_cycle) begin
+      model.abandon();
+      abandon_cycle = -1;
+    end
+    open_now = open_history[1];
+    open_before = open_history[2];
+    count = count_history[1];
+    oldest = {count[15:2], 2'b00} - 16'd4 - 16'(4 * (WINDOW_WORDS - 1));
+    limit_follow = {count_history[2][15:2], 2'b00} - 16'd4 - 16'(4 * HEADER_WORDS);
+    limit_live = open_word - 16'(4 * (HEADER_WORDS + 1));
+    handover = (g > load_cycle && g <= load_cycle + HANDOVER_SETTLE);
+    valid = request_valid(g);
+    idle = g >= idle_from && g < busy_from;
+    loop_open = model.loop_valid && !model.loop_last;
+
+    // traced plan inputs at this cycle
+    while (plan_checks.size() > 0 && gated_at(plan_checks[0].cycle) <= g) begin
+      plan_check_t c;
+      string       where;
+      c = plan_checks.pop_front();
+      where = $sformatf("plan at cycle %0d", c.cycle);
+      if (gated_at(c.cycle) == g) begin
+        check("idle_open_now", open_now, c.open_now, where);
+        if (count_seen[1]) check("idle_count_word", count[15:2], c.count[15:2], where);
+        if (count_seen[2]) check("idle_follow_limit", limit_follow, c.follow_limit, where);
+        if (open_now && open_word_known) check("idle_live_limit", limit_live, c.live_limit, where);
+        if (!count_seen[2] || (open_now && !open_word_known)) plans_uncounted++;
+      end
+    end
+
+    // registers for the next cycle
+    word_opened = (open_now && !open_before) ? {count[15:2], 2'b00} : open_word;
+    tail_next = open_now ? 1'b0 : tail_pending;
+    if (finish_regen && g == finish_cycle) begin
+      res_view(core_of(g), resume_word, active);
+      tail_next = model.last_span && !active;
+    end
+    stale_next = 0;
+    if (!wipe_now && !stale_now && idle && !valid && !handover) begin
+      res_view(core_of(g), resume_word, active);
+      stale_next = active && earlier(resume_word, oldest);
+      if (stale_next) model_stales.push_back(core_of(g) + 1);
+    end
+
+    // decision
+    if (wipe_now) begin
+      next_wait_end = g + 1;
+      retry_end = g + 1;
+      request_off = g + 1;
+      idle_from = g + 1;
+      busy_from = FAR;
+      predict_hold = 0;
+      tail_next = 0;
+    end else if (idle && g != done_cycle && !handover && !valid && !predict_hold) begin
+      if (loop_open && !open_now && !open_before && g >= next_wait_end) begin
+        model_abandons.push_back(core_of(g));
+        predict_hold = 1;
+      end else if (!stale_now && g >= next_wait_end && g >= retry_end && !open_before) begin
+        res_view(core_of(g), resume_word, active);
+        if (active || tail_pending) begin
+          model_follow_plans.push_back(core_of(g) + 1);
+          predict_hold = 1;
+        end
+      end
+    end
+    if (open_before && !open_now && !wipe_now) next_wait_end = g + NEXT_WAIT_CYCLES;
+    if (open_now && !open_before) open_word_known = count_seen[1];
+    open_word = word_opened;
+    tail_pending = tail_next;
+    stale_now = stale_next;
+  endfunction
+
+  // Steps the idle state up to two cycles before a record, and never into a pass whose words the
+  // residual model has not yet taken
+  function automatic void idle_until(longint cycle);
+    longint last;
+    if (!plan_self || res_inputs.size() == 0) return;
+    last = gated_at(cycle) - 2;
+    while (idle_cycle <= last && !pass_open) begin
+      idle_step(idle_cycle);
+      idle_cycle++;
+    end
+  endfunction
+
+  // Traced events that the idle state takes as inputs, or that end a prediction
+  function automatic void idle_plan(longint cycle, bit follow, bit [31:0] count, bit open_now, bit [15:0] follow_limit,
+                                    bit [15:0] live_limit);
+    if (!plan_self) return;
+    if (follow) traced_follow_plans.push_back(cycle);
+    plan_checks.push_back('{cycle, count, open_now, follow_limit, live_limit});
+    busy_from = gated_at(cycle);
+    predict_hold = 0;
+  endfunction
+
+  function automatic void idle_request(longint cycle);
+    if (!plan_self) return;
+    request_on = gated_at(cycle) + 1;
+  endfunction
+
+  function automatic void idle_load(longint cycle);
+    if (!plan_self) return;
+    load_cycle = gated_at(cycle);
+  endfunction
+
+  function automatic void idle_sample(longint cycle, bit [31:0] count);
+    if (!plan_self) return;
+    count_writes.push_back(gated_at(cycle) + SAMPLE_COUNT_DELAY);
+    count_values.push_back(count);
+  endfunction
+
+  function automatic void idle_choice(longint cycle, bit run, pass_t pass_type, bit done);
+    if (!plan_self) return;
+    predict_hold = 0;
+    if (!run) begin
+      idle_from = gated_at(cycle) + 1;
+      busy_from = FAR;
+    end
+    if (pass_type == PASS_FOLLOW) retry_end = gated_at(cycle) + RETRY_CYCLES;
+    if (done) begin
+      done_cycle = gated_at(cycle) + 1;
+      request_off = done_cycle + 1;
+    end
+  endfunction
+
+  function automatic void idle_finish(longint cycle, pass_t pass_type);
+    longint g;
+    if (!plan_self) return;
+    g = gated_at(cycle);
+    idle_from = g + 1;
+    busy_from = FAR;
+    predict_hold = 0;
+    finish_cycle = g;
+    finish_regen = (pass_type == PASS_WINDOW || pass_type == PASS_BLOCK);
+    if (finish_regen) begin
+      next_wait_end = g + NEXT_WAIT_CYCLES;
+      done_cycle = g + 1;
+      request_off = done_cycle + 1;
+    end else begin
+      tail_pending = 0;
+    end
+  endfunction
+
+  // In the lane the loop state goes in the cycle after the decision, which the stepping may not
+  // yet have reached
+  function automatic void idle_abandon(longint cycle);
+    traced_abandons.push_back(cycle);
+    abandon_cycle = gated_at(cycle) + 1;
+  endfunction
+
+  // Each predicted cycle against the traced one, in order
+  function automatic void idle_compare(string field, longint predicted[$], longint traced[$]);
+    check({field, "s"}, predicted.size(), traced.size(), "end");
+    foreach (traced[k]) begin
+      if (k < predicted.size()) check({field, "_cycle"}, predicted[k], traced[k], $sformatf("traced at cycle %0d", traced[k]));
+    end
+  endfunction
+
   // LANE RECORDS
   function automatic void take_line(string line);
     string  kind;
@@ -673,6 +978,7 @@ module lane_join_tb;
           return;
         end
         before_event(cycle, 1);
+        idle_request(cycle);
         model.request(a[0], a[1], a[2], a[4], a[5], a[6], a[7], a[8], a[9], a[10]);
       end
 
@@ -695,6 +1001,7 @@ module lane_join_tb;
           return;
         end
         before_event(cycle, 1);
+        idle_load(cycle);
       end
 
       "C": begin
@@ -703,6 +1010,7 @@ module lane_join_tb;
           error("unparsed C");
           return;
         end
+        if (plan_self && a[2]) traced_stales.push_back(cycle);
         if (a[0] || a[1]) begin
           if (pass_open && !pass_ended) begin
             close_pass(1);
@@ -722,7 +1030,11 @@ module lane_join_tb;
           return;
         end
         before_event(cycle, 0);
-        model.abandon();
+        if (plan_self) begin
+          idle_abandon(cycle);
+        end else begin
+          model.abandon();
+        end
       end
 
       "P": begin
@@ -735,6 +1047,11 @@ module lane_join_tb;
           return;
         end
         before_event(cycle, 0);
+        if (plan_self && abandon_cycle >= 0 && gated_at(cycle) >= abandon_cycle) begin
+          model.abandon();
+          abandon_cycle = -1;
+        end
+        idle_plan(cycle, a[0], a[2], a[4], a[7], a[8]);
         plans++;
         where = $sformatf("plan at cycle %0d", cycle);
         check("rq_valid", model.rq_valid, a[1], where);
@@ -780,6 +1097,7 @@ module lane_join_tb;
         end else begin
           passes_skipped++;
         end
+        idle_choice(cycle, choice.run, choice.pass_type, choice.rq_done);
       end
 
       "G": begin
@@ -878,6 +1196,7 @@ module lane_join_tb;
         end
         pass_ended = 1;
         pass_end_cycle = cycle;
+        idle_finish(cycle, pass_t'(a[0]));
         end_seen = 1;
         end_finished = a[1];
         end_sample = a[2];
@@ -920,6 +1239,7 @@ module lane_join_tb;
           return;
         end
         window_writes++;
+        idle_sample(cycle, a[2]);
         sample_writes.push_back(cycle);
         sample_addresses.push_back(a[1]);
         window_samples.push_back('{cycle, WINDOW_SAMPLE, a[0], 9'(a[1]), wide[0][63:0], 32'(a[2])});
@@ -1281,6 +1601,11 @@ module lane_join_tb;
       if (ended) begin
         error("a record after the end line");
       end
+      if (plan_self) begin
+        string  kind;
+        longint cycle;
+        if ($sscanf(line, "%s %d", kind, cycle) == 2) idle_until(cycle);
+      end
       take_line(line);
     end
     $fclose(file);
@@ -1297,6 +1622,7 @@ module lane_join_tb;
     record_out_t traced_records[$];
     string       records_path;
     string       loop_latency;
+    string       plan_source;
     int          total;
     bit          failed;
 
@@ -1331,6 +1657,18 @@ module lane_join_tb;
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
     res = new(0);
 
+    // With +plan=model the idle state's timing is predicted and checked, and otherwise taken
+    // from the trace
+    plan_self = 0;
+    if ($value$plusargs("plan=%s", plan_source)) begin
+      if (plan_source == "model") begin
+        plan_self = 1;
+      end else if (plan_source != "trace") begin
+        $display("TRACE ERROR +plan is trace or model, not %s", plan_source);
+        read_errors++;
+      end
+    end
+
     // The residual and gate traces are read whole, and the lane trace drives the replay
     read_gate_trace();
     read_res_trace();
@@ -1338,7 +1676,16 @@ module lane_join_tb;
       res_cycle = 0;
       res_next = 0;
       state_cursor = 0;
+      idle_reset();
       read_lane_trace();
+      if (plan_self) begin
+        idle_until(core_of(res_end - 1));
+        idle_compare("follow_plan", model_follow_plans, traced_follow_plans);
+        idle_compare("abandon", model_abandons, traced_abandons);
+        idle_compare("stale", model_stales, traced_stales);
+        $display("join: follow plans, abandons and stale timeouts from the idle state, %0d, %0d and %0d predicted, %0d plans with a count not yet known",
+                 model_follow_plans.size(), model_abandons.size(), model_stales.size(), plans_uncounted);
+      end
       res_step_to(res_end - 1);
       compare_res();
     end
