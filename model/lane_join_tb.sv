@@ -118,6 +118,10 @@ module lane_join_tb;
   longint          pass_end_cycle;
   longint          pass_cycle;
   choice_t         pass_choice;
+  bit              pass_traced;              // the trace holds the pass's own records
+  bit              skip_traced;              // records of a traced pass that the model did not run
+  int              passes_untraced;
+  int              passes_unreplayed;
   longint          gens[$];
   int              gen_positions[$];
   int              gen_chip_counts[$];
@@ -457,7 +461,7 @@ module lane_join_tb;
     writes = sample_writes;
     timing.run(first, pass_choice.pass_words, pass_choice.acquire, pass_choice.write,
                pass_choice.pass_start_index[10:2], writes, sample_addresses);
-    check("drops", timing.drop_cycle.size(), drop_cycles.size(), $sformatf("pass at cycle %0d", pass_cycle));
+    if (pass_traced) check("drops", timing.drop_cycle.size(), drop_cycles.size(), $sformatf("pass at cycle %0d", pass_cycle));
     check("lost_requests", 0, timing.lost_requests, $sformatf("pass at cycle %0d", pass_cycle));
     foreach (gens[k]) begin
       check("gen_cycle", (k < timing.gen_cycle.size()) ? timing.gen_cycle[k] : -1, gens[k],
@@ -480,9 +484,32 @@ module lane_join_tb;
       bit [63:0]    window;
       land = timing.land_cycle[k];
       where = $sformatf("cycle %0d word %0d", land, k);
-      if (k >= landings.size()) begin
+      if (pass_traced && k >= landings.size()) begin
         check("landing", 1, 0, where);
         break;
+      end
+
+      // A follow pass that only the model runs reads no limit, report or count of its own
+      if (!pass_traced) begin
+        in = '{default: '0};
+        res_view(land, in.resume_word, in.res_active);
+        window_until(timing.read_access[k]);
+        if (!known[pass_channel][9'(pass_choice.pass_start_index[10:2] + k)]) begin
+          error($sformatf("the model's own pass at cycle %0d reads word %0d, which no recorded write has reached",
+                          pass_cycle, k));
+          break;
+        end
+        window = image[pass_channel][9'(pass_choice.pass_start_index[10:2] + k)];
+        result = model.land(k, window, in);
+        results.push_back(result);
+        if (result.word_valid) begin
+          longint g;
+          g = gated(land) + 1;
+          feed_low[g] = result.clean[31:0];
+          feed_high[g + 1] = result.clean[63:32];
+          feed_index[g] = result.index;
+        end
+        continue;
       end
       in = landings[k].in;
       res_view(land, in.resume_word, in.res_active);
@@ -521,8 +548,13 @@ module lane_join_tb;
         check("chip_count", model.chip_count_word[k], gen_chip_counts[k], where);
       end
     end
-    if (!aborted) begin
+    if (!aborted && pass_traced) begin
       check("pass_words", pass_choice.pass_words, landings.size(), $sformatf("pass at cycle %0d", pass_cycle));
+    end
+    if (!pass_traced) begin
+      passes_untraced++;
+      finish = model.finish_pass(acquire_result);
+      return;
     end
 
     // loop corrections
@@ -606,6 +638,7 @@ module lane_join_tb;
 
   function automatic void open_pass(longint cycle, choice_t choice);
     pass_open = 1;
+    pass_traced = 1;
     pass_ended = 0;
     end_seen = 0;
     pass_cycle = cycle;
@@ -656,6 +689,10 @@ module lane_join_tb;
   localparam int     SAMPLE_COUNT_DELAY = 0;   // the count input changes in the cycle of the write record
 
   bit     plan_self;
+  bit     plan_decide;                       // the model also runs the follow plans it predicts
+  longint plan_at;
+  longint choose_at;
+  longint untraced_close_at;
   longint idle_cycle;                        // next gated cycle to step
   longint idle_from;                         // the idle state holds from idle_from to busy_from
   longint busy_from;
@@ -702,6 +739,8 @@ module lane_join_tb;
 
   function automatic void idle_reset();
     idle_cycle = 0;
+    plan_at = -1;
+    choose_at = -1;
     idle_from = 0;
     busy_from = FAR;
     abandon_cycle = -1;
@@ -794,6 +833,7 @@ module lane_join_tb;
     if (abandon_cycle >= 0 && g >= abandon_cycle) begin
       model.abandon();
       abandon_cycle = -1;
+      predict_hold = 0;
     end
     open_now = open_history[1];
     open_before = open_history[2];
@@ -820,6 +860,9 @@ module lane_join_tb;
         if (!count_seen[2] || (open_now && !open_word_known)) plans_uncounted++;
       end
     end
+
+    if (plan_decide && g == plan_at) idle_own_plan(open_now, limit_follow, limit_live);
+    if (plan_decide && g == choose_at) idle_own_choice(g, count);
 
     // registers for the next cycle
     word_opened = (open_now && !open_before) ? {count[15:2], 2'b00} : open_word;
@@ -853,6 +896,11 @@ module lane_join_tb;
         if (active || tail_pending) begin
           model_follow_plans.push_back(core_of(g) + 1);
           predict_hold = 1;
+          if (plan_decide) begin
+            plan_at = g + 1;
+            choose_at = g + 2;
+            busy_from = g + 1;
+          end
         end
       end
     end
@@ -861,6 +909,51 @@ module lane_join_tb;
     open_word = word_opened;
     tail_pending = tail_next;
     stale_now = stale_next;
+  endfunction
+
+  // A follow plan of the model's own, with the inputs that the idle state holds
+  function automatic void idle_own_plan(bit open_now, bit [15:0] follow_limit, bit [15:0] live_limit);
+    plan_input_t in;
+    longint      cycle;
+    cycle = core_of(plan_at);
+    if (!count_seen[1]) error($sformatf("the model plans at cycle %0d before the channel's count is known", cycle));
+    in.follow = 1;
+    in.count = count_history[1];
+    in.filled = 0;
+    in.open_now = open_now;
+    in.follow_limit = follow_limit;
+    in.live_limit = live_limit;
+    res_view(cycle, in.resume_word, in.res_active);
+    model.plan(in);
+    plans++;
+  endfunction
+
+  function automatic void idle_own_choice(longint g, bit [31:0] count);
+    choice_t choice;
+    longint  cycle;
+    cycle = core_of(g);
+    choice = model.choose(count);
+    retry_end = g + RETRY_CYCLES;
+    predict_hold = 0;
+    if (!choice.run) begin
+      passes_skipped++;
+      idle_from = g + 1;
+      busy_from = FAR;
+      return;
+    end
+    window_samples.push_back('{cycle, WINDOW_CHANNEL, input_channel, 9'd0, 64'd0, 32'd0});
+    passes_run++;
+    pass_channel = input_channel;
+    open_pass(cycle, choice);
+    pass_traced = 0;
+    untraced_close_at = cycle + SETUP_CYCLES + 3 * choice.pass_words + 64 + SETTLE_CYCLES;
+  endfunction
+
+  // The model's own pass ends two cycles after its last landing
+  function automatic void idle_close_own(longint cycle);
+    if (!plan_decide || !pass_open || pass_traced || cycle < untraced_close_at) return;
+    close_pass(0);
+    idle_finish(timing.land_cycle[timing.land_cycle.size() - 1] + 2, PASS_FOLLOW);
   endfunction
 
   // Steps the idle state up to two cycles before a record, and never into a pass whose words the
@@ -969,6 +1062,13 @@ module lane_join_tb;
       return;
     end
 
+    // Records of a traced follow pass that the model did not run
+    if (skip_traced && (kind == "G" || kind == "W" || kind == "E" || kind == "V" || kind == "T" || kind == "D"
+                        || kind == "F")) begin
+      if (kind == "F") skip_traced = 0;
+      return;
+    end
+
     case (kind)
       "R": begin
         got = $sscanf(line, "R %d %d %d %d %h %h %h %h %h %h %h %h", cycle, a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7],
@@ -1046,6 +1146,13 @@ module lane_join_tb;
           error("unparsed P");
           return;
         end
+        if (plan_decide && a[0]) begin
+          before_event(cycle, 1);
+          idle_until(cycle + 2);
+          traced_follow_plans.push_back(cycle);
+          plan_checks.push_back('{cycle, a[2], a[4], a[7], a[8]});
+          return;
+        end
         before_event(cycle, 0);
         if (plan_self && abandon_cycle >= 0 && gated_at(cycle) >= abandon_cycle) begin
           model.abandon();
@@ -1077,6 +1184,23 @@ module lane_join_tb;
                       a[7], a[8], a[9], a[10], a[11], a[12], a[13]);
         if (got != 15) begin
           error("unparsed Q");
+          return;
+        end
+        if (plan_decide && a[3] == int'(PASS_FOLLOW)) begin
+          before_event(cycle, 1);
+          idle_until(cycle + 2);
+          if (pass_open && !pass_traced && pass_cycle == cycle) begin
+            where = $sformatf("choice at cycle %0d", cycle);
+            pass_traced = 1;
+            check("pass_run", 1, a[1] == 3, where);
+            check("plan_start", pass_choice.plan_start, a[4], where);
+            check("plan_last", pass_choice.plan_last, a[5], where);
+            check("pass_start_index", pass_choice.pass_start_index, a[6], where);
+            check("pass_words_plan", pass_choice.pass_words, a[7], where);
+          end else if (a[1] == 3) begin
+            skip_traced = 1;
+            passes_unreplayed++;
+          end
           return;
         end
         before_event(cycle, 0);
@@ -1604,7 +1728,10 @@ module lane_join_tb;
       if (plan_self) begin
         string  kind;
         longint cycle;
-        if ($sscanf(line, "%s %d", kind, cycle) == 2) idle_until(cycle);
+        if ($sscanf(line, "%s %d", kind, cycle) == 2) begin
+          idle_close_own(cycle);
+          idle_until(cycle);
+        end
       end
       take_line(line);
     end
@@ -1657,14 +1784,15 @@ module lane_join_tb;
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
     res = new(0);
 
-    // With +plan=model the idle state's timing is predicted and checked, and otherwise taken
-    // from the trace
+    // The idle state's timing comes from the trace unless +plan=predict checks the model's own
+    // against it, or +plan=model also runs the model's own follow plans
     plan_self = 0;
     if ($value$plusargs("plan=%s", plan_source)) begin
-      if (plan_source == "model") begin
+      if (plan_source == "model" || plan_source == "predict") begin
         plan_self = 1;
+        plan_decide = (plan_source == "model");
       end else if (plan_source != "trace") begin
-        $display("TRACE ERROR +plan is trace or model, not %s", plan_source);
+        $display("TRACE ERROR +plan is trace, predict or model, not %s", plan_source);
         read_errors++;
       end
     end
@@ -1724,6 +1852,10 @@ module lane_join_tb;
     end
     $display("join: %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d window writes", plans, passes_run,
              passes_skipped, passes_aborted, window_writes);
+    if (plan_decide) begin
+      $display("join: %0d follow passes that only the model ran, %0d traced follow passes that it did not run",
+               passes_untraced, passes_unreplayed);
+    end
     if (window_from_trace) begin
       $display("join: every window word read from the trace (+window_from_trace), %0d of them as no write reached them first",
                window_traced);
