@@ -127,7 +127,7 @@ With ``+wave_dump=FILE`` the model bench also writes every word that the model l
 What it leaves out
 ------------------
 
-- When a pass starts. The idle state's waits (``next_wait``, ``retry_wait``, ``settle``, ``handover_settle``), the tail search and the stale timeout are cycle counts, so the trace says when the lane plans a pass and when it abandons its loop state. Given that, the model decides the rest.
+- When a pass starts. The lane model alone takes every plan and abandoned loop state at its traced cycle. The joined model can step the idle state itself (section Joined model, Pass planning).
 - The window's initial contents. On the predicted schedule the bench keeps an image of the lane's window from the recorded sample writes and the model's write-backs, and compares every word read whose contents it knows. A word that no recorded write has reached is taken from the trace.
 - Crossbar contention between lanes. The predicted stream has one lane on the window, as release 1.1 does.
 - The residual demodulator, which has its own model (section Residual demodulator). The lane model alone takes the resume word and ``res_active`` from the trace, and the joined model takes them from that model.
@@ -294,18 +294,50 @@ Window
 
 The joined model keeps the lane's window, as the lane replay bench keeps its image, and reads it. The recorded sample writes, which the port takes a cycle after their record, and the model's own write-backs are applied in the order in which the predicted stream's port grants them, and a read sees every write granted before its own port cycle. The recorder writes the sample writes of the lane's channel alone, so a channel's window is unknown again once the lane has been on another channel, after a gap in its sample count and after a BIST hold. The lane's channel is taken from every Q record as well as from the sample writes, because a lane that comes back to a channel can read it before that channel's next sample write. A word that is not known is taken from the trace, which covers the first pass over a new channel. Every known word is compared with the traced read, and the model's word is the one used. ``+window_from_trace`` takes every word from the trace instead.
 
+Pass planning
+~~~~~~~~~~~~~
+
+By default the joined model plans and chooses a pass at the cycle of the trace's P and Q records. With ``+plan=predict`` or ``+plan=model`` it also steps the idle state of ``sic_lane`` itself, one gated cycle at a time, from these inputs:
+
+- the requests (R) and handovers (L), and the clears and holds from the residual trace's ``hold`` and ``clear``;
+- the sample count of the lane's channel from the sample writes (M), and the open flag of its channel from the residual trace's ``fb_open`` and ``channel``;
+- ``active`` and the resume word from the residual model, as the lane reads them;
+- the end of each pass and whether the pass ran, which set ``next_wait``, ``retry_wait``, ``rq_done`` and the tail search.
+
+From these it predicts every follow plan, every abandoned loop state and every stale timeout, and checks each against the trace's records in order. It also checks the count word, the open flag and the follow and live limits that it forms against every P record. With ``+plan=predict`` that is all, and the passes still start at the traced cycles.
+
+With ``+plan=model`` the model also runs the follow plans that it predicts. It plans and chooses each with its own inputs and opens the pass itself. A traced follow pass whose Q record falls in the same cycle is compared field by field as before. A traced follow pass that the model did not start is skipped with its records, and a follow pass that only the model starts is replayed from the window image and ends two cycles after its last landing. Such a pass reads no traced word, so a window word that no recorded write has reached stops the replay with a trace error. Plans for a request, acquisition and block passes and the abandons still start at their traced cycles.
+
+The idle state uses these counts, in gated cycles:
+
+==============================================  ======
+interval                                        cycles
+==============================================  ======
+decision in the idle state to the P record      1
+follow pass chosen (Q) to the next decision     256
+window or block pass end (F) to the next one    2,048
+open flag falling to the next decision          2,048
+handover (L) to the first decision after it     4
+sample write (M) to the count's word            1
+sample write (M) to the follow limit            2
+last landing to the pass end (F)                2
+==============================================  ======
+
+The recorder writes the sample writes of the lane's channel alone, so after a change of channel the count is unknown until that channel's next write. The model does not compare the count or the limits at a plan in that time, and a follow plan of its own there stops with a trace error.
+
 Taken from the trace
 ~~~~~~~~~~~~~~~~~~~~
 
 The joined model still takes these from the trace, so a model change does not move them:
 
-- when the lane plans and chooses a pass, and its requests, readbacks, clears, holds and abandoned loop states (the idle state's timing, including ``next_wait``, ``retry_wait``, the settle counts and the stale timeout, which read ``res_active`` and the resume word in the RTL);
-- the channel's state that the lane reads at a plan or a landing: sample count, filled words, open block, follow and live limits and the live demodulator's reported telegrams;
+- when the lane plans a pass for a request (readback, encoder and ``settle`` timing), and the abandoned loop states, also with ``+plan=model``, where the model predicts and checks them;
+- when the lane plans a follow pass, unless ``+plan=model`` is given;
+- the channel's state that the lane reads at a request's plan or at a landing: sample count, filled words, open block, follow and live limits and the live demodulator's reported telegrams;
 - each window word read that no recorded write has reached;
 - the inputs of ``res_dmd`` that the lane does not form: reset, hold, channel, the handover (``ctx_load`` and ``ctx``), the clear and the frame buffer's ``fbw_ready``, answers and ``fb_open``;
 - the allocation of the lane among the eight channels, since release 1.1 builds one lane.
 
-A change that moves the residual demodulator's frame-buffer requests therefore meets answers timed for the RTL's requests, and a change that would make the lane plan a pass at another cycle plans it when the RTL did. The count of mismatches against the trace shows how far a changed model has moved from the RTL.
+A change that moves the residual demodulator's frame-buffer requests therefore meets answers timed for the RTL's requests. With ``+plan=model`` a change that moves a follow plan moves it in the model, but a request's plan, and the per-word inputs of a block or whole-window pass that runs longer than the traced one, are still those of the RTL. The count of mismatches against the trace shows how far a changed model has moved from the RTL.
 
 Scoring
 ~~~~~~~

@@ -120,6 +120,7 @@ module lane_join_tb;
   choice_t         pass_choice;
   bit              pass_traced;              // the trace holds the pass's own records
   bit              skip_traced;              // records of a traced pass that the model did not run
+  longint          skip_tail_until = -1;
   int              passes_untraced;
   int              passes_unreplayed;
   longint          gens[$];
@@ -1062,11 +1063,17 @@ module lane_join_tb;
       return;
     end
 
-    // Records of a traced follow pass that the model did not run
-    if (skip_traced && (kind == "G" || kind == "W" || kind == "E" || kind == "V" || kind == "T" || kind == "D"
-                        || kind == "F")) begin
-      if (kind == "F") skip_traced = 0;
-      return;
+    // Records of a traced follow pass that the model did not run, with the cleaned words that
+    // follow its end record
+    if (skip_traced || skip_tail_until >= 0) begin
+      if ((kind == "G" || kind == "W" || kind == "E" || kind == "V" || kind == "T" || kind == "D" || kind == "F")
+          && $sscanf(line, "%s %d", kind, cycle) == 2 && (skip_traced || cycle <= skip_tail_until)) begin
+        if (kind == "F") begin
+          skip_traced = 0;
+          skip_tail_until = cycle + SETTLE_CYCLES;
+        end
+        return;
+      end
     end
 
     case (kind)

@@ -190,3 +190,67 @@ Not run or not checked
 - ``JOIN_PARAMETERS``, ``LANE_MODEL_PKG`` and ``RES_MODEL_PKG`` were not tried with a changed model. ``+loop_latency=nominal`` was run only at release 1.1's values.
 - No gate-level netlist was traced, only lane 0 exists, and no seed beyond the sweep's, seed 1 and the probe's offsets was recorded.
 - ``make lane-model-check`` and ``make res-model-check`` on this branch gave ``LANE MODEL CHECK PASS`` and ``RES MODEL PASS`` (runs lane_model_check2 and res_model_check2, on the bench and models of 83228c3). Sign-off's bench was not run, since no RTL or sign-off bench file changed.
+
+Pass planning in the joined model
+---------------------------------
+
+The joined model took every plan of the lane from the trace, so a change that moved a pass met P and Q records timed for the RTL. With the anchored span, seeds 1032 and 1046 of the sweep planned a follow pass with more words than the chip's, ran it where the chip had not, and then stopped (run record Lane redesign, S T with the anchored fit)::
+
+  MISMATCH pass_run at choice at cycle 2295495: model 1, trace 0
+  TRACE ERROR .../jrec_anchored/sweep/runs/seed_1032_lane0.txt line 17232: a pass record is missing before the next plan
+
+The trace holds no records of a pass that the chip did not run, and the chip's next plan then arrived while the model's pass was still open.
+
+The fix
+~~~~~~~
+
+``lane_join_tb`` now steps the idle state of ``sic_lane`` in gated cycles (section Joined model, Pass planning, of the Fixed-point lane model chapter). ``+plan=predict`` predicts every follow plan, abandoned loop state and stale timeout and compares them with the trace, and ``+plan=model`` also runs the follow plans that it predicts. The default stays ``+plan=trace``, so the existing checks and sweeps are unchanged.
+
+Two assumptions failed in the first replays and were corrected:
+
+- ``retry_wait`` is loaded at every follow choice, not only when the pass does not run. The first replay of random_collision ``+seed=1`` predicted a plan two cycles after each follow pass (``model 26b65, trace 26c0b``, 166 cycles early).
+- The count word follows a sample write by one cycle and the follow limit by two. Taking it a cycle later gave 6 wrong follow limits in the same run. After a change of channel the count is unknown until that channel's next write, which gave 8 runs of record2 a wrong count at 2 to 3 plans each. These plans are now counted and not compared.
+
+Checks
+~~~~~~
+
+=====================================  ====================================  ===================================================
+check                                  run                                   result
+=====================================  ====================================  ===================================================
+``make lane-model-check``              lane_model_check                      LANE MODEL CHECK PASS
+``make res-model-check``               res_model_check                       RES MODEL PASS
+``make lane-join-check``               join_check                            LANE JOIN CHECK PASS, 0 mismatches in all four runs
+join check traces, ``+plan=predict``   join_check (runs/\*.predict.log)      4 of 4 LANE JOIN PASS, 0 mismatches
+join check traces, ``+plan=model``     join_check (runs/\*.model.log)        4 of 4 LANE JOIN PASS, 0 mismatches
+record2, ``+plan=predict``             pred                                  82 of 82 LANE JOIN PASS, 0 mismatches
+record2, ``+plan=model``               decide                                82 of 82 LANE JOIN PASS, 0 mismatches
+=====================================  ====================================  ===================================================
+
+The runs are in /var/cache/girder/s13/plan, on the model of ed3e521. The lane and residual model checks ran on the packages of main, which this change does not touch. On record2 the idle state predicted 440,681 follow plans and 5 abandoned loop states, every one at its traced cycle, and no stale timeout, as the trace holds none. Of the 443,778 plans, 1,152 fell while the count of a new channel was unknown and their count and limits were not compared. With ``+plan=model`` every follow pass that the chip ran was also started by the model in the same cycle, so no pass ran on the model's side alone.
+
+Bad inputs
+~~~~~~~~~~
+
+Two edited copies of the random_collision ``+seed=1`` trace (folder fault) were replayed:
+
+==========================================  =================  ===============
+edit                                        ``+plan=predict``  ``+plan=model``
+==========================================  =================  ===============
+follow choice at 114356 moved a cycle late  LANE JOIN FAIL     LANE JOIN PASS
+follow plan 114613 and its choice removed   LANE JOIN FAIL     LANE JOIN FAIL
+==========================================  =================  ===============
+
+``+plan=model`` passes the first copy as it must, because it times the next plan from its own choice and not from the traced one. Both failures name the follow plan that moved::
+
+  MISMATCH follow_plans at end: model b2b, trace b2a
+  MISMATCH follow_plan_cycle at traced at cycle 114871: model 1bfb5, trace 1c0b7
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A request's plan still starts at its traced cycle, because its readback, the encoder's CRC and the ``settle`` count of the span's last sample are not modelled. Abandoned loop states are predicted and checked but also taken at the traced cycle, and a clear or hold comes from the residual trace.
+- ``engine_ready`` is taken as set once a pass has ended. This holds for every follow plan of the records, but a follow plan right after an acquisition is not covered.
+- A block or whole-window pass that runs longer than the chip's still reads its per-word inputs (open flag, live limit, reported telegrams, count) from the traced landings, and stops at the last of them with a ``landing`` mismatch.
+- A follow pass that only the model starts compares nothing, and a window word that no recorded write has reached stops it with a trace error. No such pass occurred on record2.
+- The plan cycles are compared in order, so on a changed model every plan after the first that moves is counted as a mismatch. That count says that the plans moved, not by how much.
+- No trace holds a stale timeout, so that prediction is checked only as none against none.
