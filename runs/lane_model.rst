@@ -224,9 +224,42 @@ join check traces, ``+plan=predict``   join_check (runs/\*.predict.log)      4 o
 join check traces, ``+plan=model``     join_check (runs/\*.model.log)        4 of 4 LANE JOIN PASS, 0 mismatches
 record2, ``+plan=predict``             pred                                  82 of 82 LANE JOIN PASS, 0 mismatches
 record2, ``+plan=model``               decide                                82 of 82 LANE JOIN PASS, 0 mismatches
+``make lane-model-sweep`` on record2   sweep_trace                           LANE MODEL SWEEP PASS, sweep_s12's table, 0 runs differ
+the same, ``JOIN_ARGS=+plan=model``    sweep_model                           LANE MODEL SWEEP PASS, the same table and CASE lines
 =====================================  ====================================  ===================================================
 
-The runs are in /var/cache/girder/s13/plan, on the model of ed3e521. The lane and residual model checks ran on the packages of main, which this change does not touch. On record2 the idle state predicted 440,681 follow plans and 5 abandoned loop states, every one at its traced cycle, and no stale timeout, as the trace holds none. Of the 443,778 plans, 1,152 fell while the count of a new channel was unknown and their count and limits were not compared. With ``+plan=model`` every follow pass that the chip ran was also started by the model in the same cycle, so no pass ran on the model's side alone.
+The runs are in /var/cache/girder/s13/plan. The join check and the decide runs used the bench of ed3e521, and the pred runs that of e821021, where the prediction alone was then called ``+plan=model``. The lane and residual model checks ran on the packages of main, which this change does not touch. On record2 the idle state predicted 440,681 follow plans and 5 abandoned loop states, every one at its traced cycle, and no stale timeout, as the trace holds none. Of the 443,778 plans, 1,152 fell while the count of a new channel was unknown and their count and limits were not compared. With ``+plan=model`` every follow pass that the chip ran was also started by the model in the same cycle, so no pass ran on the model's side alone.
+
+Both sweeps ran at ed3e521 with three jobs. With ``+plan=model`` the 82 replays took 61 s against 41 s.
+
+The anchored record
+~~~~~~~~~~~~~~~~~~~
+
+``JOIN_ARGS=+plan=model make lane-model-sweep`` on the anchored-span copy of record2 (/var/cache/girder/s13/combo/jrec_anchored, run anchored_model2 at 340eebd) ended in ``LANE MODEL SWEEP PASS``. Seeds 1032 and 1046 now replay to the end without a trace error. In each the model declined one follow pass that the chip ran, and in 1032 it ran one of its own, which read only words of its window image.
+
+=================  =====  ====  ======================  =====================
+class              cases  chip  anchored (traced plan)  anchored_model2
+=================  =====  ====  ======================  =====================
+stronger_first     100    89    81                      81
+weaker_first       80     45    53                      53
+weaker_first_band  20     10    12                      12
+rate_limit         100    56    59                      59
+sync_block0        100    80    78 (19 below)           78 (18 below)
+sync_last_block    100    88    88                      88
+review_shift       100    29    29                      29
+all                600    397   400                     400
+probe              31     28    24                      24
+=================  =====  ====  ======================  =====================
+
+The traced-plan column is run anchored of the Lane redesign record. The only CASE line that changed is seed 1032 case 3 (``read 2/2 0/1``), which was below the model and now is not. The recovered counts of the anchored fit therefore stand as recorded, and the two seeds no longer make its sweep fail.
+
+A first run of this sweep at ed3e521 failed on seed 1014, which had replayed with the traced plan. The chip's follow pass that the model skipped wrote its last cleaned word a cycle after its end record, and the model took it as a word outside a pass::
+
+  TRACE ERROR .../jrec_anchored/sweep/runs/seed_1014_lane0.txt line 21832: a cleaned word outside a pass
+
+The records that follow a skipped pass's end by up to eight cycles are now skipped with it (340eebd), and the folder of that first run was replaced by anchored_model2.
+
+The block passes of 1032 and 1046 whose span changed still end with a ``landing`` mismatch where the model's pass outruns the chip's, and each replay has more than 127,000 mismatched values, as every run of a changed span has.
 
 Bad inputs
 ~~~~~~~~~~
