@@ -678,11 +678,8 @@ module lane_join_tb;
   endfunction
 
   // IDLE STATE
-  // With +plan=model the joined model steps the idle state of the pass control itself, one gated
-  // cycle at a time, and predicts every follow plan, abandon and stale timeout from the requests,
-  // handovers, clears, sample writes, the frame buffer's open flags and the residual model's
-  // state. Every timer here counts gated cycles. The stepping stays two cycles behind the record
-  // being read, because the recorder labels some records a cycle before it writes them.
+  // The stepping stays two cycles behind the record being read, because the recorder labels some
+  // records a cycle before it writes them. Every timer here counts gated cycles.
   localparam longint FAR = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int     RETRY_CYCLES = 256;     // choice of a follow pass to the next idle decision
   localparam int     NEXT_WAIT_CYCLES = 2048;
