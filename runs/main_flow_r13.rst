@@ -59,7 +59,17 @@ The detailed route ended at 06:55 with 0 violations (DRT-0199, from 161 after th
 
 Setup before the ECO is 0.6 ns better than the release's. Hold is 0.15 ns worse at slow, which the fewer hold buffers of the tree explain in part, and it is the ECO rounds' work to close it. The lane's ``setup_kind[0]`` drives 11 loads against a fanout limit of 8 there.
 
+ECO
+---
+
+The first ECO round closed setup and hold on the extracted chip::
+
+  ECO after corner=slow setup_wns_ns=0.054 setup_tns_ns=0.00 hold_wns_ns=0.167 hold_tns_ns=0.00
+  ECO after corner=fast setup_wns_ns=3.091 setup_tns_ns=0.00 hold_wns_ns=0.049 hold_tns_ns=0.00
+
+Hold at fast is 1 ps short of the 0.050 ns that release 1.1 ends at, which is the second round's work. The second round had rerouted 50 nets and was still running when this record was written.
+
 Not run
 -------
 
-The ECO rounds were still running when this record was written and are not recorded. Sign-off, the gate-level and lockstep runs, the scan flush on this netlist and the own checks were not run on it.
+The second ECO round, the final stage, the GDS and the views were not reached. Sign-off, the gate-level and lockstep runs, the scan flush on this netlist and the own checks were not run on it.

@@ -85,3 +85,4 @@ r13,93b9204,cts,0.010,0.00,0.050,,,,
 r13,93b9204,global_route,-0.45,-14.46,0.05,0 gcells,,,
 r13,93b9204,detail_route,-0.257,-1.32,-0.093,,0,,
 s13r,96d8775,signoff,0.081,0.00,0.050,0 gcells,0,,
+r13,93b9204,eco_round1,0.054,0.00,0.049,,,,

@@ -19,7 +19,7 @@ Main's RTL has moved on from the release by two changes that keep every bench ru
 - The live demodulator takes a one-time rate estimate at the next preamble on a channel that fell quiet off the nominal chip period (runs/live_faults.rst). Run sweep_est gives 402 of 600 against 397, with sync_last_block at 0.930, and loses no case.
 - The lane's landing index steps in three 10-bit parts with registered carries, 8 cells deep at placement against 52 (runs/land_index.rst, proof by `make land-proof`).
 
-The flow stitches each scan chain tree by tree, which takes the hold buffers after the clock tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (run scan_tree and clock_trunk, to the global route only; runs/scan_tree.rst, runs/clock_trunk.rst). Main as a whole (run r13 on 93b9204) places at -1.194 ns, outside the 0.417 ns that the next freeze allows, closes setup after the tree at +0.010 ns with 1,606 hold buffers, and global-routes without overflow (runs/main_flow_r13.rst).
+The flow stitches each scan chain tree by tree, which takes the hold buffers after the clock tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (run scan_tree and clock_trunk, to the global route only; runs/scan_tree.rst, runs/clock_trunk.rst). Main as a whole (run r13 on 93b9204) places at -1.194 ns, outside the 0.417 ns that the next freeze allows, closes setup after the tree at +0.010 ns with 1,606 hold buffers, routes with 0 violations at -0.257 ns before the ECO (s12a -0.860 ns), and reads +0.054 ns setup and +0.049 ns hold at fast after the first ECO round (runs/main_flow_r13.rst).
 
 The bench's residual run checks quiet cancellation in mode T again, and fails on it (runs/quiet_cancellation.rst). Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word, and joined they replay the collision sweep's 600 cases with the chip's exact result in about two minutes (doc/lane_model.rst, runs/lane_model.rst, runs/res_model.rst). The lane redesign is settled on them first: the best buildable candidates per cause gain 1 to 9 of the 67 sweep cases between the chip and the reference model, and none is in the RTL yet. The true span with the lane's edge loop held passes the reference model on the model (448 of 552 replayed cases against the chip's 369), so the span estimate is the next design step (runs/lane_redesign.rst).
 
