@@ -64,7 +64,7 @@ Figures behind the targets
 
 - Slew and fanout pass in every item. One pin is over its capacitance limit, the ``spi_miso`` pad.
 - Clocks pass all 27 items, with 150 ps clock pins at typical as the limit. The ``core_clk`` insertion of 2.711 to 3.239 ns at slow (spread 0.528 ns) comes from the project's clock report.
-- The size check passes. The cell figure (96,999 synthesised logic cells, buffers and ties aside) is rt10's on the same netlist and s12a's alike, against about 32,000 planned and 192,000 in the corrected limit.
+- The cell figure is 96,999 synthesised logic cells, buffers and ties aside, rt10's on the same netlist and s12a's alike. The specification plans about 32,000, and the size check passes at most 48,000, so it fails (row girder:size:cells).
 - Utilization is 52.58% on the frozen outline of 2,776.32 x 2,774.52 um.
 - Sign-off's routing check passes its five items, with 0 violations after the detailed route and after each ECO route.
 - The strict antenna deck finds no marker, where rt10 had 12 over the allowance of 220.

@@ -22,6 +22,6 @@ unit                 cells        plan
 whole chip, flat     97,551       32,700
 ===================  ===========  ===========
 
-A lane holds about 12,500 cells of residual demodulator and 12,000 of engine, and the live demodulator about 7,000 flops of channel context, because the reference model needs about 600 to 800 bits per channel where the plan assumed 300. The plan sets ``N_SIC`` to whichever of 1, 2 or 3 brings the placed count nearest 32,000. One lane gives about 70,000 cells, two about 97,500 and three about 124,600, so ``N_SIC`` is 1 from commit b5a3cc7 on. The chip is still about twice the planned size, and the statement of work's ceiling of 64,000 cells (``cells`` in the locked limits) allows 96,000 in the synthesized netlist.
+A lane holds about 12,500 cells of residual demodulator and 12,000 of engine, and the live demodulator about 7,000 flops of channel context, because the reference model needs about 600 to 800 bits per channel where the plan assumed 300. The plan sets ``N_SIC`` to whichever of 1, 2 or 3 brings the placed count nearest 32,000. One lane gives about 70,000 cells, two about 97,500 and three about 124,600, so ``N_SIC`` is 1 from commit b5a3cc7 on. The chip is still about three times the planned size. The locked limits plan 32,000 cells and the size check passes at most 1.5 times that, 48,000 in the synthesized netlist, so the chip fails it (row ``girder:size:cells``).
 
 The same RTL in the flow's own synthesis (``ABC_AREA = 1``) gave 245,505 cells, of which 126,216 were ABC buffers, and 17,632 flops (run ``first_rtl_place``). With one lane the flow placed 95,967 cells (run ``ci_place``).

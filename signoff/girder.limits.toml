@@ -5,10 +5,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: about 32,000 standard cells as placed, an estimate. Trial synthesis
-# with one SIC engine came to about 96,000 logic cells, so the estimate is corrected to that. A ceiling of
-# twice the estimate, since synthesis settings alone move the count by half.
-cells = 192000
+# Planned size: about 32,000 standard cells as placed, an estimate. The size check passes a synthesised
+# netlist of at most 1.5 times this figure.
+cells = 32000
 
 # Timing: setup at slow (1.08 V, 125 C) with maximum RC, hold at slow and fast with minimum RC.
 [[corner]]

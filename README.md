@@ -31,7 +31,7 @@ The bench's residual run checks quiet cancellation in mode T again, and fails on
 | hold at every corner | 0 ns | +0.050 ns at fast, +0.172 ns at slow |
 | slew, fanout, capacitance | Liberty's limits | one pin over, the spi_miso pad at 10.25 pF against 10 pF |
 | clocks | built tree, 150 ps clock pins at typical, port skew | 27 of 27 items, core_clk insertion 2.711 to 3.239 ns at slow |
-| standard cells | 192,000 (32,000 planned) | 96,999 synthesised logic cells |
+| standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 96,999 synthesised logic cells (main 98,457, run size_probe) |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | core utilization | 52% | 52.58% |
 | routing | no overflow or violation | 0 and 0 |
@@ -63,9 +63,10 @@ Each item of this table stands in signoff/pending with its figure.
 | live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
+| size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
 | rtl check | the command's proof falls back in 8 of 11 whole runs, again in s13r ('tool:' rows) | runs/release_1_0.rst |
 
-Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), the chip's size (`N_SIC` = 1) and the SRAM diodes counted as fanout (runs/history.rst).
+Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), and the SRAM diodes counted as fanout (runs/history.rst).
 
 Everything else is closed: the specification and the reference model, the flow from RTL to the finished GDS and its views in one command, every other target above, and the final netlist against the RTL in lockstep with 0 mismatches (s12a, runs/rtl_lockstep.rst).
 
