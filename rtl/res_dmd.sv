@@ -1151,8 +1151,9 @@ module res_dmd
       if (quiet_done) begin
         stamp <= 1'b1;
       end
+      // A block that ends in the same cycle keeps its record for the close
       if (clear || ctx_load || (begin_new && tel_active) || (tel_active && a_valid && a_gap)) begin
-        cancel <= record || cancel;
+        cancel <= (record && !fr_block_end) || cancel;
         record <= 1'b0;
         opening <= 1'b0;
         stamp <= 1'b0;
