@@ -647,7 +647,7 @@ package sic_lane_model_pkg;
     // request
     bit         rq_valid;
     bit         rq_mode;
-    bit [3:0]   rq_block;
+    bit [4:0]   rq_block;
     bit [4:0]   rq_bytes;
     bit [15:0]  rq_start;
     bit [11:0]  rq_frac;
@@ -667,7 +667,7 @@ package sic_lane_model_pkg;
     bit         searched;
     bit [1:0]   acquired;
     bit         loop_valid;
-    bit [3:0]   loop_block;
+    bit [4:0]   loop_block;
     bit         loop_last;
     bit [15:0]  loop_end;
     bit         plan_follow;
@@ -737,7 +737,7 @@ package sic_lane_model_pkg;
     bit [1:0]  chips_word[$];
 
     // REQUEST, READBACK AND CLEARS
-    function void request(bit mode, bit [3:0] block, bit [4:0] bytes, bit [15:0] start, bit [11:0] frac,
+    function void request(bit mode, bit [4:0] block, bit [4:0] bytes, bit [15:0] start, bit [11:0] frac,
                           bit [15:0] span_end, bit [15:0] rate, bit [15:0] freq, bit [15:0] phase, bit [7:0] amp);
       rq_valid = 1'b1;
       rq_mode = mode;
@@ -753,11 +753,11 @@ package sic_lane_model_pkg;
     endfunction
 
     function bit last_block();
-      if (rq_block == 4'd0) begin
+      if (rq_block == 5'd0) begin
         return payload[7:0] <= 8'd9;
       end
       if (l_field_valid) begin
-        return {1'b0, rq_block} + 5'd1 >= block_count(l_field);
+        return rq_block + 5'd1 >= block_count(l_field);
       end
       return rq_bytes < 5'd16;
     endfunction
@@ -767,13 +767,13 @@ package sic_lane_model_pkg;
       payload = bytes_read;
       last = last_block();
       last_span = last;
-      total_chips = ((rq_block == 4'd0) ? (rq_mode ? 12'd64 : 12'd48) : 12'd0)
+      total_chips = ((rq_block == 5'd0) ? (rq_mode ? 12'd64 : 12'd48) : 12'd0)
                     + ((12'(rq_bytes) + 12'd2) * (rq_mode ? 12'd8 : 12'd12)) + (last ? 12'd4 : 12'd0);
-      if (rq_block == 4'd0) begin
+      if (rq_block == 5'd0) begin
         l_field_valid = 1'b1;
         l_field = payload[7:0];
       end
-      encoder.prepare(rq_mode, rq_block == 4'd0, rq_bytes, payload);
+      encoder.prepare(rq_mode, rq_block == 5'd0, rq_bytes, payload);
     endfunction
 
     function void clear();
@@ -790,7 +790,7 @@ package sic_lane_model_pkg;
 
     // PASS PLAN
     function bit continued();
-      return loop_valid && (rq_block != 4'd0) && (rq_block == loop_block + 4'd1);
+      return loop_valid && (rq_block != 5'd0) && (rq_block == loop_block + 5'd1);
     endfunction
 
     function bit [15:0] span_fed();
@@ -908,7 +908,7 @@ package sic_lane_model_pkg;
         accumulator = 0;
       end
       if (kind == 2'd0) begin
-        carrier = ((rq_block == 4'd0) ? 20'd0 : {rq_phase, 4'd0}) + ROUND_BIAS;
+        carrier = ((rq_block == 5'd0) ? 20'd0 : {rq_phase, 4'd0}) + ROUND_BIAS;
         trim = 0;
         amplitude = {rq_amp, 4'd0};
       end

@@ -8,7 +8,6 @@ module dmd_estimate
 
   // Block that has just ended
   input  logic                      job_valid,
-  output logic                      job_ready,
   input  logic [2:0]                job_channel,
   input  logic                      job_mode,
   input  logic [4:0]                job_block,
@@ -39,7 +38,7 @@ module dmd_estimate
   output logic                      sic_req_valid,
   output logic [2:0]                sic_req_channel,
   output logic                      sic_req_mode,
-  output logic [3:0]                sic_req_block,
+  output logic [4:0]                sic_req_block,
   output logic [4:0]                sic_req_bytes,
   output logic [9:0]                sic_req_record,
   output logic [31:0]               sic_req_start,
@@ -58,6 +57,89 @@ module dmd_estimate
     CLOSE,
     REQUEST
   } step_e;
+
+  // WAITING JOBS
+  // Every channel's block can end within a few slots of the others, and a job takes about 40
+  // cycles, so up to seven jobs wait while one is worked on. Six wait here and one in the queue
+  // register. A channel's next block ends at least 80 samples later, long after its job is out.
+  localparam int WAIT_DEPTH = 6;
+
+  typedef struct packed {
+    logic [2:0]                channel;
+    logic                      mode;
+    logic [4:0]                block;
+    logic [4:0]                bytes;
+    logic                      crc_good;
+    logic                      record;
+    logic [9:0]                record_addr;
+    logic [31:0]               start_index;
+    logic [POS_FRAC-1:0]       start_frac;
+    logic [27:0]               length;
+    logic [CHIPS_W-1:0]        chips;
+    logic [MAG_SUM_W-1:0]      mag_sum;
+    logic [MAG_COUNT_W-1:0]    mag_count;
+    logic signed [LEVEL_W-1:0] plus;
+    logic signed [LEVEL_W-1:0] minus;
+    logic signed [7:0]         first_i;
+    logic signed [7:0]         first_q;
+  } job_t;
+
+  job_t       job_in;
+  job_t       wait_job [WAIT_DEPTH];
+  logic [2:0] wait_head;
+  logic [2:0] wait_tail;
+  logic [2:0] wait_count;
+  logic       wait_pop;
+
+  assign job_in.channel = job_channel;
+  assign job_in.mode = job_mode;
+  assign job_in.block = job_block;
+  assign job_in.bytes = job_bytes;
+  assign job_in.crc_good = job_crc_good;
+  assign job_in.record = job_record;
+  assign job_in.record_addr = job_record_addr;
+  assign job_in.start_index = job_start_index;
+  assign job_in.start_frac = job_start_frac;
+  assign job_in.length = job_length;
+  assign job_in.chips = job_chips;
+  assign job_in.mag_sum = job_mag_sum;
+  assign job_in.mag_count = job_mag_count;
+  assign job_in.plus = job_plus;
+  assign job_in.minus = job_minus;
+  assign job_in.first_i = job_first_i;
+  assign job_in.first_q = job_first_q;
+
+  function automatic logic [2:0] wait_step(input logic [2:0] position);
+    wait_step = (position == 3'(WAIT_DEPTH - 1)) ? 3'd0 : position + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_head <= '0;
+      wait_tail <= '0;
+      wait_count <= '0;
+    end else if (clear) begin
+      wait_head <= '0;
+      wait_tail <= '0;
+      wait_count <= '0;
+    end else begin
+      if (job_valid) begin
+        wait_tail <= wait_step(wait_tail);
+      end
+      if (wait_pop) begin
+        wait_head <= wait_step(wait_head);
+      end
+      wait_count <= wait_count + 3'(job_valid) - 3'(wait_pop);
+    end
+  end
+
+  for (genvar k = 0; k < WAIT_DEPTH; k++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (job_valid && wait_tail == 3'(k)) begin
+        wait_job[k] <= job_in;
+      end
+    end
+  end
 
   // QUEUED JOB
   logic                      queued;
@@ -81,24 +163,26 @@ module dmd_estimate
 
   step_e                     step;
   logic                      take;
+  job_t                      head_job;
 
-  assign job_ready = !queued;
   assign take = queued && (step == IDLE);
+  assign wait_pop = !queued && (wait_count != 3'd0);
+  assign head_job = wait_job[wait_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 1'b0;
     end else if (clear) begin
       queued <= 1'b0;
-    end else if (job_valid && !queued) begin
+    end else if (wait_pop) begin
       queued <= 1'b1;
     end else if (take) begin
       queued <= 1'b0;
     end
   end
 
-  // The queue register loads on every cycle while it is empty, so its enable is a flop rather than the
-  // job's valid. That flop is a copy of !queued of its own, to keep its load off the take path.
+  // The queue register loads on every cycle while it is empty, so its enable is a flop rather than
+  // the pop. That flop is a copy of !queued of its own, to keep its load off the take path.
   logic queue_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +190,7 @@ module dmd_estimate
       queue_empty <= 1'b1;
     end else if (clear) begin
       queue_empty <= 1'b1;
-    end else if (job_valid && !queued) begin
+    end else if (wait_pop) begin
       queue_empty <= 1'b0;
     end else if (take) begin
       queue_empty <= 1'b1;
@@ -115,23 +199,23 @@ module dmd_estimate
 
   always_ff @(posedge clk) begin
     if (queue_empty) begin
-      q_channel <= job_channel;
-      q_mode <= job_mode;
-      q_block <= job_block;
-      q_bytes <= job_bytes;
-      q_crc_good <= job_crc_good;
-      q_record <= job_record;
-      q_record_addr <= job_record_addr;
-      q_start_index <= job_start_index;
-      q_start_frac <= job_start_frac;
-      q_length <= job_length;
-      q_chips <= job_chips;
-      q_mag_sum <= job_mag_sum;
-      q_mag_count <= job_mag_count;
-      q_plus <= job_plus;
-      q_minus <= job_minus;
-      q_first_i <= job_first_i;
-      q_first_q <= job_first_q;
+      q_channel <= head_job.channel;
+      q_mode <= head_job.mode;
+      q_block <= head_job.block;
+      q_bytes <= head_job.bytes;
+      q_crc_good <= head_job.crc_good;
+      q_record <= head_job.record;
+      q_record_addr <= head_job.record_addr;
+      q_start_index <= head_job.start_index;
+      q_start_frac <= head_job.start_frac;
+      q_length <= head_job.length;
+      q_chips <= head_job.chips;
+      q_mag_sum <= head_job.mag_sum;
+      q_mag_count <= head_job.mag_count;
+      q_plus <= head_job.plus;
+      q_minus <= head_job.minus;
+      q_first_i <= head_job.first_i;
+      q_first_q <= head_job.first_q;
     end
   end
 
@@ -542,7 +626,7 @@ module dmd_estimate
   // The request is read from the working copy, which holds still from the take to the next one
   assign sic_req_channel = w_channel;
   assign sic_req_mode = w_mode;
-  assign sic_req_block = w_block[3:0];
+  assign sic_req_block = w_block;
   assign sic_req_bytes = w_bytes;
   assign sic_req_record = w_record_addr;
   assign sic_req_start = r_start_index;
@@ -569,13 +653,23 @@ module dmd_estimate
   end
 
   // A channel is closing from its job's arrival to its close
-  always_comb begin
-    closing = '0;
-    if (queued) begin
-      closing[q_channel] = 1'b1;
-    end
-    if (step == RUN || step == SPAN || step == CLOSE) begin
-      closing[w_channel] = 1'b1;
+  logic close_end;
+
+  assign close_end = (step == SPAN && !w_record) || (step == CLOSE && close_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= '0;
+    end else if (clear) begin
+      closing <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (job_valid && job_channel == 3'(c)) begin
+          closing[c] <= 1'b1;
+        end else if (close_end && w_channel == 3'(c)) begin
+          closing[c] <= 1'b0;
+        end
+      end
     end
   end
 

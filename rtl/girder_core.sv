@@ -849,7 +849,7 @@ module girder_core
   logic             sic_req_valid;
   logic [2:0]       sic_req_channel;
   logic             sic_req_mode;
-  logic [3:0]       sic_req_block;
+  logic [4:0]       sic_req_block;
   logic [4:0]       sic_req_bytes;
   logic [9:0]       sic_req_record;
   logic [31:0]      sic_req_start;
@@ -916,7 +916,7 @@ module girder_core
   logic [LANES*32-1:0]         lane_report_index;
   logic [LANES-1:0]            lane_request;
   logic                        req_mode;
-  logic [3:0]                  req_block;
+  logic [4:0]                  req_block;
   logic [4:0]                  req_bytes;
   logic [9:0]                  req_record;
   logic [31:0]                 req_start;

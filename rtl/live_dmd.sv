@@ -21,7 +21,7 @@ module live_dmd
   output logic                sic_req_valid,
   output logic [2:0]          sic_req_channel,
   output logic                sic_req_mode,
-  output logic [3:0]          sic_req_block,
+  output logic [4:0]          sic_req_block,
   output logic [4:0]          sic_req_bytes,
   output logic [9:0]          sic_req_record,
   output logic [31:0]         sic_req_start,
@@ -1440,7 +1440,6 @@ module live_dmd
   logic      block_begin;
   logic      block_next;     // a later block of the same telegram begins
   logic      job_push;
-  logic      job_ready;
   logic      job_record;
   logic [9:0] record_addr [CHANNELS];
   logic [CHANNELS-1:0] record_ok;
@@ -1616,7 +1615,6 @@ module live_dmd
     end
     if (job_push) begin
       writes_next.record = 1'b0;
-      writes_next.cancel = ctx.writes.record && !job_ready;
     end
     if (!s_kill && block_begin && !(r_dec_mode_c && ctx.writes.record)) begin
       writes_next.open = 1'b1;
@@ -1885,13 +1883,12 @@ module live_dmd
     .rst_n              (rst_n),
     .clear              (clear),
     .job_valid          (phase[PC_WRITE][7] && job_push && !s_kill && !s_fresh),
-    .job_ready          (job_ready),
     .job_channel        (s_channel),
     .job_mode           (cur.tel.mode),
     .job_block          (cur.tel.block),
     .job_bytes          (r_fr_block_size),
     .job_crc_good       (r_fr_crc_good),
-    .job_record         (job_record && job_ready),
+    .job_record         (job_record),
     .job_record_addr    (record_addr[s_channel]),
     .job_start_index    (snap_index),
     .job_start_frac     (cur.tel.edge_frac),

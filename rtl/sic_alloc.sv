@@ -12,7 +12,7 @@ module sic_alloc #(
   input  logic                       sic_req_valid,
   input  logic [2:0]                 sic_req_channel,
   input  logic                       sic_req_mode,
-  input  logic [3:0]                 sic_req_block,
+  input  logic [4:0]                 sic_req_block,
   input  logic [4:0]                 sic_req_bytes,
   input  logic [9:0]                 sic_req_record,
   input  logic [31:0]                sic_req_start,
@@ -40,7 +40,7 @@ module sic_alloc #(
   // request to the lanes
   output logic [LANES-1:0]           lane_req_valid,
   output logic                       req_mode,
-  output logic [3:0]                 req_block,
+  output logic [4:0]                 req_block,
   output logic [4:0]                 req_bytes,
   output logic [9:0]                 req_record,
   output logic [31:0]                req_start,
@@ -408,7 +408,7 @@ module sic_alloc #(
     if (!rst_n) begin
       drop_insert <= 1'b0;
     end else begin
-      drop_insert <= req_drop && (req_block == 4'd0);
+      drop_insert <= req_drop && (req_block == 5'd0);
     end
   end
 

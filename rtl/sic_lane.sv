@@ -16,7 +16,7 @@ module sic_lane #(
   input  logic [dmd_pkg::CTX_W-1:0] ctx,
   input  logic                      req_valid,
   input  logic                      req_mode,
-  input  logic [3:0]                req_block,
+  input  logic [4:0]                req_block,
   input  logic [4:0]                req_bytes,
   input  logic [9:0]                req_record,
   input  logic [31:0]               req_start,
@@ -216,7 +216,7 @@ module sic_lane #(
   // REQUEST REGISTER
   logic        rq_valid;
   logic        rq_mode;
-  logic [3:0]  rq_block;
+  logic [4:0]  rq_block;
   logic [4:0]  rq_bytes;
   logic [9:0]  rq_record;
   logic [15:0] rq_start;             // low bits of sample indices are enough inside a window
@@ -314,8 +314,8 @@ module sic_lane #(
   logic       last_span;              // registered copy for the pass plan
 
   assign block_total = dmd_pkg::block_count(l_field);
-  assign last_block = (rq_block == 4'd0) ? (payload[7:0] <= 8'd9)
-                      : (l_field_valid ? ({1'b0, rq_block} + 5'd1 >= block_total) : (rq_bytes < 5'd16));
+  assign last_block = (rq_block == 5'd0) ? (payload[7:0] <= 8'd9)
+                      : (l_field_valid ? (rq_block + 5'd1 >= block_total) : (rq_bytes < 5'd16));
 
   always_ff @(posedge gclk) begin
     last_span <= last_block;
@@ -327,7 +327,7 @@ module sic_lane #(
       l_field <= '0;
     end else if (wipe) begin
       l_field_valid <= 1'b0;
-    end else if (readback_done && rq_block == 4'd0) begin
+    end else if (readback_done && rq_block == 5'd0) begin
       l_field_valid <= 1'b1;
       l_field <= payload[7:0];
     end
@@ -338,7 +338,7 @@ module sic_lane #(
     .rst_n       (rst_n),
     .prepare     (readback_done),
     .mode        (rq_mode),
-    .header      (rq_block == 4'd0),
+    .header      (rq_block == 5'd0),
     .last        (last_block),
     .bytes       (rq_bytes),
     .payload     (payload),
@@ -442,7 +442,7 @@ module sic_lane #(
   logic        searched;
   logic [1:0]  acquired;             // acquisition reads done for the current request
   logic        loop_valid;           // the loop state continues the last regenerated block
-  logic [3:0]  loop_block;
+  logic [4:0]  loop_block;
   logic        loop_last;            // the last regenerated block ended its telegram
   logic [15:0] loop_end;             // last word fed from the last regenerated span
   logic        tail_pending;         // a telegram has ended and the words after it are not yet searched
@@ -485,7 +485,7 @@ module sic_lane #(
     span_fed <= {rq_end[15:2] - 14'd1, 2'b00};
   end
 
-  assign continued = loop_valid && (rq_block != 4'd0) && (rq_block == loop_block + 4'd1);
+  assign continued = loop_valid && (rq_block != 5'd0) && (rq_block == loop_block + 5'd1);
   assign count_high_less = count[31:16] - 16'd1;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -954,7 +954,7 @@ module sic_lane #(
     .acquire_frequency (acquired == 2'd0),
     .acquire_finish (acquire_finish),
     .mode           (rq_mode),
-    .header         (rq_block == 4'd0),
+    .header         (rq_block == 5'd0),
     .pass_first     (pass_start_index[15:0]),
     .span_start     (rq_start),
     .span_frac      (rq_frac),

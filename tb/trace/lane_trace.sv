@@ -9,7 +9,7 @@ module lane_trace #(
   // requests, readback, handover and clears
   input  logic         in_req_valid,
   input  logic         rq_mode,
-  input  logic [3:0]   rq_block,
+  input  logic [4:0]   rq_block,
   input  logic [4:0]   rq_bytes,
   input  logic [9:0]   rq_record,
   input  logic [15:0]  rq_start,
@@ -43,7 +43,7 @@ module lane_trace #(
   input  logic         searched,
   input  logic [1:0]   acquired,
   input  logic         loop_valid,
-  input  logic [3:0]   loop_block,
+  input  logic [4:0]   loop_block,
   input  logic         loop_last,
   input  logic [15:0]  loop_end,
   input  logic         rq_done,

@@ -26,7 +26,7 @@ module span_trace
   input logic                     req_valid,
   input logic [2:0]               req_channel,
   input logic                     req_mode,
-  input logic [3:0]               req_block,
+  input logic [4:0]               req_block,
   input logic [31:0]              req_start,
   input logic [11:0]              req_frac,
   input logic [31:0]              req_end,
