@@ -42,7 +42,7 @@ reset                           clears
 BIST start                      the window writer, both demodulators, the lane and the frame-buffer pointers, held until the run ends; registers, counters and sticky flags are kept
 ==============================  ==========================================================================================
 
-The first SPI frame may start 200 ns after ``rst_n`` rises. A good first access is a read of ``ID`` (0x00, reads 0x47) and ``VERSION`` (0x01, reads 0x01), followed by ``STATUS`` (0x02), whose bit 0 (ready) is high once the core is out of reset. An answer to a read needs ``core_clk`` running at 25 MHz or more.
+The first SPI frame may start 8 ``core_clk`` periods after ``rst_n`` rises (67 ns at 120 MHz) if ``spi_csn`` has been high for the 4 core periods before it. A good first access is a read of ``ID`` (0x00, reads 0x47) and ``VERSION`` (0x01, reads 0x01), followed by ``STATUS`` (0x02), whose bit 0 (ready) is high once the core is out of reset. SPI needs ``core_clk`` running at 40 MHz or more.
 
 Clocks
 ------

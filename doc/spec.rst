@@ -63,7 +63,7 @@ BIST (``datapath_hold``)    window writer, demodulator contexts,   samples are d
                             lanes, frame-buffer pointers
 ==========================  =====================================  ==================================================================
 
-The minimum length of ``rst_n`` low is 200 ns. That covers five ``smp_clk`` periods and 24 ``core_clk`` periods, and more than two of each domain's clock edges reach the synchronisers. It does not depend on ``spi_sck``, which is often stopped. The first SPI frame after a reset may start 200 ns after ``rst_n`` rises, and the first sample beat 200 ns after it.
+The minimum length of ``rst_n`` low is 200 ns. That covers five ``smp_clk`` periods and 24 ``core_clk`` periods, and more than two of each domain's clock edges reach the synchronisers. It does not depend on ``spi_sck``, which is often stopped. The first SPI frame after a reset may start 8 ``core_clk`` periods after ``rst_n`` rises (67 ns at 120 MHz) if ``spi_csn`` has been high for the 4 core periods before it, and the first sample beat 200 ns after it.
 
 Ports and pads
 --------------
@@ -134,11 +134,11 @@ Live demodulator
 SIC lanes
 ~~~~~~~~~
 
-- A lane is taken by a channel at its first request and held until the residual telegram ends, fails or times out. A channel holds at most one lane, and its later requests go to that lane.
+- A lane is taken by a channel at its first request and held until the residual telegram ends, fails or times out. It times out when the window writer overtakes the residual demodulator's resume point, so a channel whose samples stop holds its lane until they resume. A channel holds at most one lane, and its later requests go to that lane.
 - A request that finds no free lane, or whose span has left the window, is dropped and counted.
 - Before a pass the lane reads the block's payload back from the frame buffer and re-encodes the chips, since no other unit keeps them.
 - A pass starts only after ``win_wr`` has written the word that holds the block's last sample, at most 900 cycles after the CRC.
-- The first pass of a telegram covers the whole window from the word after the write pointer, 511 words in about 1,030 cycles. Later passes run from the residual demodulator's resume point to the block's end.
+- The first pass of a telegram covers the whole window from the word after the write pointer, 511 words in about 1,030 cycles. After a reset or BIST it covers only the words written since, so it is shorter, and ``PASS_MAX`` counts it too. Later passes run from the residual demodulator's resume point to the block's end.
 - While a lane holds a residual telegram and has no request pending, it runs passes with regeneration off from the resume point towards the newest word, at least every 64 words, so the residual demodulator follows the channel after the strong telegram ends. Such a pass stops before the first sample of any live block that is not yet cancelled, and stays one preamble-and-sync length behind the newest word.
 
 The engine reads one word and writes it back later, one word every two cycles with read and write slots interleaved. The latency from a word's read to its write-back is odd and at most 7 cycles, within the 8 that the statement of work allows, and it is exactly 7: the crossbar and the window port each register the lane's request before the macro, the port captures ``A_DOUT``, and the lane's own stages make up the rest. The phase accumulator advances two samples in one cycle. The waveform is regenerated from the preamble, the sync and the block's chips, with the deviation and frequency offset per sample, a sine and cosine table and the amplitude, and is subtracted with saturation. A decision-directed loop tracks carrier phase and amplitude along the block, because a 10 Hz offset error turns the phase by 0.14 rad over a 216-chip block.
