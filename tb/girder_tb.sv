@@ -1269,10 +1269,11 @@ module girder_tb;
     expect_reg(REG_RECORD_WORDS, 8'd0, $sformatf("RECORD_WORDS after empty pops %s", when));
   endtask
 
-  // Waits for sts BIST done, then returns at once, which is the first cycle the host can see.
-  task automatic wait_bist_done(input real limit_ns);
+  // Waits for sts BIST done, then returns at once, which is the first cycle the host can see. The
+  // time is counted from started where it is given, else from the call.
+  task automatic wait_bist_done(input real limit_ns, input realtime started = -1.0);
     realtime start;
-    start = $realtime;
+    start = (started < 0.0) ? $realtime : started;
     while (sts[STS_BIST_DONE] !== 1'b0 && $realtime - start < 2000.0)
       #(10.0);
     while (sts[STS_BIST_DONE] !== 1'b1 && $realtime - start < limit_ns)
@@ -1408,19 +1409,21 @@ module girder_tb;
   task automatic test_bist();
     logic [7:0] value;
     byte_q data;
+    realtime started;
     watchdog_ns = 6.0e6;
     power_on();
     start_chip();
 
     step("started by tst_bist, the mbist mode");
     tst_bist = 1'b1;
+    started = $realtime;
     #(2000.0);
     check(sts[STS_READY] === 1'b0, "sts ready high during BIST");
     read_reg(REG_STATUS, value);
     check(!value[STS_READY] && !value[STS_BIST_DONE], $sformatf("STATUS 0x%02h during BIST", value));
     expect_reg(REG_ID, 8'h47, "ID read during BIST");
     expect_reg(REG_RECORD_WORDS, 8'd0, "RECORD_WORDS during BIST");
-    wait_bist_done(1.0e6);
+    wait_bist_done(1.0e6, started);
     check(sts[STS_BIST_FAIL] === 1'b0, "sts BIST fail after a BIST of good macros");
     check(sts[STS_READY] === 1'b1, "sts ready low after BIST");
     u_spi.read_regs(REG_ID, 2, data);
