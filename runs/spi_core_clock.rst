@@ -40,4 +40,4 @@ The project bench's ``+test=spi`` frames its first write 200 ns after ``rst_n`` 
    CHECK FAIL 159491.0 ns: CHANNEL_ENABLE written in the first frame after reset is 0xff, expected 0x81
    BENCH FAIL 1 failed checks in spi
 
-Open: the bench's fb_wrap run still drains the frame buffer with ``core_clk`` at 40 ns (25 MHz), below the figure, and was not changed here. The recovery check of sign-off times the frame release only against SCK, and no timing run was made for these figures.
+Open: the bench's fb_wrap run still drains the frame buffer with ``core_clk`` at 40 ns (25 MHz), below the figure, and was not changed here. No timing run was made for these figures.
