@@ -24,7 +24,7 @@ of which hold buffers                                  87,440 um²      90,497 u
 g                                                      1.294           1.277
 =====================================================  ==============  ==============
 
-The clock tree was the largest part of the growth, because the tree builder took ``sg13g2_buf_16`` for every buffer, even with ``sg13g2_buf_8`` offered. The tree now takes ``sg13g2_buf_8`` at its leaves and balances its gated branches from the clock pads, which on rt7's placement took the clock cells from 234,264 to 150,078 um² and the hold buffers from 103,225 to 63,259 um² (runs/clock_tree.rst). The hold buffers come from the shift paths, which the flow repairs with ``tst_se`` free, and from the SRAM inputs, which need up to 1.05 ns of hold at the slow corner. The flow uses g = 1.277. W is rounded to whole rows (3.78) in height and whole sites (0.48) in width, so the core is square within one row. Setting ``CORE_SIDE_UM`` freezes W at RTL freeze.
+The clock tree was the largest part of the growth, because the tree builder took ``sg13g2_buf_16`` for every buffer, even with ``sg13g2_buf_8`` offered. The tree now takes ``sg13g2_buf_8`` at its leaves and balances its gated branches from the clock pads, which on rt7's placement took the clock cells from 234,264 to 150,078 um² and the hold buffers from 103,225 to 63,259 um² (runs/clock_tree.rst). The hold buffers come from the shift paths, which the flow repairs with ``tst_se`` free, and from the SRAM inputs, which need up to 1.05 ns of hold at the slow corner. With the chains stitched within each clock tree the hold buffers fell by more than half, and run ``b14`` measured g = 1.163 (2,532,692 um² after the tree over 2,177,953 um² synthesized), which the flow uses. W is rounded to whole rows (3.78) in height and whole sites (0.48) in width, so the core is square within one row. Setting ``CORE_SIDE_UM`` freezes W at RTL freeze.
 
 The north window band ends at x = 1,768.96, and its 20 um halo must clear the keep-out at 7W/8, so W must be at least 2,044. The floorplan step stops with an error below that.
 

@@ -52,9 +52,9 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # FLOORPLAN
 export TARGET_UTILIZATION = 52
-# Cell area after the clock tree and repair over the synthesized area as core_size.tcl counts it, 1.248
-# on the routed chip of run rt4 (1.277 in run cts_growth, before the chains followed the placement).
-export CELL_GROWTH = 1.248
+# Cell area after the clock tree and repair over the synthesized area as core_size.tcl counts it, 1.163
+# in run b14 (2,532,692 over 2,177,953 um2), with the chains stitched tree by tree.
+export CELL_GROWTH = 1.163
 # The core side is fixed at RTL freeze: 52% of the routed chip of run rt4 (cells 2,647,522 um2 with
 # spares and antenna cells, macros 1,360,259 um2).
 export CORE_SIDE_UM ?= 2776.19
