@@ -208,7 +208,7 @@ package record_checker_pkg;
         logic [31:0] h;
         bit same;
         h = records[r].word[0];
-        if (h[19] || field(h, 24, 22) != channel || h[21] != tx.mode || field(h, 18, 15) != block
+        if (h[19] || field(h, 24, 22) != channel || h[21] != tx.mode || field(h, 18, 15) != block % 16
             || field(h, 14, 10) != data.size() || (source >= 0 && h[27] != source))
           continue;
         same = 1'b1;
@@ -317,8 +317,9 @@ package record_checker_pkg;
       logic [31:0] h;
       h = record.word[0];
       foreach (expected[e])
-        if (expected[e].source == 0 && expected[e].channel == field(h, 24, 22) && expected[e].block == field(h, 18, 15)
-            && expected[e].mode == h[21] && field(h, 14, 10) == expected[e].bytes && same_data(record, expected[e]))
+        if (expected[e].source == 0 && expected[e].channel == field(h, 24, 22)
+            && expected[e].block % 16 == field(h, 18, 15) && expected[e].mode == h[21]
+            && field(h, 14, 10) == expected[e].bytes && same_data(record, expected[e]))
           return 1'b1;
       return 1'b0;
     endfunction
@@ -327,11 +328,12 @@ package record_checker_pkg;
       return longint'(record.word[1]) >= block.first_lo && longint'(record.word[1]) <= block.first_hi;
     endfunction
 
+    // The header holds the block index's low four bits, so block 16 of a 17-block telegram reads as 0.
     function bit fits(input record_t record, input expected_t block);
       logic [31:0] h;
       h = record.word[0];
       return field(h, 24, 22) == block.channel && h[27] == block.source && h[21] == block.mode
-             && field(h, 18, 15) == block.block && !h[19] && block.hits == 0;
+             && field(h, 18, 15) == block.block % 16 && !h[19] && block.hits == 0;
     endfunction
 
     // Every expected block that is not optional must be read exactly once, with its bytes,
