@@ -95,7 +95,11 @@
       "+test=resets",
       "+test=review",
       "+test=residual",
-      "+test=random_collision +seed=1"
+      "+test=random_collision +seed=1",
+      "+test=block_ends",
+      "+test=pass_stall",
+      "+test=rate_offset",
+      "+test=last_block"
     ],
     "timescale": "1ns/1ps"
   },

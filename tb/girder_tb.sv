@@ -608,6 +608,10 @@ module girder_tb;
       "residual":    test_residual();
       "sync_position": test_sync_position();
       "random_collision": test_random_collision();
+      "block_ends":  test_block_ends();
+      "pass_stall":  test_pass_stall();
+      "last_block":  test_last_block();
+      "rate_offset": test_rate_offset();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -2542,6 +2546,225 @@ module girder_tb;
       end
     check_status_clean("after the cases");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after cases that each wait for the lane");
+  endtask
+
+  // TEST: BLOCK ENDS
+  // Every channel carries a one-block mode-C telegram from the same sample index, to within a
+  // quarter sample, so the eight block ends reach the live estimator in consecutive slots of one
+  // round. No rule of the records allows an aborted record here. With SIC on, every block's CRC
+  // pass also raises a request, which a free lane takes and sic_alloc otherwise drops and counts.
+  localparam real ENDS_START = 60.3;
+
+  function automatic void place_block_ends(input int unsigned seed, output wmbus_tx tx[8]);
+    for (int c = 0; c < 8; c++)
+      tx[c] = air.place(c, MODE_C, 9, seed + c, 560.0 + 64.0 * c, ENDS_START + 0.03 * c, -2800.0 + 800.0 * c, 0.0,
+                        0.7 * c);
+  endfunction
+
+  task automatic check_block_ends(input string when, input wmbus_tx tx[8]);
+    for (int c = 0; c < 8; c++)
+      check(records.count_block(c, tx[c], 0, 0) == 1,
+            $sformatf("block ends in one round, %s: channel %0d's block not read once as a good live record", when, c));
+  endtask
+
+  task automatic test_block_ends();
+    wmbus_tx tx[8];
+    watchdog_ns = 4.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+
+    // SIC comes first, so the lane's whole-window search finds only these telegrams.
+    step("eight block ends in one round with SIC on");
+    place_block_ends(81, tx);
+    play("ends sic", air.length() + 200, 81);
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the block ends with SIC on");
+    stop_draining();
+    drain_all();
+    records.residual_optional();
+    records.check_all(1'b0);
+    check_block_ends("SIC on", tx);
+    expect_reg(REG_DROP_COUNT, 8'(8 - LANES),
+               "block ends in one round, SIC on: DROP_COUNT, one request for each block that found no free lane");
+
+    step("eight block ends in one round with SIC off");
+    records.clear();
+    records.live_only = 1'b1;
+    write_reg(REG_CTRL, 8'h05);
+    draining = 1'b1;
+    u_smp.pace(FULL_SLOT_NS);
+    place_block_ends(91, tx);
+    play("ends live", air.length() + 200, 91);
+    wait_played(20.0);
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+    check_block_ends("SIC off", tx);
+    check_status_clean("after the block ends");
+  endtask
+
+  // TEST: PASS STALL
+  // A whole-window pass on channel 0 while its sample writer writes the same window. Each sample
+  // write takes one of the lane's slots, and the pass must still keep within the limit.
+  // From shortly before the block ends the port runs at 1,215 ns a round, so channel 0's words are
+  // written 583 cycles apart and the first write that meets the pass falls on its fourth read
+  // word, while the stream is still filling. Writes later in a pass cost one cycle each.
+  localparam int STALL_BLOCK_END = 2150;   // samples, the windows are full from 2,048
+  localparam int STALL_LEAD = 200;   // samples at the stall pace ahead of the block end
+  localparam real STALL_SLOT_NS = 1215.0;
+
+  task automatic test_pass_stall();
+    wmbus_tx tx;
+    logic [7:0] value;
+    logic [7:0] high;
+    int pass_max;
+    watchdog_ns = 4.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(FAST_SLOT_NS);
+
+    step("a one-block telegram that ends on full windows");
+    tx = air.make(MODE_C, 9, 501, 1000.0, 0.0, 1500.0, 0.0, 1.1);
+    tx = air.place(0, MODE_C, 9, 501, 1000.0, real'(STALL_BLOCK_END - tx.block_first_sample(1)) + 0.4, 1500.0, 0.0, 1.1);
+    play("pass stall", air.length() + 100, 501);
+    u_smp.pace(STALL_SLOT_NS, 32'(phase_base[0] + STALL_BLOCK_END - STALL_LEAD + chip_base[0]));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the telegram");
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+    check(records.count_block(0, tx, 0, 0) == 1, "pass stall: the telegram's block not read live once");
+
+    read_reg(REG_PASS_MAX_LO, value);
+    read_reg(REG_PASS_MAX_HI, high);
+    pass_max = {high[3:0], value};
+    $display("FIGURE sic_window_cycles_stalled %0d", pass_max);
+    check(pass_max >= 2 * 511, $sformatf("pass stall: no whole-window pass, PASS_MAX reads %0d", pass_max));
+    check(pass_max <= 1040,
+          $sformatf("pass stall: whole-window pass of %0d cycles with sample writes in it, over the limit of 1,040",
+                    pass_max));
+    check_status_clean("after the stalled pass");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the stalled pass");
+  endtask
+
+  // TEST: LAST BLOCK
+  // A mode-C telegram of L = 255 has 17 blocks, and its block 16 holds 6 bytes, 64 chips with
+  // the CRC. A weaker one-block telegram 12 dB down at the same offset starts 20 samples into that
+  // block, so its preamble and sync lie under it and its data follow the stronger one's end. Only
+  // block 16's regeneration uncovers the weaker sync. +last_length moves the stronger telegram to
+  // another length, and the weaker then goes under its last block.
+  localparam real LAST_WEAKER_DB = 12.0;
+
+  task automatic test_last_block();
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    int length;
+    int last;
+    watchdog_ns = 14.0e6;
+    if (!$value$plusargs("last_length=%d", length))
+      length = 255;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(FAST_SLOT_NS);
+
+    step($sformatf("a weaker telegram under the last block of a telegram of L = %0d", length));
+    stronger = air.place(0, MODE_C, length, 601, 1024.0, 40.3, 1500.0, 0.0, 0.9);
+    last = stronger.block_total() - 1;
+    weaker = air.place(0, MODE_C, 9, 602, 1024.0 / (10.0 ** (LAST_WEAKER_DB / 20.0)),
+                       real'(stronger.block_first_sample(last)) + 20.6, 1500.0, 0.0, 2.3);
+    check(length != 255 || last == 16, $sformatf("last block scenario: L = 255 gives %0d blocks", last + 1));
+    check(length != 255 || weaker.block_first_sample(0) > int'(stronger.end_time()),
+          "last block scenario: the weaker telegram's data do not follow the stronger one's end");
+    play("last block", int'(weaker.end_time()) + 100, 603);
+    fast_before_lane(0, phase_base[0] + stronger.block_first_sample(last));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+
+    for (int b = 0; b <= last; b++)
+      check(records.count_block(0, stronger, b, 0) == 1, $sformatf("last block: block %0d of %0d not read live once", b,
+                                                                   last + 1));
+    check(records.model_block("last block", 0, 1, 0) == 2, "last block: the model does not recover the weaker telegram");
+    check(records.count_block(0, weaker, 0, 1) == 1,
+          $sformatf("last block: the weaker telegram under block %0d not recovered from the residual", last));
+    check_status_clean("after the last block");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the last block");
+  endtask
+
+  // TEST: RATE AND OFFSET LIMITS
+  // Clean single telegrams that the live demodulator must decode at the limits of chip rate and
+  // carrier offset, each the first on its channel after rst_n. Those on channels 1 and 4 of the
+  // mode-T phase and on channels 1 and 7 of the mode-C phase were drawn at random, one in each
+  // phase, with the same noise seed, and the others are the same telegrams at the opposite
+  // chip-rate error or offset sign.
+  localparam int unsigned LIMITS_NOISE_SEED = 77;
+
+  typedef struct {
+    int channel;
+    int l_field;
+    int seed;
+    real amplitude;
+    real start;
+    real freq_hz;
+    real rate;
+    real phase;
+  } limit_tx_t;
+
+  task automatic limits_phase(input string name, input mode_e mode, input limit_tx_t list[]);
+    wmbus_tx tx[];
+    stop_draining();
+    records.clear();
+    pulse_reset(RESET_NS);
+    #(RESET_NS);
+    start_chip(8'h05);
+    records.live_only = 1'b1;
+    tx = new[list.size()];
+    foreach (list[k])
+      tx[k] = air.place(list[k].channel, mode, list[k].l_field, list[k].seed, list[k].amplitude, list[k].start,
+                        list[k].freq_hz, list[k].rate, list[k].phase);
+    play(name, air.length() + 200, LIMITS_NOISE_SEED);
+    wait_played(20.0);
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+    foreach (list[k])
+      for (int b = 0; b < tx[k].block_total(); b++)
+        check(records.count_block(list[k].channel, tx[k], b, 0) == 1,
+              $sformatf("%s: block %0d of the telegram on channel %0d at %0.0f%% and %0.0f Hz not read live once", name, b,
+                        list[k].channel, 100.0 * list[k].rate, list[k].freq_hz));
+  endtask
+
+  task automatic test_rate_offset();
+    limit_tx_t rate_list[];
+    limit_tx_t offset_list[];
+    watchdog_ns = 4.0e6;
+    rate_list = '{
+      '{1, 12, 1757, 908.0, 24.699, -843.0, -0.12, 1.901},
+      '{4, 19, 2768, 646.0, 53.237, -1169.0, 0.12, 3.678},
+      '{0, 12, 1757, 908.0, 24.699, -843.0, 0.12, 1.901},
+      '{5, 19, 2768, 646.0, 53.237, -1169.0, -0.12, 3.678}
+    };
+    offset_list = '{
+      '{1, 17, 3701, 521.0, 25.021, -9442.0, 0.0, 0.647},
+      '{7, 15, 3787, 648.0, 317.085, -9613.0, 0.0, 2.665},
+      '{0, 17, 3701, 521.0, 25.021, 9442.0, 0.0, 0.647},
+      '{6, 15, 3787, 648.0, 317.085, 9613.0, 0.0, 2.665}
+    };
+    power_on();
+    u_smp.start();
+    u_smp.pace(FULL_SLOT_NS);
+
+    step("mode-T telegrams at 12% fast and slow");
+    limits_phase("chip-rate limit", MODE_T, rate_list);
+    step("mode-C telegrams 9.4 to 9.6 kHz below and above the carrier");
+    limits_phase("offset limit", MODE_C, offset_list);
+    check_status_clean("after the limit telegrams");
   endtask
 
   // TEST: SPI
