@@ -22,6 +22,7 @@ package dmd_pkg;
   localparam logic [PERIOD_W-1:0] PERIOD_MAX = 19'd304087;       // 4.0 * 1.16
   localparam int SEARCH_KP_SHIFT = 2;
   localparam int SEARCH_KI_SHIFT = 5;
+  localparam int SEARCH_RETRY_CHIPS = 6;    // alike search chips that move the loop half a chip
   localparam int DATA_KP_SHIFT = 3;
   localparam int DATA_KI_SHIFT = 7;
   localparam int LEVEL_SHIFT = 4;
@@ -161,6 +162,7 @@ package dmd_pkg;
     logic [PERIOD_W-1:0]        start_period;   // telegram loop's period at the block start
     older_t                     older;
     rate_t                      rate;
+    logic [2:0]                 search_alike;   // search chips decided as the one before, in a row
   } live_ctx_t;
 
   localparam int LIVE_CTX_W = $bits(live_ctx_t);

@@ -1152,11 +1152,29 @@ module live_dmd
   // because the compare behind rate_take is too deep to reach the context store in the cycle after r_s_tau
   loop_t search_next;
 
+  logic search_quiet;
+
+  assign search_quiet = r_mag < MAG_W'(SQUELCH << MAG_FRAC);
+
+  // SEARCH PHASE RETRY
+  // Half a chip off a 0101 preamble every chip holds two samples of each value, and a frequency
+  // offset gives every chip's sum the same sign. No edge is then seen to correct the loop, so after
+  // SEARCH_RETRY_CHIPS alike chips with no telegram framed its next edge moves half a period later.
+  logic search_alike;
+  logic search_retry;
+
+  assign search_alike = cur.search.last == (r_s_chip_value ? 2'd1 : 2'd2);
+  assign search_retry = r_s_chip_valid && search_alike && (ctx.search_alike == 3'(SEARCH_RETRY_CHIPS - 2))
+                      && (cur.tel.state == TEL_IDLE) && !search_quiet;
+
   always_comb begin
     search_next = r_s_loop;
     if (r_rate_take) begin
       search_next.pos = r_rate_base + $signed({1'b0, r_rate_period});
       search_next.period = r_rate_period;
+    end else if (search_retry) begin
+      search_next.pos = r_s_loop.pos + $signed({2'b00, r_s_loop.period[PERIOD_W-1:1]});
+      search_next.lead_valid = 1'b0;
     end
   end
 
@@ -1659,11 +1677,9 @@ module live_dmd
   // The search levels restart at zero when a telegram ends and while the channel is below the squelch.
   // Otherwise noise keeps one polarity's level at the old telegram's value, every chip of the next
   // preamble can decide the same way, and the loop never sees an edge to lock to.
-  logic search_quiet;
   logic search_restart;
   logic search_stale;
 
-  assign search_quiet = r_mag < MAG_W'(SQUELCH << MAG_FRAC);
   assign search_restart = (active_copy[DC_MISC] && r_fr_telegram_end) || search_quiet;
   assign search_stale = (search_next.period >= PERIOD_NOMINAL + RATE_STALE) || (search_next.period <= PERIOD_NOMINAL - RATE_STALE);
 
@@ -1701,6 +1717,13 @@ module live_dmd
     end
     if (s_kill) begin
       ctx_kept.channel.tel.state = TEL_IDLE;
+    end
+
+    ctx_kept.search_alike = '0;
+    if (!r_s_chip_valid && !search_quiet) begin
+      ctx_kept.search_alike = ctx.search_alike;
+    end else if (r_s_chip_valid && search_alike && !search_retry && !search_quiet) begin
+      ctx_kept.search_alike = ctx.search_alike + 3'd1;
     end
 
     ctx_kept.rate = ctx.rate;
