@@ -2699,9 +2699,9 @@ module girder_tb;
 
   // TEST: RATE AND OFFSET LIMITS
   // Clean single telegrams that the live demodulator must decode at the limits of chip rate and
-  // carrier offset, each the first on its channel after rst_n. Those on channels 1 and 4 of the
-  // mode-T phase and on channels 1 and 7 of the mode-C phase were drawn at random, one in each
-  // phase, with the same noise seed, and the others are the same telegrams at the opposite
+  // carrier offset, each the first on its channel after rst_n. Those on channels 0, 1 and 5 of the
+  // mode-T phase and on channels 1 and 7 of the mode-C phase were drawn at random on the same
+  // channels with the same noise seed, and the others are the same telegrams at the opposite
   // chip-rate error or offset sign.
   localparam int unsigned LIMITS_NOISE_SEED = 77;
 
@@ -2746,9 +2746,11 @@ module girder_tb;
     watchdog_ns = 4.0e6;
     rate_list = '{
       '{1, 12, 1757, 908.0, 24.699, -843.0, -0.12, 1.901},
-      '{4, 19, 2768, 646.0, 53.237, -1169.0, 0.12, 3.678},
-      '{0, 12, 1757, 908.0, 24.699, -843.0, 0.12, 1.901},
-      '{5, 19, 2768, 646.0, 53.237, -1169.0, -0.12, 3.678}
+      '{0, 11, 932, 846.0, 118.156, -1247.0, 0.12, 4.526},
+      '{5, 17, 961, 647.0, 62.203, -2048.0, 0.12, 3.232},
+      '{2, 12, 1757, 908.0, 24.699, -843.0, 0.12, 1.901},
+      '{3, 11, 932, 846.0, 118.156, -1247.0, -0.12, 4.526},
+      '{4, 17, 961, 647.0, 62.203, -2048.0, -0.12, 3.232}
     };
     offset_list = '{
       '{1, 17, 3701, 521.0, 25.021, -9442.0, 0.0, 0.647},
