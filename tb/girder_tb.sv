@@ -447,10 +447,10 @@ module girder_tb;
   endtask
 
   // SLOW CORE CLOCK
-  // Where a run waits only for SPI, core_clk can run at 25 MHz, the slowest clock at which the
+  // Where a run waits only for SPI, core_clk can run at 40 MHz, the slowest clock at which the
   // interface answers reads. The port then runs at half the nominal rate, because at that clock the
-  // live demodulator takes at most one sample every 320 ns.
-  localparam real SLOW_PERIOD_NS = 40.0;
+  // live demodulator takes at most one sample every 200 ns.
+  localparam real SLOW_PERIOD_NS = 25.0;
   localparam real SLOW_SLOT_NS = 5000.0;
 
   real fast_period_ns;
