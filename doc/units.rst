@@ -109,7 +109,7 @@ A port drives ``A_BIST_MEN = bist_sel[m] & (bist_wen | bist_ren)``, expands the 
 Live demodulator and SIC requests
 ---------------------------------
 
-``live_dmd`` takes ``dmd_*`` from ``win_wr`` into registers before any logic, so a sample's processing and every ``sic_req_*``, ``handover_*`` and ``fbw_*`` output that it causes come one cycle after ``dmd_valid`` would otherwise give. On a CRC pass of a block it closes the block's record with the hold flag set (see the frame buffer) and then raises a SIC request.
+``live_dmd`` takes ``dmd_*`` from ``win_wr`` into registers before any logic, so a sample's processing and every ``sic_req_*``, ``handover_*`` and ``fbw_*`` output that it causes come one cycle after ``dmd_valid`` would otherwise give. On a CRC pass of a block it closes the block's record with the hold flag set (see the frame buffer) and then raises a SIC request. The estimate behind the close and the request takes about 41 cycles a block, and up to seven ended blocks wait for it in order, so the blocks of all eight channels can end in one round of slots and each still closes its record.
 
 ========================  =====  =========================================================================
 signal                    width  meaning
@@ -117,7 +117,7 @@ signal                    width  meaning
 ``sic_req_valid``         1      pulse; there is no back-pressure
 ``sic_req_channel``       3
 ``sic_req_mode``          1      0 mode T, 1 mode C
-``sic_req_block``         4      block index, 0 is the first block and includes preamble and sync
+``sic_req_block``         5      block index, 0 is the first block and includes preamble and sync
 ``sic_req_bytes``         5      data bytes in the block, CRC excluded
 ``sic_req_record``        10     ring address of the block's record header
 ``sic_req_start``         32     sample index at or just before the span's first chip boundary
