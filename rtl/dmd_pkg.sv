@@ -147,7 +147,6 @@ package dmd_pkg;
   localparam int RATE_MARK_W = 13;          // edge time in 1/256 sample, modulo 32 samples
 
   typedef struct packed {
-    logic                       armed;      // the channel fell quiet with its period far from nominal
     logic [1:0]                 seen;       // edges since the squelch opened, up to three
     logic                       held;       // mark holds a measured edge
     logic                       value;      // the chip that edge leads into

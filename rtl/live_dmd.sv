@@ -1113,14 +1113,14 @@ module live_dmd
   assign s_edge_fixed = r_s_edge - s_lead_fix;
 
   // SEARCH RATE ESTIMATE
-  // A period that a telegram near a chip-rate limit left behind holds through any length of quiet,
-  // and the next preamble can be up to 24% away, beyond what the loop pulls in. A channel that falls
-  // quiet with its period more than 1/16 from nominal is therefore armed, and its period is replaced
-  // once by half the time between two measured edges into the same chip value, two chips apart. The
-  // measured edge is the loop's leading edge less its error, so the estimate holds while the loop is
-  // still off in phase. The first three edges after the squelch opens are skipped while the
-  // magnitude settles, and an error beyond 1.5 samples or an estimate outside the period's range
-  // takes nothing.
+  // At a chip-rate limit the proportional path holds the search loop about half a chip behind the
+  // preamble's edges, so the loop slips chips and its integrator does not pull the period in before
+  // the sync. While no telegram is framed, the period is therefore replaced by half the time between
+  // two measured edges into the same chip value, two chips apart, whenever that estimate lies more
+  // than 1/16 of nominal from the period. The measured edge is the loop's leading edge less its
+  // error, so the estimate holds while the loop is still off in phase. The first three edges after
+  // the squelch opens are skipped while the magnitude settles, and an error beyond 1.5 samples or an
+  // estimate outside the period's range takes nothing.
   localparam logic signed [TAU_W-1:0] RATE_CONFIDENT = TAU_W'(384);
   localparam logic [PERIOD_W-1:0] RATE_STALE = PERIOD_W'(1 << (POS_FRAC - 2));
 
@@ -1144,12 +1144,21 @@ module live_dmd
   assign rate_wide = (RATE_MARK_W + 8)'(edge_spacing) <<< (POS_FRAC - TED_FRAC - 1);
   assign rate_confident = r_s_tau_valid && (r_s_tau < RATE_CONFIDENT) && (r_s_tau > -RATE_CONFIDENT);
   assign rate_in_range = (rate_wide >= $signed({2'b00, PERIOD_MIN})) && (rate_wide <= $signed({2'b00, PERIOD_MAX}));
-  assign rate_take = ctx.rate.armed && ctx.rate.held && (ctx.rate.chips == 2'd1) && r_s_chip_valid
+  assign rate_take = ctx.rate.held && (ctx.rate.chips == 2'd1) && r_s_chip_valid
                    && rate_confident && (r_s_chip_value == ctx.rate.value) && rate_in_range;
   assign rate_period = rate_wide[PERIOD_W-1:0];
 
   // The estimate is registered in phase 6 and taken as the context is written back in phase 7,
-  // because the compare behind rate_take is too deep to reach the context store in the cycle after r_s_tau
+  // because the compare behind rate_take is too deep to reach the context store in the cycle after r_s_tau.
+  // Its distance from the corrected period is compared in phase 7 for the same reason.
+  logic signed [PERIOD_W:0] rate_change;
+  logic                     rate_far;
+  logic                     rate_use;
+
+  assign rate_change = $signed({1'b0, r_rate_period}) - $signed({1'b0, r_s_loop.period});
+  assign rate_far = (rate_change >= $signed({1'b0, RATE_STALE})) || (rate_change <= -$signed({1'b0, RATE_STALE}));
+  assign rate_use = r_rate_take && rate_far && (cur.tel.state == TEL_IDLE);
+
   loop_t search_next;
 
   logic search_quiet;
@@ -1169,7 +1178,7 @@ module live_dmd
 
   always_comb begin
     search_next = r_s_loop;
-    if (r_rate_take) begin
+    if (rate_use) begin
       search_next.pos = r_rate_base + $signed({1'b0, r_rate_period});
       search_next.period = r_rate_period;
     end else if (search_retry) begin
@@ -1677,6 +1686,9 @@ module live_dmd
   // The search levels restart at zero when a telegram ends and while the channel is below the squelch.
   // Otherwise noise keeps one polarity's level at the old telegram's value, every chip of the next
   // preamble can decide the same way, and the loop never sees an edge to lock to.
+  // A period left more than 1/16 from nominal by a telegram at a chip-rate limit returns to nominal
+  // below the squelch, because the next preamble may lie at the other limit, 24% away, where the
+  // loop decides too few alternating chips for the rate estimate.
   logic search_restart;
   logic search_stale;
 
@@ -1695,6 +1707,9 @@ module live_dmd
     if (search_restart) begin
       ctx_kept.channel.search.plus = '0;
       ctx_kept.channel.search.minus = '0;
+    end
+    if (search_quiet && search_stale) begin
+      ctx_kept.channel.search.period = PERIOD_NOMINAL;
     end
     ctx_kept.channel.data = data_next;
     ctx_kept.channel.data.hist1 = '0;
@@ -1728,12 +1743,10 @@ module live_dmd
 
     ctx_kept.rate = ctx.rate;
     if (search_quiet) begin
-      ctx_kept.rate.armed = ctx.rate.armed || search_stale;
       ctx_kept.rate.seen = '0;
       ctx_kept.rate.held = 1'b0;
     end else if (r_s_chip_valid) begin
-      if (r_rate_take) begin
-        ctx_kept.rate.armed = 1'b0;
+      if (rate_use) begin
         ctx_kept.rate.held = 1'b0;
       end else if (r_s_tau_valid && ctx.rate.seen != 2'd3) begin
         ctx_kept.rate.seen = ctx.rate.seen + 2'd1;
