@@ -152,6 +152,8 @@ package dmd_pkg;
     logic                       value;      // the chip that edge leads into
     logic [1:0]                 chips;      // chips decided since that edge, up to three
     logic [RATE_MARK_W-1:0]     mark;
+    logic                       estimated;  // estimate holds the last estimate since the squelch opened
+    logic [PERIOD_W-8:0]        estimate;   // period bits 18 to 7
   } rate_t;
 
   // Live context of one channel

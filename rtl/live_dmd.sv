@@ -1116,8 +1116,10 @@ module live_dmd
   // At a chip-rate limit the proportional path holds the search loop about half a chip behind the
   // preamble's edges, so the loop slips chips and its integrator does not pull the period in before
   // the sync. While no telegram is framed, the period is therefore replaced by half the time between
-  // two measured edges into the same chip value, two chips apart, whenever that estimate lies more
-  // than 1/16 of nominal from the period. The measured edge is the loop's leading edge less its
+  // two measured edges into the same chip value, two chips apart, whenever that estimate and the one
+  // before it both lie 1/16 of nominal or more from the period and within 1/16 of each other. A
+  // single estimate early in the preamble can be 6% off, and the pair keeps it from moving a loop
+  // that would pull in alone. The measured edge is the loop's leading edge less its
   // error, so the estimate holds while the loop is still off in phase. The first three edges after
   // the squelch opens are skipped while the magnitude settles, and an error beyond 1.5 samples or an
   // estimate outside the period's range takes nothing.
@@ -1152,12 +1154,16 @@ module live_dmd
   // because the compare behind rate_take is too deep to reach the context store in the cycle after r_s_tau.
   // Its distance from the corrected period is compared in phase 7 for the same reason.
   logic signed [PERIOD_W:0] rate_change;
+  logic signed [PERIOD_W:0] rate_step;
   logic                     rate_far;
+  logic                     rate_agree;
   logic                     rate_use;
 
   assign rate_change = $signed({1'b0, r_rate_period}) - $signed({1'b0, r_s_loop.period});
+  assign rate_step = $signed({1'b0, r_rate_period}) - $signed({1'b0, ctx.rate.estimate, 7'd0});
   assign rate_far = (rate_change >= $signed({1'b0, RATE_STALE})) || (rate_change <= -$signed({1'b0, RATE_STALE}));
-  assign rate_use = r_rate_take && rate_far && (cur.tel.state == TEL_IDLE);
+  assign rate_agree = ctx.rate.estimated && (rate_step < $signed({1'b0, RATE_STALE})) && (rate_step > -$signed({1'b0, RATE_STALE}));
+  assign rate_use = r_rate_take && rate_far && rate_agree && (cur.tel.state == TEL_IDLE);
 
   loop_t search_next;
 
@@ -1745,7 +1751,12 @@ module live_dmd
     if (search_quiet) begin
       ctx_kept.rate.seen = '0;
       ctx_kept.rate.held = 1'b0;
+      ctx_kept.rate.estimated = 1'b0;
     end else if (r_s_chip_valid) begin
+      if (r_rate_take) begin
+        ctx_kept.rate.estimated = 1'b1;
+        ctx_kept.rate.estimate = r_rate_period[PERIOD_W-1:7];
+      end
       if (rate_use) begin
         ctx_kept.rate.held = 1'b0;
       end else if (r_s_tau_valid && ctx.rate.seen != 2'd3) begin
