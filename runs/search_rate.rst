@@ -27,15 +27,15 @@ Results
 
 All runs are on Verilator with the bench's own build (``scripts/bench_build.sh``). The scratch reproduction plays ten single telegrams per channel (peak 512 to 1,024, 20 rms of noise).
 
-===========================================  ===================  ===================
-figure                                       417678f              760c07a
-===========================================  ===================  ===================
-mode T at +12% or -12%, telegrams lost       17 of 480 (r12_base)  0 of 480 (r12_fix2)
--10, -8.5 and +10 kHz, modes C and T, lost   0 of 960             0 of 960 (offs_fix2)
-bench runs in BENCH PASS (runs_fix)          10 of 12             10 of 12
-rate_offset run of the new bench             12 failed checks     pass
-collision sweep, seeds 1001 to 1012          107 of 144           106 of 144 (sweep_fix)
-===========================================  ===================  ===================
+==========================================  ====================  ======================
+figure                                      417678f               760c07a
+==========================================  ====================  ======================
+mode T at +12% or -12%, telegrams lost      17 of 480 (r12_base)  0 of 480 (r12_fix2)
+-10, -8.5 and +10 kHz, modes C and T, lost  0 of 960              0 of 960 (offs_fix2)
+bench runs in BENCH PASS (runs_fix)         10 of 12              10 of 12
+rate_offset run of the new bench            12 failed checks      pass
+collision sweep, seeds 1001 to 1012         107 of 144            106 of 144 (sweep_fix)
+==========================================  ====================  ======================
 
 The twelve bench runs give the same logs as on 417678f apart from the simulator's times. random_collision fails its three checks and residual its mode-T quiet check, as listed in the pending rows. The rate_offset run was built from the bench of the test branch with this RTL (pass) and with 417678f's (``BENCH FAIL 12 failed checks``, among them channel 1 at -12% and -843 Hz not read live).
 
