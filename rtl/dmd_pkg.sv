@@ -147,12 +147,13 @@ package dmd_pkg;
   localparam int RATE_MARK_W = 13;          // edge time in 1/256 sample, modulo 32 samples
 
   typedef struct packed {
-    logic                       armed;      // the channel fell quiet with its period far from nominal
     logic [1:0]                 seen;       // edges since the squelch opened, up to three
     logic                       held;       // mark holds a measured edge
     logic                       value;      // the chip that edge leads into
     logic [1:0]                 chips;      // chips decided since that edge, up to three
     logic [RATE_MARK_W-1:0]     mark;
+    logic                       estimated;  // estimate holds the last estimate since the squelch opened
+    logic [PERIOD_W-8:0]        estimate;   // period bits 18 to 7
   } rate_t;
 
   // Live context of one channel
