@@ -14,14 +14,14 @@ Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the p
 
 ## Main after release 1.1
 
-Main's RTL has moved on from the release by two changes that keep every bench run and every sweep class at least as good. Neither has been routed or signed off, and the next whole `make signoff` builds them.
+Main's RTL differs from the release by these changes. None is signed off yet; run r14 (`make signoff` on a clean clone of df0b0fb) builds them.
 
-- The live demodulator takes a one-time rate estimate at the next preamble on a channel that fell quiet off the nominal chip period (runs/live_faults.rst). Run sweep_est gives 402 of 600 against 397, with sync_last_block at 0.930, and loses no case.
-- The lane's landing index steps in three 10-bit parts with registered carries, 8 cells deep at placement against 52 (runs/land_index.rst, proof by `make land-proof`).
+- Blocks of up to eight channels that end in one round of slots wait in order for the live estimate instead of closing as aborted records, and block 16 of a 17-block telegram reaches the lane with its full index (runs/block_end_queue.rst; bench runs block_ends and last_block).
+- The live search loop moves half a chip after six alike chips with no telegram framed, so a telegram at -7 to -10 kHz is no longer lost (runs/search_retry.rst), and it takes its measured rate whenever two estimates agree, so strong mode-T telegrams at +12% and -12% are no longer lost (runs/search_rate.rst; bench run rate_offset). This replaces the one-time rate estimate after a quiet channel.
+- The lane's landing index steps in three 10-bit parts with registered carries (runs/land_index.rst, proof by `make land-proof`).
+- The flow stitches each scan chain tree by tree, which takes the hold buffers after the tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (runs/scan_tree.rst, runs/clock_trunk.rst). The synthesized cells grow by 6%, mostly the estimator's waiting jobs, and the floorplan check predicts 52.66% after the tree on the frozen outline.
 
-The flow stitches each scan chain tree by tree, which takes the hold buffers after the clock tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (run scan_tree and clock_trunk, to the global route only; runs/scan_tree.rst, runs/clock_trunk.rst). Main as a whole (run r13 on 93b9204) places at -1.194 ns, outside the 0.417 ns that the next freeze allows, closes setup after the tree at +0.010 ns with 1,606 hold buffers, routes with 0 violations at -0.257 ns before the ECO (s12a -0.860 ns), and reads +0.054 ns setup and +0.049 ns hold at fast after the first ECO round (runs/main_flow_r13.rst).
-
-The bench's residual run checks quiet cancellation in mode T again, and fails on it (runs/quiet_cancellation.rst). Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word, and joined they replay the collision sweep's 600 cases with the chip's exact result in about two minutes (doc/lane_model.rst, runs/lane_model.rst, runs/res_model.rst). The lane redesign is settled on them first: the best buildable candidates per cause gain 1 to 9 of the 67 sweep cases between the chip and the reference model, and none is in the RTL yet. The true span with the lane's edge loop held passes the reference model on the model (448 of 552 replayed cases against the chip's 369), so the span estimate is the next design step (runs/lane_redesign.rst).
+Two faults stay open. A sample write at the start of a whole-window pass still slows it to 1,085 cycles against 1,040 (runs/pass_stall.rst), and the weaker telegram of a collision is still recovered below the specification's figure. Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word and replay the collision sweep in about two minutes (doc/lane_model.rst), and the lane redesign that the collision figure needs is settled on them first (runs/lane_redesign.rst). The true span with the lane's edge loop held passes the reference model there (448 of 552 replayed cases against the chip's 369), so the span estimate is its next step.
 
 ## Targets
 
@@ -43,7 +43,7 @@ The bench's residual run checks quiet cancellation in mode T again, and fails on
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
 | gate-level simulation | every run on both netlists | 22 of 24 items, random_collision fails |
-| testbench | every run, under 60 s | 10 of 12 runs with the mode-T quiet check back in the residual run, 58.3 to 60.3 s (s13q_bench1 to 3); 11 of 12 and 62 s in s12a |
+| testbench | every run, under 60 s | 13 of 16 runs on df0b0fb, residual, pass_stall and random_collision fail (int_bench4); 11 of 12 and 62 s in s12a |
 | mutants | 85% of all, 70% of control | 86.7%, 75% (so_new, without random_collision) |
 | coverage | 90% of lines and branches | 98.90%, 97.92% (so_new, likewise) |
 | collision figure | 11 of 12 | 0.80 to 0.89 in three classes, 0.56 weaker first, 0.29 shifted review (sweep_s12) |
@@ -60,7 +60,7 @@ Each item of this table stands in signoff/pending with its figure.
 | collision figure | below 11 of 12 in every class (sweep_s12), losses in the residual demodulator and lane | runs/collision_sweep.rst |
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
-| live demodulator | deaf after a rate-limit telegram, and misses a quiet mode-T one at +12% | runs/live_faults.rst |
+| whole-window pass | 1,085 cycles against 1,040 after a sample write at its fifth word (pass_stall) | runs/pass_stall.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
