@@ -438,6 +438,7 @@ package sic_lane_model_pkg;
     localparam int REQUEST_CYCLES = 3;          // lane issue to the port's input register
     localparam int RETURN_CYCLES = 4;           // port access to the landing at the lane
     localparam int STALL_CYCLES = 2;            // displaced access to the lane's stall input
+    localparam int FREE_SLOT_CYCLES = STALL_CYCLES + 1 + REQUEST_CYCLES;   // stall to the lane's free slot
 
     longint gen_cycle[$];
     longint land_cycle[$];
@@ -458,6 +459,8 @@ package sic_lane_model_pkg;
       bit     land_at[longint];
       bit     stall_at[longint];
       int     skid;
+      bit     delaying;
+      longint free_slot_from;
       int     gen_count;
       int     read_count;
       int     land_count;
@@ -487,6 +490,8 @@ package sic_lane_model_pkg;
         end
       end
       skid = 0;
+      delaying = 1'b0;
+      free_slot_from = first;
       gen_count = 0;
       read_count = 0;
       land_count = 0;
@@ -513,7 +518,7 @@ package sic_lane_model_pkg;
         // port
         sample_write = sample_at.exists(t - 1);
         incoming = request_at.exists(t) ? request_at[t] : 0;
-        grant = (skid != 0) ? skid : incoming;
+        grant = (skid != 0 || delaying) ? skid : incoming;
         if (!sample_write && grant % 4 == 1) begin
           land_at[t + RETURN_CYCLES] = 1'b1;
           tag_of[grant / 4] = generation;
@@ -532,15 +537,25 @@ package sic_lane_model_pkg;
         if (sample_write && (incoming != 0 || skid != 0)) begin
           stall_at[t + STALL_CYCLES] = 1'b1;
         end
+        // After a stall the lane stream runs a cycle late through the skid until the lane's free slot
         if (sample_write) begin
           if (skid != 0 && incoming != 0) begin
             lost_requests++;
           end
+          if (skid != 0 || incoming != 0) begin
+            delaying = 1'b1;
+            free_slot_from = t + FREE_SLOT_CYCLES;
+          end
           skid = (skid != 0) ? skid : incoming;
           generation++;
           last_write_address = sample_addresses[sample_at[t - 1]];
+        end else if (delaying) begin
+          if (incoming == 0 && t >= free_slot_from) begin
+            delaying = 1'b0;
+          end
+          skid = incoming;
         end else begin
-          skid = (skid != 0) ? incoming : 0;
+          skid = 0;
         end
 
         // lane

@@ -61,6 +61,7 @@ module win_port #(
   (* keep *) logic [SLICES-1:0] ww_copy;          // sample write in this cycle
   (* keep *) logic [SLICES-1:0] in_valid_copy;    // lane access in this cycle
   (* keep *) logic [SLICES-1:0] skid_copy;        // skid register holds an access
+  (* keep *) logic [SLICES-1:0] delay_copy;       // lane stream runs a cycle late through the skid
   logic        in_write;
   logic [8:0]  in_addr;
   logic [63:0] in_data;
@@ -94,10 +95,19 @@ module win_port #(
   // SKID REGISTER
   // A lane access that loses its cycle to a sample write waits here. The lane leaves one slot
   // free for every stall it is told of, so a single entry is enough.
+  // After a stall every lane access passes through the skid register, a cycle late, until the
+  // lane's free slot arrives. A gap in the lane's own stream must not end the delay, because
+  // the accesses after it would then keep their old slots and only the displaced one would land
+  // a cycle late, on a read slot. The free slot is the first gap from six cycles after the stall
+  // on, which is the stall's return to the lane and the request's way back to the port.
+  localparam logic [2:0] FREE_SLOT_WAIT = 3'd5;
+
   logic        skid_write;
   logic [8:0]  skid_addr;
   logic [63:0] skid_data;
   logic [1:0]  skid_tag;
+  logic [2:0]  free_slot_count;
+  logic        free_slot_due;
 
   logic        grant_valid;
   logic        grant_write;
@@ -105,22 +115,37 @@ module win_port #(
   logic [63:0] grant_data;
   logic [1:0]  grant_tag;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_slot_count <= 3'd0;
+    end else if (ww_copy[CONTROL] && (in_valid_copy[CONTROL] || skid_copy[CONTROL])) begin
+      free_slot_count <= FREE_SLOT_WAIT;
+    end else if (free_slot_count != 3'd0) begin
+      free_slot_count <= free_slot_count - 3'd1;
+    end
+  end
+
+  assign free_slot_due = (free_slot_count == 3'd0);
+
   for (genvar k = 0; k < SLICES; k++) begin : g_skid
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         skid_copy[k] <= 1'b0;
+        delay_copy[k] <= 1'b0;
       end else if (ww_copy[k]) begin
         skid_copy[k] <= skid_copy[k] | in_valid_copy[k];
+        delay_copy[k] <= delay_copy[k] | skid_copy[k] | in_valid_copy[k];
       end else begin
-        skid_copy[k] <= skid_copy[k] & in_valid_copy[k];
+        skid_copy[k] <= (skid_copy[k] | delay_copy[k]) & in_valid_copy[k];
+        delay_copy[k] <= delay_copy[k] & (in_valid_copy[k] | !free_slot_due);
       end
     end
   end
 
   for (genvar k = 0; k < CONTROL; k++) begin : g_data
     always_ff @(posedge clk) begin
-      if (ww_copy[k] ? (!skid_copy[k] && in_valid_copy[k]) : skid_copy[k]) begin
+      if (ww_copy[k] ? (!skid_copy[k] && in_valid_copy[k]) : (skid_copy[k] || delay_copy[k])) begin
         skid_data[16*k +: 16] <= in_data[16*k +: 16];
       end
     end
@@ -129,7 +154,8 @@ module win_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (ww_copy[CONTROL] ? (!skid_copy[CONTROL] && in_valid_copy[CONTROL]) : skid_copy[CONTROL]) begin
+    if (ww_copy[CONTROL] ? (!skid_copy[CONTROL] && in_valid_copy[CONTROL])
+                         : (skid_copy[CONTROL] || delay_copy[CONTROL])) begin
       skid_write <= in_write;
       skid_addr <= in_addr;
       skid_tag <= in_tag;
@@ -143,7 +169,7 @@ module win_port #(
       grant_addr = skid_addr;
       grant_tag = skid_tag;
     end else begin
-      grant_valid = in_valid_copy[CONTROL];
+      grant_valid = in_valid_copy[CONTROL] && !delay_copy[CONTROL];
       grant_write = in_write;
       grant_addr = in_addr;
       grant_tag = in_tag;
