@@ -122,7 +122,7 @@ Where requests meet
 case                                                      outcome
 ========================================================  ======================================================================================================
 sample write and a lane's write-back on one window word   the sample is kept; a write-back to a word written by the sample writer after the lane read it is dropped
-sample write and a lane access in one cycle on a window   the sample write goes first; the lane access waits one cycle and the lane leaves one read slot empty
+sample write and a lane access in one cycle on a window   the sample write goes first; the lane access waits one cycle, the lane leaves one read slot empty, and every lane access until that slot reaches the port is granted one cycle late
 BIST and any access on a macro                            BIST owns every macro from one idle cycle before ``A_BIST_EN`` rises to one after it falls; nothing else is issued then
 BIST start during traffic                                 the records not yet read are discarded; after the run the host reads only records of blocks that started after it
 lane readback and host read of one record                 both read committed words that never change, so the order does not matter; the record is freed only when both are done

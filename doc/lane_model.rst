@@ -60,7 +60,7 @@ A window read that meets a sample write lands a cycle late, and the words after 
 - predicted, in which the model steps the pass's stream cycle by cycle from the pass's first cycle and the sample writes into the lane's window, and each correction reaches the half that the RTL's stage timing gives;
 - traced, with the cycles of each word's start and landing taken from a trace, which checks the arithmetic apart from the stream timing.
 
-The predicted stream follows ``sic_lane``'s generation, credit, read and write-back slots and the window port's grant. A sample write takes the port for a cycle, the displaced lane access waits in the port's skid register, and the lane leaves one slot free for each stall that it is told of. The cycle counts that it uses are these:
+The predicted stream follows ``sic_lane``'s generation, credit, read and write-back slots and the window port's grant. A sample write takes the port for a cycle, the displaced lane access waits in the port's skid register, and the lane leaves one slot free for each stall that it is told of. Every later lane access also passes through the skid register a cycle late, until the first cycle without a lane access from six cycles after the stall on, which is the lane's free slot. A gap in the stream before then (a pass's first words leave every other cycle free) does not end the delay, so that every landing moves by one cycle together. The cycle counts that it uses are these:
 
 ==============================================  ======
 interval                                        cycles
