@@ -21,7 +21,7 @@ Main's RTL differs from the release by these changes. None is signed off yet; ru
 - The lane's landing index steps in three 10-bit parts with registered carries (runs/land_index.rst, proof by `make land-proof`).
 - The flow stitches each scan chain tree by tree, which takes the hold buffers after the tree from 3,630 to 1,589, and puts a buf_16 beside each clock pad (runs/scan_tree.rst, runs/clock_trunk.rst). The synthesized cells grow by 6%, mostly the estimator's waiting jobs, and the floorplan check predicts 52.66% after the tree on the frozen outline.
 
-Two faults stay open. A sample write at the start of a whole-window pass still slows it to 1,085 cycles against 1,040 (runs/pass_stall.rst), and the weaker telegram of a collision is still recovered below the specification's figure. Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word and replay the collision sweep in about two minutes (doc/lane_model.rst), and the lane redesign that the collision figure needs is settled on them first (runs/lane_redesign.rst). The true span with the lane's edge loop held passes the reference model there (448 of 552 replayed cases against the chip's 369), so the span estimate is its next step.
+After r14's commit, the window port keeps the lane's stream a cycle late after a sample write until the lane's free slot, so a whole-window pass met by a write at its start takes 1,030 cycles where it took 1,085 against the limit of 1,040 (runs/pass_stall.rst, runs/pass_stall_slot.rst; bench run pass_stall). That change is not laid out yet. The weaker telegram of a collision is still recovered below the specification's figure. Fixed-point models of the SIC lane and the residual demodulator reproduce the RTL word by word and replay the collision sweep in about two minutes (doc/lane_model.rst), and the lane redesign that the collision figure needs is settled on them first (runs/lane_redesign.rst). The true span with the lane's edge loop held passes the reference model there (448 of 552 replayed cases against the chip's 369), so the span estimate is its next step.
 
 ## Targets
 
@@ -43,7 +43,7 @@ Two faults stay open. A sample write at the start of a whole-window pass still s
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
 | gate-level simulation | every run on both netlists | 22 of 24 items, random_collision fails |
-| testbench | every run, under 60 s | 13 of 16 runs on df0b0fb, residual, pass_stall and random_collision fail (int_bench4); 11 of 12 and 62 s in s12a |
+| testbench | every run, under 60 s | 14 of 16 runs on 3d95887, residual and random_collision fail (main_bench5); 11 of 12 and 62 s in s12a |
 | mutants | 85% of all, 70% of control | 86.7%, 75% (so_new, without random_collision) |
 | coverage | 90% of lines and branches | 98.90%, 97.92% (so_new, likewise) |
 | collision figure | 11 of 12 | 0.80 to 0.89 in three classes, 0.56 weaker first, 0.29 shifted review (sweep_s12) |
@@ -60,7 +60,6 @@ Each item of this table stands in signoff/pending with its figure.
 | collision figure | below 11 of 12 in every class (sweep_s12), losses in the residual demodulator and lane | runs/collision_sweep.rst |
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
-| whole-window pass | 1,085 cycles against 1,040 after a sample write at its fifth word (pass_stall) | runs/pass_stall.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
