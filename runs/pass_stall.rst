@@ -1,7 +1,7 @@
 Whole-window pass slowed by a sample write at its start
 =======================================================
 
-A whole-window pass that a sample write meets within its first few words takes 1,085 cycles in the bench's ``pass_stall`` run (PASS_MAX, ``FIGURE sic_window_cycles_stalled 1085``), against the specification's limit of 1,040 and 1,029 to 1,030 without such a write. A write later in the pass costs one cycle. The fault stays open in this round (row ``girder:bench:run/test=pass_stall``).
+A whole-window pass that a sample write meets within its first few words takes 1,085 cycles in the bench's ``pass_stall`` run (PASS_MAX, ``FIGURE sic_window_cycles_stalled 1085``), against the specification's limit of 1,040 and 1,029 to 1,030 without such a write. A write later in the pass costs one cycle. The fault is open in the RTL of run r14 (df0b0fb, row ``girder:bench:run/test=pass_stall`` there), and the window port's mend after it is in runs/pass_stall_slot.rst.
 
 Cause
 -----
