@@ -1,10 +1,24 @@
 SIGNOFF_CONFIG := signoff/girder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci check-function check-early signoff clean
+.PHONY: ci check-function bench-faults check-early signoff clean
 
 # CI
-ci: check-function ci-place check-early
+ci: check-function bench-faults ci-place check-early
+
+# Sign-off's bench holds at most twelve runs, so the runs for block ends that meet, a stalled pass, the
+# search limits and block 16 are built and run here, from the same bench build.
+FAULT_RUNS = block_ends pass_stall rate_offset last_block
+FAULT_BENCH ?= build/bench_faults
+
+bench-faults:
+	scripts/bench_build.sh $(FAULT_BENCH) 4
+	failed=0; for run in $(FAULT_RUNS); do \
+	  $(FAULT_BENCH)/obj/bench +verilator+seed+1 +test=$$run > $(FAULT_BENCH)/$$run.log 2>&1; \
+	  result=$$(grep -h '^BENCH' $(FAULT_BENCH)/$$run.log || echo "BENCH FAIL no verdict"); \
+	  echo "$$run: $$result"; \
+	  case "$$result" in "BENCH PASS"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
 
 check-function: bond-pad-views
 	signoff run $(SIGNOFF_CONFIG) -D bond_pad=$(patsubst $(CURDIR)/%,%,$(BOND_PAD_DIR)) --only lock,design,bench,coverage,mutants -j 4
@@ -36,8 +50,8 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 # The command and the strict antenna deck take the longest, so they start first, side by side
 # (CHECK_JOBS); the other checks follow in the second slot.
 CHECK_JOBS ?= 2
-OWN_CHECKS = signoff-command check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
-  scan-flush bist-netlist xcheck-reset check-bond-pad check-spi-miso
+OWN_CHECKS = signoff-command bench-faults check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
+  scan-flush bist-netlist xcheck-reset check-bond-pad check-spi-miso check-capacitance
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die extra-drc-ring $(OWN_CHECKS)
 
@@ -134,6 +148,12 @@ clock-report:
 	$(call run_check,for corner in slow typ fast; do \
 	  CHECK_ODB=$(FINAL_ODB) CHECK_SDC="$(CHECK_SDC)" CHECK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_OUT)/clock_pins_$$corner.txt \
 	  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl || failed=1; done; exit $${failed:-0},clock_report)
+
+check-capacitance:
+	$(call run_check,for corner in slow typ fast; do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SDC="$(CHECK_SDC)" CHECK_CORNER=$$corner CHECK_SPEF_OUT=$(CHECKS_OUT)/capacitance_$$corner.spef \
+	  CHECK_EXEMPT=pad_spi_miso/pad openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_capacitance.tcl || failed=1; \
+	done; exit $${failed:-0},check_capacitance)
 
 check-tm2:
 	$(call run_check,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS) $(CHECKS_OUT)/tm2_spacing.txt,check_tm2)

@@ -95,11 +95,7 @@
       "+test=resets",
       "+test=review",
       "+test=residual",
-      "+test=random_collision +seed=1",
-      "+test=block_ends",
-      "+test=pass_stall",
-      "+test=rate_offset",
-      "+test=last_block"
+      "+test=random_collision +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
