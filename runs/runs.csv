@@ -86,3 +86,4 @@ r13,93b9204,global_route,-0.45,-14.46,0.05,0 gcells,,,
 r13,93b9204,detail_route,-0.257,-1.32,-0.093,,0,,
 s13r,96d8775,signoff,0.081,0.00,0.050,0 gcells,0,,
 r13,93b9204,eco_round1,0.054,0.00,0.049,,,,
+r14,df0b0fb,eco_round2,-1.193,-2.08,0.050,0,0,,2876749

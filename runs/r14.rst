@@ -1,0 +1,42 @@
+Run r14: main with this round's mends through the flow
+======================================================
+
+``make signoff SIGNOFF_THREADS=4`` on a clean clone of df0b0fb, with the flow at its pinned 8 threads, from 22:44 UTC. df0b0fb carries the estimator's waiting jobs and the five-bit block index (runs/block_end_queue.rst), the search loop's phase retry and rate rule (runs/search_retry.rst, runs/search_rate.rst), and the measured ``CELL_GROWTH``. It does not carry the window port's mend for pass_stall (runs/pass_stall_slot.rst), which came after it. The flow reached the finished GDS and its views at about 01:40, and the sign-off command and own checks were still running when the session's work was landed, so no verdict is recorded.
+
+Flow
+----
+
+=====================================  ===========================================
+figure                                 r14
+=====================================  ===========================================
+synthesized cell area                  2,318,123 um² (floorplan check: 52.66% expected after the tree)
+utilization after the tree and repair  52.51% (check_floorplan on 4_1_cts.odb, pass)
+utilization of the final database      55.00% (cells 2,876,749 um²)
+detailed route                         0 violations
+setup at slow before the ECO           -0.467 ns (TNS -2.30)
+after ECO round 1                      -0.381 ns (TNS -0.63), hold +0.172 slow, +0.046 fast
+after ECO round 2 and antenna passes   -1.193 ns (TNS -2.08), hold +0.172 slow, +0.050 fast
+=====================================  ===========================================
+
+Setup is not closed. Round 2 read -0.381 ns before its antenna passes and -1.193 ns after them, so a path that the antenna diodes or their reroute touched lost 0.8 ns. The path was not read before landing. Two SRAM data outputs, ``win_ram5`` ``A_DOUT[48]`` and ``win_ram7`` ``A_DOUT[55]``, stay over their 0.064 pF limit after each round gave them a buf_8 (0.16 and 0.13 pF, ``make check-capacitance``).
+
+The routed utilization is 2.4 points over the target of 52%. The waiting jobs of the estimator add about 1,160 flops, and the die is at the locked limit of 12,692,000 um², so the outline cannot grow.
+
+Sign-off
+--------
+
+The command's first groups, read from its log before landing:
+
+::
+
+   FAIL  design       13 of 14 items passed, 3 s
+           fail bench/runs: 16 runs (at most 12)
+   OPEN  size         1 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  placement    3 of 3 items passed, 296 s
+   PASS  crossings    12 of 12 items passed, 382 s
+   FAIL  bench        18 of 21 items passed, 512 s
+   PASS  antenna      1 of 1 items passed, 597 s
+
+Sign-off's bench holds at most twelve runs, so the four new runs moved to ``make bench-faults`` on main. bench failed on pass_stall, which has no pending row at df0b0fb, and on residual and random_collision as listed. The bench's runs took 80 s in all.
