@@ -14,7 +14,7 @@ Release 1.1 is commit 404296f (RTL 5fd315f). It is release 1.0's chip with the p
 
 ## Main after release 1.1
 
-Main's RTL differs from the release by these changes. None is signed off yet; run r14 (`make signoff` on a clean clone of df0b0fb) builds them.
+Main's RTL differs from the release by these changes. None is signed off. Run r14 (`make signoff` on a clean clone of df0b0fb) routed them with 0 violations but ended at -1.193 ns setup at slow after its second ECO round, 52.51% utilization after the tree and 55.00% routed, and its sign-off had not ended at landing (runs/r14.rst). Over the collision sweep df0b0fb recovers 406 of 600 (run sweep_r14, runs/collision_sweep_r14.txt) against 397 in the release.
 
 - Blocks of up to eight channels that end in one round of slots wait in order for the live estimate instead of closing as aborted records, and block 16 of a 17-block telegram reaches the lane with its full index (runs/block_end_queue.rst; bench runs block_ends and last_block).
 - The live search loop moves half a chip after six alike chips with no telegram framed, so a telegram at -7 to -10 kHz is no longer lost (runs/search_retry.rst), and it takes its measured rate whenever two estimates agree, so strong mode-T telegrams at +12% and -12% are no longer lost (runs/search_rate.rst; bench run rate_offset). This replaces the one-time rate estimate after a quiet channel.
@@ -29,7 +29,7 @@ After r14's commit, the window port keeps the lane's stream a cycle late after a
 |---|---|---|
 | setup at slow | 0 ns | +0.081 ns in func and mbist, +1.399 ns in shift |
 | hold at every corner | 0 ns | +0.050 ns at fast, +0.172 ns at slow |
-| slew, fanout, capacitance | Liberty's limits | one pin over, the spi_miso pad at 10.25 pF against 10 pF |
+| slew, fanout, capacitance | Liberty's limits | s12a: one pin over, the spi_miso pad at 10.25 pF against 10 pF; r14: also two SRAM data outputs at 0.16 and 0.13 pF against 0.064 pF (`make check-capacitance`) |
 | clocks | built tree, 150 ps clock pins at typical, port skew | 27 of 27 items, core_clk insertion 2.711 to 3.239 ns at slow |
 | standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 96,999 synthesised logic cells (main 98,457, run size_probe) |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
@@ -60,6 +60,7 @@ Each item of this table stands in signoff/pending with its figure.
 | collision figure | below 11 of 12 in every class (sweep_s12), losses in the residual demodulator and lane | runs/collision_sweep.rst |
 | position sensitivity | 28 of 31 starts (probe_s12), one sample of start can decide a collision | runs/position_probe.rst |
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
+| capacitance row | 'tool:' sign-off's capacitance items are per mode and corner, so the spi_miso row covers every pin; `make check-capacitance` stands in for the others and fails on r14 | runs/r14.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
 | testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
 | size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
@@ -90,4 +91,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make check-spi-miso`, `make land-proof` | the spi_miso pad in SPICE into the board's load, and the landing index proof |
 | `scripts/xcheck_reset.sh`, `worst_paths.py`, `gds_compare.py` | the four-state reset check, the worst paths per mode, two GDS files compared by cell |
 
-rtl/ holds the RTL (one module per file), tb/ the testbench (tb/trace/ the recorders of the model checks), model/ the reference model and the fixed-point lane, residual and joined models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) last passed on 12d8104 in 10 minutes (run ci29).
+rtl/ holds the RTL (one module per file), tb/ the testbench (tb/trace/ the recorders of the model checks), model/ the reference model and the fixed-point lane, residual and joined models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`, which also runs the bench's four fault runs (`make bench-faults`), since sign-off's bench holds twelve.
