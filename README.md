@@ -43,7 +43,7 @@ After r14's commit, the window port keeps the lane's stream a cycle late after a
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
 | gate-level simulation | every run on both netlists | 22 of 24 items, random_collision fails |
-| testbench | every run, under 60 s | 14 of 16 runs on 3d95887, residual and random_collision fail (main_bench5); 11 of 12 and 62 s in s12a |
+| testbench | every run, under 60 s | 10 of 12 sign-off runs and the 4 fault runs on 3d95887, residual and random_collision fail (main_bench5); 66 s (ci30) |
 | mutants | 85% of all, 70% of control | 86.7%, 75% (so_new, without random_collision) |
 | coverage | 90% of lines and branches | 98.90%, 97.92% (so_new, likewise) |
 | collision figure | 11 of 12 | 0.80 to 0.89 in three classes, 0.56 weaker first, 0.29 shifted review (sweep_s12) |
@@ -62,7 +62,7 @@ Each item of this table stands in signoff/pending with its figure.
 | quiet cancellation, mode T | 1.434 RMS against 1.3 (s11q_base), the common phase is undamped; the residual run fails on it (s13q_bench1) | runs/quiet_cancellation.rst |
 | capacitance row | 'tool:' sign-off's capacitance items are per mode and corner, so the spi_miso row covers every pin; `make check-capacitance` stands in for the others and fails on r14 | runs/r14.rst |
 | spi_miso pad load | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; SPICE at 10.37 pF gives 6.185 ns against the 24.75 ns budget (spi_pass) | runs/pad_load.rst, runs/spi_miso_spice.rst |
-| testbench time | 58.3 to 60.3 s with the mode-T quiet check (s13q_bench1 to 3), bound by random_collision and the port's rates | runs/bench_time.rst |
+| testbench time | 66 s in ci30, bound by random_collision and the port's rates | runs/bench_time.rst |
 | size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
 | rtl check | the command's proof falls back in 8 of 11 whole runs, again in s13r ('tool:' rows) | runs/release_1_0.rst |
 
