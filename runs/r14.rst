@@ -18,7 +18,18 @@ after ECO round 1                      -0.381 ns (TNS -0.63), hold +0.172 slow, 
 after ECO round 2 and antenna passes   -1.193 ns (TNS -2.08), hold +0.172 slow, +0.050 fast
 =====================================  ===========================================
 
-Setup is not closed. Round 2 read -0.381 ns before its antenna passes and -1.193 ns after them, so a path that the antenna diodes or their reroute touched lost 0.8 ns. The path was not read before landing. Two SRAM data outputs, ``win_ram5`` ``A_DOUT[48]`` and ``win_ram7`` ``A_DOUT[55]``, stay over their 0.064 pF limit after each round gave them a buf_8 (0.16 and 0.13 pF, ``make check-capacitance``).
+Setup is not closed. Round 2 read -0.381 ns before its antenna passes and -1.193 ns after them. An OpenSTA session on the final database at slow, with the flow's extraction rules and the func SDC, finds two violating endpoints, both behind SRAM data outputs that also break their capacitance limit (0.16 and 0.13 pF against 0.064 pF, ``make check-capacitance``)::
+
+   Startpoint: u_core.win_ram5.u_sram
+   Endpoint: u_core.u_win_port5.lane_rdata[48]$_DFF_P_
+        1    0.163    0.444    7.030   10.035 ^ u_core.win_ram5.u_sram/A_DOUT[48]
+        1    0.114    0.121    0.386   10.422 ^ cap_5_4_eco_036455/X (sg13g2_buf_8)
+        ...  five more buffers on the wire ...
+                                    -1.084   slack (VIOLATED)
+   Endpoint: u_core.u_win_port7.lane_rdata[55]$_DFF_P_
+                                    -0.803   slack (VIOLATED)
+
+The read path itself is 7.03 ns of the SRAM's access time into 0.163 pF, so the first buffer sits far from the pin, and the ECO's buffer was not placed at the pin. The next step is to put that buffer beside the pin on each of the two nets, and to find why these two nets run long after the antenna passes.
 
 The routed utilization is 2.4 points over the target of 52%. The waiting jobs of the estimator add about 1,160 flops, and the die is at the locked limit of 12,692,000 um², so the outline cannot grow.
 
