@@ -66,7 +66,7 @@ Each item of this table stands in signoff/pending with its figure.
 | size | 98,457 synthesised logic cells on main (96,999 in release 1.1) against at most 48,000, 1.5 times the planned 32,000; one lane is the smallest count allowed | runs/trial_synthesis.rst |
 | rtl check | the command's proof falls back in 8 of 11 whole runs, again in s13r ('tool:' rows) | runs/release_1_0.rst |
 
-Also open, outside the pending list: the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), and the SRAM diodes counted as fanout (runs/history.rst).
+Also open, outside the pending list: r14's setup at -1.193 ns on two SRAM data output nets and its routed utilization of 55.00% (runs/r14.rst), the residual records' header level bits, which read 0, the sweep's and probe's message pattern lists, a wrong gain comment in `sic_engine`, 361 endpoints deeper than about 30 levels at placement on main (runs/land_index.rst; the `land_index` path among them in the release), the acquisition's early landing after a stalled read (runs/lane_model.rst), and the SRAM diodes counted as fanout (runs/history.rst).
 
 Everything else is closed: the specification and the reference model, the flow from RTL to the finished GDS and its views in one command, every other target above, and the final netlist against the RTL in lockstep with 0 mismatches (s12a, runs/rtl_lockstep.rst).
 
