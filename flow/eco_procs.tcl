@@ -50,11 +50,17 @@ proc repair_capacitance_left {prefix} {
     set net [get_nets -of_objects $pin]
     set loads [get_pins -of_objects $net -filter "direction==input"]
     if {[llength $loads] == 0} continue
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    # The buffer goes to the driving pin itself. An instance's location is its origin, which for a
+    # window SRAM is a corner up to 780 um from a data output: r14's two rounds put the buffers of
+    # win_ram5 A_DOUT[48] and win_ram7 A_DOUT[55] there, and the nets read 0.163 and 0.13 pF and -1.084
+    # and -0.803 ns of setup at slow.
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $buffer_master -net $net -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name cap_${prefix}_$count
-    puts "ECO capacitance left: [get_full_name $pin] given a buf_8 for [llength $loads] loads"
+      -location [list $x $y] -buffer_name cap_${prefix}_$count
+    puts [format "ECO capacitance left: %s given a buf_8 for %d loads at (%.1f, %.1f)" [get_full_name $pin] [llength $loads] $x $y]
     incr count
   }
   puts "ECO capacitance left after repair: $count drivers given a buffer"
