@@ -47,10 +47,14 @@ In the sweep three cases change against the same seeds on 417678f (sweep_retry):
 
 Both losses are residual-path reads after a changed live history, which is the sensitivity that runs/live_faults.rst records for the armed-after-reset variant. We did not trace them further.
 
+The quiet mode-T telegram at +12% and +8 kHz alone on channel 5, which release 1.1 never decoded live (runs/live_faults.rst), is decoded with this rule. ``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000`` on main's bench (3d95887, run q15_live) cancels both of its blocks and leaves 1.491 and 1.185 RMS per component against the bound of 1.3, so its quiet-cancellation miss now joins the one at +5% and +4 kHz::
+
+  quiet cancellation: ch 5 mode T, block 0, samples 21 to 706, residual 1.491 rms per component, the telegram 45.3 rms
+  quiet cancellation: ch 5 mode T, block 1, samples 707 to 1020, residual 1.185 rms per component, the telegram 45.3 rms
+
 Not run
 -------
 
 - Seeds 1013 to 1050 of the sweep, so no class figure is given.
 - Synthesis and timing. The new compares (two 20-bit differences against 1/16) lie behind registers and end in the context store with the 20-bit edge add that was already there, but the depth was not measured.
-- The residual run's quiet case of the pending row quiet_live_mode_t_rate_limit was not checked apart from the residual run itself.
 - Coverage, mutants, the four-state reset check and the reference model's search loop, which keeps its own acquisition.
