@@ -52,6 +52,8 @@ The quiet mode-T telegram at +12% and +8 kHz alone on channel 5, which release 1
   quiet cancellation: ch 5 mode T, block 0, samples 21 to 706, residual 1.491 rms per component, the telegram 45.3 rms
   quiet cancellation: ch 5 mode T, block 1, samples 707 to 1020, residual 1.185 rms per component, the telegram 45.3 rms
 
+The collision sweep on main (run sweep_r15 at 8e7f4ef, the same RTL as r14's apart from the window port, alike case for case with sweep_r14) recovers 406 of 600. The loss of release 1.1 in which case 10 on channel 2 read neither telegram after a rate-limit telegram (4 of 50 runs of sweep_s12, runs/live_faults.rst) no longer occurs. In every lost case 10 the stronger telegram is read.
+
 Not run
 -------
 
