@@ -22,7 +22,7 @@ package dmd_pkg;
   localparam logic [PERIOD_W-1:0] PERIOD_MAX = 19'd304087;       // 4.0 * 1.16
   localparam int SEARCH_KP_SHIFT = 2;
   localparam int SEARCH_KI_SHIFT = 5;
-  localparam int SEARCH_RETRY_CHIPS = 6;    // alike search chips that move the loop half a chip
+  localparam int SEARCH_RETRY_CHIPS = 7;    // alike search chips that move the loop half a chip
   localparam int DATA_KP_SHIFT = 3;
   localparam int DATA_KI_SHIFT = 7;
   localparam int LEVEL_SHIFT = 4;

@@ -1163,7 +1163,9 @@ module live_dmd
   assign rate_step = $signed({1'b0, r_rate_period}) - $signed({1'b0, ctx.rate.estimate, 7'd0});
   assign rate_far = (rate_change >= $signed({1'b0, RATE_STALE})) || (rate_change <= -$signed({1'b0, RATE_STALE}));
   assign rate_agree = ctx.rate.estimated && (rate_step < $signed({1'b0, RATE_STALE})) && (rate_step > -$signed({1'b0, RATE_STALE}));
-  assign rate_use = r_rate_take && rate_far && rate_agree && (cur.tel.state == TEL_IDLE);
+  // No replacement on the chip at which the compare matches, so a new telegram loop takes the
+  // search loop as it decided the sync.
+  assign rate_use = r_rate_take && rate_far && rate_agree && (cur.tel.state == TEL_IDLE) && !r_candidate;
 
   loop_t search_next;
 
@@ -1175,6 +1177,9 @@ module live_dmd
   // Half a chip off a 0101 preamble every chip holds two samples of each value, and a frequency
   // offset gives every chip's sum the same sign. No edge is then seen to correct the loop, so after
   // SEARCH_RETRY_CHIPS alike chips with no telegram framed its next edge moves half a period later.
+  // The sync 0x5543D with one chip wrong holds at most six alike chips in a row (a wrong chip beside
+  // its run of four 0s or four 1s joins the chip beyond), so seven alike chips lie in no window that
+  // the compare accepts, and the retry never acts inside a sync nor on the chip at which it matches.
   logic search_alike;
   logic search_retry;
 
