@@ -118,7 +118,7 @@ BIST runs March C- on all ten SRAMs, in five groups of two to keep the macro pow
 
 #. Optionally select a self-check. ``BIST_CTRL`` (0x10) bits 3:0 name a macro (0 to 7 the windows, 8 and 9 the frame buffer) and bit 4 enables the check, so that macro must then fail.
 #. Start the run by a rising ``tst_bist``, or by writing ``CTRL`` (0x04) with bit 7 set and bits 2:0 as before.
-#. Wait until ``sts[4]`` (BIST done) is high. ``sts[0]`` (ready) is low while the run lasts. The run takes 51,222 cycles (427 us at 120 MHz) from a rising ``tst_bist`` to ``sts[4]``, in the bench run ``d14_bist`` on the RTL.
+#. Wait until ``sts[4]`` (BIST done) is high. ``sts[0]`` (ready) is low while the run lasts. The run takes 51,216 cycles (427 us at 120 MHz) from a rising ``tst_bist`` to ``sts[4]``.
 #. Read ``sts[5]`` (BIST fail), or over SPI ``BIST_FAIL_LO`` (0x11, macros 0 to 7) and ``BIST_FAIL_HI`` (0x12, macros 8 and 9 in bits 1:0).
 
 The run discards the windows and the frame buffer, and samples are dropped while it lasts. After it every channel's sample index starts again at 0. The done flag stays high until the next start. A write to ``CTRL`` bit 7 while a run is in progress is ignored.

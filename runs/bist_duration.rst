@@ -30,10 +30,12 @@ Both runs were built with ``scripts/bench_build.sh OUT 2`` and run as ``OUT/obj/
 ================  ==========  ==============  =============================================
 run               first run   cycles          timer starts
 ================  ==========  ==============  =============================================
-d14_bist_before   421,022 ns  50,525          after 2 us and three SPI reads
-d14_bist          426,832 ns  51,222          at the rising ``tst_bist``
+d14_bist_before   421,022 ns  not counted     after 2 us and three SPI reads
+d14_bist          426,832 ns  51,216          at the rising ``tst_bist``
 ================  ==========  ==============  =============================================
 
-The 51,222 cycles run from the pin to ``sts[4]`` at the pin, so they include the two-flop synchroniser on ``tst_bist``, the start sequence with its idle cycles around ``A_BIST_EN`` and the status register. The runs started over SPI in the same bench take 426,751 to 426,754 ns from the start of the write frame. Both runs pass every check, and the bench's run time is unchanged (3,687 us simulated).
+The cycles are rising ``core_clk`` edges, counted from the rising ``tst_bist`` to the rising ``sts[4]`` by a counter added to a scratch copy of the bench (run s16_bist_edges on a8b545a, ``EDGES 51216 at 428163.4 ns``). The bench toggles ``core_clk`` every ``period_ns / 2.0`` under a 1 ps precision, so its period is 8.334 ns, not 8.333 ns, and 426,832 ns is 51,215.7 periods. The BIST sequence has fixed waits, so traffic does not move the count, but the synchroniser on ``tst_bist`` adds one cycle of spread with the pin's phase against the clock.
+
+The 51,216 cycles run from the pin to ``sts[4]`` at the pin, so they include the two-flop synchroniser on ``tst_bist``, the start sequence with its idle cycles around ``A_BIST_EN`` and the status register. The runs started over SPI in the same bench take 426,751 to 426,754 ns from the start of the write frame. Both runs pass every check, and the bench's run time is unchanged (3,687 us simulated).
 
 Not run: the gate-level BIST (``make bist-netlist``), which needs a final netlist. The RTL lockstep of s12a found no mismatch between that netlist and the RTL, so we expect the same count there.

@@ -18,7 +18,7 @@ fb_ram0   pass
 fb_ram1   pass
 ========  ===========================
 
-The first run took 421,022 ns (50,525 cycles of 8.333 ns) by the bench's timer of then, which started after three SPI reads that follow the start. From the rising ``tst_bist`` the run takes 51,222 cycles (runs/bist_duration.rst).
+The first run took 421,022 ns (50,525 cycles of 8.333 ns) by the bench's timer of then, which started after three SPI reads that follow the start. Its duration from the rising ``tst_bist`` is in runs/bist_duration.rst.
 
 The same run then takes the steps below, as its log names them, and the bench's checks on each passed (no failure among 3,709 checks):
 

@@ -69,7 +69,7 @@ Figures behind the targets
 - Sign-off's routing check passes its five items, with 0 violations after the detailed route and after each ECO route.
 - The strict antenna deck finds no marker, where rt10 had 12 over the allowance of 220.
 - The scan chains are 4 x 4,755 to 4,756 flops on ``core_clk``, 269 on ``smp_clk`` and 57 on ``spi_sck``.
-- Memory BIST passes on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst). A run takes 51,222 cycles (427 us) from a rising ``tst_bist`` (run d14_bist on the RTL, runs/bist_duration.rst).
+- Memory BIST passes on the released netlist, and the bench model's stuck cells are reported (runs/bist_netlist.rst). Its duration from a rising ``tst_bist`` is in runs/bist_duration.rst.
 - Power passes its five items at 144.79 mW at typical on the storm window.
 - DRC is clean on every counted rule, with the kit's extra rules left out, as the command does at a release above 10,000 cells. Run in tiles over the whole die, the extra rules mark nothing. The 32 edge tiles were run on release 1.1, and the 49 inner ones are unchanged since release 1.0's run.
 - Gate-level simulation gave 22 of 24 items in s12a, and so did run so_gatesim with main's bench of e4505a3.

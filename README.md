@@ -38,7 +38,7 @@ After r14's commit, the window port keeps the lane's stream a cycle late after a
 | antennas | none | none, 0 markers from the strict deck |
 | logic checks | equiv, rtl, structure, crossings | all pass (rtl falls back in 8 of 11 whole runs, the last s13r) |
 | scan chains | six, by location and clock | 4 x 4,755 to 4,756 flops on core_clk, 269 on smp_clk, 57 on spi_sck, flushed in 5,012 cycles |
-| memory BIST | every macro on the final netlist | all ten pass; 51,222 cycles from a rising tst_bist (d14_bist, RTL) |
+| memory BIST | every macro on the final netlist | all ten pass; 51,216 cycles from a rising tst_bist (d14_bist, RTL) |
 | spares, decap | 2% within 200 um, 5% of rows | 2.37% within 162.9 um, 5.60% |
 | IR drop | 2% at 1.25 times the storm power | 1.06% on VDD, 1.12% on VSS (144.79 mW) |
 | DRC, LVS | clean | clean, LVS 26 of 26, the extra rules unmarked (runs/release_1_1.rst) |
