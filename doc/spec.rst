@@ -129,7 +129,7 @@ A window word holds one chip period, four samples of ``{I, Q}`` with sample 0 in
 Live demodulator
 ~~~~~~~~~~~~~~~~
 
-``live_dmd`` takes at most one sample every 8 cycles (15 M per second), so a channel's context of about 300 bits is written back before that channel's next sample enters, and no forwarding path is needed. Per sample it computes the FSK discriminator ``I[n]Q[n-1] - Q[n]I[n-1]`` and recovers chip timing at four samples per chip, both phase and chip rate. While no telegram is framed, six search-loop chips decided alike in a row move that loop's next edge half a chip later, because half a chip off a 0101 preamble a frequency offset makes every chip decide the same way and no edge is seen. Also while no telegram is framed, the search loop's period is replaced by half the time between two measured edges into the same chip value, two chips apart, whenever that estimate and the one before it both lie 1/16 of nominal or more from the period and within 1/16 of each other, because at the chip-rate limits the loop alone slips chips through the preamble. A search period more than 1/16 from nominal returns to nominal while the channel is below the squelch. It searches for the mode-T and mode-C syncs of frame format A, frames the blocks from the L-field and checks each block's CRC-16 (polynomial 0x3D65). The sync search stays armed during a telegram, and a sync that is sufficiently stronger preempts the current telegram, so the live telegram is the stronger of two. The preempted telegram's context is handed to the channel's lane as its residual telegram. Per block the context keeps the frequency offset, the timing phase and chip rate, the carrier phase at the block's first sample and the amplitude. Payload bytes go to the frame buffer as they are decided, and a CRC pass raises a SIC request with the channel, the block span, the estimates and the ring address of the block's record.
+``live_dmd`` takes at most one sample every 8 cycles (15 M per second), so a channel's context of about 300 bits is written back before that channel's next sample enters, and no forwarding path is needed. Per sample it computes the FSK discriminator ``I[n]Q[n-1] - Q[n]I[n-1]`` and recovers chip timing at four samples per chip, both phase and chip rate. While no telegram is framed, seven search-loop chips decided alike in a row move that loop's next edge half a chip later, because half a chip off a 0101 preamble a frequency offset makes every chip decide the same way and no edge is seen. A sync with one chip wrong holds at most six alike chips in a row, so the move never acts inside a sync that the compare accepts. Also while no telegram is framed, the search loop's period is replaced by half the time between two measured edges into the same chip value, two chips apart, whenever that estimate and the one before it both lie 1/16 of nominal or more from the period and within 1/16 of each other, because at the chip-rate limits the loop alone slips chips through the preamble. Neither move acts on the chip at which the sync compare matches, so a new telegram starts from the loop that decided its sync. A search period more than 1/16 from nominal returns to nominal while the channel is below the squelch. It searches for the mode-T and mode-C syncs of frame format A, frames the blocks from the L-field and checks each block's CRC-16 (polynomial 0x3D65). The sync search stays armed during a telegram, and a sync that is sufficiently stronger preempts the current telegram, so the live telegram is the stronger of two. The preempted telegram's context is handed to the channel's lane as its residual telegram. Per block the context keeps the frequency offset, the timing phase and chip rate, the carrier phase at the block's first sample and the amplitude. Payload bytes go to the frame buffer as they are decided, and a CRC pass raises a SIC request with the channel, the block span, the estimates and the ring address of the block's record.
 
 SIC lanes
 ~~~~~~~~~

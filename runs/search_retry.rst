@@ -18,7 +18,7 @@ Half a chip off a 0101 preamble every chip sum holds two samples of each value, 
 
 The positive offset escapes because the preamble begins with a 0 chip. The loop's first chip lies half over the quiet lead-in and half over that 0, so it is decided 0, and every chip after it is decided 1. That one transition gives a measured edge with a saturated error, which moves the loop 0.5 sample off the half chip, and the chips then alternate. At a negative offset the first chip agrees with the stuck decisions, so the loop gets no edge.
 
-Fix: the channel context counts search chips decided alike in a row (3 bits). After six of them, with the telegram idle and the magnitude above the squelch, the search loop's next edge moves half a period later and its lead edge is marked invalid, so that no error is measured from the old edge. A preamble and a sync have runs of at most four, so a telegram that acquires normally is not touched. The change adds 24 flops, a 20-bit adder on the search loop's edge and a select in front of the context store.
+Fix: the channel context counts search chips decided alike in a row (3 bits). After seven of them, with the telegram idle and the magnitude above the squelch, the search loop's next edge moves half a period later and its lead edge is marked invalid, so that no error is measured from the old edge. A preamble and a clean sync have runs of at most four, and a sync with one chip wrong at most six (runs/sync_chip.rst), so a telegram that acquires normally is not touched. The retry first acted on the sixth chip, as in the runs below. The change adds 24 flops, a 20-bit adder on the search loop's edge and a select in front of the context store.
 
 Rate limit: not fixed
 ---------------------
