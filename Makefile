@@ -7,8 +7,8 @@ SIGNOFF_OUT := build/signoff
 ci: check-function bench-faults ci-place check-early
 
 # Sign-off's bench holds at most twelve runs, so the runs for block ends that meet, a stalled pass, the
-# search limits and block 16 are built and run here, from the same bench build.
-FAULT_RUNS = block_ends pass_stall rate_offset last_block
+# search limits, block 16 and a sync with one chip wrong are built and run here, from the same bench build.
+FAULT_RUNS = block_ends pass_stall rate_offset last_block sync_chip
 FAULT_BENCH ?= build/bench_faults
 
 bench-faults:

@@ -612,6 +612,7 @@ module girder_tb;
       "pass_stall":  test_pass_stall();
       "last_block":  test_last_block();
       "rate_offset": test_rate_offset();
+      "sync_chip":   test_sync_chip();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -2770,6 +2771,123 @@ module girder_tb;
     step("mode-C telegrams 9.4 to 9.6 kHz below and above the carrier");
     limits_phase("offset limit", MODE_C, offset_list);
     check_status_clean("after the limit telegrams");
+  endtask
+
+  // TEST: SYNC CHIP
+  // Clean single telegrams with one chip of the sync inverted, once at each of the 20 chips that the
+  // search loop compares with 0x5543D, in both modes and with SIC off. The compare accepts one chip
+  // wrong, so every block must be read live with a good CRC. Chips are counted back from the first
+  // data chip, so the compared chips are 1 to 20 in mode T and 17 to 36 in mode C. A wrong chip beside
+  // the run of four 0s or four 1s gives six alike chips in a row (chip 11 or 2 in mode T).
+  // The listed telegrams come first on their channels, and each is lost or read with a bad CRC where
+  // the search loop's phase retry acts on the sixth alike chip. The others are drawn from
+  // SYNC_CHIP_SEED, and each goes to the channel that is free first.
+  localparam int SYNC_COMPARE_CHIPS = 20;
+  localparam int unsigned SYNC_CHIP_SEED = 41;
+  localparam int unsigned SYNC_CHIP_NOISE_SEED = 57;
+  localparam real SYNC_CHIP_FREQ_HZ = 3000.0;
+  localparam real SYNC_CHIP_RATE_T = 0.01;
+
+  typedef struct {
+    int chip;   // counted back from the first data chip
+    int channel;
+    int l_field;
+    real amplitude;
+    real start;
+    real freq_hz;
+    real rate;
+  } sync_chip_tx_t;
+
+  task automatic sync_chip_phase(input string name, input mode_e mode, input sync_chip_tx_t listed[]);
+    wmbus_tx tx[SYNC_COMPARE_CHIPS + 1];   // by compared chip, 1 to 20
+    int channel[SYNC_COMPARE_CHIPS + 1];
+    real free_at[8];
+    int ahead;
+    int whole;
+    stop_draining();
+    records.clear();
+    pulse_reset(RESET_NS);
+    #(RESET_NS);
+    start_chip(8'h05);
+    records.live_only = 1'b1;
+    ahead = (mode == MODE_C) ? 16 : 0;
+    draw_start(SYNC_CHIP_SEED, int'(mode));
+    for (int c = 0; c < 8; c++)
+      free_at[c] = draw_real(20.0, 300.0);
+
+    // LISTED TELEGRAMS
+    foreach (listed[k]) begin
+      int position;
+      position = listed[k].chip - ahead;
+      channel[position] = listed[k].channel;
+      tx[position] = air.place(listed[k].channel, mode, listed[k].l_field, draw_int(1, 9999), listed[k].amplitude,
+                               listed[k].start, listed[k].freq_hz, listed[k].rate, draw_real(0.0, 2.0 * PI));
+      free_at[listed[k].channel] = tx[position].end_time() + draw_real(200.0, 400.0);
+    end
+
+    // DRAWN TELEGRAMS
+    for (int position = 1; position <= SYNC_COMPARE_CHIPS; position++) begin
+      int c;
+      real rate;
+      if (tx[position] != null)
+        continue;
+      c = 0;
+      for (int other = 1; other < 8; other++)
+        if (free_at[other] < free_at[c])
+          c = other;
+      rate = (mode == MODE_T) ? draw_real(-SYNC_CHIP_RATE_T, SYNC_CHIP_RATE_T) : draw_real(-RATE_LIMIT_C, RATE_LIMIT_C);
+      channel[position] = c;
+      tx[position] = air.place(c, mode, draw_int(10, 13), draw_int(1, 9999), draw_real(900.0, 1000.0), free_at[c],
+                               draw_real(-SYNC_CHIP_FREQ_HZ, SYNC_CHIP_FREQ_HZ), rate, draw_real(0.0, 2.0 * PI));
+      free_at[c] = tx[position].end_time() + draw_real(200.0, 400.0);
+    end
+
+    for (int position = 1; position <= SYNC_COMPARE_CHIPS; position++)
+      air.invert_chip(tx[position], position + ahead);
+    play(name, air.length() + 200, SYNC_CHIP_NOISE_SEED);
+    check_eq($sformatf("%s: blocks that the model misses", name), records.model_missed, 0);
+    wait_played(20.0);
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+
+    // EVERY BLOCK GOOD
+    whole = 0;
+    for (int position = 1; position <= SYNC_COMPARE_CHIPS; position++) begin
+      bit full;
+      full = 1'b1;
+      for (int b = 0; b < tx[position].block_total(); b++)
+        if (count_good(channel[position], tx[position], b) != 1) begin
+          full = 1'b0;
+          fail($sformatf("%s: block %0d of %0d not read once with a good CRC, %s with chip %0d inverted", name, b,
+                         tx[position].block_total(), describe_tx($sformatf("ch %0d", channel[position]), tx[position],
+                                                                 phase_base[channel[position]]), position + ahead));
+        end
+      whole += full;
+    end
+    $display("FIGURE %s telegrams_whole %0d of %0d", name, whole, SYNC_COMPARE_CHIPS);
+  endtask
+
+  task automatic test_sync_chip();
+    sync_chip_tx_t listed_t[];
+    sync_chip_tx_t listed_c[];
+    watchdog_ns = 6.0e6;
+    listed_t = '{
+      '{11, 6, 13, 917.0, 248.8, -780.0, 0.006},
+      '{2, 0, 10, 938.0, 82.1, -1580.0, -0.0093}
+    };
+    listed_c = '{
+      '{27, 5, 13, 937.0, 120.8, 2570.0, 0.0}
+    };
+    power_on();
+    u_smp.start();
+    u_smp.pace(FULL_SLOT_NS);
+
+    step("mode-T telegrams with one of sync chips 1 to 20 inverted");
+    sync_chip_phase("sync_chip_t", MODE_T, listed_t);
+    step("mode-C telegrams with one of sync chips 17 to 36 inverted");
+    sync_chip_phase("sync_chip_c", MODE_C, listed_c);
+    check_status_clean("after the telegrams with a sync chip inverted");
   endtask
 
   // TEST: SPI

@@ -70,6 +70,13 @@ package girder_tb_pkg;
       tx.chips = encode_chips(tx.mode, tx.telegram, tx.preamble_pairs);
     endfunction
 
+    // Inverts one chip of the preamble or sync, counted back from the first data chip.
+    function void invert_chip(input wmbus_tx tx, input int back);
+      int index;
+      index = header_chip_count(tx.mode, tx.preamble_pairs) - back;
+      tx.chips[index] = !tx.chips[index];
+    endfunction
+
     function int length();
       int samples;
       samples = 0;

@@ -91,4 +91,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make check-spi-miso`, `make land-proof` | the spi_miso pad in SPICE into the board's load, and the landing index proof |
 | `scripts/xcheck_reset.sh`, `worst_paths.py`, `gds_compare.py` | the four-state reset check, the worst paths per mode, two GDS files compared by cell |
 
-rtl/ holds the RTL (one module per file), tb/ the testbench (tb/trace/ the recorders of the model checks), model/ the reference model and the fixed-point lane, residual and joined models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`, which also runs the bench's four fault runs (`make bench-faults`), since sign-off's bench holds twelve. CI (`.ci/run` on a clean clone) passed on 68536ef in 20 minutes (run ci30); the commits after it change documents and records only.
+rtl/ holds the RTL (one module per file), tb/ the testbench (tb/trace/ the recorders of the model checks), model/ the reference model and the fixed-point lane, residual and joined models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes, runs/ the records and tests/ the own test inputs. signoff/girder.toml takes girder_setup.toml and the locked limits. Build output goes to `build/`. The test command of CI is `make ci`, which also runs the bench's five fault runs (`make bench-faults`), since sign-off's bench holds twelve. CI (`.ci/run` on a clean clone) passed on 68536ef in 20 minutes (run ci30); the commits after it change documents and records only.
