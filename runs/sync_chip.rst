@@ -1,0 +1,57 @@
+Bench run sync_chip: one sync chip inverted
+===========================================
+
+The search loop compares its last 20 chips with 0x5543D and accepts one chip wrong, so a telegram whose sync has one chip decided wrong must still be read in full. The bench run ``+test=sync_chip`` sends 40 clean single telegrams, one with each of the 20 compared chips inverted in mode T (chips 1 to 20, counted back from the first data chip) and in mode C (chips 17 to 36, ahead of 0x54CD). Each phase starts after its own rst_n pulse, with the live demodulator and the interrupt on and SIC off. The telegrams are L 10 to 13 (two blocks each), peak 900 to 1,000, within 3 kHz of the carrier and within 1% of the chip rate (0.3% in mode C), with 20 RMS of noise per component, and they are spread over the eight channels, two or three on each. Three of them are fixed:
+
+- mode T, chip 11 inverted, channel 6, L 13, peak 917, -780 Hz, +0.6%, first chip at sample 248.8
+- mode T, chip 2 inverted, channel 0, L 10, peak 938, -1,580 Hz, -0.93%, at sample 82.1
+- mode C, chip 27 inverted, channel 5, L 13, peak 937, +2,570 Hz, nominal rate, at sample 120.8
+
+The record checker must match every record, and every block must be read live exactly once with its bytes and a good CRC. The run is the fifth of ``make bench-faults``, since sign-off's bench holds twelve runs.
+
+With chip 11 inverted (chip 27 in mode C), chips 12 to 7 (28 to 23) are six 0s, and with chip 2 inverted, chips 6 to 1 are six 1s, the last of them the chip at which the compare matches. A search loop move on the sixth alike chip therefore lands inside the sync or on its last chip.
+
+Runs
+----
+
+Both benches are built from commit 0a21ed4 with ``scripts/bench_build.sh OUT 4`` and run as ``OUT/obj/bench +verilator+seed+1 +test=sync_chip``.
+
+- sync_pre: the RTL of 052f697, where the phase retry acts on the sixth alike chip and the rate replacement may act on the chip at which the compare matches.
+- sync_post: the RTL of a8b545a, where the retry acts on the seventh alike chip and the rate replacement never on the matching chip.
+- sync_faults: ``make bench-faults`` on 0a21ed4.
+
+sync_pre fails on exactly the three fixed telegrams::
+
+  CHECK FAIL 2599001.0 ns: sync_chip_t ch 0     live telegram 0: record ch 0 src 0 lane 0 mode 0 block 0 bytes 10 crc 0 aborted 0 level 58 first 278 has wrong data bytes
+  CHECK FAIL 2599001.0 ns: sync_chip_t ch 0     live telegram 0: no record for ch 0 src 0 block 1
+  CHECK FAIL 2599001.0 ns: sync_chip_t ch 6     live telegram 0: no record for ch 6 src 0 block 0
+  CHECK FAIL 2599001.0 ns: sync_chip_t: block 0 of 2 not read once with a good CRC, ch 6 T L 13 at 249.8 f -780 rate 0.006 phase 4.39 with chip 11 inverted
+  FIGURE sync_chip_t telegrams_whole 18 of 20
+  CHECK FAIL 4794541.0 ns: sync_chip_c: block 0 of 2 not read once with a good CRC, ch 5 C L 13 at 121.8 f 2570 rate 0.000 phase 4.26 with chip 27 inverted
+  FIGURE sync_chip_c telegrams_whole 19 of 20
+  BENCH FAIL 13 failed checks in sync_chip
+
+sync_post reads all 40 telegrams in full::
+
+  SUMMARY sync_chip: 4465 checks, 40 records read, 40 matched, 0 aborted, 0 residual repeats (model 0), 0 failures, 4798351.0 ns
+  BENCH PASS
+
+=============================  ============  ============
+                               sync_pre      sync_post
+=============================  ============  ============
+mode T telegrams read in full  18 of 20      20 of 20
+mode C telegrams read in full  19 of 20      20 of 20
+failed checks                  13            0
+simulated time                 4.80 ms       4.80 ms
+wall time                      4.46 s        4.40 s
+=============================  ============  ============
+
+On the same build rate_offset takes 1.94 s of wall time for 2.05 ms simulated. In sync_faults all five runs pass, with sync_chip at 6.5 s and rate_offset at 2.9 s on a busier machine. The twelve sign-off runs on the sync_post build give the verdicts of the pending list: ten pass, random_collision fails its three checks and residual its one.
+
+On 052f697 a telegram with chip 11, 2 or 27 inverted is not always lost, because the outcome depends on its timing and phase. A scratch copy of the bench (kept out of the repository) inverted the same chip in all 20 telegrams of a phase: chip 11 or 2 in the mode-T phase and chip 27 in the mode-C phase. 052f697 read 4, 12 and 10 of the 20 in full (run sync_all_pre) and a8b545a read 20 of 20 each time (sync_all_post). The mode-C start of 120.8 was taken from a scan of starts in that copy, because the telegram is lost there on 052f697. At 163.4 it is read in full.
+
+Not checked
+-----------
+
+- Coverage, mutants and the netlist bench were not run with the new run.
+- The reference model's live receiver misses five of the 40 telegrams (the second on their channel with chips 8, 12 and 16 in mode T and chips 28 and 31 in mode C) and finds them only with its residual demodulator. The bench then takes the blocks as sent, and the run's own check still requires them from the chip. We did not trace why the model misses them.
