@@ -47,12 +47,12 @@ In the sweep three cases change against the same seeds on 417678f (sweep_retry):
 
 Both losses are residual-path reads after a changed live history, which is the sensitivity that runs/live_faults.rst records for the armed-after-reset variant. We did not trace them further.
 
-The quiet mode-T telegram at +12% and +8 kHz alone on channel 5, which release 1.1 never decoded live (runs/live_faults.rst), is decoded with this rule. ``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000`` on main's bench (3d95887, run q15_live) cancels both of its blocks and leaves 1.491 and 1.185 RMS per component against the bound of 1.3, so its quiet-cancellation miss now joins the one at +5% and +4 kHz::
+The quiet mode-T telegram at +12% and +8 kHz alone on channel 5, which release 1.1 never decoded live (runs/live_faults.rst), is decoded with this rule. ``+test=residual +quiet_mode=0 +quiet_rate=0.12 +quiet_freq=8000`` on main's bench (3d95887, run q15_live, and again on a8b545a, run q16_live) cancels both of its blocks and leaves 1.491 and 1.185 RMS per component against the bound of 1.3, so its quiet-cancellation miss now joins the one at +5% and +4 kHz::
 
   quiet cancellation: ch 5 mode T, block 0, samples 21 to 706, residual 1.491 rms per component, the telegram 45.3 rms
   quiet cancellation: ch 5 mode T, block 1, samples 707 to 1020, residual 1.185 rms per component, the telegram 45.3 rms
 
-The collision sweep on main (run sweep_r15 at 8e7f4ef, the same RTL as r14's apart from the window port, alike case for case with sweep_r14) recovers 406 of 600. The loss of release 1.1 in which case 10 on channel 2 read neither telegram after a rate-limit telegram (4 of 50 runs of sweep_s12, runs/live_faults.rst) no longer occurs. In every lost case 10 the stronger telegram is read.
+The collision sweep on main (run sweep_r16 on a8b545a, runs/collision_sweep_r16.txt) recovers 405 of 600. The loss of release 1.1 in which case 10 on channel 2 read neither telegram after a rate-limit telegram (4 of 50 runs of sweep_s12, runs/live_faults.rst) no longer occurs. In every lost case 10 the stronger telegram is read.
 
 Not run
 -------

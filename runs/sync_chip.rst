@@ -50,6 +50,22 @@ On the same build rate_offset takes 1.94 s of wall time for 2.05 ms simulated. I
 
 On 052f697 a telegram with chip 11, 2 or 27 inverted is not always lost, because the outcome depends on its timing and phase. A scratch copy of the bench (kept out of the repository) inverted the same chip in all 20 telegrams of a phase: chip 11 or 2 in the mode-T phase and chip 27 in the mode-C phase. 052f697 read 4, 12 and 10 of the 20 in full (run sync_all_pre) and a8b545a read 20 of 20 each time (sync_all_post). The mode-C start of 120.8 was taken from a scan of starts in that copy, because the telegram is lost there on 052f697. At 163.4 it is read in full.
 
+Collision sweep
+---------------
+
+The sweep's 50 seeds on a8b545a (``scripts/collision_sweep.sh 50 12 3 2500 1001``, run sweep_r16, runs/collision_sweep_r16.txt) recover 405 of 600 cases, one fewer than the RTL before (406, runs sweep_r14 and sweep_r15). The 20 seeds with a lost case that the model also loses were run again on the RTL of 052f697 with the bench of sync_pre (run sweep_pre16), and four cases differ:
+
+===========  ===============  ========================================  ========================================
+case         class            052f697                                   a8b545a
+===========  ===============  ========================================  ========================================
+1012/8       rate_limit       recovered, the model reads 2/2 0/2        weaker +12% telegram lost, as the model
+1034/9       sync_block0      weaker read 0/2, the model 2/2            recovered
+1038/8       rate_limit       neither telegram read                     weaker read 2/2, the model 0/2
+1046/9       sync_block0      recovered, the model reads 2/2 0/2        weaker telegram lost, as the model
+===========  ===============  ========================================  ========================================
+
+The recovered counts move only in rate_limit, from 57 to 56, and sync_block0's cases with a failed model check fall from 14 to 13. The same seeds on the scratch RTL without the rate replacement's gate (run sweep_gate16) give a8b545a's outcomes in all four, so the retry on the seventh chip moves them. We did not trace 1012/8 or 1046/9.
+
 Not checked
 -----------
 
