@@ -2868,16 +2868,83 @@ module girder_tb;
     $display("FIGURE %s telegrams_whole %0d of %0d", name, whole, SYNC_COMPARE_CHIPS);
   endtask
 
+  // Telegrams near 150 peak with compared chip 4 inverted (chip 20 in mode C), so that the last four
+  // compared chips alternate and the search loop takes a rate estimate on the chip at which the compare
+  // matches. With this much noise that estimate can lie 1/16 or more from the period and agree with the
+  // one before it. Each listed telegram is lost where the rate replacement then acts on the matching
+  // chip, because the new telegram loop starts from the wrong period. Each is the first on its channel
+  // after rst_n. Whether the estimate lies that far depends on the noise and on the chip's sample index
+  // at the start of the phase, so the phase must stay after the other two.
+  localparam int SYNC_RATE_CHIP = 4;   // counted back from the end of the compared chips
+  localparam int unsigned SYNC_RATE_NOISE_SEED = 77;
+
+  typedef struct {
+    mode_e mode;
+    int channel;
+    int l_field;
+    int seed;
+    real amplitude;
+    real start;
+    real freq_hz;
+    real rate;
+    real phase;
+  } sync_rate_tx_t;
+
+  task automatic sync_rate_phase(input string name, input sync_rate_tx_t list[]);
+    wmbus_tx tx[];
+    int whole;
+    stop_draining();
+    records.clear();
+    pulse_reset(RESET_NS);
+    #(RESET_NS);
+    start_chip(8'h05);
+    records.live_only = 1'b1;
+    tx = new[list.size()];
+    foreach (list[k]) begin
+      tx[k] = air.place(list[k].channel, list[k].mode, list[k].l_field, list[k].seed, list[k].amplitude, list[k].start,
+                        list[k].freq_hz, list[k].rate, list[k].phase);
+      air.invert_chip(tx[k], SYNC_RATE_CHIP + ((list[k].mode == MODE_C) ? 16 : 0));
+    end
+    play(name, air.length() + 200, SYNC_RATE_NOISE_SEED);
+    wait_played(20.0);
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+
+    // EVERY BLOCK GOOD
+    whole = 0;
+    foreach (list[k]) begin
+      bit full;
+      full = 1'b1;
+      for (int b = 0; b < tx[k].block_total(); b++)
+        if (count_good(list[k].channel, tx[k], b) != 1) begin
+          full = 1'b0;
+          fail($sformatf("%s: block %0d of %0d not read once with a good CRC, %s peak %0.0f", name, b, tx[k].block_total(),
+                         describe_tx($sformatf("ch %0d", list[k].channel), tx[k], phase_base[list[k].channel]),
+                         tx[k].amplitude));
+        end
+      whole += full;
+    end
+    $display("FIGURE %s telegrams_whole %0d of %0d", name, whole, list.size());
+  endtask
+
   task automatic test_sync_chip();
     sync_chip_tx_t listed_t[];
     sync_chip_tx_t listed_c[];
-    watchdog_ns = 6.0e6;
+    sync_rate_tx_t listed_rate[];
+    watchdog_ns = 8.0e6;
     listed_t = '{
       '{11, 6, 13, 917.0, 248.8, -780.0, 0.006},
       '{2, 0, 10, 938.0, 82.1, -1580.0, -0.0093}
     };
     listed_c = '{
       '{27, 5, 13, 937.0, 120.8, 2570.0, 0.0}
+    };
+    listed_rate = '{
+      '{MODE_C, 4, 13, 706, 140.0, 204.078, -2256.0, 0.003, 2.288},
+      '{MODE_T, 5, 11, 1382, 173.0, 49.928, 1834.0, 0.12, 3.479},
+      '{MODE_C, 6, 10, 1022, 163.0, 30.262, -2333.0, 0.003, 2.848},
+      '{MODE_T, 7, 13, 6271, 137.0, 178.461, 918.0, -0.12, 1.423}
     };
     power_on();
     u_smp.start();
@@ -2887,6 +2954,8 @@ module girder_tb;
     sync_chip_phase("sync_chip_t", MODE_T, listed_t);
     step("mode-C telegrams with one of sync chips 17 to 36 inverted");
     sync_chip_phase("sync_chip_c", MODE_C, listed_c);
+    step("telegrams near 150 peak with compared chip 4 inverted, mode T at the chip-rate limits and mode C");
+    sync_rate_phase("sync_chip_rate", listed_rate);
     check_status_clean("after the telegrams with a sync chip inverted");
   endtask
 
