@@ -7,7 +7,7 @@ The search loop compares its last 20 chips with 0x5543D and accepts one chip wro
 - mode T, chip 2 inverted, channel 0, L 10, peak 938, -1,580 Hz, -0.93%, at sample 82.1
 - mode C, chip 27 inverted, channel 5, L 13, peak 937, +2,570 Hz, nominal rate, at sample 120.8
 
-The record checker must match every record, and every block must be read live exactly once with its bytes and a good CRC. The run is the fifth of ``make bench-faults``, since sign-off's bench holds twelve runs.
+The record checker must match every record, and every block must be read live exactly once with its bytes and a good CRC. A third phase, sync_chip_rate, holds four weaker telegrams for the rate replacement (see below). The run is the fifth of ``make bench-faults``, since sign-off's bench holds twelve runs.
 
 With chip 11 inverted (chip 27 in mode C), chips 12 to 7 (28 to 23) are six 0s, and with chip 2 inverted, chips 6 to 1 are six 1s, the last of them the chip at which the compare matches. A search loop move on the sixth alike chip therefore lands inside the sync or on its last chip.
 
@@ -50,8 +50,72 @@ On the same build rate_offset takes 1.94 s of wall time for 2.05 ms simulated. I
 
 On 052f697 a telegram with chip 11, 2 or 27 inverted is not always lost, because the outcome depends on its timing and phase. A scratch copy of the bench (kept out of the repository) inverted the same chip in all 20 telegrams of a phase: chip 11 or 2 in the mode-T phase and chip 27 in the mode-C phase. 052f697 read 4, 12 and 10 of the 20 in full (run sync_all_pre) and a8b545a read 20 of 20 each time (sync_all_post). The mode-C start of 120.8 was taken from a scan of starts in that copy, because the telegram is lost there on 052f697. At 163.4 it is read in full.
 
+Rate replacement on the matching chip
+-------------------------------------
+
+The rate replacement is also kept off the chip at which the compare matches (a8b545a), but the first two phases never reach that case. The search loop takes an estimate on an edge into the same chip value as the edge two chips before. Compared chips 4 to 1 are 1101, so no estimate falls on the matching chip unless chip 4 is decided 0 (chip 20 in mode C). Then chips 5 to 1 are 10101, and in about a third of the telegrams the loop's mark lies on the edge into chip 3 and an estimate is taken on chip 1. At peak 900 to 1,000 that estimate lies within 2% of the search period, which has already converged by then, so the replacement never acts. A build of HEAD with ``&& !r_candidate`` deleted from ``rate_use`` (the ungated RTL) therefore passed the run.
+
+With more noise the estimate on the matching chip can lie 1/16 or more from a converged period and agree with the estimate before it, both wrong in the same direction. The ungated RTL then starts the telegram loop from that period and loses the telegram. A scratch copy of the RTL printed the search loop at every matching chip. On channel 5 of the new phase (+12%) the period was 3.571 samples, the estimate on the matching chip 3.863 and the one before it 3.787.
+
+We searched for such telegrams with a scratch copy of the bench, kept out of the repository, running HEAD and the ungated RTL side by side:
+
+=========================================================  ==========  ===========  ========================
+telegrams, compared chip 4 inverted                        sent        gate acted   lost only when ungated
+=========================================================  ==========  ===========  ========================
+mode T at +12% or -12%, peak 900 to 1,000                  96          0            0
+mode T at +12% or -12%, peak 110 to 300                    1,472       13           13
+mode C within 0.3% of the chip rate, peak 120 to 200       240         2            2
+mode C within 0.6% of the chip rate, peak 120 to 200       480         5            5
+=========================================================  ==========  ===========  ========================
+
+The first row includes telegrams sent 2 to 40 samples after one at the opposite chip-rate limit and telegrams up to 8 kHz from the carrier. In each of the 20 cases where the gate acted, the ungated RTL lost the telegram and HEAD read it in full. No telegram was read only by the ungated RTL.
+
+The phase sync_chip_rate sends four of them, each the first on its channel after rst_n, with noise seed 77:
+
+- mode C, channel 4, L 13, peak 140, -2,256 Hz, +0.3%, at sample 204.078
+- mode T, channel 5, L 11, peak 173, +1,834 Hz, +12%, at sample 49.928
+- mode C, channel 6, L 10, peak 163, -2,333 Hz, +0.3%, at sample 30.262
+- mode T, channel 7, L 13, peak 137, +918 Hz, -12%, at sample 178.461
+
+Whether an estimate lies that far depends on the noise and on the chip's sample index at the start of the phase, which is 1 or 2 on each channel, as the sample port stands at the reset. Seven telegrams were taken from the scan, and three of them did not act the same way in the run. Two were read by both RTLs because their estimates stayed within 1/16, and HEAD lost the third because it missed the sync. We dropped those three. The phase must stay after the other two phases.
+
+Both benches are built from b49ccea with ``scripts/bench_build.sh OUT 4 [RTL]`` and run as ``OUT/obj/bench +verilator+seed+1 +test=sync_chip``.
+
+- rate_pre: the ungated RTL.
+- rate_post: the RTL of HEAD (that of a8b545a).
+- rate_faults: ``make bench-faults`` on b49ccea.
+
+rate_pre loses all four telegrams::
+
+  CHECK FAIL 5840081.0 ns: sync_chip_rate ch 5 as sent: record ch 5 src 0 lane 0 mode 0 block 0 bytes 10 crc 0 aborted 0 level 11 first 224 has wrong data bytes
+  CHECK FAIL 5840081.0 ns: sync_chip_rate ch 4     live telegram 0: no record for ch 4 src 0 block 0
+  CHECK FAIL 5840081.0 ns: sync_chip_rate: block 0 of 2 not read once with a good CRC, ch 7 T L 13 at 180.5 f 918 rate -0.120 phase 1.42 peak 137
+  FIGURE sync_chip_rate telegrams_whole 0 of 4
+  BENCH FAIL 19 failed checks in sync_chip
+
+rate_post reads them all::
+
+  FIGURE sync_chip_rate telegrams_whole 4 of 4
+  SUMMARY sync_chip: 5478 checks, 8 records read, 8 matched, 0 aborted, 0 residual repeats (model 0), 0 failures, 5843891.0 ns
+  BENCH PASS
+
+=============================  ============  ============
+                               rate_pre      rate_post
+=============================  ============  ============
+sync_chip_t read in full       20 of 20      20 of 20
+sync_chip_c read in full       20 of 20      20 of 20
+sync_chip_rate read in full    0 of 4        4 of 4
+failed checks                  19            0
+simulated time                 5.84 ms       5.84 ms
+=============================  ============  ============
+
+The phase adds 1.04 ms of simulated time. At a load of about 7 on the machine the run took 7.6 s, and the bench of 0a21ed4 took 6.3 s beside it (4.4 s when it was recorded above). In rate_faults all five runs pass.
+
 Not checked
 -----------
 
 - Coverage, mutants and the netlist bench were not run with the new run.
 - The reference model's live receiver misses five of the 40 telegrams (the second on their channel with chips 8, 12 and 16 in mode T and chips 28 and 31 in mode C) and finds them only with its residual demodulator. The bench then takes the blocks as sent, and the run's own check still requires them from the chip. We did not trace why the model misses them.
+- The sync_chip_rate telegrams hold only at their place in the run (see above). A change to the first two phases or to the reset sequence can move the sample index, and the phase can then pass on the ungated RTL.
+- In the scan, HEAD itself read in full only 487 of 560 mode-T telegrams at peak 120 to 200 and 209 of 240 mode-C telegrams at that peak. The specification gives no sensitivity, so this was not judged, and we did not trace the losses.
+- Coverage, mutants, the netlist bench and the twelve sign-off runs were not run with the new phase. The RTL did not change.
