@@ -69,11 +69,11 @@ The recovered counts move only in rate_limit, from 57 to 56, and sync_block0's c
 Rate replacement on the matching chip
 -------------------------------------
 
-The rate replacement is also kept off the chip at which the compare matches (a8b545a), but the first two phases never reach that case. The search loop takes an estimate on an edge into the same chip value as the edge two chips before. Compared chips 4 to 1 are 1101, so no estimate falls on the matching chip unless chip 4 is decided 0 (chip 20 in mode C). Then chips 5 to 1 are 10101, and in about a third of the telegrams the loop's mark lies on the edge into chip 3 and an estimate is taken on chip 1. At peak 900 to 1,000 that estimate lies within 2% of the search period, which has already converged by then, so the replacement never acts. A build of HEAD with ``&& !r_candidate`` deleted from ``rate_use`` (the ungated RTL) therefore passed the run.
+The rate replacement is also kept off the chip at which the compare matches (a8b545a), but the first two phases never reach that case. The search loop takes an estimate on an edge into the same chip value as the edge two chips before. Compared chips 4 to 1 are 1101, so no estimate falls on the matching chip unless chip 4 is decided 0 (chip 20 in mode C). Then chips 5 to 1 are 10101, and in about a third of the telegrams the loop's mark lies on the edge into chip 3 and an estimate is taken on chip 1. At peak 900 to 1,000 that estimate lies within 2% of the search period, which has already converged by then, so the replacement never acts. A build of a8b545a with ``&& !r_candidate`` deleted from ``rate_use`` (the ungated RTL) therefore passed the run.
 
 With more noise the estimate on the matching chip can lie 1/16 or more from a converged period and agree with the estimate before it, both wrong in the same direction. The ungated RTL then starts the telegram loop from that period and loses the telegram. A scratch copy of the RTL printed the search loop at every matching chip. On channel 5 of the new phase (+12%) the period was 3.571 samples, the estimate on the matching chip 3.863 and the one before it 3.787.
 
-We searched for such telegrams with a scratch copy of the bench, kept out of the repository, running HEAD and the ungated RTL side by side:
+We searched for such telegrams with a scratch copy of the bench, kept out of the repository, running a8b545a and the ungated RTL side by side:
 
 =========================================================  ==========  ===========  ========================
 telegrams, compared chip 4 inverted                        sent        gate acted   lost only when ungated
@@ -84,7 +84,7 @@ mode C within 0.3% of the chip rate, peak 120 to 200       240         2        
 mode C within 0.6% of the chip rate, peak 120 to 200       480         5            5
 =========================================================  ==========  ===========  ========================
 
-The first row includes telegrams sent 2 to 40 samples after one at the opposite chip-rate limit and telegrams up to 8 kHz from the carrier. In each of the 20 cases where the gate acted, the ungated RTL lost the telegram and HEAD read it in full. No telegram was read only by the ungated RTL.
+The first row includes telegrams sent 2 to 40 samples after one at the opposite chip-rate limit and telegrams up to 8 kHz from the carrier. In each of the 20 cases where the gate acted, the ungated RTL lost the telegram and a8b545a read it in full. No telegram was read only by the ungated RTL.
 
 The phase sync_chip_rate sends four of them, each the first on its channel after rst_n, with noise seed 77:
 
@@ -93,12 +93,12 @@ The phase sync_chip_rate sends four of them, each the first on its channel after
 - mode C, channel 6, L 10, peak 163, -2,333 Hz, +0.3%, at sample 30.262
 - mode T, channel 7, L 13, peak 137, +918 Hz, -12%, at sample 178.461
 
-Whether an estimate lies that far depends on the noise and on the chip's sample index at the start of the phase, which is 1 or 2 on each channel, as the sample port stands at the reset. Seven telegrams were taken from the scan, and three of them did not act the same way in the run. Two were read by both RTLs because their estimates stayed within 1/16, and HEAD lost the third because it missed the sync. We dropped those three. The phase must stay after the other two phases.
+Whether an estimate lies that far depends on the noise and on the chip's sample index at the start of the phase, which is 1 or 2 on each channel, as the sample port stands at the reset. Seven telegrams were taken from the scan, and three of them did not act the same way in the run. Two were read by both RTLs because their estimates stayed within 1/16, and a8b545a lost the third because it missed the sync. We dropped those three. The phase must stay after the other two phases.
 
 Both benches are built from b49ccea with ``scripts/bench_build.sh OUT 4 [RTL]`` and run as ``OUT/obj/bench +verilator+seed+1 +test=sync_chip``.
 
 - rate_pre: the ungated RTL.
-- rate_post: the RTL of HEAD (that of a8b545a).
+- rate_post: the RTL of a8b545a.
 - rate_faults: ``make bench-faults`` on b49ccea.
 
 rate_pre loses all four telegrams::
@@ -133,5 +133,5 @@ Not checked
 - Coverage, mutants and the netlist bench were not run with the new run.
 - The reference model's live receiver misses five of the 40 telegrams (the second on their channel with chips 8, 12 and 16 in mode T and chips 28 and 31 in mode C) and finds them only with its residual demodulator. The bench then takes the blocks as sent, and the run's own check still requires them from the chip. We did not trace why the model misses them.
 - The sync_chip_rate telegrams hold only at their place in the run (see above). A change to the first two phases or to the reset sequence can move the sample index, and the phase can then pass on the ungated RTL.
-- In the scan, HEAD itself read in full only 487 of 560 mode-T telegrams at peak 120 to 200 and 209 of 240 mode-C telegrams at that peak. The specification gives no sensitivity, so this was not judged, and we did not trace the losses.
+- In the scan, a8b545a itself read in full only 487 of 560 mode-T telegrams at peak 120 to 200 and 209 of 240 mode-C telegrams at that peak. The specification gives no sensitivity, so this was not judged, and we did not trace the losses.
 - Coverage, mutants, the netlist bench and the twelve sign-off runs were not run with the new phase. The RTL did not change.
