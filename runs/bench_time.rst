@@ -137,3 +137,10 @@ Not run or unchecked:
 - The fast stretches rest on the rule that the records do not depend on the time between samples while no lane holds a channel. We showed equal records for these runs and this seed only.
 - The wall times carry about 1 s of scatter at the load of these measurements, so the per-run figures are good to a few tenths of a second.
 - The bench stays above 40 s. What is left is random_collision (16 s), whose failing cases fix its stimulus and pace, fb_wrap's fill at the port's full rate, the BIST runs and the stall timeout, whose lengths the design fixes, the lane paces of the collision runs and the review run, and storm's power window at the nominal rate.
+
+Two further changes, not taken
+------------------------------
+
+On a branch, the bist run's six BIST runs became four (the self-check on macro 3 joins the run with the stuck cells of macros 5 and 9, and the ignored second start falls inside the run started during traffic), and fb_wrap ran its core clock at 9.6 ns, where the live demodulator still gets 8.3 cycles per sample. Every check stayed, random_collision and residual failed with the same lines, and coverage (99.01% of lines, 98.01% of branches) and mutants (26 of 30, 15 of 20 in control logic) on the copy without random_collision were equal to main's (runs mc16_base and mc16_new). The twelve runs' simulated core cycles fell from 7,905,347 to 7,630,344 (3.5%). Alone on one thread bist went from 4.91 to 3.73 s and fb_wrap from 13.91 to 13.46 s (run pair1).
+
+The sums of ``--only design,bench -j 4`` on a machine shared with a layout run were 76 and 89 s for main and 80 and 89 s for the branch (runs bt16_base, bt16_base2, bt16_new, bt16_new2), so the load swamped the gain. We did not take the branch, because it leaves the bench about 3 s over the limit by the cycle count, and fb_wrap would no longer run at the specification's clock.
