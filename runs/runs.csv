@@ -87,3 +87,9 @@ r13,93b9204,detail_route,-0.257,-1.32,-0.093,,0,,
 s13r,96d8775,signoff,0.081,0.00,0.050,0 gcells,0,,
 r13,93b9204,eco_round1,0.054,0.00,0.049,,,,
 r14,df0b0fb,eco_round2,-1.193,-2.08,0.050,0,0,,2876749
+r16,a8b545a,cts,0.01,0.00,0.05,,,,
+r16,a8b545a,global_route,-0.44,-38.11,0.05,0 gcells,,,
+r16,a8b545a,detail_route,-0.657,-3.10,-0.050,,0,,
+r16,a8b545a,eco_round1,-0.098,-0.19,0.050,,0,,
+r16,a8b545a,eco_round2,-0.084,-0.16,0.050,,0,,
+r16_eco3,a8b545a,eco_round3_outside_flow,-0.070,-0.13,0.050,,0,,
