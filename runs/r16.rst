@@ -39,7 +39,7 @@ A third round with sizing and pin swaps only, at a setup margin of 0.2 ns, was t
 Sign-off
 --------
 
-The command's groups as read from the run's log at about 20:35 UTC, while timing, gatesim, LVS and the strict antenna deck were still running:
+The command's groups as read from the run's log at about 20:40 UTC, while gatesim, LVS, DRC and the strict antenna deck were still running:
 
 ::
 
@@ -51,5 +51,7 @@ The command's groups as read from the run's log at about 20:35 UTC, while timing
    OPEN  coverage     1 of 2 items passed, 497 s
    PASS  placement    3 of 3 items passed, 647 s
    PASS  antenna      1 of 1 items passed, 1267 s
+   OPEN  bench        15 of 17 items passed, 4438 s
+   PASS  power        5 of 5 items passed, 4958 s
 
-Sign-off's bench had run eleven of its twelve runs: ten passed and random_collision failed its three checks, as its pending row gives. No verdict of the whole run is recorded here, because the session's work was landed before the run ended.
+bench failed only on residual and random_collision, as their pending rows give. The timing reports of every mode and corner were written, and scripts/worst_paths.py gives runs/r16_paths.txt from them: setup -0.0844 ns at slow in func and mbist on the path above, +1.2594 ns in shift, and hold +0.0504 ns at fast in every mode. No verdict of the whole run is recorded here, because the session's work was landed before the run ended.

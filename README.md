@@ -17,7 +17,7 @@ Main's RTL is that of a8b545a. Since the release it has these mends:
 - the lane's whole-window pass keeps its pace after a sample write (1,030 cycles);
 - the search loop moves half a chip after seven alike chips and takes a measured rate at the chip-rate limits, and neither move acts on the chip at which the sync matches.
 
-The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once: routed with no overflow or violation, hold met, setup at -0.084 ns on two endpoints after the ECO rounds, 52.68% utilization after the tree and 55.34% routed, and its sign-off was still running when this was written; the groups it had given are in runs/r16.rst (runs/r16.rst). The weaker telegram of a collision is still recovered below the specification's figure. The lane redesign that it needs is studied on fixed-point models of the lane and the residual demodulator, and nothing of it is in the RTL yet (runs/lane_redesign.rst).
+The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once: routed with no overflow or violation, hold met, setup at -0.084 ns on two endpoints after the ECO rounds, 52.68% utilization after the tree and 55.34% routed, and its sign-off was still running when this was written; the groups it had given are in runs/r16.rst. The weaker telegram of a collision is still recovered below the specification's figure. The lane redesign that it needs is studied on fixed-point models of the lane and the residual demodulator, and nothing of it is in the RTL yet (runs/lane_redesign.rst).
 
 ## Targets
 
@@ -25,8 +25,8 @@ Figures are from run r16 unless another run is named.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
-| setup at slow | 0 ns | r16: -0.084 ns (TNS -0.16) on two products in lane 0's residual discriminator, by the flow's extraction (release 1.1: +0.081 ns) |
-| hold at every corner | 0 ns | r16: +0.050 ns at fast, +0.157 ns at slow |
+| setup at slow | 0 ns | r16: -0.084 ns (TNS -0.16) in func and mbist on two products in lane 0's residual discriminator, by sign-off's timing (release 1.1: +0.081 ns) |
+| hold at every corner | 0 ns | r16: +0.050 ns at fast by sign-off's timing |
 | capacitance | Liberty's limits | r16: no core pin over its limit (capchk_r16); the spi_miso pad at 10.25 pF against 10 pF |
 | standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 98,457 synthesised logic cells on main (size_probe) |
 | core utilization | 52% | 52.68% after the tree, 55.34% routed with diodes and ECO cells (r16) |
