@@ -39,7 +39,7 @@ A third round with sizing and pin swaps only, at a setup margin of 0.2 ns, was t
 Sign-off
 --------
 
-The command's groups as read from the run's log at about 20:40 UTC, while gatesim, LVS, DRC and the strict antenna deck were still running:
+The command's groups as read from the run's log at about 21:00 UTC, while gatesim, the remaining groups and the own checks were still running:
 
 ::
 
@@ -53,5 +53,17 @@ The command's groups as read from the run's log at about 20:40 UTC, while gatesi
    PASS  antenna      1 of 1 items passed, 1267 s
    OPEN  bench        15 of 17 items passed, 4438 s
    PASS  power        5 of 5 items passed, 4958 s
+   PASS  grid         11 of 11 items passed, 5179 s
+   PASS  drc          3 of 3 items passed, 5254 s
+   OPEN  mutants      0 of 1 items passed, 5526 s
+   PASS  lvs          26 of 26 items passed, 5856 s
+   FAIL  electrical   16 of 28 items passed, 5995 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst sink_diode_13816/A 2.939 ns (at most 2.507),
+                u_core.u_win_port1.generation[0]$_DFFE_PN0P_/D 2.939 ns (at most 2.507)
+           (the same in shift and mbist; capacitance fails on the spi_miso pad alone, under its 'tool:' row)
+   FAIL  slack        61 of 63 items passed, 6002 s
+           fail setup/func/slow_1p08V_125C: -0.084404 ns (at least 0)
+           fail setup/mbist/slow_1p08V_125C: -0.084404 ns (at least 0)
+   PASS  corners      15 of 15 items passed, 6002 s
 
-bench failed only on residual and random_collision, as their pending rows give. The timing reports of every mode and corner were written, and scripts/worst_paths.py gives runs/r16_paths.txt from them: setup -0.0844 ns at slow in func and mbist on the path above, +1.2594 ns in shift, and hold +0.0504 ns at fast in every mode. No verdict of the whole run is recorded here, because the session's work was landed before the run ended.
+The slew miss is new: one net of the window port 1 with a sink diode, over the limit at slow in every mode. It was found after the run's ECO and was not traced. bench failed only on residual and random_collision, as their pending rows give. The timing reports of every mode and corner were written, and scripts/worst_paths.py gives runs/r16_paths.txt from them: setup -0.0844 ns at slow in func and mbist on the path above, +1.2594 ns in shift, and hold +0.0504 ns at fast in every mode. No verdict of the whole run is recorded here, because the session's work was landed before the run ended.

@@ -27,7 +27,7 @@ Figures are from run r16 unless another run is named.
 |---|---|---|
 | setup at slow | 0 ns | r16: -0.084 ns (TNS -0.16) in func and mbist on two products in lane 0's residual discriminator, by sign-off's timing (release 1.1: +0.081 ns) |
 | hold at every corner | 0 ns | r16: +0.050 ns at fast by sign-off's timing |
-| capacitance | Liberty's limits | r16: no core pin over its limit (capchk_r16); the spi_miso pad at 10.25 pF against 10 pF |
+| slew, capacitance | Liberty's limits | r16: slew 2.939 ns against 2.507 ns at slow on one window-port net with a sink diode; no core pin over its capacitance limit (capchk_r16); the spi_miso pad at 10.25 pF against 10 pF |
 | standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 98,457 synthesised logic cells on main (size_probe) |
 | core utilization | 52% | 52.68% after the tree, 55.34% routed with diodes and ECO cells (r16) |
 | routing | no overflow or violation | r16: 0 overflow, 0 violations after every ECO round |
@@ -36,7 +36,7 @@ Figures are from run r16 unless another run is named.
 | testbench | every run, under 60 s | 10 of 12 sign-off runs and the 5 fault runs pass on a8b545a, residual and random_collision fail; 66 s (ci30) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.59 weaker first, 0.29 shifted review (sweep_r16) |
-| DRC, LVS, IR drop, clocks, antennas | clean, within limits | all pass on release 1.1 (s12a); r16's verdicts are in runs/r16.rst |
+| DRC, LVS, grid, power, antennas | clean, within limits | r16: drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, antenna 1 of 1 (IR drop and clocks pass on release 1.1, s12a) |
 
 ## Open items
 
@@ -54,6 +54,7 @@ Each item stands in signoff/pending with its figure and record.
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs; the lockstep simulation stands in |
 | setup on r16 | -0.084 ns, a 27-cell product in one cycle in the residual discriminator; a third sizing round outside the flow reached -0.070 ns |
+| slew on r16 | 2.939 ns against 2.507 ns at slow, one net of window port 1 with a sink diode, not traced |
 | routed utilization | 55.34% against 52% +- 1 on r16, and one window-port cell away from its macro's pin edge (check_floorplan) |
 
 Also open, outside the pending list: the residual records' header level bits, which read 0, the wrong gain comment in `sic_engine`, and the search loop's rate gate test, which holds only at its place in the sync_chip run (runs/sync_chip.rst).
@@ -70,4 +71,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) passed on CI_COMMIT (run ci2).
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) passed on CI_COMMIT (run ci4, 72 s of bench in ci3 on a machine shared with r16's sign-off).
