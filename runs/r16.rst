@@ -39,7 +39,7 @@ A third round with sizing and pin swaps only, at a setup margin of 0.2 ns, was t
 Sign-off
 --------
 
-The command's groups as read from the run's log at about 21:00 UTC, while gatesim, the remaining groups and the own checks were still running:
+The command's groups as read from the run's log at about 21:20 UTC, while gatesim, the remaining groups and the own checks were still running:
 
 ::
 
@@ -65,5 +65,9 @@ The command's groups as read from the run's log at about 21:00 UTC, while gatesi
            fail setup/func/slow_1p08V_125C: -0.084404 ns (at least 0)
            fail setup/mbist/slow_1p08V_125C: -0.084404 ns (at least 0)
    PASS  corners      15 of 15 items passed, 6002 s
+   PASS  exceptions   3 of 3 items passed, 6550 s
+   PASS  constrained  26 of 26 items passed, 6551 s
+   PASS  clocks       27 of 27 items passed, 6551 s
+   PASS  sdc          31 of 31 items passed, 6551 s
 
 The slew miss is new: one net of the window port 1 with a sink diode, over the limit at slow in every mode. It was found after the run's ECO and was not traced. bench failed only on residual and random_collision, as their pending rows give. The timing reports of every mode and corner were written, and scripts/worst_paths.py gives runs/r16_paths.txt from them: setup -0.0844 ns at slow in func and mbist on the path above, +1.2594 ns in shift, and hold +0.0504 ns at fast in every mode. No verdict of the whole run is recorded here, because the session's work was landed before the run ended.
