@@ -175,3 +175,8 @@ export ECO_DRT_ITERATIONS ?= 10
 export ECO_FIX_ANTENNAS ?= 0
 export ECO_ANTENNA_MARGIN ?= 10
 export ECO_ANTENNA_PASSES ?= 3
+# Sizing by the extraction and buffers for the slew left, in the last round only (Makefile.flow, eco):
+# off unless the round asks. A stage is sized when it takes more than ECO_UPSIZE_STAGE_NS at slow.
+export ECO_UPSIZE_MARGIN ?= 0
+export ECO_UPSIZE_STAGE_NS ?= 0.25
+export ECO_SLEW_LEFT ?= 0

@@ -37,10 +37,16 @@ block_macro_crossings
 # against its global route, where this round on the same base route ended at +0.048 ns.
 set masters [current_masters]
 set before [net_signatures]
+if {$::env(ECO_UPSIZE_MARGIN) > 0} {
+  upsize_critical_paths $::env(ECO_UPSIZE_MARGIN) $::env(ECO_UPSIZE_STAGE_NS)
+}
 repair_clock_pins [regsub -all {\W} $::env(ECO_OUTPUT) _]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_capacitance_left [regsub -all {\W} $::env(ECO_OUTPUT) _]
+if {$::env(ECO_SLEW_LEFT)} {
+  repair_slew_left [regsub -all {\W} $::env(ECO_OUTPUT) _]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
 legalise_changed $masters

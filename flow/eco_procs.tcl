@@ -301,3 +301,103 @@ proc route_changed_nets {name} {
     utl::error FLW 73 "the ECO's detailed route left $left violations ($report)"
   }
 }
+
+# SIZING ON THE EXTRACTED PATHS
+# Repair's own estimate of a net that it changed is not the extraction: r16's second round estimated
+# +0.044 ns on the residual discriminator's product after pin swaps, and the extraction then read
+# -0.084 ns; a third round with sizing and swaps alone at a margin of 0.2 ns (r16_eco3) estimated +0.206
+# and read -0.070. The last round (ECO_UPSIZE_MARGIN) therefore sizes by the extraction itself, before
+# any other repair: on the worst path of every endpoint within the margin at slow, each combinational cell
+# whose stage takes more than ECO_UPSIZE_STAGE_NS gets the kit's next larger drive of the same function.
+# Registers and the clock network are left alone. Nothing is estimated; the next extraction judges it.
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}_(\[0-9\]+)\$" $name -> size]} continue
+    if {$size <= $drive || [get_property $cell dont_use]} continue
+    if {$best eq "" || $size < $best_drive} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+proc upsize_critical_paths {margin stage_ns} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  set chosen [dict create]
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set on_data 0
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name [get_full_name $pin]
+      if {$name eq $start} { set on_data 1 }
+      if {$on_data && $previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set stage [expr {$arrival - $previous}]
+        if {$stage > $stage_ns && ![regexp {^sg13g2_(s?df|dl|s?lgcp)} $master] && ![dict exists $chosen [get_full_name $cell]]} {
+          set larger [next_drive $master]
+          if {$larger ne ""} {
+            dict set chosen [get_full_name $cell] [list $master $larger $stage [get_property $end slack]]
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  dict for {name choice} $chosen {
+    lassign $choice master larger stage slack
+    replace_cell [get_cells $name] $larger
+    puts [format "ECO upsized: %s %s -> %s (stage %.3f ns, path slack %.3f ns)" $name $master $larger $stage $slack]
+  }
+  puts "ECO upsized on [llength $ends] endpoints within $margin ns: [dict size $chosen] cells"
+}
+
+# SLEW LEFT AFTER REPAIR
+# repair_design left one net over the slew limit at slow in both of r16's rounds: _400059_ (xor2_1) drives
+# 344 um of wire and a sink diode to the window port 1 register generation[0] at its macro's pin edge, at
+# 2.94 ns against 2.51 ns, and sign-off read the same. In the last round (ECO_SLEW_LEFT) a driver with any
+# pin of its net still over the limit at slow gets a buf_8 at its pin that takes all its loads, as the
+# capacitance step does. Pads face the board and are left to sign-off's tables.
+proc repair_slew_left {prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set buffer_master [lindex [get_lib_cells sg13g2_buf_8] 0]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {[string match "sg13g2_IOPad*" [get_property $cell ref_name]]} continue
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} continue
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer_master -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name slew_${prefix}_$count
+    puts [format "ECO slew left: %s given a buf_8 for %d loads at (%.1f, %.1f)" [get_full_name $driver] [llength $loads] $x $y]
+    incr count
+  }
+  puts "ECO slew left after repair: $count drivers given a buffer"
+}
