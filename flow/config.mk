@@ -170,13 +170,12 @@ export ECO_SETUP_MARGIN = 0.08
 # Iterations of the detailed route of a round's changed nets before the whole chip is routed again from
 # the kept global route (flow/eco_procs.tcl): rt7's rounds converged in three and five.
 export ECO_DRT_ITERATIONS ?= 10
-# Diodes in an ECO round, after its detailed route: the Makefile asks for them in the last round, with a
-# margin on each ratio against the stricter deck.
+# Diodes in an ECO round, after its detailed route: the Makefile asks for them in the second and third
+# rounds, with a margin on each ratio against the stricter deck.
 export ECO_FIX_ANTENNAS ?= 0
 export ECO_ANTENNA_MARGIN ?= 10
 export ECO_ANTENNA_PASSES ?= 3
-# Sizing by the extraction and buffers for the slew left, in the last round only (Makefile.flow, eco):
-# off unless the round asks. A stage is sized when it takes more than ECO_UPSIZE_STAGE_NS at slow.
+# Sizing by the extraction and buffers for the slew left, asked for by the third round only
 export ECO_UPSIZE_MARGIN ?= 0
 export ECO_UPSIZE_STAGE_NS ?= 0.25
 export ECO_SLEW_LEFT ?= 0
