@@ -2874,9 +2874,12 @@ module girder_tb;
   // one before it. Each listed telegram is lost where the rate replacement then acts on the matching
   // chip, because the new telegram loop starts from the wrong period. Each is the first on its channel
   // after rst_n. Whether the estimate lies that far depends on the noise and on the chip's sample index
-  // at the start of the phase, so the phase must stay after the other two.
+  // at the start of the phase. The phase therefore sends zeros after the reset up to one index on every
+  // channel, so its samples are the same whatever ran before it, and it fails where a channel has
+  // already passed that index.
   localparam int SYNC_RATE_CHIP = 4;   // counted back from the end of the compared chips
   localparam int unsigned SYNC_RATE_NOISE_SEED = 77;
+  localparam longint SYNC_RATE_FIRST_INDEX = 9;   // chip sample index of the phase's first sample
 
   typedef struct {
     mode_e mode;
@@ -2899,6 +2902,20 @@ module girder_tb;
     #(RESET_NS);
     start_chip(8'h05);
     records.live_only = 1'b1;
+
+    // FIXED FIRST INDEX
+    for (int c = 0; c < 8; c++) begin
+      longint index;
+      shortint zeros[$];
+      index = longint'(u_smp.next_index(c)) - chip_base[c];
+      if (index > SYNC_RATE_FIRST_INDEX)
+        fail($sformatf("bench timing: %s starts at sample index %0d on ch %0d, after %0d", name, index, c,
+                       SYNC_RATE_FIRST_INDEX));
+      for (longint n = index; n < SYNC_RATE_FIRST_INDEX; n++)
+        zeros.push_back(0);
+      u_smp.append(c, zeros, zeros);
+    end
+
     tx = new[list.size()];
     foreach (list[k]) begin
       tx[k] = air.place(list[k].channel, list[k].mode, list[k].l_field, list[k].seed, list[k].amplitude, list[k].start,
