@@ -55,7 +55,7 @@ Collision sweep
 
 The sweep's 50 seeds on a8b545a (``scripts/collision_sweep.sh 50 12 3 2500 1001``, run sweep_r16, runs/collision_sweep_r16.txt) recover 405 of 600 cases, one fewer than the RTL before (406, runs sweep_r14 and sweep_r15). The 20 seeds with a lost case that the model also loses were run again on the RTL of 052f697 with the bench of sync_pre (run sweep_pre16), and four cases differ:
 
-===========  ===============  ========================================  =================================
+===========  ===============  ========================================  ========================================
 case         class            052f697                                   a8b545a
 ===========  ===============  ========================================  ========================================
 1012/8       rate_limit       recovered, the model reads 2/2 0/2        weaker +12% telegram lost, as the model
@@ -65,7 +65,7 @@ case         class            052f697                                   a8b545a
 ===========  ===============  ========================================  ========================================
 
 The recovered counts move only in rate_limit, from 57 to 56, and sync_block0's cases with a failed model check fall from 14 to 13. The same seeds on the scratch RTL without the rate replacement's gate (run sweep_gate16) give a8b545a's outcomes in all four, so the retry on the seventh chip moves them. We did not trace 1012/8 or 1046/9.
-=======
+
 Rate replacement on the matching chip
 -------------------------------------
 
@@ -93,7 +93,7 @@ The phase sync_chip_rate sends four of them, each the first on its channel after
 - mode C, channel 6, L 10, peak 163, -2,333 Hz, +0.3%, at sample 30.262
 - mode T, channel 7, L 13, peak 137, +918 Hz, -12%, at sample 178.461
 
-Whether an estimate lies that far depends on the noise and on the chip's sample index at the start of the phase, which is 1 or 2 on each channel, as the sample port stands at the reset. Seven telegrams were taken from the scan, and three of them did not act the same way in the run. Two were read by both RTLs because their estimates stayed within 1/16, and a8b545a lost the third because it missed the sync. We dropped those three. The phase must stay after the other two phases.
+Whether an estimate lies that far depends on the noise and on the chip's sample index at the start of the phase, which was 1 or 2 on each channel, as the sample port stood at the reset. Seven telegrams were taken from the scan, and three of them did not act the same way in the run. Two were read by both RTLs because their estimates stayed within 1/16, and a8b545a lost the third because it missed the sync. We dropped those three. The phase now fixes that index (see below).
 
 Both benches are built from b49ccea with ``scripts/bench_build.sh OUT 4 [RTL]`` and run as ``OUT/obj/bench +verilator+seed+1 +test=sync_chip``.
 
@@ -127,11 +127,72 @@ simulated time                 5.84 ms       5.84 ms
 
 The phase adds 1.04 ms of simulated time. At a load of about 7 on the machine the run took 7.6 s, and the bench of 0a21ed4 took 6.3 s beside it (4.4 s when it was recorded above). In rate_faults all five runs pass.
 
+Fixed first sample index
+------------------------
+
+At b49ccea the phase held only at its place in the run. Its noise is drawn from its own seed, but the chip's sample index at its first sample was whatever the port had sent since the reset. A scratch copy of that bench (run index_scan, kept out of the repository) ran the phase alone and sent 0 to 7 zeros after its reset, so channels 4 to 7 started at the same index, 1 to 8. The outcome follows the index modulo 4, and indices 1 and 5, 2 and 6, 3 and 7, and 4 and 8 gave the same records:
+
+=============================  ============  ============
+first sample index             a8b545a       ungated RTL
+=============================  ============  ============
+1 or 5                         4 of 4        0 of 4
+2 or 6                         4 of 4        0 of 4
+3 or 7                         4 of 4        2 of 4 (ch 4 and 5 read)
+4 or 8                         3 of 4        1 of 4 (ch 5 read)
+=============================  ============  ============
+
+At an index of 0 modulo 4 the phase therefore failed on a8b545a too, and at 3 the ungated RTL lost only two telegrams. We did not trace the cause. The search loop runs at its nominal period of four samples over the zeros, which fits a dependence on the index modulo 4.
+
+Fix: after its reset and the control write, the phase queues zeros on every channel up to sample index 9 (``SYNC_RATE_FIRST_INDEX``, 1 modulo 4, as in the runs that chose the telegrams). Each channel's samples since the reset are then the same whatever ran before, and a channel that has already passed index 9 fails the run. The port's own zeros had reached index 1 or 2 at that point, so the margin is 7 samples, about 4.5 us at the port's full rate.
+
+Runs, built with ``scripts/bench_build.sh OUT 4 [RTL]`` and run as ``OUT/obj/bench +verilator+seed+1 +test=sync_chip``:
+
+- fixed_pre: the bench of b1685fb on the ungated RTL.
+- fixed_post: ``make bench-faults`` on b1685fb, with the RTL of a8b545a.
+- order_pre and fixed_order: a temporary edit of the bench of b49ccea and of b1685fb, not committed. Plusargs ran the rate phase alone (``+rate_only``) or ahead of the other two (``+rate_first``). In fixed_order ``+rate_wait=N`` also waited 640 to 3,840 ns before the zeros in the phase alone, so the port had reached index 2 to 8 on its own, and 7,000 ns, which reached 12 or 13.
+- time_pre and time_post: the benches of 287413f and b1685fb on the RTL of a8b545a, run five times each in turn.
+
+fixed_pre loses all four telegrams and fixed_post reads them::
+
+  FIGURE sync_chip_rate telegrams_whole 0 of 4
+  SUMMARY sync_chip: 5495 checks, 4 records read, 2 matched, 0 aborted, 0 residual repeats (model 0), 19 failures, 5847891.0 ns
+  BENCH FAIL 19 failed checks in sync_chip
+
+  FIGURE sync_chip_rate telegrams_whole 4 of 4
+  SUMMARY sync_chip: 5483 checks, 8 records read, 8 matched, 0 aborted, 0 residual repeats (model 0), 0 failures, 5847891.0 ns
+  BENCH PASS
+
+In fixed_order every case up to index 8 read and lost the same telegrams as fixed_post and fixed_pre. The wait of 7,000 ns failed on both RTLs, with one line per channel::
+
+  CHECK FAIL 8731.0 ns: bench timing: sync_chip_rate starts at sample index 12 on ch 0, after 9
+
+======================================  =============  =============  =============  =============
+sync_chip_rate read in full             ungated RTL    a8b545a        ungated RTL    a8b545a
+                                        b49ccea bench  b49ccea bench  b1685fb bench  b1685fb bench
+======================================  =============  =============  =============  =============
+after the other two phases              0 of 4         4 of 4         0 of 4         4 of 4
+alone                                   0 of 4         4 of 4         0 of 4         4 of 4
+ahead of the other two                  0 of 4         4 of 4         0 of 4         4 of 4
+port at index 1 to 8 before the phase   0 to 2 of 4    3 or 4 of 4    0 of 4         4 of 4
+port past index 9                       not run        not run        fails          fails
+======================================  =============  =============  =============  =============
+
+==============================  ==============  ==============
+whole run, a8b545a              time_pre        time_post
+==============================  ==============  ==============
+simulated time                  5.844 ms        5.848 ms
+core_clk cycles                 701,295         701,775
+wall time, five runs            5.3 to 6.7 s    5.5 to 7.5 s
+==============================  ==============  ==============
+
+The zeros add 4.0 us of simulated time, and the wall times overlap at a machine load of 2 to 4. The first two phases give the same records as before. In fixed_post all five fault runs pass, with block_ends at 1.5 s, pass_stall at 1.5 s, rate_offset at 1.8 s, last_block at 7.9 s and sync_chip at 5.3 s.
+
 Not checked
 -----------
 
 - Coverage, mutants and the netlist bench were not run with the new run.
 - The reference model's live receiver misses five of the 40 telegrams (the second on their channel with chips 8, 12 and 16 in mode T and chips 28 and 31 in mode C) and finds them only with its residual demodulator. The bench then takes the blocks as sent, and the run's own check still requires them from the chip. We did not trace why the model misses them.
-- The sync_chip_rate telegrams hold only at their place in the run (see above). A change to the first two phases or to the reset sequence can move the sample index, and the phase can then pass on the ungated RTL.
+- The sync_chip_rate telegrams were checked at first indices 1 to 8 and at 9 only. Another value of ``SYNC_RATE_FIRST_INDEX`` needs them checked again, since at 0 modulo 4 a8b545a loses the one on channel 7.
+- The phase alone and ahead of the others were run only with an edit that is not in the repository.
 - In the scan, a8b545a itself read in full only 487 of 560 mode-T telegrams at peak 120 to 200 and 209 of 240 mode-C telegrams at that peak. The specification gives no sensitivity, so this was not judged, and we did not trace the losses.
-- Coverage, mutants, the netlist bench and the twelve sign-off runs were not run with the new phase. The RTL did not change.
+- Coverage, mutants, the netlist bench and the twelve sign-off runs were not run with the new phase or with the fixed first index. The RTL did not change.

@@ -57,7 +57,7 @@ Each item stands in signoff/pending with its figure and record.
 | slew on r16 | 2.939 ns against 2.507 ns at slow, one net of window port 1 with a sink diode, not traced |
 | routed utilization | 55.34% against 52% +- 1 on r16, and one window-port cell away from its macro's pin edge (check_floorplan) |
 
-Also open, outside the pending list: the residual records' header level bits, which read 0, the wrong gain comment in `sic_engine`, and the search loop's rate gate test, which holds only at its place in the sync_chip run (runs/sync_chip.rst).
+Also open, outside the pending list: the residual records' header level bits, which read 0, and the wrong gain comment in `sic_engine`.
 
 ## Tools and use
 
