@@ -93,3 +93,4 @@ r16,a8b545a,detail_route,-0.657,-3.10,-0.050,,0,,
 r16,a8b545a,eco_round1,-0.098,-0.19,0.050,,0,,
 r16,a8b545a,eco_round2,-0.084,-0.16,0.050,,0,,
 r16_eco3,a8b545a,eco_round3_outside_flow,-0.070,-0.13,0.050,,0,,
+r17,287413f,eco_round3,0.130,0.00,0.051,,0,,
