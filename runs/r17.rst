@@ -91,5 +91,19 @@ Not run
 -------
 
 - ``make signoff`` on 287413f from an empty build folder. r17 took r16's databases up to ECO round 2.
-- The whole command on the commit with the pending rows removed and the record renewed. The groups that those files change were run again (see the end of this record).
+- The whole command on the commit with the pending rows removed and the record renewed. The groups that those files change were run again (below).
 - The extra DRC decks (``make extra-drc``).
+
+Groups run again
+----------------
+
+``signoff run --only design,size,placement,routing,power,exceptions,constrained,slack,electrical,bench,record -j 8`` on r17's database from a clean clone of 1a8fe00, which has the pending rows removed and the record renewed (run r17_confirm, 00:59 to 01:20 UTC)::
+
+   PASS  slack        63 of 63 items passed
+   OPEN  electrical   19 of 28 items passed (the spi_miso pad's capacitance, under its 'tool:' row)
+   PASS  record       18 of 18 items passed
+   PASS  design, placement, constrained, exceptions, power, routing
+   OPEN  bench, size
+   SIGNOFF PARTIAL girder (not signed off)
+
+With these groups in place of the whole run's, r17 passes every group but bench, coverage, mutants, gatesim, size, rtl and electrical, which are open on their pending rows. That is not one whole run, and the chip is not signed off.

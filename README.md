@@ -2,9 +2,9 @@
 
 Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in dense metering. It demodulates eight baseband channels from an external transceiver in real time, and where two telegrams collide on one channel it recovers the weaker one by successive interference cancellation (SIC). It is one flat chip in IHP SG13G2 with a 120 MHz core, ten SRAM macros and a 68-pad ring, built from RTL to GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip of run r16 without its core fill cells](doc/layout_routed.png)
+![Routed chip of run r17 without its core fill cells](doc/layout_routed.png)
 
-The picture is the final database of run r16 with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`).
+The picture is the final database of run r17 with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`).
 
 ## Status
 
@@ -17,26 +17,26 @@ Main's RTL is that of a8b545a. Since the release it has these mends:
 - the lane's whole-window pass keeps its pace after a sample write (1,030 cycles);
 - the search loop moves half a chip after seven alike chips and takes a measured rate at the chip-rate limits, and neither move acts on the chip at which the sync matches.
 
-The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once: routed with no overflow or violation, hold met, setup at -0.084 ns on two endpoints after the ECO rounds, 52.68% utilization after the tree and 55.34% routed, and its sign-off was still running when this was written; the groups it had given are in runs/r16.rst. The weaker telegram of a collision is still recovered below the specification's figure. The lane redesign that it needs is studied on fixed-point models of the lane and the residual demodulator, and nothing of it is in the RTL yet (runs/lane_redesign.rst).
+The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once and ended its ECO at -0.084 ns of setup. Run r17 is r16 with the ECO stage's third round of 287413f, which sizes the stages of the paths that the extraction still finds short and buffers a net left over the slew limit. It took r16's databases up to the second round, which 287413f does not change, and `make signoff` on 287413f from an empty build folder was not run. The sign-off command and the own checks ran on r17 from a clean clone of 287413f: setup +0.130 ns at slow and hold +0.051 ns at fast in every mode, routed with no violation, DRC and LVS clean. Its sign-off passes every group but bench, coverage, mutants, gatesim, size, rtl and electrical, which are open on their pending rows (the whole run r17 with run r17_confirm of the groups that the last pending and record changes touch), and every own check passes but the routed floorplan check (runs/r17.rst). The weaker telegram of a collision is still recovered below the specification's figure. The lane redesign that it needs is studied on fixed-point models of the lane and the residual demodulator, and nothing of it is in the RTL yet (runs/lane_redesign.rst).
 
 ## Targets
 
-Figures are from run r16 unless another run is named.
+Figures are from run r17 (commit 287413f, runs/r17.rst) unless another run is named.
 
 | target (the specification's) | limit | measured |
 |---|---|---|
-| setup at slow | 0 ns | r16: -0.084 ns (TNS -0.16) in func and mbist on two products in lane 0's residual discriminator, by sign-off's timing (release 1.1: +0.081 ns) |
-| hold at every corner | 0 ns | r16: +0.050 ns at fast by sign-off's timing |
-| slew, capacitance | Liberty's limits | r16: slew 2.939 ns against 2.507 ns at slow on one window-port net with a sink diode; no core pin over its capacitance limit (capchk_r16); the spi_miso pad at 10.25 pF against 10 pF |
+| setup at slow | 0 ns | +0.130 ns in func and mbist, +1.260 ns in shift, by sign-off's timing (r16 before the third ECO round: -0.084 ns) |
+| hold at every corner | 0 ns | +0.051 ns at fast by sign-off's timing |
+| slew, capacitance | Liberty's limits | no core pin over its slew limit by sign-off or over its capacitance limit (make check-capacitance); the spi_miso pad at 10.25 pF against 10 pF |
 | standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 98,457 synthesised logic cells on main (size_probe) |
-| core utilization | 52% | 52.68% after the tree, 55.34% routed with diodes and ECO cells (r16) |
-| routing | no overflow or violation | r16: 0 overflow, 0 violations after every ECO round |
+| core utilization | 52% | 52.68% after the tree (r16), 55.34% routed with diodes and ECO cells |
+| routing | no overflow or violation | 0 overflow, 0 violations after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
-| memory BIST | every macro on the final netlist | all ten pass (s12a); 51,216 cycles from a rising tst_bist (s16_bist_edges, RTL) |
+| memory BIST | every macro on the final netlist | all ten pass on r17's final netlist; 51,216 cycles from a rising tst_bist (s16_bist_edges, RTL) |
 | testbench | every run, under 60 s | 10 of 12 sign-off runs and the 5 fault runs pass on a8b545a, residual and random_collision fail; 66 s (ci30) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.59 weaker first, 0.29 shifted review (sweep_r16) |
-| DRC, LVS, grid, power, antennas | clean, within limits | r16: drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, antenna 1 of 1 (IR drop and clocks pass on release 1.1, s12a) |
+| DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, ir 2 of 2, antenna 1 of 1; the stricter antenna deck 10 markers, largest ratio 201.7 against 220 |
 
 ## Open items
 
@@ -53,9 +53,7 @@ Each item stands in signoff/pending with its figure and record.
 | testbench time | 66 s (ci30) against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs; the lockstep simulation stands in |
-| setup on r16 | -0.084 ns, a 27-cell product in one cycle in the residual discriminator; a third sizing round outside the flow reached -0.070 ns |
-| slew on r16 | 2.939 ns against 2.507 ns at slow, one net of window port 1 with a sink diode, not traced |
-| routed utilization | 55.34% against 52% +- 1 on r16, and one window-port cell away from its macro's pin edge (check_floorplan) |
+| routed utilization | 55.34% against 52% +- 1, and a tie cell of u_win_port3 0.96 um west of its macro's edge (check_floorplan) |
 
 Also open, outside the pending list: the residual records' header level bits, which read 0, and the wrong gain comment in `sic_engine`.
 
