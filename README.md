@@ -69,4 +69,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone) passed on 0234ac4 in 22 minutes (run ci4), on a machine shared with r16's sign-off. The commits after it change documents and records only.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d8c2d6 in 16 minutes (run ci2). The commits after it change documents only.
