@@ -438,6 +438,122 @@ module lane_join_tb;
     active = res.states[state_cursor].active;
   endfunction
 
+  // EDGE HOLD
+  // +edge_hold=DIR holds the edge step of every landed word that overlaps a range of DIR/NAME.txt,
+  // one line "channel first last" per range in the channel's sample index. +edge_hold_power=SHIFT
+  // holds it instead while the residual over the pass's last +edge_hold_window words exceeds the
+  // regenerated wave shifted right by SHIFT, each summed as |I| + |Q| over the span's samples.
+  // A word's own samples are not in its decision, because its error is formed as it lands.
+  typedef struct {
+    int     channel;
+    longint first;
+    longint last;
+  } hold_range_t;
+
+  hold_range_t hold_ranges[$];
+  bit          hold_by_range;
+  int          hold_shift = -1;
+  int          hold_window = 4;
+  int          hold_residual[$];
+  int          hold_wave[$];
+  bit          hold_open;
+  bit [31:0]   hold_first;
+  bit [31:0]   hold_last;
+  int          held_words;
+  int          held_spans;
+
+  function automatic void hold_read(string folder);
+    int    in;
+    string line;
+    string path;
+    path = {folder, "/", run_name, ".txt"};
+    in = $fopen(path, "r");
+    if (in == 0) begin
+      $display("TRACE ERROR no edge hold ranges in %s", path);
+      read_errors++;
+      return;
+    end
+    while ($fgets(line, in)) begin
+      hold_range_t range;
+      if (line.len() <= 1 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d %d", range.channel, range.first, range.last) != 3) begin
+        $display("TRACE ERROR %s: unreadable range %s", path, line);
+        read_errors++;
+        continue;
+      end
+      hold_ranges.push_back(range);
+    end
+    $fclose(in);
+  endfunction
+
+  function automatic bit hold_word(int word, bit [31:0] index);
+    int residual;
+    int wave;
+    if (hold_by_range) begin
+      foreach (hold_ranges[r]) begin
+        if (hold_ranges[r].channel == pass_channel && longint'(index) + 3 >= hold_ranges[r].first
+            && longint'(index) <= hold_ranges[r].last) begin
+          return 1;
+        end
+      end
+      return 0;
+    end
+    if (hold_shift < 0) begin
+      return 0;
+    end
+    residual = 0;
+    wave = 0;
+    for (int k = word - hold_window; k < word; k++) begin
+      if (k >= 0) begin
+        residual += hold_residual[k];
+        wave += hold_wave[k];
+      end
+    end
+    return (wave != 0) && ((residual << hold_shift) > wave);
+  endfunction
+
+  function automatic int magnitude(bit [15:0] sample);
+    int i;
+    int q;
+    i = int'(signed'(sample[15:8]));
+    q = int'(signed'(sample[7:0]));
+    return ((i < 0) ? -i : i) + ((q < 0) ? -q : q);
+  endfunction
+
+  // Held words are reported as spans of sample indices, one HOLD line per span
+  function automatic void hold_note(word_result_t result, bit held);
+    int residual;
+    int wave;
+    residual = 0;
+    wave = 0;
+    for (int j = 0; j < 4 && result.corrected; j++) begin
+      if (result.span[j]) begin
+        residual += magnitude(result.clean[16 * j +: 16]);
+        wave += magnitude(result.wave[16 * j +: 16]);
+      end
+    end
+    hold_residual.push_back(residual);
+    hold_wave.push_back(wave);
+    if (held && result.corrected) begin
+      held_words++;
+      if (!hold_open) hold_first = result.index;
+      hold_open = 1;
+      hold_last = result.index + 32'd3;
+    end else if (hold_open && result.corrected) begin
+      hold_end();
+    end
+  endfunction
+
+  function automatic void hold_end();
+    if (hold_open) begin
+      $display("HOLD %0d %0d %0d %0d", pass_channel, hold_first, hold_last, int'(pass_choice.pass_type));
+      held_spans++;
+    end
+    hold_open = 0;
+    hold_residual.delete();
+    hold_wave.delete();
+  endfunction
+
   // PASS REPLAY
   function automatic void close_pass(bit aborted);
     word_result_t    results[$];
@@ -502,7 +618,9 @@ module lane_join_tb;
           break;
         end
         window = image[pass_channel][9'(pass_choice.pass_start_index[10:2] + k)];
+        model.edge_hold = hold_word(k, pass_choice.pass_start_index + 32'(4 * k));
         result = model.land(k, window, in);
+        hold_note(result, model.edge_hold);
         results.push_back(result);
         if (result.word_valid) begin
           longint g;
@@ -519,7 +637,9 @@ module lane_join_tb;
       check("res_active", in.res_active, landings[k].in.res_active, where);
       check("word_order", k, landings[k].word, where);
       window = window_read(timing.read_access[k], 9'(pass_choice.pass_start_index[10:2] + k), landings[k].window, where);
+      model.edge_hold = hold_word(k, pass_choice.pass_start_index + 32'(4 * k));
       result = model.land(k, window, in);
+      hold_note(result, model.edge_hold);
       results.push_back(result);
       if (pass_dump != 0) begin
         $fdisplay(pass_dump, "W %0d %0d %0d %h %0d %0d %h %0d %h %h %0d %h", pass_cycle, land, pass_channel, result.index[15:0],
@@ -548,6 +668,8 @@ module lane_join_tb;
         model_marks.push_back('{land + SEARCH_DOWN_CYCLES, 0});
       end
     end
+    hold_end();
+    model.edge_hold = 0;
     foreach (gens[k]) begin
       if (k < model.position_word.size()) begin
         where = $sformatf("cycle %0d word %0d", gens[k], k);
@@ -1778,6 +1900,19 @@ module lane_join_tb;
     if (!$value$plusargs("name=%s", run_name)) run_name = lane_path;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     begin
+      string hold_folder;
+      if ($value$plusargs("edge_hold=%s", hold_folder)) begin
+        hold_by_range = 1;
+        hold_read(hold_folder);
+      end
+      void'($value$plusargs("edge_hold_power=%d", hold_shift));
+      void'($value$plusargs("edge_hold_window=%d", hold_window));
+      if (hold_by_range && hold_shift >= 0) begin
+        $display("TRACE ERROR +edge_hold and +edge_hold_power are alternatives");
+        read_errors++;
+      end
+    end
+    begin
       string dump_path;
       if ($value$plusargs("pass_dump=%s", dump_path)) pass_dump = $fopen(dump_path, "w");
     end
@@ -1889,6 +2024,9 @@ module lane_join_tb;
                window_traced);
     end else begin
       $display("join: %0d window words read from the trace, as no sample write or write-back reached them first", window_traced);
+    end
+    if (hold_by_range || hold_shift >= 0) begin
+      $display("join: edge step held on %0d words in %0d spans, %0d ranges read", held_words, held_spans, hold_ranges.size());
     end
     $display("join: %0d words, %0d cleaned words streamed, %0d gated cycles, %0d chips, %0d frame-buffer writes, %0d records",
              words_compared, stream_words, res_end, res.chips.size(), res.writes.size(), model_records.size());

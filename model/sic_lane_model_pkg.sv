@@ -628,6 +628,7 @@ package sic_lane_model_pkg;
     bit timing_split = 1'b0;             // timing error only from words whose two error samples differ in chip
     bit edge_boost = 1'b0;
     bit edge_open = 1'b0;                // no edge moves, so the request's span alone sets the timing
+    bit edge_hold = 1'b0;                // set by the bench per word, holds that word's edge step
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit        turn_chip[int];           // chip that signed each carrier-stage turn, by correction
     int        turn_halves[int];
@@ -1403,7 +1404,7 @@ package sic_lane_model_pkg;
       if (edge_boost) begin
         result.edge_delta = result.edge_delta + (result.edge_delta >>> 1);
       end
-      if (edge_open) begin
+      if (edge_open || edge_hold) begin
         result.edge_delta = 0;
       end
 

@@ -115,8 +115,8 @@ FIRST_DECIDED = {"T": 16, "C": 0}
 SYNC_CHIP = {"T": 0, "C": -16}
 
 
-def line_fit(block, mode, number, skip=0, anchor=0, sync_anchor=0):
-    edges = block.edges
+def line_fit(block, mode, number, skip=0, anchor=0, sync_anchor=0, busy=()):
+    edges = [(k, e) for k, e in block.edges if not any(first <= e >> POS_FRAC <= last for first, last in busy)]
     if number == 0 and skip:
         kept = [(k, e) for k, e in edges if k >= FIRST_DECIDED[mode] + skip]
         edges = kept if len(kept) >= MIN_EDGES else edges
@@ -228,6 +228,13 @@ def true_span(channel, mode, start, rate, truth):
 def spans(trace, log, draws=None, seed=1):
     blocks, requests = read_trace(trace)
     truth = span_truth.telegrams(log, seed=seed, draws=draws)
+    busy = {}
+    for _, channel, _, tx in truth:
+        for _, other_channel, _, other in truth:
+            first = max(tx.start, other.start)
+            last = min(tx.end_time(), other.end_time())
+            if other is not tx and other_channel == channel and first <= last:
+                busy.setdefault(channel, []).append((math.floor(first), math.ceil(last)))
     rows = []
     for request in requests:
         match = [b for b in blocks if b.channel == request["channel"] and b.job_cycle < request["cycle"]
@@ -243,6 +250,10 @@ def spans(trace, log, draws=None, seed=1):
         variants = {"skip16": line_fit(block, mode, request["block"], skip=16),
                     "anchor4": line_fit(block, mode, request["block"], anchor=4),
                     "anchored": line_fit(block, mode, request["block"], anchor=4, sync_anchor=8)}
+        # The anchored fit without the edges measured while a second telegram was on air, or the
+        # anchored fit itself where fewer than MIN_EDGES are left
+        clear = line_fit(block, mode, request["block"], anchor=4, sync_anchor=8, busy=busy.get(request["channel"], []))
+        variants["anchored_clear"] = clear or variants["anchored"]
         real = line_fit_real(block, mode, request["block"]) if fit else None
         found = true_span(request["channel"], mode, traced / 65536.0, request["rate"] / 4096.0, truth)
         reverse = line_fit_reverse(block, mode, request["block"], anchor=4, sync_anchor=8)
