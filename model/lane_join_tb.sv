@@ -443,6 +443,7 @@ module lane_join_tb;
   // one line "channel first last" per range in the channel's sample index. +edge_hold_power=SHIFT
   // holds it instead while the residual over the pass's last +edge_hold_window words exceeds the
   // regenerated wave shifted right by SHIFT, each summed as |I| + |Q| over the span's samples.
+  // +edge_hold_shift=N divides a held word's edge step by 2^N instead of setting it to zero.
   // A word's own samples are not in its decision, because its error is formed as it lands.
   typedef struct {
     int     channel;
@@ -1937,6 +1938,7 @@ module lane_join_tb;
     void'($value$plusargs("latency_trim=%d", model.latency_trim));
     void'($value$plusargs("latency_amplitude=%d", model.latency_amplitude));
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
+    void'($value$plusargs("edge_hold_shift=%d", model.edge_hold_shift));
     res = new(0);
 
     // The idle state's timing comes from the trace unless +plan=predict checks the model's own

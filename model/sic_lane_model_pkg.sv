@@ -629,6 +629,7 @@ package sic_lane_model_pkg;
     bit edge_boost = 1'b0;
     bit edge_open = 1'b0;                // no edge moves, so the request's span alone sets the timing
     bit edge_hold = 1'b0;                // set by the bench per word, holds that word's edge step
+    int edge_hold_shift = -1;            // or divides it by 2^N where N is not negative
     bit signed [19:0] turn_total;        // edge turns that the carrier has taken in this pass
     bit        turn_chip[int];           // chip that signed each carrier-stage turn, by correction
     int        turn_halves[int];
@@ -1404,8 +1405,10 @@ package sic_lane_model_pkg;
       if (edge_boost) begin
         result.edge_delta = result.edge_delta + (result.edge_delta >>> 1);
       end
-      if (edge_open || edge_hold) begin
+      if (edge_open || (edge_hold && edge_hold_shift < 0)) begin
         result.edge_delta = 0;
+      end else if (edge_hold) begin
+        result.edge_delta = result.edge_delta >>> edge_hold_shift;
       end
 
       // PREDICTORS
