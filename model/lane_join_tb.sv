@@ -541,16 +541,20 @@ module lane_join_tb;
       hold_open = 1;
       hold_last = result.index + 32'd3;
     end else if (hold_open && result.corrected) begin
-      hold_end();
+      hold_close();
     end
   endfunction
 
-  function automatic void hold_end();
+  function automatic void hold_close();
     if (hold_open) begin
       $display("HOLD %0d %0d %0d %0d", pass_channel, hold_first, hold_last, int'(pass_choice.pass_type));
       held_spans++;
     end
     hold_open = 0;
+  endfunction
+
+  function automatic void hold_end();
+    hold_close();
     hold_residual.delete();
     hold_wave.delete();
   endfunction
