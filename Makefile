@@ -384,3 +384,26 @@ lane-loops-bin:
 lane-loops:
 	LOOPS_JOBS=$(LOOPS_JOBS) scripts/lane_loops_chain.sh $(abspath $(LOOPS_OUT))/$(LOOPS_SET) $(abspath $(LOOPS_OUT))/bin \
 	  $(abspath $(LOOPS_OUT))/chain_$(LOOPS_SET) $(LOOPS_NAME) $(LOOPS_ARGS)
+
+# REFERENCE GAP
+# Outside CI: every sweep case that the reference model recovers in full and a joined sweep loses.
+# The reference receiver runs each case again with its trace, and again on the joined model's
+# cleaned samples, and the joined model reruns the seeds concerned with +pass_dump. REFERENCE_SWEEP
+# is the folder of that joined sweep, REFERENCE_RECORD the record or copy that it replayed and
+# REFERENCE_JOIN_ARGS its plusargs.
+REFERENCE_OUT ?= build/reference_gap
+REFERENCE_RECORD ?= $(LANE_SWEEP_RECORD)
+REFERENCE_SWEEP ?= $(LANE_SWEEP_OUT)
+REFERENCE_JOIN_ARGS ?=
+
+.PHONY: reference-gap
+
+reference-gap:
+	mkdir -p $(REFERENCE_OUT)
+	verilator --binary -j 2 -O3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --top-module reference_trace_tb \
+	  --Mdir $(REFERENCE_OUT)/obj -o reference_trace model/wmbus_model_pkg.sv model/reference_trace_tb.sv \
+	  > $(REFERENCE_OUT)/build.log 2>&1
+	cd scripts && python3 reference_gap_cases.py $(abspath $(REFERENCE_OUT))/obj/reference_trace \
+	  $(abspath $(REFERENCE_RECORD)) $(abspath $(REFERENCE_SWEEP)) $(abspath $(REFERENCE_OUT))/dumps $(abspath $(REFERENCE_OUT))/cases \
+	  --join $(abspath $(REFERENCE_SWEEP))/join/lane_join --join-args "$(REFERENCE_JOIN_ARGS)" \
+	  | tee $(abspath $(REFERENCE_OUT))/cases.txt

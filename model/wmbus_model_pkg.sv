@@ -631,6 +631,8 @@ package wmbus_model_pkg;
     int syncs;
     int preemptions;
     bit verbose;
+    int trace_file;   // chip decisions and block estimates, written when not zero
+    int trace_base;   // added to every sample index in the trace
 
     function new(int source = 0);
       this.source = source;
@@ -638,6 +640,8 @@ package wmbus_model_pkg;
       syncs = 0;
       preemptions = 0;
       verbose = 1'b0;
+      trace_file = 0;
+      trace_base = 0;
       reset();
     endfunction
 
@@ -788,6 +792,10 @@ package wmbus_model_pkg;
       b.phase = round_real(wrap_pi(phase) / (2.0 * PI) * PHASE_UNIT) & (PHASE_UNIT - 1);
       b.amp = b.level;
       blocks.push_back(b);
+      if (trace_file != 0)
+        $fdisplay(trace_file, "B %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", source, trace_base + n, b.telegram,
+                  b.block, b.blocks, b.crc_good, trace_base + b.span_start, b.span_frac, trace_base + b.span_end, b.span_chips,
+                  b.rate, b.freq, b.amp, st.fit_count);
       if (verbose)
         $display("  dmd%0d n=%0d telegram %0d block %0d/%0d crc %0d bytes %0d level %0d freq %0d rate %0d",
                  source, n, b.telegram, b.block, b.blocks, b.crc_good, b.bytes, b.level, b.freq, b.rate);
@@ -894,6 +902,7 @@ package wmbus_model_pkg;
         if (st.state == 0) begin
           syncs++;
           start_telegram(n);
+          if (trace_file != 0) $fdisplay(trace_file, "S %0d %0d sync %0d %0.2f", source, trace_base + n, st.telegram, st.mag);
           if (verbose) $display("  dmd%0d n=%0d sync, level %0.1f", source, n, st.mag);
           return;
         end
@@ -904,6 +913,8 @@ package wmbus_model_pkg;
           h.index = snapshot_index;
           h.channel_telegram = st.telegram;
           handovers.push_back(h);
+          if (trace_file != 0)
+            $fdisplay(trace_file, "S %0d %0d preempt %0d %0.2f %0d", source, trace_base + n, st.telegram, st.mag, trace_base + h.index);
           if (verbose) $display("  dmd%0d n=%0d preempt telegram %0d (%0.1f over %0.1f)", source, n, st.telegram, st.mag, st.amp_sync);
           start_telegram(n);
           return;
@@ -923,6 +934,9 @@ package wmbus_model_pkg;
         st.first_q = sq;
       end
       if (!c.valid) return;
+      if (trace_file != 0)
+        $fdisplay(trace_file, "C %0d %0d %0d %0.1f %0.4f %0d %0d %0d %0d", source, trace_base + n, c.value, c.metric,
+                  trace_base + c.stop, st.state, st.telegram, st.block, st.block_chips);
       if (st.state == 1) begin
         st.mode_bits = ((st.mode_bits << 1) | int'(c.value > 0)) & 65535;
         st.mode_count++;
@@ -983,10 +997,14 @@ package wmbus_model_pkg;
     lane_state_t ls;
     real error_rms;    // residual of the last pass against its own regeneration
     bit verbose;
+    int trace_file;    // passes and regenerated samples, written when not zero
+    int trace_base;
 
     function new();
       ls.valid = 1'b0;
       verbose = 1'b0;
+      trace_file = 0;
+      trace_base = 0;
     endfunction
 
     // Chips of a block's span: header for block 0, then the block's bytes with CRC
@@ -1067,6 +1085,9 @@ package wmbus_model_pkg;
       end
       last = int'($ceil(start + chips.size() * period)) - 1;
       if (last > wi.size() - 1) last = wi.size() - 1;
+      if (trace_file != 0)
+        $fdisplay(trace_file, "P %0d %0d %0d %0d %0d %0.4f %0.6f %0d %0.1f", b.telegram, b.block, continued, trace_base + first,
+                  trace_base + last, trace_base + start, period, chips.size(), amp);
 
       // A pass that does not continue the lane's last span reads its start twice without writing,
       // first for the frequency trim and then for carrier phase and amplitude
@@ -1153,6 +1174,8 @@ package wmbus_model_pkg;
           err_chip.push_back(chip1);
           err_index.push_back(n);
 
+          if (!acquire && trace_file != 0)
+            $fdisplay(trace_file, "W %0d %0d %0d %0.4f %0.5f %0.2f %0.8f", trace_base + n, ri, rq, skew, carrier, amp, trim);
           if (!acquire) begin
             energy += real'((wi[n] - ri) * (wi[n] - ri) + (wq[n] - rq) * (wq[n] - rq));
             count++;
@@ -1243,9 +1266,13 @@ package wmbus_model_pkg;
     int ri[];
     int rq[];
     bit verbose;
+    int trace_file;
+    int trace_base;
 
     function new(bit verbose = 1'b0);
       this.verbose = verbose;
+      trace_file = 0;
+      trace_base = 0;
     endfunction
 
     function void run(int si[], int sq[]);
@@ -1259,6 +1286,12 @@ package wmbus_model_pkg;
       live.verbose = verbose;
       residual.verbose = verbose;
       lane.verbose = verbose;
+      live.trace_file = trace_file;
+      residual.trace_file = trace_file;
+      lane.trace_file = trace_file;
+      live.trace_base = trace_base;
+      residual.trace_base = trace_base;
+      lane.trace_base = trace_base;
       results.delete();
       live.run(si, sq, 0, si.size() - 1);
       foreach (live.blocks[k]) results.push_back(live.blocks[k]);
@@ -1293,6 +1326,8 @@ package wmbus_model_pkg;
       end else begin
         residual_first = window_start;
       end
+      if (trace_file != 0)
+        $fdisplay(trace_file, "R %0d %0d %0d", trace_base + window_start, have_handover, trace_base + residual_first);
       residual.run(ri, rq, residual_first, ri.size() - 1);
       foreach (residual.blocks[k]) results.push_back(residual.blocks[k]);
     endfunction
