@@ -438,6 +438,74 @@ module lane_join_tb;
     active = res.states[state_cursor].active;
   endfunction
 
+  // HANDOVER TO THE NEXT BLOCK
+  // +handover_passed=next moves a traced handover that points at a block the live demodulator has
+  // already passed to the start of the block after it, where the reference model hands over. That
+  // block's leading edge is taken from the passed block's request, its start plus its span's chips
+  // at its rate. The passed block has been cancelled by then, so decoding it again finds no telegram.
+  typedef struct {
+    bit        mode;
+    bit [4:0]  block;
+    bit [4:0]  bytes;
+    bit [15:0] start;
+    bit [11:0] frac;
+    bit [15:0] rate;
+  } passed_request_t;
+
+  passed_request_t passed_requests[$];
+  bit              handover_next;
+
+  function automatic void passed_read(string path);
+    int    in;
+    string line;
+    in = $fopen(path, "r");
+    while (in != 0 && $fgets(line, in) != 0) begin
+      passed_request_t r;
+      longint          cycle;
+      int              mode;
+      int              block;
+      int              bytes;
+      int              record;
+      int              span_end;
+      if (line.len() < 2 || line.substr(0, 1) != "R ") continue;
+      if ($sscanf(line, "R %d %d %d %d %h %h %h %h %h", cycle, mode, block, bytes, record, r.start, r.frac, span_end,
+                  r.rate) != 9) continue;
+      r.mode = mode[0];
+      r.block = block[4:0];
+      r.bytes = bytes[4:0];
+      passed_requests.push_back(r);
+    end
+    if (in != 0) $fclose(in);
+  endfunction
+
+  function automatic bit [CTX_W-1:0] handover_moved(bit [CTX_W-1:0] raw);
+    handover_t h;
+    handover_t moved;
+    h = handover_t'(raw);
+    if (!h.recorded || h.block + 5'd1 >= h.blocks) return raw;
+    for (int k = passed_requests.size() - 1; k >= 0; k--) begin
+      passed_request_t r;
+      bit [15:0]       behind;
+      longint          chips;
+      longint          leading;
+      r = passed_requests[k];
+      behind = h.edge_index[15:0] - r.start;
+      if (r.block != h.block || behind >= 16'd512) continue;
+      chips = ((r.block == 5'd0) ? (r.mode ? 64 : 48) : 0) + (longint'(r.bytes) + 2) * (r.mode ? 8 : 12);
+      leading = (longint'(h.edge_index) - longint'(behind)) * 4096 + longint'(r.frac) + chips * longint'(r.rate);
+      moved = h;
+      moved.recorded = 1'b0;
+      moved.state = TEL_DATA;
+      moved.block = h.block + 5'd1;
+      moved.edge_index = 32'(leading >> 12);
+      moved.edge_frac = POS_FRAC'((leading & 4095) << (POS_FRAC - 12));
+      moved.period = PERIOD_W'(longint'(r.rate) << (POS_FRAC - 12));
+      $display("HANDOVER MOVED block %0d at %0d to block %0d at %0d", h.block, h.edge_index, moved.block, moved.edge_index);
+      return CTX_W'(moved);
+    end
+    return raw;
+  endfunction
+
   // EDGE HOLD
   // +edge_hold=DIR holds the edge step of every landed word that overlaps a range of DIR/NAME.txt,
   // one line "channel first last" per range in the channel's sample index. +edge_hold_power=SHIFT
@@ -1600,6 +1668,7 @@ module lane_join_tb;
                          search: value[7][0], ctx_load: value[8][0], ctx: value[9][CTX_W-1:0], clear: value[10][0],
                          fbw_ready: value[11][0], fbw_resp: value[12][0], fbw_resp_ok: value[13][0],
                          fb_open: value[14][15:0]};
+        if (handover_next && record.value.ctx_load) record.value.ctx = handover_moved(record.value.ctx);
         res_inputs.push_back(record);
       end
       "chip": res_chips.push_back('{cycle, value[0][31:0], value[1][0], value[2][0], value[3][POS_W-1:0],
@@ -1920,6 +1989,17 @@ module lane_join_tb;
     begin
       string dump_path;
       if ($value$plusargs("pass_dump=%s", dump_path)) pass_dump = $fopen(dump_path, "w");
+    end
+    begin
+      string handover_choice;
+      if ($value$plusargs("handover_passed=%s", handover_choice)) begin
+        handover_next = (handover_choice == "next");
+        if (!handover_next && handover_choice != "traced") begin
+          $display("TRACE ERROR +handover_passed is traced or next, not %s", handover_choice);
+          read_errors++;
+        end
+        if (handover_next) passed_read(lane_path);
+      end
     end
 
     // The loops reach their stages on the predicted cycles, or with +loop_latency=nominal at the
