@@ -406,4 +406,5 @@ reference-gap:
 	cd scripts && python3 reference_gap_cases.py $(abspath $(REFERENCE_OUT))/obj/reference_trace \
 	  $(abspath $(REFERENCE_RECORD)) $(abspath $(REFERENCE_SWEEP)) $(abspath $(REFERENCE_OUT))/dumps $(abspath $(REFERENCE_OUT))/cases \
 	  --join $(abspath $(REFERENCE_SWEEP))/join/lane_join --join-args "$(REFERENCE_JOIN_ARGS)" \
-	  | tee $(abspath $(REFERENCE_OUT))/cases.txt
+	  > $(abspath $(REFERENCE_OUT))/cases.txt
+	cat $(REFERENCE_OUT)/cases.txt

@@ -40,7 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("bench", help="reference_trace binary")
     parser.add_argument("record", help="record or record copy that the joined sweep replayed")
-    parser.add_argument("join", help="joined sweep folder whose score logs are compared")
+    parser.add_argument("sweep", help="joined sweep folder whose score logs are compared")
     parser.add_argument("dumps", help="folder of seed_N.dump files of the same joined runs")
     parser.add_argument("out", help="folder for the reference traces")
     parser.add_argument("--classes", default="stronger_first,weaker_first,weaker_first_band,rate_limit,sync_block0,"
@@ -59,7 +59,7 @@ def main():
             continue
         log = pathlib.Path(args.record) / "sweep" / "runs" / f"seed_{seed}.log"
         scores = {}
-        for line in open(pathlib.Path(args.join) / "runs" / f"seed_{seed}.score.log"):
+        for line in open(pathlib.Path(args.sweep) / "runs" / f"seed_{seed}.score.log"):
             m = SCORE.match(line)
             if m:
                 scores[int(m[1])] = m[2]
@@ -131,8 +131,8 @@ def main():
             # CAUSE
             # In this order: a block that the reference reads live is missing, the handover points at an
             # earlier block, the trace's clear cut a telegram still decoded without error, the residual
-            # demodulator decided a chip wrongly where the reference's one recovers the block from the
-            # same cleaned samples, or the reference's one fails on them too
+            # demodulator found no telegram or decided a chip wrongly where the reference's one recovers
+            # the block from the same cleaned samples, or the reference's one fails on them too
             reads = [pair.split("/") for pair in joined.split()]
             replayed = [line.split(":")[1].split() for line in open(pathlib.Path(args.out) / f"seed_{seed}_case_{number}.trace")
                         if line.startswith("REPLAY telegram")]
@@ -144,6 +144,8 @@ def main():
                 cause = "handover"
             elif cut != "-" and not wrong:
                 cause = "clear"
+            elif replay_whole and not decided:
+                cause = "sync"
             elif replay_whole:
                 cause = "decisions"
             else:
