@@ -5,6 +5,7 @@ module lane_join_tb;
   import res_dmd_model_pkg::*;
 
   parameter int FIX_LATENCY = 6;
+  parameter bit LAND_NEXT = 1'b0;
 
   localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
   localparam int SHOWN = 12;
@@ -43,7 +44,7 @@ module lane_join_tb;
   };
 
   lane_model                   model;
-  res_dmd_model #(FIX_LATENCY) res;
+  res_dmd_model #(FIX_LATENCY, LAND_NEXT) res;
   stream_timing                timing = new();
 
   string  lane_path;
@@ -1873,10 +1874,12 @@ module lane_join_tb;
 
     // SUMMARY
     if (model.traced_schedule) begin
-      $display("join %s: loop latencies from the predicted cycles, FIX_LATENCY %0d", run_name, FIX_LATENCY);
+      $display("join %s: loop latencies from the predicted cycles, FIX_LATENCY %0d, LAND_NEXT %0d", run_name, FIX_LATENCY,
+               LAND_NEXT);
     end else begin
-      $display("join %s: loop latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d, FIX_LATENCY %0d", run_name,
-               model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY);
+      $display("join %s: loop latencies in half-words carrier %0d trim %0d amplitude %0d edge %0d, FIX_LATENCY %0d, LAND_NEXT %0d",
+               run_name, model.latency_carrier, model.latency_trim, model.latency_amplitude, model.latency_edge, FIX_LATENCY,
+               LAND_NEXT);
     end
     $display("join: %0d plans, %0d passes run, %0d not run, %0d cut by a clear, %0d window writes", plans, passes_run,
              passes_skipped, passes_aborted, window_writes);

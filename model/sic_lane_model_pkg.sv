@@ -659,6 +659,12 @@ package sic_lane_model_pkg;
     longint gen_cycle[$];
     longint land_cycle[$];
 
+    // exact-input bound
+    bit block_restart = $test$plusargs("block_restart");      // a continued block takes its first edge from its own request
+    bit carrier_hold = $test$plusargs("carrier_hold");        // no carrier corrections after the acquisition
+    bit trim_hold = $test$plusargs("trim_hold");
+    bit amplitude_hold = $test$plusargs("amplitude_hold");
+
     // request
     bit         rq_valid;
     bit         rq_mode;
@@ -939,6 +945,17 @@ package sic_lane_model_pkg;
         pos_clamped = 0;
       end
       pos_first = (kind == 2'd2) ? end_pos : pos_clamped;
+
+      // A continued block keeps the previous pass's end sample and phase, so that no sample is
+      // regenerated or skipped, and takes its first edge from its own request. The edge is clamped
+      // to the four samples before that end sample.
+      if (block_restart && kind == 2'd2 && pass.pass_type == PASS_BLOCK) begin
+        bit signed [15:0] restart_samples;
+        int               restart_pos;
+        restart_samples = signed'(end_sample - rq_start);
+        restart_pos = int'(restart_samples) * 4096 - int'(rq_frac);
+        pos_first = (restart_pos < 0) ? 17'sd0 : (restart_pos > 16384) ? 17'sd16384 : 17'(restart_pos);
+      end
       if (lead_full < 0) begin
         lead = 0;
       end else if (lead_full > 16'sd4095) begin
@@ -1421,6 +1438,17 @@ package sic_lane_model_pkg;
         bit signed [13:0] in_flight_amplitude;
         in_flight_amplitude = signed'({2'b00, amplitude}) - signed'({2'b00, amplitude_word[word]});
         result.amp_delta = result.amp_delta - (in_flight_amplitude >>> amp_shift);
+      end
+
+      // LOOPS HELD
+      if (carrier_hold) begin
+        result.carrier_delta = 0;
+      end
+      if (trim_hold) begin
+        result.trim_delta = 0;
+      end
+      if (amplitude_hold) begin
+        result.amp_delta = 0;
       end
 
       carrier = carrier + 20'(result.carrier_delta);
