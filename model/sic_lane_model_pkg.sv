@@ -664,6 +664,7 @@ package sic_lane_model_pkg;
     bit carrier_hold = $test$plusargs("carrier_hold");        // no carrier corrections after the acquisition
     bit trim_hold = $test$plusargs("trim_hold");
     bit amplitude_hold = $test$plusargs("amplitude_hold");
+    bit unfinished_end = $test$plusargs("unfinished_end");    // a block pass cut short hands on its last sample
 
     // request
     bit         rq_valid;
@@ -1555,6 +1556,15 @@ package sic_lane_model_pkg;
       result.accumulator = accumulator;
       carrier = carrier + 20'(turn_total);
       turn_total = 0;
+
+      // A pass whose last word ends before its block's last edge never finishes, and the release
+      // then continues the next block from an older pass's end. Hand on the sample after the
+      // last one made instead, with the chip still in progress there.
+      if (unfinished_end && !finished && started && (pass.pass_type == PASS_WINDOW || pass.pass_type == PASS_BLOCK)) begin
+        end_sample = half_index;
+        end_pos = 0;
+        end_chip = chip_current;
+      end
       case (pass.pass_type)
         PASS_ACQUIRE: begin
           acquired = acquired + 2'd1;
