@@ -1559,10 +1559,10 @@ package sic_lane_model_pkg;
 
       // A pass whose last word ends before its block's last edge never finishes, and the release
       // then continues the next block from an older pass's end. Hand on the sample after the
-      // last one made instead, with the chip still in progress there.
+      // last one made instead, as the finish there would have set it.
       if (unfinished_end && !finished && started && (pass.pass_type == PASS_WINDOW || pass.pass_type == PASS_BLOCK)) begin
         end_sample = half_index;
-        end_pos = 0;
+        end_pos = (pos_less_rate + 17'sd4096 < 0) ? 17'sd0 : pos_less_rate + 17'sd4096;
         end_chip = chip_current;
       end
       case (pass.pass_type)
