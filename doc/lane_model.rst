@@ -356,7 +356,8 @@ variable                          effect
 ================================  ===================================================================
 ``LANE_MODEL_PKG``                another lane model package with the same names
 ``RES_MODEL_PKG``                 another residual model package with the same names
-``JOIN_PARAMETERS``               Verilator options of the joined model, ``-GFIX_LATENCY=8`` for example
+``JOIN_PARAMETERS``               Verilator options of the joined model, ``-GFIX_LATENCY=8`` for example, or
+                                  ``-GFIX_LATENCY=4 -GLAND_NEXT=1``, which go to the residual model
 ``JOIN_ARGS``                     its plusargs, ``+loop_latency=nominal +latency_trim=9`` for example
 ================================  ===================================================================
 
