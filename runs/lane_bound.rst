@@ -3,9 +3,9 @@ Lane bound: the lane and residual demodulator with exact spans
 
 The lane redesign record left open whether the lane's structure can meet the specification once its timing is known exactly. We measured that bound on main's joined model. Every request carries the stronger telegram's true span, and every weakness that the earlier studies found is removed at once. The edge loop is held, the loops take S T's latencies and turn, the residual demodulator takes candidate D, and a continued block takes its first edge from its own request, also after a block pass that stopped short. That full bound recovers 481 of the 588 sweep cases that every column replays, against the chip's 398 and the reference model's 455 (run bound_unfinished). It still falls short of the specification in every class with a figure but weaker_first_band. The two that decide the structure are stronger_first at 87 of 98 (0.888 against 0.917) and weaker_first at 58 of 79 (0.734 against 0.833).
 
-Almost all of the gain comes from the true span together with either the held edge loop or S T (398 to 473 and 475). D, the restart and the fix for a block pass that stops short move a few cases each. The restart pays only with a span this close, and on the chip's own requests it loses 27 cases. Holding the carrier, trim and amplitude loops as well does not tighten the bound, so the full bound leaves them running. With all three held it drops to 207 cases, because the acquisition's phase, frequency and level are not close enough to run on alone. Holding only the amplitude loop gains 5 weaker_first cases and loses the review cases that the reference model misses too.
+Almost all of the gain comes from the true span together with either the held edge loop or S T (398 to 473 and 475). D, the restart and the fix for a block pass that stops short move a few cases each. The restart adds nothing on the true span, and on the chip's own requests it loses 27 cases. Holding the carrier, trim and amplitude loops as well does not tighten the bound, so the full bound leaves them running. With all three held it drops to 207 cases, because the acquisition's phase, frequency and level are not close enough to run on alone. Holding only the amplitude loop gains 5 weaker_first cases and loses the review cases that the reference model misses too.
 
-The three losses that we traced go wrong in the lane's wave under the weaker telegram. In two of them the amplitude and carrier loops follow the sum of both telegrams, and in the third the exact span, rounded to the request's resolution, regenerates one sample past the stronger telegram's end. None goes wrong in pass planning. The dumps also showed a weakness of the release, a block pass that stops one sample short of its block's end, after which the next block is regenerated from an older pass's end. A design that meets the specification therefore needs more than an exact span. It needs the stronger telegram's level and phase under the weaker one from an estimate that the weaker telegram does not bias, and a span end that is right to the sample.
+The three losses that we traced go wrong in the lane's wave under the weaker telegram. In two of them the amplitude and carrier loops follow the sum of both telegrams, and in the third the exact span, rounded to the request's resolution, regenerates one sample past the stronger telegram's end. None goes wrong in pass planning. The dumps also showed a weakness of the release, a block pass that stops one sample short of its block's end, after which the next block is regenerated from an older pass's end. A design that meets the specification therefore needs more than an exact span. The traces point to the stronger telegram's level and phase under the weaker one, which would need an estimate that the weaker telegram does not bias, and to a span end that is right to the sample.
 
 How it was run
 --------------
@@ -183,7 +183,7 @@ The dump of 1012/7 also showed a weakness of the release that no earlier record 
     16096      69.60     69.55 +141.5  0.840  +0.40 67.80  |      70.60     70.46 -178.1  0.752  -0.40 69.15
     16160      48.16     48.12 +111.6  0.257  +0.40 47.66  |      46.93     46.95 +169.3  0.108  -0.40 47.25
 
-The weaker telegram has ended by then, so this case does not depend on it. In the record 57 of the 1,473 window and block passes end unfinished (F records with the finished flag at 0). In the full bound's dumps of all 50 sweep runs (folder dumpall) 35 do, and 34 of them are followed by a continued block. ``+unfinished_end`` hands on the sample after the last one made, with the chip in progress there and the position that a finish at that sample would have set. With the restart it gains 3 cases on the true span (bound_unfinished against bound_restart). In the RTL the same fix would set the lane's end sample, position and chip when a pass ends before its finish.
+The weaker telegram has ended by then, so this case does not depend on it. In the record 57 of the 1,473 window and block passes end unfinished (F records with the finished flag at 0). In the full bound's dumps of all 50 sweep runs (folder dumpall) 35 do, and 34 of them are followed by a continued block. ``+unfinished_end`` hands on the sample after the last one made, with the chip in progress there and the position that a finish at that sample would have set. With the restart it gains 3 cases on the true span (bound_unfinished against bound_restart). bound_unfinished ran at 32aa1b3, where the option set the position to zero, and bound_unfinished2 repeats it at 252af07 with every CASE line, seed-1 case and probe start the same, since the restart sets that position again. In the RTL the same fix would set the lane's end sample, position and chip when a pass ends before its finish.
 
 Not run, and weaknesses
 -----------------------
