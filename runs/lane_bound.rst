@@ -3,9 +3,11 @@ Lane bound: the lane and residual demodulator with exact spans
 
 The lane redesign record left open whether the lane's structure can meet the specification once its timing is known exactly. We measured that bound on main's joined model. Every request carries the stronger telegram's true span, and every weakness that the earlier studies found is removed at once. The edge loop is held, the loops take S T's latencies and turn, the residual demodulator takes candidate D, and a continued block takes its first edge from its own request, also after a block pass that stopped short. That full bound recovers 481 of the 588 sweep cases that every column replays, against the chip's 398 and the reference model's 455 (run bound_unfinished). It still falls short of the specification in every class with a figure but weaker_first_band. The two that decide the structure are stronger_first at 87 of 98 (0.888 against 0.917) and weaker_first at 58 of 79 (0.734 against 0.833).
 
+That figure is a lower one. The joined model takes the lane's clears from the chip's trace, and in 27 of the full bound's 107 losses the bound has read more of the weaker telegram than the chip when the chip's lane clears the channel, which ends the bound's telegram too. Counted as recovered they give an upper figure of 508, with stronger_first at 95 of 98 (0.969) and sync_last_block at 93 (0.949) above the specification, and weaker_first at 62 of 79 (0.785) and sync_block0 at 86 (0.878) still below it. The weaker-first class is therefore short of the specification even on the upper figure.
+
 Almost all of the gain comes from the true span together with either the held edge loop or S T (398 to 473 and 475). D, the restart and the fix for a block pass that stops short move a few cases each. The restart adds nothing on the true span, and on the chip's own requests it loses 27 cases. Holding the carrier, trim and amplitude loops as well does not tighten the bound, so the full bound leaves them running. With all three held it drops to 207 cases, because the acquisition's phase, frequency and level are not close enough to run on alone. Holding only the amplitude loop gains 5 weaker_first cases and loses the review cases that the reference model misses too.
 
-The three losses that we traced go wrong in the lane's wave under the weaker telegram. In two of them the amplitude and carrier loops follow the sum of both telegrams, and in the third the exact span, rounded to the request's resolution, regenerates one sample past the stronger telegram's end. None goes wrong in pass planning. The dumps also showed a weakness of the release, a block pass that stops one sample short of its block's end, after which the next block is regenerated from an older pass's end. A design that meets the specification therefore needs more than an exact span. The traces point to the stronger telegram's level and phase under the weaker one, which would need an estimate that the weaker telegram does not bias, and to a span end that is right to the sample.
+The three losses that we traced go wrong in the lane's wave under the weaker telegram. In two of them the amplitude and carrier loops follow the sum of both telegrams, and in the third the exact span, rounded to the request's resolution, regenerates one sample past the stronger telegram's end. None of the three goes wrong in pass planning, but 27 other losses are cut off by the chip's own clears, which the joined model replays. The dumps also showed a weakness of the release, a block pass that stops one sample short of its block's end, after which the next block is regenerated from an older pass's end. A design that meets the specification therefore needs more than an exact span. The traces point to the stronger telegram's level and phase under the weaker one, which would need an estimate that the weaker telegram does not bias, and to a span end that is right to the sample.
 
 How it was run
 --------------
@@ -94,6 +96,27 @@ the chip
 - Probe start 507 stays lost in every column, and the earlier record places it in ``res_dmd``. Starts 520 and 531 are lost with the exact span too. random_collision's case 1 loses its weaker telegram whole in every column with the true span, as in the earlier study.
 
 With ``+plan=model`` the model runs the follow passes that it plans itself, and seed 1032 then replays to the end (run bound_restart_model, the restart step with ``+plan=model``, ``LANE MODEL SWEEP PASS``). Over all 600 cases it recovers 486: stronger_first 89 of 100 (0.890), weaker_first 58 of 80 (0.725), sync_block0 84, sync_last_block 88 and review_shift 89, with 96 below the reference model. On the 588 cases it recovers one sync_block0 case fewer than bound_restart.
+
+Cases that the chip's clear cuts off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane is cleared when its residual telegram ends or fails, and the joined model takes those clears, with the requests and the acquisition and block plans, from the chip's trace. Where the chip's residual demodulator drops the weaker telegram early, the chip's lane clears the channel and goes to the next request, and the bound's residual demodulator is no longer fed, even while it is still reading the telegram. We found this in the dumps of the full bound's 50 sweep runs (folder dumpfull, ``+pass_dump`` with bound_unfinished2's model and options). In 55 of the 107 lost cases the last cleaned word fed on the case's channel lies more than 16 samples before the weaker telegram's end. In 27 of them the bound has read more of the weaker telegram's blocks than the chip, and in each of the five that we checked the feed ends 7 to 30 cycles before a traced clear (``C 4661846 0 1 0`` in 1040/6, for example). In the other 28 the lane never fed the case's channel at all (14 cases) or the bound read no more of the weaker telegram than the chip, so the cut is not shown to cost the bound a block there.
+
+=================  =====  =============  ==========  ============  ============  ========
+class              cases  specification  full bound  cut by the    upper figure  upper
+                                                     chip's clear                fraction
+=================  =====  =============  ==========  ============  ============  ========
+stronger_first     98     0.917          87          8             95            0.969
+weaker_first       79     0.833          58          4             62            0.785
+weaker_first_band  19     0.333          12          2             14            0.737
+rate_limit         98     none           67          4             71            0.724
+sync_block0        98     0.917          84          2             86            0.878
+sync_last_block    98     0.917          86          7             93            0.949
+review_shift       98     0.917          87          0             87            0.888
+all                588                   481         27            508
+=================  =====  =============  ==========  ============  ============  ========
+
+The upper figure counts each cut case as recovered, which the bound might not reach, since the rest of the telegram was never decided. In stronger_first the cut cases are the usual pattern of that class's losses, the weaker block 0 read and block 1 cut (for example 1001/6, where the last cleaned word fed holds samples 14184 to 14187 and the telegram ends at 14730). A bound that is not cut would need the joined model to clear the lane from its own residual demodulator's state. ``+plan=model`` does not help, because it decides only the follow passes.
 
 The edge loop running
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,6 +212,7 @@ Not run, and weaknesses
 -----------------------
 
 - Seed 1032 stops on the true-span copy in every sweep that takes its plans from the trace, so its 12 cases are in no column. Only the restart step ran with ``+plan=model``.
+- The lane's clears come from the chip's trace, so the bound cannot read past the point where the chip's lane gives a telegram up. 27 of the full bound's losses end there (section Cases that the chip's clear cuts off), and the true bound lies between the measured and the upper figure. The classification by the last fed word was done by a short script outside the repository, and only five of the 27 were checked against the trace's clear records.
 - The joined model still takes request plans, acquisition and block passes, the live demodulator's state and the frame buffer's answers from the chip's trace. A change that moves a pass in the RTL is only partly modelled.
 - The spans are exact only in start and rate, and to the request's resolution of 1/4096 sample, which loses 1037/6. The request's frequency, phase and level are the chip's, and each block's acquisition still reads them from the window with both telegrams in it. The model cannot hold the loops at the true phase and level, so the held columns are not a bound on what exact estimates would give.
 - The held and slowed loops ran on the restart step, before ``+unfinished_end``.
