@@ -661,6 +661,13 @@ package sic_lane_model_pkg;
     longint gen_cycle[$];
     longint land_cycle[$];
 
+    // exact-input bound
+    bit block_restart = $test$plusargs("block_restart");      // a continued block takes its first edge from its own request
+    bit carrier_hold = $test$plusargs("carrier_hold");        // no carrier corrections after the acquisition
+    bit trim_hold = $test$plusargs("trim_hold");
+    bit amplitude_hold = $test$plusargs("amplitude_hold");
+    bit unfinished_end = $test$plusargs("unfinished_end");    // a block pass cut short hands on its last sample
+
     // request
     bit         rq_valid;
     bit         rq_mode;
@@ -941,6 +948,17 @@ package sic_lane_model_pkg;
         pos_clamped = 0;
       end
       pos_first = (kind == 2'd2) ? end_pos : pos_clamped;
+
+      // A continued block keeps the previous pass's end sample and phase, so that no sample is
+      // regenerated or skipped, and takes its first edge from its own request. The edge is clamped
+      // to the four samples before that end sample.
+      if (block_restart && kind == 2'd2 && pass.pass_type == PASS_BLOCK) begin
+        bit signed [15:0] restart_samples;
+        int               restart_pos;
+        restart_samples = signed'(end_sample - rq_start);
+        restart_pos = int'(restart_samples) * 4096 - int'(rq_frac);
+        pos_first = (restart_pos < 0) ? 17'sd0 : (restart_pos > 16384) ? 17'sd16384 : 17'(restart_pos);
+      end
       if (lead_full < 0) begin
         lead = 0;
       end else if (lead_full > 16'sd4095) begin
@@ -1427,6 +1445,17 @@ package sic_lane_model_pkg;
         result.amp_delta = result.amp_delta - (in_flight_amplitude >>> amp_shift);
       end
 
+      // LOOPS HELD
+      if (carrier_hold) begin
+        result.carrier_delta = 0;
+      end
+      if (trim_hold) begin
+        result.trim_delta = 0;
+      end
+      if (amplitude_hold) begin
+        result.amp_delta = 0;
+      end
+
       carrier = carrier + 20'(result.carrier_delta);
       trim = trim + result.trim_delta;
       amp_next = signed'({2'b00, amplitude}) + result.amp_delta;
@@ -1531,6 +1560,15 @@ package sic_lane_model_pkg;
       result.accumulator = accumulator;
       carrier = carrier + 20'(turn_total);
       turn_total = 0;
+
+      // A pass whose last word ends before its block's last edge never finishes, and the release
+      // then continues the next block from an older pass's end. Hand on the sample after the
+      // last one made instead, as the finish there would have set it.
+      if (unfinished_end && !finished && started && (pass.pass_type == PASS_WINDOW || pass.pass_type == PASS_BLOCK)) begin
+        end_sample = half_index;
+        end_pos = (pos_less_rate + 17'sd4096 < 0) ? 17'sd0 : pos_less_rate + 17'sd4096;
+        end_chip = chip_current;
+      end
       case (pass.pass_type)
         PASS_ACQUIRE: begin
           acquired = acquired + 2'd1;
