@@ -129,7 +129,7 @@ signal                    width  meaning
 ``sic_req_amp``           8      amplitude, peak magnitude in 8-bit sample steps
 ========================  =====  =========================================================================
 
-At preemption ``live_dmd`` hands the preempted telegram to the channel's lane: ``handover_valid`` (pulse), ``handover_channel[2:0]`` and ``handover_ctx[dmd_pkg::CTX_W-1:0]``, a context that only ``res_dmd`` interprets. ``sic_alloc`` registers the handover and raises ``lane_ctx_load`` two cycles after ``handover_valid``, and the lane takes ``handover_ctx`` in that cycle, so ``live_dmd`` keeps ``handover_ctx`` stable for at least three cycles from ``handover_valid`` (it loads the context only once per eight-cycle slot) and pulses ``handover_valid`` at most once in three cycles.
+At preemption ``live_dmd`` hands the preempted telegram to the channel's lane: ``handover_valid`` (pulse), ``handover_channel[2:0]`` and ``handover_ctx[dmd_pkg::CTX_W-1:0]``, a context that only ``res_dmd`` interprets. The context is that of the preempted telegram's current block. Where that block began after the preempting telegram came on air, which ``live_dmd`` takes to be 64 chips before its sync ends, the block before it is handed over instead, unless that block passed its CRC. A passed block has been cancelled from the window, so the residual demodulator would read noise there. ``sic_alloc`` registers the handover and raises ``lane_ctx_load`` two cycles after ``handover_valid``, and the lane takes ``handover_ctx`` in that cycle, so ``live_dmd`` keeps ``handover_ctx`` stable for at least three cycles from ``handover_valid`` (it loads the context only once per eight-cycle slot) and pulses ``handover_valid`` at most once in three cycles.
 
 ``sic_alloc`` sends a request to the lane that holds the channel, else to a free lane, else drops it with ``sic_drop`` (pulse) and releases the record's hold. A request whose span has left the window is dropped the same way. A handover is routed like a request and takes a free lane for the channel when none holds it. ``sic_alloc`` registers ``sic_req_channel`` before it selects the channel's sample count, so a request reaches its lane (``lane_req_valid``) five cycles after ``sic_req_valid``. It registers ``sic_enable`` and each lane's ``req_free``, ``idle``, ``fb_release`` and ``report_valid``/``report_index`` on entry and acts on them one cycle later, so a lane's ``fb_release`` reaches ``fb_release[c]`` two cycles after it.
 

@@ -1350,8 +1350,10 @@ module live_dmd
   logic               r_use_older;
 
   // A block that began after the preempting telegram came on air was timed on both telegrams,
-  // so the block before it is handed over instead. The strong telegram's start is taken from
-  // the search loop's edge and period before this sample's correction.
+  // so the block before it is handed over instead, unless that block passed its CRC. A passed
+  // block has been cancelled from the window, and the residual demodulator would read it as noise.
+  // The strong telegram's start is taken from the search loop's edge and period before this
+  // sample's correction.
   // The sum is formed in halves over phases 2 to 4, while the search loop's edge and period hold still.
   assign strong_period = EDGE_W'({r_s_loop.period, {STRONG_LEAD_SHIFT{1'b0}}});
   assign strong_edge = EDGE_W'(r_s_edge);
@@ -1379,7 +1381,7 @@ module live_dmd
       r_stamp_behind <= ctx.writes.stamp_index > s_index[EDGE_INDEX_W-1:0];
     end
     if (phase[PC_DECIDE][6]) begin
-      r_use_older <= ctx.older.valid && !r_lead_negative;
+      r_use_older <= ctx.older.valid && !ctx.older.passed && !r_lead_negative;
       r_preempt <= preempt;
       r_begin_new <= begin_new;
     end
