@@ -196,7 +196,7 @@ module girder_tb;
     $display("window write-backs: %0d in %0d written passes, at most %0d cycles after the read, %0d with a sample write between",
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
-    if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position"})
+    if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -613,6 +613,7 @@ module girder_tb;
       "last_block":  test_last_block();
       "rate_offset": test_rate_offset();
       "sync_chip":   test_sync_chip();
+      "handover_passed": test_handover_passed();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -2974,6 +2975,58 @@ module girder_tb;
     step("telegrams near 150 peak with compared chip 4 inverted, mode T at the chip-rate limits and mode C");
     sync_rate_phase("sync_chip_rate", listed_rate);
     check_status_clean("after the telegrams with a sync chip inverted");
+  endtask
+
+  // TEST: HANDOVER OF A PASSED BLOCK
+  // Case 1 of collision sweep seed 1014 on channel 1, typed in. The weaker mode-C telegram comes first,
+  // and its block 0 passes live and is cancelled before the stronger mode-T telegram's sync. Its block 1
+  // begins 4 samples before the stronger telegram does, after the start that live_dmd takes at
+  // preemption (64 chips before the stronger sync ends). The handover must therefore carry block 1,
+  // since block 0 is no longer in the window.
+  localparam int HANDOVER_CHANNEL = 1;
+  localparam real HANDOVER_WEAKER_DB = 10.3;
+  localparam int unsigned HANDOVER_NOISE_SEED = 470017;
+  localparam int HANDOVER_LEAD = 100;   // samples at the lane pace ahead of weaker block 1
+
+  task automatic test_handover_passed();
+    wmbus_tx weaker;
+    wmbus_tx stronger;
+    wmbus_tx telegrams[2];
+    string roles[2] = '{"weaker", "stronger"};
+    real estimated_start;
+    watchdog_ns = 4.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(FAST_SLOT_NS);
+
+    step("a weaker mode-C telegram whose block 0 passes, preempted by a stronger mode-T one near its block 1");
+    weaker = air.place(HANDOVER_CHANNEL, MODE_C, 21, 650542, 1024.0 / (10.0 ** (HANDOVER_WEAKER_DB / 20.0)), 30.3525,
+                       -931.097, 0.000886, 5.8041);
+    stronger = air.place(HANDOVER_CHANNEL, MODE_T, 19, 650543, 1024.0, 674.0198, 4707.726, 0.00707, 3.9899);
+    telegrams = '{weaker, stronger};
+    estimated_start = stronger.start + (SYNC_CHIPS - 64.0) * stronger.chip_period();
+    check(weaker.block_first_sample(1) > int'(estimated_start) && weaker.block_first_sample(1) < int'(stronger.start),
+          "handover scenario: weaker block 1 does not begin between the stronger telegram's estimated and true start");
+    play("handover passed", air.length() + 100, HANDOVER_NOISE_SEED, 1'b0);
+    u_smp.pace(SIC_SLOT_NS, 32'(phase_base[HANDOVER_CHANNEL] + weaker.block_first_sample(1) - HANDOVER_LEAD
+                           + chip_base[HANDOVER_CHANNEL]));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the stronger telegram");
+    stop_draining();
+    drain_all();
+
+    // EVERY BLOCK GOOD
+    foreach (telegrams[k])
+      for (int b = 0; b < telegrams[k].block_total(); b++)
+        check(count_good(HANDOVER_CHANNEL, telegrams[k], b) > 0,
+              $sformatf("handover_passed: %s telegram's block %0d of %0d not read with a good CRC, %s", roles[k], b,
+                        telegrams[k].block_total(), describe_tx(roles[k], telegrams[k], phase_base[HANDOVER_CHANNEL])));
+    check(records.count_aborted(HANDOVER_CHANNEL, 0) <= 1,
+          $sformatf("handover_passed: %0d aborted live records, at most 1 expected",
+                    records.count_aborted(HANDOVER_CHANNEL, 0)));
+    check_status_clean("after the handover");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the handover");
   endtask
 
   // TEST: SPI
