@@ -91,8 +91,8 @@ Not run
 -------
 
 - ``make signoff`` on 287413f from an empty build folder. r17 took r16's databases up to ECO round 2.
-- The whole command on the commit with the pending rows removed and the record renewed. The groups that those files change were run again (below).
-- The extra DRC decks (``make extra-drc``).
+- The whole command on the commit with the pending rows removed and the record renewed, until run r17_whole (below). The groups that those files change were first run again alone (run r17_confirm).
+- The extra DRC decks, until run r17_drc_die (below).
 
 Groups run again
 ----------------
@@ -107,3 +107,21 @@ Groups run again
    SIGNOFF PARTIAL girder (not signed off)
 
 With these groups in place of the whole run's, r17 passes every group but bench, coverage, mutants, gatesim, size, rtl and electrical, which are open on their pending rows. That is not one whole run, and the chip is not signed off.
+
+Whole run
+---------
+
+``make signoff-command SIGNOFF_THREADS=6 FLOW_VARIANT=eco`` ran the whole command on r17's database from the clone of the first run, brought to 4212af1, with the lock beside it (run r17_whole, 02:11 to 03:54 UTC). Two model sweeps of three threads ran beside it::
+
+   PASS  lock, design, structure, equiv, crossings, placement, antenna, parasitics, slack (63 of 63),
+         corners, power, grid, constrained, exceptions, clocks, sdc, ir, macros, drc (3 of 3),
+         routing, lvs (26 of 26), goals, record (19 of 19)
+   OPEN  size         1 of 2 items passed (104,870 cells against 48,000)
+   OPEN  bench        15 of 17 items passed (residual and random_collision; the runs took 81 s)
+   OPEN  coverage, mutants (stop on those two runs)
+   OPEN  electrical   19 of 28 items passed (the spi_miso pad's capacitance, under its 'tool:' row)
+   OPEN  rtl          4 of 6 items passed (the fallback again, 1,786 registers and 83 macro inputs)
+   OPEN  gatesim      20 of 24 items passed (the same two runs on both netlists)
+   SIGNOFF OPEN girder (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, size, rtl, electrical
+
+Every open group is open on its pending rows alone, so r17 gives SIGNOFF OPEN in one whole run. The rtl check fell back as in r17, and its 'tool:' rows stay.
