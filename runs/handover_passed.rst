@@ -67,7 +67,7 @@ The run is the sixth of ``make bench-faults``. On ad9838a (run hand_faults) all 
 Collision sweep
 ---------------
 
-The sweep on the fixed RTL (run sweep_fix) recovers 51 of 80 weaker-first cases and 13 of 20 in the 2 to 4 kHz band, against 47 and 10 in main's record (run sweep_r16), and it loses no case. We quote sweep_fix and did not run the sweep again for this record.
+The sweep on the fixed RTL (run sweep_fix) recovers 51 of 80 weaker-first cases and 13 of 20 in the 2 to 4 kHz band, against 47 and 10 in main's record (run sweep_r16), and it loses no case. The sweep ran again on main after the merge (run sweep_s18, runs/collision_sweep_s18.txt, written at 976bcd0 on the RTL and bench of c6918a4) and gave every CASE line of sweep_fix, 412 of the 600 cases against 405.
 
 Not checked
 -----------

@@ -10,14 +10,14 @@ The picture is the final database of run r17 with the core fill cells left out (
 
 **The chip is not signed off.** Release 1.1 (commit 404296f) is the last release. Its rebuild, run s12a, gave SIGNOFF OPEN with every own check passing (runs/release_1_1.rst, runs/history.rst).
 
-Main's RTL is that of a8b545a. Since the release it has these mends:
+The laid-out chip's RTL is that of a8b545a. Since the release it has these mends:
 
 - blocks that end together wait for the live estimator instead of closing as aborted records;
 - block 16 reaches the lane with its full index;
 - the lane's whole-window pass keeps its pace after a sample write (1,030 cycles);
 - the search loop moves half a chip after seven alike chips and takes a measured rate at the chip-rate limits, and neither move acts on the chip at which the sync matches.
 
-The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once and ended its ECO at -0.084 ns of setup. Run r17 is r16 with the ECO stage's third round of 287413f, which sizes the stages of the paths that the extraction still finds short and buffers a net left over the slew limit. It took r16's databases up to the second round, which 287413f does not change, and `make signoff` on 287413f from an empty build folder was not run. The sign-off command and the own checks ran on r17 from a clean clone of 287413f: setup +0.130 ns at slow and hold +0.051 ns at fast in every mode, routed with no violation, DRC and LVS clean. Its sign-off passes every group but bench, coverage, mutants, gatesim, size, rtl and electrical, which are open on their pending rows (the whole run r17 with run r17_confirm of the groups that the last pending and record changes touch), and every own check passes but the routed floorplan check (runs/r17.rst). The weaker telegram of a collision is still recovered below the specification's figure. The lane redesign that it needs is studied on fixed-point models of the lane and the residual demodulator, and nothing of it is in the RTL yet (runs/lane_redesign.rst).
+The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Main's RTL (c6918a4) has one mend more, not laid out yet: a preempted telegram's earlier block is handed to the lane only if it failed its CRC, because a passed block has been cancelled from the window. The bench run handover_passed fails without it and passes with it (runs/handover_passed.rst). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once and ended its ECO at -0.084 ns of setup. Run r17 is r16 with the ECO stage's third round of 287413f, which sizes the stages of the paths that the extraction still finds short and buffers a net left over the slew limit. It took r16's databases up to the second round, which 287413f does not change, and `make signoff` on 287413f from an empty build folder was not run. The sign-off command and the own checks ran on r17 from a clean clone of 287413f: setup +0.130 ns at slow and hold +0.051 ns at fast in every mode, routed with no violation, DRC and LVS clean. One whole run of the command on r17 from 4212af1 (run r17_whole) gave SIGNOFF OPEN: 23 groups pass, and bench, coverage, mutants, gatesim, size, rtl and electrical are open on their pending rows alone. Every own check passes but the routed floorplan check (runs/r17.rst). The weaker telegram of a collision is still recovered below the specification's figure. The fixed-point models of the lane and the residual demodulator show that no span estimate closes that gap. With every span exact and every known lane weakness removed together, the weaker-first and sync-in-block-0 classes stay below the specification (runs/lane_redesign.rst, runs/lane_bound.rst, runs/lane_edge_gate.rst, runs/lane_reference_gap.rst).
 
 ## Targets
 
@@ -33,9 +33,9 @@ Figures are from run r17 (commit 287413f, runs/r17.rst) unless another run is na
 | routing | no overflow or violation | 0 overflow, 0 violations after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r17's final netlist; 51,216 cycles from a rising tst_bist (s16_bist_edges, RTL) |
-| testbench | every run, under 60 s | 10 of 12 sign-off runs and the 5 fault runs pass on a8b545a, residual and random_collision fail; 66 s (ci30) |
+| testbench | every run, under 60 s | 10 of 12 sign-off runs pass on a8b545a and on main's RTL (bench_fix), residual and random_collision fail; the 6 fault runs pass on main; 66 s (ci30) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
-| collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.59 weaker first, 0.29 shifted review (sweep_r16) |
+| collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.29 shifted review, weaker first 0.59 on the laid-out RTL (sweep_r16) and 0.64 on main's (sweep_s18) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, ir 2 of 2, antenna 1 of 1; the stricter antenna deck 10 markers, largest ratio 201.7 against 220 |
 
 ## Open items
@@ -44,7 +44,7 @@ Each item stands in signoff/pending with its figure and record.
 
 | item | figure |
 |---|---|
-| collision figure | 405 of 600 drawn cases (sweep_r16), weaker first 0.59, sync in block 0 0.82, shifted review 0.29 |
+| collision figure | 412 of 600 drawn cases on main's RTL (sweep_s18; 405 on the laid-out RTL, sweep_r16), weaker first 0.64, sync in block 0 0.82, shifted review 0.29 |
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the reference model recovers |
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
 | coverage, mutants, gatesim | stopped or failing on those two runs; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
@@ -63,7 +63,7 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 
 | command | does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the five fault runs, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the six fault runs, the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make signoff` | the flow from a clean checkout to GDS and views, `signoff run` and the own checks |
 | `make -f Makefile.flow synth floorplan place cts route eco` | the flow by stage, with the routed ECO rounds |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
