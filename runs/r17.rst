@@ -111,7 +111,7 @@ With these groups in place of the whole run's, r17 passes every group but bench,
 Whole run
 ---------
 
-``make signoff-command SIGNOFF_THREADS=6 FLOW_VARIANT=eco`` ran the whole command on r17's database from the clone of the first run, brought to 4212af1, with the lock beside it (run r17_whole, 02:11 to 03:54 UTC). Two model sweeps of three threads ran beside it::
+``make signoff-command SIGNOFF_THREADS=6 FLOW_VARIANT=eco`` ran the whole command on r17's database from the clone of the first run, brought to 4212af1, with the lock beside it (run r17_whole, 02:11 to 03:54 UTC). The lane model's record, span traces and sweeps, of up to ten threads in all, ran beside it::
 
    PASS  lock, design, structure, equiv, crossings, placement, antenna, parasitics, slack (63 of 63),
          corners, power, grid, constrained, exceptions, clocks, sdc, ir, macros, drc (3 of 3),
@@ -125,3 +125,15 @@ Whole run
    SIGNOFF OPEN girder (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, size, rtl, electrical
 
 Every open group is open on its pending rows alone, so r17 gives SIGNOFF OPEN in one whole run. The rtl check fell back as in r17, and its 'tool:' rows stay.
+
+The kit's extra DRC rules
+-------------------------
+
+``make extra-drc-die FLOW_VARIANT=eco EXTRA_DRC_JOBS=6`` ran the kit's extra rules, required and recommended, on r17's final GDS in the 81 tiles of the whole die, six at a time (run r17_drc_die, 03:58 to 05:43 UTC, 37,055 s of deck time, at most 1,477 s a tile)::
+
+   81 tiles of 395.840 x 395.840 um over the die (0,0;3562.56,3562.56)
+   window 80 (3166.72,3166.72 3562.56,3562.56): 292 rules, 0 markers inside, 95 in the border left out, 98 s
+   markers inside the windows, by rule: none
+   EXTRA DRC PASS in every window
+
+No rule of the extra deck marks r17. As on release 1.1, the tiles do not judge density or the seal ring's long-reach rules, which the command's own drc group covers.

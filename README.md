@@ -36,7 +36,7 @@ Figures are from run r17 (commit 287413f, runs/r17.rst) unless another run is na
 | testbench | every run, under 60 s | 10 of 12 sign-off runs pass on a8b545a and on main's RTL (bench_fix), residual and random_collision fail; the 6 fault runs pass on main; 66 s (ci30) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.29 shifted review, weaker first 0.59 on the laid-out RTL (sweep_r16) and 0.64 on main's (sweep_s18) |
-| DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, ir 2 of 2, antenna 1 of 1; the stricter antenna deck 10 markers, largest ratio 201.7 against 220 |
+| DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, ir 2 of 2, antenna 1 of 1 (r17_whole); the kit's extra rules mark nothing in the die's 81 tiles (r17_drc_die); the stricter antenna deck 10 markers, largest ratio 201.7 against 220 |
 
 ## Open items
 
@@ -69,4 +69,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d8c2d6 in 16 minutes (run ci2). The commits after it change documents only.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d29ed6 in 19 minutes beside the DRC decks (run ci1 of 2026-12-30, whose bench runs took 93 s on the loaded machine). The commits after it change documents only.
