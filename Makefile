@@ -409,3 +409,25 @@ reference-gap:
 	  --join $(abspath $(REFERENCE_SWEEP))/join/lane_join --join-args "$(REFERENCE_JOIN_ARGS)" \
 	  > $(abspath $(REFERENCE_OUT))/cases.txt
 	cat $(REFERENCE_OUT)/cases.txt
+
+# Outside CI: every drawn case of a joined sweep scored again with the reference's residual
+# demodulator on the joined model's cleaned samples in place of the joined model's residual reads.
+# The joined model reruns every seed with +pass_dump. Takes the REFERENCE_ variables above.
+SPLIT_OUT ?= build/reference_split
+SPLIT_JOBS ?= 4
+
+.PHONY: reference-split
+
+reference-split:
+	mkdir -p $(SPLIT_OUT)/score
+	verilator --binary -j 2 -O3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --top-module reference_trace_tb \
+	  --Mdir $(SPLIT_OUT)/obj -o reference_trace model/wmbus_model_pkg.sv model/reference_trace_tb.sv \
+	  > $(SPLIT_OUT)/build.log 2>&1
+	verilator --binary -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --Mdir $(SPLIT_OUT)/score \
+	  --top-module lane_score_tb -o lane_score rtl/girder_pkg.sv model/wmbus_model_pkg.sv tb/girder_tb_pkg.sv \
+	  tb/record_checker.sv model/lane_score_tb.sv > $(SPLIT_OUT)/score/build.log 2>&1
+	cd scripts && python3 reference_residual_split.py $(abspath $(SPLIT_OUT))/obj/reference_trace \
+	  $(abspath $(REFERENCE_RECORD)) $(abspath $(REFERENCE_SWEEP)) $(abspath $(SPLIT_OUT)) \
+	  --score $(abspath $(SPLIT_OUT))/score/lane_score --join-args "$(REFERENCE_JOIN_ARGS)" --jobs $(SPLIT_JOBS) \
+	  > $(abspath $(SPLIT_OUT))/split.txt
+	tail -9 $(SPLIT_OUT)/split.txt

@@ -6,6 +6,10 @@ module lane_join_tb;
 
   parameter int FIX_LATENCY = 6;
   parameter bit LAND_NEXT = 1'b0;
+  parameter bit COMPENSATE = 1'b0;
+  parameter bit SEARCH_GAINS = 1'b0;
+  parameter bit RATE_TERM = 1'b1;
+  parameter bit EXACT_LEVEL = 1'b0;
 
   localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
   localparam int SHOWN = 12;
@@ -44,7 +48,7 @@ module lane_join_tb;
   };
 
   lane_model                   model;
-  res_dmd_model #(FIX_LATENCY, LAND_NEXT) res;
+  res_dmd_model #(FIX_LATENCY, LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL) res;
   stream_timing                timing = new();
 
   string  lane_path;

@@ -122,8 +122,9 @@ module lane_score_tb;
     return telegrams;
   endfunction
 
-  // records of block b of a telegram as sent, with a good CRC, from either demodulator
-  function automatic int count_good(record_checker matcher, input int channel, input wmbus_tx tx, input int block);
+  // records of block b of a telegram as sent, with a good CRC, from either demodulator or from one
+  function automatic int count_good(record_checker matcher, input int channel, input wmbus_tx tx, input int block,
+                                    input int source = -1);
     byte_q_t data;
     int count;
     data = block_bytes(tx.telegram, block);
@@ -133,7 +134,7 @@ module lane_score_tb;
       bit same;
       header = matcher.records[r].word[0];
       if (header[19] || !header[20] || int'(header[24:22]) != channel || header[21] != tx.mode || int'(header[18:15]) != block
-          || int'(header[14:10]) != data.size())
+          || int'(header[14:10]) != data.size() || (source >= 0 && header[27] != source))
         continue;
       same = 1'b1;
       foreach (data[k])
@@ -236,6 +237,19 @@ module lane_score_tb;
     verdict = (matcher.errors.size() == 0) ? "pass" : "fail";
     $display("SCORE case %0d %s read%s, result %s %s, %0d checks failed, %0d residual records, %s", c.number, source,
              read_text, result, verdict, matcher.errors.size(), residual, match_text);
+
+    // Each block's source, live before residual, in the order of the read
+    if ($test$plusargs("block_marks")) begin
+      string marks;
+      marks = "";
+      foreach (telegrams[k]) begin
+        if (k > 0) marks = {marks, " |"};
+        for (int b = 0; b < telegrams[k].block_total(); b++)
+          marks = {marks, count_good(matcher, channel, telegrams[k], b, 0) > 0 ? " L"
+                                : (count_good(matcher, channel, telegrams[k], b, 1) > 0 ? " R" : " -")};
+      end
+      $display("SCORE blocks case %0d %s:%s", c.number, source, marks);
+    end
   endfunction
 
   // The sync_position collisions: geometry 0 on channel 0, geometry 1 on channel 2

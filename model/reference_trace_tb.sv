@@ -107,6 +107,13 @@ module reference_trace_tb;
         $fatal(1, "REFERENCE TRACE FAIL cannot open %s", replay_path);
       ci = traced.ri;
       cq = traced.rq;
+
+      // +replay_fill=received puts the received samples where the other model fed nothing, since
+      // the reference's own cleaning there would credit the other model with it
+      if ($test$plusargs("replay_fill=received")) begin
+        ci = yi;
+        cq = yq;
+      end
       replaced = 0;
       while ($fscanf(replay_file, "%d %d %d", index, value_i, value_q) == 3) begin
         if (index - base >= 0 && index - base < ci.size()) begin
