@@ -70,7 +70,7 @@ all                0      6         24         8          24    27     8        
 On the bound's samples the reference's demodulator still loses 21 cases that the reference model recovers on its own:
 
 - 6 cases that the joined model's residual demodulator keeps: 1002/8, 1017/8 and 1050/2 in rate_limit, 1003/6 in stronger_first, and 1038/3 and 1043/3 in sync_block0. In the first four the reference's demodulator finds no sync. In 1038/3 and 1043/3 it takes a false sync 170 to 190 samples before the weaker telegram's own, fails that block and misses the true sync.
-- 11 cleaning cases, in which the joined model's residual demodulator also fails: 1015/4, 1015/10, 1020/7, 1021/7, 1031/8, 1035/9, 1036/2, 1037/6, 1040/3, 1042/1 and 1046/8. 1021/7, 1035/9, 1036/2 and 1040/3 are the cases whose stronger block 0 the reference-gap record found regenerated at a small fraction of its amplitude, and 1037/6 is the span end one sample late of the Lane bound record.
+- 11 cleaning cases, in which the joined model's residual demodulator also fails: 1015/4, 1015/10, 1020/7, 1021/7, 1031/8, 1035/9, 1036/2, 1037/6, 1040/3, 1042/1 and 1046/8. 1021/7, 1035/9, 1036/2 and 1040/3 are the cases whose stronger block 0 the reference-gap record found regenerated at a small fraction of its amplitude, and 1037/6 is the Lane bound record's case whose span ends one sample late.
 - 4 live cases, 1004/2, 1015/3, 1031/3 and 1047/8, where a block that the reference reads live is missing from the chip's trace. In three of them the joined model never fed the channel.
 
 The rate term of the search
@@ -117,7 +117,7 @@ Every folder below is in /var/cache/girder/s18/resref, on this branch with the o
     JOIN_PARAMETERS='-GFIX_LATENCY=4 -GLAND_NEXT=1' \
     JOIN_ARGS='+edge_open +loop_latency=nominal +latency_carrier=8 +latency_trim=10 +latency_amplitude=6 +latency_edge=13 +edge_turn=2 +block_restart +unfinished_end'
 
-sweep_traced ends in ``LANE MODEL SWEEP PASS`` with zero mismatches and the chip's table. sweep_bound gives bound_unfinished's figures in every drawn class and ends in ``LANE MODEL SWEEP FAIL`` on seed 1032 as before. The split then ran once per copy::
+sweep_traced ends in ``LANE MODEL SWEEP PASS`` with zero mismatches and the chip's table, and so does sweep_traced_check, built from the committed options at 89bb5b9, with every option at its default. sweep_bound gives bound_unfinished's figures in every drawn class and ends in ``LANE MODEL SWEEP FAIL`` on seed 1032 as before. The split then ran once per copy::
 
   make reference-split SPLIT_OUT=/var/cache/girder/s18/resref/split_traced \
     REFERENCE_RECORD=/var/cache/girder/s18/bound/jrec_traced REFERENCE_SWEEP=/var/cache/girder/s18/resref/sweep_traced
