@@ -17,7 +17,7 @@ The laid-out chip's RTL is that of a8b545a. Since the release it has these mends
 - the lane's whole-window pass keeps its pace after a sample write (1,030 cycles);
 - the search loop moves half a chip after seven alike chips and takes a measured rate at the chip-rate limits, and neither move acts on the chip at which the sync matches.
 
-The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Main's RTL (c6918a4) has one mend more, not laid out yet: a preempted telegram's earlier block is handed to the lane only if it failed its CRC, because a passed block has been cancelled from the window. The bench run handover_passed fails without it and passes with it (runs/handover_passed.rst). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once and ended its ECO at -0.084 ns of setup. Run r17 is r16 with the ECO stage's third round of 287413f, which sizes the stages of the paths that the extraction still finds short and buffers a net left over the slew limit. It took r16's databases up to the second round, which 287413f does not change, and `make signoff` on 287413f from an empty build folder was not run. The sign-off command and the own checks ran on r17 from a clean clone of 287413f: setup +0.130 ns at slow and hold +0.051 ns at fast in every mode, routed with no violation, DRC and LVS clean. One whole run of the command on r17 from 4212af1 (run r17_whole) gave SIGNOFF OPEN: 23 groups pass, and bench, coverage, mutants, gatesim, size, rtl and electrical are open on their pending rows alone. Every own check passes but the routed floorplan check (runs/r17.rst). The weaker telegram of a collision is still recovered below the specification's figure. The fixed-point models of the lane and the residual demodulator show that no span estimate closes that gap. With every span exact and every known lane weakness removed together, the weaker-first and sync-in-block-0 classes stay below the specification (runs/lane_redesign.rst, runs/lane_bound.rst, runs/lane_edge_gate.rst, runs/lane_reference_gap.rst).
+The bench runs block_ends, last_block, pass_stall, rate_offset and sync_chip test them (`make bench-faults`). Main's RTL (c6918a4) has one mend more, not laid out yet: a preempted telegram's earlier block is handed to the lane only if it failed its CRC, because a passed block has been cancelled from the window. The bench run handover_passed fails without it and passes with it (runs/handover_passed.rst). Run r16 (`make signoff` on a clean clone of a8b545a) laid this RTL out once and ended its ECO at -0.084 ns of setup. Run r17 is r16 with the ECO stage's third round of 287413f, which sizes the stages of the paths that the extraction still finds short and buffers a net left over the slew limit. It took r16's databases up to the second round, which 287413f does not change, and `make signoff` on 287413f from an empty build folder was not run. The sign-off command and the own checks ran on r17 from a clean clone of 287413f: setup +0.130 ns at slow and hold +0.051 ns at fast in every mode, routed with no violation, DRC and LVS clean. One whole run of the command on r17 from 4212af1 (run r17_whole) gave SIGNOFF OPEN: 23 groups pass, and bench, coverage, mutants, gatesim, size, rtl and electrical are open on their pending rows alone. Every own check passes but the routed floorplan check (runs/r17.rst). The weaker telegram of a collision is still recovered below the specification's figure. The fixed-point models of the lane and the residual demodulator show that no span estimate closes that gap. With every span exact and every known lane weakness removed together, the weaker-first and sync-in-block-0 classes stay below the specification, and they meet it only once the reference model's residual demodulator reads the same cleaned samples (runs/lane_redesign.rst, runs/lane_bound.rst, runs/lane_edge_gate.rst, runs/lane_reference_gap.rst, runs/lane_residual_split.rst).
 
 ## Targets
 
@@ -69,4 +69,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d29ed6 in 19 minutes beside the DRC decks (run ci1 of 2026-12-30, whose bench runs took 93 s on the loaded machine). The commits after it change documents only.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d29ed6 in 19 minutes beside the DRC decks (run ci1 of 2026-12-30, whose bench runs took 93 s on the loaded machine).
