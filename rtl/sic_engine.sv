@@ -34,11 +34,11 @@ module sic_engine (
   output logic [63:0] clean_word
 );
 
-  // Loop gains as shifts of the error sums, one update a word. Trim and edge come to the model's
-  // gains over a word and the carrier to twice its gain. With a quarter of that edge gain and eight
-  // times that trim gain the loops followed the weaker telegram and lost its blocks under a strong
-  // telegram's later block. The next value tried for each of edge, trim and carrier (5, 8, 12)
-  // still loses one such block, so the margin is small.
+  // Loop gains as shifts of the error sums, one update a word. Over a word the carrier comes to half
+  // the model's gain, the amplitude and edge to about 0.64 of it and the trim to the model's. With a
+  // quarter of this edge gain and eight times this trim gain the loops followed the weaker telegram
+  // and lost its blocks under a strong telegram's later block. The next value tried for each of edge,
+  // trim and carrier (5, 8, 12) still loses one such block, so the margin is small.
   localparam int CARRIER_SHIFT = 11;
   localparam int TRIM_SHIFT = 7;            // trim has four fraction bits
   localparam int AMP_SHIFT = 5;             // right shift of the in-phase sum in 8.4 steps
