@@ -55,7 +55,6 @@ Each item stands in signoff/pending with its figure and record.
 | rtl check | 'tool:' the command's proof falls back in most whole runs; the lockstep simulation stands in |
 | routed utilization | 55.34% against 52% +- 1, and a tie cell of u_win_port3 0.96 um west of its macro's edge (check_floorplan) |
 
-Also open, outside the pending list: the residual records' header level bits, which read 0.
 
 ## Tools and use
 
