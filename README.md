@@ -55,7 +55,6 @@ Each item stands in signoff/pending with its figure and record.
 | rtl check | 'tool:' the command's proof falls back in most whole runs; the lockstep simulation stands in |
 | routed utilization | 55.34% against 52% +- 1, and a tie cell of u_win_port3 0.96 um west of its macro's edge (check_floorplan) |
 
-
 ## Tools and use
 
 The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PASS` is signed off. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform, OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Magic, Netgen, KLayout with its Python module (`$PYTHON_EXE`) and ngspice.
