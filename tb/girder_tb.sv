@@ -196,7 +196,8 @@ module girder_tb;
     $display("window write-backs: %0d in %0d written passes, at most %0d cycles after the read, %0d with a sample write between",
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
-    if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed"})
+    if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
+                   "record_level"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -614,6 +615,7 @@ module girder_tb;
       "rate_offset": test_rate_offset();
       "sync_chip":   test_sync_chip();
       "handover_passed": test_handover_passed();
+      "record_level": test_record_level();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -3027,6 +3029,137 @@ module girder_tb;
                     records.count_aborted(HANDOVER_CHANNEL, 0)));
     check_status_clean("after the handover");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after the handover");
+  endtask
+
+  // TEST: RECORD LEVEL
+  // A record's level is the block's mean magnitude in 8-bit steps (chapter Reference model, Estimates per
+  // block), so it follows the amplitude of the telegram that the block belongs to, live or residual.
+  // Channel 3 carries a clean mode-T telegram alone, and channel 0 collision A of the collision run,
+  // whose weaker telegram 15 dB down is found by the residual search and read from the residual.
+  // Every telegram is mode T, whose 45-degree steps keep a block's phases on a grid. The clean
+  // telegram's blocks pass while the single lane holds channel 0, so their requests are dropped.
+  localparam int LEVEL_CLEAN_CHANNEL = 3;
+  localparam int LEVEL_COLLISION_CHANNEL = 0;
+  localparam real LEVEL_ANGLE_MEAN = 0.99;     // mean of max + min/4 over the angle, per unit amplitude
+  localparam real LEVEL_ANGLE_SPREAD = 0.05;   // a 45-degree grid's mean is 0.942 to 1.020 per unit amplitude
+  localparam real LEVEL_NORM_MAX = 1.031;      // max + min/4 of a unit vector, at most
+  localparam real LEVEL_ROUNDING_RMS = 0.29;   // per component, from the 8-bit scaling
+  localparam real LEVEL_CANCEL_RMS = 1.3;      // per component after cancellation, for a peak of 64
+
+  function automatic real level_expected(input wmbus_tx tx, input int shift);
+    return LEVEL_ANGLE_MEAN * tx.amplitude / real'(1 << shift);
+  endfunction
+
+  // The block mean moves by at most the mean weighted norm of whatever is added to the telegram, since
+  // max + min/4 is a norm. Noise, rounding and a cancellation residual enter by their rms, and another
+  // telegram under a live block, whose phase turns against this one, by twice its second-order mean.
+  function automatic real level_tolerance(input real expected, input real other, input bit residual, input int shift);
+    real component;
+    component = NOISE_RMS / real'(1 << shift);
+    component = $sqrt(component * component + LEVEL_ROUNDING_RMS * LEVEL_ROUNDING_RMS
+                      + (residual ? LEVEL_CANCEL_RMS * LEVEL_CANCEL_RMS : 0.0));
+    return 0.5 + LEVEL_ANGLE_SPREAD * expected + LEVEL_NORM_MAX * $sqrt(2.0) * component
+           + (residual ? 0.0 : other * other / (2.0 * expected));
+  endfunction
+
+  function automatic bit carries_block(input record_t record, input int channel, input wmbus_tx tx, input int block);
+    logic [31:0] header;
+    byte_q_t data;
+    header = record.word[0];
+    data = block_bytes(tx.telegram, block);
+    if (header[19] || int'(header[24:22]) != channel || header[21] != tx.mode || int'(header[18:15]) != block % 16
+        || int'(header[14:10]) != data.size())
+      return 1'b0;
+    foreach (data[k])
+      if (record.word[2 + k / 4][8 * (k % 4) +: 8] !== data[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Checks the level of every record that carries a block of one of the channel's telegrams, and
+  // counts the records that carry none.
+  task automatic check_levels(input int channel, input wmbus_tx telegrams[$], input string roles[$]);
+    foreach (records.records[r]) begin
+      record_t record;
+      int found;
+      int block;
+      int level;
+      real other;
+      real expected;
+      real tolerance;
+      record = records.records[r];
+      if (record.word[0][19] || int'(record.word[0][24:22]) != channel)
+        continue;
+      found = -1;
+      foreach (telegrams[k])
+        for (int b = 0; b < telegrams[k].block_total() && found < 0; b++)
+          if (carries_block(record, channel, telegrams[k], b)) begin
+            found = k;
+            block = b;
+          end
+      checks++;
+      if (found < 0) begin
+        fail($sformatf("record_level: %s carries no block of the channel's telegrams", records.describe(record)));
+        continue;
+      end
+
+      // the other telegram on the channel, scaled
+      other = 0.0;
+      foreach (telegrams[k])
+        if (k != found)
+          other = telegrams[k].amplitude / real'(1 << scale_shift[channel]);
+      expected = level_expected(telegrams[found], scale_shift[channel]);
+      tolerance = level_tolerance(expected, other, record.word[0][27], scale_shift[channel]);
+      level = int'(record.word[0][7:0]);
+      $display("LEVEL ch %0d %s %s block %0d: read %0d, expected %0.1f +- %0.1f", channel,
+               record.word[0][27] ? "residual" : "live", roles[found], block, level, expected, tolerance);
+      if (real'(level) < expected - tolerance || real'(level) > expected + tolerance)
+        fail($sformatf("record_level: %s, %s block %0d, level %0d, expected %0.1f +- %0.1f", records.describe(record),
+                       roles[found], block, level, expected, tolerance));
+    end
+  endtask
+
+  task automatic test_record_level();
+    wmbus_tx clean;
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    watchdog_ns = 4.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+    records.model_missed = 0;
+
+    step("a clean telegram alone on channel 3, and a weaker telegram 15 dB down read from the residual on channel 0");
+    clean = air.place(LEVEL_CLEAN_CHANNEL, MODE_T, 14, 71, 800.0, 300.6, -3000.0, -0.02, 1.3);
+    stronger = air.place(LEVEL_COLLISION_CHANNEL, MODE_T, 10, 21, 1024.0, 30.3, 1500.0, 0.031, 0.4);
+    weaker = air.place(LEVEL_COLLISION_CHANNEL, MODE_T, 26, 22, 1024.0 / (10.0 ** (COLLISION_A_DB / 20.0)), 630.3,
+                       1500.0 + COLLISION_DF_HZ, 0.001, 2.2);
+    play("record level", air.length() + 100, 31);
+    check_eq("transmitted blocks that the model misses", records.model_missed, 0);
+    fast_before_lane(LEVEL_COLLISION_CHANNEL, phase_base[LEVEL_COLLISION_CHANNEL] + stronger.block_first_sample(1));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+    records.check_all(1'b0);
+
+    // EVERY BLOCK READ ONCE
+    for (int b = 0; b < clean.block_total(); b++)
+      check(records.count_block(LEVEL_CLEAN_CHANNEL, clean, b, 0) == 1,
+            $sformatf("record_level: clean block %0d not read live once", b));
+    for (int b = 0; b < stronger.block_total(); b++)
+      check(records.count_block(LEVEL_COLLISION_CHANNEL, stronger, b, 0) == 1,
+            $sformatf("record_level: stronger block %0d not read live once", b));
+    for (int b = 0; b < weaker.block_total(); b++)
+      check(records.count_block(LEVEL_COLLISION_CHANNEL, weaker, b, 1) == 1,
+            $sformatf("record_level: weaker block %0d not read from the residual once", b));
+
+    // LEVELS
+    check_levels(LEVEL_CLEAN_CHANNEL, '{clean}, '{"clean"});
+    check_levels(LEVEL_COLLISION_CHANNEL, '{stronger, weaker}, '{"stronger", "weaker"});
+    check_status_clean("after the telegrams");
+    expect_reg(REG_DROP_COUNT, 8'(LANES < 2 ? clean.block_total() : 0), "DROP_COUNT after the clean telegram's requests");
   endtask
 
   // TEST: SPI

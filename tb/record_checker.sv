@@ -90,6 +90,8 @@ package record_checker_pkg;
       int key;
       h = record.word[0];
       records.push_back(record);
+      if (verbose)
+        $display("READ %0t: %s", record.at, describe(record));
       if (!h[31])
         error($sformatf("header 0x%08h read without its committed bit", h));
       if (field(h, 30, 28) != record.words)
