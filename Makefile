@@ -7,9 +7,10 @@ SIGNOFF_OUT := build/signoff
 ci: check-function bench-faults ci-place check-early
 
 # Sign-off's bench holds at most twelve runs, so the runs for block ends that meet, a stalled pass, the
-# search limits, block 16, a sync with one chip wrong and the handover of a preempted telegram whose
-# earlier block has passed are built and run here, from the same bench build.
-FAULT_RUNS = block_ends pass_stall rate_offset last_block sync_chip handover_passed
+# search limits, block 16, a sync with one chip wrong, the handover of a preempted telegram whose
+# earlier block has passed and the level of live and residual records are built and run here, from
+# the same bench build.
+FAULT_RUNS = block_ends pass_stall rate_offset last_block sync_chip handover_passed record_level
 FAULT_BENCH ?= build/bench_faults
 
 bench-faults:
