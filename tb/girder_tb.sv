@@ -3076,8 +3076,7 @@ module girder_tb;
     return 1'b1;
   endfunction
 
-  // Checks the level of every record that carries a block of one of the channel's telegrams, and
-  // counts the records that carry none.
+  // Checks the level of every record that carries a block of one of the channel's telegrams.
   task automatic check_levels(input int channel, input wmbus_tx telegrams[$], input string roles[$]);
     foreach (records.records[r]) begin
       record_t record;
@@ -3097,6 +3096,9 @@ module girder_tb;
             found = k;
             block = b;
           end
+      // A residual search may frame noise, which fails its CRC, and check_all counts it.
+      if (found < 0 && record.word[0][27] && !record.word[0][20])
+        continue;
       checks++;
       if (found < 0) begin
         fail($sformatf("record_level: %s carries no block of the channel's telegrams", records.describe(record)));
