@@ -36,14 +36,14 @@ The samples go at 1,000 ns per round, and at 700 ns up to 100 samples before the
 - Channel 3 carries one mode-T telegram alone: L 14 (2 blocks), peak 800, first chip at sample 300.6, -3 kHz, chip rate -2%.
 - Channel 0 carries collision A of the collision run, typed in: a stronger mode-T telegram of L 10 (2 blocks), peak 1,024, at sample 30.3, +1.5 kHz, +3.1%, and a weaker mode-T telegram of L 26 (3 blocks) 15 dB down (peak 182.1), at sample 630.3, +4 kHz, +0.1%. The residual search finds the weaker telegram and reads all three of its blocks from the residual.
 
-The run matches every record with the reference model's blocks as the other runs do, checks that every block of the clean and stronger telegrams is read live once and every weaker block from the residual once, and then checks the level of every record that is not aborted. Each checked record gives a ``LEVEL`` line, and a level out of range gives a ``CHECK FAIL`` line with the record, the level read and the expected one. With one lane the clean telegram's two SIC requests find the lane held by channel 0 and are dropped, so ``DROP_COUNT`` must read 2. The run simulates 2.55 ms (305,475 core cycles) in about 3 s.
+The run matches every record with the reference model's blocks as the other runs do, checks that every block of the clean and stronger telegrams is read live once and every weaker block from the residual once, and then checks the level of every record that is not aborted. Each checked record gives a ``LEVEL`` line, and a level out of range gives a ``CHECK FAIL`` line with the record, the level read and the expected one. With one lane the clean telegram's two SIC requests find the lane held by channel 0 and are dropped, so ``DROP_COUNT`` must read 2. The run simulates 2.55 ms (305,475 core cycles) in about 2.6 s.
 
 The record checker of the other runs already holds every matched record, live and residual, to the reference model's level for that block within 3 steps plus a quarter. It does not hold the telegram's amplitude per record, so the check above stays in this run alone.
 
 Runs
 ----
 
-Every bench is built with ``scripts/bench_build.sh OUT 3 [RTL]`` from the bench of 6b577a3 and run as ``OUT/obj/bench +verilator+seed+1 +test=record_level``.
+Every bench is built with ``scripts/bench_build.sh OUT 3 [RTL]`` from the bench of 202b620 and run as ``OUT/obj/bench +verilator+seed+1 +test=record_level``.
 
 - lvl_main: main's RTL (that of d5d3927).
 - lvl_zero: a copy of main's RTL, not committed, in which the residual demodulator writes its header with bits 7:0 at 0 (one line of ``res_dmd``). It shows that the run fails where residual levels read 0.
@@ -74,10 +74,10 @@ lvl_zero fails on the three residual records, in the model comparison and in the
 live levels in range        4 of 4       4 of 4
 residual levels in range    3 of 3       0 of 3
 failed checks               0            6
-wall time                   2.95 s       2.89 s
+wall time                   2.55 s       2.52 s
 ==========================  ===========  ===========
 
-On the lvl_main build the seven fault runs all pass (block_ends 1.5 s, pass_stall 1.7 s, rate_offset 2.0 s, last_block 8.0 s, sync_chip 5.9 s, handover_passed 2.3 s, record_level 3.0 s, three at a time). The sign-off runs collision and residual with ``+verbose`` list their records: the residual records read levels of 11, 17 and 23 (collision) and 13 and 14 (residual), each within the model's range, and the verdicts are those of the pending list (collision passes, residual fails its quiet mode-T check alone). The README's open items list the residual records' level bits as reading 0, which none of these runs shows on main's RTL.
+On the lvl_main build the seven fault runs all pass (block_ends 1.6 s, pass_stall 1.7 s, rate_offset 2.3 s, last_block 9.7 s, sync_chip 5.8 s, handover_passed 2.4 s and record_level 2.6 s, three at a time at a load average near 10). The sign-off runs collision and residual with ``+verbose`` list their records: the residual records read levels of 11, 17 and 23 (collision) and 13 and 14 (residual), each within the model's range, and the verdicts are those of the pending list (collision passes, residual fails its quiet mode-T check alone). The README's open items list the residual records' level bits as reading 0, which none of these runs shows on main's RTL.
 
 The run is the seventh of ``make bench-faults``.
 
