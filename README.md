@@ -33,7 +33,7 @@ Figures are from run r17 (commit 287413f, runs/r17.rst) unless another run is na
 | routing | no overflow or violation | 0 overflow, 0 violations after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r17's final netlist; 51,216 cycles from a rising tst_bist (s16_bist_edges, RTL) |
-| testbench | every run, under 60 s | 10 of 12 sign-off runs pass on a8b545a and on main's RTL (bench_fix), residual and random_collision fail; the 6 fault runs pass on main; 66 s (ci30) |
+| testbench | every run, under 60 s | 10 of 12 sign-off runs pass on a8b545a and on main's RTL (bench_fix), residual and random_collision fail; the 7 fault runs pass on main (record_level since 1940928); 66 s (ci30) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12 | 0.82 to 0.91 in three classes, 0.29 shifted review, weaker first 0.59 on the laid-out RTL (sweep_r16) and 0.64 on main's (sweep_s18) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid 11 of 11, power 5 of 5, ir 2 of 2, antenna 1 of 1 (r17_whole); the kit's extra rules mark nothing in the die's 81 tiles (r17_drc_die); the stricter antenna deck 10 markers, largest ratio 201.7 against 220 |
@@ -61,7 +61,7 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 
 | command | does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the six fault runs, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make signoff` | the flow from a clean checkout to GDS and views, `signoff run` and the own checks |
 | `make -f Makefile.flow synth floorplan place cts route eco` | the flow by stage, with the routed ECO rounds |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
