@@ -10,6 +10,7 @@ module sic_engine (
   input  logic        acquire,              // read-only acquisition pass
   input  logic        acquire_frequency,    // the acquisition read measures the frequency
   input  logic        acquire_finish,       // pulse after its last word
+  input  logic        pass_end,             // pulse after a window or block pass's last word
   input  logic        mode,
   input  logic        header,
   input  logic [15:0] pass_first,           // sample indices, low bits
@@ -97,6 +98,7 @@ module sic_engine (
     .freq          (freq),
     .phase         (phase),
     .total_chips   (total_chips),
+    .pass_end      (pass_end),
     .ready         (nco_ready),
     .chip_head     (chip_head),
     .chip_take     (chip_take),

@@ -592,6 +592,7 @@ module sic_lane #(
   logic        counting;
   logic        engine_setup;
   logic        acquire_finish;
+  logic        pass_end;
   logic        excluded;
 
   assign landing = (state == RUN) && win_rsp_valid;
@@ -617,6 +618,7 @@ module sic_lane #(
       engine_setup <= 1'b0;
       encoder_restart <= 1'b0;
       acquire_finish <= 1'b0;
+      pass_end <= 1'b0;
       pass_words <= '0;
       pass_write <= 1'b0;
       pass_feed <= 1'b0;
@@ -639,11 +641,13 @@ module sic_lane #(
       engine_setup <= 1'b0;
       encoder_restart <= 1'b0;
       acquire_finish <= 1'b0;
+      pass_end <= 1'b0;
     end else begin
       rq_done <= 1'b0;
       engine_setup <= 1'b0;
       encoder_restart <= 1'b0;
       acquire_finish <= 1'b0;
+      pass_end <= 1'b0;
 
       // A sync that straddles a telegram's end lies partly after its last span, so one more
       // regeneration-off pass searches the words that follow. A live block that opens meanwhile
@@ -759,6 +763,7 @@ module sic_lane #(
               loop_end <= span_fed;
               tail_pending <= last_span && !res_active;
               rq_done <= 1'b1;
+              pass_end <= 1'b1;
             end
             default: begin
               tail_pending <= 1'b0;
@@ -953,6 +958,7 @@ module sic_lane #(
     .acquire        (pass_acquire),
     .acquire_frequency (acquired == 2'd0),
     .acquire_finish (acquire_finish),
+    .pass_end       (pass_end),
     .mode           (rq_mode),
     .header         (rq_block == 5'd0),
     .pass_first     (pass_start_index[15:0]),

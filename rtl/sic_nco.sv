@@ -16,6 +16,7 @@ module sic_nco (
   input  logic [15:0]        freq,
   input  logic [15:0]        phase,
   input  logic [11:0]        total_chips,
+  input  logic               pass_end,         // pulse after a window or block pass's last word
   output logic               ready,
 
   // chips
@@ -55,6 +56,10 @@ module sic_nco (
   logic [15:0]        end_sample;       // first sample after the last span's final edge
   logic signed [16:0] end_pos;
   logic               end_chip;         // last chip of the last span
+  logic signed [16:0] late_adjust;      // edge corrections taken since the last half
+  logic signed [16:0] tail_less;        // pos_less_rate as the last half left it
+  logic signed [17:0] tail_edge;
+  logic signed [16:0] tail_pos;
 
   // SETUP SEQUENCE
   logic [3:0]         setup_step;
@@ -287,6 +292,13 @@ module sic_nco (
       if (edge_a || edge_b) begin
         chip_current <= chip_head;
       end
+    end else if (pass_end && started && !finished) begin
+      // A pass that ends before its span's final edge hands on the sample after its last one,
+      // with the chip in progress there and the edge that a finish at that sample would set.
+      // Without it the next continued span starts from an older pass's end.
+      end_sample <= half_index;
+      end_pos <= tail_pos;
+      end_chip <= chip_current;
     end
   end
 
@@ -338,6 +350,21 @@ module sic_nco (
                    | ({17{take_hold_b}} & less_hold_b)
                    | ({17{take_idle}} & less_idle);
   end
+
+  // UNFINISHED END
+  // Edge corrections still land after the pass's last half. They are summed apart from the
+  // position, so that the position after that half can be taken back at the pass end.
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      late_adjust <= adjust_step;
+    end else begin
+      late_adjust <= late_adjust + adjust_step;
+    end
+    tail_less <= pos_less_rate - late_adjust;
+  end
+
+  assign tail_edge = 18'(tail_less) + 18'sd4096;
+  assign tail_pos = tail_edge[17] ? '0 : tail_edge[16:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
