@@ -268,14 +268,14 @@ res-timing-study:
 # LANE MODEL CHECK
 # Outside CI: the collision, review, residual and random_collision runs on sign-off's bench with the
 # lane recorder added (tb/trace/lane_trace.sv), and the fixed-point lane model compared with each
-# trace word by word, in LANE_MODEL_OUT/summary.txt
+# trace word by word, in LANE_MODEL_OUT/summary.txt. LANE_MODEL_ARGS gives the model bench plusargs.
 LANE_MODEL_JOBS ?= 3
 LANE_MODEL_OUT ?= build/lane_model
 
 .PHONY: lane-model-check
 
 lane-model-check:
-	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
+	LANE_MODEL_ARGS='$(LANE_MODEL_ARGS)' scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
 
 # After lane-model-check: the model bench on the predicted schedule with six edited copies of
 # the collision trace, each of which must end in LANE MODEL FAIL, and on a trace that does not exist

@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: scripts/lane_model_check.sh [OUT [JOBS [RUN ...]]]
+# LANE_MODEL_ARGS may give the model bench plusargs (+unfinished_end).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,6 +38,7 @@ print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 status=0
 {
   echo "lane model check: $(cat "$out/bench/bench_source")"
+  echo "model plusargs: ${LANE_MODEL_ARGS:-none}"
   printf '%-26s %-10s %8s %8s %8s %-6s %10s %-9s %-7s %10s\n' run bench bench_s passes words traced model_s predicted nominal nominal_mm
 } > "$out/summary.txt"
 for run in "$@"; do
@@ -49,10 +51,13 @@ for run in "$@"; do
   verdict=$(grep -o 'BENCH PASS\|BENCH FAIL' "$trace.bench.log" | tail -1 || true)
 
   start=$(date +%s.%N)
-  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=traced > "$trace.traced.log" 2>&1 || true
+  # shellcheck disable=SC2086
+  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=traced ${LANE_MODEL_ARGS:-} > "$trace.traced.log" 2>&1 || true
   model_s=$(echo "$(date +%s.%N) - $start" | bc)
-  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=predicted > "$trace.predicted.log" 2>&1 || true
-  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=nominal > "$trace.nominal.log" 2>&1 || true
+  # shellcheck disable=SC2086
+  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=predicted ${LANE_MODEL_ARGS:-} > "$trace.predicted.log" 2>&1 || true
+  # shellcheck disable=SC2086
+  "$out/model/model_tb" +trace="$trace"_lane0.txt +schedule=nominal ${LANE_MODEL_ARGS:-} > "$trace.nominal.log" 2>&1 || true
 
   traced=$(grep -o 'LANE MODEL [A-Z]*' "$trace.traced.log" | tail -1 | cut -d' ' -f3)
   predicted=$(grep -o 'LANE MODEL [A-Z]*' "$trace.predicted.log" | tail -1 | cut -d' ' -f3)

@@ -92,14 +92,17 @@ if [ "${1:-}" = check ]; then
   trace_runs "$out" "$jobs"
 
   status=0
-  echo "lane join check: $(cat "$out/bench/bench_source")" > "$out/summary.txt"
+  {
+    echo "lane join check: $(cat "$out/bench/bench_source")"
+    echo "parameters ${JOIN_PARAMETERS:-none}, plusargs ${JOIN_ARGS:-none}"
+  } > "$out/summary.txt"
   for run in "$@"; do
     name=$(echo "$run" | sed 's/ +/_/g; s/=//g')
     trace=$out/runs/$name
     verdict=$(grep -m1 '^BENCH \(PASS\|FAIL\)' "$trace.log" || echo 'no verdict')
     start=$(date +%s.%N)
     "$out/join/lane_join" +lane_trace="${trace}_lane0.txt" +res_trace="$trace.res.lane0" +gate_trace="${trace}_gate0.txt" \
-      +records="$trace.records" +name="$name" > "$trace.join.log" 2>&1 || true
+      +records="$trace.records" +name="$name" ${JOIN_ARGS:-} > "$trace.join.log" 2>&1 || true
     join_s=$(printf "%.2f" "$(echo "$(date +%s.%N) - $start" | bc)")
     {
       echo "$run: RTL $verdict, joined model $(grep -o 'LANE JOIN [A-Z]*' "$trace.join.log" || echo 'no verdict') in $join_s s"
