@@ -138,6 +138,14 @@ Lanes
 
 A lane is one ``sic_lane``: pass control, the payload readback from the frame buffer, chip re-encoding, the waveform engine and ``res_dmd``. The engine reads one word and writes it back later, one word every two cycles with read and write slots interleaved. The latency from a word's read request to its write-back request is 7 cycles without contention (the lane issues the read three cycles after it starts generating a word, ``READ_DELAY``), and the phase accumulator advances two samples in one cycle. Each lane exposes ``lane_busy`` (it holds a channel), ``lane_in_pass`` (it is streaming a pass), and ``pass_cycles[11:0]`` with a ``pass_done`` pulse at the end of each whole-window pass, giving that pass's length from its first read request to its last write-back request, stalls included. ``regs`` keeps the longest such length since reset.
 
+A block pass that continues the previous block of the same telegram does not start from its own request's span. It takes the sample, edge position and chip at which the lane's last window or block pass stopped regenerating, so that no sample between the two blocks is cleaned twice or left out. A pass normally stops at its span's final edge, the edge after the block's last chip, and hands on the first sample after that edge, the edge's position in that sample and the block's last chip. A pass ends with the word that holds its request's end sample, and the final edge can lie after that word's last sample (in 1012/7 of the collision sweep the end sample is 16087 and the last edge lies at 16087.8). Such a pass ends before its span's final edge and hands on instead:
+
+- the sample after the last one that it regenerated;
+- the edge position that a finish in that sample would have set (the timing state after the pass's last half-word plus one sample, in 1/4096 sample), or 0 where that is negative;
+- the chip in progress in that sample.
+
+Edge corrections whose words land after the pass's last half-word do not move the position handed on. The next continued block then regenerates its first chip from that chip's remaining part, as after a pass that finished.
+
 ``res_dmd`` inside the lane has this boundary:
 
 =========================  ====  ============  =====================================================
