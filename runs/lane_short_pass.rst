@@ -41,7 +41,7 @@ Each run below has its folder of the same name in /var/cache/girder/s19/short:
 - join_unfinished, ``make lane-model-sweep`` on record with ``JOIN_ARGS=+unfinished_end``: 82 runs, 788,682,300 values compared, 0 mismatches, no case line or residual record differing from the chip's, ``LANE MODEL SWEEP PASS``.
 - record_main, ``make lane-model-record`` in an export of main (d5d3927), 82 runs in 1,273 s.
 - join_main, ``make lane-model-sweep`` on record_main without the option: 82 runs, 784,117,504 values compared, 0 mismatches, the chip's table, ``LANE MODEL SWEEP PASS``. The model's default still replays main's RTL.
-- join_check, ``make lane-join-check JOIN_ARGS=+unfinished_end`` on 6875118: the collision, review, residual and random_collision ``+seed=1`` runs, each ``LANE JOIN PASS`` with 0 mismatches, ``LANE JOIN CHECK PASS``.
+- join_check, ``make lane-join-check JOIN_ARGS=+unfinished_end`` on the RTL of 385f4b1: the collision, review, residual and random_collision ``+seed=1`` runs, each ``LANE JOIN PASS`` with 0 mismatches, ``LANE JOIN CHECK PASS``.
 - join_default, the replay of record without the option: 34 of the 82 runs differ from the trace (961,264 values), 32 cases get other residual records, and the joined model's table falls back to main's in review_shift (29) and weaker_first (47). The replay therefore sees the mend.
 
 The record's 48 unfinished passes each hand their end to a continued block, and the joined model matches every word of those blocks with the option on. Each of the 48 blocks starts one sample after its request's start, which is the earlier block's end sample, and leaves 1.5 to 17.2 rms, the higher figures where a weaker telegram lies under it.
