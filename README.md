@@ -10,6 +10,8 @@ The picture is the final database of run r17 with the core fill cells left out (
 
 **The chip is not signed off.** Release 1.1 (commit 404296f) is the last release. Its rebuild, run s12a, gave SIGNOFF OPEN with every own check passing (runs/release_1_1.rst, runs/history.rst).
 
+Run r18 (runs/r18.rst) is `make signoff` from an empty build folder on d5d3927, whose RTL has the handover mend below, so the layout now matches the RTL up to that commit. It ended its ECO at +0.122 ns of setup at slow and +0.051 ns of hold at fast. The command gave SIGNOFF FAIL: 23 groups pass, rtl among them, and record fails on the count of endpoints under exceptions (7,338 against the 7,250 recorded from r17), whose cause was not traced. Every own check passes but the routed floorplan check (55.06%). Main's RTL since then has one mend more, not laid out: a lane pass that ends before its block's last edge hands on the next sample, chip and edge, as the lane model's `+unfinished_end` does. The joined model replays it with zero mismatches, and the collision sweep recovers 423 of 600 cases against 412, with review_shift at 40 of 100 and sync_last_block at 0.92, which meets the specification (run sweep_short, runs/lane_short_pass.rst). The figures below are r17's unless r18 is named.
+
 The laid-out chip's RTL is that of a8b545a. Since the release it has these mends:
 
 - blocks that end together wait for the live estimator instead of closing as aborted records;
@@ -44,7 +46,7 @@ Each item stands in signoff/pending with its figure and record.
 
 | item | figure |
 |---|---|
-| collision figure | 412 of 600 drawn cases on main's RTL (sweep_s18; 405 on the laid-out RTL, sweep_r16), weaker first 0.64, sync in block 0 0.82, shifted review 0.29 |
+| collision figure | 423 of 600 drawn cases on main's RTL (sweep_short; 412 on r18's RTL, sweep_s18), weaker first 0.61, sync in block 0 0.82, shifted review 0.40 |
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the reference model recovers |
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
 | coverage, mutants, gatesim | stopped or failing on those two runs; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
@@ -67,4 +69,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 8d29ed6 in 19 minutes beside the DRC decks (run ci1 of 2026-12-30, whose bench runs took 93 s on the loaded machine).
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on fec446a in 15 minutes (run ci1 of the second session of 2026-12-30, bench 64.8 s). Run ci2 on 54bd8ec, with the lane mend, was started before landing.
