@@ -53,4 +53,4 @@ Not run
 
 - The kit's extra DRC rules on r18's GDS.
 - The cause of the excepted-endpoint count and of the u_win_port5 cell.
-- The layout picture was not drawn again. doc/layout_routed.png is still r17's.
+- The layout picture doc/layout_routed.png is r18's final database, drawn by the layout-image target after the run.

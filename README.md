@@ -2,9 +2,9 @@
 
 Girder-SIC is an eight-channel Wireless M-Bus receiver for data collectors in dense metering. It demodulates eight baseband channels from an external transceiver in real time, and where two telegrams collide on one channel it recovers the weaker one by successive interference cancellation (SIC). It is one flat chip in IHP SG13G2 with a 120 MHz core, ten SRAM macros and a 68-pad ring, built from RTL to GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip of run r17 without its core fill cells](doc/layout_routed.png)
+![Routed chip of run r18 without its core fill cells](doc/layout_routed.png)
 
-The picture is the final database of run r17 with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`).
+The picture is the final database of run r18 with the core fill cells left out (`make -f Makefile.flow layout-image IMAGE_ODB=.../eco/6_final.odb IMAGE_FILE=doc/layout_routed.png`).
 
 ## Status
 
