@@ -1,0 +1,18 @@
+Size of the synthesised netlist on main
+=======================================
+
+The size figure of the pending list had been taken on commit 0024bab (run size_probe, 98,457 synthesised logic cells). We ran the flow's synthesis and sign-off's own size check again on the RTL of the last finished layout and on main, each in a clean clone with the lock beside it::
+
+  make ci-place check-early FLOW_THREADS=4
+  signoff run signoff/girder.toml --only size -D results=build/flow/results/ihp-sg13g2/girder/base \
+    -D bond_pad=build/flow/bond_pad --out build/size_check
+
+============================  ==========================  ===============
+commit                        RTL                         logic cells
+============================  ==========================  ===============
+0024bab (size_probe)          before the handover mend    98,457
+d5d3927 (size_s20, r18's)     the handover mend           104,710
+cd28462 (size_s20, main)      the unfinished-pass mend    104,960
+============================  ==========================  ===============
+
+The check counts cells outside buffers and ties against at most 48,000 (1.5 times the 32,000 planned) and reads ``synth_cells=2.2299e+05`` in all on cd28462. The mends since 0024bab grew the netlist by 6.6%. The folders are /var/cache/girder/s20/t-main-build/size_check and /var/cache/girder/s20/t-r18-build/size_check.
