@@ -2287,8 +2287,8 @@ module girder_tb;
       logic [31:0] header;
       bit same;
       header = records.records[r].word[0];
-      if (header[19] || !header[20] || int'(header[24:22]) != channel || header[21] != tx.mode || int'(header[18:15]) != block
-          || int'(header[14:10]) != data.size())
+      if (header[19] || !header[20] || int'(header[24:22]) != channel || header[21] != tx.mode
+          || int'(header[18:15]) != block % 16 || int'(header[14:10]) != data.size())
         continue;
       same = 1'b1;
       foreach (data[k])
