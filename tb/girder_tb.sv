@@ -197,7 +197,7 @@ module girder_tb;
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
     if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
-                   "record_level"})
+                   "record_level", "collision_rate_mix", "collision_last_block"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -588,7 +588,7 @@ module girder_tb;
       test = "spi";
     verbose = $test$plusargs("verbose");
     records.verbose = verbose;
-    if (test == "random_collision") begin
+    if (test inside {"random_collision", "collision_last_block"}) begin
       int unsigned seed;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
@@ -616,6 +616,8 @@ module girder_tb;
       "sync_chip":   test_sync_chip();
       "handover_passed": test_handover_passed();
       "record_level": test_record_level();
+      "collision_rate_mix": test_collision_rate_mix();
+      "collision_last_block": test_collision_last_block();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -3162,6 +3164,202 @@ module girder_tb;
     check_levels(LEVEL_COLLISION_CHANNEL, '{stronger, weaker}, '{"stronger", "weaker"});
     check_status_clean("after the telegrams");
     expect_reg(REG_DROP_COUNT, 8'(LANES < 2 ? clean.block_total() : 0), "DROP_COUNT after the clean telegram's requests");
+  endtask
+
+  // TEST: COLLISION CASES
+  // Two stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
+  // model, Collision performance), where every block of both telegrams must be read with a good CRC. Both
+  // run with SIC on and the host draining. The reference model's answer is printed beside the chip's,
+  // but the records are not held to it.
+
+  // blocks of a telegram read at least once with a good CRC
+  function automatic int blocks_good(input int channel, input wmbus_tx tx);
+    int read;
+    read = 0;
+    for (int b = 0; b < tx.block_total(); b++)
+      if (count_good(channel, tx, b) > 0)
+        read++;
+    return read;
+  endfunction
+
+  // blocks of the phase's telegram that the reference model recovers
+  function automatic int blocks_model(input string name, input int channel, input int number, input wmbus_tx tx);
+    int read;
+    read = 0;
+    for (int b = 0; b < tx.block_total(); b++)
+      if (records.model_block(name, channel, number, b) > 0)
+        read++;
+    return read;
+  endfunction
+
+  // headers and timestamps of a channel's residual records
+  function automatic string residual_headers(input int channel);
+    string text;
+    text = "";
+    foreach (records.records[r])
+      if (records.records[r].word[0][27] && int'(records.records[r].word[0][24:22]) == channel)
+        text = {text, $sformatf(" 0x%08h at %0d", records.records[r].word[0], records.records[r].word[1])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Case 1: a mode-T telegram 15 dB down and 3% fast starts 451 samples after a stronger one 2% slow at
+  // the same offset, on channel 1 with every window full. The weaker telegram's sync falls inside the
+  // stronger block 0, so the residual search must find it there.
+  localparam int RATE_MIX_CHANNEL = 1;
+  localparam real RATE_MIX_DB = 15.0;
+  localparam int unsigned RATE_MIX_NOISE_SEED = 811;
+
+  task automatic test_collision_rate_mix();
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    wmbus_tx telegrams[2];
+    string roles[2] = '{"stronger", "weaker"};
+    watchdog_ns = 8.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+
+    step("a mode-T telegram 15 dB down at +3% under a stronger one at -2%, the same offset, after the windows have filled");
+    stronger = air.place(RATE_MIX_CHANNEL, MODE_T, 70, 812, 1024.0, 2230.8, 1500.0, -0.02, 2.3);
+    weaker = air.place(RATE_MIX_CHANNEL, MODE_T, 40, 813, 1024.0 / (10.0 ** (RATE_MIX_DB / 20.0)), 2681.9, 1500.0, 0.03,
+                       1.1);
+    telegrams = '{stronger, weaker};
+    check(stronger.block_total() == 5 && weaker.block_total() == 3,
+          $sformatf("rate mix scenario: %0d and %0d blocks, 5 and 3 expected", stronger.block_total(), weaker.block_total()));
+    check(stronger.start > 2048.0 && weaker.start + SYNC_CHIPS * weaker.chip_period() < real'(stronger.block_first_sample(1)),
+          "rate mix scenario: the stronger telegram starts before the windows are full, or the weaker sync ends after its block 0");
+    play("rate mix", air.length() + 100, RATE_MIX_NOISE_SEED);
+    fast_before_lane(RATE_MIX_CHANNEL, phase_base[RATE_MIX_CHANNEL] + stronger.block_first_sample(1));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+
+    // EVERY BLOCK GOOD
+    foreach (telegrams[k]) begin
+      $display("collision_rate_mix: %s, %0d of %0d blocks read with a good CRC, the model %0d",
+               describe_tx(roles[k], telegrams[k], phase_base[RATE_MIX_CHANNEL]), blocks_good(RATE_MIX_CHANNEL, telegrams[k]),
+               telegrams[k].block_total(), blocks_model("rate mix", RATE_MIX_CHANNEL, k, telegrams[k]));
+      for (int b = 0; b < telegrams[k].block_total(); b++)
+        check(count_good(RATE_MIX_CHANNEL, telegrams[k], b) > 0,
+              $sformatf("collision_rate_mix: %s telegram's block %0d of %0d not read with a good CRC", roles[k], b,
+                        telegrams[k].block_total()));
+    end
+    $display("collision_rate_mix: residual records%s", residual_headers(RATE_MIX_CHANNEL));
+    check(records.count_aborted(RATE_MIX_CHANNEL, 0) == 0,
+          $sformatf("collision_rate_mix: %0d aborted live records with no preemption", records.count_aborted(RATE_MIX_CHANNEL, 0)));
+    check_status_clean("after the collision");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
+  endtask
+
+  // Case 2: a one-block mode-C telegram 12 dB down starts 8 samples before the last block of a mode-C
+  // telegram of L = 255, so its preamble and sync lie under that block and its first data chip comes
+  // 8 samples before the stronger data end. Both are at +1.5 kHz and the nominal chip rate. Each draw
+  // plays the case on its own channel with drawn carrier phases and noise seed, with the stronger
+  // telegram on the same word positions as at sample 40. One lane holds a draw's channel from the
+  // stronger block 0 to the end of the weaker telegram, so the draws follow each other, and a channel
+  // is never drawn twice in a row, since its window would still hold the last draw's weaker sync.
+  // +seed chooses the draws, and +pace_ns sends every sample at that pace.
+  localparam int LAST_DRAWS = 12;
+  localparam int LAST_DRAWS_NEEDED = 11;
+  localparam real LAST_STRONGER_START = 40.0;
+  localparam real LAST_WEAKER_START = 9312.0;
+
+  task automatic test_collision_last_block();
+    int unsigned seed;
+    real pace;
+    bit paced;
+    int channel;
+    int previous;
+    int weaker_read;
+    int stronger_whole;
+    watchdog_ns = 2.0e6 + 16.0e6 * LAST_DRAWS;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    paced = $value$plusargs("pace_ns=%f", pace);
+    if (!paced)
+      pace = SIC_SLOT_NS;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(pace);
+    previous = -1;
+    weaker_read = 0;
+    stronger_whole = 0;
+
+    for (int draw = 0; draw < LAST_DRAWS; draw++) begin
+      wmbus_tx stronger;
+      wmbus_tx weaker;
+      longint base;
+      real stronger_phase;
+      real weaker_phase;
+      real lead;
+      int unsigned noise_seed;
+      string name;
+      int last;
+      int stronger_read;
+      bit weaker_good;
+
+      // DRAWS
+      draw_start(seed, draw);
+      channel = (previous < 0) ? draw_int(0, 7) : draw_int(0, 6);
+      if (previous >= 0 && channel >= previous)
+        channel++;
+      stronger_phase = draw_real(0.0, 2.0 * PI);
+      weaker_phase = draw_real(0.0, 2.0 * PI);
+      noise_seed = 32'(draw_int(1, 1 << 20));
+      previous = channel;
+
+      // PLACEMENT
+      base = longint'(u_smp.next_index(channel)) - chip_base[channel];
+      lead = LAST_STRONGER_START + real'((4 - base % 4) % 4);
+      stronger = air.place(channel, MODE_C, 255, 701, 1024.0, lead, 1500.0, 0.0, stronger_phase);
+      weaker = air.place(channel, MODE_C, 9, 702, 1024.0 / (10.0 ** (LAST_WEAKER_DB / 20.0)),
+                         lead + LAST_WEAKER_START - LAST_STRONGER_START, 1500.0, 0.0, weaker_phase);
+      last = stronger.block_total() - 1;
+      if (draw == 0) begin
+        check(last == 16 && weaker.block_total() == 1,
+              $sformatf("last block case: %0d and %0d blocks, 17 and 1 expected", last + 1, weaker.block_total()));
+        check(stronger.block_first_sample(last) - int'(weaker.start) == 8 && int'(stronger.end_time()) - 16
+              - weaker.block_first_sample(0) == 8,
+              "last block case: the weaker telegram does not start 8 samples before the last block and end its sync 8 samples before the data end");
+      end
+
+      // RUN
+      name = $sformatf("last block draw %0d", draw);
+      play(name, air.length() + 100, noise_seed);
+      if (!paced)
+        fast_before_lane(channel, phase_base[channel] + stronger.block_first_sample(last));
+      wait_played(0.0);
+      wait_lanes_free(3000.0, $sformatf("draw %0d, after the weaker telegram", draw));
+      stop_draining();
+      drain_all();
+
+      // RESULT
+      stronger_read = blocks_good(channel, stronger);
+      weaker_good = (count_good(channel, weaker, 0) > 0);
+      weaker_read += weaker_good;
+      stronger_whole += (stronger_read == last + 1);
+      $display("DRAW %0d ch %0d phases %0.2f %0.2f noise %0d, stronger at %0d: stronger %0d/%0d, weaker %0d/1, model %0d/%0d %0d/1, residual records%s",
+               draw, channel, stronger_phase, weaker_phase, noise_seed, base + longint'(lead), stronger_read, last + 1,
+               weaker_good, blocks_model(name, channel, 0, stronger), last + 1, blocks_model(name, channel, 1, weaker),
+               residual_headers(channel));
+      check(stronger_read == last + 1, $sformatf("collision_last_block: draw %0d reads %0d of the %0d stronger blocks with a good CRC",
+                                                 draw, stronger_read, last + 1));
+      check(records.count_aborted(channel, 0) == 0,
+            $sformatf("collision_last_block: draw %0d, %0d aborted live records with no preemption", draw,
+                      records.count_aborted(channel, 0)));
+      records.clear();
+      draining = 1'b1;
+    end
+
+    $display("TOTAL collision_last_block: weaker read with a good CRC in %0d of %0d draws, stronger in full in %0d of %0d",
+             weaker_read, LAST_DRAWS, stronger_whole, LAST_DRAWS);
+    check(weaker_read >= LAST_DRAWS_NEEDED, $sformatf("collision_last_block: weaker telegram read in %0d of %0d draws, at least %0d needed",
+                                                       weaker_read, LAST_DRAWS, LAST_DRAWS_NEEDED));
+    check_status_clean("after the draws");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after draws that each wait for the lane");
   endtask
 
   // TEST: SPI
