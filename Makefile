@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG := signoff/girder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci check-function bench-faults check-early signoff clean
+.PHONY: ci check-function bench-build bench-faults bench-collisions check-early signoff clean
 
 # CI
-ci: check-function bench-faults ci-place check-early
+ci: check-function bench-faults bench-collisions ci-place check-early
 
 # Sign-off's bench holds at most twelve runs, so the runs for block ends that meet, a stalled pass, the
 # search limits, block 16, a sync with one chip wrong, the handover of a preempted telegram whose
@@ -12,14 +12,42 @@ ci: check-function bench-faults ci-place check-early
 # the same bench build.
 FAULT_RUNS = block_ends pass_stall rate_offset last_block sync_chip handover_passed record_level
 FAULT_BENCH ?= build/bench_faults
+BENCH_JOBS ?= 4
 
-bench-faults:
-	scripts/bench_build.sh $(FAULT_BENCH) 4
+bench-build:
+	scripts/bench_build.sh $(FAULT_BENCH) $(BENCH_JOBS)
+
+bench-faults: bench-build
 	failed=0; for run in $(FAULT_RUNS); do \
 	  $(FAULT_BENCH)/obj/bench +verilator+seed+1 +test=$$run > $(FAULT_BENCH)/$$run.log 2>&1; \
 	  result=$$(grep -h '^BENCH' $(FAULT_BENCH)/$$run.log || echo "BENCH FAIL no verdict"); \
 	  echo "$$run: $$result"; \
 	  case "$$result" in "BENCH PASS"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+# Collisions inside the specification's collision figure, from the same bench build. A run in
+# COLLISION_MISSES is a known miss, whose failure is printed and kept out of the exit status. The
+# target fails on a run outside the list that fails, a listed run that passes (the list is then
+# shortened) and a run with no BENCH verdict. A listed run that is not in COLLISION_RUNS is run too.
+COLLISION_RUNS = collision_rate_mix collision_last_block
+
+# Both runs miss on the RTL of c0821e1 (runs/collision_cases.rst). collision_rate_mix reads 1 of the
+# weaker telegram's 3 blocks with a good CRC, and collision_last_block reads the weaker telegram in 5 of
+# its 12 draws, where the specification's collision figure needs every block and 11 draws.
+COLLISION_MISSES = collision_rate_mix collision_last_block
+
+bench-collisions: bench-build
+	failed=0; for run in $(COLLISION_RUNS) $(filter-out $(COLLISION_RUNS),$(COLLISION_MISSES)); do \
+	  $(FAULT_BENCH)/obj/bench +verilator+seed+1 +test=$$run > $(FAULT_BENCH)/$$run.log 2>&1; \
+	  result=$$(grep -h '^BENCH' $(FAULT_BENCH)/$$run.log || echo "BENCH FAIL no verdict"); \
+	  case " $(COLLISION_MISSES) " in *" $$run "*) listed=1 ;; *) listed=0 ;; esac; \
+	  case "$$result" in \
+	    "BENCH FAIL no verdict"|"BENCH FAIL watchdog") echo "$$run: $$result"; failed=1 ;; \
+	    "BENCH PASS") if [ $$listed = 1 ]; then echo "$$run: $$result, but it is listed as a known miss"; failed=1; \
+	                  else echo "$$run: $$result"; fi ;; \
+	    *) if [ $$listed = 1 ]; then echo "$$run: $$result (known miss)"; \
+	       else echo "$$run: $$result"; failed=1; fi ;; \
+	  esac; \
 	done; exit $$failed
 
 check-function: bond-pad-views

@@ -63,7 +63,7 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 
 | command | does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the collision runs collision_rate_mix and collision_last_block with their known misses (`make bench-collisions`), the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make signoff` | the flow from a clean checkout to GDS and views, `signoff run` and the own checks |
 | `make -f Makefile.flow synth floorplan place cts route eco` | the flow by stage, with the routed ECO rounds |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
