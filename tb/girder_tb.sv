@@ -3274,12 +3274,12 @@ module girder_tb;
     int previous;
     int weaker_read;
     int stronger_whole;
-    watchdog_ns = 2.0e6 + 16.0e6 * LAST_DRAWS;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     paced = $value$plusargs("pace_ns=%f", pace);
     if (!paced)
       pace = SIC_SLOT_NS;
+    watchdog_ns = 2.0e6 + (4.0e6 + 11000.0 * pace) * LAST_DRAWS;
     power_on();
     start_chip();
     u_smp.start();
