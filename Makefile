@@ -80,7 +80,7 @@ CHECK_SDC ?= $(CURDIR)/constraints/girder.sdc
 # The command and the strict antenna deck take the longest, so they start first, side by side
 # (CHECK_JOBS); the other checks follow in the second slot.
 CHECK_JOBS ?= 2
-OWN_CHECKS = signoff-command bench-faults check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
+OWN_CHECKS = signoff-command bench-faults bench-collisions check-antenna check-rtl-lockstep check-routed check-spares check-decap clock-report check-tm2 \
   scan-flush bist-netlist xcheck-reset check-bond-pad check-spi-miso check-capacitance
 
 .PHONY: signoff signoff-flow signoff-checks extra-drc extra-drc-deep extra-drc-windows extra-drc-die extra-drc-ring $(OWN_CHECKS)
