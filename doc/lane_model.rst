@@ -120,7 +120,7 @@ For the predicted schedule, ``stream_timing.run`` gives the pass's generation an
 
 The cleaned-word stream for the residual model is every ``land`` result with ``word_valid`` set, in order, with its ``index`` and ``clean`` word (low half first). A pass that feeds it starts with a pass start, and a whole-window pass has the search level set.
 
-Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check). The lane hands on the end of a window or block pass that stops before its span's final edge as the model's ``+unfinished_end`` does (chapter Units and interfaces, section Lanes), so its traces are replayed with that option, given as ``LANE_MODEL_ARGS=+unfinished_end`` here and ``JOIN_ARGS=+unfinished_end`` to the joined model. Without it the model keeps an older pass's end, as the lane did before that change. The lane sets that end a cycle after the pass's F record, and the model reports its end before the option acts, so the F record of such a pass still shows the older end and the next continued block's records check the new one.
+Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check). The lane hands on the end of a window or block pass that stops before its span's final edge (chapter Units and interfaces, section Lanes), and so does the model by default. ``+unfinished_end=0`` makes the model keep an older pass's end instead, as the lane did before that change, for records of that RTL. The lane sets that end a cycle after the pass's F record, and the model reports its end before the option acts, so the F record of such a pass still shows the older end and the next continued block's records check the new one.
 
 With ``+wave_dump=FILE`` the model bench also writes every word that the model lands, with its index, window word, regenerated wave, span bits and cleaned word, and the pass's type. ``make span-replay`` reads it to measure a changed span against the true telegram (run record Lane redesign, The preempted span).
 

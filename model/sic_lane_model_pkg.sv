@@ -656,6 +656,14 @@ package sic_lane_model_pkg;
       edge_open = $test$plusargs("edge_open");
       norm_request = $test$plusargs("norm_request");
       timing_split = $test$plusargs("timing_split");
+
+      // The lane hands on an unfinished pass's end, and +unfinished_end=0 replays a lane that did not
+      begin
+        int setting;
+        if ($value$plusargs("unfinished_end=%d", setting)) begin
+          unfinished_end = (setting != 0);
+        end
+      end
     endfunction
     bit traced_schedule;
     longint gen_cycle[$];
@@ -666,7 +674,7 @@ package sic_lane_model_pkg;
     bit carrier_hold = $test$plusargs("carrier_hold");        // no carrier corrections after the acquisition
     bit trim_hold = $test$plusargs("trim_hold");
     bit amplitude_hold = $test$plusargs("amplitude_hold");
-    bit unfinished_end = $test$plusargs("unfinished_end");    // a block pass cut short hands on its last sample
+    bit unfinished_end = 1'b1;                                // a block pass cut short hands on its last sample
 
     // request
     bit         rq_valid;

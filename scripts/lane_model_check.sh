@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: scripts/lane_model_check.sh [OUT [JOBS [RUN ...]]]
-# LANE_MODEL_ARGS may give the model bench plusargs (+unfinished_end).
+# LANE_MODEL_ARGS may give the model bench plusargs (+unfinished_end=0).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
