@@ -78,7 +78,7 @@ draw  channel  final edge   last sample     chip                    reference   
 11    1        -0.060       64              lost                    lost         lost       read
 ====  =======  ===========  ==============  ======================  ===========  =========  ==============
 
-With the last sample cancelled the chip's own residual demodulator reads 6 of the 7 lost draws, which would make 11 of 12. The reference model reads 8 of 12 in this run, because its span, from a line fit, also ends before the last sample in about half the draws. The same case with the weaker start moved by a random fraction of a sample and random channels and phases (12 draws, folder variants, c2b_*) gave the same pattern. Lane edges were from -0.051 to +0.073, and the chip lost 3 draws, each with the last sample left. In the two that the reference's demodulator reads on its own cleaning, it reads the weaker telegram on the chip's fed samples once that one sample is cancelled.
+With the last sample cancelled the chip's own residual demodulator reads 6 of the 7 lost draws, which would make 11 of 12. At the nominal 2,500 ns a sample pair (run lb2500, ``+test=collision_last_block +pace_ns=2500``) the chip reads 6 of 12. The five draws with an early final edge (0, 2, 3, 6 and 11, at -0.033 to -0.073 sample) are all lost and are all read once their last sample is cancelled. The six with a late edge are read but for draw 4, whose edge is +0.004 and whose weaker sync is not found at all (no residual record), which we did not trace. The reference model reads 8 of 12 in this run, because its span, from a line fit, also ends before the last sample in about half the draws. The same case with the weaker start moved by a random fraction of a sample and random channels and phases (12 draws, folder variants, c2b_*) gave the same pattern. Lane edges were from -0.051 to +0.073, and the chip lost 3 draws, each with the last sample left. In the two that the reference's demodulator reads on its own cleaning, it reads the weaker telegram on the chip's fed samples once that one sample is cancelled.
 
 The mechanism is the span, at its final edge. It is not a fault of the edge loop alone. The live demodulator's own request for block 16 ends early as well (start 9320.0073 at 3.99976 samples a chip, so 9591.991 in variant c2b_v4), and the final edge of every estimator scatters by a few hundredths of a sample. The fixed cases of the bench start on whole samples at exact chip rates, so the telegram's end always falls on a sample, and that sample goes uncancelled on one side of the scatter. Drawn cases end at a random fraction, and there the same rule leaves a sample only in the few cases whose end lies within the edge error of a sample.
 
@@ -124,13 +124,14 @@ A margin therefore only moves the loss from telegrams that end on a sample to th
 Lane model default
 ------------------
 
-The lane model's ``+unfinished_end`` is now on by default, and ``+unfinished_end=0`` turns it off for records of older RTL. ``make lane-join-check`` without JOIN_ARGS (run join_check, folder build/join_check) gives ``LANE JOIN CHECK PASS`` with 0 mismatches in collision, review, residual and random_collision ``+seed=1``. The same joined model replays the record of main's RTL with 0 mismatches and the chip's table (run lsw_default), and the traces of collision_rate_mix and collision_last_block with 0 mismatches, against 15,165 and 561,105 mismatched values with ``+unfinished_end=0``.
+The lane model's ``+unfinished_end`` is now on by default, and ``+unfinished_end=0`` turns it off for records of older RTL. ``make lane-model-check`` without LANE_MODEL_ARGS (run lane_model_check) passes on the traced and predicted schedules as before, and ``make lane-join-check`` without JOIN_ARGS (run join_check, folder build/join_check) gives ``LANE JOIN CHECK PASS`` with 0 mismatches in collision, review, residual and random_collision ``+seed=1``. The same joined model replays the record of main's RTL with 0 mismatches and the chip's table (run lsw_default), and the traces of collision_rate_mix and collision_last_block with 0 mismatches, against 15,165 and 561,105 mismatched values with ``+unfinished_end=0``.
 
 Not run, and weaknesses
 -----------------------
 
 - No RTL changed, so sign-off's bench, ``make bench-faults``, the collision sweep and the generic synthesis were not run for this record.
 - The residual demodulator's three decisions in collision_rate_mix were found, not traced inside ``res_dmd``.
-- The bench runs ran at the bench's own pace (1,000 ns a sample pair with a fast lead), not at 2,500 ns.
+- The missed weaker sync of draw 4 in run lb2500 was not traced.
+- collision_rate_mix ran only at the bench's own pace (1,000 ns a sample pair with a fast lead), and collision_last_block at that pace and at 2,500 ns.
 - The analysis scripts (cancellation by segment, replay files, draw table, patched residual traces) are short scripts in the build folder, outside the repository, and the local copy of the bench with the case file reader is there too.
 - Each loop and margin candidate was screened only on the joined model with the traced plans and clears, and not on the RTL.
