@@ -94,3 +94,12 @@ r16,a8b545a,eco_round1,-0.098,-0.19,0.050,,0,,
 r16,a8b545a,eco_round2,-0.084,-0.16,0.050,,0,,
 r16_eco3,a8b545a,eco_round3_outside_flow,-0.070,-0.13,0.050,,0,,
 r17,287413f,eco_round3,0.130,0.00,0.051,,0,,
+r18,d5d3927,global_route,-0.250,-21.40,,,,,
+r18,d5d3927,detail_route,-0.405,,-0.058,,0,,
+r18,d5d3927,eco_round1,-0.170,,0.049,,0,,
+r18,d5d3927,eco_round2,-0.007,,0.050,,0,,
+r18,d5d3927,eco_round3,0.122,0.00,0.051,,0,,
+ee_main,cd28462,cts,-7.350,-122.39,0.050,,,,
+ee_main,cd28462,global_route,-5.692,,,4873,,,
+ee_r18b,d5d3927,cts,0.000,0.00,0.050,,,,
+ee_r18b,d5d3927,global_route,-0.054,,0.053,1,,,
