@@ -10,6 +10,9 @@ module lane_join_tb;
   parameter bit SEARCH_GAINS = 1'b0;
   parameter bit RATE_TERM = 1'b1;
   parameter bit EXACT_LEVEL = 1'b0;
+  parameter bit ROUND_LEVEL = 1'b0;
+  parameter int RATE_SHIFT = 3;
+  parameter int RATE_DEAD = 0;
 
   localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
   localparam int SHOWN = 12;
@@ -48,7 +51,9 @@ module lane_join_tb;
   };
 
   lane_model                   model;
-  res_dmd_model #(FIX_LATENCY, LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL) res;
+  res_dmd_model #(.FIX_LATENCY(FIX_LATENCY), .LAND_NEXT(LAND_NEXT), .COMPENSATE(COMPENSATE), .SEARCH_GAINS(SEARCH_GAINS),
+                  .RATE_TERM(RATE_TERM), .EXACT_LEVEL(EXACT_LEVEL), .ROUND_LEVEL(ROUND_LEVEL),
+                  .RATE_SHIFT(RATE_SHIFT), .RATE_DEAD(RATE_DEAD)) res;
   stream_timing                timing = new();
 
   string  lane_path;

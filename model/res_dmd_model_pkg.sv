@@ -361,7 +361,10 @@ package res_dmd_model_pkg;
     bit RATE_TERM = 1'b1,
     bit EXACT_LEVEL = 1'b0,    // error scaled by the exact reciprocal of the level, not the table
     bit LAND_REGISTERED = 1'b0, // with LAND_NEXT, the error goes through the fix registers to the next step
-    int RECIPROCAL_BITS = 9    // significant bits kept of the table's reciprocal, fewer for a smaller product
+    int RECIPROCAL_BITS = 9,   // significant bits kept of the table's reciprocal, fewer for a smaller product
+    bit ROUND_LEVEL = 1'b0,    // level step rounded to nearest instead of floored
+    int RATE_SHIFT = 3,        // rate term's gain as a right shift
+    int RATE_DEAD = 0          // rate errors within this many 1/256 sample are not taken, 0 takes all
   );
 
     localparam int TAU_POS_SHIFT = POS_FRAC - TED_FRAC;
@@ -370,7 +373,6 @@ package res_dmd_model_pkg;
     localparam logic signed [POS_W-1:0] POS_TWO = POS_W'(2 << POS_FRAC);
     localparam logic signed [POS_W-1:0] TAIL_HALF = POS_W'((1 << POS_FRAC) - ((63 << POS_FRAC) >> (STEP_FRAC + 1)));
     localparam int MARK_W = 14;
-    localparam int RATE_SHIFT = 3;
     localparam int MARK_DEPTH = FIX_LATENCY - 2;
     localparam int VALUE_DEPTH = FIX_LATENCY - 3;
     localparam int TAU_DEPTH = FIX_LATENCY - 4;
@@ -639,6 +641,8 @@ package res_dmd_model_pkg;
       logic signed [DECIDE_W-1:0] metric;
       logic b_ted_valid;
       logic signed [LEVEL_W:0] level_step;
+      logic signed [LEVEL_W:0] level_difference;
+      logic signed [LEVEL_W-1:0] level_round;
       logic signed [LEVEL_W-1:0] plus_next;
       logic signed [LEVEL_W-1:0] minus_next;
       logic [SEARCH_CHIPS-1:0] history_next;
@@ -810,9 +814,11 @@ package res_dmd_model_pkg;
       // STAGE C: level, sync, error unit and decoding
       plus_next = s.loop.plus;
       minus_next = s.loop.minus;
-      level_step = ((LEVEL_W + 1)'(s.r_mean) - (LEVEL_W + 1)'(s.r_value ? s.loop.plus : s.loop.minus)) >>> LEVEL_SHIFT;
-      if (s.r_valid && s.r_value) plus_next = s.loop.plus + level_step[LEVEL_W-1:0];
-      if (s.r_valid && !s.r_value) minus_next = s.loop.minus + level_step[LEVEL_W-1:0];
+      level_difference = (LEVEL_W + 1)'(s.r_mean) - (LEVEL_W + 1)'(s.r_value ? s.loop.plus : s.loop.minus);
+      level_step = level_difference >>> LEVEL_SHIFT;
+      level_round = ROUND_LEVEL ? LEVEL_W'(level_difference[LEVEL_SHIFT-1]) : '0;
+      if (s.r_valid && s.r_value) plus_next = s.loop.plus + level_step[LEVEL_W-1:0] + level_round;
+      if (s.r_valid && !s.r_value) minus_next = s.loop.minus + level_step[LEVEL_W-1:0] + level_round;
 
       history_next = s.b_chip ? {s.history[SEARCH_CHIPS-2:0], s.b_value} : s.history;
       sync_errors = '0;
@@ -850,6 +856,7 @@ package res_dmd_model_pkg;
       rate_error = (edge_change >>> 1) - $signed(s.applied_period - mark_rate.applied_period);
       rate_limited = (rate_error > RATE_LIMIT) ? RATE_LIMIT : (rate_error < -RATE_LIMIT) ? -RATE_LIMIT : rate_error;
       rate_use = RATE_TERM && (s.last_count == 2'd2) && !tel_active && !s.waiting
+               && (RATE_DEAD == 0 || rate_error > MARK_W'(RATE_DEAD) || rate_error < -MARK_W'(RATE_DEAD))
                && (mark_rate.chip == s.chip_before + 3'd2)
                && (s.value_delay[FIX_LATENCY-4] == s.value_before);
       rate_pos = '0;
