@@ -207,7 +207,7 @@ block magnitude sum         20    halved magnitudes of each stepped pair, 12-bit
 block level                 8     quotient rounded as ``(q + 2) >> 2``, saturating at 255
 ==========================  ====  =================================================================================
 
-The position correction is the timing error shifted right by 3 plus the error shifted right by 7, and the period correction is the error shifted right by 7, in the search and the telegram alike. The open chip's lead offset takes the error shifted right by 3. While searching, both corrections also take the rate term. The rate term is half the change of the edge error over two chips into the same chip value, less the period corrections applied since, limited to 192/256 sample and shifted right by 3. The magnitude filter takes two steps of ``m + ((x - m) >>> 3)`` per pair, in one exact sum. The interior mean divides by the sample count with shifts and adds (a count of 3 uses 1/4 + 1/16 + 1/64 + 1/256) and saturates to 16 bits. The timing error's ratio of edge sum to level is rounded half up in 1/64, limited to 5 levels and corrected by the arcsine table of ``dmd_ted``.
+The position correction is the timing error shifted right by 3 plus the error shifted right by 7, and the period correction is the error shifted right by 7, in the search and the telegram alike. The open chip's lead offset takes the error shifted right by 3. While searching, both corrections also take the rate term. The rate term is half the change of the edge error over two chips into the same chip value, less the period corrections applied since, limited to 192/256 sample and shifted right by 3. The magnitude filter takes two steps of ``m + ((x - m) >>> 3)`` per pair, in one exact sum. The interior mean divides by the sample count with shifts and adds (a count of 3 uses 1/4 + 1/16 + 1/64 + 1/256) and saturates to 16 bits. The level average then moves by the difference to that mean shifted right by 4 and rounded half up, the shift's top dropped bit entering as the adder's carry. With a floored shift both levels settle up to 15 units (3.75 discriminator steps) below their means, which moves the slicing offset towards the minus level. The live demodulator's level average floors. The timing error's ratio of edge sum to level is rounded half up in 1/64, limited to 5 levels and corrected by the arcsine table of ``dmd_ted``.
 
 Latencies
 ~~~~~~~~~

@@ -10,7 +10,7 @@ module lane_join_tb;
   parameter bit SEARCH_GAINS = 1'b0;
   parameter bit RATE_TERM = 1'b1;
   parameter bit EXACT_LEVEL = 1'b0;
-  parameter bit ROUND_LEVEL = 1'b0;
+  parameter bit ROUND_LEVEL = 1'b1;
   parameter int RATE_SHIFT = 3;
   parameter int RATE_DEAD = 0;
 

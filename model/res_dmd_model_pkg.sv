@@ -351,8 +351,8 @@ package res_dmd_model_pkg;
   // FIX_LATENCY counts pair steps from the step that ends a chip to the step that takes its
   // timing correction. The release's pipeline gives 6. Values down to 4 shorten the error unit's
   // output stages, and the rate detector's marks follow the same delay.
-  // The other parameters are timing-recovery options for the redesign. Their defaults are the
-  // release's, and only the defaults are compared with the RTL.
+  // The other parameters are timing-recovery and level options for the redesign. Their defaults are
+  // the RTL's, and only the defaults are compared with it.
   class res_dmd_model #(
     int FIX_LATENCY = 6,
     bit LAND_NEXT = 1'b0,      // error formed in the decision's cycle and taken by that cycle's step
@@ -362,7 +362,7 @@ package res_dmd_model_pkg;
     bit EXACT_LEVEL = 1'b0,    // error scaled by the exact reciprocal of the level, not the table
     bit LAND_REGISTERED = 1'b0, // with LAND_NEXT, the error goes through the fix registers to the next step
     int RECIPROCAL_BITS = 9,   // significant bits kept of the table's reciprocal, fewer for a smaller product
-    bit ROUND_LEVEL = 1'b0,    // level step rounded to nearest instead of floored
+    bit ROUND_LEVEL = 1'b1,    // level step rounded half up, 0 floors it
     int RATE_SHIFT = 3,        // rate term's gain as a right shift
     int RATE_DEAD = 0          // rate errors within this many 1/256 sample are not taken, 0 takes all
   );

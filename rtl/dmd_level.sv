@@ -3,7 +3,8 @@ module dmd_level
   import dmd_pkg::*;
 #(
   parameter bit STEP_STAGE = 1'b0,          // register the step on the next advance, levels one call later
-  parameter bit MEAN_STAGE = 1'b0           // form the mean over two advances, levels one call later again
+  parameter bit MEAN_STAGE = 1'b0,          // form the mean over two advances, levels one call later again
+  parameter bit ROUND_STEP = 1'b0           // round the average's step half up instead of down
 )
 (
   input  logic                      clk,
@@ -26,7 +27,9 @@ module dmd_level
   logic signed [WIDE_W-1:0]  mean;
   logic signed [LEVEL_W-1:0] mean_level;
   logic signed [LEVEL_W-1:0] target;
+  logic signed [LEVEL_W:0]   difference;
   logic signed [LEVEL_W:0]   step;
+  logic [LEVEL_W-1:0]        round;       // carry into the level's adder
 
   assign scaled = WIDE_W'(sum) <<< (LEVEL_FRAC + 2);
 
@@ -166,7 +169,12 @@ module dmd_level
 
   // AVERAGE
   assign target = r_value ? plus_in : minus_in;
-  assign step = ((LEVEL_W + 1)'(r_mean) - (LEVEL_W + 1)'(target)) >>> LEVEL_SHIFT;
+  assign difference = (LEVEL_W + 1)'(r_mean) - (LEVEL_W + 1)'(target);
+  assign step = difference >>> LEVEL_SHIFT;
+
+  // A floored step leaves both levels up to a whole step low, which moves the slicing offset by
+  // that much towards the minus level. The rounding bit goes in as the adder's carry.
+  assign round = LEVEL_W'(ROUND_STEP && difference[LEVEL_SHIFT-1]);
 
   if (STEP_STAGE) begin : g_step_stage
     // The updated level alone is valid here, the other output passes plus_in or minus_in of the call
@@ -174,6 +182,7 @@ module dmd_level
     logic                      s_value;
     logic signed [LEVEL_W-1:0] s_target;
     logic signed [LEVEL_W-1:0] s_step;
+    logic [LEVEL_W-1:0]        s_round;
     logic signed [LEVEL_W-1:0] s_level;
 
     always_ff @(posedge clk) begin
@@ -182,10 +191,11 @@ module dmd_level
         s_value <= r_value;
         s_target <= target;
         s_step <= step[LEVEL_W-1:0];
+        s_round <= round;
       end
     end
 
-    assign s_level = s_target + s_step;
+    assign s_level = s_target + s_step + s_round;
 
     always_comb begin
       plus_out = plus_in;
@@ -202,10 +212,10 @@ module dmd_level
       plus_out = plus_in;
       minus_out = minus_in;
       if (r_valid && r_value) begin
-        plus_out = plus_in + step[LEVEL_W-1:0];
+        plus_out = plus_in + step[LEVEL_W-1:0] + round;
       end
       if (r_valid && !r_value) begin
-        minus_out = minus_in + step[LEVEL_W-1:0];
+        minus_out = minus_in + step[LEVEL_W-1:0] + round;
       end
     end
   end

@@ -458,7 +458,9 @@ module res_dmd
   logic [SEARCH_CHIPS-1:0]   history_next;
   logic                      candidate;
 
-  dmd_level u_level (
+  dmd_level #(
+    .ROUND_STEP (1'b1)
+  ) u_level (
     .clk       (clk),
     .advance   (1'b1),
     .valid     (b_chip && b_level_valid),
