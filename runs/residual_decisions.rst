@@ -122,6 +122,8 @@ The RTL of this branch rounds. Folders are under /var/cache/girder/s20/h-res-bui
 - lane_join, ``make lane-join-check JOIN_ARGS=+unfinished_end``: the joined model with its defaults replays the four runs with 0 mismatches (``LANE JOIN CHECK PASS``), review's lost block included. Its bench was built while the rounding was not yet committed, from the working tree that dbf1b95 holds.
 - so_bench, ``make bond-pad-views`` then ``signoff run signoff/girder.toml --only design,bench -j 3``: design passes, bench passes 14 of 17 items in 184 s. review fails as above. residual fails its quiet check at 1.434 rms and random_collision ``+seed=1`` reads cases 4 and 5 as ``2/2 1/2`` and ``1/3 3/3``, both as on main and as listed in signoff/pending. The storm run gives ``FIGURE sic_window_cycles 1029``.
 - bench_faults, ``make bench-faults`` (on three cores): all seven runs pass.
+- record_round, ``make lane-model-record`` on dbf1b95: the 50 sweep runs, the position probe's 31 starts and random_collision ``+seed=1``, 82 runs in 1,738 s. Its sweep table is sweep_rtl's below, and the probe reads every block at 29 of 31 offsets (28 in the record of main's RTL).
+- join_round, ``make lane-model-sweep`` on record_round with ``JOIN_ARGS=+unfinished_end`` at dbf4cb0: 82 runs replay with 0 mismatches, no residual record differs from the chip's and the table is the chip's, ``LANE MODEL SWEEP PASS``.
 
 Collision sweep
 ---------------
@@ -153,7 +155,6 @@ Against the rule that a change may gain in weaker_first, sync_block0 or stronger
 Not run, and weaknesses
 -----------------------
 
-- No record of the rounded RTL was made, so the joined model's sweep was not replayed on it. lane-join-check covers four runs.
 - The reference's levels and the variants of the reference came from a copy of the reference model and of its trace bench outside the repository, and the margins, gains and losses from short scripts outside it, read from the dumps and logs named above.
 - The thin chips at the stronger telegram's arrival were not traced into the lane's cleaning, and 1038/1, 1042/1 and the other losses of the RTL sweep were not traced at all.
 - Only the variants in the tables were run. The correction latency of three chips, the larger difference to the reference, stays, and the level update one chip late too.
