@@ -152,3 +152,11 @@ Not checked
 - More than one lane. With ``N_SIC`` at 1 the draws of case 2 cannot share the run.
 - ``make ci`` was not run in full, since its sign-off and flow steps take more threads than were free. Its bench targets ran as above.
 - Coverage, mutants, the netlist bench and the sign-off bench, which does not hold these runs.
+
+After the level rounding
+------------------------
+
+Run cases_e275 is ``make bench-faults bench-collisions BENCH_JOBS=4`` on e275fca, whose residual demodulator rounds its level step (runs/residual_decisions.rst). The seven fault runs pass. collision_rate_mix reads 2 of the weaker telegram's 3 blocks (block 1 fails its CRC), and collision_last_block reads the weaker telegram in 7 of 12 draws, where the reference model reads 8, so both stay listed misses::
+
+  collision_rate_mix: weaker T L 40 at 2681.9 f 1500 rate 0.030 phase 1.10, 2 of 3 blocks read with a good CRC, the model 3
+  TOTAL collision_last_block: weaker read with a good CRC in 7 of 12 draws, stronger in full in 12 of 12

@@ -12,7 +12,8 @@ commit                        RTL                         logic cells
 ============================  ==========================  ===============
 0024bab (size_probe)          before the handover mend    98,457
 d5d3927 (size_s20, r18's)     the handover mend           104,710
-cd28462 (size_s20, main)      the unfinished-pass mend    104,960
+cd28462 (size_s20)            the unfinished-pass mend    104,960
+e275fca (size_s20, main)      the level rounding          104,930
 ============================  ==========================  ===============
 
-The check counts cells outside buffers and ties against at most 48,000 (1.5 times the 32,000 planned) and reads ``synth_cells=2.2299e+05`` in all on cd28462. The mends since 0024bab grew the netlist by 6.6%. The folders are /var/cache/girder/s20/t-main-build/size_check and /var/cache/girder/s20/t-r18-build/size_check.
+The check prints the count to four digits (1.0471e+05, 1.0496e+05 and 1.0493e+05), and the table rounds it so. It counts cells outside buffers and ties against at most 48,000 (1.5 times the 32,000 planned) and reads ``synth_cells=2.2299e+05`` in all on cd28462. The mends since 0024bab grew the netlist by 6.6%. The folders are size_check in /var/cache/girder/s20/t-r18-build, t-main-build and t-size-build.

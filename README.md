@@ -10,11 +10,14 @@ The picture is the final database of run r18 with the core fill cells left out (
 
 **The chip is not signed off.** Release 1.1 (commit 404296f) is the last release. Its rebuild, run s12a, gave SIGNOFF OPEN with every own check passing (runs/release_1_1.rst, runs/history.rst).
 
-The last finished layout is run r18, `make signoff` from an empty build folder on commit d5d3927 (runs/r18.rst). Its sign-off gave SIGNOFF FAIL. 23 groups pass, among them slack, drc, lvs and rtl. The record group fails on the count of endpoints under timing exceptions (7,338 against the 7,250 recorded from r17), and size, bench, coverage, mutants, gatesim and electrical are open on their pending rows. Every own check passes but the routed floorplan check. The last layout whose sign-off did not fail is run r17 (commit 287413f, with the RTL of a8b545a), which gave SIGNOFF OPEN.
+The last finished layout is run r18, `make signoff` from an empty build folder on commit d5d3927 (runs/r18.rst). Its sign-off gave SIGNOFF FAIL. 23 groups pass, among them slack, drc, lvs and rtl. The record group fails on the count of endpoints under timing exceptions (7,338 against the 7,250 recorded from r17), and size, bench, coverage, mutants, gatesim and electrical are open on their pending rows. That count is the RTL's 6,430 plus the input pins of the sink diodes that the placement puts on excepted nets, so it changes with every layout (runs/excepted_endpoints.rst), and the record is renewed from the next layout. Every own check passes but the routed floorplan check. The last layout whose sign-off did not fail is run r17 (commit 287413f, with the RTL of a8b545a), which gave SIGNOFF OPEN.
 
-Main's RTL has one mend that r18 lacks (commit 385f4b1). A lane pass that ends before its block's last edge hands on the next sample, the chip in progress and the edge, so the next block of the same telegram no longer starts from an older pass's end (runs/lane_short_pass.rst). It has not been synthesised in the flow or laid out.
+Main's RTL has two mends that r18 lacks, and neither has been laid out:
 
-The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs in every class but one (see Open items). The fixed-point models of the lane and the residual demodulator place the shortfall in the lane's span estimate and cleaning and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
+- A lane pass that ends before its block's last edge hands on the next sample, the chip in progress and the edge, so the next block of the same telegram no longer starts from an older pass's end (commit 385f4b1, runs/lane_short_pass.rst).
+- The residual demodulator rounds its level step instead of flooring it, which had moved its slicing point towards the minus level (commit dbf1b95, runs/residual_decisions.rst).
+
+The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. On main's RTL the collision sweep meets it with the stronger telegram first and with the weaker sync in the stronger telegram's last block, and misses it with the weaker telegram first, with the weaker sync in block 0 and in the shifted review cases. The bench runs collision_rate_mix and collision_last_block, two stronger-first collisions inside the figure, fail and are listed as known misses (runs/collision_cases.rst, runs/collision_case_trace.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
 
 ## Targets
 
@@ -25,14 +28,14 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | setup at slow | 0 ns | +0.122 ns, worst of every mode, by sign-off's timing |
 | hold at every corner | 0 ns | +0.051 ns at fast by sign-off's timing |
 | slew, capacitance | Liberty's limits | no core pin over its limit (sign-off, make check-capacitance); the spi_miso pad at 10.25 pF against 10 pF |
-| standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 104,960 synthesised logic cells on main's RTL at cd28462, 104,710 on r18's RTL (sign-off's size check, run size_s20) |
+| standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 104,930 synthesised logic cells on main's RTL at e275fca, 104,710 on r18's RTL (sign-off's size check, run size_s20) |
 | core utilization | 52% | 55.06% routed, with diodes and ECO cells |
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
-| testbench | every run, under 60 s | 10 of 12 sign-off runs pass, residual and random_collision fail; the 7 fault runs pass on main; 64.8 s (run ci1) |
+| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; the 2 collision runs fail as listed misses; 64.8 s (run ci1) |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
-| collision figure | 11 of 12 | a miss: weaker first 0.61, sync in block 0 0.82, stronger first 0.90, shifted review 0.40, sync in the last block 0.92 on main's RTL (sweep_short); 412 of 600 on r18's RTL (sweep_s18) |
+| collision figure | 11 of 12 | a miss: weaker first 0.66, sync in block 0 0.84, shifted review 0.40; stronger first and sync in the last block 0.93 on main's RTL (sweep_rtl, 435 of 600); 412 of 600 on r18's RTL (sweep_s18) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
 
 ## Open items
@@ -41,12 +44,14 @@ Each item stands in signoff/pending with its figure and record.
 
 | item | figure |
 |---|---|
-| collision figure | 423 of 600 drawn cases on main's RTL (sweep_short), weaker first 0.61, sync in block 0 0.82, stronger first 0.90, shifted review 0.40 |
+| collision figure | 435 of 600 drawn cases on main's RTL (sweep_rtl), weaker first 0.66, sync in block 0 0.84, shifted review 0.40 |
+| collision runs | on main's RTL collision_rate_mix reads 2 of the weaker telegram's 3 blocks, and collision_last_block the weaker telegram in 7 of 12 draws, where the reference model reads 8 (run cases_e275) |
+| review run | review case 2 loses its block 1 on two thin chips since the level rounding |
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the reference model recovers |
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
 | coverage, mutants, gatesim | stopped or failing on those two runs; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
 | position sensitivity | 28 of 31 starts of the 9 dB collision (probe_s12) |
-| size | 104,960 synthesised logic cells on main's RTL against at most 48,000 |
+| size | 104,930 synthesised logic cells on main's RTL at e275fca against at most 48,000 |
 | testbench time | 64.8 s (ci1) against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs (it passed in r18); the lockstep simulation stands in |
