@@ -31,8 +31,8 @@ bench-faults: bench-build
 # shortened) and a run with no BENCH verdict. A listed run that is not in COLLISION_RUNS is run too.
 COLLISION_RUNS = collision_rate_mix collision_last_block
 
-# Both runs miss on the RTL of c0821e1 (runs/collision_cases.rst). collision_rate_mix reads 1 of the
-# weaker telegram's 3 blocks with a good CRC, and collision_last_block reads the weaker telegram in 5 of
+# Both runs miss on the RTL of e275fca (runs/collision_cases.rst). collision_rate_mix reads 2 of the
+# weaker telegram's 3 blocks with a good CRC, and collision_last_block reads the weaker telegram in 7 of
 # its 12 draws, where the specification's collision figure needs every block and 11 draws.
 COLLISION_MISSES = collision_rate_mix collision_last_block
 
