@@ -49,8 +49,8 @@ Each item stands in signoff/pending with its figure and record.
 | review run | review case 2 loses its block 1 on two thin chips since the level rounding |
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the reference model recovers |
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
-| coverage, mutants, gatesim | stopped or failing on those two runs; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
-| position sensitivity | 28 of 31 starts of the 9 dB collision (probe_s12) |
+| coverage, mutants, gatesim | stopped or failing on the runs random_collision, residual and review; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
+| position sensitivity | 29 of 31 starts of the 9 dB collision on main's RTL (record_round), 28 before the level rounding (probe_s12) |
 | size | 104,930 synthesised logic cells on main's RTL at e275fca against at most 48,000 |
 | testbench time | 70.7 s (ci3, beside a layout run) and 64.8 s (ci1) against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
