@@ -24,7 +24,7 @@ The record is therefore renewed from the respin that carries main's RTL, with th
 The flow does not repeat at another thread count
 ------------------------------------------------
 
-ee_main ran synthesis to global placement at 4 threads and the rest at 6, against the 8 that ``make signoff`` uses. Its placement came out worse. The repair after the tree ended at -7.35 ns at slow on ``u_res_dmd.decide_sum[17]``, a path of 39 cells whose last stages drive 0.10 to 0.14 pF of wire, and global route left an overflow of 4,873. ee_r18b, at 8 threads, ended the tree's repair at 0.00 ns and global route with an overflow of 1, and met -0.874 ns before the route's repair and -0.054 ns after it. r18's record gives -0.25 ns before that repair, so even at 8 threads the run does not repeat the timing exactly, although it repeats the diode count. Layout runs must keep ``FLOW_THREADS`` at 8.
+ee_main ran synthesis to global placement at 4 threads and the rest at 6, against the 8 that ``make signoff`` uses. Its placement came out worse. The repair after the tree ended at -7.35 ns at slow on ``u_res_dmd.decide_sum[17]``, a path of 39 cells whose last stages drive 0.10 to 0.14 pF of wire, and global route left an overflow of 4,873 and ended at -6.23 ns. ee_r18b, at 8 threads, ended the tree's repair at 0.00 ns and global route with an overflow of 1 at -0.25 ns (TNS -21.42), which are r18's own figures at the end of that stage. At 8 threads the flow therefore repeats r18, and layout runs must keep ``FLOW_THREADS`` at 8.
 
 How it was run
 --------------

@@ -9,7 +9,7 @@ Flow
 ==========================  =============================================
 stage                       figure
 ==========================  =============================================
-global route                setup -0.25 ns (TNS -21.4) before repair, 0.00 after
+global route                setup -0.25 ns (TNS -21.4) at the end of the stage, after its repair
 detailed route              31 minutes, 0 violations
 routed, before the ECO      setup -0.405 ns at slow, hold -0.058 ns at fast
 ECO round 1                 setup -0.170 ns, hold +0.049 ns

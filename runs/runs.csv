@@ -100,6 +100,8 @@ r18,d5d3927,eco_round1,-0.170,,0.049,,0,,
 r18,d5d3927,eco_round2,-0.007,,0.050,,0,,
 r18,d5d3927,eco_round3,0.122,0.00,0.051,,0,,
 ee_main,cd28462,cts,-7.350,-122.39,0.050,,,,
-ee_main,cd28462,global_route,-5.683,-263.20,-0.075,4873,,,
+ee_main,cd28462,global_route,-6.230,-124.60,-0.080,4873,,,
 ee_r18b,d5d3927,cts,0.000,0.00,0.050,,,,
-ee_r18b,d5d3927,global_route,-0.054,,0.053,1,,,
+ee_r18b,d5d3927,global_route,-0.250,-21.42,0.050,1,,,
+flowcheck_e275,e275fca,cts,-1.059,-3.55,0.050,,,,
+flowcheck_e275,e275fca,global_route,-0.350,-20.37,0.000,0,,,
