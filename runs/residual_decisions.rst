@@ -161,3 +161,8 @@ Not run, and weaknesses
 - The live demodulator's level average still floors. It was not changed or measured.
 - The chip was not synthesised with the kit and the flow did not run. The timing figures are the generic synthesis above. Coverage, mutants and the netlist bench did not run.
 - ``make res-timing-study`` names its first variant ``release``, which is now the rounded model. It was not run.
+
+On the landing commit
+---------------------
+
+Run sweep_e275 is ``make collision-sweep SWEEP_JOBS=3`` in a clean clone of 0fda199, with the RTL of e275fca and the bench with the block-16 count of ``count_good``, in 1,343 s (folder /var/cache/girder/s20/t-sweep-build/sweep). It gives sweep_rtl's class table line for line, 435 of 600.
