@@ -17,6 +17,8 @@ Main's RTL has two mends that r18 lacks, and neither has been laid out:
 - A lane pass that ends before its block's last edge hands on the next sample, the chip in progress and the edge, so the next block of the same telegram no longer starts from an older pass's end (commit 385f4b1, runs/lane_short_pass.rst).
 - The residual demodulator rounds its level step instead of flooring it, which had moved its slicing point towards the minus level (commit dbf1b95, runs/residual_decisions.rst).
 
+At the flow's 8 threads this RTL reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). Detailed route, the ECO and sign-off have not been run on it.
+
 The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. On main's RTL the collision sweep meets it with the stronger telegram first and with the weaker sync in the stronger telegram's last block, and misses it with the weaker telegram first, with the weaker sync in block 0 and in the shifted review cases. The bench runs collision_rate_mix and collision_last_block, two stronger-first collisions inside the figure, fail and are listed as known misses (runs/collision_cases.rst, runs/collision_case_trace.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
 
 ## Targets
@@ -35,7 +37,7 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
 | testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; the 2 collision runs fail as listed misses; 70.7 s in CI run ci3 beside a layout run, 64.8 s in ci1 |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
-| collision figure | 11 of 12 | a miss: weaker first 0.66, sync in block 0 0.84, shifted review 0.40; stronger first and sync in the last block 0.93 on main's RTL (sweep_rtl, 435 of 600); 412 of 600 on r18's RTL (sweep_s18) |
+| collision figure | 11 of 12 | a miss: weaker first 0.66, sync in block 0 0.84, shifted review 0.40; stronger first and sync in the last block 0.93 on main's RTL (sweep_rtl and sweep_e275, 435 of 600); 412 of 600 on r18's RTL (sweep_s18) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
 
 ## Open items
