@@ -227,10 +227,10 @@ check-rtl-lockstep-fault:
 	grep -q 'LOCKSTEP MISMATCH' $(LOCKSTEP_OUT)_fault/summary.txt
 
 # COLLISION SWEEP
-# Outside CI: SWEEP_SEEDS runs of the bench's random_collision run on SWEEP_JOBS processes, with the
-# recovered fraction per case class against the specification's collision figure in
-# SWEEP_OUT/summary.txt. The sweep keeps the nominal 2,500 ns per sample, since the results move with
-# the pace and the CI run takes 1,000 ns to stay short.
+# Outside CI: SWEEP_SEEDS runs of the bench's random_collision run on SWEEP_JOBS processes at the
+# collision figure's run lengths (+figure_lengths), with the recovered fraction per case class against
+# the specification's figure in SWEEP_OUT/summary.txt. The sweep keeps the nominal 2,500 ns per
+# sample, since the results move with the pace and the CI run takes 1,000 ns to stay short.
 SWEEP_SEEDS ?= 50
 SWEEP_CASES ?= 12
 SWEEP_JOBS ?= 3

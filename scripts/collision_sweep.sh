@@ -35,7 +35,7 @@ print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 ' "$root/design.json")
 start=$(date +%s)
 seq "$first_seed" $((first_seed + seeds - 1)) | xargs -P "$jobs" -I SEED sh -c \
-  "'$bench' +verilator+seed+1 +test=random_collision +drawn_only +seed=SEED +cases=$cases +pace_ns=$pace_ns \
+  "'$bench' +verilator+seed+1 +test=random_collision +drawn_only +figure_lengths +seed=SEED +cases=$cases +pace_ns=$pace_ns \
      +period_ns=$period_ns > '$out/runs/seed_SEED.log' 2>&1; echo \"EXIT \$?\" >> '$out/runs/seed_SEED.log'"
 echo "sweep: $seeds runs of $cases cases at $pace_ns ns per sample in $(( $(date +%s) - start )) s with $bench"
 

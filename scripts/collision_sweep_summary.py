@@ -104,6 +104,10 @@ for seed in range(first_seed, first_seed + seeds):
                 problems.append(f"{name}: case {match[1]} says {match[10]} with {own} failed checks of its own")
             seen += 1
             group = match[2]
+            lengths = re.search(r", stronger [TC] L (\d+) at .*, weaker [TC] L (\d+) at ", line)
+            wanted = (70, 60) if match[3] == "weaker_first" else (70, 40)
+            if group != "review_shift" and (not lengths or (int(lengths[1]), int(lengths[2])) != wanted):
+                problems.append(f"{name}: case {match[1]} is not at the figure's run lengths of L = {wanted[0]} and {wanted[1]}")
             total[group] += 1
             recovered[group] += match[9] == "recovered"
             classes.setdefault(group, [0, 0])
@@ -151,7 +155,9 @@ for group in order:
     rows.append(f"{group:<20}{total[group]:>7}{recovered[group]:>11}{recovered[group] / total[group]:>10.3f}{wanted:>15}"
                 f"{failed[group]:>21}{mark}")
 table_end = len(rows)
-rows += ["", "A case is recovered when every block of every telegram is read with a good CRC. The specification's",
+rows += ["", "Every class but review_shift plays the figure's run lengths, a stronger telegram of L = 70 and a weaker",
+         "one of L = 40, or L = 60 when it comes first.",
+         "", "A case is recovered when every block of every telegram is read with a good CRC. The specification's",
          "figure is 11 of 12 runs (10 of 12 with the weaker first, 4 of 12 in its 2 to 4 kHz band), and it gives",
          "none at the +-12% chip-rate limits. A model check fails where the chip misses a block that the",
          "reference model recovers, or reports one wrongly. Every other failed check fails the sweep.", "",

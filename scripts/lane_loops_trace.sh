@@ -58,7 +58,7 @@ runs=$out/$set_name
 {
   if [ "$set_name" = sweep ]; then
     for seed in $(seq 1001 1050); do
-      echo "seed_$seed|+test=random_collision +drawn_only +seed=$seed +cases=12 +pace_ns=2500"
+      echo "seed_$seed|+test=random_collision +drawn_only +figure_lengths +seed=$seed +cases=12 +pace_ns=2500"
     done
   else
     for run in collision review residual 'random_collision +seed=1'; do

@@ -53,7 +53,7 @@ if [ "${1:-}" = record ]; then
 
   {
     for seed in $(seq 1001 1050); do
-      echo "$out/sweep/runs/seed_$seed +test=random_collision +drawn_only +seed=$seed +cases=12 +pace_ns=2500"
+      echo "$out/sweep/runs/seed_$seed +test=random_collision +drawn_only +figure_lengths +seed=$seed +cases=12 +pace_ns=2500"
     done
     echo "$out/seed1/runs/random_collision_seed1 +test=random_collision +seed=1"
     for offset in $(seq 505 535); do

@@ -41,7 +41,7 @@ def case_telegrams(seed, number, log):
 
     span_truth.Telegram = Recorded
     try:
-        relative = span_truth.random_case(seed, number, number % 6, 0)
+        relative = span_truth.random_case(seed, number, number % 6, 0, lengths=span_truth.case_lengths(log).get(number))
     finally:
         span_truth.Telegram = original
     placed = [tx for name, channel, n, tx in span_truth.telegrams(log, seed) if name == f"case {number}"]

@@ -158,10 +158,12 @@ COLLISION_DB = 9.0
 COLLISION_DF_HZ = 2500.0
 
 
-def random_case(seed, number, kind, base, review_lead=None):
+def random_case(seed, number, kind, base, review_lead=None, lengths=None):
     """Telegrams of one drawn case in the order that the bench adds them, starts from the phase's first sample.
 
-    A review-class case is placed from review_lead, its first telegram's start, when that is given."""
+    A review-class case is placed from review_lead, its first telegram's start, when that is given.
+    lengths gives the stronger and weaker L where the run took other than its drawn lengths
+    (+figure_lengths), as case_lengths reads them from the log."""
     draw = Draw(seed, number)
     db = math.floor(draw.real(9.0, 15.0) * 10.0 + 0.5) / 10.0
     weaker_amp = 1024.0 / (10.0 ** (db / 20.0))
@@ -200,6 +202,8 @@ def random_case(seed, number, kind, base, review_lead=None):
         weaker_first = True
     stronger_l = draw.int(9, 20) if weaker_first else draw.int(10, 26)
     weaker_l = draw.int(20, 30) if weaker_first else draw.int(9, 20)
+    if lengths is not None:
+        stronger_l, weaker_l = lengths
 
     if kind == 5:
         weak_amp = 1024.0 / (10.0 ** (COLLISION_DB / 20.0))
@@ -268,6 +272,17 @@ def fixed(name, channel):
 
 
 MODEL_LINE = re.compile(r"^MODEL (.+) ch (\d+) telegram (\d+) mode ([TC]) amp (\d+) start (-?\d+) freq")
+CASE_LINE = re.compile(r"^CASE (\d+) .*, stronger [TC] L (\d+) at .*, weaker [TC] L (\d+) at ")
+
+
+def case_lengths(log):
+    """The stronger and weaker L of every drawn case of a bench log, from its CASE lines."""
+    found = {}
+    for line in open(log):
+        match = CASE_LINE.match(line)
+        if match:
+            found[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    return found
 
 
 def telegrams(log, seed=1, draws=None):
@@ -276,6 +291,7 @@ def telegrams(log, seed=1, draws=None):
     draws maps a case number to the seed and class that the run draws it with, where these differ
     from the run's seed and the number's own class."""
     draws = draws or {}
+    lengths = case_lengths(log)
     lines = [MODEL_LINE.match(line) for line in open(log)]
     lines = [m for m in lines if m]
     found = []
@@ -289,13 +305,13 @@ def telegrams(log, seed=1, draws=None):
             if key not in cases:
                 # base is the phase's first index, which the MODEL line's rounded start gives back
                 case_seed, kind = draws.get(key, (seed, key % 6))
-                probe = random_case(case_seed, key, kind, 0)
+                probe = random_case(case_seed, key, kind, 0, lengths=lengths.get(key))
                 if kind == 5:
                     # The review class aligns its first telegram to the window words, so it is placed
                     # from that telegram's printed start and its known fraction
                     frac = probe[0].start - math.floor(probe[0].start)
                     lead = math.floor(printed + 0.5 - frac) + frac
-                    cases[key] = (random_case(case_seed, key, kind, 0, lead), 0)
+                    cases[key] = (random_case(case_seed, key, kind, 0, lead, lengths.get(key)), 0)
                 else:
                     cases[key] = (probe, printed - round_half_away(probe[number].start))
             group, base = cases[key]

@@ -2208,16 +2208,21 @@ module girder_tb;
   endtask
 
   // TEST: RANDOM COLLISION
-  // Collisions drawn from +seed, one case per channel in turn, each started once the lane is free,
-  // so no window still holds a telegram of an earlier case. The case classes take turns. The first
-  // two keep to the conditions of the specification's collision figure, with the second telegram
-  // starting 300 to 1,400 samples into the first and, with the stronger first, its sync ending inside
-  // the first. In the chip-rate class both telegrams are mode T, one of them at +12% or -12%. The two
-  // sync classes end the weaker sync inside the stronger telegram's block 0, or between the start of
-  // its last block and 40 samples after its end. The review class repeats case 2 or cases 1 and 3 of
-  // the review run, moved by 1 to 3 samples from the word positions used there. Every block that the
+  // Collisions drawn from +seed, one case per channel in turn, each started once the lane is free, so
+  // no window still holds a telegram of an earlier case. The case classes take turns. The first two
+  // keep to the conditions of the specification's collision figure, with the second telegram starting
+  // 300 to 1,400 samples into the first and, with the stronger first, its sync ending inside the
+  // first. In the chip-rate class both telegrams are mode T, one of them at +12% or -12%. The two sync
+  // classes end the weaker sync inside the stronger telegram's block 0, or between the start of its
+  // last block and 40 samples after its end. The review class repeats case 2 or cases 1 and 3 of the
+  // review run, moved by 1 to 3 samples from the word positions used there. Every block that the
   // reference model recovers must be read, as in the other runs, and a case counts as recovered when
   // every block of every telegram is read with a good CRC.
+  // The telegram lengths are drawn short (L = 10 to 26 for the stronger and 9 to 20 for the weaker, or
+  // 9 to 20 and 20 to 30 with the weaker first), because the figure's lengths take sign-off's run
+  // from 2.1 M to 3.6 M cycles. With +figure_lengths every class but the review class takes the run lengths of the collision
+  // figure instead, L = 70 for the stronger and 40 for the weaker, or 60 when it comes first, and only
+  // then are the class counts held to the specification's figure. The collision sweep gives it.
   // +cases, +first and +class (a class number) choose the cases, +shift fixes the review shift and
   // +pace_ns the sample pace.
   localparam int RANDOM_CASES = 6;
@@ -2230,6 +2235,9 @@ module girder_tb;
   localparam real REVIEW_CASE2_START = 21.6;   // sample index of the weaker telegram in review case 2
   localparam real REVIEW_LONG_START = 2914.3;   // and of R in cases 1 and 3
   localparam int SHIFT_DRAWN = 99;   // no +shift given
+  localparam int STRONGER_L = 70;   // run lengths of the specification's collision figure
+  localparam int WEAKER_L = 40;
+  localparam int WEAKER_FIRST_L = 60;
 
   // class names as printed, the last one for weaker-first cases 2 to 4 kHz apart
   string random_groups[RANDOM_CLASSES + 1] = '{"stronger_first", "weaker_first", "rate_limit", "sync_block0",
@@ -2303,7 +2311,7 @@ module girder_tb;
   endfunction
 
   task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given,
-                             input bit fast_lead = 1'b0);
+                             input bit fast_lead = 1'b0, input bit figure_lengths = 1'b0);
     wmbus_tx stronger;
     wmbus_tx weaker;
     wmbus_tx extra;
@@ -2386,6 +2394,10 @@ module girder_tb;
       weaker_first = 1'b1;
     stronger_l = weaker_first ? draw_int(9, 20) : draw_int(10, 26);
     weaker_l = weaker_first ? draw_int(20, 30) : draw_int(9, 20);
+    if (figure_lengths) begin
+      stronger_l = STRONGER_L;
+      weaker_l = weaker_first ? WEAKER_FIRST_L : WEAKER_L;
+    end
 
     // PLACEMENT
     if (kind == 5) begin
@@ -2515,8 +2527,10 @@ module girder_tb;
     int kind;
     int shift;
     real pace;
+    bit figure_lengths;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    figure_lengths = $test$plusargs("figure_lengths");
     if (!$value$plusargs("cases=%d", cases))
       cases = RANDOM_CASES;
     if (!$value$plusargs("first=%d", first))
@@ -2540,7 +2554,7 @@ module girder_tb;
     end
 
     for (int n = first; n < first + cases; n++)
-      random_case(seed, n, (kind >= 0) ? kind % RANDOM_CLASSES : n % RANDOM_CLASSES, shift);
+      random_case(seed, n, (kind >= 0) ? kind % RANDOM_CLASSES : n % RANDOM_CLASSES, shift, 1'b0, figure_lengths);
 
     // FIGURES
     foreach (random_groups[g])
@@ -2548,7 +2562,7 @@ module girder_tb;
         string group;
         int figure;
         group = random_groups[g];
-        figure = random_figure(group);
+        figure = figure_lengths ? random_figure(group) : -1;
         $display("CLASS %s %0d of %0d recovered, specification %s", group, random_recovered[group], random_total[group],
                  figure < 0 ? "none" : $sformatf("%0d of 12", figure));
         $display("FIGURE recovered_%s %0.3f", group, real'(random_recovered[group]) / real'(random_total[group]));
