@@ -16,7 +16,7 @@ class_line = re.compile(r"CLASS (\w+) (\d+) of (\d+) recovered, specification (n
 figure_line = re.compile(r"FIGURE \w+ [-+]?\d+(\.\d+)?")
 check_line = re.compile(r"CHECK FAIL\s+[\d.]+ ns: (.*)")
 verdict_line = re.compile(r"BENCH (PASS|FAIL (\d+) failed checks in random_collision)")
-specification = {"stronger_first": 11, "weaker_first": 10, "weaker_first_band": 4, "rate_limit": None,
+specification = {"stronger_first": 11, "weaker_first": 11, "weaker_first_band": 4, "rate_limit": None,
                  "sync_block0": 11, "sync_last_block": 11, "review_shift": 11}
 order = list(specification)
 
@@ -158,9 +158,10 @@ table_end = len(rows)
 rows += ["", "Every class but review_shift plays the figure's run lengths, a stronger telegram of L = 70 and a weaker",
          "one of L = 40, or L = 60 when it comes first.",
          "", "A case is recovered when every block of every telegram is read with a good CRC. The specification's",
-         "figure is 11 of 12 runs (10 of 12 with the weaker first, 4 of 12 in its 2 to 4 kHz band), and it gives",
-         "none at the +-12% chip-rate limits. A model check fails where the chip misses a block that the",
-         "reference model recovers, or reports one wrongly. Every other failed check fails the sweep.", "",
+         "figure is 11 of 12 runs in either order. It leaves out the weaker-first band of 2 to 4 kHz, held here to",
+         "the 4 of 12 that it gives there, and the +-12% chip-rate limits. A model check fails where the chip",
+         "misses a block that the reference model recovers, or reports one wrongly. Every other failed check",
+         "fails the sweep.", "",
          f"Window write-backs checked by the macro model: {min(writebacks, default=0)} to {max(writebacks, default=0)} per run"
          f" in {len(writebacks)} runs.", "", "Cases whose model checks failed:"]
 rows += failing or ["none"]

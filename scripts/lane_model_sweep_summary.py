@@ -19,7 +19,7 @@ score_sync = re.compile(r"SCORE sync ([01]) (chip|model) blocks((?: [-LR])+ \|(?
 probe_line = re.compile(r"PROBE offset (\d+) wdb [\d.]+ blocks((?: [-LR]/[-LR]){2}) \|((?: [-LR]/[-LR]){3}) error .*")
 join_total = re.compile(r"join: (\d+) fields, (\d+) values compared, (\d+) mismatches")
 kinds = ["stronger_first", "weaker_first", "rate_limit", "sync_block0", "sync_last_block", "review_shift"]
-specification = {"stronger_first": 11, "weaker_first": 10, "weaker_first_band": 4, "rate_limit": None,
+specification = {"stronger_first": 11, "weaker_first": 11, "weaker_first_band": 4, "rate_limit": None,
                  "sync_block0": 11, "sync_last_block": 11, "review_shift": 11}
 order = list(specification)
 

@@ -2275,7 +2275,6 @@ module girder_tb;
   // the specification's figure in runs of 12, or -1 where it gives none
   function automatic int random_figure(input string group);
     case (group)
-      "weaker_first": return 10;
       "weaker_first_band": return 4;
       "rate_limit": return -1;
       default: return 11;
