@@ -29,12 +29,14 @@ bench-faults: bench-build
 # COLLISION_MISSES is a known miss, whose failure is printed and kept out of the exit status. The
 # target fails on a run outside the list that fails, a listed run that passes (the list is then
 # shortened) and a run with no BENCH verdict. A listed run that is not in COLLISION_RUNS is run too.
-COLLISION_RUNS = collision_rate_mix collision_last_block
+COLLISION_RUNS = collision_rate_mix collision_last_block collision_sync_block1
 
-# Both runs miss on the RTL of e275fca (runs/collision_cases.rst). collision_rate_mix reads 2 of the
+# The first two miss on the RTL of e275fca (runs/collision_cases.rst). collision_rate_mix reads 2 of the
 # weaker telegram's 3 blocks with a good CRC, and collision_last_block reads the weaker telegram in 7 of
 # its 12 draws, where the specification's collision figure needs every block and 11 draws.
-COLLISION_MISSES = collision_rate_mix collision_last_block
+# collision_sync_block1 misses on the same RTL (run cases_spec, runs/collision_cases.rst). The residual
+# demodulator writes no record of the weaker telegram, where its three blocks must all be read.
+COLLISION_MISSES = collision_rate_mix collision_last_block collision_sync_block1
 
 bench-collisions: bench-build
 	failed=0; for run in $(COLLISION_RUNS) $(filter-out $(COLLISION_RUNS),$(COLLISION_MISSES)); do \

@@ -197,7 +197,7 @@ module girder_tb;
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
     if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
-                   "record_level", "collision_rate_mix", "collision_last_block"})
+                   "record_level", "collision_rate_mix", "collision_last_block", "collision_sync_block1"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -618,6 +618,7 @@ module girder_tb;
       "record_level": test_record_level();
       "collision_rate_mix": test_collision_rate_mix();
       "collision_last_block": test_collision_last_block();
+      "collision_sync_block1": test_collision_sync_block1();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -3180,8 +3181,8 @@ module girder_tb;
   endtask
 
   // TEST: COLLISION CASES
-  // Two stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
-  // model, Collision performance), where every block of both telegrams must be read with a good CRC. Both
+  // Three stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
+  // model, Collision performance), where every block of both telegrams must be read with a good CRC. All
   // run with SIC on and the host draining. The reference model's answer is printed beside the chip's,
   // but the records are not held to it.
 
@@ -3373,6 +3374,67 @@ module girder_tb;
                                                        weaker_read, LAST_DRAWS, LAST_DRAWS_NEEDED));
     check_status_clean("after the draws");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after draws that each wait for the lane");
+  endtask
+
+  // Case 3: the telegrams of case 1 at other starts, the weaker one 874 samples into the stronger,
+  // on channel 1 with every window full. The weaker preamble and sync lie under the stronger block 1,
+  // which the lane has cleaned by the time the residual search reads it, so the search meets the
+  // weaker telegram alone at its own level.
+  localparam int BLOCK1_CHANNEL = 1;
+  localparam real BLOCK1_STRONGER_START = 2221.0;
+  localparam real BLOCK1_WEAKER_START = 3095.4;
+  localparam real BLOCK1_STRONGER_PHASE = 3.2;
+  localparam real BLOCK1_WEAKER_PHASE = 2.5;
+  localparam int unsigned BLOCK1_NOISE_SEED = 931;
+
+  task automatic test_collision_sync_block1();
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    wmbus_tx telegrams[2];
+    string roles[2] = '{"stronger", "weaker"};
+    real sync_end;
+    watchdog_ns = 8.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+
+    step("a mode-T telegram 15 dB down at +3% whose sync lies under block 1 of a stronger one at -2%, the same offset");
+    stronger = air.place(BLOCK1_CHANNEL, MODE_T, 70, 812, 1024.0, BLOCK1_STRONGER_START, 1500.0, -0.02,
+                         BLOCK1_STRONGER_PHASE);
+    weaker = air.place(BLOCK1_CHANNEL, MODE_T, 40, 813, 1024.0 / (10.0 ** (RATE_MIX_DB / 20.0)), BLOCK1_WEAKER_START,
+                       1500.0, 0.03, BLOCK1_WEAKER_PHASE);
+    telegrams = '{stronger, weaker};
+    sync_end = weaker.start + SYNC_CHIPS * weaker.chip_period();
+    check(stronger.block_total() == 5 && weaker.block_total() == 3,
+          $sformatf("sync block 1 scenario: %0d and %0d blocks, 5 and 3 expected", stronger.block_total(),
+                    weaker.block_total()));
+    check(stronger.start > 2048.0 && weaker.start > real'(stronger.block_first_sample(1))
+          && sync_end < real'(stronger.block_first_sample(2)),
+          "sync block 1 scenario: the stronger telegram starts before the windows are full, or the weaker preamble and sync leave its block 1");
+    play("sync block 1", air.length() + 100, BLOCK1_NOISE_SEED);
+    fast_before_lane(BLOCK1_CHANNEL, phase_base[BLOCK1_CHANNEL] + stronger.block_first_sample(1));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+
+    // EVERY BLOCK GOOD
+    foreach (telegrams[k]) begin
+      $display("collision_sync_block1: %s, %0d of %0d blocks read with a good CRC, the model %0d",
+               describe_tx(roles[k], telegrams[k], phase_base[BLOCK1_CHANNEL]), blocks_good(BLOCK1_CHANNEL, telegrams[k]),
+               telegrams[k].block_total(), blocks_model("sync block 1", BLOCK1_CHANNEL, k, telegrams[k]));
+      for (int b = 0; b < telegrams[k].block_total(); b++)
+        check(count_good(BLOCK1_CHANNEL, telegrams[k], b) > 0,
+              $sformatf("collision_sync_block1: %s telegram's block %0d of %0d not read with a good CRC", roles[k], b,
+                        telegrams[k].block_total()));
+    end
+    $display("collision_sync_block1: residual records%s", residual_headers(BLOCK1_CHANNEL));
+    check(records.count_aborted(BLOCK1_CHANNEL, 0) == 0,
+          $sformatf("collision_sync_block1: %0d aborted live records with no preemption",
+                    records.count_aborted(BLOCK1_CHANNEL, 0)));
+    check_status_clean("after the collision");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
   endtask
 
   // TEST: SPI
