@@ -1,7 +1,7 @@
-Bench runs collision_rate_mix and collision_last_block: two collisions below the figure
-=========================================================================================
+Bench collision runs: three collisions below the figure
+=======================================================
 
-The specification's collision figure (chapter Reference model, Collision performance) asks for every block of both telegrams in at least 11 of 12 runs, for a weaker telegram 9 to 15 dB down that starts anywhere within the stronger one, at chip-rate errors of -2% and +3% and offsets up to 10 kHz apart. Its table gives 12 of 12 for the stronger first at 15 dB and df 0. The two runs below each play one collision inside those conditions on main's RTL and check the records that the host drains, with SIC on. Both fail, and ``make bench-collisions`` keeps them as listed misses.
+The specification's collision figure (chapter Reference model, Collision performance) asks for every block of both telegrams in at least 11 of 12 runs, for a weaker telegram 9 to 15 dB down that starts anywhere within the stronger one, at chip-rate errors of -2% and +3% and offsets up to 10 kHz apart. Its table gives 12 of 12 for the stronger first at 15 dB and df 0. The runs collision_rate_mix, collision_last_block and collision_sync_block1 each play one collision inside those conditions on main's RTL and check the records that the host drains, with SIC on. All three fail, and ``make bench-collisions`` keeps them as listed misses. collision_sync_block1 is described in its own section at the end.
 
 The cases
 ---------
@@ -160,3 +160,54 @@ Run cases_e275 is ``make bench-faults bench-collisions BENCH_JOBS=4`` on e275fca
 
   collision_rate_mix: weaker T L 40 at 2681.9 f 1500 rate 0.030 phase 1.10, 2 of 3 blocks read with a good CRC, the model 3
   TOTAL collision_last_block: weaker read with a good CRC in 7 of 12 draws, stronger in full in 12 of 12
+
+The weaker sync under the stronger block 1
+------------------------------------------
+
+``+test=collision_sync_block1`` plays case 1's two telegrams at other starts, with the weaker one 874 samples into the stronger. Both are mode T at +1.5 kHz on channel 1, with every window full, noise of 20 RMS, ``SCALE`` at its reset value and ``CTRL`` at 0x07.
+
+================  ===========================  ===========================
+                  stronger                     weaker
+================  ===========================  ===========================
+mode, L           T, 70 (5 blocks)             T, 40 (3 blocks)
+peak              1,024                        182.1 (15 dB down)
+first chip        sample 2,221.0               sample 3,095.4
+chip-rate error   -2%                          +3%
+carrier phase     3.2 rad                      2.5 rad
+body seed         812                          813
+================  ===========================  ===========================
+
+The noise seed is 931. The weaker preamble and sync (samples 3,095 to 3,282) lie under the stronger block 1 (3,006 to 3,888), and the run checks that before it plays. The lane has cleaned block 1 by the time the residual search reads those samples, so the search meets the weaker telegram alone at its own level. The pace is that of collision_rate_mix, 700 ns per round up to 100 samples before the stronger block 0 ends and 1,000 ns from there on. The run passes only when every block of both telegrams is read with a good CRC. It prints the residual records' headers and timestamps.
+
+We chose the phases and the noise seed from 21 draws on a scratch copy of the bench that took them as plusargs. The chip read the weaker telegram in full in 9 of the 21, 2 blocks in 5, 1 block in 2 and none in 5. In four of those five the residual demodulator wrote block 0 with a bad CRC (header 0xd840280c at 3,283 or 3,284) and the residual telegram ended there. In the draw taken here it wrote no record at all. The reference model read all three weaker blocks in 20 of the 21 draws, this one included.
+
+Run cases_spec is ``make bench-collisions BENCH_JOBS=3`` on the RTL and bench of 6ed317f, the RTL being main's::
+
+  collision_rate_mix: BENCH FAIL 1 failed checks in collision_rate_mix (known miss)
+  collision_last_block: BENCH FAIL 1 failed checks in collision_last_block (known miss)
+  collision_sync_block1: BENCH FAIL 3 failed checks in collision_sync_block1 (known miss)
+
+The target exits 0 after 369 s with the build. collision_sync_block1 simulates 712,352 cycles (5.9 ms) in 14.7 s of wall time, and its lines read::
+
+  collision_sync_block1: stronger T L 70 at 2221.0 f 1500 rate -0.020 phase 3.20, 5 of 5 blocks read with a good CRC, the model 5
+  collision_sync_block1: weaker T L 40 at 3095.4 f 1500 rate 0.030 phase 2.50, 0 of 3 blocks read with a good CRC, the model 3
+  CHECK FAIL 5930951.0 ns: collision_sync_block1: weaker telegram's block 0 of 3 not read with a good CRC
+  CHECK FAIL 5930951.0 ns: collision_sync_block1: weaker telegram's block 1 of 3 not read with a good CRC
+  CHECK FAIL 5930951.0 ns: collision_sync_block1: weaker telegram's block 2 of 3 not read with a good CRC
+  collision_sync_block1: residual records none
+
+collision_rate_mix and collision_last_block give what they gave in cases_e275 (2 of 3 weaker blocks, and the weaker telegram in 7 of 12 draws).
+
+The five live records carry level 63 for block 0 and 64 after it, at timestamps 2,418, 3,006, 3,888, 4,769 and 5,651 (``+verbose`` on the scratch copy with the same draw). The residual demodulator writes nothing for the weaker telegram, whose records the model predicts at 3,283, 3,842 and 4,681 with level 12, 12 and 11.
+
+collision_last_block is the other collision of this kind, with the stronger telegram on a whole sample. Its stronger telegram is mode C, L = 255, peak 1,024, +1.5 kHz at the nominal chip rate, and starts 40 to 43 samples after the draw's first sample (``lead = 40 + (4 - base % 4) % 4``), on the word positions of sample 40 and always on a whole sample, so its end falls on a whole sample too, 9,552 samples later. The weaker telegram is mode C, L = 9, 12 dB down, +1.5 kHz, at the nominal rate, 9,272 samples after the stronger start. The channel, both phases and the noise seed are drawn.
+
+We also played a second geometry on the scratch copy: the stronger telegram at sample 2,188.9 on channel 4 and the weaker one at +4.5 kHz (df +3 kHz) from sample 3,406.1, in 9 draws of phases and noise. The residual demodulator found the weaker sync at timestamp 3,593 or 3,594 at level 11 or 12 in every draw and read block 0 with a good CRC each time. The weaker telegram was read in full in 3 of 9, and a later block failed its CRC in the others, where the model read all three blocks in 5 of the 9 draws only. No draw lost the weaker block 0, so no run was added for this geometry.
+
+The target was again seen to fail on each bad input, with ``make -o bench-build bench-collisions`` on the cases_spec build:
+
+- ``COLLISION_RUNS=collision_sync_block1 COLLISION_MISSES=`` ends in ``collision_sync_block1: BENCH FAIL 3 failed checks in collision_sync_block1`` and Error 1.
+- ``COLLISION_RUNS=collision_sync_block1 COLLISION_MISSES='collision_sync_block1 block_ends'`` ends in ``block_ends: BENCH PASS, but it is listed as a known miss`` and Error 1.
+- ``FAULT_BENCH`` naming a bench that prints nothing and exits 0 gives ``BENCH FAIL no verdict`` for all three runs and Error 1.
+
+Not checked here: collision_sync_block1 at other paces and on other channels, draws of it in the bench, and the netlists.
