@@ -60,7 +60,7 @@ short draws         2,122,487    17.7 ms     32.5 s
 figure's lengths    3,643,668    30.4 ms     66.3 s
 ==================  ===========  ==========  ==========
 
-That is 72% more simulated time in a run that was already the bench's longest, in a bench of 70.7 to 89.1 s in CI against the specification's 60 s, and gatesim repeats it on both netlists. Sign-off's run therefore keeps the short draws, and its pending rows for cases 4 and 5 of seed 1 still describe it. At the figure's lengths seed 1 reads case 3 (sync_block0) 1 of 3 weaker blocks where the model reads 3, and recovers case 4, which the short draws lose.
+That is 72% more simulated time in a run that was already the bench's longest, in a bench of 70.7 to 89.1 s in CI against the specification's 60 s, and gatesim repeats it on both netlists. Sign-off's run therefore keeps the short draws, and its pending rows for cases 4 and 5 of seed 1 still describe it. On the bench of 6ed317f, ``random_collision +seed=1`` gives main's CASE, CHECK FAIL, FIGURE and BENCH lines exactly, with its class lines at ``specification none``, and the collision run, whose fixed case 10 of seed 9 is drawn the same way, prints what main's bench prints and passes. At the figure's lengths seed 1 reads case 3 (sync_block0) 1 of 3 weaker blocks where the model reads 3, and recovers case 4, which the short draws lose.
 
 Not checked
 -----------
