@@ -197,7 +197,7 @@ module girder_tb;
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
     if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
-                   "record_level", "collision_rate_mix", "collision_last_block"})
+                   "record_level", "collision_rate_mix", "collision_last_block", "collision_sync_block1"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -618,6 +618,7 @@ module girder_tb;
       "record_level": test_record_level();
       "collision_rate_mix": test_collision_rate_mix();
       "collision_last_block": test_collision_last_block();
+      "collision_sync_block1": test_collision_sync_block1();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -2208,16 +2209,21 @@ module girder_tb;
   endtask
 
   // TEST: RANDOM COLLISION
-  // Collisions drawn from +seed, one case per channel in turn, each started once the lane is free,
-  // so no window still holds a telegram of an earlier case. The case classes take turns. The first
-  // two keep to the conditions of the specification's collision figure, with the second telegram
-  // starting 300 to 1,400 samples into the first and, with the stronger first, its sync ending inside
-  // the first. In the chip-rate class both telegrams are mode T, one of them at +12% or -12%. The two
-  // sync classes end the weaker sync inside the stronger telegram's block 0, or between the start of
-  // its last block and 40 samples after its end. The review class repeats case 2 or cases 1 and 3 of
-  // the review run, moved by 1 to 3 samples from the word positions used there. Every block that the
+  // Collisions drawn from +seed, one case per channel in turn, each started once the lane is free, so
+  // no window still holds a telegram of an earlier case. The case classes take turns. The first two
+  // keep to the conditions of the specification's collision figure, with the second telegram starting
+  // 300 to 1,400 samples into the first and, with the stronger first, its sync ending inside the
+  // first. In the chip-rate class both telegrams are mode T, one of them at +12% or -12%. The two sync
+  // classes end the weaker sync inside the stronger telegram's block 0, or between the start of its
+  // last block and 40 samples after its end. The review class repeats case 2 or cases 1 and 3 of the
+  // review run, moved by 1 to 3 samples from the word positions used there. Every block that the
   // reference model recovers must be read, as in the other runs, and a case counts as recovered when
   // every block of every telegram is read with a good CRC.
+  // The telegram lengths are drawn short (L = 10 to 26 for the stronger and 9 to 20 for the weaker, or
+  // 9 to 20 and 20 to 30 with the weaker first), because the figure's lengths take sign-off's run
+  // from 2.1 M to 3.6 M cycles. With +figure_lengths every class but the review class takes the run lengths of the collision
+  // figure instead, L = 70 for the stronger and 40 for the weaker, or 60 when it comes first, and only
+  // then are the class counts held to the specification's figure. The collision sweep gives it.
   // +cases, +first and +class (a class number) choose the cases, +shift fixes the review shift and
   // +pace_ns the sample pace.
   localparam int RANDOM_CASES = 6;
@@ -2230,6 +2236,9 @@ module girder_tb;
   localparam real REVIEW_CASE2_START = 21.6;   // sample index of the weaker telegram in review case 2
   localparam real REVIEW_LONG_START = 2914.3;   // and of R in cases 1 and 3
   localparam int SHIFT_DRAWN = 99;   // no +shift given
+  localparam int STRONGER_L = 70;   // run lengths of the specification's collision figure
+  localparam int WEAKER_L = 40;
+  localparam int WEAKER_FIRST_L = 60;
 
   // class names as printed, the last one for weaker-first cases 2 to 4 kHz apart
   string random_groups[RANDOM_CLASSES + 1] = '{"stronger_first", "weaker_first", "rate_limit", "sync_block0",
@@ -2267,7 +2276,6 @@ module girder_tb;
   // the specification's figure in runs of 12, or -1 where it gives none
   function automatic int random_figure(input string group);
     case (group)
-      "weaker_first": return 10;
       "weaker_first_band": return 4;
       "rate_limit": return -1;
       default: return 11;
@@ -2303,7 +2311,7 @@ module girder_tb;
   endfunction
 
   task automatic random_case(input int unsigned seed, input int number, input int kind, input int shift_given,
-                             input bit fast_lead = 1'b0);
+                             input bit fast_lead = 1'b0, input bit figure_lengths = 1'b0);
     wmbus_tx stronger;
     wmbus_tx weaker;
     wmbus_tx extra;
@@ -2386,6 +2394,10 @@ module girder_tb;
       weaker_first = 1'b1;
     stronger_l = weaker_first ? draw_int(9, 20) : draw_int(10, 26);
     weaker_l = weaker_first ? draw_int(20, 30) : draw_int(9, 20);
+    if (figure_lengths) begin
+      stronger_l = STRONGER_L;
+      weaker_l = weaker_first ? WEAKER_FIRST_L : WEAKER_L;
+    end
 
     // PLACEMENT
     if (kind == 5) begin
@@ -2515,8 +2527,10 @@ module girder_tb;
     int kind;
     int shift;
     real pace;
+    bit figure_lengths;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    figure_lengths = $test$plusargs("figure_lengths");
     if (!$value$plusargs("cases=%d", cases))
       cases = RANDOM_CASES;
     if (!$value$plusargs("first=%d", first))
@@ -2540,7 +2554,7 @@ module girder_tb;
     end
 
     for (int n = first; n < first + cases; n++)
-      random_case(seed, n, (kind >= 0) ? kind % RANDOM_CLASSES : n % RANDOM_CLASSES, shift);
+      random_case(seed, n, (kind >= 0) ? kind % RANDOM_CLASSES : n % RANDOM_CLASSES, shift, 1'b0, figure_lengths);
 
     // FIGURES
     foreach (random_groups[g])
@@ -2548,7 +2562,7 @@ module girder_tb;
         string group;
         int figure;
         group = random_groups[g];
-        figure = random_figure(group);
+        figure = figure_lengths ? random_figure(group) : -1;
         $display("CLASS %s %0d of %0d recovered, specification %s", group, random_recovered[group], random_total[group],
                  figure < 0 ? "none" : $sformatf("%0d of 12", figure));
         $display("FIGURE recovered_%s %0.3f", group, real'(random_recovered[group]) / real'(random_total[group]));
@@ -3167,8 +3181,8 @@ module girder_tb;
   endtask
 
   // TEST: COLLISION CASES
-  // Two stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
-  // model, Collision performance), where every block of both telegrams must be read with a good CRC. Both
+  // Three stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
+  // model, Collision performance), where every block of both telegrams must be read with a good CRC. All
   // run with SIC on and the host draining. The reference model's answer is printed beside the chip's,
   // but the records are not held to it.
 
@@ -3360,6 +3374,67 @@ module girder_tb;
                                                        weaker_read, LAST_DRAWS, LAST_DRAWS_NEEDED));
     check_status_clean("after the draws");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after draws that each wait for the lane");
+  endtask
+
+  // Case 3: the telegrams of case 1 at other starts, the weaker one 874 samples into the stronger,
+  // on channel 1 with every window full. The weaker preamble and sync lie under the stronger block 1,
+  // which the lane has cleaned by the time the residual search reads it, so the search meets the
+  // weaker telegram alone at its own level.
+  localparam int BLOCK1_CHANNEL = 1;
+  localparam real BLOCK1_STRONGER_START = 2221.0;
+  localparam real BLOCK1_WEAKER_START = 3095.4;
+  localparam real BLOCK1_STRONGER_PHASE = 3.2;
+  localparam real BLOCK1_WEAKER_PHASE = 2.5;
+  localparam int unsigned BLOCK1_NOISE_SEED = 931;
+
+  task automatic test_collision_sync_block1();
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    wmbus_tx telegrams[2];
+    string roles[2] = '{"stronger", "weaker"};
+    real sync_end;
+    watchdog_ns = 8.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+
+    step("a mode-T telegram 15 dB down at +3% whose sync lies under block 1 of a stronger one at -2%, the same offset");
+    stronger = air.place(BLOCK1_CHANNEL, MODE_T, 70, 812, 1024.0, BLOCK1_STRONGER_START, 1500.0, -0.02,
+                         BLOCK1_STRONGER_PHASE);
+    weaker = air.place(BLOCK1_CHANNEL, MODE_T, 40, 813, 1024.0 / (10.0 ** (RATE_MIX_DB / 20.0)), BLOCK1_WEAKER_START,
+                       1500.0, 0.03, BLOCK1_WEAKER_PHASE);
+    telegrams = '{stronger, weaker};
+    sync_end = weaker.start + SYNC_CHIPS * weaker.chip_period();
+    check(stronger.block_total() == 5 && weaker.block_total() == 3,
+          $sformatf("sync block 1 scenario: %0d and %0d blocks, 5 and 3 expected", stronger.block_total(),
+                    weaker.block_total()));
+    check(stronger.start > 2048.0 && weaker.start > real'(stronger.block_first_sample(1))
+          && sync_end < real'(stronger.block_first_sample(2)),
+          "sync block 1 scenario: the stronger telegram starts before the windows are full, or the weaker preamble and sync leave its block 1");
+    play("sync block 1", air.length() + 100, BLOCK1_NOISE_SEED);
+    fast_before_lane(BLOCK1_CHANNEL, phase_base[BLOCK1_CHANNEL] + stronger.block_first_sample(1));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+
+    // EVERY BLOCK GOOD
+    foreach (telegrams[k]) begin
+      $display("collision_sync_block1: %s, %0d of %0d blocks read with a good CRC, the model %0d",
+               describe_tx(roles[k], telegrams[k], phase_base[BLOCK1_CHANNEL]), blocks_good(BLOCK1_CHANNEL, telegrams[k]),
+               telegrams[k].block_total(), blocks_model("sync block 1", BLOCK1_CHANNEL, k, telegrams[k]));
+      for (int b = 0; b < telegrams[k].block_total(); b++)
+        check(count_good(BLOCK1_CHANNEL, telegrams[k], b) > 0,
+              $sformatf("collision_sync_block1: %s telegram's block %0d of %0d not read with a good CRC", roles[k], b,
+                        telegrams[k].block_total()));
+    end
+    $display("collision_sync_block1: residual records%s", residual_headers(BLOCK1_CHANNEL));
+    check(records.count_aborted(BLOCK1_CHANNEL, 0) == 0,
+          $sformatf("collision_sync_block1: %0d aborted live records with no preemption",
+                    records.count_aborted(BLOCK1_CHANNEL, 0)));
+    check_status_clean("after the collision");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
   endtask
 
   // TEST: SPI
