@@ -184,7 +184,7 @@ kind       fields                                                           writ
 ``done``   cycle                                                            each ``done`` pulse
 =========  ===============================================================  ===============================
 
-A chip record also carries the chip's trailing edge, the decision metric and whether the telegram or the search decided it. These fields are the model's alone and are not compared. With ``keep_samples`` set, the model also keeps every sample of every pair that it takes, with its cycle.
+A chip record also carries the chip's trailing edge, the decision metric and whether the telegram or the search decided it. These fields are the model's alone and are not compared. With ``keep_samples`` set, the model also keeps every sample of every pair that it takes, with its cycle. The replay bench writes the model's chip and correction records to a file with ``+chip_dump=FILE``, each chip with its trailing edge as a sample position (index less one plus the edge), and ``scripts/res_chip_timing.py`` sets those edges against the chips of a telegram sent from a given sample at a given chip rate.
 
 Formats
 ~~~~~~~

@@ -530,6 +530,25 @@ module res_dmd_model_tb;
     end
 
     compare_all();
+    // Chip decisions with the trailing edge as a sample position, and the corrections taken
+    if ($value$plusargs("chip_dump=%s", dump_path)) begin
+      int dump;
+      dump = $fopen(dump_path, "w");
+      if (dump == 0) begin
+        $display("res_model: cannot write %s", dump_path);
+        errors++;
+      end else begin
+        foreach (model.chips[k])
+          $fdisplay(dump, "chip %0d %0d %0d %0.4f %0d %0d %0d %0d %0d %0.5f", model.chips[k].cycle, model.chips[k].index,
+                    model.chips[k].value, real'(model.chips[k].index) - 1.0 + real'(model.chips[k].edge_pos) / 65536.0,
+                    model.chips[k].telegram, model.chips[k].metric, model.chips[k].plus, model.chips[k].minus,
+                    model.chips[k].mag, real'(model.chips[k].period) / 65536.0);
+        foreach (model.fixes[k])
+          $fdisplay(dump, "fix %0d %0d %0d %0d %0d", model.fixes[k].cycle, model.fixes[k].tau, model.fixes[k].rate,
+                    model.fixes[k].fix_pos, model.fixes[k].fix_period);
+        $fclose(dump);
+      end
+    end
     if ($value$plusargs("fbw_dump=%s", dump_path)) begin
       int dump;
       dump = $fopen(dump_path, "w");
