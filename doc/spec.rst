@@ -143,7 +143,7 @@ SIC lanes
 
 The engine reads one word and writes it back later, one word every two cycles with read and write slots interleaved. The latency from a word's read to its write-back is odd and at most 7 cycles, within the 8 that the statement of work allows, and it is exactly 7: the crossbar and the window port each register the lane's request before the macro, the port captures ``A_DOUT``, and the lane's own stages make up the rest. The phase accumulator advances two samples in one cycle. The waveform is regenerated from the preamble, the sync and the block's chips, with the deviation and frequency offset per sample, a sine and cosine table and the amplitude, and is subtracted with saturation. A decision-directed loop tracks carrier phase and amplitude along the block, because a 10 Hz offset error turns the phase by 0.14 rad over a 216-chip block.
 
-The residual demodulator has a front end of two samples per cycle, followed by the chip-level functions of ``live_dmd`` for one channel. Its state is kept between passes, and on the first pass it searches the whole window for sync. Its records carry the lane's number.
+The residual demodulator has a front end of two samples per cycle, followed by the chip-level functions of ``live_dmd`` for one channel. Its search loop has no half-chip move and no period replacement, and takes a rate term instead (chapter *Units and interfaces*, section Lanes). Its state is kept between passes, and on the first pass it searches the whole window for sync. Its records carry the lane's number.
 
 Frame buffer
 ~~~~~~~~~~~~

@@ -166,7 +166,7 @@ signal                     dir   width         meaning
 frame-buffer writer port   both                as below, writer number ``8+lane``
 =========================  ====  ============  =====================================================
 
-``res_dmd`` steps one pair of samples per cycle during a pass, so a timing correction lands six pair steps after the decision of the chip that measured it, about three chips later than in ``live_dmd``. Its loop therefore keeps the telegram loop's gains (shifts 3 and 7) while searching as well. Those gains alone move the chip period too slowly to follow a preamble at a chip-rate error of 12%, so while searching the period also takes a rate term: half the change of the edge error between two edges into the same chip value, two chips apart, less the position and period corrections applied in between, limited to 0.75 sample per chip and shifted right by 3. Comparing edges into the same chip value cancels the opposite biases that a frequency offset gives rising and falling edges. The rate term is off once a telegram is held.
+``res_dmd`` steps one pair of samples per cycle during a pass, so a timing correction lands six pair steps after the decision of the chip that measured it, about three chips later than in ``live_dmd``. Its loop therefore keeps the telegram loop's gains (shifts 3 and 7) while searching as well. Those gains alone move the chip period too slowly to follow a preamble at a chip-rate error of 12%, so while searching the period also takes a rate term: half the change of the edge error between two edges into the same chip value, two chips apart, less the position and period corrections applied in between, limited to 0.75 sample per chip and shifted right by 3. Comparing edges into the same chip value cancels the opposite biases that a frequency offset gives rising and falling edges. The rate term is off once a telegram is held. Unlike the live search, it has no half-chip move and no period replacement.
 
 Frame buffer
 ------------
