@@ -76,6 +76,22 @@ Only the timing candidates gain, by 6 block-0 reads at most:
 - Landing the correction at the next chip, or after four pair steps, takes the error unit's multiply and its ratio stages into fewer cycles, between the decision and the loop. That is candidate D of the run record *Lane redesign on the fixed-point models*. The loop's correction registers already end the chip's worst path at global route (``fix_period`` in run flowcheck_e275), so this is not a small change, and it was not written in RTL.
 - A rate term at half the gain gives the same figure here. On the joined model's sweep of the run record *Residual chip decisions and the level average* it lost 6 of 57 rate_limit cases (run sweep_shift4), because the search then pulls in a 12% chip-rate error too slowly. That loses cases that main recovers, so it was not taken.
 
+The same settings were replayed on residual traces of six sweep seeds at the figure's run lengths (``+test=random_collision +drawn_only +figure_lengths +pace_ns=2500``, seeds 1024, 1025, 1028, 1031, 1043 and 1044, 72 cases with 12 stronger-first class losses among them, folder trs). Their CASE lines repeat those of run sweep_spec, and the model replays all six traces with 0 mismatches. Counted over residual blocks closed by the model:
+
+=================================================  ===========  ==========
+model                                              CRC good     CRC bad
+=================================================  ===========  ==========
+chip (model defaults)                              162          32
+half-chip move after 4 thin chips, m2 / 128        159          33
+half-chip move after 6 thin chips, m2 / 128        162          32
+half-chip move after 3 thin chips, m2 / 64         148          30
+correction at the next chip                        164          32
+correction after 4 pair steps                      166          30
+rate term shifted right by 4                       162          31
+=================================================  ===========  ==========
+
+The move loses blocks here too (seed 1031 alone loses 3 with 4 thin chips), and the timing settings gain 2 to 4 blocks of 194.
+
 No candidate wins back the review run. Replayed on the review trace of run rm_main, the model with every setting above loses the same two blocks of channel 3, where the plan review's case 2 block 1 is lost on two thin chips at the stronger telegram's arrival in a handed-over telegram, outside the search. With the rate term kept in the telegram it also loses the blocks of channel 0.
 
 RTL and checks
