@@ -35,6 +35,7 @@ package sic_lane_model_pkg;
   localparam int TRIM_SHIFT = 7;
   localparam int AMP_SHIFT = 5;
   localparam int EDGE_SHIFT = 6;
+  localparam int EDGE_GUARD = 512;             // samples this near a telegram's first or final edge are set to zero
   localparam bit [19:0] DEV_T = 20'd131072;
   localparam bit [19:0] DEV_C = 20'd117965;
   localparam bit [19:0] ROUND_BIAS = 20'd2048;
@@ -171,9 +172,12 @@ package sic_lane_model_pkg;
     return sum[15:8];
   endfunction
 
-  function automatic bit [7:0] clean_sample(bit [7:0] window, bit [7:0] wave);
+  function automatic bit [7:0] clean_sample(bit [7:0] window, bit [7:0] wave, bit guard = 1'b0);
     bit [7:0] difference;
     bit       overflow;
+    if (guard) begin
+      return 8'd0;
+    end
     difference = window - wave;
     overflow = (window[7] != wave[7]) && (difference[7] != window[7]);
     if (!overflow) begin
@@ -664,6 +668,9 @@ package sic_lane_model_pkg;
           unfinished_end = (setting != 0);
         end
       end
+
+      // +edge_guard=0 replays a lane that cancels a telegram's first and last sample in full or not at all
+      void'($value$plusargs("edge_guard=%d", edge_guard));
     endfunction
     bit traced_schedule;
     longint gen_cycle[$];
@@ -675,6 +682,7 @@ package sic_lane_model_pkg;
     bit trim_hold = $test$plusargs("trim_hold");
     bit amplitude_hold = $test$plusargs("amplitude_hold");
     bit unfinished_end = 1'b1;                                // a block pass cut short hands on its last sample
+    int edge_guard = EDGE_GUARD;                              // in 1/4096 sample
 
     // request
     bit         rq_valid;
@@ -727,6 +735,8 @@ package sic_lane_model_pkg;
     bit signed [16:0] pos;
     bit signed [16:0] pos_less_rate;
     bit [11:0]        lead;
+    bit               guard_first;
+    bit               guard_before;
     bit               chip_head;
     bit               chip_current;
     bit               chip_last;
@@ -766,6 +776,7 @@ package sic_lane_model_pkg;
     bit [11:0] chip_count_word[$];
     bit [63:0] wave_word[$];
     bit [3:0]  span_word[$];
+    bit [3:0]  guard_word[$];
     bit [1:0]  chips_word[$];
 
     // REQUEST, READBACK AND CLEARS
@@ -956,6 +967,8 @@ package sic_lane_model_pkg;
         pos_clamped = 0;
       end
       pos_first = (kind == 2'd2) ? end_pos : pos_clamped;
+      guard_first = (rq_block == 5'd0) && (kind != 2'd2) && (lead_full >= 0) && near_edge(pos_clamped);
+      guard_before = (rq_block == 5'd0) && (kind != 2'd2) && (lead_full > 0) && near_edge(pos_clamped - 17'sd4096);
 
       // A continued block keeps the previous pass's end sample and phase, so that no sample is
       // regenerated or skipped, and takes its first edge from its own request. The edge is clamped
@@ -1014,7 +1027,12 @@ package sic_lane_model_pkg;
       chip_count_word.delete();
       wave_word.delete();
       span_word.delete();
+      guard_word.delete();
       chips_word.delete();
+    endfunction
+
+    function bit near_edge(bit signed [16:0] position);
+      return (int'(position) >= -edge_guard) && (int'(position) < edge_guard);
     endfunction
 
     function bit [7:0] factor_of(bit [11:0] value);
@@ -1089,7 +1107,8 @@ package sic_lane_model_pkg;
     endfunction
 
     // One half-word: samples a and b as {I_b, Q_b, I_a, Q_a}, with their span bits and sample a's chip
-    function void make_half(output bit [31:0] samples, output bit [1:0] span, output bit chip_out, output bit [15:0] table_out);
+    function void make_half(output bit [31:0] samples, output bit [1:0] span, output bit [1:0] guard, output bit chip_out,
+                            output bit [15:0] table_out);
       bit               lead_zero;
       bit               lead_low;
       bit               next_done;
@@ -1186,6 +1205,13 @@ package sic_lane_model_pkg;
       s0_prev_b = (started || active_a) ? prev_b : chip_last;
       s0_frac_b = pos_b[11:6];
 
+      // A sample near the telegram's first or final edge is set to zero. Sample b can be near the
+      // final edge only if sample a holds no edge.
+      guard[0] = (guard_first && active_a && !started) || (guard_before && regen && lead == 12'd1)
+                 || (last_span && active_a && next_done && near_edge(edge_one));
+      guard[1] = (guard_first && active_b && !started && !active_a) || (guard_before && regen && lead == 12'd2)
+                 || (last_span && active_b && !edge_a && next_done && near_edge(active_a ? edge_two : edge_one));
+
       // timing state after the pair
       if (finish_a) begin
         finished = 1'b1;
@@ -1268,6 +1294,8 @@ package sic_lane_model_pkg;
       bit [31:0] high;
       bit [1:0]  span_low;
       bit [1:0]  span_high;
+      bit [1:0]  guard_low;
+      bit [1:0]  guard_high;
       bit        chip_low;
       bit        chip_high;
       bit [15:0] table_low;
@@ -1277,11 +1305,12 @@ package sic_lane_model_pkg;
       carrier_word.push_back(carrier_seen);
       amplitude_word.push_back(amplitude_seen);
       chip_count_word.push_back(chip_count);
-      make_half(low, span_low, chip_low, table_low);
-      make_half(high, span_high, chip_high, table_high);
+      make_half(low, span_low, guard_low, chip_low, table_low);
+      make_half(high, span_high, guard_high, chip_high, table_high);
       table_word.push_back({table_high, table_low});
       wave_word.push_back({high, low});
       span_word.push_back({span_high, span_low});
+      guard_word.push_back({guard_high, guard_low});
       chips_word.push_back({chip_high, chip_low});
       words_made++;
     endfunction
@@ -1336,7 +1365,8 @@ package sic_lane_model_pkg;
       result.wave = wave;
       result.span = span_word[word];
       for (int k = 0; k < 8; k++) begin
-        result.clean[8 * k +: 8] = clean_sample(window[8 * k +: 8], pass.acquire ? 8'd0 : wave[8 * k +: 8]);
+        result.clean[8 * k +: 8] = clean_sample(window[8 * k +: 8], pass.acquire ? 8'd0 : wave[8 * k +: 8],
+                                                !pass.acquire && guard_word[word][k / 2]);
       end
       result.excluded = excluded(result.index, in);
       result.word_valid = pass.feed && !result.excluded;

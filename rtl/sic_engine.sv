@@ -13,6 +13,7 @@ module sic_engine (
   input  logic        pass_end,             // pulse after a window or block pass's last word
   input  logic        mode,
   input  logic        header,
+  input  logic        final_span,           // the span ends the telegram
   input  logic [15:0] pass_first,           // sample indices, low bits
   input  logic [15:0] span_start,
   input  logic [11:0] span_frac,
@@ -75,6 +76,8 @@ module sic_engine (
   logic [7:0]         index_b;
   logic               span_a;
   logic               span_b;
+  logic               guard_a;
+  logic               guard_b;
   logic               correct;
   logic signed [19:0] carrier_delta;
   logic signed [23:0] trim_delta;
@@ -91,6 +94,7 @@ module sic_engine (
     .regen         (regen),
     .mode          (mode),
     .header        (header),
+    .final_span    (final_span),
     .pass_first    (pass_first),
     .span_start    (span_start),
     .span_frac     (span_frac),
@@ -108,6 +112,8 @@ module sic_engine (
     .index_b       (index_b),
     .span_a        (span_a),
     .span_b        (span_b),
+    .guard_a       (guard_a),
+    .guard_b       (guard_b),
     .index_chip    (index_chip),
     .correct       (correct),
     .carrier_delta (carrier_delta),
@@ -146,6 +152,7 @@ module sic_engine (
   logic [3:0] s5_negative;
   logic       s5_span_a;
   logic       s5_span_b;
+  logic [1:0] s5_guard;
   logic       s5_chip;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +171,7 @@ module sic_engine (
     s5_negative <= table_negative;
     s5_span_a <= span_a;
     s5_span_b <= span_b;
+    s5_guard <= {guard_b, guard_a};
     s5_chip <= index_chip;
   end
 
@@ -216,6 +224,7 @@ module sic_engine (
   logic [31:0] s6_q_b;
   logic        s6_span_a;
   logic        s6_span_b;
+  logic [1:0]  s6_guard;
   logic        s6_chip;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,6 +242,7 @@ module sic_engine (
     s6_q_b <= product(factor_q_b, s5_sin_b & {7{s5_span_b}}, s5_negative[2] && s5_span_b);
     s6_span_a <= s5_span_a;
     s6_span_b <= s5_span_b;
+    s6_guard <= s5_guard;
     s6_chip <= s5_chip;
   end
 
@@ -269,6 +279,7 @@ module sic_engine (
   logic        s7_valid;
   logic [31:0] s7_half;
   logic [1:0]  s7_span;
+  logic [1:0]  s7_guard;
   logic        s7_chip;
   logic        s7_second;
 
@@ -283,6 +294,7 @@ module sic_engine (
   always_ff @(posedge clk) begin
     s7_half <= {scale(s6_i_b), scale(s6_q_b), scale(s6_i_a), scale(s6_q_a)};
     s7_span <= {s6_span_b, s6_span_a};
+    s7_guard <= s6_guard;
     s7_chip <= s6_chip;
 
     s7_second <= half_pipe[6];
@@ -291,12 +303,14 @@ module sic_engine (
   // WORD ASSEMBLY
   logic [31:0] low_half;
   logic [1:0]  low_span;
+  logic [1:0]  low_guard;
   logic        low_chip;
 
   always_ff @(posedge clk) begin
     if (s7_valid && !s7_second) begin
       low_half <= s7_half;
       low_span <= s7_span;
+      low_guard <= s7_guard;
       low_chip <= s7_chip;
     end
   end
@@ -304,6 +318,7 @@ module sic_engine (
   // WAVE FIFO
   logic [63:0] fifo_wave [FIFO_DEPTH];
   logic [3:0]  fifo_span [FIFO_DEPTH];
+  logic [3:0]  fifo_guard [FIFO_DEPTH];
   logic [1:0]  fifo_chips [FIFO_DEPTH];   // chips of samples 0 and 2
 
   logic [1:0]  fifo_write;
@@ -341,6 +356,7 @@ module sic_engine (
     if (fifo_push) begin
       fifo_wave[fifo_write] <= {s7_half, low_half};
       fifo_span[fifo_write] <= {s7_span, low_span};
+      fifo_guard[fifo_write] <= {s7_guard, low_guard};
       fifo_chips[fifo_write] <= {s7_chip, low_chip};
     end
   end
@@ -354,6 +370,7 @@ module sic_engine (
   logic [63:0] head_wave;
   logic [63:0] subtract_wave;
   logic [3:0]  head_span;
+  logic [3:0]  head_guard;
   logic [1:0]  head_chips;
   logic [3:0]  after_select [4];            // one-hot fifo_read + 1, a copy per slice
   logic [3:0]  after_select_next;
@@ -363,6 +380,7 @@ module sic_engine (
 
   assign head_span = wave_available ? fifo_span[fifo_read] : '0;
   assign head_chips = fifo_chips[fifo_read];
+  assign head_guard = (wave_available && !acquire) ? fifo_guard[fifo_read] : '0;
 
   always_comb begin
     after_select_next = after_select[0];
@@ -424,8 +442,9 @@ module sic_engine (
 
   // Each sample is subtracted in two nibbles, the upper one for both borrows, so that no borrow
   // chain is longer than four bits. The window word comes straight from the crossbar, so this
-  // path must stay short.
-  function automatic logic [7:0] clean_sample(input logic [7:0] window, input logic [7:0] wave);
+  // path must stay short. The guard comes from flops and only forces the result to zero.
+  function automatic logic [7:0] clean_sample(input logic [7:0] window, input logic [7:0] wave,
+                                              input logic guard);
     logic [4:0] low;
     logic [3:0] high_carry;
     logic [3:0] high_borrow;
@@ -436,7 +455,9 @@ module sic_engine (
     high_borrow = window[7:4] + ~wave[7:4];
     difference = {low[4] ? high_carry : high_borrow, low[3:0]};
     overflow = (window[7] != wave[7]) && (difference[7] != window[7]);
-    if (!overflow) begin
+    if (guard) begin
+      clean_sample = 8'd0;
+    end else if (!overflow) begin
       clean_sample = difference;
     end else if (window[7]) begin
       clean_sample = 8'h80;
@@ -447,7 +468,7 @@ module sic_engine (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      clean_word[8*k +: 8] = clean_sample(rsp_data[8*k +: 8], subtract_wave[8*k +: 8]);
+      clean_word[8*k +: 8] = clean_sample(rsp_data[8*k +: 8], subtract_wave[8*k +: 8], head_guard[k / 2]);
     end
   end
 

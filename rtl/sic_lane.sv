@@ -961,6 +961,7 @@ module sic_lane #(
     .pass_end       (pass_end),
     .mode           (rq_mode),
     .header         (rq_block == 5'd0),
+    .final_span     (last_span),
     .pass_first     (pass_start_index[15:0]),
     .span_start     (rq_start),
     .span_frac      (rq_frac),

@@ -9,6 +9,7 @@ module sic_nco (
   input  logic               regen,
   input  logic               mode,
   input  logic               header,
+  input  logic               final_span,       // the span ends the telegram
   input  logic [15:0]        pass_first,       // index of the pass's first sample, low bits
   input  logic [15:0]        span_start,
   input  logic [11:0]        span_frac,
@@ -30,6 +31,8 @@ module sic_nco (
   output logic [7:0]         index_b,
   output logic               span_a,
   output logic               span_b,
+  output logic               guard_a,          // cleaned sample set to zero
+  output logic               guard_b,
   output logic               index_chip,       // chip of sample a
 
   // loop corrections
@@ -42,6 +45,12 @@ module sic_nco (
   localparam logic [19:0] DEV_T = 20'd131072;     // 50 kHz at 400 kS/s, 2 pi is 2^20
   localparam logic [19:0] DEV_C = 20'd117965;     // 45 kHz
   localparam logic [19:0] ROUND_BIAS = 20'd2048;  // rounds the accumulator to the table index
+
+  // The telegram's first and final edges are estimated to a few hundredths of a sample. A sample
+  // within this distance of either edge is set to zero, because subtracting it in full, or leaving
+  // it, puts a whole sample of the strong telegram into the cleaned window when the estimate falls
+  // on the wrong side of that sample.
+  localparam int EDGE_GUARD = 512;                // 1/8 sample in 1/4096
 
   // LOOP STATE
   logic [19:0]        accumulator;
@@ -73,6 +82,9 @@ module sic_nco (
   logic [26:0]        addend;        // partial step at the current weight
   logic               carry;         // carry out of the product's low half
   logic [11:0]        lead;
+  logic               lead_two;
+  logic               guard_first;      // the span's first sample lies near the telegram's first edge
+  logic               guard_before;     // so does the sample before it
   logic               lead_zero;        // flags of lead and of the chip count, formed with them
   logic               lead_low;
   logic               next_done;
@@ -91,6 +103,10 @@ module sic_nco (
   logic signed [15:0] lead_full;
   logic signed [15:0] offset_full;
   logic signed [16:0] pos_clamped;
+
+  function automatic logic near_edge(input logic signed [16:0] position);
+    near_edge = (position >= -signed'(17'(EDGE_GUARD))) && (position < signed'(17'(EDGE_GUARD)));
+  endfunction
 
   assign weight_bit = 3'(setup_step - 4'd4);
   assign lead_full = signed'(first - pass_first);
@@ -134,6 +150,8 @@ module sic_nco (
       end
       4'd2: begin
         pos_first <= (setup_kind == 2'd2) ? end_pos : pos_clamped;
+        guard_first <= header && (setup_kind != 2'd2) && (lead_full >= 0) && near_edge(pos_clamped);
+        guard_before <= header && (setup_kind != 2'd2) && (lead_full > 0) && near_edge(pos_clamped - 17'sd4096);
         if (lead_full < 0) begin
           lead_start <= 12'd0;
         end else if (lead_full > 16'sd4095) begin
@@ -249,12 +267,15 @@ module sic_nco (
   logic [5:0] s0_frac_b;
   logic       s0_span_a;
   logic       s0_span_b;
+  logic       s0_guard_a;
+  logic       s0_guard_b;
 
   always_ff @(posedge clk) begin
     if (setup_step == 4'd3) begin
       lead <= lead_start;
       lead_zero <= (lead_start == 12'd0);
       lead_low <= (lead_start <= 12'd1);
+      lead_two <= (lead_start == 12'd2);
       next_done <= (12'd1 >= total_chips);
       all_done <= (total_chips == 12'd0);
       pos <= pos_first - 17'sd4096;
@@ -283,6 +304,7 @@ module sic_nco (
       lead <= (lead >= 12'd2) ? lead - 12'd2 : 12'd0;
       lead_zero <= (lead <= 12'd2);
       lead_low <= (lead <= 12'd3);
+      lead_two <= (lead == 12'd4);
       started <= started || active_a || active_b;
       chip_count <= (edge_a || edge_b) ? count_next : chip_count;
       if (edge_a || edge_b) begin
@@ -374,7 +396,24 @@ module sic_nco (
     end
   end
 
+  // EDGE GUARD
+  // Sample b can lie near the final edge only if sample a holds no edge, since a chip is longer
+  // than a sample
+  logic               guard_start_a;
+  logic               guard_start_b;
+  logic               guard_end_a;
+  logic               guard_end_b;
+  logic signed [16:0] final_b;
+
+  assign guard_start_a = (guard_first && active_a && !started) || (guard_before && regen && lead_low && !lead_zero);
+  assign guard_start_b = (guard_first && active_b && !started && !active_a) || (guard_before && regen && lead_two);
+  assign final_b = active_a ? edge_two : edge_one;
+  assign guard_end_a = final_span && active_a && count_next_done && near_edge(edge_one);
+  assign guard_end_b = final_span && active_b && !edge_a && count_next_done && near_edge(final_b);
+
   always_ff @(posedge clk) begin
+    s0_guard_a <= guard_start_a || guard_end_a;
+    s0_guard_b <= guard_start_b || guard_end_b;
     s0_span_a <= active_a && !(edge_a ? count_next_done : count_done);
     s0_span_b <= active_b && !((edge_a || edge_b) ? count_next_done : count_done);
     s0_kind_a <= !active_a ? 2'd0 : (!started ? first_kind : (edge_a ? 2'd3 : 2'd1));
@@ -428,6 +467,7 @@ module sic_nco (
   logic [19:0] s1_step_b;
   logic        s1_span_a;
   logic        s1_span_b;
+  logic [1:0]  s1_guard;
   logic        s1_chip;
   logic        s1_edge_a;
   logic        s1_edge_b;
@@ -450,6 +490,7 @@ module sic_nco (
     s1_span_a <= s0_span_a;
     s1_chip <= s0_chip_a;
     s1_span_b <= s0_span_b;
+    s1_guard <= {s0_guard_b, s0_guard_a};
   end
 
   // S2 EDGE, TRIM AND PAIR SUM
@@ -458,6 +499,7 @@ module sic_nco (
   logic [19:0] s2_pair;
   logic        s2_span_a;
   logic        s2_span_b;
+  logic [1:0]  s2_guard;
   logic        s2_chip;
   logic [19:0] trim_step;
   logic [19:0] trim_a;
@@ -486,6 +528,7 @@ module sic_nco (
     s2_span_a <= s1_span_a;
     s2_chip <= s1_chip;
     s2_span_b <= s1_span_b;
+    s2_guard <= s1_guard;
   end
 
   // S3 ACCUMULATE
@@ -494,6 +537,7 @@ module sic_nco (
   logic [19:0] s3_acc_b;
   logic        s3_span_a;
   logic        s3_span_b;
+  logic [1:0]  s3_guard;
   logic        s3_chip;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -517,6 +561,7 @@ module sic_nco (
     s3_span_a <= s2_span_a;
     s3_chip <= s2_chip;
     s3_span_b <= s2_span_b;
+    s3_guard <= s2_guard;
   end
 
   // S4 CARRIER
@@ -534,6 +579,7 @@ module sic_nco (
     span_a <= s3_span_a;
     index_chip <= s3_chip;
     span_b <= s3_span_b;
+    {guard_b, guard_a} <= s3_guard;
   end
 
   // LOOP STATE UPDATE
