@@ -122,6 +122,8 @@ The cleaned-word stream for the residual model is every ``land`` result with ``w
 
 Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check). The lane hands on the end of a window or block pass that stops before its span's final edge (chapter Units and interfaces, section Lanes), and so does the model by default. ``+unfinished_end=0`` makes the model keep an older pass's end instead, as the lane did before that change, for records of that RTL. The lane sets that end a cycle after the pass's F record, and the model reports its end before the option acts, so the F record of such a pass still shows the older end and the next continued block's records check the new one.
 
+The model sets a sample to zero near a telegram's first or final edge as the lane does (chapter Units and interfaces, section Lanes), with the guard formed in the same half-word as the span bits. ``+edge_guard=N`` sets the distance to N/4096 sample, and ``+edge_guard=0`` replays records of RTL without the guard. The trace keeps no guard field, so the cleaned words check it.
+
 With ``+wave_dump=FILE`` the model bench also writes every word that the model lands, with its index, window word, regenerated wave, span bits and cleaned word, and the pass's type. ``make span-replay`` reads it to measure a changed span against the true telegram (run record Lane redesign, The preempted span).
 
 What it leaves out

@@ -143,6 +143,8 @@ SIC lanes
 
 The engine reads one word and writes it back later, one word every two cycles with read and write slots interleaved. The latency from a word's read to its write-back is odd and at most 7 cycles, within the 8 that the statement of work allows, and it is exactly 7: the crossbar and the window port each register the lane's request before the macro, the port captures ``A_DOUT``, and the lane's own stages make up the rest. The phase accumulator advances two samples in one cycle. The waveform is regenerated from the preamble, the sync and the block's chips, with the deviation and frequency offset per sample, a sine and cosine table and the amplitude, and is subtracted with saturation. A decision-directed loop tracks carrier phase and amplitude along the block, because a 10 Hz offset error turns the phase by 0.14 rad over a 216-chip block.
 
+A telegram's first and final chip edges are estimates, and their error reaches about 0.08 sample. A sample that lies within 1/8 sample of either estimated edge (from 1/8 before the edge up to, but not including, 1/8 after it) is therefore set to zero in the window instead of being subtracted or left. The error that such a sample leaves is then at most the weaker telegram's own sample there, where a whole sample of the stronger telegram would otherwise remain or be added. Edges between the blocks of one telegram are not guarded, since the stronger telegram goes on at full level on both sides of them.
+
 The residual demodulator has a front end of two samples per cycle, followed by the chip-level functions of ``live_dmd`` for one channel. Its state is kept between passes, and on the first pass it searches the whole window for sync. Its records carry the lane's number.
 
 Frame buffer

@@ -146,6 +146,13 @@ A block pass that continues the previous block of the same telegram does not sta
 
 Edge corrections whose words land after the pass's last half-word do not move the position handed on. The next continued block then regenerates its first chip from that chip's remaining part, as after a pass that finished.
 
+The edge guard (Girder-SIC specification, section Units, SIC lanes) is formed in ``sic_nco`` beside the span bits and travels with them to the subtraction. Positions are those of the timing state, in 1/4096 sample, and a sample is near an edge when its position relative to that edge lies in [-512, 512). A guarded sample's cleaned value is 0 in the write-back and in the words fed to ``res_dmd``, and it adds nothing to the loop errors. The guard applies in these cases:
+
+- the first sample of a block-0 span that is not continued, and the sample before it, each when near the span's first edge (from ``sic_req_start`` and ``sic_req_start_frac``), provided that the sample lies in the pass;
+- a sample near the final edge of the telegram's last block, on either side, as the lane's timing state places that edge.
+
+An acquisition read ignores the guard, and a pass with regeneration off has none.
+
 ``res_dmd`` inside the lane has this boundary:
 
 =========================  ====  ============  =====================================================
