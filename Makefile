@@ -31,10 +31,9 @@ bench-faults: bench-build
 # shortened) and a run with no BENCH verdict. A listed run that is not in COLLISION_RUNS is run too.
 COLLISION_RUNS = collision_rate_mix collision_last_block
 
-# Both runs miss on the RTL of e275fca (runs/collision_cases.rst). collision_rate_mix reads 2 of the
-# weaker telegram's 3 blocks with a good CRC, and collision_last_block reads the weaker telegram in 7 of
-# its 12 draws, where the specification's collision figure needs every block and 11 draws.
-COLLISION_MISSES = collision_rate_mix collision_last_block
+# collision_rate_mix misses on the RTL of 8fc3f14 (runs/lane_edge_guard.rst). It reads 2 of the weaker
+# telegram's 3 blocks with a good CRC, where the specification's collision figure needs every block.
+COLLISION_MISSES = collision_rate_mix
 
 bench-collisions: bench-build
 	failed=0; for run in $(COLLISION_RUNS) $(filter-out $(COLLISION_RUNS),$(COLLISION_MISSES)); do \
