@@ -112,10 +112,21 @@ The lane model replays the collision, review, residual and random_collision ``+s
 
 The review trace holds no guarded sample.
 
+The joined lane and residual models pass on the guarded RTL too (run lane_join, ``scripts/lane_model_sweep.sh check build/lane_join 1``, the script of ``make lane-join-check`` at one job on 15a9b28)::
+
+  collision: RTL BENCH PASS, joined model LANE JOIN PASS in 0.64 s
+  review: RTL BENCH FAIL 3 failed checks in review, joined model LANE JOIN PASS in 0.69 s
+  residual: RTL BENCH FAIL 1 failed checks in residual, joined model LANE JOIN PASS in 0.43 s
+  random_collision +seed=1: RTL BENCH FAIL 3 failed checks in random_collision, joined model LANE JOIN PASS in 1.50 s
+  join: 100 fields, 4366448 values compared, 0 mismatches
+  LANE JOIN CHECK PASS
+
+The bench verdicts of residual and random_collision in these traces were not compared with main's, which fails both runs as listed in the pending list.
+
 Not run, and weaknesses
 -----------------------
 
-- No synthesis, layout or timing was run on the guard. The extra AND level on the subtraction's path from the crossbar register and the size growth were not measured.
+- Only a generic Yosys synthesis of ``sic_engine`` with ``sic_nco`` was run (``synth -flatten``, then ``abc -g simple``, not the kit's cells): 14,905 cells against 14,727 on main, 1,950 flops against 1,913, and the longest path stays at 48 levels in both. Sign-off's size check, layout and timing were not run, so the extra AND level on the subtraction's path from the crossbar register is not timed.
 - The two edges of a span that is not the telegram's first or last are not guarded, and a block pass that starts afresh (setup kind 1) inside a telegram can still leave or double a sample at a block edge.
 - A sample of the weaker telegram is lost wherever a guarded edge lies under it.
 - Half the regenerated sample was judged from the error levels and not run.
