@@ -79,7 +79,7 @@ With the guard, a trace of collision_last_block ``+seed=1`` (trace bench of 8fc3
 
 In ``+seed=2`` with the guard, draw 3 writes no residual record at all, as on main, so the weaker sync is not found there. That miss was not traced.
 
-Collision sweep, 50 seeds of 12 cases at the specification's run lengths (``make collision-sweep SWEEP_JOBS=3``). The baseline is main's RTL with the same bench (sweep_spec_lengths, bench of 87fbc8c, whose only difference from 15a9b28's bench is the class figure that the bench prints), and the guard is run sweep_guard (5,044 s)::
+Collision sweep, 50 seeds of 12 cases at the specification's run lengths (``make collision-sweep SWEEP_JOBS=3``, summary in runs/collision_sweep_edge_guard.txt). The baseline is main's RTL with the same bench (sweep_spec_lengths, bench of 87fbc8c, whose only difference from 15a9b28's bench is the class figure that the bench prints), and the guard is run sweep_guard (5,044 s)::
 
   sweep: 50 runs of 12 cases at 2500 ns per sample in 5044 s with /work/h-lane/build/sweep_guard/obj/bench
 
