@@ -79,12 +79,12 @@ With the guard, a trace of collision_last_block ``+seed=1`` (trace bench of 8fc3
 
 In ``+seed=2`` with the guard, draw 3 writes no residual record at all, as on main, so the weaker sync is not found there. That miss was not traced.
 
-Collision sweep, 50 seeds of 12 cases at the specification's run lengths (``make collision-sweep SWEEP_JOBS=3``, summary in runs/collision_sweep_edge_guard.txt). The baseline is main's RTL with the same bench (sweep_spec_lengths, bench of 87fbc8c, whose only difference from 15a9b28's bench is the class figure that the bench prints), and the guard is run sweep_guard (5,044 s)::
+Collision sweep, 50 seeds of 12 cases at the specification's run lengths (``make collision-sweep SWEEP_JOBS=3``, summary in runs/collision_sweep_edge_guard.txt). The baseline is main's RTL with the same bench (run sweep_spec, runs/collision_sweep_spec_lengths.txt, bench of 87fbc8c, whose only difference from 15a9b28's bench is the class figure that the bench prints), and the guard is run sweep_guard (5,044 s)::
 
   sweep: 50 runs of 12 cases at 2500 ns per sample in 5044 s with /work/h-lane/build/sweep_guard/obj/bench
 
 =================  =====  ==================  ===========  =============
-class              cases  sweep_spec_lengths  sweep_guard  specification
+class              cases  sweep_spec          sweep_guard  specification
 =================  =====  ==================  ===========  =============
 stronger_first     100    83                  83           0.917
 weaker_first       80     43                  44           0.917
@@ -131,4 +131,4 @@ Not run, and weaknesses
 - A sample of the weaker telegram is lost wherever a guarded edge lies under it.
 - Half the regenerated sample was judged from the error levels and not run.
 - The traces that set the guard distance are of one bench case (24 edges). Edges estimated worse than 1/8 sample still leave a whole sample.
-- The sweep baseline was read from the run folder of the same sweep on main's RTL, not rerun here.
+- The sweep baseline was not rerun here. The case-by-case comparison reads the CASE lines of sweep_spec's run logs.
