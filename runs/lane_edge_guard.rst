@@ -67,6 +67,12 @@ bench_main is ``make bench-faults bench-collisions FAULT_BENCH=build/bench_main 
   collision_rate_mix: BENCH FAIL 1 failed checks in collision_rate_mix (known miss)
   collision_last_block: BENCH PASS
 
+After the merge of the bench run collision_sync_block1 (b212466), ``make bench-collisions FAULT_BENCH=build/bench_merged BENCH_JOBS=2`` (run cases_merged) exits 0 with both remaining runs listed. collision_sync_block1 reads none of the weaker telegram's 3 blocks, as on main, where the cause lies in the residual search and not in the lane::
+
+  collision_rate_mix: BENCH FAIL 1 failed checks in collision_rate_mix (known miss)
+  collision_last_block: BENCH PASS
+  collision_sync_block1: BENCH FAIL 3 failed checks in collision_sync_block1 (known miss)
+
 The review run (``+test=review``) fails on both in the same three checks, the level rounding's known loss::
 
   CHECK FAIL 5001580.9 ns: case 2: the preempted block 1 is not recovered from the residual
