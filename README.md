@@ -12,14 +12,15 @@ The picture is the final database of run r18 with the core fill cells left out (
 
 The last finished layout is run r18, `make signoff` from an empty build folder on commit d5d3927 (runs/r18.rst). Its sign-off gave SIGNOFF FAIL. 23 groups pass, among them slack, drc, lvs and rtl. The record group fails on the count of endpoints under timing exceptions (7,338 against the 7,250 recorded from r17), and size, bench, coverage, mutants, gatesim and electrical are open on their pending rows. That count is the RTL's 6,430 plus the input pins of the sink diodes that the placement puts on excepted nets, so it changes with every layout (runs/excepted_endpoints.rst), and the record is renewed from the next layout. Every own check passes but the routed floorplan check. The last layout whose sign-off did not fail is run r17 (commit 287413f, with the RTL of a8b545a), which gave SIGNOFF OPEN.
 
-Main's RTL has two mends that r18 lacks, and neither has been laid out:
+Main's RTL has three mends that r18 lacks, and none has a finished layout:
 
 - A lane pass that ends before its block's last edge hands on the next sample, the chip in progress and the edge, so the next block of the same telegram no longer starts from an older pass's end (commit 385f4b1, runs/lane_short_pass.rst).
 - The residual demodulator rounds its level step instead of flooring it, which had moved its slicing point towards the minus level (commit dbf1b95, runs/residual_decisions.rst).
+- The lane sets a sample within 1/8 sample of a telegram's estimated first or final edge to zero in the cleaned window, where it had left the stronger telegram's edge sample at full level whenever the estimate fell on the wrong side of a sample instant (commit 8fc3f14, runs/lane_edge_guard.rst).
 
-At the flow's 8 threads this RTL reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). Detailed route, the ECO and sign-off have not been run on it.
+At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). The edge guard has been through no flow step.
 
-The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. On main's RTL the collision sweep meets it with the stronger telegram first and with the weaker sync in the stronger telegram's last block, and misses it with the weaker telegram first, with the weaker sync in block 0 and in the shifted review cases. The bench runs collision_rate_mix and collision_last_block, two stronger-first collisions inside the figure, fail and are listed as known misses (runs/collision_cases.rst, runs/collision_case_trace.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
+The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. The collision sweep plays the specification's run lengths (a stronger telegram of L = 70 and a weaker one of L = 40, or 60 when it comes first). On main's RTL it meets the figure only with the weaker sync in the stronger telegram's last block, and misses it with the stronger first, the weaker first, the weaker sync in block 0 and the shifted review cases (run sweep_guard, runs/lane_edge_guard.rst, runs/collision_sweep_spec_lengths.rst). The bench runs collision_rate_mix and collision_sync_block1, two stronger-first collisions inside the figure, fail and are listed as known misses, and collision_last_block passes (runs/collision_cases.rst). The residual demodulator's search was traced on the block-1 collision and left unchanged (runs/residual_sync_timing.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
 
 ## Targets
 
@@ -35,9 +36,9 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
-| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; the 2 collision runs fail as listed misses; 89.1 s in CI run ci4, 70.7 s in ci3, 64.8 s in ci1 |
+| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; of the 3 collision runs collision_last_block passes and 2 fail as listed misses; 89.1 s in CI run ci4, 70.7 s in ci3, 64.8 s in ci1 |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
-| collision figure | 11 of 12 | a miss: weaker first 0.66, sync in block 0 0.84, shifted review 0.40; stronger first and sync in the last block 0.93 on main's RTL (sweep_rtl and sweep_e275, 435 of 600); 412 of 600 on r18's RTL (sweep_s18) |
+| collision figure | 11 of 12, at L = 70 and 40 (60 first) | a miss on main's RTL (sweep_guard, 411 of 600): stronger first 0.83, weaker first 0.55, sync in block 0 0.75, shifted review 0.40; sync in the last block 0.95 meets it. 406 of 600 before the edge guard (sweep_spec) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
 
 ## Open items
@@ -46,8 +47,8 @@ Each item stands in signoff/pending with its figure and record.
 
 | item | figure |
 |---|---|
-| collision figure | 435 of 600 drawn cases on main's RTL (sweep_rtl), weaker first 0.66, sync in block 0 0.84, shifted review 0.40 |
-| collision runs | on main's RTL collision_rate_mix reads 2 of the weaker telegram's 3 blocks, and collision_last_block the weaker telegram in 7 of 12 draws, where the reference model reads 8 (run cases_e275) |
+| collision figure | 411 of 600 drawn cases at the specification's run lengths on main's RTL (sweep_guard), stronger first 0.83, weaker first 0.55, sync in block 0 0.75, shifted review 0.40 |
+| collision runs | on main's RTL collision_rate_mix reads 2 of the weaker telegram's 3 blocks, and collision_sync_block1 gives no record of the weaker telegram (run cases_merged) |
 | review run | review case 2 loses its block 1 on two thin chips since the level rounding |
 | random_collision | cases 4 and 5 of seed 1 each lose a block that the reference model recovers |
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
@@ -65,10 +66,10 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 
 | command | does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the collision runs collision_rate_mix and collision_last_block with their known misses (`make bench-collisions`), the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the collision runs collision_rate_mix, collision_last_block and collision_sync_block1 with their known misses (`make bench-collisions`), the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make signoff` | the flow from a clean checkout to GDS and views, `signoff run` and the own checks |
 | `make -f Makefile.flow synth floorplan place cts route eco` | the flow by stage, with the routed ECO rounds |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
-| `make collision-sweep`, `make position-probe` | 600 drawn collisions scored by class, and the 9 dB collision over 31 starts |
+| `make collision-sweep`, `make position-probe` | 600 drawn collisions at the specification's run lengths scored by class, and the 9 dB collision over 31 starts |
 
 rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on b816989 in 23 minutes (run ci4, bench 89.1 s) and on 40f751a in 19 minutes (run ci3, bench 70.7 s). The README's figures are those of the runs that it names, on the commits that it names.
