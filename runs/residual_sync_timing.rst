@@ -106,7 +106,7 @@ The RTL is unchanged. The residual model bench gained ``+chip_dump=FILE``, which
 Not run, and weaknesses
 -----------------------
 
-- The case without any residual record did not come out in these 72 runs, so the long half-chip search that it implies was not observed or traced here. The bench run collision_sync_block1 (run cases_spec, runs/collision_cases.rst), the same placement with carrier phases 3.2 and 2.5 rad and noise seed 931, does end with no residual record on main's RTL. That run was not traced, so whether its residual search stays half a chip off, or the lane never feeds it, is not known.
+- The case without any residual record did not come out in these 72 runs. The bench run collision_sync_block1 (run cases_spec in the run record *Bench collision runs: three collisions below the figure*), the same placement with carrier phases 3.2 and 2.5 rad and noise seed 931, does end with no residual record on main's RTL, and the run record *Trace of collision_sync_block1* traces it. The lane feeds the weaker preamble and sync there, cleaned, and the search loop's rate term leaves the period about 4% short, so the loop slips a chip inside the sync. It is not the long half-chip search that was expected.
 - The candidates were screened only on these 72 open-loop replays and on the four check traces, never in RTL. ``make lane-join-check``, ``make bench-faults``, ``make bench-collisions``, the review run on new RTL and the collision sweep were not run, since no RTL changed.
 - The 28 runs lost in the cleaning belong to the lane and were not traced further here.
 - The copied bench, the model copy with the candidates and the analysis scripts that classified the runs stay in the build folder, outside the repository.
