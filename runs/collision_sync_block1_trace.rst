@@ -27,7 +27,7 @@ Both models reproduce the run. The residual model bench (``res_dmd_model_tb``, b
   join: 87 fields, 1424034 values compared, 0 mismatches
   LANE JOIN PASS
 
-Edge errors against the chips sent come from ``scripts/res_chip_timing.py build/tb1/runs/sb1.chips 3095.4 0.03``. Three short scripts in the build folder, outside the repository, set each search decision against the chip sent, replay the 20-chip sync register from the dump and split the period corrections into their timing-error and rate terms.
+Edge errors against the chips sent come from ``scripts/res_chip_timing.py build/tb1/runs/sb1.chips 3095.4 0.03``. Short scripts in the build folder, outside the repository, set each search decision and each timing error against the chip sent, replay the 20-chip sync register from the dump and split the period corrections into their timing-error and rate terms.
 
 What the lane feeds
 -------------------
@@ -103,9 +103,11 @@ The period moves almost wholly by the rate term. Over chips 0 to 47 the rate ter
 chips           period change   rate term  error term
 ==============  ==============  =========  ==========
 0 to 27         -0.297          -0.307     +0.010
-28 to 47        +0.116          +0.069     +0.047
-0 to 47         -0.180          -0.238     +0.057
+28 to 47        +0.105          +0.069     +0.036
+0 to 47         -0.192          -0.238     +0.046
 ==============  ==============  =========  ==========
+
+The rate steps follow the swings of the measured timing errors. Each correction's error was set against the true edge error of the chip decided three cycles before it. Over chips 8 to 40 the measured errors scatter by 0.64 sample RMS about the true ones, and the rate steps after chips 22 to 25 and 30 came out at 0.064 to 0.094 sample. At chip 30, for example, the measured errors of chips 28 and 30 were -1.36 and +0.20 samples where the true ones were +0.14 and -0.41. The rate step there came out at its limit and shortened the period while the loop was already early.
 
 At a period 4.1% short the loop gains 0.16 sample a chip. The position correction is 1/8 of the error plus 1/128, and it lands three chips after the edge that measured it, so it cannot hold that drift through a stretch of three edges in ten chips.
 
@@ -122,7 +124,7 @@ largest edge error from chip 29 to the sync   0.11 to 1.00 sample     1.86 sampl
 period shortened by the rate term             0.027 to 0.234 sample   0.238 sample
 ============================================  ======================  ==============
 
-The run lies just past the end of the same spread. The two nearest runs are tr3 v_1.5_1.1_811 (3.653, 1.00 sample), which read the weaker telegram, and tr1 v_2.3_1.1_811 (3.677, 0.95 sample), which found the sync and lost block 0. In tr1 v_2.3_5.0_303, a run that read all three blocks, the period at the sync was 3.881 and the edge error stayed within 0.10 sample from chip 37 to the sync, where the register matched with no chip wrong.
+The run lies just past the end of the same spread. Its timing errors scatter by 0.64 sample RMS over chips 8 to 40, against 0.25 to 0.94 (median 0.49) in the 48 runs. The mean magnitude of the search before the weaker start is 2.0 against 1.3 to 2.7, and on the preamble 12.5 against 11.0 to 12.9. The draw therefore differs in its noise and not in its cleaning. The two nearest runs are tr3 v_1.5_1.1_811 (3.653, 1.00 sample), which read the weaker telegram, and tr1 v_2.3_1.1_811 (3.677, 0.95 sample), which found the sync and lost block 0. In tr1 v_2.3_5.0_303, a run that read all three blocks, the period at the sync was 3.881 and the edge error stayed within 0.10 sample from chip 37 to the sync, where the register matched with no chip wrong.
 
 Model settings on the same samples
 ----------------------------------
@@ -152,7 +154,7 @@ Not traced
 ----------
 
 - Only this draw was traced. The other four losses among the 21 scratch draws of the run record *Bench collision runs: three collisions below the figure* were not recorded.
-- The rate detector's inputs (the marks, the applied corrections and the corrections in flight) were not split per edge, so how much of each rate step is noise in the timing error and how much is the pull-in was not measured.
+- The rate detector's own marks and the corrections applied between them were not dumped, so each rate step was not split into its share from the scatter of the timing errors and its share from the pull-in. The pairing of each correction with the chip decided three cycles before it follows the latency table of the chapter *Fixed-point lane model* and was not checked against the RTL's internal signals.
 - The settings above were replayed open loop on this one trace. None was written in RTL or run on the sweep, and no bench, sweep or sign-off run was repeated, since no RTL changed.
 - The netlist was not simulated.
 - The build folder (build/tb1) holds the traces, the model copy for the reference run and the analysis scripts. None of them is in the repository.
