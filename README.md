@@ -31,7 +31,7 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | setup at slow | 0 ns | +0.122 ns, worst of every mode, by sign-off's timing |
 | hold at every corner | 0 ns | +0.051 ns at fast by sign-off's timing |
 | slew, capacitance | Liberty's limits | no core pin over its limit (sign-off, make check-capacitance); the spi_miso pad at 10.25 pF against 10 pF |
-| standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 104,930 synthesised logic cells on main's RTL at e275fca, 104,710 on r18's RTL (sign-off's size check, run size_s20) |
+| standard cells | 32,000 planned, at most 48,000 synthesised | a miss: 105,280 synthesised logic cells on main's RTL at 363f422 (run size_s21), 104,710 on r18's RTL (sign-off's size check, run size_s20) |
 | core utilization | 52% | 55.06% routed, with diodes and ECO cells |
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
@@ -54,7 +54,7 @@ Each item stands in signoff/pending with its figure and record.
 | quiet cancellation, mode T | 1.434 RMS against 1.3, so the residual run fails |
 | coverage, mutants, gatesim | stopped or failing on the runs random_collision, residual and review; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
 | position sensitivity | 29 of 31 starts of the 9 dB collision on main's RTL (record_round), 28 before the level rounding (probe_s12) |
-| size | 104,930 synthesised logic cells on main's RTL at e275fca against at most 48,000 |
+| size | 105,280 synthesised logic cells on main's RTL at 363f422 (size_s21) against at most 48,000 |
 | testbench time | 89.1 s (ci4) and 70.7 s (ci3) on main's RTL, 64.8 s (ci1), against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs (it passed in r18); the lockstep simulation stands in |
