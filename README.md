@@ -36,7 +36,7 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
-| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; of the 3 collision runs collision_last_block passes and 2 fail as listed misses; 89.1 s in CI run ci4, 70.7 s in ci3, 64.8 s in ci1 |
+| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; of the 3 collision runs collision_last_block passes and 2 fail as listed misses; 391 s in CI run ci5 beside a layout run, 89.1 s in ci4, 70.7 s in ci3 |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12, at L = 70 and 40 (60 first) | a miss on main's RTL (sweep_guard, 411 of 600): stronger first 0.83, weaker first 0.55, sync in block 0 0.75, shifted review 0.40; sync in the last block 0.95 meets it. 406 of 600 before the edge guard (sweep_spec) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
@@ -55,7 +55,7 @@ Each item stands in signoff/pending with its figure and record.
 | coverage, mutants, gatesim | stopped or failing on the runs random_collision, residual and review; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
 | position sensitivity | 29 of 31 starts of the 9 dB collision on main's RTL (record_round), 28 before the level rounding (probe_s12) |
 | size | 105,280 synthesised logic cells on main's RTL at 363f422 (size_s21) against at most 48,000 |
-| testbench time | 89.1 s (ci4) and 70.7 s (ci3) on main's RTL, 64.8 s (ci1), against 60 s |
+| testbench time | 391 s (ci5, beside a layout run), 89.1 s (ci4) and 70.7 s (ci3) on main's RTL, against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs (it passed in r18); the lockstep simulation stands in |
 | routed utilization | 55.06% against 52% +- 1, and one of u_win_port5's cells away from its macro's pin edge (check_routed) |
@@ -72,4 +72,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions at the specification's run lengths scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on b816989 in 23 minutes (run ci4, bench 89.1 s) and on 40f751a in 19 minutes (run ci3, bench 70.7 s). The README's figures are those of the runs that it names, on the commits that it names.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on 363f422 in 32 minutes beside a layout run at 8 threads (run ci5, bench 391 s), and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after 363f422 change only the README, the pending list and run records. The README's figures are those of the runs that it names, on the commits that it names.
