@@ -105,3 +105,7 @@ ee_r18b,d5d3927,cts,0.000,0.00,0.050,,,,
 ee_r18b,d5d3927,global_route,-0.250,-21.42,0.050,1,,,
 flowcheck_e275,e275fca,cts,-1.059,-3.55,0.050,,,,
 flowcheck_e275,e275fca,global_route,-0.350,-20.37,0.000,0,,,
+r19,75ea6f0,cts,-1.060,-3.55,0.050,,,,
+r19,75ea6f0,global_route,-0.350,-20.37,0.000,0,,,
+r19,75ea6f0,detail_route,,,,,0,,
+r19,75ea6f0,eco_round1,0.035,0.00,0.011,,,,
