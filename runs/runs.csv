@@ -107,5 +107,6 @@ flowcheck_e275,e275fca,cts,-1.059,-3.55,0.050,,,,
 flowcheck_e275,e275fca,global_route,-0.350,-20.37,0.000,0,,,
 r19,75ea6f0,cts,-1.060,-3.55,0.050,,,,
 r19,75ea6f0,global_route,-0.350,-20.37,0.000,0,,,
-r19,75ea6f0,detail_route,,,,,0,,
-r19,75ea6f0,eco_round1,0.035,0.00,0.011,,,,
+r19,75ea6f0,detail_route,-1.066,,-0.088,,0,,
+r19,75ea6f0,eco_round1,0.035,0.00,0.011,,0,,
+r19,75ea6f0,eco_round2,0.035,0.00,0.011,,0,,
