@@ -110,3 +110,5 @@ r19,75ea6f0,global_route,-0.350,-20.37,0.000,0,,,
 r19,75ea6f0,detail_route,-1.066,,-0.088,,0,,
 r19,75ea6f0,eco_round1,0.035,0.00,0.011,,0,,
 r19,75ea6f0,eco_round2,0.035,0.00,0.011,,0,,
+flowcheck_guard,363f422,cts,0.000,0.00,0.050,,,,
+flowcheck_guard,363f422,global_route,-0.290,-16.00,0.050,0,,,
