@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG := signoff/girder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci check-function bench-build bench-faults bench-collisions check-early signoff clean
+.PHONY: ci check-function bench-build bench-faults bench-collisions bench-start-edge check-early signoff clean
 
 # CI
-ci: check-function bench-faults bench-collisions ci-place check-early
+ci: check-function bench-faults bench-collisions bench-start-edge lane-model-ci ci-place check-early
 
 # Sign-off's bench holds at most twelve runs, so the runs for block ends that meet, a stalled pass, the
 # search limits, block 16, a sync with one chip wrong, the handover of a preempted telegram whose
@@ -49,6 +49,20 @@ bench-collisions: bench-build
 	    *) if [ $$listed = 1 ]; then echo "$$run: $$result (known miss)"; \
 	       else echo "$$run: $$result"; failed=1; fi ;; \
 	  esac; \
+	done; exit $$failed
+
+# Weaker-first collisions whose stronger leading edge lies on a whole sample, the second of a lane
+# sample pair (the bench's case 4 of the collision runs). Each draw, as seed:number, runs from
+# power-on, and each must give both telegrams in full.
+START_EDGE_DRAWS = 15:3 28:5 40:3 43:5 48:3 49:1
+
+bench-start-edge: bench-build
+	failed=0; for draw in $(START_EDGE_DRAWS); do \
+	  seed=$${draw%%:*}; number=$${draw#*:}; log=$(FAULT_BENCH)/start_edge_$${seed}_$$number.log; \
+	  $(FAULT_BENCH)/obj/bench +verilator+seed+1 +test=collision_start_edge +seed=$$seed +first=$$number +draws=1 > $$log 2>&1; \
+	  result=$$(grep -h '^BENCH' $$log || echo "BENCH FAIL no verdict"); \
+	  echo "collision_start_edge draw $$number of seed $$seed: $$result"; \
+	  case "$$result" in "BENCH PASS"*) ;; *) grep -h '^DRAW' $$log; failed=1 ;; esac; \
 	done; exit $$failed
 
 check-function: bond-pad-views
@@ -306,6 +320,16 @@ LANE_MODEL_OUT ?= build/lane_model
 
 lane-model-check:
 	LANE_MODEL_ARGS='$(LANE_MODEL_ARGS)' scripts/lane_model_check.sh $(abspath $(LANE_MODEL_OUT)) $(LANE_MODEL_JOBS)
+
+# In CI: the same comparison on three short runs. The traces of mode_t and collision hold the guard at a
+# telegram's first edge on the second sample of a pair, and those of resets on both samples.
+LANE_MODEL_CI_RUNS = mode_t collision resets
+LANE_MODEL_CI_OUT ?= build/lane_model_ci
+
+.PHONY: lane-model-ci
+
+lane-model-ci:
+	scripts/lane_model_check.sh $(abspath $(LANE_MODEL_CI_OUT)) $(BENCH_JOBS) $(LANE_MODEL_CI_RUNS)
 
 # After lane-model-check: the model bench on the predicted schedule with six edited copies of
 # the collision trace, each of which must end in LANE MODEL FAIL, and on a trace that does not exist

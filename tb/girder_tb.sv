@@ -197,7 +197,8 @@ module girder_tb;
              sram_test_pkg::writebacks, sram_test_pkg::passes_written, sram_test_pkg::latency_max,
              sram_test_pkg::latency_max_contended);
     if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
-                   "record_level", "collision_rate_mix", "collision_last_block", "collision_sync_block1"})
+                   "record_level", "collision_rate_mix", "collision_last_block", "collision_sync_block1",
+                   "collision_start_edge"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -619,6 +620,7 @@ module girder_tb;
       "collision_rate_mix": test_collision_rate_mix();
       "collision_last_block": test_collision_last_block();
       "collision_sync_block1": test_collision_sync_block1();
+      "collision_start_edge": test_collision_start_edge();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -3435,6 +3437,114 @@ module girder_tb;
                     records.count_aborted(BLOCK1_CHANNEL, 0)));
     check_status_clean("after the collision");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
+  endtask
+
+  // Case 4: the weaker-first collision of the collision run's channel 1, with a mode-C telegram 12 dB
+  // down that a mode-T one preempts from 300 samples later, whose leading edge lies on a whole sample.
+  // That edge is then within the span estimate's error of a sample instant, and only the edge guard
+  // keeps the stronger telegram's first sample out of the weaker data under it. The edge lies on
+  // index 3 mod 4, the second sample of a pair. A draw (seed and number, with random_collision's
+  // generator) sets the channel, both carrier phases and the noise, and every draw must give both
+  // telegrams in full. +seed, +first and +draws choose the draws, which follow each other on one
+  // run, so only the first starts from power-on. +position puts the edge on another word position
+  // and +wdb sets the weaker level.
+  localparam int unsigned START_SEED = 15;
+  localparam int START_NUMBER = 3;
+  localparam int START_POSITION = 3;
+  localparam real START_WEAKER_DB = 12.0;
+  localparam real START_WEAKER_LEAD = 20.6;
+  localparam real START_STRONGER_LEAD = 320.0;
+
+  task automatic test_collision_start_edge();
+    int unsigned seed;
+    int first;
+    int draws;
+    int position;
+    real db;
+    int channel;
+    int previous;
+    int weaker_whole;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = START_SEED;
+    if (!$value$plusargs("first=%d", first))
+      first = START_NUMBER;
+    if (!$value$plusargs("draws=%d", draws))
+      draws = 1;
+    if (!$value$plusargs("position=%d", position))
+      position = START_POSITION;
+    if (!$value$plusargs("wdb=%f", db))
+      db = START_WEAKER_DB;
+    watchdog_ns = 2.0e6 + 2.5e6 * draws;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+    previous = -1;
+    weaker_whole = 0;
+
+    for (int number = first; number < first + draws; number++) begin
+      wmbus_tx stronger;
+      wmbus_tx weaker;
+      longint base;
+      real stronger_phase;
+      real weaker_phase;
+      real start;
+      int unsigned noise_seed;
+      string name;
+      int weaker_read;
+      int stronger_read;
+
+      // DRAWS
+      draw_start(seed, number);
+      channel = (previous < 0) ? draw_int(0, 7) : draw_int(0, 6);
+      if (previous >= 0 && channel >= previous)
+        channel++;
+      stronger_phase = draw_real(0.0, 2.0 * PI);
+      weaker_phase = draw_real(0.0, 2.0 * PI);
+      noise_seed = 32'(draw_int(1, 1 << 20));
+      previous = channel;
+
+      // PLACEMENT
+      base = longint'(u_smp.next_index(channel)) - chip_base[channel];
+      start = START_STRONGER_LEAD + real'((4 - base % 4) % 4) + real'(position);
+      weaker = air.place(channel, MODE_C, 10, 23, 1024.0 / (10.0 ** (db / 20.0)), START_WEAKER_LEAD,
+                         -1000.0 - COLLISION_DF_HZ, -0.001, weaker_phase);
+      stronger = air.place(channel, MODE_T, 10, 24, 1024.0, start, -1000.0, -0.047, stronger_phase);
+      if (number == first)
+        check(weaker.block_first_sample(1) > int'(stronger.start) + 192,
+              "start edge case: the stronger telegram does not start inside the weaker block 0");
+
+      // RUN
+      name = $sformatf("start edge draw %0d of seed %0d", number, seed);
+      play(name, air.length() + 100, noise_seed);
+      fast_before_lane(channel, phase_base[channel] + stronger.block_first_sample(0));
+      wait_played(0.0);
+      wait_lanes_free(3000.0, $sformatf("%s, after the weaker telegram", name));
+      stop_draining();
+      drain_all();
+
+      // RESULT
+      weaker_read = blocks_good(channel, weaker);
+      stronger_read = blocks_good(channel, stronger);
+      weaker_whole += (weaker_read == weaker.block_total());
+      $display("DRAW %0d seed %0d ch %0d phases %0.2f %0.2f noise %0d, stronger at %0d (%0d mod 4): stronger %0d/%0d, weaker %0d/%0d, model %0d/%0d %0d/%0d, residual records%s",
+               number, seed, channel, stronger_phase, weaker_phase, noise_seed, base + longint'(start),
+               (base + longint'(start)) % 4, stronger_read, stronger.block_total(), weaker_read, weaker.block_total(),
+               blocks_model(name, channel, 1, stronger), stronger.block_total(), blocks_model(name, channel, 0, weaker),
+               weaker.block_total(), residual_headers(channel));
+      check(stronger_read == stronger.block_total(),
+            $sformatf("collision_start_edge: %s reads %0d of the %0d stronger blocks with a good CRC", name, stronger_read,
+                      stronger.block_total()));
+      check(weaker_read == weaker.block_total(),
+            $sformatf("collision_start_edge: %s reads %0d of the %0d weaker blocks with a good CRC", name, weaker_read,
+                      weaker.block_total()));
+      records.clear();
+      draining = 1'b1;
+    end
+
+    $display("TOTAL collision_start_edge: weaker read in full in %0d of %0d draws", weaker_whole, draws);
+    check_status_clean("after the draws");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after draws that each wait for the lane");
   endtask
 
   // TEST: SPI
