@@ -20,7 +20,7 @@ Main's RTL has three mends that r18 lacks, and none has a finished layout:
 
 At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and was still in the ECO stage when this commit landed, with no final database and no sign-off. With the edge guard, main's RTL reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst), and it has not been routed in detail.
 
-The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. The collision sweep plays the specification's run lengths (a stronger telegram of L = 70 and a weaker one of L = 40, or 60 when it comes first). On main's RTL it meets the figure only with the weaker sync in the stronger telegram's last block, and misses it with the stronger first, the weaker first, the weaker sync in block 0 and the shifted review cases (run sweep_guard, runs/lane_edge_guard.rst, runs/collision_sweep_spec_lengths.rst). The bench runs collision_rate_mix and collision_sync_block1, two stronger-first collisions inside the figure, fail and are listed as known misses, and collision_last_block passes (runs/collision_cases.rst). The residual demodulator's search was traced on the block-1 collision and left unchanged (runs/residual_sync_timing.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
+The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. The collision sweep plays the specification's run lengths (a stronger telegram of L = 70 and a weaker one of L = 40, or 60 when it comes first). On main's RTL it meets the figure only with the weaker sync in the stronger telegram's last block, and misses it with the stronger first, the weaker first, the weaker sync in block 0 and the shifted review cases (run sweep_guard, runs/lane_edge_guard.rst, runs/collision_sweep_spec_lengths.rst). The bench runs collision_rate_mix and collision_sync_block1, two stronger-first collisions inside the figure, fail and are listed as known misses, and collision_last_block passes (runs/collision_cases.rst). The bench run collision_start_edge places a weaker-first collision with the stronger leading edge on a whole sample at the second sample of a lane pair, and `make bench-start-edge` runs six of its draws, each of which must give both telegrams in full. All six pass on main's RTL and fail with the start guard of that sample removed (runs/start_edge_guard.rst). The draws were chosen by a scan with that fault, so they measure no figure. `make lane-model-ci` holds the lane's cleaned samples in mode_t, collision and resets to the fixed-point lane model, which also catches the removal of the first sample's start guard. No port-level run catches that second fault. The residual demodulator's search was traced on the block-1 collision and left unchanged (runs/residual_sync_timing.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
 
 ## Targets
 
@@ -36,7 +36,7 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
-| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; of the 3 collision runs collision_last_block passes and 2 fail as listed misses; 391 s in CI run ci5 beside a layout run, 89.1 s in ci4, 70.7 s in ci3 |
+| testbench | every run, under 60 s | on main's RTL 9 of 12 sign-off runs pass, and residual, random_collision and review fail; the 7 fault runs pass; of the 3 collision runs collision_last_block passes and 2 fail as listed misses; the 6 start-edge draws and the lane model on 3 runs pass (runs/start_edge_guard.rst); 391 s in CI run ci5 beside a layout run, 89.1 s in ci4, 70.7 s in ci3 |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12, at L = 70 and 40 (60 first) | a miss on main's RTL (sweep_guard, 411 of 600): stronger first 0.83, weaker first 0.55, sync in block 0 0.75, shifted review 0.40; sync in the last block 0.95 meets it. 406 of 600 before the edge guard (sweep_spec) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
@@ -66,7 +66,7 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 
 | command | does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the collision runs collision_rate_mix, collision_last_block and collision_sync_block1 with their known misses (`make bench-collisions`), the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seven fault runs, the collision runs collision_rate_mix, collision_last_block and collision_sync_block1 with their known misses (`make bench-collisions`), the six start-edge draws (`make bench-start-edge`), the lane model on mode_t, collision and resets (`make lane-model-ci`), the flow through global placement with the floorplan check, and `signoff run --early` |
 | `make signoff` | the flow from a clean checkout to GDS and views, `signoff run` and the own checks |
 | `make -f Makefile.flow synth floorplan place cts route eco` | the flow by stage, with the routed ECO rounds |
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
