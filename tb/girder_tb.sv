@@ -3440,7 +3440,7 @@ module girder_tb;
   endtask
 
   // Case 4: the weaker-first collision of the collision run's channel 1, with a mode-C telegram 12 dB
-  // down that a mode-T one preempts from 300 samples later, whose leading edge lies on a whole sample.
+  // down that a mode-T one preempts from about 300 samples later, whose leading edge lies on a whole sample.
   // That edge is then within the span estimate's error of a sample instant, and only the edge guard
   // keeps the stronger telegram's first sample out of the weaker data under it. The edge lies on
   // index 3 mod 4, the second sample of a pair. A draw (seed and number, with random_collision's

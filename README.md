@@ -72,4 +72,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions at the specification's run lengths scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on c9a8687 in 31 minutes with the start-edge draws and the lane model runs (run ci6), on 363f422 in 32 minutes beside a layout run at 8 threads (run ci5, bench 391 s), and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after c9a8687 change only the README and run records. The README's figures are those of the runs that it names, on the commits that it names.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on c9a8687 in 31 minutes with the start-edge draws and the lane model runs (run ci6), on 363f422 in 32 minutes beside a layout run at 8 threads (run ci5, bench 391 s), and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after c9a8687 change only the README, run records and one testbench comment. The README's figures are those of the runs that it names, on the commits that it names.
