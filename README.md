@@ -18,7 +18,7 @@ Main's RTL has three mends that r18 lacks, and none has a finished layout:
 - The residual demodulator rounds its level step instead of flooring it, which had moved its slicing point towards the minus level (commit dbf1b95, runs/residual_decisions.rst).
 - The lane sets a sample within 1/8 sample of a telegram's estimated first or final edge to zero in the cleaned window, where it had left the stronger telegram's edge sample at full level whenever the estimate fell on the wrong side of a sample instant (commit 8fc3f14, runs/lane_edge_guard.rst).
 
-At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and was still in the ECO stage when this commit landed, with no final database and no sign-off. With the edge guard, main's RTL reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst), and it has not been routed in detail.
+At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and stopped in the ECO stage when its session ended, so it has no final database and no sign-off. With the edge guard, main's RTL reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst), and it has not been routed in detail.
 
 The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. The collision sweep plays the specification's run lengths (a stronger telegram of L = 70 and a weaker one of L = 40, or 60 when it comes first). On main's RTL it meets the figure only with the weaker sync in the stronger telegram's last block, and misses it with the stronger first, the weaker first, the weaker sync in block 0 and the shifted review cases (run sweep_guard, runs/lane_edge_guard.rst, runs/collision_sweep_spec_lengths.rst). The bench runs collision_rate_mix and collision_sync_block1, two stronger-first collisions inside the figure, fail and are listed as known misses, and collision_last_block passes (runs/collision_cases.rst). The bench run collision_start_edge places a weaker-first collision with the stronger leading edge on a whole sample at the second sample of a lane pair, and `make bench-start-edge` runs six of its draws, each of which must give both telegrams in full. All six pass on main's RTL and fail with the start guard of that sample removed (runs/start_edge_guard.rst). The draws were chosen by a scan with that fault, so they measure no figure. `make lane-model-ci` holds the lane's cleaned samples in mode_t, collision and resets to the fixed-point lane model, which also catches the removal of the first sample's start guard. No port-level run catches that second fault. The residual demodulator's search was traced on the block-1 collision and left unchanged (runs/residual_sync_timing.rst). The fixed-point models place the shortfall in the lane's span estimate and loops and in the residual demodulator's decisions (runs/lane_bound.rst, runs/lane_residual_split.rst).
 
