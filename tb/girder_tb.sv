@@ -198,7 +198,7 @@ module girder_tb;
              sram_test_pkg::latency_max_contended);
     if (test inside {"mode_t", "mode_c", "collision", "storm", "residual", "review", "sync_position", "handover_passed",
                    "record_level", "collision_rate_mix", "collision_last_block", "collision_sync_block1",
-                   "collision_start_edge"})
+                   "collision_start_edge", "collision_stronger_onset"})
       check(sram_test_pkg::writebacks > 0 && sram_test_pkg::passes_written > 0, "no window write-back checked");
   endtask
 
@@ -621,6 +621,7 @@ module girder_tb;
       "collision_last_block": test_collision_last_block();
       "collision_sync_block1": test_collision_sync_block1();
       "collision_start_edge": test_collision_start_edge();
+      "collision_stronger_onset": test_collision_stronger_onset();
       default:       fail($sformatf("no test named %s", test));
     endcase
     $display("FIGURE cycles %0d", longint'(($realtime - slow_ns) / period_ns + slow_ns / SLOW_PERIOD_NS));
@@ -3183,8 +3184,8 @@ module girder_tb;
   endtask
 
   // TEST: COLLISION CASES
-  // Three stronger-first collisions at df 0 inside the specification's collision figure (chapter Reference
-  // model, Collision performance), where every block of both telegrams must be read with a good CRC. All
+  // Collisions inside the specification's collision figure (chapter Reference model, Collision
+  // performance), where every block of both telegrams must be read with a good CRC. All
   // run with SIC on and the host draining. The reference model's answer is printed beside the chip's,
   // but the records are not held to it.
 
@@ -3545,6 +3546,80 @@ module girder_tb;
     $display("TOTAL collision_start_edge: weaker read in full in %0d of %0d draws", weaker_whole, draws);
     check_status_clean("after the draws");
     expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after draws that each wait for the lane");
+  endtask
+
+  // Case 5: a mode-T telegram of L = 60 at +3% comes first, and a stronger one of L = 70 at -2% and the
+  // same offset starts 630 samples later, 15 dB up, over the weaker block 0's last data chips. On
+  // channel 1 with every window full. The lane's first span then begins where the weaker block 0
+  // ends, so its cleaning of the stronger telegram's first chips decides that block. The carrier
+  // phases and noise seed are one of 24 draws of this placement, one in which the reference model
+  // reads both telegrams in full and the RTL of 8fc3f14 reads no weaker block. +stronger_phase,
+  // +weaker_phase and +noise_seed replace them.
+  localparam int ONSET_CHANNEL = 1;
+  localparam real ONSET_WEAKER_START = 2148.0;
+  localparam real ONSET_STRONGER_START = 2777.9;
+  localparam real ONSET_WEAKER_PHASE = 1.17;
+  localparam real ONSET_STRONGER_PHASE = 5.15;
+  localparam int unsigned ONSET_NOISE_SEED = 690610;
+  localparam real ONSET_DATA_CHIPS = 120.0;   // weaker block 0 ahead of its CRC
+  localparam real ONSET_OVERLAP_CHIPS = 8.0;
+
+  task automatic test_collision_stronger_onset();
+    wmbus_tx stronger;
+    wmbus_tx weaker;
+    wmbus_tx telegrams[2];
+    string roles[2] = '{"weaker", "stronger"};
+    real stronger_phase;
+    real weaker_phase;
+    int unsigned noise_seed;
+    real data_end;
+    if (!$value$plusargs("stronger_phase=%f", stronger_phase))
+      stronger_phase = ONSET_STRONGER_PHASE;
+    if (!$value$plusargs("weaker_phase=%f", weaker_phase))
+      weaker_phase = ONSET_WEAKER_PHASE;
+    if (!$value$plusargs("noise_seed=%d", noise_seed))
+      noise_seed = ONSET_NOISE_SEED;
+    watchdog_ns = 8.0e6;
+    power_on();
+    start_chip();
+    u_smp.start();
+    u_smp.pace(SIC_SLOT_NS);
+
+    step("a mode-T telegram at +3% preempted 15 dB up by one at -2% and the same offset over the end of its block 0 data");
+    weaker = air.place(ONSET_CHANNEL, MODE_T, WEAKER_FIRST_L, 814, 1024.0 / (10.0 ** (RATE_MIX_DB / 20.0)),
+                       ONSET_WEAKER_START, 1500.0, 0.03, weaker_phase);
+    stronger = air.place(ONSET_CHANNEL, MODE_T, STRONGER_L, 812, 1024.0, ONSET_STRONGER_START, 1500.0, -0.02,
+                         stronger_phase);
+    telegrams = '{weaker, stronger};
+    data_end = weaker.start + (SYNC_CHIPS + ONSET_DATA_CHIPS) * weaker.chip_period();
+    check(weaker.block_total() == 5 && stronger.block_total() == 5,
+          $sformatf("stronger onset scenario: %0d and %0d blocks, 5 and 5 expected", weaker.block_total(),
+                    stronger.block_total()));
+    check(weaker.start > 2048.0 && stronger.start < data_end
+          && stronger.start > data_end - ONSET_OVERLAP_CHIPS * weaker.chip_period(),
+          "stronger onset scenario: the weaker telegram starts before the windows are full, or the stronger one does not start over the weaker block 0's last data chips");
+
+    // The weaker block 0 can still pass its CRC, and its request would come before the stronger one's.
+    play("stronger onset", air.length() + 100, noise_seed);
+    fast_before_lane(ONSET_CHANNEL, phase_base[ONSET_CHANNEL] + weaker.block_first_sample(1));
+    wait_played(0.0);
+    wait_lanes_free(3000.0, "after the weaker telegram");
+    stop_draining();
+    drain_all();
+
+    // EVERY BLOCK GOOD
+    foreach (telegrams[k]) begin
+      $display("collision_stronger_onset: %s, %0d of %0d blocks read with a good CRC, the model %0d",
+               describe_tx(roles[k], telegrams[k], phase_base[ONSET_CHANNEL]), blocks_good(ONSET_CHANNEL, telegrams[k]),
+               telegrams[k].block_total(), blocks_model("stronger onset", ONSET_CHANNEL, k, telegrams[k]));
+      for (int b = 0; b < telegrams[k].block_total(); b++)
+        check(count_good(ONSET_CHANNEL, telegrams[k], b) > 0,
+              $sformatf("collision_stronger_onset: %s telegram's block %0d of %0d not read with a good CRC", roles[k], b,
+                        telegrams[k].block_total()));
+    end
+    $display("collision_stronger_onset: residual records%s", residual_headers(ONSET_CHANNEL));
+    check_status_clean("after the collision");
+    expect_reg(REG_DROP_COUNT, 8'd0, "DROP_COUNT after one collision");
   endtask
 
   // TEST: SPI
