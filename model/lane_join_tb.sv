@@ -13,6 +13,8 @@ module lane_join_tb;
   parameter bit ROUND_LEVEL = 1'b1;
   parameter int RATE_SHIFT = 3;
   parameter int RATE_DEAD = 0;
+  parameter int GEAR_STEPS = 0;
+  parameter int GEAR_SHIFT = 4;
 
   localparam int SETTLE_CYCLES = 8;          // records of a pass arrive up to this long after its end
   localparam int SHOWN = 12;
@@ -53,7 +55,8 @@ module lane_join_tb;
   lane_model                   model;
   res_dmd_model #(.FIX_LATENCY(FIX_LATENCY), .LAND_NEXT(LAND_NEXT), .COMPENSATE(COMPENSATE), .SEARCH_GAINS(SEARCH_GAINS),
                   .RATE_TERM(RATE_TERM), .EXACT_LEVEL(EXACT_LEVEL), .ROUND_LEVEL(ROUND_LEVEL),
-                  .RATE_SHIFT(RATE_SHIFT), .RATE_DEAD(RATE_DEAD)) res;
+                  .RATE_SHIFT(RATE_SHIFT), .RATE_DEAD(RATE_DEAD),
+                  .GEAR_STEPS(GEAR_STEPS), .GEAR_SHIFT(GEAR_SHIFT)) res;
   stream_timing                timing = new();
 
   string  lane_path;
@@ -2034,6 +2037,9 @@ module lane_join_tb;
     void'($value$plusargs("latency_edge=%d", model.latency_edge));
     void'($value$plusargs("edge_hold_shift=%d", model.edge_hold_shift));
     res = new(0);
+    void'($value$plusargs("gear_steps=%d", res.gear_steps));
+    void'($value$plusargs("gear_shift=%d", res.gear_shift));
+    void'($value$plusargs("rate_agree=%d", res.rate_agree));
 
     // The idle state's timing comes from the trace unless +plan=predict checks the model's own
     // against it, or +plan=model also runs the model's own follow plans

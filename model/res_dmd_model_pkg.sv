@@ -364,7 +364,9 @@ package res_dmd_model_pkg;
     int RECIPROCAL_BITS = 9,   // significant bits kept of the table's reciprocal, fewer for a smaller product
     bit ROUND_LEVEL = 1'b1,    // level step rounded half up, 0 floors it
     int RATE_SHIFT = 3,        // rate term's gain as a right shift
-    int RATE_DEAD = 0          // rate errors within this many 1/256 sample are not taken, 0 takes all
+    int RATE_DEAD = 0,         // rate errors within this many 1/256 sample are not taken, 0 takes all
+    int GEAR_STEPS = 0,        // search rate steps at RATE_SHIFT before GEAR_SHIFT, 0 keeps RATE_SHIFT
+    int GEAR_SHIFT = 4
   );
 
     localparam int TAU_POS_SHIFT = POS_FRAC - TED_FRAC;
@@ -503,6 +505,9 @@ package res_dmd_model_pkg;
       logic signed [TAU_W-1:0]   tau_held;
       logic [MARK_W-1:0]         edge_held;
       logic [1:0]                last_count;
+      logic [3:0]                gear_count;
+      logic signed [MARK_W-1:0]  rate_prev;
+      logic                      rate_prev_valid;
       logic [MARK_W-1:0]         edge_last;
       logic [MARK_W-1:0]         edge_before;
       logic [2:0]                chip_last;
@@ -580,6 +585,9 @@ package res_dmd_model_pkg;
     bit            keep_samples;
     taken_sample_t taken[$];
     int            events[string];                 // how often each rarer path was taken
+    int            gear_steps = GEAR_STEPS;           // plusargs of the joined model bench
+    int            gear_shift = GEAR_SHIFT;
+    int            rate_agree = 0;                    // rate step only within this of the last error
 
     function new(int lane_number = 0);
       if (LAND_NEXT && FIX_LATENCY != 4) begin
@@ -680,6 +688,8 @@ package res_dmd_model_pkg;
       logic signed [MARK_W-1:0] edge_change;
       logic signed [MARK_W-1:0] rate_error;
       logic signed [MARK_W-1:0] rate_limited;
+      logic                     rate_seen;
+      logic signed [MARK_W-1:0] rate_gap;
       logic signed [POS_W-1:0] rate_pos;
       logic rate_use;
       logic divide_start;
@@ -855,12 +865,16 @@ package res_dmd_model_pkg;
       edge_change = $signed(s.edge_held - s.edge_before);
       rate_error = (edge_change >>> 1) - $signed(s.applied_period - mark_rate.applied_period);
       rate_limited = (rate_error > RATE_LIMIT) ? RATE_LIMIT : (rate_error < -RATE_LIMIT) ? -RATE_LIMIT : rate_error;
-      rate_use = RATE_TERM && (s.last_count == 2'd2) && !tel_active && !s.waiting
-               && (RATE_DEAD == 0 || rate_error > MARK_W'(RATE_DEAD) || rate_error < -MARK_W'(RATE_DEAD))
+      rate_seen = RATE_TERM && (s.last_count == 2'd2) && !tel_active && !s.waiting
                && (mark_rate.chip == s.chip_before + 3'd2)
                && (s.value_delay[FIX_LATENCY-4] == s.value_before);
+      rate_gap = rate_limited - s.rate_prev;
+      rate_use = rate_seen
+               && (RATE_DEAD == 0 || rate_error > MARK_W'(RATE_DEAD) || rate_error < -MARK_W'(RATE_DEAD))
+               && (rate_agree == 0 || (s.rate_prev_valid && rate_gap <= MARK_W'(rate_agree) && rate_gap >= -MARK_W'(rate_agree)));
       rate_pos = '0;
-      if (rate_use) rate_pos = (POS_W'(rate_limited) <<< TAU_POS_SHIFT) >>> RATE_SHIFT;
+      if (rate_use) rate_pos = (POS_W'(rate_limited) <<< TAU_POS_SHIFT)
+                             >>> ((gear_steps != 0 && s.gear_count >= 4'(gear_steps)) ? gear_shift : RATE_SHIFT);
 
       // CORRECTIONS IN FLIGHT
       // Corrections taken at or after the chip's own edge step, or still waiting in the fix
@@ -1129,6 +1143,20 @@ package res_dmd_model_pkg;
         n.last_count = '0;
       end else if (s.tau_ready && s.last_count != 2'd2) begin
         n.last_count = s.last_count + 2'd1;
+      end
+
+      // Study options: the gear counts search rate steps since the loop last met a squelched
+      // chip, a restart or a telegram, and the agreement test holds the last rate error.
+      if (!in.rst_n || s.reset_loop || s.restart || s.preload || tel_active
+          || (s.p_chip && s.p_ted_ready && (s.mag < MAG_W'(SQUELCH << MAG_FRAC)))) begin
+        n.gear_count = '0;
+        n.rate_prev_valid = 1'b0;
+      end else if (s.tau_ready) begin
+        if (rate_use && s.gear_count < 4'(gear_steps)) n.gear_count = s.gear_count + 4'd1;
+        if (rate_seen) begin
+          n.rate_prev = rate_limited;
+          n.rate_prev_valid = 1'b1;
+        end
       end
       if (s.tau_ready) begin
         n.edge_last = s.edge_held;

@@ -16,6 +16,8 @@ module res_dmd_model_tb;
   parameter bit ROUND_LEVEL = 1'b1;
   parameter int RATE_SHIFT = 3;
   parameter int RATE_DEAD = 0;
+  parameter int GEAR_STEPS = 0;
+  parameter int GEAR_SHIFT = 4;
   localparam int SHOW = 5;                         // mismatches printed per field
 
   typedef struct {
@@ -44,7 +46,7 @@ module res_dmd_model_tb;
   real           model_seconds;
 
   res_dmd_model #(FIX_LATENCY, LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL, LAND_REGISTERED, RECIPROCAL_BITS,
-                  ROUND_LEVEL, RATE_SHIFT, RATE_DEAD) model;
+                  ROUND_LEVEL, RATE_SHIFT, RATE_DEAD, GEAR_STEPS, GEAR_SHIFT) model;
 
   // The header names every field of every kind, and a trace from another recorder is refused
   string expected_fields[$] = '{
@@ -567,9 +569,10 @@ module res_dmd_model_tb;
     $display("res_model: run %s, lane %0d, %0d cycles, %0d passes, FIX_LATENCY %0d", run_name, lane, end_cycle,
              passes, FIX_LATENCY);
     if (LAND_NEXT || COMPENSATE || SEARCH_GAINS || !RATE_TERM || EXACT_LEVEL || LAND_REGISTERED || RECIPROCAL_BITS != 9
-        || !ROUND_LEVEL || RATE_SHIFT != 3 || RATE_DEAD != 0) begin
-      $display("res_model: options LAND_NEXT %0d COMPENSATE %0d SEARCH_GAINS %0d RATE_TERM %0d EXACT_LEVEL %0d LAND_REGISTERED %0d RECIPROCAL_BITS %0d ROUND_LEVEL %0d RATE_SHIFT %0d RATE_DEAD %0d",
-               LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL, LAND_REGISTERED, RECIPROCAL_BITS, ROUND_LEVEL, RATE_SHIFT, RATE_DEAD);
+        || !ROUND_LEVEL || RATE_SHIFT != 3 || RATE_DEAD != 0 || GEAR_STEPS != 0) begin
+      $display("res_model: options LAND_NEXT %0d COMPENSATE %0d SEARCH_GAINS %0d RATE_TERM %0d EXACT_LEVEL %0d LAND_REGISTERED %0d RECIPROCAL_BITS %0d ROUND_LEVEL %0d RATE_SHIFT %0d RATE_DEAD %0d GEAR_STEPS %0d GEAR_SHIFT %0d",
+               LAND_NEXT, COMPENSATE, SEARCH_GAINS, RATE_TERM, EXACT_LEVEL, LAND_REGISTERED, RECIPROCAL_BITS, ROUND_LEVEL, RATE_SHIFT, RATE_DEAD,
+               GEAR_STEPS, GEAR_SHIFT);
     end
     $display("res_model: compared %0d chips, %0d corrections, %0d loads, %0d state changes, %0d writes, %0d done pulses",
              compared["chip"], compared["fix"], compared["load"], compared["state"], compared["fbw"], compared["done"]);
