@@ -36,6 +36,8 @@ package sic_lane_model_pkg;
   localparam int AMP_SHIFT = 5;
   localparam int EDGE_SHIFT = 6;
   localparam int EDGE_GUARD = 512;             // samples this near a telegram's first or final edge are set to zero
+  localparam int START_LIMIT = 2047;           // largest start correction of the phase read, 1/4096 sample
+  localparam int START_FLOOR = 256;            // smaller corrections are left out
   localparam bit [19:0] DEV_T = 20'd131072;
   localparam bit [19:0] DEV_C = 20'd117965;
   localparam bit [19:0] ROUND_BIAS = 20'd2048;
@@ -120,6 +122,7 @@ package sic_lane_model_pkg;
     bit [19:0]        carrier;
     bit signed [23:0] trim;
     bit [11:0]        amplitude;
+    bit signed [12:0] start_delta;      // span start correction of the phase read, 1/4096 sample
   } acquire_result_t;
 
   typedef struct {
@@ -302,6 +305,9 @@ package sic_lane_model_pkg;
     bit signed [7:0]   previous_q;
     bit signed [21:0]  rotation_i;
     bit signed [21:0]  rotation_q;
+    bit                mode;
+    bit signed [15:0]  timing_i;        // samples 0 and 2 signed by their chip
+    bit signed [15:0]  timing_q;
 
     function bit signed [7:0] saturate8(bit signed [15:0] value);
       if (value > 16'sd127) begin
@@ -313,8 +319,11 @@ package sic_lane_model_pkg;
       return value[7:0];
     endfunction
 
-    function void start(bit frequency);
+    function void start(bit frequency, bit mode_in);
       measure_frequency = frequency;
+      mode = mode_in;
+      timing_i = 0;
+      timing_q = 0;
       total_i = 0;
       total_q = 0;
       group_i = 0;
@@ -325,9 +334,16 @@ package sic_lane_model_pkg;
       rotation_q = 0;
     endfunction
 
-    function void add_term(bit signed [16:0] term, bit quadrature);
+    function void add_term(bit signed [16:0] term, bit quadrature, bit timing, bit chip);
       bit signed [15:0] group_next_q;
+      bit signed [15:0] timing_term;
       group_next_q = group_q + 16'(term >>> 5);
+      timing_term = chip ? 16'(term >>> 7) : -(16'(term >>> 7));
+      if (timing && quadrature) begin
+        timing_q = timing_q + timing_term;
+      end else if (timing) begin
+        timing_i = timing_i + timing_term;
+      end
       if (quadrature) begin
         total_q = total_q + 16'(term >>> 7);
         if (group_count == 3'd7) begin
@@ -365,7 +381,7 @@ package sic_lane_model_pkg;
 
     // A word takes eight cycles, one term each. A read that lands early restarts the sequence,
     // so the word before it keeps only its first phases.
-    function void add_word(bit [63:0] window, bit [63:0] table_word, bit [3:0] span, int phases);
+    function void add_word(bit [63:0] window, bit [63:0] table_word, bit [3:0] span, bit [1:0] chips, int phases);
       for (int s = 0; s < 4; s++) begin
         bit signed [7:0]  x_i;
         bit signed [7:0]  x_q;
@@ -381,12 +397,12 @@ package sic_lane_model_pkg;
           one = x_i * u_i;
           two = x_q * u_q;
           if (2 * s < phases) begin
-            add_term(17'(one) + 17'(two), 1'b0);
+            add_term(17'(one) + 17'(two), 1'b0, s % 2 == 0, chips[s / 2]);
           end
           one = x_q * u_i;
           two = x_i * u_q;
           if (2 * s + 1 < phases) begin
-            add_term(17'(one) - 17'(two), 1'b1);
+            add_term(17'(one) - 17'(two), 1'b1, s % 2 == 0, chips[s / 2]);
           end
         end
       end
@@ -404,23 +420,65 @@ package sic_lane_model_pkg;
       bit signed [16:0] x_old;
       bit [15:0]        angle;
       bit [21:0]        amplitude_scaled;
+      bit signed [16:0] turned_i;
+      bit signed [16:0] turned_q;
+      bit signed [16:0] turned_old;
+      bit signed [16:0] turned_magnitude;
+      bit [17:0]        remainder;
+      bit [11:0]        quotient;
+      bit [13:0]        start_magnitude;
       source_i = measure_frequency ? 17'(rotation_i >>> 5) : 17'(total_i);
       source_q = measure_frequency ? 17'(rotation_q >>> 5) : 17'(total_q);
       x = (source_i < 0) ? -source_i : source_i;
       y = (source_i < 0) ? -source_q : source_q;
       angle = (source_i < 0) ? 16'd32768 : 16'd0;
+      turned_i = (source_i < 0) ? -(17'(timing_i)) : 17'(timing_i);
+      turned_q = (source_i < 0) ? -(17'(timing_q)) : 17'(timing_q);
       for (int step = 0; step < 12; step++) begin
         x_old = x;
+        turned_old = turned_i;
         if (y >= 0) begin
           x = x + (y >>> step);
           y = y - (x_old >>> step);
           angle = angle + arctangent[step];
+          turned_i = turned_i + (turned_q >>> step);
+          turned_q = turned_q - (turned_old >>> step);
         end else begin
           x = x - (y >>> step);
           y = y + (x_old >>> step);
           angle = angle - arctangent[step];
+          turned_i = turned_i - (turned_q >>> step);
+          turned_q = turned_q + (turned_old >>> step);
         end
       end
+
+      // START CORRECTION
+      // A wave d samples early leaves the turned timing sum at -j dev d N / 2 against a magnitude
+      // of N, so the start moves by 2 |turned_q| / (x dev)
+      turned_magnitude = (turned_q < 0) ? -turned_q : turned_q;
+      remainder = 18'(turned_magnitude);
+      quotient = 0;
+      for (int bit_index = 11; bit_index >= 0; bit_index--) begin
+        remainder = remainder << 1;
+        if (remainder >= {1'b0, x}) begin
+          remainder = remainder - {1'b0, x};
+          quotient[bit_index] = 1'b1;
+        end
+      end
+      if (turned_magnitude >= x) begin
+        quotient = 12'hFFF;
+      end
+      if (mode) begin
+        start_magnitude = (14'(quotient) << 1) + 14'(quotient >> 1) + 14'(quotient >> 2) + 14'(quotient >> 4)
+                          + 14'(quotient >> 6);
+      end else begin
+        start_magnitude = (14'(quotient) << 1) + 14'(quotient >> 1) + 14'(quotient >> 5) + 14'(quotient >> 6);
+      end
+      if (start_magnitude > 14'(START_LIMIT)) begin
+        start_magnitude = 14'(START_LIMIT);
+      end
+      result.start_delta = (measure_frequency || x == 0 || start_magnitude < 14'(START_FLOOR)) ? 13'sd0
+                           : (turned_q < 0) ? 13'(start_magnitude) : -(13'(start_magnitude));
       amplitude_scaled = 22'((({5'd0, x} << 5) + ({5'd0, x} << 3) - {5'd0, x}) >> 10);
       result.valid = 1'b1;
       result.trim_only = measure_frequency;
@@ -671,6 +729,14 @@ package sic_lane_model_pkg;
 
       // +edge_guard=0 replays a lane that cancels a telegram's first and last sample in full or not at all
       void'($value$plusargs("edge_guard=%d", edge_guard));
+
+      // +start_read=0 replays a lane whose phase read leaves the request's start as it came
+      begin
+        int setting;
+        if ($value$plusargs("start_read=%d", setting)) begin
+          start_read = (setting != 0);
+        end
+      end
     endfunction
     bit traced_schedule;
     longint gen_cycle[$];
@@ -683,6 +749,7 @@ package sic_lane_model_pkg;
     bit amplitude_hold = $test$plusargs("amplitude_hold");
     bit unfinished_end = 1'b1;                                // a block pass cut short hands on its last sample
     int edge_guard = EDGE_GUARD;                              // in 1/4096 sample
+    bit start_read = 1'b1;                                    // the phase read corrects the span start
 
     // request
     bit         rq_valid;
@@ -941,7 +1008,7 @@ package sic_lane_model_pkg;
       kind = pass.setup_kind;
       acquire_frequency = (acquired == 2'd0);
       if (pass.acquire) begin
-        correlator.start(acquire_frequency);
+        correlator.start(acquire_frequency, rq_mode);
       end
 
       first = (kind == 2'd2) ? end_sample : rq_start + {15'd0, (rq_frac != 12'd0)};
@@ -1379,7 +1446,7 @@ package sic_lane_model_pkg;
         if (traced_schedule && word + 1 < land_cycle.size() && land_cycle[word + 1] - land_cycle[word] < ACQUIRE_PHASES) begin
           phases = int'(land_cycle[word + 1] - land_cycle[word]);
         end
-        correlator.add_word(window, wave, result.span, phases);
+        correlator.add_word(window, wave, result.span, chips_word[word], phases);
         return result;
       end
       if (!(pass.regen && (result.span[0] || result.span[2]))) begin
@@ -1617,6 +1684,9 @@ package sic_lane_model_pkg;
           end else begin
             carrier = carrier + 20'(acquired_result.carrier_delta);
             amplitude = acquired_result.amplitude_set;
+            if (start_read) begin
+              {rq_start, rq_frac} = {rq_start, rq_frac} + 28'(acquired_result.start_delta);
+            end
           end
           acquired_result.carrier = carrier;
           acquired_result.trim = trim;

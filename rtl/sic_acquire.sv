@@ -1,25 +1,33 @@
-// Frequency trim, then carrier phase and amplitude, from two read-only acquisition reads.
+// Frequency trim, then carrier phase, amplitude and span start, from two read-only acquisition reads.
 module sic_acquire (
   input  logic               clk,
   input  logic               rst_n,
 
   input  logic               start,            // pulse, clears the sums
   input  logic               frequency,        // taken at start, the read measures the frequency
+  input  logic               mode,             // taken at start, 1 mode C
   input  logic               word_valid,       // at most one word in eight cycles
   input  logic [63:0]        window_word,      // the unchanged window word
   input  logic [63:0]        table_word,       // the table at unit amplitude, same layout
   input  logic [3:0]         word_span,        // samples inside the span
+  input  logic [1:0]         word_chips,       // chips of samples 0 and 2
   input  logic               finish,           // pulse, the read is complete
   output logic               busy,
   output logic               result_valid,     // pulse
   output logic               result_frequency, // the result is a trim, else carrier and amplitude
   output logic signed [19:0] carrier,          // phase to add, 2 pi is 2^20
   output logic signed [23:0] trim,             // phase step per sample, four fraction bits
-  output logic [11:0]        amplitude         // 8.4
+  output logic [11:0]        amplitude,        // 8.4
+  output logic signed [12:0] start_delta       // span start correction, 1/4096 sample
 );
 
   localparam int ITERATIONS = 12;
   localparam int GROUP_SAMPLES = 8;
+  localparam int START_LIMIT = 2047;              // half a sample
+  // A correction under 1/16 sample is left out. The weaker telegram under the read moves the
+  // estimate by a few hundredths of a sample, and a start that the live demodulator already has
+  // within that distance was seen to lose a residual block from such a move alone.
+  localparam int START_FLOOR = 256;
 
   // atan(2^-i) with 2 pi as 2^16
   function automatic logic [15:0] arctangent(input logic [3:0] step);
@@ -55,6 +63,7 @@ module sic_acquire (
   logic [63:0]        held_window;
   logic [63:0]        held_table;
   logic [3:0]         held_span;
+  logic [1:0]         held_chips;
   logic [3:0]         phase;                   // 8 while idle
   logic [1:0]         sample;
   logic               quadrature;
@@ -73,6 +82,12 @@ module sic_acquire (
   logic signed [16:0] term;
   logic               term_valid;
   logic               term_quadrature;
+  logic               factor_timing;           // samples 0 and 2 also go into the timing sums
+  logic               factor_chip;
+  logic               held_timing;
+  logic               held_chip;
+  logic               term_timing;
+  logic               term_chip;
 
   assign sample = phase[2:1];
   assign quadrature = phase[0];
@@ -98,6 +113,8 @@ module sic_acquire (
     unit_i_q <= u_i;
     unit_q_q <= u_q;
     factor_quadrature <= quadrature;
+    factor_timing <= !sample[0];
+    factor_chip <= held_chips[sample[1]];
   end
 
   assign product_one = factor_one_q * unit_i_q;
@@ -126,12 +143,17 @@ module sic_acquire (
       held_window <= window_word;
       held_table <= table_word;
       held_span <= word_span;
+      held_chips <= word_chips;
     end
     held_one <= product_one;
     held_two <= product_two;
     held_quadrature <= factor_quadrature;
+    held_timing <= factor_timing;
+    held_chip <= factor_chip;
     term <= held_quadrature ? (17'(held_one) - 17'(held_two)) : (17'(held_one) + 17'(held_two));
     term_quadrature <= held_quadrature;
+    term_timing <= held_timing;
+    term_chip <= held_chip;
   end
 
   // SUMS
@@ -155,13 +177,21 @@ module sic_acquire (
   logic signed [15:0] step_product;
   logic signed [15:0] group_next_q;
   logic               measure_frequency;
+  logic               measure_mode;
+  logic signed [15:0] timing_i;                // samples 0 and 2 signed by their chip
+  logic signed [15:0] timing_q;
+  logic signed [15:0] timing_term;
 
+  assign timing_term = term_chip ? 16'(term >>> 7) : -(16'(term >>> 7));
   assign group_next_q = group_q + 16'(term >>> 5);
   assign group_done = term_valid && term_quadrature && (group_count == 3'(GROUP_SAMPLES - 1));
 
   always_ff @(posedge clk) begin
     if (start) begin
       measure_frequency <= frequency;
+      measure_mode <= mode;
+      timing_i <= '0;
+      timing_q <= '0;
       total_i <= '0;
       total_q <= '0;
       group_i <= '0;
@@ -169,6 +199,11 @@ module sic_acquire (
       group_count <= '0;
       have_previous <= 1'b0;
     end else if (term_valid) begin
+      if (term_timing && term_quadrature) begin
+        timing_q <= timing_q + timing_term;
+      end else if (term_timing) begin
+        timing_i <= timing_i + timing_term;
+      end
       if (term_quadrature) begin
         total_q <= total_q + 16'(term >>> 7);
         group_count <= group_count + 3'd1;
@@ -253,21 +288,30 @@ module sic_acquire (
   end
 
   // VECTORING CORDIC, one iteration a cycle
+  // The timing sums turn with the vector, so that they end in the carrier's own frame.
   logic [3:0]         step;
   logic signed [16:0] x;
   logic signed [16:0] y;
   logic [15:0]        angle;
+  logic signed [16:0] turned_i;
+  logic signed [16:0] turned_q;
   logic               load;
   logic               last_step;
   logic               finish_pending;         // waits for the last word's products
+  logic               dividing;               // the phase read's start correction follows the CORDIC
+  logic [3:0]         divide_step;
   logic signed [16:0] source_i;
   logic signed [16:0] source_q;
+  logic signed [16:0] timing_source_i;
+  logic signed [16:0] timing_source_q;
 
   assign last_step = (step == 4'(ITERATIONS - 1));
   // The sources are registered every cycle. The sums stop at least a cycle before the load.
   always_ff @(posedge clk) begin
     source_i <= measure_frequency ? 17'(rotation_i >>> 5) : 17'(total_i);
     source_q <= measure_frequency ? 17'(rotation_q >>> 5) : 17'(total_q);
+    timing_source_i <= 17'(timing_i);
+    timing_source_q <= 17'(timing_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -276,6 +320,8 @@ module sic_acquire (
       load <= 1'b0;
       result_valid <= 1'b0;
       finish_pending <= 1'b0;
+      dividing <= 1'b0;
+      divide_step <= '0;
     end else begin
       result_valid <= 1'b0;
       load <= 1'b0;
@@ -286,9 +332,20 @@ module sic_acquire (
                    && product_step == 3'd4 && !operand_valid && !rotation_valid) begin
         finish_pending <= 1'b0;
         load <= 1'b1;
-      end else if (busy && !finish_pending && !load && last_step) begin
+      end else if (busy && !finish_pending && !load && !dividing && last_step) begin
+        if (measure_frequency) begin
+          busy <= 1'b0;
+          result_valid <= 1'b1;
+        end else begin
+          dividing <= 1'b1;
+          divide_step <= '0;
+        end
+      end else if (dividing && divide_step == 4'd14) begin
+        dividing <= 1'b0;
         busy <= 1'b0;
         result_valid <= 1'b1;
+      end else if (dividing) begin
+        divide_step <= divide_step + 4'd1;
       end
     end
   end
@@ -300,16 +357,73 @@ module sic_acquire (
       x <= (source_i < 0) ? -source_i : source_i;
       y <= (source_i < 0) ? -source_q : source_q;
       angle <= (source_i < 0) ? 16'd32768 : 16'd0;
-    end else if (busy && !finish_pending) begin
+      turned_i <= (source_i < 0) ? -timing_source_i : timing_source_i;
+      turned_q <= (source_i < 0) ? -timing_source_q : timing_source_q;
+    end else if (busy && !finish_pending && !dividing) begin
       step <= last_step ? step : step + 4'd1;
       if (y >= 0) begin
         x <= x + (y >>> step);
         y <= y - (x >>> step);
         angle <= angle + arctangent(step);
+        turned_i <= turned_i + (turned_q >>> step);
+        turned_q <= turned_q - (turned_i >>> step);
       end else begin
         x <= x - (y >>> step);
         y <= y + (x >>> step);
         angle <= angle - arctangent(step);
+        turned_i <= turned_i - (turned_q >>> step);
+        turned_q <= turned_q + (turned_i >>> step);
+      end
+    end
+  end
+
+  // START CORRECTION
+  // A wave d samples early leaves the turned timing sum at -j dev d N / 2 against a magnitude of N,
+  // so the start moves by 2 |turned_q| / (x dev). The quotient comes one bit a cycle, and 2 / dev
+  // (2.547 in mode T, 2.828 in mode C) is a sum of shifts.
+  logic signed [16:0] turned_magnitude;
+  logic [17:0]        remainder;
+  logic [17:0]        remainder_shifted;
+  logic [17:0]        remainder_less;
+  logic [11:0]        quotient;
+  logic               beyond;                 // the quotient would reach 1
+  logic               turned_negative;
+  logic               no_signal;
+  logic [13:0]        start_magnitude;
+  logic [13:0]        start_scaled;
+  logic [11:0]        quotient_used;
+
+  assign turned_magnitude = (turned_q < 0) ? -turned_q : turned_q;
+  assign remainder_shifted = remainder << 1;
+  assign remainder_less = remainder_shifted - {1'b0, x};
+  assign quotient_used = beyond ? 12'hFFF : quotient;
+
+  always_comb begin
+    if (measure_mode) begin
+      start_scaled = (14'(quotient_used) << 1) + 14'(quotient_used >> 1) + 14'(quotient_used >> 2)
+                     + 14'(quotient_used >> 4) + 14'(quotient_used >> 6);
+    end else begin
+      start_scaled = (14'(quotient_used) << 1) + 14'(quotient_used >> 1) + 14'(quotient_used >> 5)
+                     + 14'(quotient_used >> 6);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dividing) begin
+      if (divide_step == 4'd0) begin
+        remainder <= 18'(turned_magnitude);
+        quotient <= '0;
+        beyond <= (turned_magnitude >= x);
+        turned_negative <= (turned_q < 0);
+        no_signal <= (x == 17'sd0);
+      end else if (divide_step <= 4'd12) begin
+        remainder <= remainder_less[17] ? remainder_shifted : remainder_less;
+        quotient <= {quotient[10:0], !remainder_less[17]};
+      end else if (divide_step == 4'd13) begin
+        start_magnitude <= (start_scaled > 14'(START_LIMIT)) ? 14'(START_LIMIT) : start_scaled;
+      end else begin
+        start_delta <= (no_signal || start_magnitude < 14'(START_FLOOR)) ? '0
+                       : turned_negative ? 13'(start_magnitude) : -(13'(start_magnitude));
       end
     end
   end

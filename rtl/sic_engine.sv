@@ -23,6 +23,8 @@ module sic_engine (
   input  logic [7:0]  amp,
   input  logic [11:0] total_chips,
   output logic        ready,
+  output logic        start_valid,          // pulse, the phase read's span start correction
+  output logic signed [12:0] start_delta,   // 1/4096 sample
 
   input  logic        chip_head,
   output logic        chip_take,
@@ -534,7 +536,7 @@ module sic_engine (
   // ACQUISITION
   // The acquisition reads regenerate at unit amplitude, so the wave is the table itself, and
   // correlate it with the unchanged window at one word in eight cycles. The first read gives the
-  // frequency trim, the second the carrier phase and the amplitude.
+  // frequency trim, the second the carrier phase, the amplitude and a correction of the span start.
   logic               acquire_valid;
   logic               acquire_trim_only;
   logic signed [19:0] acquire_carrier;
@@ -546,18 +548,23 @@ module sic_engine (
     .rst_n        (rst_n),
     .start        (setup),
     .frequency    (acquire_frequency),
+    .mode         (mode),
     .word_valid   (acquire && fifo_pop),
     .window_word  (rsp_data),
     .table_word   (head_wave),
     .word_span    (head_span),
+    .word_chips   (head_chips),
     .finish       (acquire_finish),
     .busy         (acquire_busy),
     .result_valid (acquire_valid),
     .result_frequency (acquire_trim_only),
     .carrier      (acquire_carrier),
     .trim         (acquire_trim),
-    .amplitude    (acquire_amplitude)
+    .amplitude    (acquire_amplitude),
+    .start_delta  (start_delta)
   );
+
+  assign start_valid = acquire_valid && !acquire_trim_only;
 
   logic               t0_valid;
   logic signed [10:0] t0_quadrature;

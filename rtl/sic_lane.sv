@@ -228,14 +228,26 @@ module sic_lane #(
   logic [7:0]  rq_amp;
   logic        rq_done;
 
+  // The phase read moves the span start by what it measured, so every later setup of the request
+  // takes the corrected edge
+  logic               start_valid;
+  logic signed [12:0] start_delta;
+
+  always_ff @(posedge gclk) begin
+    if (req_valid) begin
+      rq_start <= req_start[15:0];
+      rq_frac <= req_start_frac;
+    end else if (start_valid) begin
+      {rq_start, rq_frac} <= {rq_start, rq_frac} + 28'(start_delta);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (req_valid) begin
       rq_mode <= req_mode;
       rq_block <= req_block;
       rq_bytes <= req_bytes;
       rq_record <= req_record;
-      rq_start <= req_start[15:0];
-      rq_frac <= req_start_frac;
       rq_end <= req_end[15:0];
       rq_rate <= req_rate;
       rq_freq <= req_freq;
@@ -971,6 +983,8 @@ module sic_lane #(
     .amp            (rq_amp),
     .total_chips    (total_chips),
     .ready          (engine_ready),
+    .start_valid    (start_valid),
+    .start_delta    (start_delta),
     .chip_head      (chip_head),
     .chip_take      (chip_take),
     .word_start     (word_start),
