@@ -1,7 +1,7 @@
 Span start read in the acquisition
 ==================================
 
-Where the weaker telegram comes first, the live demodulator places the stronger telegram's block-0 start 0.31 sample rms off, against 0.08 with the stronger telegram first. The lane regenerates the first chips with that start, and its edge loop needs about 16 chips to pull the wave in, because an edge correction reaches the timing stage 8 words after its word. Over those chips the stronger telegram is left at 10 to 13 rms per component. In the placement below that is where the weaker block 0 ends, and the residual block fails its CRC. The phase read of the acquisition now also measures the wave's lead, and the lane moves the request's start by it before the window or block pass (commit 13b6c3a). On the joined model the sweep's weaker_first class rises from 44 to 53 of 80 and the whole sweep from 411 to 429 of 600, but sync_block0 loses 3 cases and gains 2.
+Where the weaker telegram comes first, the live demodulator places the stronger telegram's block-0 start 0.31 sample rms off, against 0.08 with the stronger telegram first. The lane regenerates the first chips with that start, and its edge loop needs about 16 chips to pull the wave in, because an edge correction reaches the timing stage 8 words after its word. Over those chips the stronger telegram is left at 10 to 13 rms per component. In the placement below that is where the weaker block 0 ends, and the residual block fails its CRC. The phase read of the acquisition now also measures the wave's lead, and the lane moves the request's start by it before the window or block pass (commit 13b6c3a). In the collision sweep on the RTL weaker_first rises from 44 to 58 of 80 and the whole sweep from 411 to 434 of 600, and the joined model gives 53 and 429 on main's record. sync_block0 loses 3 cases and gains 2 in both.
 
 Cause
 -----
@@ -82,7 +82,7 @@ Brackets give the cases lost and gained against the chip. In random_collision ``
 - Lost with the start read: weaker_first 1001/7, 1015/7 and 1040/7, weaker_first_band 1010/7 and 1047/7, rate_limit 1024/2 (weaker first) and sync_block0 1031/3, 1035/9 and 1049/3.
 - Gained: weaker_first 1008/7, 1010/1, 1011/1, 1014/1, 1014/7, 1023/7, 1029/1, 1032/7, 1039/7, 1040/1, 1045/1 and 1046/7, weaker_first_band 1001/1 and 1041/7, rate_limit 1010/8, 1021/2, 1030/2, 1038/8, 1039/8, 1040/8 and 1048/2, sync_block0 1027/3 and 1033/3, review_shift 1019/11, 1042/11, 1045/11 and 1048/11.
 
-In every lost case the read moved the start toward the truth. The three sync_block0 cases are stronger-first cases at 9.2 to 9.6 dB whose start the live demodulator placed 0.24 to 0.39 sample early, and the read left 0.04 to 0.15. In 1031/3 the weaker telegram starts 82 samples after the stronger one. The corrected start cleans the stronger's first 32 samples to 4.0 rms instead of 9.8, and the residual demodulator's search then decides the weaker's first chips at 11,956 to 11,968 the other way (metric 28 where main's was -312) and reads 145 chips instead of 393. The other lost cases were not traced.
+In every lost case the read moved the start toward the truth. The three sync_block0 cases are stronger-first cases at 9.2 to 9.6 dB whose start the live demodulator placed 0.24 to 0.39 sample early, and the read left 0.04 to 0.15. In 1031/3 the weaker telegram starts 82 samples after the stronger one. The corrected start cleans the stronger's first 32 samples to 4.0 rms instead of 9.8, and the residual demodulator's search then decides the weaker's first chips at 11,956 to 11,968 the other way (metric 28 where main's was -312) and reads 145 chips instead of 393. In 1024/2 the stronger's first 32 samples go from 9.6 to 3.3 rms, and the weaker chip at 11,626 that flips lies where both runs leave 7 to 8 rms at a phase error of about +8 degrees. The other lost cases were not traced.
 
 The variant that waits for a held residual telegram keeps every stronger-first case, but it leaves out every weaker telegram that was not handed over. That includes all nine draws above, whose weaker telegram the residual demodulator finds by its own search, so it does not mend the placement that this record traces, and it was not taken.
 
@@ -98,12 +98,36 @@ Checks on the RTL
     collision_last_block: BENCH PASS
     collision_sync_block1: BENCH FAIL 3 failed checks in collision_sync_block1 (known miss)
 
-- A record of 13b6c3a with every recorder (``scripts/lane_model_sweep.sh record``, folder record_start) was stopped after 12 of the 50 sweep runs to free the machine for the variant's runs. In those 144 cases main's RTL recovers 98, 13b6c3a 102 and the joined model on main's record 101. The RTL and the model differ only in 1001/7, which the RTL keeps.
+
+Collision sweep on the RTL
+--------------------------
+
+The RTL of 13b6c3a ran the sweep at the specification's run lengths in two parts. A record with every recorder (``scripts/lane_model_sweep.sh record``, folder record_start) was stopped after seeds 1001 to 1012 to free the machine for the variant's runs, and ``scripts/collision_sweep.sh 38 12 4 2500 1013`` ran seeds 1013 to 1050 on the bench of bench_final (folder sweep_rtl, about 50 minutes at four jobs). ``scripts/collision_sweep_summary.py`` read the 50 logs together (folder sweep_rtl_all). The cases are set against the CASE lines of main's record:
+
+=================  =====  =============  ============  ============  ===========
+class              cases  specification  main's RTL    13b6c3a       lost/gained
+=================  =====  =============  ============  ============  ===========
+stronger_first     100    0.917          83            83            0/0
+weaker_first       80     0.917          44            58            1/15
+weaker_first_band  20     0.333          14            14            2/2
+rate_limit         100    none           60            66            1/7
+sync_block0        100    0.917          75            74            3/2
+sync_last_block    100    0.917          95            95            0/0
+review_shift       100    0.917          40            44            0/4
+all                600                   411           434
+=================  =====  =============  ============  ============  ===========
+
+The RTL loses the same cases as the joined model less 1001/7 and 1040/7, and gains its cases and 1018/1, 1027/1 and 1046/1 of weaker_first as well. The joined model replays main's timing, so it sees neither the 15 cycles by which the pass after a phase read starts later nor a case that starts later because an earlier case held the lane for longer. The summary's own lines::
+
+  weaker_first             80         58     0.725          0.917                   25  below
+  sync_block0             100         74     0.740          0.917                   19  below
+
+The position probe was not run on the RTL.
 
 Not run, and weaknesses
 -----------------------
 
-- The RTL was not synthesised with the kit, and neither timing nor layout was run. The 15-cycle later start of the pass after a phase read is seen only in the 12 recorded seeds and in the nine draws. The joined model takes pass timing from the trace, so the sweep columns do not contain it. Draw v8 reads one block fewer on 13b6c3a although its correction is below the floor, and that difference comes from the later pass.
+- The RTL was not synthesised with the kit, and neither timing nor layout was run. The joined model takes pass timing from the trace, so its sweep columns do not contain the 15-cycle later start of the pass after a phase read. Draw v8 reads one block fewer on 13b6c3a although its correction is below the floor, and that difference comes from the later pass.
 - The corrected starts are still about a fifth of the error short in the large draws (-0.245 to -0.047 in v1). Samples within d of a chip edge carry less of the error, and no gain above the derived one was tried.
 - The phase errors of the stronger wave under the weaker telegram, which lose c2 and block 2 of v1, were not traced.
 - The placement was not added to the testbench as a run. The weaker-first draws above ran on a scratch copy only.
