@@ -31,13 +31,11 @@ bench-faults: bench-build
 # shortened) and a run with no BENCH verdict. A listed run that is not in COLLISION_RUNS is run too.
 COLLISION_RUNS = collision_rate_mix collision_last_block collision_sync_block1 collision_stronger_onset
 
-# All three miss on the RTL of 8fc3f14 (runs/lane_edge_guard.rst, runs/collision_cases.rst for the first
-# two). collision_rate_mix reads 2 of the weaker telegram's 3 blocks with a good CRC, where the
+# Both miss on the RTL of 13b6c3a (runs/lane_start_read.rst, runs/collision_cases.rst).
+# collision_rate_mix reads 2 of the weaker telegram's 3 blocks with a good CRC, where the
 # specification's collision figure needs every block, and in collision_sync_block1 the residual
-# demodulator writes no record of the weaker telegram, where its three blocks must all be read. In
-# collision_stronger_onset, where the weaker telegram comes first, none of its 5 blocks is read with a
-# good CRC and its only residual record is block 0 with a bad CRC.
-COLLISION_MISSES = collision_rate_mix collision_sync_block1 collision_stronger_onset
+# demodulator writes no record of the weaker telegram, where its three blocks must all be read.
+COLLISION_MISSES = collision_rate_mix collision_sync_block1
 
 bench-collisions: bench-build
 	failed=0; for run in $(COLLISION_RUNS) $(filter-out $(COLLISION_RUNS),$(COLLISION_MISSES)); do \

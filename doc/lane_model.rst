@@ -13,7 +13,7 @@ What is modelled
 - Timing and phase. The setup sequence (first sample, edge position, lead and the first sample's partial step), the pair-wise edge decisions, the base steps with the mode's edge term, the trim, the phase accumulator and the carrier are those of ``sic_nco``.
 - Waveform. The quarter-wave table, the rounded products of the amplitude factor and the table, and the saturated subtraction from the window word follow ``sic_table`` and ``sic_engine``.
 - Loops. The quadrature, in-phase and timing sums from samples 0 and 2, their shifts by the gain less the amplitude's leading bit, and the updates of carrier, trim, amplitude and edge position.
-- Acquisition. The correlation of the window with the unit-amplitude wave, the group rotation of the frequency read, the 12-step vectoring CORDIC and the scaled results of ``sic_acquire``.
+- Acquisition. The correlation of the window with the unit-amplitude wave, the group rotation of the frequency read, the 12-step vectoring CORDIC, the phase read's start correction and the scaled results of ``sic_acquire``.
 - Stream to the residual demodulator. Every landed word of a pass that feeds it, less the words that ``sic_lane`` excludes, with its index and cleaned value. A pass start and the search level are given per pass.
 - Stream timing. The cycle of every generation, read, write-back and landing of a pass, from its first cycle and the sample writes into the lane's window, with the window port's grant, its skid register and its dropped write-backs (class ``stream_timing``).
 
@@ -123,6 +123,8 @@ The cleaned-word stream for the residual model is every ``land`` result with ``w
 Sample counts, open block, resume word and limits are the lane's own registered copies at the record's cycle, since those are what its pass control reads. ``make lane-model-check`` builds the trace bench with scripts/bench_build.sh, runs the collision, review, residual and random_collision (``+seed=1``) runs, and replays each trace on the three schedules (run record Lane model check). The lane hands on the end of a window or block pass that stops before its span's final edge (chapter Units and interfaces, section Lanes), and so does the model by default. ``+unfinished_end=0`` makes the model keep an older pass's end instead, as the lane did before that change, for records of that RTL. The lane sets that end a cycle after the pass's F record, and the model reports its end before the option acts, so the F record of such a pass still shows the older end and the next continued block's records check the new one.
 
 The model sets a sample to zero near a telegram's first or final edge as the lane does (chapter Units and interfaces, section Lanes), with the guard formed in the same half-word as the span bits. ``+edge_guard=N`` sets the distance to N/4096 sample, and ``+edge_guard=0`` replays records of RTL without the guard. The trace keeps no guard field, so the cleaned words check it.
+
+The model moves a request's start by the phase read's correction as the lane does (chapter Units and interfaces, section Lanes). ``+start_read=0`` replays records of RTL without the correction.
 
 With ``+wave_dump=FILE`` the model bench also writes every word that the model lands, with its index, window word, regenerated wave, span bits and cleaned word, and the pass's type. ``make span-replay`` reads it to measure a changed span against the true telegram (run record Lane redesign, The preempted span).
 

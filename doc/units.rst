@@ -153,6 +153,8 @@ The edge guard (Girder-SIC specification, section Units, SIC lanes) is formed in
 
 An acquisition read ignores the guard, and a pass with regeneration off has none.
 
+The phase read of an acquisition also measures the span's start. ``sic_acquire`` sums samples 0 and 2 of each word signed by their chip, turns that sum with the phase sum's vector in the CORDIC and divides its quadrature part by the phase sum's magnitude. The quotient times 2/dev (2.547 in mode T, 2.828 in mode C) is the wave's lead in 1/4096 sample. A lead of 1/16 sample or more, limited to half a sample, is added to the request's start and fraction, so the pass and the guard at the first edge take the corrected start. Below 1/16 sample the start stays as requested, because corrected starts still lie up to 0.05 sample from the true one, so a smaller correction is not known to help. The live demodulator places a stronger telegram's block-0 start about 0.3 sample rms off when a weaker telegram comes first, and the lane's edge loop takes about 16 chips to remove such an error, which leaves the stronger telegram's first chips in the cleaned window. The read's result comes 15 cycles after its last word, and the pass after it starts that much later.
+
 ``res_dmd`` inside the lane has this boundary:
 
 =========================  ====  ============  =====================================================

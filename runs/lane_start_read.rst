@@ -122,7 +122,29 @@ The RTL loses the same cases as the joined model less 1001/7 and 1040/7, and gai
   weaker_first             80         58     0.725          0.917                   25  below
   sync_block0             100         74     0.740          0.917                   19  below
 
-The position probe was not run on the RTL.
+Run rec_lane, a full record of the same RTL with every recorder (``scripts/lane_model_sweep.sh record`` at four jobs, 82 runs in 4,498 s beside a layout run), gives the same 434 of 600 and the same table, and the position probe reads every block at 29 of 31 offsets, as on main's RTL. Its record replays through the joined model of this commit with 0 mismatches (run l_g0 of the run record *Residual search: a geared rate term*).
+
+Sign-off's bench and the other bench runs
+-----------------------------------------
+
+Every run of sign-off's bench, the seven fault runs, the four collision runs and the six start-edge draws ran on one bench build of this RTL with the testbench of main, which holds collision_stronger_onset (folder s23_int/runs, three jobs):
+
+========================  =========================================  =========================================
+run                       this RTL                                   main's RTL
+========================  =========================================  =========================================
+review                    BENCH PASS                                 fails review case 2's block 1
+random_collision, seed 1  1 failed check, case 4                     3 failed checks, cases 4 and 5
+residual                  1 failed check, quiet cancellation 1.434   the same
+other nine sign-off runs  BENCH PASS                                 BENCH PASS
+seven fault runs          BENCH PASS                                 BENCH PASS
+collision_stronger_onset  BENCH PASS, weaker 5 of 5                  weaker 0 of 5
+collision_last_block      BENCH PASS                                 BENCH PASS
+collision_rate_mix        weaker 2 of 3                              2 of 3
+collision_sync_block1     no residual record of the weaker telegram  the same
+start-edge draws          6 of 6 pass                                6 of 6
+========================  =========================================  =========================================
+
+The start read wins back review case 2 in the review run, and case 5 of random_collision ``+seed=1``, the same case moved by one sample, whose preempting block 0 started 0.47 sample early (run record *random_collision: the lost blocks of cases 4 and 5 at their cause*, section Case 5). It also mends collision_stronger_onset, the placement of the section Cause with carrier phases of 5.15 and 1.17 rad and noise seed 690610. It leaves collision_sync_block1, a failure of the residual search.
 
 Not run, and weaknesses
 -----------------------
@@ -130,6 +152,5 @@ Not run, and weaknesses
 - The RTL was not synthesised with the kit, and neither timing nor layout was run. The joined model takes pass timing from the trace, so its sweep columns do not contain the 15-cycle later start of the pass after a phase read. Draw v8 reads one block fewer on 13b6c3a although its correction is below the floor, and that difference comes from the later pass.
 - The corrected starts are still about a fifth of the error short in the large draws (-0.245 to -0.047 in v1). Samples within d of a chip edge carry less of the error, and no gain above the derived one was tried.
 - The phase errors of the stronger wave under the weaker telegram, which lose c2 and block 2 of v1, were not traced.
-- The placement was not added to the testbench as a run. The weaker-first draws above ran on a scratch copy only.
-- ``make ci`` as a whole (its placement and early sign-off steps), the sign-off bench's other runs, coverage and mutants were not run.
-- The chapters Units and interfaces (section Lanes), Reference model (Acquisition) and Fixed-point lane model do not yet describe the start read.
+- The nine weaker-first draws above ran on a scratch copy of the testbench only. The bench run collision_stronger_onset holds one other draw of the same placement.
+- Coverage and mutants stop on the failing runs random_collision and residual, as on main, so they were not measured on this RTL.

@@ -81,7 +81,22 @@ In case 3 of seed 1 both loops find the weaker sync at sample 11,760. With the g
 Result
 ------
 
-The gear mends the traced failure of collision_sync_block1 and keeps the ±12% pull-in. Over the sweep it trades cases, +3 and -2 at 8 steps and +4 and -2 at 12, and it loses case 3 of random_collision ``+seed=1`` in sign-off's bench. A mend must not lose what main recovers, so neither option went into the RTL. The model keeps both as study options, off by default, and at their defaults it is the RTL.
+The gear mends the traced failure of collision_sync_block1 and keeps the ±12% pull-in. Over the sweep it trades cases, +3 and -2 at 8 steps and +4 and -2 at 12, and it loses case 3 of random_collision ``+seed=1`` in sign-off's bench. A mend must not lose what main recovers, so neither option went into the RTL, and with the lane's start read below the gear still loses that case. The model keeps both as study options, off by default, and at their defaults it is the RTL.
+
+With the lane's start read
+--------------------------
+
+The lane's span start read (run record *Span start read in the acquisition*) was taken into the RTL afterwards. On its record (run rec_lane, 434 of 600) the joined model with both options off gives the chip's table with 0 mismatches (run l_g0). The gear then loses no case of the sweep:
+
+=================  ==========  ======  =======
+class              chip        gear 8  gear 12
+=================  ==========  ======  =======
+stronger_first     83          83      84
+sync_block0        74          77      77
+all                434         437     438
+=================  ==========  ======  =======
+
+Both gears gain 1034/9, 1047/3 and 1049/3 (sync_block0), and gear 12 also 1001/6 (stronger_first). Every other class is unchanged, and the probe stays at 29 of 31. Case 3 of random_collision ``+seed=1`` is still lost with either gear (runs l_g8 and l_g12), where the chip reads it in full, so the gear stays out of the RTL here as well. That case is the next thing to trace before the gear can be taken.
 
 Not run
 -------
