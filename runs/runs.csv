@@ -112,3 +112,6 @@ r19,75ea6f0,eco_round1,0.035,0.00,0.011,,0,,
 r19,75ea6f0,eco_round2,0.035,0.00,0.011,,0,,
 flowcheck_guard,363f422,cts,0.000,0.00,0.050,,,,
 flowcheck_guard,363f422,global_route,-0.290,-16.00,0.050,0,,,
+r20,ab7e25e,cts,0.000,0.00,0.050,,,,
+r20,ab7e25e,global_route,-0.290,-16.00,0.050,0,,,
+r20,ab7e25e,detail_route,-0.487,-7.53,-0.015,,0,,
