@@ -71,17 +71,17 @@ The plan was reviewed against the statement of work and the kit's views before d
      - A strong mode-T telegram has several 216-chip blocks. After its block 1 passes, the lane holds the weaker telegram and must run regeneration-off passes while strong block 2 is still on air, so the residual demodulator decides the weak chips under block 2 from uncancelled samples and its blocks fail.
      - high
      - Regeneration-off passes stop before the first sample of any live block that is not yet cancelled, stop at the end of the last cancelled span while the strong telegram goes on, and stay one preamble-and-sync length (64 words) behind the newest word.
-     - ``+test=review``, case 1, at the sample positions that the run uses; moved by one sample the case fails, and that is open (signoff/pending, residual_position_sensitivity)
+     - ``+test=review``, case 1, and the collision sweep's review_shift class, which moves cases 1 and 3 by 1 to 3 samples and recovers them at every shift (run rec_lane)
    * - S2
      - A weak telegram is preempted 60 chips into a block. The 48 chips of the strong preamble and sync were already decided into its context, so the handed-over context holds wrong bytes and a wrong CRC, and the block is lost although all its samples are still in the window.
      - high
      - Each channel keeps the start of the block before the current one. At preemption the latest block start that precedes the strong telegram's first sample is handed over with its sample position, and the residual demodulator decodes again from there after cancellation.
-     - ``+test=review``, case 2, at the sample positions that the run uses; moved by one sample the case fails, and that is open (signoff/pending, residual_position_sensitivity)
+     - ``+test=review``, case 2. Moved by 1 to 3 samples in the collision sweep's review_shift class it is recovered at 4 of 60 shifts, and at the others the stronger telegram loses a block, as it does in the reference model, which is open (signoff/pending, collision_sweep_review_shift)
    * - S3
      - The whole-window search of a first pass finds an older, already reported telegram again, reports it twice and releases the lane at its end, before the real weak telegram. After ``rst_n`` it finds telegrams from before the reset and stamps them from the restarted counter.
      - medium
      - Each channel keeps the sync positions of its reported telegrams while they remain in the window, and the search ignores them. Words not written since reset or BIST are left out of a pass. The lane is released only after the search has reached the pass end.
-     - ``+test=review``, case 3, at the sample positions that the run uses; moved by one sample the case fails, and that is open (signoff/pending, residual_position_sensitivity)
+     - ``+test=review``, case 3, and the collision sweep's review_shift class, which moves cases 1 and 3 by 1 to 3 samples and recovers them at every shift (run rec_lane)
    * - S4
      - ``rst_n`` rises in the middle of an SPI write burst. The frame logic starts at once with its bit counter at 0, takes the next eight data bits as a command and may write any register or start BIST. The release is also asynchronous to SCK.
      - high

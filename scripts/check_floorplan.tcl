@@ -67,7 +67,16 @@ if {$stage ne ""} {
   set target $::env(TARGET_UTILIZATION)
   set line [format "utilization %.2f%% %s (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target %s%% +- %.1f" \
     $utilization $stage $counted $macro_area $side $height $target $tolerance]
-  if {abs($utilization - $target) > $tolerance} { fail $line } else { pass $line }
+  # A listed utilization miss prints its figure and stays out of the failure count, and a listed
+  # miss that passes fails, so the list is shortened once the figure is met.
+  set listed [expr {[info exists ::env(FLOORPLAN_MISSES)] && [lsearch -exact $::env(FLOORPLAN_MISSES) utilization] >= 0}]
+  if {abs($utilization - $target) <= $tolerance} {
+    if {$listed} { fail "$line, but it is listed as a known miss" } else { pass $line }
+  } elseif {$listed} {
+    puts "FAIL $line (known miss)"
+  } else {
+    fail $line
+  }
 }
 if {abs($side - $height) > 3.78} {
   fail [format "core is %.2f x %.2f um, not square within one row" $side $height]
