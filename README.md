@@ -37,7 +37,7 @@ Figures are from run r18 (commit d5d3927, runs/r18.rst) unless another run is na
 | routing | no overflow or violation | 0 violations after detailed route and after every ECO round |
 | SRAM macros | 1,360,000 um² | 1,360,259 um² |
 | memory BIST | every macro on the final netlist | all ten pass on r18's final netlist, 51,222 cycles |
-| testbench | every run, under 60 s | on main's RTL 10 of 12 sign-off runs pass, and residual and random_collision fail; the 7 fault runs pass; of the 4 collision runs collision_last_block and collision_stronger_onset pass and 2 fail as listed misses; the 6 start-edge draws and the lane model on 3 runs pass (runs/lane_start_read.rst); 391 s in CI run ci5 beside a layout run, 89.1 s in ci4, 70.7 s in ci3 |
+| testbench | every run, under 60 s | on main's RTL 10 of 12 sign-off runs pass, and residual and random_collision fail; the 7 fault runs pass; of the 4 collision runs collision_last_block and collision_stronger_onset pass and 2 fail as listed misses; the 6 start-edge draws and the lane model on 3 runs pass (runs/lane_start_read.rst); 132 s in CI run ci10 beside a layout run, 391 s in ci5, 89.1 s in ci4, 70.7 s in ci3 |
 | mutants, coverage | 85% and 70%; 90% of lines and branches | 26 of 30, 15 of 20; 99.01%, 98.01% without random_collision (mc16_base) |
 | collision figure | 11 of 12, at L = 70 and 40 (60 first) | a miss on main's RTL (rec_lane, 434 of 600): stronger first 0.83, weaker first 0.725, sync in block 0 0.74, shifted review 0.44; sync in the last block 0.95 meets it. 411 of 600 before the span start read (sweep_guard) |
 | DRC, LVS, grid, power, IR drop, antennas | clean, within limits | drc 3 of 3, lvs 26 of 26, grid, power, ir and antenna pass; the stricter antenna deck reports 0 markers, a zero not checked against its report; the kit's extra rules were not run on r18 (on r17 they marked nothing, r17_drc_die) |
@@ -55,7 +55,7 @@ Each item stands in signoff/pending with its figure and record.
 | coverage, mutants, gatesim | stopped or failing on the runs random_collision and residual; 99.01% and 98.01%, 26 of 30 and 15 of 20 without random_collision (mc16_base) |
 | position sensitivity | 29 of 31 starts of the 9 dB collision on main's RTL (record_round), 28 before the level rounding (probe_s12) |
 | size | 105,280 synthesised logic cells on main's RTL at 363f422 (size_s21) against at most 48,000 |
-| testbench time | 391 s (ci5, beside a layout run), 89.1 s (ci4) and 70.7 s (ci3) on main's RTL, against 60 s |
+| testbench time | 132 s (ci10 on a774084, beside a layout run), 391 s (ci5), 89.1 s (ci4) and 70.7 s (ci3), against 60 s |
 | spi_miso pad | 10.25 pF, the pad's own 0.25 pF on the board's 10 pF; 'tool:' capacitance items are per mode and corner |
 | rtl check | 'tool:' the command's proof falls back in most whole runs (it passed in r18); the lockstep simulation stands in |
 | routed utilization | 55.06% against 52% +- 1, and one of u_win_port5's cells away from its macro's pin edge (check_routed) |
@@ -73,4 +73,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions at the specification's run lengths scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on c9a8687 in 31 minutes with the start-edge draws and the lane model runs (run ci6), on 363f422 in 32 minutes beside a layout run at 8 threads (run ci5, bench 391 s), and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after c9a8687 change only the README, run records and one testbench comment. The README's figures are those of the runs that it names, on the commits that it names.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on a774084 in 39 minutes beside layout run r20 (run ci10, bench runs 132 s), with the span start read, collision_stronger_onset and the placed utilization listed as a known miss. Run ci9 on b00355f failed in `make ci-place` on that utilization (runs/placed_utilization.rst). Earlier, CI passed on c9a8687 in 31 minutes (run ci6) and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after a774084 change only the README and the text of one pending row. The README's figures are those of the runs that it names, on the commits that it names.
