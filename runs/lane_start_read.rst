@@ -149,7 +149,7 @@ The start read wins back review case 2 in the review run, and case 5 of random_c
 Not run, and weaknesses
 -----------------------
 
-- The RTL was not synthesised with the kit, and neither timing nor layout was run. The joined model takes pass timing from the trace, so its sweep columns do not contain the 15-cycle later start of the pass after a phase read. Draw v8 reads one block fewer on 13b6c3a although its correction is below the floor, and that difference comes from the later pass.
+- The RTL was synthesised with the kit only in CI's placement, which gives 30,638 um² more cells (run record *Utilization after the span start read*). Neither timing nor layout was run. The joined model takes pass timing from the trace, so its sweep columns do not contain the 15-cycle later start of the pass after a phase read. Draw v8 reads one block fewer on 13b6c3a although its correction is below the floor, and that difference comes from the later pass.
 - The corrected starts are still about a fifth of the error short in the large draws (-0.245 to -0.047 in v1). Samples within d of a chip edge carry less of the error, and no gain above the derived one was tried.
 - The phase errors of the stronger wave under the weaker telegram, which lose c2 and block 2 of v1, were not traced.
 - The nine weaker-first draws above ran on a scratch copy of the testbench only. The bench run collision_stronger_onset holds one other draw of the same placement.

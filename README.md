@@ -17,7 +17,7 @@ Main's RTL has four mends that r18 lacks, and none has a finished layout:
 - A lane pass that ends before its block's last edge hands on the next sample, the chip in progress and the edge, so the next block of the same telegram no longer starts from an older pass's end (commit 385f4b1, runs/lane_short_pass.rst).
 - The residual demodulator rounds its level step instead of flooring it, which had moved its slicing point towards the minus level (commit dbf1b95, runs/residual_decisions.rst).
 - The lane sets a sample within 1/8 sample of a telegram's estimated first or final edge to zero in the cleaned window, where it had left the stronger telegram's edge sample at full level whenever the estimate fell on the wrong side of a sample instant (commit 8fc3f14, runs/lane_edge_guard.rst).
-- The lane's acquisition measures the span's start in its phase read and moves the request's start by it, where the live demodulator had placed a stronger telegram's block-0 start 0.3 sample rms off with the weaker telegram first and the lane's edge loop took about 16 chips to pull the wave in (commit 13b6c3a, runs/lane_start_read.rst). It was not synthesised with the kit.
+- The lane's acquisition measures the span's start in its phase read and moves the request's start by it, where the live demodulator had placed a stronger telegram's block-0 start 0.3 sample rms off with the weaker telegram first and the lane's edge loop took about 16 chips to pull the wave in (commit 13b6c3a, runs/lane_start_read.rst). Its synthesis in CI adds 30,638 um² of cells (runs/placed_utilization.rst), and it has not been timed or laid out.
 
 At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and stopped in the ECO stage when its session ended, so it has no final database and no sign-off. With the edge guard, the RTL of 8fc3f14 reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst). Run r20, `make signoff` on ab7e25e with the RTL of those three mends, was routed with 0 violations and after its first ECO round stood at -0.298 ns of setup at slow and +0.050 ns of hold at fast. It was in its second ECO round when the work landed, so it has no final database and no sign-off (runs/r20.rst). The span start read has not been through the flow.
 
