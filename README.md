@@ -73,4 +73,4 @@ The machine's `signoff` command is the project's sign-off, and only `SIGNOFF PAS
 | `make handoff pinout FLOW_VARIANT=eco` | the hand-off views with their manifest, and doc/pinout.rst |
 | `make collision-sweep`, `make position-probe` | 600 drawn collisions at the specification's run lengths scored by class, and the 9 dB collision over 31 starts |
 
-rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on a774084 in 39 minutes beside layout run r20 (run ci10, bench runs 132 s), with the span start read, collision_stronger_onset and the placed utilization listed as a known miss. Run ci9 on b00355f failed in `make ci-place` on that utilization (runs/placed_utilization.rst). Earlier, CI passed on c9a8687 in 31 minutes (run ci6) and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after a774084 change only the README and the text of one pending row. The README's figures are those of the runs that it names, on the commits that it names.
+rtl/ holds the RTL, tb/ the testbench, model/ the reference and fixed-point models, constraints/ the SDC by mode, flow/ the flow's hooks, scripts/ the own checks, doc/ the notes and runs/ the records. The test command of CI is `make ci`. CI (`.ci/run` on a clean clone, empty HOME) passed on a774084 in 39 minutes beside layout run r20 (run ci10, bench runs 132 s), with the span start read, collision_stronger_onset and the placed utilization listed as a known miss. Run ci9 on b00355f failed in `make ci-place` on that utilization (runs/placed_utilization.rst). Earlier, CI passed on c9a8687 in 31 minutes (run ci6) and on b816989 in 23 minutes (run ci4, bench 89.1 s). The commits after a774084 change only the README, one run record and the text of one pending row. The README's figures are those of the runs that it names, on the commits that it names.
