@@ -19,7 +19,7 @@ Main's RTL has four mends that r18 lacks, and none has a finished layout:
 - The lane sets a sample within 1/8 sample of a telegram's estimated first or final edge to zero in the cleaned window, where it had left the stronger telegram's edge sample at full level whenever the estimate fell on the wrong side of a sample instant (commit 8fc3f14, runs/lane_edge_guard.rst).
 - The lane's acquisition measures the span's start in its phase read and moves the request's start by it, where the live demodulator had placed a stronger telegram's block-0 start 0.3 sample rms off with the weaker telegram first and the lane's edge loop took about 16 chips to pull the wave in (commit 13b6c3a, runs/lane_start_read.rst). Its synthesis in CI adds 30,638 um² of cells (runs/placed_utilization.rst), and it has not been timed or laid out.
 
-At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and stopped in the ECO stage when its session ended, so it has no final database and no sign-off. With the edge guard, the RTL of 8fc3f14 reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst). Run r20, `make signoff` on ab7e25e with the RTL of those three mends, was routed with 0 violations and after its first ECO round stood at -0.298 ns of setup at slow and +0.050 ns of hold at fast. It was in its second ECO round when the work landed, so it has no final database and no sign-off (runs/r20.rst). The span start read has not been through the flow.
+At the flow's 8 threads the RTL of the first two mends reaches the end of global route with no overflow at -0.35 ns of setup, against r18's -0.25 ns there (run flowcheck_e275, runs/flowcheck_e275.rst). A respin of the first two mends (run r19, `make signoff` on 75ea6f0, runs/r19.rst) closed setup and hold in its first ECO round (+0.035 ns at slow, +0.011 ns at fast) and stopped in the ECO stage when its session ended, so it has no final database and no sign-off. With the edge guard, the RTL of 8fc3f14 reaches the end of global route with no overflow at -0.29 ns (run flowcheck_guard, runs/flowcheck_guard.rst). Run r20, `make signoff` on ab7e25e with the RTL of those three mends, was routed with 0 violations and after its first ECO round stood at -0.298 ns of setup at slow and +0.050 ns of hold at fast. It was in its second ECO round when the work landed, so it has no final database and no sign-off (runs/r20.rst). The span start read has been through CI's synthesis and global placement only.
 
 The weaker telegram of a collision is recovered below the specification's figure of 11 in 12 runs. The collision sweep plays the specification's run lengths (a stronger telegram of L = 70 and a weaker one of L = 40, or 60 when it comes first). On main's RTL it meets the figure only with the weaker sync in the stronger telegram's last block (0.95), and misses it with the stronger first (0.83), the weaker first (0.725), the weaker sync in block 0 (0.74) and the shifted review cases (0.44), 434 of 600 in all against 411 before the span start read (runs rec_lane and sweep_guard, runs/lane_start_read.rst). The reference model itself reads only 57 of the 80 weaker-first cases, and every shifted review case that the chip loses it loses too. The bench run collision_stronger_onset, a weaker-first collision whose stronger telegram starts over the last data chips of the weaker block 0, failed before the span start read and passes with it. collision_rate_mix and collision_sync_block1, two stronger-first collisions inside the figure, fail and are listed as known misses, and collision_last_block passes (runs/collision_cases.rst). In collision_sync_block1 the residual search's rate term walks the period 4% short on the weaker preamble. A geared rate term reads it in full and gains 3 or 4 sweep cases on the model, but it loses case 3 of random_collision +seed=1, so it is not in the RTL (runs/residual_search_gear.rst). The bench run collision_start_edge places a weaker-first collision with the stronger leading edge on a whole sample at the second sample of a lane pair, and `make bench-start-edge` runs six of its draws, each of which must give both telegrams in full. All six pass on main's RTL and fail with the start guard of that sample removed (runs/start_edge_guard.rst). The draws were chosen by a scan with that fault, so they measure no figure. `make lane-model-ci` holds the lane's cleaned samples in mode_t, collision and resets to the fixed-point lane model, which also catches the removal of the first sample's start guard. No port-level run catches that second fault.
 
